@@ -1,0 +1,155 @@
+DAB demodulator interface
+=========================
+
+This note gives what is seen at the ports and in the registers of
+``dab_demod``, fully enough to verify the block from it. The arithmetic behind
+the soft bits is in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+All ports sit on the south edge. Buses ascend from west to east.
+
+================  =====  ========  ==========================================================
+Port              Dir    Clock     Description
+================  =====  ========  ==========================================================
+clk_fft           in               98.304 MHz from the tuner PLL
+clk_dsp           in               120 MHz from the DSP PLL
+clk_cfg           in               60 MHz, clk_dsp divided by two, edges aligned
+scan_clk          in               25 MHz from the SoC test controller
+rst_fft_n         in     async     clk_fft domain reset, active low
+rst_dsp_n         in     async     clk_dsp domain reset, active low
+rst_cfg_n         in     async     clk_cfg domain reset, active low
+test_mode         in     static    1 in shift and capture
+scan_en           in     scan_clk  1 in shift, 0 in capture
+scan_in[7:0]      in     scan_clk  chain inputs
+scan_out[7:0]     out    scan_clk  chain outputs (0 in functional mode before layout)
+fft_data[47:0]    in     clk_fft   {ant1 Q, ant1 I, ant0 Q, ant0 I}, 12-bit signed each
+fft_bin[10:0]     in     clk_fft   bin index 0..2047
+fft_sym_start     in     clk_fft   with bin 0 of each symbol
+fft_sym_type[1:0] in     clk_fft   with fft_sym_start: 0 null, 1 PRS, 2 data, 3 ignored
+fft_valid         in     clk_fft   a bin is present; no back-pressure
+sb_data[31:0]     out    clk_dsp   soft-bit beat, eight 4-bit LLRs, first in bits 3:0
+sb_valid          out    clk_dsp   beat present
+sb_ready          in     clk_dsp   beat accepted when high with sb_valid
+sb_sym_start      out    clk_dsp   first beat of a symbol
+sb_sym_count[7:0] out    clk_dsp   symbol count, the same on every beat of a symbol
+s_axi_*           both   clk_cfg   AXI4-Lite slave, 12-bit address, 32-bit data, no prot
+================  =====  ========  ==========================================================
+
+FFT input
+~~~~~~~~~
+
+Bins of one symbol arrive in natural order 0 to 2047, each once, at most one per
+``clk_fft`` cycle, with ``fft_valid`` high. ``fft_sym_start`` and
+``fft_sym_type`` are sampled with bin 0. The block never stalls the source.
+When its FIFO is full a bin is dropped, ``STATUS.FIFO_OVERFLOW`` is set and the
+symbol's soft bits are dropped. Soft bits are exact again from the next PRS.
+This cannot happen at the nominal clock rates.
+
+Soft-bit output
+~~~~~~~~~~~~~~~
+
+A data symbol gives 384 beats: beats 0 to 191 carry the in-phase LLRs of stream
+positions 0 to 1535 (eight per beat, position ``8j`` in bits 3:0 of beat ``j``),
+beats 192 to 383 the quadrature LLRs in the same order. An LLR is 4-bit signed
+in -7..+7, and a positive value favours bit 0. ``sb_sym_start`` is high on beat
+0 only. ``sb_sym_count`` holds the symbol's count on all its beats. A dropped
+symbol leaves a gap in the count.
+
+The interface follows valid/ready rules: ``sb_data``, ``sb_sym_start`` and
+``sb_sym_count`` hold while ``sb_valid`` is high and ``sb_ready`` is low, and
+``sb_valid`` never falls without a transfer. The block raises ``sb_valid``
+without waiting for ``sb_ready``, so a sink may wait for ``sb_valid`` before it
+raises ``sb_ready``. The datapath never waits for the sink: a symbol that finds
+no empty soft-bit bank is dropped whole, counted in ``DROP_COUNT`` and flagged
+in ``STATUS.SB_OVERRUN``. With two banks, a sink may stall for up to about one
+symbol period (2,500 ``clk_dsp`` cycles) without a drop.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+- A write is accepted when both ``AWVALID`` and ``WVALID`` are high:
+  ``AWREADY`` and ``WREADY`` rise together for one cycle. ``BVALID`` follows on
+  the next cycle and holds until ``BREADY``. A new write is not accepted while
+  ``BVALID`` is high.
+- A read raises ``ARREADY`` for one cycle. ``RVALID`` follows on the next
+  cycle with the data and holds until ``RREADY``. A new read is not accepted
+  while ``RVALID`` is high.
+- ``WSTRB`` selects the bytes written. Writes to read-only registers and to
+  unmapped addresses are ignored, and unmapped addresses read 0. Every response
+  is OKAY (0). Address bits 1:0 are ignored.
+- A read and a write accepted in the same cycle to the same register: the read
+  returns the value before the write.
+- A write to ``GAIN`` or ``OFFSET`` while the previous one has not yet been
+  acknowledged by the ``clk_fft`` domain is held: ``AWREADY`` and ``WREADY``
+  stay low until the acknowledge arrives (at most about 10 ``clk_cfg`` cycles).
+  ``STATUS.CFG_BUSY`` shows the wait.
+- No transfer is accepted while ``rst_cfg_n`` is low or during the two
+  ``clk_cfg`` cycles of its synchronized release. The first transfer may be
+  accepted in the first cycle after that.
+
+Registers
+---------
+
+============  =======  ====  ===========  =========================================================
+Address       Name     Acc   Reset        Fields
+============  =======  ====  ===========  =========================================================
+0x000         ID       RO    0x44414231   block identifier ("DAB1")
+0x004         GAIN     RW    0x00004040   [7:0] antenna 0 gain, [15:8] antenna 1 gain, 64 is 1.0
+0x008         OFFSET   RW    0x00000000   [3:0] integer carrier offset, signed, used saturated to -4..+4
+0x00C         LLRSCALE RW    0x00000018   [4:0] LLR shift S
+0x010         STATUS   RW1C  0x00000000   [0] FIFO_OVERFLOW (W1C), [1] SB_OVERRUN (W1C), [2] LOCKED (RO),
+                                          [3] CFG_BUSY (RO), [4] PRS_VALID (RO)
+0x014         DROPS    RO    0x00000000   [15:0] DROP_COUNT, dropped data symbols, saturating; cleared by a write of any value
+0x018         DOPPLER  RO    0x00000002   [2:0] weight shift s in use
+0x01C         SYMCOUNT RO    0x00000000   [7:0] count of the last data symbol that started
+0x020         PRSPEAK  RO    0x00000000   [3:0] offset of the largest correlation, signed
+0x040..0x060  PRSCORR  RO    0x00000000   [28:0] correlation magnitude for m = -4..+4, at 0x040 + 4 (m + 4)
+============  =======  ====  ===========  =========================================================
+
+Notes on the registers:
+
+- ``GAIN`` and ``OFFSET`` live in the ``clk_cfg`` domain and are copied to
+  ``clk_fft`` through the held-register crossing. A new gain applies from the
+  first bin of the next symbol, and a new offset from the first bin of the next
+  PRS. The register reads back the value written.
+- ``LLRSCALE`` is read by ``clk_dsp`` directly (synchronous clocks). A change
+  applies from the next carrier that reaches the demapper.
+- ``STATUS.FIFO_OVERFLOW`` is set in ``clk_fft`` and seen in ``STATUS`` within 4
+  ``clk_cfg`` cycles. ``SB_OVERRUN`` and ``LOCKED`` come from ``clk_dsp``.
+  Writing 1 to bit 0 or 1 clears it. An event in the same cycle as the clear
+  wins, and the bit stays set.
+- ``PRS_VALID`` rises when the first correlation after a ``clk_fft`` reset is
+  reported. ``PRSPEAK`` and ``PRSCORR`` then hold the last completed PRS.
+- ``LOCKED`` rises at the first PRS after a ``clk_dsp`` reset.
+
+Requests that meet
+------------------
+
+=============================================  ==================================================
+Case                                           Outcome
+=============================================  ==================================================
+AXI read and write of one register, one cycle  read returns the old value, write takes effect
+Write to GAIN or OFFSET during traffic         takes effect at the next symbol (gain) or PRS (offset)
+Second write to GAIN/OFFSET before ack         held until the acknowledge, then accepted
+W1C of a STATUS bit in the cycle it is set     the bit stays set
+Sink stall longer than a symbol period         the symbol without a free bank is dropped whole
+Full FIFO                                      the bin is dropped, the symbol's soft bits dropped
+Access in the first cycle after rst_cfg_n      accepted normally
+First bin after rst_fft_n                      taken if it is a symbol's bin 0, else ignored until one
+First word after rst_dsp_n                     discarded until a symbol start, data until a PRS
+sb_ready in the first cycle after rst_dsp_n    no beat is offered until a symbol completes
+=============================================  ==================================================
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through the domain's own
+synchronizer. Minimum length is 8 ``clk_cfg`` cycles (133 ns) for every reset,
+alone or together. Either ``rst_fft_n`` or ``rst_dsp_n`` empties the crossing
+FIFO. A reset of ``clk_dsp`` alone abandons the soft-bit banks and the symbol in
+progress. A reset of ``clk_fft`` alone abandons the symbol in progress, and the
+datapath discards words until the next symbol start. ``rst_cfg_n`` returns the
+registers to their reset values and must not be asserted with a transfer
+outstanding.

@@ -1,0 +1,510 @@
+DAB demodulator specification
+=============================
+
+``dab_demod`` is the two-antenna coherent OFDM demodulator for DAB transmission
+mode I in the car-radio SoC, built on IHP SG13G2 as one flat level. It takes
+FFT bins from both antenna paths on ``clk_fft``, processes one carrier of both
+antennas per ``clk_dsp`` cycle, and hands frequency-deinterleaved 4-bit soft
+bits to the time deinterleaver in 32-bit beats. Eight single-port SRAMs hold the
+channel estimates, the previous combined symbol and the soft bits.
+
+We cite two documents:
+
+- ETSI EN 300 401, *Radio Broadcasting Systems; Digital Audio Broadcasting
+  (DAB) to mobile, portable and fixed receivers*, clauses 14.3.2 (phase
+  reference symbol), 14.5 (QPSK symbol mapper) and 14.6 (frequency
+  interleaving).
+- M. Yazhini and R. Ramesh, *FIR Filter Implementation using Modified
+  Distributed Arithmetic Architecture*, sections 3.4 to 3.7.
+
+Ports and registers are specified in the interface description
+(``doc/interface.rst``). This document gives the arithmetic, the pipeline, the
+clocks, the resets and the floorplan.
+
+Overview
+--------
+
+.. code-block:: text
+
+   fft_* --> in_stage --> cdc_fifo ==> dsp_core ---------------------------> out_stage --> sb_*
+     (clk_fft)  |  prs_corr              | ce_ram0..2  ps_ram0..2             sb_ram0..1
+                |                        | chan_est, smooth_fir, doppler_est
+                |                        | equalizer, cpe_loop, demapper
+   s_axi_* --> axi_regs (clk_cfg) <------+
+
+=============  ==========  ===================================================
+Unit           Clock       Job
+=============  ==========  ===================================================
+in_stage       clk_fft     keep the 1,536 carriers, scale by gain, number slots
+prs_corr       clk_fft     correlate the phase reference symbol at offsets -4..+4
+cdc_fifo       both        8-word Gray-coded FIFO, the only clk_fft to clk_dsp path
+dsp_core       clk_dsp     advance control, memory banks, pipeline alignment
+chan_est       clk_dsp     initial and decision-directed channel estimate, noise
+smooth_fir     clk_dsp     symmetric smoothing across carriers
+doppler_est    clk_dsp     update weight from the residual of each data symbol
+equalizer      clk_dsp     maximum-ratio combining with channel-state weights
+cpe_loop       clk_dsp     decision-directed common-phase-error loop
+demapper       clk_dsp     differential demapping to 4-bit LLRs
+out_stage      clk_dsp     frequency deinterleaving, soft-bit beats
+axi_regs       clk_cfg     AXI4-Lite slave and register bank
+occ            clk_dsp,    clock controllers at the roots of clk_dsp and clk_fft
+               clk_fft
+=============  ==========  ===================================================
+
+Carriers and slots
+------------------
+
+Mode I has 1,536 carriers, ``k = -768..-1`` and ``1..768``. With integer
+frequency offset ``m`` (register ``OFFSET``, -4 to +4) carrier ``k`` arrives in
+FFT bin ``b = (k + m) mod 2048``. The input stage computes
+``k = ((b - m) mod 2048)``, read as a signed number in -1024..1023, and keeps
+the bin when ``1 <= |k| <= 768``. Bin 0 and the guard bins are dropped.
+
+Each carrier has a fixed slot:
+
+- ``slot = k - 1`` for ``k = 1..768`` (slots 0 to 767),
+- ``slot = k + 1536`` for ``k = -768..-1`` (slots 768 to 1535).
+
+The map is one-to-one onto 0..1535. Bins arrive in natural order, so any offset
+only rotates the arrival order of the slots. Consecutive arrivals have
+consecutive slots modulo 1536, and 1536 is a multiple of 3, so consecutive
+carriers fall in consecutive memory banks ``slot mod 3``. The word address in a
+bank is ``slot div 3`` (0 to 511).
+
+A *segment* is a run of arrivals whose carrier numbers rise by exactly one. A
+segment ends at carrier 768, at carrier -1, and at the first and last carrier of
+the symbol in arrival order. For ``m = +2`` the segments are -2..-1, 1..768 and
+-768..-3. The smoothing filter never reaches across a segment edge.
+
+Input stage
+-----------
+
+Samples are 12-bit two's complement. ``fft_data`` holds, from bit 0 upwards,
+antenna 0 I, antenna 0 Q, antenna 1 I and antenna 1 Q.
+
+Scaling. Antenna ``a`` has an 8-bit unsigned gain ``g_a`` (1.0 is 64). Each
+component ``x`` becomes ``sat(floor((x * g_a + 32) / 64))``, where ``sat``
+limits to the symmetric range -2047..+2047. Every later negation is then exact.
+
+Symbol framing. ``fft_sym_type`` is sampled with ``fft_sym_start`` on bin 0 and
+holds for the symbol: 0 null symbol, 1 phase reference symbol (PRS), 2 data
+symbol, 3 ignored. Only PRS and data bins go to the FIFO. The gain takes effect
+at the first bin of a symbol, and the offset at the first bin of a PRS, never in
+mid-symbol.
+
+FIFO word (63 bits):
+
+========  ======  ==========================================================
+Bits      Name    Meaning
+========  ======  ==========================================================
+47:0      data    scaled samples, same order as ``fft_data``
+58:48     slot    carrier slot 0..1535
+59        start   first kept carrier of the symbol
+60        last    last kept carrier of the symbol (bin 2047, or 2046 when ``m = -1``)
+61        prs     1 for the PRS, 0 for a data symbol
+62        damaged a bin of this symbol was dropped before this word
+========  ======  ==========================================================
+
+When the FIFO is full the bin is dropped, the sticky flag ``FIFO_OVERFLOW`` is
+set, and every later word of that symbol carries ``damaged``.
+
+Phase reference correlator
+--------------------------
+
+The correlator finds the integer offset from the PRS (EN 300 401 clause 14.3.2,
+phase ``p(k)`` in quarter turns for ``k = ±1..±768``). It runs on every bin of a
+PRS, on the scaled samples ``X_a(b)``:
+
+- ``D(b) = floor((X_0(b) conj X_0(b-1) + X_1(b) conj X_1(b-1)) / 1024)`` for
+  ``b = 1..2047``, each part taken separately, 16-bit signed, and ``D(0) = 0``.
+- ``dp(k) = (p(k) - p(k-1)) mod 4`` for ``k = -767..-1`` and ``2..768``
+  (1,534 carriers with a neighbour below).
+- ``C(m) = sum over those k of D((k + m) mod 2048) * j^(-dp(k))``, for
+  ``m = -4..+4``. Multiplying by ``j^(-dp)`` is a swap and negate. Each
+  accumulator is 28-bit signed per part and wraps.
+
+At the end of the PRS (bin 2047) the unit reports, for each ``m``, the magnitude
+estimate ``|Re C(m)| + |Im C(m)|`` (29 bits, unsigned) and the offset with the
+largest estimate (the lowest ``m`` wins a tie). Software reads ``PRS_PEAK`` and
+writes ``OFFSET``. The block does not apply the peak itself.
+
+Clock-domain crossing
+---------------------
+
+``cdc_fifo`` is 8 words deep with 4-bit Gray pointers and two-stage
+synchronizers. The data words are read on ``clk_dsp`` only from a slot whose
+write is already visible through the synchronized pointer. The pointers and the
+words carry ``set_max_delay 8.333`` without clock latency, with hold cut, so
+that pointer skew stays within one ``clk_dsp`` period.
+
+Configuration for the input stage (gains and offset) crosses from ``clk_cfg`` to
+``clk_fft`` as held registers qualified by a toggle through a ``sync_cell``. The
+input stage returns an acknowledge toggle, and a further AXI write to ``GAIN``
+or ``OFFSET`` is held (``AWREADY`` low) until it arrives. Correlator results and
+the overflow flag come back to ``clk_cfg`` the same way. ``clk_cfg`` is
+``clk_dsp`` divided by two with aligned edges, so paths between ``clk_cfg`` and
+``clk_dsp`` are timed as synchronous paths.
+
+DSP pipeline
+------------
+
+Advance
+~~~~~~~
+
+The ``clk_dsp`` datapath moves under one advance enable, which drives the
+datapath clock gate and the memory enables. A 2-bit phase counter counts
+advances modulo 3. A carrier enters the pipeline only on an advance whose phase
+equals its bank ``slot mod 3``. The datapath advances when:
+
+- the FIFO holds a word: the word enters if its bank matches the phase,
+  otherwise the advance is a bubble;
+- or a symbol has ended and the pipeline still holds its carriers (drain).
+
+So a bank is read only at advances of one phase, and every write-back happens
+``L`` advances after the read of the same slot, with ``L mod 3 != 0``. No bank is
+read and written in one cycle. Within a symbol without dropped bins there is no
+bubble. Between symbols up to two bubbles align the phase, and the drain runs in
+whole advances until the next symbol's first carrier can enter.
+
+A stall (FIFO empty, no drain) freezes the whole datapath. The soft-bit readout
+does not depend on advance.
+
+After a reset of either domain, ``dsp_core`` discards words until a word with
+``start`` arrives. Data symbols are discarded until a PRS has started since
+the reset (``STATUS.LOCKED``).
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+============  ==============================================================
+Advance       Work
+============  ==============================================================
+A0            FIFO word accepted, bank select
+A1            estimate and previous-symbol reads issued to bank ``slot mod 3``
+A2            SRAM read data captured in landing registers at the macro pins
+E1..E4        ``equalizer``: products, sums, weight products, antenna sum
+C1..C5        ``cpe_loop``: sine and cosine, rotation products, rotation sums,
+              decision and error, loop accumulation
+D1..D3        ``demapper``: products, sums, scaling
+U             ``chan_est``: target, residual, update, noise; ``smooth_fir``;
+              write-back, padded so that ``L mod 3 != 0``
+W             byte write of the LLR pair into the soft-bit bank
+============  ==============================================================
+
+A product and the sum after it always take separate stages. The SRAM's
+clock-to-output (6.4 to 6.6 ns at the slow corner) leaves only about 1 ns, so
+read data goes straight into landing registers.
+
+Latencies of the equalizer path, in advances from input register to output
+register: ``equalizer`` 4, ``cpe_loop`` 3 to the rotated symbol and 4 to the
+decision, ``demapper`` 3.
+
+Memory words
+~~~~~~~~~~~~
+
+=========  =====================================================================
+Memory     Word
+=========  =====================================================================
+ce_ram     [11:0] H0 I, [23:12] H0 Q, [35:24] H1 I, [47:36] H1 Q, [55:48] N0, [63:56] N1
+ps_ram     [15:0] Z I, [31:16] Z Q (previous combined symbol)
+sb_ram     byte ``n mod 4`` of word ``n div 4``: [3:0] in-phase LLR, [7:4] quadrature LLR of position ``n``
+=========  =====================================================================
+
+All arithmetic is two's complement. ``floor`` is an arithmetic right shift.
+``sat_N`` limits to the signed N-bit range, and ``sym12`` to -2047..+2047.
+
+Equalizer (maximum-ratio combining)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For antenna ``a`` with received ``Y_a`` and estimate ``H_a`` (12-bit parts) and
+noise ``N_a`` (8-bit unsigned):
+
+- channel-state weight ``w_a = min(255, floor(4096 / (N_a + 16)))``, from a
+  256-entry table;
+- ``P_a = conj(H_a) * Y_a``: ``Re = H_I Y_I + H_Q Y_Q``,
+  ``Im = H_I Y_Q - H_Q Y_I``;
+- ``Z = sat_16(floor((w_0 P_0 + w_1 P_1) / 2^15))``, per part.
+
+For the PRS, the equalizer takes the fresh targets ``T_a`` (below) in place of
+``H_a`` and ``w_a = 128``, so ``Z`` is the known reference phase weighted by the
+fresh channel state. That ``Z`` goes to the previous-symbol memory, since the
+estimate read for the PRS is stale.
+
+Common-phase-error loop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop runs on data symbols. Its phase ``theta`` is a 16-bit unsigned number
+of 1/65536 turns, cleared at each data symbol's start.
+
+*Parity.* The PRS has parity 0 and each data symbol after it toggles the
+parity, so the first data symbol has parity 1. Points of odd-parity symbols lie
+on the diagonals, and the loop adds 8192 (an eighth of a turn) to its phase on
+those symbols, so decisions are always made on the axes.
+
+For the ``n``-th carrier of the symbol in arrival order (``n = 0, 1, ...``):
+
+1. ``phi = (theta_n + 8192 * parity) mod 65536``, index ``i = floor(phi / 256)``.
+2. ``c = floor(511 cos(2 pi i / 256) + 0.5)``, ``s = floor(511 sin(2 pi i / 256) + 0.5)``.
+3. Rotated symbol ``R``: ``R_I = sat_16(floor((Z_I c + Z_Q s) / 512))``,
+   ``R_Q = sat_16(floor((Z_Q c - Z_I s) / 512))``.
+4. Decision ``q`` (0: +1, 1: +j, 2: -1, 3: -j): if ``|R_I| >= |R_Q|``, ``q = 0``
+   when ``R_I >= 0`` else 2; otherwise ``q = 1`` when ``R_Q >= 0`` else 3.
+5. Error ``e = Im(R conj(d_q))``: ``R_Q``, ``-R_I``, ``-R_Q``, ``R_I`` for
+   ``q = 0..3``.
+6. ``theta`` gains +128 when ``e > 0`` and -128 when ``e < 0``, modulo 65536.
+
+The loop closes in exactly five advances: ``theta_n = 0`` for ``n < 5``, and
+``theta_n`` holds the steps of carriers ``0..n-5``. For the PRS, ``R = Z`` and
+there is no decision.
+
+Channel estimator
+~~~~~~~~~~~~~~~~~
+
+Target ``T_a`` per antenna:
+
+- PRS: ``T_a = Y_a * j^(-p(k))``, a swap and negate.
+- Data symbol: ``U_a = Y_a * j^(-q)``. With parity 0, ``T_a = U_a``. With parity
+  1, ``T_I = sym12(floor((U_I + U_Q) * 181 / 256))`` and
+  ``T_Q = sym12(floor((U_Q - U_I) * 181 / 256))``, which undoes the eighth turn
+  (181/256 is 1/sqrt(2)).
+
+Update, before smoothing, with ``H_a``, ``N_a`` as read:
+
+- PRS: ``V_a = T_a``, ``N'_a = 16``.
+- Data symbol: residual ``r_a = T_a - H_a`` (13-bit);
+  ``V_a = H_a + floor(r_a / 2^s)`` with the weight shift ``s`` below;
+  ``E_a = min(255, floor((|r_I| + |r_Q|) / 16))``;
+  ``N'_a = N_a + floor((E_a - N_a) / 8)``.
+
+Smoothing filter
+~~~~~~~~~~~~~~~~
+
+The four real streams (``V_0`` I and Q, ``V_1`` I and Q) are filtered across
+carriers, in arrival order, by a symmetric FIR with ``SMOOTH_TAPS`` taps and
+coefficients summing to 64:
+
+=============  ===============================
+SMOOTH_TAPS    Coefficients
+=============  ===============================
+3              16 32 16
+5              6 16 20 16 6
+7              2 7 14 18 14 7 2
+=============  ===============================
+
+``H'(k) = floor((sum_j c_j V(clamp(k + j)) + 32) / 64)``, where ``clamp`` holds
+the index inside the carrier's segment (the edge carrier's value stands for
+missing neighbours). The result stays within -2047..+2047. ``H'`` and ``N'`` are
+written back to the carrier's slot.
+
+The filter is built as bit-parallel distributed arithmetic: symmetric pairs are
+pre-added, and each bit plane of the pre-added values addresses a partitioned
+lookup table of coefficient sums, whose outputs are added with their bit
+weights (Yazhini and Ramesh, sections 3.4 to 3.7). ``SMOOTH_TAPS`` is the only
+sizing parameter. It is planned at 5 and set from the trial synthesis.
+
+Doppler estimate
+~~~~~~~~~~~~~~~~
+
+Over each data symbol ``j`` the unit sums ``R_j = sum (|r_I| + |r_Q|)`` and
+``A_j = sum (|H_I| + |H_Q|)`` over both antennas and all carriers (27 bits). The
+shift ``s`` is 1 if ``2 R_j >= A_j``, else 2 if ``4 R_j >= A_j``, else 3 if
+``8 R_j >= A_j``, else 4. Data symbol ``n`` uses the shift from data symbol
+``n - 2``. The first two data symbols after a PRS use ``s = 2``. ``DOPPLER``
+reads the shift in use.
+
+Demapper
+~~~~~~~~
+
+With ``R`` the rotated symbol and ``R'`` the previous symbol's word from
+``ps_ram`` (16-bit parts):
+
+- ``P = R * conj(R')``: ``Re = R_I R'_I + R_Q R'_Q``, ``Im = R_Q R'_I - R_I R'_Q``;
+- ``LLR_I = clamp(floor(Re / 2^S), -7, +7)`` and likewise ``LLR_Q`` from ``Im``,
+  with ``S`` from ``LLR_SHIFT`` (default 24).
+
+A positive LLR favours bit 0 (EN 300 401 clause 14.5 maps bit 0 to +1). The
+reliability weighting is in the amplitudes: ``R`` and ``R'`` carry the
+channel-state weights and channel power of their carriers. Every data symbol
+writes its ``R`` to ``ps_ram``. The PRS writes its ``Z`` and produces no soft
+bits.
+
+Output stage
+~~~~~~~~~~~~
+
+Stream position ``n`` of slot ``s`` comes from a 1,536-entry table generated from
+EN 300 401 clause 14.6: ``pi(0) = 0``, ``pi(i) = (13 pi(i-1) + 511) mod 2048``;
+the values ``256 <= pi(i) <= 1792``, ``pi(i) != 1024`` in order of ``i`` are
+``d_n``, and position ``n`` is carried by carrier ``k = d_n - 1024``. The tables
+are written by ``scripts/gen_tables.py``.
+
+A symbol's stream is the in-phase LLRs of ``n = 0..1535`` followed by the
+quadrature LLRs. Beat ``j`` (0 to 191) holds in-phase LLRs ``8j..8j+7`` and
+beat ``192 + j`` the quadrature LLRs, the first LLR in bits 3:0. Each beat takes
+two reads of sequential words, 768 reads a symbol.
+
+Banks and drops:
+
+- Data symbols fill ``sb_ram0`` and ``sb_ram1`` alternately. A symbol takes the
+  bank after the one last filled, at its first carrier, if that bank is empty.
+  Otherwise the symbol is dropped whole, ``STATUS.SB_OVERRUN`` is set and
+  ``DROP_COUNT`` counts it.
+- A bank is full at the symbol's ``last`` carrier. A symbol with ``damaged``,
+  or one that ends without ``last``, is dropped and counted the same way, and
+  its bank is freed.
+- Full banks are read out in fill order. The readout fetches the first beat as
+  soon as the bank is full, whatever ``sb_ready`` is, and fetches the next beat
+  when the output register is empty or being accepted. A bank is empty again
+  after its 384th beat is accepted.
+- Every data symbol after lock takes the next value of an 8-bit count at its
+  first carrier, delivered or dropped. ``sb_sym_count`` carries it on every beat,
+  so the sink sees a gap. The count is 0 for the first data symbol after a
+  ``clk_dsp`` reset.
+
+Throughput
+~~~~~~~~~~
+
+A symbol occupies 2,048 bins of ``clk_fft``, 20.83 us, which is 2,500 ``clk_dsp``
+cycles. The datapath needs 1,536 advances and the readout 768 reads, so the
+sustained symbol period is set by the input, 2,500 cycles. The testbench's
+sustained workload measures the longest interval between consecutive data
+symbols' first beats (``FIGURE symbol_cycles``), and the goal is at most 2,525.
+
+Clocks
+------
+
+========  ==========  =====================  ================================
+Clock     Period      Setup / hold unc.      Source
+========  ==========  =====================  ================================
+clk_dsp   8.333 ns    250 / 50 ps            SoC DSP PLL
+clk_fft   10.1725 ns  300 / 50 ps            tuner PLL, asynchronous
+clk_cfg   16.667 ns   500 / 50 ps            DSP PLL divided by two
+scan_clk  40 ns       500 / 50 ps            SoC test controller
+========  ==========  =====================  ================================
+
+Every clock root has the same pair: ``clock_mux`` selects the functional clock
+or ``scan_clk``, and ``clock_gate`` follows. Functional, shift and capture
+clocks therefore pass the same two cells, and their insertion delays match by
+construction.
+
+Modes
+~~~~~
+
+=========  ===========  =========  ============================================
+Mode       test_mode    scan_en    Clocks
+=========  ===========  =========  ============================================
+func       0            0          clk_dsp, clk_fft, clk_cfg
+shift      1            1          scan_clk on every register
+capture    1            0          clk_dsp, clk_fft at speed through the
+                                   controllers; clk_cfg registers on scan_clk
+=========  ===========  =========  ============================================
+
+Clock controller
+~~~~~~~~~~~~~~~~
+
+``occ`` sits at the roots of ``clk_dsp`` and ``clk_fft``. Its registers run on
+the functional clock, are reset by that domain's reset port, and stay out of the
+scan chains. With ``test_mode`` low the mux selects the functional clock and the
+gate is open, whatever the registers hold.
+
+In test mode, ``scan_en`` passes a two-stage synchronizer on the functional
+clock. On its falling edge the controller shuts the gate, switches the mux to the
+functional clock one cycle later, opens the gate for exactly two functional
+cycles, and shuts it. On its rising edge the controller switches the mux back to
+``scan_clk`` with the gate shut, and opens the gate one cycle later. The gate is
+shut whenever the mux switches, so no runt pulse can pass.
+
+Capture protocol limits:
+
+- ``scan_clk`` is low whenever ``scan_en`` changes, and has no rising edge within
+  40 ns after either edge of ``scan_en`` (one ``scan_clk`` period);
+- ``scan_en`` stays low for at least three ``scan_clk`` periods (120 ns), which
+  covers the synchronizer, the switch and both pulses at ``clk_fft``.
+
+The ``clk_cfg`` root has the same mux and gate pair. Its gate is held open, and
+its mux selects ``scan_clk`` whenever ``test_mode`` is high.
+
+Scan
+~~~~
+
+Flops are replaced by scan flops after the floorplan and stitched by location
+into eight chains, each inside one clock domain and balanced within it:
+six in ``clk_dsp``, one in ``clk_fft`` and one in ``clk_cfg``. No chain ends on a
+synchronizer's first stage. Datapath clock gates open when ``scan_en`` is high.
+In test mode the reset synchronizers are bypassed by the reset ports.
+``scan_in`` and ``scan_out`` are timed against ``scan_clk`` in shift mode.
+
+Resets
+------
+
+Each domain has an active-low reset port with asynchronous assertion and release
+through its own ``reset_sync``. A reset clears that domain's control state. Data
+registers without reset hold whatever they held. Memory contents are not
+cleared.
+
+============  ================================================  ================
+Reset         Effect                                            Minimum length
+============  ================================================  ================
+rst_fft_n     input stage, correlator, FIFO write side; the     8 clk_cfg cycles
+              FIFO read side clears synchronously through a     (133 ns)
+              synchronizer in clk_dsp
+rst_dsp_n     DSP pipeline control, output stage, occ on        8 clk_cfg cycles
+              clk_dsp; the FIFO write side clears synchronously
+              through a synchronizer in clk_fft
+rst_cfg_n     register bank and AXI slave; registers return     8 clk_cfg cycles
+              to reset values
+============  ================================================  ================
+
+The FIFO clear of one domain's reset reaches the other domain only through a
+two-stage synchronizer, never asynchronously. While that synchronized clear is
+high, the other side stops its transfers and advance, then clears its pointer
+and its pointer synchronizers on a clock edge. Bins are dropped while either
+side is in reset. The minimum length covers the two synchronizer stages of the
+slowest receiving clock (``clk_fft``), the synchronous clear and the release
+through ``reset_sync`` (2 cycles), with margin: 8 ``clk_cfg`` cycles.
+
+``rst_cfg_n`` is the AXI interconnect's reset and is never asserted with a
+transfer outstanding. No AXI transfer is accepted while ``rst_cfg_n`` or its
+synchronized release is low. ``sb_valid`` is low while ``clk_dsp`` is in reset.
+
+Timing budget
+-------------
+
+At the slow corner (1.08 V, 125 C) with 5% OCV, a ``clk_dsp`` stage has 8.333 ns
+less 0.25 ns of uncertainty, about 0.4 ns of derate, 0.4 ns of clock-to-output
+and 0.1 ns of setup, so about 7.1 ns, and we plan 6.5 ns of logic and wire at
+placement. A 16 x 16 product alone takes about 5.7 ns there, which is why each
+product and its sum take separate stages.
+
+Clock insertion is at most 2.7 ns through the controllers in every mode, with
+skew at most 0.6 ns per domain and capture within 150 ps of functional
+insertion. In shift every register hangs on ``scan_clk``, so all three trees are
+built to one window of +-0.25 ns around a common target near 2.2 ns.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long edge south, sized for 53% starting utilization
+counting macros. Macro area is 0.849 mm2 (three 784.48 x 191.34 um and five
+416.64 x 191.34 um macros).
+
+- North row at the north edge, R0 (pins face south): ``ce_ram0``, ``ce_ram1``,
+  ``ps_ram0``, 40 um apart, about 2,070 um in all.
+- Middle row, MX (pins face north): ``ce_ram2`` at the west, a channel of at
+  least 200 um over the clock roots, then ``ps_ram1`` and ``ps_ram2``.
+- Core band between the rows: landing registers, estimator, equalizer, loop and
+  demapper, west to east.
+- South band: input stage and FIFO at the west under the FFT pins, register
+  slave, resets and the clock roots near the centre, output stage at the east,
+  ``sb_ram0`` and ``sb_ram1`` at the south-east corner in MX.
+- Halos of 20 um around each macro.
+
+Every port sits on the south edge, ascending west to east within each bus.
+
+Power grid
+----------
+
+Metal1 rails, horizontal Metal5 straps (which cross the SRAMs' Metal4 supply
+pins) and vertical TopMetal1 straps carrying the block's supply pins. TopMetal2
+is left to the SoC. The drop is judged with feed points where the SoC's
+TopMetal2 straps cross TopMetal1, assumed at a 100 um pitch along each
+TopMetal1 strap. The limit is 3% of the supply per rail.
