@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviews that had only the
+requirements and the plan, each working concrete cases through it. Each finding
+below gives the failing case, its severity, the fix now in the specification,
+and the test, assertion or run that covers it. Findings R1 to R16 come from the
+first review, S1 to S3 from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One or two drain bubbles between back-to-back symbols put a read and a
+       write-back on the same single-port bank whenever the bubble count is
+       congruent to the write-back latency modulo 3.
+     - serious
+     - A carrier enters only on an advance whose phase equals its bank, so
+       bubbles keep the bank schedule; write-back latency ``L mod 3 != 0``.
+     - SVA assertion in ``dsp_core`` (no bank read and written in one cycle),
+       on the workload run at 3, 5 and 7 taps
+   * - R2
+     - Soft-bit readout on advance stalls once a symbol drains, so the last
+       symbol's beats wait for the next symbol.
+     - serious
+     - The readout has its own enable, independent of advance.
+     - bench run ``isolated``
+   * - R3
+     - A nonzero offset breaks the slot-to-carrier order when slots are counted
+       by arrival; an offset written mid-symbol shifts every later symbol.
+     - serious
+     - The input stage computes the slot from bin and offset; gain changes at a
+       symbol start, offset at a PRS start; the edge rule uses segments.
+     - bench runs ``frame`` at offsets -4, 0, +4, and ``regs`` (mid-symbol
+       writes)
+   * - R4
+     - Odd data symbols lie on the diagonals, on an axis slicer's boundaries.
+     - serious
+     - Parity from the PRS; the loop adds an eighth turn on odd symbols and the
+       update undoes it with 181/256.
+     - bench ``frame`` runs: no LLR sign error on a clean channel, and a rotated
+       channel
+   * - R5
+     - Beats of (I, Q) pairs are not the standard's stream order (EN 300 401
+       clause 14.5).
+     - serious
+     - Write-side deinterleaving by the generated table, four positions a word,
+       two reads a beat.
+     - bench reference order from the model; ``FIGURE symbol_cycles``
+   * - R6
+     - A stalled sink had no defined outcome.
+     - serious
+     - A symbol without a free bank is dropped whole, with a sticky flag, a count
+       and a gap in ``sb_sym_count``.
+     - bench run ``sink_stall``
+   * - R7
+     - A reset of one domain alone corrupts the FIFO pointers.
+     - serious
+     - Either reset clears both pointers; bins are dropped in reset; clk_dsp waits
+       for a symbol start.
+     - bench runs ``reset_fft``, ``reset_dsp``
+   * - R8
+     - The capture window was shorter than the controllers' pulse latency, and a
+       mux on ``scan_en`` could switch mid-pulse.
+     - serious
+     - Mux select and gate enable from the controller's state, gate shut while
+       switching; protocol limits in the specification.
+     - clock-controller simulation at the shortest limits
+   * - R9
+     - The clk_dsp trunk detoured around the middle SRAM row, about 2.3 mm.
+     - serious
+     - A channel of at least 200 um in the middle row over the clock roots.
+     - floorplan check; first clock-tree run's insertion report
+   * - R10
+     - A 16 x 16 product and its sum do not fit one stage at the slow corner.
+     - serious
+     - A product and its sum always take separate stages.
+     - placed timing at the slow corner (runs/)
+   * - R11
+     - The first data symbol's reference came from a stale estimate.
+     - minor
+     - The PRS writes the reference phase weighted by the fresh channel state.
+     - bench ``frame`` runs after random memory contents
+   * - R12
+     - Shift skew was unbudgeted across three trees, and the scan path missed a
+       gate.
+     - minor
+     - The same mux and gate pair at every root; one window of +-0.25 ns.
+     - project clock report in shift mode (not built yet)
+   * - R13
+     - The clk_cfg to clk_fft held-register crossing had no acknowledge.
+     - minor
+     - An acknowledge toggle holds the next write.
+     - bench run ``regs`` (back-to-back writes)
+   * - R14
+     - ``rst_cfg_n`` alone could strand an AXI response.
+     - minor
+     - ``rst_cfg_n`` is the interconnect's reset, never asserted with a transfer
+       outstanding.
+     - specification; reset runs keep to it
+   * - R15
+     - ``SMOOTH_TAPS`` moves the write-back latency.
+     - minor
+     - Padding keeps ``L mod 3 != 0`` for 3, 5 and 7 taps.
+     - bank assertion at 3, 5 and 7 taps
+   * - R16
+     - The core band was denser than the outline.
+     - minor
+     - The middle row's height comes from the trial area per unit; the floorplan
+       check holds each band's density.
+     - floorplan check in CI
+   * - S1
+     - The plan's slot ``k + 1535`` for negative carriers gives carriers 768 and
+       -768 the same slot 767 and leaves slot 1535 unused, so two carriers share
+       an estimate and two consecutive arrivals fall in one bank.
+     - serious
+     - ``slot = k + 1536`` for ``k = -768..-1``; the model checks that the map is
+       one-to-one onto 0..1535.
+     - model self-test; bank assertion; ``frame`` runs
+   * - S2
+     - A readout enabled by "bank full and ``sb_ready``" never raises
+       ``sb_valid`` for a sink that waits for valid before ready, and the output
+       hangs.
+     - serious
+     - The first beat is fetched as soon as a bank is full; later beats when the
+       output register is empty or being accepted.
+     - bench run ``sink_stall`` with a ready-after-valid sink
+   * - S3
+     - A reset of one domain alone cleared the other domain's FIFO pointer
+       asynchronously while its datapath ran, so the empty flag, advance, the
+       clock gates and SRAM enables could glitch.
+     - serious
+     - The other domain's reset arrives through a two-stage synchronizer; that
+       side stops transfers and clears its pointer on a clock edge. The minimum
+       reset length covers it.
+     - bench runs ``reset_fft`` and ``reset_dsp``, swept over a FIFO transfer
