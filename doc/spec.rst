@@ -238,24 +238,31 @@ of 1/65536 turns, cleared at each data symbol's start.
 
 *Parity.* The PRS has parity 0 and each data symbol after it toggles the
 parity, so the first data symbol has parity 1. Points of odd-parity symbols lie
-on the diagonals, and the loop adds 8192 (an eighth of a turn) to its phase on
-those symbols, so decisions are always made on the axes.
+on the diagonals. The loop turns the slicer's input by a further eighth of a
+turn on those symbols, so decisions are always made on the axes. The eighth turn
+applies to the decision alone: the rotated symbol ``R`` that goes to the
+demapper and to the previous-symbol memory keeps the diagonal, since the
+differential demapper compares absolute phases of consecutive symbols.
 
 For the ``n``-th carrier of the symbol in arrival order (``n = 0, 1, ...``):
 
-1. ``phi = (theta_n + 8192 * parity) mod 65536``, index ``i = floor(phi / 256)``.
+1. Index ``i = floor(theta_n / 256)``.
 2. ``c = floor(511 cos(2 pi i / 256) + 0.5)``, ``s = floor(511 sin(2 pi i / 256) + 0.5)``.
 3. Rotated symbol ``R``: ``R_I = sat_16(floor((Z_I c + Z_Q s) / 512))``,
    ``R_Q = sat_16(floor((Z_Q c - Z_I s) / 512))``.
-4. Decision ``q`` (0: +1, 1: +j, 2: -1, 3: -j): if ``|R_I| >= |R_Q|``, ``q = 0``
-   when ``R_I >= 0`` else 2; otherwise ``q = 1`` when ``R_Q >= 0`` else 3.
-5. Error ``e = Im(R conj(d_q))``: ``R_Q``, ``-R_I``, ``-R_Q``, ``R_I`` for
+4. Slicer input ``G`` (17-bit): ``G = R`` with parity 0. With parity 1,
+   ``G_I = R_I + R_Q`` and ``G_Q = R_Q - R_I``, which is ``R`` turned back by an
+   eighth of a turn and scaled by sqrt(2).
+5. Decision ``q`` (0: +1, 1: +j, 2: -1, 3: -j): if ``|G_I| >= |G_Q|``, ``q = 0``
+   when ``G_I >= 0`` else 2; otherwise ``q = 1`` when ``G_Q >= 0`` else 3.
+6. Error ``e = Im(G conj(d_q))``: ``G_Q``, ``-G_I``, ``-G_Q``, ``G_I`` for
    ``q = 0..3``.
-6. ``theta`` gains +128 when ``e > 0`` and -128 when ``e < 0``, modulo 65536.
+7. ``theta`` gains +128 when ``e > 0`` and -128 when ``e < 0``, modulo 65536.
 
-The loop closes in exactly five advances: ``theta_n = 0`` for ``n < 5``, and
-``theta_n`` holds the steps of carriers ``0..n-5``. For the PRS, ``R = Z`` and
-there is no decision.
+The decided point in the received frame is ``j^q`` with parity 0 and
+``j^q e^(j pi/4)`` with parity 1. The loop closes in exactly five advances:
+``theta_n = 0`` for ``n < 5``, and ``theta_n`` holds the steps of carriers
+``0..n-5``. For the PRS, ``R = Z`` and there is no decision.
 
 Channel estimator
 ~~~~~~~~~~~~~~~~~
