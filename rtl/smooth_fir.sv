@@ -1,0 +1,175 @@
+// Symmetric smoothing filter across carriers in distributed arithmetic with partitioned tables.
+module smooth_fir #(
+    parameter int SMOOTH_TAPS = 5
+) (
+    input  logic               clk,
+    input  logic               joined,    // sample continues the segment of the one an advance earlier
+    input  logic signed [11:0] sample,
+    output logic signed [11:0] smoothed   // SMOOTH_TAPS / 2 + 3 advances after sample
+);
+
+  localparam int HALF = (SMOOTH_TAPS - 1) / 2;
+  localparam int PARTITIONS = (HALF + 2) / 2;
+  localparam int INPUTS = 2 * PARTITIONS;
+  localparam int PLANES = 13;
+
+  function automatic int coefficient(input int offset);
+    int value;
+    value = 0;
+    if (SMOOTH_TAPS == 3) begin
+      case (offset)
+        0: value = 32;
+        1: value = 16;
+        default: value = 0;
+      endcase
+    end else if (SMOOTH_TAPS == 5) begin
+      case (offset)
+        0: value = 20;
+        1: value = 16;
+        2: value = 6;
+        default: value = 0;
+      endcase
+    end else begin
+      case (offset)
+        0: value = 18;
+        1: value = 14;
+        2: value = 7;
+        3: value = 2;
+        default: value = 0;
+      endcase
+    end
+    return value;
+  endfunction
+
+  // Sum of the coefficients of one partition selected by one bit plane
+  function automatic logic [5:0] partition_sum(input int partition, input logic [1:0] address);
+    int sum;
+    sum = 0;
+    if (address[0]) begin
+      sum = sum + coefficient(2 * partition);
+    end
+    if (address[1]) begin
+      sum = sum + coefficient(2 * partition + 1);
+    end
+    return sum[5:0];
+  endfunction
+
+  // SAMPLE WINDOW
+  logic signed [11:0] delayed [1:2 * HALF];
+  logic               delayed_joined [1:2 * HALF - 1];
+  logic signed [11:0] window [2 * HALF + 1];
+  logic               window_joined [2 * HALF];
+
+  always_ff @(posedge clk) begin
+    delayed[1] <= sample;
+    for (int position = 2; position <= 2 * HALF; position++) begin
+      delayed[position] <= delayed[position - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delayed_joined[1] <= joined;
+    for (int position = 2; position < 2 * HALF; position++) begin
+      delayed_joined[position] <= delayed_joined[position - 1];
+    end
+  end
+
+  always_comb begin
+    window[0] = sample;
+    window_joined[0] = joined;
+    for (int position = 1; position <= 2 * HALF; position++) begin
+      window[position] = delayed[position];
+    end
+    for (int position = 1; position < 2 * HALF; position++) begin
+      window_joined[position] = delayed_joined[position];
+    end
+  end
+
+  // SEGMENT CLAMP AND PRE-ADD
+  logic signed [11:0] later [HALF + 1];
+  logic signed [11:0] earlier [HALF + 1];
+  logic               later_inside [HALF + 1];
+  logic               earlier_inside [HALF + 1];
+  logic signed [12:0] pre_added [HALF + 1];
+
+  always_comb begin
+    later[0] = window[HALF];
+    earlier[0] = window[HALF];
+    later_inside[0] = 1'b1;
+    earlier_inside[0] = 1'b1;
+    for (int offset = 1; offset <= HALF; offset++) begin
+      later_inside[offset] = later_inside[offset - 1] && window_joined[HALF - offset];
+      earlier_inside[offset] = earlier_inside[offset - 1] && window_joined[HALF + offset - 1];
+      later[offset] = later_inside[offset] ? window[HALF - offset] : later[offset - 1];
+      earlier[offset] = earlier_inside[offset] ? window[HALF + offset] : earlier[offset - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pre_added[0] <= 13'(window[HALF]);
+    for (int offset = 1; offset <= HALF; offset++) begin
+      pre_added[offset] <= 13'(later[offset]) + 13'(earlier[offset]);
+    end
+  end
+
+  // BIT PLANE TABLES
+  // Planes 0 to 5 and 6 to 11 are summed in two groups, and the sign plane is kept apart.
+  logic [12:0] table_input [INPUTS];
+  logic [5:0]  plane_sum [PLANES];
+  logic [11:0] low_planes;
+  logic [11:0] high_planes;
+  logic [5:0]  sign_plane;
+
+  always_comb begin
+    for (int index = 0; index < INPUTS; index++) begin
+      table_input[index] = '0;
+    end
+    for (int index = 0; index <= HALF; index++) begin
+      table_input[index] = pre_added[index];
+    end
+  end
+
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      plane_sum[plane] = '0;
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        plane_sum[plane] = plane_sum[plane] + partition_sum(
+            partition,
+            {table_input[2 * partition + 1][plane], table_input[2 * partition][plane]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_planes <= {6'd0, plane_sum[0]}
+        + {5'd0, plane_sum[1], 1'b0}
+        + {4'd0, plane_sum[2], 2'd0}
+        + {3'd0, plane_sum[3], 3'd0}
+        + {2'd0, plane_sum[4], 4'd0}
+        + {1'd0, plane_sum[5], 5'd0};
+    high_planes <= {6'd0, plane_sum[6]}
+        + {5'd0, plane_sum[7], 1'b0}
+        + {4'd0, plane_sum[8], 2'd0}
+        + {3'd0, plane_sum[9], 3'd0}
+        + {2'd0, plane_sum[10], 4'd0}
+        + {1'd0, plane_sum[11], 5'd0};
+    sign_plane <= plane_sum[12];
+  end
+
+  legal_taps: assert property (@(posedge clk) (SMOOTH_TAPS == 3) || (SMOOTH_TAPS == 5) || (SMOOTH_TAPS == 7));
+
+  // SHIFT-ADD AND ROUNDING
+  logic signed [19:0] total;
+
+  always_comb begin
+    total = 20'sd32
+        + signed'({8'd0, low_planes})
+        + signed'({2'd0, high_planes, 6'd0})
+        - signed'({2'd0, sign_plane, 12'd0});
+  end
+
+  always_ff @(posedge clk) begin
+    smoothed <= 12'(total >>> 6);
+  end
+
+endmodule
