@@ -183,10 +183,14 @@ module dsp_core #(
 
   // DATAPATH CLOCK
   logic datapath_clock;
+  logic datapath_enable;
+
+  // The gate stays open in reset, so that the stage flags on the gated clock see clock edges then.
+  assign datapath_enable = advance || !reset_n;
 
   clock_gate u_datapath_gate (
       .clk        (clk),
-      .enable     (advance),
+      .enable     (datapath_enable),
       .test_enable(scan_en),
       .gated_clk  (datapath_clock)
   );
