@@ -311,16 +311,24 @@ module out_stage (
     end
   end
 
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sb_sym_start <= 1'b0;
+    end else if (head_free && spare_valid) begin
+      sb_sym_start <= spare_start;
+    end else if (head_free && arrive) begin
+      sb_sym_start <= landed_start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_free && spare_valid) begin
       sb_data <= spare_data;
-      sb_sym_start <= spare_start;
       sb_sym_count <= spare_count;
       head_bank <= spare_bank;
       head_final <= spare_final;
     end else if (head_free && arrive) begin
       sb_data <= arrive_data;
-      sb_sym_start <= landed_start;
       sb_sym_count <= bank_count[landed_bank];
       head_bank <= landed_bank;
       head_final <= landed_final;
