@@ -1,0 +1,1098 @@
+`timescale 1ns / 1ps
+
+`ifndef DAB_SMOOTH_TAPS
+`define DAB_SMOOTH_TAPS 5
+`endif
+
+module dab_demod_tb;
+
+  localparam int BINS = 2048;
+  localparam int BEATS = 384;
+  localparam int SYMBOL_WORDS = BEATS + 1;      // descriptor (weight shift, sign check, stimulus), then the beats
+  localparam int STIMULUS_SYMBOLS = 6;          // PRS, then five data symbols
+  localparam int MAX_EXPECTED = 8;
+  localparam realtime FFT_PERIOD = 10.17253;
+  localparam int NULL_SYMBOL = -1;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] GAIN_ADDRESS = 12'h004;
+  localparam logic [11:0] OFFSET_ADDRESS = 12'h008;
+  localparam logic [11:0] LLRSCALE_ADDRESS = 12'h00C;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h010;
+  localparam logic [11:0] DROPS_ADDRESS = 12'h014;
+  localparam logic [11:0] DOPPLER_ADDRESS = 12'h018;
+  localparam logic [11:0] SYMCOUNT_ADDRESS = 12'h01C;
+  localparam logic [11:0] PRSPEAK_ADDRESS = 12'h020;
+  localparam logic [11:0] PRSCORR_ADDRESS = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h4441_4231;
+
+  typedef enum int {SINK_ALWAYS, SINK_RANDOM, SINK_STALL, SINK_LAZY} sink_mode_t;
+
+  // PORTS
+
+  logic        clk_fft = 1'b0;
+  logic        clk_dsp = 1'b0;
+  logic        clk_cfg = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic        rst_fft_n = 1'b1;
+  logic        rst_dsp_n = 1'b1;
+  logic        rst_cfg_n = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  logic [7:0]  scan_out;
+  logic [47:0] fft_data = 48'd0;
+  logic [10:0] fft_bin = 11'd0;
+  logic        fft_sym_start = 1'b0;
+  logic [1:0]  fft_sym_type = 2'd0;
+  logic        fft_valid = 1'b0;
+  logic [31:0] sb_data;
+  logic        sb_valid;
+  logic        sb_ready = 1'b0;
+  logic        sb_sym_start;
+  logic [7:0]  sb_sym_count;
+  logic [11:0] s_axi_awaddr = 12'd0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = 32'd0;
+  logic [3:0]  s_axi_wstrb = 4'd0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = 12'd0;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+
+  dab_demod dut (.*);
+
+  // RUN STATE
+
+  string       test = "frame";
+  int          offset = 0;
+  int          errors = 0;
+  realtime     dsp_half = 8.33333 / 2.0;
+  int          taps = `DAB_SMOOTH_TAPS;
+
+  logic [49:0] stimulus [STIMULUS_SYMBOLS * BINS];
+  logic [7:0]  bits [(STIMULUS_SYMBOLS - 1) * BEATS];
+  logic [31:0] expected [MAX_EXPECTED * SYMBOL_WORDS];
+  logic [31:0] correlation [20];
+
+  task automatic fail(input string message);
+    errors++;
+    $display("[%0t] ERROR %s", $time, message);
+    $error("%s", message);
+  endtask
+
+  function automatic string case_file(input string name, input string kind);
+    return $sformatf("tests/cases/%s_%s.hex", name, kind);
+  endfunction
+
+  task automatic load_case(input string channel, input string name);
+    $readmemh(case_file(channel, "bins"), stimulus);
+    $readmemh(case_file(channel, "bits"), bits);
+    $readmemh(case_file(name, $sformatf("taps%0d", taps)), expected);
+    $readmemh(case_file(name, "prs"), correlation);
+  endtask
+
+  // CLOCKS
+
+  // clk_cfg toggles in the same step as clk_dsp so that both domains see one edge
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      dsp_half = period / 2.0;
+    forever begin
+      #(dsp_half);
+      clk_dsp = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(dsp_half);
+      clk_dsp = 1'b0;
+    end
+  end
+
+  initial begin
+    #(3.1);
+    forever #(FFT_PERIOD / 2.0) clk_fft = ~clk_fft;
+  end
+
+  initial forever #(20.0) scan_clk = ~scan_clk;
+
+  longint fft_cycle = 0;
+
+  always @(posedge clk_fft)
+    fft_cycle++;
+
+  task automatic await_fft_cycle(input longint cycle);
+    while (fft_cycle < cycle)
+      @(posedge clk_fft);
+  endtask
+
+  // FFT SOURCE
+
+  bit random_framing = 1'b0;   // idle cycles and bins other than bin 0 carry random framing
+
+  task automatic drive_bin(input logic valid, input logic [10:0] number, input logic start,
+                           input logic [1:0] kind, input logic [47:0] data);
+    @(posedge clk_fft);
+    #1;
+    fft_valid = valid;
+    fft_bin = number;
+    fft_sym_start = start;
+    fft_sym_type = kind;
+    fft_data = data;
+  endtask
+
+  task automatic fft_idle(input int cycles);
+    repeat (cycles) begin
+      if (random_framing)
+        drive_bin(1'b0, 11'($urandom), 1'($urandom), 2'($urandom), {$urandom, $urandom});
+      else
+        drive_bin(1'b0, 11'd0, 1'b0, 2'd0, 48'd0);
+    end
+  endtask
+
+  function automatic logic [47:0] null_bin();
+    logic [47:0] word;
+    for (int part = 0; part < 4; part++)
+      word[12 * part +: 12] = 12'($signed($urandom_range(0, 8)) - 4);
+    return word;
+  endfunction
+
+  // One symbol of 2,048 bins from stimulus symbol index, received at integer offset shift.
+  // kind 0 takes the type from the stimulus, gap_percent leaves random idle cycles between bins.
+  task automatic send_symbol(input int index, input int shift, input int gap_percent = 0, input logic [1:0] kind = 2'd0);
+    logic [49:0] word;
+    logic [1:0]  symbol_type;
+    for (int number = 0; number < BINS; number++) begin
+      while (gap_percent > 0 && $urandom_range(99) < gap_percent)
+        fft_idle(1);
+      if (index == NULL_SYMBOL)
+        word = {2'd0, null_bin()};
+      else
+        word = stimulus[index * BINS + ((number - shift) & (BINS - 1))];
+      symbol_type = kind != 2'd0 ? kind : word[49:48];
+      if (number != 0 && random_framing)
+        symbol_type = 2'($urandom);
+      drive_bin(1'b1, 11'(number), number == 0, symbol_type, word[47:0]);
+    end
+  endtask
+
+  task automatic send_null();
+    send_symbol(NULL_SYMBOL, 0);
+  endtask
+
+  // SOFT-BIT SINK AND MONITOR
+
+  sink_mode_t  sink_mode = SINK_ALWAYS;
+  longint      dsp_cycle = 0;
+  bit          checking = 1'b0;
+  bit          beats_forbidden = 1'b0;
+  int          expected_base = 0;
+  int          expected_total = 0;
+  bit [MAX_EXPECTED-1:0] expected_mask = '0;
+  bit [MAX_EXPECTED-1:0] delivered = '0;
+  int          symbols_seen = 0;
+  longint      first_beat_cycle [$];
+
+  int          beat_index = BEATS;   // BEATS: no symbol in progress
+  int          symbol_slot = -1;     // expected symbol being received, -1 for none
+  logic [7:0]  symbol_count = 8'd0;
+  int          beat_mismatches = 0;
+  int          sign_errors = 0;
+  bit          stalled = 1'b0;
+  logic [31:0] held_data = 32'd0;
+  logic        held_start = 1'b0;
+  logic [7:0]  held_count = 8'd0;
+
+  function automatic int llr_sign_errors(input logic [31:0] beat, input logic [7:0] sent);
+    int count = 0;
+    logic signed [3:0] llr;
+    for (int lane = 0; lane < 8; lane++) begin
+      llr = beat[4 * lane +: 4];
+      if ((!sent[lane] && llr < 0) || (sent[lane] && llr > 0))
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic end_of_symbol();
+    if (symbol_slot < 0)
+      return;
+    if (beat_mismatches != 0)
+      fail($sformatf("symbol count %0d: %0d of %0d beats differ from the model", symbol_count, beat_mismatches, BEATS));
+    if (expected[symbol_slot * SYMBOL_WORDS][8]) begin
+      $display("[%0t] symbol count %0d: %0d LLR sign errors against the transmitted bits", $time, symbol_count, sign_errors);
+      if (sign_errors != 0)
+        fail($sformatf("symbol count %0d: %0d LLR sign errors on a clean channel", symbol_count, sign_errors));
+    end
+    delivered[symbol_slot] = 1'b1;
+    symbol_slot = -1;
+  endtask
+
+  task automatic take_beat();
+    int slot;
+    int stimulus_index;
+    logic [31:0] want;
+    if (beats_forbidden)
+      fail("a beat is offered before any symbol could complete");
+    if (sb_sym_start) begin
+      if (beat_index != BEATS)
+        fail($sformatf("symbol count %0d ended after %0d beats", symbol_count, beat_index));
+      beat_index = 0;
+      symbol_count = sb_sym_count;
+      symbols_seen++;
+      first_beat_cycle.push_back(dsp_cycle);
+      beat_mismatches = 0;
+      sign_errors = 0;
+      symbol_slot = -1;
+      if (checking) begin
+        slot = int'(8'(sb_sym_count - 8'(expected_base)));
+        if (slot >= expected_total || !expected_mask[slot])
+          fail($sformatf("symbol count %0d is not expected (base %0d)", sb_sym_count, expected_base));
+        else if (delivered[slot])
+          fail($sformatf("symbol count %0d is delivered twice", sb_sym_count));
+        else
+          symbol_slot = slot;
+      end
+    end else begin
+      if (beat_index >= BEATS) begin
+        fail("beat without sb_sym_start at the start of a symbol");
+        return;
+      end
+      if (sb_sym_count != symbol_count)
+        fail($sformatf("sb_sym_count changed within a symbol: %0d then %0d", symbol_count, sb_sym_count));
+    end
+
+    if (symbol_slot >= 0) begin
+      want = expected[symbol_slot * SYMBOL_WORDS + 1 + beat_index];
+      if (sb_data !== want) begin
+        beat_mismatches++;
+        if (beat_mismatches <= 3)
+          $display("[%0t] symbol count %0d beat %0d: got %08h, model %08h", $time, symbol_count, beat_index, sb_data, want);
+      end
+      stimulus_index = int'(expected[symbol_slot * SYMBOL_WORDS][7:0]);
+      if (stimulus_index >= 1)
+        sign_errors += llr_sign_errors(sb_data, bits[(stimulus_index - 1) * BEATS + beat_index]);
+    end
+    beat_index++;
+    if (beat_index == BEATS)
+      end_of_symbol();
+  endtask
+
+  task automatic forget_symbol();
+    beat_index = BEATS;
+    symbol_slot = -1;
+    stalled = 1'b0;
+  endtask
+
+  int reset_edges = 0;
+  bit judging = 1'b0;    // outputs are judged from the first reset on
+
+  initial begin
+    forever begin
+      @(posedge clk_dsp);
+      dsp_cycle++;
+      reset_edges = rst_dsp_n ? 0 : reset_edges + 1;
+      if (!judging) begin
+        forget_symbol();
+      end else if (!rst_dsp_n) begin
+        if (sb_valid && reset_edges > 1)
+          fail("sb_valid high while rst_dsp_n is low");
+        forget_symbol();
+      end else begin
+        if (stalled && (!sb_valid || sb_data !== held_data || sb_sym_start !== held_start || sb_sym_count !== held_count))
+          fail("sb_* changed while sb_valid was high and sb_ready low");
+        if (sb_valid && sb_ready)
+          take_beat();
+        stalled = sb_valid && !sb_ready;
+        held_data = sb_data;
+        held_start = sb_sym_start;
+        held_count = sb_sym_count;
+      end
+      #1;
+      case (sink_mode)
+        SINK_ALWAYS: sb_ready = 1'b1;
+        SINK_RANDOM: sb_ready = $urandom_range(99) < 70;
+        SINK_STALL: sb_ready = 1'b0;
+        SINK_LAZY: sb_ready = sb_valid && !sb_ready;
+      endcase
+    end
+  end
+
+  task automatic expect_symbols(input int base, input int total, input bit [MAX_EXPECTED-1:0] mask);
+    expected_base = base;
+    expected_total = total;
+    expected_mask = mask;
+    delivered = '0;
+    checking = 1'b1;
+  endtask
+
+  // Waits until every expected symbol has been delivered, or cycles of clk_dsp have passed.
+  task automatic await_symbols(input int cycles);
+    int waited = 0;
+    while (delivered != expected_mask && waited < cycles) begin
+      @(posedge clk_dsp);
+      waited++;
+    end
+    if (delivered != expected_mask)
+      fail($sformatf("symbols delivered %b, expected %b (base %0d)", delivered, expected_mask, expected_base));
+    checking = 1'b0;
+  endtask
+
+  // AXI4-LITE MASTER
+
+  int write_latency = -1;  // edges from valid to acceptance, as first seen
+  int read_latency = -1;
+
+  task automatic await_response_write(input int bready_delay);
+    for (int edge_count = 0; ; edge_count++) begin
+      @(posedge clk_cfg);
+      if (!s_axi_bvalid) begin
+        fail("BVALID not high in the cycle after the write was accepted, or dropped before BREADY");
+        return;
+      end
+      if (s_axi_awready)
+        fail("AWREADY high while BVALID is high");
+      if (s_axi_bready) begin
+        if (s_axi_bresp != 2'b00)
+          fail($sformatf("BRESP %0d", s_axi_bresp));
+        #1;
+        s_axi_bready = 1'b0;
+        return;
+      end
+      #1;
+      s_axi_bready = edge_count + 1 >= bready_delay;
+    end
+  endtask
+
+  task automatic await_response_read(input int rready_delay, output logic [31:0] data);
+    for (int edge_count = 0; ; edge_count++) begin
+      @(posedge clk_cfg);
+      if (!s_axi_rvalid) begin
+        fail("RVALID not high in the cycle after the read was accepted, or dropped before RREADY");
+        data = 32'hDEAD_BEEF;
+        return;
+      end
+      if (s_axi_arready)
+        fail("ARREADY high while RVALID is high");
+      if (s_axi_rready) begin
+        if (s_axi_rresp != 2'b00)
+          fail($sformatf("RRESP %0d", s_axi_rresp));
+        data = s_axi_rdata;
+        #1;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      #1;
+      s_axi_rready = edge_count + 1 >= rready_delay;
+    end
+  endtask
+
+  task automatic present_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+  endtask
+
+  task automatic present_read(input logic [11:0] address);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+  endtask
+
+  task automatic await_write_accept(output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk_cfg);
+      edges++;
+      if (s_axi_awready !== s_axi_wready)
+        fail("AWREADY and WREADY differ");
+      if (edges > 400) begin
+        fail("write not accepted");
+        break;
+      end
+    end while (!(s_axi_awready && s_axi_wready));
+    #1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic await_read_accept(output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk_cfg);
+      edges++;
+      if (edges > 400) begin
+        fail("read not accepted");
+        break;
+      end
+    end while (!s_axi_arready);
+    #1;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    int edges;
+    @(posedge clk_cfg);
+    #1;
+    present_write(address, data, strobe);
+    await_write_accept(edges);
+    if (write_latency < 0)
+      write_latency = edges;
+    await_response_write($urandom_range(0, 2));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    int edges;
+    @(posedge clk_cfg);
+    #1;
+    present_read(address);
+    await_read_accept(edges);
+    if (read_latency < 0)
+      read_latency = edges;
+    await_response_read($urandom_range(0, 2), data);
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] want, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, want, mask));
+  endtask
+
+  task automatic check_correlator(input int prs);
+    logic [31:0] data;
+    check_register(PRSPEAK_ADDRESS, correlation[prs * 10 + 9], 32'h0000_000F);
+    for (int m = 0; m < 9; m++)
+      check_register(PRSCORR_ADDRESS + 12'(4 * m), correlation[prs * 10 + m], 32'h1FFF_FFFF);
+    read_register(STATUS_ADDRESS, data);
+    if (!data[4])
+      fail("STATUS.PRS_VALID low after a PRS");
+  endtask
+
+  // RESETS
+
+  task automatic hold_reset_cycles(input int cfg_cycles);
+    #(cfg_cycles * 4.0 * dsp_half);
+  endtask
+
+  // The resets fall just after time zero, as at power-up, before any clock edge
+  task automatic start_reset();
+    #(0.5);
+    judging = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    start_reset();
+    rst_fft_n = 1'b0;
+    rst_dsp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    repeat (20) @(posedge clk_cfg);
+    #(dsp_half / 2.0);
+    rst_fft_n = 1'b1;
+    rst_dsp_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    repeat (10) @(posedge clk_cfg);
+  endtask
+
+  task automatic pulse_reset(input string which, input int cfg_cycles = 8);
+    case (which)
+      "fft": rst_fft_n = 1'b0;
+      "dsp": rst_dsp_n = 1'b0;
+      default: rst_cfg_n = 1'b0;
+    endcase
+    hold_reset_cycles(cfg_cycles);
+    case (which)
+      "fft": rst_fft_n = 1'b1;
+      "dsp": rst_dsp_n = 1'b1;
+      default: rst_cfg_n = 1'b1;
+    endcase
+  endtask
+
+  // Asserts one reset at a sweep of phases after a clk_fft edge, so that it meets every
+  // cycle of a FIFO word's transfer: the write, both pointer synchronizer stages and the read.
+  task automatic reset_sweep(input string which, input int phases);
+    for (int phase = 0; phase < phases; phase++) begin
+      @(posedge clk_fft);
+      #(0.4 + 2.6 * phase);
+      pulse_reset(which);
+      repeat (30 + 7 * phase) @(posedge clk_fft);
+    end
+  endtask
+
+  // Presents a read of ID and a write of LLRSCALE right at the release of rst_cfg_n and checks
+  // that neither is accepted during the two cycles of the synchronized release.
+  task automatic access_at_cfg_release(input logic [31:0] llr_scale);
+    int write_edges;
+    int read_edges;
+    logic [31:0] data;
+    @(posedge clk_cfg);
+    #(dsp_half);
+    rst_cfg_n = 1'b0;
+    hold_reset_cycles(8);
+    if (s_axi_bvalid || s_axi_rvalid || s_axi_awready || s_axi_arready || s_axi_wready)
+      fail("AXI handshake output high while rst_cfg_n is low");
+    rst_cfg_n = 1'b1;
+    present_write(LLRSCALE_ADDRESS, llr_scale, 4'hF);
+    present_read(ID_ADDRESS);
+    fork
+      begin
+        await_write_accept(write_edges);
+        await_response_write(0);
+      end
+      begin
+        await_read_accept(read_edges);
+        await_response_read(0, data);
+      end
+    join
+    if (write_edges != 2 + write_latency)
+      fail($sformatf("write after rst_cfg_n accepted at edge %0d, expected %0d", write_edges, 2 + write_latency));
+    if (read_edges != 2 + read_latency)
+      fail($sformatf("read after rst_cfg_n accepted at edge %0d, expected %0d", read_edges, 2 + read_latency));
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads %08h after rst_cfg_n", data));
+  endtask
+
+  // RUNS
+
+  task automatic frame_run();
+    string name;
+    string channel;
+    logic [31:0] data;
+    case (offset)
+      0: name = "clean_m0";
+      -4: name = "clean_minus4";
+      default: name = "drift_plus4";
+    endcase
+    channel = offset == 4 ? "drift" : "clean";
+    load_case(channel, name);
+    power_on_reset();
+    check_register(STATUS_ADDRESS, 32'd0);
+    if (offset != 0)
+      write_register(OFFSET_ADDRESS, 32'(offset & 4'hF));
+    check_register(OFFSET_ADDRESS, 32'(offset & 4'hF), 32'h0000_000F);
+    sink_mode = SINK_RANDOM;
+    random_framing = offset == -4;
+    expect_symbols(0, 5, 5'b11111);
+    send_null();
+    send_symbol(0, offset, offset == -4 ? 15 : 0);
+    for (int index = 1; index <= 5; index++)
+      send_symbol(index, offset, offset == -4 ? 15 : 0);
+    fft_idle(20);
+    await_symbols(6000);
+    check_correlator(0);
+    check_register(SYMCOUNT_ADDRESS, 32'd4, 32'h0000_00FF);
+    check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
+    read_register(STATUS_ADDRESS, data);
+    if (data[2:0] !== 3'b100)
+      fail($sformatf("STATUS %08h after a clean frame, expected LOCKED without overflow or overrun", data));
+    check_register(DOPPLER_ADDRESS, 32'(expected[4 * SYMBOL_WORDS][18:16]), 32'h0000_0007);
+  endtask
+
+  task automatic workload_run();
+    longint longest = 0;
+    load_case("clean", "clean_m0");
+    power_on_reset();
+    sink_mode = SINK_ALWAYS;
+    expect_symbols(0, 5, 5'b11111);
+    for (int index = 0; index <= 5; index++)
+      send_symbol(index, 0);
+    fft_idle(20);
+    await_symbols(6000);
+    for (int i = 1; i < first_beat_cycle.size(); i++)
+      if (first_beat_cycle[i] - first_beat_cycle[i - 1] > longest)
+        longest = first_beat_cycle[i] - first_beat_cycle[i - 1];
+    if (first_beat_cycle.size() != 5)
+      fail($sformatf("%0d first beats seen, expected 5", first_beat_cycle.size()));
+    $display("FIGURE symbol_cycles %0d", longest);
+  endtask
+
+  task automatic reset_fft_run();
+    logic [31:0] data;
+    load_case("clean", "clean_m0");
+    power_on_reset();
+    sink_mode = SINK_RANDOM;
+    expect_symbols(0, 1, 1'b1);
+    send_symbol(0, 0);
+    send_symbol(1, 0);
+    fft_idle(10);
+    await_symbols(3000);
+
+    fork
+      begin
+        for (int index = 2; index <= 4; index++)
+          send_symbol(index, 0);
+        fft_idle(10);
+      end
+      begin
+        repeat (300) @(posedge clk_fft);
+        reset_sweep("fft", 16);
+      end
+    join
+    repeat (1000) @(posedge clk_dsp);
+
+    // final reset with no traffic, then bin 0 of a PRS in the first cycle after the release:
+    // the release edge is 3 ns after a clk_fft edge, the synchronizer takes the next two edges
+    // and bin 0 is sampled at the third
+    read_register(STATUS_ADDRESS, data);
+    if (!data[2])
+      fail("STATUS.LOCKED low after a reset of clk_fft alone");
+    read_register(SYMCOUNT_ADDRESS, data);
+    expect_symbols(int'(data[7:0]) + 1, 3, 3'b111);
+    @(posedge clk_fft);
+    #(2.0);
+    pulse_reset("fft");
+    @(posedge clk_fft);
+    send_symbol(0, 0);
+    for (int index = 1; index <= 3; index++)
+      send_symbol(index, 0);
+    fft_idle(10);
+    await_symbols(6000);
+  endtask
+
+  task automatic reset_dsp_run();
+    logic [31:0] data;
+    load_case("clean", "clean_m0");
+    power_on_reset();
+    sink_mode = SINK_ALWAYS;
+    expect_symbols(0, 1, 1'b1);
+    send_symbol(0, 0);
+    send_symbol(1, 0);
+    fft_idle(10);
+    await_symbols(3000);
+
+    fork
+      begin
+        for (int index = 2; index <= 4; index++)
+          send_symbol(index, 0);
+        fft_idle(10);
+      end
+      begin
+        repeat (300) @(posedge clk_fft);
+        reset_sweep("dsp", 16);
+      end
+    join
+
+    // last reset with sb_ready high from its release: no beat until a symbol completes
+    pulse_reset("dsp");
+    beats_forbidden = 1'b1;
+    expect_symbols(0, 3, 3'b111);
+    read_register(STATUS_ADDRESS, data);
+    if (data[2] || data[1])
+      fail($sformatf("STATUS %08h after rst_dsp_n, expected LOCKED and SB_OVERRUN low", data));
+    check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
+    send_symbol(5, 0);
+    send_symbol(0, 0);
+    send_symbol(1, 0);
+    beats_forbidden = 1'b0;
+    for (int index = 2; index <= 3; index++)
+      send_symbol(index, 0);
+    fft_idle(10);
+    await_symbols(6000);
+    check_register(SYMCOUNT_ADDRESS, 32'd2, 32'h0000_00FF);
+  endtask
+
+  task automatic reset_cfg_run();
+    logic [31:0] data;
+    load_case("clean", "clean_m0");
+    power_on_reset();
+    sink_mode = SINK_RANDOM;
+    check_register(ID_ADDRESS, ID_VALUE);
+    write_register(LLRSCALE_ADDRESS, 32'd20);
+    fork
+      begin
+        for (int index = 0; index <= 2; index++)
+          send_symbol(index, 0);
+        fft_idle(10);
+      end
+      begin
+        repeat (2600) @(posedge clk_fft);
+        access_at_cfg_release(32'd24);
+        repeat (100) @(posedge clk_cfg);
+        @(posedge clk_cfg);
+        #(1.5);
+        pulse_reset("cfg");
+        repeat (5) @(posedge clk_cfg);
+      end
+    join
+    check_register(GAIN_ADDRESS, 32'h0000_4040, 32'h0000_FFFF);
+    check_register(OFFSET_ADDRESS, 32'd0, 32'h0000_000F);
+    check_register(LLRSCALE_ADDRESS, 32'h18, 32'h0000_001F);
+    read_register(STATUS_ADDRESS, data);
+    if (!data[2])
+      fail("STATUS.LOCKED low after a reset of clk_cfg alone");
+    repeat (1000) @(posedge clk_dsp);
+    read_register(SYMCOUNT_ADDRESS, data);
+    expect_symbols(int'(data[7:0]) + 1, 3, 3'b111);
+    for (int index = 0; index <= 3; index++)
+      send_symbol(index, 0);
+    fft_idle(10);
+    await_symbols(6000);
+  endtask
+
+  task automatic reset_all_run();
+    logic [31:0] data;
+    load_case("clean", "clean_m0");
+    start_reset();
+    rst_fft_n = 1'b0;
+    rst_dsp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    hold_reset_cycles(8);
+    rst_fft_n = 1'b1;
+    rst_dsp_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    repeat (4) @(posedge clk_cfg);
+    check_register(ID_ADDRESS, ID_VALUE);
+    check_register(STATUS_ADDRESS, 32'd0);
+    check_register(DROPS_ADDRESS, 32'd0);
+    sink_mode = SINK_RANDOM;
+    expect_symbols(0, 3, 3'b111);
+    for (int index = 0; index <= 3; index++)
+      send_symbol(index, 0);
+    fft_idle(10);
+    await_symbols(6000);
+    check_correlator(0);
+  endtask
+
+  task automatic sink_stall_run();
+    logic [31:0] data;
+    load_case("clean", "clean_m0");
+    power_on_reset();
+    sink_mode = SINK_STALL;
+    expect_symbols(0, 5, 5'b11011);
+    fork
+      begin
+        for (int index = 0; index <= 5; index++)
+          send_symbol(index, 0);
+        fft_idle(10);
+      end
+      begin
+        // stall until the third data symbol has found both banks full
+        repeat (3 * BINS + 600) @(posedge clk_fft);
+        sink_mode = SINK_RANDOM;
+        repeat (2 * BINS) @(posedge clk_fft);
+        sink_mode = SINK_LAZY;
+      end
+    join
+    await_symbols(6000);
+    read_register(STATUS_ADDRESS, data);
+    if (data[1:0] !== 2'b10)
+      fail($sformatf("STATUS %08h after a dropped symbol, expected SB_OVERRUN alone", data));
+    check_register(DROPS_ADDRESS, 32'd1, 32'h0000_FFFF);
+    check_register(SYMCOUNT_ADDRESS, 32'd4, 32'h0000_00FF);
+    write_register(STATUS_ADDRESS, 32'h0000_0001);
+    read_register(STATUS_ADDRESS, data);
+    if (!data[1])
+      fail("STATUS.SB_OVERRUN cleared by a write to bit 0");
+    write_register(STATUS_ADDRESS, 32'h0000_0002);
+    read_register(STATUS_ADDRESS, data);
+    if (data[1])
+      fail("STATUS.SB_OVERRUN not cleared by a write of 1");
+    write_register(DROPS_ADDRESS, 32'h0000_1234);
+    check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
+  endtask
+
+  task automatic isolated_run();
+    load_case("clean", "clean_m0");
+    power_on_reset();
+    sink_mode = SINK_RANDOM;
+    expect_symbols(0, 1, 1'b1);
+    send_null();
+    send_symbol(0, 0);
+    send_symbol(5, 0, 0, 2'd3);
+    send_symbol(1, 0);
+    fft_idle(1);
+    await_symbols(3000);
+    expect_symbols(0, 2, 2'b10);
+    send_symbol(2, 0);
+    fft_idle(1);
+    await_symbols(3000);
+    if (symbols_seen != 2)
+      fail($sformatf("%0d symbols delivered, expected 2", symbols_seen));
+  endtask
+
+  task automatic regs_reset_values();
+    check_register(ID_ADDRESS, ID_VALUE);
+    check_register(GAIN_ADDRESS, 32'h0000_4040);
+    check_register(OFFSET_ADDRESS, 32'd0);
+    check_register(LLRSCALE_ADDRESS, 32'h18);
+    check_register(STATUS_ADDRESS, 32'd0);
+    check_register(DROPS_ADDRESS, 32'd0);
+    check_register(DOPPLER_ADDRESS, 32'd2);
+    check_register(SYMCOUNT_ADDRESS, 32'd0);
+    check_register(PRSPEAK_ADDRESS, 32'd0);
+    for (int m = 0; m < 9; m++)
+      check_register(PRSCORR_ADDRESS + 12'(4 * m), 32'd0);
+  endtask
+
+  task automatic regs_access_rules();
+    logic [31:0] data;
+    int edges;
+
+    // unmapped and aliased addresses
+    logic [11:0] unmapped [6] = '{12'h024, 12'h03C, 12'h064, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i])
+      check_register(unmapped[i], 32'd0);
+    check_register(12'h003, ID_VALUE);
+    check_register(12'h00E, 32'h18);
+
+    // read-write fields and byte strobes
+    write_register(LLRSCALE_ADDRESS, 32'hFFFF_FFFF);
+    check_register(LLRSCALE_ADDRESS, 32'h1F, 32'h0000_001F);
+    write_register(LLRSCALE_ADDRESS, 32'h0000_0015, 4'b0000);
+    check_register(LLRSCALE_ADDRESS, 32'h1F, 32'h0000_001F);
+    write_register(LLRSCALE_ADDRESS, 32'h0000_000A, 4'b0001);
+    check_register(LLRSCALE_ADDRESS, 32'h0A, 32'h0000_001F);
+    write_register(GAIN_ADDRESS, 32'h1234_5678);
+    check_register(GAIN_ADDRESS, 32'h5678, 32'h0000_FFFF);
+    write_register(GAIN_ADDRESS, 32'h0000_AB99, 4'b0010);
+    check_register(GAIN_ADDRESS, 32'hAB78, 32'h0000_FFFF);
+    write_register(OFFSET_ADDRESS, 32'h0000_000F);
+    check_register(OFFSET_ADDRESS, 32'hF, 32'h0000_000F);
+
+    // read-only registers ignore writes, unmapped writes change nothing
+    write_register(ID_ADDRESS, 32'hFFFF_FFFF);
+    write_register(DOPPLER_ADDRESS, 32'hFFFF_FFFF);
+    write_register(SYMCOUNT_ADDRESS, 32'hFFFF_FFFF);
+    write_register(PRSPEAK_ADDRESS, 32'hFFFF_FFFF);
+    write_register(PRSCORR_ADDRESS, 32'hFFFF_FFFF);
+    write_register(PRSCORR_ADDRESS + 12'd32, 32'hFFFF_FFFF);
+    write_register(STATUS_ADDRESS, 32'hFFFF_FFFC);
+    write_register(12'h024, 32'hFFFF_FFFF);
+    write_register(12'hFFC, 32'hFFFF_FFFF);
+    check_register(ID_ADDRESS, ID_VALUE);
+    check_register(DOPPLER_ADDRESS, 32'd2);
+    check_register(SYMCOUNT_ADDRESS, 32'd0);
+    check_register(PRSPEAK_ADDRESS, 32'd0);
+    check_register(PRSCORR_ADDRESS, 32'd0);
+    check_register(PRSCORR_ADDRESS + 12'd32, 32'd0);
+    check_register(STATUS_ADDRESS, 32'd0, 32'h0000_0017);
+    check_register(12'h024, 32'd0);
+    check_register(GAIN_ADDRESS, 32'hAB78, 32'h0000_FFFF);
+    check_register(OFFSET_ADDRESS, 32'hF, 32'h0000_000F);
+    check_register(LLRSCALE_ADDRESS, 32'h0A, 32'h0000_001F);
+
+    // read and write of one register accepted in one cycle: the read returns the old value
+    @(posedge clk_cfg);
+    #1;
+    present_write(LLRSCALE_ADDRESS, 32'h0000_0011, 4'hF);
+    present_read(LLRSCALE_ADDRESS);
+    begin
+      int write_edges;
+      int read_edges;
+      fork
+        begin
+          await_write_accept(write_edges);
+          await_response_write(1);
+        end
+        begin
+          await_read_accept(read_edges);
+          await_response_read(2, data);
+        end
+      join
+      if (write_edges != read_edges)
+        fail($sformatf("read and write presented together accepted at edges %0d and %0d", read_edges, write_edges));
+    end
+    if (data[4:0] !== 5'h0A)
+      fail($sformatf("read in the cycle of a write returns %02h, expected the old value 0a", data[4:0]));
+    check_register(LLRSCALE_ADDRESS, 32'h11, 32'h0000_001F);
+
+    // no new write while BVALID waits for BREADY, no new read while RVALID waits for RREADY
+    @(posedge clk_cfg);
+    #1;
+    present_write(LLRSCALE_ADDRESS, 32'h0000_0012, 4'hF);
+    await_write_accept(edges);
+    present_write(LLRSCALE_ADDRESS, 32'h0000_0013, 4'hF);
+    s_axi_bready = 1'b0;
+    repeat (4) begin
+      @(posedge clk_cfg);
+      if (s_axi_awready || s_axi_wready)
+        fail("write accepted while BVALID waits for BREADY");
+      if (!s_axi_bvalid)
+        fail("BVALID dropped before BREADY");
+    end
+    #1;
+    s_axi_bready = 1'b1;
+    @(posedge clk_cfg);
+    #1;
+    s_axi_bready = 1'b0;
+    await_write_accept(edges);
+    await_response_write(0);
+    @(posedge clk_cfg);
+    #1;
+    present_read(ID_ADDRESS);
+    await_read_accept(edges);
+    present_read(LLRSCALE_ADDRESS);
+    repeat (4) begin
+      @(posedge clk_cfg);
+      if (s_axi_arready)
+        fail("read accepted while RVALID waits for RREADY");
+      if (!s_axi_rvalid || s_axi_rdata !== ID_VALUE)
+        fail("RVALID or RDATA changed before RREADY");
+    end
+    #1;
+    s_axi_rready = 1'b1;
+    @(posedge clk_cfg);
+    #1;
+    s_axi_rready = 1'b0;
+    await_read_accept(edges);
+    await_response_read(0, data);
+    if (data[4:0] !== 5'h13)
+      fail($sformatf("LLRSCALE reads %02h, expected 13", data[4:0]));
+  endtask
+
+  // A write to GAIN or OFFSET right after another is held until the clk_fft acknowledge
+  task automatic regs_held_writes();
+    int first_edges;
+    int second_edges;
+    logic [31:0] status;
+    bit busy_seen = 1'b0;
+
+    // BREADY is already high, so the second write is presented in the cycle after the first is accepted
+    @(posedge clk_cfg);
+    #1;
+    present_write(GAIN_ADDRESS, 32'h0000_3131, 4'hF);
+    await_write_accept(first_edges);
+    s_axi_bready = 1'b1;
+    @(posedge clk_cfg);
+    if (!s_axi_bvalid || s_axi_bresp != 2'b00)
+      fail("no OKAY response in the cycle after the write to GAIN");
+    #1;
+    s_axi_bready = 1'b0;
+    present_write(OFFSET_ADDRESS, 32'h0000_0002, 4'hF);
+    present_read(STATUS_ADDRESS);
+    fork
+      begin
+        await_write_accept(second_edges);
+        await_response_write(0);
+      end
+      begin
+        int read_edges;
+        await_read_accept(read_edges);
+        await_response_read(0, status);
+        busy_seen = status[3];
+      end
+    join
+    if (second_edges <= write_latency)
+      fail("write to OFFSET right after GAIN was not held for the acknowledge");
+    if (second_edges > write_latency + 16)
+      fail($sformatf("write to OFFSET held for %0d cycles", second_edges));
+    if (!busy_seen)
+      fail("STATUS.CFG_BUSY low while a write waits for the acknowledge");
+    repeat (30) @(posedge clk_cfg);
+    check_register(STATUS_ADDRESS, 32'd0, 32'h0000_0008);
+    check_register(GAIN_ADDRESS, 32'h3131, 32'h0000_FFFF);
+    check_register(OFFSET_ADDRESS, 32'h2, 32'h0000_000F);
+  endtask
+
+  task automatic regs_run();
+    logic [31:0] data;
+    load_case("clean", "regs");
+    power_on_reset();
+    regs_reset_values();
+    regs_access_rules();
+    regs_held_writes();
+
+    // traffic at offset +4 with the block still at 0, then a gain and offset written in mid-symbol
+    write_register(GAIN_ADDRESS, 32'h0000_C048);
+    write_register(OFFSET_ADDRESS, 32'h0000_0000);
+    write_register(LLRSCALE_ADDRESS, 32'd23);
+    sink_mode = SINK_RANDOM;
+    expect_symbols(0, 4, 4'b1111);
+    fork
+      begin
+        send_symbol(0, 4);
+        send_symbol(1, 4);
+        send_symbol(2, 4);
+        send_symbol(0, 4);
+        send_symbol(1, 4);
+        send_symbol(2, 4);
+        fft_idle(10);
+      end
+      begin
+        longint start = fft_cycle;
+        await_fft_cycle(start + BINS + 400);
+        check_correlator(0);
+        await_fft_cycle(start + BINS + 1000);
+        write_register(GAIN_ADDRESS, 32'h0000_4050);
+        write_register(OFFSET_ADDRESS, 32'h0000_0007);
+        await_fft_cycle(start + 4 * BINS + 400);
+        check_correlator(1);
+      end
+    join
+    await_symbols(6000);
+    check_register(OFFSET_ADDRESS, 32'h7, 32'h0000_000F);
+
+    // FIFO overflow: clk_dsp slowed to a third for one data symbol
+    dsp_half = dsp_half * 3.0;
+    send_symbol(3, 4);
+    fft_idle(10);
+    dsp_half = dsp_half / 3.0;
+    repeat (3000) @(posedge clk_dsp);
+    read_register(STATUS_ADDRESS, data);
+    if (!data[0])
+      fail("STATUS.FIFO_OVERFLOW low after bins were dropped");
+    write_register(STATUS_ADDRESS, 32'h0000_0001);
+    read_register(STATUS_ADDRESS, data);
+    if (data[0])
+      fail("STATUS.FIFO_OVERFLOW not cleared by a write of 1");
+    check_register(DROPS_ADDRESS, 32'd1, 32'h0000_FFFF);
+    read_register(SYMCOUNT_ADDRESS, data);
+    expect_symbols(int'(data[7:0]) - 1, 4, 4'b1100);
+    send_symbol(0, 4);
+    send_symbol(1, 4);
+    send_symbol(2, 4);
+    fft_idle(10);
+    await_symbols(6000);
+  endtask
+
+  // MAIN
+
+  initial begin
+    longint limit_ns;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("offset=%d", offset));
+    $display("dab_demod_tb: test %s, offset %0d, SMOOTH_TAPS %0d", test, offset, taps);
+    limit_ns = test == "regs" ? 400_000 : 300_000;
+    fork
+      begin
+        #(real'(limit_ns));
+        fail($sformatf("watchdog: test %s still running after %0d ns", test, limit_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test)
+      "frame": frame_run();
+      "workload": workload_run();
+      "reset_fft": reset_fft_run();
+      "reset_dsp": reset_dsp_run();
+      "reset_cfg": reset_cfg_run();
+      "reset_all": reset_all_run();
+      "sink_stall": sink_stall_run();
+      "regs": regs_run();
+      "isolated": isolated_run();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    repeat (20) @(posedge clk_dsp);
+    $display("dab_demod_tb: test %s finished with %0d errors", test, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
