@@ -1,0 +1,7 @@
+# FOUR-STATE SIMULATOR
+# Kit models are read behaviourally and without timing checks, since these runs judge logic values alone.
+
+FOUR_STATE_SIM = poppy sim -nospecify +define+FUNCTIONAL
+
+# $(call four_state_run,TOP,FILE_LIST,SEED)
+four_state_run = $(FOUR_STATE_SIM) -f $(2) --top $(1) --seed $(3)
