@@ -78,10 +78,8 @@ module occ (
   // INVARIANTS
 
   // The mux switches only with the gate shut
-  always_ff @(negedge clk_functional or negedge reset_n) begin
-    if (reset_n) begin
-      assert (state[2] == state_next[2] || (!state[1] && !state_next[1]));
-    end
-  end
+  a_switch_with_gate_shut: assert property (
+      @(negedge clk_functional) disable iff (!reset_n)
+      state[2] == state_next[2] || (!state[1] && !state_next[1]));
 
 endmodule

@@ -347,14 +347,10 @@ module out_stage (
 
   // INVARIANTS
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (reset_n) begin
-      assert (!(bank_write[0] && bank_read[0]));
-      assert (!(bank_write[1] && bank_read[1]));
-      assert (!(filling && bank_full[fill_bank]));
-      assert (!(fill_done && release_bank && fill_bank == head_bank));
-      assert (!(arrive && spare_valid && !head_free));
-    end
-  end
+  a_bank_0_apart: assert property (@(posedge clk) disable iff (!reset_n) !(bank_write[0] && bank_read[0]));
+  a_bank_1_apart: assert property (@(posedge clk) disable iff (!reset_n) !(bank_write[1] && bank_read[1]));
+  a_fill_empty_bank: assert property (@(posedge clk) disable iff (!reset_n) !(filling && bank_full[fill_bank]));
+  a_release_other_bank: assert property (@(posedge clk) disable iff (!reset_n) !(fill_done && release_bank && fill_bank == head_bank));
+  a_spare_kept: assert property (@(posedge clk) disable iff (!reset_n) !(arrive && spare_valid && !head_free));
 
 endmodule
