@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 `ifndef DAB_SMOOTH_TAPS
-`define DAB_SMOOTH_TAPS 5
+`define DAB_SMOOTH_TAPS 3
 `endif
 
 module dab_demod_tb;
