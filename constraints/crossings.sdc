@@ -1,0 +1,58 @@
+set crossing_bound 8.33333
+
+# RESETS
+# The reset ports are asynchronous. Each is bounded to one clk_dsp period from
+# the port to every reset pin it reaches, and hold does not apply to it.
+set reset_inputs [get_ports {rst_fft_n rst_dsp_n rst_cfg_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+if {$constraint_mode in {func capture}} {
+
+  # CLK_FFT AND CLK_DSP (cdc_fifo)
+  # Gray pointers and reset flags enter two-stage synchronizers. One clk_dsp
+  # period on each synchronizer input keeps the pointer skew within one read
+  # cycle, and hold is meaningless between the unrelated clocks.
+  set fifo_synchronizers [get_pins {u_cdc_fifo.*sync*.meta*/D}]
+  set_max_delay $crossing_bound -ignore_clock_latency -to $fifo_synchronizers
+  set_false_path -hold -to $fifo_synchronizers
+
+  # A FIFO word is written a pointer synchronization before clk_dsp reads it,
+  # so its path to clk_dsp gets the same bound as the pointers.
+  set fifo_words [get_cells {u_cdc_fifo.memory*}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words -to [get_clocks clk_dsp]
+  set_false_path -hold -from $fifo_words -to [get_clocks clk_dsp]
+}
+
+if {$constraint_mode eq "func"} {
+
+  # CLK_CFG AND CLK_FFT
+  # Configuration goes to clk_fft as held registers behind a synchronized
+  # toggle, and correlator results come back the same way, so every path
+  # between the two clocks is a synchronizer input or held data.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_fft]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fft] -to [get_clocks clk_cfg]
+  set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_fft]
+  set_false_path -hold -from [get_clocks clk_fft] -to [get_clocks clk_cfg]
+}
+
+if {$constraint_mode eq "capture"} {
+
+  # SCAN_CLK AND THE AT-SPEED CLOCKS
+  # In capture the clk_cfg registers run on scan_clk while clk_dsp and clk_fft
+  # pulse at speed, so paths between them are crossings with the same bound.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {clk_dsp clk_fft}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_dsp clk_fft}] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_dsp clk_fft}]
+  set_false_path -hold -from [get_clocks {clk_dsp clk_fft}] -to [get_clocks scan_clk]
+}
+
+if {$constraint_mode eq "shift"} {
+
+  # SCAN_EN INTO THE CLOCK CONTROLLERS
+  # Each controller synchronizes scan_en on its functional clock, so that
+  # input is a crossing from scan_clk.
+  set controller_synchronizers [get_pins {u_occ_dsp.u_scan_en_sync.meta*/D u_occ_fft.u_scan_en_sync.meta*/D}]
+  set_max_delay $crossing_bound -ignore_clock_latency -to $controller_synchronizers
+  set_false_path -hold -to $controller_synchronizers
+}
