@@ -1,0 +1,49 @@
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+export DESIGN_NAME = dab_demod
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+export PLATFORM = ihp-sg13g2
+export OPENROAD_EXE = $(LAYOUT_EXE)
+export NUM_CORES = 8
+export WORK_HOME = $(PROJECT_DIR)/build/flow
+export SKIP_REPORT_METRICS = 1
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(DESIGN_NAME).v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# MEMORIES
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# A 2:1 die sized for 53% utilization, macros included. The middle SRAM row
+# stands MIDDLE_ROW_Y above the core's south edge, which evens out the density
+# of the band below it and the band above it.
+export DIE_AREA = 0 0 2622.72 1311.66
+export CORE_AREA = 14.88 7.56 2607.84 1304.1
+export MIDDLE_ROW_Y = 423.36
+export CLOCK_CHANNEL_WIDTH = 240
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/clock_roots.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/power_grid.tcl
+
+# PLACEMENT
+# The chains are stitched once global placement has given the registers their
+# places.
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ROUTING
+# Signals stay on Metal1 to Metal5; TopMetal1 carries the grid.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

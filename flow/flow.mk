@@ -1,0 +1,87 @@
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+DESIGN_NAME ?= dab_demod
+FLOW_BUILD = build/flow
+STAGES = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+STAMPS = $(FLOW_BUILD)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_NAME=$(DESIGN_NAME)
+
+RTL_FILES = rtl/files.f $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/clock_domains.tcl
+
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so each stage follows the content of its inputs rather than dates.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan place timing picture check-floorplan flow-ci FORCE
+
+# SYNTHESIS
+synth: build/synth/$(DESIGN_NAME).v
+
+$(STAMPS)/synth.sha: FORCE
+	$(call hash_inputs,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl)
+
+build/synth/$(DESIGN_NAME).v: $(STAMPS)/synth.sha
+	@mkdir -p build/synth/units
+	$(SYNTHESIZE) $(DESIGN_NAME) rtl/files.f build/synth constraints/func.sdc record > build/synth/synth.log 2>&1 || (tail -20 build/synth/synth.log; exit 1)
+	$(SYNTHESIZE) $(DESIGN_NAME) rtl/files.f build/synth/units constraints/func.sdc units > build/synth/units/synth.log 2>&1 || (tail -20 build/synth/units/synth.log; exit 1)
+	@grep "FLOW-040" build/synth/synth.log
+
+# FLOORPLAN
+floorplan: $(STAGES)/2_floorplan.def
+
+$(STAMPS)/floorplan.sha: build/synth/$(DESIGN_NAME).v FORCE
+	$(call hash_inputs,build/synth/$(DESIGN_NAME).v $(CONSTRAINTS) $(FLOORPLAN_INPUTS))
+
+$(STAGES)/2_floorplan.def: $(STAMPS)/floorplan.sha
+	$(ORFS) synth
+	$(ORFS) do-floorplan
+	STAGE=$(CURDIR)/$(STAGES)/2_floorplan $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+# PLACEMENT
+place: $(STAGES)/3_place.def
+
+$(STAMPS)/place.sha: $(STAGES)/2_floorplan.def FORCE
+	$(call hash_inputs,$(STAGES)/2_floorplan.def $(PLACE_INPUTS))
+
+$(STAGES)/3_3_place_gp.def: $(STAMPS)/place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	STAGE=$(CURDIR)/$(STAGES)/3_3_place_gp $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+$(STAGES)/3_place.def: $(STAGES)/3_3_place_gp.def
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	STAGE=$(CURDIR)/$(STAGES)/3_place $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+# TIMING AT PLACEMENT
+timing: $(STAGES)/3_place.def
+	STAGE=$(CURDIR)/$(STAGES)/3_place MODE=func $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(FLOW_BUILD)/timing_place.txt 2>&1
+	@grep "^timing:" $(FLOW_BUILD)/timing_place.txt
+
+# FLOORPLAN CHECK
+check-floorplan: $(STAGES)/2_floorplan.def $(STAGES)/3_place.def
+	STAGE=floorplan LAYOUT_DEF=$(STAGES)/2_floorplan.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	STAGE=placed LAYOUT_DEF=$(STAGES)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# PICTURE
+picture: $(FLOW_BUILD)/$(DESIGN_NAME).png
+
+$(FLOW_BUILD)/$(DESIGN_NAME).png: $(STAGES)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ openroad -no_splash -exit flow/picture.tcl
+
+# CI
+# The flow through global placement, which stops on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or a supply
+# pin that is not connected.
+flow-ci: $(STAGES)/3_3_place_gp.def
+	for mode in func shift capture; do \
+	  STAGE=$(CURDIR)/$(STAGES)/3_3_place_gp MODE=$$mode $(LAYOUT_SCRIPT) flow/ci_checks.tcl > $(FLOW_BUILD)/ci_$$mode.log 2>&1; \
+	  grep "^ci:" $(FLOW_BUILD)/ci_$$mode.log; \
+	done
+	@! grep -E "ERROR|^Error|STA-036[3-6]|STA-0473|^ci: FAIL" $(FLOW_BUILD)/ci_*.log

@@ -1,0 +1,8 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_def $::env(LAYOUT_DEF)
+save_image -width 2400 $::env(PICTURE)
