@@ -26,8 +26,8 @@ export CORNERS = slow fast
 # A 2:1 die sized for 53% utilization, macros included. The middle SRAM row
 # stands MIDDLE_ROW_Y above the core's south edge, which evens out the density
 # of the band below it and the band above it.
-export DIE_AREA = 0 0 2622.72 1311.66
-export CORE_AREA = 14.88 7.56 2607.84 1304.1
+export DIE_AREA = 0 0 2585.28 1292.76
+export CORE_AREA = 14.88 7.56 2570.4 1285.2
 export MIDDLE_ROW_Y = 423.36
 export CLOCK_CHANNEL_WIDTH = 240
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
