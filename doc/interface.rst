@@ -119,7 +119,11 @@ Notes on the registers:
 - ``STATUS.FIFO_OVERFLOW`` is set in ``clk_fft`` and seen in ``STATUS`` within 4
   ``clk_cfg`` cycles. ``SB_OVERRUN`` and ``LOCKED`` come from ``clk_dsp``.
   Writing 1 to bit 0 or 1 clears it. An event in the same cycle as the clear
-  wins, and the bit stays set.
+  wins, and the bit stays set. Bins dropped while the FIFO is cleared by a
+  ``clk_dsp`` reset also set ``FIFO_OVERFLOW``.
+- After a ``clk_fft`` reset alone, the register slave sends ``GAIN`` and
+  ``OFFSET`` to ``clk_fft`` again. ``CFG_BUSY`` is high, and writes to them are
+  held, from the reset until that copy is acknowledged.
 - ``PRS_VALID`` rises when the first correlation after a ``clk_fft`` reset is
   reported. ``PRSPEAK`` and ``PRSCORR`` then hold the last completed PRS.
 - ``LOCKED`` rises at the first PRS after a ``clk_dsp`` reset.

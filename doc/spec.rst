@@ -307,7 +307,8 @@ The filter is built as bit-parallel distributed arithmetic: symmetric pairs are
 pre-added, and each bit plane of the pre-added values addresses a partitioned
 lookup table of coefficient sums, whose outputs are added with their bit
 weights (Yazhini and Ramesh, sections 3.4 to 3.7). ``SMOOTH_TAPS`` is the only
-sizing parameter. It is planned at 5 and set from the trial synthesis.
+sizing parameter. It was planned at 5 and is set to 3, the legal value nearest
+the planned size in the trial synthesis.
 
 Doppler estimate
 ~~~~~~~~~~~~~~~~
@@ -427,6 +428,12 @@ Capture protocol limits:
 - ``scan_en`` stays low for at least three ``scan_clk`` periods (120 ns), which
   covers the synchronizer, the switch and both pulses at ``clk_fft``.
 
+The controller's state register runs on the falling edge of the functional
+clock. On the rising edge the gate could open up to four ``clk_fft`` periods
+(40.7 ns) after ``scan_en`` rises, past the one-period limit, and the first shift
+pulse would be lost. The falling edge opens it within 3.5 periods (35.6 ns), and
+the mux then switches while both clocks are low.
+
 The ``clk_cfg`` root has the same mux and gate pair. Its gate is held open, and
 its mux selects ``scan_clk`` whenever ``test_mode`` is high.
 
@@ -435,10 +442,24 @@ Scan
 
 Flops are replaced by scan flops after the floorplan and stitched by location
 into eight chains, each inside one clock domain and balanced within it:
-six in ``clk_dsp``, one in ``clk_fft`` and one in ``clk_cfg``. No chain ends on a
+five in ``clk_dsp``, two in ``clk_fft`` and one in ``clk_cfg`` (about 870, 890
+and 320 registers each). No chain ends on a
 synchronizer's first stage. Datapath clock gates open when ``scan_en`` is high.
 In test mode the reset synchronizers are bypassed by the reset ports.
-``scan_in`` and ``scan_out`` are timed against ``scan_clk`` in shift mode.
+``scan_out[k]`` is the last register of chain ``k`` gated by ``scan_en``, so it
+stays low outside shift. Port budgets against ``scan_clk`` (40 ns):
+
+=============================  ==============  ======  ======
+Ports                          Modes           Max     Min
+=============================  ==============  ======  ======
+scan_in[7:0], scan_en          shift, capture  16 ns   4 ns
+scan_out[7:0]                  shift, capture  16 ns   0 ns
+fft_* and sb_ready inputs      shift           16 ns   4 ns
+sb_* outputs                   shift           16 ns   0 ns
+s_axi_* inputs and outputs     shift, capture  9 ns    0 ns
+=============================  ==============  ======  ======
+
+``test_mode`` is held by case analysis in every mode.
 
 Resets
 ------
@@ -492,7 +513,12 @@ Floorplan
 
 The outline is 2:1 with the long edge south, sized for 53% starting utilization
 counting macros. Macro area is 0.849 mm2 (three 784.48 x 191.34 um and five
-416.64 x 191.34 um macros).
+416.64 x 191.34 um macros). The trial synthesis at ``SMOOTH_TAPS = 3`` gives
+880,599 um2 of standard cells at the floorplan (scan flops and ties included),
+so the core is (880,599 + 848,907) / 0.53 = 3.26 mm2: 2555.5 x 1277.6 um, in a
+die of 2585.3 x 1292.8 um. The middle row stands 423.4 um above the core's
+south edge, which gives the south band (42% of the cell area) and the core band
+(58%) about the same density, and its clock channel is 240 um wide.
 
 - North row at the north edge, R0 (pins face south): ``ce_ram0``, ``ce_ram1``,
   ``ps_ram0``, 40 um apart, about 2,070 um in all.
