@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviews that had only the
 requirements and the plan, each working concrete cases through it. Each finding
 below gives the failing case, its severity, the fix now in the specification,
 and the test, assertion or run that covers it. Findings R1 to R16 come from the
-first review, S1 to S3 from a second reading of the plan.
+first review, S1 to S3 from a second reading of the plan, and F1 to F3 from
+the first runs of the model, the testbench and the reset simulation.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,27 @@ first review, S1 to S3 from a second reading of the plan.
        side stops transfers and clears its pointer on a clock edge. The minimum
        reset length covers it.
      - bench runs ``reset_fft`` and ``reset_dsp``, swept over a FIFO transfer
+   * - F1
+     - The plan added the eighth turn of odd symbols to the loop phase, so the
+       rotated symbol that reaches the demapper and the previous-symbol memory
+       was turned too; consecutive symbols were compared 45 degrees apart, and
+       the first model and the RTL agreed on about 370 LLR sign errors per
+       clean symbol.
+     - serious
+     - The eighth turn applies to the slicer input alone (a sum and difference);
+       the rotated symbol keeps the diagonal.
+     - model self-test and bench ``frame`` runs: no sign error on a clean
+       channel
+   * - F2
+     - Stage flags on the advance-gated clock saw no clock edge in reset, so a
+       reset held from power-up left them at random: a false first carrier and
+       ``DOPPLER`` reading 0 instead of 2.
+     - serious
+     - The datapath clock gate is open while reset is low.
+     - bench runs ``regs`` and ``reset_all`` (random start)
+   * - F3
+     - ``sb_sym_start`` shared a register block without reset with the beat data
+       and was unknown after reset.
+     - minor
+     - ``sb_sym_start`` has its own reset.
+     - four-state reset simulation
