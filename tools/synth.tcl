@@ -52,7 +52,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # The clk_cfg root gate is always open and matches the other roots' delay.
 set_dont_touch [get_cells u_cfg_gate.u_cell]
 
-synthesize -effort medium
+# The inner stages of the build of record guide the equivalence proof.
+if {$mode eq "units"} {
+  synthesize -effort medium
+} else {
+  synthesize -effort medium -stages $out_dir/stages
+}
 
 # RESULTS
 if {$mode eq "units"} {
