@@ -5,3 +5,6 @@ FOUR_STATE_SIM = poppy sim -nospecify +define+FUNCTIONAL
 
 # $(call four_state_run,TOP,FILE_LIST,SEED)
 four_state_run = $(FOUR_STATE_SIM) -f $(2) --top $(1) --seed $(3)
+
+# $(call four_state_define,NAME,VALUE)
+four_state_define = +define+$(1)=$(2)
