@@ -87,7 +87,8 @@
       "+test=reset_all +verilator+rand+reset+2",
       "+test=sink_stall",
       "+test=regs",
-      "+test=isolated"
+      "+test=isolated",
+      "+test=weak"
     ]
   },
   "spec": "doc/spec.rst",

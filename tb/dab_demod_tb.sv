@@ -26,7 +26,7 @@ module dab_demod_tb;
   localparam logic [11:0] PRSCORR_ADDRESS = 12'h040;
   localparam logic [31:0] ID_VALUE = 32'h4441_4231;
 
-  typedef enum int {SINK_ALWAYS, SINK_RANDOM, SINK_STALL, SINK_LAZY} sink_mode_t;
+  typedef enum int {SINK_ALWAYS, SINK_RANDOM, SINK_STALL, SINK_LAZY, SINK_FROZEN} sink_mode_t;
 
   // PORTS
 
@@ -122,7 +122,12 @@ module dab_demod_tb;
     forever #(FFT_PERIOD / 2.0) clk_fft = ~clk_fft;
   end
 
-  initial forever #(20.0) scan_clk = ~scan_clk;
+  bit scan_clock_held = 1'b0;   // stops scan_clk low, as the test controller does around changes of scan_en
+
+  initial forever begin
+    #(20.0);
+    scan_clk = !scan_clk && !scan_clock_held;
+  end
 
   longint fft_cycle = 0;
 
@@ -210,6 +215,8 @@ module dab_demod_tb;
   logic [31:0] held_data = 32'd0;
   logic        held_start = 1'b0;
   logic [7:0]  held_count = 8'd0;
+  int          frozen_edges = 0;
+  logic [41:0] frozen_outputs;
 
   function automatic int llr_sign_errors(input logic [31:0] beat, input logic [7:0] sent);
     int count = 0;
@@ -306,6 +313,11 @@ module dab_demod_tb;
         if (sb_valid && reset_edges > 1)
           fail("sb_valid high while rst_dsp_n is low");
         forget_symbol();
+      end else if (sink_mode == SINK_FROZEN) begin
+        if (frozen_edges > 0 && {sb_valid, sb_sym_start, sb_sym_count, sb_data} !== frozen_outputs)
+          fail("sb_* changed in capture mode with scan_en low and sb_ready high");
+        frozen_outputs = {sb_valid, sb_sym_start, sb_sym_count, sb_data};
+        frozen_edges++;
       end else begin
         if (stalled && (!sb_valid || sb_data !== held_data || sb_sym_start !== held_start || sb_sym_count !== held_count))
           fail("sb_* changed while sb_valid was high and sb_ready low");
@@ -322,6 +334,7 @@ module dab_demod_tb;
         SINK_RANDOM: sb_ready = $urandom_range(99) < 70;
         SINK_STALL: sb_ready = 1'b0;
         SINK_LAZY: sb_ready = sb_valid && !sb_ready;
+        SINK_FROZEN: sb_ready = 1'b1;
       endcase
     end
   end
@@ -563,12 +576,61 @@ module dab_demod_tb;
       fail($sformatf("ID reads %08h after rst_cfg_n", data));
   endtask
 
+  // CAPTURE MODE
+
+  // Raises test_mode with scan_en low while a beat is offered, and holds sb_ready high. The clock
+  // controllers keep the roots shut outside the capture pulses, so no beat may move until test_mode falls.
+  task automatic hold_capture_mode(input int cycles);
+    sink_mode_t resumed = sink_mode;
+    do begin
+      @(posedge clk_dsp);
+      #2;
+    end while (!(sb_valid && beat_index > 0 && beat_index < BEATS / 2));
+    frozen_edges = 0;
+    sink_mode = SINK_FROZEN;
+    test_mode = 1'b1;
+    repeat (cycles) @(posedge clk_dsp);
+    #2;
+    test_mode = 1'b0;
+    sb_ready = 1'b0;
+    sink_mode = resumed;
+  endtask
+
+  // Changes scan_en with scan_clk stopped low, and restarts scan_clk no earlier than 40 ns after the change
+  task automatic set_scan_enable(input logic value);
+    scan_clock_held = 1'b1;
+    if (scan_clk)
+      @(negedge scan_clk);
+    #(5.0);
+    scan_en = value;
+    #(45.0);
+    scan_clock_held = 1'b0;
+  endtask
+
+  // Shift, capture, shift and capture again on an idle block. Scan chains exist only after layout,
+  // so the outputs are not judged, and every domain is reset afterwards.
+  task automatic scan_sequence();
+    judging = 1'b0;
+    test_mode = 1'b1;
+    set_scan_enable(1'b1);
+    repeat (8) @(posedge scan_clk);
+    set_scan_enable(1'b0);
+    #(200.0);
+    set_scan_enable(1'b1);
+    repeat (8) @(posedge scan_clk);
+    set_scan_enable(1'b0);
+    #(200.0);
+    test_mode = 1'b0;
+    power_on_reset();
+  endtask
+
   // RUNS
 
   task automatic frame_run();
     string name;
     string channel;
     logic [31:0] data;
+    logic [3:0]  offset_register;
     case (offset)
       0: name = "clean_m0";
       -4: name = "clean_minus4";
@@ -578,9 +640,12 @@ module dab_demod_tb;
     load_case(channel, name);
     power_on_reset();
     check_register(STATUS_ADDRESS, 32'd0);
+
+    // -4 is written as -8, which the block saturates
+    offset_register = offset == -4 ? 4'h8 : 4'(offset);
     if (offset != 0)
-      write_register(OFFSET_ADDRESS, 32'(offset & 4'hF));
-    check_register(OFFSET_ADDRESS, 32'(offset & 4'hF), 32'h0000_000F);
+      write_register(OFFSET_ADDRESS, 32'(offset_register));
+    check_register(OFFSET_ADDRESS, 32'(offset_register), 32'h0000_000F);
     sink_mode = SINK_RANDOM;
     random_framing = offset == -4;
     expect_symbols(0, 5, 5'b11111);
@@ -619,6 +684,8 @@ module dab_demod_tb;
 
   task automatic reset_fft_run();
     logic [31:0] data;
+    logic [31:0] drops;
+    logic [7:0]  count;
     load_case("clean", "clean_m0");
     power_on_reset();
     sink_mode = SINK_RANDOM;
@@ -658,6 +725,56 @@ module dab_demod_tb;
       send_symbol(index, 0);
     fft_idle(10);
     await_symbols(6000);
+
+    // reset in mid data symbol, whose remaining bins are ignored and which is dropped at the next data symbol
+    read_register(SYMCOUNT_ADDRESS, data);
+    count = data[7:0];
+    read_register(DROPS_ADDRESS, drops);
+    expect_symbols(int'(count) + 1, 1, 1'b1);
+    send_symbol(0, 0);
+    send_symbol(1, 0);
+    fork
+      send_symbol(2, 0);
+      begin
+        await_fft_cycle(fft_cycle + 1000);
+        pulse_reset("fft");
+      end
+    join
+    fft_idle(1);
+    await_symbols(3000);
+    read_register(STATUS_ADDRESS, data);
+    if (data[4])
+      fail("STATUS.PRS_VALID high after rst_fft_n and before a PRS");
+    expect_symbols(int'(count) + 3, 1, 1'b1);
+    send_symbol(0, 0);
+    send_symbol(1, 0);
+    fft_idle(10);
+    await_symbols(3000);
+    check_register(DROPS_ADDRESS, drops + 32'd1, 32'h0000_FFFF);
+    check_correlator(0);
+
+    // the same while clk_dsp skips a data symbol before lock
+    pulse_reset("dsp");
+    beats_forbidden = 1'b1;
+    expect_symbols(0, 1, 1'b1);
+    fork
+      send_symbol(3, 0);
+      begin
+        await_fft_cycle(fft_cycle + 1000);
+        pulse_reset("fft");
+      end
+    join
+    fft_idle(1);
+    read_register(STATUS_ADDRESS, data);
+    if (data[2])
+      fail("STATUS.LOCKED high after rst_dsp_n and before a PRS");
+    send_symbol(0, 0);
+    beats_forbidden = 1'b0;
+    send_symbol(1, 0);
+    fft_idle(10);
+    await_symbols(3000);
+    check_register(SYMCOUNT_ADDRESS, 32'd0, 32'h0000_00FF);
+    check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
   endtask
 
   task automatic reset_dsp_run();
@@ -800,6 +917,48 @@ module dab_demod_tb;
       fail("STATUS.SB_OVERRUN not cleared by a write of 1");
     write_register(DROPS_ADDRESS, 32'h0000_1234);
     check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
+  endtask
+
+  // Weak noisy channel with a small LLR shift, after two PRSs back to back
+  task automatic weak_run();
+    load_case("weak", "weak");
+    power_on_reset();
+    write_register(LLRSCALE_ADDRESS, 32'd4);
+    sink_mode = SINK_RANDOM;
+    expect_symbols(0, 5, 5'b11111);
+    fork
+      begin
+        send_null();
+        send_symbol(0, 2);
+        send_symbol(0, 0);
+        for (int index = 1; index <= 5; index++)
+          send_symbol(index, 0);
+        fft_idle(20);
+      end
+      begin
+        longint start = fft_cycle;
+
+        // registers hold the first PRS while the second arrives
+        await_fft_cycle(start + 2 * BINS + 600);
+        check_correlator(0);
+        await_fft_cycle(start + 3 * BINS + 400);
+        check_correlator(1);
+
+        // shift in use in mid symbol
+        for (int symbol = 0; symbol < 5; symbol++) begin
+          await_fft_cycle(start + (3 + symbol) * BINS + 1200);
+          check_register(DOPPLER_ADDRESS, 32'(expected[symbol * SYMBOL_WORDS][18:16]), 32'h0000_0007);
+        end
+      end
+    join
+    hold_capture_mode(200);
+    await_symbols(6000);
+    check_register(SYMCOUNT_ADDRESS, 32'd4, 32'h0000_00FF);
+    check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
+
+    scan_sequence();
+    check_register(ID_ADDRESS, ID_VALUE);
+    check_register(STATUS_ADDRESS, 32'd0);
   endtask
 
   task automatic isolated_run();
@@ -1063,7 +1222,11 @@ module dab_demod_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("offset=%d", offset));
     $display("dab_demod_tb: test %s, offset %0d, SMOOTH_TAPS %0d", test, offset, taps);
-    limit_ns = test == "regs" ? 400_000 : 300_000;
+    case (test)
+      "regs": limit_ns = 400_000;
+      "reset_fft": limit_ns = 500_000;
+      default: limit_ns = 300_000;
+    endcase
     fork
       begin
         #(real'(limit_ns));
@@ -1083,6 +1246,7 @@ module dab_demod_tb;
       "sink_stall": sink_stall_run();
       "regs": regs_run();
       "isolated": isolated_run();
+      "weak": weak_run();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
