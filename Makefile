@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early floorplan-check equivalence signoff
+.PHONY: all test tables check-tables signoff-ci early equivalence signoff
 
 all: place
 
@@ -24,18 +24,15 @@ check-tables:
 
 # CONTINUOUS INTEGRATION
 
-# Sign-off of the sources: the lock, design.json, the testbench and its mutants.
+# Sign-off of the sources: the lock, design.json, the testbench, its mutants and coverage.
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # Constraints and taps of the globally placed design in every mode and corner.
 early: flow-ci
 	$(SIGNOFF) --early $(STAGES)/3_3_place_gp.def --out build/signoff-early
 
-floorplan-check: flow-ci
-	$(PYTHON) scripts/check_floorplan.py $(STAGES)/3_3_place_gp.def
-
-test: check-tables model-test signoff-ci flow-ci equivalence early floorplan-check
+test: check-tables model-test bench-taps occ-sim reset-sim signoff-ci flow-ci equivalence early check-floorplan
 
 # SIGN-OFF
 
