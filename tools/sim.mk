@@ -8,3 +8,6 @@ four_state_run = $(FOUR_STATE_SIM) -f $(2) --top $(1) --seed $(3)
 
 # $(call four_state_define,NAME,VALUE)
 four_state_define = +define+$(1)=$(2)
+
+# $(call four_state_threads,COUNT)
+four_state_threads = --threads $(1)
