@@ -13,7 +13,7 @@ KIT_MEMORIES = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 OCC_FILES = rtl/clock_mux.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/occ.sv tests/occ_tb.sv
 
-.PHONY: model-test cases occ-sim reset-sim bench-taps
+.PHONY: model-test cases occ-sim reset-sim bench-taps scan-sim scan-sim-fault
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -55,3 +55,50 @@ $(TESTS_BUILD)/taps%.log: $(TESTS_BUILD)/bench.f tb/dab_demod_tb.sv $(DESIGN_FIL
 	    $(TAPS_ARGS_$(lastword $(subst /, ,$*))) > $@.run
 	tail -n 1 $@.run | grep -qx 'BENCH PASS'
 	mv $@.run $@
+
+# SCAN SHIFT
+
+# The netlist comes from the latest routed layout, else from the placed one.
+SCAN_BUILD = build/scan
+SCAN_LAYOUT ?= $(firstword $(wildcard $(STAGES)/6_final.odb $(STAGES)/5_route.odb) $(STAGES)/3_place.odb)
+SCAN_THREADS = 4
+SCAN_FAULT = 3 400
+
+# $(call scan_netlist,FOLDER,FAULT)
+define scan_netlist
+	mkdir -p $(1)
+	LAYOUT_DB=$(abspath $(SCAN_LAYOUT)) NETLIST=$(abspath $(1))/netlist.v SCAN_CHAINS=$(abspath $(1))/chains.txt \
+	  SCAN_FAULT="$(2)" $(LAYOUT_SCRIPT) flow/write_scan_netlist.tcl > $(1)/netlist.log 2>&1 || (tail -20 $(1)/netlist.log; exit 1)
+	grep "^scan:" $(1)/netlist.log
+endef
+
+# $(call scan_files,FOLDER)
+scan_files = printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES) $(1)/netlist.v tests/scan_shift_tb.sv > $(1)/shift.f
+
+# $(call scan_shift,FOLDER) runs that folder's netlist against the chains of the intact layout.
+scan_shift = $(call four_state_run,scan_shift_tb,$(1)/shift.f,1) $(call four_state_threads,$(SCAN_THREADS)) \
+  +chains=$(SCAN_BUILD)/chains.txt > $(1)/shift.log 2>&1
+
+$(SCAN_BUILD)/netlist.v $(SCAN_BUILD)/chains.txt &: $(SCAN_LAYOUT) flow/write_scan_netlist.tcl flow/clock_domains.tcl
+	$(call scan_netlist,$(SCAN_BUILD),)
+
+scan-sim: $(SCAN_BUILD)/netlist.v $(SCAN_BUILD)/chains.txt tests/scan_shift_tb.sv
+	$(call scan_files,$(SCAN_BUILD))
+	$(call scan_shift,$(SCAN_BUILD)) || (tail -20 $(SCAN_BUILD)/shift.log; exit 1)
+	grep "^chain \|^scan_shift_tb:" $(SCAN_BUILD)/shift.log
+	grep -qx "SCAN PASS" $(SCAN_BUILD)/shift.log
+
+# FAULT
+# One register of chain 3 takes its scan data from the net before the
+# register ahead of it, which shortens that chain by one. Exactly that chain
+# must fail.
+$(SCAN_BUILD)/fault/netlist.v: $(SCAN_LAYOUT) flow/write_scan_netlist.tcl flow/clock_domains.tcl
+	$(call scan_netlist,$(SCAN_BUILD)/fault,$(SCAN_FAULT))
+
+scan-sim-fault: $(SCAN_BUILD)/chains.txt $(SCAN_BUILD)/fault/netlist.v tests/scan_shift_tb.sv
+	$(call scan_files,$(SCAN_BUILD)/fault)
+	! $(call scan_shift,$(SCAN_BUILD)/fault)
+	grep "^chain \|^scan_shift_tb:" $(SCAN_BUILD)/fault/shift.log
+	test "$$(grep -c '^chain .*FAIL$$' $(SCAN_BUILD)/fault/shift.log)" -eq 1
+	grep -q "^chain $(firstword $(SCAN_FAULT)) .*FAIL$$" $(SCAN_BUILD)/fault/shift.log
+	grep -qx "SCAN FAIL" $(SCAN_BUILD)/fault/shift.log
