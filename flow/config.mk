@@ -20,6 +20,7 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export CORNERS = slow fast
 
 # FLOORPLAN
@@ -43,7 +44,29 @@ export PDN_TCL = $(PROJECT_DIR)/flow/power_grid.tcl
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# CLOCK TREE
+# Clusters of eight keep the library's fanout limit on the clock nets too, and
+# the skew bound stops the tree builder from spending skew on timing. Timing
+# repair runs in the finishing hook, after the constraints are read again.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_finish.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -repair_clock_nets
+# Functional insertion at the slow corner. Shift reaches the trees through
+# scan_clk about 0.1 ns later, which centres its window near 2.2 ns.
+export CLOCK_INSERTION_TARGET = 2.1
+export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold into the SRAMs needs margin beyond their Liberty checks.
+export HOLD_SLACK_MARGIN = 0.1
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # ROUTING
 # Signals stay on Metal1 to Metal5; TopMetal1 carries the grid.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_finish.tcl
+
+# Fill cells only. The decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -11,6 +11,8 @@ RTL_FILES = rtl/files.f $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/de
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/clock_domains.tcl
+CTS_INPUTS = flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_tree_queries.tcl flow/clock_domains.tcl $(LAYOUT_SETTINGS_TCL) $(CONSTRAINTS)
+ROUTE_INPUTS = flow/config.mk flow/global_route_layers.tcl flow/route_finish.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so each stage follows the content of its inputs rather than dates.
@@ -20,7 +22,21 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan place timing picture check-floorplan flow-ci FORCE
+# Clock insertion, skew and the worst paths of one stage, for every mode at
+# both corners: $(1) is the stage, $(2) the parasitics (placement,
+# global_routing or extracted).
+define stage_reports
+	@mkdir -p $(FLOW_BUILD)/reports
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    STAGE=$(CURDIR)/$(STAGES)/$(1) MODE=$$mode CORNER=$$corner PARASITICS=$(2) \
+	      $(LAYOUT_SCRIPT) flow/report_clock_tree.tcl > $(FLOW_BUILD)/reports/$(1)_$${mode}_$${corner}.txt 2>&1 & \
+	  done; \
+	done; wait
+	@grep -h "^clocks: .* all \|^worst slack" $(FLOW_BUILD)/reports/$(1)_*.txt
+endef
+
+.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts route timing-route gds picture-final FORCE
 
 # SYNTHESIS
 synth: build/synth/$(DESIGN_NAME).v
@@ -63,6 +79,50 @@ $(STAGES)/3_place.def: $(STAGES)/3_3_place_gp.def
 timing: $(STAGES)/3_place.def
 	STAGE=$(CURDIR)/$(STAGES)/3_place MODE=func $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(FLOW_BUILD)/timing_place.txt 2>&1
 	@grep "^timing:" $(FLOW_BUILD)/timing_place.txt
+
+# CLOCK TREE
+cts: $(STAGES)/4_cts.def
+
+$(STAMPS)/cts.sha: $(STAGES)/3_place.def FORCE
+	$(call hash_inputs,$(STAGES)/3_place.def $(CTS_INPUTS))
+
+$(STAGES)/4_cts.def: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	STAGE=$(CURDIR)/$(STAGES)/4_cts $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+timing-cts: $(STAGES)/4_cts.def flow/report_clock_tree.tcl
+	$(call stage_reports,4_cts,placement)
+
+# ROUTING
+route: $(STAGES)/5_route.def
+
+$(STAMPS)/route.sha: $(STAGES)/4_cts.def FORCE
+	$(call hash_inputs,$(STAGES)/4_cts.def $(ROUTE_INPUTS))
+
+$(STAGES)/5_route.def: $(STAMPS)/route.sha
+	$(ORFS) do-route
+	STAGE=$(CURDIR)/$(STAGES)/5_route $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+timing-route: $(STAGES)/5_route.def flow/report_clock_tree.tcl
+	$(call stage_reports,5_route,extracted)
+
+# FINAL LAYOUT
+# The GDS merge of the cells and SRAMs runs in KLayout.
+gds: $(FLOW_BUILD)/final.gds
+
+$(STAMPS)/final.sha: $(STAGES)/5_route.def FORCE
+	$(call hash_inputs,$(STAGES)/5_route.def)
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds &: $(STAMPS)/final.sha
+	$(ORFS) do-final
+	$(ORFS) do-gds
+	cp $(STAGES)/6_final.def $(FLOW_BUILD)/final.def
+	cp $(STAGES)/6_final.gds $(FLOW_BUILD)/final.gds
+
+picture-final: $(FLOW_BUILD)/$(DESIGN_NAME)_final.png
+
+$(FLOW_BUILD)/$(DESIGN_NAME)_final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ openroad -no_splash -exit flow/picture.tcl
 
 # FLOORPLAN CHECK
 check-floorplan: $(STAGES)/2_floorplan.def $(STAGES)/3_place.def

@@ -1,0 +1,137 @@
+source [file dirname [info script]]/clock_tree_queries.tcl
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins a leaf net of its own gate's tree that is not
+# inverted, so the macro is clocked with the registers around it. A leaf with
+# room under the fanout limit of 8 is taken if it lies within 50 um of the
+# nearest leaf. Otherwise the nearest leaf is split: a buffer of its own
+# driver's kind takes the SRAM pin and the three registers of that leaf
+# closest to it, which delays them by one small stage.
+set split_reach [ord::microns_to_dbu 50]
+foreach entry $::sram_clock_pins {
+  lassign $entry pin driver
+  lassign [centre_of [$pin getBBox]] x y
+  set nearest ""
+  set nearest_distance inf
+  set roomy ""
+  set roomy_distance inf
+  foreach candidate [tree_nets [$driver getNet]] {
+    lassign $candidate net inversions
+    if {$inversions % 2 || ![drives_registers $net]} continue
+    set distance [distance_to $net $x $y]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {[llength [load_pins $net]] < 8 && $distance < $roomy_distance} {
+      set roomy $net
+      set roomy_distance $distance
+    }
+  }
+  set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  if {$nearest eq ""} {
+    error "clock tree: no leaf of the tree can take $name"
+  }
+  if {$roomy ne "" && $roomy_distance <= $nearest_distance + $split_reach} {
+    $pin connect $roomy
+    puts [format "clock tree: %s on %s, %.1f um away" $name [$roomy getName] [ord::dbu_to_microns $roomy_distance]]
+    continue
+  }
+  set by_distance {}
+  foreach iterm [load_pins $nearest] {
+    lassign [centre_of [$iterm getBBox]] pin_x pin_y
+    lappend by_distance [list [expr {abs($pin_x - $x) + abs($pin_y - $y)}] $iterm]
+  }
+  set moved [list [get_pins $name]]
+  foreach item [lrange [lsort -integer -index 0 $by_distance] 0 2] {
+    set iterm [lindex $item 1]
+    lappend moved [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  }
+  $pin connect $nearest
+  set leaf_driver [[driver_of $nearest] getInst]
+  set cell [string map {sg13g2_inv_ sg13g2_buf_} [[$leaf_driver getMaster] getName]]
+  insert_buffer -net [$nearest getName] -load_pins $moved -buffer_cell $cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name sram_clock -net_name sram_clock
+  puts [format "clock tree: %s on a split of %s, %.1f um away" $name [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SCAN CLOCK INPUT
+# scan_clk reaches the three root muxes through the small buffer that port
+# buffering gave it, which made shift and capture arrive about 0.23 ns later
+# than the functional clocks. A strong buffer, kept from later sizing, halves
+# that, and what is left is mostly the muxes' slower scan input.
+set scan_clock_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+replace_cell [$scan_clock_buffer getName] sg13g2_buf_8
+set_dont_touch [get_cells [$scan_clock_buffer getName]]
+
+# SCAN PORT BUFFERS
+# Port buffering skips inputs under case analysis and the outputs that scan
+# stitching added, so the scan inputs reach the first flop of each chain over
+# a bare wire and the scan outputs hang on their AND gates. Each scan port
+# gets a buffer at its pin, kept from the repairs, which would take it out
+# again.
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]] && ![string match {scan_out*} [$bterm getName]]} continue
+  lassign [centre_of [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+  set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns [expr {$pin_y + [ord::microns_to_dbu 4.0]}]]]
+  set buffer [insert_buffer -net [string map {[ \\[ ] \\]} [[$bterm getNet] getName]] -buffer_cell sg13g2_buf_4 \
+    -location $location -buffer_name scan_port -net_name scan_port]
+  set_dont_touch $buffer
+}
+detailed_placement
+estimate_parasitics -placement
+
+# INSERTION
+# The three trees share scan_clk in shift, so their registers must all lie in
+# one window around a common insertion. The target is the larger of
+# CLOCK_INSERTION_TARGET and the midpoint of the slowest tree, and each
+# faster tree gets buffers between its root gate and its tree until its
+# midpoint reaches the target.
+set domains [clock_domains]
+report_insertion built $domains
+
+set target $::env(CLOCK_INSERTION_TARGET)
+dict for {domain registers} $domains {
+  lassign [insertion $registers] mean earliest latest
+  set target [expr {max($target, ($earliest + $latest) / 2)}]
+}
+puts [format "clock tree: target insertion %.3f ns" $target]
+
+set gates [root_gates]
+dict for {domain registers} $domains {
+  set gate [dict get $gates $domain]
+  set added 0
+  while {$added < 40} {
+    lassign [insertion $registers] mean earliest latest
+    if {($earliest + $latest) / 2 > $target - 0.04} break
+    add_delay $domain $gate
+    detailed_placement
+    estimate_parasitics -placement
+    incr added
+  }
+  puts "clock tree: $domain delayed by $added buffers after its root gate"
+}
+report_insertion balanced $domains
+
+# TIMING REPAIR
+# Port budgets follow the tree's mean arrival, so the constraints are read
+# again once the tree stands.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_insertion repaired $domains
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

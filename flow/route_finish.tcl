@@ -1,0 +1,68 @@
+source [file dirname [info script]]/clock_tree_queries.tcl
+
+set domains [clock_domains]
+set gates [root_gates]
+
+# Timing sees the extracted routes only once they are read back as SPEF.
+proc annotate_routes {} {
+  set spef $::env(RESULTS_DIR)/5_2_route_extracted.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# CLOCK INSERTION ON ROUTED WIRES
+# Placement estimates put the long clk_dsp tree 0.1 to 0.15 ns later than its
+# extracted routes, and the short delay chains hardly at all, so the trees
+# drift apart a little once routed. Each round reads the extracted routes,
+# moves every tree's midpoint to the target by adding or removing delay
+# buffers after its root gate, and routes the changed nets again.
+for {set round 1} {$round <= 2} {incr round} {
+  annotate_routes
+  report_insertion "routed $round" $domains
+  set edits {}
+  dict for {domain registers} $domains {
+    set gate [dict get $gates $domain]
+    set chain [delay_chain $gate]
+    lassign [insertion $registers] mean earliest latest
+    set step 0.095
+    if {[llength $chain]} {
+      set chain_out [get_pins [[lindex $chain end] getName]/X]
+      set gate_out [get_pins [$gate getName]/GCLK]
+      set step [expr {([get_property $chain_out arrival_max_rise] - [get_property $gate_out arrival_max_rise]) / [llength $chain]}]
+    }
+    set count [expr {round(($::env(CLOCK_INSERTION_TARGET) - ($earliest + $latest) / 2) / $step)}]
+    set count [expr {max($count, -[llength $chain])}]
+    if {$count != 0} {
+      dict set edits $domain $count
+    }
+  }
+  puts "clock tree: round $round changes $edits"
+  if {![dict size $edits]} break
+
+  global_route -start_incremental
+  dict for {domain count} $edits {
+    set gate [dict get $gates $domain]
+    if {$count > 0} {
+      for {set added 0} {$added < $count} {incr added} {
+        add_delay $domain $gate
+      }
+    } else {
+      set removed [lmap inst [lrange [delay_chain $gate] 0 [expr {-$count - 1}]] { $inst getName }]
+      remove_buffers {*}$removed
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 0
+}
+
+# TIMING ON ROUTED WIRES
+# Setup and hold, SRAM inputs included, are repaired on the extracted routes
+# by the router's own routed repair.
+source $::env(ROUTED_REPAIR_TCL)
+annotate_routes
+report_insertion repaired $domains
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
