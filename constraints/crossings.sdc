@@ -45,6 +45,13 @@ if {$constraint_mode eq "capture"} {
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_dsp clk_fft}] -to [get_clocks scan_clk]
   set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_dsp clk_fft}]
   set_false_path -hold -from [get_clocks {clk_dsp clk_fft}] -to [get_clocks scan_clk]
+
+  # SCAN INPUTS
+  # With scan_en low in capture, scan_in reaches only the scan flops' unused
+  # scan-data inputs. It is bounded like an asynchronous input, with no budget
+  # on scan_clk, since its 16 ns shift budget would count into the bound.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 
 if {$constraint_mode eq "shift"} {

@@ -5,7 +5,8 @@ set soft_bit_inputs [get_ports sb_ready]
 set soft_bit_outputs [get_ports {sb_data[*] sb_valid sb_sym_start sb_sym_count[*]}]
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set scan_inputs [get_ports {scan_in[*] scan_en}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_enable [get_ports scan_en]
 set scan_outputs [get_ports {scan_out[*]}]
 
 if {$constraint_mode in {func capture}} {
@@ -37,14 +38,28 @@ set_output_delay {*}$outside -min 0.0 $axi_outputs
 if {$constraint_mode in {shift capture}} {
 
   # TEST PORTS (scan_clk)
-  # The SoC test controller launches and samples on scan_clk. It gets 16 ns of
-  # the 40 ns period each way, and its own clock-to-output and wiring give at
-  # least 4 ns, which keeps the chain heads free of hold buffers.
+  # The SoC test controller samples scan_out on scan_clk with 16 ns of the
+  # 40 ns period.
+  set outside [at_mean_arrival scan_clk]
+  set_output_delay {*}$outside -max 16.0 $scan_outputs
+  set_output_delay {*}$outside -min 0.0 $scan_outputs
+}
+
+if {$constraint_mode eq "shift"} {
+
+  # It launches scan_in with 16 ns of the period, and its own clock-to-output
+  # and wiring give at least 4 ns, which keeps the chain heads free of hold
+  # buffers.
   set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max 16.0 $scan_inputs
   set_input_delay {*}$outside -min 4.0 $scan_inputs
-  set_output_delay {*}$outside -max 16.0 $scan_outputs
-  set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+  # The capture protocol lets scan_en change only while scan_clk is low, a
+  # whole period before the next rising edge, so the tester launches it within
+  # 2 ns of its scan_clk edge. The short budget leaves room for the bound on
+  # the controllers' synchronizers, which counts the input delay too.
+  set_input_delay {*}$outside -max 2.0 $scan_enable
+  set_input_delay {*}$outside -min 0.5 $scan_enable
 }
 
 if {$constraint_mode eq "shift"} {

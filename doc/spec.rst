@@ -452,14 +452,19 @@ stays low outside shift. Port budgets against ``scan_clk`` (40 ns):
 =============================  ==============  ======  ======
 Ports                          Modes           Max     Min
 =============================  ==============  ======  ======
-scan_in[7:0], scan_en          shift, capture  16 ns   4 ns
+scan_in[7:0]                   shift           16 ns   4 ns
+scan_en                        shift           2 ns    0.5 ns
 scan_out[7:0]                  shift, capture  16 ns   0 ns
 fft_* and sb_ready inputs      shift           16 ns   4 ns
 sb_* outputs                   shift           16 ns   0 ns
 s_axi_* inputs and outputs     shift, capture  9 ns    0 ns
 =============================  ==============  ======  ======
 
-``test_mode`` is held by case analysis in every mode.
+``test_mode`` is held by case analysis in every mode. ``scan_en`` changes only
+while ``scan_clk`` is low and a period before the next rising edge, so its
+2 ns budget leaves room for the bound on the controllers' synchronizers, which
+counts the input delay. In capture ``scan_in`` reaches only unused scan-data
+inputs and is bounded like an asynchronous input.
 
 Resets
 ------

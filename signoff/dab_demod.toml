@@ -44,9 +44,14 @@ period_ns = 10.17253
 uncertainty_ns = [0.05, 0.3]
 
 [[timing.port]]
-name = ["scan_in*", "scan_en"]
-modes = ["shift", "capture"]
+name = ["scan_in*"]
+modes = ["shift"]
 input_ns = [4.0, 16.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.5, 2.0]
 
 [[timing.port]]
 name = ["scan_out*"]
