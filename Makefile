@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early equivalence signoff
+.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources signoff
 
 all: place
 
@@ -36,5 +36,22 @@ test: check-tables model-test bench-taps occ-sim reset-sim signoff-ci flow-ci eq
 
 # SIGN-OFF
 
-signoff: place
-	$(SIGNOFF) --out build/signoff-full
+# The whole sign-off of the final layout, then the project's own scripts:
+# scan shift through every chain, the four-state reset run, the clock
+# controllers, the clock trees against their targets, and the floorplan.
+clock-check: timing-route
+	$(PYTHON) scripts/check_clocks.py $(FLOW_BUILD)/reports 5_route
+
+# Feed points for the IR-drop check, from the final grid.
+power-sources: gds
+	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.def signoff/power_sources.toml
+
+signoff: gds power-sources
+	status=0; \
+	$(SIGNOFF) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory occ-sim || status=1; \
+	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status

@@ -1,4 +1,4 @@
-include = "signoff/dab_demod.limits.toml"
+include = ["signoff/dab_demod.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
