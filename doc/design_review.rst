@@ -77,7 +77,9 @@ the first runs of the model, the testbench and the reset simulation.
      - The clk_dsp trunk detoured around the middle SRAM row, about 2.3 mm.
      - serious
      - A channel of at least 200 um in the middle row over the clock roots.
-     - floorplan check; first clock-tree run's insertion report
+     - floorplan check; clock-tree check on the routed layout (run 08), which
+       passes insertion and skew although six lower clock nets still cross the
+       row outside the channel
    * - R10
      - A 16 x 16 product and its sum do not fit one stage at the slow corner.
      - serious
@@ -93,7 +95,7 @@ the first runs of the model, the testbench and the reset simulation.
        gate.
      - minor
      - The same mux and gate pair at every root; one window of +-0.25 ns.
-     - project clock report in shift mode (not built yet)
+     - clock-tree check (``scripts/check_clocks.py``) in shift mode, run 08
    * - R13
      - The clk_cfg to clk_fft held-register crossing had no acknowledge.
      - minor

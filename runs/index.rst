@@ -55,4 +55,43 @@ excluded (the eight macros add 848,907 um2).
      - not run
      - 50,758 cells / 735,810 um2; 56,018 instances
 
-Records: ``trial-place.rst`` (runs 01 to 04).
+   * - 05 route-first
+     - (flow before b48ee5b)
+     - global route
+     - CTS +0.699
+     - 0
+     - +0.100 (CTS)
+     - 88 tracks on 82 edges
+     - 1,539 (Metal5 spacing)
+     - 56,018 instances
+   * - 06 route-extracted
+     - (flow before b48ee5b)
+     - detailed route
+     - +0.599
+     - 0
+     - +0.330 slow, +0.111 fast
+     - 0
+     - 0
+     - 58,362 cells
+   * - 07 final
+     - b48ee5b
+     - GDS
+     - func +0.482 slow, +2.991 fast; shift -11.889; capture -10.768
+     - shift -23.1, capture -74.1
+     - +0.107
+     - 0
+     - 0
+     - 58,362 cells, 0.891 mm2, 53.3%
+   * - 08 final-constraints
+     - 6569f18
+     - GDS (layout of run 07)
+     - see the whole sign-off record
+     -
+     -
+     - 0
+     - 0
+     - 58,362 cells
+
+Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08).
+Timing in runs 05 to 08 is after the clock tree, with propagated clocks, and
+from extracted parasitics after routing.

@@ -9,69 +9,80 @@ bits to the time deinterleaver in 32-bit beats, on `clk_dsp` (120 MHz). An
 AXI4-Lite slave on `clk_cfg` holds the registers. Eight single-port SRAMs hold
 the channel estimates, the previous symbol and the soft bits.
 
-![Placed layout, run 04](runs/trial-place.png)
+![Routed layout, run 08](runs/routed.png)
 
 The design is one flat level, so the sign-off command's timing is flat timing.
-It is **not signed off**: the work has reached detailed placement.
+It is **not signed off**: the open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit 962b2f2 (run 04 in `runs/index.rst`, placement) and
-from the sign-off runs named in the last column, made on that commit's RTL.
+Layout figures come from the routed layout of commit b48ee5b (run 08 in
+`runs/index.rst`). Sign-off figures come from the whole sign-off run of that
+layout with the constraints of commit 6569f18 (`runs/signoff.rst`); structure
+and crossings come from the rerun of those two checks at commit cd4946d's
+configuration. Test figures come from the sign-off run's function checks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Size | about 32,000 placed instances | 56,018 placed instances, 50,758 synthesized cells (miss) | run 04 |
-| Setup, clk_dsp, slow corner | 0 ns (trial: -0.42) | +0.566 ns at placement, ideal clocks | run 04 |
-| Setup, clk_fft, slow corner | 0 ns (trial: -0.51) | +1.850 ns at placement | run 04 |
-| Setup, clk_cfg, slow corner | 0 ns (trial: -0.83) | +4.199 ns at placement | run 04 |
-| Hold, fast corner | 0 ns | not run (needs the clock trees) | |
-| Skew per domain and mode | 0.6 ns | not run | |
-| Insertion delay | 2.7 ns | not run | |
-| Capture against functional insertion | 150 ps | not run | |
-| Starting utilization | 53% | 53.0% | run 04, floorplan check |
-| Outline | 2:1, long edge south | die 2585.3 x 1292.8 um | run 04 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 (flow settings) | floorplan check |
-| Static IR drop | 3% per rail | not run | |
-| Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | sign-off bench |
-| Testbench | every run passes | 11 of 11 | sign-off bench |
-| Mutants | 85% of 30, 70% of 20 | passed, 5 survivors | sign-off mutants |
-| Constraints (early) | sdc, constrained, exceptions | passed | sign-off early on the placed DEF |
+| Size | about 32,000 placed instances | 58,362 cells (miss) | run 08 |
+| Setup, every mode, slow/typical/fast | 0 ns | met (57 of 57 items); func +0.48 ns slow | whole sign-off |
+| Hold, every mode, fast and slow | 0 ns | met, worst +0.107 ns | whole sign-off |
+| Skew per domain and mode | 0.6 ns | 0.263 ns worst | clock check, run 08 |
+| Insertion delay through the controllers | 2.7 ns | 2.30 ns worst (shift, slow) | clock check, run 08 |
+| Capture against functional insertion | 150 ps | 124 ps (clk_cfg, slow) | clock check, run 08 |
+| Starting utilization | 53% | 53.0% | floorplan check |
+| Outline | 2:1, long edge south | die 2585.3 x 1292.8 um | run 08 |
+| Signal layers | Metal1 to Metal5 | met | routing check |
+| Static IR drop | 3% per rail | 0.06% (VDD) | whole sign-off, ir |
+| Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | bench |
+| Testbench | every run passes | 12 of 12, RTL and netlists | bench, gatesim |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | mutants |
+| Coverage | 90% lines and branches | 99.85% lines, 99.87% branches | coverage |
+| DRC, LVS | no marker | see `runs/signoff.rst` | whole sign-off |
 
 ## Closed and open
 
 Closed:
 - Specification, interface description and review table (`doc/`).
 - Bit-exact reference model (`model/`) and generated test cases (`tests/`).
-- The full RTL, every unit and all eight SRAMs (`rtl/`); `SMOOTH_TAPS` set to 3.
-- Self-checking testbench (`tb/`), controller simulation and four-state reset
-  simulation.
+- The full RTL, every unit and all eight SRAMs (`rtl/`), with `SMOOTH_TAPS` set
+  to 3.
+- Self-checking testbench (`tb/`), the controller simulation, the four-state
+  reset simulation and the scan shift simulation through all eight chains.
 - Constraints for the functional, shift and capture modes (`constraints/`).
-- Synthesis, floorplan, pins, scan insertion and stitching, placement (`flow/`),
-  with the floorplan and scan check (`scripts/check_floorplan.tcl`).
+- Synthesis, floorplan, pins, power grid, scan, placement, clock trees,
+  routing, fill and GDS (`flow/`), with the floorplan check
+  (`scripts/check_floorplan.tcl`) and the clock-tree check
+  (`scripts/check_clocks.py`).
+- Equivalence of the globally placed netlist with the RTL.
 
-Open (each stands in `signoff/pending` once the whole sign-off has run):
-- Size: 56,018 placed instances against about 32,000. The multipliers of the
-  correlator, the combiner, the loop and the demapper are most of the logic.
-- The power grid lacks the planned Metal5 straps across the core.
-- Clock trees, routing, GDS, the whole sign-off run, the project's clock report,
-  and the scan shift simulation.
-- The locked planned size (`cells = 64000`) is twice the specification's; see
-  `signoff/pending`.
+Open:
+- Size: 58,362 cells against about 32,000. The multipliers of the correlator,
+  the combiner, the loop and the demapper are most of the logic; no function
+  was cut.
+- Six lower-level clock nets cross the middle SRAM row outside the clock
+  channel.
+- The hand-off views (abstract, timing model, SPEF and SDC for integration) are
+  not built yet, and RTL freeze is not declared.
+- The locked planned size (`cells = 64000`) is twice the specification's.
+- Every item in `signoff/pending`.
 
 ## Use
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
-OpenROAD-flow-scripts, Yosys, Verilator, Python 3 with NumPy, and the tools that
-`tools/README.rst` names for synthesis, layout, simulation and equivalence. The
-IHP SG13G2 kit is read from `$PDK_ROOT`.
+OpenROAD-flow-scripts, Yosys, Verilator, KLayout, Python 3 with NumPy, and the
+tools that `tools/README.rst` names for synthesis, layout, simulation and
+equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 - `make test` runs what continuous integration runs: the table check, the model
-  self-test, sign-off of the lock, design, bench and mutants, the flow through
-  global placement with its checks, the equivalence check, the early sign-off
-  and the floorplan check.
-- `make place`, `make picture`, `make timing` build and report the placed
-  design; `make signoff` runs the whole sign-off.
+  self-test, the bench at 5 and 7 taps, the controller and reset simulations,
+  sign-off of the lock, design, bench, mutants and coverage, the flow through
+  global placement with its checks, equivalence, the early sign-off and the
+  floorplan check (about 10 minutes on 8 threads).
+- `make gds` builds the layout to GDS; `make signoff` runs the whole sign-off
+  and the project's own scripts (scan shift, reset, controllers, clock trees,
+  floorplan).
 - `make cases` regenerates the test cases from the model; `make tables`
   regenerates the ROM tables.
 
