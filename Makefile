@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources signoff
+.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff
 
 all: place
 
@@ -33,6 +33,25 @@ early: flow-ci
 	$(SIGNOFF) --early $(STAGES)/3_3_place_gp.def --out build/signoff-early
 
 test: check-tables model-test bench-taps occ-sim reset-sim signoff-ci flow-ci equivalence early check-floorplan
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, since with
+# several corners loaded the fast model takes the slow clock-to-output. The
+# models come from a copy of the final constraints without set_driving_cell,
+# which names the slow library and would count the port driver into every arc.
+VIEWS = build/views
+
+views: gds
+	mkdir -p $(VIEWS)
+	cp $(STAGES)/6_final.odb $(STAGES)/6_abstract.odb
+	cp $(STAGES)/6_final.spef $(STAGES)/6_abstract.spef
+	grep -v "^set_driving_cell" $(STAGES)/6_final.sdc > $(STAGES)/6_abstract.sdc
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	  cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
+	done
+	cp $(STAGES)/$(DESIGN_NAME).lef $(STAGES)/6_final.v $(STAGES)/6_final.spef $(FLOW_BUILD)/final.gds $(VIEWS)/
+	cp constraints/*.sdc $(VIEWS)/
 
 # SIGN-OFF
 
