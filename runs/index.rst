@@ -91,7 +91,17 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0
      - 58,362 cells
+   * - 09 whole sign-off
+     - b48ee5b layout, 6569f18 constraints
+     - GDS, every check
+     - +0.482
+     - 0
+     - +0.107
+     - 0
+     - 0 (kit DRC, extra rules), 0 router
+     - 58,362 cells, 53.3%
 
-Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08).
+Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08), ``signoff.rst``
+(run 09).
 Timing in runs 05 to 08 is after the clock tree, with propagated clocks, and
 from extracted parasitics after routing.

@@ -19,27 +19,29 @@ It is **not signed off**: the open items are listed below and in
 
 Layout figures come from the routed layout of commit b48ee5b (run 08 in
 `runs/index.rst`). Sign-off figures come from the whole sign-off run of that
-layout with the constraints of commit 6569f18 (`runs/signoff.rst`); structure
-and crossings come from the rerun of those two checks at commit cd4946d's
-configuration. Test figures come from the sign-off run's function checks.
+layout with the constraints of commit 6569f18 (run 09, `runs/signoff.rst`),
+which passed 27 checks and failed structure, crossings and record. Structure
+and crossings pass in a rerun of those two checks with the configuration of
+commit cd4946d; record stays open until the next whole run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Size | about 32,000 placed instances | 58,362 cells (miss) | run 08 |
-| Setup, every mode, slow/typical/fast | 0 ns | met (57 of 57 items); func +0.48 ns slow | whole sign-off |
-| Hold, every mode, fast and slow | 0 ns | met, worst +0.107 ns | whole sign-off |
-| Skew per domain and mode | 0.6 ns | 0.263 ns worst | clock check, run 08 |
+| Size | about 32,000 placed instances | 58,362 placed cells (miss) | run 09 |
+| Setup, every mode, slow/typical/fast | 0 ns | met (57 of 57 items); +0.482 ns worst | run 09, slack |
+| Hold, every mode, fast and slow | 0 ns | met, +0.107 ns worst | run 09, slack |
+| Skew per domain and mode | 0.6 ns | 0.263 ns worst over registers (sign-off's own figure, 0.756 ns, counts the datapath clock gate as a sink) | clock check, run 09 |
 | Insertion delay through the controllers | 2.7 ns | 2.30 ns worst (shift, slow) | clock check, run 08 |
 | Capture against functional insertion | 150 ps | 124 ps (clk_cfg, slow) | clock check, run 08 |
 | Starting utilization | 53% | 53.0% | floorplan check |
 | Outline | 2:1, long edge south | die 2585.3 x 1292.8 um | run 08 |
 | Signal layers | Metal1 to Metal5 | met | routing check |
-| Static IR drop | 3% per rail | 0.06% (VDD) | whole sign-off, ir |
-| Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | bench |
-| Testbench | every run passes | 12 of 12, RTL and netlists | bench, gatesim |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | mutants |
-| Coverage | 90% lines and branches | 99.85% lines, 99.87% branches | coverage |
-| DRC, LVS | no marker | see `runs/signoff.rst` | whole sign-off |
+| Static IR drop | 3% per rail | 0.075% (0.9 mV) at 57.3 mW | run 09, ir |
+| Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | run 09, bench |
+| Testbench | every run passes | 12 of 12 on RTL, 24 of 24 on netlists | run 09, bench and gatesim |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | run 09 |
+| Coverage | 90% lines and branches | 99.85% lines, 99.87% branches | run 09 |
+| DRC, LVS | no marker | DRC 0 (with the extra rules), LVS 11 of 11 | run 09 |
+| Equivalence | proved | final netlist proved against synthesis (equiv 6 of 6); against the RTL (rtl 7 of 7) 906 of 21,100 points rest on 20,000 random cycles | run 09 |
 
 ## Closed and open
 
@@ -55,7 +57,11 @@ Closed:
   routing, fill and GDS (`flow/`), with the floorplan check
   (`scripts/check_floorplan.tcl`) and the clock-tree check
   (`scripts/check_clocks.py`).
-- Equivalence of the globally placed netlist with the RTL.
+- Equivalence of the globally placed netlist with the RTL (in CI), and of the
+  final netlist in the sign-off.
+- Hand-off views (`make views`): abstract LEF, a timing model for each corner,
+  netlist, SPEF, GDS and the mode constraints. The timing models were written
+  but not checked against flat timing.
 
 Open:
 - Size: 58,362 cells against about 32,000. The multipliers of the correlator,
@@ -63,8 +69,8 @@ Open:
   was cut.
 - Six lower-level clock nets cross the middle SRAM row outside the clock
   channel.
-- The hand-off views (abstract, timing model, SPEF and SDC for integration) are
-  not built yet, and RTL freeze is not declared.
+- RTL freeze is not declared, and the sign-off figures are not yet recorded
+  (`runs/signoff.csv`).
 - The locked planned size (`cells = 64000`) is twice the specification's.
 - Every item in `signoff/pending`.
 
@@ -80,7 +86,8 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   sign-off of the lock, design, bench, mutants and coverage, the flow through
   global placement with its checks, equivalence, the early sign-off and the
   floorplan check (about 10 minutes on 8 threads).
-- `make gds` builds the layout to GDS; `make signoff` runs the whole sign-off
+- `make gds` builds the layout to GDS and `make views` the hand-off views;
+  `make signoff` runs the whole sign-off
   and the project's own scripts (scan shift, reset, controllers, clock trees,
   floorplan).
 - `make cases` regenerates the test cases from the model; `make tables`
