@@ -546,3 +546,13 @@ pins) and vertical TopMetal1 straps carrying the block's supply pins. TopMetal2
 is left to the SoC. The drop is judged with feed points where the SoC's
 TopMetal2 straps cross TopMetal1, assumed at a 100 um pitch along each
 TopMetal1 strap. The limit is 3% of the supply per rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6160c7b, after the whole sign-off of run 09. The
+frozen outline is a die of 2585.28 x 1292.76 um with a core of
+2555.52 x 1277.64 um at (14.88, 7.56) um, which gives 53.0% starting
+utilization with the 880,599 um2 of standard cells at the floorplan and the
+848,907 um2 of macros. From here on an RTL change needs a reason from a report,
+a review or a failing test.

@@ -45,6 +45,10 @@ commit cd4946d; record stays open until the next whole run.
 
 ## Closed and open
 
+The RTL is frozen at commit 6160c7b with the outline of run 08 (die
+2585.28 x 1292.76 um, core 2555.52 x 1277.64 um, 53.0%); see the
+specification's section on RTL freeze.
+
 Closed:
 - Specification, interface description and review table (`doc/`).
 - Bit-exact reference model (`model/`) and generated test cases (`tests/`).
@@ -69,8 +73,7 @@ Open:
   was cut.
 - Six lower-level clock nets cross the middle SRAM row outside the clock
   channel.
-- RTL freeze is not declared, and the sign-off figures are not yet recorded
-  (`runs/signoff.csv`).
+- The sign-off figures are not yet recorded (`runs/signoff.csv`).
 - The locked planned size (`cells = 64000`) is twice the specification's.
 - Every item in `signoff/pending`.
 
