@@ -44,7 +44,9 @@ project's clock report after routing, slow corner::
 ``scripts/check_clocks.py`` holds these to the targets and passed every item:
 insertion at most 2.30 ns (limit 2.7), skew at most 0.263 ns (limit 0.6),
 capture against functional 124 ps on clk_cfg at the slow corner (limit 150),
-and the shift window 0.206 ns (limit 0.5). The clk_dsp trunk runs up the
+and the shift window 0.206 ns (limit 0.5). Given a copy of the slow capture
+report with clk_cfg's mean raised to 2.935 ns, it failed that one item (824 ps
+against 150) and exited 1. The clk_dsp trunk runs up the
 240 um channel to the datapath clock gate, but six lower clock nets still cross
 the middle SRAM row elsewhere (between ``ps_ram1`` and ``ps_ram2`` or around
 ``ce_ram2``), at 1.2 to 2.6 times their pin spread. That part of the plan is
