@@ -60,12 +60,8 @@ if {$constraint_mode eq "shift"} {
   # the controllers' synchronizers, which counts the input delay too.
   set_input_delay {*}$outside -max 2.0 $scan_enable
   set_input_delay {*}$outside -min 0.5 $scan_enable
-}
-
-if {$constraint_mode eq "shift"} {
 
   # Functional ports shift with every register, and the tester times them alike.
-  set outside [at_mean_arrival scan_clk]
   set_input_delay {*}$outside -max 16.0 [concat $fft_inputs $soft_bit_inputs]
   set_input_delay {*}$outside -min 4.0 [concat $fft_inputs $soft_bit_inputs]
   set_output_delay {*}$outside -max 16.0 $soft_bit_outputs
