@@ -57,3 +57,14 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 2525
+
+[[goal]]
+figure = "die_area_um2"
+min = 3342000
+max = 3342300
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
