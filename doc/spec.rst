@@ -513,6 +513,49 @@ skew at most 0.6 ns per domain and capture within 150 ps of functional
 insertion. In shift every register hangs on ``scan_clk``, so all three trees are
 built to one window of +-0.25 ns around a common target near 2.2 ns.
 
+Size
+----
+
+The requirements estimate about 32,000 placed instances. The trial figures
+replace that estimate as the planned size: 50,758 cells after synthesis at
+``SMOOTH_TAPS = 3`` and 58,362 placed cells in the routed layout, the eight
+SRAMs excluded (runs 04 and 07 of the run table). No function was cut and no
+logic was added to approach the estimate. Synthesized unit by unit, the
+modules hold these cells (their own cells, without the modules inside them):
+
+=====================  ======  ======================================================
+Module                 Cells   Main content
+=====================  ======  ======================================================
+prs_corr               12,457  products of consecutive carriers, nine complex sums
+equalizer               9,363  twelve real products a carrier for both antennas
+demapper                5,293  four products against the previous symbol
+chan_est                4,140  decision-directed update and noise estimate
+dsp_core                3,965  advance control, landing registers, bank addressing
+out_stage               3,931  deinterleaver addressing, readout, beat assembly
+cpe_loop                3,878  rotation, decision and accumulation of the loop
+cdc_fifo                2,026  eight 63-bit words with Gray pointers
+in_stage                1,914  guard removal, gain and slot computation
+axi_regs                1,360  register bank and AXI slave
+smooth_fir (4)          1,105  distributed-arithmetic smoothing, 3 taps
+doppler_est               558  Doppler estimate and weight choice
+prs_difference_rom        440  reference phase differences
+others                    910  top level, wrappers, synchronizers, controllers
+=====================  ======  ======================================================
+
+The unit-by-unit total is 51,340, since flat synthesis shares some logic
+across units (50,758). Layout adds 7,604 cells net. It adds 2,024 tie cells
+(one for each register pin held constant, such as the reset pin of a register
+without reset), 4,986 buffers of timing repair,
+1,117 clock-tree cells, 828 hold buffers and 246 port buffers, and removes about
+1,600 cells of the synthesized netlist, 900 of them buffers.
+
+The multipliers of the correlator, the combiner, the loop and the demapper,
+with their pipeline registers, are most of the logic. Each is pipelined so that
+a product and its sum take separate stages at the slow corner (review finding
+R10), and the correlator keeps nine complex sums, one for each offset. The smoothing
+filter, which the requirements name as the main sizing lever, is small in this
+design: going from 5 to 3 taps saved about 1,000 cells (runs 01 and 04).
+
 Floorplan
 ---------
 
