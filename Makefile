@@ -65,9 +65,12 @@ clock-check: timing-route
 power-sources: gds
 	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.def signoff/power_sources.toml
 
+# SIGNOFF_FLAGS takes --record or --release for the recorded and release runs.
+SIGNOFF_FLAGS ?=
+
 signoff: gds power-sources
 	status=0; \
-	$(SIGNOFF) --out build/signoff-full || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory occ-sim || status=1; \
