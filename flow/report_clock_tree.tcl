@@ -30,36 +30,132 @@ if {$::env(PARASITICS) eq "extracted"} {
   estimate_parasitics -$::env(PARASITICS)
 }
 
-# INSERTION BY DOMAIN
-# Late rising arrival at every register clock pin behind each root, whichever
-# clock reaches it in this mode.
-set all_times {}
-dict for {domain registers} [clock_domains] {
-  set times {}
-  foreach inst $registers {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[$inst getName]/CLK"]]
-    if {$pin eq ""} continue
-    set time [get_property $pin arrival_max_rise]
-    if {$time ne "" && $time < 1e10} {
-      lappend times $time
+# CLOCK SINKS
+# Late and early rising arrival at every register clock pin behind each root,
+# whichever clock reaches it in this mode, and at the SRAM clock pins. A sink
+# without a pin or an arrival is printed as such, so that the check fails on it.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc print_sink {domain name} {
+  set pin [get_pins -quiet [escaped $name]]
+  if {$pin eq ""} {
+    puts "sink: $::env(MODE) $::env(CORNER) $domain $name no pin"
+    return {}
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e10 || abs($early) > 1e10} {
+    puts "sink: $::env(MODE) $::env(CORNER) $domain $name no arrival"
+    return {}
+  }
+  puts [format "sink: %s %s %s %s late %.3f early %.3f" $::env(MODE) $::env(CORNER) $domain $name $late $early]
+  return [list $late $early]
+}
+
+# The domain of a macro clock pin, traced back through buffers, inverters and
+# clock gates to its root.
+set root_domain {}
+dict for {domain mux} [clock_roots] {
+  dict set root_domain [$mux getName] $domain
+}
+
+proc macro_domain {iterm root_domain} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[dict exists $root_domain [$inst getName]]} {
+      return [dict get $root_domain [$inst getName]]
+    }
+    if {[is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[is_clock_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
     }
   }
-  set earliest [tcl::mathfunc::min {*}$times]
-  set latest [tcl::mathfunc::max {*}$times]
-  lappend all_times {*}$times
-  puts [format "clocks: %-7s %-4s %-7s registers %4d  mean %.3f  min %.3f  max %.3f  spread %.3f ns" \
-    $::env(MODE) $corner $domain [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-    $earliest $latest [expr {$latest - $earliest}]]
+  return none
+}
+
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macros [macro_domain [$inst findITerm A_CLK] $root_domain] "[$inst getName]/A_CLK"
+  }
+}
+
+set register_times {}
+dict for {domain registers} [clock_domains] {
+  set late {}
+  set early {}
+  set missing 0
+  foreach inst $registers {
+    set times [print_sink $domain "[$inst getName]/CLK"]
+    if {$times eq ""} {
+      incr missing
+      continue
+    }
+    lappend late [lindex $times 0]
+    lappend early [lindex $times 1]
+  }
+  lappend register_times {*}$late
+  set macro_pins [expr {[dict exists $macros $domain] ? [dict get $macros $domain] : {}}]
+  foreach name $macro_pins {
+    set times [print_sink $domain $name]
+    if {$times eq ""} {
+      incr missing
+      continue
+    }
+    lappend late [lindex $times 0]
+    lappend early [lindex $times 1]
+  }
+  if {![llength $late]} continue
+  set latest [tcl::mathfunc::max {*}$late]
+  set earliest [tcl::mathfunc::min {*}$early]
+  puts [format "clocks: %-7s %-4s %-7s registers %4d  macros %d  missing %d  mean %.3f  late %.3f to %.3f  early %.3f to %.3f ns" \
+    $::env(MODE) $corner $domain [llength $registers] [llength $macro_pins] $missing \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::min {*}$late] $latest \
+    $earliest [tcl::mathfunc::max {*}$early]]
+}
+if {[dict exists $macros none]} {
+  foreach name [dict get $macros none] {
+    print_sink none $name
+  }
 }
 puts [format "clocks: %-7s %-4s all     registers %4d  min %.3f  max %.3f  spread %.3f ns" \
-  $::env(MODE) $corner [llength $all_times] [tcl::mathfunc::min {*}$all_times] \
-  [tcl::mathfunc::max {*}$all_times] [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]]
+  $::env(MODE) $corner [llength $register_times] [tcl::mathfunc::min {*}$register_times] \
+  [tcl::mathfunc::max {*}$register_times] [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
 
-# SRAM CLOCK PINS
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [get_pins -quiet "[$inst getName]/A_CLK"]
-  puts [format "clocks: %-7s %-4s %s/A_CLK %.3f ns" $::env(MODE) $corner [$inst getName] [get_property $pin arrival_max_rise]]
+# GRAY POINTERS
+# Each pointer bit at its synchronizer's first stage: the register that
+# launches it, the data arrival with launch clock latency, and the clock
+# arrival at that stage.
+foreach {pointer synchronizer} {write_gray g_write_gray_sync read_gray g_read_gray_sync} {
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set stage [get_cells -quiet [escaped "u_cdc_fifo.$synchronizer\[$bit\].u_sync.meta*"]]
+    if {[llength $stage] != 1} {
+      puts "pointer: $::env(MODE) $corner $pointer $bit no stage"
+      continue
+    }
+    set stage_name [get_full_name $stage]
+    set data [get_pins [escaped "$stage_name/D"]]
+    set clock [get_pins [escaped "$stage_name/CLK"]]
+    set stage_inst [[ord::get_db_block] findInst $stage_name]
+    set driver [driver_of [[$stage_inst findITerm D] getNet]]
+    while {$driver ne "" && [is_buffer [$driver getInst]]} {
+      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    set source [expr {$driver eq "" ? "none" : [[$driver getInst] getName]}]
+    puts [format "pointer: %s %s %s %d from %s data late %.3f early %.3f clock late %.3f early %.3f" \
+      $::env(MODE) $corner $pointer $bit $source \
+      [expr {max([get_property $data arrival_max_rise], [get_property $data arrival_max_fall])}] \
+      [expr {min([get_property $data arrival_min_rise], [get_property $data arrival_min_fall])}] \
+      [get_property $clock arrival_max_rise] [get_property $clock arrival_min_rise]]
+  }
 }
 
 # SLACK

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the routed clock trees to the specification's insertion, skew and capture targets."""
+"""Holds the routed clock trees to the specification's insertion, skew, capture and pointer targets."""
 import re
 import sys
 from pathlib import Path
@@ -8,30 +8,63 @@ INSERTION_NS = 2.7
 SKEW_NS = 0.6
 CAPTURE_NS = 0.150
 SHIFT_WINDOW_NS = 0.5
+POINTER_SKEW_NS = 8.333
+SRAMS = 8
 MODES = ("func", "shift", "capture")
 CORNERS = ("slow", "fast")
 DOMAINS = ("clk_dsp", "clk_fft", "clk_cfg")
+POINTERS = {"write_gray": "clk_dsp", "read_gray": "clk_fft"}
 
-LINE = re.compile(r"^clocks: (\w+)\s+(\w+)\s+(\w+)\s+registers\s+(\d+)\s+(?:mean ([\d.]+)\s+)?"
-                  r"min ([\d.]+)\s+max ([\d.]+)\s+spread ([\d.]+) ns$")
+SINK = re.compile(r"^sink: (\w+) (\w+) (\w+) (\S+) (?:late ([\d.]+) early ([\d.]+)|(no pin|no arrival))$")
+SUMMARY = re.compile(r"^clocks: (\w+)\s+(\w+)\s+(\w+)\s+registers\s+(\d+)\s+macros (\d+)\s+missing (\d+)\s")
+ALL = re.compile(r"^clocks: (\w+)\s+(\w+)\s+all\s+registers\s+(\d+)\s+min ([\d.]+)\s+max ([\d.]+)\s+spread ([\d.]+) ns$")
+POINTER = re.compile(r"^pointer: (\w+) (\w+) (\w+) (\d) from (\S+) data late ([\d.]+) early ([\d.]+) "
+                     r"clock late ([\d.]+) early ([\d.]+)$")
+
+
+class Figures:
+    def __init__(self):
+        self.sinks = {}       # (mode, corner, domain) -> {pin: (late, early) or None}
+        self.counts = {}      # (mode, corner, domain) -> (registers, macros, missing)
+        self.windows = {}     # (mode, corner) -> spread over all registers
+        self.pointers = {}    # (mode, corner, pointer) -> {bit: (source, late, early, clock late, clock early)}
+        self.unparsed = []
 
 
 def read_reports(folder, stage):
-    figures = {}
+    figures = Figures()
     for mode in MODES:
         for corner in CORNERS:
             path = Path(folder) / f"{stage}_{mode}_{corner}.txt"
             if not path.exists():
                 raise SystemExit(f"clock check: FAIL  missing report {path}")
             for line in path.read_text().splitlines():
-                if not line.startswith("clocks: ") or "/A_CLK" in line:
+                if line.startswith("sink: "):
+                    match = SINK.match(line)
+                    if match:
+                        key = match.group(1, 2, 3)
+                        times = None if match.group(7) else (float(match.group(5)), float(match.group(6)))
+                        figures.sinks.setdefault(key, {})[match.group(4)] = times
+                        continue
+                elif line.startswith("clocks: "):
+                    match = ALL.match(line)
+                    if match:
+                        figures.windows[match.group(1, 2)] = float(match.group(6))
+                        continue
+                    match = SUMMARY.match(line)
+                    if match:
+                        figures.counts[match.group(1, 2, 3)] = tuple(int(v) for v in match.group(4, 5, 6))
+                        continue
+                elif line.startswith("pointer: "):
+                    match = POINTER.match(line)
+                    if match:
+                        bits = figures.pointers.setdefault(match.group(1, 2, 3), {})
+                        bits[int(match.group(4))] = (match.group(5).replace("\\", ""),
+                                                     *(float(v) for v in match.group(6, 7, 8, 9)))
+                        continue
+                else:
                     continue
-                match = LINE.match(line)
-                if not match:
-                    raise SystemExit(f"clock check: FAIL  unparsed line in {path}: {line}")
-                mode_read, corner_read, domain = match.group(1, 2, 3)
-                mean, low, high, spread = (float(v) if v else None for v in match.group(5, 6, 7, 8))
-                figures.setdefault((mode_read, corner_read, domain), []).append((mean, low, high, spread))
+                figures.unparsed.append(f"{path.name}: {line}")
     return figures
 
 
@@ -44,33 +77,96 @@ def main(folder, stage):
         print(f"clock check: {'pass' if ok else 'FAIL'}  {text}")
         failures += not ok
 
+    def note(text):
+        print(f"clock check:       {text}")
+
+    for line in figures.unparsed:
+        judge(False, f"unparsed line in {line}")
+
+    # SINKS
     for mode in MODES:
         for corner in CORNERS:
             for domain in DOMAINS:
-                rows = figures.get((mode, corner, domain))
-                if not rows:
+                key = (mode, corner, domain)
+                sinks = figures.sinks.get(key, {})
+                if key not in figures.counts or not sinks:
                     judge(False, f"{mode} {corner} {domain}: no figures")
                     continue
-                high = max(row[2] for row in rows)
-                spread = max(row[3] for row in rows)
-                judge(high <= INSERTION_NS, f"{mode} {corner} {domain} insertion {high:.3f} ns (at most {INSERTION_NS})")
-                judge(spread <= SKEW_NS, f"{mode} {corner} {domain} skew {spread:.3f} ns (at most {SKEW_NS})")
+                registers, macros, _ = figures.counts[key]
+                missing = [pin for pin, times in sinks.items() if times is None]
+                timed_srams = sum(1 for pin, times in sinks.items() if pin.endswith("/A_CLK") and times)
+                timed_registers = len(sinks) - len(missing) - timed_srams
+                judge(len(sinks) == registers + macros and not missing,
+                      f"{mode} {corner} {domain}: {timed_registers} of {registers} registers and {timed_srams} "
+                      f"of {macros} SRAM clock pins timed, {len(missing)} without a pin or an arrival")
+                timed = [times for times in sinks.values() if times]
+                if not timed:
+                    continue
+                late = [times[0] for times in timed]
+                early = [times[1] for times in timed]
+                judge(max(late) <= INSERTION_NS,
+                      f"{mode} {corner} {domain} insertion {max(late):.3f} ns (at most {INSERTION_NS})")
+                judge(max(late) - min(late) <= SKEW_NS,
+                      f"{mode} {corner} {domain} skew, late {max(late) - min(late):.3f} ns (at most {SKEW_NS})")
+                judge(max(early) - min(early) <= SKEW_NS,
+                      f"{mode} {corner} {domain} skew, early {max(early) - min(early):.3f} ns (at most {SKEW_NS})")
+                srams = [times[0] for pin, times in sinks.items() if pin.endswith("/A_CLK") and times]
+                registers_late = [times[0] for pin, times in sinks.items() if not pin.endswith("/A_CLK") and times]
+                if srams and registers_late:
+                    note(f"{mode} {corner} {domain} SRAM clock pins {min(srams):.3f} to {max(srams):.3f} ns, "
+                         f"registers {min(registers_late):.3f} to {max(registers_late):.3f} ns")
+
+    # SRAMS
+    srams_seen = {pin for key, sinks in figures.sinks.items() for pin in sinks if pin.endswith("/A_CLK")}
+    outside = sorted({pin for key, sinks in figures.sinks.items() if key[2] not in DOMAINS for pin in sinks})
+    judge(len(srams_seen) == SRAMS and not outside,
+          f"{len(srams_seen)} SRAM clock pins found (expected {SRAMS}), {len(outside)} outside every domain")
+
+    # CAPTURE AGAINST FUNCTIONAL
+    # Judged on the larger of the difference of the domain means and the
+    # worst difference at one sink.
     for corner in CORNERS:
         for domain in DOMAINS:
-            functional = figures.get(("func", corner, domain))
-            capture = figures.get(("capture", corner, domain))
-            if not functional or not capture or len(functional) != len(capture):
-                judge(False, f"capture against functional, {corner} {domain}: no figures")
+            functional = figures.sinks.get(("func", corner, domain), {})
+            capture = figures.sinks.get(("capture", corner, domain), {})
+            common = [pin for pin in functional if functional[pin] and capture.get(pin)]
+            if not common or set(functional) != set(capture):
+                judge(False, f"capture against functional, {corner} {domain}: sinks differ or no figures")
                 continue
-            difference = max(abs(c[0] - f[0]) for c, f in zip(capture, functional))
-            judge(difference <= CAPTURE_NS,
-                  f"capture against functional, {corner} {domain}: {difference * 1000:.0f} ps (at most 150)")
-        shift = figures.get(("shift", corner, "all"))
-        if not shift:
+            mean = abs(sum(capture[pin][0] for pin in common) - sum(functional[pin][0] for pin in common)) / len(common)
+            worst_pin = max(common, key=lambda pin: abs(capture[pin][0] - functional[pin][0]))
+            worst = abs(capture[worst_pin][0] - functional[worst_pin][0])
+            judge(max(mean, worst) <= CAPTURE_NS,
+                  f"capture against functional, {corner} {domain}: means {mean * 1000:.0f} ps, worst sink "
+                  f"{worst * 1000:.0f} ps at {worst_pin} (at most {CAPTURE_NS * 1000:.0f})")
+
+    # SHIFT WINDOW
+    for corner in CORNERS:
+        window = figures.windows.get(("shift", corner))
+        if window is None:
             judge(False, f"shift {corner}: no figures for all registers")
             continue
-        window = max(row[3] for row in shift)
         judge(window <= SHIFT_WINDOW_NS, f"shift {corner}: every register within {window:.3f} ns (window {SHIFT_WINDOW_NS})")
+
+    # GRAY POINTERS
+    # The window of the four bits at the first synchronizer stage, launch
+    # clock latency included, taken both at the data pins and against each
+    # stage's own clock arrival; the larger is judged.
+    for corner in CORNERS:
+        for pointer, reader in POINTERS.items():
+            bits = figures.pointers.get(("func", corner, pointer), {})
+            sources_ok = sorted(bits) == [0, 1, 2, 3] and all(
+                source.startswith(f"u_cdc_fifo.{pointer}[{bit}]") for bit, (source, *_) in bits.items())
+            if not sources_ok:
+                judge(False, f"pointer {pointer} into {reader}, {corner}: bits missing or not launched by the pointer")
+                continue
+            at_pins = max(bit[1] for bit in bits.values()) - min(bit[2] for bit in bits.values())
+            against_clock = (max(bit[1] - bit[4] for bit in bits.values())
+                             - min(bit[2] - bit[3] for bit in bits.values()))
+            judge(max(at_pins, against_clock) <= POINTER_SKEW_NS,
+                  f"pointer {pointer} into {reader}, {corner}: skew {at_pins:.3f} ns at the data pins, "
+                  f"{against_clock:.3f} ns against the stage clocks (at most {POINTER_SKEW_NS})")
+
     print("clock check: all passed" if failures == 0 else f"clock check: {failures} failed")
     return 1 if failures else 0
 
