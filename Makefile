@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff
+.PHONY: all test tables check-tables signoff-ci early equivalence clock-check clock-faults power-sources views signoff
 
 all: place
 
@@ -60,6 +60,36 @@ views: gds
 # controllers, the clock trees against their targets, and the floorplan.
 clock-check: timing-route
 	$(PYTHON) scripts/check_clocks.py $(FLOW_BUILD)/reports 5_route
+
+# Faults of the clock check. Each copies the routed reports, spoils one figure
+# of one report and needs the check to fail exactly that many items: $(1) is
+# the fault, $(2) the report, $(3) the edit and $(4) the failed count.
+CLOCK_FAULTS = build/clock-faults
+
+define clock_fault
+	rm -rf $(CLOCK_FAULTS)/$(1)
+	mkdir -p $(CLOCK_FAULTS)/$(1)
+	cp $(FLOW_BUILD)/reports/5_route_*.txt $(CLOCK_FAULTS)/$(1)/
+	sed -E -i $(3) $(CLOCK_FAULTS)/$(1)/5_route_$(2).txt
+	! cmp -s $(FLOW_BUILD)/reports/5_route_$(2).txt $(CLOCK_FAULTS)/$(1)/5_route_$(2).txt
+	! $(PYTHON) scripts/check_clocks.py $(CLOCK_FAULTS)/$(1) 5_route > $(CLOCK_FAULTS)/$(1).txt
+	grep "FAIL" $(CLOCK_FAULTS)/$(1).txt
+	grep -q "^clock check: $(4) failed$$" $(CLOCK_FAULTS)/$(1).txt
+endef
+
+late_sram = -e '/^sink: shift slow clk_dsp u_dsp_core.u_ce_ram2.u_macro\/A_CLK /s/late [0-9.]+/late 2.750/'
+lost_sinks = -e '0,/^sink: func fast clk_fft /s/^(sink: func fast clk_fft \S+) late .*/\1 no arrival/' \
+  -e '0,/^sink: func fast clk_cfg /s/^(sink: func fast clk_cfg \S+) late .*/\1 no pin/'
+early_sink = -e '0,/^sink: capture fast clk_fft /s/^(sink: capture fast clk_fft \S+ late [0-9.]+ early )[0-9.]+/\10.100/'
+late_capture_sink = -e '0,/^sink: capture slow clk_cfg /s/^(sink: capture slow clk_cfg \S+ late )[0-9.]+/\12.550/'
+late_pointer_bit = -e '/^pointer: func slow write_gray 2 /s/data late [0-9.]+/data late 11.000/'
+
+clock-faults: timing-route
+	$(call clock_fault,sram,shift_slow,$(late_sram),2)
+	$(call clock_fault,missing,func_fast,$(lost_sinks),2)
+	$(call clock_fault,early,capture_fast,$(early_sink),1)
+	$(call clock_fault,capture,capture_slow,$(late_capture_sink),1)
+	$(call clock_fault,pointer,func_slow,$(late_pointer_bit),1)
 
 # Feed points for the IR-drop check, from the final grid.
 power-sources: gds
