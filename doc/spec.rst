@@ -394,6 +394,14 @@ or ``scan_clk``, and ``clock_gate`` follows. Functional, shift and capture
 clocks therefore pass the same two cells, and their insertion delays match by
 construction.
 
+The clock-tree targets of the timing budget are measured at every register and
+SRAM clock pin of a domain. Skew is taken on the late and on the early
+arrivals, since hold sees the early ones at the fast corner. Capture is held to
+functional insertion both on the domain means and at each pin. The pointer
+skew of the FIFO is the window of a pointer's four bits at the first
+synchronizer stage, launch clock latency included, taken at the data pins and
+against each stage's clock arrival.
+
 Modes
 ~~~~~
 

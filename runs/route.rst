@@ -52,6 +52,55 @@ the middle SRAM row elsewhere (between ``ps_ram1`` and ``ps_ram2`` or around
 ``ce_ram2``), at 1.2 to 2.6 times their pin spread. That part of the plan is
 not met.
 
+Clock check with the SRAM pins and the Gray pointers
+----------------------------------------------------
+
+The clock report now lists every register and SRAM clock pin of a domain with
+its late and early arrival, and each Gray pointer bit at its first
+synchronizer stage. Earlier the SRAM pins were left out of the domain figures,
+a register without a pin or an arrival was dropped without a word, capture was
+judged on the domain means alone, and the pointer skew was not measured. On
+the layout rebuilt with the constraints of commit e3cce22, ``make clock-check``
+passed all 85 items::
+
+    clock check: pass  shift slow clk_dsp skew, late 0.206 ns (at most 0.6)
+    clock check:       shift slow clk_dsp SRAM clock pins 2.148 to 2.303 ns, registers 2.097 to 2.303 ns
+    clock check: pass  capture against functional, slow clk_cfg: means 124 ps, worst sink 125 ps ...
+    clock check: pass  pointer write_gray into clk_dsp, slow: skew 0.280 ns at the data pins, 0.477 ns against the stage clocks (at most 8.333)
+
+Every SRAM clock pin lies inside the register spread of ``clk_dsp`` in every
+mode and corner. ``ce_ram2`` and ``ps_ram1`` are the earliest (2.028 and
+2.041 ns, functional, slow), and ``ps_ram2`` ties the latest register
+(2.183 ns). The SRAMs therefore leave insertion and skew as they were.
+
+=====================================  ===================  ===================  ========
+Item (worst over modes and corners)    Before               Now                  Limit
+=====================================  ===================  ===================  ========
+Insertion                              2.303 ns             2.303 ns             2.7 ns
+Skew, late                             0.206 ns             0.206 ns             0.6 ns
+Skew, early at the fast corner         not measured         0.087 ns             0.6 ns
+Sinks without a pin or an arrival      not counted          0                    0
+Capture against functional             124 ps (means)       125 ps (one pin)     150 ps
+Pointer skew, write_gray               not measured         0.477 ns (slow)      8.333 ns
+Pointer skew, read_gray                not measured         0.458 ns (slow)      8.333 ns
+=====================================  ===================  ===================  ========
+
+``make clock-faults`` spoils a copy of the reports in five ways, and the check
+exited 1 on each with exactly the spoiled items failed::
+
+    clock check: FAIL  shift slow clk_dsp insertion 2.750 ns (at most 2.7)
+    clock check: FAIL  shift slow clk_dsp skew, late 0.653 ns (at most 0.6)
+    clock check: FAIL  func fast clk_fft: 1784 of 1785 registers and 0 of 0 SRAM clock pins timed, 1 without a pin or an arrival
+    clock check: FAIL  func fast clk_cfg: 317 of 318 registers and 0 of 0 SRAM clock pins timed, 1 without a pin or an arrival
+    clock check: FAIL  capture fast clk_fft skew, early 0.706 ns (at most 0.6)
+    clock check: FAIL  capture against functional, slow clk_cfg: means 125 ps, worst sink 438 ps ...
+    clock check: FAIL  pointer write_gray into clk_dsp, slow: skew 8.807 ns at the data pins, 9.004 ns against the stage clocks (at most 8.333)
+
+The spoiled capture report keeps the clk_cfg mean within 150 ps, so the old
+check would have passed it. The missing pin and arrival were shown only on a
+spoiled report, not on a layout that lacks them. The pointer skew is judged in
+functional mode only, and the shift window still counts registers alone.
+
 Sign-off of slack, electrical and clocks on run 07
 --------------------------------------------------
 

@@ -29,9 +29,10 @@ commit cd4946d; record stays open until the next whole run.
 | Size | about 32,000 placed instances | 58,362 placed cells (miss) | run 09 |
 | Setup, every mode, slow/typical/fast | 0 ns | met (57 of 57 items); +0.482 ns worst | run 09, slack |
 | Hold, every mode, fast and slow | 0 ns | met, +0.107 ns worst | run 09, slack |
-| Skew per domain and mode | 0.6 ns | 0.263 ns worst over registers (sign-off's own figure, 0.756 ns, counts the datapath clock gate as a sink) | clock check, run 09 |
-| Insertion delay through the controllers | 2.7 ns | 2.30 ns worst (shift, slow) | clock check, run 08 |
-| Capture against functional insertion | 150 ps | 124 ps (clk_cfg, slow) | clock check, run 08 |
+| Skew per domain and mode | 0.6 ns | 0.206 ns late, 0.087 ns early at the fast corner, over registers and SRAM clock pins (sign-off's own figure, 0.756 ns, counts the datapath clock gate as a sink) | clock check, `runs/route.rst` |
+| Insertion delay through the controllers | 2.7 ns | 2.30 ns worst (shift, slow), SRAM clock pins included | clock check, `runs/route.rst` |
+| Capture against functional insertion | 150 ps | 124 ps on the means, 125 ps at the worst pin (clk_cfg, slow) | clock check, `runs/route.rst` |
+| Gray pointer skew | one clk_dsp period (8.333 ns) | 0.477 ns (write_gray, slow) | clock check, `runs/route.rst` |
 | Starting utilization | 53% | 53.0% | floorplan check |
 | Outline | 2:1, long edge south | die 2585.3 x 1292.8 um | run 08 |
 | Signal layers | Metal1 to Metal5 | met | routing check |
@@ -93,6 +94,8 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   `make signoff` runs the whole sign-off
   and the project's own scripts (scan shift, reset, controllers, clock trees,
   floorplan).
+- `make clock-check` holds the routed clock trees to their targets, and
+  `make clock-faults` shows it failing on five spoiled copies of its reports.
 - `make cases` regenerates the test cases from the model; `make tables`
   regenerates the ROM tables.
 
