@@ -113,13 +113,15 @@ dict for {domain registers} [clock_domains] {
     lappend late [lindex $times 0]
     lappend early [lindex $times 1]
   }
-  if {![llength $late]} continue
-  set latest [tcl::mathfunc::max {*}$late]
-  set earliest [tcl::mathfunc::min {*}$early]
-  puts [format "clocks: %-7s %-4s %-7s registers %4d  macros %d  missing %d  mean %.3f  late %.3f to %.3f  early %.3f to %.3f ns" \
-    $::env(MODE) $corner $domain [llength $registers] [llength $macro_pins] $missing \
-    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::min {*}$late] $latest \
-    $earliest [tcl::mathfunc::max {*}$early]]
+  set counts [format "clocks: %-7s %-4s %-7s registers %4d  macros %d  missing %d" \
+    $::env(MODE) $corner $domain [llength $registers] [llength $macro_pins] $missing]
+  if {![llength $late]} {
+    puts $counts
+    continue
+  }
+  puts [format "%s  mean %.3f  late %.3f to %.3f  early %.3f to %.3f ns" $counts \
+    [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::min {*}$late] \
+    [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
 }
 if {[dict exists $macros none]} {
   foreach name [dict get $macros none] {

@@ -16,7 +16,7 @@ DOMAINS = ("clk_dsp", "clk_fft", "clk_cfg")
 POINTERS = {"write_gray": "clk_dsp", "read_gray": "clk_fft"}
 
 SINK = re.compile(r"^sink: (\w+) (\w+) (\w+) (\S+) (?:late ([\d.]+) early ([\d.]+)|(no pin|no arrival))$")
-SUMMARY = re.compile(r"^clocks: (\w+)\s+(\w+)\s+(\w+)\s+registers\s+(\d+)\s+macros (\d+)\s+missing (\d+)\s")
+SUMMARY = re.compile(r"^clocks: (\w+)\s+(\w+)\s+(\w+)\s+registers\s+(\d+)\s+macros (\d+)\s+missing (\d+)(?:\s|$)")
 ALL = re.compile(r"^clocks: (\w+)\s+(\w+)\s+all\s+registers\s+(\d+)\s+min ([\d.]+)\s+max ([\d.]+)\s+spread ([\d.]+) ns$")
 POINTER = re.compile(r"^pointer: (\w+) (\w+) (\w+) (\d) from (\S+) data late ([\d.]+) early ([\d.]+) "
                      r"clock late ([\d.]+) early ([\d.]+)$")
