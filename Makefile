@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early equivalence clock-check clock-faults power-sources views signoff
+.PHONY: all test tables check-tables signoff-ci early equivalence clock-check clock-faults clock-fault-unclocked power-sources views signoff
 
 all: place
 
@@ -90,6 +90,23 @@ clock-faults: timing-route
 	$(call clock_fault,early,capture_fast,$(early_sink),1)
 	$(call clock_fault,capture,capture_slow,$(late_capture_sink),1)
 	$(call clock_fault,pointer,func_slow,$(late_pointer_bit),1)
+	$(MAKE) --no-print-directory clock-fault-unclocked
+
+# A real session on a copy of the functional constraints with the clk_cfg root
+# gate disabled, which leaves every clk_cfg register without an arrival.
+UNCLOCKED = $(CLOCK_FAULTS)/unclocked
+
+clock-fault-unclocked:
+	rm -rf $(UNCLOCKED)
+	mkdir -p $(UNCLOCKED)/constraints
+	cp $(FLOW_BUILD)/reports/5_route_*.txt $(UNCLOCKED)/
+	cp constraints/*.sdc $(UNCLOCKED)/constraints/
+	echo "set_disable_timing [get_cells u_cfg_gate.u_cell]" >> $(UNCLOCKED)/constraints/func.sdc
+	cd $(UNCLOCKED) && STAGE=$(CURDIR)/$(STAGES)/5_route MODE=func CORNER=slow PARASITICS=extracted \
+	  $(LAYOUT_SCRIPT) $(CURDIR)/flow/report_clock_tree.tcl > 5_route_func_slow.txt 2>&1
+	! $(PYTHON) scripts/check_clocks.py $(UNCLOCKED) 5_route > $(UNCLOCKED).txt
+	grep "FAIL" $(UNCLOCKED).txt
+	grep -q "^clock check: 2 failed$$" $(UNCLOCKED).txt
 
 # Feed points for the IR-drop check, from the final grid.
 power-sources: gds
