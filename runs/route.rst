@@ -97,9 +97,16 @@ exited 1 on each with exactly the spoiled items failed::
     clock check: FAIL  pointer write_gray into clk_dsp, slow: skew 8.807 ns at the data pins, 9.004 ns against the stage clocks (at most 8.333)
 
 The spoiled capture report keeps the clk_cfg mean within 150 ps, so the old
-check would have passed it. The missing pin and arrival were shown only on a
-spoiled report, not on a layout that lacks them. The pointer skew is judged in
-functional mode only, and the shift window still counts registers alone.
+check would have passed it. It also runs one real report session on a copy of
+the functional constraints with the clk_cfg root gate disabled, which left
+every clk_cfg register without an arrival::
+
+    clock check: FAIL  func slow clk_cfg: 0 of 318 registers and 0 of 0 SRAM clock pins timed, 318 without a pin or an arrival
+    clock check: FAIL  capture against functional, slow clk_cfg: sinks differ or no figures
+
+A register without a clock pin was shown only on a spoiled report. The
+pointer skew is judged in functional mode only, and the shift window still
+counts registers alone.
 
 Sign-off of slack, electrical and clocks on run 07
 --------------------------------------------------

@@ -95,7 +95,8 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   and the project's own scripts (scan shift, reset, controllers, clock trees,
   floorplan).
 - `make clock-check` holds the routed clock trees to their targets, and
-  `make clock-faults` shows it failing on five spoiled copies of its reports.
+  `make clock-faults` shows it failing on five spoiled copies of its reports
+  and on one session with the clk_cfg tree stopped.
 - `make cases` regenerates the test cases from the model; `make tables`
   regenerates the ROM tables.
 
