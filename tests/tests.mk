@@ -24,13 +24,28 @@ cases:
 $(TESTS_BUILD):
 	mkdir -p $@
 
-occ-sim: | $(TESTS_BUILD)
-	printf '%s\n' $(KIT_CELLS) $(OCC_FILES) > $(TESTS_BUILD)/occ.f
-	$(call four_state_run,occ_tb,$(TESTS_BUILD)/occ.f,1) $(OCC_ARGS)
-
 reset-sim: | $(TESTS_BUILD)
 	printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES) $(DESIGN_FILES) tests/reset_x_tb.sv > $(TESTS_BUILD)/reset.f
 	$(call four_state_run,reset_x_tb,$(TESTS_BUILD)/reset.f,1) $(RESET_ARGS)
+
+# CLOCK CONTROLLERS
+
+OCC_BUILD = $(TESTS_BUILD)/occ
+
+$(OCC_BUILD):
+	mkdir -p $@
+
+# $(call occ_run,NAME,ARGS) writes $(OCC_BUILD)/NAME.log
+define occ_run
+	printf '%s\n' $(KIT_CELLS) $(OCC_FILES) > $(OCC_BUILD)/occ.f
+	$(call four_state_run,occ_tb,$(OCC_BUILD)/occ.f,1) $(2) > $(OCC_BUILD)/$(1).log 2>&1 || \
+	  (grep "ERROR\|^occ_tb:" $(OCC_BUILD)/$(1).log | tail -20; exit 1)
+	grep "^pattern \|^occ_tb:" $(OCC_BUILD)/$(1).log
+	grep -x "OCC PASS" $(OCC_BUILD)/$(1).log
+endef
+
+occ-sim: | $(OCC_BUILD)
+	$(call occ_run,occ,$(OCC_ARGS))
 
 # TESTBENCH AT THE OTHER TAP COUNTS
 
