@@ -13,7 +13,7 @@ KIT_MEMORIES = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 OCC_FILES = rtl/clock_mux.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/occ.sv tests/occ_tb.sv
 
-.PHONY: model-test cases occ-sim reset-sim bench-taps scan-sim scan-sim-fault
+.PHONY: model-test cases occ-sim occ-sim-early occ-sim-faults reset-sim bench-taps scan-sim scan-sim-fault
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -46,6 +46,54 @@ endef
 
 occ-sim: | $(OCC_BUILD)
 	$(call occ_run,occ,$(OCC_ARGS))
+
+# BAD INPUTS
+# Each run breaks the capture protocol, test_mode or clk_dsp on purpose. It
+# passes when the bench fails with every message of OCC_EXPECT (split at |)
+# and, where OCC_ALLOW is set, with no error outside that pattern. The glitch
+# and drop times lie in the first pattern, in low phases of clk_dsp.
+OCC_FAULTS = early earlier glitch capture-glitch unknown shift-drop capture-drop sparse
+
+OCC_ARGS_early = +edge_gap=30
+OCC_EXPECT_early = clk_fft lost the first shift pulse
+OCC_ALLOW_early = ERROR clk_fft lost the first shift pulse
+
+OCC_ARGS_earlier = +edge_gap=20
+OCC_EXPECT_earlier = clk_dsp passed the scan_clk pulse|clk_fft passed the scan_clk pulse|gave 3 pulses|clk_dsp lost the first shift pulse
+OCC_ALLOW_earlier = passed the scan_clk pulse|gave 3 pulses|lost the first shift pulse
+
+OCC_ARGS_glitch = +dsp_glitch=250.3
+OCC_EXPECT_glitch = clk_dsp high phase of 0.500 ns|clk_dsp low phase of 0.300 ns
+OCC_ALLOW_glitch = clk_dsp (high|low) phase of [0-9.]+ ns is narrower than half a period
+
+OCC_ARGS_capture-glitch = +dsp_glitch=743.0
+OCC_EXPECT_capture-glitch = capture pulse at 743.000 ns is 0.500 ns high|capture pulses 5.500 ns apart
+OCC_ALLOW_capture-glitch = clk_dsp (capture pulse|(high|low) phase)
+
+OCC_ARGS_unknown = +functional_test_mode=x
+OCC_EXPECT_unknown = clk_dsp clock output is x|clk_fft clock output is x|gave too few pulses in functional mode
+OCC_ALLOW_unknown = clock output is x|too few pulses in functional mode
+
+OCC_ARGS_shift-drop = +test_mode_drop=858.5 +test_mode_restore=900.6
+OCC_EXPECT_shift-drop = in shift without a scan_clk edge|shift pulse at .* ns high|lost the shift pulse
+
+OCC_ARGS_capture-drop = +test_mode_drop=697.0 +test_mode_restore=760.3
+OCC_EXPECT_capture-drop = rose at 697.000 ns in capture on neither clock
+
+OCC_ARGS_sparse = +phases=8
+OCC_EXPECT_sparse = clk_dsp sweep covered 8 of 16|clk_fft sweep covered 8 of 16
+OCC_ALLOW_sparse = sweep covered 8 of 16 phase bins
+
+occ-sim-early: occ-fault-early
+
+occ-sim-faults: $(addprefix occ-fault-,$(OCC_FAULTS))
+
+occ-fault-%: | $(OCC_BUILD)
+	printf '%s\n' $(KIT_CELLS) $(OCC_FILES) > $(OCC_BUILD)/occ.f
+	! $(call four_state_run,occ_tb,$(OCC_BUILD)/occ.f,1) $(OCC_ARGS_$*) > $(OCC_BUILD)/$*.log 2>&1
+	grep -x "OCC FAIL" $(OCC_BUILD)/$*.log
+	echo '$(OCC_EXPECT_$*)' | tr '|' '\n' | while read -r text; do grep -m 1 -- "$$text" $(OCC_BUILD)/$*.log || exit 1; done
+	test -z '$(OCC_ALLOW_$*)' || ! grep ERROR $(OCC_BUILD)/$*.log | grep -v " errors$$" | grep -Ev -- '$(OCC_ALLOW_$*)'
 
 # TESTBENCH AT THE OTHER TAP COUNTS
 
