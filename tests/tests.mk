@@ -13,7 +13,7 @@ KIT_MEMORIES = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 OCC_FILES = rtl/clock_mux.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/occ.sv tests/occ_tb.sv
 
-.PHONY: model-test cases occ-sim occ-sim-early occ-sim-faults reset-sim bench-taps scan-sim scan-sim-fault
+.PHONY: model-test cases occ-sim occ-sim-bound occ-sim-early occ-sim-faults reset-sim bench-taps scan-sim scan-sim-fault
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -46,6 +46,13 @@ endef
 
 occ-sim: | $(OCC_BUILD)
 	$(call occ_run,occ,$(OCC_ARGS))
+
+# scan_en reaches both synchronizers as late as the crossing bound allows.
+OCC_BOUND = $(shell sed -n 's/^set crossing_bound //p' constraints/crossings.sdc)
+
+occ-sim-bound: | $(OCC_BUILD)
+	test -n "$(OCC_BOUND)"
+	$(call occ_run,bound,+scan_en_delay=$(OCC_BOUND))
 
 # BAD INPUTS
 # Each run breaks the capture protocol, test_mode or clk_dsp on purpose. It

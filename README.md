@@ -75,6 +75,9 @@ Open:
   channel.
 - The sign-off figures are not yet recorded (`runs/signoff.csv`).
 - The locked planned size (`cells = 64000`) is twice the specification's.
+- The clk_fft controller loses its first shift pulse when scan_en reaches its
+  synchronizer more than about 4.4 ns after the port edge, and the crossing
+  bound allows 8.333 ns (`make occ-sim-bound` fails).
 - Every item in `signoff/pending`.
 
 ## Use
@@ -85,7 +88,8 @@ tools that `tools/README.rst` names for synthesis, layout, simulation and
 equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 - `make test` runs what continuous integration runs: the table check, the model
-  self-test, the bench at 5 and 7 taps, the controller and reset simulations,
+  self-test, the bench at 5 and 7 taps, the controller simulation with its
+  bad inputs, the reset simulation,
   sign-off of the lock, design, bench, mutants and coverage, the flow through
   global placement with its checks, equivalence, the early sign-off and the
   floorplan check (about 10 minutes on 8 threads).
@@ -93,6 +97,10 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   `make signoff` runs the whole sign-off
   and the project's own scripts (scan shift, reset, controllers, clock trees,
   floorplan).
+- `make occ-sim` sweeps both clock controllers over 16 phases of their
+  functional clocks at each scan_en edge; `make occ-sim-early` must fail with
+  scan_clk 30 ns after the edges, and `make occ-sim-bound` reruns the sweep with
+  scan_en as late at the synchronizers as the crossing bound allows.
 - `make cases` regenerates the test cases from the model; `make tables`
   regenerates the ROM tables.
 
