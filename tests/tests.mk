@@ -37,8 +37,8 @@ $(OCC_BUILD):
 
 # $(call occ_run,NAME,ARGS) writes $(OCC_BUILD)/NAME.log
 define occ_run
-	printf '%s\n' $(KIT_CELLS) $(OCC_FILES) > $(OCC_BUILD)/occ.f
-	$(call four_state_run,occ_tb,$(OCC_BUILD)/occ.f,1) $(2) > $(OCC_BUILD)/$(1).log 2>&1 || \
+	printf '%s\n' $(KIT_CELLS) $(OCC_FILES) > $(OCC_BUILD)/$(1).f
+	$(call four_state_run,occ_tb,$(OCC_BUILD)/$(1).f,1) $(2) > $(OCC_BUILD)/$(1).log 2>&1 || \
 	  (grep "ERROR\|^occ_tb:" $(OCC_BUILD)/$(1).log | tail -20; exit 1)
 	grep "^pattern \|^occ_tb:" $(OCC_BUILD)/$(1).log
 	grep -x "OCC PASS" $(OCC_BUILD)/$(1).log
@@ -96,8 +96,8 @@ occ-sim-early: occ-fault-early
 occ-sim-faults: $(addprefix occ-fault-,$(OCC_FAULTS))
 
 occ-fault-%: | $(OCC_BUILD)
-	printf '%s\n' $(KIT_CELLS) $(OCC_FILES) > $(OCC_BUILD)/occ.f
-	! $(call four_state_run,occ_tb,$(OCC_BUILD)/occ.f,1) $(OCC_ARGS_$*) > $(OCC_BUILD)/$*.log 2>&1
+	printf '%s\n' $(KIT_CELLS) $(OCC_FILES) > $(OCC_BUILD)/$*.f
+	! $(call four_state_run,occ_tb,$(OCC_BUILD)/$*.f,1) $(OCC_ARGS_$*) > $(OCC_BUILD)/$*.log 2>&1
 	grep -x "OCC FAIL" $(OCC_BUILD)/$*.log
 	echo '$(OCC_EXPECT_$*)' | tr '|' '\n' | while read -r text; do grep -m 1 -- "$$text" $(OCC_BUILD)/$*.log || exit 1; done
 	test -z '$(OCC_ALLOW_$*)' || ! grep ERROR $(OCC_BUILD)/$*.log | grep -v " errors$$" | grep -Ev -- '$(OCC_ALLOW_$*)'
