@@ -82,7 +82,8 @@ tools that `tools/README.rst` names for synthesis, layout, simulation and
 equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 - `make test` runs what continuous integration runs: the table check, the model
-  self-test, the bench at 5 and 7 taps, the controller and reset simulations,
+  self-test, the bench at 5 and 7 taps, the controller simulation with its
+  bad inputs, the reset simulation,
   sign-off of the lock, design, bench, mutants and coverage, the flow through
   global placement with its checks, equivalence, the early sign-off and the
   floorplan check (about 10 minutes on 8 threads).
@@ -93,6 +94,10 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 - `make clock-check` holds the routed clock trees to their targets, and
   `make clock-faults` shows it failing on five spoiled copies of its reports
   and on one session with the clk_cfg tree stopped.
+- `make occ-sim` sweeps both clock controllers over 16 phases of their
+  functional clocks at each scan_en edge; `make occ-sim-early` must fail with
+  scan_clk 30 ns after the edges, and `make occ-sim-bound` reruns the sweep with
+  scan_en as late at the synchronizers as the crossing bounds allow.
 - `make cases` regenerates the test cases from the model; `make tables`
   regenerates the ROM tables.
 
