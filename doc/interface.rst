@@ -10,32 +10,32 @@ Ports
 
 All ports sit on the south edge. Buses ascend from west to east.
 
-================  =====  ========  ==========================================================
-Port              Dir    Clock     Description
-================  =====  ========  ==========================================================
-clk_fft           in               98.304 MHz from the tuner PLL
-clk_dsp           in               120 MHz from the DSP PLL
-clk_cfg           in               60 MHz, clk_dsp divided by two, edges aligned
-scan_clk          in               25 MHz from the SoC test controller
-rst_fft_n         in     async     clk_fft domain reset, active low
-rst_dsp_n         in     async     clk_dsp domain reset, active low
-rst_cfg_n         in     async     clk_cfg domain reset, active low
-test_mode         in     static    1 in shift and capture
-scan_en           in     scan_clk  1 in shift, 0 in capture
-scan_in[7:0]      in     scan_clk  chain inputs
-scan_out[7:0]     out    scan_clk  chain outputs (0 in functional mode before layout)
-fft_data[47:0]    in     clk_fft   {ant1 Q, ant1 I, ant0 Q, ant0 I}, 12-bit signed each
-fft_bin[10:0]     in     clk_fft   bin index 0..2047
-fft_sym_start     in     clk_fft   with bin 0 of each symbol
-fft_sym_type[1:0] in     clk_fft   with fft_sym_start: 0 null, 1 PRS, 2 data, 3 ignored
-fft_valid         in     clk_fft   a bin is present; no back-pressure
-sb_data[31:0]     out    clk_dsp   soft-bit beat, eight 4-bit LLRs, first in bits 3:0
-sb_valid          out    clk_dsp   beat present
-sb_ready          in     clk_dsp   beat accepted when high with sb_valid
-sb_sym_start      out    clk_dsp   first beat of a symbol
-sb_sym_count[7:0] out    clk_dsp   symbol count, the same on every beat of a symbol
-s_axi_*           both   clk_cfg   AXI4-Lite slave, 12-bit address, 32-bit data, no prot
-================  =====  ========  ==========================================================
+=================  =====  ========  ==========================================================
+Port               Dir    Clock     Description
+=================  =====  ========  ==========================================================
+clk_fft            in               98.304 MHz from the tuner PLL
+clk_dsp            in               120 MHz from the DSP PLL
+clk_cfg            in               60 MHz, clk_dsp divided by two, edges aligned
+scan_clk           in               25 MHz from the SoC test controller
+rst_fft_n          in     async     clk_fft domain reset, active low
+rst_dsp_n          in     async     clk_dsp domain reset, active low
+rst_cfg_n          in     async     clk_cfg domain reset, active low
+test_mode          in     static    1 in shift and capture
+scan_en            in     scan_clk  1 in shift, 0 in capture
+scan_in[7:0]       in     scan_clk  chain inputs
+scan_out[7:0]      out    scan_clk  chain outputs (0 in functional mode before layout)
+fft_data[47:0]     in     clk_fft   {ant1 Q, ant1 I, ant0 Q, ant0 I}, 12-bit signed each
+fft_bin[10:0]      in     clk_fft   bin index 0..2047
+fft_sym_start      in     clk_fft   with bin 0 of each symbol
+fft_sym_type[1:0]  in     clk_fft   with fft_sym_start: 0 null, 1 PRS, 2 data, 3 ignored
+fft_valid          in     clk_fft   a bin is present; no back-pressure
+sb_data[31:0]      out    clk_dsp   soft-bit beat, eight 4-bit LLRs, first in bits 3:0
+sb_valid           out    clk_dsp   beat present
+sb_ready           in     clk_dsp   beat accepted when high with sb_valid
+sb_sym_start       out    clk_dsp   first beat of a symbol
+sb_sym_count[7:0]  out    clk_dsp   symbol count, the same on every beat of a symbol
+s_axi_*            both   clk_cfg   AXI4-Lite slave, 12-bit address, 32-bit data, no prot
+=================  =====  ========  ==========================================================
 
 FFT input
 ~~~~~~~~~
@@ -92,21 +92,21 @@ AXI4-Lite slave
 Registers
 ---------
 
-============  =======  ====  ===========  =========================================================
-Address       Name     Acc   Reset        Fields
-============  =======  ====  ===========  =========================================================
-0x000         ID       RO    0x44414231   block identifier ("DAB1")
-0x004         GAIN     RW    0x00004040   [7:0] antenna 0 gain, [15:8] antenna 1 gain, 64 is 1.0
-0x008         OFFSET   RW    0x00000000   [3:0] integer carrier offset, signed, used saturated to -4..+4
-0x00C         LLRSCALE RW    0x00000018   [4:0] LLR shift S
-0x010         STATUS   RW1C  0x00000000   [0] FIFO_OVERFLOW (W1C), [1] SB_OVERRUN (W1C), [2] LOCKED (RO),
-                                          [3] CFG_BUSY (RO), [4] PRS_VALID (RO)
-0x014         DROPS    RO    0x00000000   [15:0] DROP_COUNT, dropped data symbols, saturating; cleared by a write of any value
-0x018         DOPPLER  RO    0x00000002   [2:0] weight shift s in use
-0x01C         SYMCOUNT RO    0x00000000   [7:0] count of the last data symbol that started
-0x020         PRSPEAK  RO    0x00000000   [3:0] offset of the largest correlation, signed
-0x040..0x060  PRSCORR  RO    0x00000000   [28:0] correlation magnitude for m = -4..+4, at 0x040 + 4 (m + 4)
-============  =======  ====  ===========  =========================================================
+============  ========  ====  ===========  =========================================================
+Address       Name      Acc   Reset        Fields
+============  ========  ====  ===========  =========================================================
+0x000         ID        RO    0x44414231   block identifier ("DAB1")
+0x004         GAIN      RW    0x00004040   [7:0] antenna 0 gain, [15:8] antenna 1 gain, 64 is 1.0
+0x008         OFFSET    RW    0x00000000   [3:0] integer carrier offset, signed, used saturated to -4..+4
+0x00C         LLRSCALE  RW    0x00000018   [4:0] LLR shift S
+0x010         STATUS    RW1C  0x00000000   [0] FIFO_OVERFLOW (W1C), [1] SB_OVERRUN (W1C), [2] LOCKED (RO),
+                                           [3] CFG_BUSY (RO), [4] PRS_VALID (RO)
+0x014         DROPS     RO    0x00000000   [15:0] DROP_COUNT, dropped data symbols, saturating; cleared by a write of any value
+0x018         DOPPLER   RO    0x00000002   [2:0] weight shift s in use
+0x01C         SYMCOUNT  RO    0x00000000   [7:0] count of the last data symbol that started
+0x020         PRSPEAK   RO    0x00000000   [3:0] offset of the largest correlation, signed
+0x040..0x060  PRSCORR   RO    0x00000000   [28:0] correlation magnitude for m = -4..+4, at 0x040 + 4 (m + 4)
+============  ========  ====  ===========  =========================================================
 
 Notes on the registers:
 
@@ -157,3 +157,4 @@ progress. A reset of ``clk_fft`` alone abandons the symbol in progress, and the
 datapath discards words until the next symbol start. ``rst_cfg_n`` returns the
 registers to their reset values and must not be asserted with a transfer
 outstanding.
+

@@ -27,7 +27,7 @@ cdc_fifo             2,026  eight 63-bit words
 in_stage             1,914  scaling products, slot and flags
 axi_regs             1,360  register bank, crossings
 smooth_fir (x4)      1,105  distributed-arithmetic filter
-others                 ~1,300  ROMs, doppler_est, wrappers, roots
+others              ~1,300  ROMs, doppler_est, wrappers, roots
 ==================  ======  ==================================================
 
 ``SMOOTH_TAPS`` moves the size by about 1,000 cells (51,761 at 5 taps, 50,758
