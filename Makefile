@@ -32,7 +32,7 @@ signoff-ci:
 early: flow-ci
 	$(SIGNOFF) --early $(STAGES)/3_3_place_gp.def --out build/signoff-early
 
-test: check-tables model-test bench-taps occ-sim occ-sim-faults reset-sim signoff-ci flow-ci equivalence early check-floorplan
+test: check-tables model-test bench-taps occ-sim occ-sim-bound occ-sim-faults reset-sim signoff-ci flow-ci equivalence early check-floorplan
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, since with
@@ -121,6 +121,7 @@ signoff: gds power-sources
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory occ-sim || status=1; \
+	$(MAKE) --no-print-directory occ-sim-bound || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status

@@ -58,8 +58,16 @@ if {$constraint_mode eq "shift"} {
 
   # SCAN_EN INTO THE CLOCK CONTROLLERS
   # Each controller synchronizes scan_en on its functional clock, so that
-  # input is a crossing from scan_clk.
-  set controller_synchronizers [get_pins {u_occ_dsp.u_scan_en_sync.meta*/D u_occ_fft.u_scan_en_sync.meta*/D}]
-  set_max_delay $crossing_bound -ignore_clock_latency -to $controller_synchronizers
-  set_false_path -hold -to $controller_synchronizers
+  # input is a crossing from scan_clk. The clk_fft controller opens its gate
+  # up to 35.6 ns after scan_en reaches it, so scan_en must arrive within
+  # 4.4 ns of the port, or the shift pulse 40 ns after the edge is lost. Its
+  # bound of 6 ns counts the tester's 2 ns budget, which leaves at most 4 ns
+  # from the port. The clk_dsp controller opens within 29.2 ns and keeps the
+  # crossing bound.
+  set fft_controller_bound 6.0
+  set dsp_controller_synchronizer [get_pins {u_occ_dsp.u_scan_en_sync.meta*/D}]
+  set fft_controller_synchronizer [get_pins {u_occ_fft.u_scan_en_sync.meta*/D}]
+  set_max_delay $crossing_bound -ignore_clock_latency -to $dsp_controller_synchronizer
+  set_max_delay $fft_controller_bound -ignore_clock_latency -to $fft_controller_synchronizer
+  set_false_path -hold -to [concat $dsp_controller_synchronizer $fft_controller_synchronizer]
 }

@@ -55,9 +55,10 @@ if {$constraint_mode eq "shift"} {
   set_input_delay {*}$outside -min 4.0 $scan_inputs
 
   # The capture protocol lets scan_en change only while scan_clk is low, a
-  # whole period before the next rising edge, so the tester launches it within
-  # 2 ns of its scan_clk edge. The short budget leaves room for the bound on
-  # the controllers' synchronizers, which counts the input delay too.
+  # whole period before the next rising edge. It is therefore timed as if
+  # launched within 2 ns after the rising edge a period earlier, which gives
+  # the same setup and a pessimistic hold. The short budget leaves room for
+  # the bounds on the controllers' synchronizers, which count the input delay.
   set_input_delay {*}$outside -max 2.0 $scan_enable
   set_input_delay {*}$outside -min 0.5 $scan_enable
 

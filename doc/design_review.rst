@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviews that had only the
 requirements and the plan, each working concrete cases through it. Each finding
 below gives the failing case, its severity, the fix now in the specification,
 and the test, assertion or run that covers it. Findings R1 to R16 come from the
-first review, S1 to S3 from a second reading of the plan, and F1 to F3 from
+first review, S1 to S6 from a second reading of the plan, and F1 to F3 from
 the first runs of the model, the testbench and the reset simulation.
 
 .. list-table::
@@ -143,6 +143,20 @@ the first runs of the model, the testbench and the reset simulation.
        side stops transfers and clears its pointer on a clock edge. The minimum
        reset length covers it.
      - bench runs ``reset_fft`` and ``reset_dsp``, swept over a FIFO transfer
+   * - S5
+     - With ``scan_clk`` rising exactly 40 ns after each ``scan_en`` edge, both
+       controllers give two pulses a pattern and lose no shift pulse at any of
+       16 phases. But the ``clk_fft`` gate opens up to 35.6 ns after
+       ``scan_en`` reaches its synchronizer, and the crossing bound of
+       8.333 ns let ``scan_en`` arrive that late: the first shift pulse was
+       then lost in 25 of 64 patterns.
+     - serious
+     - The shift constraints bound ``scan_en`` into the ``clk_fft``
+       controller at 6 ns, the tester's 2 ns budget included, so it arrives
+       within 4 ns of the port. The controller is unchanged.
+     - ``make occ-sim`` (16 phases of each clock at each edge),
+       ``make occ-sim-bound`` (each synchronizer as late as its bound
+       allows), ``make occ-sim-early`` (fails with the edge at 30 ns)
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

@@ -94,16 +94,16 @@ mid-symbol.
 
 FIFO word (63 bits):
 
-========  ======  ==========================================================
-Bits      Name    Meaning
-========  ======  ==========================================================
-47:0      data    scaled samples, same order as ``fft_data``
-58:48     slot    carrier slot 0..1535
-59        start   first kept carrier of the symbol
-60        last    last kept carrier of the symbol (bin 2047, or 2046 when ``m = -1``)
-61        prs     1 for the PRS, 0 for a data symbol
-62        damaged a bin of this symbol was dropped before this word
-========  ======  ==========================================================
+========  ========  ==========================================================
+Bits      Name      Meaning
+========  ========  ==========================================================
+47:0      data      scaled samples, same order as ``fft_data``
+58:48     slot      carrier slot 0..1535
+59        start     first kept carrier of the symbol
+60        last      last kept carrier of the symbol (bin 2047, or 2046 when ``m = -1``)
+61        prs       1 for the PRS, 0 for a data symbol
+62        damaged   a bin of this symbol was dropped before this word
+========  ========  ==========================================================
 
 When the FIFO is full the bin is dropped, the sticky flag ``FIFO_OVERFLOW`` is
 set, and every later word of that symbol carries ``damaged``.
@@ -436,6 +436,12 @@ Capture protocol limits:
 - ``scan_en`` stays low for at least three ``scan_clk`` periods (120 ns), which
   covers the synchronizer, the switch and both pulses at ``clk_fft``.
 
+Inside the block, ``scan_en`` must reach the ``clk_fft`` controller within
+4.4 ns of the port, since that gate opens up to 35.6 ns after ``scan_en``
+reaches it. The shift constraints bound that path at 6 ns, the tester's 2 ns
+budget included. The ``clk_dsp`` controller opens within 29.2 ns and keeps the
+crossing bound of one ``clk_dsp`` period.
+
 The controller's state register runs on the falling edge of the functional
 clock. On the rising edge the gate could open up to four ``clk_fft`` periods
 (40.7 ns) after ``scan_en`` rises, past the one-period limit, and the first shift
@@ -489,8 +495,8 @@ rst_fft_n     input stage, correlator, FIFO write side; the     8 clk_cfg cycles
               FIFO read side clears synchronously through a     (133 ns)
               synchronizer in clk_dsp
 rst_dsp_n     DSP pipeline control, output stage, occ on        8 clk_cfg cycles
-              clk_dsp; the FIFO write side clears synchronously
-              through a synchronizer in clk_fft
+              clk_dsp; the FIFO write side clears
+              synchronously through a synchronizer in clk_fft
 rst_cfg_n     register bank and AXI slave; registers return     8 clk_cfg cycles
               to reset values
 ============  ================================================  ================

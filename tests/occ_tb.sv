@@ -278,9 +278,12 @@ module occ_tb;
   logic fft_out;
 
   realtime edge_gap = SCAN_PERIOD;   // scan_en edge to the next scan_clk rise
-  realtime scan_en_delay = 0.0;      // scan_en port to the synchronizers
-  logic    scan_en_late = 1'b0;
-  logic    controller_scan_en;
+  realtime dsp_scan_en_delay = 0.0;  // scan_en port to each synchronizer
+  realtime fft_scan_en_delay = 0.0;
+  logic    dsp_scan_en_late = 1'b0;
+  logic    fft_scan_en_late = 1'b0;
+  logic    dsp_scan_en;
+  logic    fft_scan_en;
   int      phases = 16;
   realtime dsp_glitch = -1.0;
 
@@ -291,7 +294,7 @@ module occ_tb;
       .clk_scan       (scan_clk),
       .reset_n        (reset_n),
       .test_mode      (test_mode),
-      .scan_en        (controller_scan_en),
+      .scan_en        (dsp_scan_en),
       .clk_out        (dsp_out)
   );
 
@@ -300,7 +303,7 @@ module occ_tb;
       .clk_scan       (scan_clk),
       .reset_n        (reset_n),
       .test_mode      (test_mode),
-      .scan_en        (controller_scan_en),
+      .scan_en        (fft_scan_en),
       .clk_out        (fft_out)
   );
 
@@ -320,12 +323,18 @@ module occ_tb;
 
   // SCAN_EN WIRE
 
-  initial void'($value$plusargs("scan_en_delay=%f", scan_en_delay));
+  initial begin
+    void'($value$plusargs("dsp_scan_en_delay=%f", dsp_scan_en_delay));
+    void'($value$plusargs("fft_scan_en_delay=%f", fft_scan_en_delay));
+  end
 
-  always @(scan_en)
-    scan_en_late <= #(scan_en_delay) scan_en;
+  always @(scan_en) begin
+    dsp_scan_en_late <= #(dsp_scan_en_delay) scan_en;
+    fft_scan_en_late <= #(fft_scan_en_delay) scan_en;
+  end
 
-  assign controller_scan_en = scan_en_delay > 0.0 ? scan_en_late : scan_en;
+  assign dsp_scan_en = dsp_scan_en_delay > 0.0 ? dsp_scan_en_late : scan_en;
+  assign fft_scan_en = fft_scan_en_delay > 0.0 ? fft_scan_en_late : scan_en;
 
   // CLOCKS
 

@@ -47,12 +47,17 @@ endef
 occ-sim: | $(OCC_BUILD)
 	$(call occ_run,occ,$(OCC_ARGS))
 
-# scan_en reaches both synchronizers as late as the crossing bound allows.
-OCC_BOUND = $(shell sed -n 's/^set crossing_bound //p' constraints/crossings.sdc)
+# scan_en reaches each synchronizer as late as its bound allows, less the
+# tester's budget on scan_en. The registers' scan_clk arrival, which the
+# bound also counts, is left out, so the delay is an upper bound.
+OCC_SCAN_EN_BUDGET = $(shell sed -n 's/^ *set_input_delay .* -max \([0-9.]*\) $$scan_enable$$/\1/p' constraints/interfaces.sdc)
+OCC_DSP_BOUND = $(shell sed -n 's/^set crossing_bound //p' constraints/crossings.sdc)
+OCC_FFT_BOUND = $(shell sed -n 's/^ *set fft_controller_bound //p' constraints/crossings.sdc)
+occ_delay = $(shell awk 'BEGIN { printf "%.3f", $(1) - $(OCC_SCAN_EN_BUDGET) }')
 
 occ-sim-bound: | $(OCC_BUILD)
-	test -n "$(OCC_BOUND)"
-	$(call occ_run,bound,+scan_en_delay=$(OCC_BOUND))
+	test -n "$(OCC_SCAN_EN_BUDGET)" -a -n "$(OCC_DSP_BOUND)" -a -n "$(OCC_FFT_BOUND)"
+	$(call occ_run,bound,+dsp_scan_en_delay=$(call occ_delay,$(OCC_DSP_BOUND)) +fft_scan_en_delay=$(call occ_delay,$(OCC_FFT_BOUND)))
 
 # BAD INPUTS
 # Each run breaks the capture protocol, test_mode or clk_dsp on purpose. It
