@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff
+.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff check-views-lib check-views-lib-doctored
 
 all: place
 
@@ -52,6 +52,42 @@ views: gds
 	done
 	cp $(STAGES)/$(DESIGN_NAME).lef $(STAGES)/6_final.v $(STAGES)/6_final.spef $(FLOW_BUILD)/final.gds $(VIEWS)/
 	cp constraints/*.sdc $(VIEWS)/
+
+# HAND-OFF VIEW CHECKS
+# Each timing model against flat timing of the routed block, at both corners,
+# with the boundary conditions of scripts/views_timing.tcl: $(1) holds the
+# models, $(2) takes the logs.
+define check_models
+	@mkdir -p $(2)
+	$(PYTHON) scripts/wrap_model.py $(VIEWS)/6_final.v $(DESIGN_NAME) $(2)/wrapper.v
+	for corner in slow fast; do \
+	  VIEW=flat CORNER=$$corner NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/6_final.spef \
+	    $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/flat_$$corner.log 2>&1 || exit 1; \
+	  VIEW=model CORNER=$$corner MODEL=$(1)/$(DESIGN_NAME)_$$corner.lib WRAPPER=$(2)/wrapper.v \
+	    $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/model_$$corner.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/compare_views.py $(2) $(1) > $(2)/comparison.txt; status=$$?; cat $(2)/comparison.txt; exit $$status
+endef
+
+check-views-lib:
+	$(call check_models,$(VIEWS),build/views-check)
+
+# The same check on a copy of the models whose setup arcs of sb_ready are
+# 50 ps too short. It must fail.
+check-views-lib-doctored:
+	@mkdir -p build/views-doctored
+	for corner in slow fast; do \
+	  $(PYTHON) scripts/doctor_model.py $(VIEWS)/$(DESIGN_NAME)_$$corner.lib sb_ready setup_rising -0.050 build/views-doctored/$(DESIGN_NAME)_$$corner.lib || exit 1; \
+	done
+	if $(MAKE) --no-print-directory check-views-doctored-run; then \
+	  echo "check-views-lib-doctored: the check passed a doctored model"; exit 1; \
+	else \
+	  echo "check-views-lib-doctored: the check failed the doctored model, as it must"; \
+	fi
+
+.PHONY: check-views-doctored-run
+check-views-doctored-run:
+	$(call check_models,build/views-doctored,build/views-doctored/check)
 
 # SIGN-OFF
 

@@ -1,0 +1,135 @@
+set corner $::env(CORNER)
+set view $::env(VIEW)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_libs {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set corner_names [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $corner_names $corner] cell_lib sram_corner
+
+# DESIGN
+# Flat: the routed netlist with its SPEF and the kit's libraries. Model: the
+# block's timing model as the one instance of a wrapper whose ports are the
+# block's ports.
+if {$view eq "flat"} {
+  read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+  foreach sram $sram_libs {
+    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  }
+  read_verilog $::env(NETLIST)
+  link_design dab_demod
+  read_spef $::env(SPEF)
+} else {
+  read_liberty $::env(MODEL)
+  read_verilog $::env(WRAPPER)
+  link_design dab_demod_top
+}
+
+# CLOCKS
+# The clocks of the functional mode, each edge at its port at time zero.
+set clocks [dict create \
+  clk_dsp {8.33333 0.25} \
+  clk_fft {10.17253 0.30} \
+  clk_cfg {16.66667 0.50}]
+dict for {clock values} $clocks {
+  lassign $values period setup_uncertainty
+  create_clock -name $clock -period $period [get_ports $clock]
+  set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock]
+}
+set hold_uncertainty 0.05
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+set_propagated_clock [all_clocks]
+
+# MODE
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# DERATES
+# The same derates on both sides. The model's checks already hold the block's
+# derated paths and are not scaled again (no -cell_check), while its
+# clock-to-output arcs are scaled here as the top will scale them.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORTS
+# Ideal inputs with no driver, the outputs loaded as in the constraints, and
+# every port delay zero at its clock.
+set groups [dict create \
+  fft {in clk_fft {fft_data[*] fft_bin[*] fft_sym_start fft_sym_type[*] fft_valid}} \
+  sb_in {in clk_dsp {sb_ready}} \
+  axi_in {in clk_cfg {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}} \
+  sb_out {out clk_dsp {sb_data[*] sb_valid sb_sym_start sb_sym_count[*]}} \
+  axi_out {out clk_cfg {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}}]
+dict for {group values} $groups {
+  lassign $values direction clock patterns
+  set ports [get_ports $patterns]
+  if {$direction eq "in"} {
+    set_input_delay 0 -clock $clock $ports
+  } else {
+    set_output_delay 0 -clock $clock $ports
+  }
+}
+set_load 0.010 [all_outputs]
+
+# PORT TIMES
+# An input's setup is the period less uncertainty and slack at zero input
+# delay, which is the required arrival that the model's setup arc gives; its
+# hold is the negated hold slack less the hold uncertainty. An output's
+# clock-to-output is read the same way from the slacks at zero output delay.
+proc worst_slack_of {key port delay clock} {
+  set paths [find_timing_paths $key [get_ports $port] -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  set worst ""
+  foreach path $paths {
+    if {[get_name [get_property $path endpoint_clock]] ne $clock} continue
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+dict for {group values} $groups {
+  lassign $values direction clock patterns
+  lassign [dict get $clocks $clock] period setup_uncertainty
+  foreach port [get_ports $patterns] {
+    set name [get_name $port]
+    if {$direction eq "in"} {
+      set late [worst_slack_of -from $name max $clock]
+      set early [worst_slack_of -from $name min $clock]
+      set late_name setup
+      set early_name hold
+    } else {
+      set late [worst_slack_of -to $name max $clock]
+      set early [worst_slack_of -to $name min $clock]
+      set late_name output_max
+      set early_name output_min
+    }
+    if {$late eq "" || $early eq ""} {
+      puts "views: $view $corner $late_name $name $clock unconstrained"
+      continue
+    }
+    set late_time [expr {$period - $setup_uncertainty - $late}]
+    if {$direction eq "in"} {
+      set early_time [expr {-$early - $hold_uncertainty}]
+    } else {
+      set early_time [expr {$early + $hold_uncertainty}]
+    }
+    puts [format "views: %s %s %s %s %s %.4f" $view $corner $late_name $name $clock $late_time]
+    puts [format "views: %s %s %s %s %s %.4f" $view $corner $early_name $name $clock $early_time]
+  }
+}
+
+# INSERTION
+# Without derates, since the model's clock tree paths are the nominal delays
+# that the top's tree is balanced against. The model's own are read from its
+# Liberty, because the latency report of the wrapper leaves out clk_fft.
+if {$view eq "flat"} {
+  unset_timing_derate
+  dict for {clock values} $clocks {
+    report_clock_latency -clocks $clock -digits 4
+  }
+}
