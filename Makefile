@@ -41,13 +41,24 @@ test: check-tables model-test bench-taps occ-sim reset-sim signoff-ci flow-ci eq
 # which names the slow library and would count the port driver into every arc.
 VIEWS = build/views
 
+# The models are written from the kit's Liberty, which flat timing reads. The
+# flow's platform copy is an older revision whose delays differ by up to
+# 140 ps on the port paths.
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+VIEW_SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+VIEW_FAST_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
 views: gds
 	mkdir -p $(VIEWS)
 	cp $(STAGES)/6_final.odb $(STAGES)/6_abstract.odb
 	cp $(STAGES)/6_final.spef $(STAGES)/6_abstract.spef
 	grep -v "^set_driving_cell" $(STAGES)/6_final.sdc > $(STAGES)/6_abstract.sdc
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
+	    SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	  cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
 	done
 	cp $(STAGES)/$(DESIGN_NAME).lef $(STAGES)/6_final.v $(STAGES)/6_final.spef $(FLOW_BUILD)/final.gds $(VIEWS)/
