@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff check-views-lib check-views-lib-doctored
+.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored
 
 all: place
 
@@ -94,6 +94,25 @@ check-views-lib-doctored:
 	  echo "check-views-lib-doctored: the check passed a doctored model"; exit 1; \
 	else \
 	  echo "check-views-lib-doctored: the check failed the doctored model, as it must"; \
+	fi
+
+# The abstract against the pin script, the die and the layers. ABSTRACT_DIODES
+# = require also asks every loaded input for a diode area.
+ABSTRACT_DIODES ?= report
+CHECK_ABSTRACT = tclsh scripts/check_abstract.tcl
+
+check-abstract:
+	$(CHECK_ABSTRACT) $(VIEWS)/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS)/6_final.v $(ABSTRACT_DIODES)
+
+# The same check on a copy with two bus bits swapped, a pin on the wrong layer
+# and TopMetal2 obstructed. It must fail.
+check-abstract-doctored:
+	@mkdir -p build/views-doctored
+	$(PYTHON) scripts/doctor_abstract.py $(VIEWS)/$(DESIGN_NAME).lef build/views-doctored/$(DESIGN_NAME).lef
+	if $(CHECK_ABSTRACT) build/views-doctored/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS)/6_final.v $(ABSTRACT_DIODES); then \
+	  echo "check-abstract-doctored: the check passed a doctored abstract"; exit 1; \
+	else \
+	  echo "check-abstract-doctored: the check failed the doctored abstract, as it must"; \
 	fi
 
 .PHONY: check-views-doctored-run
