@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored
+.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored abstract-diode-trial
 
 all: place
 
@@ -114,6 +114,21 @@ check-abstract-doctored:
 	else \
 	  echo "check-abstract-doctored: the check failed the doctored abstract, as it must"; \
 	fi
+
+# Whether the abstract carries an input's diode area: a scratch copy of the
+# routed block with a diode wired beside the first gate of three inputs. Its
+# abstract must give those three, and only those, a diode area.
+DIODE_TRIAL = build/diode-trial
+DIODE_PORTS = fft_valid sb_ready s_axi_wvalid
+abstract-diode-trial:
+	@mkdir -p $(DIODE_TRIAL)
+	STAGE=$(CURDIR)/$(STAGES)/6_final PORTS="$(DIODE_PORTS)" ABSTRACT=$(DIODE_TRIAL)/$(DESIGN_NAME).lef \
+	  $(LAYOUT_SCRIPT) scripts/diode_trial.tcl > $(DIODE_TRIAL)/trial.log 2>&1
+	-$(CHECK_ABSTRACT) $(DIODE_TRIAL)/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS)/6_final.v require > $(DIODE_TRIAL)/check.log
+	grep ", $(words $(DIODE_PORTS)) with a diode area" $(DIODE_TRIAL)/check.log
+	for port in $(DIODE_PORTS); do \
+	  sed -n "/^  PIN $$port$$/,/^  END $$port$$/p" $(DIODE_TRIAL)/$(DESIGN_NAME).lef | grep "ANTENNADIFFAREA" | sed "s/^ */$$port: /" | grep . || exit 1; \
+	done
 
 .PHONY: check-views-doctored-run
 check-views-doctored-run:
