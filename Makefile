@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored abstract-diode-trial
+.PHONY: all test tables check-tables signoff-ci early equivalence clock-check power-sources views signoff views-test-models check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored abstract-diode-trial
 
 all: place
 
@@ -61,23 +61,49 @@ views: gds
 	    SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	  cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
 	done
+	$(MAKE) --no-print-directory views-test-models
 	cp $(STAGES)/$(DESIGN_NAME).lef $(STAGES)/6_final.v $(STAGES)/6_final.spef $(FLOW_BUILD)/final.gds $(VIEWS)/
 	cp constraints/*.sdc $(VIEWS)/
 
+# Models of the shift and capture modes, each from its mode's constraints as
+# the router writes them for the routed block, again without set_driving_cell.
+TEST_MODES = shift capture
+
+views-test-models:
+	mkdir -p $(VIEWS)
+	for mode in $(TEST_MODES); do \
+	  STAGE=$(CURDIR)/$(STAGES)/6_final MODE=$$mode SDC=$(STAGES)/6_abstract_$$mode.sdc.full \
+	    $(LAYOUT_SCRIPT) scripts/write_mode_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
+	  grep -v "^set_driving_cell" $(STAGES)/6_abstract_$$mode.sdc.full > $(STAGES)/6_abstract_$$mode.sdc; \
+	  ln -sf 6_final.odb $(STAGES)/6_abstract_$$mode.odb; \
+	  ln -sf 6_final.spef $(STAGES)/6_abstract_$$mode.spef; \
+	  for corner in slow fast; do \
+	    $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract_$$mode \
+	      SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
+	  done; \
+	done
+
 # HAND-OFF VIEW CHECKS
-# Each timing model against flat timing of the routed block, at both corners,
-# with the boundary conditions of scripts/views_timing.tcl: $(1) holds the
-# models, $(2) takes the logs.
+# Each timing model against flat timing of the routed block, in every mode at
+# both corners, with the boundary conditions of scripts/views_timing.tcl: $(1)
+# holds the models, $(2) takes the logs.
+VIEW_MODES = func $(TEST_MODES)
+
 define check_models
 	@mkdir -p $(2)
 	$(PYTHON) scripts/wrap_model.py $(VIEWS)/6_final.v $(DESIGN_NAME) $(2)/wrapper.v
-	for corner in slow fast; do \
-	  VIEW=flat CORNER=$$corner NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/6_final.spef \
-	    $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/flat_$$corner.log 2>&1 || exit 1; \
-	  VIEW=model CORNER=$$corner MODEL=$(1)/$(DESIGN_NAME)_$$corner.lib WRAPPER=$(2)/wrapper.v \
-	    $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/model_$$corner.log 2>&1 || exit 1; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    model=$(1)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
+	    if [ $$mode = func ]; then model=$(1)/$(DESIGN_NAME)_$$corner.lib; fi; \
+	    VIEW=flat MODE=$$mode CORNER=$$corner NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/6_final.spef \
+	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    VIEW=model MODE=$$mode CORNER=$$corner MODEL=$$model WRAPPER=$(2)/wrapper.v \
+	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/model_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
 	done
-	$(PYTHON) scripts/compare_views.py $(2) $(1) > $(2)/comparison.txt; status=$$?; cat $(2)/comparison.txt; exit $$status
+	$(PYTHON) scripts/compare_views.py $(2) $(1) $(VIEW_MODES) > $(2)/comparison.txt; status=$$?; cat $(2)/comparison.txt; exit $$status
 endef
 
 check-views-lib:
@@ -87,6 +113,7 @@ check-views-lib:
 # 50 ps too short. It must fail.
 check-views-lib-doctored:
 	@mkdir -p build/views-doctored
+	cp $(VIEWS)/$(DESIGN_NAME)_*.lib build/views-doctored/
 	for corner in slow fast; do \
 	  $(PYTHON) scripts/doctor_model.py $(VIEWS)/$(DESIGN_NAME)_$$corner.lib sb_ready setup_rising -0.050 build/views-doctored/$(DESIGN_NAME)_$$corner.lib || exit 1; \
 	done

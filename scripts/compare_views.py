@@ -5,7 +5,7 @@ from pathlib import Path
 ABSOLUTE_BOUND = 0.010
 RELATIVE_BOUND = 0.02
 
-GROUPS = [
+FUNCTIONAL_PORTS = [
     ("fft_* setup", "setup", "fft", max),
     ("fft_* hold", "hold", "fft", max),
     ("sb_ready setup", "setup", "sb_ready", max),
@@ -17,6 +17,22 @@ GROUPS = [
     ("AXI outputs clock-to-output, max", "output_max", "s_axi", max),
     ("AXI outputs clock-to-output, min", "output_min", "s_axi", min),
 ]
+SCAN_INPUTS = [
+    ("scan_in setup", "setup", "scan_in", max),
+    ("scan_in hold", "hold", "scan_in", max),
+    ("scan_en setup", "setup", "scan_en", max),
+    ("scan_en hold", "hold", "scan_en", max),
+]
+SCAN_OUTPUTS = [
+    ("scan_out clock-to-output, max", "output_max", "scan_out", max),
+    ("scan_out clock-to-output, min", "output_min", "scan_out", min),
+]
+# In capture scan_en is low, which holds scan_out low.
+GROUPS = {
+    "func": FUNCTIONAL_PORTS,
+    "shift": SCAN_INPUTS + FUNCTIONAL_PORTS + SCAN_OUTPUTS,
+    "capture": FUNCTIONAL_PORTS,
+}
 
 # Liberty clock tree arcs against the latency report's edge pairs.
 TREE_ARCS = {
@@ -32,9 +48,9 @@ def fail(message):
     sys.exit(1)
 
 
-def read_port_times(log, view, corner):
+def read_port_times(log, view, mode, corner):
     times = {}
-    pattern = re.compile(rf"^views: {view} {corner} (\S+) (\S+) (\S+) (\S+)$")
+    pattern = re.compile(rf"^views: {view} {mode} {corner} (\S+) (\S+) (\S+) (\S+)$")
     for line in log.read_text().splitlines():
         if not line.startswith("views:"):
             continue
@@ -97,16 +113,17 @@ def bound(flat):
     return max(ABSOLUTE_BOUND, RELATIVE_BOUND * abs(flat))
 
 
-def compare(check, views, corner, rows):
-    flat = read_port_times(check / f"flat_{corner}.log", "flat", corner)
-    model = read_port_times(check / f"model_{corner}.log", "model", corner)
+def compare(check, views, mode, corner, rows):
+    flat = read_port_times(check / f"flat_{mode}_{corner}.log", "flat", mode, corner)
+    model = read_port_times(check / f"model_{mode}_{corner}.log", "model", mode, corner)
+    corner = f"{mode} {corner}"
     misses = []
     if set(flat) != set(model):
         for key in sorted(set(flat) ^ set(model)):
             misses.append(f"{corner} {' '.join(key)}: on one side only")
 
     # PORTS
-    for title, kind, prefix, worst in GROUPS:
+    for title, kind, prefix, worst in GROUPS[mode]:
         keys = [key for key in flat if key[0] == kind and key[1].startswith(prefix) and key in model]
         timed = [key for key in keys if flat[key] is not None or model[key] is not None]
         if not timed:
@@ -130,8 +147,9 @@ def compare(check, views, corner, rows):
         rows.append((title, corner, model_worst, flat_worst, model_worst - flat_worst, largest))
 
     # INSERTION
-    flat_tree = read_flat_insertion(check / f"flat_{corner}.log")
-    model_tree = read_model_insertion(views / f"dab_demod_{corner}.lib")
+    flat_tree = read_flat_insertion(check / f"flat_{mode}_{corner.split()[1]}.log")
+    name = "dab_demod" if mode == "func" else f"dab_demod_{mode}"
+    model_tree = read_model_insertion(views / f"{name}_{corner.split()[1]}.lib")
     for key in sorted(set(flat_tree) | set(model_tree)):
         clock, edges = key
         if key not in flat_tree or key not in model_tree:
@@ -151,15 +169,18 @@ def compare(check, views, corner, rows):
 
 
 def main():
-    check, views = Path(sys.argv[1]), Path(sys.argv[2])
+    check, views, modes = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3:]
+    if not modes:
+        fail("no mode given")
     rows = []
     misses = []
-    for corner in ("slow", "fast"):
-        misses += compare(check, views, corner, rows)
+    for mode in modes:
+        for corner in ("slow", "fast"):
+            misses += compare(check, views, mode, corner, rows)
 
-    print(f"{'Arc':<40} {'Corner':<6} {'Model':>8} {'Flat':>8} {'Diff':>8}  Largest per port")
+    print(f"{'Arc':<40} {'Mode, corner':<13} {'Model':>8} {'Flat':>8} {'Diff':>8}  Largest per port")
     for title, corner, model_value, flat_value, difference, largest in rows:
-        print(f"{title:<40} {corner:<6} {model_value:8.3f} {flat_value:8.3f} {difference * 1000:+7.1f}p  "
+        print(f"{title:<40} {corner:<13} {model_value:8.3f} {flat_value:8.3f} {difference * 1000:+7.1f}p  "
               f"{largest[0]} {largest[1] * 1000:+.1f} ps")
     largest = max(rows, key=lambda row: abs(row[5][1]))
     print(f"check-views-lib: largest difference {largest[5][1] * 1000:+.1f} ps, {largest[0]} at {largest[1]} ({largest[5][0]})")

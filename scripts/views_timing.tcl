@@ -26,13 +26,21 @@ if {$view eq "flat"} {
 }
 
 # CLOCKS
-# The clocks of the functional mode, each edge at its port at time zero.
-set clocks [dict create \
+# The clocks of the mode, each edge at its port at time zero.
+set mode $::env(MODE)
+set clock_table [dict create \
   clk_dsp {8.33333 0.25} \
   clk_fft {10.17253 0.30} \
-  clk_cfg {16.66667 0.50}]
-dict for {clock values} $clocks {
-  lassign $values period setup_uncertainty
+  clk_cfg {16.66667 0.50} \
+  scan_clk {40.0 0.50}]
+set mode_clocks [dict create \
+  func {clk_dsp clk_fft clk_cfg} \
+  shift {scan_clk clk_dsp clk_fft} \
+  capture {clk_dsp clk_fft scan_clk}]
+set clocks [dict create]
+foreach clock [dict get $mode_clocks $mode] {
+  lassign [dict get $clock_table $clock] period setup_uncertainty
+  dict set clocks $clock [list $period $setup_uncertainty]
   create_clock -name $clock -period $period [get_ports $clock]
   set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock]
 }
@@ -41,9 +49,25 @@ set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set_propagated_clock [all_clocks]
 
 # MODE
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports {scan_in[*]}]
+# The case analysis of the mode's constraints. That on the clock controllers'
+# cells exists only in the flat design; the models hold it already.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  if {$view eq "flat"} {
+    set_case_analysis 1 [get_pins {u_occ_dsp.u_mux.u_cell/S u_occ_fft.u_mux.u_cell/S}]
+    set_case_analysis 1 [get_pins {u_occ_dsp.u_gate.u_cell/GATE u_occ_fft.u_gate.u_cell/GATE}]
+  }
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$view eq "flat"} {
+    set_case_analysis 0 [get_pins {u_occ_dsp.u_mux.u_cell/S u_occ_fft.u_mux.u_cell/S}]
+  }
+}
 
 # DERATES
 # The same derates on both sides. The model's checks already hold the block's
@@ -57,12 +81,36 @@ set_timing_derate -late 1.05 -net_delay
 # PORTS
 # Ideal inputs with no driver, the outputs loaded as in the constraints, and
 # every port delay zero at its clock.
-set groups [dict create \
-  fft {in clk_fft {fft_data[*] fft_bin[*] fft_sym_start fft_sym_type[*] fft_valid}} \
-  sb_in {in clk_dsp {sb_ready}} \
-  axi_in {in clk_cfg {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}} \
-  sb_out {out clk_dsp {sb_data[*] sb_valid sb_sym_start sb_sym_count[*]}} \
-  axi_out {out clk_cfg {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}}]
+set fft_ports {fft_data[*] fft_bin[*] fft_sym_start fft_sym_type[*] fft_valid}
+set axi_inputs {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}
+set axi_outputs {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}
+set sb_outputs {sb_data[*] sb_valid sb_sym_start sb_sym_count[*]}
+if {$mode eq "func"} {
+  set groups [dict create \
+    fft [list in clk_fft $fft_ports] \
+    sb_in {in clk_dsp {sb_ready}} \
+    axi_in [list in clk_cfg $axi_inputs] \
+    sb_out [list out clk_dsp $sb_outputs] \
+    axi_out [list out clk_cfg $axi_outputs]]
+} elseif {$mode eq "shift"} {
+  set groups [dict create \
+    scan_in {in scan_clk {scan_in[*]}} \
+    scan_en {in scan_clk {scan_en}} \
+    fft [list in scan_clk $fft_ports] \
+    sb_in {in scan_clk {sb_ready}} \
+    axi_in [list in scan_clk $axi_inputs] \
+    scan_out {out scan_clk {scan_out[*]}} \
+    sb_out [list out scan_clk $sb_outputs] \
+    axi_out [list out scan_clk $axi_outputs]]
+} else {
+  set groups [dict create \
+    fft [list in clk_fft $fft_ports] \
+    sb_in {in clk_dsp {sb_ready}} \
+    axi_in [list in scan_clk $axi_inputs] \
+    scan_out {out scan_clk {scan_out[*]}} \
+    sb_out [list out clk_dsp $sb_outputs] \
+    axi_out [list out scan_clk $axi_outputs]]
+}
 dict for {group values} $groups {
   lassign $values direction clock patterns
   set ports [get_ports $patterns]
@@ -109,7 +157,7 @@ dict for {group values} $groups {
       set early_name output_min
     }
     if {$late eq "" || $early eq ""} {
-      puts "views: $view $corner $late_name $name $clock unconstrained"
+      puts "views: $view $mode $corner $late_name $name $clock unconstrained"
       continue
     }
     set late_time [expr {$period - $setup_uncertainty - $late}]
@@ -118,8 +166,8 @@ dict for {group values} $groups {
     } else {
       set early_time [expr {$early + $hold_uncertainty}]
     }
-    puts [format "views: %s %s %s %s %s %.4f" $view $corner $late_name $name $clock $late_time]
-    puts [format "views: %s %s %s %s %s %.4f" $view $corner $early_name $name $clock $early_time]
+    puts [format "views: %s %s %s %s %s %s %.4f" $view $mode $corner $late_name $name $clock $late_time]
+    puts [format "views: %s %s %s %s %s %s %.4f" $view $mode $corner $early_name $name $clock $early_time]
   }
 }
 
