@@ -102,6 +102,6 @@ excluded (the eight macros add 848,907 um2).
      - 58,362 cells, 53.3%
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08), ``signoff.rst``
-(run 09).
+(run 09), ``views-models.rst`` (hand-off views of run 08).
 Timing in runs 05 to 08 is after the clock tree, with propagated clocks, and
 from extracted parasitics after routing.

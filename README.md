@@ -63,9 +63,12 @@ Closed:
   (`scripts/check_clocks.py`).
 - Equivalence of the globally placed netlist with the RTL (in CI), and of the
   final netlist in the sign-off.
-- Hand-off views (`make views`): abstract LEF, a timing model for each corner,
-  netlist, SPEF, GDS and the mode constraints. The timing models were written
-  but not checked against flat timing.
+- Hand-off views (`make views`): abstract LEF, a timing model for each mode
+  and corner, netlist, SPEF, GDS and the mode constraints. Every model arc lies
+  within 10 ps or 2% of flat timing (`make check-views-lib`, largest +9.1 ps),
+  and the abstract matches the pin plan, the die and the layers
+  (`make check-abstract`); see `runs/views-models.rst`. The SoC must derate
+  the block's instance like its own cells.
 
 Open:
 - Size: 58,362 cells against about 32,000. The multipliers of the correlator,
@@ -89,7 +92,8 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   sign-off of the lock, design, bench, mutants and coverage, the flow through
   global placement with its checks, equivalence, the early sign-off and the
   floorplan check (about 10 minutes on 8 threads).
-- `make gds` builds the layout to GDS and `make views` the hand-off views;
+- `make gds` builds the layout to GDS and `make views` the hand-off views,
+  which `make check-views-lib` and `make check-abstract` check;
   `make signoff` runs the whole sign-off
   and the project's own scripts (scan shift, reset, controllers, clock trees,
   floorplan).
