@@ -109,8 +109,8 @@ endef
 check-views-lib:
 	$(call check_models,$(VIEWS),build/views-check)
 
-# The same check on a copy of the models whose setup arcs of sb_ready are
-# 50 ps too short. It must fail.
+# The same check on a copy of the models whose functional sb_ready setup arcs
+# are 50 ps too short. It must fail.
 check-views-lib-doctored:
 	@mkdir -p build/views-doctored
 	cp $(VIEWS)/$(DESIGN_NAME)_*.lib build/views-doctored/

@@ -1,4 +1,8 @@
 lassign $argv lef_path pins_tcl config_mk netlist_path diodes
+if {$diodes ni {report require}} {
+  puts "abstract: FAIL diode areas must be 'report' or 'require', not '$diodes'"
+  exit 1
+}
 set failures 0
 set pitch_tolerance 0.48
 set obstructed_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
