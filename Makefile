@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all test tables check-tables signoff-ci early equivalence clock-check clock-faults clock-fault-unclocked power-sources views signoff
+.PHONY: all test tables check-tables signoff-ci early equivalence clock-check clock-faults clock-fault-unclocked power-sources views signoff views-test-models check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored abstract-diode-trial
 
 all: place
 
@@ -41,17 +41,125 @@ test: check-tables model-test bench-taps occ-sim occ-sim-bound occ-sim-faults re
 # which names the slow library and would count the port driver into every arc.
 VIEWS = build/views
 
+# The models are written from the kit's Liberty, which flat timing reads. The
+# flow's platform copy is an older revision whose delays differ by up to
+# 140 ps on the port paths.
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+VIEW_SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+VIEW_FAST_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
 views: gds
 	mkdir -p $(VIEWS)
 	cp $(STAGES)/6_final.odb $(STAGES)/6_abstract.odb
 	cp $(STAGES)/6_final.spef $(STAGES)/6_abstract.spef
 	grep -v "^set_driving_cell" $(STAGES)/6_final.sdc > $(STAGES)/6_abstract.sdc
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
+	    SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	  cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
 	done
+	$(MAKE) --no-print-directory views-test-models
 	cp $(STAGES)/$(DESIGN_NAME).lef $(STAGES)/6_final.v $(STAGES)/6_final.spef $(FLOW_BUILD)/final.gds $(VIEWS)/
 	cp constraints/*.sdc $(VIEWS)/
+
+# Models of the shift and capture modes, each from its mode's constraints as
+# the router writes them for the routed block, again without set_driving_cell.
+TEST_MODES = shift capture
+
+views-test-models:
+	mkdir -p $(VIEWS)
+	for mode in $(TEST_MODES); do \
+	  STAGE=$(CURDIR)/$(STAGES)/6_final MODE=$$mode SDC=$(STAGES)/6_abstract_$$mode.sdc.full \
+	    $(LAYOUT_SCRIPT) scripts/write_mode_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
+	  grep -v "^set_driving_cell" $(STAGES)/6_abstract_$$mode.sdc.full > $(STAGES)/6_abstract_$$mode.sdc; \
+	  ln -sf 6_final.odb $(STAGES)/6_abstract_$$mode.odb; \
+	  ln -sf 6_final.spef $(STAGES)/6_abstract_$$mode.spef; \
+	  for corner in slow fast; do \
+	    $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract_$$mode \
+	      SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
+	  done; \
+	done
+
+# HAND-OFF VIEW CHECKS
+# Each timing model against flat timing of the routed block, in every mode at
+# both corners, with the boundary conditions of scripts/views_timing.tcl: $(1)
+# holds the models, $(2) takes the logs.
+VIEW_MODES = func $(TEST_MODES)
+
+define check_models
+	@mkdir -p $(2)
+	$(PYTHON) scripts/wrap_model.py $(VIEWS)/6_final.v $(DESIGN_NAME) $(2)/wrapper.v
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    model=$(1)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
+	    if [ $$mode = func ]; then model=$(1)/$(DESIGN_NAME)_$$corner.lib; fi; \
+	    VIEW=flat MODE=$$mode CORNER=$$corner NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/6_final.spef \
+	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    VIEW=model MODE=$$mode CORNER=$$corner MODEL=$$model WRAPPER=$(2)/wrapper.v \
+	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/model_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	$(PYTHON) scripts/compare_views.py $(2) $(1) $(VIEW_MODES) > $(2)/comparison.txt; status=$$?; cat $(2)/comparison.txt; exit $$status
+endef
+
+check-views-lib:
+	$(call check_models,$(VIEWS),build/views-check)
+
+# The same check on a copy of the models whose functional sb_ready setup arcs
+# are 50 ps too short. It must fail.
+check-views-lib-doctored:
+	@mkdir -p build/views-doctored
+	cp $(VIEWS)/$(DESIGN_NAME)_*.lib build/views-doctored/
+	for corner in slow fast; do \
+	  $(PYTHON) scripts/doctor_model.py $(VIEWS)/$(DESIGN_NAME)_$$corner.lib sb_ready setup_rising -0.050 build/views-doctored/$(DESIGN_NAME)_$$corner.lib || exit 1; \
+	done
+	if $(MAKE) --no-print-directory check-views-doctored-run; then \
+	  echo "check-views-lib-doctored: the check passed a doctored model"; exit 1; \
+	else \
+	  echo "check-views-lib-doctored: the check failed the doctored model, as it must"; \
+	fi
+
+# The abstract against the pin script, the die and the layers. ABSTRACT_DIODES
+# = require also asks every loaded input for a diode area.
+ABSTRACT_DIODES ?= report
+CHECK_ABSTRACT = tclsh scripts/check_abstract.tcl
+
+check-abstract:
+	$(CHECK_ABSTRACT) $(VIEWS)/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS)/6_final.v $(ABSTRACT_DIODES)
+
+# The same check on a copy with two bus bits swapped, a pin on the wrong layer
+# and TopMetal2 obstructed. It must fail.
+check-abstract-doctored:
+	@mkdir -p build/views-doctored
+	$(PYTHON) scripts/doctor_abstract.py $(VIEWS)/$(DESIGN_NAME).lef build/views-doctored/$(DESIGN_NAME).lef
+	if $(CHECK_ABSTRACT) build/views-doctored/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS)/6_final.v $(ABSTRACT_DIODES); then \
+	  echo "check-abstract-doctored: the check passed a doctored abstract"; exit 1; \
+	else \
+	  echo "check-abstract-doctored: the check failed the doctored abstract, as it must"; \
+	fi
+
+# Whether the abstract carries an input's diode area: a scratch copy of the
+# routed block with a diode wired beside the first gate of three inputs. Its
+# abstract must give those three, and only those, a diode area.
+DIODE_TRIAL = build/diode-trial
+DIODE_PORTS = fft_valid sb_ready s_axi_wvalid
+abstract-diode-trial:
+	@mkdir -p $(DIODE_TRIAL)
+	STAGE=$(CURDIR)/$(STAGES)/6_final PORTS="$(DIODE_PORTS)" ABSTRACT=$(DIODE_TRIAL)/$(DESIGN_NAME).lef \
+	  $(LAYOUT_SCRIPT) scripts/diode_trial.tcl > $(DIODE_TRIAL)/trial.log 2>&1
+	-$(CHECK_ABSTRACT) $(DIODE_TRIAL)/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS)/6_final.v require > $(DIODE_TRIAL)/check.log
+	grep ", $(words $(DIODE_PORTS)) with a diode area" $(DIODE_TRIAL)/check.log
+	for port in $(DIODE_PORTS); do \
+	  sed -n "/^  PIN $$port$$/,/^  END $$port$$/p" $(DIODE_TRIAL)/$(DESIGN_NAME).lef | grep "ANTENNADIFFAREA" | sed "s/^ */$$port: /" | grep . || exit 1; \
+	done
+
+.PHONY: check-views-doctored-run
+check-views-doctored-run:
+	$(call check_models,build/views-doctored,build/views-doctored/check)
 
 # SIGN-OFF
 
