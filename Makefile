@@ -53,6 +53,34 @@ views: gds
 	cp $(STAGES)/$(DESIGN_NAME).lef $(STAGES)/6_final.v $(STAGES)/6_final.spef $(FLOW_BUILD)/final.gds $(VIEWS)/
 	cp constraints/*.sdc $(VIEWS)/
 
+# HAND-OFF CONSTRAINTS
+# One SDC a mode, which reads without the project's files. Each corner's SPEF
+# is the sign-off's own extraction, because the flow's SPEF leaves the slow
+# setup slack 143 ps above the sign-off's.
+SLACK_RUN = build/so-slack
+HANDOFF_MODES = func shift capture
+
+.PHONY: views-sdc
+
+views: views-sdc
+
+$(SLACK_RUN)/report.json: $(FLOW_BUILD)/final.def $(CONSTRAINTS)
+	signoff run signoff/dab_demod.toml --only slack -j 4 --out $(SLACK_RUN)
+
+views-sdc: $(SLACK_RUN)/report.json flow/handoff_sdc.tcl
+	mkdir -p $(VIEWS)
+	cp $(SLACK_RUN)/parasitics/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN_NAME)_slow.spef
+	cp $(SLACK_RUN)/parasitics/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef
+	rm -f $(VIEWS)/$(DESIGN_NAME)_*.sdc
+	for mode in $(HANDOFF_MODES); do \
+	  MODE=$$mode NETLIST=$(STAGES)/6_final.v SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
+	    SDC_OUT=$(VIEWS)/$(DESIGN_NAME)_$$mode.sdc $(LAYOUT_SCRIPT) flow/handoff_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 & \
+	done; wait
+	! grep -E "STA-036[3-6]|STA-0473|ERROR|^Error" $(VIEWS)/sdc_*.log
+	for mode in $(HANDOFF_MODES); do \
+	  grep "^handoff: wrote" $(VIEWS)/sdc_$$mode.log || { tail -5 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
+
 # SIGN-OFF
 
 # The whole sign-off of the final layout, then the project's own scripts:

@@ -1,0 +1,259 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set mode $::env(MODE)
+
+# ROUTED LAYOUT AT BOTH CORNERS
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+read_verilog $::env(NETLIST)
+link_design dab_demod
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
+
+# PROJECT CONSTRAINTS
+# The mean clock arrivals are measured with both corners loaded, so each
+# reference pin is the register nearest the mean at both.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+proc mean_arrivals {clock} {
+  lmap corner {slow fast} { format "%.3f ns %s" [mean_clock_arrival $clock $corner] $corner }
+}
+
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+# RECORDER
+# The constraints are read a second time in an interpreter of their own, whose
+# SDC commands print themselves with their objects as patterns. Each command
+# takes along the comments right above it in its source file, through the
+# lines that only set variables or open and close a mode's block.
+set recorder [interp create]
+set variants {reference slow fast}
+set outputs [dict create reference $::env(SDC_OUT)]
+foreach corner {slow fast} {
+  dict set outputs $corner [file rootname $::env(SDC_OUT)]_$corner.sdc
+}
+set references {}
+set arrivals {}
+
+proc put {text} {
+  foreach variant $::variants {
+    dict lappend ::lines $variant $text
+  }
+}
+
+proc record {command frame args} {
+  if {[dict exists $frame file]} {
+    emit_comments [dict get $frame file] [dict get $frame line]
+  }
+  foreach variant $::variants {
+    set words {}
+    foreach word $args {
+      if {[is_collection $word] && [lindex $word 0 0] eq "@reference"} {
+        set clock [lindex $word 0 1]
+        if {$variant eq "reference"} {
+          lappend words [sdc_object @get_pins [list [escaped [dict get $::references $clock]]]]
+        } else {
+          set words [lrange $words 0 end-1]
+          set offset [dict get $::arrivals $clock $variant]
+        }
+        continue
+      }
+      lappend words [sdc_word $word]
+    }
+    if {$variant ne "reference" && [lsearch -exact $args -reference_pin] >= 0} {
+      set words [shifted $command $words $offset]
+    }
+    dict lappend ::lines $variant [join [linsert $words 0 $command]]
+  }
+}
+
+# A reference pin becomes its early (for -min) or late (for -max) arrival,
+# which an input delay adds and an output delay subtracts.
+proc shifted {command words offset} {
+  lassign $offset early late
+  set found 0
+  foreach side {-min -max} time [list $early $late] {
+    set at [lsearch -exact $words $side]
+    if {$at < 0} continue
+    set value [lindex $words $at+1]
+    set value [expr {$command eq "set_input_delay" ? $value + $time : $value - $time}]
+    lset words $at+1 [format %.4f $value]
+    incr found
+  }
+  if {$found != 1} {
+    error "$command needs exactly one of -min and -max: [join $words]"
+  }
+  return $words
+}
+
+proc sdc_word {word} {
+  if {[is_collection $word]} {
+    set kinds {}
+    foreach item $word {
+      dict lappend kinds [lindex $item 0] {*}[lindex $item 1]
+    }
+    set objects [lmap {kind patterns} $kinds { sdc_object $kind $patterns }]
+    if {[llength $objects] > 1} {
+      return "\[concat [join $objects]\]"
+    }
+    return [lindex $objects 0]
+  }
+  if {[regexp {^[-+\w.]+$} $word]} {
+    return $word
+  }
+  return "{$word}"
+}
+
+proc is_collection {word} {
+  if {[catch {llength $word} count] || $count == 0} {
+    return 0
+  }
+  foreach item $word {
+    if {[catch {llength $item} size] || $size != 2 || ![string match @* [lindex $item 0]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc sdc_object {kind patterns} {
+  set command [string range $kind 1 end]
+  if {$command in {all_inputs all_outputs all_clocks}} {
+    return "\[$command\]"
+  }
+  if {[llength $patterns] == 1 && [regexp {^[\w.\[\]*/]+$} [lindex $patterns 0]] && ![string match {*[[]*} [lindex $patterns 0]]} {
+    return "\[$command [lindex $patterns 0]\]"
+  }
+  return "\[$command {[join $patterns]}\]"
+}
+
+set lines {}
+set emitted {}
+set file_lines {}
+set last_file ""
+proc emit_comments {file line} {
+  upvar #0 emitted emitted file_lines file_lines
+  if {![dict exists $file_lines $file]} {
+    set handle [open $file]
+    dict set file_lines $file [split [read $handle] \n]
+    close $handle
+  }
+  set source_lines [dict get $file_lines $file]
+  set walked {}
+  for {set at [expr {$line - 2}]} {$at >= 0} {incr at -1} {
+    if {[dict exists $emitted $file,$at]} break
+    set text [string trim [lindex $source_lines $at]]
+    if {![string match #* $text] && $text ne "" && ![regexp {^(set |if |\} else \{$|\}$)} $text]} break
+    dict set emitted $file,$at 1
+    if {[string match #* $text] || $text eq ""} {
+      set walked [linsert $walked 0 $text]
+    }
+  }
+  dict set emitted $file,[expr {$line - 1}] 1
+
+  # Runs of blank lines shrink to one, and each file starts after one.
+  set previous x
+  if {$file ne $::last_file && [lindex $walked 0] ne ""} {
+    set walked [linsert $walked 0 ""]
+  }
+  set ::last_file $file
+  foreach text $walked {
+    if {$text ne "" || $previous ne ""} {
+      put $text
+    }
+    set previous $text
+  }
+}
+
+# Objects are kept as {@get_ports patterns} items, so that concat joins them.
+foreach getter {get_ports get_pins get_cells get_clocks} {
+  $recorder eval [list proc $getter {args} "
+    set patterns \[lindex \$args end\]
+    list \[list @$getter \$patterns\]
+  "]
+}
+foreach getter {all_inputs all_outputs all_clocks} {
+  $recorder eval [list proc $getter {} [list list [list @$getter {}]]]
+}
+foreach command {create_clock set_clock_uncertainty set_case_analysis set_timing_derate set_driving_cell
+                 set_load set_input_delay set_output_delay set_max_delay set_false_path} {
+  $recorder eval [list proc $command {args} "record_call $command \[info frame -1\] {*}\$args"]
+}
+$recorder alias record_call record
+
+# The reference pin of at_mean_arrival is kept by name, with the early and
+# late arrival at that pin at each corner.
+proc reference_words {clock} {
+  if {![dict exists $::references $clock]} {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      error "no reference pin for $clock: the clock tree is not seen"
+    }
+    set pin [lindex $words $at+1]
+    dict set ::references $clock [get_full_name $pin]
+    foreach corner {slow fast} {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+      if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
+        error "no rising arrival of $clock at [get_full_name $pin] at the $corner corner"
+      }
+      dict set ::arrivals $clock $corner [list $early $late]
+    }
+  }
+  list -clock $clock -reference_pin [list [list @reference $clock]]
+}
+$recorder alias at_mean_arrival reference_words
+
+# The sign-off's Tcl procedures are left out, and the mode's files are read
+# inline.
+$recorder eval {
+  rename source tcl_source
+  proc source {file} {
+    if {[file extension $file] ne ".sdc"} return
+    uplevel #0 [list tcl_source $file]
+  }
+}
+$recorder eval [list source constraints/$mode.sdc]
+
+# LAYOUT
+put ""
+put "# LAYOUT"
+put "# The clock trees are built, and the derates above apply on chip variation."
+put "set_propagated_clock \[all_clocks\]"
+put "set_operating_conditions -analysis_type on_chip_variation"
+put ""
+
+dict lappend lines reference \
+  "# Port delays count from these registers, each nearest its clock's mean" \
+  "# arrival at the slow and fast corners of the routed layout."
+foreach corner {slow fast} {
+  dict lappend lines $corner \
+    "# Port delays count from the $corner arrival at these registers, early for" \
+    "# -min and late for -max, each register nearest its clock's mean arrival."
+}
+dict for {clock pin} $references {
+  dict lappend lines reference "#   $clock: $pin, mean arrival [join [mean_arrivals $clock] {, }]"
+  foreach corner {slow fast} {
+    lassign [dict get $arrivals $clock $corner] early late
+    dict lappend lines $corner [format "#   %s: %s, early %.4f ns, late %.4f ns" $clock $pin $early $late]
+  }
+}
+
+foreach variant $variants {
+  set path [dict get $outputs $variant]
+  set scope [expr {$variant eq "reference" ? "at every corner" : "for the $variant corner"}]
+  set out [open $path w]
+  puts $out "# Generated by flow/handoff_sdc.tcl from constraints/$mode.sdc and the routed layout, $scope. Do not edit."
+  puts $out [join [dict get $lines $variant] \n]
+  close $out
+  puts "handoff: wrote $path"
+}
