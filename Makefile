@@ -54,13 +54,15 @@ views: gds
 	cp constraints/*.sdc $(VIEWS)/
 
 # HAND-OFF CONSTRAINTS
-# One SDC a mode, which reads without the project's files. Each corner's SPEF
-# is the sign-off's own extraction, because the flow's SPEF leaves the slow
-# setup slack 143 ps above the sign-off's.
+# One SDC a mode, with reference pins for the port delays, and one a mode and
+# corner, with numbers. None reads the project's files. Each corner's SPEF is
+# the sign-off's own extraction, because the flow's SPEF leaves the slow setup
+# slack 143 ps above the sign-off's.
 SLACK_RUN = build/so-slack
+HANDOFF_SDC = $(VIEWS)
 HANDOFF_MODES = func shift capture
 
-.PHONY: views-sdc
+.PHONY: views-sdc check-views-sdc check-views-sdc-doctored
 
 views: views-sdc
 
@@ -80,6 +82,45 @@ views-sdc: $(SLACK_RUN)/report.json flow/handoff_sdc.tcl
 	for mode in $(HANDOFF_MODES); do \
 	  grep "^handoff: wrote" $(VIEWS)/sdc_$$mode.log || { tail -5 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
 	done
+
+# Every mode and corner in a session of its own, held to the slack run's
+# figures within 10 ps and with no unconstrained endpoint. The router's timer
+# reads a reference pin of a -min output delay at its late arrival, where the
+# sign-off reads the early one, so the files with reference pins are tried in
+# OpenSTA and those with numbers in the router's timer.
+TIMER = sta -no_splash -exit
+
+check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
+	for form in numbers reference; do \
+	  for corner in slow fast; do \
+	    for mode in $(HANDOFF_MODES); do \
+	      if [ $$form = numbers ]; then sdc=$${mode}_$$corner; timer="$(LAYOUT_SCRIPT)"; else sdc=$$mode; timer="$(TIMER)"; fi; \
+	      MODE=$$mode CORNER=$$corner FORM=$$form NETLIST=$(VIEWS)/6_final.v SDC=$(HANDOFF_SDC)/$(DESIGN_NAME)_$$sdc.sdc \
+	        SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef $$timer scripts/check_handoff_sdc.tcl \
+	        > $(HANDOFF_SDC)/check_$${form}_$${mode}_$$corner.log 2>&1 & \
+	    done; wait; \
+	  done; \
+	done
+	! grep -E "STA-036[3-6]|STA-0473|ERROR|^Error" $(HANDOFF_SDC)/check_*.log
+	$(PYTHON) scripts/compare_handoff_slack.py $(SLACK_RUN)/report.json $(HANDOFF_SDC)/check_*.log
+
+# The check must catch drift: func at the slow corner loses its propagated
+# clocks, sb_ready gets 100 ps more input delay in func, and shift loses the
+# output delays of scan_out.
+DOCTORED = build/views-doctored
+
+check-views-sdc-doctored:
+	mkdir -p $(DOCTORED)
+	cp $(VIEWS)/$(DESIGN_NAME)_*.sdc $(DOCTORED)/
+	grep -v "^set_propagated_clock" $(VIEWS)/$(DESIGN_NAME)_func_slow.sdc > $(DOCTORED)/$(DESIGN_NAME)_func_slow.sdc
+	sed 's/-max 3.7 \[get_ports sb_ready\]/-max 3.8 [get_ports sb_ready]/' $(VIEWS)/$(DESIGN_NAME)_func.sdc > $(DOCTORED)/$(DESIGN_NAME)_func.sdc
+	for sdc in shift shift_slow shift_fast; do \
+	  grep -v "get_ports {scan_out" $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc > $(DOCTORED)/$(DESIGN_NAME)_$$sdc.sdc; \
+	done
+	for sdc in func_slow func shift shift_slow shift_fast; do \
+	  ! cmp -s $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc $(DOCTORED)/$(DESIGN_NAME)_$$sdc.sdc || exit 1; \
+	done
+	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)
 
 # SIGN-OFF
 

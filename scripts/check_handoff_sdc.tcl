@@ -1,0 +1,60 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+# LIBRARIES
+if {$corner eq "slow"} {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+} else {
+  read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+  read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+}
+
+# NETLIST, CONSTRAINTS AND PARASITICS
+# The SPEF is read after the constraints, so that it reaches the port loads.
+read_verilog $::env(NETLIST)
+link_design dab_demod
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+
+# Recovery, removal and clock-gating checks count into setup and hold, as in
+# the sign-off.
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# WORST SLACK
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+report_checks -path_delay max -format full_clock_expanded -digits 4
+report_checks -path_delay min -format full_clock_expanded -digits 4
+
+# UNCONSTRAINED ENDPOINTS
+# check_setup also lists endpoints that only a set_max_delay from an
+# asynchronous port bounds, which have a slack, and input bits that nothing
+# loads (s_axi_wdata[31:16], for one), which start no path.
+with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+set unconstrained 0
+set unloaded 0
+foreach line [split $report \n] {
+  set name [string trim $line]
+  if {[string match "Warning:*" $name] || $name eq ""} continue
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set port [get_ports -quiet $pattern]
+  if {$port ne "" && [get_property $port direction] eq "input" && [llength [get_fanout -from $port -flat]] == 1} {
+    incr unloaded
+    continue
+  }
+  set pin [expr {$port ne "" ? $port : [get_pins -quiet $pattern]}]
+  if {$pin eq "" || [get_property $pin slack_max] > 1e29} {
+    incr unconstrained
+    puts "handoff: unconstrained endpoint $name"
+  }
+}
+puts "handoff: $unloaded input bits without a load"
+
+puts [format "handoff: %s %s %s setup %.6f hold %.6f unconstrained %d" $::env(FORM) $mode $corner \
+  [expr {$setup * 1e9}] [expr {$hold * 1e9}] $unconstrained]
