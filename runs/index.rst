@@ -100,8 +100,17 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 (kit DRC, extra rules), 0 router
      - 58,362 cells, 53.3%
+   * - 10 hand-off constraints
+     - b48ee5b layout, 46d1b3f constraints
+     - hand-off views
+     - within 1.3 ps of the sign-off, every mode and corner
+     -
+     - within 0.4 ps
+     -
+     -
+     - 58,362 cells
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08), ``signoff.rst``
-(run 09).
+(run 09), ``views.rst`` (run 10).
 Timing in runs 05 to 08 is after the clock tree, with propagated clocks, and
 from extracted parasitics after routing.

@@ -1,0 +1,108 @@
+Hand-off constraints, run 10
+============================
+
+The hand-off views carried the project's constraints as they are. They take
+the port budgets from the sign-off's ``at_mean_arrival``, which counts them
+from the mean clock arrival at the registers, and they source each other by
+relative path, so they could not be read outside this checkout. ``make views`` now writes
+self-contained constraints for every mode, and ``make check-views-sdc`` times
+them against the figures of a slack run (``signoff ... --only slack``) on the
+layout of run 08 with the constraints of commit 46d1b3f. That run passed 57 of
+57 items, and its slack figures equal those of run 09.
+
+Files
+-----
+
+=================================  ==========================================
+File                               Contents
+=================================  ==========================================
+``dab_demod_<mode>.sdc``           port delays against a reference register,
+                                   right at every corner
+``dab_demod_<mode>_<corner>.sdc``  port delays as numbers for that corner
+``dab_demod_<corner>.spef``        the sign-off's extraction of that corner
+=================================  ==========================================
+
+Every file holds the clocks, uncertainties, derates, drivers and loads, case
+analysis, port delays and exceptions of its mode, with the reasons from the
+constraints as comments, and propagated clocks with on-chip variation. The
+reference register of a clock is the one ``at_mean_arrival`` finds nearest the mean
+arrival with both corners loaded, and the numbers are its early arrival (for
+``-min``) and late arrival (for ``-max``) at that corner::
+
+    #   clk_dsp: u_dsp_core.u_chan_est.estimate_line[4][32]$_DFF_P_/CLK, mean arrival 2.006 ns slow, 0.877 ns fast
+    set_input_delay -clock clk_dsp -max 4.6201 [get_ports sb_ready]
+    set_output_delay -clock clk_dsp -min -0.8325 [get_ports {sb_data[*] sb_valid sb_sym_start sb_sym_count[*]}]
+
+Causes and fixes
+----------------
+
+The flow's own SPEF (``6_final.spef``) left the slow setup slack of func at
++0.625 ns against the sign-off's +0.482 ns, 143 ps apart, while the fast
+corner came within 5 ps. The flow's SPEF is one nominal extraction with the
+flow platform's rules. The sign-off extracts afresh with the kit's rules and
+via resistances, and writes each corner with its own capacitance scale (1.12
+slow, 0.88 fast). The views therefore carry the sign-off's two SPEF
+files. ``6_final.spef`` is still copied by the views step and should be left
+out of the hand-off.
+
+The reference-pin files came within 1.3 ps everywhere in OpenSTA, but the
+router's timer put shift hold 48 ps (slow) and 54 ps (fast) below the
+sign-off. Its worst path was the output hold of ``s_axi_rdata[31]``, for which
+the router's timer takes the late arrival at the reference pin (0.970 ns at
+fast) where the sign-off takes the early one (0.877 ns). Plain numbers are
+read alike by both timers, but the mean arrival differs by more than 1 ns
+between the corners, so they need one file a mode and corner. We ship both
+forms and try each in the timer that reads it as the sign-off does.
+
+Results
+-------
+
+``make check-views-sdc`` read each file into a fresh session with the
+hand-off netlist, its corner's SPEF and the kit's Liberty with the SRAM views,
+one corner a session. Slack in ns, differences in ps:
+
+=======  ======  ===========  ========  ========  ====  ========  ========  ====
+Mode     Corner  Timer        Setup,    Setup,    Diff  Hold,     Hold,     Diff
+                              sign-off  hand-off        sign-off  hand-off
+=======  ======  ===========  ========  ========  ====  ========  ========  ====
+func     slow    router       0.4819    0.4806    -1.3  0.3278    0.3278    +0.0
+func     fast    router       2.9910    2.9916    +0.6  0.1097    0.1097    +0.0
+shift    slow    router       2.1114    2.1107    -0.7  0.2985    0.2987    +0.1
+shift    fast    router       3.5319    3.5318    -0.0  0.1071    0.1075    +0.4
+capture  slow    router       0.4819    0.4806    -1.3  0.3278    0.3278    +0.0
+capture  fast    router       2.9267    2.9280    +1.3  0.1097    0.1097    +0.0
+func     slow    OpenSTA      0.4819    0.4819    +0.0  0.3278    0.3278    +0.0
+func     fast    OpenSTA      2.9910    2.9912    +0.2  0.1097    0.1097    +0.0
+shift    slow    OpenSTA      2.1114    2.1116    +0.3  0.2985    0.2985    +0.0
+shift    fast    OpenSTA      3.5319    3.5319    +0.0  0.1071    0.1071    +0.0
+capture  slow    OpenSTA      0.4819    0.4819    +0.0  0.3278    0.3278    +0.0
+capture  fast    OpenSTA      2.9267    2.9267    +0.0  0.1097    0.1097    +0.0
+=======  ======  ===========  ========  ========  ====  ========  ========  ====
+
+The router rows are the files with numbers, the OpenSTA rows those with
+reference pins. No session found an unconstrained endpoint. The 22 input bits
+that nothing reads (``s_axi_wdata[31:16]`` and the others of the interface
+description) are listed by the router's timer as endpoints and are counted
+apart, as they start no path.
+
+``make check-views-sdc-doctored`` runs the same check on copies in which func
+at the slow corner has no propagated clocks, sb_ready has 100 ps more input
+delay in func, and shift has no output delays on scan_out. The target passes
+only when the check fails, which it did::
+
+    check: FAIL numbers func slow setup: -0.9093 ns against the sign-off's 0.4819 ns
+    check: FAIL numbers func slow hold: -1.5564 ns against the sign-off's 0.3278 ns
+    check: FAIL numbers shift slow: 8 unconstrained endpoints
+    check: FAIL reference func fast setup: 2.8912 ns against the sign-off's 2.9910 ns
+    check: FAIL 7 differences or gaps
+
+Open
+----
+
+- The reference pin is chosen once for both corners, while the sign-off picks
+  one at each corner, so the files differ from the sign-off by up to 1.3 ps.
+- Only the worst slack of each mode and corner is compared. A port budget
+  that is wrong but not worst would pass, as the sb_ready change shows only
+  where that path is the worst.
+- The typical corner is not written or checked.
+- The views step still copies ``constraints/*.sdc`` and ``6_final.spef``.

@@ -64,8 +64,11 @@ Closed:
 - Equivalence of the globally placed netlist with the RTL (in CI), and of the
   final netlist in the sign-off.
 - Hand-off views (`make views`): abstract LEF, a timing model for each corner,
-  netlist, SPEF, GDS and the mode constraints. The timing models were written
-  but not checked against flat timing.
+  netlist, the sign-off's SPEF for each corner, GDS, and self-contained
+  constraints for each mode (reference pins) and for each mode and corner
+  (numbers). `make check-views-sdc` holds the constraints to the sign-off's
+  worst slack within 10 ps (run 10, `runs/views.rst`). The timing models were
+  written but not checked against flat timing.
 
 Open:
 - Size: 58,362 cells against about 32,000. The multipliers of the correlator,
@@ -89,7 +92,8 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   sign-off of the lock, design, bench, mutants and coverage, the flow through
   global placement with its checks, equivalence, the early sign-off and the
   floorplan check (about 10 minutes on 8 threads).
-- `make gds` builds the layout to GDS and `make views` the hand-off views;
+- `make gds` builds the layout to GDS and `make views` the hand-off views,
+  which `make check-views-sdc` checks against a slack run of the sign-off;
   `make signoff` runs the whole sign-off
   and the project's own scripts (scan shift, reset, controllers, clock trees,
   floorplan).
