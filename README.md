@@ -70,6 +70,11 @@ Closed:
   and the abstract matches the pin plan, the die and the layers
   (`make check-abstract`); see `runs/views-models.rst`. The SoC must derate
   the block's instance like its own cells.
+- Hand-off views (`make views`): abstract LEF, a timing model for each corner,
+  netlist, the sign-off's SPEF for each corner, GDS, and self-contained
+  constraints for each mode (reference pins) and for each mode and corner
+  (numbers). `make check-views-sdc` holds the constraints to the sign-off's
+  worst slack within 10 ps (run 10, `runs/views.rst`).
 
 Open:
 - Six lower-level clock nets cross the middle SRAM row outside the clock
@@ -91,7 +96,8 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   global placement with its checks, equivalence, the early sign-off and the
   floorplan check (about 10 minutes on 8 threads).
 - `make gds` builds the layout to GDS and `make views` the hand-off views,
-  which `make check-views-lib` and `make check-abstract` check;
+  which `make check-views-lib`, `make check-abstract` and
+  `make check-views-sdc` (against a slack run of the sign-off) check;
   `make signoff` runs the whole sign-off
   and the project's own scripts (scan shift, reset, controllers, clock trees,
   floorplan).
