@@ -80,7 +80,8 @@ module dsp_core #(
 
   // ADVANCE CONTROL
   logic       seeking;        // waiting for a start word
-  logic       skipping;       // data symbol before lock
+  logic       skipping;       // data symbol before that PRS
+  logic       referenced;     // a PRS has entered since the last reset of either domain
   logic       symbol_open;
   logic       symbol_parity;
   logic [1:0] phase;
@@ -94,7 +95,7 @@ module dsp_core #(
 
   always_comb begin
     if (held_start) begin
-      keep = held_prs || locked;
+      keep = held_prs || referenced;
     end else begin
       keep = !seeking && !skipping;
     end
@@ -128,21 +129,25 @@ module dsp_core #(
     end
   end
 
-  // A word without start after the symbol's last is discarded like one after a reset.
+  // A word without start after the symbol's last is discarded like one after a reset. A clk_fft
+  // reset can cut a data symbol that has already overwritten part of the previous-symbol and
+  // estimate banks, so data symbols then wait for the next PRS too. LOCKED ignores that reset.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       seeking <= 1'b1;
       skipping <= 1'b0;
       locked <= 1'b0;
+      referenced <= 1'b0;
       symbol_open <= 1'b0;
       symbol_parity <= 1'b0;
     end else if (fifo_clear) begin
       seeking <= 1'b1;
+      referenced <= 1'b0;
       symbol_open <= 1'b0;
     end else begin
       if ((enter || discard) && held_start) begin
         seeking <= 1'b0;
-        skipping <= !held_prs && !locked;
+        skipping <= !held_prs && !referenced;
       end
       if (enter && held_start) begin
         symbol_open <= 1'b1;
@@ -150,6 +155,7 @@ module dsp_core #(
       end
       if (enter && held_start && held_prs) begin
         locked <= 1'b1;
+        referenced <= 1'b1;
       end
       if (enter && held_last) begin
         seeking <= 1'b1;
