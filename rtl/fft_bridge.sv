@@ -23,9 +23,10 @@ module fft_bridge (
 
   // SYNCHRONIZERS
 
+  // Left out of this side's reset, so that cfg_up stays valid through a clk_fft reset alone
   sync_cell u_cfg_reset_sync (
       .clk     (clk),
-      .reset_n (reset_n),
+      .reset_n (1'b1),
       .d       (cfg_reset_n),
       .q       (cfg_up)
   );
@@ -50,17 +51,28 @@ module fft_bridge (
   // because the request toggle restarts from 0 and would not reload them.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      gain <= 16'h4040;
-      offset <= 4'd0;
       config_acknowledge <= 1'b0;
+    end else if (!cfg_up) begin
+      config_acknowledge <= 1'b0;
+    end else if (request_seen != config_acknowledge) begin
+      config_acknowledge <= request_seen;
+    end
+  end
+
+  // The copies are loaded from the registers while this side is in reset, so the first symbol
+  // after the release already has them and the resend after it only repeats them. The registers
+  // are held from at most five clk_cfg cycles after the reset falls, inside its minimum length,
+  // and the release through reset_sync gives at least two loads after that.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      gain <= config_gain;
+      offset <= config_offset;
     end else if (!cfg_up) begin
       gain <= 16'h4040;
       offset <= 4'd0;
-      config_acknowledge <= 1'b0;
     end else if (request_seen != config_acknowledge) begin
       gain <= config_gain;
       offset <= config_offset;
-      config_acknowledge <= request_seen;
     end
   end
 
