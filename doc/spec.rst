@@ -145,6 +145,14 @@ the overflow flag come back to ``clk_cfg`` the same way. ``clk_cfg`` is
 ``clk_dsp`` divided by two with aligned edges, so paths between ``clk_cfg`` and
 ``clk_dsp`` are timed as synchronous paths.
 
+A ``clk_fft`` reset leaves the copies in ``clk_fft`` equal to the registers.
+While that side is in reset it loads them from the registers, which
+``clk_cfg`` holds from at most five ``clk_cfg`` cycles after the reset
+asserts. The first symbol after the release therefore takes the register gain,
+and the first PRS the register offset. The register slave still sends both
+again after the release, and ``CFG_BUSY`` falls when that copy is acknowledged,
+about 10 ``clk_cfg`` cycles after the release.
+
 DSP pipeline
 ------------
 
@@ -170,8 +178,9 @@ A stall (FIFO empty, no drain) freezes the whole datapath. The soft-bit readout
 does not depend on advance.
 
 After a reset of either domain, ``dsp_core`` discards words until a word with
-``start`` arrives. Data symbols are discarded until a PRS has started since
-the reset (``STATUS.LOCKED``).
+``start`` arrives. Data symbols are discarded until a PRS has entered the
+datapath since the last reset of either domain. ``STATUS.LOCKED`` follows the
+``clk_dsp`` reset alone, so it stays high through a ``clk_fft`` reset.
 
 Pipeline stages
 ~~~~~~~~~~~~~~~
@@ -363,10 +372,10 @@ Banks and drops:
   soon as the bank is full, whatever ``sb_ready`` is, and fetches the next beat
   when the output register is empty or being accepted. A bank is empty again
   after its 384th beat is accepted.
-- Every data symbol after lock takes the next value of an 8-bit count at its
-  first carrier, delivered or dropped. ``sb_sym_count`` carries it on every beat,
-  so the sink sees a gap. The count is 0 for the first data symbol after a
-  ``clk_dsp`` reset.
+- Every data symbol that enters the datapath takes the next value of an 8-bit
+  count at its first carrier, delivered or dropped. ``sb_sym_count`` carries it
+  on every beat, so the sink sees a gap. The count is 0 for the first data
+  symbol after a ``clk_dsp`` reset.
 
 Throughput
 ~~~~~~~~~~
@@ -494,6 +503,14 @@ and its pointer synchronizers on a clock edge. Bins are dropped while either
 side is in reset. The minimum length covers the two synchronizer stages of the
 slowest receiving clock (``clk_fft``), the synchronous clear and the release
 through ``reset_sync`` (2 cycles), with margin: 8 ``clk_cfg`` cycles.
+
+A ``clk_fft`` reset cuts the symbol in progress. The carriers that have already
+entered the datapath drain into its soft-bit bank, and the cut symbol is
+dropped and counted in ``DROP_COUNT`` when the next data symbol enters, so it
+gives no beats and leaves a gap in ``sb_sym_count``. The cut symbol has
+overwritten part of the previous-symbol and estimate banks, so data symbols are
+then discarded until the next PRS. These take no count and are not counted in
+``DROP_COUNT``.
 
 ``rst_cfg_n`` is the AXI interconnect's reset and is never asserted with a
 transfer outstanding. No AXI transfer is accepted while ``rst_cfg_n`` or its
