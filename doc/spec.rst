@@ -145,6 +145,15 @@ the overflow flag come back to ``clk_cfg`` the same way. ``clk_cfg`` is
 ``clk_dsp`` divided by two with aligned edges, so paths between ``clk_cfg`` and
 ``clk_dsp`` are timed as synchronous paths.
 
+A ``clk_fft`` reset returns the ``clk_fft`` copies of gain and offset to their
+reset values. The register slave then sends ``GAIN`` and ``OFFSET`` again,
+whatever state the request toggle is in and at whichever cycle of a write's
+request and acknowledge the reset arrives. The input stage therefore works with
+the register values after the reset, the gain from the first symbol that starts
+after the copy and the offset from the first PRS. ``CFG_BUSY`` falls when the
+copy is acknowledged, and the next write to ``GAIN`` or ``OFFSET`` is then
+accepted without a hold.
+
 DSP pipeline
 ------------
 
@@ -170,8 +179,10 @@ A stall (FIFO empty, no drain) freezes the whole datapath. The soft-bit readout
 does not depend on advance.
 
 After a reset of either domain, ``dsp_core`` discards words until a word with
-``start`` arrives. Data symbols are discarded until a PRS has started since
-the reset (``STATUS.LOCKED``).
+``start`` arrives. Data symbols are discarded before the datapath until a PRS
+has started since a ``clk_dsp`` reset (``STATUS.LOCKED``), so none of their
+carriers reads or writes a memory bank. After a ``clk_fft`` reset alone, data
+symbols are dropped until the next PRS, as the section on resets describes.
 
 Pipeline stages
 ~~~~~~~~~~~~~~~
@@ -494,6 +505,16 @@ and its pointer synchronizers on a clock edge. Bins are dropped while either
 side is in reset. The minimum length covers the two synchronizer stages of the
 slowest receiving clock (``clk_fft``), the synchronous clear and the release
 through ``reset_sync`` (2 cycles), with margin: 8 ``clk_cfg`` cycles.
+
+A ``clk_fft`` reset alone cuts the symbol in progress short. The words already
+in the FIFO still pass the datapath and are written back, wherever the cut
+falls, and no bank is read and written in one cycle. A cut data symbol gives no
+beats. It keeps the count it took at its first carrier and is counted in
+``DROP_COUNT``, so the sink sees a gap. Every data symbol after the reset is
+dropped and counted the same way until the next PRS starts, because the
+previous-symbol memory and the parity no longer follow the transmitted frame.
+``STATUS.LOCKED`` stays high. From the first data symbol after that PRS the soft
+bits are exact again.
 
 ``rst_cfg_n`` is the AXI interconnect's reset and is never asserted with a
 transfer outstanding. No AXI transfer is accepted while ``rst_cfg_n`` or its
