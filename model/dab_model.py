@@ -221,6 +221,7 @@ class DataSymbol:
     llr: list          # (llr_i, llr_q) by stream position
     shift: int         # weight shift used by the update
     beats: list = None
+    dropped: bool = False
 
 
 @dataclass
@@ -233,6 +234,7 @@ class DspCore:
     parity: int = 0
     shifts: list = field(default_factory=list)                         # per data symbol since the PRS
     count: int = -1
+    awaiting_prs: bool = False                                         # a clk_fft reset since the last PRS
 
     def symbol(self, words):
         """Process one symbol's FIFO words. Returns a DataSymbol for a data symbol after lock, else None."""
@@ -241,7 +243,22 @@ class DspCore:
             return None
         if not self.locked:
             return None
+        if self.awaiting_prs:
+            self.count = (self.count + 1) % 256
+            return DataSymbol(self.count, None, None, dropped=True)
         return self._data(words)
+
+    def cut(self, words):
+        """The words of a symbol that a clk_fft reset cut short. They are processed, but a data symbol only
+        takes its count and is dropped. Later data symbols are dropped the same way until the next PRS."""
+        result = self.symbol(words)
+        self.reset_fft()
+        if result is not None:
+            result.dropped = True
+        return result
+
+    def reset_fft(self):
+        self.awaiting_prs = True
 
     def _write_back(self, words, values, noises):
         segments = segments_of(words)
@@ -262,6 +279,7 @@ class DspCore:
             noises.append((16, 16))
         self._write_back(words, values, noises)
         self.locked = True
+        self.awaiting_prs = False
         self.parity = 0
         self.shifts = []
 
@@ -346,19 +364,33 @@ class Block:
     def __post_init__(self):
         self.core = DspCore(self.taps)
 
-    def symbol(self, sym_type, bins):
-        """One symbol of 2,048 bins. Returns a DataSymbol with its beats, or None."""
+    def symbol(self, sym_type, bins, last_slot=None):
+        """One symbol of 2,048 bins. Returns a DataSymbol with its beats, or None. With last_slot, rst_fft_n
+        cuts the symbol short right after the word of that slot."""
         if sym_type == PRS:
             self.prs_offset = self.offset
         if sym_type not in (PRS, DATA):
+            if last_slot is not None:
+                self.reset_fft()
             return None
         scaled, words = input_stage(bins, self.gain, self.prs_offset)
         for word in words:
             word.prs = sym_type == PRS
+        self.core.llr_shift = self.llr_shift
+        if last_slot is not None:
+            kept = next(index for index, word in enumerate(words) if word.slot == last_slot) + 1
+            result = self.core.cut(words[:kept])
+            self.prs_offset = 0
+            return result
         if sym_type == PRS:
             self.correlation = correlate(scaled)
-        self.core.llr_shift = self.llr_shift
         result = self.core.symbol(words)
-        if result is not None:
+        if result is not None and not result.dropped:
             result.beats = beats_of(result.llr)
         return result
+
+    def reset_fft(self):
+        """rst_fft_n alone between symbols. The input stage takes GAIN and OFFSET again from the registers, but
+        its offset applies only from the next PRS."""
+        self.prs_offset = 0
+        self.core.reset_fft()

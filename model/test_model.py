@@ -118,6 +118,24 @@ class Frames(unittest.TestCase):
                     errors.append(sign_errors(result.llr, bits))
             self.assertEqual(errors, [0, 0, 0], f"LLR sign errors at offset {offset}")
 
+    def test_cut_symbol_leaves_a_gap(self):
+        frame = channel.frame(channel.Channel(seed=3, amplitude=900), 3)
+        delivered = {}
+        for last_slot in (None, 699, 700):
+            block = model.Block(taps=3)
+            outcome = []
+            for index in (1, 2, 3, 4, 1, 2):
+                cut = last_slot if index == 3 and outcome else None
+                result = block.symbol(frame.types[index], frame.bins[index], cut)
+                if result is not None:
+                    outcome.append((result.count, result.dropped, result.beats))
+            delivered[last_slot] = outcome
+        counts = [(count, dropped) for count, dropped, _ in delivered[700]]
+        self.assertEqual(counts, [(0, False), (1, True), (2, True), (3, False)])
+        self.assertEqual(delivered[699], delivered[700])
+        self.assertEqual(delivered[700][3][2], delivered[None][3][2])
+        self.assertEqual(delivered[700][3][2], delivered[None][0][2])
+
 
 def sign_errors(llr, bits):
     values = np.array([pair[0] for pair in llr] + [pair[1] for pair in llr])

@@ -19,8 +19,10 @@ CHANNELS = {
     "weak": channel.Channel(seed=7, amplitude=40.0, noise=3.45),
 }
 
-# Each case is a list of steps: ("symbol", stimulus index, check signs[, received offset]) or
-# ("write", register, value). Stimulus index 0 is the PRS, 1..5 the data symbols that follow it.
+# Each case is a list of steps: ("symbol", stimulus index, check signs[, received offset]),
+# ("cut", stimulus index, last slot) for a symbol that rst_fft_n cuts short after that slot's word,
+# ("reset_fft",) between symbols, or ("write", register, value). Stimulus index 0 is the PRS, 1..5
+# the data symbols that follow it.
 CASES_OF_RUNS = {
     "clean_m0": ("clean", 0, {}, [("symbol", s, True) for s in range(DATA_SYMBOLS + 1)]),
     "clean_minus4": ("clean", -4, {"offset": 0x8}, [("symbol", s, True) for s in range(DATA_SYMBOLS + 1)]),
@@ -36,7 +38,44 @@ CASES_OF_RUNS = {
         ("symbol", 2, True),
     ]),
     "weak": ("weak", 0, {"llr_shift": 4}, [("symbol", 0, False, 2)] + [("symbol", s, False) for s in range(DATA_SYMBOLS + 1)]),
+    "config_reset": ("clean", 0, {}, [
+        ("write", "gain", 0x3050),
+        ("write", "gain", 0x5838),
+        ("reset_fft",),
+        ("symbol", 0, False),
+        ("symbol", 1, True),
+        ("symbol", 2, True),
+        ("write", "offset", 0x2),
+        ("write", "gain", 0x4A3C),
+        ("reset_fft",),
+        ("symbol", 0, False, 2),
+        ("symbol", 1, True, 2),
+        ("symbol", 2, True, 2),
+    ]),
+    "config_sweep": ("clean", 2, {"offset": 0x2}, [
+        ("write", "gain", 0x5838),
+        ("reset_fft",),
+        ("symbol", 0, False),
+        ("write", "gain", 0x3A46),
+        ("reset_fft",),
+        ("symbol", 0, False),
+        ("symbol", 1, True),
+        ("symbol", 2, True),
+    ]),
 }
+
+CUT_OFFSETS = {0: "m0", -4: "minus4", 4: "plus4"}
+for _slot in (699, 700):
+    for _offset, _name in CUT_OFFSETS.items():
+        CASES_OF_RUNS[f"cut{_slot}_{_name}"] = ("clean", _offset, {"offset": _offset & 0xF}, [
+            ("symbol", 0, False),
+            ("symbol", 1, True),
+            ("cut", 2, _slot),
+            ("symbol", 3, False),
+            ("symbol", 0, False),
+            ("symbol", 1, True),
+            ("symbol", 2, True),
+        ])
 
 
 def write_hex(path, width, values):
@@ -72,13 +111,23 @@ def expected(case, frame, taps):
         if step[0] == "write":
             setattr(block, step[1], step[2])
             continue
-        _, index, check, *received = step
+        if step[0] == "reset_fft":
+            block.reset_fft()
+            continue
+        if step[0] == "cut":
+            _, index, last_slot = step
+            check, received = False, []
+        else:
+            _, index, check, *received = step
+            last_slot = None
         sym_type = frame.types[index + 1]
-        result = block.symbol(sym_type, channel.shifted(frame.bins[index + 1], received[0] if received else shift))
-        if sym_type == model.PRS:
+        result = block.symbol(sym_type, channel.shifted(frame.bins[index + 1], received[0] if received else shift), last_slot)
+        if sym_type == model.PRS and last_slot is None:
             magnitudes, peak = block.correlation
             correlations += magnitudes + [peak & 0xF]
-        else:
+        elif result is not None and result.dropped:
+            beats += [(1 << 12) | index] + [0] * model.BEATS
+        elif result is not None:
             beats += [(result.shift << 16) | (int(check) << 8) | index] + result.beats
     return beats, correlations
 
