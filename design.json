@@ -88,7 +88,16 @@
       "+test=sink_stall",
       "+test=regs",
       "+test=isolated",
-      "+test=weak"
+      "+test=weak",
+      "+test=cut_symbol +slot=700 +offset=0",
+      "+test=cut_symbol +slot=700 +offset=-4",
+      "+test=cut_symbol +slot=700 +offset=4",
+      "+test=cut_symbol +slot=699 +offset=0",
+      "+test=cut_symbol +slot=699 +offset=-4",
+      "+test=cut_symbol +slot=699 +offset=4",
+      "+test=config_reset",
+      "+test=config_sweep",
+      "+test=unlocked"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,6 +4,31 @@
 `define DAB_SMOOTH_TAPS 3
 `endif
 
+// SRAM WATCH
+// Bound to the macro modules, whose names are the same in RTL and netlist runs. An unknown enable
+// counts as an access.
+package sram_watch;
+  longint accesses = 0;
+  longint writes = 0;
+endpackage
+
+module sram_access_watch (
+    input logic clk,
+    input logic enable,
+    input logic write
+);
+  always @(posedge clk) begin
+    if (enable !== 1'b0) begin
+      sram_watch::accesses++;
+      if (write !== 1'b0)
+        sram_watch::writes++;
+    end
+  end
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_access_watch u_access_watch (.clk(A_CLK), .enable(A_MEN), .write(A_WEN));
+bind RM_IHPSG13_1P_512x32_c2_bm_bist sram_access_watch u_access_watch (.clk(A_CLK), .enable(A_MEN), .write(A_WEN));
+
 module dab_demod_tb;
 
   localparam int BINS = 2048;
@@ -13,6 +38,7 @@ module dab_demod_tb;
   localparam int MAX_EXPECTED = 8;
   localparam realtime FFT_PERIOD = 10.17253;
   localparam int NULL_SYMBOL = -1;
+  localparam int DROPPED_FLAG = 12;              // descriptor bit of a symbol the model drops
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] GAIN_ADDRESS = 12'h004;
@@ -75,6 +101,7 @@ module dab_demod_tb;
 
   string       test = "frame";
   int          offset = 0;
+  int          cut_slot = 700;
   int          errors = 0;
   realtime     dsp_half = 8.33333 / 2.0;
   int          taps = `DAB_SMOOTH_TAPS;
@@ -199,6 +226,7 @@ module dab_demod_tb;
   longint      dsp_cycle = 0;
   bit          checking = 1'b0;
   bit          beats_forbidden = 1'b0;
+  bit          awaiting_prs = 1'b0;
   int          expected_base = 0;
   int          expected_total = 0;
   bit [MAX_EXPECTED-1:0] expected_mask = '0;
@@ -249,6 +277,8 @@ module dab_demod_tb;
     logic [31:0] want;
     if (beats_forbidden)
       fail("a beat is offered before any symbol could complete");
+    if (awaiting_prs && sb_sym_start)
+      fail($sformatf("symbol count %0d is delivered after rst_fft_n and before the next PRS", sb_sym_count));
     if (sb_sym_start) begin
       if (beat_index != BEATS)
         fail($sformatf("symbol count %0d ended after %0d beats", symbol_count, beat_index));
@@ -346,6 +376,21 @@ module dab_demod_tb;
     delivered = '0;
     checking = 1'b1;
   endtask
+
+  // Expects the case's symbols first to total - 1, counted from base, less those that the model drops
+  task automatic expect_case(input int base, input int total, input int first = 0);
+    bit [MAX_EXPECTED-1:0] mask = '0;
+    for (int slot = first; slot < total; slot++)
+      mask[slot] = expected[slot * SYMBOL_WORDS][DROPPED_FLAG] === 1'b0;
+    expect_symbols(base, total, mask);
+  endtask
+
+  function automatic int dropped_in_case(input int total);
+    int count = 0;
+    for (int slot = 0; slot < total; slot++)
+      count += int'(expected[slot * SYMBOL_WORDS][DROPPED_FLAG] === 1'b1);
+    return count;
+  endfunction
 
   // Waits until every expected symbol has been delivered, or cycles of clk_dsp have passed.
   task automatic await_symbols(input int cycles);
@@ -980,6 +1025,216 @@ module dab_demod_tb;
       fail($sformatf("%0d symbols delivered, expected 2", symbols_seen));
   endtask
 
+  // CUT SYMBOL
+
+  function automatic int bin_of_slot(input int slot, input int shift);
+    int carrier = slot < 768 ? slot + 1 : slot - 1536;
+    return (carrier + shift) & (BINS - 1);
+  endfunction
+
+  // Pulses rst_fft_n at its minimum length right after slot's word of the given symbol (0 is the first
+  // sent) is written into the FIFO. The word of a bin sampled at one clk_fft edge is written at the
+  // second edge after it, so the reset falls before the next word is written.
+  task automatic cut_after_slot(input int symbol, input int slot, input int shift);
+    int starts = 0;
+    int number = bin_of_slot(slot, shift);
+    do begin
+      @(posedge clk_fft);
+      if (fft_valid && fft_sym_start && fft_bin == 11'd0)
+        starts++;
+    end while (!(starts == symbol + 1 && fft_valid && fft_bin == 11'(number)));
+    repeat (2) @(posedge clk_fft);
+    #1;
+    pulse_reset("fft");
+  endtask
+
+  // The third symbol, a data symbol, is cut short after slot cut_slot. It must give no beats but keep
+  // its count, the data symbol after it must be dropped with its count too, and the two data symbols
+  // after the next PRS must match the model.
+  task automatic cut_symbol_run();
+    string name;
+    case (offset)
+      0: name = "m0";
+      -4: name = "minus4";
+      4: name = "plus4";
+      default: fail($sformatf("no cut case at offset %0d", offset));
+    endcase
+    if (cut_slot != 699 && cut_slot != 700)
+      fail($sformatf("no cut case after slot %0d", cut_slot));
+    load_case("clean", $sformatf("cut%0d_%s", cut_slot, name));
+    power_on_reset();
+    if (offset != 0)
+      write_register(OFFSET_ADDRESS, 32'(4'(offset)));
+    sink_mode = SINK_RANDOM;
+    expect_case(0, 5);
+    fork
+      begin
+        for (int index = 0; index <= 3; index++)
+          send_symbol(index, offset);
+        send_symbol(0, offset);
+        awaiting_prs = 1'b0;
+        send_symbol(1, offset);
+        send_symbol(2, offset);
+        fft_idle(10);
+      end
+      begin
+        cut_after_slot(2, cut_slot, offset);
+        wait (delivered[0]);
+        awaiting_prs = 1'b1;
+      end
+    join
+    await_symbols(6000);
+    check_correlator(1);
+    check_register(SYMCOUNT_ADDRESS, 32'd4, 32'h0000_00FF);
+    check_register(DROPS_ADDRESS, 32'(dropped_in_case(5)), 32'h0000_FFFF);
+  endtask
+
+  // CONFIGURATION ACROSS A CLK_FFT RESET
+
+  task automatic await_config_idle();
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      read_register(STATUS_ADDRESS, data);
+      polls++;
+    end while (data[3] && polls < 12);
+    if (data[3])
+      fail("STATUS.CFG_BUSY still high 12 reads after rst_fft_n");
+  endtask
+
+  // A write after CFG_BUSY has fallen must not be held
+  task automatic write_unheld(input logic [11:0] address, input logic [31:0] data);
+    int edges;
+    @(posedge clk_cfg);
+    #1;
+    present_write(address, data, 4'hF);
+    await_write_accept(edges);
+    if (edges > write_latency)
+      fail($sformatf("write to %03h accepted after %0d edges with CFG_BUSY low, expected %0d", address, edges, write_latency));
+    await_response_write(0);
+  endtask
+
+  // Two writes to GAIN return the request toggle to 0 before rst_fft_n alone, then OFFSET and GAIN do
+  // the same. The scaled symbols after each reset must match the model at the register values.
+  task automatic config_reset_run();
+    load_case("clean", "config_reset");
+    power_on_reset();
+    sink_mode = SINK_RANDOM;
+
+    write_register(GAIN_ADDRESS, 32'h0000_3050);
+    write_register(GAIN_ADDRESS, 32'h0000_5838);
+    repeat (20) @(posedge clk_cfg);
+    check_register(STATUS_ADDRESS, 32'd0, 32'h0000_0008);
+    pulse_reset("fft");
+    await_config_idle();
+    check_register(GAIN_ADDRESS, 32'h5838, 32'h0000_FFFF);
+    expect_case(0, 2);
+    for (int index = 0; index <= 2; index++)
+      send_symbol(index, 0);
+    fft_idle(10);
+    await_symbols(6000);
+    check_correlator(0);
+
+    write_unheld(OFFSET_ADDRESS, 32'h0000_0002);
+    write_register(GAIN_ADDRESS, 32'h0000_4A3C);
+    repeat (20) @(posedge clk_cfg);
+    pulse_reset("fft");
+    await_config_idle();
+    write_unheld(LLRSCALE_ADDRESS, 32'd24);
+    expect_case(0, 4, 2);
+    for (int index = 0; index <= 2; index++)
+      send_symbol(index, 2);
+    fft_idle(10);
+    await_symbols(6000);
+    check_correlator(1);
+    check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
+  endtask
+
+  // rst_fft_n meets a write to GAIN at a sweep of delays from its presentation, over the acceptance,
+  // the request toggle, the clk_fft copy and the acknowledge. Each PRS after a reset is checked
+  // against the model's correlation at the gain just written, whose two values alternate.
+  localparam int CONFIG_SWEEP_STEPS = 20;
+  localparam realtime CONFIG_SWEEP_STEP = 6.1;
+
+  task automatic config_sweep_run();
+    load_case("clean", "config_sweep");
+    power_on_reset();
+    sink_mode = SINK_RANDOM;
+    write_register(OFFSET_ADDRESS, 32'h0000_0002);
+    for (int step = 0; step < CONFIG_SWEEP_STEPS; step++) begin
+      logic [31:0] gain = step % 2 == 0 ? 32'h0000_5838 : 32'h0000_3A46;
+      int edges;
+      await_config_idle();
+      @(posedge clk_cfg);
+      #1;
+      present_write(GAIN_ADDRESS, gain, 4'hF);
+      fork
+        begin
+          await_write_accept(edges);
+          await_response_write(0);
+        end
+        begin
+          #(CONFIG_SWEEP_STEP * step);
+          pulse_reset("fft");
+        end
+      join
+      await_config_idle();
+      check_register(GAIN_ADDRESS, gain, 32'h0000_FFFF);
+      send_symbol(0, 2);
+      fft_idle(100);
+      check_correlator(step % 2);
+    end
+    write_unheld(LLRSCALE_ADDRESS, 32'd24);
+    expect_case(0, 2);
+    send_symbol(1, 2);
+    send_symbol(2, 2);
+    fft_idle(10);
+    await_symbols(6000);
+  endtask
+
+  // DATA SYMBOLS BEFORE LOCK
+
+  // rst_dsp_n in mid-frame. Until the next PRS starts, every data word is discarded before the
+  // datapath, so no SRAM may be enabled at all. The watch must count accesses again after the PRS.
+  task automatic unlocked_run();
+    longint accesses;
+    longint writes;
+    load_case("clean", "clean_m0");
+    power_on_reset();
+    sink_mode = SINK_RANDOM;
+    expect_symbols(0, 1, 1'b1);
+    send_symbol(0, 0);
+    send_symbol(1, 0);
+    fork
+      for (int index = 2; index <= 4; index++)
+        send_symbol(index, 0);
+      begin
+        wait (delivered[0]);
+        await_fft_cycle(fft_cycle + 300);
+        pulse_reset("dsp");
+        repeat (3) @(posedge clk_dsp);
+        accesses = sram_watch::accesses;
+        writes = sram_watch::writes;
+      end
+    join
+    await_symbols(10);
+    if (sram_watch::accesses != accesses)
+      fail($sformatf("%0d SRAM accesses (%0d writes) between rst_dsp_n and the next PRS",
+                     sram_watch::accesses - accesses, sram_watch::writes - writes));
+
+    writes = sram_watch::writes;
+    expect_symbols(0, 2, 2'b11);
+    send_symbol(0, 0);
+    send_symbol(1, 0);
+    send_symbol(2, 0);
+    fft_idle(10);
+    await_symbols(6000);
+    if (sram_watch::writes - writes < longint'(3 * 1536))
+      fail($sformatf("the SRAM watch saw %0d writes over a PRS and two data symbols", sram_watch::writes - writes));
+    check_register(SYMCOUNT_ADDRESS, 32'd1, 32'h0000_00FF);
+    check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
+  endtask
+
   task automatic regs_reset_values();
     check_register(ID_ADDRESS, ID_VALUE);
     check_register(GAIN_ADDRESS, 32'h0000_4040);
@@ -1221,10 +1476,12 @@ module dab_demod_tb;
     longint limit_ns;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("offset=%d", offset));
+    void'($value$plusargs("slot=%d", cut_slot));
     $display("dab_demod_tb: test %s, offset %0d, SMOOTH_TAPS %0d", test, offset, taps);
     case (test)
       "regs": limit_ns = 400_000;
       "reset_fft": limit_ns = 500_000;
+      "config_sweep": limit_ns = 700_000;
       default: limit_ns = 300_000;
     endcase
     fork
@@ -1247,6 +1504,10 @@ module dab_demod_tb;
       "regs": regs_run();
       "isolated": isolated_run();
       "weak": weak_run();
+      "cut_symbol": cut_symbol_run();
+      "config_reset": config_reset_run();
+      "config_sweep": config_sweep_run();
+      "unlocked": unlocked_run();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

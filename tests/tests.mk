@@ -35,12 +35,16 @@ reset-sim: | $(TESTS_BUILD)
 # TESTBENCH AT THE OTHER TAP COUNTS
 
 BENCH_TAPS = 5 7
-TAPS_RUNS = frame0 frame-4 frame4 workload weak
+CUT_SLOTS = 699 700
+CUT_OFFSETS = 0 -4 4
+CUT_RUNS = $(foreach slot,$(CUT_SLOTS),$(foreach shift,$(CUT_OFFSETS),cut$(slot)_$(shift)))
+TAPS_RUNS = frame0 frame-4 frame4 workload weak $(CUT_RUNS)
 TAPS_ARGS_frame0 = +test=frame +offset=0
 TAPS_ARGS_frame-4 = +test=frame +offset=-4
 TAPS_ARGS_frame4 = +test=frame +offset=4
 TAPS_ARGS_workload = +test=workload
 TAPS_ARGS_weak = +test=weak
+$(foreach slot,$(CUT_SLOTS),$(foreach shift,$(CUT_OFFSETS),$(eval TAPS_ARGS_cut$(slot)_$(shift) = +test=cut_symbol +slot=$(slot) +offset=$(shift))))
 TAPS_LOGS = $(foreach taps,$(BENCH_TAPS),$(foreach run,$(TAPS_RUNS),$(TESTS_BUILD)/taps$(taps)/$(run).log))
 
 bench-taps: $(TAPS_LOGS)
