@@ -13,7 +13,7 @@ KIT_MEMORIES = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 OCC_FILES = rtl/clock_mux.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/occ.sv tests/occ_tb.sv
 
-.PHONY: model-test cases occ-sim reset-sim bench-taps scan-sim scan-sim-fault
+.PHONY: model-test cases occ-sim reset-sim bench-taps bench-faults scan-sim scan-sim-fault
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -106,3 +106,37 @@ scan-sim-fault: $(SCAN_BUILD)/chains.txt $(SCAN_BUILD)/fault/netlist.v tests/sca
 	test "$$(grep -c '^chain .*FAIL$$' $(SCAN_BUILD)/fault/shift.log)" -eq 1
 	grep -q "^chain $(firstword $(SCAN_FAULT)) .*FAIL$$" $(SCAN_BUILD)/fault/shift.log
 	grep -qx "SCAN FAIL" $(SCAN_BUILD)/fault/shift.log
+
+# FAULTS IN THE BENCH'S OWN CHECKS
+# Each fault is a doctored copy of one RTL file under build/, never a change to rtl/, and the run
+# named for it must fail with the given message.
+FAULT_BUILD = $(TESTS_BUILD)/faults
+FAULTS = no_resend_reset no_resend_sweep never_skipping
+
+FAULT_FILE_no_resend_reset = rtl/axi_regs.sv
+FAULT_EDIT_no_resend_reset = s/resend <= 1'b1;/resend <= 1'b0;/
+FAULT_ARGS_no_resend_reset = +test=config_reset
+FAULT_MESSAGE_no_resend_reset = beats differ from the model
+
+FAULT_FILE_no_resend_sweep = $(FAULT_FILE_no_resend_reset)
+FAULT_EDIT_no_resend_sweep = $(FAULT_EDIT_no_resend_reset)
+FAULT_ARGS_no_resend_sweep = +test=config_sweep
+FAULT_MESSAGE_no_resend_sweep = register 0[2-6]
+
+FAULT_FILE_never_skipping = rtl/dsp_core.sv
+FAULT_EDIT_never_skipping = s/skipping <= !held_prs \&\& !locked;/skipping <= 1'b0;/
+FAULT_ARGS_never_skipping = +test=unlocked
+FAULT_MESSAGE_never_skipping = SRAM accesses
+
+bench-faults: $(foreach fault,$(FAULTS),$(FAULT_BUILD)/$(fault).log)
+
+$(FAULT_BUILD)/%.log: tb/dab_demod_tb.sv $(DESIGN_FILES) $(wildcard tests/cases/*.hex)
+	mkdir -p $(FAULT_BUILD)/$*
+	sed -e "$(FAULT_EDIT_$*)" $(FAULT_FILE_$*) > $(FAULT_BUILD)/$*/$(notdir $(FAULT_FILE_$*))
+	! cmp -s $(FAULT_FILE_$*) $(FAULT_BUILD)/$*/$(notdir $(FAULT_FILE_$*))
+	printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES) $(patsubst $(FAULT_FILE_$*),$(FAULT_BUILD)/$*/$(notdir $(FAULT_FILE_$*)),$(DESIGN_FILES)) \
+	    tb/dab_demod_tb.sv > $(FAULT_BUILD)/$*.f
+	! $(call four_state_run,dab_demod_tb,$(FAULT_BUILD)/$*.f,1) $(FAULT_ARGS_$*) > $@.run 2>&1
+	grep -m 3 "ERROR .*$(FAULT_MESSAGE_$*)" $@.run
+	tail -n 1 $@.run | grep -qx 'BENCH FAIL'
+	mv $@.run $@
