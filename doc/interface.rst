@@ -121,9 +121,11 @@ Notes on the registers:
   Writing 1 to bit 0 or 1 clears it. An event in the same cycle as the clear
   wins, and the bit stays set. Bins dropped while the FIFO is cleared by a
   ``clk_dsp`` reset also set ``FIFO_OVERFLOW``.
-- After a ``clk_fft`` reset alone, the register slave sends ``GAIN`` and
-  ``OFFSET`` to ``clk_fft`` again. ``CFG_BUSY`` is high, and writes to them are
-  held, from the reset until that copy is acknowledged.
+- Through a ``clk_fft`` reset alone, the ``clk_fft`` copies of ``GAIN`` and
+  ``OFFSET`` keep the register values, and the register slave sends both again
+  after the release. ``CFG_BUSY`` rises within 3 ``clk_cfg`` cycles of the
+  reset, and writes to them are held until that copy is acknowledged, about 10
+  ``clk_cfg`` cycles after the release.
 - ``PRS_VALID`` rises when the first correlation after a ``clk_fft`` reset is
   reported. ``PRSPEAK`` and ``PRSCORR`` then hold the last completed PRS.
 - ``LOCKED`` rises at the first PRS after a ``clk_dsp`` reset.
@@ -141,7 +143,7 @@ W1C of a STATUS bit in the cycle it is set     the bit stays set
 Sink stall longer than a symbol period         the symbol without a free bank is dropped whole
 Full FIFO                                      the bin is dropped, the symbol's soft bits dropped
 Access in the first cycle after rst_cfg_n      accepted normally
-First bin after rst_fft_n                      taken if it is a symbol's bin 0, else ignored until one
+First bin after rst_fft_n                      taken if it is a symbol's bin 0, data symbols only after a PRS
 First word after rst_dsp_n                     discarded until a symbol start, data until a PRS
 sb_ready in the first cycle after rst_dsp_n    no beat is offered until a symbol completes
 =============================================  ==================================================
@@ -153,8 +155,10 @@ Each reset is asserted asynchronously and released through the domain's own
 synchronizer. Minimum length is 8 ``clk_cfg`` cycles (133 ns) for every reset,
 alone or together. Either ``rst_fft_n`` or ``rst_dsp_n`` empties the crossing
 FIFO. A reset of ``clk_dsp`` alone abandons the soft-bit banks and the symbol in
-progress. A reset of ``clk_fft`` alone abandons the symbol in progress, and the
-datapath discards words until the next symbol start. ``rst_cfg_n`` returns the
+progress. A reset of ``clk_fft`` alone cuts the symbol in progress, which is
+dropped with its count (a gap in ``sb_sym_count``, one more in ``DROP_COUNT``),
+and the datapath then discards data symbols, without a count, until the next
+PRS. ``LOCKED`` stays high. ``rst_cfg_n`` returns the
 registers to their reset values and must not be asserted with a transfer
 outstanding.
 

@@ -151,7 +151,8 @@ While that side is in reset it loads them from the registers, which
 asserts. The first symbol after the release therefore takes the register gain,
 and the first PRS the register offset. The register slave still sends both
 again after the release, and ``CFG_BUSY`` falls when that copy is acknowledged,
-about 10 ``clk_cfg`` cycles after the release.
+about 10 ``clk_cfg`` cycles after the release, and the next write to ``GAIN``
+or ``OFFSET`` is then accepted without a hold.
 
 DSP pipeline
 ------------
@@ -179,7 +180,8 @@ does not depend on advance.
 
 After a reset of either domain, ``dsp_core`` discards words until a word with
 ``start`` arrives. Data symbols are discarded until a PRS has entered the
-datapath since the last reset of either domain. ``STATUS.LOCKED`` follows the
+datapath since the last reset of either domain, so none of their carriers
+reads or writes a memory bank. ``STATUS.LOCKED`` follows the
 ``clk_dsp`` reset alone, so it stays high through a ``clk_fft`` reset.
 
 Pipeline stages
