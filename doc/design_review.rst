@@ -143,6 +143,20 @@ the first runs of the model, the testbench and the reset simulation.
        side stops transfers and clears its pointer on a clock edge. The minimum
        reset length covers it.
      - bench runs ``reset_fft`` and ``reset_dsp``, swept over a FIFO transfer
+   * - S4
+     - ``rst_fft_n`` at its minimum length after slot 700 (or 699) of a data
+       symbol, at offsets 0 and +-4. The clk_dsp side kept its lock, so the
+       next data symbol entered and was demapped against previous-symbol and
+       estimate banks that the cut symbol had half rewritten: it was
+       delivered as the next count with 384 of 384 beats wrong, before any
+       PRS. The bank schedule held.
+     - serious
+     - After a reset of either domain, data symbols are discarded, without a
+       count, until a PRS has entered. The cut symbol drains, gives no beats,
+       keeps its count (a gap in ``sb_sym_count``) and is counted in
+       ``DROP_COUNT``. ``LOCKED`` stays high.
+     - bench runs ``cut_symbol`` at slots 699 and 700, offsets 0 and +-4, at
+       3, 5 and 7 taps
    * - S5
      - With ``scan_clk`` rising exactly 40 ns after each ``scan_en`` edge, both
        controllers give two pulses a pattern and lose no shift pulse at any of
@@ -157,6 +171,19 @@ the first runs of the model, the testbench and the reset simulation.
      - ``make occ-sim`` (16 phases of each clock at each edge),
        ``make occ-sim-bound`` (each synchronizer as late as its bound
        allows), ``make occ-sim-early`` (fails with the edge at 30 ns)
+   * - S6
+     - Two ``GAIN`` writes (request toggle back at 0), or a write in flight,
+       then ``rst_fft_n`` alone. The clk_fft copies of gain and offset
+       returned to reset values with the registers unchanged. The register
+       slave already sent both again after the release, but a PRS starting
+       within a few cycles of the release took the reset gain and offset 0
+       for its whole frame.
+     - serious
+     - While clk_fft is in reset its copies load the registers, which clk_cfg
+       holds still by then, and the resend follows as before. ``CFG_BUSY``
+       falls when the resend is acknowledged and the next write is accepted.
+     - bench runs ``config_reset`` and ``config_sweep`` (20 reset times over
+       the request and acknowledge)
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

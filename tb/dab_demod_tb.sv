@@ -109,7 +109,7 @@ module dab_demod_tb;
   logic [49:0] stimulus [STIMULUS_SYMBOLS * BINS];
   logic [7:0]  bits [(STIMULUS_SYMBOLS - 1) * BEATS];
   logic [31:0] expected [MAX_EXPECTED * SYMBOL_WORDS];
-  logic [31:0] correlation [20];
+  logic [31:0] correlation [30];
 
   task automatic fail(input string message);
     errors++;
@@ -1147,6 +1147,22 @@ module dab_demod_tb;
     fft_idle(10);
     await_symbols(6000);
     check_correlator(1);
+
+    // A PRS right after the release must already see the register gain and offset. Two writes
+    // bring the request toggle back to where it stood, so only the copy in reset can give them.
+    write_register(GAIN_ADDRESS, 32'h0000_3050);
+    write_register(GAIN_ADDRESS, 32'h0000_3C44);
+    repeat (20) @(posedge clk_cfg);
+    check_register(STATUS_ADDRESS, 32'd0, 32'h0000_0008);
+    expect_case(0, 6, 4);
+    pulse_reset("fft");
+    repeat (4) @(posedge clk_fft);
+    for (int index = 0; index <= 2; index++)
+      send_symbol(index, 2);
+    fft_idle(10);
+    await_symbols(6000);
+    check_correlator(2);
+    await_config_idle();
     check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
   endtask
 

@@ -51,6 +51,12 @@ CASES_OF_RUNS = {
         ("symbol", 0, False, 2),
         ("symbol", 1, True, 2),
         ("symbol", 2, True, 2),
+        ("write", "gain", 0x3050),
+        ("write", "gain", 0x3C44),
+        ("reset_fft",),
+        ("symbol", 0, False, 2),
+        ("symbol", 1, True, 2),
+        ("symbol", 2, True, 2),
     ]),
     "config_sweep": ("clean", 2, {"offset": 0x2}, [
         ("write", "gain", 0x5838),

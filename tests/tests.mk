@@ -186,20 +186,24 @@ scan-sim-fault: $(SCAN_BUILD)/chains.txt $(SCAN_BUILD)/fault/netlist.v tests/sca
 # Each fault is a doctored copy of one RTL file under build/, never a change to rtl/, and the run
 # named for it must fail with the given message.
 FAULT_BUILD = $(TESTS_BUILD)/faults
-FAULTS = no_resend_reset no_resend_sweep never_skipping
+FAULTS = reset_copies keeps_lock never_skipping
 
-FAULT_FILE_no_resend_reset = rtl/axi_regs.sv
-FAULT_EDIT_no_resend_reset = s/resend <= 1'b1;/resend <= 1'b0;/
-FAULT_ARGS_no_resend_reset = +test=config_reset
-FAULT_MESSAGE_no_resend_reset = beats differ from the model
+# A data symbol start is kept on the lock alone, as before case S4 was fixed,
+# so the data symbol after a cut is delivered.
+FAULT_FILE_keeps_lock = rtl/dsp_core.sv
+FAULT_EDIT_keeps_lock = s/keep = held_prs || referenced;/keep = held_prs || locked;/
+FAULT_ARGS_keeps_lock = +test=cut_symbol +slot=700 +offset=0
+FAULT_MESSAGE_keeps_lock = beats differ from the model\|delivered after rst_fft_n
 
-FAULT_FILE_no_resend_sweep = $(FAULT_FILE_no_resend_reset)
-FAULT_EDIT_no_resend_sweep = $(FAULT_EDIT_no_resend_reset)
-FAULT_ARGS_no_resend_sweep = +test=config_sweep
-FAULT_MESSAGE_no_resend_sweep = register 0[2-6]
+# The clk_fft copies of gain and offset take their reset values in reset, so
+# a PRS right after the release runs with them.
+FAULT_FILE_reset_copies = rtl/fft_bridge.sv
+FAULT_EDIT_reset_copies = 0,/gain <= config_gain;/s//gain <= 16'h4040;/; 0,/offset <= config_offset;/s//offset <= 4'd0;/
+FAULT_ARGS_reset_copies = +test=config_reset
+FAULT_MESSAGE_reset_copies = beats differ from the model\|register 0[2-6]
 
 FAULT_FILE_never_skipping = rtl/dsp_core.sv
-FAULT_EDIT_never_skipping = s/skipping <= !held_prs \&\& !locked;/skipping <= 1'b0;/
+FAULT_EDIT_never_skipping = s/skipping <= !held_prs \&\& !referenced;/skipping <= 1'b0;/
 FAULT_ARGS_never_skipping = +test=unlocked
 FAULT_MESSAGE_never_skipping = SRAM accesses
 
