@@ -57,7 +57,8 @@ views: gds
 
 # The whole sign-off of the final layout, then the project's own scripts:
 # scan shift through every chain, the four-state reset run, the clock
-# controllers, the clock trees against their targets, and the floorplan.
+# controllers, the clock trees against their targets, the clock nets across
+# the middle SRAM row, and the floorplan.
 clock-check: timing-route
 	$(PYTHON) scripts/check_clocks.py $(FLOW_BUILD)/reports 5_route
 
@@ -72,5 +73,6 @@ signoff: gds power-sources
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory occ-sim || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory clock-crossings CROSSINGS_STAGE=5_route || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status

@@ -36,7 +36,7 @@ define stage_reports
 	@grep -h "^clocks: .* all \|^worst slack" $(FLOW_BUILD)/reports/$(1)_*.txt
 endef
 
-.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts route timing-route gds picture-final FORCE
+.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts route timing-route gds picture-final clock-crossings clock-crossings-bad FORCE
 
 # SYNTHESIS
 synth: build/synth/$(DESIGN_NAME).v
@@ -105,6 +105,25 @@ $(STAGES)/5_route.def: $(STAMPS)/route.sha
 
 timing-route: $(STAGES)/5_route.def flow/report_clock_tree.tcl
 	$(call stage_reports,5_route,extracted)
+
+# CLOCK CROSSINGS
+# Clock nets across the middle SRAM row outside the channel, with their sink
+# counts on each side. CROSSINGS_STAGE picks the layout (4_cts or 5_route);
+# any crossing fails.
+CROSSINGS_STAGE ?= 4_cts
+
+clock-crossings: $(STAGES)/$(CROSSINGS_STAGE).def scripts/clock_crossings.tcl
+	@LAYOUT_DEF=$< openroad -no_splash -exit scripts/clock_crossings.tcl > $(FLOW_BUILD)/crossings_$(CROSSINGS_STAGE).txt 2>&1; \
+	  status=$$?; grep "^crossings:" $(FLOW_BUILD)/crossings_$(CROSSINGS_STAGE).txt; exit $$status
+
+# The same check on a copy of the layout with one south register moved north
+# of the row, which must fail.
+clock-crossings-bad: $(STAGES)/$(CROSSINGS_STAGE).def scripts/clock_crossings.tcl scripts/clock_crossings_bad.tcl
+	LAYOUT_DEF=$< DOCTORED_DEF=$(FLOW_BUILD)/crossings_doctored.def openroad -no_splash -exit scripts/clock_crossings_bad.tcl > $(FLOW_BUILD)/crossings_doctored.log 2>&1
+	@grep "^doctored:" $(FLOW_BUILD)/crossings_doctored.log
+	@if LAYOUT_DEF=$(FLOW_BUILD)/crossings_doctored.def openroad -no_splash -exit scripts/clock_crossings.tcl > $(FLOW_BUILD)/crossings_doctored.txt 2>&1; then \
+	  echo "crossings: the doctored layout passed"; exit 1; fi
+	@grep "^crossings:" $(FLOW_BUILD)/crossings_doctored.txt
 
 # FINAL LAYOUT
 # The GDS merge of the cells and SRAMs runs in KLayout.
