@@ -132,6 +132,7 @@ proc wire_crossings {net} {
 # outside the channel, or when its wire runs over the row outside the channel.
 set crossings 0
 set routed 0
+set listed {}
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_nets] {
   set counts [dict create south 0 row 0 north 0]
   set x0 inf
@@ -161,6 +162,7 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   set wires [wire_crossings $net]
   if {!($spans && $outside) && [llength $wires] == 0} continue
   incr crossings
+  lappend listed [$net getName]
   set driver [driver_of $net]
   set driver_name [expr {$driver eq "" ? "port" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]
   set leaves [leaf_sides $net]
@@ -172,6 +174,65 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     [dict get $leaves south] [dict get $leaves row] [dict get $leaves north] \
     [expr {[llength $wires] ? [join $wires ,] : "none (unrouted, or around the row)"}]]
 }
+# PATHS AROUND THE ROW'S ENDS
+# A branch can also pass an end of the row through clock cells that stand in
+# the row's band beside the SRAMs, on nets that each stay on one side. Each
+# net takes the place of the nearest cell above it that stands in a band or in
+# the channel, and a net that reaches the other band from there crosses.
+proc place_of {inst x y} {
+  if {[[$inst getMaster] isBlock]} {
+    return [side_of $y $inst]
+  }
+  if {$x >= $::channel_x0 && $x <= $::channel_x1} {
+    return channel
+  }
+  side_of $y $inst
+}
+
+set pending {}
+dict for {port mux} [clock_roots] {
+  lassign [$mux getLocation] x y
+  lappend pending [list [[$mux findITerm X] getNet] [place_of $mux $x $y] [$mux getName]]
+}
+set around {}
+while {[llength $pending]} {
+  set pending [lassign $pending entry]
+  lassign $entry net origin origin_name
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] x y
+    set place [place_of [$driver getInst] $x $y]
+    if {$place ne "row"} {
+      set origin $place
+      set origin_name [[$driver getInst] getName]
+    }
+  }
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set place [place_of $inst $x $y]
+    if {($origin eq "south" && $place eq "north") || ($origin eq "north" && $place eq "south")} {
+      incr far
+    }
+    if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+    if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} continue
+    foreach out [output_nets $inst] {
+      lappend pending [list $out $origin $origin_name]
+    }
+  }
+  if {$far && [lsearch -exact $listed [$net getName]] < 0 && $driver ne "" && $origin_name ne [[$driver getInst] getName]} {
+    lappend around [list [$net getName] $origin $origin_name $far]
+  }
+}
+foreach entry $around {
+  lassign $entry name origin origin_name far
+  incr crossings
+  puts [format "crossings: %s  from %s (%s band) past an end of the row, %d pins in the other band" \
+    $name $origin_name $origin $far]
+}
+
 puts "crossings: $crossings of [llength $clock_nets] clock nets cross the middle row outside the channel ($routed routed)"
 
 # The listing is a check as well: any crossing fails it.
