@@ -76,10 +76,12 @@ the first runs of the model, the testbench and the reset simulation.
    * - R9
      - The clk_dsp trunk detoured around the middle SRAM row, about 2.3 mm.
      - serious
-     - A channel of at least 200 um in the middle row over the clock roots.
-     - floorplan check; clock-tree check on the routed layout (run 08), which
-       passes insertion and skew although six lower clock nets still cross the
-       row outside the channel
+     - A channel of at least 200 um in the middle row over the clock roots,
+       and a copy of the datapath clock gate for its registers south of the
+       row.
+     - floorplan check; clock-tree check on the routed layout (run 10), which
+       passes insertion and skew; the crossing check (``make clock-crossings``)
+       still fails on one net that feeds two registers past the row's west end
    * - R10
      - A 16 x 16 product and its sum do not fit one stage at the slow corner.
      - serious

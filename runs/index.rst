@@ -101,7 +101,26 @@ excluded (the eight macros add 848,907 um2).
      - 0 (kit DRC, extra rules), 0 router
      - 58,362 cells, 53.3%
 
+   * - 10 trunks-gate-copy
+     - ffdbee6
+     - GDS
+     - func +0.557 slow, +3.043 fast; shift +2.268; capture +0.557
+     - 0
+     - +0.055
+     - 1 track on 1 edge (free tracks)
+     - 0
+     - 58,461 cells; 1 clock net past ce_ram2
+   * - 11 trunks-root-copy
+     - (ffdbee6 and a copy of the clk_dsp root gate, not kept)
+     - GDS
+     - func +0.630 slow; shift -2.201 slow, -0.729 fast
+     - shift -2.201
+     - +0.081
+     - 1 track on 1 edge (free tracks)
+     - 0
+     - 1 clock net from outside the channel
+
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08), ``signoff.rst``
-(run 09).
-Timing in runs 05 to 08 is after the clock tree, with propagated clocks, and
+(run 09), and the record "Clock nets across the middle SRAM row" (runs 10 and 11).
+Timing in runs 05 to 08, 10 and 11 is after the clock tree, with propagated clocks, and
 from extracted parasitics after routing.

@@ -1,0 +1,166 @@
+Clock nets across the middle SRAM row
+=====================================
+
+The clock roots sit at the south centre under the 240 um channel of the middle
+SRAM row, and the clk_dsp trunk runs up the channel to the datapath clock gate
+in the core band. After run 08 six lower-level clock nets still crossed the
+row outside the channel. Each run here rebuilt the layout from the clock tree
+on, at 8 threads.
+
+Query
+-----
+
+``scripts/clock_crossings.tcl`` (``make clock-crossings``, with
+``CROSSINGS_STAGE=5_route`` after routing) walks the clock network from the
+three root muxes. A net is listed when its pins lie on both sides of the row
+and its pin box reaches outside the channel, when its routed wire runs over
+the row's SRAMs or the gaps between them outside the channel, or when it
+carries a branch on from a clock buffer that stands in the row's own band
+beside ce_ram2 or ps_ram2 into the other band. Every listed net fails the
+check.
+
+On the layout of run 08 it lists the six known nets and one more, which takes
+``u_dsp_core.held_word[45]`` past the west end of ce_ram2 through a buffer
+west of the SRAM. Two of the six were routed through the 40 um gap between
+ps_ram1 and ps_ram2 (wire at x 1836 and 1857 um)::
+
+    crossings: clknet_5_9_0__000366_  driver clkbuf_5_9_0__000366_ (sg13g2_buf_16)
+    crossings:   pins south 2 row 0 north 5  box x 1589 to 1945, y 369 to 697 um  (x spread 356, y spread 328)
+    crossings:   leaves south 104 row 0 north 219  wire across the row at x 1857
+    ...
+    crossings: 7 of 1120 clock nets cross the middle row outside the channel (1120 routed)
+    crossings: FAIL
+
+``make clock-crossings-bad`` moves one south register of the clk_cfg tree
+60 um north of the row in a copy of the layout and runs the check on it. On
+the layout of run 10 it listed the doctored leaf besides the net that run 10
+leaves, and failed::
+
+    doctored: u_axi_regs.config_gain\[0\]$_DFFE_PP0P_ moved north of the row
+    crossings: clknet_leaf_10__000365_  driver clkbuf_leaf_10__000365_ (sg13g2_inv_8)
+    crossings:   pins south 7 row 0 north 1  box x 1072 to 1092, y 66 to 684 um  (x spread 20, y spread 618)
+    ...
+    crossings: 2 of 1127 clock nets cross the middle row outside the channel (0 routed)
+    crossings: FAIL
+
+Cause
+-----
+
+Five of the six nets belonged to the tree of the datapath clock gate
+(``_000366_``). The gate is placed in the channel and the clock-tree step moved
+it into the core band, but 192 of its 3,984 registers stand just south of the
+middle row, under ce_ram2, ps_ram1 and ps_ram2: the pipeline alignment stages
+(``stage_slot``, ``stage_last``, ``stage_damaged``), ``received``,
+``soft_bit_shift`` and ten registers of the demapper. The builder's upper
+branches divide the die by area and not by band, so a branch serving a region
+across the row took sinks from both bands. The sixth net
+(``clknet_7_0__f__000364_``) and the extra one were on the free clk_dsp tree,
+which has exactly two registers north of the row (``held_word[42]`` and
+``held_word[45]``, near the north-west corner of ce_ram2). The SRAM clock-pin
+hook, the scan clock and clk_cfg were not involved: every SRAM pin hangs on a
+leaf on its own side, and clk_cfg and clk_fft have no register north of the
+row.
+
+Fix
+---
+
+Before the tree is built, the clock-tree hook now gives a clock gate below the
+roots whose registers lie on both sides of the row a copy on the same clock,
+enable and test enable (``u_dsp_core.u_datapath_gate.u_cell_south``). The copy
+stands in the channel 40 um south of the row and takes the 194 registers south
+of the row's centre line; the original keeps the core band. The tree builder
+then balances the copy's tree against the rest: after the tree, at the slow
+corner, its 194 registers arrive at 2.043 ns on average against 2.046 ns for
+the core band's. Every one of the six nets is gone (run 10).
+
+The two ``held_word`` registers are still fed past the west end of ce_ram2,
+from a buffer in the row's band west of the SRAM, so the check still fails on
+one net::
+
+    crossings: clknet_6_0__f__000364_  from clkbuf_4_0_0__000364_ (south band) past an end of the row, 2 pins in the other band
+    crossings: 1 of 1128 clock nets cross the middle row outside the channel (1128 routed)
+
+We tried the same rule on the root gate of clk_dsp (run 11), which gave those
+two registers a copy of ``u_occ_dsp.u_gate.u_cell`` north of the row. The tree
+builder then buffered the root mux's output with a leaf driver at x 1100 um,
+outside the channel, and the copy's enable from the controller's state
+register arrived over a long wire with a 1.36 ns transition: shift setup
+failed by 2.201 ns at the slow corner and by 0.729 ns at the fast one. That
+change was not kept, and the two registers remain open.
+
+Results
+-------
+
+Before is the layout of run 08, rebuilt from the tree at commit de66de7 (the
+same clock-tree DEF). Figures come from the flow's reports after routing, on
+extracted parasitics, and from ``scripts/check_clocks.py``. Insertion is the
+latest register arrival and skew the spread of the register arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 08 (before)
+     - Run 10 (after)
+   * - Crossing nets after the tree
+     - 7 (6 by pin box or wire, 1 past ce_ram2)
+     - 1 (past ce_ram2, 2 registers)
+   * - Crossing nets after routing
+     - 7
+     - 1
+   * - clk_dsp insertion / skew, func slow
+     - 2.183 / 0.206 ns
+     - 2.232 / 0.224 ns
+   * - clk_fft insertion / skew, func slow
+     - 2.064 / 0.041 ns
+     - 2.068 / 0.039 ns
+   * - clk_cfg insertion / skew, func slow
+     - 2.117 / 0.012 ns
+     - 2.126 / 0.014 ns
+   * - clk_dsp insertion / skew, shift and capture slow
+     - 2.303 and 2.183 / 0.206 ns
+     - 2.346 and 2.232 / 0.224 ns
+   * - clk_dsp insertion / skew, func fast
+     - 0.955 / 0.096 ns
+     - 0.974 / 0.104 ns
+   * - Shift window, slow / fast
+     - 0.206 / 0.096 ns
+     - 0.224 / 0.104 ns
+   * - Capture against functional, clk_cfg slow
+     - 124 ps
+     - 120 ps
+   * - Hold buffers (tree, global route, routed repair)
+     - 471, 109, 248
+     - 530, 105, 270
+   * - Worst setup, slow (func, shift, capture)
+     - +0.625, +2.234, +0.625 ns
+     - +0.557, +2.268, +0.557 ns
+   * - Worst setup, fast (func, shift, capture)
+     - +2.987, +3.525, +2.910 ns
+     - +3.043, +3.546, +2.934 ns
+   * - Worst hold (shift, fast)
+     - +0.069 ns
+     - +0.055 ns
+   * - Global-route overflow (final report)
+     - 0
+     - 1 track on 1 Metal3 edge
+   * - Router DRC
+     - 0
+     - 0
+
+Timing is met in every mode at both corners, and ``make clock-check`` passes
+every item on the routed layout of run 10. The worst functional setup at the
+slow corner fell by 68 ps, and 77 more hold buffers were needed in all.
+
+The one track of overflow lies at (2368.8, 367.2) um in the dense output-stage
+pocket east of ps_ram2, which already reached 102% in run 08. It is over the
+global router's reduced Metal3 capacity only, since the global router
+reports free tracks on that edge, and detailed routing ended with no
+violation. It is still a miss against a clean global route. At the scale of
+the final picture the layout looks as in run 08, with the same dense pocket
+east of ps_ram2; the copied gate and its buffers are too small to see there.
+
+The sign-off's equivalence of the final netlist with synthesis passed with the
+copied gate (``signoff run --only equiv``: 6 of 6 items, with scan_en held at
+0). Not checked here: the whole sign-off of the new layout, and in it the
+equivalence with the RTL.

@@ -22,7 +22,10 @@ Layout figures come from the routed layout of commit b48ee5b (run 08 in
 layout with the constraints of commit 6569f18 (run 09, `runs/signoff.rst`),
 which passed 27 checks and failed structure, crossings and record. Structure
 and crossings pass in a rerun of those two checks with the configuration of
-commit cd4946d; record stays open until the next whole run.
+commit cd4946d; record stays open until the next whole run. Run 10 (record
+"Clock nets across the middle SRAM row") rebuilt the layout from the clock
+tree on, with a south copy of the datapath clock gate. Its flow figures are in
+that record and have not been through a whole sign-off yet.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,8 +62,9 @@ Closed:
 - Constraints for the functional, shift and capture modes (`constraints/`).
 - Synthesis, floorplan, pins, power grid, scan, placement, clock trees,
   routing, fill and GDS (`flow/`), with the floorplan check
-  (`scripts/check_floorplan.tcl`) and the clock-tree check
-  (`scripts/check_clocks.py`).
+  (`scripts/check_floorplan.tcl`), the clock-tree check
+  (`scripts/check_clocks.py`) and the check of clock nets across the middle
+  SRAM row (`scripts/clock_crossings.tcl`).
 - Equivalence of the globally placed netlist with the RTL (in CI), and of the
   final netlist in the sign-off.
 - Hand-off views (`make views`): abstract LEF, a timing model for each corner,
@@ -71,8 +75,10 @@ Open:
 - Size: 58,362 cells against about 32,000. The multipliers of the correlator,
   the combiner, the loop and the demapper are most of the logic; no function
   was cut.
-- Six lower-level clock nets cross the middle SRAM row outside the clock
-  channel.
+- One clock net still passes the middle SRAM row outside the clock channel,
+  so `make clock-crossings` fails: two registers of the free clk_dsp tree
+  north of the row (`u_dsp_core.held_word[42]` and `[45]`) are fed past the
+  west end of `ce_ram2` (run 10). The six nets of run 08 are gone.
 - The sign-off figures are not yet recorded (`runs/signoff.csv`).
 - The locked planned size (`cells = 64000`) is twice the specification's.
 - Every item in `signoff/pending`.
@@ -89,6 +95,9 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   sign-off of the lock, design, bench, mutants and coverage, the flow through
   global placement with its checks, equivalence, the early sign-off and the
   floorplan check (about 10 minutes on 8 threads).
+- `make clock-crossings` lists the clock nets across the middle SRAM row
+  after the tree (`CROSSINGS_STAGE=5_route` after routing) and fails on any;
+  `make clock-crossings-bad` shows it failing on a doctored copy.
 - `make gds` builds the layout to GDS and `make views` the hand-off views;
   `make signoff` runs the whole sign-off
   and the project's own scripts (scan shift, reset, controllers, clock trees,
