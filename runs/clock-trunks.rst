@@ -55,8 +55,9 @@ middle row, under ce_ram2, ps_ram1 and ps_ram2: the pipeline alignment stages
 branches divide the die by area and not by band, so a branch serving a region
 across the row took sinks from both bands. The sixth net
 (``clknet_7_0__f__000364_``) and the extra one were on the free clk_dsp tree,
-which has exactly two registers north of the row (``held_word[42]`` and
-``held_word[45]``, near the north-west corner of ce_ram2). The SRAM clock-pin
+which has exactly two registers north of the row: ``held_word[42]`` and
+``held_word[45]``, placed beside their loads ``received[1][42]`` and
+``received[1][45]`` near the north-west corner of ce_ram2. The SRAM clock-pin
 hook, the scan clock and clk_cfg were not involved: every SRAM pin hangs on a
 leaf on its own side, and clk_cfg and clk_fft have no register north of the
 row.
@@ -92,9 +93,31 @@ Results
 -------
 
 Before is the layout of run 08, rebuilt from the tree at commit de66de7 (the
-same clock-tree DEF). Figures come from the flow's reports after routing, on
-extracted parasitics, and from ``scripts/check_clocks.py``. Insertion is the
-latest register arrival and skew the spread of the register arrivals.
+same clock-tree DEF). Insertion is the latest register arrival and skew the
+spread of the register arrivals. After the tree, on placement estimates
+(``make timing-cts``, ``scripts/check_clocks.py`` on ``4_cts``, every item
+passing in both runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 08 (before)
+     - Run 10 (after)
+   * - Insertion / skew, func slow (clk_dsp, clk_fft, clk_cfg)
+     - 2.225 / 0.217, 2.127 / 0.019, 2.113 / 0.011 ns
+     - 2.233 / 0.213, 2.115 / 0.019, 2.110 / 0.011 ns
+   * - clk_dsp insertion / skew, shift slow and func fast
+     - 2.344 / 0.217, 1.031 / 0.155 ns
+     - 2.350 / 0.213, 1.040 / 0.149 ns
+   * - Hold buffers of the tree's repair
+     - 471
+     - 530
+   * - Worst setup (func and capture slow) / worst hold (shift fast)
+     - +0.570 / +0.044 ns
+     - +0.560 / +0.049 ns
+
+After routing, on extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +183,21 @@ violation. It is still a miss against a clean global route. At the scale of
 the final picture the layout looks as in run 08, with the same dense pocket
 east of ps_ram2; the copied gate and its buffers are too small to see there.
 
-The sign-off's equivalence of the final netlist with synthesis passed with the
-copied gate (``signoff run --only equiv``: 6 of 6 items, with scan_en held at
-0). Not checked here: the whole sign-off of the new layout, and in it the
-equivalence with the RTL.
+Sign-off of the new layout, check by check:
+
+- ``equiv``: the final netlist, copied gate included, is equal to synthesis
+  (6 of 6 items, with scan_en held at 0).
+- ``slack``: 57 of 57 items pass, but the worst setup is +0.298 ns at the slow
+  corner in func and capture, against +0.482 ns in run 09, and the worst hold
+  +0.079 ns (shift, fast) against +0.107 ns. The worst path runs from
+  ``u_dsp_core.stage_slot[13][1]``, now on the south copy's tree, to
+  ``u_out_stage.carrier_position[3]`` on the free tree: 7.27 ns of logic with
+  the launch clock at 2.184 ns and the capture clock at 1.935 ns. The flow's
+  own report put that corner at +0.557 ns, so its margin over sign-off grew
+  from 0.14 to 0.26 ns.
+- ``clocks``: 27 of 27 items pass.
+- The scan shift simulation (``make scan-sim``) passes on the final layout
+  (``SCAN PASS``, eight chains, 957 shifts, no error).
+
+Not checked here: the rest of the whole sign-off of the new layout, the
+equivalence with the RTL among it.

@@ -104,7 +104,7 @@ excluded (the eight macros add 848,907 um2).
    * - 10 trunks-gate-copy
      - ffdbee6
      - GDS
-     - func +0.557 slow, +3.043 fast; shift +2.268; capture +0.557
+     - func +0.557 slow (sign-off +0.298), +3.043 fast; shift +2.268; capture +0.557
      - 0
      - +0.055
      - 1 track on 1 edge (free tracks)
