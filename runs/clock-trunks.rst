@@ -4,8 +4,8 @@ Clock nets across the middle SRAM row
 The clock roots sit at the south centre under the 240 um channel of the middle
 SRAM row, and the clk_dsp trunk runs up the channel to the datapath clock gate
 in the core band. After run 08 six lower-level clock nets still crossed the
-row outside the channel. Each run here rebuilt the layout from the clock tree
-on, at 8 threads.
+row outside the channel. Each run here started again from the placed layout
+of run 08 at the clock tree, at 8 threads.
 
 Query
 -----
@@ -87,7 +87,17 @@ builder then buffered the root mux's output with a leaf driver at x 1100 um,
 outside the channel, and the copy's enable from the controller's state
 register arrived over a long wire with a 1.36 ns transition: shift setup
 failed by 2.201 ns at the slow corner and by 0.729 ns at the fast one. That
-change was not kept, and the two registers remain open.
+change was not kept.
+
+Run 12 left the root gate single and put the two registers behind a buffer of
+their own (``sg13g2_buf_8``, kept from the tree builder and the repairs) in
+the channel 40 um north of the row, with registers in the row's band left on
+their gate. The tree builder fed that buffer from one of its branches under
+ce_ram2, whose driver stands at x 706 um in the south band, so one net still
+crossed after the tree (pin box x 706 to 1269 um, 72 registers south and the
+two north). That run stopped at the tree and was not kept either, and the two
+registers remain open. Reaching them through the channel needs a trunk that
+the tree builder does not rebuild, which is the step left.
 
 Results
 -------

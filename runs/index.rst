@@ -119,8 +119,18 @@ excluded (the eight macros add 848,907 um2).
      - 1 track on 1 edge (free tracks)
      - 0
      - 1 clock net from outside the channel
+   * - 12 trunks-root-tap
+     - (ffdbee6 and a buffer in the channel for the two held_word registers,
+       not kept)
+     - clock tree
+     - func +0.561 slow (tree)
+     - 0
+     - +0.048 (tree)
+     - not run
+     - not run
+     - 1 clock net from south of ce_ram2
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08), ``signoff.rst``
-(run 09), and the record "Clock nets across the middle SRAM row" (runs 10 and 11).
-Timing in runs 05 to 08, 10 and 11 is after the clock tree, with propagated clocks, and
+(run 09), and the record "Clock nets across the middle SRAM row" (runs 10 to 12).
+Timing in runs 05 to 08 and 10 to 12 is after the clock tree, with propagated clocks, and
 from extracted parasitics after routing.
