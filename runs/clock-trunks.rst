@@ -91,8 +91,8 @@ change was not kept.
 
 Run 12 left the root gate single and put the two registers behind a buffer of
 their own (``sg13g2_buf_8``, kept from the tree builder and the repairs) in
-the channel 40 um north of the row, with registers in the row's band left on
-their gate. The tree builder fed that buffer from one of its branches under
+the channel 40 um north of the row. In that run registers in the row's own
+band stayed on their gate, so the south copy took 192. The tree builder fed that buffer from one of its branches under
 ce_ram2, whose driver stands at x 706 um in the south band, so one net still
 crossed after the tree (pin box x 706 to 1269 um, 72 registers south and the
 two north). That run stopped at the tree and was not kept either, and the two
