@@ -1,4 +1,4 @@
-source [file dirname [info script]]/clock_domains.tcl
+source [file dirname [info script]]/clock_tree_queries.tcl
 
 # ROUTER SETTINGS
 # Settings that only the router itself knows come from the tool include.
@@ -25,6 +25,108 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off their nets"
 
+# STRAY REGISTERS OF THE ROOT TREES
+# A root gate's own tree that has no more than one cluster of registers on
+# one side of the middle row still needs a branch to them, and the tree
+# builder took it round an end of the row. Such registers move to the side of
+# the rest, beside the nearest driver of their input logic there, together
+# with the single-load gates that feed their D pin. Detailed placement then
+# legalizes them before the tree is built.
+proc row_side {inst row} {
+  lassign [$inst getLocation] x y
+  if {$y >= [$row yMax]} {
+    return north
+  }
+  if {$y + [[$inst getMaster] getHeight] <= [$row yMin]} {
+    return south
+  }
+  return row
+}
+
+proc input_cone {iterm row side} {
+  set cone {}
+  set pending [list $iterm]
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [load_pins $net]] != 1} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[is_register $inst] || [[$inst getMaster] isBlock] || [row_side $inst $row] ne $side} continue
+    lappend cone $inst
+    lappend pending {*}[lmap input [$inst getITerms] { if {[$input isInputSignal]} { set input } else continue }]
+  }
+  return $cone
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match {*ce_ram2*} [$inst getName]]} {
+    set middle_row [$inst getBBox]
+  }
+}
+set cluster_size 8
+set halo [ord::microns_to_dbu 20.0]   ;# macro halo
+set stray_moves {}
+
+dict for {domain gate} [root_gates] {
+  set sides [dict create south {} north {}]
+  foreach iterm [load_pins [[$gate findITerm GCLK] getNet]] {
+    set inst [$iterm getInst]
+    if {![is_register $inst]} continue
+    set side [row_side $inst $middle_row]
+    if {$side ne "row"} {
+      dict lappend sides $side $inst
+    }
+  }
+  foreach {from to} {north south south north} {
+    set few [dict get $sides $from]
+    if {![llength $few] || [llength $few] > $cluster_size || [llength [dict get $sides $to]] <= [llength $few]} continue
+    foreach register $few {
+      set cone [input_cone [$register findITerm D] $middle_row $from]
+      lassign [$register getLocation] x y
+      set target ""
+      set target_distance inf
+      set inputs [list [$register findITerm D]]
+      foreach inst $cone {
+        lappend inputs {*}[lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      }
+      foreach iterm $inputs {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [driver_of $net]
+        if {$driver eq "" || [$driver getInst] in $cone || [row_side [$driver getInst] $middle_row] ne $to} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $target_distance} {
+          set target [list $driver_x $driver_y]
+          set target_distance $distance
+        }
+      }
+      if {$target eq ""} {
+        set target [list $x [expr {$to eq "south" ? [$middle_row yMin] - $halo : [$middle_row yMax] + $halo}]]
+      }
+      foreach inst [list $register {*}$cone] {
+        $inst setLocation {*}$target
+        $inst setPlacementStatus PLACED
+      }
+      lappend stray_moves [list $domain $register [llength $cone] $x $y]
+    }
+  }
+}
+if {[llength $stray_moves]} {
+  detailed_placement
+}
+foreach move $stray_moves {
+  lassign $move domain register cone_size x y
+  lassign [$register getLocation] new_x new_y
+  puts [format "clock tree: %s register %s and %d input gates moved from (%.1f, %.1f) to (%.1f, %.1f) um" \
+    $domain [$register getName] $cone_size [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y]]
+}
+
 # BAND GATES
 # The datapath clock gate sits in the core band but also clocks about 190
 # pipeline registers just south of the middle row, and the tree builder's
@@ -34,13 +136,6 @@ puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off their n
 # and test enable takes the others from the channel on their side. The root
 # gates stay single, because the insertion balancing adds its delays after
 # them.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match {*ce_ram2*} [$inst getName]]} {
-    set middle_row [$inst getBBox]
-  }
-}
 set row_y [expr {([$middle_row yMin] + [$middle_row yMax]) / 2}]
 set channel_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set reach [ord::microns_to_dbu 40.0]
