@@ -77,11 +77,12 @@ the first runs of the model, the testbench and the reset simulation.
      - The clk_dsp trunk detoured around the middle SRAM row, about 2.3 mm.
      - serious
      - A channel of at least 200 um in the middle row over the clock roots,
-       and a copy of the datapath clock gate for its registers south of the
-       row.
-     - floorplan check; clock-tree check on the routed layout (run 10), which
-       passes insertion and skew; the crossing check (``make clock-crossings``)
-       still fails on one net that feeds two registers past the row's west end
+       a copy of the datapath clock gate for its registers south of the row,
+       and the few root-tree registers north of the row moved south of it
+       before the tree.
+     - floorplan check; clock-tree check on the routed layout (runs 10 and
+       13), which passes insertion and skew; the crossing check (``make
+       clock-crossings``) passes after the tree and after routing (run 13)
    * - R10
      - A 16 x 16 product and its sum do not fit one stage at the slow corner.
      - serious

@@ -5,7 +5,8 @@ The clock roots sit at the south centre under the 240 um channel of the middle
 SRAM row, and the clk_dsp trunk runs up the channel to the datapath clock gate
 in the core band. After run 08 six lower-level clock nets still crossed the
 row outside the channel. Each run here started again from the placed layout
-of run 08 at the clock tree, at 8 threads.
+of run 08 at the clock tree, at 8 threads for runs 10 to 12 and at 4 for
+run 13.
 
 Query
 -----
@@ -41,6 +42,14 @@ leaves, and failed::
     crossings:   pins south 7 row 0 north 1  box x 1072 to 1092, y 66 to 684 um  (x spread 20, y spread 618)
     ...
     crossings: 2 of 1127 clock nets cross the middle row outside the channel (0 routed)
+    crossings: FAIL
+
+On the layout of run 13, which has no crossing of its own, it lists the
+doctored leaf alone and fails::
+
+    crossings: clknet_leaf_10__000365_  driver clkbuf_leaf_10__000365_ (sg13g2_inv_8)
+    crossings:   pins south 7 row 0 north 1  box x 1072 to 1092, y 66 to 684 um  (x spread 20, y spread 618)
+    crossings: 1 of 1115 clock nets cross the middle row outside the channel (0 routed)
     crossings: FAIL
 
 Cause
@@ -95,9 +104,34 @@ the channel 40 um north of the row. In that run registers in the row's own
 band stayed on their gate, so the south copy took 192. The tree builder fed that buffer from one of its branches under
 ce_ram2, whose driver stands at x 706 um in the south band, so one net still
 crossed after the tree (pin box x 706 to 1269 um, 72 registers south and the
-two north). That run stopped at the tree and was not kept either, and the two
-registers remain open. Reaching them through the channel needs a trunk that
-the tree builder does not rebuild, which is the step left.
+two north). That run stopped at the tree and was not kept either.
+
+Run 13 takes the two registers out of the north band instead, since no
+branch is needed when they stand south of the row. The data logic of both
+comes from the south band (``_067456_`` at y 400.7 um and ``rebuffer11315``
+at y 404.5 um) and from the row's own band west of ce_ram2, and only their
+loads ``received[1][42]`` and ``[45]`` hold them north. Before the tree, the
+clock-tree hook now looks at the registers hung straight on each root gate.
+Where one side of the row holds no more than one cluster of them (8) and the
+other side more, each of the few moves beside the nearest driver of its D
+logic on the other side, together with the single-load gates that feed its
+D pin from the old side, and detailed placement legalizes them. Registers in
+the row's own band, beside the SRAMs, count on neither side. Only the clk_dsp
+root gate qualifies here, with 2 registers north of the row, 47 in its band
+and 311 south (clk_fft and clk_cfg have none north)::
+
+    clock tree: clk_dsp register u_dsp_core.held_word\[42\]$_DFFE_PP_ and 1 input gates moved from (561.1, 642.6) to (548.2, 400.7) um
+    clock tree: clk_dsp register u_dsp_core.held_word\[45\]$_DFFE_PP_ and 3 input gates moved from (506.9, 646.4) to (483.4, 404.5) um
+
+Both now hang on ``clknet_leaf_6__000364_`` (driver at x 491.5, y 396.9 um,
+6 loads), and no clock net crosses the row outside the channel, after the
+tree or after routing::
+
+    crossings: 0 of 1116 clock nets cross the middle row outside the channel (1116 routed)
+    crossings: pass
+
+The data nets from the two registers to ``received[1][42]`` and ``[45]`` now
+cross ce_ram2 instead, which the check does not count. Run 13 is kept.
 
 Results
 -------
@@ -106,7 +140,7 @@ Before is the layout of run 08, rebuilt from the tree at commit de66de7 (the
 same clock-tree DEF). Insertion is the latest register arrival and skew the
 spread of the register arrivals. After the tree, on placement estimates
 (``make timing-cts``, ``scripts/check_clocks.py`` on ``4_cts``, every item
-passing in both runs):
+passing in every run):
 
 .. list-table::
    :header-rows: 1
@@ -114,18 +148,23 @@ passing in both runs):
    * - Item
      - Run 08 (before)
      - Run 10 (after)
+     - Run 13 (kept)
    * - Insertion / skew, func slow (clk_dsp, clk_fft, clk_cfg)
      - 2.225 / 0.217, 2.127 / 0.019, 2.113 / 0.011 ns
      - 2.233 / 0.213, 2.115 / 0.019, 2.110 / 0.011 ns
+     - 2.221 / 0.210, 2.125 / 0.019, 2.106 / 0.011 ns
    * - clk_dsp insertion / skew, shift slow and func fast
      - 2.344 / 0.217, 1.031 / 0.155 ns
      - 2.350 / 0.213, 1.040 / 0.149 ns
+     - 2.340 / 0.210, 1.034 / 0.147 ns
    * - Hold buffers of the tree's repair
      - 471
      - 530
+     - 539
    * - Worst setup (func and capture slow) / worst hold (shift fast)
      - +0.570 / +0.044 ns
      - +0.560 / +0.049 ns
+     - +0.560 / +0.052 ns
 
 After routing, on extracted parasitics:
 
@@ -135,65 +174,89 @@ After routing, on extracted parasitics:
    * - Item
      - Run 08 (before)
      - Run 10 (after)
+     - Run 13 (kept)
    * - Crossing nets after the tree
      - 7 (6 by pin box or wire, 1 past ce_ram2)
      - 1 (past ce_ram2, 2 registers)
+     - 0
    * - Crossing nets after routing
      - 7
      - 1
+     - 0
    * - clk_dsp insertion / skew, func slow
      - 2.183 / 0.206 ns
      - 2.232 / 0.224 ns
+     - 2.240 / 0.235 ns
    * - clk_fft insertion / skew, func slow
      - 2.064 / 0.041 ns
      - 2.068 / 0.039 ns
+     - 2.070 / 0.040 ns
    * - clk_cfg insertion / skew, func slow
      - 2.117 / 0.012 ns
      - 2.126 / 0.014 ns
+     - 2.122 / 0.014 ns
    * - clk_dsp insertion / skew, shift and capture slow
      - 2.303 and 2.183 / 0.206 ns
      - 2.346 and 2.232 / 0.224 ns
+     - 2.356 and 2.240 / 0.235 ns
    * - clk_dsp insertion / skew, func fast
      - 0.955 / 0.096 ns
      - 0.974 / 0.104 ns
+     - 0.976 / 0.100 ns
    * - Shift window, slow / fast
      - 0.206 / 0.096 ns
      - 0.224 / 0.104 ns
+     - 0.235 / 0.100 ns
    * - Capture against functional, clk_cfg slow
      - 124 ps
      - 120 ps
+     - 121 ps
    * - Hold buffers (tree, global route, routed repair)
      - 471, 109, 248
      - 530, 105, 270
+     - 539, 118, 238
    * - Worst setup, slow (func, shift, capture)
      - +0.625, +2.234, +0.625 ns
      - +0.557, +2.268, +0.557 ns
+     - +0.584, +2.294, +0.584 ns
    * - Worst setup, fast (func, shift, capture)
      - +2.987, +3.525, +2.910 ns
      - +3.043, +3.546, +2.934 ns
+     - +2.969, +3.544, +2.944 ns
    * - Worst hold (shift, fast)
      - +0.069 ns
      - +0.055 ns
+     - +0.076 ns
    * - Global-route overflow (final report)
      - 0
      - 1 track on 1 Metal3 edge
+     - 0 (1 track on 1 edge after the repairs)
    * - Router DRC
      - 0
      - 0
+     - 0
 
-Timing is met in every mode at both corners, and ``make clock-check`` passes
-every item on the routed layout of run 10. The worst functional setup at the
-slow corner fell by 68 ps, and 77 more hold buffers were needed in all.
+Timing is met in every mode at both corners in runs 10 and 13, and ``make
+clock-check`` passes every item on both routed layouts. In run 10 the worst
+functional setup at the slow corner fell by 68 ps and 77 more hold buffers
+were needed in all. Run 13 won back 27 ps of that setup and 10 hold buffers,
+and its worst hold rose by 21 ps. Runs 10 and 13 differ in thread count as
+well as in the move, and we did not rerun run 10 at 4 threads, so the
+picoseconds are not all due to the move.
 
-The one track of overflow lies at (2368.8, 367.2) um in the dense output-stage
-pocket east of ps_ram2, which already reached 102% in run 08. It is over the
-global router's reduced Metal3 capacity only, since the global router
-reports free tracks on that edge, and detailed routing ended with no
-violation. It is still a miss against a clean global route. At the scale of
-the final picture the layout looks as in run 08, with the same dense pocket
-east of ps_ram2; the copied gate and its buffers are too small to see there.
+In run 10 the one track of overflow lay at (2368.8, 367.2) um in the dense
+output-stage pocket east of ps_ram2, which already reached 102% in run 08.
+It was over the global router's reduced Metal3 capacity only, since the
+global router reported free tracks on that edge. In run 13 the first global
+route ends with no overflow, but the incremental routes after the timing
+repairs leave 1 track on one horizontal edge in the same pocket, at
+(2412.0, 367.2) um, again with free tracks. Detailed routing ended with no
+violation in both runs. The overflow is still a miss against a clean global
+route. At the scale of the final picture the layout of run 10 looks as in
+run 08, with the same dense pocket east of ps_ram2, and the copied gate and
+its buffers are too small to see there. No picture of run 13 was made.
 
-Sign-off of the new layout, check by check:
+Sign-off of run 10, check by check:
 
 - ``equiv``: the final netlist, copied gate included, is equal to synthesis
   (6 of 6 items, with scan_en held at 0).
@@ -209,5 +272,24 @@ Sign-off of the new layout, check by check:
 - The scan shift simulation (``make scan-sim``) passes on the final layout
   (``SCAN PASS``, eight chains, 957 shifts, no error).
 
-Not checked here: the rest of the whole sign-off of the new layout, the
-equivalence with the RTL among it.
+Sign-off of run 13:
+
+- ``slack``: 57 of 57 items pass, and the worst setup is back to +0.484 ns at
+  the slow corner in func and capture (+0.298 ns in run 10), with the worst
+  hold at +0.110 ns at the fast corner in every mode (+0.079 ns)::
+
+      PASS  slack        57 of 57 items passed, 401 s
+      figures: period_ns=8.3333 setup_slack_ns=0.48405 hold_slack_ns=0.11015
+
+  The worst path now stays inside the equalizer, from
+  ``u_dsp_core.u_equalizer.antenna0_re[3]`` to ``weighted0_re[31]``, with
+  7.20 ns of logic, the launch clock at 2.144 ns and the capture clock at
+  1.930 ns. The path of run 10 into ``u_out_stage.carrier_position[3]`` is
+  not among the 25 worst of that corner. The flow's own report puts the
+  corner at +0.584 ns, 0.10 ns above sign-off.
+- The scan shift simulation passes on the final layout (``SCAN PASS``, eight
+  chains, 957 shifts, no error).
+
+Not checked here: the rest of the whole sign-off of runs 10 and 13, the
+equivalence with the RTL among it, and for run 13 also ``equiv`` and
+``clocks``.

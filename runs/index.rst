@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run here was made on this machine with 8 threads. Timing is at the slow
-corner (1.08 V, 125 C) in functional mode, with ideal clocks, 5% derates and the
-specification's uncertainties. Area is standard-cell area from synthesis, macros
+Every run here was made on this machine with 8 threads, except run 13 with 4.
+Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
+clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
 
 .. list-table::
@@ -129,8 +129,17 @@ excluded (the eight macros add 848,907 um2).
      - not run
      - not run
      - 1 clock net from south of ce_ram2
+   * - 13 trunks-stray-move
+     - ea5e196
+     - GDS
+     - func +0.584 slow (sign-off +0.484), +2.969 fast; shift +2.294; capture +0.584
+     - 0
+     - +0.076
+     - 1 track on 1 edge after the repairs (free tracks), 0 before them
+     - 0
+     - 21 cells fewer than run 10; no clock net across the row outside the channel
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08), ``signoff.rst``
-(run 09), and the record "Clock nets across the middle SRAM row" (runs 10 to 12).
-Timing in runs 05 to 08 and 10 to 12 is after the clock tree, with propagated clocks, and
+(run 09), and the record "Clock nets across the middle SRAM row" (runs 10 to 13).
+Timing in runs 05 to 08 and 10 to 13 is after the clock tree, with propagated clocks, and
 from extracted parasitics after routing.

@@ -75,10 +75,10 @@ Open:
 - Size: 58,362 cells against about 32,000. The multipliers of the correlator,
   the combiner, the loop and the demapper are most of the logic; no function
   was cut.
-- One clock net still passes the middle SRAM row outside the clock channel,
-  so `make clock-crossings` fails: two registers of the free clk_dsp tree
-  north of the row (`u_dsp_core.held_word[42]` and `[45]`) are fed past the
-  west end of `ce_ram2` (run 10). The six nets of run 08 are gone.
+- The global route leaves 1 track of overflow on one edge east of `ps_ram2`
+  after the timing repairs, with free tracks on that edge and no router
+  violation (run 13). No clock net crosses the middle SRAM row outside the
+  clock channel any more.
 - The sign-off figures are not yet recorded (`runs/signoff.csv`).
 - The locked planned size (`cells = 64000`) is twice the specification's.
 - Every item in `signoff/pending`.
