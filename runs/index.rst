@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run here was made on this machine with 8 threads. Timing is at the slow
-corner (1.08 V, 125 C) in functional mode, with ideal clocks, 5% derates and the
-specification's uncertainties. Area is standard-cell area from synthesis, macros
+Every run here was made on this machine with 8 threads, except run 13 with 4.
+Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
+clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
 
 .. list-table::
@@ -100,7 +100,44 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 (kit DRC, extra rules), 0 router
      - 58,362 cells, 53.3%
-   * - 10 hand-off constraints
+   * - 10 trunks-gate-copy
+     - ffdbee6
+     - GDS
+     - func +0.557 slow (sign-off +0.298), +3.043 fast; shift +2.268; capture +0.557
+     - 0
+     - +0.055
+     - 1 track on 1 edge (free tracks)
+     - 0
+     - 58,461 cells; 1 clock net past ce_ram2
+   * - 11 trunks-root-copy
+     - (ffdbee6 and a copy of the clk_dsp root gate, not kept)
+     - GDS
+     - func +0.630 slow; shift -2.201 slow, -0.729 fast
+     - shift -2.201
+     - +0.081
+     - 1 track on 1 edge (free tracks)
+     - 0
+     - 1 clock net from outside the channel
+   * - 12 trunks-root-tap
+     - (ffdbee6 and a buffer in the channel for the two held_word registers,
+       not kept)
+     - clock tree
+     - func +0.561 slow (tree)
+     - 0
+     - +0.048 (tree)
+     - not run
+     - not run
+     - 1 clock net from south of ce_ram2
+   * - 13 trunks-stray-move
+     - ea5e196
+     - GDS
+     - func +0.584 slow (sign-off +0.484), +2.969 fast; shift +2.294; capture +0.584
+     - 0
+     - +0.076
+     - 1 track on 1 edge after the repairs (free tracks), 0 before them
+     - 0
+     - 21 cells fewer than run 10; no clock net across the row outside the channel
+   * - 14 hand-off constraints
      - b48ee5b layout, 46d1b3f constraints
      - hand-off views
      - within 1.3 ps of the sign-off, every mode and corner
@@ -110,8 +147,8 @@ excluded (the eight macros add 848,907 um2).
      -
      - 58,362 cells
 
-Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08), ``signoff.rst``
-(run 09), ``views-models.rst`` (hand-off timing models and abstract of run 08),
-``views.rst`` (run 10).
-Timing in runs 05 to 08 is after the clock tree, with propagated clocks, and
-from extracted parasitics after routing.
+Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
+``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
+(run 14) and ``views-models.rst`` (hand-off timing models and abstract of the
+layout of run 08). Timing in runs 05 to 08 and 10 to 13 is after the clock
+tree, with propagated clocks, and from extracted parasitics after routing.

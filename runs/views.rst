@@ -1,4 +1,4 @@
-Hand-off constraints, run 10
+Hand-off constraints, run 14
 ============================
 
 The hand-off views carried the project's constraints as they are. They take
