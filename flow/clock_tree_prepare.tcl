@@ -26,9 +26,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off their nets"
 
 # STRAY REGISTERS OF THE ROOT TREES
-# A root gate's own tree that has no more than one cluster of registers on
-# one side of the middle row still needs a branch to them, and the tree
-# builder took it round an end of the row. Such registers move to the side of
+# A root gate's own tree that has few registers on one side of the middle row
+# (one cluster, or one in ten of those on the other side) still needs a
+# branch to them, and the tree builder took it round an end of the row. The
+# FIFO memory and the FIFO's output register, drawn north of the row towards
+# the landing registers, were such groups. Such registers move to the side of
 # the rest, beside the nearest driver of their input logic there, together
 # with the single-load gates that feed their D pin. Detailed placement then
 # legalizes them before the tree is built.
@@ -81,9 +83,11 @@ dict for {domain gate} [root_gates] {
       dict lappend sides $side $inst
     }
   }
+  puts "clock tree: $domain root tree has [llength [dict get $sides south]] registers south of the middle row and [llength [dict get $sides north]] north"
   foreach {from to} {north south south north} {
     set few [dict get $sides $from]
-    if {![llength $few] || [llength $few] > $cluster_size || [llength [dict get $sides $to]] <= [llength $few]} continue
+    set many [llength [dict get $sides $to]]
+    if {![llength $few] || [llength $few] > max($cluster_size, $many / 10) || $many <= [llength $few]} continue
     foreach register $few {
       set cone [input_cone [$register findITerm D] $middle_row $from]
       lassign [$register getLocation] x y

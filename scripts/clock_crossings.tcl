@@ -100,9 +100,9 @@ proc leaf_sides {net} {
   return $counts
 }
 
-# Vertical wire over the row's SRAMs or the gaps between them, outside the
-# channel, as a list of x positions in um. Wire within 5 um of the row's edges
-# only reaches the SRAM pins.
+# Vertical wire over the row's SRAMs or the gaps between them, as a list of x
+# positions in um, with "channel" for wire through the channel. Wire within
+# 5 um of the row's edges only reaches the SRAM pins.
 proc wire_crossings {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -120,16 +120,21 @@ proc wire_crossings {net} {
       lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
       if {$y1 - $y0 <= $x1 - $x0 || $x1 < $::row_x0 || $x0 > $::row_x1} continue
       if {$y1 < $::row_y0 + $::margin || $y0 > $::row_y1 - $::margin} continue
-      if {$x0 >= $::channel_x0 && $x1 <= $::channel_x1} continue
+      if {$x0 >= $::channel_x0 && $x1 <= $::channel_x1} {
+        lappend found channel
+        continue
+      }
       lappend found [format %.0f [um [expr {($x0 + $x1) / 2}]]]
     }
   }
-  lsort -unique -real $found
+  lsort -unique $found
 }
 
 # CROSSINGS
-# A net crosses when its pins lie on both sides and its pin box reaches
-# outside the channel, or when its wire runs over the row outside the channel.
+# A net crosses when its wire runs over the row outside the channel, or when
+# its pins lie on both sides and its pin box reaches outside the channel. Once
+# the net is routed, wire through the channel clears the second case: a driver
+# just beside the channel widens the box without taking the wire out of it.
 set crossings 0
 set routed 0
 set listed {}
@@ -159,8 +164,11 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
   }
   set spans [expr {$y0 < $row_y0 && $y1 > $row_y1}]
   set outside [expr {$x0 < $channel_x0 || $x1 > $channel_x1}]
-  set wires [wire_crossings $net]
-  if {!($spans && $outside) && [llength $wires] == 0} continue
+  set found [wire_crossings $net]
+  set through_channel [expr {"channel" in $found}]
+  set wires [lsearch -all -inline -not -exact $found channel]
+  set boxed [expr {$spans && $outside && !$through_channel}]
+  if {!$boxed && [llength $wires] == 0} continue
   incr crossings
   lappend listed [$net getName]
   set driver [driver_of $net]
