@@ -4,6 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
+.PHONY: clock-relation
 .PHONY: all test tables check-tables signoff-ci early equivalence clock-check clock-faults clock-fault-unclocked power-sources views signoff views-test-models check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored abstract-diode-trial
 
 all: place
@@ -38,7 +39,8 @@ test: check-tables model-test bench-taps bench-faults occ-sim occ-sim-bound occ-
 # Each corner's timing model is written in a session of its own, since with
 # several corners loaded the fast model takes the slow clock-to-output. The
 # models come from a copy of the final constraints without set_driving_cell,
-# which names the slow library and would count the port driver into every arc.
+# which names the slow library and would count the port driver into every arc,
+# and from the sign-off's extraction of that corner, which the views carry.
 VIEWS = build/views
 
 # The models are written from the kit's Liberty, which flat timing reads. The
@@ -54,16 +56,15 @@ VIEW_FAST_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.l
 views: gds
 	mkdir -p $(VIEWS)
 	cp $(STAGES)/6_final.odb $(STAGES)/6_abstract.odb
-	cp $(STAGES)/6_final.spef $(STAGES)/6_abstract.spef
 	grep -v "^set_driving_cell" $(STAGES)/6_final.sdc > $(STAGES)/6_abstract.sdc
 	for corner in slow fast; do \
+	  cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(STAGES)/6_abstract.spef; \
 	  $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
 	    SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	  cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
 	done
 	$(MAKE) --no-print-directory views-test-models
-	cp $(STAGES)/$(DESIGN_NAME).lef $(STAGES)/6_final.v $(STAGES)/6_final.spef $(FLOW_BUILD)/final.gds $(VIEWS)/
-	cp constraints/*.sdc $(VIEWS)/
+	cp $(STAGES)/$(DESIGN_NAME).lef $(STAGES)/6_final.v $(FLOW_BUILD)/final.gds $(VIEWS)/
 
 # Models of the shift and capture modes, each from its mode's constraints as
 # the router writes them for the routed block, again without set_driving_cell.
@@ -76,8 +77,8 @@ views-test-models:
 	    $(LAYOUT_SCRIPT) scripts/write_mode_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
 	  grep -v "^set_driving_cell" $(STAGES)/6_abstract_$$mode.sdc.full > $(STAGES)/6_abstract_$$mode.sdc; \
 	  ln -sf 6_final.odb $(STAGES)/6_abstract_$$mode.odb; \
-	  ln -sf 6_final.spef $(STAGES)/6_abstract_$$mode.spef; \
 	  for corner in slow fast; do \
+	    cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(STAGES)/6_abstract_$$mode.spef; \
 	    $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract_$$mode \
 	      SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$${mode}_$$corner.log 2>&1 || exit 1; \
 	    cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
@@ -97,7 +98,7 @@ define check_models
 	  for corner in slow fast; do \
 	    model=$(1)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
 	    if [ $$mode = func ]; then model=$(1)/$(DESIGN_NAME)_$$corner.lib; fi; \
-	    VIEW=flat MODE=$$mode CORNER=$$corner NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/6_final.spef \
+	    VIEW=flat MODE=$$mode CORNER=$$corner NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef \
 	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
 	    VIEW=model MODE=$$mode CORNER=$$corner MODEL=$$model WRAPPER=$(2)/wrapper.v \
 	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/model_$${mode}_$$corner.log 2>&1 || exit 1; \
@@ -228,6 +229,17 @@ check-views-sdc-doctored:
 	  ! cmp -s $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc $(DOCTORED)/$(DESIGN_NAME)_$$sdc.sdc || exit 1; \
 	done
 	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)
+
+# CLK_CFG AGAINST CLK_DSP
+# Worst setup and hold slack between the two synchronous clocks at each corner,
+# from the hand-off netlist, SPEF and constraints, which bound the skew the SoC
+# may leave between their pins.
+clock-relation:
+	for corner in slow fast; do \
+	  CORNER=$$corner NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef SDC=$(VIEWS)/$(DESIGN_NAME)_func_$$corner.sdc \
+	    $(LAYOUT_SCRIPT) scripts/clock_relation.tcl > $(VIEWS)/relation_$$corner.log 2>&1 || { tail -5 $(VIEWS)/relation_$$corner.log; exit 1; }; \
+	  grep "^relation:" $(VIEWS)/relation_$$corner.log; \
+	done
 
 # SIGN-OFF
 
