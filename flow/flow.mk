@@ -12,7 +12,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/clock_domains.tcl
 CTS_INPUTS = flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_tree_queries.tcl flow/clock_domains.tcl $(LAYOUT_SETTINGS_TCL) $(CONSTRAINTS)
-ROUTE_INPUTS = flow/config.mk flow/global_route_layers.tcl flow/route_finish.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
+ROUTE_INPUTS = flow/config.mk flow/global_route_layers.tcl flow/input_antennas.tcl flow/input_antenna_count.tcl flow/route_finish.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so each stage follows the content of its inputs rather than dates.
@@ -36,7 +36,7 @@ define stage_reports
 	@grep -h "^clocks: .* all \|^worst slack" $(FLOW_BUILD)/reports/$(1)_*.txt
 endef
 
-.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts route timing-route gds picture-final FORCE
+.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts route timing-route check-input-antennas gds picture-final FORCE
 
 # SYNTHESIS
 synth: build/synth/$(DESIGN_NAME).v
@@ -101,10 +101,19 @@ $(STAMPS)/route.sha: $(STAGES)/4_cts.def FORCE
 
 $(STAGES)/5_route.def: $(STAMPS)/route.sha
 	$(ORFS) do-route
+	$(MAKE) --no-print-directory check-input-antennas INPUT_ANTENNA_STAGE=5_route
 	STAGE=$(CURDIR)/$(STAGES)/5_route $(LAYOUT_SCRIPT) flow/write_def.tcl
 
 timing-route: $(STAGES)/5_route.def flow/report_clock_tree.tcl
 	$(call stage_reports,5_route,extracted)
+
+# INPUT ANTENNA COUNT
+# Exactly one diode on each input port's net, in any stage from global routing
+# on. The routing hook counts them too, as it places them.
+INPUT_ANTENNA_STAGE ?= 5_route
+
+check-input-antennas:
+	STAGE=$(CURDIR)/$(STAGES)/$(INPUT_ANTENNA_STAGE) $(LAYOUT_SCRIPT) flow/check_input_antennas.tcl
 
 # FINAL LAYOUT
 # The GDS merge of the cells and SRAMs runs in KLayout.
