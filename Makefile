@@ -74,3 +74,49 @@ signoff: gds power-sources
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
+
+# ANTENNA CHECK
+# The kit's deck counts a diode that only a higher metal joins, so a stricter
+# copy of it, made here at run time, also runs. In the copy a diode guards
+# only the layers up to the one that joins it, and an antenna ratio up to 220
+# may stand against the limit of 200. Run both decks at once with make -j 2.
+# KLayout exits 0 even when it cannot write its report, so each report is
+# written under a new name and moved only once it exists.
+ANTENNA ?= build/antenna
+ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
+ANTENNA_TOP ?= $(DESIGN_NAME)
+ANTENNA_THREADS ?= 2
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-check antenna-samples
+
+antenna-check: $(ANTENNA)/kit.lyrdb $(ANTENNA)/strict.lyrdb
+	status=0; \
+	$(PYTHON) scripts/check_antenna.py $(ANTENNA)/kit.lyrdb --top $(ANTENNA_TOP) || status=1; \
+	$(PYTHON) scripts/check_antenna.py $(ANTENNA)/strict.lyrdb --top $(ANTENNA_TOP) --metal-ratio 220 || status=1; \
+	exit $$status
+
+$(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	grep -q "put('has_diode', 0)" $@.new
+	grep -q "area(d) > 0.16 ? 0 : area" $@.new
+	grep -q "^script_dir = '$(ANTENNA_DECKS)'" $@.new
+	mv $@.new $@
+
+$(ANTENNA)/kit.lyrdb: $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_GDS)
+$(ANTENNA)/strict.lyrdb: $(ANTENNA)/strict.drc $(ANTENNA_GDS)
+$(ANTENNA)/kit.lyrdb $(ANTENNA)/strict.lyrdb:
+	@mkdir -p $(@D)
+	@rm -f $@
+	start=$$(date +%s); \
+	klayout -b -r $< -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $@.new) \
+	  -rd threads=$(ANTENNA_THREADS) > $(@:.lyrdb=.log) 2>&1 || { tail -5 $(@:.lyrdb=.log); exit 1; }; \
+	echo "antenna: $(@F) took $$(( $$(date +%s) - start )) s" | tee -a $(@:.lyrdb=.log)
+	mv $@.new $@
+
+# Gates whose wires break the rule, as a bad input for the check.
+antenna-samples:
+	mkdir -p build/antenna-samples
+	$(PYTHON) scripts/antenna_samples.py build/antenna-samples/samples.gds
