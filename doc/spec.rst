@@ -538,6 +538,28 @@ south edge, which gives the south band (42% of the cell area) and the core band
 
 Every port sits on the south edge, ascending west to east within each bus.
 
+Every input pin carries exactly one antenna diode, an ``sg13g2_antennanp`` with
+2.0154 um2 of diffusion (``ANTENNADIFFAREA`` on Metal1 in the kit's LEF). The
+abstract that the SoC receives has no antenna figures, so the SoC's own check
+cannot see the gates behind our pins. The diode is placed beside the gate
+nearest the pin, which the SoC's wire reaches first, and joins the net on
+Metal1. Only ``clk_dsp``, ``clk_fft`` and ``test_mode`` drive more than one
+gate, and the same rule picks theirs. The 22 inputs that nothing reads have
+their diode beside the pin and no gate.
+
+=================  ====  ===================  ====================================
+First gate         Pin   Gate area (um2)      Input ports
+=================  ====  ===================  ====================================
+``sg13g2_buf_1``   A     0.1807               99, ``clk_dsp`` among them
+``sg13g2_buf_2``   A     0.2132               11
+``sg13g2_buf_4``   A     0.3146               9, ``scan_in`` and
+                                              ``s_axi_araddr[6]``
+``sg13g2_buf_8``   A     0.7254               ``scan_clk``
+``sg13g2_inv_1``   A     0.2418               ``scan_en``
+``sg13g2_mux2_2``  A0    0.2262               ``clk_cfg``, ``clk_fft``
+``sg13g2_mux2_1``  S     0.4069               ``test_mode``
+=================  ====  ===================  ====================================
+
 Power grid
 ----------
 

@@ -93,6 +93,9 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   `make signoff` runs the whole sign-off
   and the project's own scripts (scan shift, reset, controllers, clock trees,
   floorplan).
+- `make -j 2 antenna-check` runs the kit's antenna deck and a stricter copy of
+  it on the final GDS, and fails on any violation (`runs/input-antennas.rst`).
+  `make check-input-antennas` counts the diode on each input port.
 - `make cases` regenerates the test cases from the model; `make tables`
   regenerates the ROM tables.
 
