@@ -100,8 +100,17 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 (kit DRC, extra rules), 0 router
      - 58,362 cells, 53.3%
+   * - 10 input-antennas
+     - 1b37117
+     - GDS
+     - func +0.613 slow, +3.098 fast; shift +2.219; capture +0.613
+     - 0
+     - +0.065 (shift, fast)
+     - 0
+     - 0 router; antenna decks 0 (kit and strict)
+     - 58,530 instances, 146 of them input diodes
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08), ``signoff.rst``
-(run 09).
+(run 09), ``input-antennas.rst`` (run 10).
 Timing in runs 05 to 08 is after the clock tree, with propagated clocks, and
 from extracted parasitics after routing.

@@ -1,5 +1,3 @@
-"""Write a small GDS of gates whose wires break the antenna rule, for the antenna check."""
-
 import sys
 
 import klayout.db as db

@@ -1,5 +1,3 @@
-"""Fail on any marker in an antenna report of the kit's deck or of its strict copy."""
-
 import argparse
 import re
 import sys
