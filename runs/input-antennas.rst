@@ -37,21 +37,21 @@ Results
 Timing is from the flow's reports after routing (extracted parasitics,
 propagated clocks). The figures before are those of run 08's layout.
 
-=========================  ==================  ==================
-Figure                     Run 08              Run 10
-=========================  ==================  ==================
-func setup, slow / fast    +0.625 / +2.987     +0.613 / +3.098
-func hold, slow / fast     +0.328 / +0.110     +0.328 / +0.110
-shift setup, slow / fast   +2.234 / +3.525     +2.219 / +3.523
-shift hold, slow / fast    +0.289 / +0.069     +0.275 / +0.065
-capture setup, slow / fast +0.625 / +2.910     +0.613 / +2.906
-capture hold, slow / fast  +0.328 / +0.110     +0.328 / +0.110
-func insertion, slow       1.978 to 2.183 ns   1.983 to 2.190 ns
-instances without fill     58,370              58,530
-antenna cells              0                   146
-router DRC                 0                   0
-router antenna check       0 nets              0 nets
-=========================  ==================  ==================
+============================  ==================  ==================
+Figure                        Run 08              Run 10
+============================  ==================  ==================
+func setup, slow / fast       +0.625 / +2.987     +0.613 / +3.098
+func hold, slow / fast        +0.328 / +0.110     +0.328 / +0.110
+shift setup, slow / fast      +2.234 / +3.525     +2.219 / +3.523
+shift hold, slow / fast       +0.289 / +0.069     +0.275 / +0.065
+capture setup, slow / fast    +0.625 / +2.910     +0.613 / +2.906
+capture hold, slow / fast     +0.328 / +0.110     +0.328 / +0.110
+func insertion, slow          1.978 to 2.183 ns   1.983 to 2.190 ns
+instances without fill        58,370              58,530
+antenna cells                 0                   146
+router DRC                    0                   0
+router antenna check          0 nets              0 nets
+============================  ==================  ==================
 
 The 160 new instances are the 146 diodes and 14 cells more from repair after
 global routing. Detailed routing again met antenna faults on its first pass
