@@ -118,6 +118,9 @@ equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   functional clocks at each scan_en edge; `make occ-sim-early` must fail with
   scan_clk 30 ns after the edges, and `make occ-sim-bound` reruns the sweep with
   scan_en as late at the synchronizers as the crossing bounds allow.
+- `make -j 2 antenna-check` runs the kit's antenna deck and a stricter copy of
+  it on the final GDS, and fails on any violation (`runs/input-antennas.rst`).
+  `make check-input-antennas` counts the diode on each input port.
 - `make cases` regenerates the test cases from the model; `make tables`
   regenerates the ROM tables.
 
