@@ -634,6 +634,14 @@ module dsp_core #(
       advance |-> ((bank_read & (estimate_write | previous_write)) == 3'b000)
   );
 
+  // DATA BEFORE THE PRS
+  // Until a PRS has entered since the last reset, only a PRS start may enter the datapath, so
+  // no data carrier reads or writes a memory bank.
+  data_waits_for_prs: assert property (
+    @(posedge clk) disable iff (!reset_n || scan_en)
+      enter |-> (referenced || (held_start && held_prs))
+  );
+
   // LOOP CHECKS
   // The loop is checked at its ports. A PRS carrier leaves unrotated, and each decision slices
   // the rotated symbol of the advance before, turned back by an eighth turn on odd symbols. When

@@ -193,7 +193,7 @@ FAULTS = reset_copies keeps_lock never_skipping
 FAULT_FILE_keeps_lock = rtl/dsp_core.sv
 FAULT_EDIT_keeps_lock = s/keep = held_prs || referenced;/keep = held_prs || locked;/
 FAULT_ARGS_keeps_lock = +test=cut_symbol +slot=700 +offset=0
-FAULT_MESSAGE_keeps_lock = beats differ from the model\|delivered after rst_fft_n
+FAULT_MESSAGE_keeps_lock = beats differ from the model\|delivered after a reset
 
 # The clk_fft copies of gain and offset take their reset values in reset, so
 # a PRS right after the release runs with them.
@@ -202,10 +202,14 @@ FAULT_EDIT_reset_copies = 0,/gain <= config_gain;/s//gain <= 16'h4040;/; 0,/offs
 FAULT_ARGS_reset_copies = +test=config_reset
 FAULT_MESSAGE_reset_copies = beats differ from the model\|register 0[2-6]
 
+# skipping is never set, so the words of a data symbol before the PRS enter
+# the datapath. The design's assertion stops the run, whatever the bench's
+# own verdict.
 FAULT_FILE_never_skipping = rtl/dsp_core.sv
 FAULT_EDIT_never_skipping = s/skipping <= !held_prs \&\& !referenced;/skipping <= 1'b0;/
 FAULT_ARGS_never_skipping = +test=unlocked
-FAULT_MESSAGE_never_skipping = SRAM accesses
+FAULT_MESSAGE_never_skipping = faults/never_skipping/dsp_core.sv
+FAULT_DESIGN_ASSERTION_never_skipping = yes
 
 bench-faults: $(foreach fault,$(FAULTS),$(FAULT_BUILD)/$(fault).log)
 
@@ -216,6 +220,6 @@ $(FAULT_BUILD)/%.log: tb/dab_demod_tb.sv $(DESIGN_FILES) $(wildcard tests/cases/
 	printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES) $(patsubst $(FAULT_FILE_$*),$(FAULT_BUILD)/$*/$(notdir $(FAULT_FILE_$*)),$(DESIGN_FILES)) \
 	    tb/dab_demod_tb.sv > $(FAULT_BUILD)/$*.f
 	! $(call four_state_run,dab_demod_tb,$(FAULT_BUILD)/$*.f,1) $(FAULT_ARGS_$*) > $@.run 2>&1
-	grep -m 3 "ERROR .*$(FAULT_MESSAGE_$*)" $@.run
-	tail -n 1 $@.run | grep -qx 'BENCH FAIL'
+	grep -m 3 "ERROR.*$(FAULT_MESSAGE_$*)" $@.run
+	$(if $(FAULT_DESIGN_ASSERTION_$*),,tail -n 1 $@.run | grep -qx 'BENCH FAIL')
 	mv $@.run $@
