@@ -124,9 +124,9 @@ check-views-lib-doctored:
 	  echo "check-views-lib-doctored: the check failed the doctored model, as it must"; \
 	fi
 
-# The abstract against the pin script, the die and the layers. ABSTRACT_DIODES
-# = require also asks every loaded input for a diode area.
-ABSTRACT_DIODES ?= report
+# The abstract against the pin script, the die and the layers, and a diode
+# area on every loaded input (ABSTRACT_DIODES = report only lists them).
+ABSTRACT_DIODES ?= require
 CHECK_ABSTRACT = tclsh scripts/check_abstract.tcl
 
 check-abstract:

@@ -9,4 +9,5 @@ set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+source [file dirname [info script]]/port_buffers.tcl
 source [file dirname [info script]]/input_antennas.tcl
