@@ -77,9 +77,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=frame +offset=0",
-      "+test=frame +offset=-4",
-      "+test=frame +offset=4",
+      "+test=frame",
       "+test=workload",
       "+test=reset_fft",
       "+test=reset_dsp",
@@ -89,15 +87,8 @@
       "+test=regs",
       "+test=isolated",
       "+test=weak",
-      "+test=cut_symbol +slot=700 +offset=0",
-      "+test=cut_symbol +slot=700 +offset=-4",
-      "+test=cut_symbol +slot=700 +offset=4",
-      "+test=cut_symbol +slot=699 +offset=0",
-      "+test=cut_symbol +slot=699 +offset=-4",
-      "+test=cut_symbol +slot=699 +offset=4",
-      "+test=config_reset",
-      "+test=config_sweep",
-      "+test=unlocked"
+      "+test=cut_symbol",
+      "+test=config"
     ]
   },
   "spec": "doc/spec.rst",

@@ -76,6 +76,10 @@ module dab_demod_tb;
 
   string       test = "frame";
   int          offset = 0;
+  int          frame_offsets [3] = '{0, -4, 4};
+  int          cut_slots [2] = '{700, 699};
+  bit          one_offset;   // +offset given: that offset alone
+  bit          one_slot;     // +slot given: that slot alone
   int          cut_slot = 700;
   int          errors = 0;
   realtime     dsp_half = 8.33333 / 2.0;
@@ -1454,17 +1458,54 @@ module dab_demod_tb;
     await_symbols(6000);
   endtask
 
+  // RUNS OF SEVERAL CASES
+  // The sign-off takes at most twelve runs, so related cases share a run, one after another, each
+  // from its own power-on reset. A case's plusargs still select it alone.
+
+  // Lets the last case's traffic end and clears the stimulus and monitor flags it may have left.
+  task automatic next_case();
+    fft_idle(50);
+    repeat (200) @(posedge clk_dsp);
+    random_framing = 1'b0;
+    awaiting_prs = 1'b0;
+    beats_forbidden = 1'b0;
+  endtask
+
+  task automatic frames_run();
+    foreach (frame_offsets[index]) begin
+      offset = frame_offsets[index];
+      $display("dab_demod_tb: frame at offset %0d", offset);
+      frame_run();
+      next_case();
+    end
+  endtask
+
+  task automatic cut_symbols_run();
+    foreach (cut_slots[slot_index])
+      foreach (frame_offsets[offset_index]) begin
+        cut_slot = cut_slots[slot_index];
+        offset = frame_offsets[offset_index];
+        $display("dab_demod_tb: cut after slot %0d at offset %0d", cut_slot, offset);
+        cut_symbol_run();
+        next_case();
+      end
+  endtask
+
   // MAIN
 
   initial begin
     longint limit_ns;
     void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("offset=%d", offset));
-    void'($value$plusargs("slot=%d", cut_slot));
+    one_offset = $value$plusargs("offset=%d", offset);
+    one_slot = $value$plusargs("slot=%d", cut_slot);
     $display("dab_demod_tb: test %s, offset %0d, SMOOTH_TAPS %0d", test, offset, taps);
     case (test)
+      "frame": limit_ns = one_offset ? 300_000 : 900_000;
       "regs": limit_ns = 400_000;
       "reset_fft": limit_ns = 500_000;
+      "reset_dsp": limit_ns = 600_000;
+      "cut_symbol": limit_ns = one_offset && one_slot ? 300_000 : 1_800_000;
+      "config": limit_ns = 1_200_000;
       "config_sweep": limit_ns = 700_000;
       default: limit_ns = 300_000;
     endcase
@@ -1478,17 +1519,26 @@ module dab_demod_tb;
     join_none
 
     case (test)
-      "frame": frame_run();
+      "frame": if (one_offset) frame_run(); else frames_run();
       "workload": workload_run();
       "reset_fft": reset_fft_run();
-      "reset_dsp": reset_dsp_run();
+      "reset_dsp": begin
+        reset_dsp_run();
+        next_case();
+        unlocked_run();
+      end
       "reset_cfg": reset_cfg_run();
       "reset_all": reset_all_run();
       "sink_stall": sink_stall_run();
       "regs": regs_run();
       "isolated": isolated_run();
       "weak": weak_run();
-      "cut_symbol": cut_symbol_run();
+      "cut_symbol": if (one_offset && one_slot) cut_symbol_run(); else cut_symbols_run();
+      "config": begin
+        config_reset_run();
+        next_case();
+        config_sweep_run();
+      end
       "config_reset": config_reset_run();
       "config_sweep": config_sweep_run();
       "unlocked": unlocked_run();
