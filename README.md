@@ -81,15 +81,13 @@ Closed:
   worst slack within 10 ps (run 14, `runs/views.rst`).
 
 Open:
-- Size: 58,362 cells against about 32,000. The multipliers of the correlator,
-  the combiner, the loop and the demapper are most of the logic; no function
-  was cut.
-- The global route leaves 1 track of overflow on one edge east of `ps_ram2`
-  after the timing repairs, with free tracks on that edge and no router
-  violation (run 13). No clock net crosses the middle SRAM row outside the
-  clock channel any more.
-- The sign-off figures are not yet recorded (`runs/signoff.csv`).
-- Every item in `signoff/pending`.
+- The whole sign-off of this layout (the RTL of review cases S4 and S6, the
+  clock-tree and port-buffer hooks and the input antenna diodes) has not run
+  yet, and its figures are not yet recorded (`runs/signoff.csv`). The figures
+  in the table above are from the layout of run 08.
+- The global route leaves 2 tracks of overflow on two edges in the pocket east
+  of `ps_ram2` after the timing repairs, with free tracks on those edges and no
+  router violation.
 
 ## Use
 
