@@ -614,27 +614,30 @@ south edge, which gives the south band (42% of the cell area) and the core band
 
 Every port sits on the south edge, ascending west to east within each bus.
 
-Every input pin carries exactly one antenna diode, an ``sg13g2_antennanp`` with
-2.0154 um2 of diffusion (``ANTENNADIFFAREA`` on Metal1 in the kit's LEF). The
-abstract that the SoC receives has no antenna figures, so the SoC's own check
-cannot see the gates behind our pins. The diode is placed beside the gate
-nearest the pin, which the SoC's wire reaches first, and joins the net on
-Metal1. Only ``clk_dsp``, ``clk_fft`` and ``test_mode`` drive more than one
-gate, and the same rule picks theirs. The 22 inputs that nothing reads have
-their diode beside the pin and no gate.
+Every input port drives a buffer or a clock root mux first. The flow buffers
+the inputs at placement, and the inputs held by case analysis (``scan_en``,
+``test_mode``) get a buffer at their pin before global routing, so that
+repair cannot hang a register straight on a pin. Every input pin also carries
+exactly one antenna diode, an ``sg13g2_antennanp`` with 2.0154 um2 of
+diffusion (``ANTENNADIFFAREA`` on Metal1 in the kit's LEF), placed beside that
+first gate, which the SoC's wire reaches first, and joined to the net on
+Metal1. The abstract gives each input pin its gate and diode areas, so the
+SoC's router can judge its own wires into the block. The 22 inputs that
+nothing reads have their diode beside the pin and no gate.
 
-=================  ====  ===================  ====================================
-First gate         Pin   Gate area (um2)      Input ports
-=================  ====  ===================  ====================================
-``sg13g2_buf_1``   A     0.1807               99, ``clk_dsp`` among them
-``sg13g2_buf_2``   A     0.2132               11
-``sg13g2_buf_4``   A     0.3146               9, ``scan_in`` and
-                                              ``s_axi_araddr[6]``
-``sg13g2_buf_8``   A     0.7254               ``scan_clk``
-``sg13g2_inv_1``   A     0.2418               ``scan_en``
-``sg13g2_mux2_2``  A0    0.2262               ``clk_cfg``, ``clk_fft``
-``sg13g2_mux2_1``  S     0.4069               ``test_mode``
-=================  ====  ===================  ====================================
+=================  ====  ===============  ========================================
+First gate         Pin   Gate area (um2)  Input ports
+=================  ====  ===============  ========================================
+``sg13g2_buf_1``   A     0.1807           100, the resets among them
+``sg13g2_buf_2``   A     0.2132           9, ``scan_en`` and ``test_mode`` among
+                                          them
+``sg13g2_buf_4``   A     0.3146           10, ``scan_in`` among them
+``sg13g2_buf_8``   A     0.7254           2, ``scan_clk`` among them
+``sg13g2_mux2_2``  A0    0.2262           ``clk_cfg``, ``clk_dsp``, ``clk_fft``
+=================  ====  ===============  ========================================
+
+``clk_dsp`` and ``clk_fft`` also drive a root buffer of their own tree beside
+the mux.
 
 Power grid
 ----------
