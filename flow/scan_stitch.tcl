@@ -99,12 +99,16 @@ foreach domain [lsort [dict keys $domains]] {
   set strip_members [lrepeat $strips {}]
   set count 0
   set strip 0
+  # A register with its first stage counts two, so the strip ends before it
+  # when it would take the count further past the strip's share than short.
   foreach inst $by_x {
-    lset strip_members $strip [concat [lindex $strip_members $strip] [list $inst]]
-    incr count [expr {[dict exists $first_stages [$inst getName]] ? 2 : 1}]
-    if {$strip < $strips - 1 && $count >= round(double($strip + 1) * [llength $registers] / $strips)} {
+    set weight [expr {[dict exists $first_stages [$inst getName]] ? 2 : 1}]
+    set share [expr {double($strip + 1) * [llength $registers] / $strips}]
+    if {$strip < $strips - 1 && $count + $weight / 2.0 > $share} {
       incr strip
     }
+    lset strip_members $strip [concat [lindex $strip_members $strip] [list $inst]]
+    incr count $weight
   }
   foreach members $strip_members {
     set half [expr {[llength $members] / 2}]
