@@ -42,6 +42,8 @@ foreach corner {slow fast} {
   dict set outputs $corner [file rootname $::env(SDC_OUT)]_$corner.sdc
 }
 set references {}
+set corner_references {}
+set reference_distances {}
 set arrivals {}
 
 proc put {text} {
@@ -190,24 +192,62 @@ foreach command {create_clock set_clock_uncertainty set_case_analysis set_timing
 }
 $recorder alias record_call record
 
-# The reference pin of at_mean_arrival is kept by name, with the early and
-# late arrival at that pin at each corner.
+proc rise_arrival {clock pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
+    error "no rising arrival of $clock at [get_full_name $pin] at the $corner corner"
+  }
+  list $early $late
+}
+
+# Each corner's file takes the register nearest the mean at that corner
+# alone, as the sign-off picks it with one corner loaded, and its early and
+# late arrival. The file for every corner needs one register for both, so it
+# takes the one whose early and late arrivals lie nearest those of the two
+# corners' registers, among the 200 nearest the mean at both.
 proc reference_words {clock} {
   if {![dict exists $::references $clock]} {
-    set words [at_mean_arrival $clock]
-    set at [lsearch -exact $words -reference_pin]
-    if {$at < 0} {
+    set found [::clock_arrival::sinks $clock]
+    if {![dict size $found]} {
       error "no reference pin for $clock: the clock tree is not seen"
     }
-    set pin [lindex $words $at+1]
-    dict set ::references $clock [get_full_name $pin]
     foreach corner {slow fast} {
-      with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-      if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
-        error "no rising arrival of $clock at [get_full_name $pin] at the $corner corner"
+      if {![dict exists $found $corner]} {
+        error "no clock arrivals of $clock at the $corner corner"
       }
-      dict set ::arrivals $clock $corner [list $early $late]
+      set sinks [dict get $found $corner]
+      set mean [::clock_arrival::mean $sinks]
+      set ranked [lmap {sink time} $sinks { list [expr {abs($time - $mean)}] [get_full_name $sink] $sink }]
+      set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+      dict set ::corner_references $clock $corner [get_full_name $pin]
+      dict set ::arrivals $clock $corner [rise_arrival $clock $pin $corner]
     }
+
+    set gaps {}
+    foreach corner {slow fast} {
+      set sinks [dict get $found $corner]
+      set mean [::clock_arrival::mean $sinks]
+      dict for {sink time} $sinks { dict lappend gaps $sink [expr {abs($time - $mean)}] }
+    }
+    set candidates [lmap {sink pair} $gaps { list [tcl::mathfunc::max {*}$pair] [get_full_name $sink] $sink }]
+    set candidates [lrange [lsort -real -index 0 [lsort -index 1 $candidates]] 0 199]
+    set best ""
+    set best_distance inf
+    foreach candidate $candidates {
+      set sink [lindex $candidate 2]
+      set distance 0.0
+      foreach corner {slow fast} {
+        foreach mine [rise_arrival $clock $sink $corner] theirs [dict get $::arrivals $clock $corner] {
+          set distance [expr {max($distance, abs($mine - $theirs))}]
+        }
+      }
+      if {$distance < $best_distance} {
+        set best $sink
+        set best_distance $distance
+      }
+    }
+    dict set ::references $clock [get_full_name $best]
+    dict set ::reference_distances $clock $best_distance
   }
   list -clock $clock -reference_pin [list [list @reference $clock]]
 }
@@ -233,18 +273,22 @@ put "set_operating_conditions -analysis_type on_chip_variation"
 put ""
 
 dict lappend lines reference \
-  "# Port delays count from these registers, each nearest its clock's mean" \
-  "# arrival at the slow and fast corners of the routed layout."
+  "# Port delays count from these registers, whose early and late arrivals" \
+  "# lie nearest those of the register nearest the clock's mean arrival at" \
+  "# each corner of the routed layout."
 foreach corner {slow fast} {
   dict lappend lines $corner \
     "# Port delays count from the $corner arrival at these registers, early for" \
-    "# -min and late for -max, each register nearest its clock's mean arrival."
+    "# -min and late for -max, each register nearest its clock's mean arrival" \
+    "# at that corner."
 }
 dict for {clock pin} $references {
-  dict lappend lines reference "#   $clock: $pin, mean arrival [join [mean_arrivals $clock] {, }]"
+  dict lappend lines reference [format "#   %s: %s, mean arrival %s, within %.1f ps of each corner's register" \
+    $clock $pin [join [mean_arrivals $clock] {, }] [expr {1000 * [dict get $reference_distances $clock]}]]
   foreach corner {slow fast} {
     lassign [dict get $arrivals $clock $corner] early late
-    dict lappend lines $corner [format "#   %s: %s, early %.4f ns, late %.4f ns" $clock $pin $early $late]
+    dict lappend lines $corner [format "#   %s: %s, early %.4f ns, late %.4f ns" $clock \
+      [dict get $corner_references $clock $corner] $early $late]
   }
 }
 
