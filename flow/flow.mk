@@ -36,7 +36,7 @@ define stage_reports
 	@grep -h "^clocks: .* all \|^worst slack" $(FLOW_BUILD)/reports/$(1)_*.txt
 endef
 
-.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts route timing-route check-input-antennas gds picture-final clock-crossings clock-crossings-bad FORCE
+.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts route timing-route check-input-antennas gds picture-final runs-picture clock-crossings clock-crossings-bad FORCE
 
 # SYNTHESIS
 synth: build/synth/$(DESIGN_NAME).v
@@ -156,6 +156,11 @@ $(FLOW_BUILD)/$(DESIGN_NAME)_final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 check-floorplan: $(STAGES)/2_floorplan.def $(STAGES)/3_place.def
 	STAGE=floorplan LAYOUT_DEF=$(STAGES)/2_floorplan.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	STAGE=placed LAYOUT_DEF=$(STAGES)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# README PICTURE
+# The small routed picture that the README shows, written into runs/.
+runs-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=runs/routed.png PICTURE_WIDTH=700 openroad -no_splash -exit flow/picture.tcl
 
 # PICTURE
 picture: $(FLOW_BUILD)/$(DESIGN_NAME).png

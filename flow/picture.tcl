@@ -5,4 +5,5 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_def $::env(LAYOUT_DEF)
-save_image -width 2400 $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
+save_image -width $width $::env(PICTURE)
