@@ -155,9 +155,19 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 router; antenna decks 0 (kit and strict)
      - 58,530 instances, 146 of them input diodes
+   * - 16 closing sign-off
+     - f4e88c5
+     - GDS, every check, from a clean clone
+     - +0.633 (func slow)
+     - 0
+     - +0.058 (shift fast)
+     - 3 tracks on 3 edges after the repairs (free tracks)
+     - 0 (kit DRC, extra rules), 0 router, antenna decks 0
+     - 58,638 cells, 53.3%, SIGNOFF PASS
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
-(run 14), ``input-antennas.rst`` (run 15) and ``views-models.rst`` (hand-off timing models and abstract of the
+(run 14, and the views of run 16), ``input-antennas.rst`` (run 15),
+``closure.rst`` (run 16) and ``views-models.rst`` (hand-off timing models and abstract of the
 layout of run 08). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.
