@@ -550,44 +550,46 @@ Size
 ----
 
 The requirements estimate about 32,000 placed instances. The trial figures
-replace that estimate as the planned size: 50,758 cells after synthesis at
-``SMOOTH_TAPS = 3`` and 58,362 placed cells in the routed layout, the eight
-SRAMs excluded (runs 04 and 07 of the run table). No function was cut and no
-logic was added to approach the estimate. Synthesized unit by unit, the
-modules hold these cells (their own cells, without the modules inside them):
+replace that estimate as the planned size: 50,675 cells after synthesis at
+``SMOOTH_TAPS = 3`` and 58,638 placed cells in the routed layout, the eight
+SRAMs excluded (the whole sign-off of run 16 in the run table). No function
+was cut and no logic was added to approach the estimate. Synthesized unit by
+unit, the modules hold these cells (their own cells, without the modules
+inside them):
 
 =====================  ======  ======================================================
 Module                 Cells   Main content
 =====================  ======  ======================================================
-prs_corr               12,457  products of consecutive carriers, nine complex sums
-equalizer               9,363  twelve real products a carrier for both antennas
-demapper                5,293  four products against the previous symbol
-chan_est                4,140  decision-directed update and noise estimate
-dsp_core                3,965  advance control, landing registers, bank addressing
-out_stage               3,931  deinterleaver addressing, readout, beat assembly
-cpe_loop                3,878  rotation, decision and accumulation of the loop
-cdc_fifo                2,026  eight 63-bit words with Gray pointers
-in_stage                1,914  guard removal, gain and slot computation
-axi_regs                1,360  register bank and AXI slave
-smooth_fir (4)          1,105  distributed-arithmetic smoothing, 3 taps
-doppler_est               558  Doppler estimate and weight choice
+prs_corr               12,502  products of consecutive carriers, nine complex sums
+equalizer               9,416  twelve real products a carrier for both antennas
+demapper                5,280  four products against the previous symbol
+chan_est                4,144  decision-directed update and noise estimate
+cpe_loop                3,877  rotation, decision and accumulation of the loop
+dsp_core                3,868  advance control, landing registers, bank addressing
+out_stage               3,862  deinterleaver addressing, readout, beat assembly
+cdc_fifo                2,014  eight 63-bit words with Gray pointers
+in_stage                1,918  guard removal, gain and slot computation
+axi_regs                1,350  register bank and AXI slave
+smooth_fir (4)          1,110  distributed-arithmetic smoothing, 3 taps
+doppler_est               571  Doppler estimate and weight choice
 prs_difference_rom        440  reference phase differences
-others                    910  top level, wrappers, synchronizers, controllers
+others                    874  top level, wrappers, synchronizers, controllers
 =====================  ======  ======================================================
 
-The unit-by-unit total is 51,340, since flat synthesis shares some logic
-across units (50,758). Layout adds 7,604 cells net. It adds 2,024 tie cells
+The unit-by-unit total is 51,226, since flat synthesis shares some logic
+across units (50,675). Layout adds 7,963 cells net. It adds 2,007 tie cells
 (one for each register pin held constant, such as the reset pin of a register
-without reset), 4,986 buffers of timing repair,
-1,117 clock-tree cells, 828 hold buffers and 246 port buffers, and removes about
-1,600 cells of the synthesized netlist, 900 of them buffers.
+without reset), 5,057 buffers of timing repair, 1,116 clock-tree cells, 857
+hold buffers, 194 port buffers and 146 antenna diodes, and removes about
+1,400 cells of the synthesized netlist, buffers among them.
 
 The multipliers of the correlator, the combiner, the loop and the demapper,
 with their pipeline registers, are most of the logic. Each is pipelined so that
 a product and its sum take separate stages at the slow corner (review finding
-R10), and the correlator keeps nine complex sums, one for each offset. The smoothing
-filter, which the requirements name as the main sizing lever, is small in this
-design: going from 5 to 3 taps saved about 1,000 cells (runs 01 and 04).
+R10), and the correlator keeps nine complex sums, one for each offset. The
+smoothing filter, which the requirements name as the main sizing lever, is
+small in this design: going from 5 to 3 taps saved about 1,000 cells (runs 01
+and 04).
 
 Floorplan
 ---------

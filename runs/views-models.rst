@@ -224,3 +224,21 @@ Not checked
 - The TopMetal1 obstruction covers the supply pins too. No top has been built
   to show that its grid reaches them through it.
 - The flow still implements the block with the platform copy of the Liberty.
+
+Final layout, run 16
+--------------------
+
+``make views`` rebuilt every model from the layout of run 16 (commit f4e88c5),
+now from the sign-off's own extraction of each corner, and
+``make check-views-lib`` compared 195 arcs with flat timing from the same
+extraction. Every arc lies within 10 ps or 2%::
+
+    check-views-lib: largest difference +13.7 ps, AXI inputs setup at shift slow (s_axi_araddr[11])
+    check-views-lib: PASS, every arc within 10 ps or 2% of flat timing
+
+That port's setup is about 1 ns, so 13.7 ps is within 2%. ``make check-abstract`` passed with
+every loaded input required to carry a diode area::
+
+    abstract: 146 inputs, 124 with a gate area, 146 with a diode area
+    abstract: 237 signal pins against the pin script, die 2585.28 by 1292.76
+    abstract: PASS

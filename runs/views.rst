@@ -106,3 +106,38 @@ Open
   where that path is the worst.
 - The typical corner is not written or checked.
 - The views step still copies ``constraints/*.sdc`` and ``6_final.spef``.
+
+Final layout, run 16
+--------------------
+
+``make views`` and ``make check-views-sdc`` ran on the layout of run 16
+(commit f4e88c5, the closing sign-off), whose routed DEF the work tree
+reproduced exactly, against a fresh slack run of the sign-off on it. Each
+corner's file now takes the reference register that the sign-off picks with
+that corner loaded, and the file for every corner the register whose early
+and late arrivals lie nearest both corners' picks. No session reported an
+unconstrained endpoint.
+
+==========  ======  =========  ============  ============  =====  ===========  ===========  =====
+Mode        Corner  Form       Setup, sign.  Setup, hand.  ps     Hold, sign.  Hold, hand.  ps
+==========  ======  =========  ============  ============  =====  ===========  ===========  =====
+func        slow    numbers    0.6326        0.6296        -3.0   0.3287       0.3287       +0.0 
+func        fast    numbers    3.0908        3.0920        +1.2   0.1100       0.1100       +0.0 
+shift       slow    numbers    1.4136        1.4180        +4.5   0.2821       0.2819       -0.2 
+shift       fast    numbers    2.8904        2.8917        +1.3   0.0580       0.0583       +0.3 
+capture     slow    numbers    0.6326        0.6296        -3.0   0.3287       0.3287       +0.0 
+capture     fast    numbers    2.9532        2.9572        +4.0   0.1074       0.1065       -0.9 
+func        slow    reference  0.6326        0.6326        +0.0   0.3287       0.3287       +0.0 
+func        fast    reference  3.0908        3.0916        +0.8   0.1100       0.1100       +0.0 
+shift       slow    reference  1.4136        1.4247        +11.2  0.2821       0.2777       -4.4 
+shift       fast    reference  2.8904        2.8915        +1.2   0.0580       0.0580       +0.0 
+capture     slow    reference  0.6326        0.6326        +0.0   0.3287       0.3287       +0.0 
+capture     fast    reference  2.9532        2.9532        -0.0   0.1074       0.1072       -0.2 
+==========  ======  =========  ============  ============  =====  ===========  ===========  =====
+
+The per-corner files (numbers) lie within 4.5 ps of the sign-off in every mode
+and corner, so they are the hand-off's constraints of record. The file for
+every corner (reference) misses the 10 ps bound once: shift setup at the slow
+corner reads 1.4247 ns in OpenSTA against the sign-off's 1.4136 ns (11.2 ps),
+though its scan_clk register lies within 6.2 ps of both corners' picks. The
+cause is not found, and ``make check-views-sdc`` fails on it.
