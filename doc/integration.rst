@@ -1,0 +1,263 @@
+Integration notes
+=================
+
+``dab_demod`` is a hardened block of 2585.28 x 1292.76 um with every signal pin
+on its south edge, its supplies on TopMetal1 and TopMetal2 left free. It runs
+on three functional clocks (``clk_fft``, ``clk_dsp``, ``clk_cfg``) and on
+``scan_clk`` in test, and holds eight SRAMs. These notes give what the SoC
+needs to place, connect, time, test and power it. Ports and registers are
+described in the interface description, and the function in the
+specification.
+
+Every figure below is from the layout and sign-off run named in the README's
+table of targets (the closing sign-off, run 16, of commit f4e88c5), unless a
+figure names another run.
+
+Views
+-----
+
+``make views`` builds the hand-off views into ``build/views`` from the routed
+layout. It runs the sign-off's slack check first (``--only slack``), whose
+extraction gives the SPEF of each corner, and then writes the rest from the
+same database.
+
+==================================  ================================================
+File                                Content
+==================================  ================================================
+``final.gds``                       layout, cells and SRAMs merged
+``dab_demod.lef``                   abstract: size, pins, supply straps, obstructions
+``6_final.v``                       routed netlist, scan chains included
+``dab_demod_slow.spef``             sign-off extraction at 1.08 V, 125 C
+``dab_demod_fast.spef``             sign-off extraction at 1.32 V, -40 C
+``dab_demod_slow.lib``              timing model, functional mode, slow corner
+``dab_demod_fast.lib``              timing model, functional mode, fast corner
+``dab_demod_<mode>_<corner>.lib``   timing models of shift and capture
+``dab_demod_<mode>.sdc``            constraints of func, shift and capture, port
+                                    delays against a reference register
+``dab_demod_<mode>_<corner>.sdc``   the same with the port delays as numbers
+==================================  ================================================
+
+The constraints source no file and name no path. ``make check-views-sdc``
+reads each one into a fresh timer session with the netlist and SPEF of its
+corner. The files with numbers reproduce the sign-off's worst setup and hold
+slack within 4.5 ps in every mode and corner and are the constraints of
+record. The files with reference registers come within 4.4 ps everywhere but
+shift setup at the slow corner, 11.2 ps above the sign-off's, so they are
+given for convenience only (``runs/views.rst``). ``make check-views-lib`` compares every timing model
+with flat timing of the routed block within 10 ps or 2%, and
+``make check-abstract`` reads the LEF back against the pin plan
+(``runs/views-models.rst``).
+
+The timing models' setup and hold arcs already contain the block's own 5%
+derate. Their clock-to-output arcs are nominal, so the SoC must derate the
+block's instance with ``-cell_delay`` like its own cells.
+
+Pins
+----
+
+All 237 signal pins are on Metal2 at the south edge (y = 0), 0.2 um wide, at a
+pitch of 1.92 um. Within a bus the bits ascend from west to east. The groups
+lie from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 10
+
+   * - Group
+     - x (um)
+     - Pins
+   * - ``fft_data``, ``fft_bin``, ``fft_sym_start``, ``fft_sym_type``,
+       ``fft_valid``
+     - 114.72 to 233.76
+     - 64
+   * - AXI4-Lite slave in channel order (AW, W, B, AR, R)
+     - 1027.20 to 1228.80
+     - 106
+   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
+     - 1232.64 to 1265.28
+     - 18
+   * - ``clk_fft``, ``clk_dsp``, ``clk_cfg``, ``scan_clk``
+     - 1276.80, 1300.80, 1324.80, 1340.64
+     - 4
+   * - ``rst_fft_n``, ``rst_dsp_n``, ``rst_cfg_n``
+     - 1348.80 to 1352.64
+     - 3
+   * - ``sb_data``, ``sb_valid``, ``sb_ready``, ``sb_sym_start``,
+       ``sb_sym_count``
+     - 1594.56 to 1675.20
+     - 42
+
+Every input pin carries an antenna diode (``sg13g2_antennanp``) beside the
+first gate that it drives, and the abstract gives each input's gate and diode
+area, so the SoC's router can judge its own wires into the block.
+
+Clocks
+------
+
+The SoC balances its trees against these insertion delays, measured on the
+routed layout from each clock pin to the register clock pins, SRAM clock pins
+included, in a timing session of each mode and corner with the routed
+extraction. Shift moves every register onto
+``scan_clk``. In capture, ``clk_dsp`` and ``clk_fft`` pulse at speed through
+the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
+
+.. list-table:: Insertion from the clock pin to the register and SRAM clock pins (ns), latest arrival, range and mean
+   :header-rows: 1
+
+   * - Mode
+     - Clock pin
+     - Registers
+     - Slow corner
+     - Fast corner
+   * - func
+     - ``clk_dsp``
+     - 4,345 and 8 SRAMs
+     - 1.952 to 2.196, mean 2.003
+     - 0.838 to 0.956, mean 0.876
+   * - func
+     - ``clk_fft``
+     - 1,785
+     - 2.100 to 2.161, mean 2.132
+     - 0.911 to 0.930, mean 0.921
+   * - func
+     - ``clk_cfg``
+     - 318
+     - 2.141 to 2.159, mean 2.152
+     - 0.913 to 0.922, mean 0.918
+   * - shift
+     - ``scan_clk``
+     - all 6,448 and 8 SRAMs
+     - 2.065 to 2.309
+     - 0.887 to 1.004
+   * - capture
+     - ``clk_dsp``
+     - 4,345 and 8 SRAMs
+     - 1.952 to 2.196, mean 2.003
+     - 0.838 to 0.956, mean 0.876
+   * - capture
+     - ``clk_fft``
+     - 1,785
+     - 2.100 to 2.161, mean 2.132
+     - 0.911 to 0.930, mean 0.921
+   * - capture
+     - ``scan_clk``
+     - the 318 of ``clk_cfg``
+     - 2.261 to 2.278, mean 2.272
+     - 0.965 to 0.974, mean 0.970
+
+The early arrivals, which hold sees, lie 0.19 to 0.21 ns below these at the
+slow corner and 0.08 to 0.10 ns below at the fast corner. The clock-tree check
+(``make clock-check``) gives every figure per register.
+
+``clk_cfg`` must be ``clk_dsp`` divided by two, with its rising edges on every
+other rising edge of ``clk_dsp`` at the pins. The constraints time the paths
+between the two as synchronous, with the pins' edges aligned, so the SoC must
+keep the skew between the ``clk_cfg`` and ``clk_dsp`` pins within the slack of
+those paths. Hold binds at the fast corner: ``clk_cfg`` may reach its pin at
+most 0.111 ns after ``clk_dsp`` (hold of the paths from ``clk_dsp`` to
+``clk_cfg``) and at most 0.147 ns before it (hold of the paths from
+``clk_cfg`` to ``clk_dsp``), the 50 ps hold uncertainty already counted. The
+setup slack of those paths, at least 4.838 ns at the slow corner, does not
+bind. ``make clock-relation`` reports these figures from the hand-off files.
+
+``clk_fft`` is asynchronous to both. Nothing in the block depends on the phase
+between ``clk_fft`` and ``clk_dsp``.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released inside the block through a two-stage synchronizer.
+
+=============  =============================================  ====================
+Reset          Clears                                         Minimum low time
+=============  =============================================  ====================
+``rst_fft_n``  input stage, correlator, FIFO write side       8 ``clk_cfg`` cycles
+``rst_dsp_n``  DSP pipeline control, output stage, FIFO read  8 ``clk_cfg`` cycles
+               side
+``rst_cfg_n``  register bank and AXI slave                    8 ``clk_cfg`` cycles
+=============  =============================================  ====================
+
+The 8 ``clk_cfg`` cycles (133 ns) hold with every clock running. Any order of
+the resets is allowed, alone or together. ``rst_cfg_n`` is the interconnect's
+reset and must not be asserted with an AXI transfer outstanding. After
+``rst_dsp_n`` or ``rst_fft_n`` the block discards data symbols until the next
+phase reference symbol, and the soft-bit output leaves a gap in
+``sb_sym_count``. Memory contents are not cleared by any reset. In test mode
+the reset synchronizers are bypassed, and the test controller must hold the
+reset pins high through shift and capture.
+
+Test
+----
+
+``test_mode`` is high in shift and capture and static within a test session.
+``scan_en`` is high in shift and low in capture. The test controller must keep
+to these limits:
+
+- ``scan_clk`` (25 MHz) is low whenever ``scan_en`` changes, and has no rising
+  edge within 40 ns after either edge of ``scan_en``;
+- ``scan_en`` stays low for at least three ``scan_clk`` periods (120 ns);
+- the port budgets against ``scan_clk`` are those of the specification's
+  section on scan (``scan_in`` 4 to 16 ns, ``scan_en`` 0.5 to 2 ns,
+  ``scan_out`` 0 to 16 ns), counted from the ``scan_clk`` edge at the block's
+  registers.
+
+In each capture pattern the controller at the root of ``clk_dsp`` and the one
+at the root of ``clk_fft`` each give exactly two pulses at the functional
+period, and none in shift. The ``clk_cfg`` registers capture on ``scan_clk``.
+``make occ-sim`` shows this at 16 phases of each clock.
+
+The eight chains are stitched by location, each in one domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock in capture
+     - Registers
+   * - 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - ``scan_clk`` (``clk_cfg`` registers)
+     - 318
+   * - 1 to 5
+     - ``scan_in[1]`` to ``scan_out[1]``, and so on
+     - ``clk_dsp``
+     - 869 each
+   * - 6 and 7
+     - ``scan_in[6]`` to ``scan_out[6]``, and so on
+     - ``clk_fft``
+     - 892 and 893
+
+``scan_out[k]`` is gated by ``scan_en`` and stays low outside shift. The clock
+controllers' own registers are in no chain.
+
+Power
+-----
+
+VDD and VSS come in on vertical TopMetal1 straps, 4 um wide at a pitch of
+75.6 um, 35 of each, which are also the block's supply pins. Metal5 straps run
+horizontally under them, and the SRAMs are joined through Metal5 straps over
+their Metal4 supply stripes. TopMetal2 is left to the SoC.
+
+On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
+block draws 57.3 mW at the typical corner (1.2 V, 25 C), about 48 mA, of
+which 7.9 mW is the clock network, 26.5 mW the registers and 13.8 mW the
+SRAMs. The static IR drop is 0.106% on VDD
+(1.27 mV) and 0.069% on VSS, judged with feed points where the SoC's
+TopMetal2 straps are assumed to cross each TopMetal1 strap, every 100 um
+along it (442 points a net). The block so uses about 3.5% of the 3% budget
+per rail, and the rest is left to the SoC's grid. With feed points further
+apart the SoC must recompute the block's share.
+
+SRAMs
+-----
+
+The eight memories (three 512x64, five 512x32) are the kit's single-port
+macros. Their BIST ports and bit masks are tied off inside the block, and
+``A_DLY`` is tied high. The memories are therefore covered neither by scan nor
+by any BIST path from outside the block: scan reaches only the logic around
+them, and the SoC's memory test cannot reach them. Their contents are
+undefined after power-up and are not cleared by reset. Each phase reference
+symbol rewrites every estimate and previous-symbol word, and a soft-bit bank
+is written before it is read.
