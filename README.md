@@ -15,7 +15,8 @@ The design is one flat level, so the sign-off command's timing is flat timing.
 The closing sign-off (run 16, `runs/closure.rst`) of commit f4e88c5, from a
 clean clone with an empty build folder, gave **SIGNOFF PASS** with every
 project script passing, and its figures are recorded in `runs/signoff.csv`.
-The release run is not yet recorded here.
+The release run (`make signoff SIGNOFF_FLAGS=--release` and `make views` from a
+clean checkout of a release commit) has not been run, so no release is marked.
 
 ## Targets and results
 
