@@ -211,24 +211,20 @@ proc reference_words {clock} {
     if {![dict size $found]} {
       error "no reference pin for $clock: the clock tree is not seen"
     }
+    set gaps {}
     foreach corner {slow fast} {
       if {![dict exists $found $corner]} {
         error "no clock arrivals of $clock at the $corner corner"
       }
       set sinks [dict get $found $corner]
       set mean [::clock_arrival::mean $sinks]
+      dict for {sink time} $sinks { dict lappend gaps $sink [expr {abs($time - $mean)}] }
       set ranked [lmap {sink time} $sinks { list [expr {abs($time - $mean)}] [get_full_name $sink] $sink }]
       set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
       dict set ::corner_references $clock $corner [get_full_name $pin]
       dict set ::arrivals $clock $corner [rise_arrival $clock $pin $corner]
     }
 
-    set gaps {}
-    foreach corner {slow fast} {
-      set sinks [dict get $found $corner]
-      set mean [::clock_arrival::mean $sinks]
-      dict for {sink time} $sinks { dict lappend gaps $sink [expr {abs($time - $mean)}] }
-    }
     set candidates [lmap {sink pair} $gaps { list [tcl::mathfunc::max {*}$pair] [get_full_name $sink] $sink }]
     set candidates [lrange [lsort -real -index 0 [lsort -index 1 $candidates]] 0 199]
     set best ""
