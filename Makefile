@@ -53,7 +53,17 @@ VIEW_SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 VIEW_FAST_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-views: gds
+# The hand-off netlist keeps the antenna diodes, which the flow's final
+# netlist leaves out with the fillers, so that it names every pin of the SPEF.
+VIEWS_NETLIST = $(VIEWS)/$(DESIGN_NAME).v
+
+views-netlist: gds flow/write_views_netlist.tcl
+	mkdir -p $(VIEWS)
+	LAYOUT_DB=$(STAGES)/6_final.odb NETLIST=$(VIEWS_NETLIST) \
+	  $(LAYOUT_SCRIPT) flow/write_views_netlist.tcl > $(VIEWS)/netlist.log 2>&1 || { tail -5 $(VIEWS)/netlist.log; exit 1; }
+	grep "^views netlist:" $(VIEWS)/netlist.log
+
+views: gds views-netlist
 	mkdir -p $(VIEWS)
 	cp $(STAGES)/6_final.odb $(STAGES)/6_abstract.odb
 	grep -v "^set_driving_cell" $(STAGES)/6_final.sdc > $(STAGES)/6_abstract.sdc
@@ -64,7 +74,7 @@ views: gds
 	  cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
 	done
 	$(MAKE) --no-print-directory views-test-models
-	cp $(STAGES)/$(DESIGN_NAME).lef $(STAGES)/6_final.v $(FLOW_BUILD)/final.gds $(VIEWS)/
+	cp $(STAGES)/$(DESIGN_NAME).lef $(FLOW_BUILD)/final.gds $(VIEWS)/
 
 # Models of the shift and capture modes, each from its mode's constraints as
 # the router writes them for the routed block, again without set_driving_cell.
@@ -93,12 +103,12 @@ VIEW_MODES = func $(TEST_MODES)
 
 define check_models
 	@mkdir -p $(2)
-	$(PYTHON) scripts/wrap_model.py $(VIEWS)/6_final.v $(DESIGN_NAME) $(2)/wrapper.v
+	$(PYTHON) scripts/wrap_model.py $(VIEWS_NETLIST) $(DESIGN_NAME) $(2)/wrapper.v
 	for mode in $(VIEW_MODES); do \
 	  for corner in slow fast; do \
 	    model=$(1)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
 	    if [ $$mode = func ]; then model=$(1)/$(DESIGN_NAME)_$$corner.lib; fi; \
-	    VIEW=flat MODE=$$mode CORNER=$$corner NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef \
+	    VIEW=flat MODE=$$mode CORNER=$$corner NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef \
 	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
 	    VIEW=model MODE=$$mode CORNER=$$corner MODEL=$$model WRAPPER=$(2)/wrapper.v \
 	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/model_$${mode}_$$corner.log 2>&1 || exit 1; \
@@ -130,14 +140,14 @@ ABSTRACT_DIODES ?= require
 CHECK_ABSTRACT = tclsh scripts/check_abstract.tcl
 
 check-abstract:
-	$(CHECK_ABSTRACT) $(VIEWS)/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS)/6_final.v $(ABSTRACT_DIODES)
+	$(CHECK_ABSTRACT) $(VIEWS)/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS_NETLIST) $(ABSTRACT_DIODES)
 
 # The same check on a copy with two bus bits swapped, a pin on the wrong layer
 # and TopMetal2 obstructed. It must fail.
 check-abstract-doctored:
 	@mkdir -p build/views-doctored
 	$(PYTHON) scripts/doctor_abstract.py $(VIEWS)/$(DESIGN_NAME).lef build/views-doctored/$(DESIGN_NAME).lef
-	if $(CHECK_ABSTRACT) build/views-doctored/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS)/6_final.v $(ABSTRACT_DIODES); then \
+	if $(CHECK_ABSTRACT) build/views-doctored/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS_NETLIST) $(ABSTRACT_DIODES); then \
 	  echo "check-abstract-doctored: the check passed a doctored abstract"; exit 1; \
 	else \
 	  echo "check-abstract-doctored: the check failed the doctored abstract, as it must"; \
@@ -152,7 +162,7 @@ abstract-diode-trial:
 	@mkdir -p $(DIODE_TRIAL)
 	STAGE=$(CURDIR)/$(STAGES)/6_final PORTS="$(DIODE_PORTS)" ABSTRACT=$(DIODE_TRIAL)/$(DESIGN_NAME).lef \
 	  $(LAYOUT_SCRIPT) scripts/diode_trial.tcl > $(DIODE_TRIAL)/trial.log 2>&1
-	-$(CHECK_ABSTRACT) $(DIODE_TRIAL)/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS)/6_final.v require > $(DIODE_TRIAL)/check.log
+	-$(CHECK_ABSTRACT) $(DIODE_TRIAL)/$(DESIGN_NAME).lef flow/pins.tcl flow/config.mk $(VIEWS_NETLIST) require > $(DIODE_TRIAL)/check.log
 	grep ", $(words $(DIODE_PORTS)) with a diode area" $(DIODE_TRIAL)/check.log
 	for port in $(DIODE_PORTS); do \
 	  sed -n "/^  PIN $$port$$/,/^  END $$port$$/p" $(DIODE_TRIAL)/$(DESIGN_NAME).lef | grep "ANTENNADIFFAREA" | sed "s/^ */$$port: /" | grep . || exit 1; \
@@ -170,20 +180,20 @@ SLACK_RUN = build/so-slack
 HANDOFF_SDC = $(VIEWS)
 HANDOFF_MODES = func shift capture
 
-.PHONY: views-sdc check-views-sdc check-views-sdc-doctored
+.PHONY: views-netlist views-sdc check-views-sdc check-views-sdc-doctored
 
 views: views-sdc
 
 $(SLACK_RUN)/report.json: $(FLOW_BUILD)/final.def $(CONSTRAINTS)
 	signoff run signoff/dab_demod.toml --only slack -j 4 --out $(SLACK_RUN)
 
-views-sdc: $(SLACK_RUN)/report.json flow/handoff_sdc.tcl
+views-sdc: views-netlist $(SLACK_RUN)/report.json flow/handoff_sdc.tcl
 	mkdir -p $(VIEWS)
 	cp $(SLACK_RUN)/parasitics/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN_NAME)_slow.spef
 	cp $(SLACK_RUN)/parasitics/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef
 	rm -f $(VIEWS)/$(DESIGN_NAME)_*.sdc
 	for mode in $(HANDOFF_MODES); do \
-	  MODE=$$mode NETLIST=$(STAGES)/6_final.v SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
+	  MODE=$$mode NETLIST=$(VIEWS_NETLIST) SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
 	    SDC_OUT=$(VIEWS)/$(DESIGN_NAME)_$$mode.sdc $(LAYOUT_SCRIPT) flow/handoff_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 & \
 	done; wait
 	! grep -E "STA-036[3-6]|STA-0473|ERROR|^Error" $(VIEWS)/sdc_*.log
@@ -203,7 +213,7 @@ check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 	  for corner in slow fast; do \
 	    for mode in $(HANDOFF_MODES); do \
 	      if [ $$form = numbers ]; then sdc=$${mode}_$$corner; timer="$(LAYOUT_SCRIPT)"; else sdc=$$mode; timer="$(TIMER)"; fi; \
-	      MODE=$$mode CORNER=$$corner FORM=$$form NETLIST=$(VIEWS)/6_final.v SDC=$(HANDOFF_SDC)/$(DESIGN_NAME)_$$sdc.sdc \
+	      MODE=$$mode CORNER=$$corner FORM=$$form NETLIST=$(VIEWS_NETLIST) SDC=$(HANDOFF_SDC)/$(DESIGN_NAME)_$$sdc.sdc \
 	        SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef $$timer scripts/check_handoff_sdc.tcl \
 	        > $(HANDOFF_SDC)/check_$${form}_$${mode}_$$corner.log 2>&1 & \
 	    done; wait; \
@@ -236,7 +246,7 @@ check-views-sdc-doctored:
 # may leave between their pins.
 clock-relation:
 	for corner in slow fast; do \
-	  CORNER=$$corner NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef SDC=$(VIEWS)/$(DESIGN_NAME)_func_$$corner.sdc \
+	  CORNER=$$corner NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef SDC=$(VIEWS)/$(DESIGN_NAME)_func_$$corner.sdc \
 	    $(LAYOUT_SCRIPT) scripts/clock_relation.tcl > $(VIEWS)/relation_$$corner.log 2>&1 || { tail -5 $(VIEWS)/relation_$$corner.log; exit 1; }; \
 	  grep "^relation:" $(VIEWS)/relation_$$corner.log; \
 	done

@@ -253,8 +253,11 @@ dict for {name values} $pins {
 }
 
 # ANTENNA AREAS
-# An input that drives no cell in the netlist has no gate area.
+# An input that drives no cell in the netlist has no gate area. The antenna
+# diodes, which the netlist holds too, are no gates and are taken out first.
 set netlist [read_file $netlist_path]
+set diode_cells [regsub -all {sg13g2_antennanp\s+\S+\s*\([^;]*\);} $netlist {} netlist]
+puts "abstract: $diode_cells antenna diodes in the netlist set aside"
 set inputs 0
 set with_gate 0
 set with_diode 0
