@@ -43,14 +43,17 @@ test: check-tables model-test bench-taps bench-faults occ-sim occ-sim-bound occ-
 # and from the sign-off's extraction of that corner, which the views carry.
 VIEWS = build/views
 
-# The models are written from the kit's Liberty, which flat timing reads. The
-# flow's platform copy is an older revision whose delays differ by up to
-# 140 ps on the port paths.
+# The models are written from the Liberty that the sign-off times the block
+# with: the flow platform's cell library (revision 0.1.3) and the kit's SRAM
+# views. The cell library under the kit's own folder is a later revision
+# (0.1.4) whose delays differ by up to 140 ps on the port paths; the
+# integration notes give the block's slack on it.
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-VIEW_SLOW_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+VIEW_SLOW_LIBS = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-VIEW_FAST_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+VIEW_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # The hand-off netlist keeps the antenna diodes, which the flow's final
@@ -221,6 +224,27 @@ check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 	done
 	! grep -E "STA-036[3-6]|STA-0473|ERROR|^Error" $(HANDOFF_SDC)/check_*.log
 	$(PYTHON) scripts/compare_handoff_slack.py $(SLACK_RUN)/report.json $(HANDOFF_SDC)/check_*.log
+
+# The block on the later cell Liberty under the kit's own folder (revision
+# 0.1.4), which neither the flow nor the sign-off reads: the hand-off netlist,
+# SPEF and per-corner constraints in the router's timer, one mode and corner a
+# session. It fails on any negative slack; it is not part of the sign-off.
+KIT_REVISION = build/views-kit
+
+.PHONY: kit-cell-revision
+kit-cell-revision: scripts/check_handoff_sdc.tcl
+	mkdir -p $(KIT_REVISION)
+	for corner in slow fast; do \
+	  for mode in $(HANDOFF_MODES); do \
+	    CELL_LIBS=$(KIT_LIBS)/sg13g2_stdcell/lib MODE=$$mode CORNER=$$corner FORM=kit NETLIST=$(VIEWS_NETLIST) \
+	      SDC=$(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.sdc SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef \
+	      $(LAYOUT_SCRIPT) scripts/check_handoff_sdc.tcl > $(KIT_REVISION)/$${mode}_$$corner.log 2>&1 & \
+	  done; wait; \
+	done
+	cat $(KIT_REVISION)/*.log | awk '/^handoff: kit / { n++; print; if ($$6 < 0 || $$8 < 0) bad++ } \
+	  END { if (n != 6) { print "kit-cell-revision: " n " of 6 results"; exit 1 } \
+	        if (bad) { print "kit-cell-revision: FAIL " bad " sessions with negative slack"; exit 1 } \
+	        print "kit-cell-revision: every slack positive" }'
 
 # The check must catch drift: func at the slow corner loses its propagated
 # clocks, sb_ready gets 100 ps more input delay in func, and shift loses the

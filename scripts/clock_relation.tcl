@@ -6,7 +6,9 @@ set corner_names [dict create \
 lassign [dict get $corner_names $corner] cell_lib sram_corner
 
 # DESIGN
-read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+# The cell library that the sign-off reads (the flow platform's) and the
+# kit's SRAM views.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_lib.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }

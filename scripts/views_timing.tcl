@@ -8,11 +8,12 @@ set corner_names [dict create \
 lassign [dict get $corner_names $corner] cell_lib sram_corner
 
 # DESIGN
-# Flat: the routed netlist with its SPEF and the kit's libraries. Model: the
-# block's timing model as the one instance of a wrapper whose ports are the
-# block's ports.
+# Flat: the routed netlist with its SPEF, the cell library that the sign-off
+# reads (the flow platform's) and the kit's SRAM views. Model: the block's
+# timing model as the one instance of a wrapper whose ports are the block's
+# ports.
 if {$view eq "flat"} {
-  read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_lib.lib
   foreach sram $sram_libs {
     read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
   }
