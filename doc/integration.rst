@@ -26,7 +26,8 @@ File                                Content
 ==================================  ================================================
 ``final.gds``                       layout, cells and SRAMs merged
 ``dab_demod.lef``                   abstract: size, pins, supply straps, obstructions
-``6_final.v``                       routed netlist, scan chains included
+``dab_demod.v``                     routed netlist: scan chains and input antenna
+                                    diodes included, fillers left out
 ``dab_demod_slow.spef``             sign-off extraction at 1.08 V, 125 C
 ``dab_demod_fast.spef``             sign-off extraction at 1.32 V, -40 C
 ``dab_demod_slow.lib``              timing model, functional mode, slow corner
@@ -39,14 +40,28 @@ File                                Content
 
 The constraints source no file and name no path. ``make check-views-sdc``
 reads each one into a fresh timer session with the netlist and SPEF of its
-corner. The files with numbers reproduce the sign-off's worst setup and hold
-slack within 4.5 ps in every mode and corner and are the constraints of
-record. The files with reference registers come within 4.4 ps everywhere but
-shift setup at the slow corner, 11.2 ps above the sign-off's, so they are
-given for convenience only (``runs/views.rst``). ``make check-views-lib`` compares every timing model
-with flat timing of the routed block within 10 ps or 2%, and
-``make check-abstract`` reads the LEF back against the pin plan
-(``runs/views-models.rst``).
+corner. Both forms reproduce the sign-off's worst setup and hold slack within
+10 ps in every mode and corner, with no unconstrained endpoint: the files with
+numbers within 4.0 ps, those with reference registers within 6.3 ps
+(``runs/views.rst``). A reference register is one register for both corners,
+while the sign-off counts from the register nearest each corner's own mean, so
+the per-corner files with numbers are the closer pair. ``make check-views-lib``
+compares every timing model with flat timing of the routed block within
+10 ps or 2%, and ``make check-abstract`` reads the LEF back against the pin
+plan (``runs/views-models.rst``).
+
+Cell library. The block was implemented and signed off with the cell Liberty
+of the flow platform, revision 0.1.3, and the kit's SRAM views; its timing
+models are written from the same files, and the SoC should time the block
+with them. The kit's own folder holds a later revision of the cell Liberty
+(0.1.4). ``make kit-cell-revision`` times the block on it with the hand-off
+netlist, SPEF and constraints: setup stays met (+0.232 ns worst, func at the
+slow corner), but shift hold at the fast corner reads -16 ps on
+``u_cdc_fifo.g_read_gray_sync[3].u_sync.meta`` and -1 ps on
+``g_read_gray_sync[0]``, each from its FIFO read-pointer register, across the
+``clk_dsp`` and ``clk_fft`` branches of ``scan_clk``. That path is the
+flops' functional input, which they take only with ``scan_en`` low, but the
+timer times it in shift too. The block is not signed off on revision 0.1.4.
 
 The timing models' setup and hold arcs already contain the block's own 5%
 derate. Their clock-to-output arcs are nominal, so the SoC must derate the

@@ -242,3 +242,45 @@ every loaded input required to carry a diode area::
     abstract: 146 inputs, 124 with a gate area, 146 with a diode area
     abstract: 237 signal pins against the pin script, die 2585.28 by 1292.76
     abstract: PASS
+
+The sign-off's cell Liberty, run 16 layout
+------------------------------------------
+
+The sign-off times the block with the flow platform's cell Liberty (revision
+0.1.3) and the kit's SRAM views; the flow implements it with the same cell
+library. The models above and the flat timing they were held to read the
+later cell Liberty under the kit's own folder (revision 0.1.4), so they
+agreed with each other but not with the sign-off: on 0.1.4 the block's func
+setup at the slow corner reads +0.232 ns against the sign-off's +0.633 ns.
+``make views`` now writes the models from the sign-off's libraries, and flat
+timing, ``make clock-relation`` and ``make check-views-sdc`` read the same.
+The hand-off netlist now also holds the input antenna diodes
+(``runs/views.rst``). On the same layout ``make check-views-lib`` then gave::
+
+    check-views-lib: largest difference +13.6 ps, AXI inputs setup at func slow (s_axi_araddr[11])
+    check-views-lib: PASS, every arc within 10 ps or 2% of flat timing
+
+and ``make check-abstract``, which now sets the netlist's diodes aside when it
+judges which inputs drive a gate, passed with the same counts. The 22
+unloaded inputs (``s_axi_wdata[31:16]``, ``s_axi_wstrb[3:2]`` and the two
+low address bits of each channel) carry a diode and no gate area.
+
+``make kit-cell-revision`` times the block on revision 0.1.4 with the hand-off
+netlist, SPEF and per-corner constraints:
+
+=======  ======  ======  ======
+Mode     Corner  Setup   Hold
+=======  ======  ======  ======
+func     slow    0.2315  0.2903
+func     fast    3.0102  0.0651
+shift    slow    1.4059  0.1586
+shift    fast    2.8863  -0.0163
+capture  slow    0.2315  0.2903
+capture  fast    2.9349  0.0651
+=======  ======  ======  ======
+
+Slack in ns. Two endpoints miss hold in shift at the fast corner, the first
+stages of the FIFO read-pointer synchronizers ``g_read_gray_sync[3]``
+(-16.3 ps) and ``g_read_gray_sync[0]`` (-1.1 ps), each from its pointer
+register across the ``clk_dsp`` and ``clk_fft`` branches of ``scan_clk``. The
+block is signed off on revision 0.1.3 only, and this stays open.

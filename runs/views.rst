@@ -141,3 +141,38 @@ every corner (reference) misses the 10 ps bound once: shift setup at the slow
 corner reads 1.4247 ns in OpenSTA against the sign-off's 1.4136 ns (11.2 ps),
 though its scan_clk register lies within 6.2 ps of both corners' picks. The
 cause is not found, and ``make check-views-sdc`` fails on it.
+
+Hand-off netlist with its diodes, run 16 layout
+-----------------------------------------------
+
+Cause of the 11.2 ps: the hand-off netlist was the flow's final netlist, which
+leaves out physical-only cells, so the 146 input antenna diodes that the
+sign-off's SPEF names were missing. OpenSTA warned 774 times that a pin or
+node of the SPEF was not found and dropped them, and with them part of each
+input net's load. ``make views`` now writes ``dab_demod.v`` from the routed
+database with only the fillers removed (146 diodes kept), and every views
+check reads it. The same layout, slack run and constraints then gave, with no
+SPEF warning and no unconstrained endpoint:
+
+==========  ======  =========  ============  ============  =====  ===========  ===========  =====
+Mode        Corner  Form       Setup, sign.  Setup, hand.  ps     Hold, sign.  Hold, hand.  ps
+==========  ======  =========  ============  ============  =====  ===========  ===========  =====
+func        slow    numbers    0.6326        0.6296        -3.0   0.3287       0.3287       +0.0
+func        fast    numbers    3.0908        3.0911        +0.3   0.1100       0.1100       +0.0
+shift       slow    numbers    1.4136        1.4134        -0.2   0.2821       0.2819       -0.2
+shift       fast    numbers    2.8904        2.8901        -0.3   0.0580       0.0583       +0.3
+capture     slow    numbers    0.6326        0.6296        -3.0   0.3287       0.3287       +0.0
+capture     fast    numbers    2.9532        2.9572        +4.0   0.1074       0.1071       -0.3
+func        slow    reference  0.6326        0.6326        +0.0   0.3287       0.3287       +0.0
+func        fast    reference  3.0908        3.0905        -0.3   0.1100       0.1100       +0.0
+shift       slow    reference  1.4136        1.4198        +6.3   0.2821       0.2796       -2.5
+shift       fast    reference  2.8904        2.8899        -0.5   0.0580       0.0580       +0.0
+capture     slow    reference  0.6326        0.6326        +0.0   0.3287       0.3287       +0.0
+capture     fast    reference  2.9532        2.9532        +0.0   0.1074       0.1077       +0.3
+==========  ======  =========  ============  ============  =====  ===========  ===========  =====
+
+Both forms now pass the 10 ps bound. The remaining 6.3 ps of the reference
+form is the choice of one register for both corners: its late arrival at the
+slow corner lies 6.5 ps below that of the register the sign-off picks there.
+``make check-views-sdc-doctored`` still fails the three spoiled files
+(7 differences or gaps).

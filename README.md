@@ -69,19 +69,20 @@ Closed:
   middle SRAM row and the antenna deck check.
 - Hand-off views (`make views`): GDS, abstract LEF, a Liberty model for each
   mode and corner, netlist, the sign-off's SPEF for each corner, and
-  self-contained constraints for each mode and corner. Every model arc lies
-  within 10 ps or 2% of flat timing (`make check-views-lib`), the abstract
-  matches the pin plan, the die and the layers (`make check-abstract`), and
-  the constraints with numbers reproduce the sign-off's worst slack within
-  4.5 ps (`make check-views-sdc`); see `runs/views.rst` and
-  `runs/views-models.rst`.
+  self-contained constraints for each mode, with reference registers, and
+  for each mode and corner, with numbers. Every model arc lies within 10 ps
+  or 2% of flat timing (`make check-views-lib`), the abstract matches the pin
+  plan, the die and the layers (`make check-abstract`), and both forms of the
+  constraints reproduce the sign-off's worst slack within 10 ps
+  (`make check-views-sdc`); see `runs/views.rst` and `runs/views-models.rst`.
 
 Open:
-- The hand-off constraints with reference registers (one file a mode for both
-  corners) read shift setup at the slow corner 11.2 ps above the sign-off's,
-  past the 10 ps bound, so `make check-views-sdc` fails on them. The
-  per-corner files with numbers are the constraints of record. The cause is
-  not found.
+- On the later cell Liberty under the kit's own folder (revision 0.1.4),
+  which neither the flow nor the sign-off reads, shift hold at the fast
+  corner misses by 16 ps on two FIFO read-pointer synchronizers
+  (`make kit-cell-revision`); the block is signed off on the platform's
+  revision 0.1.3, and its models are written from it. See the integration
+  notes.
 - The global route ends with 3 tracks of overflow on three edges east of
   `ps_ram2` after the timing repairs, with free tracks on those edges. The
   detailed router leaves no violation.
