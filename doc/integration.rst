@@ -9,9 +9,9 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Every figure below is from the layout and sign-off run named in the README's
-table of targets (the closing sign-off, run 16, of commit f4e88c5), unless a
-figure names another run.
+Every figure below is from release 1.0: the release run (run 17) of commit
+9e2caec, its hand-off views and their checks (``runs/release.rst``). Its
+layout and sign-off figures equal those of the closing sign-off, run 16.
 
 Views
 -----
@@ -169,11 +169,12 @@ other rising edge of ``clk_dsp`` at the pins. The constraints time the paths
 between the two as synchronous, with the pins' edges aligned, so the SoC must
 keep the skew between the ``clk_cfg`` and ``clk_dsp`` pins within the slack of
 those paths. Hold binds at the fast corner: ``clk_cfg`` may reach its pin at
-most 0.111 ns after ``clk_dsp`` (hold of the paths from ``clk_dsp`` to
-``clk_cfg``) and at most 0.147 ns before it (hold of the paths from
+most 0.160 ns after ``clk_dsp`` (hold of the paths from ``clk_dsp`` to
+``clk_cfg``) and at most 0.229 ns before it (hold of the paths from
 ``clk_cfg`` to ``clk_dsp``), the 50 ps hold uncertainty already counted. The
-setup slack of those paths, at least 4.838 ns at the slow corner, does not
-bind. ``make clock-relation`` reports these figures from the hand-off files.
+setup slack of those paths, at least 4.998 ns at the slow corner, does not
+bind. ``make clock-relation`` reports these figures from the hand-off files,
+with the cell Liberty that the sign-off reads.
 
 ``clk_fft`` is asynchronous to both. Nothing in the block depends on the phase
 between ``clk_fft`` and ``clk_dsp``.

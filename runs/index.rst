@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run here was made on this machine with 8 threads, except run 13 with 4.
+Every run here was made on this machine with 8 threads, except run 13 with 4;
+in runs 16 and 17 the flow ran at 8 threads and the sign-off at 10.
 Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
 clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
@@ -164,10 +165,19 @@ excluded (the eight macros add 848,907 um2).
      - 3 tracks on 3 edges after the repairs (free tracks)
      - 0 (kit DRC, extra rules), 0 router, antenna decks 0
      - 58,638 cells, 53.3%, SIGNOFF PASS
+   * - 17 release 1.0
+     - 9e2caec
+     - GDS, every check with the release bars, and the hand-off views, from a clean clone
+     - +0.633 (func slow)
+     - 0
+     - +0.058 (shift fast)
+     - as run 16 (the routed DEF is the same)
+     - 0 (kit DRC, extra rules left out by the release), 0 router, antenna decks 0 (kit and strict)
+     - 58,638 cells, SIGNOFF PASS
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
 (run 14, and the views of run 16), ``input-antennas.rst`` (run 15),
-``closure.rst`` (run 16) and ``views-models.rst`` (hand-off timing models and abstract of the
+``closure.rst`` (run 16), ``release.rst`` (run 17, release 1.0) and ``views-models.rst`` (hand-off timing models and abstract of the
 layout of run 08). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

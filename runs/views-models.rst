@@ -265,6 +265,11 @@ judges which inputs drive a gate, passed with the same counts. The 22
 unloaded inputs (``s_axi_wdata[31:16]``, ``s_axi_wstrb[3:2]`` and the two
 low address bits of each channel) carry a diode and no gate area.
 
+With the sign-off's libraries ``make clock-relation`` gives the hold limits
+between ``clk_cfg`` and ``clk_dsp`` at the fast corner as 0.160 ns (late) and
+0.229 ns (early), where revision 0.1.4 had given 0.111 and 0.147 ns; the
+integration notes now give the former.
+
 ``make kit-cell-revision`` times the block on revision 0.1.4 with the hand-off
 netlist, SPEF and per-corner constraints:
 

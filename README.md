@@ -9,20 +9,24 @@ bits to the time deinterleaver in 32-bit beats, on `clk_dsp` (120 MHz). An
 AXI4-Lite slave on `clk_cfg` holds the registers. Eight single-port SRAMs hold
 the channel estimates, the previous symbol and the soft bits.
 
-![Routed layout, run 16](runs/routed.png)
+![Routed layout, release 1.0 (run 17)](runs/routed.png)
 
-The design is one flat level, so the sign-off command's timing is flat timing.
-The closing sign-off (run 16, `runs/closure.rst`) of commit f4e88c5, from a
-clean clone with an empty build folder, gave **SIGNOFF PASS** with every
-project script passing, and its figures are recorded in `runs/signoff.csv`.
-The release run (`make signoff SIGNOFF_FLAGS=--release` and `make views` from a
-clean checkout of a release commit) has not been run, so no release is marked.
+**Release 1.0 is commit 9e2caec.** On a clean clone of it with an empty build
+folder, `make signoff THREADS=10 SIGNOFF_FLAGS=--release` (run 17,
+`runs/release.rst`) rebuilt the layout and gave **SIGNOFF PASS** with every
+project script passing; `make views THREADS=10` built the hand-off views, and
+their checks passed. Continuous integration (`.ci/run`) passed on the same
+commit. The routed layout and every sign-off figure equal those of the
+closing sign-off (run 16, commit f4e88c5, `runs/closure.rst`), which
+`runs/signoff.csv` records. The design is one flat level, so the sign-off
+command's timing is flat timing.
 
 ## Targets and results
 
-Every figure is from run 16 (commit f4e88c5): the sign-off's own checks and,
-where the sign-off does not measure a target, the project's scripts in the
-same `make signoff`.
+Every figure is from the release run, run 17 (commit 9e2caec): the sign-off's
+own checks and, where the sign-off does not measure a target, the project's
+scripts in the same `make signoff`. The kit's extra DRC rules and the
+antenna decks of `make antenna-check` are named with the run that ran them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,7 +46,7 @@ same `make signoff`.
 | Testbench | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists | bench, gatesim |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | mutants |
 | Coverage | 90% lines and branches | 99.85% lines, 99.87% branches | coverage |
-| DRC, LVS, antennas | no marker | DRC 0 with the kit's extra rules, LVS 11 of 11, antenna 0 (the sign-off, the kit's deck and a stricter copy) | drc, lvs, antenna, `make antenna-check` |
+| DRC, LVS, antennas | no marker | DRC 0, LVS 11 of 11, antenna 0 in the sign-off; DRC 0 with the kit's extra rules in run 16 (the release leaves them out above 10,000 cells); antenna decks 0 on the release GDS (the kit's and the strict copy) | drc, lvs, antenna, `make antenna-check` |
 | Equivalence | proved | final netlist against synthesis 6 of 6; against the RTL 7 of 7, of which 933 of 21,103 points rest on 20,000 random cycles | equiv, rtl |
 | Scan | shift through every chain | 8 chains (318, 869 five times, 892, 893), 957 shifts, 0 errors | `make scan-sim` |
 | Reset | no control output unknown after reset | 400 cycles, 0 errors | `make reset-sim` |
@@ -74,7 +78,8 @@ Closed:
   or 2% of flat timing (`make check-views-lib`), the abstract matches the pin
   plan, the die and the layers (`make check-abstract`), and both forms of the
   constraints reproduce the sign-off's worst slack within 10 ps
-  (`make check-views-sdc`); see `runs/views.rst` and `runs/views-models.rst`.
+  (`make check-views-sdc`); see `runs/views.rst`, `runs/views-models.rst` and
+  `runs/release.rst`.
 
 Open:
 - On the later cell Liberty under the kit's own folder (revision 0.1.4),
@@ -109,7 +114,8 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 - `make views` builds the hand-off views into `build/views`;
   `make check-views-sdc`, `make check-views-lib`, `make check-abstract` and
   `make clock-relation` check them, and each `-doctored` target shows its
-  check failing on a spoiled copy.
+  check failing on a spoiled copy. `make kit-cell-revision` times the block
+  on the kit folder's later cell Liberty and fails on the open hold miss.
 - `make clock-check` holds the routed clock trees to their targets, and
   `make clock-faults` shows it failing on spoiled copies of its reports.
 - `make clock-crossings` (`CROSSINGS_STAGE=5_route` after routing) lists the
