@@ -223,6 +223,9 @@ check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 	  done; \
 	done
 	! grep -E "STA-036[3-6]|STA-0473|ERROR|^Error" $(HANDOFF_SDC)/check_*.log
+	@# A SPEF pin or node that the netlist lacks (STA-1647 to STA-1654 in the
+	@# router's timer, Warning 1647 to 1654 in OpenSTA) drops part of a net.
+	! grep -E "STA-164[7-9]|STA-165[0-4]|^Warning 164[7-9]|^Warning 165[0-4]" $(HANDOFF_SDC)/check_*.log
 	$(PYTHON) scripts/compare_handoff_slack.py $(SLACK_RUN)/report.json $(HANDOFF_SDC)/check_*.log
 
 # The block on the later cell Liberty under the kit's own folder (revision
@@ -263,6 +266,17 @@ check-views-sdc-doctored:
 	  ! cmp -s $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc $(DOCTORED)/$(DESIGN_NAME)_$$sdc.sdc || exit 1; \
 	done
 	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)
+
+# The same check with the antenna diodes taken out of the netlist, as the
+# flow's final netlist leaves them: it must fail on the SPEF's missing pins.
+.PHONY: check-views-sdc-netlist-doctored
+check-views-sdc-netlist-doctored:
+	mkdir -p $(DOCTORED)/netlist
+	cp $(VIEWS)/$(DESIGN_NAME)_*.sdc $(DOCTORED)/netlist/
+	grep -v "^ *sg13g2_antennanp " $(VIEWS_NETLIST) > $(DOCTORED)/netlist/$(DESIGN_NAME).v
+	! cmp -s $(VIEWS_NETLIST) $(DOCTORED)/netlist/$(DESIGN_NAME).v
+	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)/netlist VIEWS_NETLIST=$(DOCTORED)/netlist/$(DESIGN_NAME).v
+	grep -l -E "STA-1647|^Warning 1648" $(DOCTORED)/netlist/check_*.log
 
 # CLK_CFG AGAINST CLK_DSP
 # Worst setup and hold slack between the two synchronous clocks at each corner,

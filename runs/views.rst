@@ -176,3 +176,9 @@ form is the choice of one register for both corners: its late arrival at the
 slow corner lies 6.5 ps below that of the register the sign-off picks there.
 ``make check-views-sdc-doctored`` still fails the three spoiled files
 (7 differences or gaps).
+
+``make check-views-sdc`` now also fails when any session warns of a SPEF pin
+or node that the netlist lacks, and ``make check-views-sdc-netlist-doctored``
+shows it failing, before any slack is compared, on a copy of the netlist
+without the diodes. This was run on the views of the run 16 layout after
+release 1.0, whose views it leaves unchanged.
