@@ -244,7 +244,8 @@ kit-cell-revision: scripts/check_handoff_sdc.tcl
 	      $(LAYOUT_SCRIPT) scripts/check_handoff_sdc.tcl > $(KIT_REVISION)/$${mode}_$$corner.log 2>&1 & \
 	  done; wait; \
 	done
-	cat $(KIT_REVISION)/*.log | awk '/^handoff: kit / { n++; print; if ($$6 < 0 || $$8 < 0) bad++ } \
+	grep -h "^handoff: kit .* endpoints with negative" $(KIT_REVISION)/*.log
+	cat $(KIT_REVISION)/*.log | awk '/^handoff: kit .* setup .* hold .* unconstrained/ { n++; print; if ($$6 < 0 || $$8 < 0) bad++ } \
 	  END { if (n != 6) { print "kit-cell-revision: " n " of 6 results"; exit 1 } \
 	        if (bad) { print "kit-cell-revision: FAIL " bad " sessions with negative slack"; exit 1 } \
 	        print "kit-cell-revision: every slack positive" }'

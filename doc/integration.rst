@@ -56,11 +56,12 @@ models are written from the same files, and the SoC should time the block
 with them. The kit's own folder holds a later revision of the cell Liberty
 (0.1.4). ``make kit-cell-revision`` times the block on it with the hand-off
 netlist, SPEF and constraints: setup stays met (+0.232 ns worst, func at the
-slow corner), but shift hold at the fast corner reads -16 ps on
-``u_cdc_fifo.g_read_gray_sync[3].u_sync.meta`` and -1 ps on
-``g_read_gray_sync[0]``, each from its FIFO read-pointer register, across the
-``clk_dsp`` and ``clk_fft`` branches of ``scan_clk``. That path is the
-flops' functional input, which they take only with ``scan_en`` low, but the
+slow corner), but shift hold at the fast corner misses on two endpoints, by
+16 ps on ``u_cdc_fifo.g_read_gray_sync[3].u_sync.meta`` and by 1 ps on
+``g_read_gray_sync[0]`` (the second figure from a session on the same files
+that listed every violating endpoint), each from its FIFO read-pointer
+register, across the ``clk_dsp`` and ``clk_fft`` branches of ``scan_clk``.
+That path is the flops' functional input, which they take only with ``scan_en`` low, but the
 timer times it in shift too. The block is not signed off on revision 0.1.4.
 
 The timing models' setup and hold arcs already contain the block's own 5%

@@ -284,8 +284,10 @@ capture  slow    0.2315  0.2903
 capture  fast    2.9349  0.0651
 =======  ======  ======  ======
 
-Slack in ns. Two endpoints miss hold in shift at the fast corner, the first
-stages of the FIFO read-pointer synchronizers ``g_read_gray_sync[3]``
-(-16.3 ps) and ``g_read_gray_sync[0]`` (-1.1 ps), each from its pointer
+Slack in ns. Two endpoints miss hold in shift at the fast corner (the target
+now prints the count of each session), the first stages of the FIFO
+read-pointer synchronizers ``g_read_gray_sync[3]`` (-16.3 ps) and
+``g_read_gray_sync[0]`` (-1.1 ps, from a session on the same files that
+listed every violating endpoint), each from its pointer
 register across the ``clk_dsp`` and ``clk_fft`` branches of ``scan_clk``. The
 block is signed off on revision 0.1.3 only, and this stays open.

@@ -61,5 +61,7 @@ foreach line [split $report \n] {
 }
 puts "handoff: $unloaded input bits without a load"
 
+puts [format "handoff: %s %s %s endpoints with negative setup %d, hold %d" $::env(FORM) $mode $corner \
+  [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 puts [format "handoff: %s %s %s setup %.6f hold %.6f unconstrained %d" $::env(FORM) $mode $corner \
   [expr {$setup * 1e9}] [expr {$hold * 1e9}] $unconstrained]
