@@ -56,6 +56,10 @@ VIEW_SLOW_LIBS = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 VIEW_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
+# Every timing session of the views and their checks reads its corner's list
+# from the environment, so that all of them read one set of libraries.
+export VIEW_SLOW_LIBS VIEW_FAST_LIBS
+
 # The hand-off netlist keeps the antenna diodes, which the flow's final
 # netlist leaves out with the fillers, so that it names every pin of the SPEF.
 VIEWS_NETLIST = $(VIEWS)/$(DESIGN_NAME).v
@@ -239,7 +243,9 @@ kit-cell-revision: scripts/check_handoff_sdc.tcl
 	mkdir -p $(KIT_REVISION)
 	for corner in slow fast; do \
 	  for mode in $(HANDOFF_MODES); do \
-	    CELL_LIBS=$(KIT_LIBS)/sg13g2_stdcell/lib MODE=$$mode CORNER=$$corner FORM=kit NETLIST=$(VIEWS_NETLIST) \
+	    VIEW_SLOW_LIBS="$(subst $(CELL_LIBS)/,$(KIT_LIBS)/sg13g2_stdcell/lib/,$(VIEW_SLOW_LIBS))" \
+	    VIEW_FAST_LIBS="$(subst $(CELL_LIBS)/,$(KIT_LIBS)/sg13g2_stdcell/lib/,$(VIEW_FAST_LIBS))" \
+	    MODE=$$mode CORNER=$$corner FORM=kit NETLIST=$(VIEWS_NETLIST) \
 	      SDC=$(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.sdc SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef \
 	      $(LAYOUT_SCRIPT) scripts/check_handoff_sdc.tcl > $(KIT_REVISION)/$${mode}_$$corner.log 2>&1 & \
 	  done; wait; \

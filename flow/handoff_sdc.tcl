@@ -1,15 +1,14 @@
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set mode $::env(MODE)
 
 # ROUTED LAYOUT AT BOTH CORNERS
+# Each corner's libraries, which the Makefile gives in VIEW_SLOW_LIBS and
+# VIEW_FAST_LIBS.
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner slow $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-read_liberty -corner fast $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+foreach lib_corner {slow fast} {
+  foreach lib $::env(VIEW_[string toupper $lib_corner]_LIBS) {
+    read_liberty -corner $lib_corner $lib
+  }
+}
 read_verilog $::env(NETLIST)
 link_design dab_demod
 read_spef -corner slow $::env(SLOW_SPEF)

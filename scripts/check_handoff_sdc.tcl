@@ -1,22 +1,11 @@
-set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-if {[info exists ::env(CELL_LIBS)]} {
-  set cells $::env(CELL_LIBS)
-}
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
 # LIBRARIES
-# Those of the sign-off: the flow platform's cell library and the kit's SRAM
-# views. CELL_LIBS names another folder of the cell library.
-if {$corner eq "slow"} {
-  read_liberty $cells/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-  read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-} else {
-  read_liberty $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
-  read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
-  read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+# The corner's libraries, which the Makefile gives in VIEW_SLOW_LIBS and
+# VIEW_FAST_LIBS.
+foreach lib $::env(VIEW_[string toupper $corner]_LIBS) {
+  read_liberty $lib
 }
 
 # NETLIST, CONSTRAINTS AND PARASITICS

@@ -1,21 +1,14 @@
 set corner $::env(CORNER)
 set view $::env(VIEW)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_libs {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
-set corner_names [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $corner_names $corner] cell_lib sram_corner
 
 # DESIGN
-# Flat: the routed netlist with its SPEF, the cell library that the sign-off
-# reads (the flow platform's) and the kit's SRAM views. Model: the block's
+# Flat: the routed netlist with its SPEF and the corner's libraries, which
+# the Makefile gives in VIEW_SLOW_LIBS and VIEW_FAST_LIBS. Model: the block's
 # timing model as the one instance of a wrapper whose ports are the block's
 # ports.
 if {$view eq "flat"} {
-  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_lib.lib
-  foreach sram $sram_libs {
-    read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  foreach lib $::env(VIEW_[string toupper $corner]_LIBS) {
+    read_liberty $lib
   }
   read_verilog $::env(NETLIST)
   link_design dab_demod
