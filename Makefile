@@ -298,10 +298,6 @@ clock-relation:
 
 # SIGN-OFF
 
-# The whole sign-off of the final layout, then the project's own scripts:
-# scan shift through every chain, the four-state reset run, the clock
-# controllers, the clock trees against their targets, the clock nets across
-# the middle SRAM row, and the floorplan.
 clock-check: timing-route
 	$(PYTHON) scripts/check_clocks.py $(FLOW_BUILD)/reports 5_route
 
@@ -359,9 +355,36 @@ power-sources: gds
 # SIGNOFF_FLAGS takes --record or --release for the recorded and release runs.
 SIGNOFF_FLAGS ?=
 
-signoff: gds power-sources
+# Release 1.1: the ECO'd layout, signed off on the flow platform's cell
+# Liberty and on the kit folder's, one sign-off after the other, then the
+# project's own scripts on it.
+ECO_SIGNOFFS = dab_demod_eco dab_demod_eco_kit
+
+signoff: eco power-sources
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
+	for config in $(ECO_SIGNOFFS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$config || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-scan-sim || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory occ-sim || status=1; \
+	$(MAKE) --no-print-directory occ-sim-bound || status=1; \
+	$(MAKE) --no-print-directory eco-clock-check || status=1; \
+	$(MAKE) --no-print-directory eco-clock-crossings || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+# Release 1.0 alone: its layout, signed off by RELEASE_1_0_CONFIG (dab_demod,
+# on the platform's cell Liberty, or dab_demod_kit, on the kit folder's), then
+# the project's scripts on it: scan shift through every chain, the four-state
+# reset run, the clock controllers, the clock trees against their targets,
+# the clock nets across the middle SRAM row, and the floorplan.
+RELEASE_1_0_CONFIG ?= dab_demod
+
+.PHONY: signoff-release-1.0
+signoff-release-1.0: gds power-sources
+	status=0; \
+	signoff run signoff/$(RELEASE_1_0_CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory occ-sim || status=1; \
@@ -416,3 +439,5 @@ $(ANTENNA)/kit.lyrdb $(ANTENNA)/strict.lyrdb:
 antenna-samples:
 	mkdir -p build/antenna-samples
 	$(PYTHON) scripts/antenna_samples.py build/antenna-samples/samples.gds
+
+include eco/eco.mk

@@ -3,13 +3,17 @@ source [file dirname [info script]]/clock_domains.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(CORNER)
+set cells $platform/lib
+if {[info exists ::env(CELL_LIB_DIR)]} {
+  set cells $::env(CELL_LIB_DIR)
+}
 read_db $::env(STAGE).odb
 if {$corner eq "slow"} {
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $cells/sg13g2_stdcell_slow_1p08V_125C.lib
   read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
   read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 } else {
-  read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
   read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
   read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 }
@@ -136,6 +140,11 @@ puts [format "clocks: %-7s %-4s all     registers %4d  min %.3f  max %.3f  sprea
 # Each pointer bit at its synchronizer's first stage: the register that
 # launches it, the data arrival with launch clock latency, and the clock
 # arrival at that stage.
+# Hold delay cells on a bit are looked through like buffers.
+proc is_delay_cell {inst} {
+  regexp {^sg13g2_dlygate4sd[0-9]_[0-9]+$} [[$inst getMaster] getName]
+}
+
 foreach {pointer synchronizer} {write_gray g_write_gray_sync read_gray g_read_gray_sync} {
   for {set bit 0} {$bit < 4} {incr bit} {
     set stage [get_cells -quiet [escaped "u_cdc_fifo.$synchronizer\[$bit\].u_sync.meta*"]]
@@ -148,7 +157,7 @@ foreach {pointer synchronizer} {write_gray g_write_gray_sync read_gray g_read_gr
     set clock [get_pins [escaped "$stage_name/CLK"]]
     set stage_inst [[ord::get_db_block] findInst $stage_name]
     set driver [driver_of [[$stage_inst findITerm D] getNet]]
-    while {$driver ne "" && [is_buffer [$driver getInst]]} {
+    while {$driver ne "" && ([is_buffer [$driver getInst]] || [is_delay_cell [$driver getInst]])} {
       set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
     }
     set source [expr {$driver eq "" ? "none" : [[$driver getInst] getName]}]
