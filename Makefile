@@ -41,20 +41,36 @@ test: check-tables model-test bench-taps bench-faults occ-sim occ-sim-bound occ-
 # models come from a copy of the final constraints without set_driving_cell,
 # which names the slow library and would count the port driver into every arc,
 # and from the sign-off's extraction of that corner, which the views carry.
-VIEWS = build/views
-
-# The models are written from the Liberty that the sign-off times the block
-# with: the flow platform's cell library (revision 0.1.3) and the kit's SRAM
-# views. The cell library under the kit's own folder is a later revision
-# (0.1.4) whose delays differ by up to 140 ps on the port paths; the
-# integration notes give the block's slack on it.
+#
+# Release 1.1's views come from the ECO's database in two sets, one for each
+# cell Liberty revision: VIEW_SET=platform, the flow platform's copy (0.1.3),
+# and VIEW_SET=kit, the kit folder's own (0.1.4). Each set is timed with its
+# revision and the kit's SRAM views, and held to the sign-off of that set.
+# VIEWS_VARIANT=base builds them from release 1.0's database instead.
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-VIEW_SLOW_LIBS = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+VIEW_SETS = platform kit
+VIEW_SET ?= platform
+VIEW_CELL_LIBS_platform = $(CELL_LIBS)
+VIEW_CELL_LIBS_kit = $(KIT_LIBS)/sg13g2_stdcell/lib
+VIEW_REVISION_platform = 0.1.3
+VIEW_REVISION_kit = 0.1.4
+VIEW_CELL_LIBS = $(or $(VIEW_CELL_LIBS_$(VIEW_SET)),$(error VIEW_SET is platform or kit))
+VIEW_SLOW_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-VIEW_FAST_LIBS = $(CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+VIEW_FAST_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+ECO = build/eco
+VIEWS_VARIANT ?= eco
+VIEWS_STAGES = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/$(VIEWS_VARIANT)
+VIEWS_ORFS = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT)
+VIEWS_LAYOUT = $(if $(filter eco,$(VIEWS_VARIANT)),$(ECO)/final.def,$(FLOW_BUILD)/final.def)
+VIEWS_CONFIG_platform = $(if $(filter eco,$(VIEWS_VARIANT)),dab_demod_eco,dab_demod)
+VIEWS_CONFIG_kit = $(if $(filter eco,$(VIEWS_VARIANT)),dab_demod_eco_kit,dab_demod_kit)
+VIEWS_CONFIG = $(VIEWS_CONFIG_$(VIEW_SET))
+VIEWS = build/views/$(VIEW_SET)
 
 # Every timing session of the views and their checks reads its corner's list
 # from the environment, so that all of them read one set of libraries.
@@ -64,24 +80,32 @@ export VIEW_SLOW_LIBS VIEW_FAST_LIBS
 # netlist leaves out with the fillers, so that it names every pin of the SPEF.
 VIEWS_NETLIST = $(VIEWS)/$(DESIGN_NAME).v
 
-views-netlist: gds flow/write_views_netlist.tcl
+views-netlist: $(VIEWS_LAYOUT) flow/write_views_netlist.tcl
 	mkdir -p $(VIEWS)
-	LAYOUT_DB=$(STAGES)/6_final.odb NETLIST=$(VIEWS_NETLIST) \
+	LAYOUT_DB=$(VIEWS_STAGES)/6_final.odb NETLIST=$(VIEWS_NETLIST) \
 	  $(LAYOUT_SCRIPT) flow/write_views_netlist.tcl > $(VIEWS)/netlist.log 2>&1 || { tail -5 $(VIEWS)/netlist.log; exit 1; }
 	grep "^views netlist:" $(VIEWS)/netlist.log
 
-views: gds views-netlist
+# Both sets, one after the other, since they share the variant's abstract
+# stage files.
+views:
+	for set in $(VIEW_SETS); do \
+	  $(MAKE) --no-print-directory views-set VIEW_SET=$$set || exit 1; \
+	done
+
+views-set: views-netlist
 	mkdir -p $(VIEWS)
-	cp $(STAGES)/6_final.odb $(STAGES)/6_abstract.odb
-	grep -v "^set_driving_cell" $(STAGES)/6_final.sdc > $(STAGES)/6_abstract.sdc
+	cp $(VIEWS_STAGES)/6_final.odb $(VIEWS_STAGES)/6_abstract.odb
+	grep -v "^set_driving_cell" $(VIEWS_STAGES)/6_final.sdc > $(VIEWS_STAGES)/6_abstract.sdc
 	for corner in slow fast; do \
-	  cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(STAGES)/6_abstract.spef; \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
+	  cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(VIEWS_STAGES)/6_abstract.spef; \
+	  $(VIEWS_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
 	    SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
-	  cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
+	  cp $(VIEWS_STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
 	done
 	$(MAKE) --no-print-directory views-test-models
-	cp $(STAGES)/$(DESIGN_NAME).lef $(FLOW_BUILD)/final.gds $(VIEWS)/
+	cp $(VIEWS_STAGES)/$(DESIGN_NAME).lef $(VIEWS_STAGES)/6_final.gds $(VIEWS)/
+	mv $(VIEWS)/6_final.gds $(VIEWS)/final.gds
 
 # Models of the shift and capture modes, each from its mode's constraints as
 # the router writes them for the routed block, again without set_driving_cell.
@@ -90,15 +114,15 @@ TEST_MODES = shift capture
 views-test-models:
 	mkdir -p $(VIEWS)
 	for mode in $(TEST_MODES); do \
-	  STAGE=$(CURDIR)/$(STAGES)/6_final MODE=$$mode SDC=$(STAGES)/6_abstract_$$mode.sdc.full \
+	  STAGE=$(CURDIR)/$(VIEWS_STAGES)/6_final MODE=$$mode SDC=$(VIEWS_STAGES)/6_abstract_$$mode.sdc.full \
 	    $(LAYOUT_SCRIPT) scripts/write_mode_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
-	  grep -v "^set_driving_cell" $(STAGES)/6_abstract_$$mode.sdc.full > $(STAGES)/6_abstract_$$mode.sdc; \
-	  ln -sf 6_final.odb $(STAGES)/6_abstract_$$mode.odb; \
+	  grep -v "^set_driving_cell" $(VIEWS_STAGES)/6_abstract_$$mode.sdc.full > $(VIEWS_STAGES)/6_abstract_$$mode.sdc; \
+	  ln -sf 6_final.odb $(VIEWS_STAGES)/6_abstract_$$mode.odb; \
 	  for corner in slow fast; do \
-	    cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(STAGES)/6_abstract_$$mode.spef; \
-	    $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract_$$mode \
+	    cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(VIEWS_STAGES)/6_abstract_$$mode.spef; \
+	    $(VIEWS_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract_$$mode \
 	      SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$${mode}_$$corner.log 2>&1 || exit 1; \
-	    cp $(STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
+	    cp $(VIEWS_STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
 	  done; \
 	done
 
@@ -183,21 +207,29 @@ check-views-doctored-run:
 # corner, with numbers. None reads the project's files. Each corner's SPEF is
 # the sign-off's own extraction, because the flow's SPEF leaves the slow setup
 # slack 143 ps above the sign-off's.
+#
+# SLACK_RUN is release 1.0's own slack run, which the ECO starts from. Each
+# view set takes its SPEF and reference figures from the sign-off of that
+# set, as make signoff leaves it, or else from a slack run in its place.
 SLACK_RUN = build/so-slack
+VIEWS_SLACK = build/signoff-$(VIEWS_CONFIG)
 HANDOFF_SDC = $(VIEWS)
 HANDOFF_MODES = func shift capture
 
-.PHONY: views-netlist views-sdc check-views-sdc check-views-sdc-doctored
+.PHONY: views-set views-netlist views-sdc check-views-sdc check-views-sdc-doctored
 
-views: views-sdc
+views-set: views-sdc
 
 $(SLACK_RUN)/report.json: $(FLOW_BUILD)/final.def $(CONSTRAINTS)
 	signoff run signoff/dab_demod.toml --only slack -j 4 --out $(SLACK_RUN)
 
-views-sdc: views-netlist $(SLACK_RUN)/report.json flow/handoff_sdc.tcl
+build/signoff-%/report.json: $(VIEWS_LAYOUT) $(CONSTRAINTS)
+	signoff run signoff/$*.toml --only slack -j 4 --out $(@D)
+
+views-sdc: views-netlist $(VIEWS_SLACK)/report.json flow/handoff_sdc.tcl
 	mkdir -p $(VIEWS)
-	cp $(SLACK_RUN)/parasitics/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN_NAME)_slow.spef
-	cp $(SLACK_RUN)/parasitics/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef
+	cp $(VIEWS_SLACK)/parasitics/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN_NAME)_slow.spef
+	cp $(VIEWS_SLACK)/parasitics/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef
 	rm -f $(VIEWS)/$(DESIGN_NAME)_*.sdc
 	for mode in $(HANDOFF_MODES); do \
 	  MODE=$$mode NETLIST=$(VIEWS_NETLIST) SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
@@ -230,31 +262,7 @@ check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 	@# A SPEF pin or node that the netlist lacks (STA-1647 to STA-1654 in the
 	@# router's timer, Warning 1647 to 1654 in OpenSTA) drops part of a net.
 	! grep -E "STA-164[7-9]|STA-165[0-4]|^Warning 164[7-9]|^Warning 165[0-4]" $(HANDOFF_SDC)/check_*.log
-	$(PYTHON) scripts/compare_handoff_slack.py $(SLACK_RUN)/report.json $(HANDOFF_SDC)/check_*.log
-
-# The block on the later cell Liberty under the kit's own folder (revision
-# 0.1.4), which neither the flow nor the sign-off reads: the hand-off netlist,
-# SPEF and per-corner constraints in the router's timer, one mode and corner a
-# session. It fails on any negative slack; it is not part of the sign-off.
-KIT_REVISION = build/views-kit
-
-.PHONY: kit-cell-revision
-kit-cell-revision: scripts/check_handoff_sdc.tcl
-	mkdir -p $(KIT_REVISION)
-	for corner in slow fast; do \
-	  for mode in $(HANDOFF_MODES); do \
-	    VIEW_SLOW_LIBS="$(subst $(CELL_LIBS)/,$(KIT_LIBS)/sg13g2_stdcell/lib/,$(VIEW_SLOW_LIBS))" \
-	    VIEW_FAST_LIBS="$(subst $(CELL_LIBS)/,$(KIT_LIBS)/sg13g2_stdcell/lib/,$(VIEW_FAST_LIBS))" \
-	    MODE=$$mode CORNER=$$corner FORM=kit NETLIST=$(VIEWS_NETLIST) \
-	      SDC=$(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.sdc SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef \
-	      $(LAYOUT_SCRIPT) scripts/check_handoff_sdc.tcl > $(KIT_REVISION)/$${mode}_$$corner.log 2>&1 & \
-	  done; wait; \
-	done
-	grep -h "^handoff: kit .* endpoints with negative" $(KIT_REVISION)/*.log
-	cat $(KIT_REVISION)/*.log | awk '/^handoff: kit .* setup .* hold .* unconstrained/ { n++; print; if ($$6 < 0 || $$8 < 0) bad++ } \
-	  END { if (n != 6) { print "kit-cell-revision: " n " of 6 results"; exit 1 } \
-	        if (bad) { print "kit-cell-revision: FAIL " bad " sessions with negative slack"; exit 1 } \
-	        print "kit-cell-revision: every slack positive" }'
+	$(PYTHON) scripts/compare_handoff_slack.py $(VIEWS_SLACK)/report.json $(HANDOFF_SDC)/check_*.log
 
 # The check must catch drift: func at the slow corner loses its propagated
 # clocks, sb_ready gets 100 ps more input delay in func, and shift loses the
@@ -294,6 +302,16 @@ clock-relation:
 	  CORNER=$$corner NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef SDC=$(VIEWS)/$(DESIGN_NAME)_func_$$corner.sdc \
 	    $(LAYOUT_SCRIPT) scripts/clock_relation.tcl > $(VIEWS)/relation_$$corner.log 2>&1 || { tail -5 $(VIEWS)/relation_$$corner.log; exit 1; }; \
 	  grep "^relation:" $(VIEWS)/relation_$$corner.log; \
+	done
+
+# EVERY CHECK OF BOTH VIEW SETS
+.PHONY: check-views
+check-views:
+	for set in $(VIEW_SETS); do \
+	  for check in check-views-sdc check-views-lib check-abstract clock-relation; do \
+	    echo "$$check on view set $$set"; \
+	    $(MAKE) --no-print-directory $$check VIEW_SET=$$set || exit 1; \
+	  done; \
 	done
 
 # SIGN-OFF
@@ -394,6 +412,11 @@ signoff-release-1.0: gds power-sources
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
+# README PICTURE OF RELEASE 1.1
+.PHONY: eco-picture
+eco-picture: $(ECO)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=runs/routed.png PICTURE_WIDTH=700 openroad -no_splash -exit flow/picture.tcl
+
 # ANTENNA CHECK
 # The kit's deck counts a diode that only a higher metal joins, so a stricter
 # copy of it, made here at run time, also runs. In the copy a diode guards
@@ -402,7 +425,7 @@ signoff-release-1.0: gds power-sources
 # KLayout exits 0 even when it cannot write its report, so each report is
 # written under a new name and moved only once it exists.
 ANTENNA ?= build/antenna
-ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
+ANTENNA_GDS ?= $(ECO)/final.gds
 ANTENNA_TOP ?= $(DESIGN_NAME)
 ANTENNA_THREADS ?= 2
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
