@@ -9,17 +9,25 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Every figure below is from release 1.0: the release run (run 17) of commit
-9e2caec, its hand-off views and their checks (``runs/release.rst``). Its
-layout and sign-off figures equal those of the closing sign-off, run 16.
+Every figure below is from release 1.1: the recorded sign-off of its layout
+on both cell revisions (run 19, ``runs/eco.rst``), the hand-off views built
+from that layout and their checks.
+Release 1.1 is release 1.0's layout with 99 hold delay cells added by an ECO
+(``runs/eco.rst``), so that the block is signed off on both revisions of the
+cell Liberty: the flow platform's copy (0.1.3), which release 1.0 was signed
+off on, and the kit folder's own (0.1.4).
 
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/views`` from the routed
-layout. It runs the sign-off's slack check first (``--only slack``), whose
-extraction gives the SPEF of each corner, and then writes the rest from the
-same database.
+``make views`` builds two sets of hand-off views from the ECO's database,
+``build/views/platform`` on cell revision 0.1.3 and ``build/views/kit`` on
+0.1.4, each with the kit's SRAM views. The SoC must take the set of the
+revision that it times its own logic with. Each set takes the SPEF of each
+corner and its reference figures from the sign-off of that set
+(``dab_demod_eco`` or ``dab_demod_eco_kit``), and writes the rest from the
+same database. The layout, abstract, netlist and SPEF are the same in both
+sets, and the timing models and the constraints with numbers differ.
 
 ==================================  ================================================
 File                                Content
@@ -38,31 +46,49 @@ File                                Content
 ``dab_demod_<mode>_<corner>.sdc``   the same with the port delays as numbers
 ==================================  ================================================
 
-The constraints source no file and name no path. ``make check-views-sdc``
-reads each one into a fresh timer session with the netlist and SPEF of its
-corner. Both forms reproduce the sign-off's worst setup and hold slack within
-10 ps in every mode and corner, with no unconstrained endpoint: the files with
-numbers within 4.0 ps, those with reference registers within 6.3 ps
-(``runs/views.rst``). A reference register is one register for both corners,
-while the sign-off counts from the register nearest each corner's own mean, so
-the per-corner files with numbers are the closer pair. ``make check-views-lib``
-compares every timing model with flat timing of the routed block within
-10 ps or 2%, and ``make check-abstract`` reads the LEF back against the pin
-plan (``runs/views-models.rst``).
+The constraints source no file and name no path. ``make check-views`` runs
+every check on both sets. ``make check-views-sdc`` reads each constraint file
+into a fresh timer session with the netlist and SPEF of its corner, and both
+forms reproduce the worst setup and hold slack of the set's sign-off within
+10 ps in every mode and corner, with no unconstrained endpoint
+(the files with numbers within 4.1 ps, those with reference registers within
+8.4 ps, on both sets). A reference register is one register for both corners,
+while the sign-off counts from the register nearest each corner's own mean,
+so the per-corner files with numbers are the closer pair. Note that this
+check compares the worst slack of each session only, and single endpoints
+can differ more. On release 1.0's views, for one, the file with numbers gave
+``u_axi_regs.config_gain[0]`` 20 ps more hold in shift at the fast corner on
+0.1.3 than the project's constraints did. ``make check-views-lib`` compares every timing
+model with flat timing of the routed block within 10 ps or 2%
+(largest difference 6.6 ps on 0.1.3 and 6.5 ps on 0.1.4, both on the
+``scan_en`` setup arc in shift at the slow corner), and ``make check-abstract`` reads the LEF back against
+the pin plan.
 
-Cell library. The block was implemented and signed off with the cell Liberty
-of the flow platform, revision 0.1.3, and the kit's SRAM views; its timing
-models are written from the same files, and the SoC should time the block
-with them. The kit's own folder holds a later revision of the cell Liberty
-(0.1.4). ``make kit-cell-revision`` times the block on it with the hand-off
-netlist, SPEF and constraints: setup stays met (+0.232 ns worst, func at the
-slow corner), but shift hold at the fast corner misses on two endpoints, by
-16 ps on ``u_cdc_fifo.g_read_gray_sync[3].u_sync.meta`` and by 1 ps on
-``g_read_gray_sync[0]`` (the second figure from a session on the same files
-that listed every violating endpoint), each from its FIFO read-pointer
-register, across the ``clk_dsp`` and ``clk_fft`` branches of ``scan_clk``.
-That path is the flops' functional input, which they take only with ``scan_en`` low, but the
-timer times it in shift too. The block is not signed off on revision 0.1.4.
+Cell library. Revision 0.1.4 gives every cell input a capacitance range
+(about 11% below and 12% above the pin capacitance) where 0.1.3 has one
+value, and the timer loads late paths with the top of the range and early
+paths with the bottom (``runs/library-revisions.rst``). On the same layout
+this costs 0.40 ns of setup at the slow corner and up to 77 ps of hold on
+paths whose launch and capture clocks take different branches. The ECO
+gives the 99 endpoints that had less than 0.06 ns of hold on either revision
+a delay cell. Release 1.1 is signed off on both revisions, with +0.633 ns of
+setup and +0.110 ns of hold on 0.1.3 and +0.232 ns and +0.059 ns on 0.1.4.
+
+ECO of release 1.1. The delay cells are ``sg13g2_dlygate4sd1_1`` (98) and
+``sg13g2_dlygate4sd2_1`` (one), each in front of one load, and no other cell
+was moved, resized or removed:
+
+- 37 ahead of the port buffers of the ``s_axi_*`` outputs and 39 in front of
+  ``u_axi_regs`` registers, at x = 1,017 to 1,322 um near the south edge;
+- 15 in front of ``u_in_stage`` registers that the ``fft_*`` inputs load, at
+  x = 240 to 533 um;
+- 8 in front of synchronizer first stages (the four FIFO read-pointer bits,
+  ``u_axi_regs.u_acknowledge_sync``, ``u_report_sync``, ``u_overflow_sync``
+  and ``u_fft_bridge.u_overflow_acknowledge_sync``), at x = 651 to 986 um.
+
+The sign-off counts 219 nets rerouted. Pins, pin order, outline, ports,
+logic and the clock tree are those of release 1.0, which the ``[frozen]``
+table of the ECO's sign-off holds.
 
 The timing models' setup and hold arcs already contain the block's own 5%
 derate. Their clock-to-output arcs are nominal, so the SoC must derate the
@@ -111,71 +137,100 @@ Clocks
 ------
 
 The SoC balances its trees against these insertion delays, measured on the
-routed layout from each clock pin to the register clock pins, SRAM clock pins
-included, in a timing session of each mode and corner with the routed
-extraction. Shift moves every register onto
+routed layout of release 1.1 from each clock pin to the register clock pins,
+SRAM clock pins included, in a timing session of each mode, corner and cell
+revision with the routed extraction (``make eco-clock-check``). The ECO
+leaves the clock trees as they are, and the 0.1.3 figures equal release
+1.0's. Shift moves every register onto
 ``scan_clk``. In capture, ``clk_dsp`` and ``clk_fft`` pulse at speed through
 the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
 
-.. list-table:: Insertion from the clock pin to the register and SRAM clock pins (ns), latest arrival, range and mean
+.. list-table:: Insertion from the clock pin to the register and SRAM clock pins (ns), latest arrival, range and mean, on each cell revision
    :header-rows: 1
 
    * - Mode
      - Clock pin
      - Registers
-     - Slow corner
-     - Fast corner
+     - Slow, 0.1.3
+     - Fast, 0.1.3
+     - Slow, 0.1.4
+     - Fast, 0.1.4
    * - func
      - ``clk_dsp``
      - 4,345 and 8 SRAMs
-     - 1.952 to 2.196, mean 2.003
+     - 1.952 to 2.196, mean 2.004
      - 0.838 to 0.956, mean 0.876
+     - 1.984 to 2.286, mean 2.087
+     - 0.856 to 1.012, mean 0.929
    * - func
      - ``clk_fft``
      - 1,785
      - 2.100 to 2.161, mean 2.132
      - 0.911 to 0.930, mean 0.921
+     - 2.168 to 2.237, mean 2.204
+     - 0.953 to 0.976, mean 0.966
    * - func
      - ``clk_cfg``
      - 318
-     - 2.141 to 2.159, mean 2.152
+     - 2.142 to 2.160, mean 2.152
      - 0.913 to 0.922, mean 0.918
+     - 2.175 to 2.194, mean 2.185
+     - 0.931 to 0.942, mean 0.937
    * - shift
      - ``scan_clk``
      - all 6,448 and 8 SRAMs
      - 2.065 to 2.309
      - 0.887 to 1.004
+     - 2.098 to 2.400
+     - 0.906 to 1.062
    * - capture
      - ``clk_dsp``
      - 4,345 and 8 SRAMs
-     - 1.952 to 2.196, mean 2.003
+     - 1.952 to 2.196, mean 2.004
      - 0.838 to 0.956, mean 0.876
+     - 1.984 to 2.286, mean 2.087
+     - 0.856 to 1.012, mean 0.929
    * - capture
      - ``clk_fft``
      - 1,785
      - 2.100 to 2.161, mean 2.132
      - 0.911 to 0.930, mean 0.921
+     - 2.168 to 2.237, mean 2.204
+     - 0.953 to 0.976, mean 0.966
    * - capture
      - ``scan_clk``
      - the 318 of ``clk_cfg``
-     - 2.261 to 2.278, mean 2.272
+     - 2.262 to 2.280, mean 2.272
      - 0.965 to 0.974, mean 0.970
+     - 2.296 to 2.315, mean 2.306
+     - 0.984 to 0.994, mean 0.989
 
-The early arrivals, which hold sees, lie 0.19 to 0.21 ns below these at the
-slow corner and 0.08 to 0.10 ns below at the fast corner. The clock-tree check
-(``make clock-check``) gives every figure per register.
+The early arrivals, which hold sees, lie 0.19 to 0.22 ns below these at the
+slow corner and 0.08 to 0.10 ns below at the fast corner on 0.1.3, and 0.26
+to 0.41 ns and 0.12 to 0.20 ns below on 0.1.4, whose capacitance ranges
+spread late and early arrivals further apart. The clock-tree check gives
+every figure per register.
 
 ``clk_cfg`` must be ``clk_dsp`` divided by two, with its rising edges on every
 other rising edge of ``clk_dsp`` at the pins. The constraints time the paths
 between the two as synchronous, with the pins' edges aligned, so the SoC must
 keep the skew between the ``clk_cfg`` and ``clk_dsp`` pins within the slack of
-those paths. Hold binds at the fast corner: ``clk_cfg`` may reach its pin at
-most 0.160 ns after ``clk_dsp`` (hold of the paths from ``clk_dsp`` to
-``clk_cfg``) and at most 0.229 ns before it (hold of the paths from
-``clk_cfg`` to ``clk_dsp``), the 50 ps hold uncertainty already counted. The
-setup slack of those paths, at least 4.998 ns at the slow corner, does not
-bind. ``make clock-relation`` reports these figures from the hand-off files,
-with the cell Liberty that the sign-off reads.
+those paths. Hold binds at the fast corner:
+
+=========================================  ==============  ==============
+Limit at the pins                          Cells 0.1.3     Cells 0.1.4
+=========================================  ==============  ==============
+``clk_cfg`` after ``clk_dsp``, at most     0.191 ns        0.139 ns
+``clk_cfg`` before ``clk_dsp``, at most    0.230 ns        0.147 ns
+Setup slack between them, slow corner      4.998 ns        4.835 ns
+=========================================  ==============  ==============
+
+The first limit is the hold slack of the paths from ``clk_dsp`` to
+``clk_cfg``, the second that of the paths from ``clk_cfg`` to ``clk_dsp``,
+with the 50 ps hold uncertainty already counted. The setup slack does not
+bind. ``make clock-relation`` reports these figures from the hand-off files
+of each view set. The ECO's delay cells in front of ``u_axi_regs`` registers
+raised the first limit from release 1.0's 0.160 ns on 0.1.3.
 
 ``clk_fft`` is asynchronous to both. Nothing in the block depends on the phase
 between ``clk_fft`` and ``clk_dsp``.
@@ -260,8 +315,9 @@ their Metal4 supply stripes. TopMetal2 is left to the SoC.
 On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
 block draws 57.3 mW at the typical corner (1.2 V, 25 C), about 48 mA, of
 which 7.9 mW is the clock network, 26.5 mW the registers and 13.8 mW the
-SRAMs. The static IR drop is 0.106% on VDD
-(1.27 mV) and 0.069% on VSS, judged with feed points where the SoC's
+SRAMs (release 1.0, cells 0.1.3). Release 1.1 draws 57.3 mW on 0.1.3 and
+58.2 mW on 0.1.4, whose power tables differ. The static IR drop is 0.106% on
+VDD (1.27 mV) and 0.069% on VSS on 0.1.3, and 0.108% and 0.070% on 0.1.4, judged with feed points where the SoC's
 TopMetal2 straps are assumed to cross each TopMetal1 strap, every 100 um
 along it (442 points a net). The block so uses about 3.5% of the 3% budget
 per rail, and the rest is left to the SoC's grid. With feed points further
