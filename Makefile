@@ -54,8 +54,6 @@ VIEW_SETS = platform kit
 VIEW_SET ?= platform
 VIEW_CELL_LIBS_platform = $(CELL_LIBS)
 VIEW_CELL_LIBS_kit = $(KIT_LIBS)/sg13g2_stdcell/lib
-VIEW_REVISION_platform = 0.1.3
-VIEW_REVISION_kit = 0.1.4
 VIEW_CELL_LIBS = $(or $(VIEW_CELL_LIBS_$(VIEW_SET)),$(error VIEW_SET is platform or kit))
 VIEW_SLOW_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
