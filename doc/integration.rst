@@ -9,9 +9,10 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Every figure below is from release 1.1: the recorded sign-off of its layout
-on both cell revisions (run 19, ``runs/eco.rst``), the hand-off views built
-from that layout and their checks.
+Every figure below is from release 1.1: the release run (run 20) of commit
+b920432 on both cell revisions, its hand-off views and their checks
+(``runs/release-1.1.rst``). Its layout and sign-off figures equal those of
+run 19 (``runs/eco.rst``).
 Release 1.1 is release 1.0's layout with 99 hold delay cells added by an ECO
 (``runs/eco.rst``), so that the block is signed off on both revisions of the
 cell Liberty: the flow platform's copy (0.1.3), which release 1.0 was signed

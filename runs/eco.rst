@@ -149,7 +149,7 @@ Global-route overflow          3 tracks, 3 edges    unchanged, no full global ro
 Router DRC                     0                    0
 Kit DRC with extra rules       0 (run 16)           0 (run 19, platform run)
 Antenna (sign-off)             0                    0 in both runs
-Antenna decks, kit and strict  0 and 0 (run 17)     ANTENNA_FIGURE
+Antenna decks, kit and strict  0 and 0 (run 17)     0 and 0 (run 20)
 =============================  ===================  ===============================
 
 Not run or not judged

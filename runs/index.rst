@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run here was made on this machine with 8 threads, except run 13 with 4;
-in runs 16 to 19 the flow ran at 8 threads and the sign-off at 10 (run 18 at 6).
+in runs 16 to 20 the flow ran at 8 threads and the sign-off at 10 (run 18 at 6).
 Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
 clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
@@ -192,12 +192,21 @@ excluded (the eight macros add 848,907 um2).
      - 3 tracks on 3 edges, from release 1.0's global route; the ECO reroutes 219 nets incrementally
      - 0 (kit DRC, extra rules, 0.1.3 run), 0 router
      - 58,737 cells (99 delay cells added), SIGNOFF PASS on both
+   * - 20 release 1.1
+     - b920432
+     - GDS, ECO, every check with the release bars on both cell revisions, and both view sets, from a clean clone
+     - +0.633 (0.1.3), +0.232 (0.1.4), func slow
+     - 0
+     - +0.110 (0.1.3), +0.059 (0.1.4)
+     - as run 19 (the ECO's DEF is the same)
+     - 0 (kit DRC, extra rules left out by the release), 0 router, antenna decks 0 (kit and strict)
+     - 58,737 cells, SIGNOFF PASS on both
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
 (run 14, and the views of run 16), ``input-antennas.rst`` (run 15),
 ``closure.rst`` (run 16), ``release.rst`` (run 17, release 1.0),
 ``library-revisions.rst`` (the two cell Liberty revisions), ``eco.rst`` (runs 18
-and 19) and ``views-models.rst`` (hand-off timing models and abstract of the
+and 19), ``release-1.1.rst`` (run 20, release 1.1) and ``views-models.rst`` (hand-off timing models and abstract of the
 layout of run 08). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

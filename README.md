@@ -18,23 +18,31 @@ kit folder's own (0.1.4), whose input capacitance ranges cost up to 77 ps of
 hold (`runs/library-revisions.rst`). `make signoff` rebuilds release 1.0's
 database from the committed scripts, applies the ECO, and signs the result
 off with both library sets, then runs the project's own scripts on it.
-Release 1.1 is prepared on this commit; its release run is still to be
-recorded.
+
+**Release 1.1 is commit b920432.** On a clean clone of it with an empty
+build folder, `make signoff THREADS=10 SIGNOFF_FLAGS=--release` (run 20,
+`runs/release-1.1.rst`) gave **SIGNOFF PASS** on both library sets with every
+project script passing; `make views THREADS=10` built both view sets, and
+their checks passed. Continuous integration (`.ci/run`) passed on the same
+commit.
 
 **Release 1.0 is commit 9e2caec** (run 17, `runs/release.rst`). Its RTL,
 constraints and layout scripts are unchanged in release 1.1, so that
-`make gds` rebuilds its routed database, and `make signoff-release-1.0`
-signs it off alone (`RELEASE_1_0_CONFIG=dab_demod_kit` on the kit folder's
+`make gds` rebuilds its routed database (byte for byte as in run 17), and
+`make signoff-release-1.0` signs it off alone, which gave SIGNOFF PASS in run
+20's clone (`RELEASE_1_0_CONFIG=dab_demod_kit` times it on the kit folder's
 views). The design is one flat level, so the sign-off command's timing is
 flat timing.
 
 ## Targets and results
 
-Every figure is from run 19 (commit ba292ef, `runs/eco.rst`): the recorded
-sign-off of the ECO on both cell revisions and the project's scripts on the
-same layout. Timing, clock and view figures are given for both
-cell revisions, 0.1.3 first. The kit's extra DRC rules and the antenna decks
-of `make antenna-check` are named with the run that ran them.
+Every figure is from the release run, run 20 (commit b920432): the sign-off
+of the ECO's layout on both cell revisions and, where the sign-off does not
+measure a target, the project's scripts in the same `make signoff`. Its
+layout and figures equal those of run 19 (`runs/eco.rst`). Timing, clock and
+view figures are given for both cell revisions, 0.1.3 first. The kit's extra
+DRC rules and the antenna decks of `make antenna-check` are named with the run
+that ran them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,7 +62,7 @@ of `make antenna-check` are named with the run that ran them.
 | Testbench | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists | bench, gatesim |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | mutants |
 | Coverage | 90% lines and branches | 99.85% lines, 99.87% branches | coverage |
-| DRC, LVS, antennas | no marker | DRC 0 with the kit's extra rules, LVS 11 of 11, antenna 0 in the sign-off (run 19); antenna decks 0 on release 1.0's GDS (run 17) | drc, lvs, antenna, `make antenna-check` |
+| DRC, LVS, antennas | no marker | DRC 0, LVS 11 of 11, antenna 0 in the sign-off on both revisions; DRC 0 with the kit's extra rules in run 19 (the release leaves them out above 10,000 cells); antenna decks 0 on the ECO's GDS (the kit's and the strict copy) | drc, lvs, antenna, `make antenna-check` |
 | Equivalence | proved | final netlist against synthesis 6 of 6; against the RTL 7 of 7, of which 929 of 21,103 points rest on 20,000 random cycles | equiv, rtl |
 | Scan | shift through every chain | 8 chains (318, 869 five times, 892, 893), 957 shifts, 0 errors | `make eco-scan-sim` |
 | Reset | no control output unknown after reset | 400 cycles, 0 errors | `make reset-sim` |
