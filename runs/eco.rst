@@ -165,3 +165,8 @@ Not run or not judged
   because DRC reads only the GDS, which is the one that the platform run
   checked with the kit's extra rules.
 - No functional change was made, so the testbench is the locked one.
+- ``eco/select_pins.py`` was seen to stop on a bad input: on an empty timing
+  log it exits 1 ("holds no timing result"), and with a setup floor of 7.4 ns
+  it refuses all 99 endpoints and exits 1.
+- The ECO's make rules follow file dates, not content as the flow's stamps
+  do, so an edit to ``eco/eco.mk`` alone reruns the stage.
