@@ -2,8 +2,8 @@
 # Hold delay cells on the routed release 1.0 database, so that the block
 # keeps its hold margin on both cell Liberty revisions: the flow platform's
 # copy (0.1.3), which release 1.0 is signed off on, and the kit folder's own
-# (0.1.4). Release 1.0's scripts and database stay as they are.
-ECO = build/eco
+# (0.1.4). Release 1.0's scripts and database stay as they are. ECO, the
+# stage's build folder, is set in the Makefile, whose views read it first.
 ECO_STAGES = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
 ECO_START = $(STAGES)/6_final.odb
 ECO_HOLD_MARGIN = 0.06
@@ -21,8 +21,8 @@ eco_spef = $(SLACK_RUN)/parasitics/$(if $(filter slow,$(1)),slow_1p08V_125C,fast
 
 # TIMING SESSIONS
 # One session a revision, mode and corner, side by side: $(1) is the
-# database, $(2) the parasitics (a corner's SPEF or extract), $(3) the
-# corner, $(4) min or max, $(5) the log prefix and $(6) the pin list or none.
+# database, $(2) the corner's SPEF, $(3) the corner, $(4) min or max, $(5)
+# the log prefix and $(6) the pin list or none.
 define eco_sessions
 	@mkdir -p $(ECO)/timing
 	for revision in $(ECO_REVISIONS); do \
@@ -72,14 +72,8 @@ $(ECO)/final.def $(ECO)/final.gds &: $(ECO_STAGES)/6_1_fill.odb
 	cp $(ECO_STAGES)/6_final.def $(ECO)/final.def
 	cp $(ECO_STAGES)/6_final.gds $(ECO)/final.gds
 
-.PHONY: eco eco-timing
+.PHONY: eco
 eco: $(ECO)/final.def
-
-# TIMING OF THE RESULT
-# The same sessions on the finished ECO, with the router's own extraction.
-eco-timing: $(ECO)/final.def
-	$(call eco_sessions,$(ECO_STAGES)/6_final.odb,extract,fast,min,result,none)
-	$(call eco_sessions,$(ECO_STAGES)/6_final.odb,extract,slow,max,result,none)
 
 # PROJECT CHECKS OF THE RESULT
 # Scan shift through every chain of the ECO's netlist, the clock trees

@@ -5,22 +5,11 @@ foreach lib $::env(ECO_LIBS) {
 read_db $::env(ECO_DB)
 
 # CONSTRAINTS AND PARASITICS
-# The sign-off's extraction of the start layout, or for the finished ECO the
-# router's own extraction of it.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-source $platform/setRC.tcl
+# The sign-off's extraction of the start layout.
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(ECO_MODE).sdc
-if {$::env(ECO_SPEF) eq "extract"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file tempfile spef_path .spef]
-  close $spef
-  write_spef $spef_path
-  read_spef $spef_path
-  file delete $spef_path
-} else {
-  read_spef $::env(ECO_SPEF)
-}
+read_spef $::env(ECO_SPEF)
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
