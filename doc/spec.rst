@@ -128,6 +128,13 @@ estimate ``|Re C(m)| + |Im C(m)|`` (29 bits, unsigned) and the offset with the
 largest estimate (the lowest ``m`` wins a tie). Software reads ``PRS_PEAK`` and
 writes ``OFFSET``. The block does not apply the peak itself.
 
+The correlator runs only during the PRS. Its registers sit behind one clock
+gate, which opens while a PRS bin is in the input, product or difference
+stage, while the results load and while the peak search and its report run.
+Its reference table is addressed only on PRS bins. Outside the PRS, its
+products and sums therefore see still operands, and its accumulators and
+results hold their values.
+
 Clock-domain crossing
 ---------------------
 
@@ -137,11 +144,17 @@ write is already visible through the synchronized pointer. The pointers and the
 words carry ``set_max_delay 8.333`` without clock latency, with hold cut, so
 that pointer skew stays within one ``clk_dsp`` period.
 
+Each FIFO word has its own clock gate, opened by a write to that word, so a
+word's registers take one clock edge per write. The pointers and the
+synchronizers stay on the free ``clk_fft``.
+
 Configuration for the input stage (gains and offset) crosses from ``clk_cfg`` to
 ``clk_fft`` as held registers qualified by a toggle through a ``sync_cell``. The
 input stage returns an acknowledge toggle, and a further AXI write to ``GAIN``
 or ``OFFSET`` is held (``AWREADY`` low) until it arrives. Correlator results and
-the overflow flag come back to ``clk_cfg`` the same way. ``clk_cfg`` is
+the overflow flag come back to ``clk_cfg`` the same way. The register bank's copies of
+the correlator results take a clock edge only on a report, through a clock
+gate of their own. ``clk_cfg`` is
 ``clk_dsp`` divided by two with aligned edges, so paths between ``clk_cfg`` and
 ``clk_dsp`` are timed as synchronous paths.
 
@@ -205,6 +218,12 @@ W             byte write of the LLR pair into the soft-bit bank
 A product and the sum after it always take separate stages. The SRAM's
 clock-to-output (6.4 to 6.6 ns at the slow corner) leaves only about 1 ns, so
 read data goes straight into landing registers.
+
+Each bank's landing registers (the estimate and previous-symbol words, 96
+flops) have their own clock gate beside the datapath gate. It opens on the
+advance after a read of that bank, which is the one advance at which the
+landing word is used, so two banks' landing registers hold in every advance.
+Only PRS carriers address ``prs_phase_rom``.
 
 Latencies of the equalizer path, in advances from input register to output
 register: ``equalizer`` 4, ``cpe_loop`` 3 to the rotated symbol and 4 to the
@@ -379,6 +398,10 @@ Banks and drops:
   on every beat, so the sink sees a gap. The count is 0 for the first data
   symbol after a ``clk_dsp`` reset.
 
+The output stage's landing registers (``landed0``, ``landed1``) take the
+soft-bit SRAM's read data only in the cycle after a read, through a clock gate
+of their own.
+
 Throughput
 ~~~~~~~~~~
 
@@ -412,6 +435,71 @@ functional insertion both on the domain means and at each pin. The pointer
 skew of the FIFO is the window of a pointer's four bits at the first
 synchronizer stage, launch clock latency included, taken at the data pins and
 against each stage's clock arrival.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 gates the clock of every large register group that loads on few
+cycles, and holds the inputs of logic whose result no output uses. The power
+report of release 1.1 (``runs/power-release-1.1.rst``) gives the reason: on
+the sustained workload its registers' clock pins and the clock trees draw more
+than the logic, and most of that goes to groups that load on a small share of
+the cycles. Every gate is a ``clock_gate`` instance, whose latch takes the
+enable while the clock is low, so the enable must settle within the cycle
+before the edge it opens. Every gate takes ``scan_en`` as its test enable, so
+shift clocks every register as before. In capture the gates follow their
+functional enables, computed from the shifted state.
+
+A gate's enable is the OR of every condition under which a register of its
+group can change, so the gated group holds exactly the values that the same
+group holds on a free clock. Where a group has no load enable of its own (a
+pipeline), the enable covers each stage from the cycle its input changes to
+the cycle it has taken the last change.
+
+=======================  =========  =======  ======  =================================================
+Gate                     Clock      Level    Flops   Enable
+=======================  =========  =======  ======  =================================================
+u_prs_corr.u_gate        clk_fft    1        1,059   a PRS bin in any pipeline stage, the result
+                                                     load, the peak search and its report
+u_cdc_fifo.g_word[w]     clk_fft    1        63      a write to word ``w`` (eight gates)
+u_dsp_core.g_landing[b]  clk_dsp    1        96      the advance after a read of bank ``b`` (three
+                                                     gates, beside the datapath gate)
+u_dsp_core               clk_dsp    1        4,061   advance, or reset (the datapath gate of
+.u_datapath_gate                                     release 1.0, unchanged)
+u_out_stage.u_landing    clk_dsp    1        64      the cycle after a soft-bit read
+_gate
+u_axi_regs               clk_cfg    1        238     a correlator report (``PRSCORR``, ``PRSPEAK``)
+.u_correlation_gate
+=======================  =========  =======  ======  =================================================
+
+Level counts gates from the root gate. No gate sits behind another, so the
+tree builder balances one level of gated branches against the free ones. The
+gates are placed with their registers, and a gate whose registers lie on both
+sides of the middle SRAM row is cloned, one copy a side, as the datapath gate
+already is.
+
+Isolation:
+
+- The correlator's products, sums and accumulators take their operands from
+  registers behind its gate, so they hold still outside the PRS.
+- The correlator's ``prs_difference_rom`` is addressed only on PRS bins and
+  holds its address otherwise.
+- ``prs_phase_rom`` in ``dsp_core`` is addressed only by PRS carriers.
+
+Each SRAM is enabled only on an access, as in release 1.0: ``A_MEN`` is high
+only in a cycle that reads or writes the macro.
+
+These stay on free clocks:
+
+- the clock controllers, reset synchronizers and every synchronizer, which
+  must see each edge;
+- the FIFO pointers and the registers of the input stage, which load on
+  nearly every bin;
+- the datapath registers behind the datapath gate (equalizer, loop, demapper,
+  estimator and filters), which load on every advance that carries a carrier,
+  PRS included;
+- control and status groups under 16 flops, where a gate and its enable logic
+  cost about as much as the clock pins they save.
 
 Modes
 ~~~~~
