@@ -223,7 +223,10 @@ Each bank's landing registers (the estimate and previous-symbol words, 96
 flops) have their own clock gate beside the datapath gate. It opens on the
 advance after a read of that bank, which is the one advance at which the
 landing word is used, so two banks' landing registers hold in every advance.
-Only PRS carriers address ``prs_phase_rom``.
+A PRS carrier reads neither its estimate bank nor its previous-symbol bank.
+The fresh target replaces its estimate, the equalizer gives it the fixed
+weight and the noise update restarts at 16, and no soft bit is made from it,
+so it only writes. Only PRS carriers address ``prs_phase_rom``.
 
 Latencies of the equalizer path, in advances from input register to output
 register: ``equalizer`` 4, ``cpe_loop`` 3 to the rotated symbol and 4 to the
@@ -487,7 +490,8 @@ Isolation:
 - ``prs_phase_rom`` in ``dsp_core`` is addressed only by PRS carriers.
 
 Each SRAM is enabled only on an access, as in release 1.0: ``A_MEN`` is high
-only in a cycle that reads or writes the macro.
+only in a cycle that reads or writes the macro. PRS carriers no longer read
+the estimate and previous-symbol banks, whose words they never use.
 
 These stay on free clocks:
 

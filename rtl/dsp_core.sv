@@ -270,7 +270,7 @@ module dsp_core #(
 
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
-      bank_read[bank] = enter && (held_bank == 2'(bank));
+      bank_read[bank] = enter && !held_prs && (held_bank == 2'(bank));
       estimate_write[bank] = stage_valid[ESTIMATE_WRITE] && (stage_bank[ESTIMATE_WRITE] == 2'(bank));
       previous_write[bank] = stage_valid[PREVIOUS_WRITE] && (stage_bank[PREVIOUS_WRITE] == 2'(bank));
       estimate_address[bank] = estimate_write[bank] ? stage_address[ESTIMATE_WRITE] : held_address;
@@ -341,8 +341,23 @@ module dsp_core #(
   logic [63:0] estimate_landing [3];
   logic [31:0] previous_landing [3];
 
-  always_ff @(posedge datapath_clock) begin
-    for (int bank = 0; bank < 3; bank++) begin
+  // A bank's landing word is used only at the advance after its read, so each bank has its own
+  // gate, beside the datapath gate, that opens for that advance alone. PRS carriers read no bank,
+  // since the fresh target replaces the estimate and no soft bit is made from them.
+  for (genvar bank = 0; bank < 3; bank++) begin : g_landing
+    logic landing_enable;
+    logic landing_clock;
+
+    assign landing_enable = advance && stage_valid[1] && !stage_prs[1] && (stage_bank[1] == 2'(bank));
+
+    clock_gate u_gate (
+        .clk        (clk),
+        .enable     (landing_enable),
+        .test_enable(scan_en),
+        .gated_clk  (landing_clock)
+    );
+
+    always_ff @(posedge landing_clock) begin
       estimate_landing[bank] <= estimate_read_data[bank];
       previous_landing[bank] <= previous_read_data[bank];
     end
@@ -354,8 +369,9 @@ module dsp_core #(
   logic [1:0]  reference_phase;
   logic [47:0] prs_target;
 
+  // Only PRS carriers address the table, so it stands still through data symbols
   prs_phase_rom u_prs_phase_rom (
-      .address(stage_slot[1]),
+      .address(stage_prs[1] ? stage_slot[1] : 11'd0),
       .data   (reference_phase_next)
   );
 
