@@ -2,6 +2,7 @@
 module axi_regs (
     input  logic             clk,
     input  logic             reset_n,
+    input  logic             scan_en,
 
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [11:0]      s_axi_awaddr,         // bits 1:0 ignored
@@ -87,6 +88,12 @@ module axi_regs (
   logic [3:0]        prs_peak;
   logic [8:0][25:0]  prs_correlation;
 
+  logic              read_data_clock;
+  logic              config_enable;
+  logic              config_clock;
+  logic              correlation_enable;
+  logic              correlation_clock;
+
   // AXI HANDSHAKES
 
   assign write_word = s_axi_awaddr[11:2];
@@ -123,10 +130,15 @@ module axi_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_fire) begin
-      s_axi_rdata <= read_value;
-    end
+  clock_gate u_read_data_gate (
+      .clk        (clk),
+      .enable     (read_fire),
+      .test_enable(scan_en),
+      .gated_clk  (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    s_axi_rdata <= read_value;
   end
 
   assign s_axi_awready = write_ready;
@@ -161,12 +173,23 @@ module axi_regs (
 
   // WRITABLE REGISTERS
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Gates in front of registers with reset stay open in reset, so that these
+  // registers see clock edges even when reset_n is low from time zero.
+  assign config_enable = write_fire || !reset_n;
+
+  clock_gate u_config_gate (
+      .clk        (clk),
+      .enable     (config_enable),
+      .test_enable(scan_en),
+      .gated_clk  (config_clock)
+  );
+
+  always_ff @(posedge config_clock or negedge reset_n) begin
     if (!reset_n) begin
       config_gain <= 16'h4040;
       config_offset <= 4'd0;
       llr_shift <= 5'd24;
-    end else if (write_fire) begin
+    end else begin
       if ((write_word == WordGain) && s_axi_wstrb[0]) begin
         config_gain[7:0] <= s_axi_wdata[7:0];
       end
@@ -265,8 +288,6 @@ module axi_regs (
       fifo_overflow <= 1'b0;
       report_last <= 1'b0;
       prs_valid <= 1'b0;
-      prs_peak <= 4'd0;
-      prs_correlation <= '0;
     end else begin
       overflow_acknowledge <= overflow_seen;
       if (overflow_event) begin
@@ -275,15 +296,30 @@ module axi_regs (
         fifo_overflow <= 1'b0;
       end
       report_last <= report_seen;
-      if (report_event) begin
-        prs_peak <= peak;
-        prs_correlation <= correlation;
-      end
       if (!fft_up) begin
         prs_valid <= 1'b0;
       end else if (report_event) begin
         prs_valid <= 1'b1;
       end
+    end
+  end
+
+  assign correlation_enable = report_event || !reset_n;
+
+  clock_gate u_correlation_gate (
+      .clk        (clk),
+      .enable     (correlation_enable),
+      .test_enable(scan_en),
+      .gated_clk  (correlation_clock)
+  );
+
+  always_ff @(posedge correlation_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      prs_peak <= 4'd0;
+      prs_correlation <= '0;
+    end else begin
+      prs_peak <= peak;
+      prs_correlation <= correlation;
     end
   end
 

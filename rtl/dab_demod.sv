@@ -285,6 +285,7 @@ module dab_demod #(
   axi_regs u_axi_regs (
       .clk                  (clk_cfg_root),
       .reset_n              (reset_cfg_n),
+      .scan_en              (scan_en),
       .s_axi_awaddr         (s_axi_awaddr),
       .s_axi_awvalid        (s_axi_awvalid),
       .s_axi_awready        (s_axi_awready),
