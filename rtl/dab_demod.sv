@@ -261,6 +261,7 @@ module dab_demod #(
   out_stage u_out_stage (
       .clk           (clk_dsp_root),
       .reset_n       (reset_dsp_n),
+      .scan_en       (scan_en),
       .llr_valid     (llr_valid),
       .llr_slot      (llr_slot),
       .llr_i         (llr_i),

@@ -2,6 +2,7 @@
 module out_stage (
     input  logic        clk,
     input  logic        reset_n,
+    input  logic        scan_en,
     input  logic        llr_valid,
     input  logic [10:0] llr_slot,
     input  logic [3:0]  llr_i,
@@ -72,6 +73,8 @@ module out_stage (
   logic [16:0] drop_sum;
   logic       release_bank;    // last beat of a bank accepted
   logic       head_bank;
+  logic       count_load;
+  logic       count_clock;
 
   assign symbol_start = carrier_valid && carrier_first;
   assign bank_free = !bank_full[fill_bank];
@@ -107,9 +110,22 @@ module out_stage (
         bank_full[bank] <= 1'b0;
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (write_carrier && carrier_first && fill_bank == bank) begin
+  // BANK SYMBOL NUMBERS
+
+  assign count_load = write_carrier && carrier_first;
+
+  clock_gate u_bank_count_gate (
+      .clk        (clk),
+      .enable     (count_load),
+      .test_enable(scan_en),
+      .gated_clk  (count_clock)
+  );
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_count
+    always_ff @(posedge count_clock) begin
+      if (fill_bank == bank) begin
         bank_count[bank] <= symbol_number;
       end
     end
@@ -230,9 +246,12 @@ module out_stage (
 
   // BEAT ASSEMBLY
 
-  // The read data leaves little of the cycle, so it lands in registers at the macro pins that load every cycle
+  // The read data leaves little of the cycle, so it lands in registers at the macro pins with no load enable
   logic [31:0] landed0;
   logic [31:0] landed1;
+  logic        pins_read;
+  logic        landing_enable;
+  logic        landing_clock;
   logic        pins_second;
   logic        landed_second;
   logic        pins_bank;
@@ -251,17 +270,33 @@ module out_stage (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      pins_read <= 1'b0;
       pins_second <= 1'b0;
       landed_second <= 1'b0;
     end else begin
+      pins_read <= read_enable;
       pins_second <= read_second;
       landed_second <= pins_second;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The macro outputs change only on a read, so the landing gate opens in the cycle after one. It is open in reset
+  // too, so that the landing registers then take the macro outputs as they would on the free clock.
+  assign landing_enable = pins_read || !reset_n;
+
+  clock_gate u_landing_gate (
+      .clk        (clk),
+      .enable     (landing_enable),
+      .test_enable(scan_en),
+      .gated_clk  (landing_clock)
+  );
+
+  always_ff @(posedge landing_clock) begin
     landed0 <= read_data0;
     landed1 <= read_data1;
+  end
+
+  always_ff @(posedge clk) begin
     pins_bank <= read_bank;
     pins_quadrature <= read_quadrature;
     pins_start <= !read_quadrature && read_pair == 8'd0;
@@ -295,6 +330,10 @@ module out_stage (
   logic [7:0]  spare_count;
   logic        spare_bank;
   logic        spare_final;
+  logic        head_load;
+  logic        head_clock;
+  logic        spare_load;
+  logic        spare_clock;
 
   assign head_free = !sb_valid || sb_ready;
   assign release_bank = beat_accepted && head_final;
@@ -321,13 +360,22 @@ module out_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free && spare_valid) begin
+  assign head_load = head_free && (spare_valid || arrive);
+
+  clock_gate u_head_gate (
+      .clk        (clk),
+      .enable     (head_load),
+      .test_enable(scan_en),
+      .gated_clk  (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (spare_valid) begin
       sb_data <= spare_data;
       sb_sym_count <= spare_count;
       head_bank <= spare_bank;
       head_final <= spare_final;
-    end else if (head_free && arrive) begin
+    end else begin
       sb_data <= arrive_data;
       sb_sym_count <= bank_count[landed_bank];
       head_bank <= landed_bank;
@@ -335,14 +383,21 @@ module out_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrive && (head_free ? spare_valid : !spare_valid)) begin
-      spare_data <= arrive_data;
-      spare_start <= landed_start;
-      spare_count <= bank_count[landed_bank];
-      spare_bank <= landed_bank;
-      spare_final <= landed_final;
-    end
+  assign spare_load = arrive && (head_free ? spare_valid : !spare_valid);
+
+  clock_gate u_spare_gate (
+      .clk        (clk),
+      .enable     (spare_load),
+      .test_enable(scan_en),
+      .gated_clk  (spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= arrive_data;
+    spare_start <= landed_start;
+    spare_count <= bank_count[landed_bank];
+    spare_bank <= landed_bank;
+    spare_final <= landed_final;
   end
 
   // INVARIANTS
