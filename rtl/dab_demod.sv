@@ -261,6 +261,7 @@ module dab_demod #(
   out_stage u_out_stage (
       .clk           (clk_dsp_root),
       .reset_n       (reset_dsp_n),
+      .scan_en       (scan_en),
       .llr_valid     (llr_valid),
       .llr_slot      (llr_slot),
       .llr_i         (llr_i),
@@ -285,6 +286,7 @@ module dab_demod #(
   axi_regs u_axi_regs (
       .clk                  (clk_cfg_root),
       .reset_n              (reset_cfg_n),
+      .scan_en              (scan_en),
       .s_axi_awaddr         (s_axi_awaddr),
       .s_axi_awvalid        (s_axi_awvalid),
       .s_axi_awready        (s_axi_awready),
