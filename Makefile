@@ -238,20 +238,29 @@ views-sdc: views-netlist $(VIEWS_SLACK)/report.json flow/handoff_sdc.tcl
 	  grep "^handoff: wrote" $(VIEWS)/sdc_$$mode.log || { tail -5 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
 	done
 
-# Every mode and corner in a session of its own, held to the slack run's
-# figures within 10 ps and with no unconstrained endpoint. The router's timer
+# Every mode and corner in a session of its own, held within 10 ps to the
+# slack run at the worst slack and at the worst 100 endpoints of each side, and
+# with no unconstrained endpoint. The slack run's endpoint list of each mode and
+# corner (timing/MODE/CORNER/sta.tsv) is the reference, and must give the worst
+# slack of its report within 1 ps.
+#
+# Both forms are timed in OpenSTA, the sign-off's own timer. The router's timer
 # reads a reference pin of a -min output delay at its late arrival, where the
-# sign-off reads the early one, so the files with reference pins are tried in
-# OpenSTA and those with numbers in the router's timer.
+# sign-off reads the early one. It reads the numbers alike, but it times inputs
+# of one gate that carry the same signal as switching together, and gives less
+# reconvergence credit where launch and capture take opposite clock edges. At
+# single endpoints that left hold at an SRAM address pin 15 ps and setup at the
+# falling-edge registers of u_occ_dsp 37 ps below the sign-off.
 TIMER = sta -no_splash -exit
 
 check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 	for form in numbers reference; do \
 	  for corner in slow fast; do \
 	    for mode in $(HANDOFF_MODES); do \
-	      if [ $$form = numbers ]; then sdc=$${mode}_$$corner; timer="$(LAYOUT_SCRIPT)"; else sdc=$$mode; timer="$(TIMER)"; fi; \
+	      if [ $$form = numbers ]; then sdc=$${mode}_$$corner; else sdc=$$mode; fi; \
 	      MODE=$$mode CORNER=$$corner FORM=$$form NETLIST=$(VIEWS_NETLIST) SDC=$(HANDOFF_SDC)/$(DESIGN_NAME)_$$sdc.sdc \
-	        SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef $$timer scripts/check_handoff_sdc.tcl \
+	        SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef ENDPOINTS=$(HANDOFF_SDC)/check_$${form}_$${mode}_$$corner.tsv \
+	        $(TIMER) scripts/check_handoff_sdc.tcl \
 	        > $(HANDOFF_SDC)/check_$${form}_$${mode}_$$corner.log 2>&1 & \
 	    done; wait; \
 	  done; \
@@ -260,7 +269,7 @@ check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 	@# A SPEF pin or node that the netlist lacks (STA-1647 to STA-1654 in the
 	@# router's timer, Warning 1647 to 1654 in OpenSTA) drops part of a net.
 	! grep -E "STA-164[7-9]|STA-165[0-4]|^Warning 164[7-9]|^Warning 165[0-4]" $(HANDOFF_SDC)/check_*.log
-	$(PYTHON) scripts/compare_handoff_slack.py $(VIEWS_SLACK)/report.json $(HANDOFF_SDC)/check_*.log
+	$(PYTHON) scripts/compare_handoff_slack.py $(VIEWS_SLACK) $(HANDOFF_SDC)/check_*.log
 
 # The check must catch drift: func at the slow corner loses its propagated
 # clocks, sb_ready gets 100 ps more input delay in func, and shift loses the

@@ -50,6 +50,32 @@ foreach line [split $report \n] {
 }
 puts "handoff: $unloaded input bits without a load"
 
+# ENDPOINTS
+# Each endpoint takes its worst slack over the path groups that end there, as
+# in the sign-off. Every timed endpoint goes to ENDPOINTS, so that the
+# comparison can find any of the sign-off's worst ones, and the worst 100 of
+# each side go to the log.
+set endpoints [open $::env(ENDPOINTS) w]
+foreach side {max min} check {setup hold} {
+  set slacks [dict create]
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000] {
+    set pin [get_full_name [$end pin]]
+    set slack [expr {[$end slack] * 1e9}]
+    if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+      dict set slacks $pin $slack
+    }
+  }
+  set ranked [lsort -real -index 1 [lsort -index 0 [lmap {pin slack} $slacks { list $pin $slack }]]]
+  foreach item $ranked {
+    puts $endpoints [format "%s\t%.6f\t%s" $check [lindex $item 1] [lindex $item 0]]
+  }
+  foreach item [lrange $ranked 0 99] {
+    puts [format "handoff: endpoint %s %s %s %s %.6f %s" $::env(FORM) $mode $corner $check [lindex $item 1] [lindex $item 0]]
+  }
+  puts [format "handoff: %s %s %s %s endpoints %d" $::env(FORM) $mode $corner $check [llength $ranked]]
+}
+close $endpoints
+
 puts [format "handoff: %s %s %s endpoints with negative setup %d, hold %d" $::env(FORM) $mode $corner \
   [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 puts [format "handoff: %s %s %s setup %.6f hold %.6f unconstrained %d" $::env(FORM) $mode $corner \
