@@ -289,6 +289,24 @@ check-views-sdc-doctored:
 	done
 	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)
 
+# One port's output delay 30 ps later in func: sb_data[7], whose path ranks
+# near the 100th setup endpoint at the fast corner, 0.98 ns above the worst.
+# Every session keeps its worst slack, so only the endpoint comparison can fail
+# it, and it must fail on sb_data[7] alone.
+.PHONY: check-views-sdc-endpoint-doctored
+check-views-sdc-endpoint-doctored:
+	mkdir -p $(DOCTORED)/endpoint
+	cp $(VIEWS)/$(DESIGN_NAME)_*.sdc $(DOCTORED)/endpoint/
+	for sdc in func func_fast; do \
+	  sed 's/^\(set_output_delay .*-max \)\([0-9.]*\) \[get_ports {sb_data\[\*\] .*$$/&\n\1[expr {\2 + 0.030}] [get_ports {sb_data[7]}]/' \
+	    $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc > $(DOCTORED)/endpoint/$(DESIGN_NAME)_$$sdc.sdc; \
+	  test $$(diff $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc $(DOCTORED)/endpoint/$(DESIGN_NAME)_$$sdc.sdc | grep -c '^>') -eq 1 || exit 1; \
+	done
+	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)/endpoint > $(DOCTORED)/endpoint/check.txt 2>&1
+	grep "^check: FAIL" $(DOCTORED)/endpoint/check.txt
+	grep -q "^check: FAIL .* endpoint sb_data\[7\]: " $(DOCTORED)/endpoint/check.txt
+	! grep "^check: FAIL" $(DOCTORED)/endpoint/check.txt | grep -v -e " endpoint sb_data\[7\]: " -e "^check: FAIL [0-9]* differences or gaps$$"
+
 # The same check with the antenna diodes taken out of the netlist, as the
 # flow's final netlist leaves them: it must fail on the SPEF's missing pins.
 .PHONY: check-views-sdc-netlist-doctored
