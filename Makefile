@@ -290,7 +290,7 @@ check-views-sdc-doctored:
 	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)
 
 # One port's output delay 30 ps later in func: sb_data[7], whose path ranks
-# near the 100th setup endpoint at the fast corner, 0.98 ns above the worst.
+# near the 100th setup endpoint at the fast corner, about 1 ns above the worst.
 # Every session keeps its worst slack, so only the endpoint comparison can fail
 # it, and it must fail on sb_data[7] alone.
 .PHONY: check-views-sdc-endpoint-doctored

@@ -182,3 +182,115 @@ or node that the netlist lacks, and ``make check-views-sdc-netlist-doctored``
 shows it failing, before any slack is compared, on a copy of the netlist
 without the diodes. This was run on the views of the run 16 layout after
 release 1.0, whose views it leaves unchanged.
+
+Endpoints, release 1.1
+----------------------
+
+Release 1.0's views once had a register input 20 ps off the sign-off while
+every worst slack matched, which ``make check-views-sdc`` could not see.
+Each hand-off session now writes the slack of every endpoint it times
+(``check_<form>_<mode>_<corner>.tsv``) and its worst 100 setup and hold
+endpoints to its log. The comparison holds the hand-off's worst 100 of each
+side, and the sign-off's own worst 100, to the other side's slack at the same
+pin within 10 ps. An endpoint that either side does not time fails. A pin
+takes its worst slack over the path groups that end at it, on both sides.
+
+The reference is the sign-off's own endpoint list, the ``slack`` rows of
+``timing/<mode>/<corner>/sta.tsv`` in the slack run of each set. Its worst row
+must give the worst slack of ``report.json`` within 1 ps, and did so in all
+six modes and corners of both sets. The worst-slack
+comparison is kept as it was.
+
+The first run timed the files with numbers in the router's timer, as before.
+Their worst slack agreed, but single endpoints did not:
+
+=========  =======  ==============  ==============  ==============  ==============
+Mode       Corner   0.1.3 setup     0.1.3 hold      0.1.4 setup     0.1.4 hold
+=========  =======  ==============  ==============  ==============  ==============
+func       slow     5.8 / 0.0       1.6 / 1.8       6.3 / 0.0       1.4 / 1.5
+func       fast     0.4 / 0.4       14.9 / 1.2      21.8 / 1.1      2.1 / 2.1
+shift      slow     5.0 / 0.2       0.9 / 0.0       37.5 / 0.0      5.2 / 0.2
+shift      fast     0.3 / 0.3       14.9 / 0.0      21.8 / 2.7      1.2 / 1.8
+capture    slow     5.8 / 0.0       1.6 / 1.8       6.3 / 0.0       1.4 / 1.5
+capture    fast     4.2 / 0.4       14.9 / 1.2      21.8 / 1.1      2.1 / 2.1
+=========  =======  ==============  ==============  ==============  ==============
+
+Largest endpoint difference in ps over the worst 100 endpoints, files with
+numbers, router's timer / OpenSTA.
+
+Two causes were found, both in the timer and not in the files, since the file
+with reference pins gave the same slack in either timer at these pins:
+
+- Hold at ``u_dsp_core.u_ce_ram2.u_macro/A_ADDR[7]`` (0.1541 ns against
+  0.1689 ns). The router's timer takes inputs of one gate that carry the same
+  signal as switching together, which cut 14 ps from ``_087656_``
+  (sg13g2_a22oi_1, A2 to Y). With that timing turned off it gave 0.1692 ns.
+- Setup at the falling-edge registers ``u_occ_dsp.state[*]`` and
+  ``u_occ_fft.state[*]`` on the 0.1.4 cells (2.8915 ns against 2.9290 ns for
+  ``state[2]`` in shift at the slow corner). The path launches on the rising
+  and captures on the falling edge of clk_dsp, and the router's timer credits
+  0.152 ns of reconvergence pessimism where the sign-off credits 0.189 ns.
+  No setting of the router's timer was found to change this.
+
+Both forms are therefore timed in OpenSTA, the sign-off's own timer, and
+``tools/README.rst`` says why. ``make check-views`` then passed on both sets
+(``make views THREADS=3`` on the ECO's layout, rebuilt in this work tree).
+Largest difference in ps over the worst 100 endpoints of each side:
+
+=========  =======  =========  =========  =========  =========
+Mode       Corner   0.1.3      0.1.3      0.1.4      0.1.4
+                    setup      hold       setup      hold
+=========  =======  =========  =========  =========  =========
+func       slow     0.0 / 0.0  1.8 / 1.0  0.0 / 0.0  1.5 / 0.4
+func       fast     0.4 / 0.3  1.2 / 0.3  1.1 / 0.2  2.1 / 2.6
+shift      slow     0.2 / 6.3  0.0 / 0.0  0.0 / 8.4  0.2 / 4.9
+shift      fast     0.3 / 0.5  0.0 / 0.0  2.7 / 4.9  1.8 / 2.8
+capture    slow     0.0 / 0.0  1.8 / 1.0  0.0 / 0.0  1.5 / 0.4
+capture    fast     0.4 / 0.3  1.2 / 0.3  1.1 / 0.2  2.1 / 2.6
+=========  =======  =========  =========  =========  =========
+
+Each cell gives numbers / reference pins. The largest, 8.4 ps, is the worst
+setup endpoint of shift at the slow corner with reference pins on the 0.1.4
+set, the same choice of one register for both corners as above. No session
+found an unconstrained endpoint, and the other three checks of
+``make check-views`` gave the figures of release 1.1 (timing models within
+6.6 ps and 6.5 ps, both abstracts PASS).
+
+Spoiled inputs
+--------------
+
+``make check-views-sdc-endpoint-doctored`` gives ``sb_data[7]`` 30 ps more
+output delay in func, in the file for every corner and in that for the fast
+corner. Its setup endpoint ranks 99th at the fast corner on both sets, 0.98 ns
+and 1.16 ns above the worst, so every session keeps its worst slack. The
+target passes only when the check fails on that endpoint alone, which it did
+on both sets::
+
+    check: FAIL numbers func fast setup endpoint sb_data[7]: 4.0417 ns against the sign-off's 4.0714 ns
+    check: FAIL reference func fast setup endpoint sb_data[7]: 4.0417 ns against the sign-off's 4.0714 ns
+    check: FAIL 2 differences or gaps
+
+The previous comparison script, run on the same logs, printed ``check: all
+12 sessions within 10 ps of the sign-off`` on both sets.
+
+``check-views-sdc-doctored`` failed with 25 differences or gaps on each set
+(the former 7, and the endpoints behind them), and
+``check-views-sdc-netlist-doctored`` failed on the SPEF warnings, now OpenSTA's
+(772 in each session), as they must. The comparison was also run by hand on
+copies with one endpoint taken out of a hand-off list, one taken out of the
+sign-off's list, one sign-off endpoint list missing and one report figure
+moved by 2 ps. Each failed with its own message. ``check-views-lib-doctored``
+and ``check-abstract-doctored`` also failed their spoiled copies on both sets,
+as they must.
+
+Open
+----
+
+- Only the worst 100 endpoints of each side are compared, and the typical
+  corner is still not checked.
+- The timing models, their flat timing and the clock relation still run in
+  the router's timer, so its joint-input timing and its reconvergence credit
+  across clock edges reach them unchecked against the sign-off.
+- The reference is the sign-off's endpoint list in its run folder, which is
+  not a documented output. A change of its format fails the check rather than
+  passing it.
