@@ -192,6 +192,7 @@ module dab_demod #(
   prs_corr u_prs_corr (
       .clk          (clk_fft_root),
       .reset_n      (reset_fft_n),
+      .scan_en      (scan_en),
       .sample_valid (prs_valid),
       .sample_bin   (prs_bin),
       .sample_data  (prs_data),

@@ -2,6 +2,7 @@
 module prs_corr (
     input  logic             clk,
     input  logic             reset_n,
+    input  logic             scan_en,
     input  logic             sample_valid,     // a bin of the PRS, in natural order
     input  logic [10:0]      sample_bin,
     input  logic [47:0]      sample_data,      // scaled, {ant1 Q, ant1 I, ant0 Q, ant0 I}
@@ -10,6 +11,9 @@ module prs_corr (
     output logic signed [3:0] peak             // m of the largest correlation
 );
 
+  logic              gate_enable;
+  logic              gated_clock;
+  logic       [10:0] step_bin;
   logic       [2:0]  step_ahead;
   logic              input_valid;
   logic              input_first;
@@ -46,16 +50,35 @@ module prs_corr (
   logic       [25:0] best;
   logic       [25:0] candidate;
 
+  // CLOCK GATE
+
+  // Outside these cycles every register below would load its own value. The
+  // gate also stays open in reset, so that the data stages flush as they
+  // would on the free clock when a reset cuts a PRS short.
+  assign gate_enable = !reset_n || sample_valid || input_valid || product_valid || difference_valid
+                       || finished || scan_active || report;
+
+  clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clock)
+  );
+
   // INPUT REGISTERS
 
   // The reference step is looked up four bins ahead of the sample, so that
-  // the window below holds the steps of carriers b + 4 down to b - 4.
+  // the window below holds the steps of carriers b + 4 down to b - 4. Its
+  // address stays at bin 0 between PRS bins, since step_ahead is only read
+  // with sample_valid.
+  assign step_bin = sample_valid ? sample_bin : 11'd0;
+
   prs_difference_rom u_prs_difference_rom (
-      .address (sample_bin + 11'd4),
+      .address (step_bin + 11'd4),
       .data    (step_ahead)
   );
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       input_valid <= 1'b0;
     end else begin
@@ -63,7 +86,7 @@ module prs_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock) begin
     if (sample_valid) begin
       input_first <= (sample_bin == 11'd0);
       input_last <= (sample_bin == 11'd2047);
@@ -77,7 +100,7 @@ module prs_corr (
 
   // Each antenna's X(b) conj X(b-1) takes three products: with I, Q of bin b
   // and I', Q' of bin b-1, Re = I'(I + Q) - Q(I' - Q') and Im = I'(I + Q) - I(I' + Q').
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       product_valid <= 1'b0;
     end else begin
@@ -85,7 +108,7 @@ module prs_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock) begin
     product_first <= input_first;
     product_last <= input_last;
     product_step <= input_step;
@@ -108,7 +131,7 @@ module prs_corr (
     assign previous_sum = 13'(previous_i) + 13'(previous_q);
     assign previous_difference = 13'(previous_i) - 13'(previous_q);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clock) begin
       product_common[antenna] <= previous_i * now_sum;
       product_real[antenna] <= now_q * previous_difference;
       product_imag[antenna] <= now_i * previous_sum;
@@ -129,7 +152,7 @@ module prs_corr (
     );
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       difference_valid <= 1'b0;
     end else begin
@@ -137,7 +160,7 @@ module prs_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock) begin
     difference_first <= product_first;
     difference_last <= product_last;
     difference_real <= 16'(sum_real >>> 10);
@@ -165,7 +188,7 @@ module prs_corr (
     assign operand_real = used ? (step[index][0] ? difference_imag : difference_real) : 16'sd0;
     assign operand_imag = used ? (step[index][0] ? difference_real : difference_imag) : 16'sd0;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clock) begin
       if (difference_valid && difference_first) begin
         accumulator_real[index] <= 26'sd0;
         accumulator_imag[index] <= 26'sd0;
@@ -176,7 +199,7 @@ module prs_corr (
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       finished <= 1'b0;
     end else begin
@@ -193,7 +216,7 @@ module prs_corr (
     assign absolute_real = accumulator_real[index][25] ? 26'(-accumulator_real[index]) : 26'(accumulator_real[index]);
     assign absolute_imag = accumulator_imag[index][25] ? 26'(-accumulator_imag[index]) : 26'(accumulator_imag[index]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clock) begin
       if (finished) begin
         correlation[index] <= absolute_real + absolute_imag;
       end
@@ -204,7 +227,7 @@ module prs_corr (
 
   // One comparison a cycle from m = -4 upwards. Only a strictly larger value
   // moves the peak, so the lowest m wins a tie.
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge gated_clock or negedge reset_n) begin
     if (!reset_n) begin
       scan_active <= 1'b0;
       scan_index <= 4'd0;
@@ -230,7 +253,7 @@ module prs_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clock) begin
     if (finished) begin
       best <= 26'd0;
       peak <= -4'sd4;
