@@ -2,6 +2,7 @@
 module cdc_fifo (
     input  logic        clk_write,
     input  logic        reset_write_n,
+    input  logic        scan_en,
     input  logic        write_enable,
     input  logic [62:0] write_data,
     output logic        full,
@@ -14,7 +15,10 @@ module cdc_fifo (
     output logic        read_clear
 );
 
-  logic [62:0] memory [8];
+  // Packed, so that the words stay registers, each written behind its own clock gate
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0][62:0] memory;
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [3:0] write_pointer;
   logic [3:0] write_gray;
@@ -52,9 +56,19 @@ module cdc_fifo (
   assign full = (write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]});
   assign write_pointer_next = write_pointer + 4'd1;
 
-  always_ff @(posedge clk_write) begin
-    if (write_enable) begin
-      memory[write_pointer[2:0]] <= write_data;
+  // One clock gate per word, opened by a write to it
+  for (genvar word = 0; word < 8; word++) begin : g_word
+    logic word_clock;
+
+    clock_gate u_gate (
+        .clk         (clk_write),
+        .enable      (write_enable && (write_pointer[2:0] == 3'(word))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      memory[word] <= write_data;
     end
   end
 

@@ -223,6 +223,7 @@ module dab_demod #(
   cdc_fifo u_cdc_fifo (
       .clk_write     (clk_fft_root),
       .reset_write_n (reset_fft_n),
+      .scan_en       (scan_en),
       .write_enable  (fifo_write),
       .write_data    (fifo_write_word),
       .full          (fifo_full),
