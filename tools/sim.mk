@@ -11,3 +11,6 @@ four_state_define = +define+$(1)=$(2)
 
 # $(call four_state_threads,COUNT)
 four_state_threads = --threads $(1)
+
+# $(call four_state_run_tops,TOPS,FILE_LIST,SEED) runs several top-level modules together
+four_state_run_tops = $(FOUR_STATE_SIM) -f $(2) $(foreach top,$(1),--top $(top)) --seed $(3)
