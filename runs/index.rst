@@ -207,6 +207,7 @@ Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 (run 14, and the views of run 16), ``input-antennas.rst`` (run 15),
 ``closure.rst`` (run 16), ``release.rst`` (run 17, release 1.0),
 ``library-revisions.rst`` (the two cell Liberty revisions), ``eco.rst`` (runs 18
-and 19), ``release-1.1.rst`` (run 20, release 1.1) and ``views-models.rst`` (hand-off timing models and abstract of the
+and 19), ``release-1.1.rst`` (run 20, release 1.1), ``power-release-1.1.rst``
+(where the power of release 1.1 goes) and ``views-models.rst`` (hand-off timing models and abstract of the
 layout of run 08). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.
