@@ -480,10 +480,14 @@ power-breakdown:
 	grep -qx "POWER DONE" $(POWER_OUT)/power.log
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(POWER_OUT) $(POWER_OUT)
 
-# Release 2.0's proposed clock gates against the goal of POWER_REVISION (platform or kit).
+# Release 2.0's proposed clock gates against the goal of POWER_REVISION (platform
+# or kit), with the data part of the PRS gates from the breakdowns of power-windows.
 POWER_REVISION ?= platform
 power-gains:
-	$(PYTHON) scripts/power_gains.py $(POWER_RUN) $(POWER_OUT) --revision $(POWER_REVISION) | tee $(POWER_OUT)/gains.txt
+	$(PYTHON) scripts/power_gains.py $(POWER_RUN) $(POWER_OUT) --revision $(POWER_REVISION) \
+	  --prs-datapath build/breakdown-power-prs_datapath_$(POWER_REVISION) \
+	  --data-correlator build/breakdown-power-data_correlator_$(POWER_REVISION) > $(POWER_OUT)/gains.txt
+	cat $(POWER_OUT)/gains.txt
 
 # Passes when the breakdown refuses a copy of the run whose instance table is cut short.
 power-breakdown-bad:
@@ -513,3 +517,33 @@ power-idle-window: $(TESTS_BUILD)/bench.f tests/idle_window.sv
 power-idle: power-idle-window
 	signoff run signoff/dab_demod_eco_idle.toml --only power -j $(THREADS) --out build/power-idle-platform
 	signoff run signoff/dab_demod_eco_kit_idle.toml --only power -j $(THREADS) --out build/power-idle-kit
+
+# PRS WINDOWS OF THE WORKLOAD
+# Power while the PRS passes the datapath, and while the correlator has no PRS,
+# for the data part of release 2.0's PRS gates. The configurations are written
+# into the build folder from the monitor's times.
+WINDOWS_BUILD = build/windows
+WINDOW_CONFIGS = $(foreach revision,platform kit,$(foreach window,prs_datapath data_correlator,$(WINDOWS_BUILD)/$(window)_$(revision).toml))
+
+.PHONY: power-windows
+$(WINDOW_CONFIGS) &: $(TESTS_BUILD)/bench.f tests/prs_windows.sv
+	mkdir -p $(WINDOWS_BUILD)
+	(cat $(TESTS_BUILD)/bench.f; echo tests/prs_windows.sv) > $(WINDOWS_BUILD)/prs.f
+	$(call four_state_run_tops,dab_demod_tb prs_windows,$(WINDOWS_BUILD)/prs.f,1) +test=workload > $(WINDOWS_BUILD)/prs.log 2>&1
+	for revision in platform kit; do \
+	  awk -v revision=$$revision -v folder=$(WINDOWS_BUILD) '$$1 == "PRS_WINDOWS" { found = 1; \
+	    head = "include = [\"signoff/dab_demod.limits.toml\", \"signoff/power_sources.toml\", \"signoff/dab_demod.block.toml\", \"signoff/" revision "_views.toml\", \"signoff/eco.toml\"]"; \
+	    file = folder "/prs_datapath_" revision ".toml"; \
+	    print head > file; print "[power]" > file; print "workload = \"test=workload\"" > file; print "from_ns = " $$6 > file; print "to_ns = " $$7 > file; \
+	    file = folder "/data_correlator_" revision ".toml"; \
+	    print head > file; print "[power]" > file; print "workload = \"test=workload\"" > file; print "from_ns = " $$4 > file; print "to_ns = " $$9 > file } \
+	    END { exit !found }' $(WINDOWS_BUILD)/prs.log || exit 1; \
+	done
+
+power-windows: $(WINDOW_CONFIGS)
+	for config in $(basename $(notdir $(WINDOW_CONFIGS))); do \
+	  signoff run $(WINDOWS_BUILD)/$$config.toml --only power -j 1 --out build/power-$$config > build/power-$$config.log 2>&1 & \
+	done; wait
+	for config in $(basename $(notdir $(WINDOW_CONFIGS))); do \
+	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=build/power-$$config || exit 1; \
+	done

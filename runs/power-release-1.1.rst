@@ -4,8 +4,10 @@ Power of release 1.1
 Release 1.1 (commit b920432) draws 57.28 mW on the flow platform's cell
 Liberty (0.1.3) and 58.16 mW on the kit folder's (0.1.4), on the sustained
 workload (``+test=workload``) at the typical corner. Release 2.0 must come
-down to 48.7 mW and 49.4 mW. This note finds where the power goes, and what
-the proposed clock gates of release 2.0 should save.
+down to 48.7 mW and 49.4 mW, and is to do it mainly with clock gates. We
+split the signed-off power by unit, class and clock domain, measured the duty
+of every register group's load enable, and estimated each proposed gate from
+those tables.
 
 Inputs and commands
 -------------------
@@ -213,36 +215,56 @@ g. Of the groups left, only ``u_out_stage.spare_data`` (loaded almost never)
    saves more than 0.2 mW. ``u_out_stage.sb_data`` (0.16 mW) and
    ``u_dsp_core.held_word`` (0.15 mW) come next.
 
-On the workload, in mW:
+Only a and f stop registers that now load on every edge, so only they save
+data power. ``tests/prs_windows.sv``, a second monitor beside the bench,
+finds when the PRS passes the correlator (526.958 to 21481.278 ns of the
+workload) and the datapath (570.879 to 21497.553 ns), and ``make
+power-windows`` runs the power group on the datapath's PRS stretch and on the
+correlator's stretch without a PRS (21481.278 ns to the last bin at
+125490.978 ns)::
 
-====  ================================================  =====  =====  =====  =====  ======  ======
-Item  Change                                            Flops  Open   Pins   Tree   Saved   0.1.4
-====  ================================================  =====  =====  =====  =====  ======  ======
-a     u_prs_corr, one gate for the unit                 1059   0.158  3.56   0.94   4.50    4.55
-b     u_cdc_fifo memory, a gate per word                504    0.109  1.49   0.36   1.85    1.86
-c     u_axi_regs correlator copy and configuration      263    0.000  0.65   0.16   0.81    0.82
-d     landing registers, a gate per bank                288    0.331  0.50   0.11   0.60    0.60
-e     landed0 and landed1 on soft-bit reads             64     0.121  0.25   0.08   0.33    0.33
-f     u_demapper, u_cpe_loop, u_doppler_est in the PRS  484    0.843  0.18   0.04   0.21    0.21
-g     u_out_stage.spare_data on its enable              32     0.000  0.16   0.05   0.21    0.21
-\     Total                                                                         8.51    8.59
-\     After the gates                                                               48.77   49.57
-\     Goal                                                                          48.70   49.40
-====  ================================================  =====  =====  =====  =====  ======  ======
+    figures: power_mw=58.29     (PRS in the datapath, 0.1.3)
+    figures: power_mw=60.74     (no PRS in the correlator, 0.1.3)
 
-The saved column is net of the new gates. The tree column (item h) is
-1.74 mW of the 7.88 mW clock network on 0.1.3. The data column is zero for
-every item: the enabled registers of b, c and g already hold their value
-between loads, and the landing registers of d and e see the same read data
-until the next read. For a and f, data power is not counted.
+In the state that a gate would shut, the data power of its registers and of
+the logic that they alone feed is scaled by the time in that state (0.842 for
+a, 0.157 for f). Logic that also takes another unit's outputs keeps
+toggling and is not counted. In the PRS the demapper's own registers hold.
+Of the 0.91 mW that f would stop while the PRS passes, 0.25 mW is in the
+loop's registers, 0.38 mW in the loop's logic and 0.20 mW in the demapper
+logic that only the loop feeds.
 
-With these gates the workload comes to about 48.8 mW on 0.1.3 and 49.6 mW
-on 0.1.4, 0.07 mW and 0.17 mW above the goals. The estimate is within its
-own error of the goal, so release 2.0 needs one more measure to meet it
-with margin. The largest blocks left are the delay lines of ``u_chan_est``
-and ``u_dsp_core`` (``estimate_line``, ``candidate_line``, ``previous_line``,
-``received``: 4.9 mW in their registers and 1.1 mW in their tree share),
-which load on every datapath edge and have no enable to gate on.
+On the workload, in mW (``make power-gains``):
+
+====  ================================================  =====  =====  =====  =====  =====  ======  ======
+Item  Change                                            Flops  Open   Pins   Tree   Data   Saved   0.1.4
+====  ================================================  =====  =====  =====  =====  =====  ======  ======
+a     u_prs_corr, one gate for the unit                 1059   0.158  3.56   0.94   0.01   4.51    4.55
+b     u_cdc_fifo memory, a gate per word                504    0.109  1.49   0.36   0      1.85    1.86
+c     u_axi_regs correlator copy and configuration      263    0.000  0.65   0.16   0      0.81    0.82
+d     landing registers, a gate per bank                288    0.331  0.50   0.11   0      0.60    0.60
+e     landed0 and landed1 on soft-bit reads             64     0.121  0.25   0.08   0      0.33    0.33
+f     u_demapper, u_cpe_loop, u_doppler_est in the PRS  484    0.843  0.18   0.04   0.14   0.35    0.36
+g     u_out_stage.spare_data on its enable              32     0.000  0.16   0.05   0      0.21    0.21
+\     Total                                                                                8.66    8.74
+\     After the gates                                                                      48.62   49.42
+\     Goal                                                                                 48.70   49.40
+====  ================================================  =====  =====  =====  =====  =====  ======  ======
+
+The saved column is net of the new gates (under 0.015 mW each item). The tree
+column (item h) adds up to 1.74 mW of the 7.88 mW clock network on 0.1.3.
+The enabled registers of b, c and g already hold their value between loads,
+and the landing registers of d and e see the same read data until the next
+read, so their data part is nil.
+
+With these gates the workload comes to about 48.6 mW on 0.1.3, 0.08 mW under
+the goal, and 49.4 mW on 0.1.4, 0.02 mW over it. That is no margin for an
+estimate of this kind. Gates on ``u_out_stage.sb_data`` (0.16 mW) and
+``u_dsp_core.held_word`` (0.15 mW) would add about 0.3 mW. The largest
+blocks left are the delay lines of ``u_chan_est`` and ``u_dsp_core``
+(``estimate_line``, ``candidate_line``, ``previous_line``, ``received``:
+4.9 mW in their registers and 1.1 mW in their tree share), which load on
+every datapath edge and have no enable to gate on.
 
 The same gates would take the idle figure from 14.6 mW to about 4.4 mW.
 
@@ -259,7 +281,12 @@ What was checked and what was not
 - Gains are estimates from average duties. Two enables active at once are
   not known from single duties, so where a register has an enable and a
   gated clock the smaller share is taken, which understates the saving.
-- The workload was not re-run here. The figures are the sign-off folders' of
-  b920432; the idle figures are from this branch's configurations on the
-  same layout (``build/eco``, ``build/synth`` and ``build/flow`` copied from
-  the main build).
+- The whole workload was not re-run here, and its figures are the sign-off
+  folders' of b920432. The idle and window figures come from this branch's
+  configurations on the same layout (``build/eco``, ``build/synth`` and
+  ``build/flow`` copied from the main build). The window configurations are
+  written into ``build/windows`` by ``make power-windows`` and are not
+  committed.
+- The clock-pin part of f uses the workload's average. The PRS window's own
+  figure for the same registers (1.48 mW while the PRS passes) would give
+  0.23 mW instead of 0.18 mW.

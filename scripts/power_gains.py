@@ -9,6 +9,7 @@ from pathlib import Path
 import power_breakdown as breakdown
 
 GOALS_MW = {"platform": 48.7, "kit": 49.4}
+TIE_CELLS = {"sg13g2_tiehi", "sg13g2_tielo"}
 NEW_GATE_MW = 0.005  # own power of one sg13g2_slgcp_1 on a full-rate clock, as the existing gates show
 
 
@@ -51,23 +52,67 @@ def estimate(design, below, facts, flops, open_fraction):
     return clock_pins * 1e3, tree * 1e3, mean_kept
 
 
+def read_rows(folder):
+    """Register data and combinational power of each instance, in mW, from a breakdown's rows.tsv."""
+    power = collections.Counter()
+    with open(breakdown.need(folder / "rows.tsv")) as lines:
+        if next(lines, "").split() != ["instance", "unit", "domain", "class", "watts"]:
+            raise breakdown.BreakdownError(f"{folder}/rows.tsv: unexpected header")
+        for number, line in enumerate(lines, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                raise breakdown.BreakdownError(f"{folder}/rows.tsv:{number}: unparsed line")
+            if fields[3] in ("register data", "combinational"):
+                power[fields[0]] += float(fields[4]) * 1e3
+    return power
+
+
+def cell_driving(design, net):
+    name = design.driver.get(net, ("", ""))[0]
+    return design.instances[name][0] if name else ""
+
+
+def quiet_cells(design, flops):
+    """Logic cells whose every input comes from the flops, from constants or from other such cells."""
+    quiet = set(flops)
+    waiting = {}
+    frontier = list(flops)
+    while frontier:
+        name = frontier.pop()
+        for pin in design.output_pins(name):
+            for load, _ in design.loads.get(design.instances[name][1].get(pin), []):
+                if load in quiet or load in design.sequential or load in design.clock_cells:
+                    continue
+                if load not in waiting:
+                    nets = [net for _, value in design.inputs(load) for net in breakdown.flat(value)]
+                    waiting[load] = {net for net in nets if cell_driving(design, net) not in TIE_CELLS}
+                waiting[load] -= {design.instances[name][1].get(pin)}
+                if not waiting[load]:
+                    quiet.add(load)
+                    frontier.append(load)
+    return quiet - set(flops)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", type=Path)
     parser.add_argument("split", type=Path)
     parser.add_argument("--revision", choices=sorted(GOALS_MW), required=True)
+    parser.add_argument("--prs-datapath", type=Path, help="breakdown of the workload while the PRS passes the datapath")
+    parser.add_argument("--data-correlator", type=Path, help="breakdown of the workload while the correlator has no PRS")
     arguments = parser.parse_args()
     try:
         design = breakdown.Design(arguments.run, arguments.split)
         rows, below = breakdown.attribute(design)
         facts = breakdown.enables(design, rows, below)
-        lines = gains(design, rows, below, facts, arguments.revision)
+        windows = {item: read_rows(folder) for item, folder in (("a", arguments.data_correlator), ("f", arguments.prs_datapath)) if folder}
+        lines = gains(design, rows, below, facts, arguments.revision, windows)
     except (breakdown.BreakdownError, KeyError) as error:
         sys.exit(f"power_gains: {error}")
     print("\n".join(lines))
 
 
-def gains(design, rows, below, facts, revision):
+def gains(design, rows, below, facts, revision, windows):
     by_group = collections.defaultdict(list)
     for flop, fact in facts.items():
         by_group[fact["group"]].append(flop)
@@ -92,6 +137,18 @@ def gains(design, rows, below, facts, revision):
     def out_landing_open(flop):
         bank = "0" if "landed0" in flop else "1"
         return read_fraction(design, f"u_out_stage.u_sb_ram{bank}") / facts[flop]["clock_duty"]
+
+    # DATA
+    # Only a and f stop registers that load on every edge. Their data power, and that of the logic
+    # fed by them alone, is taken from a window of the workload in the state that the gate would
+    # shut, and scaled by the time in it. Logic that also takes other units' outputs is not counted.
+    data = collections.Counter()
+    gated_units = {"a": ["u_prs_corr"], "f": ["u_dsp_core.u_demapper", "u_dsp_core.u_cpe_loop", "u_dsp_core.u_doppler_est"]}
+    closed = {"a": 1.0 - prs_open, "f": prs_share}
+    for item, window in windows.items():
+        flops = [flop for unit in gated_units[item] for flop in by_unit[unit]]
+        stopped = set(flops) | quiet_cells(design, flops)
+        data[item] = sum(window[name] for name in stopped) * closed[item]
 
     proposals = [
         ("a", "u_prs_corr, one gate for the unit", by_unit["u_prs_corr"], lambda flop: prs_open, 1),
@@ -126,16 +183,18 @@ def gains(design, rows, below, facts, revision):
     total = design.figures["power_mw"]
     lines = [f"{revision}: {total:.2f} mW, goal {GOALS_MW[revision]} mW, "
              f"PRS correlator open {prs_open:.4f}, PRS share of the datapath stages {prs_share:.4f}", ""]
-    header = ("item", "change", "flops", "open", "clock pins", "tree", "gates", "saved")
+    header = ("item", "change", "flops", "open", "clock pins", "tree", "data", "gates", "saved")
     table = [header]
     saved_total = 0.0
     for item, text, flops, open_fraction, gates in proposals:
         clock_pins, tree, kept = estimate(design, below, facts, flops, open_fraction)
         cost = gates * NEW_GATE_MW * kept
-        saved = clock_pins + tree - cost
+        data_saved = data[item] if item in data else 0.0
+        saved = clock_pins + tree + data_saved - cost
         saved_total += saved
-        table.append((item, text, str(len(flops)), f"{kept:.3f}", f"{clock_pins:.2f}", f"{tree:.2f}", f"-{cost:.3f}", f"{saved:.2f}"))
-    table.append(("", "total", "", "", "", "", "", f"{saved_total:.2f}"))
+        data_text = f"{data_saved:.2f}" if item not in ("a", "f") or item in windows else "-"
+        table.append((item, text, str(len(flops)), f"{kept:.3f}", f"{clock_pins:.2f}", f"{tree:.2f}", data_text, f"-{cost:.3f}", f"{saved:.2f}"))
+    table.append(("", "total", "", "", "", "", "", "", f"{saved_total:.2f}"))
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines += [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
