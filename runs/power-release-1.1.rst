@@ -266,7 +266,9 @@ blocks left are the delay lines of ``u_chan_est`` and ``u_dsp_core``
 4.9 mW in their registers and 1.1 mW in their tree share), which load on
 every datapath edge and have no enable to gate on.
 
-The same gates would take the idle figure from 14.6 mW to about 4.4 mW.
+On the idle window the same gates a to g would save about 9.6 mW and leave
+about 5.1 mW (``make power-gains`` on ``build/power-idle-platform``), most of
+it from a (5.6 mW) and b (2.5 mW).
 
 What was checked and what was not
 ---------------------------------

@@ -369,7 +369,7 @@ class Cone:
         self.design = design
         pins = design.instances[flop][1]
         self.d, self.q = pins["D"], pins["Q"]
-        self.cells = {}  # net -> (cell, {input pin: net}, output pin)
+        self.cells = {}  # net -> (function, {input pin: net})
         self.leaves = []
         frontier, seen = [(self.d, 0)], {self.d}
         while frontier:
@@ -464,11 +464,7 @@ def enables(design, rows, below):
         dynamic = design.power[name][1]
         for sink in sinks:
             tree_share[sink] += dynamic / len(sinks)
-    roots = {}
-    for direction, high, low, port in design.ports:
-        key = port
-        if key in design.activity and key in design.clock_of_pin:
-            roots[design.clock_of_pin[key]] = design.activity[key][0]
+    roots = {clock: design.activity[name][0] for name, clock in design.clock_of_pin.items() if "." not in name}
 
     flops = {}
     for flop in sorted(design.registers):
@@ -477,15 +473,16 @@ def enables(design, rows, below):
         if leaf in below and below[leaf]:
             leaf_share[flop] = design.power[leaf][1] / len(below[leaf])
         domain = design.domain_of(flop)
-        rate = design.activity.get(f"{flop}.{pin}", (0.0, 0.0))[0]
-        gated = rate / roots[domain] if roots.get(domain) else 0.0
+        if f"{flop}.{pin}" not in design.activity or not roots.get(domain):
+            raise BreakdownError(f"no clock activity for {flop}")
+        gated = design.activity[f"{flop}.{pin}"][0] / roots[domain]
         cone = Cone(design, flop)
         holds = cone.holds()
         load, enable, load_of_enable = gated, "", None
         for condition in holds:
             if len(condition) == 2:
                 # A pair counts only as a select and its inverse: same toggle rate, same hold duty.
-                (one, one_level), (two, two_level) = condition.items()
+                one, two = condition
                 rates = design.duty(one)[0], design.duty(two)[0]
                 holding = [design.duty(net)[1] if level else 1.0 - design.duty(net)[1] for net, level in condition.items()]
                 if abs(rates[0] - rates[1]) > 0.01 * max(rates) or abs(holding[0] - holding[1]) > 0.005:
@@ -493,7 +490,7 @@ def enables(design, rows, below):
             # The flop loads at least whenever one of the hold terms is false.
             loading = max(design.duty(net)[1] if level == 0 else 1.0 - design.duty(net)[1] for net, level in condition.items())
             if load_of_enable is None or loading < load_of_enable:
-                enable, load_of_enable = " ".join(("" if level else "!") + net for net, level in condition.items()), loading
+                enable, load_of_enable = " ".join(("!" if level else "") + net for net, level in condition.items()), loading
         if enable:
             load = min(load_of_enable, gated)
         flops[flop] = {
