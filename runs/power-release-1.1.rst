@@ -12,11 +12,12 @@ those tables.
 Inputs and commands
 -------------------
 
-The figures come from the sign-off's power group on the rebuilt release 1.1
-layout, in three folders of the main build: ``power/eco-platform`` and
-``power/eco-kit`` (the workload, configurations ``signoff/dab_demod_eco.toml``
-and ``signoff/dab_demod_eco_kit.toml``) and ``power/eco-idle`` (the whole
-``regs`` run). Each was broken down with::
+The workload figures come from the sign-off's power group on the rebuilt
+release 1.1 layout, in two folders of the main build: ``power/eco-platform``
+and ``power/eco-kit`` (configurations ``signoff/dab_demod_eco.toml`` and
+``signoff/dab_demod_eco_kit.toml``). A third, ``power/eco-idle``, holds the
+whole ``regs`` run. The two workload folders, and the idle and window runs
+below, were broken down with::
 
     make power-breakdown POWER_RUN=<folder>
     make power-gains POWER_RUN=<folder> POWER_REVISION=platform|kit
@@ -35,7 +36,8 @@ attributes every instance:
 - A clock buffer, inverter, gate or mux (the sign-off's clock group) is
   split over the registers and SRAMs below it, in proportion to their count.
 - A combinational cell goes to the units of the nearest registers that its
-  output cone reaches, split evenly when several are equally near. Logic at
+  output cone reaches. Where several cells are equally near, it takes the
+  mean of their shares. Logic at
   SRAM pins counts with the unit around the SRAM. A cell whose cone reaches
   no register goes to the nearest registers of its input cone.
 - Leakage is kept apart, whatever the cell.
@@ -128,8 +130,8 @@ u_cdc_fifo.memory                           504    1.82   1.67   0.099   1      
 u_chan_est.estimate_line                    432    1.50   1.01   none    0.585   0
 u_chan_est.candidate_line                   312    1.48   0.71   none    0.585   0
 u_dsp_core.previous_line                    256    1.17   0.59   none    0.585   0
-u_prs_corr.accumulator_imag                 234    0.99   0.95   (5)     1       0.02
-u_prs_corr.accumulator_real                 234    0.97   0.92   (2)     1       0.01
+u_prs_corr.accumulator_imag                 234    0.99   0.95   0.158*  1       0.02
+u_prs_corr.accumulator_real                 234    0.97   0.92   0.158*  1       0.01
 u_prs_corr.correlation                      234    0.95   0.95   0.0001  1       0.94
 u_dsp_core.received                         144    0.80   0.33   none    0.585   0
 u_axi_regs.prs_correlation                  234    0.58   0.58   0.0001  1       0.58
@@ -153,8 +155,9 @@ u_out_stage.landed1                         32     0.16   0.14   none    1      
 ==========================================  =====  =====  =====  ======  ======  =====
 
 Power, clock pins and saving are in mW, the saving counting clock pins
-alone. The accumulators of ``u_prs_corr`` have an enable in the RTL, but it
-is folded into the adder, so only 7 of 468 flops show a hold mux.
+alone. The accumulators of ``u_prs_corr`` (marked \*) have an enable in the
+RTL, but it is folded into the adder, so only 5 and 2 of their 234 flops show
+a hold mux.
 ``make power-breakdown`` writes every group to ``groups.tsv`` and every flop
 with its enable net to ``flops.tsv``.
 
@@ -162,7 +165,7 @@ Idle
 ----
 
 The ``regs`` run of the locked testbench checks the registers with the
-clocks running and no symbols, then sends ten symbols, so the whole run
+clocks running and no symbols, then sends symbols, so the whole run
 (47.68 mW in ``power/eco-idle``) is not idle. ``tests/idle_window.sv`` is a
 second top-level module beside the bench. It watches the bench's resets and
 ``fft_valid`` by hierarchical reference, and ``make power-idle-window`` writes
@@ -180,8 +183,8 @@ then ran the power group alone::
 The window is 7.1 us, 852 cycles of clk_dsp and 426 of clk_cfg. Idle power is
 almost all clock (14.5 of 14.6 mW), which repeats every cycle, so the window
 is long enough for a steady figure. The register checks over AXI fall inside
-it, but their data and logic draw only about 0.03 mW. The datapath gate stays shut, and
-what remains is the ungated clk_fft units (``u_prs_corr`` 6.1 mW,
+it, but their data and logic draw only about 0.03 mW. The datapath gate stays
+shut, and what remains is the ungated clk_fft units (``u_prs_corr`` 6.1 mW,
 ``u_cdc_fifo`` 3.1 mW, ``u_in_stage`` 1.0 mW), ``u_out_stage`` (2.0 mW) and
 ``u_axi_regs`` (1.1 mW).
 
@@ -205,8 +208,9 @@ c. ``prs_correlation`` and ``prs_peak`` load on a correlator report, and
    ``config_gain``, ``config_offset`` and ``llr_shift`` on their writes, all
    at a duty under 0.001.
 d. Each bank's landing registers load after a read of their SRAM. A read is
-   taken as the memory enable minus the write (duty 0.194 for each bank),
-   so 0.331 of the datapath clock's edges.
+   taken as the memory enable minus the write, since a write comes with the
+   enable (duty 0.194 for each bank), so 0.331 of the datapath clock's
+   edges.
 e. ``landed0`` and ``landed1`` load after a read of ``u_sb_ram0`` (duty
    0.145) or ``u_sb_ram1`` (0.097).
 f. ``u_dsp_core.stage_prs`` is high 0.157 of the time, and the three units
@@ -215,8 +219,11 @@ g. Of the groups left, only ``u_out_stage.spare_data`` (loaded almost never)
    saves more than 0.2 mW. ``u_out_stage.sb_data`` (0.16 mW) and
    ``u_dsp_core.held_word`` (0.15 mW) come next.
 
-Only a and f stop registers that now load on every edge, so only they save
-data power. ``tests/prs_windows.sv``, a second monitor beside the bench,
+Data power falls only where the gated registers now change while they are
+not needed. The enabled registers of b, c and g already hold their value
+between loads, and the landing registers of d and e take the SRAM's output,
+which holds between reads, so their data part is nil. For a and f,
+``tests/prs_windows.sv``, a second monitor beside the bench,
 finds when the PRS passes the correlator (526.958 to 21481.278 ns of the
 workload) and the datapath (570.879 to 21497.553 ns), and ``make
 power-windows`` runs the power group on the datapath's PRS stretch and on the
@@ -251,11 +258,9 @@ g     u_out_stage.spare_data on its enable              32     0.000  0.16   0.0
 \     Goal                                                                                 48.70   49.40
 ====  ================================================  =====  =====  =====  =====  =====  ======  ======
 
-The saved column is net of the new gates (under 0.015 mW each item). The tree
-column (item h) adds up to 1.74 mW of the 7.88 mW clock network on 0.1.3.
-The enabled registers of b, c and g already hold their value between loads,
-and the landing registers of d and e see the same read data until the next
-read, so their data part is nil.
+The saved column is net of the new gates (under 0.015 mW for each item). The
+tree column (item h) adds up to 1.74 mW of the 7.88 mW clock network on
+0.1.3.
 
 With these gates the workload comes to about 48.6 mW on 0.1.3, 0.08 mW under
 the goal, and 49.4 mW on 0.1.4, 0.02 mW over it. That is no margin for an
@@ -267,14 +272,16 @@ blocks left are the delay lines of ``u_chan_est`` and ``u_dsp_core``
 every datapath edge and have no enable to gate on.
 
 On the idle window the same gates a to g would save about 9.6 mW and leave
-about 5.1 mW (``make power-gains`` on ``build/power-idle-platform``), most of
-it from a (5.6 mW) and b (2.5 mW).
+about 5.1 mW, most of it from a (5.6 mW) and b (2.5 mW). That figure is
+``scripts/power_gains.py`` on ``build/power-idle-platform`` with no windows,
+since no PRS passes.
 
 What was checked and what was not
 ---------------------------------
 
 - The re-run of each power script matched the sign-off instance by instance,
-  and every table adds up to ``power_mw`` within 5 uW on all four folders.
+  and every table adds up to ``power_mw`` within 5 uW, on all eight runs
+  broken down (two workload, two idle, four windows).
 - ``make power-breakdown-bad`` hands the script a copy of the run with
   ``instances.tsv`` cut at 6,000,000 bytes. It stops with exit 1 at
   ``instances.tsv:125386: unparsed line``. Cut at a line boundary
