@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviews that had only the
 requirements and the plan, each working concrete cases through it. Each finding
 below gives the failing case, its severity, the fix now in the specification,
 and the test, assertion or run that covers it. Findings R1 to R16 come from the
-first review, S1 to S6 from a second reading of the plan, and F1 to F3 from
-the first runs of the model, the testbench and the reset simulation.
+first review, S1 to S6 from a second reading of the plan, S7 to S18 from a
+review of release 2.0's clock-gating plan, and F1 to F3 from the first runs
+of the model, the testbench and the reset simulation.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +188,113 @@ the first runs of the model, the testbench and the reset simulation.
        falls when the resend is acknowledged and the next write is accepted.
      - bench runs ``config_reset`` and ``config_sweep`` (20 reset times over
        the request and acknowledge)
+   * - S7
+     - ``rst_fft_n`` asserts in mid data symbol. While the synchronized FIFO
+       clear holds ``advance`` low, the datapath gate is shut, so any register
+       that the clear must change and that sits behind that gate keeps its
+       value, and the next data symbol is demapped against half-rewritten
+       banks.
+     - serious
+     - No change needed: the registers that the clear sets (``seeking``,
+       ``referenced``, ``symbol_open``, ``held_valid``, the drain count and the
+       phase) are on the free ``clk_dsp``; only stage data sits behind the
+       gate.
+     - bench runs ``reset_fft`` and ``cut_symbol`` (S4) on the gated RTL and on
+       both netlists
+   * - S8
+     - A FIFO word gate opened by any write attempt lets a bin dropped while
+       the FIFO is full overwrite the oldest visible word.
+     - minor
+     - The word gates take the input stage's FIFO write, which is already
+       qualified by not full and not cleared.
+     - bench run ``regs`` (FIFO overflow with ``clk_dsp`` slowed), sign-off
+       equivalence
+   * - S9
+     - An asynchronous reset of one side moves its Gray pointer by several
+       bits at once, so the other side can see a false full or read a stale
+       word before its own clear arrives.
+     - note
+     - Not caused by the gates. Each side's reset reaches the other only
+       through a ``sync_cell`` (S3), which clears that side on a clock edge;
+       the case is left as it stood in release 1.1.
+     - bench runs ``reset_fft``, ``reset_dsp`` and ``reset_all``
+   * - S10
+     - A landing gate's branch clocks the landing registers earlier than the
+       SRAM clock pin, and the 0.8 ns left after the SRAM's clock-to-output
+       is lost; a bank's gate also spans macros far apart.
+     - minor
+     - One gate per bank, placed with its landing registers at the macro pins,
+       balanced by the tree builder with the datapath gate's branch, and
+       timed by the sign-off at both corners on both cell revisions.
+     - sign-off slack (SRAM read paths into the landing registers), project
+       clock-tree check of every gate and its sinks
+   * - S11
+     - After an odd number of reports, a reset of one side alone makes the
+       register bank see a report toggle with no new PRS and reload the
+       correlator copies.
+     - minor
+     - Not caused by the gates: the copy gate opens on exactly the old load
+       condition. The reload takes the correlator's held results, and
+       ``PRS_VALID`` follows the ``clk_fft`` reset as before.
+     - bench runs ``reset_fft`` (``PRS_VALID`` low after the reset) and
+       ``reset_cfg``; open as a case no run reads ``PRSCORR`` in
+   * - S12
+     - The copy group was given 238 flops, while nine 29-bit magnitudes and
+       the offset need 265.
+     - note
+     - The correlator keeps 26-bit sums, which hold every reachable result
+       exactly (specification, correlator); the copies are 26 bits each and
+       read back zero-extended to 29.
+     - bench ``check_correlator`` reads every ``PRSCORR`` word
+   * - S13
+     - In capture, the first allowed ``scan_clk`` edge can reach the
+       ``clk_cfg`` registers before the at-speed pulses of the other domains
+       have been captured, so paths into ``clk_cfg`` race.
+     - minor
+     - Not caused by the gates. The configuration and status registers
+       between ``clk_cfg`` and ``clk_dsp`` are declared static in capture and
+       bounded by ``set_max_delay``. The place of the ``scan_clk`` capture
+       edge against the two pulses is not stated in the capture protocol and
+       stays open.
+     - sign-off crossings and slack in capture mode
+   * - S14
+     - The phase of ``clk_cfg`` against ``clk_dsp`` at the ports has no
+       range, and a lag from the SoC's divider cuts hold on paths between
+       them.
+     - minor
+     - Not caused by the gates; the hand-off notes give the skew that the SoC
+       may leave between the two pins (``make clock-relation``).
+     - ``make clock-relation`` on both view sets
+   * - S15
+     - Capture insertion on ``clk_cfg`` passes a different mux input and the
+       ``scan_clk`` buffer, so it does not match functional insertion by
+       construction.
+     - minor
+     - Measured at every ``clk_cfg`` pin, behind the new gates too.
+     - project clock-tree check (capture against functional, 150 ps)
+   * - S16
+     - The plan gives no budget for the enable paths into the gates, whose
+       clocks arrive before their registers' clocks.
+     - note
+     - The clock-gating setup and hold checks stay on in every mode and
+       corner, and the worst of each gate is reported.
+     - sign-off slack, project clock-tree check (gate list)
+   * - S17
+     - The plan's rule that a gated group holds exactly the free-clock values
+       is false for the landing gates and the PRS reads.
+     - note
+     - The specification now says which words go stale and that nothing reads
+       them; the outputs are unchanged.
+     - bench (every beat and register against the model) on the RTL and both
+       netlists
+   * - S18
+     - The correlator gate must see every PRS bin, guard bins and bin 0
+       included, and the input stage's gain and offset copies (20 flops) have
+       no stated reason to stay ungated.
+     - note
+     - The gate opens on the input stage's PRS valid, which covers every bin
+       of a PRS; the copies are listed as ungated with their saving.
+     - bench runs ``frame`` at offsets 0 and +-4 (``check_correlator``)
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

@@ -453,33 +453,48 @@ before the edge it opens. Every gate takes ``scan_en`` as its test enable, so
 shift clocks every register as before. In capture the gates follow their
 functional enables, computed from the shifted state.
 
-A gate's enable is the OR of every condition under which a register of its
-group can change, so the gated group holds exactly the values that the same
-group holds on a free clock. Where a group has no load enable of its own (a
-pipeline), the enable covers each stage from the cycle its input changes to
-the cycle it has taken the last change.
+A gate's enable covers every cycle in which a register of its group can
+take a value that an output uses. For most groups it is exactly the group's
+old load enable, so the group holds what it held on a free clock. Where a
+group has no load enable of its own (a pipeline), the enable covers each
+stage from the cycle its input changes to the cycle it has taken the last
+change. The landing gates are the exception: an unused landing word (a
+bank not read, a PRS carrier, a bubble) now holds a stale value instead of
+taking the macro's outputs again. Nothing reads it. Gates in front of
+registers with a reset are also open while that reset is asserted, as the
+datapath gate is, so that these registers see clock edges in a reset held
+from power-up.
 
-=======================  =========  =======  ======  =================================================
-Gate                     Clock      Level    Flops   Enable
-=======================  =========  =======  ======  =================================================
-u_prs_corr.u_gate        clk_fft    1        1,059   a PRS bin in any pipeline stage, the result
-                                                     load, the peak search and its report
-u_cdc_fifo.g_word[w]     clk_fft    1        63      a write to word ``w`` (eight gates)
-u_dsp_core.g_landing[b]  clk_dsp    1        96      the advance after a read of bank ``b`` (three
-                                                     gates, beside the datapath gate)
-u_dsp_core               clk_dsp    1        4,061   advance, or reset (the datapath gate of
-.u_datapath_gate                                     release 1.0, unchanged)
-u_out_stage.u_landing    clk_dsp    1        64      the cycle after a soft-bit read
-_gate
-u_axi_regs               clk_cfg    1        238     a correlator report (``PRSCORR``, ``PRSPEAK``)
-.u_correlation_gate
-=======================  =========  =======  ======  =================================================
+=========================  =======  ======  =====================================================
+Gate                       Clock    Flops   Enable
+=========================  =======  ======  =====================================================
+u_prs_corr.u_gate          clk_fft  1,059   a PRS bin in the input, product or difference stage,
+                                            the result load, the peak search, the report, reset
+u_cdc_fifo.g_word[w]       clk_fft  63      a write of word ``w`` (eight gates), which the input
+                                            stage issues only when the FIFO is neither full nor
+                                            cleared
+u_dsp_core.u_datapath_     clk_dsp  3,773   advance, or reset (release 1.0's gate, unchanged)
+gate
+u_dsp_core.g_landing[b]    clk_dsp  96      the advance after a read of bank ``b`` (three gates)
+u_out_stage.u_landing_     clk_dsp  64      the cycle after a soft-bit read, reset
+gate
+u_out_stage.u_head_gate    clk_dsp  42      a beat loaded into the output register
+u_out_stage.u_spare_gate   clk_dsp  43      a beat parked in the spare register
+u_out_stage.u_bank_count_  clk_dsp  16      the first carrier written into a soft-bit bank
+gate
+u_axi_regs.u_correlation_  clk_cfg  238     a correlator report (``PRSCORR``, ``PRSPEAK``), reset
+gate
+u_axi_regs.u_config_gate   clk_cfg  25      a register write (``GAIN``, ``OFFSET``,
+                                            ``LLRSCALE``), reset
+u_axi_regs.u_read_data_    clk_cfg  32      a register read
+gate
+=========================  =======  ======  =====================================================
 
-Level counts gates from the root gate. No gate sits behind another, so the
-tree builder balances one level of gated branches against the free ones. The
-gates are placed with their registers, and a gate whose registers lie on both
-sides of the middle SRAM row is cloned, one copy a side, as the datapath gate
-already is.
+Every gate sits right after its domain's root gate, none behind another, so
+the tree builder balances one level of gated branches against the free
+ones. The gates are placed with their registers, and a gate whose registers
+lie on both sides of the middle SRAM row is cloned, one copy a side, as the
+datapath gate already is.
 
 Isolation:
 
@@ -498,10 +513,12 @@ These stay on free clocks:
 - the clock controllers, reset synchronizers and every synchronizer, which
   must see each edge;
 - the FIFO pointers and the registers of the input stage, which load on
-  nearly every bin;
+  nearly every bin, and its gain and offset copies (20 flops, loaded at a
+  symbol's first bin), whose gate would save under 0.1 mW;
 - the datapath registers behind the datapath gate (equalizer, loop, demapper,
-  estimator and filters), which load on every advance that carries a carrier,
-  PRS included;
+  estimator and filters), which get no second gate because they load on every
+  advance that carries a carrier, PRS included, and the loop passes the PRS
+  through unchanged;
 - control and status groups under 16 flops, where a gate and its enable logic
   cost about as much as the clock pins they save.
 
