@@ -338,8 +338,8 @@ module dsp_core #(
   // LANDING REGISTERS
   // The macro's clock-to-output leaves about a nanosecond, so read data goes into these
   // registers with no logic in front of them.
-  logic [63:0] estimate_landing [3];
-  logic [31:0] previous_landing [3];
+  logic [2:0][63:0] estimate_landing;  // packed, since each bank loads on its own gated clock
+  logic [2:0][31:0] previous_landing;
 
   // A bank's landing word is used only at the advance after its read, so each bank has its own
   // gate, beside the datapath gate, that opens for that advance alone. PRS carriers read no bank,

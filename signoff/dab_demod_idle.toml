@@ -1,0 +1,6 @@
+include = ["signoff/dab_demod.limits.toml", "signoff/power_sources.toml", "signoff/dab_demod.block.toml", "signoff/platform_views.toml", "signoff/idle_workload.toml"]
+
+[files]
+synth = "build/synth/dab_demod.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
