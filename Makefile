@@ -42,11 +42,10 @@ test: check-tables model-test bench-taps bench-faults occ-sim occ-sim-bound occ-
 # which names the slow library and would count the port driver into every arc,
 # and from the sign-off's extraction of that corner, which the views carry.
 #
-# Release 1.1's views come from the ECO's database in two sets, one for each
-# cell Liberty revision: VIEW_SET=platform, the flow platform's copy (0.1.3),
-# and VIEW_SET=kit, the kit folder's own (0.1.4). Each set is timed with its
-# revision and the kit's SRAM views, and held to the sign-off of that set.
-# VIEWS_VARIANT=base builds them from release 1.0's database instead.
+# The views come in two sets, one for each cell Liberty revision:
+# VIEW_SET=platform, the flow platform's copy (0.1.3), and VIEW_SET=kit, the
+# kit folder's own (0.1.4). Each set is timed with its revision and the kit's
+# SRAM views, and held to the sign-off of that set.
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -60,13 +59,11 @@ VIEW_SLOW_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 VIEW_FAST_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-ECO = build/eco
-VIEWS_VARIANT ?= eco
-VIEWS_STAGES = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/$(VIEWS_VARIANT)
-VIEWS_ORFS = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT)
-VIEWS_LAYOUT = $(if $(filter eco,$(VIEWS_VARIANT)),$(ECO)/final.def,$(FLOW_BUILD)/final.def)
-VIEWS_CONFIG_platform = $(if $(filter eco,$(VIEWS_VARIANT)),dab_demod_eco,dab_demod)
-VIEWS_CONFIG_kit = $(if $(filter eco,$(VIEWS_VARIANT)),dab_demod_eco_kit,dab_demod_kit)
+VIEWS_STAGES = $(STAGES)
+VIEWS_ORFS = $(ORFS)
+VIEWS_LAYOUT = $(FLOW_BUILD)/final.def
+VIEWS_CONFIG_platform = dab_demod
+VIEWS_CONFIG_kit = dab_demod_kit
 VIEWS_CONFIG = $(VIEWS_CONFIG_$(VIEW_SET))
 VIEWS = build/views/$(VIEW_SET)
 
@@ -206,10 +203,8 @@ check-views-doctored-run:
 # the sign-off's own extraction, because the flow's SPEF leaves the slow setup
 # slack 143 ps above the sign-off's.
 #
-# SLACK_RUN is release 1.0's own slack run, which the ECO starts from. Each
-# view set takes its SPEF and reference figures from the sign-off of that
+# Each view set takes its SPEF and reference figures from the sign-off of that
 # set, as make signoff leaves it, or else from a slack run in its place.
-SLACK_RUN = build/so-slack
 VIEWS_SLACK = build/signoff-$(VIEWS_CONFIG)
 HANDOFF_SDC = $(VIEWS)
 HANDOFF_MODES = func shift capture
@@ -217,9 +212,6 @@ HANDOFF_MODES = func shift capture
 .PHONY: views-set views-netlist views-sdc check-views-sdc check-views-sdc-doctored
 
 views-set: views-sdc
-
-$(SLACK_RUN)/report.json: $(FLOW_BUILD)/final.def $(CONSTRAINTS)
-	signoff run signoff/dab_demod.toml --only slack -j 4 --out $(SLACK_RUN)
 
 build/signoff-%/report.json: $(VIEWS_LAYOUT) $(CONSTRAINTS)
 	signoff run signoff/$*.toml --only slack -j 4 --out $(@D)
@@ -395,51 +387,76 @@ clock-fault-unclocked:
 power-sources: gds
 	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.def signoff/power_sources.toml
 
-# SIGNOFF_FLAGS takes --record or --release for the recorded and release runs.
-SIGNOFF_FLAGS ?=
+# Release 2.0, signed off on the flow platform's cell Liberty (0.1.3) and on
+# the kit folder's (0.1.4). SIGNOFF_PASSES are the sign-off's passes in turn:
+# by default the recorded run, which renews runs/signoff.csv, and then the
+# release run. In each pass the two revisions run side by side on half the
+# threads each. The project's own scripts follow: scan shift through every
+# chain, the four-state reset run, both clock controllers, the clock trees
+# on both revisions, the clock nets across the middle SRAM row and the
+# floorplan.
+SIGNOFFS = dab_demod dab_demod_kit
+SIGNOFF_PASSES ?= --record --release
+SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
-# Release 1.1: the ECO'd layout, signed off on the flow platform's cell
-# Liberty and on the kit folder's, one sign-off after the other, then the
-# project's own scripts on it.
-ECO_SIGNOFFS = dab_demod_eco dab_demod_eco_kit
-
-signoff: eco power-sources
+signoff: gds power-sources
 	status=0; \
-	for config in $(ECO_SIGNOFFS); do \
-	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-$$config || status=1; \
+	for pass in $(or $(SIGNOFF_PASSES),plain); do \
+	  flag=$$pass; [ $$flag = plain ] && flag=; \
+	  pids=; \
+	  for config in $(SIGNOFFS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $$flag --out build/signoff-$$config \
+	      > build/signoff-$$config.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for config in $(SIGNOFFS); do \
+	    tail -n 2 build/signoff-$$config.log; \
+	    cp build/signoff-$$config.log build/signoff-$$config-$${pass#--}.log; \
+	    cp build/signoff-$$config/report.json build/signoff-$$config-$${pass#--}.json || status=1; \
+	  done; \
 	done; \
-	$(MAKE) --no-print-directory eco-scan-sim || status=1; \
-	$(MAKE) --no-print-directory reset-sim || status=1; \
-	$(MAKE) --no-print-directory occ-sim || status=1; \
-	$(MAKE) --no-print-directory occ-sim-bound || status=1; \
-	$(MAKE) --no-print-directory eco-clock-check || status=1; \
-	$(MAKE) --no-print-directory eco-clock-crossings || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	exit $$status
-
-# Release 1.0 alone: its layout, signed off by RELEASE_1_0_CONFIG (dab_demod,
-# on the platform's cell Liberty, or dab_demod_kit, on the kit folder's), then
-# the project's scripts on it: scan shift through every chain, the four-state
-# reset run, the clock controllers, the clock trees against their targets,
-# the clock nets across the middle SRAM row, and the floorplan.
-RELEASE_1_0_CONFIG ?= dab_demod
-
-.PHONY: signoff-release-1.0
-signoff-release-1.0: gds power-sources
-	status=0; \
-	signoff run signoff/$(RELEASE_1_0_CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory occ-sim || status=1; \
 	$(MAKE) --no-print-directory occ-sim-bound || status=1; \
-	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory clock-check-revisions || status=1; \
 	$(MAKE) --no-print-directory clock-crossings CROSSINGS_STAGE=5_route || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-# README PICTURE OF RELEASE 1.1
-.PHONY: eco-picture
-eco-picture: $(ECO)/final.def flow/picture.tcl
+# CLOCK TREES ON BOTH REVISIONS
+# The routed trees timed with each revision's cell Liberty, in a session a
+# mode and corner, and held to their targets.
+CLOCK_REVISIONS = build/clock-revisions
+CELL_LIBS_0.1.3 = $(CELL_LIBS)
+CELL_LIBS_0.1.4 = $(KIT_LIBS)/sg13g2_stdcell/lib
+
+.PHONY: clock-reports-revisions clock-check-revisions
+clock-reports-revisions: $(FLOW_BUILD)/final.def flow/report_clock_tree.tcl
+	for revision in 0.1.3 0.1.4; do \
+	  mkdir -p $(CLOCK_REVISIONS)/$$revision; \
+	  cells=$(CELL_LIBS_0.1.3); \
+	  if [ $$revision = 0.1.4 ]; then cells=$(CELL_LIBS_0.1.4); fi; \
+	  for mode in func shift capture; do \
+	    for corner in slow fast; do \
+	      STAGE=$(CURDIR)/$(STAGES)/6_final MODE=$$mode CORNER=$$corner PARASITICS=extracted CELL_LIB_DIR=$$cells \
+	        $(LAYOUT_SCRIPT) flow/report_clock_tree.tcl > $(CLOCK_REVISIONS)/$$revision/6_final_$${mode}_$${corner}.txt 2>&1 & \
+	    done; \
+	  done; \
+	done; wait
+
+clock-check-revisions: clock-reports-revisions
+	status=0; \
+	for revision in 0.1.3 0.1.4; do \
+	  echo "clock check on cell Liberty $$revision"; \
+	  $(PYTHON) scripts/check_clocks.py $(CLOCK_REVISIONS)/$$revision 6_final || status=1; \
+	done; \
+	exit $$status
+
+# README PICTURE
+.PHONY: release-picture
+release-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=runs/routed.png PICTURE_WIDTH=700 openroad -no_splash -exit flow/picture.tcl
 
 # ANTENNA CHECK
@@ -450,7 +467,7 @@ eco-picture: $(ECO)/final.def flow/picture.tcl
 # KLayout exits 0 even when it cannot write its report, so each report is
 # written under a new name and moved only once it exists.
 ANTENNA ?= build/antenna
-ANTENNA_GDS ?= $(ECO)/final.gds
+ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
 ANTENNA_TOP ?= $(DESIGN_NAME)
 ANTENNA_THREADS ?= 2
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -488,7 +505,6 @@ antenna-samples:
 	mkdir -p build/antenna-samples
 	$(PYTHON) scripts/antenna_samples.py build/antenna-samples/samples.gds
 
-include eco/eco.mk
 
 # POWER BREAKDOWN
 # POWER_RUN is a sign-off power folder. The timer re-runs its power script, once
@@ -542,8 +558,8 @@ power-idle-window: $(TESTS_BUILD)/bench.f tests/idle_window.sv
 	  END { exit !found }' $(IDLE_BUILD)/window.log > signoff/idle_workload.toml
 
 power-idle: power-idle-window
-	signoff run signoff/dab_demod_eco_idle.toml --only power -j $(THREADS) --out build/power-idle-platform
-	signoff run signoff/dab_demod_eco_kit_idle.toml --only power -j $(THREADS) --out build/power-idle-kit
+	signoff run signoff/dab_demod_idle.toml --only power -j $(THREADS) --out build/power-idle-platform
+	signoff run signoff/dab_demod_kit_idle.toml --only power -j $(THREADS) --out build/power-idle-kit
 
 # PRS WINDOWS OF THE WORKLOAD
 # Power while the PRS passes the datapath, and while the correlator has no PRS,
@@ -559,7 +575,7 @@ $(WINDOW_CONFIGS) &: $(TESTS_BUILD)/bench.f tests/prs_windows.sv
 	$(call four_state_run_tops,dab_demod_tb prs_windows,$(WINDOWS_BUILD)/prs.f,1) +test=workload > $(WINDOWS_BUILD)/prs.log 2>&1
 	for revision in platform kit; do \
 	  awk -v revision=$$revision -v folder=$(WINDOWS_BUILD) '$$1 == "PRS_WINDOWS" { found = 1; \
-	    head = "include = [\"signoff/dab_demod.limits.toml\", \"signoff/power_sources.toml\", \"signoff/dab_demod.block.toml\", \"signoff/" revision "_views.toml\", \"signoff/eco.toml\"]"; \
+	    head = "include = [\"signoff/dab_demod.limits.toml\", \"signoff/power_sources.toml\", \"signoff/dab_demod.block.toml\", \"signoff/" revision "_views.toml\"]"; \
 	    file = folder "/prs_datapath_" revision ".toml"; \
 	    print head > file; print "[power]" > file; print "workload = \"test=workload\"" > file; print "from_ns = " $$6 > file; print "to_ns = " $$7 > file; \
 	    file = folder "/data_correlator_" revision ".toml"; \

@@ -1,6 +1,12 @@
-include = ["signoff/dab_demod.limits.toml", "signoff/power_sources.toml", "signoff/dab_demod.block.toml", "signoff/kit_views.toml"]
+include = ["signoff/dab_demod.limits.toml", "signoff/power_sources.toml", "signoff/dab_demod.block.toml", "signoff/kit_views.toml", "signoff/margins.toml"]
 
 [files]
 synth = "build/synth/dab_demod.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# Release 2.0's power: at least 15% under release 1.1's on the sustained
+# workload at the typical corner, with cells 0.1.4.
+[[goal]]
+figure = "power_mw"
+max = 49.4
