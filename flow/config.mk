@@ -23,6 +23,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export CORNERS = slow fast
 
+include $(PROJECT_DIR)/flow/libraries.mk
+export SLOW_LIB_FILES = $(SLOW_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(FAST_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
 # FLOORPLAN
 # A 2:1 die sized for 53% utilization, macros included. The middle SRAM row
 # stands MIDDLE_ROW_Y above the core's south edge, which evens out the density
@@ -60,6 +64,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold into the SRAMs needs margin beyond their Liberty checks.
 export HOLD_SLACK_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_SETUP_MARGIN = 0
 
 # ROUTING
 # Signals stay on Metal1 to Metal5; TopMetal1 carries the grid.

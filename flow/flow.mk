@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
+include flow/libraries.mk
 DESIGN_NAME ?= dab_demod
 FLOW_BUILD = build/flow
 STAGES = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
@@ -9,16 +10,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 RTL_FILES = rtl/files.f $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/clock_domains.tcl
-CTS_INPUTS = flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_tree_queries.tcl flow/clock_domains.tcl $(LAYOUT_SETTINGS_TCL) $(CONSTRAINTS)
-ROUTE_INPUTS = flow/config.mk flow/global_route_layers.tcl flow/port_buffers.tcl flow/input_antennas.tcl flow/input_antenna_count.tcl flow/route_finish.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
+FLOORPLAN_INPUTS = flow/config.mk flow/libraries.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
+PLACE_INPUTS = flow/config.mk flow/libraries.mk flow/scan_stitch.tcl flow/clock_domains.tcl
+CTS_INPUTS = flow/config.mk flow/libraries.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_tree_queries.tcl flow/clock_domains.tcl $(LAYOUT_SETTINGS_TCL) $(CONSTRAINTS)
+ROUTE_INPUTS = flow/config.mk flow/libraries.mk flow/global_route_layers.tcl flow/port_buffers.tcl flow/input_antennas.tcl flow/input_antenna_count.tcl flow/route_finish.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so each stage follows the content of its inputs rather than dates.
+# The cell Liberty revisions count as inputs too.
 define hash_inputs
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
+	@echo "cell revisions $(SLOW_CELL_REVISION) $(FAST_CELL_REVISION)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -29,7 +32,9 @@ define stage_reports
 	@mkdir -p $(FLOW_BUILD)/reports
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
-	    STAGE=$(CURDIR)/$(STAGES)/$(1) MODE=$$mode CORNER=$$corner PARASITICS=$(2) \
+	    cells=$(SLOW_CELL_LIB_DIR); \
+	    if [ $$corner = fast ]; then cells=$(FAST_CELL_LIB_DIR); fi; \
+	    STAGE=$(CURDIR)/$(STAGES)/$(1) MODE=$$mode CORNER=$$corner PARASITICS=$(2) CELL_LIB_DIR=$$cells \
 	      $(LAYOUT_SCRIPT) flow/report_clock_tree.tcl > $(FLOW_BUILD)/reports/$(1)_$${mode}_$${corner}.txt 2>&1 & \
 	  done; \
 	done; wait
@@ -77,7 +82,7 @@ $(STAGES)/3_place.def: $(STAGES)/3_3_place_gp.def
 
 # TIMING AT PLACEMENT
 timing: $(STAGES)/3_place.def
-	STAGE=$(CURDIR)/$(STAGES)/3_place MODE=func $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(FLOW_BUILD)/timing_place.txt 2>&1
+	STAGE=$(CURDIR)/$(STAGES)/3_place MODE=func CELL_LIB_DIR=$(SLOW_CELL_LIB_DIR) $(LAYOUT_SCRIPT) flow/report_timing.tcl > $(FLOW_BUILD)/timing_place.txt 2>&1
 	@grep "^timing:" $(FLOW_BUILD)/timing_place.txt
 
 # CLOCK TREE

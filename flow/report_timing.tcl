@@ -1,7 +1,11 @@
 read_db $::env(STAGE).odb
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cells $platform/lib
+if {[info exists ::env(CELL_LIB_DIR)]} {
+  set cells $::env(CELL_LIB_DIR)
+}
+read_liberty $cells/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_sdc constraints/$::env(MODE).sdc
