@@ -86,6 +86,50 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN ENABLE INTO THE CLOCK CONTROLLERS
+# Functional timing holds scan_en constant, so the repairs buffer it for
+# fanout alone, and its path to the controllers' synchronizers became a
+# chain of a dozen small cells, 4 ns against the 6 ns bound into clk_fft in
+# shift. Both synchronizers take scan_en from a buffer of their own on the
+# port's net, kept from the repairs.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set controller_pins {}
+set controller_x 0
+set controller_y 0
+foreach inst [$block getInsts] {
+  if {![string match {u_occ_*.u_scan_en_sync.meta*} [$inst getName]]} continue
+  set iterm [$inst findITerm D]
+  set net [$iterm getNet]
+  set inversions 0
+  while {$net ne $scan_en_net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      error "clock tree: [$inst getName] does not take scan_en through buffers"
+    }
+    incr inversions [string match {sg13g2_inv_*} [[[$driver getInst] getMaster] getName]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$inversions % 2} {
+    error "clock tree: [$inst getName] takes scan_en inverted"
+  }
+  $iterm disconnect
+  $iterm connect $scan_en_net
+  lappend controller_pins [get_pins [string map {[ \\[ ] \\] $ \\$} "[$inst getName]/D"]]
+  lassign [centre_of [$iterm getBBox]] x y
+  set controller_x [expr {$controller_x + $x}]
+  set controller_y [expr {$controller_y + $y}]
+}
+if {[llength $controller_pins] != 2} {
+  error "clock tree: found [llength $controller_pins] scan_en synchronizers, not 2"
+}
+set location [list [ord::dbu_to_microns [expr {$controller_x / 2}]] [ord::dbu_to_microns [expr {$controller_y / 2}]]]
+set buffer [insert_buffer -net [$scan_en_net getName] -load_pins $controller_pins -buffer_cell sg13g2_buf_4 \
+  -location $location -buffer_name scan_en_controllers -net_name scan_en_controllers]
+set_dont_touch $buffer
+puts "clock tree: scan_en reaches the controller synchronizers through [get_full_name $buffer] at $location um"
+detailed_placement
+estimate_parasitics -placement
+
 # INSERTION
 # The three trees share scan_clk in shift, so their registers must all lie in
 # one window around a common insertion. The target is the larger of

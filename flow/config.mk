@@ -60,11 +60,20 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -repair_clock_nets
 export CLOCK_INSERTION_TARGET = 2.1
 export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# The repairs after the tree keep the buffers and the logic that placement
+# left. Taking out buffers on paths that met merged the deinterleave ROM's
+# decode lines into nets of up to 160 loads, which global routing then
+# buffered again inside its crowded pocket.
+export SKIP_BUFFER_REMOVAL = 1
+export SKIP_PIN_SWAP = 1
 
 # Hold into the SRAMs needs margin beyond their Liberty checks.
 export HOLD_SLACK_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export ROUTED_SETUP_MARGIN = 0
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's
+# extraction, which cost the wire-bound paths of the deinterleave ROM about
+# 0.5 ns, so the routed repair keeps that in hand on setup.
+export ROUTED_SETUP_MARGIN = 0.6
 
 # ROUTING
 # Signals stay on Metal1 to Metal5; TopMetal1 carries the grid.

@@ -57,12 +57,33 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 0
 }
 
+# SHIFT MODE
+# Only shift times the scan chains and the crossings between the clock
+# branches that scan_clk feeds in shift, so the routed repair times shift
+# beside func. The first mode that is set takes over the stage's corners and
+# drops the constraints read so far, so shift comes first, and func is read
+# again with corners of its own and stays the mode of the stage's outputs.
+# Capture is not added: read as a third mode, its port budgets lost the
+# clock latency, and its timing follows func within a few picoseconds.
+set constraints [file dirname $::env(CLOCK_TREE_SDC)]
+set ::clock_tree_built 1
+set_mode shift
+read_sdc $constraints/shift.sdc
+set_mode func
+define_scene func_slow -mode func -liberty $::env(SLOW_LIB_FILES)
+define_scene func_fast -mode func -liberty $::env(FAST_LIB_FILES)
+read_sdc $constraints/func.sdc
+
 # TIMING ON ROUTED WIRES
 # Setup and hold, SRAM inputs included, are repaired on the extracted routes
-# by the router's own routed repair.
+# by the router's own routed repair, in both modes.
 source $::env(ROUTED_REPAIR_TCL)
 annotate_routes
 report_insertion repaired $domains
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+foreach mode {shift func} {
+  set_mode $mode
+  puts "route finish: $mode"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
