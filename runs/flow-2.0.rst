@@ -1,0 +1,154 @@
+Layout flow of release 2.0
+==========================
+
+Release 2.0 rebuilds the layout in full on release 1.1's outline, pins,
+macro placement and power grid. Before the clock-gated RTL arrived we made
+the flow close timing on both revisions of the cell Liberty without an ECO,
+and cleared the global-route overflow east of ``ps_ram2``. Every figure
+below is on release 1.1's RTL, from ``make gds THREADS=5 NUM_CORES=5`` and
+then::
+
+    signoff run signoff/dab_demod.toml --only slack -j 5 --out build/slack-platform
+    signoff run signoff/dab_demod_kit.toml --only slack -j 5 --out build/slack-kit
+
+"Before" is commit b491c1c (release 1.0's flow, whose routed DEF is byte
+for byte that of main's build), and "after" is commit 9a319ed.
+
+Cell Liberty
+------------
+
+``flow/libraries.mk`` picks the cell Liberty of each corner by revision
+(``SLOW_CELL_REVISION``, ``FAST_CELL_REVISION``). Both default to 0.1.4,
+the kit folder's own copy. Its delay and check tables equal those of 0.1.3,
+and its input capacitance ranges load late paths with their top and early
+paths with their bottom (``library-revisions.rst``), so it is the worse
+revision for setup at the slow corner and for hold at the fast one. The
+stage stamps hash the revisions, and ``make timing``, ``timing-cts`` and
+``timing-route`` read the same files as the flow. Synthesis still maps on
+0.1.3, whose tables are the same.
+
+Switching the flow to 0.1.4 alone (commit 8a98239) left three misses:
+
+- Shift setup from ``scan_en`` into ``u_occ_fft.u_scan_en_sync.meta`` was
+  -2.45 ns on 0.1.4. Functional timing holds ``scan_en`` at 0, so the
+  repairs buffered it for fanout only. Its path to the controllers became
+  fourteen ``rebuffer`` cells of sizes 1 and 2, 4.0 ns long, against the
+  6 ns bound into ``clk_fft``. Release 1.0 passed this by 1.4 ns with a
+  chain of nine.
+- Shift hold at the fast corner was +0.038 ns on 0.1.4, at
+  ``u_fft_bridge.u_overflow_acknowledge_sync.meta``. The flow repaired func
+  only, and shift is the one mode that times the scan chains and the
+  synchronizers between the clock branches that ``scan_clk`` feeds.
+- Func setup at the slow corner was +0.209 ns on 0.1.4, now on the
+  deinterleave ROM (``u_dsp_core.stage_slot[13]`` into
+  ``u_out_stage.carrier_position``). The flow read +0.734 ns on the same
+  path. Timed with the sign-off's SPEF, the router's timer gives +0.209 ns,
+  so the gap is the extraction: the sign-off writes the slow corner with
+  ``*C_UNIT 1.12 PF`` and the fast one with 0.88, and the flow extracts at
+  nominal. The path drives 40 to 100 fF from ``nand2_1`` and ``nor4_1``
+  cells, so its delay follows wire capacitance.
+
+The fixes (commit 9a319ed):
+
+- ``flow/clock_tree_finish.tcl`` moves both controller synchronizers onto
+  the ``scan_en`` port net behind a ``sg13g2_buf_4`` of their own, kept
+  from the repairs. It fails if either is reached through anything but
+  buffers or through an odd number of inverters.
+- ``flow/route_finish.tcl`` reads shift as a second mode before the routed
+  repair, which then repairs both. The first mode set takes over the
+  stage's corners, so shift is set first and func gets corners of its own.
+  Capture is not added. Read as a third mode its port budgets lost the
+  clock latency (hold read -1.6 ns at the AXI inputs) and the repair padded
+  them, which cost func 0.6 ns of setup in a trial. The sign-off times
+  capture within 2 ps of func on both revisions.
+- ``ROUTED_SETUP_MARGIN = 0.6`` makes the routed repair keep the ROM paths
+  that much above the flow's nominal extraction. It took them from
+  +0.205 ns to +0.480 ns in the flow, where SRAM read paths stop it.
+
+Global-route overflow
+---------------------
+
+Release 1.0's global route shrank to 3 tracks on 3 edges and reported its
+tightest area at (2462.4, 302.4) um, 103% of what detailed routing fills.
+Switching to 0.1.4 moved it to (1900.8, 288.0) um at 106%, with 2 tracks
+over on 2 edges at the end of global routing and 1 after each incremental
+route of the repairs.
+
+The tightest gcells lie in the deinterleave ROM, the 1,536-entry case table
+of ``rtl/deinterleave_rom.sv`` between ``stage_slot[13]`` and
+``carrier_position``. It is about 3,300 gates and 28,000 um2, placed in the
+band between the soft-bit memories and the middle row, with decode lines of
+40 to 240 loads. Its cone, traced back from ``carrier_position`` on the
+0.1.4 layout, changed as follows:
+
+============================  =====  ==========  =======  ==========
+Stage                         Cells  ``fanout``  Rebuilt  ``rebuffer``
+============================  =====  ==========  =======  ==========
+Placement                     3,311  94          0        399
+After the tree's repair       3,206  51          28       360
+After global routing's repair 3,289  134         28       360
+============================  =====  ==========  =======  ==========
+
+The repair after the tree met every path before it started, yet it took out
+1,202 buffers and rebuilt 319 cones of logic across the block for area. In
+release 1.0 that merged the buffered decode line ``_005008_`` (30 loads
+after placement) into one net of 158 loads, rebuffered with ``inv_1`` and
+``buf_1`` chains. Global routing's ``repair_design`` then found the ROM's
+nets over their limits and put 83 more buffers into the same gcells. The
+repair of the tree stage now keeps buffers and logic
+(``SKIP_BUFFER_REMOVAL = 1``, ``SKIP_PIN_SWAP = 1``): it adds 27 buffers and
+removes none, and the ROM cone keeps placement's structure.
+
+Two other trials did not help and were dropped. Giving the placer the
+router's layer adjustments (0.25, 0.2, 0.15 in place of the platform's
+0.05) left the pocket at 105% to 110%. A placement blockage of 40% density
+over the band pushed the ROM west of ``sb_ram0``, where it reached 115%.
+The floorplan therefore needs nothing new: outline, pins, macros and grid
+are as in release 1.1.
+
+============================  =================  =================  =================
+Global route (5_1_grt)        Before (0.1.3)     0.1.4 alone        After
+============================  =================  =================  =================
+End of the global route       3 tracks, 3 edges  2 tracks, 2 edges  0
+After each repair's reroute   not reported       1 track, 1 edge    0
+Tightest area                 103%               106%               99%
+============================  =================  =================  =================
+
+The ROM cone now sits east of ``ps_ram2`` (x 2,223 to 2,505 um), and global
+routing's ``repair_design`` still adds 48 buffers to it. The margin is
+small. ``check_routability`` on the same placement, without timing weights,
+puts the tightest area at 103% with 3 tracks above 115%.
+
+Slack
+-----
+
+Worst slack in ns at the corner that binds each check. After the change,
+setup at the typical and fast corners keeps at least 2.18 ns and hold at the
+typical and slow ones at least 0.19 ns on both revisions.
+
+========================  ==========  ==========  ==========  ==========
+Mode, corner, check       Before      Before      After       After
+                          0.1.3       0.1.4       0.1.3       0.1.4
+========================  ==========  ==========  ==========  ==========
+func, slow, setup         +0.633      +0.232      +0.448      +0.240
+func, fast, hold          +0.110      +0.037      +0.111      +0.109
+shift, slow, setup        +1.414      +1.313      +1.212      +1.161
+shift, fast, hold         +0.058      -0.016      +0.111      +0.109
+capture, slow, setup      +0.633      +0.232      +0.448      +0.240
+capture, fast, hold       +0.107      +0.037      +0.111      +0.109
+========================  ==========  ==========  ==========  ==========
+
+Every target holds without the ECO: setup at least +0.2 ns at the slow
+corner and hold at least +0.059 ns at the fast one, in every mode and on
+both revisions. The detailed router ends with no violation and no antenna
+fault. The sign-off's electrical check passes on both revisions (28 of 28),
+its clock check on 0.1.4 (27 of 27, run with ``--only electrical,clocks``),
+and ``make clock-check`` and ``make check-floorplan`` pass (52.9% starting
+utilization).
+
+Open
+----
+
+- The ROM's pocket routes at 99%, with little to spare.
+- Synthesis still reads 0.1.3.
+- The routed repair does not time capture mode.
