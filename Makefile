@@ -238,20 +238,29 @@ views-sdc: views-netlist $(VIEWS_SLACK)/report.json flow/handoff_sdc.tcl
 	  grep "^handoff: wrote" $(VIEWS)/sdc_$$mode.log || { tail -5 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
 	done
 
-# Every mode and corner in a session of its own, held to the slack run's
-# figures within 10 ps and with no unconstrained endpoint. The router's timer
+# Every mode and corner in a session of its own, held within 10 ps to the
+# slack run at the worst slack and at the worst 100 endpoints of each side, and
+# with no unconstrained endpoint. The slack run's endpoint list of each mode and
+# corner (timing/MODE/CORNER/sta.tsv) is the reference, and must give the worst
+# slack of its report within 1 ps.
+#
+# Both forms are timed in OpenSTA, the sign-off's own timer. The router's timer
 # reads a reference pin of a -min output delay at its late arrival, where the
-# sign-off reads the early one, so the files with reference pins are tried in
-# OpenSTA and those with numbers in the router's timer.
+# sign-off reads the early one. It reads the numbers alike, but it times inputs
+# of one gate that carry the same signal as switching together, and gives less
+# reconvergence credit where launch and capture take opposite clock edges. At
+# single endpoints that left hold at an SRAM address pin 15 ps and setup at the
+# falling-edge registers of u_occ_dsp 37 ps below the sign-off.
 TIMER = sta -no_splash -exit
 
 check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 	for form in numbers reference; do \
 	  for corner in slow fast; do \
 	    for mode in $(HANDOFF_MODES); do \
-	      if [ $$form = numbers ]; then sdc=$${mode}_$$corner; timer="$(LAYOUT_SCRIPT)"; else sdc=$$mode; timer="$(TIMER)"; fi; \
+	      if [ $$form = numbers ]; then sdc=$${mode}_$$corner; else sdc=$$mode; fi; \
 	      MODE=$$mode CORNER=$$corner FORM=$$form NETLIST=$(VIEWS_NETLIST) SDC=$(HANDOFF_SDC)/$(DESIGN_NAME)_$$sdc.sdc \
-	        SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef $$timer scripts/check_handoff_sdc.tcl \
+	        SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef ENDPOINTS=$(HANDOFF_SDC)/check_$${form}_$${mode}_$$corner.tsv \
+	        $(TIMER) scripts/check_handoff_sdc.tcl \
 	        > $(HANDOFF_SDC)/check_$${form}_$${mode}_$$corner.log 2>&1 & \
 	    done; wait; \
 	  done; \
@@ -260,7 +269,7 @@ check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 	@# A SPEF pin or node that the netlist lacks (STA-1647 to STA-1654 in the
 	@# router's timer, Warning 1647 to 1654 in OpenSTA) drops part of a net.
 	! grep -E "STA-164[7-9]|STA-165[0-4]|^Warning 164[7-9]|^Warning 165[0-4]" $(HANDOFF_SDC)/check_*.log
-	$(PYTHON) scripts/compare_handoff_slack.py $(VIEWS_SLACK)/report.json $(HANDOFF_SDC)/check_*.log
+	$(PYTHON) scripts/compare_handoff_slack.py $(VIEWS_SLACK) $(HANDOFF_SDC)/check_*.log
 
 # The check must catch drift: func at the slow corner loses its propagated
 # clocks, sb_ready gets 100 ps more input delay in func, and shift loses the
@@ -279,6 +288,24 @@ check-views-sdc-doctored:
 	  ! cmp -s $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc $(DOCTORED)/$(DESIGN_NAME)_$$sdc.sdc || exit 1; \
 	done
 	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)
+
+# One port's output delay 30 ps later in func: sb_data[7], whose path ranks
+# near the 100th setup endpoint at the fast corner, about 1 ns above the worst.
+# Every session keeps its worst slack, so only the endpoint comparison can fail
+# it, and it must fail on sb_data[7] alone.
+.PHONY: check-views-sdc-endpoint-doctored
+check-views-sdc-endpoint-doctored:
+	mkdir -p $(DOCTORED)/endpoint
+	cp $(VIEWS)/$(DESIGN_NAME)_*.sdc $(DOCTORED)/endpoint/
+	for sdc in func func_fast; do \
+	  sed 's/^\(set_output_delay .*-max \)\([0-9.]*\) \[get_ports {sb_data\[\*\] .*$$/&\n\1[expr {\2 + 0.030}] [get_ports {sb_data[7]}]/' \
+	    $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc > $(DOCTORED)/endpoint/$(DESIGN_NAME)_$$sdc.sdc; \
+	  test $$(diff $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc $(DOCTORED)/endpoint/$(DESIGN_NAME)_$$sdc.sdc | grep -c '^>') -eq 1 || exit 1; \
+	done
+	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)/endpoint > $(DOCTORED)/endpoint/check.txt 2>&1
+	grep "^check: FAIL" $(DOCTORED)/endpoint/check.txt
+	grep -q "^check: FAIL .* endpoint sb_data\[7\]: " $(DOCTORED)/endpoint/check.txt
+	! grep "^check: FAIL" $(DOCTORED)/endpoint/check.txt | grep -v -e " endpoint sb_data\[7\]: " -e "^check: FAIL [0-9]* differences or gaps$$"
 
 # The same check with the antenna diodes taken out of the netlist, as the
 # flow's final netlist leaves them: it must fail on the SPEF's missing pins.
@@ -462,3 +489,88 @@ antenna-samples:
 	$(PYTHON) scripts/antenna_samples.py build/antenna-samples/samples.gds
 
 include eco/eco.mk
+
+# POWER BREAKDOWN
+# POWER_RUN is a sign-off power folder. The timer re-runs its power script, once
+# as signed off and once with clock activity alone, and the breakdown splits
+# every instance's power by unit, class, clock domain and register group.
+POWER_RUN ?= build/power-platform
+POWER_OUT ?= build/breakdown-$(notdir $(POWER_RUN))
+
+.PHONY: power-breakdown power-gains power-breakdown-bad power-idle-window power-idle
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_OUT) POWER_STEP=clocks \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/power_split.tcl > $(POWER_OUT)/clocks.log 2>&1
+	POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_OUT) POWER_STEP=power \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/power_split.tcl > $(POWER_OUT)/power.log 2>&1
+	grep -qx "POWER DONE" $(POWER_OUT)/power.log
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(POWER_OUT) $(POWER_OUT)
+
+# Release 2.0's proposed clock gates against the goal of POWER_REVISION (platform
+# or kit), with the data part of the PRS gates from the breakdowns of power-windows.
+POWER_REVISION ?= platform
+power-gains:
+	$(PYTHON) scripts/power_gains.py $(POWER_RUN) $(POWER_OUT) --revision $(POWER_REVISION) \
+	  --prs-datapath build/breakdown-power-prs_datapath_$(POWER_REVISION) \
+	  --data-correlator build/breakdown-power-data_correlator_$(POWER_REVISION) > $(POWER_OUT)/gains.txt
+	cat $(POWER_OUT)/gains.txt
+
+# Passes when the breakdown refuses a copy of the run whose instance table is cut short.
+power-breakdown-bad:
+	rm -rf build/breakdown-bad && mkdir -p build/breakdown-bad/run/power
+	cd build/breakdown-bad/run && for item in report.json activity layout; do ln -s $(abspath $(POWER_RUN))/$$item .; done
+	cd build/breakdown-bad/run/power && for item in power.tcl clocks.log; do ln -s $(abspath $(POWER_RUN))/power/$$item .; done
+	head -c 6000000 $(POWER_RUN)/power/instances.tsv > build/breakdown-bad/run/power/instances.tsv
+	! $(PYTHON) scripts/power_breakdown.py build/breakdown-bad/run $(POWER_OUT) build/breakdown-bad/out > build/breakdown-bad/log 2>&1
+	cat build/breakdown-bad/log
+
+# IDLE POWER
+# The regs run checks the registers with the clocks running and no symbols, then
+# sends symbols. A monitor beside the bench finds the stretch from the release of
+# the resets to the first FFT bin, and the idle sign-off restricts its power to it.
+IDLE_BUILD = build/idle
+
+power-idle-window: $(TESTS_BUILD)/bench.f tests/idle_window.sv
+	mkdir -p $(IDLE_BUILD)
+	(cat $(TESTS_BUILD)/bench.f; echo tests/idle_window.sv) > $(IDLE_BUILD)/idle.f
+	$(call four_state_run_tops,dab_demod_tb idle_window,$(IDLE_BUILD)/idle.f,1) +test=regs > $(IDLE_BUILD)/window.log 2>&1
+	awk '$$1 == "IDLE_WINDOW" { found = 1; \
+	  print "# Generated by make power-idle-window from tests/idle_window.sv: the regs run from the"; \
+	  print "# release of the resets to the first FFT bin. Do not edit."; \
+	  print "[power]"; print "workload = \"test=regs\""; print "from_ns = " $$5; print "to_ns = " $$7 } \
+	  END { exit !found }' $(IDLE_BUILD)/window.log > signoff/idle_workload.toml
+
+power-idle: power-idle-window
+	signoff run signoff/dab_demod_eco_idle.toml --only power -j $(THREADS) --out build/power-idle-platform
+	signoff run signoff/dab_demod_eco_kit_idle.toml --only power -j $(THREADS) --out build/power-idle-kit
+
+# PRS WINDOWS OF THE WORKLOAD
+# Power while the PRS passes the datapath, and while the correlator has no PRS,
+# for the data part of release 2.0's PRS gates. The configurations are written
+# into the build folder from the monitor's times.
+WINDOWS_BUILD = build/windows
+WINDOW_CONFIGS = $(foreach revision,platform kit,$(foreach window,prs_datapath data_correlator,$(WINDOWS_BUILD)/$(window)_$(revision).toml))
+
+.PHONY: power-windows
+$(WINDOW_CONFIGS) &: $(TESTS_BUILD)/bench.f tests/prs_windows.sv
+	mkdir -p $(WINDOWS_BUILD)
+	(cat $(TESTS_BUILD)/bench.f; echo tests/prs_windows.sv) > $(WINDOWS_BUILD)/prs.f
+	$(call four_state_run_tops,dab_demod_tb prs_windows,$(WINDOWS_BUILD)/prs.f,1) +test=workload > $(WINDOWS_BUILD)/prs.log 2>&1
+	for revision in platform kit; do \
+	  awk -v revision=$$revision -v folder=$(WINDOWS_BUILD) '$$1 == "PRS_WINDOWS" { found = 1; \
+	    head = "include = [\"signoff/dab_demod.limits.toml\", \"signoff/power_sources.toml\", \"signoff/dab_demod.block.toml\", \"signoff/" revision "_views.toml\", \"signoff/eco.toml\"]"; \
+	    file = folder "/prs_datapath_" revision ".toml"; \
+	    print head > file; print "[power]" > file; print "workload = \"test=workload\"" > file; print "from_ns = " $$6 > file; print "to_ns = " $$7 > file; \
+	    file = folder "/data_correlator_" revision ".toml"; \
+	    print head > file; print "[power]" > file; print "workload = \"test=workload\"" > file; print "from_ns = " $$4 > file; print "to_ns = " $$9 > file } \
+	    END { exit !found }' $(WINDOWS_BUILD)/prs.log || exit 1; \
+	done
+
+power-windows: $(WINDOW_CONFIGS)
+	for config in $(basename $(notdir $(WINDOW_CONFIGS))); do \
+	  signoff run $(WINDOWS_BUILD)/$$config.toml --only power -j 1 --out build/power-$$config > build/power-$$config.log 2>&1 & \
+	done; wait
+	for config in $(basename $(notdir $(WINDOW_CONFIGS))); do \
+	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=build/power-$$config || exit 1; \
+	done

@@ -192,6 +192,7 @@ module dab_demod #(
   prs_corr u_prs_corr (
       .clk          (clk_fft_root),
       .reset_n      (reset_fft_n),
+      .scan_en      (scan_en),
       .sample_valid (prs_valid),
       .sample_bin   (prs_bin),
       .sample_data  (prs_data),
@@ -222,6 +223,7 @@ module dab_demod #(
   cdc_fifo u_cdc_fifo (
       .clk_write     (clk_fft_root),
       .reset_write_n (reset_fft_n),
+      .scan_en       (scan_en),
       .write_enable  (fifo_write),
       .write_data    (fifo_write_word),
       .full          (fifo_full),
@@ -261,6 +263,7 @@ module dab_demod #(
   out_stage u_out_stage (
       .clk           (clk_dsp_root),
       .reset_n       (reset_dsp_n),
+      .scan_en       (scan_en),
       .llr_valid     (llr_valid),
       .llr_slot      (llr_slot),
       .llr_i         (llr_i),
@@ -285,6 +288,7 @@ module dab_demod #(
   axi_regs u_axi_regs (
       .clk                  (clk_cfg_root),
       .reset_n              (reset_cfg_n),
+      .scan_en              (scan_en),
       .s_axi_awaddr         (s_axi_awaddr),
       .s_axi_awvalid        (s_axi_awvalid),
       .s_axi_awready        (s_axi_awready),
