@@ -131,19 +131,67 @@ foreach move $stray_moves {
     [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y]]
 }
 
-# BAND GATES
-# The datapath clock gate sits in the core band but also clocks about 190
-# pipeline registers just south of the middle row, and the tree builder's
-# upper branches then served both bands and crossed the row beside the
-# channel. A gate below the roots whose registers lie on both sides of the
-# row keeps the side with more of them, and a copy on the same clock, enable
-# and test enable takes the others from the channel on their side. The root
-# gates stay single, because the insertion balancing adds its delays after
-# them.
+# GATES BELOW THE ROOTS
+# Each clock gate below the root gates is placed in the middle of its
+# registers, and copied where they call for more than one gate. Registers on
+# the other side of the middle row get a copy of their own, since a branch to
+# them crossed the row beside the channel. A group of more than
+# GATE_FANOUT registers, or wider or taller than GATE_SPREAD um, is halved
+# across its longer side until each part fits: one gate feeding a large or
+# wide tree sees its clock long before its registers do, which takes that
+# time from its enable. A group is cut at its widest gap where that gap is a
+# quarter of GATE_SPREAD or more, and at its median otherwise, and a part of
+# 16 registers or fewer is not cut again. Copies share the clock, enable and
+# test enable, and the largest part stays on the original gate. The root gates stay single,
+# because the insertion balancing adds its delays after them.
+proc split_sinks {sinks fanout spread} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 16 || [llength $sinks] <= $fanout && max($width, $height) <= $spread} {
+    return [list $sinks]
+  }
+  set coordinates [expr {$width >= $height ? $xs : $ys}]
+  set order [lsort -integer -indices $coordinates]
+  set cut [expr {[llength $sinks] / 2}]
+  set widest 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set gap [expr {[lindex $coordinates [lindex $order $index]] - [lindex $coordinates [lindex $order $index-1]]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set widest_cut $index
+    }
+  }
+  if {$widest >= $spread / 4} {
+    set cut $widest_cut
+  }
+  set lower [lmap index [lrange $order 0 [expr {$cut - 1}]] { lindex $sinks $index }]
+  set upper [lmap index [lrange $order $cut end] { lindex $sinks $index }]
+  concat [split_sinks $lower $fanout $spread] [split_sinks $upper $fanout $spread]
+}
+
+proc middle_of {sinks} {
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+}
+
 set row_y [expr {([$middle_row yMin] + [$middle_row yMax]) / 2}]
-set channel_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set reach [ord::microns_to_dbu 40.0]
+set fanout $::env(GATE_FANOUT)
+set spread [ord::microns_to_dbu $::env(GATE_SPREAD)]
 set root_nets [lmap mux [dict values [clock_roots]] { [[$mux findITerm X] getNet] getName }]
+set gate_copies [dict create]
 
 foreach gate [$block getInsts] {
   if {![is_clock_gate $gate] || [[[$gate findITerm CLK] getNet] getName] in $root_nets} continue
@@ -154,32 +202,61 @@ foreach gate [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     dict lappend sides [expr {$y < $row_y ? "south" : "north"}] $iterm
   }
-  set south [dict get $sides south]
-  set north [dict get $sides north]
-  if {![llength $south] || ![llength $north]} continue
-  if {[llength $south] < [llength $north]} {
-    set side south
-    set moved $south
-    set y [expr {[$middle_row yMin] - $reach}]
-  } else {
-    set side north
-    set moved $north
-    set y [expr {[$middle_row yMax] + $reach}]
+  set parts {}
+  dict for {side sinks} $sides {
+    if {[llength $sinks]} {
+      lappend parts {*}[split_sinks $sinks $fanout $spread]
+    }
   }
-  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$side"]
-  foreach pin {CLK GATE SCE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  if {![llength $parts]} continue
+  set parts [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $parts]
+  set gates [list $gate]
+  lassign [middle_of [lindex $parts 0]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set count 0
+  foreach part [lrange $parts 1 end] {
+    incr count
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$count"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gate getName]_copy${count}_gclk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [middle_of $part] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend gates $copy
   }
-  set net [odb::dbNet_create $block "[$gate getName]_${side}_gclk"]
-  $net setSigType CLOCK
-  [$copy findITerm GCLK] connect $net
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $copy setLocation $channel_x $y
-  $copy setPlacementStatus PLACED
-  puts [format "clock tree: %s copied to the %s band for %d of %d registers" \
-    [$gate getName] $side [llength $moved] [expr {[llength $south] + [llength $north]}]]
+  dict set gate_copies [$gate getName] $gates
+  puts [format "clock tree: gate %s with %d registers in %d parts (%s)" [$gate getName] \
+    [tcl::mathop::+ {*}[lmap part $parts { llength $part }]] [llength $parts] [join [lmap part $parts { llength $part }] ", "]]
 }
+
+# An SRAM clock pin taken off a gate that now has copies goes to the copy
+# whose registers come nearest to it.
+set pins {}
+foreach entry $::sram_clock_pins {
+  lassign $entry pin driver
+  set name [[$driver getInst] getName]
+  if {[dict exists $gate_copies $name]} {
+    lassign [centre_of [$pin getBBox]] x y
+    set nearest inf
+    foreach candidate [dict get $gate_copies $name] {
+      set distance [distance_to [[$candidate findITerm GCLK] getNet] $x $y]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set driver [$candidate findITerm GCLK]
+      }
+    }
+  }
+  lappend pins [list $pin $driver]
+}
+set ::sram_clock_pins $pins
+detailed_placement
 global_connect

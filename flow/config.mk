@@ -55,6 +55,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_finish.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -repair_clock_nets
+# A clock gate below the roots is copied until each copy drives at most
+# GATE_FANOUT registers within GATE_SPREAD um in x and y.
+export GATE_FANOUT = 1200
+export GATE_SPREAD = 800
 # Functional insertion at the slow corner. Shift reaches the trees through
 # scan_clk about 0.1 ns later, which centres its window near 2.2 ns.
 export CLOCK_INSERTION_TARGET = 2.1
