@@ -360,19 +360,43 @@ define clock_fault
 	grep -q "^clock check: $(4) failed$$" $(CLOCK_FAULTS)/$(1).txt
 endef
 
+# The same with an edit command of its own in $(3), for edits that sed
+# cannot make.
+define clock_fault_edit
+	rm -rf $(CLOCK_FAULTS)/$(1)
+	mkdir -p $(CLOCK_FAULTS)/$(1)
+	cp $(FLOW_BUILD)/reports/5_route_*.txt $(CLOCK_FAULTS)/$(1)/
+	$(3) $(CLOCK_FAULTS)/$(1)/5_route_$(2).txt
+	! cmp -s $(FLOW_BUILD)/reports/5_route_$(2).txt $(CLOCK_FAULTS)/$(1)/5_route_$(2).txt
+	! $(PYTHON) scripts/check_clocks.py $(CLOCK_FAULTS)/$(1) 5_route > $(CLOCK_FAULTS)/$(1).txt
+	grep "FAIL" $(CLOCK_FAULTS)/$(1).txt
+	grep -q "^clock check: $(4) failed$$" $(CLOCK_FAULTS)/$(1).txt
+endef
+
 late_sram = -e '/^sink: shift slow clk_dsp u_dsp_core.u_ce_ram2.u_macro\/A_CLK /s/late [0-9.]+/late 2.750/'
 lost_sinks = -e '0,/^sink: func fast clk_fft /s/^(sink: func fast clk_fft \S+) late .*/\1 no arrival/' \
   -e '0,/^sink: func fast clk_cfg /s/^(sink: func fast clk_cfg \S+) late .*/\1 no pin/'
 early_sink = -e '0,/^sink: capture fast clk_fft /s/^(sink: capture fast clk_fft \S+ late [0-9.]+ early )[0-9.]+/\10.100/'
 late_capture_sink = -e '0,/^sink: capture slow clk_cfg /s/^(sink: capture slow clk_cfg \S+ late )[0-9.]+/\12.550/'
 late_pointer_bit = -e '/^pointer: func slow write_gray 2 /s/data late [0-9.]+/data late 11.000/'
+# A correlator register left out of the shift figures, with the domain's
+# count lowered to match, so that only the gate's list of sinks shows it.
+uncounted_gated_sink = perl -i -pe 'if (!$$done && /^sink: shift slow clk_fft u_prs_corr\./) { $$_ = ""; $$done = 1 } \
+  s/^(clocks: shift\s+slow\s+clk_fft\s+registers\s+)(\d+)/$$1 . ($$2 - 1)/e'
+late_enable = -e '0,/^gate: func slow clk_dsp .* level 1 /{/^gate: func slow clk_dsp .* level 1 /s/enable [-0-9.]+$$/enable -0.020/}'
+late_capture_gate = -e '0,/^gate: capture slow clk_fft .* level 1 /{/^gate: capture slow clk_fft .* level 1 /s/clock late [0-9.]+/clock late 3.900/}'
+short_gate_list = -e '0,/^gate: func fast clk_cfg .* level 1 /{/^gate: func fast clk_cfg .* level 1 /s/ sinks ([0-9]+) / sinks 1\1 /}'
 
 clock-faults: timing-route
 	$(call clock_fault,sram,shift_slow,$(late_sram),2)
-	$(call clock_fault,missing,func_fast,$(lost_sinks),2)
+	$(call clock_fault,missing,func_fast,$(lost_sinks),4)
 	$(call clock_fault,early,capture_fast,$(early_sink),1)
 	$(call clock_fault,capture,capture_slow,$(late_capture_sink),1)
 	$(call clock_fault,pointer,func_slow,$(late_pointer_bit),1)
+	$(call clock_fault_edit,gated,shift_slow,$(uncounted_gated_sink),1)
+	$(call clock_fault,enable,func_slow,$(late_enable),1)
+	$(call clock_fault,gate-capture,capture_slow,$(late_capture_gate),1)
+	$(call clock_fault,gate-list,func_fast,$(short_gate_list),1)
 	$(MAKE) --no-print-directory clock-fault-unclocked
 
 # A real session on a copy of the functional constraints with the clk_cfg root
@@ -389,7 +413,7 @@ clock-fault-unclocked:
 	  $(LAYOUT_SCRIPT) $(CURDIR)/flow/report_clock_tree.tcl > 5_route_func_slow.txt 2>&1
 	! $(PYTHON) scripts/check_clocks.py $(UNCLOCKED) 5_route > $(UNCLOCKED).txt
 	grep "FAIL" $(UNCLOCKED).txt
-	grep -q "^clock check: 2 failed$$" $(UNCLOCKED).txt
+	grep -q "^clock check: 6 failed$$" $(UNCLOCKED).txt
 
 # Feed points for the IR-drop check, from the final grid.
 power-sources: gds

@@ -136,6 +136,86 @@ puts [format "clocks: %-7s %-4s all     registers %4d  min %.3f  max %.3f  sprea
   $::env(MODE) $corner [llength $register_times] [tcl::mathfunc::min {*}$register_times] \
   [tcl::mathfunc::max {*}$register_times] [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
 
+# CLOCK GATES
+# Every clock gate behind a root, with its level (the root gate is 0), the
+# late and early rising arrival at its clock pin, the registers and SRAM
+# clock pins that it clocks through buffers alone with their spread of late
+# arrival, the gates right behind it, and the setup slack of its enable. Each
+# of those sinks is printed again with the gate's name, so that the check can
+# hold the domain's figures to every gate's sinks.
+proc gate_sinks {inst} {
+  set sinks {}
+  set gates {}
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_clock_gate $load]} {
+        if {$pin eq "CLK"} {
+          lappend gates $load
+        }
+      } elseif {[is_register $load] && $pin eq "CLK" || [[$load getMaster] isBlock]} {
+        lappend sinks "[$load getName]/$pin"
+      } elseif {[is_buffer $load]} {
+        lappend pending {*}[output_nets $load]
+      }
+    }
+  }
+  list $sinks $gates
+}
+
+proc print_gate {domain inst level} {
+  set name [$inst getName]
+  lassign [gate_sinks $inst] sinks gates
+  set clock [get_pins [escaped "$name/CLK"]]
+  set late [get_property $clock arrival_max_rise]
+  set early [get_property $clock arrival_min_rise]
+  set enable [get_property [get_pins [escaped "$name/GATE"]] slack_max]
+  set enable [expr {$enable eq "" || abs($enable) > 1e10 ? "none" : [format %.3f $enable]}]
+  set times {}
+  foreach sink $sinks {
+    set pin [get_pins -quiet [escaped $sink]]
+    set time [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+    if {$time eq "" || abs($time) > 1e10} {
+      puts "gate sink: $::env(MODE) $::env(CORNER) $domain $name $sink none"
+      continue
+    }
+    lappend times $time
+    puts [format "gate sink: %s %s %s %s %s %.3f" $::env(MODE) $::env(CORNER) $domain $name $sink $time]
+  }
+  if {$late eq "" || abs($late) > 1e10 || ![llength $times]} {
+    puts "gate: $::env(MODE) $::env(CORNER) $domain $name level $level no arrival"
+  } else {
+    puts [format "gate: %s %s %s %s level %d clock late %.3f early %.3f sinks %d gates %d late %.3f to %.3f spread %.3f enable %s" \
+      $::env(MODE) $::env(CORNER) $domain $name $level $late $early [llength $sinks] [llength $gates] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $enable]
+  }
+  foreach gate $gates {
+    print_gate $domain $gate [expr {$level + 1}]
+  }
+}
+
+dict for {domain mux} [clock_roots] {
+  set pending [list [[$mux findITerm X] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[is_clock_gate $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+        print_gate $domain $load 0
+      } elseif {[is_buffer $load]} {
+        lappend pending {*}[output_nets $load]
+      }
+    }
+  }
+}
+
 # GRAY POINTERS
 # Each pointer bit at its synchronizer's first stage: the register that
 # launches it, the data arrival with launch clock latency, and the clock

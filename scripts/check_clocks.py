@@ -18,6 +18,9 @@ POINTERS = {"write_gray": "clk_dsp", "read_gray": "clk_fft"}
 SINK = re.compile(r"^sink: (\w+) (\w+) (\w+) (\S+) (?:late ([\d.]+) early ([\d.]+)|(no pin|no arrival))$")
 SUMMARY = re.compile(r"^clocks: (\w+)\s+(\w+)\s+(\w+)\s+registers\s+(\d+)\s+macros (\d+)\s+missing (\d+)(?:\s|$)")
 ALL = re.compile(r"^clocks: (\w+)\s+(\w+)\s+all\s+registers\s+(\d+)\s+min ([\d.]+)\s+max ([\d.]+)\s+spread ([\d.]+) ns$")
+GATE = re.compile(r"^gate: (\w+) (\w+) (\w+) (\S+) level (\d+) (?:clock late ([\d.]+) early ([\d.]+) sinks (\d+) "
+                  r"gates (\d+) late ([\d.]+) to ([\d.]+) spread ([\d.]+) enable (-?[\d.]+|none)|(no arrival))$")
+GATE_SINK = re.compile(r"^gate sink: (\w+) (\w+) (\w+) (\S+) (\S+) (?:([\d.]+)|(none))$")
 POINTER = re.compile(r"^pointer: (\w+) (\w+) (\w+) (\d) from (\S+) data late ([\d.]+) early ([\d.]+) "
                      r"clock late ([\d.]+) early ([\d.]+)$")
 
@@ -28,6 +31,8 @@ class Figures:
         self.counts = {}      # (mode, corner, domain) -> (registers, macros, missing)
         self.windows = {}     # (mode, corner) -> spread over all registers
         self.pointers = {}    # (mode, corner, pointer) -> {bit: (source, late, early, clock late, clock early)}
+        self.gates = {}       # (mode, corner, domain) -> {gate: dict of its figures, or None}
+        self.gate_sinks = {}  # (mode, corner, domain) -> {gate: {pin: late or None}}
         self.unparsed = []
 
 
@@ -54,6 +59,22 @@ def read_reports(folder, stage):
                     match = SUMMARY.match(line)
                     if match:
                         figures.counts[match.group(1, 2, 3)] = tuple(int(v) for v in match.group(4, 5, 6))
+                        continue
+                elif line.startswith("gate: "):
+                    match = GATE.match(line)
+                    if match:
+                        gate = match.group(4).replace("\\", "")
+                        figures.gates.setdefault(match.group(1, 2, 3), {})[gate] = None if match.group(14) else {
+                            "level": int(match.group(5)), "late": float(match.group(6)), "early": float(match.group(7)),
+                            "sinks": int(match.group(8)), "gates": int(match.group(9)), "spread": float(match.group(12)),
+                            "enable": None if match.group(13) == "none" else float(match.group(13))}
+                        continue
+                elif line.startswith("gate sink: "):
+                    match = GATE_SINK.match(line)
+                    if match:
+                        gate = match.group(4).replace("\\", "")
+                        sinks = figures.gate_sinks.setdefault(match.group(1, 2, 3), {}).setdefault(gate, {})
+                        sinks[match.group(5)] = None if match.group(7) else float(match.group(6))
                         continue
                 elif line.startswith("pointer: "):
                     match = POINTER.match(line)
@@ -116,6 +137,62 @@ def main(folder, stage):
                     note(f"{mode} {corner} {domain} SRAM clock pins {min(srams):.3f} to {max(srams):.3f} ns, "
                          f"registers {min(registers_late):.3f} to {max(registers_late):.3f} ns")
 
+    # CLOCK GATES
+    # Every gate must have an arrival, and the sinks that each gate clocks
+    # through buffers must all be among its domain's timed sinks, which
+    # together they must make up, so that insertion and skew count every
+    # gated register at every level. A gate's enable must meet setup in the
+    # modes where it is timed: below the root gates in func and capture, and
+    # at a root gate wherever its enable is timed. In shift the test enable
+    # holds every gate open.
+    for mode in MODES:
+        for corner in CORNERS:
+            for domain in DOMAINS:
+                key = (mode, corner, domain)
+                gates = figures.gates.get(key, {})
+                if not gates:
+                    judge(False, f"{mode} {corner} {domain}: no clock gates reported")
+                    continue
+                silent = sorted(gate for gate, figure in gates.items() if figure is None)
+                judge(not silent, f"{mode} {corner} {domain}: {len(gates) - len(silent)} of {len(gates)} clock gates "
+                      f"with an arrival" + (f", none at {silent[0]}" if silent else ""))
+                domain_sinks = {pin for pin, times in figures.sinks.get(key, {}).items() if times}
+                gated = {}
+                for gate, sinks in figures.gate_sinks.get(key, {}).items():
+                    for pin, late in sinks.items():
+                        gated[pin] = late
+                counted = [gate for gate, figure in gates.items()
+                           if figure and figure["sinks"] != len(figures.gate_sinks.get(key, {}).get(gate, {}))]
+                uncounted = sorted(pin for pin in gated if pin not in domain_sinks)
+                ungated = sorted(pin for pin in domain_sinks if pin not in gated)
+                levels = sorted({figure["level"] for figure in gates.values() if figure})
+                judge(not uncounted and not ungated and not counted and all(late is not None for late in gated.values()),
+                      f"{mode} {corner} {domain}: {len(gated)} sinks behind {len(gates)} gates at levels "
+                      f"{', '.join(map(str, levels))}, {len(uncounted)} left out of the domain's figures, "
+                      f"{len(ungated)} of the domain behind no gate, {len(counted)} gates whose sink list is short")
+                spread = max((figure["spread"] for figure in gates.values() if figure), default=0.0)
+                widest = max((gate for gate, figure in gates.items() if figure),
+                             key=lambda gate: gates[gate]["spread"], default="none")
+                judge(spread <= SKEW_NS, f"{mode} {corner} {domain}: widest gate spread {spread:.3f} ns at {widest} "
+                      f"(at most {SKEW_NS})")
+                if mode == "shift":
+                    continue
+                timed = {gate: figure["enable"] for gate, figure in gates.items()
+                         if figure and (figure["level"] > 0 or figure["enable"] is not None)}
+                untimed = sorted(gate for gate, slack in timed.items() if slack is None)
+                worst = min((gate for gate in timed if timed[gate] is not None), key=lambda gate: timed[gate],
+                            default=None)
+                judge(not untimed and worst is not None and timed[worst] >= 0,
+                      f"{mode} {corner} {domain}: enable setup at {len(timed)} gates, worst "
+                      + (f"{timed[worst]:.3f} ns at {worst}" if worst else "none")
+                      + (f", {len(untimed)} untimed ({untimed[0]})" if untimed else ""))
+                if mode == "func" and corner == "slow":
+                    for gate, figure in sorted(gates.items(), key=lambda item: item[1]["late"] if item[1] else 0):
+                        if figure:
+                            note(f"gate {gate} level {figure['level']}: clock {figure['late']:.3f} ns, "
+                                 f"{figure['sinks']} sinks spread {figure['spread']:.3f} ns, enable "
+                                 + ("none" if figure["enable"] is None else f"{figure['enable']:.3f} ns"))
+
     # SRAMS
     srams_seen = {pin for key, sinks in figures.sinks.items() for pin in sinks if pin.endswith("/A_CLK")}
     outside = sorted({pin for key, sinks in figures.sinks.items() if key[2] not in DOMAINS for pin in sinks})
@@ -139,6 +216,21 @@ def main(folder, stage):
             judge(max(mean, worst) <= CAPTURE_NS,
                   f"capture against functional, {corner} {domain}: means {mean * 1000:.0f} ps, worst sink "
                   f"{worst * 1000:.0f} ps at {worst_pin} (at most {CAPTURE_NS * 1000:.0f})")
+
+    # CAPTURE AGAINST FUNCTIONAL AT THE GATES
+    for corner in CORNERS:
+        for domain in DOMAINS:
+            functional = figures.gates.get(("func", corner, domain), {})
+            capture = figures.gates.get(("capture", corner, domain), {})
+            common = [gate for gate in functional if functional[gate] and capture.get(gate)]
+            if not common or set(functional) != set(capture):
+                judge(False, f"capture against functional at the gates, {corner} {domain}: gates differ or no figures")
+                continue
+            worst = max(common, key=lambda gate: abs(capture[gate]["late"] - functional[gate]["late"]))
+            difference = abs(capture[worst]["late"] - functional[worst]["late"])
+            judge(difference <= CAPTURE_NS,
+                  f"capture against functional at the gates, {corner} {domain}: {difference * 1000:.0f} ps at {worst} "
+                  f"(at most {CAPTURE_NS * 1000:.0f})")
 
     # SHIFT WINDOW
     for corner in CORNERS:
