@@ -258,5 +258,27 @@ foreach entry $::sram_clock_pins {
   lappend pins [list $pin $driver]
 }
 set ::sram_clock_pins $pins
+
+# NORTH GATES THROUGH THE CHANNEL
+# The roots stand at the south centre, and a root tree's branch to a gate
+# north of the middle row crossed the row wherever that gate lay. The gates
+# north of the row take their clock from one buffer of their root's at the
+# channel's north mouth, so that the root tree reaches them up the channel.
+set channel_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set reach [ord::microns_to_dbu 40.0]
+dict for {domain gate} [root_gates] {
+  set north {}
+  foreach iterm [load_pins [[$gate findITerm GCLK] getNet]] {
+    lassign [$iterm getAvgXY] found x y
+    if {[is_clock_gate [$iterm getInst]] && $y >= $row_y} {
+      lappend north [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/CLK"]]
+    }
+  }
+  if {![llength $north]} continue
+  set location [list [ord::dbu_to_microns $channel_x] [ord::dbu_to_microns [expr {[$middle_row yMax] + $reach}]]]
+  insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -load_pins $north -buffer_cell sg13g2_buf_8 \
+    -location $location -buffer_name ${domain}_channel -net_name ${domain}_channel
+  puts "clock tree: $domain reaches [llength $north] gates north of the row through the channel"
+}
 detailed_placement
 global_connect
