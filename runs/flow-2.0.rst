@@ -146,9 +146,131 @@ its clock check on 0.1.4 (27 of 27, run with ``--only electrical,clocks``),
 and ``make clock-check`` and ``make check-floorplan`` pass (52.9% starting
 utilization).
 
+Clock gates
+-----------
+
+The clock-gated RTL (main's merge into this branch, commit c4b86f6) adds 21
+gates below the root gates. ``flow/clock_tree_prepare.tcl`` now places every
+gate below the roots in the middle of its registers, parts them by side of
+the middle row, and halves a part across its longer side, at its widest gap
+when that is a quarter of ``GATE_SPREAD`` or more and at its median
+otherwise, until each has at most ``GATE_FANOUT`` (1,200) registers within
+``GATE_SPREAD`` (800 um). Each further part gets a copy of the gate on the
+same clock, enable and test enable. A gate with many or far-flung registers
+sees its clock long before they do, and that time is taken from its enable.
+An SRAM clock pin goes to the copy whose registers lie nearest.
+
+======================================  =========  ==========================
+Gate                                    Registers  Parts
+======================================  =========  ==========================
+``u_dsp_core.u_datapath_gate``          3,696      875, 874, 874, 874, 88,
+                                                   87, 23, 1
+``u_prs_corr.u_gate``                   1,059      530, 265, 264
+``u_dsp_core.g_landing[0].u_gate``      96         32, 32, 32
+``u_dsp_core.g_landing[2].u_gate``      96         64, 32
+``u_cdc_fifo.g_word[2..5].u_gate``      63 each    51 to 53, and 10 to 12
+                                                   north of the row
+======================================  =========  ==========================
+
+The other 13 gates stay single. With the gates north of the row at their
+registers, three branches of the ``clk_dsp`` root tree crossed the row
+outside the channel (``make clock-crossings``). The north gates of each root
+now take their clock from one buffer at the channel's north mouth (10 gates
+of ``clk_dsp``, 4 of ``clk_fft``), and the check passes with 0 of 1,203 clock
+nets.
+
+The enable of every gate is timed as the setup check of its ``GATE`` pin
+against the gate's own clock, which arrives 0.17 to 0.80 ns before its
+earliest register's clock. The sign-off lists each of the 36 gates below the
+roots among its setup endpoints (``timing/func/slow_1p08V_125C/sta.tsv``),
+and on 0.1.4 its slack lies 0.03 to 0.25 ns under the flow's report of the
+same layout (worst +1.418 ns, the spare gate). The
+root gates' enables are timed only in capture. The worst enables, on 0.1.4
+at the slow corner, from ``make clock-check``:
+
+=====================================  =========  ===============
+Gate                                   Mode       Enable slack
+=====================================  =========  ===============
+``u_occ_dsp.u_gate`` (root)            capture    +1.310 ns
+``u_out_stage.u_spare_gate``           func       +1.563 ns
+``u_out_stage.u_head_gate``            func       +2.108 ns
+``u_occ_fft.u_gate`` (root)            capture    +2.607 ns
+``u_out_stage.u_landing_gate``         func       +4.031 ns
+=====================================  =========  ===============
+
+The spare and head gates take their enable from the ``sb_ready`` port.
+
+Clock check with the gates
+--------------------------
+
+``flow/report_clock_tree.tcl`` now lists every gate behind a root with its
+level (the root gate is 0), clock arrival, the registers and SRAM pins it
+clocks through buffers with their spread, the gates behind it and its
+enable's setup slack, and names each such sink under its gate.
+``scripts/check_clocks.py`` fails where a gated sink is left out of its
+domain's figures, where a domain sink is behind no gate, where a gate has no
+arrival, a short sink list or a spread over 0.6 ns, where an enable misses
+setup in func or capture, and where capture moves a gate's clock more than
+150 ps from func. Every register of the block sits behind a root gate and
+the datapath registers behind a second gate, so the domain figures count two
+levels of gates. On the gated layout (commit e56ad66) ``make clock-check``
+passed every item:
+
+=====================================  ==================  ========
+Item                                   Worst               Limit
+=====================================  ==================  ========
+Insertion                              2.246 ns (shift,    2.7 ns
+                                       slow, clk_dsp)
+Skew, late                             0.250 ns (clk_dsp)  0.6 ns
+Skew, early                            0.190 ns (clk_dsp)  0.6 ns
+Capture against functional, sinks      119 ps (clk_cfg)    150 ps
+Capture against functional, gates      119 ps (clk_cfg)    150 ps
+Widest gate spread                     0.250 ns (root)     0.6 ns
+Enable setup                           +1.310 ns           0 ns
+=====================================  ==================  ========
+
+``make clock-faults`` adds four spoiled copies of the reports, and the check
+failed exactly one item on each::
+
+    clock check: FAIL  shift slow clk_fft: 1785 sinks behind 16 gates at levels 0, 1, 1 left out of the domain's figures, ...
+    clock check: FAIL  func slow clk_dsp: enable setup at 18 gates, worst -0.020 ns at u_dsp_core.u_datapath_gate.u_cell_copy1
+    clock check: FAIL  capture against functional at the gates, slow clk_fft: 2536 ps at u_prs_corr.u_gate.u_cell_copy2 (at most 150)
+    clock check: FAIL  func fast clk_cfg: 318 sinks behind 4 gates at levels 0, 1, 0 left out ..., 1 gates whose sink list is short
+
+The first copy drops a correlator register from the shift figures and lowers
+the domain's count to match, which the earlier items pass. The lost-sink
+and unclocked faults now fail 4 and 6 items, since the gate items see them
+too.
+
+Timing of the gated layout
+--------------------------
+
+Commit e56ad66, ``make gds THREADS=5 NUM_CORES=5`` and the two sign-off runs
+above:
+
+========================  ==========  ==========
+Mode, corner, check       0.1.3       0.1.4
+========================  ==========  ==========
+func, slow, setup         +0.550      +0.449
+func, fast, hold          +0.111      +0.111
+shift, slow, setup        +1.366      +1.329
+shift, fast, hold         +0.111      +0.111
+capture, slow, setup      +0.550      +0.449
+capture, fast, hold       +0.111      +0.111
+========================  ==========  ==========
+
+Global routing ends with no edge over capacity (tightest area 99%), the
+detailed router with no violation and no antenna fault. The sign-off's
+electrical check passed on both revisions (28 of 28) on commit c32a167,
+one commit before the channel buffers.
+
 Open
 ----
 
 - The ROM's pocket routes at 99%, with little to spare.
 - Synthesis still reads 0.1.3.
 - The routed repair does not time capture mode.
+- One copy of the datapath gate clocks a single register that lies apart
+  from the others.
+- The whole sign-off was not run on either layout, only slack, electrical
+  and (on release 1.1's RTL, 0.1.4) clocks.
