@@ -4,9 +4,10 @@ Layout flow of release 2.0
 Release 2.0 rebuilds the layout in full on release 1.1's outline, pins,
 macro placement and power grid. Before the clock-gated RTL arrived we made
 the flow close timing on both revisions of the cell Liberty without an ECO,
-and cleared the global-route overflow east of ``ps_ram2``. Every figure
-below is on release 1.1's RTL, from ``make gds THREADS=5 NUM_CORES=5`` and
-then::
+and cleared the global-route overflow east of ``ps_ram2``, then placed and
+checked the clock gates of the new RTL. The figures up to the section on
+clock gates are on release 1.1's RTL. Each layout was built by ``make gds
+THREADS=5 NUM_CORES=5`` and timed by::
 
     signoff run signoff/dab_demod.toml --only slack -j 5 --out build/slack-platform
     signoff run signoff/dab_demod_kit.toml --only slack -j 5 --out build/slack-kit
