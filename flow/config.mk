@@ -23,6 +23,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export CORNERS = slow fast
 
+include $(PROJECT_DIR)/flow/libraries.mk
+export SLOW_LIB_FILES = $(SLOW_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(FAST_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
 # FLOORPLAN
 # A 2:1 die sized for 53% utilization, macros included. The middle SRAM row
 # stands MIDDLE_ROW_Y above the core's south edge, which evens out the density
@@ -51,15 +55,29 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_finish.tcl
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -repair_clock_nets
+# A clock gate below the roots is copied until each copy drives at most
+# GATE_FANOUT registers within GATE_SPREAD um in x and y.
+export GATE_FANOUT = 1200
+export GATE_SPREAD = 800
 # Functional insertion at the slow corner. Shift reaches the trees through
 # scan_clk about 0.1 ns later, which centres its window near 2.2 ns.
 export CLOCK_INSERTION_TARGET = 2.1
 export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# The repairs after the tree keep the buffers and the logic that placement
+# left. Taking out buffers on paths that met merged the deinterleave ROM's
+# decode lines into nets of up to 160 loads, which global routing then
+# buffered again inside its crowded pocket.
+export SKIP_BUFFER_REMOVAL = 1
+export SKIP_PIN_SWAP = 1
 
 # Hold into the SRAMs needs margin beyond their Liberty checks.
 export HOLD_SLACK_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's
+# extraction, which cost the wire-bound paths of the deinterleave ROM about
+# 0.5 ns, so the routed repair keeps that in hand on setup.
+export ROUTED_SETUP_MARGIN = 0.6
 
 # ROUTING
 # Signals stay on Metal1 to Metal5; TopMetal1 carries the grid.
