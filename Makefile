@@ -417,8 +417,8 @@ power-sources: gds
 # release run. In each pass the two revisions run side by side on half the
 # threads each. The project's own scripts follow: scan shift through every
 # chain, the four-state reset run, both clock controllers, the clock trees
-# on both revisions, the clock nets across the middle SRAM row and the
-# floorplan.
+# on both revisions, the clock nets across the middle SRAM row, the
+# floorplan, and the idle power on both revisions.
 SIGNOFFS = dab_demod dab_demod_kit
 SIGNOFF_PASSES ?= --record --release
 SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -447,6 +447,7 @@ signoff: gds power-sources
 	$(MAKE) --no-print-directory clock-check-revisions || status=1; \
 	$(MAKE) --no-print-directory clock-crossings CROSSINGS_STAGE=5_route || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory power-idle || status=1; \
 	exit $$status
 
 # CLOCK TREES ON BOTH REVISIONS
