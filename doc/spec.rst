@@ -476,6 +476,7 @@ u_cdc_fifo.g_word[w]       clk_fft  63      a write of word ``w`` (eight gates),
 u_dsp_core.u_datapath_     clk_dsp  3,773   advance, or reset (release 1.0's gate, unchanged)
 gate
 u_dsp_core.g_landing[b]    clk_dsp  96      the advance after a read of bank ``b`` (three gates)
+u_dsp_core.u_held_gate     clk_dsp  63      a FIFO read into the held word
 u_out_stage.u_landing_     clk_dsp  64      the cycle after a soft-bit read, reset
 gate
 u_out_stage.u_head_gate    clk_dsp  42      a beat loaded into the output register

@@ -123,10 +123,17 @@ module dsp_core #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      held_word <= fifo_word;
-    end
+  logic held_clock;
+
+  clock_gate u_held_gate (
+      .clk        (clk),
+      .enable     (fifo_read),
+      .test_enable(scan_en),
+      .gated_clk  (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_word <= fifo_word;
   end
 
   // A word without start after the symbol's last is discarded like one after a reset. A clk_fft
