@@ -20,6 +20,7 @@
     "rtl/cpe_loop.sv",
     "rtl/demapper.sv",
     "rtl/smooth_fir.sv",
+    "rtl/delay_line.sv",
     "rtl/chan_est.sv",
     "rtl/doppler_est.sv",
     "rtl/dsp_core.sv",

@@ -6,7 +6,8 @@ requirements and the plan, each working concrete cases through it. Each finding
 below gives the failing case, its severity, the fix now in the specification,
 and the test, assertion or run that covers it. Findings R1 to R16 come from the
 first review, S1 to S6 from a second reading of the plan, S7 to S18 from a
-review of release 2.0's clock-gating plan, and F1 to F3 from the first runs
+review of release 2.0's clock-gating plan, S19 to S26 from a review of its
+delay-line rings, and F1 to F3 from the first runs
 of the model, the testbench and the reset simulation.
 
 .. list-table::
@@ -295,6 +296,65 @@ of the model, the testbench and the reset simulation.
      - The gate opens on the input stage's PRS valid, which covers every bin
        of a PRS; the copies are listed as ungated with their saving.
      - bench runs ``frame`` at offsets 0 and +-4 (``check_correlator``)
+   * - S19
+     - The plan said every tap reads the word under the pointer, so the
+       estimate's tap at 8 of 9 advances would give the word written 9
+       advances ago, one carrier late.
+     - serious
+     - The specification gives the rule: in a ring of ``N``, word
+       ``(p + N - d) mod N`` was written ``d`` advances ago, so the second tap
+       reads word ``p + 1``.
+     - bench (every beat against the model, random noise per carrier in the
+       ``weak`` run, a dropped bin in ``regs``), mutants on the RTL
+   * - S20
+     - A binary pointer and read multiplexer toggle about as many nodes per
+       advance as the shift stages did, giving back the saving.
+     - minor
+     - Kept binary; the saving is measured, not estimated: the sign-off's
+       power of the layout with the rings against the one without.
+     - sign-off power on both revisions (release 2.0 record)
+   * - S21
+     - The read multiplexer sits in the consumer's stage unbudgeted.
+     - minor
+     - Timed as any datapath path; the worst ring path has about 0.5 ns of
+       setup slack at the slow corner.
+     - sign-off slack on both revisions
+   * - S22
+     - Forty-five gates now take their enables from ``advance``, with an
+       early clock at each gate.
+     - minor
+     - The clock-gating checks stay on in every mode, and the project's
+       clock check lists each gate's enable slack.
+     - sign-off slack, project clock-tree check
+   * - S23
+     - A pointer outside its ring after scan (for example 15 in a ring of 9)
+       has no defined tap.
+     - minor
+     - The taps read words 0 and 1 for an illegal pointer, and the pointer
+       counts up to its wrap and back to word 0, in the RTL and the netlist
+       alike.
+     - sign-off equivalence of the netlist with the RTL, scan shift run
+   * - S24
+     - New hold paths cross between the ring branches and the datapath gate's
+       branches, with up to 0.6 ns of skew allowed.
+     - note
+     - The tree builder balances every gated branch of ``clk_dsp`` to one
+       insertion target, and hold is repaired on both revisions.
+     - sign-off slack at the fast corner, project clock-tree check
+   * - S25
+     - The read multiplexers add cells, so the starting utilization of the
+       frozen outline moves.
+     - note
+     - The floorplan check measures utilization on every build; the outline
+       stays release 1.1's.
+     - ``make check-floorplan``
+   * - S26
+     - The datapath gate's count was called unchanged though its rings moved
+       out, and the pointer's reset was not named.
+     - note
+     - The table gives 2,613 flops behind the datapath gate, and the pointer
+       is reset by the ``clk_dsp`` reset alone.
+     - none (wording)
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

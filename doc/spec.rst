@@ -473,8 +473,8 @@ u_prs_corr.u_gate          clk_fft  1,059   a PRS bin in the input, product or d
 u_cdc_fifo.g_word[w]       clk_fft  63      a write of word ``w`` (eight gates), which the input
                                             stage issues only when the FIFO is neither full nor
                                             cleared
-u_dsp_core.u_datapath_     clk_dsp  3,773   advance, or reset (release 1.0's gate, unchanged)
-gate
+u_dsp_core.u_datapath_     clk_dsp  2,613   advance, or reset (release 1.0's gate, without the
+gate                                        registers that moved to the rings and landing gates)
 u_dsp_core.g_landing[b]    clk_dsp  96      the advance after a read of bank ``b`` (three gates)
 u_dsp_core.u_held_gate     clk_dsp  63      a FIFO read into the held word
 u_out_stage.u_landing_     clk_dsp  64      the cycle after a soft-bit read, reset
@@ -489,7 +489,27 @@ u_axi_regs.u_config_gate   clk_cfg  25      a register write (``GAIN``, ``OFFSET
                                             ``LLRSCALE``), reset
 u_axi_regs.u_read_data_    clk_cfg  32      a register read
 gate
+delay lines (four rings,   clk_dsp  1,160   an advance, for the word under the ring's pointer
+33 gates)
 =========================  =======  ======  =====================================================
+
+Four long delay lines of the datapath are kept as rings of words
+(``delay_line``) instead of shift registers: the estimate in ``chan_est``
+(48 bits, 9 advances, read at 8 and 9), its target candidates (52 bits, 6
+advances), its noise (16 bits, 10 advances) and the previous-symbol word in
+``dsp_core`` (32 bits, 8 advances). A pointer on the free clock, reset by the
+``clk_dsp`` reset alone, names the word ``p`` that the next advance writes,
+and each word has its own gate, opened by an advance while the pointer names
+it. In a ring of ``N`` words, word ``(p + N - d) mod N`` was written ``d``
+advances ago: the full-length tap reads word ``p`` and the estimate's second
+tap (``d = 8`` of 9) reads word ``p + 1``, so each tap gives what the shift
+register's stage ``d`` gave. The pointer moves only on an advance, so stalls,
+bubbles and drains keep the ring in step, and a pointer outside the ring
+after scan returns to word 0 within a few advances while the taps read word 0
+and 1. Each word then takes one clock edge per pass of the ring instead of one
+per advance, and its data toggles once instead of once per stage. The power
+report gives these four lines 5.8 mW with their share of the tree, the largest
+group left after the first gates.
 
 Every gate sits right after its domain's root gate, none behind another, so
 the tree builder balances one level of gated branches against the free
@@ -519,7 +539,9 @@ These stay on free clocks:
 - the datapath registers behind the datapath gate (equalizer, loop, demapper,
   estimator and filters), which get no second gate because they load on every
   advance that carries a carrier, PRS included, and the loop passes the PRS
-  through unchanged;
+  through unchanged; delay lines of three advances or fewer stay shift
+  registers, since a ring's pointer, gates and read multiplexer would cost
+  about what they save;
 - control and status groups under 16 flops, where a gate and its enable logic
   cost about as much as the clock pins they save.
 

@@ -3,6 +3,10 @@ module chan_est #(
     parameter int DECISION_DELAY = 8
 ) (
     input  logic               clk,
+    input  logic               free_clk,            // clk ahead of the datapath gate
+    input  logic               reset_n,
+    input  logic               scan_en,
+    input  logic               datapath_enable,     // the datapath gate's enable
     input  logic               prs,
     input  logic               parity,
     input  logic signed [11:0] y0_i,
@@ -61,8 +65,9 @@ module chan_est #(
 
   logic [47:0] sample_line [1:2];
   logic        parity_line [1:2];
-  logic [47:0] estimate_line [1:TARGET];
-  logic [15:0] noise_line [1:UPDATE];
+  logic [47:0] estimate_target;       // the estimate TARGET advances after the inputs
+  logic [47:0] estimate_decision;     // and DECISION_DELAY advances after them
+  logic [15:0] noise_update;          // the noise UPDATE advances after the inputs
   logic        prs_line [1:UPDATE];
 
   always_ff @(posedge clk) begin
@@ -70,17 +75,39 @@ module chan_est #(
     sample_line[2] <= sample_line[1];
     parity_line[1] <= parity;
     parity_line[2] <= parity_line[1];
-    estimate_line[1] <= estimate_in;
-    for (int stage = 2; stage <= TARGET; stage++) begin
-      estimate_line[stage] <= estimate_line[stage - 1];
-    end
-    noise_line[1] <= {noise1, noise0};
     prs_line[1] <= prs;
     for (int stage = 2; stage <= UPDATE; stage++) begin
-      noise_line[stage] <= noise_line[stage - 1];
       prs_line[stage] <= prs_line[stage - 1];
     end
   end
+
+  delay_line #(
+      .WIDTH(48),
+      .DEPTH(TARGET)
+  ) u_estimate_line (
+      .clk         (free_clk),
+      .reset_n     (reset_n),
+      .scan_en     (scan_en),
+      .advance     (datapath_enable),
+      .data_in     (estimate_in),
+      .delayed     (estimate_target),
+      .delayed_less(estimate_decision)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  delay_line #(
+      .WIDTH(16),
+      .DEPTH(UPDATE)
+  ) u_noise_line (
+      .clk         (free_clk),
+      .reset_n     (reset_n),
+      .scan_en     (scan_en),
+      .advance     (datapath_enable),
+      .data_in     ({noise1, noise0}),
+      .delayed     (noise_update),
+      .delayed_less()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // TARGET CANDIDATES
   // Each antenna carries two candidates, from which the decision makes the target by a swap and
@@ -91,7 +118,8 @@ module chan_est #(
   logic signed [12:0] pair_difference [2];  // Y_Q - Y_I
   logic signed [20:0] product_sum [2];
   logic signed [20:0] product_difference [2];
-  logic [25:0]        candidate_line [3:DECISION_DELAY][2];
+  logic [1:0][25:0]   candidate_next;
+  logic [1:0][25:0]   candidate_decision;  // the candidates DECISION_DELAY advances after the inputs
 
   always_ff @(posedge clk) begin
     for (int antenna = 0; antenna < 2; antenna++) begin
@@ -120,18 +148,31 @@ module chan_est #(
     delayed_q[1] = sample_line[2][47:36];
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int antenna = 0; antenna < 2; antenna++) begin
       if (parity_line[2]) begin
-        candidate_line[3][antenna] <= {scaled(product_difference[antenna]), scaled(product_sum[antenna])};
+        candidate_next[antenna] = {scaled(product_difference[antenna]), scaled(product_sum[antenna])};
       end else begin
-        candidate_line[3][antenna] <= {1'b0, delayed_q[antenna], 1'b0, delayed_i[antenna]};
+        candidate_next[antenna] = {1'b0, delayed_q[antenna], 1'b0, delayed_i[antenna]};
       end
     end
-    for (int stage = 4; stage <= DECISION_DELAY; stage++) begin
-      candidate_line[stage] <= candidate_line[stage - 1];
-    end
   end
+
+  // The candidates enter at stage 3 and are read at DECISION_DELAY.
+  /* verilator lint_off PINCONNECTEMPTY */
+  delay_line #(
+      .WIDTH(52),
+      .DEPTH(DECISION_DELAY - 2)
+  ) u_candidate_line (
+      .clk         (free_clk),
+      .reset_n     (reset_n),
+      .scan_en     (scan_en),
+      .advance     (datapath_enable),
+      .data_in     (candidate_next),
+      .delayed     (candidate_decision),
+      .delayed_less()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // RESIDUAL
   // Decision q selects candidate q mod 2 for the in-phase target, negated for q of 2 and 3,
@@ -166,11 +207,11 @@ module chan_est #(
     negate_q = decision[1] ^ decision[0];
     for (int antenna = 0; antenna < 2; antenna++) begin
       for (int index = 0; index < 2; index++) begin
-        candidate[antenna][index] = candidate_line[DECISION_DELAY][antenna][13 * index +: 12];
-        fraction[antenna][index] = candidate_line[DECISION_DELAY][antenna][13 * index + 12];
+        candidate[antenna][index] = candidate_decision[antenna][13 * index +: 12];
+        fraction[antenna][index] = candidate_decision[antenna][13 * index + 12];
       end
-      estimate_i[antenna] = estimate_line[DECISION_DELAY][24 * antenna +: 12];
-      estimate_q[antenna] = estimate_line[DECISION_DELAY][24 * antenna + 12 +: 12];
+      estimate_i[antenna] = estimate_decision[24 * antenna +: 12];
+      estimate_q[antenna] = estimate_decision[24 * antenna + 12 +: 12];
       target_i[antenna] = target(candidate[antenna][decision[0]], fraction[antenna][decision[0]], negate_i);
       target_q[antenna] = target(candidate[antenna][!decision[0]], fraction[antenna][!decision[0]], negate_q);
     end
@@ -196,8 +237,8 @@ module chan_est #(
 
   always_comb begin
     for (int antenna = 0; antenna < 2; antenna++) begin
-      prior_i[antenna] = estimate_line[TARGET][24 * antenna +: 12];
-      prior_q[antenna] = estimate_line[TARGET][24 * antenna + 12 +: 12];
+      prior_i[antenna] = estimate_target[24 * antenna +: 12];
+      prior_q[antenna] = estimate_target[24 * antenna + 12 +: 12];
       updated_i[antenna] = 13'(prior_i[antenna]) + (residual_i[antenna] >>> shift);
       updated_q[antenna] = 13'(prior_q[antenna]) + (residual_q[antenna] >>> shift);
       antenna_residual[antenna] = 13'(magnitude(residual_i[antenna])) + 13'(magnitude(residual_q[antenna]));
@@ -235,8 +276,8 @@ module chan_est #(
   logic [7:0]        noise_updated [2];
 
   always_comb begin
-    noise_read[0] = noise_line[UPDATE][7:0];
-    noise_read[1] = noise_line[UPDATE][15:8];
+    noise_read[0] = noise_update[7:0];
+    noise_read[1] = noise_update[15:8];
     for (int antenna = 0; antenna < 2; antenna++) begin
       if (noise_residual[antenna][12]) begin
         noise_error[antenna] = 8'd255;

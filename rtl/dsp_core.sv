@@ -418,7 +418,7 @@ module dsp_core #(
   logic [31:0] previous_selected;
   logic [47:0] combine_estimate;
   logic [15:0] combine_noise;
-  logic [31:0] previous_line [COMBINE:ROTATED];
+  logic [31:0] previous_rotated;     // the previous-symbol word at stage ROTATED
 
   always_comb begin
     case (stage_bank[LANDING])
@@ -444,11 +444,23 @@ module dsp_core #(
       combine_estimate <= estimate_selected[47:0];
     end
     combine_noise <= estimate_selected[63:48];
-    previous_line[COMBINE] <= previous_selected;
-    for (int stage = COMBINE + 1; stage <= ROTATED; stage++) begin
-      previous_line[stage] <= previous_line[stage - 1];
-    end
   end
+
+  // The previous-symbol word enters at COMBINE and is read at ROTATED.
+  /* verilator lint_off PINCONNECTEMPTY */
+  delay_line #(
+      .WIDTH(32),
+      .DEPTH(ROTATED - COMBINE + 1)
+  ) u_previous_line (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .scan_en     (scan_en),
+      .advance     (datapath_enable),
+      .data_in     (previous_selected),
+      .delayed     (previous_rotated),
+      .delayed_less()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // COMBINING, LOOP AND DEMAPPING
   logic signed [15:0] combined_i;
@@ -504,8 +516,8 @@ module dsp_core #(
       .clk   (datapath_clock),
       .r_i   (rotated_i),
       .r_q   (rotated_q),
-      .p_i   (previous_line[ROTATED][15:0]),
-      .p_q   (previous_line[ROTATED][31:16]),
+      .p_i   (previous_rotated[15:0]),
+      .p_q   (previous_rotated[31:16]),
       .shift (soft_bit_shift),
       .llr_i (soft_bit_i),
       .llr_q (soft_bit_q)
@@ -535,6 +547,10 @@ module dsp_core #(
       .DECISION_DELAY(DECIDED - COMBINE)
   ) u_chan_est (
       .clk               (datapath_clock),
+      .free_clk          (clk),
+      .reset_n           (reset_n),
+      .scan_en           (scan_en),
+      .datapath_enable   (datapath_enable),
       .prs               (stage_prs[COMBINE]),
       .parity            (stage_parity[COMBINE]),
       .y0_i              (received[COMBINE][11:0]),

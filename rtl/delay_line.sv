@@ -1,0 +1,58 @@
+// Delay line of the datapath kept as a ring of gated words, so that each word takes one clock edge.
+module delay_line #(
+    parameter int WIDTH = 8,
+    parameter int DEPTH = 4
+) (
+    input  logic             clk,
+    input  logic             reset_n,
+    input  logic             scan_en,
+    input  logic             advance,         // the datapath's clock enable
+    input  logic [WIDTH-1:0] data_in,
+    output logic [WIDTH-1:0] delayed,         // data_in as it was DEPTH advances ago
+    output logic [WIDTH-1:0] delayed_less     // and DEPTH - 1 advances ago
+);
+
+  localparam int PointerWidth = $clog2(DEPTH);
+
+  logic [PointerWidth-1:0] pointer;            // word written at the next advance
+  logic [DEPTH-1:0][WIDTH-1:0] word;            // packed, since each word loads on its own gated clock
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pointer <= '0;
+    end else if (advance) begin
+      pointer <= (pointer == PointerWidth'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+    end
+  end
+
+  // WORDS
+  for (genvar index = 0; index < DEPTH; index++) begin : g_word
+    logic word_clock;
+
+    clock_gate u_gate (
+        .clk        (clk),
+        .enable     (advance && (pointer == PointerWidth'(index))),
+        .test_enable(scan_en),
+        .gated_clk  (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word[index] <= data_in;
+    end
+  end
+
+  // TAPS
+  // The word under the pointer is the oldest, written DEPTH advances ago; the one after it was
+  // written DEPTH - 1 advances ago.
+  always_comb begin
+    delayed = word[0];
+    delayed_less = word[(DEPTH > 1) ? 1 : 0];
+    for (int index = 0; index < DEPTH; index++) begin
+      if (pointer == PointerWidth'(index)) begin
+        delayed = word[index];
+        delayed_less = word[(index + 1) % DEPTH];
+      end
+    end
+  end
+
+endmodule
