@@ -304,8 +304,8 @@ of the model, the testbench and the reset simulation.
      - The specification gives the rule: in a ring of ``N``, word
        ``(p + N - d) mod N`` was written ``d`` advances ago, so the second tap
        reads word ``p + 1``.
-     - bench (every beat against the model, random noise per carrier in the
-       ``weak`` run, a dropped bin in ``regs``), mutants on the RTL
+     - bench: with the second tap reading word ``p``, all 12 runs fail
+       (197 of 384 beats differ from the model in the ``frame`` run)
    * - S20
      - A binary pointer and read multiplexer toggle about as many nodes per
        advance as the shift stages did, giving back the saving.
