@@ -76,8 +76,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's
 # extraction, which cost the wire-bound paths of the deinterleave ROM about
-# 0.5 ns, so the routed repair keeps that in hand on setup.
-export ROUTED_SETUP_MARGIN = 0.6
+# 0.5 ns, so the routed repair keeps that in hand on setup, and 0.2 ns more
+# for release 2.0's setup goal.
+export ROUTED_SETUP_MARGIN = 0.8
 
 # ROUTING
 # Signals stay on Metal1 to Metal5; TopMetal1 carries the grid.
