@@ -376,7 +376,9 @@ Stream position ``n`` of slot ``s`` comes from a 1,536-entry table generated fro
 EN 300 401 clause 14.6: ``pi(0) = 0``, ``pi(i) = (13 pi(i-1) + 511) mod 2048``;
 the values ``256 <= pi(i) <= 1792``, ``pi(i) != 1024`` in order of ``i`` are
 ``d_n``, and position ``n`` is carried by carrier ``k = d_n - 1024``. The tables
-are written by ``scripts/gen_tables.py``.
+are written by ``scripts/gen_tables.py``. ``dsp_core`` reads the table one
+advance before the soft bits leave the pipeline and registers the position,
+so that the long wires to the output stage start from a register.
 
 A symbol's stream is the in-phase LLRs of ``n = 0..1535`` followed by the
 quadrature LLRs. Beat ``j`` (0 to 191) holds in-phase LLRs ``8j..8j+7`` and

@@ -95,7 +95,7 @@ module dab_demod #(
   logic             locked;
   logic [2:0]       doppler_shift;
   logic             llr_valid;
-  logic [10:0]      llr_slot;
+  logic [10:0]      llr_position;
   logic [3:0]       llr_i;
   logic [3:0]       llr_q;
   logic             llr_first;
@@ -252,7 +252,7 @@ module dab_demod #(
       .locked        (locked),
       .doppler_shift (doppler_shift),
       .llr_valid     (llr_valid),
-      .llr_slot      (llr_slot),
+      .llr_position  (llr_position),
       .llr_i         (llr_i),
       .llr_q         (llr_q),
       .llr_first     (llr_first),
@@ -265,7 +265,7 @@ module dab_demod #(
       .reset_n       (reset_dsp_n),
       .scan_en       (scan_en),
       .llr_valid     (llr_valid),
-      .llr_slot      (llr_slot),
+      .llr_position  (llr_position),
       .llr_i         (llr_i),
       .llr_q         (llr_q),
       .llr_first     (llr_first),

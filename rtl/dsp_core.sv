@@ -13,7 +13,7 @@ module dsp_core #(
     output logic        locked,
     output logic [2:0]  doppler_shift,
     output logic        llr_valid,
-    output logic [10:0] llr_slot,
+    output logic [10:0] llr_position,     // stream position of the carrier's slot
     output logic [3:0]  llr_i,
     output logic [3:0]  llr_q,
     output logic        llr_first,
@@ -217,7 +217,7 @@ module dsp_core #(
   logic [SOFT_BITS:1]      stage_damaged;
   logic [LOOP:1]           stage_parity;
   logic [SMOOTH:1]         stage_joined;
-  logic [10:0]             stage_slot [1:SOFT_BITS];
+  logic [10:0]             stage_slot [1:SOFT_BITS - 1];
   logic [8:0]              stage_address [1:ESTIMATE_WRITE];
   logic [1:0]              stage_bank [1:ESTIMATE_WRITE];
 
@@ -253,7 +253,7 @@ module dsp_core #(
 
   always_ff @(posedge datapath_clock) begin
     stage_slot[1] <= held_slot;
-    for (int stage = 2; stage <= SOFT_BITS; stage++) begin
+    for (int stage = 2; stage < SOFT_BITS; stage++) begin
       stage_slot[stage] <= stage_slot[stage - 1];
     end
     stage_address[1] <= held_address;
@@ -657,9 +657,23 @@ module dsp_core #(
   end
 
   // SOFT BITS
+  // The deinterleaving table is read one stage ahead, so that its long wires to the output stage
+  // start from a register.
+  logic [10:0] position_next;
+  logic [10:0] stage_position;
+
+  deinterleave_rom u_deinterleave_rom (
+      .address (stage_slot[SOFT_BITS - 1]),
+      .data    (position_next)
+  );
+
+  always_ff @(posedge datapath_clock) begin
+    stage_position <= position_next;
+  end
+
   always_comb begin
     llr_valid = advance && stage_valid[SOFT_BITS] && !stage_prs[SOFT_BITS];
-    llr_slot = stage_slot[SOFT_BITS];
+    llr_position = stage_position;
     llr_i = soft_bit_i;
     llr_q = soft_bit_q;
     llr_first = stage_first[SOFT_BITS];

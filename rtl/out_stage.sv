@@ -4,7 +4,7 @@ module out_stage (
     input  logic        reset_n,
     input  logic        scan_en,
     input  logic        llr_valid,
-    input  logic [10:0] llr_slot,
+    input  logic [10:0] llr_position,
     input  logic [3:0]  llr_i,
     input  logic [3:0]  llr_q,
     input  logic        llr_first,
@@ -26,18 +26,12 @@ module out_stage (
 
   // CARRIER REGISTER
 
-  logic [10:0] position;
   logic        carrier_valid;
   logic [10:0] carrier_position;
   logic [7:0]  carrier_llr;
   logic        carrier_first;
   logic        carrier_last;
   logic        carrier_damaged;
-
-  deinterleave_rom u_deinterleave_rom (
-      .address (llr_slot),
-      .data    (position)
-  );
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -48,7 +42,7 @@ module out_stage (
   end
 
   always_ff @(posedge clk) begin
-    carrier_position <= position;
+    carrier_position <= llr_position;
     carrier_llr <= {llr_q, llr_i};
     carrier_first <= llr_first;
     carrier_last <= llr_last;
