@@ -9,24 +9,22 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Every figure below is from release 1.1: the release run (run 20) of commit
-b920432 on both cell revisions, its hand-off views and their checks
-(``runs/release-1.1.rst``). Its layout and sign-off figures equal those of
-run 19 (``runs/eco.rst``).
-Release 1.1 is release 1.0's layout with 99 hold delay cells added by an ECO
-(``runs/eco.rst``), so that the block is signed off on both revisions of the
-cell Liberty: the flow platform's copy (0.1.3), which release 1.0 was signed
-off on, and the kit folder's own (0.1.4).
+Every figure below is from release 2.0: the release run (run 23) of commit
+72c8730 on both revisions of the cell Liberty, the flow platform's copy
+(0.1.3) and the kit folder's own (0.1.4), its hand-off views and their
+checks (``runs/release-2.0.rst``). Release 2.0 keeps release 1.1's outline,
+pins, pin order, macro placement and power grid, and gates the clocks of
+most registers (specification, clock gating).
 
 Views
 -----
 
-``make views`` builds two sets of hand-off views from the ECO's database,
+``make views`` builds two sets of hand-off views from the routed database,
 ``build/views/platform`` on cell revision 0.1.3 and ``build/views/kit`` on
 0.1.4, each with the kit's SRAM views. The SoC must take the set of the
 revision that it times its own logic with. Each set takes the SPEF of each
 corner and its reference figures from the sign-off of that set
-(``dab_demod_eco`` or ``dab_demod_eco_kit``), and writes the rest from the
+(``dab_demod`` or ``dab_demod_kit``), and writes the rest from the
 same database. The layout, abstract, netlist and SPEF are the same in both
 sets, and the timing models and the constraints with numbers differ.
 
@@ -49,47 +47,27 @@ File                                Content
 
 The constraints source no file and name no path. ``make check-views`` runs
 every check on both sets. ``make check-views-sdc`` reads each constraint file
-into a fresh timer session with the netlist and SPEF of its corner, and both
-forms reproduce the worst setup and hold slack of the set's sign-off within
-10 ps in every mode and corner, with no unconstrained endpoint
-(the files with numbers within 4.1 ps, those with reference registers within
-8.4 ps, on both sets). A reference register is one register for both corners,
-while the sign-off counts from the register nearest each corner's own mean,
-so the per-corner files with numbers are the closer pair. Note that this
-check compares the worst slack of each session only, and single endpoints
-can differ more. On release 1.0's views, for one, the file with numbers gave
-``u_axi_regs.config_gain[0]`` 20 ps more hold in shift at the fast corner on
-0.1.3 than the project's constraints did. ``make check-views-lib`` compares every timing
-model with flat timing of the routed block within 10 ps or 2%
-(largest difference 6.6 ps on 0.1.3 and 6.5 ps on 0.1.4, both on the
-``scan_en`` setup arc in shift at the slow corner), and ``make check-abstract`` reads the LEF back against
-the pin plan.
+into a fresh timer session with the netlist and SPEF of its corner. Both
+forms reproduce the set's sign-off within 10 ps in every mode and corner, at
+the worst setup and hold slack and at the worst 100 endpoints of each side,
+with no unconstrained endpoint: within 3.4 ps on 0.1.3 and 9.5 ps on 0.1.4,
+whose largest difference is the reference-register form in shift at the
+fast corner. A reference register is one register for both corners, while
+the sign-off counts from the register nearest each corner's own mean, so the
+per-corner files with numbers are the closer pair (within 6.0 ps on both
+sets). ``make check-views-lib`` compares every timing model with flat timing
+of the routed block within 10 ps or 2% (largest difference 11.1 ps on 0.1.3
+and 11.0 ps on 0.1.4, within 2%, on the ``s_axi_araddr[6]`` setup arc in
+shift at the slow corner), and ``make check-abstract`` reads the LEF back
+against the pin plan. The typical corner is not checked.
 
 Cell library. Revision 0.1.4 gives every cell input a capacitance range
 (about 11% below and 12% above the pin capacitance) where 0.1.3 has one
 value, and the timer loads late paths with the top of the range and early
-paths with the bottom (``runs/library-revisions.rst``). On the same layout
-this costs 0.40 ns of setup at the slow corner and up to 77 ps of hold on
-paths whose launch and capture clocks take different branches. The ECO
-gives the 99 endpoints that had less than 0.06 ns of hold on either revision
-a delay cell. Release 1.1 is signed off on both revisions, with +0.633 ns of
-setup and +0.110 ns of hold on 0.1.3 and +0.232 ns and +0.059 ns on 0.1.4.
-
-ECO of release 1.1. The delay cells are ``sg13g2_dlygate4sd1_1`` (98) and
-``sg13g2_dlygate4sd2_1`` (one), each in front of one load, and no other cell
-was moved, resized or removed:
-
-- 37 ahead of the port buffers of the ``s_axi_*`` outputs and 39 in front of
-  ``u_axi_regs`` registers, at x = 1,017 to 1,322 um near the south edge;
-- 15 in front of ``u_in_stage`` registers that the ``fft_*`` inputs load, at
-  x = 240 to 533 um;
-- 8 in front of synchronizer first stages (the four FIFO read-pointer bits,
-  ``u_axi_regs.u_acknowledge_sync``, ``u_report_sync``, ``u_overflow_sync``
-  and ``u_fft_bridge.u_overflow_acknowledge_sync``), at x = 651 to 986 um.
-
-The sign-off counts 219 nets rerouted. Pins, pin order, outline, ports,
-logic and the clock tree are those of release 1.0, which the ``[frozen]``
-table of the ECO's sign-off holds.
+paths with the bottom (``runs/library-revisions.rst``). The flow therefore
+times and repairs the layout with 0.1.4, and release 2.0 is signed off on
+both revisions, with +0.453 ns of setup and +0.110 ns of hold on 0.1.3 and
++0.311 ns and +0.103 ns on 0.1.4.
 
 The timing models' setup and hold arcs already contain the block's own 5%
 derate. Their clock-to-output arcs are nominal, so the SoC must derate the
@@ -138,11 +116,10 @@ Clocks
 ------
 
 The SoC balances its trees against these insertion delays, measured on the
-routed layout of release 1.1 from each clock pin to the register clock pins,
-SRAM clock pins included, in a timing session of each mode, corner and cell
-revision with the routed extraction (``make eco-clock-check``). The ECO
-leaves the clock trees as they are, and the 0.1.3 figures equal release
-1.0's. Shift moves every register onto
+routed layout of release 2.0 from each clock pin to the register clock pins,
+SRAM clock pins included and every register behind a clock gate counted, in
+a timing session of each mode, corner and cell revision with the routed
+extraction (``make clock-check-revisions``). Shift moves every register onto
 ``scan_clk``. In capture, ``clk_dsp`` and ``clk_fft`` pulse at speed through
 the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
 
@@ -158,59 +135,62 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
      - Fast, 0.1.4
    * - func
      - ``clk_dsp``
-     - 4,345 and 8 SRAMs
-     - 1.952 to 2.196, mean 2.004
-     - 0.838 to 0.956, mean 0.876
-     - 1.984 to 2.286, mean 2.087
-     - 0.856 to 1.012, mean 0.929
+     - 4,360 and 8 SRAMs
+     - 1.875 to 2.186, mean 1.964
+     - 0.802 to 0.945, mean 0.847
+     - 1.892 to 2.229, mean 2.004
+     - 0.811 to 0.970, mean 0.871
    * - func
      - ``clk_fft``
      - 1,785
-     - 2.100 to 2.161, mean 2.132
-     - 0.911 to 0.930, mean 0.921
-     - 2.168 to 2.237, mean 2.204
-     - 0.953 to 0.976, mean 0.966
+     - 2.061 to 2.156, mean 2.106
+     - 0.886 to 0.932, mean 0.912
+     - 2.084 to 2.185, mean 2.132
+     - 0.898 to 0.948, mean 0.926
    * - func
      - ``clk_cfg``
      - 318
-     - 2.142 to 2.160, mean 2.152
-     - 0.913 to 0.922, mean 0.918
-     - 2.175 to 2.194, mean 2.185
-     - 0.931 to 0.942, mean 0.937
+     - 2.027 to 2.065, mean 2.035
+     - 0.861 to 0.870, mean 0.865
+     - 2.051 to 2.088, mean 2.060
+     - 0.874 to 0.884, mean 0.878
    * - shift
      - ``scan_clk``
-     - all 6,448 and 8 SRAMs
-     - 2.065 to 2.309
-     - 0.887 to 1.004
-     - 2.098 to 2.400
-     - 0.906 to 1.062
+     - all 6,463 and 8 SRAMs
+     - 1.991 to 2.303
+     - 0.852 to 0.995
+     - 2.009 to 2.346
+     - 0.862 to 1.021
    * - capture
      - ``clk_dsp``
-     - 4,345 and 8 SRAMs
-     - 1.952 to 2.196, mean 2.004
-     - 0.838 to 0.956, mean 0.876
-     - 1.984 to 2.286, mean 2.087
-     - 0.856 to 1.012, mean 0.929
+     - 4,360 and 8 SRAMs
+     - 1.875 to 2.186, mean 1.964
+     - 0.802 to 0.945, mean 0.847
+     - 1.892 to 2.229, mean 2.004
+     - 0.811 to 0.970, mean 0.871
    * - capture
      - ``clk_fft``
      - 1,785
-     - 2.100 to 2.161, mean 2.132
-     - 0.911 to 0.930, mean 0.921
-     - 2.168 to 2.237, mean 2.204
-     - 0.953 to 0.976, mean 0.966
+     - 2.061 to 2.156, mean 2.106
+     - 0.886 to 0.932, mean 0.912
+     - 2.084 to 2.185, mean 2.132
+     - 0.898 to 0.948, mean 0.926
    * - capture
      - ``scan_clk``
      - the 318 of ``clk_cfg``
-     - 2.262 to 2.280, mean 2.272
-     - 0.965 to 0.974, mean 0.970
-     - 2.296 to 2.315, mean 2.306
-     - 0.984 to 0.994, mean 0.989
+     - 2.148 to 2.187, mean 2.156
+     - 0.913 to 0.923, mean 0.917
+     - 2.174 to 2.211, mean 2.182
+     - 0.927 to 0.937, mean 0.931
 
-The early arrivals, which hold sees, lie 0.19 to 0.22 ns below these at the
-slow corner and 0.08 to 0.10 ns below at the fast corner on 0.1.3, and 0.26
-to 0.41 ns and 0.12 to 0.20 ns below on 0.1.4, whose capacitance ranges
-spread late and early arrivals further apart. The clock-tree check gives
-every figure per register.
+The early arrivals, which hold sees, lie 0.18 to 0.21 ns below these at the
+slow corner and 0.08 to 0.09 ns below at the fast corner on 0.1.3, and 0.21
+to 0.29 ns and 0.10 to 0.14 ns below on 0.1.4. Release 2.0 has 88 clock
+gates in the layout, 57 in the RTL and their copies, and 6,147 of the 6,473
+registers sit behind a gate below the roots. The clock-tree check lists
+each gate with its arrival, the spread of its sinks (at most 0.255 ns) and
+the setup slack of its enable (at least +1.26 ns, in capture at the
+``clk_dsp`` controller), and gives every figure per register.
 
 ``clk_cfg`` must be ``clk_dsp`` divided by two, with its rising edges on every
 other rising edge of ``clk_dsp`` at the pins. The constraints time the paths
@@ -221,17 +201,16 @@ those paths. Hold binds at the fast corner:
 =========================================  ==============  ==============
 Limit at the pins                          Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
-``clk_cfg`` after ``clk_dsp``, at most     0.191 ns        0.139 ns
-``clk_cfg`` before ``clk_dsp``, at most    0.230 ns        0.147 ns
-Setup slack between them, slow corner      4.998 ns        4.835 ns
+``clk_cfg`` after ``clk_dsp``, at most     0.275 ns        0.239 ns
+``clk_cfg`` before ``clk_dsp``, at most    0.205 ns        0.173 ns
+Setup slack between them, slow corner      4.921 ns        4.819 ns
 =========================================  ==============  ==============
 
 The first limit is the hold slack of the paths from ``clk_dsp`` to
 ``clk_cfg``, the second that of the paths from ``clk_cfg`` to ``clk_dsp``,
 with the 50 ps hold uncertainty already counted. The setup slack does not
 bind. ``make clock-relation`` reports these figures from the hand-off files
-of each view set. The ECO's delay cells in front of ``u_axi_regs`` registers
-raised the first limit from release 1.0's 0.160 ns on 0.1.3.
+of each view set.
 
 ``clk_fft`` is asynchronous to both. Nothing in the block depends on the phase
 between ``clk_fft`` and ``clk_dsp``.
@@ -314,15 +293,38 @@ horizontally under them, and the SRAMs are joined through Metal5 straps over
 their Metal4 supply stripes. TopMetal2 is left to the SoC.
 
 On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
-block draws 57.3 mW at the typical corner (1.2 V, 25 C), about 48 mA, of
-which 7.9 mW is the clock network, 26.5 mW the registers and 13.8 mW the
-SRAMs (release 1.0, cells 0.1.3). Release 1.1 draws 57.3 mW on 0.1.3 and
-58.2 mW on 0.1.4, whose power tables differ. The static IR drop is 0.106% on
-VDD (1.27 mV) and 0.069% on VSS on 0.1.3, and 0.108% and 0.070% on 0.1.4, judged with feed points where the SoC's
-TopMetal2 straps are assumed to cross each TopMetal1 strap, every 100 um
-along it (442 points a net). The block so uses about 3.5% of the 3% budget
-per rail, and the rest is left to the SoC's grid. With feed points further
-apart the SoC must recompute the block's share.
+block draws 46.2 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
+38 mA, and 46.9 mW on 0.1.4, whose power tables differ. Release 1.1 drew
+57.3 and 58.2 mW. With the clocks running and no symbols (the register run
+from the release of the resets to its first bin) it draws 4.5 mW, where
+release 1.1 drew 14.6 mW. By class and unit on 0.1.3:
+
+=======================  =======  ==============================================
+Class                    mW       Main part
+=======================  =======  ==============================================
+SRAMs                    13.15    estimate banks 6.50, previous-symbol 3.52,
+                                  soft-bit 3.15
+Combinational logic      9.81     equalizer, demapper and estimator arithmetic
+Register clock pins      9.29     the datapath behind its gate
+Register data            7.86     the datapath's pipeline registers
+Clock network            6.04     the trees of ``clk_dsp`` (4.53) and
+                                  ``clk_fft`` (1.41)
+Leakage                  0.01
+=======================  =======  ==============================================
+
+The largest units are ``dsp_core`` with its datapath (25.2 mW with the
+estimator's 5.0 and the equalizer's 5.3), the correlator (2.1 mW, most of it
+while a PRS passes) and the FIFO (1.9 mW). The power follows the workload:
+the correlator draws only during a phase reference symbol, and the datapath
+only while carriers advance. ``runs/release-2.0.rst`` gives every unit on both
+revisions.
+
+The static IR drop is 0.079% on VDD (0.95 mV) on 0.1.3 and 0.080% (0.96 mV) on
+0.1.4, judged with feed points where the SoC's TopMetal2 straps are assumed to
+cross each TopMetal1 strap, every 100 um along it (442 points a net). The
+block so uses under 3% of the 3% budget per rail, and the rest is left to
+the SoC's grid. With feed points further apart the SoC must recompute the
+block's share.
 
 SRAMs
 -----
