@@ -13,7 +13,8 @@ without an ECO. On a clean clone of it with an empty build folder:
    and the idle power. It took 43 minutes and exited 2, because the check of
    the clock nets across the middle SRAM row failed (below).
 2. ``make views THREADS=6`` and ``make check-views`` ran on both view sets,
-   and ``make -j 2 antenna-check`` ran both antenna decks on the GDS.
+   and ``make -j 2 antenna-check`` ran both antenna decks on the GDS, with
+   no marker.
 3. ``.ci/run`` with an empty HOME passed on the same commit in 5 minutes 7
    seconds.
 
@@ -124,7 +125,11 @@ where its registers' centre fell. It takes its clock from a south leaf of
 the ``clk_fft`` root tree, and its tree and one ``clk_dsp`` branch reach
 past the row's west end. Release 1.1 had none; release 1.0 had six. The
 flow moves gates north of the row onto a buffer at the channel's north
-mouth, but a copy inside the band is not caught. It is open in
+mouth, but a copy inside the band is not caught. A trial after the release
+run, not adopted, put every gate copy whose registers' centre falls in the
+band at the band's edge on their side: 2 nets still crossed, both leaf nets
+of the ``clk_dsp`` and ``clk_fft`` root trees with gate pins north of the
+row, and global routing ended with 5 tracks over. It is open in
 ``tb/pending``.
 
 Clock figures, from the project's clock check on each revision (worst over
@@ -166,6 +171,16 @@ constraints in shift at the fast corner. The doctored targets
 (``check-views-sdc-doctored``, ``-endpoint-doctored``, ``-netlist-doctored``,
 ``check-views-lib-doctored``, ``check-abstract-doctored``) were run on the
 platform set, and each failed its spoiled copy, as it must.
+
+Antenna decks
+-------------
+
+``make -j 2 antenna-check ANTENNA_THREADS=3`` ran the kit's antenna deck
+and the stricter copy on the release GDS, side by side with the views, in
+13 minutes::
+
+    antenna: PASS build/antenna/kit.lyrdb: 0 failing markers, 0 standing up to 0
+    antenna: PASS build/antenna/strict.lyrdb: 0 failing markers, 0 standing up to 220
 
 Before and after
 ----------------

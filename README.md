@@ -69,7 +69,7 @@ measure a target, the project's scripts in the same `make signoff`.
 | Testbench | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists | bench, gatesim |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, `tb/pending`) | mutants |
 | Coverage | 90% lines and branches | 99.87% lines, 99.89% branches | coverage |
-| DRC, LVS, antennas | no marker | DRC 0, LVS 11 of 11, antenna 0 on both revisions (the kit's extra rules left out by the release) | drc, lvs, antenna |
+| DRC, LVS, antennas | no marker | DRC 0, LVS 11 of 11, antenna 0 on both revisions (the kit's extra rules left out by the release); antenna decks 0 (the kit's and the strict copy) | drc, lvs, antenna, `make antenna-check` |
 | Equivalence | proved | final netlist against synthesis and against the RTL | equiv, rtl |
 | Scan | shift through every chain | 8 chains, 957 shifts, 0 errors | `make scan-sim` |
 | Reset | no control output unknown after reset | RESET PASS | `make reset-sim` |
