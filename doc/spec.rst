@@ -717,6 +717,10 @@ without reset), 5,057 buffers of timing repair, 1,116 clock-tree cells, 857
 hold buffers, 194 port buffers and 146 antenna diodes, and removes about
 1,400 cells of the synthesized netlist, buffers among them.
 
+Release 2.0's gates, rings and read multiplexers give 49,625 cells after
+synthesis and 59,929 placed cells (run 23); the unit table above is release
+1.0's and was not redone.
+
 The multipliers of the correlator, the combiner, the loop and the demapper,
 with their pipeline registers, are most of the logic. Each is pipelined so that
 a product and its sum take separate stages at the slow corner (review finding
