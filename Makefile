@@ -341,19 +341,6 @@ clock-check: timing-route
 # the fault, $(2) the report, $(3) the edit and $(4) the failed count.
 CLOCK_FAULTS = build/clock-faults
 
-define clock_fault
-	rm -rf $(CLOCK_FAULTS)/$(1)
-	mkdir -p $(CLOCK_FAULTS)/$(1)
-	cp $(FLOW_BUILD)/reports/5_route_*.txt $(CLOCK_FAULTS)/$(1)/
-	sed -E -i $(3) $(CLOCK_FAULTS)/$(1)/5_route_$(2).txt
-	! cmp -s $(FLOW_BUILD)/reports/5_route_$(2).txt $(CLOCK_FAULTS)/$(1)/5_route_$(2).txt
-	! $(PYTHON) scripts/check_clocks.py $(CLOCK_FAULTS)/$(1) 5_route > $(CLOCK_FAULTS)/$(1).txt
-	grep "FAIL" $(CLOCK_FAULTS)/$(1).txt
-	grep -q "^clock check: $(4) failed$$" $(CLOCK_FAULTS)/$(1).txt
-endef
-
-# The same with an edit command of its own in $(3), for edits that sed
-# cannot make.
 define clock_fault_edit
 	rm -rf $(CLOCK_FAULTS)/$(1)
 	mkdir -p $(CLOCK_FAULTS)/$(1)
@@ -364,6 +351,9 @@ define clock_fault_edit
 	grep "FAIL" $(CLOCK_FAULTS)/$(1).txt
 	grep -q "^clock check: $(4) failed$$" $(CLOCK_FAULTS)/$(1).txt
 endef
+
+# clock_fault takes the sed expressions of the edit in $(3).
+clock_fault = $(call clock_fault_edit,$(1),$(2),sed -E -i $(3),$(4))
 
 late_sram = -e '/^sink: shift slow clk_dsp u_dsp_core.u_ce_ram2.u_macro\/A_CLK /s/late [0-9.]+/late 2.750/'
 lost_sinks = -e '0,/^sink: func fast clk_fft /s/^(sink: func fast clk_fft \S+) late .*/\1 no arrival/' \
@@ -454,15 +444,13 @@ signoff: gds power-sources
 # The routed trees timed with each revision's cell Liberty, in a session a
 # mode and corner, and held to their targets.
 CLOCK_REVISIONS = build/clock-revisions
-CELL_LIBS_0.1.3 = $(CELL_LIBS)
-CELL_LIBS_0.1.4 = $(KIT_LIBS)/sg13g2_stdcell/lib
 
 .PHONY: clock-reports-revisions clock-check-revisions
 clock-reports-revisions: $(FLOW_BUILD)/final.def flow/report_clock_tree.tcl
 	for revision in 0.1.3 0.1.4; do \
 	  mkdir -p $(CLOCK_REVISIONS)/$$revision; \
-	  cells=$(CELL_LIBS_0.1.3); \
-	  if [ $$revision = 0.1.4 ]; then cells=$(CELL_LIBS_0.1.4); fi; \
+	  cells=$(CELL_LIB_DIR_0.1.3); \
+	  if [ $$revision = 0.1.4 ]; then cells=$(CELL_LIB_DIR_0.1.4); fi; \
 	  for mode in func shift capture; do \
 	    for corner in slow fast; do \
 	      STAGE=$(CURDIR)/$(STAGES)/6_final MODE=$$mode CORNER=$$corner PARASITICS=extracted CELL_LIB_DIR=$$cells \
