@@ -259,26 +259,43 @@ foreach entry $::sram_clock_pins {
 }
 set ::sram_clock_pins $pins
 
-# NORTH GATES THROUGH THE CHANNEL
-# The roots stand at the south centre, and a root tree's branch to a gate
-# north of the middle row crossed the row wherever that gate lay. The gates
-# north of the row take their clock from one buffer of their root's at the
-# channel's north mouth, so that the root tree reaches them up the channel.
+# NORTH LOADS THROUGH THE CHANNEL
+# The roots stand at the south centre, and a root tree's branch to a gate or
+# register north of the middle row crossed the row wherever that load lay.
+# The gates and registers north of the row take their clock from one buffer
+# of their root's at the channel's north mouth, so that the root tree reaches
+# them up the channel. The tree builder rebuilds the trees it is given and
+# moves the buffers already on them: it took the clk_fft buffer to its gates
+# at the row's west end, and its root-tree branch round that end. The
+# buffers are therefore held where they stand once legalized (FIRM).
 set channel_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set reach [ord::microns_to_dbu 40.0]
+set channel_buffers {}
 dict for {domain gate} [root_gates] {
   set north {}
+  set gates 0
   foreach iterm [load_pins [[$gate findITerm GCLK] getNet]] {
     lassign [$iterm getAvgXY] found x y
-    if {[is_clock_gate [$iterm getInst]] && $y >= $row_y} {
-      lappend north [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/CLK"]]
-    }
+    set inst [$iterm getInst]
+    if {$y < $row_y || !([is_clock_gate $inst] || [is_register $inst])} continue
+    lappend north [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    incr gates [is_clock_gate $inst]
   }
   if {![llength $north]} continue
   set location [list [ord::dbu_to_microns $channel_x] [ord::dbu_to_microns [expr {[$middle_row yMax] + $reach}]]]
   insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -load_pins $north -buffer_cell sg13g2_buf_8 \
     -location $location -buffer_name ${domain}_channel -net_name ${domain}_channel
-  puts "clock tree: $domain reaches [llength $north] gates north of the row through the channel"
+  lappend channel_buffers ${domain}_channel*
+  puts "clock tree: $domain reaches $gates gates and [expr {[llength $north] - $gates}] registers north of the row through the channel"
 }
 detailed_placement
+foreach inst [$block getInsts] {
+  foreach pattern $channel_buffers {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lassign [$inst getLocation] x y
+      puts [format "clock tree: %s held at (%.1f, %.1f) um" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+}
 global_connect
