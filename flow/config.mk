@@ -46,6 +46,11 @@ export PDN_TCL = $(PROJECT_DIR)/flow/power_grid.tcl
 # The chains are stitched once global placement has given the registers their
 # places.
 export PLACE_DENSITY = 0.50
+# The deinterleave ROM's gates get free sites beside them, which takes the ROM
+# out of the pocket under ps_ram2, where its flat shape overflowed the global
+# route (flow/rom_padding.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/rom_padding.tcl
+export ROM_PADDING = 2
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # CLOCK TREE
