@@ -76,6 +76,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_BUFFER_REMOVAL = 1
 export SKIP_PIN_SWAP = 1
 
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's
+# extraction, so slew and capacitance repairs keep 20% below the Liberty
+# limits. Without it, an enable net of 1,300 um between two copies of a
+# landing gate read 2.357 ns of slew in the flow and 2.617 ns in sign-off,
+# over the limit of 2.507 ns.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Hold into the SRAMs needs margin beyond their Liberty checks.
 export HOLD_SLACK_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
