@@ -467,33 +467,28 @@ registers with a reset are also open while that reset is asserted, as the
 datapath gate is, so that these registers see clock edges in a reset held
 from power-up.
 
-=========================  =======  ======  =====================================================
-Gate                       Clock    Flops   Enable
-=========================  =======  ======  =====================================================
-u_prs_corr.u_gate          clk_fft  1,059   a PRS bin in the input, product or difference stage,
-                                            the result load, the peak search, the report, reset
-u_cdc_fifo.g_word[w]       clk_fft  63      a write of word ``w`` (eight gates), which the input
-                                            stage issues only when the FIFO is neither full nor
-                                            cleared
-u_dsp_core.u_datapath_     clk_dsp  2,613   advance, or reset (release 1.0's gate, without the
-gate                                        registers that moved to the rings and landing gates)
-u_dsp_core.g_landing[b]    clk_dsp  96      the advance after a read of bank ``b`` (three gates)
-u_dsp_core.u_held_gate     clk_dsp  63      a FIFO read into the held word
-u_out_stage.u_landing_     clk_dsp  64      the cycle after a soft-bit read, reset
-gate
-u_out_stage.u_head_gate    clk_dsp  42      a beat loaded into the output register
-u_out_stage.u_spare_gate   clk_dsp  43      a beat parked in the spare register
-u_out_stage.u_bank_count_  clk_dsp  16      the first carrier written into a soft-bit bank
-gate
-u_axi_regs.u_correlation_  clk_cfg  238     a correlator report (``PRSCORR``, ``PRSPEAK``), reset
-gate
-u_axi_regs.u_config_gate   clk_cfg  25      a register write (``GAIN``, ``OFFSET``,
-                                            ``LLRSCALE``), reset
-u_axi_regs.u_read_data_    clk_cfg  32      a register read
-gate
-delay lines (four rings,   clk_dsp  1,160   an advance, for the word under the ring's pointer
-33 gates)
-=========================  =======  ======  =====================================================
+===================================  =======  ======  =====================================================
+Gate                                 Clock    Flops   Enable
+===================================  =======  ======  =====================================================
+``u_prs_corr.u_gate``                clk_fft  1,059   a PRS bin in the input, product or difference stage,
+                                                      the result load, the peak search, the report, reset
+``u_cdc_fifo.g_word[w]``             clk_fft  63      a write of word ``w`` (eight gates), which the input
+                                                      stage issues only when the FIFO is neither full nor
+                                                      cleared
+``u_dsp_core.u_datapath_gate``       clk_dsp  2,613   advance, or reset (release 1.0's gate, without the
+                                                      registers that moved to the rings and landing gates)
+``u_dsp_core.g_landing[b]``          clk_dsp  96      the advance after a read of bank ``b`` (three gates)
+``u_dsp_core.u_held_gate``           clk_dsp  63      a FIFO read into the held word
+``u_out_stage.u_landing_gate``       clk_dsp  64      the cycle after a soft-bit read, reset
+``u_out_stage.u_head_gate``          clk_dsp  42      a beat loaded into the output register
+``u_out_stage.u_spare_gate``         clk_dsp  43      a beat parked in the spare register
+``u_out_stage.u_bank_count_gate``    clk_dsp  16      the first carrier written into a soft-bit bank
+``u_axi_regs.u_correlation_gate``    clk_cfg  238     a correlator report (``PRSCORR``, ``PRSPEAK``), reset
+``u_axi_regs.u_config_gate``         clk_cfg  25      a register write (``GAIN``, ``OFFSET``,
+                                                      ``LLRSCALE``), reset
+``u_axi_regs.u_read_data_gate``      clk_cfg  32      a register read
+delay lines (four rings, 33 gates)   clk_dsp  1,160   an advance, for the word under the ring's pointer
+===================================  =======  ======  =====================================================
 
 Four long delay lines of the datapath are kept as rings of words
 (``delay_line``) instead of shift registers: the estimate in ``chan_est``
@@ -718,7 +713,7 @@ hold buffers, 194 port buffers and 146 antenna diodes, and removes about
 1,400 cells of the synthesized netlist, buffers among them.
 
 Release 2.0's gates, rings and read multiplexers give 49,625 cells after
-synthesis and 59,929 placed cells (run 23); the unit table above is release
+synthesis and 59,500 placed cells (run 24); the unit table above is release
 1.0's and was not redone.
 
 The multipliers of the correlator, the combiner, the loop and the demapper,
