@@ -9,8 +9,8 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Every figure below is from release 2.0: the release run (run 23) of commit
-72c8730 on both revisions of the cell Liberty, the flow platform's copy
+Every figure below is from release 2.0: the release run (run 24) of commit
+a5e2807 on both revisions of the cell Liberty, the flow platform's copy
 (0.1.3) and the kit folder's own (0.1.4), its hand-off views and their
 checks (``runs/release-2.0.rst``). Release 2.0 keeps release 1.1's outline,
 pins, pin order, macro placement and power grid, and gates the clocks of
@@ -50,15 +50,15 @@ every check on both sets. ``make check-views-sdc`` reads each constraint file
 into a fresh timer session with the netlist and SPEF of its corner. Both
 forms reproduce the set's sign-off within 10 ps in every mode and corner, at
 the worst setup and hold slack and at the worst 100 endpoints of each side,
-with no unconstrained endpoint: within 3.4 ps on 0.1.3 and 9.5 ps on 0.1.4,
-whose largest difference is the reference-register form in shift at the
+with no unconstrained endpoint: within 0.4 ps on 0.1.3 and 6.4 ps on 0.1.4,
+whose largest difference is the reference-register form in func at the
 fast corner. A reference register is one register for both corners, while
 the sign-off counts from the register nearest each corner's own mean, so the
-per-corner files with numbers are the closer pair (within 6.0 ps on both
-sets). ``make check-views-lib`` compares every timing model with flat timing
-of the routed block within 10 ps or 2% (largest difference 11.1 ps on 0.1.3
-and 11.0 ps on 0.1.4, within 2%, on the ``s_axi_araddr[6]`` setup arc in
-shift at the slow corner), and ``make check-abstract`` reads the LEF back
+per-corner files with numbers are the closer pair (within 5.7 ps on 0.1.4).
+``make check-views-lib`` compares every timing model with flat timing
+of the routed block within 10 ps or 2% (largest difference 6.0 ps on 0.1.3,
+on the ``scan_en`` setup arc, and 6.4 ps on 0.1.4, on the ``scan_out``
+clock-to-output arc, both in shift at the slow corner), and ``make check-abstract`` reads the LEF back
 against the pin plan. The typical corner is not checked.
 
 Cell library. Revision 0.1.4 gives every cell input a capacitance range
@@ -66,8 +66,8 @@ Cell library. Revision 0.1.4 gives every cell input a capacitance range
 value, and the timer loads late paths with the top of the range and early
 paths with the bottom (``runs/library-revisions.rst``). The flow therefore
 times and repairs the layout with 0.1.4, and release 2.0 is signed off on
-both revisions, with +0.453 ns of setup and +0.110 ns of hold on 0.1.3 and
-+0.311 ns and +0.103 ns on 0.1.4.
+both revisions, with +0.598 ns of setup and +0.111 ns of hold on 0.1.3 and
++0.460 ns and +0.109 ns on 0.1.4.
 
 The timing models' setup and hold arcs already contain the block's own 5%
 derate. Their clock-to-output arcs are nominal, so the SoC must derate the
@@ -136,60 +136,60 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
    * - func
      - ``clk_dsp``
      - 4,360 and 8 SRAMs
-     - 1.875 to 2.186, mean 1.964
-     - 0.802 to 0.945, mean 0.847
-     - 1.892 to 2.229, mean 2.004
-     - 0.811 to 0.970, mean 0.871
+     - 2.107 to 2.248, mean 2.166
+     - 0.902 to 0.961, mean 0.932
+     - 2.132 to 2.271, mean 2.197
+     - 0.915 to 0.974, mean 0.950
    * - func
      - ``clk_fft``
      - 1,785
-     - 2.061 to 2.156, mean 2.106
-     - 0.886 to 0.932, mean 0.912
-     - 2.084 to 2.185, mean 2.132
-     - 0.898 to 0.948, mean 0.926
+     - 2.063 to 2.126, mean 2.101
+     - 0.888 to 0.906, mean 0.900
+     - 2.083 to 2.154, mean 2.128
+     - 0.899 to 0.922, mean 0.914
    * - func
      - ``clk_cfg``
      - 318
-     - 2.027 to 2.065, mean 2.035
-     - 0.861 to 0.870, mean 0.865
-     - 2.051 to 2.088, mean 2.060
-     - 0.874 to 0.884, mean 0.878
+     - 2.110 to 2.140, mean 2.121
+     - 0.890 to 0.903, mean 0.896
+     - 2.136 to 2.167, mean 2.145
+     - 0.903 to 0.917, mean 0.909
    * - shift
      - ``scan_clk``
      - all 6,463 and 8 SRAMs
-     - 1.991 to 2.303
-     - 0.852 to 0.995
-     - 2.009 to 2.346
-     - 0.862 to 1.021
+     - 2.176 to 2.360
+     - 0.937 to 1.009
+     - 2.197 to 2.385
+     - 0.949 to 1.024
    * - capture
      - ``clk_dsp``
      - 4,360 and 8 SRAMs
-     - 1.875 to 2.186, mean 1.964
-     - 0.802 to 0.945, mean 0.847
-     - 1.892 to 2.229, mean 2.004
-     - 0.811 to 0.970, mean 0.871
+     - 2.107 to 2.248, mean 2.166
+     - 0.902 to 0.961, mean 0.932
+     - 2.132 to 2.271, mean 2.197
+     - 0.915 to 0.974, mean 0.950
    * - capture
      - ``clk_fft``
      - 1,785
-     - 2.061 to 2.156, mean 2.106
-     - 0.886 to 0.932, mean 0.912
-     - 2.084 to 2.185, mean 2.132
-     - 0.898 to 0.948, mean 0.926
+     - 2.063 to 2.126, mean 2.101
+     - 0.888 to 0.906, mean 0.900
+     - 2.083 to 2.154, mean 2.128
+     - 0.899 to 0.922, mean 0.914
    * - capture
      - ``scan_clk``
      - the 318 of ``clk_cfg``
-     - 2.148 to 2.187, mean 2.156
-     - 0.913 to 0.923, mean 0.917
-     - 2.174 to 2.211, mean 2.182
-     - 0.927 to 0.937, mean 0.931
+     - 2.229 to 2.259, mean 2.240
+     - 0.941 to 0.954, mean 0.947
+     - 2.256 to 2.287, mean 2.265
+     - 0.955 to 0.969, mean 0.961
 
-The early arrivals, which hold sees, lie 0.18 to 0.21 ns below these at the
-slow corner and 0.08 to 0.09 ns below at the fast corner on 0.1.3, and 0.21
-to 0.29 ns and 0.10 to 0.14 ns below on 0.1.4. Release 2.0 has 88 clock
+The early arrivals, which hold sees, lie 0.20 to 0.22 ns below these at the
+slow corner and 0.08 to 0.10 ns below at the fast corner on 0.1.3, and 0.24
+to 0.28 ns and 0.11 to 0.13 ns below on 0.1.4. Release 2.0 has 73 clock
 gates in the layout, 57 in the RTL and their copies, and 6,147 of the 6,473
 registers sit behind a gate below the roots. The clock-tree check lists
-each gate with its arrival, the spread of its sinks (at most 0.255 ns) and
-the setup slack of its enable (at least +1.26 ns, in capture at the
+each gate with its arrival, the spread of its sinks (at most 0.069 ns) and
+the setup slack of its enable (at least +0.97 ns, in capture at the
 ``clk_dsp`` controller), and gives every figure per register.
 
 ``clk_cfg`` must be ``clk_dsp`` divided by two, with its rising edges on every
@@ -201,9 +201,9 @@ those paths. Hold binds at the fast corner:
 =========================================  ==============  ==============
 Limit at the pins                          Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
-``clk_cfg`` after ``clk_dsp``, at most     0.275 ns        0.239 ns
-``clk_cfg`` before ``clk_dsp``, at most    0.205 ns        0.173 ns
-Setup slack between them, slow corner      4.921 ns        4.819 ns
+``clk_cfg`` after ``clk_dsp``, at most     0.249 ns        0.211 ns
+``clk_cfg`` before ``clk_dsp``, at most    0.233 ns        0.195 ns
+Setup slack between them, slow corner      5.004 ns        4.925 ns
 =========================================  ==============  ==============
 
 The first limit is the hold slack of the paths from ``clk_dsp`` to
@@ -293,33 +293,34 @@ horizontally under them, and the SRAMs are joined through Metal5 straps over
 their Metal4 supply stripes. TopMetal2 is left to the SoC.
 
 On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
-block draws 46.2 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
-38 mA, and 46.9 mW on 0.1.4, whose power tables differ. Release 1.1 drew
+block draws 46.6 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
+39 mA, and 47.3 mW on 0.1.4, whose power tables differ. Release 1.1 drew
 57.3 and 58.2 mW. With the clocks running and no symbols (the register run
-from the release of the resets to its first bin) it draws 4.5 mW, where
-release 1.1 drew 14.6 mW. By class and unit on 0.1.3:
+from the release of the resets to its first bin) it draws 4.5 mW on 0.1.3
+and 4.6 mW on 0.1.4, where release 1.1 drew 14.6 mW. By class and unit on
+0.1.3:
 
 =======================  =======  ==============================================
 Class                    mW       Main part
 =======================  =======  ==============================================
-SRAMs                    13.15    estimate banks 6.50, previous-symbol 3.52,
+SRAMs                    13.15    estimate banks 6.50, previous-symbol 3.51,
                                   soft-bit 3.15
-Combinational logic      9.81     equalizer, demapper and estimator arithmetic
-Register clock pins      9.29     the datapath behind its gate
-Register data            7.86     the datapath's pipeline registers
-Clock network            6.04     the trees of ``clk_dsp`` (4.53) and
-                                  ``clk_fft`` (1.41)
+Combinational logic      9.65     equalizer, demapper and estimator arithmetic
+Register clock pins      9.30     the datapath behind its gate
+Register data            7.93     the datapath's pipeline registers
+Clock network            6.56     the trees of ``clk_dsp`` (4.93) and
+                                  ``clk_fft`` (1.54)
 Leakage                  0.01
 =======================  =======  ==============================================
 
-The largest units are ``dsp_core`` with its datapath (25.2 mW with the
-estimator's 5.0 and the equalizer's 5.3), the correlator (2.1 mW, most of it
-while a PRS passes) and the FIFO (1.9 mW). The power follows the workload:
+The largest units are ``dsp_core`` with its datapath (25.6 mW with the
+estimator's 5.1 and the equalizer's 5.4), the correlator (2.1 mW, most of it
+while a PRS passes) and the FIFO (1.8 mW). The power follows the workload:
 the correlator draws only during a phase reference symbol, and the datapath
-only while carriers advance. ``runs/release-2.0.rst`` gives every unit on both
-revisions.
+only while carriers advance. ``runs/release-2.0.rst`` gives every unit on
+0.1.3 and every class on both revisions.
 
-The static IR drop is 0.079% on VDD (0.95 mV) on 0.1.3 and 0.080% (0.96 mV) on
+The static IR drop is 0.070% on VDD (0.84 mV) on 0.1.3 and 0.070% (0.84 mV) on
 0.1.4, judged with feed points where the SoC's TopMetal2 straps are assumed to
 cross each TopMetal1 strap, every 100 um along it (442 points a net). The
 block so uses under 3% of the 3% budget per rail, and the rest is left to

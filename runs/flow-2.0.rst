@@ -2,10 +2,10 @@ Layout flow of release 2.0
 ==========================
 
 Release 2.0 rebuilds the layout in full on release 1.1's outline, pins,
-macro placement and power grid. Before the clock-gated RTL arrived we made
-the flow close timing on both revisions of the cell Liberty without an ECO,
-and cleared the global-route overflow east of ``ps_ram2``, then placed and
-checked the clock gates of the new RTL. The figures up to the section on
+macro placement and power grid. Before the clock-gated RTL arrived, the
+flow was made to close timing on both revisions of the cell Liberty without
+an ECO, and the global-route overflow east of ``ps_ram2`` was cleared; then
+the clock gates of the new RTL were placed and checked. The figures up to the section on
 clock gates are on release 1.1's RTL. Each layout was built by ``make gds
 THREADS=5 NUM_CORES=5`` and timed by::
 
@@ -82,13 +82,13 @@ band between the soft-bit memories and the middle row, with decode lines of
 40 to 240 loads. Its cone, traced back from ``carrier_position`` on the
 0.1.4 layout, changed as follows:
 
-============================  =====  ==========  =======  ==========
-Stage                         Cells  ``fanout``  Rebuilt  ``rebuffer``
-============================  =====  ==========  =======  ==========
-Placement                     3,311  94          0        399
-After the tree's repair       3,206  51          28       360
-After global routing's repair 3,289  134         28       360
-============================  =====  ==========  =======  ==========
+==============================  =====  ==========  =======  ============
+Stage                           Cells  ``fanout``  Rebuilt  ``rebuffer``
+==============================  =====  ==========  =======  ============
+Placement                       3,311  94          0        399
+After the tree's repair         3,206  51          28       360
+After global routing's repair   3,289  134         28       360
+==============================  =====  ==========  =======  ============
 
 The repair after the tree met every path before it started, yet it took out
 1,202 buffers and rebuilt 319 cones of logic across the block for area. In
@@ -265,10 +265,101 @@ detailed router with no violation and no antenna fault. The sign-off's
 electrical check passed on both revisions (28 of 28) on commit c32a167,
 one commit before the channel buffers.
 
+After the first release run
+---------------------------
+
+Release run 23 (commit 72c8730, ``release-2.0.rst``) left two layout items
+open: 5 clock nets across the middle row, and 4 tracks of global-route
+overflow in the pocket under ``ps_ram2``. Both were traced to their causes
+on the build of commit 281c5dc in a work tree (the flow at its pinned 8
+threads), and each fix was judged by the crossing check and the global
+route before the next release run.
+
+Crossings. The tree builder rebuilds the trees it is given and moves the
+buffers already on them. It took the ``clk_fft`` channel buffer from the
+channel's north mouth, (1292.6, 662.3) um where the hook had put it, to
+(168.5, 699.3) um beside its gates at the row's west end, and added a copy
+of it at (175.2, 574.6) um inside the row's band for the third copy of the
+correlator gate. A leaf of the ``clk_fft`` root tree at (578.4, 262.8) um
+then ran round the row's west end to both. The remaining crossing,
+``clknet_4_3__f__000365_``, was a branch of the ``clk_dsp`` root tree round
+the row's east end to registers that hang on the root itself north of the
+row: the pointers of the four delay-line rings (14 registers), which came
+with the rings and explain the 3 crossings that run 22 already had.
+
+- ``flow/clock_tree_prepare.tcl`` now marks the channel buffers FIRM once
+  legalized; the tree builder then leaves them in the channel and makes no
+  copies of them. At the clock-tree stage 3 nets were still listed, all
+  branches of the ``clk_dsp`` root to the ring pointers.
+- The channel buffer now takes every register on a root's own net north of
+  the row too, not only the gates. At the clock-tree stage two nets were
+  still listed by their pin boxes (a root-tree buffer just beside the
+  channel, driving one pin south of the row and the channel buffer), and
+  both were routed through the channel: the routed layout had 0 of 1,356
+  clock nets across the row.
+
+Overflow. The tightest gcells of release run 23 lay at x 2102 to 2189 um,
+y 252 to 360 um, all horizontal. Tracing back from ``stage_position``, the
+deinterleave ROM is 2,732 gates (24,667 um2 at placement), and 2,925 of the
+3,094 cells placed in the box x 1930 to 2290 um, y 219 to 411 um belonged to
+it: the ROM alone filled the pocket between the soft-bit memories' halo and
+``ps_ram2``'s, 300 um wide and 155 um tall, at 30 to 60% cell density per
+14.4 um tile. Its decode nets ran mostly east and west across that flat
+cloud. Three ways to change its shape were tried:
+
+=====================================  ===============  =============  ==========================
+Trial, each from placement             Overflow after   Tightest area  Routed repair's worst
+                                       global route                    slack (0.1.4, flow's
+                                                                       extraction)
+=====================================  ===============  =============  ==========================
+None (the crossing fix alone)          4 tracks on 4    104%           +0.586 ns
+                                       edges
+Placer's routability at 0.8            9 tracks on 9    102%           not recorded
+                                       edges
+Inclusive region east of ``ps_ram2``   0                96%            +0.430 ns
+Two free sites beside each ROM gate    0                100%           +0.557 ns
+=====================================  ===============  =============  ==========================
+
+The second trial gave global placement
+``-routability_target_rc_metric 0.8``; the region of the third spanned
+x 2306 to 2568 um and y 220 to 650 um.
+
+The placer's own routability could not relieve the pocket, whose height the
+halos fix; aiming it lower only swelled cells elsewhere. Both other trials
+took the ROM out of the pocket into the open strip east of ``ps_ram2``,
+where it can also grow north past the row's east end. The region did that
+by decree and lengthened the paths into ``stage_position``; the padding
+about doubles the ROM's footprint, so that it no longer fits the pocket,
+and lets the placer choose its place: the ROM's 5% to 95% extent became
+x 2296 to 2534 um, y 261 to 533 um. ``flow/rom_padding.tcl`` gives each ROM
+gate ``ROM_PADDING`` (2) free sites on either side before global
+placement. Global routing now ends with no edge over capacity, and so do the
+reroutes after the repairs, with its tightest area
+at (2462.4, 388.8) um, 100% of what detailed routing fills. The detailed
+router leaves no violation, and the crossing check passes with 0 of 1,328
+clock nets. The sign-off's slack and power groups on the kit configuration
+of that build gave setup +0.520 ns, hold +0.110 ns and 46.926 mW.
+
+Slew margin. A clean-clone run of commit 543dbad, with both fixes, failed
+the sign-off's electrical check on both revisions: the ROM's move had
+changed where the ``g_landing[2]`` gate's registers lay, and its two copies
+stood 1,300 um apart on one enable net driven by a ``nor3_2``. The flow read
+2.357 ns of slew at their ``GATE`` pins, under the limit of 2.507 ns, and the
+sign-off, whose slow extraction carries 12% more capacitance, read
+2.617 ns. ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20 in ``flow/config.mk``
+make the repairs keep that much under the Liberty limits; in the release
+run the worst slew is 2.304 ns on 0.1.3 and 2.307 ns on 0.1.4, at the same
+pins, global routing still ends with no overflow, and the crossing check
+passes with 0 of 1,325 clock nets (``release-2.0.rst``, run 24).
+
+The floorplan still needs nothing new: outline, pins, macros and grid are as
+in release 1.1.
+
 Open
 ----
 
-- The ROM's pocket routes at 99%, with little to spare.
+- The tightest global-route area, now in the strip east of ``ps_ram2``,
+  routes at 100%, with little to spare.
 - Synthesis still reads 0.1.3.
 - The routed repair does not time capture mode.
 - One copy of the datapath gate clocks a single register that lies apart

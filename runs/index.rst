@@ -3,7 +3,7 @@ Runs
 
 Every run here was made on this machine with 8 threads, except run 13 with 4;
 in runs 16 to 20 the flow ran at 8 threads and the sign-off at 10 (run 18 at 6),
-and in runs 21 to 23 the flow at 8 and each revision's sign-off at 6, side by side.
+and in runs 21 to 24 the flow at 8 and each revision's sign-off at 6, side by side.
 Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
 clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
@@ -227,8 +227,17 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - +0.110 (0.1.3), +0.103 (0.1.4)
      - 4 tracks on 4 edges (free tracks)
-     - 0 (kit DRC, extra rules left out by the release), 0 router
+     - 0 (kit DRC, extra rules in the recorded pass), 0 router
      - 59,929 cells, SIGNOFF PASS on both, power 46.165 and 46.868 mW; 5 clock nets across the middle row
+   * - 24 release 2.0
+     - a5e2807
+     - GDS, every check with --record and then the release bars on both cell revisions, project scripts, both view sets, from a clean clone
+     - +0.598 (0.1.3), +0.460 (0.1.4), func slow
+     - 0
+     - +0.111 (0.1.3), +0.109 (0.1.4)
+     - 0
+     - 0 (kit DRC, extra rules in the recorded pass), 0 router, antenna decks 0 (kit and strict)
+     - 59,500 cells, SIGNOFF PASS on both, power 46.601 and 47.266 mW; 0 clock nets across the middle row
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -237,6 +246,6 @@ Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``library-revisions.rst`` (the two cell Liberty revisions), ``eco.rst`` (runs 18
 and 19), ``release-1.1.rst`` (run 20, release 1.1), ``power-release-1.1.rst``
 (where the power of release 1.1 goes), ``flow-2.0.rst`` (the flow of release
-2.0), ``release-2.0.rst`` (runs 21 to 23, release 2.0) and ``views-models.rst`` (hand-off timing models and abstract of the
+2.0), ``release-2.0.rst`` (runs 21 to 24, release 2.0) and ``views-models.rst`` (hand-off timing models and abstract of the
 layout of run 08). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

@@ -1,26 +1,30 @@
-Release 2.0, run 23
-===================
+Release 2.0, runs 21 to 24
+==========================
 
-Release 2.0 is commit 72c8730: the RTL with release 2.0's clock gates and
+Release 2.0 is commit a5e2807: the RTL with release 2.0's clock gates and
 delay-line rings, laid out in full on release 1.1's outline, pins, macro
 placement and power grid, and signed off on both cell Liberty revisions
-without an ECO. On a clean clone of it with an empty build folder:
+without an ECO. Run 24 is its release run. On a clean clone of it with an
+empty build folder:
 
 1. ``make signoff THREADS=12`` built the layout (the flow at its pinned 8
    threads), signed it off with ``signoff/dab_demod.toml`` (cells 0.1.3) and
    ``signoff/dab_demod_kit.toml`` (0.1.4) side by side, first with
    ``--record`` and then with ``--release``, and ran the project's scripts
-   and the idle power. It took 43 minutes and exited 2, because the check of
-   the clock nets across the middle SRAM row failed (below).
+   and the idle power. It took 48 minutes and exited 0.
 2. ``make views THREADS=6`` and ``make check-views`` ran on both view sets,
-   and ``make -j 2 antenna-check`` ran both antenna decks on the GDS, with
-   no marker.
-3. ``.ci/run`` with an empty HOME passed on the same commit in 5 minutes 7
-   seconds.
+   and each doctored target on the platform set; ``make -j 2 antenna-check
+   ANTENNA_THREADS=3`` ran both antenna decks on the GDS.
+3. ``make power-breakdown`` split the release pass's power of each revision.
+4. ``.ci/run`` with an empty HOME passed on a clean clone of the same commit
+   in 4 minutes 22 seconds.
 
 The recorded pass rewrote ``runs/signoff.csv`` for both configurations, and
-that file is committed with this record. The layout's figures equal those of
-a build of the same commit at 4 threads in a work tree.
+that file is committed with this record, as is ``runs/routed.png`` (``make
+runs-picture``). Commit a5e2807 differs from the first release run's commit,
+72c8730 (run 23), only in the flow: three changes that closed run 23's two
+layout misses and a sign-off failure that their first release run showed
+(below, and ``flow-2.0.rst``, "After the first release run").
 
 What changed
 ------------
@@ -41,12 +45,17 @@ rows S7 to S26):
   words they never used, and the PRS reference tables are addressed only by
   PRS bins and carriers.
 - ``dsp_core`` reads the deinterleaving table one advance ahead and hands the
-  position to the output stage from a register, which took the worst setup
-  path on 0.1.4 from +0.206 to +0.311 ns.
+  position to the output stage from a register.
 - The flow times and repairs with cell Liberty 0.1.4, the worse revision for
   setup and hold (``flow-2.0.rst``), and aims its routed repair at 0.8 ns of
   setup for the sign-off's heavier slow extraction. The ECO stage of release
   1.1 is retired.
+- After run 23: the clock buffers at the channel's north mouth are held in
+  place and also take the root trees' registers north of the middle row
+  (637916c); the deinterleave ROM's gates get two free sites on each side in
+  global placement, which takes the ROM out of the pocket under ``ps_ram2``
+  (543dbad); and the flow's slew and capacitance repairs keep 20% under the
+  Liberty limits (a5e2807).
 
 Runs before the release
 -----------------------
@@ -67,39 +76,82 @@ wire-bound path into the output stage, which led to the table's move
 (``72c8730``). Its crossing check already found 3 clock nets across the
 middle row, which was not seen until the release run.
 
+Run 23 (commit 72c8730) was the first release run, on a clean clone with
+``make signoff THREADS=12`` (43 minutes). Both passes gave SIGNOFF PASS on
+both revisions: 46.165 and 46.868 mW, setup +0.453 and +0.311 ns, hold
++0.110 and +0.103 ns, idle 4.52 and 4.56 mW. Its recorded pass ran the kit's
+extra DRC rules (862 rules, no marker on either revision); the release pass
+leaves them out, and the first version of this record said wrongly that they
+had not run on that GDS. Two items missed:
+
+- The crossing check failed with 5 of 1,341 clock nets across the middle
+  row. The tree builder had moved the ``clk_fft`` channel buffer from the
+  channel's north mouth to the row's west end, and a branch of the
+  ``clk_dsp`` root tree ran round the row's east end to the ring pointers,
+  which hang on the root itself north of the row.
+- Global routing ended with 4 tracks of overflow on 4 edges, all with free
+  tracks, at x 2102 to 2189 um, y 252 to 360 um: the deinterleave ROM alone
+  filled the pocket under ``ps_ram2`` as a flat cloud.
+
+Both view sets passed their checks (endpoints within 3.4 and 9.5 ps), the
+doctored targets failed as they must, both antenna decks gave no marker, and
+``.ci/run`` passed. The causes and the fixes are in ``flow-2.0.rst``, "After
+the first release run". A clean-clone run of commit 543dbad, with the first
+two fixes, then failed the sign-off's electrical check on both revisions:
+two copies of the ``g_landing[2]`` gate, now 1,300 um apart on one enable
+net, read 2.617 ns of slew at their ``GATE`` pins against a limit of
+2.507 ns, where the flow had read 2.357 ns and repaired nothing. The run was
+stopped in its release pass, and ``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20
+(a5e2807) made the flow buffer against the sign-off's heavier extraction.
+
 Sign-off verdicts
 -----------------
 
-Both passes gave SIGNOFF PASS on both revisions. The release pass, on the
-flow platform's cell Liberty (0.1.3)::
+Both passes gave SIGNOFF PASS on both revisions. The recorded pass ran the
+kit's extra DRC rules (862 rules, 0 markers on each revision, 28 minutes).
+The release pass, on the flow platform's cell Liberty (0.1.3)::
 
-    PASS  slack        57 of 57 items passed, 229 s
-    PASS  equiv        6 of 6 items passed, 384 s
-    PASS  drc          3 of 3 items passed, 489 s
-    PASS  lvs          11 of 11 items passed, 522 s
-    PASS  gatesim      24 of 24 items passed, 551 s
-    PASS  rtl          7 of 7 items passed, 649 s
-    PASS  mutants      2 of 2 items passed, 666 s
+    PASS  slack        57 of 57 items passed, 316 s
+    PASS  electrical   28 of 28 items passed, 306 s
+    PASS  drc          3 of 3 items passed, 618 s
+    PASS  lvs          11 of 11 items passed, 580 s
+    PASS  equiv        6 of 6 items passed, 627 s
+    PASS  gatesim      24 of 24 items passed, 681 s
+    PASS  mutants      2 of 2 items passed, 792 s
+    PASS  rtl          7 of 7 items passed, 819 s
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
-    figures: ... power_mw=46.165 period_ns=8.3333 setup_slack_ns=0.4528 hold_slack_ns=0.11021 ...
+    figures: ... power_mw=46.601 period_ns=8.3333 setup_slack_ns=0.59751 hold_slack_ns=0.11068 ...
     SIGNOFF PASS dab_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 On the kit folder's cell Liberty (0.1.4)::
 
-    PASS  slack        57 of 57 items passed, 160 s
-    PASS  drc          3 of 3 items passed, 505 s
+    PASS  slack        57 of 57 items passed, 339 s
+    PASS  drc          3 of 3 items passed, 600 s
     PASS  goals        8 of 8 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
-    figures: ... power_mw=46.868 ... setup_slack_ns=0.31094 hold_slack_ns=0.10323 ...
+    figures: ... power_mw=47.266 ... setup_slack_ns=0.46027 hold_slack_ns=0.10937 ...
     SIGNOFF PASS dab_demod_kit: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The goals are release 2.0's: power at most 48.7 mW (0.1.3) and 49.4 mW
-(0.1.4), setup at least +0.2 ns and hold at least +0.059 ns. The release
-bars leave out the kit's extra DRC rules. Run 22 ran them on the layout of
-commit 58f4cb9 (the same RTL but for the table's move) with no marker; they
-were not run on the release GDS. Mutants catch 28 of 30 and 19 of 20; the
-two survivors in the correlator gate's enable are listed in ``tb/pending``.
+(0.1.4), setup at least +0.2 ns and hold at least +0.059 ns. The worst slew
+in the electrical check is 2.304 ns on 0.1.3 and 2.307 ns on 0.1.4, at the
+same ``GATE`` pins, against 2.507 ns. Mutants catch 28 of 30 and 19 of 20.
+The survivors are the two in the correlator gate's enable (held open, no
+output changes) and, in the control draw, ``sum_prs`` stuck at 0 in the load
+of ``shift_waiting`` in ``doppler_est``, which by reasoning changes no output
+(the waiting shift it loads at a PRS is loaded again before it is read); all
+three are listed in ``tb/pending``. A bench addition would catch the first
+two: a run in capture mode (``test_mode`` 1, ``scan_en`` 0) that shifts a
+known state into the correlator's registers, gives two capture pulses with
+no PRS bin and no report, shifts out and expects those registers unchanged;
+with the gate held open they take new values. It needs the layout's chain
+order, as the project's scan simulation does, so it belongs beside
+``tests/scan_shift_tb.sv`` rather than in the locked bench. The ``rtl`` check notes that 843 of its
+21,203 compare points, among them the address pins of ``ps_ram2``, rest on
+20,000 random cycles and not on a proof; the project's ``make equivalence``
+(in continuous integration) proves the netlist of global placement against
+the RTL, and the sign-off's ``equiv`` the final netlist against synthesis.
 
 Project scripts
 ---------------
@@ -113,24 +165,12 @@ Project scripts
     clock check: all passed
     clock check on cell Liberty 0.1.4
     clock check: all passed
-    crossings: 5 of 1341 clock nets cross the middle row outside the channel (1341 routed)
-    crossings: FAIL
+    crossings: 0 of 1325 clock nets cross the middle row outside the channel (1325 routed)
+    crossings: pass
+    check: pass  utilization 52.8% at the start, macros included (53 +-1)
     check: all passed         (floorplan)
-    figures: power_mw=4.5194  (idle, 0.1.3)
-    figures: power_mw=4.5588  (idle, 0.1.4)
-
-The crossing check fails. The third copy of the correlator gate stands
-inside the middle row's band west of ``ce_ram2``, at (161.8, 578.3) um,
-where its registers' centre fell. It takes its clock from a south leaf of
-the ``clk_fft`` root tree, and its tree and one ``clk_dsp`` branch reach
-past the row's west end. Release 1.1 had none; release 1.0 had six. The
-flow moves gates north of the row onto a buffer at the channel's north
-mouth, but a copy inside the band is not caught. A trial after the release
-run, not adopted, put every gate copy whose registers' centre falls in the
-band at the band's edge on their side: 2 nets still crossed, both leaf nets
-of the ``clk_dsp`` and ``clk_fft`` root trees with gate pins north of the
-row, and global routing ended with 5 tracks over. It is open in
-``tb/pending``.
+    figures: power_mw=4.5361  (idle, 0.1.3)
+    figures: power_mw=4.5752  (idle, 0.1.4)
 
 Clock figures, from the project's clock check on each revision (worst over
 modes, slow corner unless named):
@@ -138,18 +178,20 @@ modes, slow corner unless named):
 ==========================================  ===========  ===========  =======
 Item                                        0.1.3        0.1.4        Limit
 ==========================================  ===========  ===========  =======
-Insertion (shift, slow)                     2.303 ns     2.346 ns     2.7 ns
-Skew, late (``clk_dsp``)                    0.312 ns     0.337 ns     0.6 ns
-Skew, early (``clk_dsp``)                   0.282 ns     0.258 ns     0.6 ns
-Capture against functional (``clk_cfg``)    122 ps       123 ps       150 ps
-Widest spread below one gate                0.248 ns     0.255 ns     0.6 ns
-Worst enable setup at a gate (func)         1.921 ns     1.682 ns     0
-Worst enable setup at a gate (capture)      1.310 ns     1.259 ns     0
-Gray pointer, against the stage clocks      0.643 ns     0.643 ns     8.333 ns
+Insertion (shift, slow)                     2.360 ns     2.385 ns     2.7 ns
+Skew, late (``clk_dsp``)                    0.141 ns     0.139 ns     0.6 ns
+Skew, early (``clk_dsp``)                   0.128 ns     0.130 ns     0.6 ns
+Capture against functional (``clk_cfg``)    120 ps       121 ps       150 ps
+Widest spread below one gate                0.069 ns     0.068 ns     0.6 ns
+Worst enable setup at a gate (func)         1.832 ns     1.590 ns     0
+Worst enable setup at a gate (capture)      1.029 ns     0.966 ns     0
+Gray pointer, against the stage clocks      0.793 ns     0.916 ns     8.333 ns
 ==========================================  ===========  ===========  =======
 
-The worst functional enable is ``u_dsp_core.u_held_gate``, whose enable is
-the FIFO read; in capture it is the ``clk_dsp`` controller's own gate.
+The worst functional enable is a copy of ``u_dsp_core.u_held_gate``, whose
+enable is the FIFO read; in capture it is the ``clk_dsp`` controller's own
+gate. Skew fell from run 23's 0.312 and 0.337 ns; which change of the
+tree gave that was not traced.
 
 Views
 -----
@@ -158,19 +200,21 @@ Views
 passed on both::
 
     check: all 12 sessions within 10 ps of the sign-off, at the worst slack and the worst 100 endpoints of each side, no unconstrained endpoint
-    check-views-lib: largest difference +11.1 ps, AXI inputs setup at shift slow (s_axi_araddr[6])
+    check-views-lib: largest difference +6.0 ps, scan_en setup at shift slow (scan_en)
     check-views-lib: PASS, every arc within 10 ps or 2% of flat timing
     abstract: PASS
-    relation: fast clk_cfg to clk_dsp setup 7.302 hold 0.205 ns
-    relation: fast clk_dsp to clk_cfg setup 6.720 hold 0.275 ns
+    relation: fast clk_cfg to clk_dsp setup 7.322 hold 0.233 ns
+    relation: fast clk_dsp to clk_cfg setup 6.735 hold 0.249 ns
 
-(0.1.3; on 0.1.4 the model difference is 11.0 ps and the hold figures
-0.173 and 0.239 ns.) The largest endpoint difference among the worst 100 is
-3.4 ps on 0.1.3 and 9.5 ps on 0.1.4, the latter with the reference-register
-constraints in shift at the fast corner. The doctored targets
-(``check-views-sdc-doctored``, ``-endpoint-doctored``, ``-netlist-doctored``,
-``check-views-lib-doctored``, ``check-abstract-doctored``) were run on the
-platform set, and each failed its spoiled copy, as it must.
+(0.1.3; on 0.1.4 the model difference is 6.4 ps, on the ``scan_out``
+clock-to-output arc in shift at the slow corner, and the hold figures 0.195
+and 0.211 ns.) The largest endpoint difference among the worst 100 is 0.4 ps
+on 0.1.3 and 6.4 ps on 0.1.4, the latter with the reference-register
+constraints in func at the fast corner (5.7 ps with the per-corner numbers).
+The doctored targets (``check-views-sdc-doctored``, ``-endpoint-doctored``,
+``-netlist-doctored``, ``check-views-lib-doctored``,
+``check-abstract-doctored``) were run on the platform set, and each failed
+its spoiled copy, as it must.
 
 Antenna decks
 -------------
@@ -187,21 +231,25 @@ Before and after
 
 Power on the sustained workload at the typical corner, in mW, from the
 sign-off's power group broken down by ``make power-breakdown`` (release
-1.1: ``power-release-1.1.rst``; release 2.0: the release pass of this run):
+1.1: ``power-release-1.1.rst``; release 2.0: the release pass of run 24):
 
 =======================  ===========  ===========  ===========  ===========
 Class                    R1.1 0.1.3   R1.1 0.1.4   R2.0 0.1.3   R2.0 0.1.4
 =======================  ===========  ===========  ===========  ===========
-Clock network            7.88         8.29         6.04         6.25
-Register clock pins      18.68        18.66        9.29         9.28
-Register data            7.77         7.83         7.86         7.91
-Combinational logic      9.16         9.58         9.81         10.25
+Clock network            7.88         8.29         6.56         6.73
+Register clock pins      18.68        18.66        9.30         9.29
+Register data            7.77         7.83         7.93         7.98
+Combinational logic      9.16         9.58         9.65         10.09
 SRAMs                    13.78        13.78        13.15        13.15
 Leakage                  0.01         0.01         0.01         0.01
-Total                    57.28        58.16        46.16        46.87
-Change                                             -19.4%       -19.4%
-Idle (register run)      14.63        14.81        4.52         4.56
+Total                    57.28        58.16        46.60        47.27
+Change                                             -18.6%       -18.7%
+Idle (register run)      14.63        14.81        4.54         4.58
 =======================  ===========  ===========  ===========  ===========
+
+Run 23 drew 46.16 and 46.87 mW. Run 24's clock network draws 0.52 mW more
+on 0.1.3 (6.56 against 6.04 mW); where in the trees that arises was not
+split out. The goal still holds with 2.1 mW to spare on both revisions.
 
 By unit on 0.1.3 (the clock network split over the registers below it):
 
@@ -209,92 +257,93 @@ By unit on 0.1.3 (the clock network split over the registers below it):
 Unit                      R1.1    R2.0    Change
 ========================  ======  ======  ==========================================
 u_prs_corr                6.85    2.12    one gate, open only while a PRS is in it
-u_cdc_fifo                3.23    1.85    one gate per word
-u_dsp_core (own)          8.53    7.94    landing, held word and previous-symbol ring
-u_chan_est                7.04    5.04    estimate, candidate and noise rings
-u_equalizer               5.24    5.34
-u_cpe_loop                1.93    1.99
-u_demapper                2.67    2.92
-u_smooth_* (4)            1.56    1.61
-u_doppler_est             0.31    0.32
+u_cdc_fifo                3.23    1.82    one gate per word
+u_dsp_core (own)          8.53    8.20    landing, held word and previous-symbol ring
+u_chan_est                7.04    5.07    estimate, candidate and noise rings
+u_equalizer               5.24    5.39
+u_cpe_loop                1.93    1.98
+u_demapper                2.67    2.93
+u_smooth_* (4)            1.56    1.66
+u_doppler_est             0.31    0.33
 u_ce_ram0/1/2             6.90    6.50    no reads by PRS carriers
-u_ps_ram0/1/2             3.72    3.52    no reads by PRS carriers
-u_in_stage                1.65    1.84
-u_fft_bridge              0.17    0.21
-u_out_stage               2.95    1.34    landing, output, spare and count gates
+u_ps_ram0/1/2             3.72    3.51    no reads by PRS carriers
+u_in_stage                1.65    1.89
+u_fft_bridge              0.17    0.23
+u_out_stage               2.95    1.29    landing, output, spare and count gates
 u_sb_ram0/1               3.15    3.15
 u_axi_regs                1.12    0.14    correlator copy, configuration, read data
-others                    0.22    0.32
-Total                     57.28   46.16
+others                    0.22    0.38
+Total                     57.28   46.60
 ========================  ======  ======  ==========================================
 
-The rings' read multiplexers count as combinational logic, which rose by
-0.65 mW, while the rings' registers take a clock edge once a pass.
+The rings' read multiplexers count as combinational logic, while the rings'
+registers take a clock edge once a pass.
 
 Other figures:
 
-=================================  ======================  ======================
-Figure                             Release 1.1 (run 20)    Release 2.0 (run 23)
-=================================  ======================  ======================
-Clock gates in the RTL             4                       57
-Clock gates in the layout          5                       88 (copies included)
-Registers behind a gate below      4,061 of 6,449          6,147 of 6,473
-the roots
-Clock-tree buffers                 1,108, 24 delay         1,267, 13 delay
-Cells after synthesis              50,675                  49,625
-Placed cells                       58,737                  59,929
-Global-route overflow              3 tracks on 3 edges     4 tracks on 4 edges
-Router violations                  0                       0
-DRC markers (sign-off)             0                       0 on both revisions
-Antenna (sign-off)                 0                       0
-Static IR drop, VDD                0.106%                  0.079% (0.1.3)
-=================================  ======================  ======================
+=================================  ======================  ======================  ======================
+Figure                             Release 1.1 (run 20)    Run 23                  Release 2.0 (run 24)
+=================================  ======================  ======================  ======================
+Clock gates in the RTL             4                       57                      57
+Clock gates in the layout          5                       88 (copies included)    73 (copies included)
+Registers behind a gate below      4,061 of 6,449          6,147 of 6,473          6,147 of 6,473 (the
+the roots                                                                          same RTL)
+Clock-tree buffers and inverters   1,108, 24 delay         1,250                   1,249
+Cells after synthesis              50,675                  49,625                  49,625
+Placed cells                       58,737                  59,929                  59,500
+Global-route overflow              3 tracks on 3 edges     4 tracks on 4 edges     0
+Clock nets across the middle row   0                       5 of 1,341              0 of 1,325
+Router violations                  0                       0                       0
+DRC markers (sign-off)             0                       0 on both revisions     0 on both revisions
+Antenna (sign-off)                 0                       0                       0
+Static IR drop, VDD                0.106%                  0.079% (0.1.3)          0.070% (0.1.3)
+=================================  ======================  ======================  ======================
+
+The clock-tree counts of runs 23 and 24 are the buffers and inverters on
+the clock nets from the root muxes down, walked on each final database;
+run 23's first record gave 1,267 with 13 delay cells by another count, and
+release 1.1's figure is its record's. Run 24 has 15 fewer gate copies
+because its placement differs: the word registers of five of the eight FIFO
+gates now lie together and keep a single gate (run 23 split each word into
+three parts), and one landing gate and one candidate-ring gate need one copy
+fewer.
 
 Worst slack in ns, from the sign-off's report of each run:
 
 ========================  ==========  ==========  ==========  ==========
 Mode, corner, check       R1.1 0.1.3  R1.1 0.1.4  R2.0 0.1.3  R2.0 0.1.4
 ========================  ==========  ==========  ==========  ==========
-func, slow, setup         +0.633      +0.232      +0.453      +0.311
-func, slow, hold          +0.329      +0.289      +0.329      +0.326
-func, typical, setup      +2.416      +2.235      +2.830      +2.757
-func, typical, hold       +0.190      +0.142      +0.191      +0.189
-func, fast, setup         +3.091      +2.949      +3.369      +3.307
-func, fast, hold          +0.110      +0.059      +0.110      +0.103
-shift, slow, setup        +1.412      +1.312      +1.411      +1.374
-shift, slow, hold         +0.329      +0.290      +0.329      +0.326
-shift, typical, setup     +2.371      +2.294      +2.379      +2.335
-shift, typical, hold      +0.190      +0.143      +0.191      +0.189
-shift, fast, setup        +2.890      +2.822      +2.904      +2.863
-shift, fast, hold         +0.110      +0.063      +0.110      +0.103
-capture, slow, setup      +0.633      +0.232      +0.453      +0.311
-capture, slow, hold       +0.329      +0.289      +0.329      +0.326
-capture, typical, setup   +2.416      +2.235      +2.274      +2.240
-capture, typical, hold    +0.190      +0.142      +0.191      +0.189
-capture, fast, setup      +2.953      +2.931      +2.833      +2.807
-capture, fast, hold       +0.110      +0.059      +0.110      +0.103
+func, slow, setup         +0.633      +0.232      +0.598      +0.460
+func, slow, hold          +0.329      +0.289      +0.331      +0.327
+func, typical, setup      +2.416      +2.235      +2.979      +2.912
+func, typical, hold       +0.190      +0.142      +0.192      +0.190
+func, fast, setup         +3.091      +2.949      +3.479      +3.419
+func, fast, hold          +0.110      +0.059      +0.111      +0.109
+shift, slow, setup        +1.412      +1.312      +1.269      +1.237
+shift, slow, hold         +0.329      +0.290      +0.331      +0.327
+shift, typical, setup     +2.371      +2.294      +2.294      +2.265
+shift, typical, hold      +0.190      +0.143      +0.192      +0.190
+shift, fast, setup        +2.890      +2.822      +2.854      +2.835
+shift, fast, hold         +0.110      +0.063      +0.111      +0.109
+capture, slow, setup      +0.633      +0.232      +0.598      +0.460
+capture, slow, hold       +0.329      +0.289      +0.331      +0.327
+capture, typical, setup   +2.416      +2.235      +2.093      +2.049
+capture, typical, hold    +0.190      +0.142      +0.192      +0.190
+capture, fast, setup      +2.953      +2.931      +2.710      +2.676
+capture, fast, hold       +0.110      +0.059      +0.111      +0.109
 ========================  ==========  ==========  ==========  ==========
 
-Setup on 0.1.3 fell from +0.633 to +0.453 ns and stays above the +0.2 ns
-goal. The worst path on both revisions is now the deinterleaving table,
-from ``stage_slot[12]`` into ``stage_position`` inside ``dsp_core``. Hold on
-0.1.4 rose from +0.059 to +0.103 ns, since the flow repairs with 0.1.4.
-
-Global-route overflow
----------------------
-
-The flow's fix of release 1.0's overflow (``flow-2.0.rst``) reached 0 on
-the gated RTL before the delay-line rings. On the release layout global
-routing ends with 6 tracks over on 6 edges, and 4 after the incremental
-routes, all with free tracks, at x 2102 to 2189 um and y 288 to 338 um, the
-same pocket between the soft-bit memories and ``ps_ram2``. The router leaves
-no violation. It is open in ``tb/pending``.
+The worst setup path on both revisions is still the deinterleaving table,
+from ``stage_slot[12]`` into ``stage_position`` inside ``dsp_core``. It is
+0.145 ns better on 0.1.3 and 0.149 ns on 0.1.4 than in run 23, after the
+three flow changes together. Hold on 0.1.4 rose from +0.059 to +0.109 ns against release
+1.1, since the flow repairs with 0.1.4.
 
 Not run or open
 ---------------
 
-- The kit's extra DRC rules on the release GDS (run 22 ran them on the
-  layout before the table's move).
-- The crossing check and the global-route overflow, above.
+- The kit's extra DRC rules ran in the recorded pass on the release GDS; the
+  release pass leaves them out, as the sign-off does above 10,000 cells.
 - The tester's place of the ``scan_clk`` capture edge (review row S13) and
   a read of ``PRSCORR`` after a reset of one side (S11).
+- The views' endpoint comparison leaves out the typical corner.

@@ -19,15 +19,17 @@ section on clock gating, `runs/power-release-1.1.rst` for the reason). The
 layout is rebuilt in full, and the flow closes timing on the kit folder's
 cell Liberty (0.1.4), the worse revision for setup and hold, so the block
 signs off on both revisions without an ECO. On the sustained workload it
-draws 46.2 mW (0.1.3) and 46.9 mW (0.1.4), 19.4% under release 1.1.
+draws 46.6 mW (0.1.3) and 47.3 mW (0.1.4), 18.6% and 18.7% under release 1.1.
 
-**Release 2.0 is commit 72c8730.** On a clean clone of it with an empty
-build folder, `make signoff THREADS=12` (run 23, `runs/release-2.0.rst`)
+**Release 2.0 is commit a5e2807.** On a clean clone of it with an empty
+build folder, `make signoff THREADS=12` (run 24, `runs/release-2.0.rst`)
 gave **SIGNOFF PASS** on both cell revisions, with `--record` and then with
-`--release`. Every project script passed except the check of the clock nets
-across the middle SRAM row (5 nets, open below). `make views` built both
-view sets, and their checks ran (`runs/release-2.0.rst`). Continuous
-integration (`.ci/run`) passed on the same commit.
+`--release`, and every project script passed: it exited 0. `make views`
+built both view sets and `make check-views` passed on both; both antenna
+decks gave no marker; continuous integration (`.ci/run`) passed on the same
+commit. An earlier release run of commit 72c8730 (run 23)
+also signed off, but missed two layout items that a5e2807 closes: clock
+nets across the middle SRAM row and global-route overflow.
 
 **Release 1.1 is commit b920432** (run 20, `runs/release-1.1.rst`): release
 1.0's layout with 99 hold delay cells added by an ECO. On a checkout of that
@@ -45,32 +47,34 @@ timing.
 
 ## Targets and results
 
-Every figure is from the release run, run 23 (commit 72c8730): the sign-off
+Every figure is from the release run, run 24 (commit a5e2807): the sign-off
 on both cell revisions, 0.1.3 first, and, where the sign-off does not
 measure a target, the project's scripts in the same `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power, sustained workload, typical corner | release 2.0's goal: at most 48.7 mW (0.1.3) and 49.4 mW (0.1.4), 15% under release 1.1 | 46.165 and 46.868 mW (release 1.1: 57.281 and 58.159) | power, goals |
-| Idle power (register run, reset release to first bin) | reported | 4.52 and 4.56 mW (release 1.1: 14.63 and 14.81) | `make power-idle` |
-| Size | about 32,000 placed instances, an estimate that the specification's Size section corrects to the trial figures | 59,929 placed cells, 49,625 after synthesis (the requirements' estimate is missed; no function was cut) | size, placement |
-| Setup, every mode, slow, typical and fast | 0 ns; release 2.0's goal +0.2 ns | +0.453 and +0.311 ns worst (func, slow) | slack, goals |
-| Hold, every mode, fast and slow | 0 ns; release 2.0's goal +0.059 ns | +0.110 and +0.103 ns worst (fast) | slack, goals |
-| Skew per domain and mode | 0.6 ns | 0.312 and 0.337 ns late, 0.282 and 0.258 ns early (clk_dsp, slow), gated sinks included | clock check |
-| Insertion delay through the controllers | 2.7 ns | 2.303 and 2.346 ns worst (shift, slow) | clock check |
-| Capture against functional insertion | 150 ps | 122 and 123 ps at the worst register (clk_cfg, slow) | clock check |
-| Gray pointer skew | one clk_dsp period (8.333 ns) | 0.643 ns (read_gray, slow, against the stage clocks) | clock check |
+| Power, sustained workload, typical corner | release 2.0's goal: at most 48.7 mW (0.1.3) and 49.4 mW (0.1.4), 15% under release 1.1 | 46.601 and 47.266 mW (release 1.1: 57.281 and 58.159) | power, goals |
+| Idle power (register run, reset release to first bin) | reported | 4.54 and 4.58 mW (release 1.1: 14.63 and 14.81) | `make power-idle` |
+| Size | about 32,000 placed instances, an estimate that the specification's Size section corrects to the trial figures | 59,500 placed cells, 49,625 after synthesis (the requirements' estimate is missed; no function was cut) | size, placement |
+| Setup, every mode, slow, typical and fast | 0 ns; release 2.0's goal +0.2 ns | +0.598 and +0.460 ns worst (func, slow) | slack, goals |
+| Hold, every mode, fast and slow | 0 ns; release 2.0's goal +0.059 ns | +0.111 and +0.109 ns worst (fast) | slack, goals |
+| Skew per domain and mode | 0.6 ns | 0.141 and 0.139 ns late, 0.128 and 0.130 ns early (clk_dsp, slow), gated sinks included | clock check |
+| Insertion delay through the controllers | 2.7 ns | 2.360 and 2.385 ns worst (shift, slow) | clock check |
+| Capture against functional insertion | 150 ps | 120 and 121 ps at the worst register (clk_cfg, slow) | clock check |
+| Gray pointer skew | one clk_dsp period (8.333 ns) | 0.793 and 0.916 ns (write_gray, slow, against the stage clocks) | clock check |
 | Starting utilization | 53% | 52.8%, macros included | floorplan check |
 | Outline | 2:1, long edge south | die 2585.28 x 1292.76 um (release 1.1's) | goals |
 | Signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 free | met | routing, floorplan check |
-| Static IR drop | 3% per rail | 0.079% and 0.080% on VDD (0.95 and 0.96 mV) | ir |
+| Static IR drop | 3% per rail | 0.070% on VDD on both (0.84 mV) | ir |
 | Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | bench |
 | Controllers | two functional pulses a pattern, none in shift, no runt | OCC PASS, and again with scan_en at its bounds | `make occ-sim`, `make occ-sim-bound` |
 | Testbench | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists | bench, gatesim |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, `tb/pending`) | mutants |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, one loads a Doppler shift that is loaded again before use; all in `tb/pending`) | mutants |
 | Coverage | 90% lines and branches | 99.87% lines, 99.89% branches | coverage |
-| DRC, LVS, antennas | no marker | DRC 0, LVS 11 of 11, antenna 0 on both revisions (the kit's extra rules left out by the release); antenna decks 0 (the kit's and the strict copy) | drc, lvs, antenna, `make antenna-check` |
-| Equivalence | proved | final netlist against synthesis and against the RTL | equiv, rtl |
+| DRC, LVS, antennas | no marker | DRC 0 (with the kit's extra rules in the recorded pass), LVS 11 of 11, antenna 0 on both revisions; antenna decks 0 (the kit's and the strict copy) | drc, lvs, antenna, `make antenna-check` |
+| Global route | no overflow | 0 at the end of the global route and after each repair's reroute; 0 router violations | routing, flow log |
+| Clock nets across the middle SRAM row | none outside the channel | 0 of 1,325 | `make clock-crossings` |
+| Equivalence | proved | final netlist against synthesis (equiv); netlist of global placement against the RTL (`make equivalence`); the final netlist against the RTL with 843 of 21,203 compare points on 20,000 random cycles (rtl) | equiv, rtl, CI |
 | Scan | shift through every chain | 8 chains, 957 shifts, 0 errors | `make scan-sim` |
 | Reset | no control output unknown after reset | RESET PASS | `make reset-sim` |
 
@@ -93,7 +97,8 @@ Closed:
 - Constraints for the functional, shift and capture modes (`constraints/`).
 - Synthesis, floorplan, pins, power grid, scan, placement, clock trees with
   the gates placed by their registers and copied where they spread, port
-  buffers, input antenna diodes, routing, fill and GDS (`flow/`), closing
+  buffers, input antenna diodes, the deinterleave ROM's placement padding,
+  routing, fill and GDS (`flow/`), closing
   timing on cell Liberty 0.1.4 (`runs/flow-2.0.rst`), with the floorplan
   check, the clock-tree check through every gate on both revisions, the
   check of clock nets across the middle SRAM row and the antenna deck check.
@@ -104,19 +109,23 @@ Closed:
   checks; the constraint check compares the worst 100 endpoints of every mode
   and corner with the sign-off (`runs/views.rst`).
 
+Closed in release 2.0 after its first release run (run 23): the clock nets
+across the middle SRAM row (5, now 0) and the global-route overflow (4
+tracks, now 0), both at their causes (`runs/flow-2.0.rst`, "After the first
+release run").
+
 Open:
-- Five clock nets cross the middle SRAM row outside the channel: a copy of
-  the correlator gate stands inside the row's band west of `ce_ram2`
-  (release 1.1 had none). The crossing check fails (`tb/pending`).
-- The global route ends with 4 tracks of overflow on 4 edges, all with free
-  tracks, in the pocket east of `ps_ram2`; the flow's fix reached 0 before
-  the delay-line rings. The router leaves no violation (`tb/pending`).
 - Two mutants of the correlator gate's enable (stuck open) change no output
-  and survive (`tb/pending`).
-- The release leaves out the kit's extra DRC rules; run 22 ran them on the
-  layout before the table's move with no marker.
+  and survive, and a third, in the control draw, loads the Doppler estimate's
+  waiting shift at a PRS, which by reasoning (not proved) changes no output
+  (`tb/pending`, with the bench addition that would catch the first two in
+  the release record).
+- The sign-off's `rtl` check rests 843 of its 21,203 compare points (among
+  them `ps_ram2`'s address pins) on 20,000 random cycles rather than a proof.
+- The tightest global-route area routes at 100% of what detailed routing
+  fills, so the margin against overflow is small.
 - The size target of about 32,000 placed instances is an estimate that the
-  design exceeds (59,929); the specification gives the cause.
+  design exceeds (59,500); the specification gives the cause.
 - The views' endpoint comparison leaves out the typical corner, and the
   timing models and the clock relation are still judged in the router's
   timer.
