@@ -13,7 +13,7 @@ KIT_MEMORIES = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 OCC_FILES = rtl/clock_mux.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/occ.sv tests/occ_tb.sv
 
-.PHONY: model-test cases occ-sim occ-sim-bound occ-sim-early occ-sim-faults reset-sim bench-taps bench-faults scan-sim scan-sim-fault
+.PHONY: model-test cases occ-sim occ-sim-bound occ-sim-early occ-sim-faults reset-sim bench-taps bench-faults scan-sim scan-sim-fault correlator-gate correlator-gate-faults
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -106,6 +106,37 @@ occ-fault-%: | $(OCC_BUILD)
 	grep -x "OCC FAIL" $(OCC_BUILD)/$*.log
 	echo '$(OCC_EXPECT_$*)' | tr '|' '\n' | while read -r text; do grep -m 1 -- "$$text" $(OCC_BUILD)/$*.log || exit 1; done
 	test -z '$(OCC_ALLOW_$*)' || ! grep ERROR $(OCC_BUILD)/$*.log | grep -v " errors$$" | grep -Ev -- '$(OCC_ALLOW_$*)'
+
+# CORRELATOR GATE
+# The workload run with a monitor that holds the correlator's gated clock still
+# while the correlator has no work (tests/correlator_gate.sv). The sign-off's
+# mutants that hold the gate open change no output of the bench, and this
+# catches them: correlator-gate-faults holds each of those two enable terms at
+# 1 in a copy of rtl/prs_corr.sv, and each run must fail.
+GATE_BUILD = $(TESTS_BUILD)/gate
+GATE_FAULTS = finished reset
+GATE_EDIT_finished = s/|| finished ||/|| 1'b1 ||/
+GATE_EDIT_reset = s/assign gate_enable = !reset_n ||/assign gate_enable = 1'b1 ||/
+
+correlator-gate: | $(TESTS_BUILD)
+	mkdir -p $(GATE_BUILD)
+	printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES) $(DESIGN_FILES) tb/dab_demod_tb.sv tests/correlator_gate.sv > $(GATE_BUILD)/gate.f
+	$(call four_state_run_tops,dab_demod_tb correlator_gate,$(GATE_BUILD)/gate.f,1) +test=workload > $(GATE_BUILD)/gate.log 2>&1 \
+	  || { tail -5 $(GATE_BUILD)/gate.log; exit 1; }
+	grep "^CORRELATOR GATE PASS" $(GATE_BUILD)/gate.log
+	grep -qx 'BENCH PASS' $(GATE_BUILD)/gate.log
+
+correlator-gate-faults: $(addprefix correlator-gate-fault-,$(GATE_FAULTS))
+
+correlator-gate-fault-%: | $(TESTS_BUILD)
+	mkdir -p $(GATE_BUILD)/$*
+	sed "$(GATE_EDIT_$*)" rtl/prs_corr.sv > $(GATE_BUILD)/$*/prs_corr.sv
+	! cmp -s rtl/prs_corr.sv $(GATE_BUILD)/$*/prs_corr.sv
+	printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES) $(subst rtl/prs_corr.sv,$(GATE_BUILD)/$*/prs_corr.sv,$(DESIGN_FILES)) \
+	  tb/dab_demod_tb.sv tests/correlator_gate.sv > $(GATE_BUILD)/$*/gate.f
+	! $(call four_state_run_tops,dab_demod_tb correlator_gate,$(GATE_BUILD)/$*/gate.f,1) +test=workload > $(GATE_BUILD)/$*/gate.log 2>&1
+	grep -m 1 "correlator_gate: the gated clock rose at" $(GATE_BUILD)/$*/gate.log
+	grep -m 1 "correlator_gate: [0-9]* rising edges of the gated clock with the correlator idle" $(GATE_BUILD)/$*/gate.log
 
 # TESTBENCH AT THE OTHER TAP COUNTS
 
