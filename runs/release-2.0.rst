@@ -141,13 +141,16 @@ The survivors are the two in the correlator gate's enable (held open, no
 output changes) and, in the control draw, ``sum_prs`` stuck at 0 in the load
 of ``shift_waiting`` in ``doppler_est``, which by reasoning changes no output
 (the waiting shift it loads at a PRS is loaded again before it is read); all
-three are listed in ``tb/pending``. A bench addition would catch the first
-two: a run in capture mode (``test_mode`` 1, ``scan_en`` 0) that shifts a
-known state into the correlator's registers, gives two capture pulses with
-no PRS bin and no report, shifts out and expects those registers unchanged;
-with the gate held open they take new values. It needs the layout's chain
-order, as the project's scan simulation does, so it belongs beside
-``tests/scan_shift_tb.sv`` rather than in the locked bench. The ``rtl`` check notes that 843 of its
+three are listed in ``tb/pending``. After the release, commit 33f0fb4 added
+``make correlator-gate``: a monitor beside the bench's workload run that
+fails any rising edge of the correlator's gated clock while the correlator
+is idle, judged from its ports and the gate's output alone. It passes (1
+PRS, 2,062 gated edges while busy, 10,888 idle cycles with none), and
+``make correlator-gate-faults`` holds each of the two enable terms at 1 in a
+copy of ``rtl/prs_corr.sv``: both runs still print BENCH PASS, and both fail
+the monitor with 10,905 gated edges while idle. The sign-off's draw runs
+the locked bench alone (an extra bench would not count at a release), so the
+two stay survivors there until the bench takes such a monitor. The ``rtl`` check notes that 843 of its
 21,203 compare points, among them the address pins of ``ps_ram2``, rest on
 20,000 random cycles and not on a proof; the project's ``make equivalence``
 (in continuous integration) proves the netlist of global placement against

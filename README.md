@@ -118,8 +118,10 @@ Open:
 - Two mutants of the correlator gate's enable (stuck open) change no output
   and survive, and a third, in the control draw, loads the Doppler estimate's
   waiting shift at a PRS, which by reasoning (not proved) changes no output
-  (`tb/pending`, with the bench addition that would catch the first two in
-  the release record).
+  (`tb/pending`). The sign-off's draw runs the locked bench alone, so they
+  stay survivors there; the project's `make correlator-gate` (commit
+  33f0fb4, after the release) holds the correlator's gated clock still
+  while it is idle and fails both (`make correlator-gate-faults`).
 - The sign-off's `rtl` check rests 843 of its 21,203 compare points (among
   them `ps_ram2`'s address pins) on 20,000 random cycles rather than a proof.
 - The tightest global-route area routes at 100% of what detailed routing
@@ -141,7 +143,8 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 - `make test` runs what continuous integration runs: the table check, the model
   self-test, the bench at 5 and 7 taps and its bad inputs, the controller
-  sweep with its bad inputs, the reset simulation, sign-off of the lock,
+  sweep with its bad inputs, the reset simulation, the correlator gate's
+  idle monitor with its two faults, sign-off of the lock,
   design, bench, mutants and coverage, the flow through global placement with
   its checks, equivalence, the early sign-off and the floorplan check (about 6
   minutes on 8 threads).
