@@ -17,7 +17,8 @@ empty build folder:
    ANTENNA_THREADS=3`` ran both antenna decks on the GDS.
 3. ``make power-breakdown`` split the release pass's power of each revision.
 4. ``.ci/run`` with an empty HOME passed on a clean clone of the same commit
-   in 4 minutes 22 seconds.
+   in 4 minutes 22 seconds, and again on commit 004823b, with the
+   correlator gate monitor below, in 4 minutes 15 seconds.
 
 The recorded pass rewrote ``runs/signoff.csv`` for both configurations, and
 that file is committed with this record, as is ``runs/routed.png`` (``make
