@@ -118,9 +118,9 @@ GATE_FAULTS = finished reset
 GATE_EDIT_finished = s/|| finished ||/|| 1'b1 ||/
 GATE_EDIT_reset = s/assign gate_enable = !reset_n ||/assign gate_enable = 1'b1 ||/
 
-correlator-gate: | $(TESTS_BUILD)
+correlator-gate: $(TESTS_BUILD)/bench.f
 	mkdir -p $(GATE_BUILD)
-	printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES) $(DESIGN_FILES) tb/dab_demod_tb.sv tests/correlator_gate.sv > $(GATE_BUILD)/gate.f
+	(cat $(TESTS_BUILD)/bench.f; echo tests/correlator_gate.sv) > $(GATE_BUILD)/gate.f
 	$(call four_state_run_tops,dab_demod_tb correlator_gate,$(GATE_BUILD)/gate.f,1) +test=workload > $(GATE_BUILD)/gate.log 2>&1 \
 	  || { tail -5 $(GATE_BUILD)/gate.log; exit 1; }
 	grep "^CORRELATOR GATE PASS" $(GATE_BUILD)/gate.log
@@ -128,12 +128,12 @@ correlator-gate: | $(TESTS_BUILD)
 
 correlator-gate-faults: $(addprefix correlator-gate-fault-,$(GATE_FAULTS))
 
-correlator-gate-fault-%: | $(TESTS_BUILD)
+correlator-gate-fault-%: $(TESTS_BUILD)/bench.f
 	mkdir -p $(GATE_BUILD)/$*
 	sed "$(GATE_EDIT_$*)" rtl/prs_corr.sv > $(GATE_BUILD)/$*/prs_corr.sv
 	! cmp -s rtl/prs_corr.sv $(GATE_BUILD)/$*/prs_corr.sv
-	printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES) $(subst rtl/prs_corr.sv,$(GATE_BUILD)/$*/prs_corr.sv,$(DESIGN_FILES)) \
-	  tb/dab_demod_tb.sv tests/correlator_gate.sv > $(GATE_BUILD)/$*/gate.f
+	(sed 's|^rtl/prs_corr.sv$$|$(GATE_BUILD)/$*/prs_corr.sv|' $(TESTS_BUILD)/bench.f; echo tests/correlator_gate.sv) > $(GATE_BUILD)/$*/gate.f
+	grep -qx '$(GATE_BUILD)/$*/prs_corr.sv' $(GATE_BUILD)/$*/gate.f
 	! $(call four_state_run_tops,dab_demod_tb correlator_gate,$(GATE_BUILD)/$*/gate.f,1) +test=workload > $(GATE_BUILD)/$*/gate.log 2>&1
 	grep -m 1 "correlator_gate: the gated clock rose at" $(GATE_BUILD)/$*/gate.log
 	grep -m 1 "correlator_gate: [0-9]* rising edges of the gated clock with the correlator idle" $(GATE_BUILD)/$*/gate.log
