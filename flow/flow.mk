@@ -159,8 +159,42 @@ $(FLOW_BUILD)/$(DESIGN_NAME)_final.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 
 # FLOORPLAN CHECK
 check-floorplan: $(STAGES)/2_floorplan.def $(STAGES)/3_place.def
-	STAGE=floorplan LAYOUT_DEF=$(STAGES)/2_floorplan.def openroad -no_splash -exit scripts/check_floorplan.tcl
+	STAGE=floorplan LAYOUT_DEF=$(STAGES)/2_floorplan.def SPARES_DEF=$(STAGES)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
 	STAGE=placed LAYOUT_DEF=$(STAGES)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# SPARE CELLS
+# The list of the routed block's spares, each with its place and tied inputs.
+SPARES = build/spares
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
+.PHONY: spares spares-doctored
+spares: $(FLOW_BUILD)/final.def scripts/spare_list.tcl scripts/spare_queries.tcl
+	@mkdir -p $(SPARES)
+	LAYOUT_DEF=$(FLOW_BUILD)/final.def SPARE_LIST=$(SPARES)/spares.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES)/spares.log 2>&1; \
+	  status=$$?; grep "^spares:" $(SPARES)/spares.log; exit $$status
+	$(PYTHON) scripts/spare_picture.py $(FLOW_BUILD)/final.def $(SPARES)/spares.png 1400 $(PICTURE_LEFS)
+
+# The floorplan check and the list on a placed DEF with one spare unfixed,
+# one input of another cut from its tie cell, and a third module moved into
+# the channel, which also leaves a gap. Both must fail on exactly these.
+SPARES_DOCTORED = build/spares-doctored
+
+spares-doctored: $(STAGES)/3_place.def
+	@mkdir -p $(SPARES_DOCTORED)
+	sed -E -e '/^ *- spare_0_nand2 /s/\+ FIXED/+ PLACED/' \
+	  -e 's/ \( spare_1_xor2 A \)//' \
+	  -e '/^ *- spare_2_/s/\+ FIXED \( [0-9]+ [0-9]+ \)/+ FIXED ( 1292640 529200 )/' \
+	  $< > $(SPARES_DOCTORED)/3_place.def
+	test $$(diff $< $(SPARES_DOCTORED)/3_place.def | grep -c '^>') -eq 18
+	! STAGE=placed LAYOUT_DEF=$(SPARES_DOCTORED)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARES_DOCTORED)/check.log 2>&1
+	grep "FAIL" $(SPARES_DOCTORED)/check.log
+	grep -q "^check: FAIL  every spare fixed and tied, none clocked (2: " $(SPARES_DOCTORED)/check.log
+	grep -q "^check: FAIL  no spare in the channel, its mouths or the keep-out (16)" $(SPARES_DOCTORED)/check.log
+	grep -q "^check: FAIL  every point of the rows within [0-9.]* um of a spare module" $(SPARES_DOCTORED)/check.log
+	grep -q "^check: 3 failed" $(SPARES_DOCTORED)/check.log
+	! LAYOUT_DEF=$(SPARES_DOCTORED)/3_place.def SPARE_LIST=$(SPARES_DOCTORED)/spares.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/list.log 2>&1
+	grep -q "^spares: 2 faults" $(SPARES_DOCTORED)/list.log
 
 # README PICTURE
 # The small routed picture that the README shows, written into runs/.

@@ -6,6 +6,7 @@ read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_def $::env(LAYOUT_DEF)
 source flow/clock_domains.tcl
+source scripts/spare_queries.tcl
 
 set block [ord::get_db_block]
 set failures 0
@@ -89,17 +90,31 @@ foreach inst $macros {
 # STARTING UTILIZATION
 # Judged on the floorplan's DEF (STAGE=floorplan); the placed DEF gets the
 # rest of the checks.
+# The spare cells, which placement adds, count from the placed DEF.
 if {$::env(STAGE) eq "floorplan"} {
   set cell_area 0.0
   foreach inst [standard_cells] {
     set cell_area [expr {$cell_area + [cell_area $inst]}]
   }
+  set spare_area 0.0
+  set spare_count 0
+  set placed [open $::env(SPARES_DEF)]
+  while {[gets $placed line] >= 0 && ![string match "END COMPONENTS*" $line]} {
+    if {[regexp {^\s*-\s+(spare_\S+)\s+(\S+)} $line - name master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr spare_count
+    }
+  }
+  close $placed
+  check {$spare_count > 0} "$spare_count spare cells in the placed DEF"
+  set cell_area [expr {$cell_area + $spare_area}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   check {abs($utilization - 53.0) <= 1.0} [format "utilization %.1f%% at the start, macros included (53 +-1)" $utilization]
   set die_width [um [expr {$die_x1 - $die_x0}]]
   set die_height [um [expr {$die_y1 - $die_y0}]]
   check {abs($die_width / $die_height - 2.0) < 0.01} [format "die %.1f x %.1f um, aspect 2:1" $die_width $die_height]
-  puts [format "check: core %.1f x %.1f um, cells %.0f um2, macros %.0f um2" [um [expr {$core_x1 - $core_x0}]] [um [expr {$core_y1 - $core_y0}]] $cell_area $macro_area]
+  puts [format "check: core %.1f x %.1f um, cells %.0f um2 (spares %.0f), macros %.0f um2" [um [expr {$core_x1 - $core_x0}]] [um [expr {$core_y1 - $core_y0}]] $cell_area $spare_area $macro_area]
   if {$failures} {
     exit 1
   }
@@ -274,7 +289,7 @@ dict for {domain registers} $domains {
   }
 }
 foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $domain_of [$inst getName]]} {
+  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $domain_of [$inst getName]] && ![string match spare_* [$inst getName]]} {
     incr occ_scan
   }
 }
@@ -335,13 +350,58 @@ for {set index 0} {$index < 8} {incr index} {
     dict incr in_chain [$inst getName]
   }
 }
-set scan_flops [llength [lmap inst $cells { if {[$inst findITerm SCD] ne "NULL"} { set inst } else continue }]]
-check {[dict size $in_chain] == $scan_flops && [lsort -unique [dict values $in_chain]] eq "1"} \
-  "every scan flop in exactly one chain ([dict size $in_chain] of $scan_flops)"
+set scan_flops [llength [lmap inst $cells { if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} { set inst } else continue }]]
+set spares_in_chains [llength [lmap name [dict keys $in_chain] { if {[string match spare_* $name]} { set name } else continue }]]
+check {[dict size $in_chain] == $scan_flops && [lsort -unique [dict values $in_chain]] eq "1" && $spares_in_chains == 0} \
+  "every scan flop but the spares in exactly one chain ([dict size $in_chain] of $scan_flops, $spares_in_chains spares)"
 dict for {domain counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
   check {$spread <= 2} "chains of $domain balanced: $counts"
 }
+
+# SPARE CELLS
+# Every spare fixed, its inputs on its module's tie cells and its outputs
+# open, no spare flop in a clock domain, and every point of the rows within
+# SPARE_RADIUS of a module, none of which stands in the channel, past its
+# ends by SPARE_MOUTH, or in SPARE_KEEPOUT.
+proc config_value {config name} {
+  if {![regexp -line "^export $name = (.*)\$" $config - value]} {
+    error "no $name in flow/config.mk"
+  }
+  return $value
+}
+set modules [spare_modules]
+set module_sizes [lsort -unique [lmap {number insts} $modules { llength $insts }]]
+check {[dict size $modules] > 0 && $module_sizes eq "16"} "[dict size $modules] spare modules of 16 cells ($module_sizes)"
+set spare_faults {}
+dict for {number insts} $modules {
+  foreach inst $insts {
+    foreach fault [spare_faults $inst $number] {
+      lappend spare_faults "[$inst getName] $fault"
+    }
+    if {[dict exists $domain_of [$inst getName]]} {
+      lappend spare_faults "[$inst getName] clocked in [dict get $domain_of [$inst getName]]"
+    }
+  }
+}
+check {[llength $spare_faults] == 0} "every spare fixed and tied, none clocked ([llength $spare_faults]: [lrange $spare_faults 0 2])"
+set radius [config_value $config SPARE_RADIUS]
+set reach [spare_reach $modules]
+check {$reach <= $radius} [format "every point of the rows within %.1f um of a spare module (%s)" $reach $radius]
+set mouth [ord::microns_to_dbu [config_value $config SPARE_MOUTH]]
+set keep_outs [list [list $channel_x0 [expr {[lindex [bounds $ce_ram2] 1] - $mouth}] $channel_x1 [expr {[lindex [bounds $ce_ram2] 3] + $mouth}]]]
+lappend keep_outs [lmap value [config_value $config SPARE_KEEPOUT] { ord::microns_to_dbu $value }]
+set intruders 0
+dict for {number insts} $modules {
+  foreach inst $insts {
+    foreach keep_out $keep_outs {
+      if {[overlaps $keep_out [bounds $inst]]} {
+        incr intruders
+      }
+    }
+  }
+}
+check {$intruders == 0} "no spare in the channel, its mouths or the keep-out ($intruders)"
 
 if {$failures} {
   puts "check: $failures failed"
