@@ -36,6 +36,9 @@ module occ_root_monitor #(
   realtime worst_shut = 0.0;
   realtime worst_open = 0.0;
   int      capture_pulses = 0;
+  realtime earliest_pulse = 1.0e9;   // after the scan_en fall
+  realtime latest_pulse = 0.0;
+  realtime least_lead = 1.0e9;       // last pulse to the clk_cfg capture edge
   int      shift_pulses = 0;
   int      scan_pulses = 0;
   bit      fall_bins [BINS];
@@ -46,6 +49,7 @@ module occ_root_monitor #(
   realtime rise_phase;
   realtime shut_latency;
   realtime open_latency;
+  realtime lead;
   int      capture_count;
   int      shift_seen;
   int      shift_sent;
@@ -169,10 +173,11 @@ module occ_root_monitor #(
   endfunction
 
   // Capture window [from, to) opens as scan_en falls and ends at the first shift edge.
-  task automatic check_capture(input realtime from, input realtime to);
+  task automatic check_capture(input realtime from, input realtime to, input realtime bound);
     int functional_count = 0;
     realtime first = 0.0;
     realtime shut;
+    realtime capture_edge [$];
     capture_count = 0;
     foreach (rises[i]) begin
       if (rises[i] < from || rises[i] >= to)
@@ -198,6 +203,34 @@ module occ_root_monitor #(
       fail($sformatf("gave %0d pulses (%0d functional) in the capture window from %0.3f ns, expected 2",
                      capture_count, functional_count, from));
     capture_pulses += functional_count;
+
+    // The clk_cfg registers capture on the window's one scan_clk edge, which must trail every
+    // pulse of this root by the crossing bound, or paths between the domains race.
+    foreach (scan_rises[i])
+      if (scan_rises[i] >= from && scan_rises[i] < to)
+        capture_edge.push_back(scan_rises[i]);
+    lead = -1.0e9;
+    if (capture_edge.size() != 1) begin
+      fail($sformatf("saw %0d scan_clk edges in the capture window from %0.3f ns, expected 1",
+                     capture_edge.size(), from));
+    end else begin
+      lead = 1.0e9;
+      foreach (rises[i]) begin
+        if (rises[i] < from || rises[i] >= to || has_edge(scan_rises, rises[i]))
+          continue;
+        if (rises[i] - from < earliest_pulse)
+          earliest_pulse = rises[i] - from;
+        if (rises[i] - from > latest_pulse)
+          latest_pulse = rises[i] - from;
+        if (capture_edge[0] - rises[i] < lead)
+          lead = capture_edge[0] - rises[i];
+        if (capture_edge[0] - rises[i] < bound)
+          fail($sformatf("capture pulse at %0.3f ns leads the clk_cfg capture edge at %0.3f ns by %0.3f ns, under %0.3f",
+                         rises[i], capture_edge[0], capture_edge[0] - rises[i], bound));
+      end
+      if (lead < least_lead)
+        least_lead = lead;
+    end
 
     shut = first_after(gate_shuts, from);
     shut_latency = shut < 0.0 ? -1.0 : shut - from;
@@ -245,16 +278,18 @@ module occ_root_monitor #(
   endtask
 
   function automatic string pattern_summary();
-    return $sformatf("%s %0.3f/%0.3f capture %0d shut %0.3f open %0.3f shift %0d/%0d", NAME, fall_phase, rise_phase,
-                     capture_count, shut_latency, open_latency, shift_seen, shift_sent);
+    return $sformatf("%s %0.3f/%0.3f capture %0d lead %0.3f shut %0.3f open %0.3f shift %0d/%0d", NAME, fall_phase,
+                     rise_phase, capture_count, lead, shut_latency, open_latency, shift_seen, shift_sent);
   endfunction
 
   function automatic string figures();
     return $sformatf({"%s: %0d capture and %0d of %0d shift pulses, narrowest high %0.3f ns at %0.3f, ",
                       "narrowest low %0.3f ns at %0.3f, gate shut at most %0.3f ns after scan_en fell ",
-                      "and open at most %0.3f ns after it rose, %0d errors"},
+                      "and open at most %0.3f ns after it rose, capture pulses %0.3f to %0.3f ns after ",
+                      "scan_en fell and at least %0.3f ns before the clk_cfg capture edge, %0d errors"},
                      NAME, capture_pulses, shift_pulses, scan_pulses, narrowest_high, narrowest_high_at,
-                     narrowest_low, narrowest_low_at, worst_shut, worst_open, errors);
+                     narrowest_low, narrowest_low_at, worst_shut, worst_open, earliest_pulse, latest_pulse,
+                     least_lead, errors);
   endfunction
 
 endmodule
@@ -278,6 +313,8 @@ module occ_tb;
   logic fft_out;
 
   realtime edge_gap = SCAN_PERIOD;   // scan_en edge to the next scan_clk rise
+  realtime capture_edge = 2.0 * SCAN_PERIOD;   // scan_en fall to the clk_cfg capture edge
+  realtime crossing_bound = -1.0;
   realtime dsp_scan_en_delay = 0.0;  // scan_en port to each synchronizer
   realtime fft_scan_en_delay = 0.0;
   logic    dsp_scan_en_late = 1'b0;
@@ -407,9 +444,10 @@ module occ_tb;
   endtask
 
   // SEQUENCE
-  // Each pattern puts one edge of scan_en at a chosen phase of one functional clock, with the
-  // scan_clk edges at edge_gap after both scan_en edges and scan_en low for CAPTURE_LOW. Four
-  // sweeps of the phases: clk_dsp at the fall, clk_dsp at the rise, then clk_fft likewise.
+  // Each pattern puts one edge of scan_en at a chosen phase of one functional clock, with scan_en
+  // low for CAPTURE_LOW, the clk_cfg capture edge at capture_edge after the fall and the first
+  // shift edge at edge_gap after the rise. Four sweeps of the phases: clk_dsp at the fall,
+  // clk_dsp at the rise, then clk_fft likewise.
 
   initial begin
     realtime functional_start;
@@ -421,10 +459,18 @@ module occ_tb;
     string   functional_test_mode;
     scan_en_rise = -1.0;
     void'($value$plusargs("edge_gap=%f", edge_gap));
+    void'($value$plusargs("capture_edge=%f", capture_edge));
     void'($value$plusargs("phases=%d", phases));
+    if (!$value$plusargs("crossing_bound=%f", crossing_bound) || crossing_bound <= 0.0) begin
+      u_dsp_monitor.fail("has no crossing bound for the clk_cfg capture edge");
+      finish();
+    end
     if (edge_gap < SCAN_PERIOD)
       $display("occ_tb: scan_clk rises %0.3f ns after each scan_en edge, inside the %0.3f ns limit",
                edge_gap, SCAN_PERIOD);
+    if (capture_edge < 2.0 * SCAN_PERIOD)
+      $display("occ_tb: the clk_cfg capture edge comes %0.3f ns after scan_en falls, inside the %0.3f ns limit",
+               capture_edge, 2.0 * SCAN_PERIOD);
 
     // functional mode
     #(1.0);
@@ -483,7 +529,7 @@ module occ_tb;
 
       // capture with the clk_cfg pulse
       scan_en = 1'b0;
-      #(edge_gap);
+      #(capture_edge);
       scan_clk = 1'b1;
       #(SCAN_PERIOD / 2.0);
       scan_clk = 1'b0;
@@ -492,8 +538,8 @@ module occ_tb;
       scan_en_rise = $realtime;
       #(edge_gap);
       shift_start = $realtime;
-      u_dsp_monitor.check_capture(fall_time, shift_start);
-      u_fft_monitor.check_capture(fall_time, shift_start);
+      u_dsp_monitor.check_capture(fall_time, shift_start, crossing_bound);
+      u_fft_monitor.check_capture(fall_time, shift_start, crossing_bound);
       u_dsp_monitor.note_phases(fall_time, rise_time, !on_fft, on_rise);
       u_fft_monitor.note_phases(fall_time, rise_time, on_fft, on_rise);
       previous = $sformatf("pattern %0d %s %s %0d/%0d", pattern, on_fft ? "clk_fft" : "clk_dsp",

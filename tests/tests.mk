@@ -35,10 +35,16 @@ OCC_BUILD = $(TESTS_BUILD)/occ
 $(OCC_BUILD):
 	mkdir -p $@
 
+# The clk_cfg capture edge must trail every at-speed pulse by the bound that
+# the capture constraints put on the crossings.
+OCC_CROSSING_BOUND = $(shell sed -n 's/^set crossing_bound //p' constraints/crossings.sdc)
+OCC_COMMON_ARGS = +crossing_bound=$(OCC_CROSSING_BOUND)
+
 # $(call occ_run,NAME,ARGS) writes $(OCC_BUILD)/NAME.log
 define occ_run
+	test -n "$(OCC_CROSSING_BOUND)"
 	printf '%s\n' $(KIT_CELLS) $(OCC_FILES) > $(OCC_BUILD)/$(1).f
-	$(call four_state_run,occ_tb,$(OCC_BUILD)/$(1).f,1) $(2) > $(OCC_BUILD)/$(1).log 2>&1 || \
+	$(call four_state_run,occ_tb,$(OCC_BUILD)/$(1).f,1) $(2) $(OCC_COMMON_ARGS) > $(OCC_BUILD)/$(1).log 2>&1 || \
 	  (grep "ERROR\|^occ_tb:" $(OCC_BUILD)/$(1).log | tail -20; exit 1)
 	grep "^pattern \|^occ_tb:" $(OCC_BUILD)/$(1).log
 	grep -x "OCC PASS" $(OCC_BUILD)/$(1).log
@@ -51,28 +57,41 @@ occ-sim: | $(OCC_BUILD)
 # tester's budget on scan_en. The registers' scan_clk arrival, which the
 # bound also counts, is left out, so the delay is an upper bound.
 OCC_SCAN_EN_BUDGET = $(shell sed -n 's/^ *set_input_delay .* -max \([0-9.]*\) $$scan_enable$$/\1/p' constraints/interfaces.sdc)
-OCC_DSP_BOUND = $(shell sed -n 's/^set crossing_bound //p' constraints/crossings.sdc)
 OCC_FFT_BOUND = $(shell sed -n 's/^ *set fft_controller_bound //p' constraints/crossings.sdc)
 occ_delay = $(shell awk 'BEGIN { printf "%.3f", $(1) - $(OCC_SCAN_EN_BUDGET) }')
 
 occ-sim-bound: | $(OCC_BUILD)
-	test -n "$(OCC_SCAN_EN_BUDGET)" -a -n "$(OCC_DSP_BOUND)" -a -n "$(OCC_FFT_BOUND)"
-	$(call occ_run,bound,+dsp_scan_en_delay=$(call occ_delay,$(OCC_DSP_BOUND)) +fft_scan_en_delay=$(call occ_delay,$(OCC_FFT_BOUND)))
+	test -n "$(OCC_SCAN_EN_BUDGET)" -a -n "$(OCC_CROSSING_BOUND)" -a -n "$(OCC_FFT_BOUND)"
+	$(call occ_run,bound,+dsp_scan_en_delay=$(call occ_delay,$(OCC_CROSSING_BOUND)) +fft_scan_en_delay=$(call occ_delay,$(OCC_FFT_BOUND)))
 
 # BAD INPUTS
 # Each run breaks the capture protocol, test_mode or clk_dsp on purpose. It
 # passes when the bench fails with every message of OCC_EXPECT (split at |)
 # and, where OCC_ALLOW is set, with no error outside that pattern. The glitch
 # and drop times lie in the first pattern, in low phases of clk_dsp.
-OCC_FAULTS = early earlier glitch capture-glitch unknown shift-drop capture-drop sparse
+OCC_FAULTS = early earlier capture-order capture-margin no-bound glitch capture-glitch unknown shift-drop capture-drop sparse
 
 OCC_ARGS_early = +edge_gap=30
 OCC_EXPECT_early = clk_fft lost the first shift pulse
 OCC_ALLOW_early = ERROR clk_fft lost the first shift pulse
 
-OCC_ARGS_earlier = +edge_gap=20
+OCC_ARGS_earlier = +edge_gap=20 +capture_edge=20
 OCC_EXPECT_earlier = clk_dsp passed the scan_clk pulse|clk_fft passed the scan_clk pulse|gave 3 pulses|clk_dsp lost the first shift pulse
-OCC_ALLOW_earlier = passed the scan_clk pulse|gave 3 pulses|lost the first shift pulse
+OCC_ALLOW_earlier = passed the scan_clk pulse|gave 3 pulses|lost the first shift pulse|leads the clk_cfg capture edge
+
+# The clk_cfg capture edge on the first allowed scan_clk edge, 40 ns after
+# scan_en falls, comes before some pulses of both roots. At 65 ns it follows
+# them all but trails the late clk_fft pulses by less than the bound.
+OCC_ARGS_capture-order = +capture_edge=40
+OCC_EXPECT_capture-order = clk_dsp capture pulse at .* by -|clk_fft capture pulse at .* by -
+OCC_ALLOW_capture-order = leads the clk_cfg capture edge
+
+OCC_ARGS_capture-margin = +capture_edge=65
+OCC_EXPECT_capture-margin = clk_fft capture pulse at .* by [0-9]
+OCC_ALLOW_capture-margin = clk_fft capture pulse at .* leads the clk_cfg capture edge at .* by [0-9.]+ ns
+
+OCC_ARGS_no-bound = +crossing_bound=0
+OCC_EXPECT_no-bound = has no crossing bound
 
 OCC_ARGS_glitch = +dsp_glitch=250.3
 OCC_EXPECT_glitch = clk_dsp high phase of 0.500 ns|clk_dsp low phase of 0.300 ns
@@ -101,8 +120,9 @@ occ-sim-early: occ-fault-early
 occ-sim-faults: $(addprefix occ-fault-,$(OCC_FAULTS))
 
 occ-fault-%: | $(OCC_BUILD)
+	test -n "$(OCC_CROSSING_BOUND)"
 	printf '%s\n' $(KIT_CELLS) $(OCC_FILES) > $(OCC_BUILD)/$*.f
-	! $(call four_state_run,occ_tb,$(OCC_BUILD)/$*.f,1) $(OCC_ARGS_$*) > $(OCC_BUILD)/$*.log 2>&1
+	! $(call four_state_run,occ_tb,$(OCC_BUILD)/$*.f,1) $(OCC_ARGS_$*) $(OCC_COMMON_ARGS) > $(OCC_BUILD)/$*.log 2>&1
 	grep -x "OCC FAIL" $(OCC_BUILD)/$*.log
 	echo '$(OCC_EXPECT_$*)' | tr '|' '\n' | while read -r text; do grep -m 1 -- "$$text" $(OCC_BUILD)/$*.log || exit 1; done
 	test -z '$(OCC_ALLOW_$*)' || ! grep ERROR $(OCC_BUILD)/$*.log | grep -v " errors$$" | grep -Ev -- '$(OCC_ALLOW_$*)'
