@@ -39,8 +39,13 @@ if {$constraint_mode eq "func"} {
 if {$constraint_mode eq "capture"} {
 
   # SCAN_CLK AND THE AT-SPEED CLOCKS
-  # In capture the clk_cfg registers run on scan_clk while clk_dsp and clk_fft
-  # pulse at speed, so paths between them are crossings with the same bound.
+  # In capture the clk_cfg registers take a single scan_clk edge, 80 ns or
+  # more after scan_en falls, and both controllers have given their two
+  # pulses within 65 ns of that fall. The clk_cfg registers therefore hold
+  # their shifted values through the pulses, and neither side launches again
+  # until the other has captured, so hold does not apply. The crossing bound
+  # lies under the least gap, 14.9 ns from the last clk_fft pulse to the
+  # clk_cfg edge, so it covers setup in both directions.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {clk_dsp clk_fft}]
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_dsp clk_fft}] -to [get_clocks scan_clk]
   set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_dsp clk_fft}]

@@ -118,4 +118,4 @@ reason = "in test mode the reset synchronizers are bypassed and the tester holds
 scheme = "static"
 from = ["u_axi_regs.llr_shift", "u_axi_regs.overrun_clear", "u_axi_regs.drops_clear", "u_dsp_core.locked", "u_dsp_core.u_doppler_est.doppler_shift", "u_out_stage.drop_count", "u_out_stage.sb_overrun", "u_out_stage.sym_count"]
 modes = ["capture"]
-reason = "configuration and status between clk_cfg and clk_dsp, synchronous in functional mode; in capture the clk_cfg registers take scan_clk and hold their shifted values across the two at-speed pulses, bounded by set_max_delay"
+reason = "configuration and status between clk_cfg and clk_dsp, synchronous in functional mode; in capture the clk_cfg registers hold their shifted values across the two at-speed pulses and take their one scan_clk edge at least 14.9 ns after the last of them, bounded by set_max_delay"
