@@ -249,6 +249,8 @@ to these limits:
 - ``scan_clk`` (25 MHz) is low whenever ``scan_en`` changes, and has no rising
   edge within 40 ns after either edge of ``scan_en``;
 - ``scan_en`` stays low for at least three ``scan_clk`` periods (120 ns);
+- while ``scan_en`` is low, ``scan_clk`` gives exactly one pulse, rising no
+  earlier than 80 ns (two ``scan_clk`` periods) after ``scan_en`` falls;
 - the port budgets against ``scan_clk`` are those of the specification's
   section on scan (``scan_in`` 4 to 16 ns, ``scan_en`` 0.5 to 2 ns,
   ``scan_out`` 0 to 16 ns), counted from the ``scan_clk`` edge at the block's
@@ -256,8 +258,29 @@ to these limits:
 
 In each capture pattern the controller at the root of ``clk_dsp`` and the one
 at the root of ``clk_fft`` each give exactly two pulses at the functional
-period, and none in shift. The ``clk_cfg`` registers capture on ``scan_clk``.
-``make occ-sim`` shows this at 16 phases of each clock.
+period, and none in shift. The ``clk_cfg`` registers capture on the one
+``scan_clk`` pulse, after both controllers' pulses. Times are from the fall of
+``scan_en`` at the block's pin, with ``scan_en`` inside its budget:
+
+==============================  ============================================
+Time                            Event
+==============================  ============================================
+0                               ``scan_en`` falls, ``scan_clk`` low
+33.3 to 56.3 ns                 two ``clk_dsp`` pulses
+40.7 to 65.0 ns                 two ``clk_fft`` pulses
+80 ns or later                  ``scan_clk`` rises, the ``clk_cfg`` capture
+                                edge
+120 ns or later                 ``scan_en`` rises, ``scan_clk`` low
+40 ns or more after that        first shift edge of ``scan_clk``
+==============================  ============================================
+
+The ``clk_cfg`` edge thus trails the last ``clk_fft`` pulse by at least
+14.9 ns and the last ``clk_dsp`` pulse by at least 23.7 ns. The pattern
+generator must model this order. The ``clk_dsp`` and ``clk_fft`` registers
+capture the configuration shifted into the ``clk_cfg`` registers, and these
+capture the status left by both pulses. ``make occ-sim`` shows the pulses and
+the order at 16 phases of each clock, and ``make occ-sim-bound`` with
+``scan_en`` as late as its bounds allow.
 
 The eight chains are stitched by location, each in one domain:
 

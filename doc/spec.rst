@@ -574,7 +574,10 @@ Capture protocol limits:
 - ``scan_clk`` is low whenever ``scan_en`` changes, and has no rising edge within
   40 ns after either edge of ``scan_en`` (one ``scan_clk`` period);
 - ``scan_en`` stays low for at least three ``scan_clk`` periods (120 ns), which
-  covers the synchronizer, the switch and both pulses at ``clk_fft``.
+  covers the synchronizer, the switch and both pulses at ``clk_fft``;
+- while ``scan_en`` is low, ``scan_clk`` gives exactly one pulse, and it rises
+  no earlier than 80 ns (two ``scan_clk`` periods) after ``scan_en`` falls.
+  This rising edge is the capture edge of the ``clk_cfg`` registers.
 
 Inside the block, ``scan_en`` must reach the ``clk_fft`` controller within
 4.4 ns of the port, since that gate opens up to 35.6 ns after ``scan_en``
@@ -590,6 +593,48 @@ the mux then switches while both clocks are low.
 
 The ``clk_cfg`` root has the same mux and gate pair. Its gate is held open, and
 its mux selects ``scan_clk`` whenever ``test_mode`` is high.
+
+Capture order
+~~~~~~~~~~~~~
+
+In a capture pattern the ``clk_cfg`` registers take the first and only
+``scan_clk`` edge after ``scan_en`` falls, which comes at the start of the
+third ``scan_clk`` period of the window or later. Both controllers have given
+their pulses by then. A controller's first pulse rises four to five
+functional periods after ``scan_en`` reaches its synchronizer, and its second
+one period later:
+
+==========  ================  ==========================  ====================
+Root        ``scan_en`` from  Pulses after ``scan_en``    Last pulse to the
+            the port          falls at the port           ``clk_cfg`` edge
+==========  ================  ==========================  ====================
+clk_dsp     up to 6.3 ns      33.3 to 56.3 ns             at least 23.7 ns
+clk_fft     up to 4.0 ns      40.7 to 65.0 ns             at least 14.9 ns
+==========  ================  ==========================  ====================
+
+The path from the port is the shift bound of each synchronizer less the
+tester's 2 ns budget. Every pulse thus lies in the first two ``scan_clk``
+periods, and the ``clk_cfg`` edge trails the last one by more than a third of a
+``scan_clk`` period. Capture insertion at the ``clk_cfg`` registers lies
+within 0.2 ns of that at the ``clk_dsp`` and ``clk_fft`` registers (integration
+notes, section Clocks), which does not change the order.
+
+Under this order the paths between ``clk_cfg`` and the at-speed domains do
+not race:
+
+- configuration into ``clk_dsp`` and ``clk_fft`` is launched at the last shift
+  edge, before ``scan_en`` falls, and the ``clk_cfg`` registers launch again
+  only at their capture edge, after both pulses. The at-speed registers
+  therefore capture the shifted configuration;
+- status into ``clk_cfg`` is launched by the pulses and captured at least
+  14.9 ns after the last one. The at-speed registers launch again only at the
+  first shift edge, 40 ns or more after ``scan_en`` rises.
+
+The pattern generator must model the same order: the ``clk_dsp`` and
+``clk_fft`` pulses first, then the ``clk_cfg`` edge. The capture constraints
+bound these crossings at one ``clk_dsp`` period (8.333 ns), below the 14.9 ns
+gap, and take hold off them. The controller testbench checks at every phase
+that each pulse leads the ``clk_cfg`` edge by at least that bound.
 
 Scan
 ~~~~
