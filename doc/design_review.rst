@@ -252,12 +252,20 @@ of the model, the testbench and the reset simulation.
        ``clk_cfg`` registers before the at-speed pulses of the other domains
        have been captured, so paths into ``clk_cfg`` race.
      - minor
-     - Not caused by the gates. The configuration and status registers
-       between ``clk_cfg`` and ``clk_dsp`` are declared static in capture and
-       bounded by ``set_max_delay``. The place of the ``scan_clk`` capture
-       edge against the two pulses is not stated in the capture protocol and
-       stays open.
-     - sign-off crossings and slack in capture mode
+     - Not caused by the gates. The capture protocol now gives the window
+       exactly one ``scan_clk`` pulse, rising 80 ns or more after
+       ``scan_en`` falls, and both controllers' pulses end by 65.0 ns with
+       ``scan_en`` at its bounds. The ``clk_cfg`` registers hold their shifted
+       values through the pulses and capture at least 14.9 ns after the last
+       one, so nothing races. The capture constraints already agreed: their
+       8.333 ns bound lies under that gap and hold is taken off, now with
+       the order as the written reason.
+     - ``make occ-sim`` and ``make occ-sim-bound`` (every pulse leads the
+       ``clk_cfg`` edge by the crossing bound, at least 19.0 and 15.1 ns
+       over the sweeps), ``make occ-sim-faults`` (fails with the edge at
+       40 ns on both roots and at 65 ns on ``clk_fft``), sign-off slack and
+       crossings of commit a8f4cf2 on release 2.0's layout (PASS; capture
+       slow setup +0.598 ns, crossing paths at most 2.17 ns)
    * - S14
      - The phase of ``clk_cfg`` against ``clk_dsp`` at the ports has no
        range, and a lag from the SoC's divider cuts hold on paths between

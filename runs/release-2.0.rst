@@ -348,6 +348,10 @@ Not run or open
 
 - The kit's extra DRC rules ran in the recorded pass on the release GDS; the
   release pass leaves them out, as the sign-off does above 10,000 cells.
-- The tester's place of the ``scan_clk`` capture edge (review row S13) and
-  a read of ``PRSCORR`` after a reset of one side (S11).
+- A read of ``PRSCORR`` after a reset of one side (review row S11). The
+  tester's place of the ``scan_clk`` capture edge (S13) was open at the
+  release. Commit 324ee3d states it after the release, 80 ns or more after
+  ``scan_en`` falls, and the controller testbench checks it (commit
+  52bc73f). The capture constraints were unchanged and the slack and
+  crossing checks of commit a8f4cf2 give this layout's figures again.
 - The views' endpoint comparison leaves out the typical corner.

@@ -67,7 +67,7 @@ measure a target, the project's scripts in the same `make signoff`.
 | Signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 free | met | routing, floorplan check |
 | Static IR drop | 3% per rail | 0.070% on VDD on both (0.84 mV) | ir |
 | Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | bench |
-| Controllers | two functional pulses a pattern, none in shift, no runt | OCC PASS, and again with scan_en at its bounds | `make occ-sim`, `make occ-sim-bound` |
+| Controllers | two functional pulses a pattern, none in shift, no runt, all at least one clk_dsp period before the clk_cfg capture edge | OCC PASS, and again with scan_en at its bounds (pulses at least 15.1 ns before that edge) | `make occ-sim`, `make occ-sim-bound` |
 | Testbench | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists | bench, gatesim |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, one loads a Doppler shift that is loaded again before use; all in `tb/pending`) | mutants |
 | Coverage | 90% lines and branches | 99.87% lines, 99.89% branches | coverage |
@@ -131,8 +131,8 @@ Open:
 - The views' endpoint comparison leaves out the typical corner, and the
   timing models and the clock relation are still judged in the router's
   timer.
-- Review rows S11 and S13 (a read of the correlator copies after a reset of
-  one side, the place of the capture edge of `scan_clk`) stay open.
+- Review row S11 (a read of the correlator copies after a reset of one side)
+  stays open.
 
 ## Use
 
