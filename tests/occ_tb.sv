@@ -314,6 +314,7 @@ module occ_tb;
 
   realtime edge_gap = SCAN_PERIOD;   // scan_en edge to the next scan_clk rise
   realtime capture_edge = 2.0 * SCAN_PERIOD;   // scan_en fall to the clk_cfg capture edge
+  bit      capture_pulse = 1'b1;
   realtime crossing_bound = -1.0;
   realtime dsp_scan_en_delay = 0.0;  // scan_en port to each synchronizer
   realtime fft_scan_en_delay = 0.0;
@@ -460,6 +461,8 @@ module occ_tb;
     scan_en_rise = -1.0;
     void'($value$plusargs("edge_gap=%f", edge_gap));
     void'($value$plusargs("capture_edge=%f", capture_edge));
+    if ($test$plusargs("no_capture_pulse"))
+      capture_pulse = 1'b0;
     void'($value$plusargs("phases=%d", phases));
     if (!$value$plusargs("crossing_bound=%f", crossing_bound) || crossing_bound <= 0.0) begin
       u_dsp_monitor.fail("has no crossing bound for the clk_cfg capture edge");
@@ -530,7 +533,7 @@ module occ_tb;
       // capture with the clk_cfg pulse
       scan_en = 1'b0;
       #(capture_edge);
-      scan_clk = 1'b1;
+      scan_clk = capture_pulse;
       #(SCAN_PERIOD / 2.0);
       scan_clk = 1'b0;
       #(rise_time - $realtime);

@@ -69,7 +69,7 @@ occ-sim-bound: | $(OCC_BUILD)
 # passes when the bench fails with every message of OCC_EXPECT (split at |)
 # and, where OCC_ALLOW is set, with no error outside that pattern. The glitch
 # and drop times lie in the first pattern, in low phases of clk_dsp.
-OCC_FAULTS = early earlier capture-order capture-margin no-bound glitch capture-glitch unknown shift-drop capture-drop sparse
+OCC_FAULTS = early earlier capture-order capture-margin no-capture-pulse no-bound glitch capture-glitch unknown shift-drop capture-drop sparse
 
 OCC_ARGS_early = +edge_gap=30
 OCC_EXPECT_early = clk_fft lost the first shift pulse
@@ -89,6 +89,10 @@ OCC_ALLOW_capture-order = leads the clk_cfg capture edge
 OCC_ARGS_capture-margin = +capture_edge=65
 OCC_EXPECT_capture-margin = clk_fft capture pulse at .* by [0-9]
 OCC_ALLOW_capture-margin = clk_fft capture pulse at .* leads the clk_cfg capture edge at .* by [0-9.]+ ns
+
+OCC_ARGS_no-capture-pulse = +no_capture_pulse
+OCC_EXPECT_no-capture-pulse = clk_dsp saw 0 scan_clk edges|clk_fft saw 0 scan_clk edges
+OCC_ALLOW_no-capture-pulse = saw 0 scan_clk edges in the capture window
 
 OCC_ARGS_no-bound = +crossing_bound=0
 OCC_EXPECT_no-bound = has no crossing bound
