@@ -819,6 +819,75 @@ First gate         Pin   Gate area (um2)  Input ports
 ``clk_dsp`` and ``clk_fft`` also drive a root buffer of their own tree beside
 the mux.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the layout carries modules of spare cells, so that a fault
+found after tape-out can be mended by a change of the metal and via masks
+alone. Each module holds the cells that a small fix needs, in two abutted
+rows of about 37 x 7.6 um:
+
+=======================  =====  ==============================================
+Cell                     Count  Use
+=======================  =====  ==============================================
+``sg13g2_inv_1``         1      inversion, short nets
+``sg13g2_inv_4``         1      inversion, longer nets
+``sg13g2_buf_8``         1      driving a long net or a new branch
+``sg13g2_nand2_1``       1      two-input NAND
+``sg13g2_nor2_1``        1      two-input NOR
+``sg13g2_xor2_1``        1      compare, parity, inversion by a signal
+``sg13g2_mux2_1``        1      select, or a hold path in front of a flop
+``sg13g2_a21oi_1``       1      AND-OR-invert
+``sg13g2_o21ai_1``       1      OR-AND-invert
+``sg13g2_sdfrbpq_1``     2      scan flop with asynchronous reset
+``sg13g2_tielo``         5      ties, six inputs each at most
+=======================  =====  ==============================================
+
+Connections:
+
+- Every input of a spare is tied low through a tie cell of its own module, so
+  a metal change can cut it from the tie's net and wire it. Outputs are left
+  open. Each tie drives at most six inputs, under the library's fanout limit
+  of eight.
+- The spare flops have clock, data, scan data and scan enable low and their
+  reset low, so they are held in reset with Q at 0. They hang on no clock
+  tree, join no clock domain and stand in no scan chain, so the shift, reset
+  and clock checks see nothing of them and their clock pins draw no power.
+  A fix that uses one connects its clock to a leaf net of its domain's tree
+  and its reset to that domain's synchronized reset. The flop then stays
+  outside the chains and is not tested by scan.
+
+Placement, by ``flow/spare_cells.tcl`` before global placement:
+
+- The free area is found by query: the rows as the floorplan cut them (a halo
+  short of every macro), less the blockages, the cells already fixed (the
+  clock roots), the clock channel with 45 um past each of its ends, where the
+  tree's channel buffers stand, and a keep-out over the two global-route tiles
+  that release 2.0 filled to 99 and 100% (x 2318 to 2520 um, y 331 to 446 um).
+- A module goes to the free place nearest to each point of a diamond lattice
+  of 150 um. Every point of the rows (sampled each 10 um on every third row,
+  the channel and keep-out included) that is still more than 150 um
+  (Manhattan) from a module gets a module of its own.
+- A trial global placement, without the spares, gives the density of the
+  logic in bins of 150 um. Every bin over 1.25 times the average gets a second
+  module at its cells' centre of mass.
+- Modules stay at least four rows apart in x and one row in y.
+- The cells are fixed (FIRM) and marked dont_touch with their tie nets, so the
+  repairs, resizing and buffer removal of the later stages leave them alone.
+  Fill cells fill round them.
+
+The first build gave 112 modules (78 on the lattice, 9 for gaps and 25 for
+dense logic), 1,792 cells and 30,075 um2, which raises the starting
+utilization from 52.8% to 53.8%, and every point of the rows lay within
+145.9 um of a module.
+
+The floorplan check counts the spares into the starting utilization and
+checks that each spare is fixed, with every input on a tie of its module and
+every output open, that no spare flop is clocked or in a chain, the 150 um
+reach and the keep-outs. ``make spares`` lists the routed block's spares with
+their places and tied inputs, and fails on one that is not fixed and tied.
+The spares count apart from the function's cells in the size figures.
+
 Power grid
 ----------
 
