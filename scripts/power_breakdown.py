@@ -14,7 +14,7 @@ UNITS = [
     "u_dsp_core.u_ce_ram0", "u_dsp_core.u_ce_ram1", "u_dsp_core.u_ce_ram2",
     "u_dsp_core.u_ps_ram0", "u_dsp_core.u_ps_ram1", "u_dsp_core.u_ps_ram2",
     "u_dsp_core", "u_out_stage.u_sb_ram0", "u_out_stage.u_sb_ram1", "u_out_stage",
-    "u_axi_regs", "others",
+    "u_axi_regs", "spare_*", "others",
 ]
 CLASSES = ["clock network", "register clock pins", "register data", "combinational", "SRAMs", "leakage"]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
