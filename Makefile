@@ -56,8 +56,12 @@ VIEW_CELL_LIBS_kit = $(KIT_LIBS)/sg13g2_stdcell/lib
 VIEW_CELL_LIBS = $(or $(VIEW_CELL_LIBS_$(VIEW_SET)),$(error VIEW_SET is platform or kit))
 VIEW_SLOW_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+VIEW_TYP_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 VIEW_FAST_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+VIEW_CORNERS = slow typ fast
+VIEW_LIB_FILES = SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" TYP_LIB_FILES="$(VIEW_TYP_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)"
 
 VIEWS_STAGES = $(STAGES)
 VIEWS_ORFS = $(ORFS)
@@ -67,9 +71,10 @@ VIEWS_CONFIG_kit = dab_demod_kit
 VIEWS_CONFIG = $(VIEWS_CONFIG_$(VIEW_SET))
 VIEWS = build/views/$(VIEW_SET)
 
-# Every timing session of the views and their checks reads its corner's list
-# from the environment, so that all of them read one set of libraries.
-export VIEW_SLOW_LIBS VIEW_FAST_LIBS
+# Every timing session of the views and their checks reads the corners and
+# each corner's list from the environment, so that all of them read one set of
+# libraries.
+export VIEW_CORNERS VIEW_SLOW_LIBS VIEW_TYP_LIBS VIEW_FAST_LIBS
 
 # The hand-off netlist keeps the antenna diodes, which the flow's final
 # netlist leaves out with the fillers, so that it names every pin of the SPEF.
@@ -92,10 +97,10 @@ views-set: views-netlist
 	mkdir -p $(VIEWS)
 	cp $(VIEWS_STAGES)/6_final.odb $(VIEWS_STAGES)/6_abstract.odb
 	grep -v "^set_driving_cell" $(VIEWS_STAGES)/6_final.sdc > $(VIEWS_STAGES)/6_abstract.sdc
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(VIEWS_STAGES)/6_abstract.spef; \
 	  $(VIEWS_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
-	    SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	    $(VIEW_LIB_FILES) > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	  cp $(VIEWS_STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
 	done
 	$(MAKE) --no-print-directory views-test-models
@@ -113,17 +118,17 @@ views-test-models:
 	    $(LAYOUT_SCRIPT) scripts/write_mode_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
 	  grep -v "^set_driving_cell" $(VIEWS_STAGES)/6_abstract_$$mode.sdc.full > $(VIEWS_STAGES)/6_abstract_$$mode.sdc; \
 	  ln -sf 6_final.odb $(VIEWS_STAGES)/6_abstract_$$mode.odb; \
-	  for corner in slow fast; do \
+	  for corner in $(VIEW_CORNERS); do \
 	    cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(VIEWS_STAGES)/6_abstract_$$mode.spef; \
 	    $(VIEWS_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract_$$mode \
-	      SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)" > $(VIEWS)/abstract_$${mode}_$$corner.log 2>&1 || exit 1; \
+	      $(VIEW_LIB_FILES) > $(VIEWS)/abstract_$${mode}_$$corner.log 2>&1 || exit 1; \
 	    cp $(VIEWS_STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
 	  done; \
 	done
 
 # HAND-OFF VIEW CHECKS
 # Each timing model against flat timing of the routed block, in every mode at
-# both corners, with the boundary conditions of scripts/views_timing.tcl: $(1)
+# every corner, with the boundary conditions of scripts/views_timing.tcl: $(1)
 # holds the models, $(2) takes the logs.
 VIEW_MODES = func $(TEST_MODES)
 
@@ -219,11 +224,13 @@ build/signoff-%/report.json: $(VIEWS_LAYOUT) $(CONSTRAINTS)
 views-sdc: views-netlist $(VIEWS_SLACK)/report.json flow/handoff_sdc.tcl
 	mkdir -p $(VIEWS)
 	cp $(VIEWS_SLACK)/parasitics/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN_NAME)_slow.spef
+	cp $(VIEWS_SLACK)/parasitics/typ_1p20V_25C.spef $(VIEWS)/$(DESIGN_NAME)_typ.spef
 	cp $(VIEWS_SLACK)/parasitics/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef
 	rm -f $(VIEWS)/$(DESIGN_NAME)_*.sdc
 	for mode in $(HANDOFF_MODES); do \
-	  MODE=$$mode NETLIST=$(VIEWS_NETLIST) SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
-	    SDC_OUT=$(VIEWS)/$(DESIGN_NAME)_$$mode.sdc $(LAYOUT_SCRIPT) flow/handoff_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 & \
+	  MODE=$$mode NETLIST=$(VIEWS_NETLIST) SDC_OUT=$(VIEWS)/$(DESIGN_NAME)_$$mode.sdc \
+	    SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef TYP_SPEF=$(VIEWS)/$(DESIGN_NAME)_typ.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
+	    $(LAYOUT_SCRIPT) flow/handoff_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 & \
 	done; wait
 	! grep -E "STA-036[3-6]|STA-0473|ERROR|^Error" $(VIEWS)/sdc_*.log
 	for mode in $(HANDOFF_MODES); do \

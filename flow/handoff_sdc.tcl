@@ -1,28 +1,30 @@
 set mode $::env(MODE)
 
-# ROUTED LAYOUT AT BOTH CORNERS
-# Each corner's libraries, which the Makefile gives in VIEW_SLOW_LIBS and
-# VIEW_FAST_LIBS.
-define_corners slow fast
-foreach lib_corner {slow fast} {
+# ROUTED LAYOUT AT EVERY CORNER
+# The corners and their libraries come from the Makefile (VIEW_CORNERS and
+# VIEW_<CORNER>_LIBS), and each corner's SPEF from <CORNER>_SPEF.
+set corners $::env(VIEW_CORNERS)
+define_corners {*}$corners
+foreach lib_corner $corners {
   foreach lib $::env(VIEW_[string toupper $lib_corner]_LIBS) {
     read_liberty -corner $lib_corner $lib
   }
 }
 read_verilog $::env(NETLIST)
 link_design dab_demod
-read_spef -corner slow $::env(SLOW_SPEF)
-read_spef -corner fast $::env(FAST_SPEF)
+foreach lib_corner $corners {
+  read_spef -corner $lib_corner $::env([string toupper $lib_corner]_SPEF)
+}
 
 # PROJECT CONSTRAINTS
-# The mean clock arrivals are measured with both corners loaded, so each
-# reference pin is the register nearest the mean at both.
+# The mean clock arrivals are measured with every corner loaded, so each
+# reference pin is the register nearest the mean at all of them.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 proc mean_arrivals {clock} {
-  lmap corner {slow fast} { format "%.3f ns %s" [mean_clock_arrival $clock $corner] $corner }
+  lmap corner $::corners { format "%.3f ns %s" [mean_clock_arrival $clock $corner] $corner }
 }
 
 proc escaped {name} {
@@ -35,9 +37,9 @@ proc escaped {name} {
 # takes along the comments right above it in its source file, through the
 # lines that only set variables or open and close a mode's block.
 set recorder [interp create]
-set variants {reference slow fast}
+set variants [list reference {*}$corners]
 set outputs [dict create reference $::env(SDC_OUT)]
-foreach corner {slow fast} {
+foreach corner $corners {
   dict set outputs $corner [file rootname $::env(SDC_OUT)]_$corner.sdc
 }
 set references {}
@@ -201,9 +203,9 @@ proc rise_arrival {clock pin corner} {
 
 # Each corner's file takes the register nearest the mean at that corner
 # alone, as the sign-off picks it with one corner loaded, and its early and
-# late arrival. The file for every corner needs one register for both, so it
-# takes the one whose early and late arrivals lie nearest those of the two
-# corners' registers, among the 200 nearest the mean at both.
+# late arrival. The file for every corner needs one register for all of them,
+# so it takes the one whose early and late arrivals lie nearest those of the
+# corners' own registers, among the 200 nearest the mean at every corner.
 proc reference_words {clock} {
   if {![dict exists $::references $clock]} {
     set found [::clock_arrival::sinks $clock]
@@ -211,7 +213,7 @@ proc reference_words {clock} {
       error "no reference pin for $clock: the clock tree is not seen"
     }
     set gaps {}
-    foreach corner {slow fast} {
+    foreach corner $::corners {
       if {![dict exists $found $corner]} {
         error "no clock arrivals of $clock at the $corner corner"
       }
@@ -231,7 +233,7 @@ proc reference_words {clock} {
     foreach candidate $candidates {
       set sink [lindex $candidate 2]
       set distance 0.0
-      foreach corner {slow fast} {
+      foreach corner $::corners {
         foreach mine [rise_arrival $clock $sink $corner] theirs [dict get $::arrivals $clock $corner] {
           set distance [expr {max($distance, abs($mine - $theirs))}]
         }
@@ -271,7 +273,7 @@ dict lappend lines reference \
   "# Port delays count from these registers, whose early and late arrivals" \
   "# lie nearest those of the register nearest the clock's mean arrival at" \
   "# each corner of the routed layout."
-foreach corner {slow fast} {
+foreach corner $corners {
   dict lappend lines $corner \
     "# Port delays count from the $corner arrival at these registers, early for" \
     "# -min and late for -max, each register nearest its clock's mean arrival" \
@@ -280,7 +282,7 @@ foreach corner {slow fast} {
 dict for {clock pin} $references {
   dict lappend lines reference [format "#   %s: %s, mean arrival %s, within %.1f ps of each corner's register" \
     $clock $pin [join [mean_arrivals $clock] {, }] [expr {1000 * [dict get $reference_distances $clock]}]]
-  foreach corner {slow fast} {
+  foreach corner $corners {
     lassign [dict get $arrivals $clock $corner] early late
     dict lappend lines $corner [format "#   %s: %s, early %.4f ns, late %.4f ns" $clock \
       [dict get $corner_references $clock $corner] $early $late]
