@@ -136,7 +136,7 @@ define check_models
 	@mkdir -p $(2)
 	$(PYTHON) scripts/wrap_model.py $(VIEWS_NETLIST) $(DESIGN_NAME) $(2)/wrapper.v
 	for mode in $(VIEW_MODES); do \
-	  for corner in slow fast; do \
+	  for corner in $(VIEW_CORNERS); do \
 	    model=$(1)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
 	    if [ $$mode = func ]; then model=$(1)/$(DESIGN_NAME)_$$corner.lib; fi; \
 	    VIEW=flat MODE=$$mode CORNER=$$corner NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef \
@@ -156,7 +156,7 @@ check-views-lib:
 check-views-lib-doctored:
 	@mkdir -p build/views-doctored
 	cp $(VIEWS)/$(DESIGN_NAME)_*.lib build/views-doctored/
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  $(PYTHON) scripts/doctor_model.py $(VIEWS)/$(DESIGN_NAME)_$$corner.lib sb_ready setup_rising -0.050 build/views-doctored/$(DESIGN_NAME)_$$corner.lib || exit 1; \
 	done
 	if $(MAKE) --no-print-directory check-views-doctored-run; then \
@@ -254,7 +254,7 @@ TIMER = sta -no_splash -exit
 
 check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 	for form in numbers reference; do \
-	  for corner in slow fast; do \
+	  for corner in $(VIEW_CORNERS); do \
 	    for mode in $(HANDOFF_MODES); do \
 	      if [ $$form = numbers ]; then sdc=$${mode}_$$corner; else sdc=$$mode; fi; \
 	      MODE=$$mode CORNER=$$corner FORM=$$form NETLIST=$(VIEWS_NETLIST) SDC=$(HANDOFF_SDC)/$(DESIGN_NAME)_$$sdc.sdc \
@@ -272,7 +272,7 @@ check-views-sdc: scripts/check_handoff_sdc.tcl scripts/compare_handoff_slack.py
 
 # The check must catch drift: func at the slow corner loses its propagated
 # clocks, sb_ready gets 100 ps more input delay in func, and shift loses the
-# output delays of scan_out.
+# output delays of scan_out at every corner. The typical files must fail too.
 DOCTORED = build/views-doctored
 
 check-views-sdc-doctored:
@@ -280,18 +280,24 @@ check-views-sdc-doctored:
 	cp $(VIEWS)/$(DESIGN_NAME)_*.sdc $(DOCTORED)/
 	grep -v "^set_propagated_clock" $(VIEWS)/$(DESIGN_NAME)_func_slow.sdc > $(DOCTORED)/$(DESIGN_NAME)_func_slow.sdc
 	sed 's/-max 3.7 \[get_ports sb_ready\]/-max 3.8 [get_ports sb_ready]/' $(VIEWS)/$(DESIGN_NAME)_func.sdc > $(DOCTORED)/$(DESIGN_NAME)_func.sdc
-	for sdc in shift shift_slow shift_fast; do \
+	for sdc in shift shift_slow shift_typ shift_fast; do \
 	  grep -v "get_ports {scan_out" $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc > $(DOCTORED)/$(DESIGN_NAME)_$$sdc.sdc; \
 	done
-	for sdc in func_slow func shift shift_slow shift_fast; do \
+	for sdc in func_slow func shift shift_slow shift_typ shift_fast; do \
 	  ! cmp -s $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc $(DOCTORED)/$(DESIGN_NAME)_$$sdc.sdc || exit 1; \
 	done
-	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)
+	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED) > $(DOCTORED)/check.txt 2>&1
+	grep "^check: FAIL" $(DOCTORED)/check.txt
+	grep -q "^check: FAIL numbers shift typ: [0-9]* unconstrained endpoints$$" $(DOCTORED)/check.txt
+	grep -q "^check: FAIL reference shift typ: [0-9]* unconstrained endpoints$$" $(DOCTORED)/check.txt
 
-# One port's output delay 30 ps later in func: sb_data[7], whose path ranks
-# near the 100th setup endpoint at the fast corner, about 1 ns above the worst.
-# Every session keeps its worst slack, so only the endpoint comparison can fail
-# it, and it must fail on sb_data[7] alone.
+# One port's output delay 30 ps later in func: sb_data[7], whose setup
+# endpoint is among the worst 100 at the fast corner but far above the worst.
+# In the typical file of func, clk_cfg also gets 20 ps more hold uncertainty,
+# which moves the hold endpoints of its registers among the worst 100 at that
+# corner but leaves them above the worst, which is on clk_dsp. Every session
+# keeps its worst slack, so only the endpoint comparison can fail them, and it
+# must fail on sb_data[7] and on func hold at the typical corner alone.
 .PHONY: check-views-sdc-endpoint-doctored
 check-views-sdc-endpoint-doctored:
 	mkdir -p $(DOCTORED)/endpoint
@@ -301,10 +307,16 @@ check-views-sdc-endpoint-doctored:
 	    $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc > $(DOCTORED)/endpoint/$(DESIGN_NAME)_$$sdc.sdc; \
 	  test $$(diff $(VIEWS)/$(DESIGN_NAME)_$$sdc.sdc $(DOCTORED)/endpoint/$(DESIGN_NAME)_$$sdc.sdc | grep -c '^>') -eq 1 || exit 1; \
 	done
+	sed 's/^set_clock_uncertainty -hold 0.05 \[all_clocks\]$$/&\nset_clock_uncertainty -hold 0.07 [get_clocks clk_cfg]/' \
+	  $(VIEWS)/$(DESIGN_NAME)_func_typ.sdc > $(DOCTORED)/endpoint/$(DESIGN_NAME)_func_typ.sdc
+	test $$(diff $(VIEWS)/$(DESIGN_NAME)_func_typ.sdc $(DOCTORED)/endpoint/$(DESIGN_NAME)_func_typ.sdc | grep -c '^>') -eq 1
 	! $(MAKE) --no-print-directory check-views-sdc HANDOFF_SDC=$(DOCTORED)/endpoint > $(DOCTORED)/endpoint/check.txt 2>&1
 	grep "^check: FAIL" $(DOCTORED)/endpoint/check.txt
 	grep -q "^check: FAIL .* endpoint sb_data\[7\]: " $(DOCTORED)/endpoint/check.txt
-	! grep "^check: FAIL" $(DOCTORED)/endpoint/check.txt | grep -v -e " endpoint sb_data\[7\]: " -e "^check: FAIL [0-9]* differences or gaps$$"
+	grep -q "^check: FAIL numbers func typ hold endpoint " $(DOCTORED)/endpoint/check.txt
+	! grep "^check: FAIL" $(DOCTORED)/endpoint/check.txt | grep -v -e " endpoint sb_data\[7\]: " \
+	  -e "^check: FAIL numbers func typ hold endpoint " -e "^check: FAIL numbers func typ hold: [0-9]* more endpoints$$" \
+	  -e "^check: FAIL [0-9]* differences or gaps$$"
 
 # The same check with the antenna diodes taken out of the netlist, as the
 # flow's final netlist leaves them: it must fail on the SPEF's missing pins.
@@ -322,7 +334,7 @@ check-views-sdc-netlist-doctored:
 # from the hand-off netlist, SPEF and constraints, which bound the skew the SoC
 # may leave between their pins.
 clock-relation:
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef SDC=$(VIEWS)/$(DESIGN_NAME)_func_$$corner.sdc \
 	    $(LAYOUT_SCRIPT) scripts/clock_relation.tcl > $(VIEWS)/relation_$$corner.log 2>&1 || { tail -5 $(VIEWS)/relation_$$corner.log; exit 1; }; \
 	  grep "^relation:" $(VIEWS)/relation_$$corner.log; \

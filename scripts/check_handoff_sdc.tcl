@@ -2,8 +2,8 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 
 # LIBRARIES
-# The corner's libraries, which the Makefile gives in VIEW_SLOW_LIBS and
-# VIEW_FAST_LIBS.
+# The corner's libraries, which the Makefile gives in VIEW_SLOW_LIBS,
+# VIEW_TYP_LIBS or VIEW_FAST_LIBS.
 foreach lib $::env(VIEW_[string toupper $corner]_LIBS) {
   read_liberty $lib
 }

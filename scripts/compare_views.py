@@ -4,6 +4,7 @@ from pathlib import Path
 
 ABSOLUTE_BOUND = 0.010
 RELATIVE_BOUND = 0.02
+CORNERS = ("slow", "typ", "fast")
 
 FUNCTIONAL_PORTS = [
     ("fft_* setup", "setup", "fft", max),
@@ -175,7 +176,7 @@ def main():
     rows = []
     misses = []
     for mode in modes:
-        for corner in ("slow", "fast"):
+        for corner in CORNERS:
             misses += compare(check, views, mode, corner, rows)
 
     print(f"{'Arc':<40} {'Mode, corner':<13} {'Model':>8} {'Flat':>8} {'Diff':>8}  Largest per port")

@@ -3,9 +3,9 @@ set view $::env(VIEW)
 
 # DESIGN
 # Flat: the routed netlist with its SPEF and the corner's libraries, which
-# the Makefile gives in VIEW_SLOW_LIBS and VIEW_FAST_LIBS. Model: the block's
-# timing model as the one instance of a wrapper whose ports are the block's
-# ports.
+# the Makefile gives in VIEW_SLOW_LIBS, VIEW_TYP_LIBS or VIEW_FAST_LIBS.
+# Model: the block's timing model as the one instance of a wrapper whose ports
+# are the block's ports.
 if {$view eq "flat"} {
   foreach lib $::env(VIEW_[string toupper $corner]_LIBS) {
     read_liberty $lib
