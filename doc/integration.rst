@@ -22,11 +22,13 @@ Views
 ``make views`` builds two sets of hand-off views from the routed database,
 ``build/views/platform`` on cell revision 0.1.3 and ``build/views/kit`` on
 0.1.4, each with the kit's SRAM views. The SoC must take the set of the
-revision that it times its own logic with. Each set takes the SPEF of each
-corner and its reference figures from the sign-off of that set
-(``dab_demod`` or ``dab_demod_kit``), and writes the rest from the
-same database. The layout, abstract, netlist and SPEF are the same in both
-sets, and the timing models and the constraints with numbers differ.
+revision that it times its own logic with. Each set covers three corners:
+slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, with the
+SRAMs' -55 C views). Each set takes the SPEF of each corner and its reference
+figures from the sign-off of that set (``dab_demod`` or ``dab_demod_kit``),
+and writes the rest from the same database. The layout, abstract, netlist
+and SPEF are the same in both sets, and the timing models and the
+constraints with numbers differ.
 
 ==================================  ================================================
 File                                Content
@@ -35,31 +37,47 @@ File                                Content
 ``dab_demod.lef``                   abstract: size, pins, supply straps, obstructions
 ``dab_demod.v``                     routed netlist: scan chains and input antenna
                                     diodes included, fillers left out
-``dab_demod_slow.spef``             sign-off extraction at 1.08 V, 125 C
-``dab_demod_fast.spef``             sign-off extraction at 1.32 V, -40 C
-``dab_demod_slow.lib``              timing model, functional mode, slow corner
-``dab_demod_fast.lib``              timing model, functional mode, fast corner
+``dab_demod_<corner>.spef``         sign-off extraction of ``slow``, ``typ`` and
+                                    ``fast``
+``dab_demod_<corner>.lib``          timing model, functional mode
 ``dab_demod_<mode>_<corner>.lib``   timing models of shift and capture
 ``dab_demod_<mode>.sdc``            constraints of func, shift and capture, port
                                     delays against a reference register
 ``dab_demod_<mode>_<corner>.sdc``   the same with the port delays as numbers
 ==================================  ================================================
 
+Each timing model is written in a timer session that loads its corner
+alone. With several corners loaded, the fast model would take the slow
+clock-to-output delays and hide hold misses at the top.
+
 The constraints source no file and name no path. ``make check-views`` runs
 every check on both sets. ``make check-views-sdc`` reads each constraint file
 into a fresh timer session with the netlist and SPEF of its corner. Both
 forms reproduce the set's sign-off within 10 ps in every mode and corner, at
 the worst setup and hold slack and at the worst 100 endpoints of each side,
-with no unconstrained endpoint: within 0.4 ps on 0.1.3 and 6.4 ps on 0.1.4,
-whose largest difference is the reference-register form in func at the
-fast corner. A reference register is one register for both corners, while
-the sign-off counts from the register nearest each corner's own mean, so the
-per-corner files with numbers are the closer pair (within 5.7 ps on 0.1.4).
-``make check-views-lib`` compares every timing model with flat timing
-of the routed block within 10 ps or 2% (largest difference 6.0 ps on 0.1.3,
+with no unconstrained endpoint. A reference register is one register for all
+three corners, while the sign-off counts from a register near each corner's
+own mean, so the per-corner files with numbers are usually the closer ones.
+The largest differences, in ps:
+
+=========  =========  =========  =========
+Set        Slow       Typical    Fast
+=========  =========  =========  =========
+0.1.3      0.3 / 0.1  1.1 / 0.3  0.4 / 0.6
+0.1.4      0.4 / 4.6  5.6 / 6.1  5.7 / 5.3
+=========  =========  =========  =========
+
+Each cell gives the files with numbers / with reference registers. These
+figures are from the views rebuilt with the typical corner (commit b39413c)
+on release 2.0's layout and sign-off, whose slow and fast files came out
+the same as run 24's, apart from the reference registers.
+
+``make check-views-lib`` compares every timing model with flat timing of the
+routed block within 10 ps or 2%. The largest difference is 6.0 ps on 0.1.3,
 on the ``scan_en`` setup arc, and 6.4 ps on 0.1.4, on the ``scan_out``
-clock-to-output arc, both in shift at the slow corner), and ``make check-abstract`` reads the LEF back
-against the pin plan. The typical corner is not checked.
+clock-to-output arc, both in shift at the slow corner. At the typical corner
+it is 5.5 and 5.6 ps, on the setup arc of ``s_axi_araddr[5]``.
+``make check-abstract`` reads the LEF back against the pin plan.
 
 Cell library. Revision 0.1.4 gives every cell input a capacitance range
 (about 11% below and 12% above the pin capacitance) where 0.1.3 has one
@@ -210,7 +228,9 @@ The first limit is the hold slack of the paths from ``clk_dsp`` to
 ``clk_cfg``, the second that of the paths from ``clk_cfg`` to ``clk_dsp``,
 with the 50 ps hold uncertainty already counted. The setup slack does not
 bind. ``make clock-relation`` reports these figures from the hand-off files
-of each view set.
+of each view set at every corner. At the typical corner the two limits are
+0.414 and 0.399 ns on 0.1.3 and 0.363 and 0.349 ns on 0.1.4, and at the slow
+corner above 0.64 ns.
 
 ``clk_fft`` is asynchronous to both. Nothing in the block depends on the phase
 between ``clk_fft`` and ``clk_dsp``.

@@ -241,7 +241,7 @@ excluded (the eight macros add 848,907 um2).
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
-(run 14, and the views of run 16), ``input-antennas.rst`` (run 15),
+(run 14, the views of run 16, and the typical corner on release 2.0's layout), ``input-antennas.rst`` (run 15),
 ``closure.rst`` (run 16), ``release.rst`` (run 17, release 1.0),
 ``library-revisions.rst`` (the two cell Liberty revisions), ``eco.rst`` (runs 18
 and 19), ``release-1.1.rst`` (run 20, release 1.1), ``power-release-1.1.rst``

@@ -350,8 +350,10 @@ Not run or open
   release pass leaves them out, as the sign-off does above 10,000 cells.
 - A read of ``PRSCORR`` after a reset of one side (review row S11). The
   tester's place of the ``scan_clk`` capture edge (S13) was open at the
-  release. Commit 324ee3d states it after the release, 80 ns or more after
+  release. Commit fb78314 states it after the release, 80 ns or more after
   ``scan_en`` falls, and the controller testbench checks it (commit
-  52bc73f). The capture constraints were unchanged and the slack and
-  crossing checks of commit a8f4cf2 give this layout's figures again.
-- The views' endpoint comparison leaves out the typical corner.
+  7d7f387). The capture constraints were unchanged and the slack and
+  crossing checks of commit fa76d83 give this layout's figures again.
+- Release 2.0's views leave out the typical corner. Views built later on
+  the same layout carry it and pass its checks (hand-off constraints record,
+  "Typical corner, release 2.0 layout").

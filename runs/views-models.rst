@@ -215,8 +215,9 @@ Not checked
 -----------
 
 - Only the first point of each table is compared (zero input transition,
-  10 fF). Other slews and loads, the typical corner and the pins' limits are
-  unchecked.
+  10 fF). Other slews and loads and the pins' limits are unchecked. The
+  typical corner was unchecked too until the views added it on release 2.0's
+  layout (hand-off constraints record, "Typical corner, release 2.0 layout").
 - The reset ports (bounded by ``set_max_delay`` with hold cut), test_mode and,
   in capture, scan_in are not compared, nor minimum period and pulse width.
 - In capture scan_out is held low by scan_en, and the four response outputs

@@ -104,7 +104,8 @@ Open
 - Only the worst slack of each mode and corner is compared. A port budget
   that is wrong but not worst would pass, as the sb_ready change shows only
   where that path is the worst.
-- The typical corner is not written or checked.
+- The typical corner is not written or checked (added later, see "Typical
+  corner, release 2.0 layout" below).
 - The views step still copies ``constraints/*.sdc`` and ``6_final.spef``.
 
 Final layout, run 16
@@ -286,11 +287,129 @@ as they must.
 Open
 ----
 
-- Only the worst 100 endpoints of each side are compared, and the typical
-  corner is still not checked.
+- Only the worst 100 endpoints of each side are compared. The typical corner
+  was not yet checked (see the next section).
 - The timing models, their flat timing and the clock relation still run in
   the router's timer, so its joint-input timing and its reconvergence credit
   across clock edges reach them unchecked against the sign-off.
 - The reference is the sign-off's endpoint list in its run folder, which is
   not a documented output. A change of its format fails the check rather than
   passing it.
+
+Typical corner, release 2.0 layout
+----------------------------------
+
+Both view sets now carry the typical corner (1.2 V, 25 C): the sign-off's
+``typ_1p20V_25C`` SPEF, timing models of func, shift and capture written
+with the cell Liberty of the set's revision and the SRAMs' typical views,
+and constraints with numbers for that corner (``dab_demod_<mode>_typ.sdc``).
+Each model is written in a session that loads its corner alone, as before.
+The reference-register files now take one register for all three corners.
+``check-views-lib``, ``check-views-sdc`` and ``clock-relation`` run at every
+corner, and both comparison scripts fail when the typical logs are missing.
+
+The views were rebuilt with commit b39413c on release 2.0's layout and
+sign-off folders (run 24 of commit a5e2807), one set at a time with
+``make views-set VIEW_SET=<set> NUM_CORES=3 -o build/flow/final.def -o
+build/signoff-<config>/report.json``, so that neither the layout nor the
+sign-off's slack run was redone. ``make views`` runs the same target for
+both sets. Each set took 50 seconds. Every slow and fast model and
+per-corner constraint file, the netlist, the abstract, the GDS and the SPEF
+came out byte for byte as in run 24. Only the three reference-register files
+changed, in their choice of register. ``make check-views`` then passed on
+both sets in 3 minutes::
+
+    check: all 18 sessions within 10 ps of the sign-off, at the worst slack and the worst 100 endpoints of each side, no unconstrained endpoint
+    relation: typ clk_cfg to clk_dsp setup 6.865 hold 0.399 ns
+    relation: typ clk_dsp to clk_cfg setup 6.116 hold 0.414 ns
+
+(0.1.3; on 0.1.4 the typical hold figures are 0.349 and 0.363 ns.) Worst
+slack at the typical corner, in ns, files with numbers / reference registers:
+
+=======  =====  ========  ===============  ========  ===============
+Mode     Set    Setup,    Setup,           Hold,     Hold,
+                sign-off  hand-off         sign-off  hand-off
+=======  =====  ========  ===============  ========  ===============
+func     0.1.3  2.9792    2.9803 / 2.9795  0.1917    0.1917 / 0.1917
+shift    0.1.3  2.2944    2.2942 / 2.2945  0.1917    0.1917 / 0.1917
+capture  0.1.3  2.0926    2.0926 / 2.0926  0.1917    0.1917 / 0.1917
+func     0.1.4  2.9119    2.9174 / 2.9180  0.1898    0.1898 / 0.1898
+shift    0.1.4  2.2650    2.2645 / 2.2698  0.1898    0.1898 / 0.1898
+capture  0.1.4  2.0487    2.0487 / 2.0487  0.1898    0.1898 / 0.1898
+=======  =====  ========  ===============  ========  ===============
+
+Largest difference in ps over the worst slack and the worst 100 endpoints
+of each side, over the three modes, numbers / reference registers:
+
+=====  =========  =========  =========
+Set    Slow       Typical    Fast
+=====  =========  =========  =========
+0.1.3  0.3 / 0.1  1.1 / 0.3  0.4 / 0.6
+0.1.4  0.4 / 4.6  5.6 / 6.1  5.7 / 5.3
+=====  =========  =========  =========
+
+Release 2.0's record gives 0.4 ps on 0.1.3 and 6.4 ps on 0.1.4 for the slow
+and fast corners. The slow and fast files with numbers give the same figures
+as there. The reference-register form moved (0.6 and 5.3 ps at the fast
+corner), because its register is now chosen against three corners.
+
+The 5.6 ps of func at the typical corner on 0.1.4 is the port delay of
+``sb_ready``, which starts the worst setup path there. The sign-off counts
+it from ``u_dsp_core.u_smooth_h1_q.high_planes[4]``, whose late arrival is
+1.4544 ns, and the typical file from the register that the router's session
+finds nearest the mean, ``u_dsp_core.u_previous_line.word[221]``, late at
+1.4488 ns. The two sides measure the mean arrival differently, and they
+picked different ``clk_dsp`` registers at all three corners of both sets. On
+0.1.3 the picks lie within about 1 ps of each other,
+and on 0.1.4 at the typical and fast corners up to 6 ps apart. This was not
+changed.
+
+``check-views-lib`` passed on both sets, with the slow figures of release
+2.0 (6.0 and 6.4 ps). At the typical corner the largest difference is 5.5 ps
+on 0.1.3 and 5.6 ps on 0.1.4, both on the setup arc of ``s_axi_araddr[5]``.
+Both abstracts passed.
+
+Every doctored target ran on both sets and failed its spoiled copy, as it
+must:
+
+- ``check-views-sdc-doctored`` now also removes the ``scan_out`` delays from
+  the typical shift file and requires the typical sessions to fail. It failed
+  with 34 differences or gaps on each set, among them
+  ``check: FAIL numbers shift typ: 8 unconstrained endpoints``, and the
+  ``sb_ready`` change of the reference file failed at the typical corner too
+  (2.8795 ns against the sign-off's 2.9792 ns on 0.1.3).
+- ``check-views-sdc-endpoint-doctored`` now also gives ``clk_cfg`` 20 ps more
+  hold uncertainty in the typical func file. The worst hold slack there is on
+  ``clk_dsp`` and stays, so only the endpoint comparison can see it, and the
+  target requires it to fail on those endpoints and ``sb_data[7]`` alone. It
+  did, with 8 differences or gaps on each set::
+
+      check: FAIL numbers func typ hold endpoint u_axi_regs.config_gain[10]$_DFFE_PP0P_/D: 0.2003 ns against the sign-off's 0.2201 ns
+      check: FAIL numbers func typ hold: 25 more endpoints
+      check: FAIL numbers func fast setup endpoint sb_data[7]: 4.0071 ns against the sign-off's 4.0429 ns
+
+  (0.1.4, 30 hold endpoints in all; on 0.1.3 there are 18, the first
+  ``u_axi_regs.prs_correlation[122]$_DFF_PP0_/SCD``.)
+- ``check-views-lib-doctored`` shortens the ``sb_ready`` setup arcs of the
+  typical model too, and failed on 3 arcs on each set, one a corner
+  (``func typ sb_ready setup: model -0.1088 flat -0.0588`` on 0.1.3).
+- ``check-views-sdc-netlist-doctored`` failed on the SPEF warnings at every
+  corner (744 in each session), and ``check-abstract-doctored`` on its 5
+  findings.
+
+The comparison script was also run by hand on the slow and fast logs alone.
+It failed with ``no result line in the logs`` for each of the six typical
+sessions.
+
+Open
+----
+
+- The ``sb_data[7]`` endpoint of the older spoil is not among the worst 100
+  at the typical corner (rank 381 on 0.1.3, 527 on 0.1.4), so a port budget
+  that is wrong there alone passes, as at the other corners.
+- The hand-off constraints and the sign-off pick different reference
+  registers, which leaves up to 6.1 ps on 0.1.4 (above).
+- The timing models, their flat timing and the clock relation still run in
+  the router's timer.
+- The sign-off itself was not rerun. The comparison holds the views to run
+  24's sign-off folders.

@@ -105,9 +105,10 @@ Closed:
 - Power breakdown by unit, class, clock domain and register group, and the
   idle figure (`make power-breakdown`, `make power-idle`,
   `runs/power-release-1.1.rst`).
-- Hand-off views (`make views`), one set for each cell revision, with their
-  checks; the constraint check compares the worst 100 endpoints of every mode
-  and corner with the sign-off (`runs/views.rst`).
+- Hand-off views (`make views`), one set for each cell revision, at the slow,
+  typical and fast corners, with their checks; the constraint check compares
+  the worst 100 endpoints of every mode and corner with the sign-off
+  (`runs/views.rst`).
 
 Closed in release 2.0 after its first release run (run 23): the clock nets
 across the middle SRAM row (5, now 0) and the global-route overflow (4
@@ -128,9 +129,8 @@ Open:
   fills, so the margin against overflow is small.
 - The size target of about 32,000 placed instances is an estimate that the
   design exceeds (59,500); the specification gives the cause.
-- The views' endpoint comparison leaves out the typical corner, and the
-  timing models and the clock relation are still judged in the router's
-  timer.
+- The views' timing models and clock relation are still judged in the
+  router's timer.
 - Review row S11 (a read of the correlator copies after a reset of one side)
   stays open.
 
