@@ -264,7 +264,7 @@ of the model, the testbench and the reset simulation.
        ``clk_cfg`` edge by the crossing bound, at least 19.0 and 15.1 ns
        over the sweeps), ``make occ-sim-faults`` (fails with the edge at
        40 ns on both roots and at 65 ns on ``clk_fft``), sign-off slack and
-       crossings of commit a8f4cf2 on release 2.0's layout (PASS; capture
+       crossings of commit fa76d83 on release 2.0's layout (PASS; capture
        setup +0.598 ns and hold +0.111 ns worst, as in the release)
    * - S14
      - The phase of ``clk_cfg`` against ``clk_dsp`` at the ports has no
