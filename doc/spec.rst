@@ -841,6 +841,7 @@ Cell                     Count  Use
 ``sg13g2_o21ai_1``       1      OR-AND-invert
 ``sg13g2_sdfrbpq_1``     2      scan flop with asynchronous reset
 ``sg13g2_tielo``         5      ties, six inputs each at most
+``sg13g2_tiehi``         1      logic 1 for a fix, drives nothing until used
 =======================  =====  ==============================================
 
 Connections:
@@ -853,9 +854,26 @@ Connections:
   reset low, so they are held in reset with Q at 0. They hang on no clock
   tree, join no clock domain and stand in no scan chain, so the shift, reset
   and clock checks see nothing of them and their clock pins draw no power.
-  A fix that uses one connects its clock to a leaf net of its domain's tree
-  and its reset to that domain's synchronized reset. The flop then stays
-  outside the chains and is not tested by scan.
+  A fix that uses one connects its clock to a leaf net behind the same clock
+  gate as the registers it joins (the domain's free tree for an ungated
+  register), and its reset as the RTL register has it: the domain's
+  synchronized reset, or the module's tie-high for a register without reset.
+  The leaf must stay within the fanout limit of eight.
+- A used flop can join its domain's chain in metal alone, since the chains
+  are stitched by location and a link of each domain runs near every module.
+  The link ``A.Q`` to ``B.SCD`` nearest to it is cut, ``A.Q`` goes to the
+  spare's ``SCD``, its ``Q`` to ``B.SCD`` and its ``SCE`` to the domain's
+  ``scan_en`` net, and the scan shift simulation is run on the longer chain.
+
+A metal-only change reconnects spares and ties, destroys the wires of the
+nets it touches, routes them again incrementally (global, then detailed
+routing) and writes a new GDS. It places nothing, adds no cell (no antenna
+diode, no hold buffer), resizes nothing and leaves the fill as it is, so
+antenna faults are mended by layer changes and hold by the module's buffer or
+inverter pairs, since the module has no delay cell. Its sign-off holds the
+base layers, placement, outline and pins frozen against the release. Used
+spares fail the floorplan check and ``make spares`` until they are listed as
+used, which no release has needed yet. Such a change has not been rehearsed.
 
 Placement, by ``flow/spare_cells.tcl`` before global placement:
 
@@ -865,26 +883,29 @@ Placement, by ``flow/spare_cells.tcl`` before global placement:
   tree's channel buffers stand, and a keep-out over the two global-route tiles
   that release 2.0 filled to 99 and 100% (x 2318 to 2520 um, y 331 to 446 um).
 - A module goes to the free place nearest to each point of a diamond lattice
-  of 150 um. Every point of the rows (sampled each 10 um on every third row,
-  the channel and keep-out included) that is still more than 150 um
-  (Manhattan) from a module gets a module of its own.
-- A trial global placement, without the spares, gives the density of the
-  logic in bins of 150 um. Every bin over 1.25 times the average gets a second
-  module at its cells' centre of mass.
+  of 150 um. Distances are Manhattan, to the module's box. Every point of the
+  rows, the channel and keep-out included, sampled each 10 um and at the end
+  of every third row, that is still more than 139.3 um from a module (150 um
+  less the sampling's own error) gets a module of its own, where the free
+  area has a place for one.
+- A trial global placement, without the spares and with the stage's own
+  routability and timing modes, gives the density of the logic in bins of
+  150 um. Every bin over 1.25 times the average gets a second module at its
+  cells' centre of mass.
 - Modules stay at least four rows apart in x and one row in y.
 - The cells are fixed (FIRM) and marked dont_touch with their tie nets, so the
   repairs, resizing and buffer removal of the later stages leave them alone.
   Fill cells fill round them.
 
-The first build gave 112 modules (78 on the lattice, 9 for gaps and 25 for
-dense logic), 1,792 cells and 30,075 um2, which raises the starting
-utilization from 52.8% to 53.8%, and every point of the rows lay within
-145.9 um of a module.
+The build gives 97 modules (78 on the lattice, 15 for gaps and 4 for dense
+logic), 1,649 cells and 26,752 um2. The function's cells alone start at
+52.8% utilization and the spares raise it to 53.7%.
 
 The floorplan check counts the spares into the starting utilization and
 checks that each spare is fixed, with every input on a tie of its module and
-every output open, that no spare flop is clocked or in a chain, the 150 um
-reach and the keep-outs. ``make spares`` lists the routed block's spares with
+every output open, that no spare flop is clocked or in a chain, and the
+keep-outs. It bounds the reach on every row, sampled each 2 um and at its
+ends, plus half a step and half a row (149.4 um of the 150). ``make spares`` lists the routed block's spares with
 their places and tied inputs, and fails on one that is not fixed and tied.
 The spares count apart from the function's cells in the size figures.
 

@@ -186,11 +186,11 @@ spares-doctored: $(STAGES)/3_place.def
 	  -e 's/ \( spare_1_xor2 A \)//' \
 	  -e '/^ *- spare_2_/s/\+ FIXED \( [0-9]+ [0-9]+ \)/+ FIXED ( 1292640 529200 )/' \
 	  $< > $(SPARES_DOCTORED)/3_place.def
-	test $$(diff $< $(SPARES_DOCTORED)/3_place.def | grep -c '^>') -eq 18
+	test $$(diff $< $(SPARES_DOCTORED)/3_place.def | grep -c '^>') -eq 19
 	! STAGE=placed LAYOUT_DEF=$(SPARES_DOCTORED)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARES_DOCTORED)/check.log 2>&1
 	grep "FAIL" $(SPARES_DOCTORED)/check.log
 	grep -q "^check: FAIL  every spare fixed and tied, none clocked (2: " $(SPARES_DOCTORED)/check.log
-	grep -q "^check: FAIL  no spare in the channel, its mouths or the keep-out (16)" $(SPARES_DOCTORED)/check.log
+	grep -q "^check: FAIL  no spare in the channel, its mouths or the keep-out (17)" $(SPARES_DOCTORED)/check.log
 	grep -q "^check: FAIL  every point of the rows within [0-9.]* um of a spare module" $(SPARES_DOCTORED)/check.log
 	grep -q "^check: 3 failed" $(SPARES_DOCTORED)/check.log
 	! LAYOUT_DEF=$(SPARES_DOCTORED)/3_place.def SPARE_LIST=$(SPARES_DOCTORED)/spares.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/list.log 2>&1

@@ -29,18 +29,27 @@ proc distance {x y box} {
 }
 
 # TRIAL PLACEMENT
-# A global placement without the spares shows where the logic is dense. The
-# stage's own placement starts again from the centre.
-global_placement -density $::env(PLACE_DENSITY)
+# A global placement without the spares, with the stage's own modes, shows
+# where the logic is dense. The stage's placement starts again from the
+# centre.
+set trial_args [list -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend trial_args -routability_driven
+}
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend trial_args -timing_driven
+}
+global_placement {*}$trial_args
 
 # MODULE
 # Two rows of cells: the flops with their ties below, the gates with theirs
-# above. Each tie cell drives at most six pins, under the library's fanout
-# limit of eight.
+# above. Each tie-low cell drives at most six pins, under the library's
+# fanout limit of eight. The tie-high cell drives nothing yet, and gives a
+# fix its logic 1, such as the reset of a flop that has none.
 set lower {flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1 tie_low_0 sg13g2_tielo tie_low_1 sg13g2_tielo}
 set upper {inv_small sg13g2_inv_1 inv_large sg13g2_inv_4 buffer sg13g2_buf_8 nand2 sg13g2_nand2_1 \
   nor2 sg13g2_nor2_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 \
-  tie_low_2 sg13g2_tielo tie_low_3 sg13g2_tielo tie_low_4 sg13g2_tielo}
+  tie_low_2 sg13g2_tielo tie_low_3 sg13g2_tielo tie_low_4 sg13g2_tielo tie_high sg13g2_tiehi}
 set tie_fanout 6
 
 proc row_width {cells} {
@@ -154,16 +163,17 @@ proc nearest_place {x y} {
 }
 
 # COVERED AREA
-# Points every 10 um on the rows, the keep-outs included, each of which must
-# lie within the radius of a module.
+# Points every 10 um and at the end of every third row, the keep-outs
+# included.
 set points {}
 foreach row_y $row_ys {
   if {($row_y - $core_y0) % (3 * $row_height) != 0} continue
   foreach segment [dict get $rows $row_y] {
     lassign $segment x0 x1
-    for {set x $x0} {$x <= $x1} {incr x $step} {
+    for {set x $x0} {$x < $x1} {incr x $step} {
       lappend points [list $x [expr {$row_y + $row_height / 2}]]
     }
+    lappend points [list $x1 [expr {$row_y + $row_height / 2}]]
   }
 }
 set nearest [lrepeat [llength $points] [expr {$core_x1 + $core_y1}]]
@@ -202,20 +212,27 @@ for {set j 0} {$core_y0 + $j * $radius <= $core_y1} {incr j} {
 }
 
 # GAPS
-# A point left beyond the radius gets a module of its own, placed as near to
-# it as the free area allows.
+# A point left beyond the target gets a module of its own, placed as near to
+# it as the free area allows. The target is the radius less the sampling's
+# own error (half a step along the row, one and a half rows across), so that
+# no point between the samples lies beyond the radius. A point with no free
+# place nearer, such as the middle of the channel, may keep a module within
+# the radius alone, and the floorplan check then judges it on a finer
+# sampling.
+set target [expr {$radius - $step / 2 - 3 * $row_height / 2}]
 set gap_count 0
 set index 0
 foreach point $points {
-  if {[lindex $nearest $index] > $radius} {
+  if {[lindex $nearest $index] > $target} {
     lassign $point px py
     set place [nearest_place $px $py]
-    if {$place eq ""} {
+    if {$place ne ""} {
+      add_module $place
+      incr gap_count
+    } elseif {[lindex $nearest $index] > $radius} {
       error [format "spare cells: no free place within %.0f um of %.1f %.1f" \
         $::env(SPARE_RADIUS) [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
     }
-    add_module $place
-    incr gap_count
   }
   incr index
 }
@@ -291,9 +308,9 @@ foreach box $modules {
       $inst setPlacementStatus FIRM
       lappend insts $inst
       incr left [$master getWidth]
-      if {[string match tie_* $role]} {
+      if {[string match tie_low_* $role]} {
         lappend ties $inst
-      } else {
+      } elseif {![string match tie_* $role]} {
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
             lappend loads $iterm

@@ -372,7 +372,7 @@ proc config_value {config name} {
 }
 set modules [spare_modules]
 set module_sizes [lsort -unique [lmap {number insts} $modules { llength $insts }]]
-check {[dict size $modules] > 0 && $module_sizes eq "16"} "[dict size $modules] spare modules of 16 cells ($module_sizes)"
+check {[dict size $modules] > 0 && $module_sizes eq "17"} "[dict size $modules] spare modules of 17 cells ($module_sizes)"
 set spare_faults {}
 dict for {number insts} $modules {
   foreach inst $insts {

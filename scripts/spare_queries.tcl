@@ -76,8 +76,9 @@ proc spare_ties {inst} {
   return $ties
 }
 
-# The worst Manhattan distance from a point of the rows to the nearest module,
-# in um, over points every 10 um along every third row.
+# A bound on the Manhattan distance from any point of the rows to the nearest
+# module's box, in um: the worst over points every 2 um and at the end of
+# every row, at the row's centre line, plus half a step and half a row.
 proc spare_reach {modules} {
   set block [ord::get_db_block]
   set boxes {}
@@ -92,22 +93,36 @@ proc spare_reach {modules} {
     }
     lappend boxes [list $x0 $y0 $x1 $y1]
   }
-  set step [ord::microns_to_dbu 10]
-  set core_y0 [[$block getCoreArea] yMin]
+  set step [ord::microns_to_dbu 2]
   set worst 0
+  set height 0
   foreach row [$block getRows] {
     set box [$row getBBox]
     set height [expr {[$box yMax] - [$box yMin]}]
-    if {([$box yMin] - $core_y0) % (3 * $height) != 0} continue
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set near {}
+    foreach module $boxes {
+      lassign $module mx0 my0 mx1 my1
+      set dy [expr {max($my0 - $y, 0, $y - $my1)}]
+      if {$dy <= [ord::microns_to_dbu 400]} {
+        lappend near [list $mx0 $mx1 $dy]
+      }
+    }
+    set xs {}
+    for {set x $row_x0} {$x < $row_x1} {incr x $step} {
+      lappend xs $x
+    }
+    lappend xs $row_x1
+    foreach x $xs {
       set nearest inf
-      foreach module $boxes {
-        lassign $module mx0 my0 mx1 my1
-        set nearest [expr {min($nearest, max($mx0 - $x, 0, $x - $mx1) + max($my0 - $y, 0, $y - $my1))}]
+      foreach module $near {
+        lassign $module mx0 mx1 dy
+        set nearest [expr {min($nearest, max($mx0 - $x, 0, $x - $mx1) + $dy)}]
       }
       set worst [expr {max($worst, $nearest)}]
     }
   }
-  ord::dbu_to_microns $worst
+  ord::dbu_to_microns [expr {$worst + $step / 2 + $height / 2}]
 }
