@@ -7,7 +7,8 @@ below gives the failing case, its severity, the fix now in the specification,
 and the test, assertion or run that covers it. Findings R1 to R16 come from the
 first review, S1 to S6 from a second reading of the plan, S7 to S18 from a
 review of release 2.0's clock-gating plan, S19 to S26 from a review of its
-delay-line rings, and F1 to F3 from the first runs
+delay-line rings, S27 to S39 from a review of release 2.1's spare-cell plan
+(which also read the first spared build), and F1 to F3 from the first runs
 of the model, the testbench and the reset simulation.
 
 .. list-table::
@@ -363,6 +364,101 @@ of the model, the testbench and the reset simulation.
      - The table gives 2,613 flops behind the datapath gate, and the pointer
        is reset by the ``clk_dsp`` reset alone.
      - none (wording)
+   * - S27
+     - A metal-only fix is claimed but was never tried, and the flow's ECO
+       steps (antenna diodes, routed repair, fill removed and put back) would
+       change the base layers and fail a frozen ``base_layers`` sign-off.
+     - serious
+     - The plan gives the change's rules: reconnect spares and ties, destroy
+       and reroute the touched nets, new GDS; no placement, no new cell, no
+       sizing, fill untouched, antennas by layer changes, sign-off with the
+       base layers, placement, outline and pins frozen.
+     - open: no rehearsal change has been run
+   * - S28
+     - The rule "reset to the domain's synchronized reset" is wrong for the
+       4,581 of 6,473 registers that have no reset, and a module has no
+       logic 1 to tie such a reset high.
+     - serious
+     - The reset follows the RTL register: the domain's synchronized reset,
+       or the module's new ``sg13g2_tiehi``.
+     - floorplan check (modules of 17 cells, every spare tied); no
+       rehearsal change
+   * - S29
+     - The module has no hold-delay cell, and a used flop's data path in
+       shift may need about 0.2 ns at the fast corner, as release 1.1's hold
+       ECO did.
+     - minor
+     - Not changed: the cell list stays the one a small fix needs, and a
+       delay cell a module would take utilization to about 53.9%. Hold is
+       mended with the module's buffer or inverter pairs, as the plan says.
+     - none
+   * - S30
+     - A flop added by a fix stays outside every chain, untested by scan.
+     - minor
+     - The plan gives the metal-only link into the domain's nearest chain and
+       the scan shift simulation on the longer chain.
+     - none until a change uses a flop
+   * - S31
+     - "A leaf net of its domain's tree" would clock a register of a gated
+       group on every cycle.
+     - minor
+     - A used flop takes a leaf behind the same gate as the registers it
+       joins.
+     - none until a change uses a flop
+   * - S32
+     - The dense-logic modules followed a density-only trial: 2 of 25 stood
+       in a bin that was dense in the routed layout.
+     - minor
+     - The trial takes the stage's routability and timing modes; 4 bins are
+       now over 1.25 times the average.
+     - ``spare cells:`` line of the placement log
+   * - S33
+     - The 150 um reach came from samples every 10 um on every third row,
+       which could pass a real gap of about 156 um (every row at 0.48 um gave
+       148.6 um).
+     - minor
+     - Gaps are filled to 139.3 um on the coarse samples, and the floorplan
+       check bounds the reach from samples every 2 um and at the ends of every
+       row, plus the sampling's error.
+     - floorplan check (149.4 um), ``make spares-doctored`` (a moved module
+       fails it)
+   * - S34
+     - Utilization sits at 53.8% of 53 +-1, so little later growth fits.
+     - minor
+     - The function's cells alone give 52.8% and the spares 53.7% with the
+       tie-high; the plan states both.
+     - floorplan check
+   * - S35
+     - A post-tape-out change needs the release database rebuilt exactly; any
+       difference moves cells under the new masks.
+     - minor
+     - The release record compares the clean-clone build's placed cells with
+       the working build of the same commit.
+     - release record of release 2.1
+   * - S36
+     - The keep-out is typed in rather than found by query.
+     - note
+     - It comes from release 2.0's global route; the release record gives the
+       spared build's tightest area and whether it falls inside.
+     - release record
+   * - S37
+     - The channel buffers end 2 um inside the 45 um mouth keep-out.
+     - note
+     - Accepted; a wider mouth leaves the channel's middle beyond 150 um.
+     - floorplan check (keep-outs)
+   * - S38
+     - After a change, used spares fail the floorplan check and ``make
+       spares`` by design.
+     - note
+     - The plan says that used spares must be listed first; no release has
+       needed the list yet.
+     - none
+   * - S39
+     - A reach of 150 um means up to 300 um of wire to and from a spare, which
+       a ``nand2_1`` drives slowly at the slow corner.
+     - note
+     - The module has ``inv_4`` and ``buf_8`` for long nets.
+     - none
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory
