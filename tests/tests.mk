@@ -13,7 +13,7 @@ KIT_MEMORIES = $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 OCC_FILES = rtl/clock_mux.sv rtl/clock_gate.sv rtl/sync_cell.sv rtl/occ.sv tests/occ_tb.sv
 
-.PHONY: model-test cases occ-sim occ-sim-bound occ-sim-early occ-sim-faults reset-sim bench-taps bench-faults scan-sim scan-sim-fault correlator-gate correlator-gate-faults
+.PHONY: model-test cases occ-sim occ-sim-bound occ-sim-early occ-sim-faults reset-sim bench-taps bench-faults scan-sim scan-sim-fault correlator-gate correlator-gate-faults gate-probe
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -161,6 +161,22 @@ correlator-gate-fault-%: $(TESTS_BUILD)/bench.f
 	! $(call four_state_run_tops,dab_demod_tb correlator_gate,$(GATE_BUILD)/$*/gate.f,1) +test=workload > $(GATE_BUILD)/$*/gate.log 2>&1
 	grep -m 1 "correlator_gate: the gated clock rose at" $(GATE_BUILD)/$*/gate.log
 	grep -m 1 "correlator_gate: [0-9]* rising edges of the gated clock with the correlator idle" $(GATE_BUILD)/$*/gate.log
+
+# GATE PROBE
+# Holds the enable of one clock gate at a time at 1 (tests/held_gate.sv) and runs every bench run
+# on the RTL, until one fails. A gate for which every run passes hides an enable held open, and
+# needs a check of its gated clock. u_cfg_gate, the root gate of clk_cfg, is tied open.
+PROBE_BUILD = $(TESTS_BUILD)/probe
+PROBE_GATES = 57
+PROBE_EXEMPT = dab_demod_tb.dut.u_cfg_gate
+PROBE_JOBS ?= 2
+
+gate-probe: $(TESTS_BUILD)/bench.f
+	mkdir -p $(PROBE_BUILD)
+	sed 's|^rtl/clock_gate.sv$$|tests/held_gate.sv|' $< > $(PROBE_BUILD)/probe.f
+	grep -qx tests/held_gate.sv $(PROBE_BUILD)/probe.f
+	$(PYTHON) tests/gate_probe.py --sim '$(call four_state_run,dab_demod_tb,$(PROBE_BUILD)/probe.f,1) $(call four_state_threads,1) $(call four_state_build_threads,1)' \
+	    --out $(PROBE_BUILD) --jobs $(PROBE_JOBS) --gates $(PROBE_GATES) --exempt $(PROBE_EXEMPT) $(PROBE_ARGS)
 
 # TESTBENCH AT THE OTHER TAP COUNTS
 
