@@ -263,4 +263,22 @@ module prs_corr (
     end
   end
 
+  // GATE CHECK
+  // The gated clock must stay low from the second cycle after reset once neither a PRS bin nor
+  // a report has been seen for 17 cycles. The longest run from any state, a peak search that
+  // starts past index 8 and wraps, ends in a report within 16 cycles.
+  idle_clock_still: assert property (
+    @(negedge clk) disable iff (!reset_n || scan_en)
+      $past(reset_n) && !(sample_valid || report
+        || $past(sample_valid || report, 1) || $past(sample_valid || report, 2)
+        || $past(sample_valid || report, 3) || $past(sample_valid || report, 4)
+        || $past(sample_valid || report, 5) || $past(sample_valid || report, 6)
+        || $past(sample_valid || report, 7) || $past(sample_valid || report, 8)
+        || $past(sample_valid || report, 9) || $past(sample_valid || report, 10)
+        || $past(sample_valid || report, 11) || $past(sample_valid || report, 12)
+        || $past(sample_valid || report, 13) || $past(sample_valid || report, 14)
+        || $past(sample_valid || report, 15) || $past(sample_valid || report, 16))
+      |-> !gated_clock
+  );
+
 endmodule

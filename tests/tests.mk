@@ -134,9 +134,11 @@ occ-fault-%: | $(OCC_BUILD)
 # CORRELATOR GATE
 # The workload run with a monitor that holds the correlator's gated clock still
 # while the correlator has no work (tests/correlator_gate.sv). The sign-off's
-# mutants that hold the gate open change no output of the bench, and this
-# catches them: correlator-gate-faults holds each of those two enable terms at
-# 1 in a copy of rtl/prs_corr.sv, and each run must fail.
+# mutants that hold the gate open change no output of the bench. The design's
+# own assertion idle_clock_still in prs_corr catches them in every bench run,
+# and this monitor checks the same from outside: correlator-gate-faults holds
+# each of those two enable terms at 1 in a copy of rtl/prs_corr.sv, and each
+# run must fail both.
 GATE_BUILD = $(TESTS_BUILD)/gate
 GATE_FAULTS = finished reset
 GATE_EDIT_finished = s/|| finished ||/|| 1'b1 ||/
@@ -161,6 +163,7 @@ correlator-gate-fault-%: $(TESTS_BUILD)/bench.f
 	! $(call four_state_run_tops,dab_demod_tb correlator_gate,$(GATE_BUILD)/$*/gate.f,1) +test=workload > $(GATE_BUILD)/$*/gate.log 2>&1
 	grep -m 1 "correlator_gate: the gated clock rose at" $(GATE_BUILD)/$*/gate.log
 	grep -m 1 "correlator_gate: [0-9]* rising edges of the gated clock with the correlator idle" $(GATE_BUILD)/$*/gate.log
+	grep -m 1 "u_prs_corr\.idle_clock_still" $(GATE_BUILD)/$*/gate.log
 
 # GATE PROBE
 # Holds the enable of one clock gate at a time at 1 (tests/held_gate.sv) and runs every bench run
