@@ -368,7 +368,19 @@ module dsp_core #(
       estimate_landing[bank] <= estimate_read_data[bank];
       previous_landing[bank] <= previous_read_data[bank];
     end
+
+    // A landing word loads only on an advance, with the datapath.
+    landing_with_datapath: assert property (
+      @(negedge clk) disable iff (!reset_n || scan_en)
+        landing_clock |-> datapath_clock
+    );
   end
+
+  // One advance lands the word of one bank at most.
+  landing_one_bank: assert property (
+    @(negedge clk) disable iff (!reset_n || scan_en)
+      $onehot0({g_landing[2].landing_clock, g_landing[1].landing_clock, g_landing[0].landing_clock})
+  );
 
   // RECEIVED SAMPLES AND PRS TARGETS
   logic [47:0] received [1:COMBINE];

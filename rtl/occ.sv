@@ -82,4 +82,15 @@ module occ (
       @(negedge clk_functional) disable iff (!reset_n)
       state[2] == state_next[2] || (!state[1] && !state_next[1]));
 
+  // In test mode the capture pulses are over once scan_en has been low for 12 cycles, and the
+  // output then stays low until the next shift.
+  a_quiet_after_capture: assert property (
+      @(negedge clk_functional) disable iff (!reset_n)
+      test_mode && !scan_en
+        && $past(test_mode && !scan_en, 1) && $past(test_mode && !scan_en, 2) && $past(test_mode && !scan_en, 3)
+        && $past(test_mode && !scan_en, 4) && $past(test_mode && !scan_en, 5) && $past(test_mode && !scan_en, 6)
+        && $past(test_mode && !scan_en, 7) && $past(test_mode && !scan_en, 8) && $past(test_mode && !scan_en, 9)
+        && $past(test_mode && !scan_en, 10) && $past(test_mode && !scan_en, 11)
+      |-> !clk_out);
+
 endmodule

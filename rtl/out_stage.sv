@@ -402,4 +402,11 @@ module out_stage (
   a_release_other_bank: assert property (@(posedge clk) disable iff (!reset_n) !(fill_done && release_bank && fill_bank == head_bank));
   a_spare_kept: assert property (@(posedge clk) disable iff (!reset_n) !(arrive && spare_valid && !head_free));
 
+  // The landing registers take an edge only in the cycle after a soft-bit bank was read, when
+  // its data has reached the macro pins.
+  landing_after_read: assert property (
+    @(negedge clk) disable iff (!reset_n || scan_en)
+      landing_clock && $past(reset_n) |-> $past(|bank_read, 2)
+  );
+
 endmodule
