@@ -600,6 +600,32 @@ module dab_demod_tb;
       fail($sformatf("ID reads %08h after rst_cfg_n", data));
   endtask
 
+  // Pulses rst_fft_n or rst_cfg_n alone with no PRS in flight and presents a read of STATUS at
+  // the release, then reads PRSPEAK, every PRSCORR word and STATUS again. PRS_VALID must stay
+  // low after either reset. The results of the case's PRS prs must stay through a clk_fft reset,
+  // and a clk_cfg reset must return them to 0.
+  task automatic prs_results_after_reset(input string which, input int prs);
+    logic [31:0] data;
+    logic [31:0] peak_mask = which == "fft" ? 32'h0000_000F : 32'hFFFF_FFFF;
+    logic [31:0] correlation_mask = which == "fft" ? 32'h1FFF_FFFF : 32'hFFFF_FFFF;
+    int edges;
+    @(posedge clk_cfg);
+    #1;
+    pulse_reset(which);
+    present_read(STATUS_ADDRESS);
+    await_read_accept(edges);
+    await_response_read(0, data);
+    if (data[4])
+      fail($sformatf("STATUS.PRS_VALID high at the release of rst_%s_n alone", which));
+    check_register(PRSPEAK_ADDRESS, which == "fft" ? correlation[prs * 10 + 9] : 32'd0, peak_mask);
+    for (int m = 0; m < 9; m++)
+      check_register(PRSCORR_ADDRESS + 12'(4 * m), which == "fft" ? correlation[prs * 10 + m] : 32'd0,
+                     correlation_mask);
+    read_register(STATUS_ADDRESS, data);
+    if (data[4])
+      fail($sformatf("STATUS.PRS_VALID high after rst_%s_n alone and before a PRS", which));
+  endtask
+
   // CAPTURE MODE
 
   // Raises test_mode with scan_en low while a beat is offered, and holds sb_ready high. The clock
@@ -761,7 +787,7 @@ module dab_demod_tb;
       send_symbol(2, 0);
       begin
         await_fft_cycle(fft_cycle + 1000);
-        pulse_reset("fft");
+        prs_results_after_reset("fft", 0);   // two reports since the last reset
       end
     join
     fft_idle(1);
@@ -785,7 +811,7 @@ module dab_demod_tb;
       send_symbol(3, 0);
       begin
         await_fft_cycle(fft_cycle + 1000);
-        pulse_reset("fft");
+        prs_results_after_reset("fft", 0);   // one report since the last reset
       end
     join
     fft_idle(1);
@@ -879,6 +905,14 @@ module dab_demod_tb;
       send_symbol(index, 0);
     fft_idle(10);
     await_symbols(6000);
+
+    // correlator results after two reports since the last clk_cfg reset, then after one
+    repeat (2) begin
+      send_symbol(0, 0);
+      fft_idle(100);
+      check_correlator(0);
+      prs_results_after_reset("cfg", 0);
+    end
   endtask
 
   task automatic reset_all_run();

@@ -260,7 +260,7 @@ scan-sim-fault: $(SCAN_BUILD)/chains.txt $(SCAN_BUILD)/fault/netlist.v tests/sca
 # Each fault is a doctored copy of one RTL file under build/, never a change to rtl/, and the run
 # named for it must fail with the given message.
 FAULT_BUILD = $(TESTS_BUILD)/faults
-FAULTS = reset_copies keeps_lock never_skipping
+FAULTS = reset_copies keeps_lock never_skipping peak_in_reset toggle_through_cfg_reset
 
 # A data symbol start is kept on the lock alone, as before case S4 was fixed,
 # so the data symbol after a cut is delivered.
@@ -284,6 +284,20 @@ FAULT_EDIT_never_skipping = s/skipping <= !held_prs \&\& !referenced;/skipping <
 FAULT_ARGS_never_skipping = +test=unlocked
 FAULT_MESSAGE_never_skipping = faults/never_skipping/dsp_core.sv
 FAULT_DESIGN_ASSERTION_never_skipping = yes
+
+# The peak search restarts in reset, so the register copies that a clk_fft reset reloads after
+# an odd number of reports take the first offset instead of the peak.
+FAULT_FILE_peak_in_reset = rtl/prs_corr.sv
+FAULT_EDIT_peak_in_reset = s/^    if (finished) begin$$/    if (finished || !reset_n) begin/
+FAULT_ARGS_peak_in_reset = +test=reset_fft
+FAULT_MESSAGE_peak_in_reset = register 020 reads
+
+# The results toggle keeps its value through a clk_cfg reset, so after an odd number of reports
+# the register bank sees a report once it is back.
+FAULT_FILE_toggle_through_cfg_reset = rtl/fft_bridge.sv
+FAULT_EDIT_toggle_through_cfg_reset = /!cfg_up/{n;s/report_toggle <= 1'b0;/report_toggle <= report_toggle;/}
+FAULT_ARGS_toggle_through_cfg_reset = +test=reset_cfg
+FAULT_MESSAGE_toggle_through_cfg_reset = PRS_VALID high after rst_cfg_n alone\|register 04[0-9a-f] reads
 
 bench-faults: $(foreach fault,$(FAULTS),$(FAULT_BUILD)/$(fault).log)
 
