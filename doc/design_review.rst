@@ -237,9 +237,13 @@ of the model, the testbench and the reset simulation.
      - minor
      - Not caused by the gates: the copy gate opens on exactly the old load
        condition. The reload takes the correlator's held results, and
-       ``PRS_VALID`` follows the ``clk_fft`` reset as before.
-     - bench runs ``reset_fft`` (``PRS_VALID`` low after the reset) and
-       ``reset_cfg``; open as a case no run reads ``PRSCORR`` in
+       ``PRS_VALID`` follows the ``clk_fft`` reset as before. The interface
+       now states the outcome of a reset of each side: ``clk_fft`` keeps the
+       results and clears ``PRS_VALID``, ``clk_cfg`` returns all three to 0.
+     - closed: bench runs ``reset_fft`` (``clk_fft`` reset after two reports
+       and after one) and ``reset_cfg`` (``clk_cfg`` reset after two and
+       after one), each reading ``STATUS`` from the first cycle after the
+       release, then ``PRSPEAK`` and every ``PRSCORR`` word
    * - S12
      - The copy group was given 238 flops, while nine 29-bit magnitudes and
        the offset need 265.

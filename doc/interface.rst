@@ -128,6 +128,17 @@ Notes on the registers:
   ``clk_cfg`` cycles after the release.
 - ``PRS_VALID`` rises when the first correlation after a ``clk_fft`` reset is
   reported. ``PRSPEAK`` and ``PRSCORR`` then hold the last completed PRS.
+- A reset of ``clk_fft`` alone clears ``PRS_VALID`` within 3 ``clk_cfg``
+  cycles of its assertion, and it stays low until the next report.
+  ``PRSPEAK`` and ``PRSCORR`` keep the last reported PRS, after an odd or an
+  even number of reports alike. A reset that meets the peak search at the end
+  of a PRS, about ten ``clk_fft`` cycles before its report, can leave that
+  PRS's correlations in ``PRSCORR`` with a partial ``PRSPEAK``. ``PRS_VALID``
+  is low then as well, so the results are read only while it is high.
+- A reset of ``clk_cfg`` alone returns ``PRS_VALID``, ``PRSPEAK`` and
+  ``PRSCORR`` to 0, and they stay 0 until the next report, whatever the number
+  of reports before the reset. A report while ``clk_cfg`` is in reset is not
+  kept.
 - ``LOCKED`` rises at the first PRS after a ``clk_dsp`` reset.
 
 Requests that meet
