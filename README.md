@@ -119,10 +119,12 @@ Open:
 - Two mutants of the correlator gate's enable (stuck open) change no output
   and survive, and a third, in the control draw, loads the Doppler estimate's
   waiting shift at a PRS, which by reasoning (not proved) changes no output
-  (`tb/pending`). The sign-off's draw runs the locked bench alone, so they
-  stay survivors there; the project's `make correlator-gate` (commit
-  33f0fb4, after the release) holds the correlator's gated clock still
-  while it is idle and fails both (`make correlator-gate-faults`).
+  (`tb/pending`). After the release, the correlator asserts that its gated
+  clock stays still while it is idle, which fails every bench run with
+  either mutant (`make correlator-gate-faults`), and four more gates that
+  `make gate-probe` found unwatched have assertions of their own
+  (`runs/bench-checks.rst`). The sign-off's draw simulates the RTL without
+  its assertions, so the two mutants stay survivors there.
 - The sign-off's `rtl` check rests 843 of its 21,203 compare points (among
   them `ps_ram2`'s address pins) on 20,000 random cycles rather than a proof.
 - The tightest global-route area routes at 100% of what detailed routing
@@ -131,8 +133,6 @@ Open:
   design exceeds (59,500); the specification gives the cause.
 - The views' timing models and clock relation are still judged in the
   router's timer.
-- Review row S11 (a read of the correlator copies after a reset of one side)
-  stays open.
 
 ## Use
 
@@ -148,6 +148,9 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   design, bench, mutants and coverage, the flow through global placement with
   its checks, equivalence, the early sign-off and the floorplan check (about 6
   minutes on 8 threads).
+- `make gate-probe` holds each clock gate's enable at 1 in turn and runs the
+  bench's runs on the RTL; it fails if a gate other than the tied-open root
+  gate of `clk_cfg` passes every run (under 3 minutes on two jobs).
 - `make gds` builds the layout to GDS (`build/flow/final.gds`). `make
   signoff` builds it and signs it off on both cell revisions side by side,
   first with `--record` and then with `--release` (`SIGNOFF_PASSES` sets the
