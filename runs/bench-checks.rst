@@ -105,7 +105,8 @@ now also asks for ``idle_clock_still`` in both of its fault runs.
 The sign-off's mutant draw does not see these assertions. It simulates a
 flat netlist that Yosys writes from the RTL read with assertions left out,
 so survivors 11 and 32 stay survivors and their rows stay in ``tb/pending``
-(``--only design,bench,mutants,coverage`` on 5c97f32)::
+(``--only design,bench,mutants,coverage`` on 8a6c985 and again on 417e261,
+whose RTL and bench are the same)::
 
     PASS  mutants      2 of 2 items passed, 266 s
             note: survivor 11 (all): rtl/prs_corr.sv:58: u_prs_corr.finished stuck at 1 in 'assign gate_enable = ...
@@ -149,10 +150,10 @@ Bench time and netlists
 
    * - Measure
      - Before (commit 772466a; mutants and coverage of run 24)
-     - After (commit 5c97f32)
+     - After (commit 417e261)
    * - Bench runs together (``rtl_simulation_s``)
      - 3.607 s
-     - 5.151 s
+     - 4.275 s (5.151 s in a run under more load)
    * - Mutants, all and control
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
