@@ -21,14 +21,14 @@ shows that its gate was held. A gate for which every run passes is an enable
 that a mutant could hold open unseen. The root gate of ``clk_cfg``
 (``u_cfg_gate``) has its enable tied to 1 and is exempt.
 
-The first run was on commit 2ce7b7d, before any of the new assertions, and
+The first run was on commit 0739b0e, before any of the new assertions, and
 took 2 min 27 s on two jobs. It failed with six gates unseen besides the
 exempt one::
 
     gate probe: 50 of 57 gates caught, 6 pass every run outside the exempt list, 0 undecided
     GATE PROBE FAIL
 
-The second run, on commit 5c97f32, took 1 min 45 s and passed::
+The second run, on commit d08dac6, took 1 min 45 s and passed::
 
     gate probe: 56 of 57 gates caught, 0 pass every run outside the exempt list, 0 undecided
     GATE PROBE PASS
@@ -38,8 +38,8 @@ The second run, on commit 5c97f32, took 1 min 45 s and passed::
 
    * - Gates
      - Count
-     - First failing run, 2ce7b7d
-     - First failing run, 5c97f32
+     - First failing run, 0739b0e
+     - First failing run, d08dac6
    * - ``u_prs_corr.u_gate``
      - 1
      - none
@@ -105,7 +105,7 @@ now also asks for ``idle_clock_still`` in both of its fault runs.
 The sign-off's mutant draw does not see these assertions. It simulates a
 flat netlist that Yosys writes from the RTL read with assertions left out,
 so survivors 11 and 32 stay survivors and their rows stay in ``tb/pending``
-(``--only design,bench,mutants,coverage`` on 8a6c985 and again on 417e261,
+(``--only design,bench,mutants,coverage`` on 81e758d and again on 4db0f9c,
 whose RTL and bench are the same)::
 
     PASS  mutants      2 of 2 items passed, 266 s
@@ -150,7 +150,7 @@ Bench time and netlists
 
    * - Measure
      - Before (commit 772466a; mutants and coverage of run 24)
-     - After (commit 417e261)
+     - After (commit 4db0f9c)
    * - Bench runs together (``rtl_simulation_s``)
      - 3.607 s
      - 4.275 s (5.151 s in a run under more load)
