@@ -238,6 +238,33 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 (kit DRC, extra rules in the recorded pass), 0 router, antenna decks 0 (kit and strict)
      - 59,500 cells, SIGNOFF PASS on both, power 46.601 and 47.266 mW; 0 clock nets across the middle row
+   * - 25 spares
+     - 6a294c8
+     - GDS, every check on 0.1.3
+     - +0.526 (0.1.3), func slow
+     - 0
+     - +0.113 (0.1.3)
+     - 0
+     - 0 (kit DRC with extra rules), 0 router
+     - 112 spare modules, 1,792 spare cells; SIGNOFF FAIL (electrical 314.2 fF on a gate enable, record); power 46.077 mW
+   * - 26 copy enables
+     - 2348fc0
+     - GDS, electrical and slack on both revisions
+     - +0.521 (0.1.3), +0.471 (0.1.4)
+     - 0
+     - +0.111 (0.1.3), +0.101 (0.1.4)
+     - 0
+     - 0 router
+     - electrical passes on both
+   * - 27 spares after review
+     - b0b9644
+     - GDS, electrical and slack on both revisions, structure and clocks on 0.1.3
+     - +0.584 (0.1.3), +0.521 (0.1.4)
+     - 0
+     - +0.110 (0.1.3), +0.107 (0.1.4)
+     - 0
+     - 0 router
+     - 97 spare modules, 1,649 spare cells, utilization 53.7%, tightest global-route area 96%
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -246,7 +273,8 @@ Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``library-revisions.rst`` (the two cell Liberty revisions), ``eco.rst`` (runs 18
 and 19), ``release-1.1.rst`` (run 20, release 1.1), ``power-release-1.1.rst``
 (where the power of release 1.1 goes), ``flow-2.0.rst`` (the flow of release
-2.0), ``release-2.0.rst`` (runs 21 to 24, release 2.0), ``views-models.rst`` (hand-off timing models and abstract of the
+2.0), ``release-2.0.rst`` (runs 21 to 24, release 2.0), ``flow-2.1.rst`` (runs 25
+to 27, the spare cells), ``views-models.rst`` (hand-off timing models and abstract of the
 layout of run 08) and ``bench-checks.rst`` (the gate probe, the gated-clock
 assertions and the correlator reads of review row S11, after release 2.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.
