@@ -420,14 +420,14 @@ clock-fault-unclocked:
 power-sources: gds
 	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.def signoff/power_sources.toml
 
-# Release 2.0, signed off on the flow platform's cell Liberty (0.1.3) and on
+# Release 2.1, signed off on the flow platform's cell Liberty (0.1.3) and on
 # the kit folder's (0.1.4). SIGNOFF_PASSES are the sign-off's passes in turn:
 # by default the recorded run, which renews runs/signoff.csv, and then the
 # release run. In each pass the two revisions run side by side on half the
 # threads each. The project's own scripts follow: scan shift through every
 # chain, the four-state reset run, both clock controllers, the clock trees
 # on both revisions, the clock nets across the middle SRAM row, the
-# floorplan, and the idle power on both revisions.
+# floorplan, the list of spare cells, and the idle power on both revisions.
 SIGNOFFS = dab_demod dab_demod_kit
 SIGNOFF_PASSES ?= --record --release
 SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -456,6 +456,7 @@ signoff: gds power-sources
 	$(MAKE) --no-print-directory clock-check-revisions || status=1; \
 	$(MAKE) --no-print-directory clock-crossings CROSSINGS_STAGE=5_route || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
 	$(MAKE) --no-print-directory power-idle || status=1; \
 	exit $$status
 
