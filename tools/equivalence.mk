@@ -41,3 +41,120 @@ equivalence-fault: equivalence
 	sed -i '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(EQUIVALENCE_DIR)/fault/inputs/netlist.v
 	cd $(EQUIVALENCE_DIR)/fault && $(EQUIVALENCE) $(EQUIVALENCE_JOB) > equivalence.log 2>&1; \
 	  status=$$?; grep "Verdict" equivalence.log; test $$status -eq 1
+
+# FINAL NETLIST
+# Outside continuous integration. The routed layout is checked as it stands
+# in the flow's results, and is not rebuilt. Every edit of the netlist copy
+# and every point left open must be accounted for in the residue file.
+EQUIVALENCE_FINAL_DIR := $(shell readlink -f build)/equivalence-final
+EQUIVALENCE_FINAL_JOB = $(CURDIR)/tools/equivalence_final.yaml
+EQUIVALENCE_RESIDUE = flow/equivalence_residue
+FINAL_DB = $(CURDIR)/$(STAGES)/6_final.odb
+
+.PHONY: equivalence-final equivalence-final-fault equivalence-final-spares equivalence-final-spares-fault
+
+define final_check
+	cd $(1) && $(EQUIVALENCE) $(EQUIVALENCE_FINAL_JOB) > equivalence.log 2>&1; echo $$? > status
+	grep "Verdict" $(1)/equivalence.log
+endef
+
+# A run folder that shares the reference and netlist of the final check
+define final_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(EQUIVALENCE_FINAL_DIR)/inputs $(EQUIVALENCE_FINAL_DIR)/netlist.log $(1)/
+endef
+
+equivalence-final: $(FINAL_DB)
+	rm -rf $(EQUIVALENCE_FINAL_DIR)
+	mkdir -p $(EQUIVALENCE_FINAL_DIR)/inputs
+	cp $(EQUIVALENCE_LIBS) $(EQUIVALENCE_FINAL_DIR)/inputs
+	cp -r build/synth/stages $(EQUIVALENCE_FINAL_DIR)/inputs/stages
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out --threads $(THREADS) \
+	  --findings $(EQUIVALENCE_FINAL_DIR)/inputs/reference.findings -o $(EQUIVALENCE_FINAL_DIR)/inputs/reference.v -f rtl/files.f \
+	  > $(EQUIVALENCE_FINAL_DIR)/reference.log 2>&1 || (tail -20 $(EQUIVALENCE_FINAL_DIR)/reference.log; exit 1)
+	LAYOUT_DB=$(FINAL_DB) NETLIST=$(EQUIVALENCE_FINAL_DIR)/inputs/netlist.v \
+	  $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(EQUIVALENCE_FINAL_DIR)/netlist.log 2>&1 || (tail -20 $(EQUIVALENCE_FINAL_DIR)/netlist.log; exit 1)
+	$(call final_check,$(EQUIVALENCE_FINAL_DIR))
+	$(PYTHON) tools/equivalence_residue.py $(EQUIVALENCE_FINAL_DIR) $(EQUIVALENCE_RESIDUE)
+
+# One AND gate of the final netlist becomes an OR, which must end as a
+# difference (exit 1). The residue check must also fail on a residue file
+# that lacks one of the merges.
+equivalence-final-fault: equivalence-final
+	$(call final_copy,$(EQUIVALENCE_FINAL_DIR)/fault)
+	sed -i '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(EQUIVALENCE_FINAL_DIR)/fault/inputs/netlist.v
+	$(call final_check,$(EQUIVALENCE_FINAL_DIR)/fault)
+	test `cat $(EQUIVALENCE_FINAL_DIR)/fault/status` -eq 1
+	grep -v -m1 "^merged" $(EQUIVALENCE_RESIDUE) > $(EQUIVALENCE_FINAL_DIR)/fault/residue_short
+	grep "^merged" $(EQUIVALENCE_RESIDUE) | tail -n +2 >> $(EQUIVALENCE_FINAL_DIR)/fault/residue_short
+	! $(PYTHON) tools/equivalence_residue.py $(EQUIVALENCE_FINAL_DIR) $(EQUIVALENCE_FINAL_DIR)/fault/residue_short
+
+# SPARE CELLS
+# The spare modules of tests/spare_cells.v go into a copy of the final
+# netlist, after its first wire so that every spare net is declared before a
+# fault run uses it. The proof must still pass, with every spare flop read as
+# a register that nothing observes.
+SPARE_CELLS = tests/spare_cells.v
+
+define add_spares
+	sed -i -e '0,/^ wire /{/^ wire /r $(SPARE_CELLS)' -e '}' $(1)/inputs/netlist.v
+	test `grep -c " spare_" $(1)/inputs/netlist.v` -eq `grep -c " spare_" $(SPARE_CELLS)`
+endef
+
+equivalence-final-spares: equivalence-final
+	$(call final_copy,$(EQUIVALENCE_FINAL_DIR)/spares)
+	$(call add_spares,$(EQUIVALENCE_FINAL_DIR)/spares)
+	$(call final_check,$(EQUIVALENCE_FINAL_DIR)/spares)
+	$(PYTHON) tools/equivalence_residue.py $(EQUIVALENCE_FINAL_DIR)/spares $(EQUIVALENCE_RESIDUE) $(EQUIVALENCE_FINAL_DIR)
+
+# A spare NOR, whose tied inputs hold it at 1, drives the A pin of the first
+# NAND2 of the design, which the proof must find (exit 1).
+equivalence-final-spares-fault: equivalence-final
+	$(call final_copy,$(EQUIVALENCE_FINAL_DIR)/spares-fault)
+	$(call add_spares,$(EQUIVALENCE_FINAL_DIR)/spares-fault)
+	sed -i '0,/ sg13g2_nand2_1 _/{/ sg13g2_nand2_1 _/{n;s/^    \.A([^)]*)/    .A(spare_1_nor2_y)/}}' $(EQUIVALENCE_FINAL_DIR)/spares-fault/inputs/netlist.v
+	test `grep -c "\.A(spare_1_nor2_y)" $(EQUIVALENCE_FINAL_DIR)/spares-fault/inputs/netlist.v` -eq 1
+	$(call final_check,$(EQUIVALENCE_FINAL_DIR)/spares-fault)
+	test `cat $(EQUIVALENCE_FINAL_DIR)/spares-fault/status` -eq 1
+
+# MUTANT 102
+# The sign-off's control mutant 102 holds sum_prs at 0 in the load condition
+# of shift_waiting. It is proved equal to the design from reset at the unit
+# level, where tests/doppler_pipeline.sv feeds the sum stage one tick behind
+# the update stage, as dsp_core does. The mutant is synthesized and compared
+# with the reference of the original RTL and with its own.
+MUTANT_DIR := $(shell readlink -f build)/equivalence-mutant
+MUTANT_JOB = $(CURDIR)/tools/equivalence_mutant.yaml
+MUTANT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MUTANT_102 = s/(sum_valid \&\& sum_first \&\& !sum_prs)/(sum_valid \&\& sum_first \&\& !1'b0)/
+MUTANT_SUM_FIRST = s/(sum_valid \&\& sum_first \&\& !sum_prs)/(sum_valid \&\& 1'b1 \&\& !sum_prs)/
+
+.PHONY: equivalence-mutant equivalence-mutant-fault
+
+# $(1) folder, $(2) the mutation, $(3) the RTL of the golden
+define mutant_proof
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	cp $(MUTANT_LIB) $(1)/inputs
+	sed "$(2)" rtl/doppler_est.sv > $(1)/doppler_est_mutant.sv
+	! cmp -s rtl/doppler_est.sv $(1)/doppler_est_mutant.sv
+	gatesyn --top doppler_pipeline --lib $(MUTANT_LIB) --same-polarity --threads $(THREADS) --stages $(1)/inputs/stages \
+	  -o $(1)/inputs/mutant.v $(1)/doppler_est_mutant.sv tests/doppler_pipeline.sv > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	gatesyn ref --top doppler_pipeline --lib $(MUTANT_LIB) --threads $(THREADS) \
+	  -o $(1)/inputs/reference.v $(3) tests/doppler_pipeline.sv > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+	cd $(1) && $(EQUIVALENCE) $(MUTANT_JOB) > equivalence.log 2>&1; echo $$? > status
+	grep "Verdict" $(1)/equivalence.log
+endef
+
+equivalence-mutant:
+	$(call mutant_proof,$(MUTANT_DIR)/original,$(MUTANT_102),rtl/doppler_est.sv)
+	test `cat $(MUTANT_DIR)/original/status` -eq 0
+	$(call mutant_proof,$(MUTANT_DIR)/own,$(MUTANT_102),$(MUTANT_DIR)/own/doppler_est_mutant.sv)
+	test `cat $(MUTANT_DIR)/own/status` -eq 0
+
+# sum_first held at 1 in the same condition loads the shift from a part sum,
+# which the same proof must find (exit 1).
+equivalence-mutant-fault:
+	$(call mutant_proof,$(MUTANT_DIR)/fault,$(MUTANT_SUM_FIRST),rtl/doppler_est.sv)
+	test `cat $(MUTANT_DIR)/fault/status` -eq 1
