@@ -274,7 +274,9 @@ Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 and 19), ``release-1.1.rst`` (run 20, release 1.1), ``power-release-1.1.rst``
 (where the power of release 1.1 goes), ``flow-2.0.rst`` (the flow of release
 2.0), ``release-2.0.rst`` (runs 21 to 24, release 2.0), ``flow-2.1.rst`` (runs 25
-to 27, the spare cells), ``views-models.rst`` (hand-off timing models and abstract of the
-layout of run 08) and ``bench-checks.rst`` (the gate probe, the gated-clock
-assertions and the correlator reads of review row S11, after release 2.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
+to 27, the spare cells), ``equivalence.rst`` (the final netlist of run 24
+against the RTL, and mutant 102), ``views-models.rst`` (hand-off timing models
+and abstract of the layout of run 08) and ``bench-checks.rst`` (the gate
+probe, the gated-clock assertions and the correlator reads of review row S11,
+after release 2.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

@@ -1,0 +1,132 @@
+Equivalence of the final netlist
+================================
+
+We proved the netlist of release 2.0's routed layout (run 24, commit a5e2807)
+equal to the RTL with ``make equivalence-final`` at 4 threads. The netlist is
+written from the routed database with the clock trees, hold and repair
+buffers, tie cells and the 146 input antenna diodes. The fillers, the scan
+output ports with their 8 port buffers, and 16 clock gate copies are taken off
+the copy. The reference leaves out the scan outputs, and scan_en and
+test_mode are held at 0.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Compare points of the RTL
+     - 1,886: 83 outputs, 171 sequential inputs, 1,632 SRAM pins
+   * - Proved
+     - 1,886, with the certificate accepted by the checker
+   * - Undecided
+     - 0
+   * - Registers
+     - 6,582 in the reference, 6,530 in the netlist
+   * - Netlist edits
+     - 16 clock gate merges, each listed in ``flow/equivalence_residue``
+   * - Time
+     - 39 s of proof, 40 s for the whole target, 1.4 GB peak
+
+No point rests on random cycles. The 52 registers of the reference without a
+partner (28 not found, 16 constant, 8 unobserved) are the same as in the proof
+of the globally placed netlist, which the same job passes in 40 s. The proof
+assumes that the reference powers up in whatever state serves, and it does
+not look for glitches on clocks and resets.
+
+Clock gate copies
+-----------------
+
+The clock tree hook copies clock gates whose registers call for more than one
+gate. Left in the netlist, every copy was reported as a register without
+partner, and the SRAM address pins of ``ce_ram0`` stayed open::
+
+    diagnosis: registers without partner (clock gates): candidate u_cdc_fifo.g_word[5].u_gate.u_cell_copy1, ... and 12 more
+    diagnosis: not decided (no-reset): u_dsp_core.u_ce_ram0.u_macro.A_ADDR[3] (796 gates over 15 inputs and registers), ...
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted ...
+
+None of the checker's settings that we tried closed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Budget
+     - Result
+   * - mode replace
+     - 900 s
+     - exit 2, budget spent
+   * - mode replace, cloned_gates allowed
+     - 900 s
+     - exit 2, budget spent
+   * - mode replace, the three resets named, 2 cycles
+     - 900 s
+     - exit 2, no relation found
+   * - mode replace, clock gates as enables
+     - 900 s
+     - exit 2, budget spent
+   * - mode settled, cloned_gates allowed
+     - 600 s
+     - exit 2, budget spent
+   * - registers paired, cloned_gates allowed
+     - 600 s
+     - exit 2 at once, 6,153 points on unpaired registers
+   * - copies merged into their gates
+     - 900 s
+     - exit 0 in 39 s
+
+The netlist script therefore merges each ``<gate>_copy<n>`` into its gate, and
+only after it has traced CLK, GATE and SCE of both through buffers and delay
+cells to the same nets. A copy then computes exactly what its gate computes,
+except for the latch state before the clock is first low. The merge is a
+checked edit and not part of the proof, so we list it as residue.
+
+Spare cells and faults
+----------------------
+
+Spare cells of release 2.1 will stay in the netlist. We put three spare
+modules (4 flops held in reset, a NAND2, NOR2, inverter, A21OI and MUX2, and
+their tie cells) into a copy of the final netlist. The proof passed in 37 s,
+with the 4 spare flops read as registers that nothing observes (6,534 in the
+netlist). Nothing is removed, so no spare needs a check of its own.
+
+The checks were seen to fail:
+
+- one AND2 swapped for an OR2 gives exit 1 in 56 s, at an address pin of
+  ``sb_ram0``;
+- a spare NOR2 wired to an input of the logic gives exit 1 in 33 s;
+- a residue file without one of the merges fails the residue check.
+
+Mutant 102
+----------
+
+Control mutant 102 holds sum_prs at 0 in the load condition of
+``shift_waiting`` in ``doppler_est``. At the top we compared the reference of
+the RTL with the synthesized mutant at 2 threads. In mode replace the checker
+ended with exit 2 after 505 s, with ``shift_waiting`` apart and no run that
+shows it at a port. With the three resets named (mode reset) it ended with
+exit 2 after 539 s. Neither is a proof.
+
+The module alone differs (exit 1 at ``shift[1]``), because its free inputs
+can bring a first PRS carrier to the sum stage while two data symbols are
+counted. In dsp_core the sum stage takes its flags from the update stage one
+datapath tick later, under the same reset, so the PRS has already cleared the
+count. ``tests/doppler_pipeline.sv`` wires the module the same way, and in it
+``make equivalence-mutant`` proves the mutant equal to the original from reset
+(6 outputs, 65 registers, 0.5 s). The synthesized mutant is proved against its
+own RTL as well. Holding sum_first at 1 instead gives exit 1, so the harness
+does not hide a real difference. The harness is taken to match dsp_core by
+reading its stage registers, which was not proved.
+
+Not run
+-------
+
+- ``make test`` and the sign-off. The netlist script writes the netlist of
+  global placement byte for byte as before, and that proof passed by hand in
+  40 s at 4 threads.
+- Spare cells placed in the routed database itself. The test puts them into
+  the written netlist, so the way the router writes their open outputs was
+  not seen.
+- Scan mode, which the proof holds off.

@@ -74,7 +74,7 @@ measure a target, the project's scripts in the same `make signoff`.
 | DRC, LVS, antennas | no marker | DRC 0 (with the kit's extra rules in the recorded pass), LVS 11 of 11, antenna 0 on both revisions; antenna decks 0 (the kit's and the strict copy) | drc, lvs, antenna, `make antenna-check` |
 | Global route | no overflow | 0 at the end of the global route and after each repair's reroute; 0 router violations | routing, flow log |
 | Clock nets across the middle SRAM row | none outside the channel | 0 of 1,325 | `make clock-crossings` |
-| Equivalence | proved | final netlist against synthesis (equiv); netlist of global placement against the RTL (`make equivalence`); the final netlist against the RTL with 843 of 21,203 compare points on 20,000 random cycles (rtl) | equiv, rtl, CI |
+| Equivalence | proved | final netlist against synthesis (equiv); netlist of global placement against the RTL (`make equivalence`); the final netlist against the RTL with 843 of 21,203 compare points on 20,000 random cycles (rtl), and proved at all 1,886 compare points of the equivalence tool with 16 clock gate copies merged (`make equivalence-final`, run 24) | equiv, rtl, CI, `make equivalence-final` |
 | Scan | shift through every chain | 8 chains, 957 shifts, 0 errors | `make scan-sim` |
 | Reset | no control output unknown after reset | RESET PASS | `make reset-sim` |
 
@@ -166,6 +166,13 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   `check-abstract` and `clock-relation` on both (`VIEW_SET=kit` runs one of
   them on the kit set), and each `-doctored` target shows its check failing
   on a spoiled copy.
+- `make equivalence-final` proves the netlist of the routed layout against
+  the RTL and holds it to the residue in `flow/equivalence_residue`;
+  `make equivalence-final-fault` and `make equivalence-final-spares-fault`
+  show it failing on spoiled copies, and `make equivalence-final-spares` runs
+  it with spare cells added (about 40 s each on 4 threads, outside `make
+  test`). `make equivalence-mutant` proves control mutant 102 equal to the
+  design, and `make equivalence-mutant-fault` shows that proof failing.
 - `make clock-check` holds the routed clock trees to their targets, and
   `make clock-faults` shows it failing on spoiled copies of its reports.
 - `make clock-crossings` (`CROSSINGS_STAGE=5_route` after routing) lists the
