@@ -51,7 +51,7 @@ EQUIVALENCE_FINAL_JOB = $(CURDIR)/tools/equivalence_final.yaml
 EQUIVALENCE_RESIDUE = flow/equivalence_residue
 FINAL_DB = $(CURDIR)/$(STAGES)/6_final.odb
 
-.PHONY: equivalence-final equivalence-final-fault equivalence-final-spares equivalence-final-spares-fault
+.PHONY: equivalence-final equivalence-final-fault equivalence-final-spares equivalence-final-spares-db equivalence-final-spares-fault
 
 define final_check
 	cd $(1) && $(EQUIVALENCE) $(EQUIVALENCE_FINAL_JOB) > equivalence.log 2>&1; echo $$? > status
@@ -107,6 +107,21 @@ equivalence-final-spares: equivalence-final
 	$(call add_spares,$(EQUIVALENCE_FINAL_DIR)/spares)
 	$(call final_check,$(EQUIVALENCE_FINAL_DIR)/spares)
 	$(PYTHON) tools/equivalence_residue.py $(EQUIVALENCE_FINAL_DIR)/spares $(EQUIVALENCE_RESIDUE) $(EQUIVALENCE_FINAL_DIR)
+
+# The same through the router, from a copy of the routed database with the
+# spare modules of tests/spare_cells.tcl, which writes their open outputs.
+SPARE_DB_DIR = $(EQUIVALENCE_FINAL_DIR)/spares-db
+
+equivalence-final-spares-db: equivalence-final
+	rm -rf $(SPARE_DB_DIR)
+	mkdir -p $(SPARE_DB_DIR)/inputs
+	cp -r $(EQUIVALENCE_FINAL_DIR)/inputs/*.lib $(EQUIVALENCE_FINAL_DIR)/inputs/reference.v* $(EQUIVALENCE_FINAL_DIR)/inputs/stages $(SPARE_DB_DIR)/inputs/
+	LAYOUT_DB=$(FINAL_DB) SPARE_DB=$(SPARE_DB_DIR)/6_final_spares.odb \
+	  $(LAYOUT_SCRIPT) tests/spare_cells.tcl > $(SPARE_DB_DIR)/spares.log 2>&1 || (tail -20 $(SPARE_DB_DIR)/spares.log; exit 1)
+	LAYOUT_DB=$(SPARE_DB_DIR)/6_final_spares.odb NETLIST=$(SPARE_DB_DIR)/inputs/netlist.v \
+	  $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(SPARE_DB_DIR)/netlist.log 2>&1 || (tail -20 $(SPARE_DB_DIR)/netlist.log; exit 1)
+	$(call final_check,$(SPARE_DB_DIR))
+	$(PYTHON) tools/equivalence_residue.py $(SPARE_DB_DIR) $(EQUIVALENCE_RESIDUE) $(EQUIVALENCE_FINAL_DIR)
 
 # A spare NOR, whose tied inputs hold it at 1, drives the A pin of the first
 # NAND2 of the design, which the proof must find (exit 1).
