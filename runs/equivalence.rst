@@ -90,7 +90,10 @@ Spare cells of release 2.1 will stay in the netlist. We put three spare
 modules (4 flops held in reset, a NAND2, NOR2, inverter, A21OI and MUX2, and
 their tie cells) into a copy of the final netlist. The proof passed in 37 s,
 with the 4 spare flops read as registers that nothing observes (6,534 in the
-netlist). Nothing is removed, so no spare needs a check of its own.
+netlist). Two spare modules put into a copy of the routed database and
+written by the router, with their open outputs left out of each instance,
+gave the same pass in 40 s (``make equivalence-final-spares-db``). Nothing is
+removed, so no spare needs a check of its own.
 
 The checks were seen to fail:
 
@@ -126,7 +129,6 @@ Not run
 - ``make test`` and the sign-off. The netlist script writes the netlist of
   global placement byte for byte as before, and that proof passed by hand in
   40 s at 4 threads.
-- Spare cells placed in the routed database itself. The test puts them into
-  the written netlist, so the way the router writes their open outputs was
-  not seen.
+- Spare cells placed and routed by the flow. The spares of the database test
+  are unplaced instances added to a copy.
 - Scan mode, which the proof holds off.

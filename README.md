@@ -169,9 +169,10 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 - `make equivalence-final` proves the netlist of the routed layout against
   the RTL and holds it to the residue in `flow/equivalence_residue`;
   `make equivalence-final-fault` and `make equivalence-final-spares-fault`
-  show it failing on spoiled copies, and `make equivalence-final-spares` runs
-  it with spare cells added (about 40 s each on 4 threads, outside `make
-  test`). `make equivalence-mutant` proves control mutant 102 equal to the
+  show it failing on spoiled copies, and `make equivalence-final-spares` and
+  `make equivalence-final-spares-db` run it with spare cells added to the
+  netlist or to the routed database (about 40 s each on 4 threads, outside
+  `make test`). `make equivalence-mutant` proves control mutant 102 equal to the
   design, and `make equivalence-mutant-fault` shows that proof failing.
 - `make clock-check` holds the routed clock trees to their targets, and
   `make clock-faults` shows it failing on spoiled copies of its reports.
