@@ -22,9 +22,12 @@ foreach bterm [$block getBTerms] {
 # The clock tree hook copies a clock gate as <gate>_copy<n>. The checker
 # pairs no copy with the RTL gate, since the two latches can power up apart,
 # so each copy is merged back into its gate here. A copy is merged only if its
-# CLK, GATE and SCE pins trace through buffers and delay cells to the same
-# nets as the gate's own, and each merge is logged for the residue check.
+# CLK, GATE and SCE pins trace through buffers, delay cells and inverters to
+# the same nets as the gate's own, with as many inversions, and each merge is
+# logged for the residue check. Timing repair splits the scan_en tree with
+# inverter pairs, so a copy's SCE can come through them.
 proc source_net {net} {
+  set inversions 0
   while 1 {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -33,11 +36,14 @@ proc source_net {net} {
       }
     }
     if {$driver eq ""} {
-      return $net
+      return [list $net [expr {$inversions % 2}]]
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[123]_1)$} [[$inst getMaster] getName]]} {
-      return $net
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_inv_[0-9]+$} $master]} {
+      incr inversions
+    } elseif {![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[123]_1)$} $master]} {
+      return [list $net [expr {$inversions % 2}]]
     }
     set net [[$inst findITerm A] getNet]
   }
@@ -51,10 +57,10 @@ foreach copy [$block getInsts] {
     error "netlist: $copy_name has no clock gate $gate_name of its master"
   }
   foreach pin {CLK GATE SCE} {
-    set copy_source [source_net [[$copy findITerm $pin] getNet]]
-    set gate_source [source_net [[$gate findITerm $pin] getNet]]
-    if {$copy_source ne $gate_source} {
-      error "netlist: $copy_name pin $pin comes from [$copy_source getName], its gate's from [$gate_source getName]"
+    lassign [source_net [[$copy findITerm $pin] getNet]] copy_source copy_parity
+    lassign [source_net [[$gate findITerm $pin] getNet]] gate_source gate_parity
+    if {$copy_source ne $gate_source || $copy_parity != $gate_parity} {
+      error "netlist: $copy_name pin $pin comes from [$copy_source getName] ($copy_parity inverted), its gate's from [$gate_source getName] ($gate_parity)"
     }
   }
 
