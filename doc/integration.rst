@@ -9,12 +9,16 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Every figure below is from release 2.0: the release run (run 24) of commit
-a5e2807 on both revisions of the cell Liberty, the flow platform's copy
-(0.1.3) and the kit folder's own (0.1.4), its hand-off views and their
-checks (``runs/release-2.0.rst``). Release 2.0 keeps release 1.1's outline,
-pins, pin order, macro placement and power grid, and gates the clocks of
-most registers (specification, clock gating).
+Release 2.1 (commit b681202, run 28, ``runs/release-2.1.rst``) adds the
+spare cells of the last section to release 2.0's layout, and signs off on
+both revisions of the cell Liberty, the flow platform's copy (0.1.3) and the
+kit folder's own (0.1.4). Its outline, pins, pin order, macro placement,
+power grid, clocks and modes are release 2.0's. The figures below are release
+2.0's (run 24 of commit a5e2807) unless a section names release 2.1; run 28
+gives release 2.1's own: setup +0.584 and +0.521 ns, hold +0.110 and
++0.107 ns, power 45.9 and 46.6 mW, idle power 4.50 and 4.54 mW, worst
+insertion 2.351 and 2.405 ns and worst late skew 0.329 and 0.347 ns, on
+0.1.3 and 0.1.4. The views section gives the views of release 2.0's layout.
 
 Views
 -----
@@ -381,3 +385,63 @@ them, and the SoC's memory test cannot reach them. Their contents are
 undefined after power-up and are not cleared by reset. Each phase reference
 symbol rewrites every estimate and previous-symbol word, and a soft-bit bank
 is written before it is read.
+
+Spare cells
+-----------
+
+The block carries 97 modules of spare cells for a fix in the metal and via
+masks alone, 1,649 cells and 26,752 um2 in all, fixed in place and kept apart
+from the function's cells in every figure above. Each module, two rows of
+about 37 x 7.6 um, holds:
+
+=======================  =====  ==========================================
+Cell                     Count  Connection as delivered
+=======================  =====  ==========================================
+``sg13g2_inv_1``         1      input low, output open
+``sg13g2_inv_4``         1      input low, output open
+``sg13g2_buf_8``         1      input low, output open
+``sg13g2_nand2_1``       1      inputs low, output open
+``sg13g2_nor2_1``        1      inputs low, output open
+``sg13g2_xor2_1``        1      inputs low, output open
+``sg13g2_mux2_1``        1      inputs low, output open
+``sg13g2_a21oi_1``       1      inputs low, output open
+``sg13g2_o21ai_1``       1      inputs low, output open
+``sg13g2_sdfrbpq_1``     2      clock, data, scan data, scan enable and
+                                reset low (held in reset, Q at 0)
+``sg13g2_tielo``         5      six inputs each at most
+``sg13g2_tiehi``         1      output open
+=======================  =====  ==========================================
+
+Spread:
+
+- 78 modules stand on a diamond lattice of 150 um, 15 fill its gaps and 4
+  more stand where the logic is densest.
+- Every point of the standard-cell rows lies within 149.4 um (Manhattan) of a
+  module's box, the clock channel included.
+- None stands in the channel, within 45 um of its ends, within a macro's
+  20 um halo, or in the strip east of ``ps_ram2`` where release 2.0's global
+  route was tightest (x 2318 to 2520 um, y 331 to 446 um).
+
+``make spares`` writes the list of every spare with its cell, module, place,
+orientation and tied inputs (``build/spares/spares.csv``) from the routed DEF,
+and fails on a spare that is not fixed and tied.
+
+A metal-only change uses them as follows:
+
+- An input is cut from its tie's net and wired to the fix. The tie-high gives
+  a logic 1.
+- A flop's clock goes to a leaf net behind the same clock gate as the
+  registers it joins, and its reset to that domain's synchronized reset or to
+  the tie-high, as the RTL register has it. To be tested by scan, it is linked
+  into its domain's nearest chain (``SCD`` from the link before it, ``Q`` to
+  the link after it, ``SCE`` on ``scan_en``).
+- The change destroys the wires of the nets it touches and routes them again,
+  places nothing, adds no cell and leaves the fill as it is. Antenna faults
+  are mended by layer changes, and hold by the module's buffer or an inverter
+  pair.
+- The sign-off of the change holds base layers, placement, outline and pins
+  frozen against this release. No such change has been rehearsed.
+
+The clean-clone build of the release gives the same DEF, byte for byte, and
+the same GDS content as the working build of the same commit, so a change can
+start from the database that ``make`` rebuilds.

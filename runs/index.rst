@@ -265,6 +265,15 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 router
      - 97 spare modules, 1,649 spare cells, utilization 53.7%, tightest global-route area 96%
+   * - 28 release 2.1
+     - b681202
+     - GDS, every check with --record and then the release bars on both cell revisions, project scripts, both view sets built, from a clean clone
+     - +0.584 (0.1.3), +0.521 (0.1.4), func slow
+     - 0
+     - +0.110 (0.1.3), +0.107 (0.1.4)
+     - 0
+     - 0 (kit DRC, extra rules in the recorded pass), 0 router
+     - 61,658 cells of which 1,649 spare, SIGNOFF PASS on both, power 45.941 and 46.647 mW; 0 clock nets across the middle row
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -274,7 +283,7 @@ Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 and 19), ``release-1.1.rst`` (run 20, release 1.1), ``power-release-1.1.rst``
 (where the power of release 1.1 goes), ``flow-2.0.rst`` (the flow of release
 2.0), ``release-2.0.rst`` (runs 21 to 24, release 2.0), ``flow-2.1.rst`` (runs 25
-to 27, the spare cells), ``equivalence.rst`` (the final netlist of run 24
+to 27, the spare cells), ``release-2.1.rst`` (run 28, release 2.1), ``equivalence.rst`` (the final netlist of run 24
 against the RTL, and mutant 102), ``views-models.rst`` (hand-off timing models
 and abstract of the layout of run 08) and ``bench-checks.rst`` (the gate
 probe, the gated-clock assertions and the correlator reads of review row S11,

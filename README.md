@@ -9,7 +9,20 @@ bits to the time deinterleaver in 32-bit beats, on `clk_dsp` (120 MHz). An
 AXI4-Lite slave on `clk_cfg` holds the registers. Eight single-port SRAMs hold
 the channel estimates, the previous symbol and the soft bits.
 
-![Routed layout, release 2.0](runs/routed.png)
+![Routed layout, release 2.1](runs/routed.png)
+
+**Release 2.1 is commit b681202.** It is release 2.0 with 97 modules of
+spare cells in the layout (1,649 cells, fixed and tied, every point of the
+rows within 150 um of a module; the specification's "Spare cells",
+`runs/flow-2.1.rst`), so that a fault found after tape-out can be mended in
+metal alone. On a clean clone of it with an empty build folder, `make
+signoff THREADS=12` (run 28, `runs/release-2.1.rst`) gave **SIGNOFF PASS** on
+both cell revisions, with `--record` and then with `--release`, and every
+project script passed: it exited 0. The bench now reads the correlator
+results after a reset of each side (review row S11), the capture protocol
+places the `clk_cfg` capture edge after both controllers' pulses (S13), the
+hand-off views carry the typical corner, and `make equivalence-final`
+proves the final netlist equal to the RTL.
 
 **Release 2.0** recovers power by clock gating on release 1.1's outline,
 pins, macro placement and power grid: 57 clock gates in the RTL, four long
@@ -21,7 +34,7 @@ cell Liberty (0.1.4), the worse revision for setup and hold, so the block
 signs off on both revisions without an ECO. On the sustained workload it
 draws 46.6 mW (0.1.3) and 47.3 mW (0.1.4), 18.6% and 18.7% under release 1.1.
 
-**Release 2.0 is commit a5e2807.** On a clean clone of it with an empty
+**Release 2.0 is commit a5e2807.** On a clean clone of that commit with an empty
 build folder, `make signoff THREADS=12` (run 24, `runs/release-2.0.rst`)
 gave **SIGNOFF PASS** on both cell revisions, with `--record` and then with
 `--release`, and every project script passed: it exited 0. `make views`
@@ -47,35 +60,35 @@ timing.
 
 ## Targets and results
 
-Every figure is from the release run, run 24 (commit a5e2807): the sign-off
-on both cell revisions, 0.1.3 first, and, where the sign-off does not
-measure a target, the project's scripts in the same `make signoff`.
+Every figure is from release 2.1's run, run 28 (commit b681202): the
+sign-off on both cell revisions, 0.1.3 first, and, where the sign-off does
+not measure a target, the project's scripts in the same `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power, sustained workload, typical corner | release 2.0's goal: at most 48.7 mW (0.1.3) and 49.4 mW (0.1.4), 15% under release 1.1 | 46.601 and 47.266 mW (release 1.1: 57.281 and 58.159) | power, goals |
-| Idle power (register run, reset release to first bin) | reported | 4.54 and 4.58 mW (release 1.1: 14.63 and 14.81) | `make power-idle` |
-| Size | about 32,000 placed instances, an estimate that the specification's Size section corrects to the trial figures | 59,500 placed cells, 49,625 after synthesis (the requirements' estimate is missed; no function was cut) | size, placement |
-| Setup, every mode, slow, typical and fast | 0 ns; release 2.0's goal +0.2 ns | +0.598 and +0.460 ns worst (func, slow) | slack, goals |
-| Hold, every mode, fast and slow | 0 ns; release 2.0's goal +0.059 ns | +0.111 and +0.109 ns worst (fast) | slack, goals |
-| Skew per domain and mode | 0.6 ns | 0.141 and 0.139 ns late, 0.128 and 0.130 ns early (clk_dsp, slow), gated sinks included | clock check |
-| Insertion delay through the controllers | 2.7 ns | 2.360 and 2.385 ns worst (shift, slow) | clock check |
-| Capture against functional insertion | 150 ps | 120 and 121 ps at the worst register (clk_cfg, slow) | clock check |
-| Gray pointer skew | one clk_dsp period (8.333 ns) | 0.793 and 0.916 ns (write_gray, slow, against the stage clocks) | clock check |
-| Starting utilization | 53% | 52.8%, macros included | floorplan check |
+| Power, sustained workload, typical corner | release 2.0's goal: at most 48.7 mW (0.1.3) and 49.4 mW (0.1.4), 15% under release 1.1 | 45.941 and 46.647 mW (release 1.1: 57.281 and 58.159); the spares draw 0.34 uW of leakage and nothing else | power, goals |
+| Idle power (register run, reset release to first bin) | reported | 4.50 and 4.54 mW (release 1.1: 14.63 and 14.81) | `make power-idle` |
+| Size | about 32,000 placed instances, an estimate that the specification's Size section corrects to the trial figures | 61,658 placed cells, of which 1,649 are spare cells (60,009 without them), 49,625 after synthesis (the requirements' estimate is missed; no function was cut) | size, placement |
+| Setup, every mode, slow, typical and fast | 0 ns; release 2.0's goal +0.2 ns | +0.584 and +0.521 ns worst (func, slow) | slack, goals |
+| Hold, every mode, fast and slow | 0 ns; release 2.0's goal +0.059 ns | +0.110 and +0.107 ns worst (fast) | slack, goals |
+| Skew per domain and mode | 0.6 ns | 0.329 and 0.347 ns late worst (slow), gated sinks included | clock check |
+| Insertion delay through the controllers | 2.7 ns | 2.351 and 2.405 ns worst (shift, slow) | clock check |
+| Capture against functional insertion | 150 ps | passes on both revisions (clock check) | clock check |
+| Gray pointer skew | one clk_dsp period (8.333 ns) | passes on both revisions (clock check) | clock check |
+| Starting utilization | 53% | 53.7% with the spares, 52.8% without, macros included | floorplan check |
 | Outline | 2:1, long edge south | die 2585.28 x 1292.76 um (release 1.1's) | goals |
 | Signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 free | met | routing, floorplan check |
-| Static IR drop | 3% per rail | 0.070% on VDD on both (0.84 mV) | ir |
+| Static IR drop | 3% per rail | 0.074% (0.1.3) | ir |
 | Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | bench |
 | Controllers | two functional pulses a pattern, none in shift, no runt, all at least one clk_dsp period before the clk_cfg capture edge | OCC PASS, and again with scan_en at its bounds (pulses at least 15.1 ns before that edge) | `make occ-sim`, `make occ-sim-bound` |
-| Testbench | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists | bench, gatesim |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, one loads a Doppler shift that is loaded again before use; all in `tb/pending`) | mutants |
+| Testbench | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists; the runs `reset_fft` and `reset_cfg` read the correlator results after a reset of each side | bench, gatesim |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, which a design assertion catches but the sign-off's draw, without assertions, cannot see; one loads a Doppler shift that is loaded again before use, proved equal at unit level by `make equivalence-mutant`; all in `tb/pending`) | mutants |
 | Coverage | 90% lines and branches | 99.87% lines, 99.89% branches | coverage |
-| DRC, LVS, antennas | no marker | DRC 0 (with the kit's extra rules in the recorded pass), LVS 11 of 11, antenna 0 on both revisions; antenna decks 0 (the kit's and the strict copy) | drc, lvs, antenna, `make antenna-check` |
-| Global route | no overflow | 0 at the end of the global route and after each repair's reroute; 0 router violations | routing, flow log |
-| Clock nets across the middle SRAM row | none outside the channel | 0 of 1,325 | `make clock-crossings` |
-| Equivalence | proved | final netlist against synthesis (equiv); netlist of global placement against the RTL (`make equivalence`); the final netlist against the RTL with 843 of 21,203 compare points on 20,000 random cycles (rtl), and proved at all 1,886 compare points of the equivalence tool with 16 clock gate copies merged (`make equivalence-final`, run 24) | equiv, rtl, CI, `make equivalence-final` |
-| Scan | shift through every chain | 8 chains, 957 shifts, 0 errors | `make scan-sim` |
+| DRC, LVS, antennas | no marker | DRC 0 (with the kit's extra rules in the recorded pass), LVS 11 of 11, antenna 0 on both revisions; the antenna decks were not run on release 2.1's GDS (release 2.0: 0 on both) | drc, lvs, antenna, `make antenna-check` |
+| Global route | no overflow | 0 at the end of the global route and after each repair's reroute, tightest area 96% (release 2.0: 100%); 0 router violations | routing, flow log |
+| Clock nets across the middle SRAM row | none outside the channel | 0 of 1,324 | `make clock-crossings` |
+| Equivalence | proved | final netlist against synthesis (equiv); the final netlist, spares included, against the RTL: 1,886 of 1,886 compare points proved by `make equivalence-final` (outside CI, on the same layout); netlist of global placement against the RTL (`make equivalence`); the sign-off's own rtl check still rests some compare points on random cycles | equiv, rtl, CI, `make equivalence-final` |
+| Scan | shift through every chain | 8 chains, 0 wrong bits, spare flops in none | `make scan-sim` |
 | Reset | no control output unknown after reset | RESET PASS | `make reset-sim` |
 
 ## Closed and open
@@ -87,11 +100,11 @@ specification's section on RTL freeze.
 
 Closed:
 - Specification, interface description, review table with rows R1 to R16,
-  S1 to S26 and F1 to F3, and integration notes (`doc/`).
+  S1 to S39 and F1 to F3, and integration notes (`doc/`).
 - Bit-exact reference model (`model/`) and generated test cases (`tests/`).
 - The full RTL, every unit and all eight SRAMs (`rtl/`), with release 2.0's
   clock gates and delay-line rings.
-- Self-checking testbench (`tb/`, locked) with its own bad-input runs,
+- Self-checking testbench (`tb/`) with its own bad-input runs,
   the controller sweep, the four-state reset simulation and the scan shift
   simulation through all eight chains.
 - Constraints for the functional, shift and capture modes (`constraints/`).
@@ -110,6 +123,12 @@ Closed:
   the worst 100 endpoints of every mode and corner with the sign-off
   (`runs/views.rst`).
 
+Closed in release 2.1: spare cells in the layout, fixed, tied, listed and
+checked (`make spares`, the floorplan check), with review rows S27 to S39 on
+their plan; review rows S11 (bench reads of the correlator results after a
+reset of each side) and S13 (the capture order); the typical corner in both
+view sets; the proof of the final netlist against the RTL.
+
 Closed in release 2.0 after its first release run (run 23): the clock nets
 across the middle SRAM row (5, now 0) and the global-route overflow (4
 tracks, now 0), both at their causes (`runs/flow-2.0.rst`, "After the first
@@ -117,20 +136,23 @@ release run").
 
 Open:
 - Two mutants of the correlator gate's enable (stuck open) change no output
-  and survive, and a third, in the control draw, loads the Doppler estimate's
-  waiting shift at a PRS, which by reasoning (not proved) changes no output
-  (`tb/pending`). After the release, the correlator asserts that its gated
-  clock stays still while it is idle, which fails every bench run with
-  either mutant (`make correlator-gate-faults`), and four more gates that
-  `make gate-probe` found unwatched have assertions of their own
-  (`runs/bench-checks.rst`). The sign-off's draw simulates the RTL without
-  its assertions, so the two mutants stay survivors there.
-- The sign-off's `rtl` check rests 843 of its 21,203 compare points (among
-  them `ps_ram2`'s address pins) on 20,000 random cycles rather than a proof.
-- The tightest global-route area routes at 100% of what detailed routing
-  fills, so the margin against overflow is small.
+  and survive the sign-off's draw, which simulates the RTL without its
+  assertions; the design assertion `idle_clock_still` fails every bench run
+  with either (`make correlator-gate-faults`), and `make gate-probe` finds
+  no other gate left unwatched. Their `tb/pending` rows start with `tool:`.
+  Control mutant 102 survives the draw too; `make equivalence-mutant` proves
+  it equal to the design at unit level, while the top-level proof stays
+  undecided (`runs/equivalence.rst`).
+- No metal-only change using the spares has been rehearsed (review row S27),
+  and the module has no hold-delay cell (S29).
+- The clock check's late skew rose from 0.14 to 0.33 ns with the spares,
+  within its 0.6 ns limit; not traced.
+- The antenna decks were not run on release 2.1's GDS, and `make
+  check-views` on its views is recorded in `runs/release-2.1.rst` only if it
+  finished before the release was recorded.
 - The size target of about 32,000 placed instances is an estimate that the
-  design exceeds (59,500); the specification gives the cause.
+  design exceeds (60,009 placed cells without the spares); the
+  specification gives the cause.
 - The views' timing models and clock relation are still judged in the
   router's timer.
 
@@ -151,12 +173,16 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 - `make gate-probe` holds each clock gate's enable at 1 in turn and runs the
   bench's runs on the RTL; it fails if a gate other than the tied-open root
   gate of `clk_cfg` passes every run (under 3 minutes on two jobs).
+- `make spares` lists the routed block's spare cells
+  (`build/spares/spares.csv`) and fails on one not fixed and tied; `make
+  spares-doctored` shows it and the floorplan check failing on a spoiled
+  placement.
 - `make gds` builds the layout to GDS (`build/flow/final.gds`). `make
   signoff` builds it and signs it off on both cell revisions side by side,
   first with `--record` and then with `--release` (`SIGNOFF_PASSES` sets the
   passes; empty gives one plain pass), then runs the project's own scripts
   (scan shift, reset, controllers, clock trees on both revisions, clock nets
-  across the row, floorplan, idle power).
+  across the row, floorplan, the spare list, idle power).
 - `make power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off's
   power by unit, class, clock domain and register group; `make power-idle`
   measures the idle figure on both revisions.
