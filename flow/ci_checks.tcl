@@ -18,10 +18,41 @@ proc fail {message} {
 # STA-0473 in the log, which the make target rejects.
 set mode $::env(MODE)
 read_sdc constraints/$mode.sdc
+# The spare flops, whose clocks a tie-low cell holds, are the only registers
+# allowed without a clock.
 with_output_to_variable report { check_setup -verbose -no_clock -generated_clocks }
 puts $report
-if {[regexp {There (is|are) [0-9]+} $report]} {
-  fail "$mode: check_setup found unclocked registers or stray generated clocks"
+set section ""
+set stray 0
+set spare_clocks 0
+foreach line [split $report \n] {
+  if {[regexp {There (is|are) [0-9]+ (.*)$} $line - - section]} {
+    if {![string match "unclocked register*" $section]} {
+      incr stray
+    }
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} continue
+  set tied 0
+  if {[string match "unclocked register*" $section] && [regexp {^(spare_[0-9]+_flop_[0-9]+)/CLK$} $name - spare]} {
+    set net [[[$block findInst $spare] findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    incr spare_clocks
+  } else {
+    incr stray
+  }
+}
+if {$stray} {
+  fail "$mode: check_setup found $stray unclocked registers or stray generated clocks besides the spare flops"
+} else {
+  puts "ci: pass $mode: no register without a clock but $spare_clocks spare flops, clocks tied low"
 }
 
 # check_setup also lists endpoints that only a set_max_delay from an
