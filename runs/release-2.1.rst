@@ -70,8 +70,24 @@ Not run or open
 ---------------
 
 - The antenna decks (``make antenna-check``) were not run on the release GDS.
-- ``make check-views`` on this release's views: see the README for its
-  state at the time of writing.
+- ``make check-views`` in the same clone passed on the platform set (0.1.3):
+  constraints, timing models, abstract and clock relation. On the kit set
+  (0.1.4) ``check-views-sdc`` failed::
+
+      check: FAIL reference shift slow setup: 1.3042 ns against the sign-off's 1.2933 ns
+      check: FAIL 3 differences or gaps
+
+  The reference-register form of the shift constraints puts the setup of the
+  controllers' ``scan_en`` synchronizers 10.9 ps above the sign-off's, over
+  the check's 10 ps. The hand-off constraints and the sign-off pick different
+  reference registers (noted with the typical corner in
+  ``runs/views.rst``); this was not mended, and the kit set's remaining
+  checks did not run after the failure.
+- Continuous integration failed on b681202 itself: ``flow-ci``'s constraint
+  check counted the 194 spare flops, whose clocks are tied low, as unclocked
+  registers. Commit 4b8f0d8 passes exactly those and changes no layout
+  input; ``.ci/run`` with an empty HOME passed on a clean clone of 4b8f0d8
+  (4 min 39 s).
 - No metal-only change using the spares has been rehearsed (review row S27).
 - The sign-off's mutant draw still leaves the two correlator gate survivors
   and mutant 102 (28 of 30, 19 of 20); their rows in ``tb/pending`` give the

@@ -22,7 +22,8 @@ project script passed: it exited 0. The bench now reads the correlator
 results after a reset of each side (review row S11), the capture protocol
 places the `clk_cfg` capture edge after both controllers' pulses (S13), the
 hand-off views carry the typical corner, and `make equivalence-final`
-proves the final netlist equal to the RTL.
+proves the final netlist equal to the RTL. The README's open list gives what
+the release run left failing or unrun.
 
 **Release 2.0** recovers power by clock gating on release 1.1's outline,
 pins, macro placement and power grid: 57 clock gates in the RTL, four long
@@ -147,9 +148,14 @@ Open:
   and the module has no hold-delay cell (S29).
 - The clock check's late skew rose from 0.14 to 0.33 ns with the spares,
   within its 0.6 ns limit; not traced.
-- The antenna decks were not run on release 2.1's GDS, and `make
-  check-views` on its views is recorded in `runs/release-2.1.rst` only if it
-  finished before the release was recorded.
+- The antenna decks were not run on release 2.1's GDS.
+- `make check-views` passed on the platform view set but failed on the kit
+  set: the reference-register form of the shift constraints is 10.9 ps from
+  the sign-off at the controllers' `scan_en` synchronizers, over the 10 ps
+  allowed (`runs/release-2.1.rst`).
+- Continuous integration fails on b681202 itself (the CI constraint check
+  counted the spare flops' tied clocks); 4b8f0d8 mends it without touching a
+  layout input, and `.ci/run` passes on it.
 - The size target of about 32,000 placed instances is an estimate that the
   design exceeds (60,009 placed cells without the spares); the
   specification gives the cause.
