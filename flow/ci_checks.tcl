@@ -5,6 +5,8 @@ read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
+source scripts/spare_queries.tcl
+
 set block [ord::get_db_block]
 set failures 0
 
@@ -36,12 +38,7 @@ foreach line [split $report \n] {
   if {$name eq ""} continue
   set tied 0
   if {[string match "unclocked register*" $section] && [regexp {^(spare_[0-9]+_flop_[0-9]+)/CLK$} $name - spare]} {
-    set net [[[$block findInst $spare] findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
-        set tied 1
-      }
-    }
+    set tied [expr {"CLK=0" in [spare_ties [$block findInst $spare]]}]
   }
   if {$tied} {
     incr spare_clocks
