@@ -148,7 +148,7 @@ Open:
   and the module has no hold-delay cell (S29).
 - The clock check's late skew rose from 0.14 to 0.33 ns with the spares,
   within its 0.6 ns limit; not traced.
-- The antenna decks were not run on release 2.1's GDS.
+- The antenna decks were not run on release 2.1's GDS. This miss, the kit view check below and the unrehearsed metal-only change stand as rows in `tb/pending`, with their figures.
 - `make check-views` passed on the platform view set but failed on the kit
   set: the reference-register form of the shift constraints is 10.9 ps from
   the sign-off at the controllers' `scan_en` synchronizers, over the 10 ps
