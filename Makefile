@@ -210,9 +210,18 @@ check-views-doctored-run:
 #
 # Each view set takes its SPEF and reference figures from the sign-off of that
 # set, as make signoff leaves it, or else from a slack run in its place.
+#
+# The registers that the port delays count from are picked in OpenSTA, one
+# session a mode and corner, on the sign-off's own database and extraction
+# (flow/handoff_arrivals.tcl), because the sign-off picks them that way. In
+# the router's timer the sign-off's procedure has a reduced form, which leaves
+# the falling-edge registers out of the mean and took other registers: the
+# kit set's shift constraints then lay 10.9 ps from the sign-off at the slow
+# corner (release 2.1, run 28).
 VIEWS_SLACK = build/signoff-$(VIEWS_CONFIG)
 HANDOFF_SDC = $(VIEWS)
 HANDOFF_MODES = func shift capture
+HANDOFF_ARRIVALS = $(VIEWS)/arrivals
 
 .PHONY: views-set views-netlist views-sdc check-views-sdc check-views-sdc-doctored
 
@@ -221,15 +230,30 @@ views-set: views-sdc
 build/signoff-%/report.json: $(VIEWS_LAYOUT) $(CONSTRAINTS)
 	signoff run signoff/$*.toml --only slack -j 4 --out $(@D)
 
-views-sdc: views-netlist $(VIEWS_SLACK)/report.json flow/handoff_sdc.tcl
+views-sdc: views-netlist $(VIEWS_SLACK)/report.json flow/handoff_sdc.tcl flow/handoff_arrivals.tcl
 	mkdir -p $(VIEWS)
 	cp $(VIEWS_SLACK)/parasitics/slow_1p08V_125C.spef $(VIEWS)/$(DESIGN_NAME)_slow.spef
 	cp $(VIEWS_SLACK)/parasitics/typ_1p20V_25C.spef $(VIEWS)/$(DESIGN_NAME)_typ.spef
 	cp $(VIEWS_SLACK)/parasitics/fast_1p32V_m40C.spef $(VIEWS)/$(DESIGN_NAME)_fast.spef
 	rm -f $(VIEWS)/$(DESIGN_NAME)_*.sdc
+	rm -rf $(HANDOFF_ARRIVALS)
+	mkdir -p $(HANDOFF_ARRIVALS)
 	for mode in $(HANDOFF_MODES); do \
-	  MODE=$$mode NETLIST=$(VIEWS_NETLIST) SDC_OUT=$(VIEWS)/$(DESIGN_NAME)_$$mode.sdc \
-	    SLOW_SPEF=$(VIEWS)/$(DESIGN_NAME)_slow.spef TYP_SPEF=$(VIEWS)/$(DESIGN_NAME)_typ.spef FAST_SPEF=$(VIEWS)/$(DESIGN_NAME)_fast.spef \
+	  for corner in $(VIEW_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner LAYOUT_DB=$(VIEWS_SLACK)/layout/final.odb SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef \
+	      ARRIVALS=$(HANDOFF_ARRIVALS)/$${mode}_$$corner.tsv \
+	      openroad -no_splash -no_init -threads 1 -exit flow/handoff_arrivals.tcl \
+	      > $(HANDOFF_ARRIVALS)/$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	done; wait
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    grep -q "^arrivals: wrote" $(HANDOFF_ARRIVALS)/$${mode}_$$corner.log || { tail -5 $(HANDOFF_ARRIVALS)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	! grep -E "STA-036[3-6]|STA-0473|ERROR|^Error|^\[ERROR" $(HANDOFF_ARRIVALS)/*.log
+	for mode in $(HANDOFF_MODES); do \
+	  MODE=$$mode ARRIVALS_DIR=$(HANDOFF_ARRIVALS) SDC_OUT=$(VIEWS)/$(DESIGN_NAME)_$$mode.sdc \
 	    $(LAYOUT_SCRIPT) flow/handoff_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 & \
 	done; wait
 	! grep -E "STA-036[3-6]|STA-0473|ERROR|^Error" $(VIEWS)/sdc_*.log

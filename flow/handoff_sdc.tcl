@@ -1,30 +1,43 @@
 set mode $::env(MODE)
 
-# ROUTED LAYOUT AT EVERY CORNER
-# The corners and their libraries come from the Makefile (VIEW_CORNERS and
-# VIEW_<CORNER>_LIBS), and each corner's SPEF from <CORNER>_SPEF.
+# CLOCK ARRIVALS
+# The corners come from the Makefile (VIEW_CORNERS). For each corner,
+# flow/handoff_arrivals.tcl has written ARRIVALS_DIR/MODE_CORNER.tsv in a
+# session of that corner alone: the register that the sign-off's procedure
+# picks near each clock's mean arrival, the mean, and the early and late
+# arrival of every register that a rising edge reaches upright.
 set corners $::env(VIEW_CORNERS)
-define_corners {*}$corners
-foreach lib_corner $corners {
-  foreach lib $::env(VIEW_[string toupper $lib_corner]_LIBS) {
-    read_liberty -corner $lib_corner $lib
+set chosen {}
+set means {}
+set times {}
+foreach corner $corners {
+  set path [file join $::env(ARRIVALS_DIR) ${mode}_$corner.tsv]
+  set handle [open $path]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      chosen { dict set chosen [lindex $fields 1] $corner [lindex $fields 2] }
+      mean { dict set means [lindex $fields 1] $corner [lindex $fields 2] }
+      arrival {
+        lassign $fields - clock pin early late
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+          error "$path: unreadable line: $line"
+        }
+        dict set times $clock $pin $corner [list $early $late]
+      }
+      default { error "$path: unreadable line: $line" }
+    }
+    incr count
+  }
+  close $handle
+  if {!$count} {
+    error "$path is empty"
   }
 }
-read_verilog $::env(NETLIST)
-link_design dab_demod
-foreach lib_corner $corners {
-  read_spef -corner $lib_corner $::env([string toupper $lib_corner]_SPEF)
-}
-
-# PROJECT CONSTRAINTS
-# The mean clock arrivals are measured with every corner loaded, so each
-# reference pin is the register nearest the mean at all of them.
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
 
 proc mean_arrivals {clock} {
-  lmap corner $::corners { format "%.3f ns %s" [mean_clock_arrival $clock $corner] $corner }
+  lmap corner $::corners { format "%.3f ns %s" [dict get $::means $clock $corner] $corner }
 }
 
 proc escaped {name} {
@@ -193,57 +206,49 @@ foreach command {create_clock set_clock_uncertainty set_case_analysis set_timing
 }
 $recorder alias record_call record
 
-proc rise_arrival {clock pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]} {
-    error "no rising arrival of $clock at [get_full_name $pin] at the $corner corner"
-  }
-  list $early $late
-}
-
-# Each corner's file takes the register nearest the mean at that corner
-# alone, as the sign-off picks it with one corner loaded, and its early and
-# late arrival. The file for every corner needs one register for all of them,
-# so it takes the one whose early and late arrivals lie nearest those of the
-# corners' own registers, among the 200 nearest the mean at every corner.
+# Each corner's file takes that corner's own register, as the sign-off picks
+# it, and its early and late arrival. The file for every corner needs one
+# register for all of them, so it takes the one whose early and late arrivals
+# lie nearest those of the corners' own registers.
 proc reference_words {clock} {
   if {![dict exists $::references $clock]} {
-    set found [::clock_arrival::sinks $clock]
-    if {![dict size $found]} {
-      error "no reference pin for $clock: the clock tree is not seen"
+    if {![dict exists $::times $clock]} {
+      error "no clock arrivals of $clock"
     }
-    set gaps {}
     foreach corner $::corners {
-      if {![dict exists $found $corner]} {
-        error "no clock arrivals of $clock at the $corner corner"
+      if {![dict exists $::chosen $clock $corner]} {
+        error "no reference register of $clock at the $corner corner"
       }
-      set sinks [dict get $found $corner]
-      set mean [::clock_arrival::mean $sinks]
-      dict for {sink time} $sinks { dict lappend gaps $sink [expr {abs($time - $mean)}] }
-      set ranked [lmap {sink time} $sinks { list [expr {abs($time - $mean)}] [get_full_name $sink] $sink }]
-      set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-      dict set ::corner_references $clock $corner [get_full_name $pin]
-      dict set ::arrivals $clock $corner [rise_arrival $clock $pin $corner]
+      set pin [dict get $::chosen $clock $corner]
+      if {![dict exists $::times $clock $pin $corner]} {
+        error "no rising arrival of $clock at $pin at the $corner corner"
+      }
+      dict set ::corner_references $clock $corner $pin
+      dict set ::arrivals $clock $corner [dict get $::times $clock $pin $corner]
     }
 
-    set candidates [lmap {sink pair} $gaps { list [tcl::mathfunc::max {*}$pair] [get_full_name $sink] $sink }]
-    set candidates [lrange [lsort -real -index 0 [lsort -index 1 $candidates]] 0 199]
     set best ""
     set best_distance inf
-    foreach candidate $candidates {
-      set sink [lindex $candidate 2]
+    foreach pin [lsort [dict keys [dict get $::times $clock]]] {
       set distance 0.0
       foreach corner $::corners {
-        foreach mine [rise_arrival $clock $sink $corner] theirs [dict get $::arrivals $clock $corner] {
+        if {![dict exists $::times $clock $pin $corner]} {
+          set distance inf
+          break
+        }
+        foreach mine [dict get $::times $clock $pin $corner] theirs [dict get $::arrivals $clock $corner] {
           set distance [expr {max($distance, abs($mine - $theirs))}]
         }
       }
       if {$distance < $best_distance} {
-        set best $sink
+        set best $pin
         set best_distance $distance
       }
     }
-    dict set ::references $clock [get_full_name $best]
+    if {$best eq ""} {
+      error "no register of $clock has arrivals at every corner"
+    }
+    dict set ::references $clock $best
     dict set ::reference_distances $clock $best_distance
   }
   list -clock $clock -reference_pin [list [list @reference $clock]]
