@@ -196,6 +196,52 @@ spares-doctored: $(STAGES)/3_place.def
 	! LAYOUT_DEF=$(SPARES_DOCTORED)/3_place.def SPARE_LIST=$(SPARES_DOCTORED)/spares.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/list.log 2>&1
 	grep -q "^spares: 2 faults" $(SPARES_DOCTORED)/list.log
 
+# METAL-ONLY CHANGE REHEARSAL
+# Not part of a release. flow/spare_eco.tcl moves ECO_PIN behind the inverter
+# pair of the nearest spare module on the release's routed database, with no
+# placement and no new cell, and routes the touched nets again. The stock
+# final stages then write the DEF and GDS of the variant "eco", and the
+# sign-off judges it with base layers, placement, logic, pins and outline
+# frozen against the release's DEF (signoff/dab_demod_eco.toml). The spare
+# list of the changed DEF must fault exactly the two used inverters, each for
+# its input off its tie and its output in use.
+ECO_PIN ?= u_axi_regs.config_gain[0]$$_DFFE_PP0P_/D
+ECO_STAGES = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
+ECO_BUILD = build/eco
+
+.PHONY: spare-eco spare-eco-signoff spare-eco-list spare-eco-list-fault
+spare-eco: $(FLOW_BUILD)/final.def flow/spare_eco.tcl scripts/spare_queries.tcl
+	rm -rf $(ECO_STAGES) $(ECO_BUILD)
+	mkdir -p $(ECO_STAGES) $(ECO_BUILD)
+	ECO_START=$(STAGES)/6_final.odb ECO_PIN='$(ECO_PIN)' ECO_OUT=$(ECO_STAGES)/6_1_fill.odb ECO_REPORTS=$(ECO_BUILD) \
+	  ECO_THREADS=$(THREADS) $(LAYOUT_SCRIPT) flow/spare_eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -5 $(ECO_BUILD)/eco.log; exit 1; }
+	grep "^eco:" $(ECO_BUILD)/eco.log
+	cp $(STAGES)/6_final.sdc $(ECO_STAGES)/6_1_fill.sdc
+	cp $(STAGES)/6_final.sdc $(ECO_STAGES)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_BUILD)/final.log 2>&1 || { tail -5 $(ECO_BUILD)/final.log; exit 1; }
+	cp $(ECO_STAGES)/6_final.def $(ECO_BUILD)/final.def
+	cp $(ECO_STAGES)/6_final.gds $(ECO_BUILD)/final.gds
+
+spare-eco-signoff: spare-eco
+	signoff run signoff/dab_demod_eco.toml -j $(THREADS) --record --out build/signoff-dab_demod_eco > $(ECO_BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -3 $(ECO_BUILD)/signoff.log; exit $$status
+	$(MAKE) --no-print-directory spare-eco-list
+
+ECO_LIST_DEF ?= $(ECO_BUILD)/final.def
+ECO_LIST ?= $(ECO_BUILD)/spares
+
+spare-eco-list:
+	@mkdir -p $(ECO_LIST)
+	LAYOUT_DEF=$(ECO_LIST_DEF) SPARE_LIST=$(ECO_LIST)/spares.csv openroad -no_splash -exit scripts/spare_list.tcl > $(ECO_LIST)/spares.log 2>&1; \
+	  status=$$?; grep "^spares:" $(ECO_LIST)/spares.log; test $$status -ne 0
+	module=$$(sed -n 's/^eco: .* behind spare module \([0-9]*\),.*/\1/p' $(ECO_BUILD)/eco.log); \
+	  test -n "$$module" && test $$(grep -c "^spares: FAIL spare_$${module}_inv_\(small\|large\) " $(ECO_LIST)/spares.log) -eq 4 && \
+	  grep -q "^spares: 4 faults" $(ECO_LIST)/spares.log
+
+# The same list check on the release's own DEF, where no spare is used, must fail.
+spare-eco-list-fault:
+	! $(MAKE) --no-print-directory spare-eco-list ECO_LIST_DEF=$(FLOW_BUILD)/final.def ECO_LIST=$(ECO_BUILD)/release-spares
+
 # README PICTURE
 # The small routed picture that the README shows, written into runs/.
 runs-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
