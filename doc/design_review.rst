@@ -377,7 +377,10 @@ of the model, the testbench and the reset simulation.
        and reroute the touched nets, new GDS; no placement, no new cell, no
        sizing, fill untouched, antennas by layer changes, sign-off with the
        base layers, placement, outline and pins frozen.
-     - open: no rehearsal change has been run
+     - ``make spare-eco-signoff``: an inverter pair from spare module 9 on
+       release 2.1's routed database, signed off with ports, logic,
+       placement, base layers, pins and outline frozen (0 cells added,
+       moved or resized, 4 nets rerouted, DRC 0)
    * - S28
      - The rule "reset to the domain's synchronized reset" is wrong for the
        4,581 of 6,473 registers that have no reset, and a module has no

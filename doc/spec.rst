@@ -873,7 +873,10 @@ antenna faults are mended by layer changes and hold by the module's buffer or
 inverter pairs, since the module has no delay cell. Its sign-off holds the
 base layers, placement, outline and pins frozen against the release. Used
 spares fail the floorplan check and ``make spares`` until they are listed as
-used, which no release has needed yet. Such a change has not been rehearsed.
+used, which no release has needed yet. ``make spare-eco-signoff`` rehearses
+such a change on the release's routed database. It moves one register's data
+input behind the inverter pair of the nearest module whose inverters are free
+and signs the result off against the release with ``[frozen]``.
 
 Placement, by ``flow/spare_cells.tcl`` before global placement:
 
