@@ -173,3 +173,55 @@ equivalence-mutant:
 equivalence-mutant-fault:
 	$(call mutant_proof,$(MUTANT_DIR)/fault,$(MUTANT_SUM_FIRST),rtl/doppler_est.sv)
 	test `cat $(MUTANT_DIR)/fault/status` -eq 1
+
+# CORRELATOR GATE MUTANTS
+# Survivors 11 and 32 of the sign-off's draw hold the enable of the
+# correlator's clock gate at 1, through finished and !reset_n in turn. The
+# claim that the open gate changes no output needs no constraint on the
+# inputs, so prs_corr is proved alone, with scan_en left free. Each mutant is
+# compared with the reference of the original RTL and with its own.
+CORRELATOR_DIR := $(shell readlink -f build)/equivalence-correlator
+CORRELATOR_JOB = $(CURDIR)/tools/equivalence_correlator.yaml
+CORRELATOR_SOURCES = rtl/clock_gate.sv rtl/prs_difference_rom.sv
+CORRELATOR_MUTANT_11 = s/|| finished ||/|| 1'b1 ||/
+CORRELATOR_MUTANT_32 = s/= !reset_n || sample_valid ||/= 1'b1 || sample_valid ||/
+CORRELATOR_SAMPLE_VALID = s/= !reset_n || sample_valid ||/= !reset_n || 1'b0 ||/
+
+.PHONY: equivalence-correlator-mutants equivalence-correlator-mutants-fault
+
+# $(1) folder, $(2) the mutation, $(3) the RTL of the golden
+define correlator_proof
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	cp $(MUTANT_LIB) $(1)/inputs
+	sed "$(2)" rtl/prs_corr.sv > $(1)/prs_corr_mutant.sv
+	! cmp -s rtl/prs_corr.sv $(1)/prs_corr_mutant.sv
+	gatesyn --top prs_corr --lib $(MUTANT_LIB) --same-polarity --threads $(THREADS) --stages $(1)/inputs/stages \
+	  -o $(1)/inputs/mutant.v $(CORRELATOR_SOURCES) $(1)/prs_corr_mutant.sv > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	gatesyn ref --top prs_corr --lib $(MUTANT_LIB) --threads $(THREADS) \
+	  -o $(1)/inputs/reference.v $(CORRELATOR_SOURCES) $(3) > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+	cd $(1) && $(EQUIVALENCE) $(CORRELATOR_JOB) > equivalence.log 2>&1; echo $$? > status
+	grep "Verdict" $(1)/equivalence.log
+endef
+
+# Exit 0 with the verdict EQUIVALENT passes. Exit 2 fails like any other.
+define correlator_pass
+	test `cat $(1)/status` -eq 0
+	grep -q "Verdict: EQUIVALENT (exit 0)" $(1)/equivalence.log
+endef
+
+equivalence-correlator-mutants: equivalence-correlator-mutant-11 equivalence-correlator-mutant-32
+
+equivalence-correlator-mutant-%:
+	$(call correlator_proof,$(CORRELATOR_DIR)/$*/original,$(CORRELATOR_MUTANT_$*),rtl/prs_corr.sv)
+	$(call correlator_proof,$(CORRELATOR_DIR)/$*/own,$(CORRELATOR_MUTANT_$*),$(CORRELATOR_DIR)/$*/own/prs_corr_mutant.sv)
+	$(call correlator_pass,$(CORRELATOR_DIR)/$*/own)
+	$(call correlator_pass,$(CORRELATOR_DIR)/$*/original)
+
+# sample_valid held at 0 in the same enable drops the first bin of each PRS,
+# which the proof must find at an output (exit 1).
+equivalence-correlator-mutants-fault:
+	$(call correlator_proof,$(CORRELATOR_DIR)/fault,$(CORRELATOR_SAMPLE_VALID),rtl/prs_corr.sv)
+	test `cat $(CORRELATOR_DIR)/fault/status` -eq 1
+	! grep -q "Verdict: EQUIVALENT" $(CORRELATOR_DIR)/fault/equivalence.log
+	grep -m 1 "Found difference for PO:" $(CORRELATOR_DIR)/fault/equivalence.log
