@@ -123,6 +123,84 @@ own RTL as well. Holding sum_first at 1 instead gives exit 1, so the harness
 does not hide a real difference. The harness is taken to match dsp_core by
 reading its stage registers, which was not proved.
 
+Correlator gate mutants
+-----------------------
+
+Survivors 11 and 32 of the sign-off's mutant draw hold the enable of the
+correlator's clock gate at 1, through ``finished`` and through ``!reset_n``.
+Either way the enable becomes a constant 1, and synthesis gives the same
+netlist for both. The draw was repeated on commit 504efcb with
+``signoff run signoff/dab_demod.toml --only mutants -j 4`` (174 s), and left
+the same three survivors.
+
+We proved ``prs_corr`` alone, without a harness. Outside the enabled cycles
+every gated register already holds what the free clock would load, whatever
+the inputs do, so the claim needs nothing from the way dab_demod feeds the
+unit. scan_en is left free. Each mutant is compared with the reference of the
+original RTL and with its own, from one tick of reset with the clock gate
+read as an enable (commit b875722, 4 threads)::
+
+    make -k equivalence-correlator-mutants THREADS=4
+    make equivalence-correlator-mutants-fault THREADS=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Result
+     - Compare points
+     - Time
+   * - Survivor 11 against the original
+     - exit 2, undecided
+     - 242 (239 outputs, 3 sequential inputs), none closed
+     - 447 s, 1.6 GB
+   * - Survivor 11 against its own RTL
+     - exit 0, EQUIVALENT
+     - 242, all proved
+     - 3.2 s
+   * - Survivor 32 against the original
+     - exit 2, undecided
+     - 242, none closed
+     - 443 s, 1.6 GB
+   * - Survivor 32 against its own RTL
+     - exit 0, EQUIVALENT
+     - 242, all proved
+     - 3.6 s
+   * - Fault, sample_valid held at 0
+     - exit 1, difference at ``report``
+     - 242
+     - 16 s
+
+Each design has 1,060 registers, the 1,059 flops and the latch of the gate.
+The survivor target fails, as it must on exit 2, after 15 minutes. Both
+undecided runs end on the input of the gate cell::
+
+    diagnosis: points that differ, with registers paired by name or behaviour (1): u_gate.u_cell:input
+    diagnosis: no trace: no run was found that reaches a case in which the designs part
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 444 s; no-proof no relation between the registers was found; the reset leaves registers unset, so it may hold with unset_registers: chosen_after_reset
+
+The checker keeps the enable pin of the gate cell inside ``clock_gate`` as a
+compare point even when clock gates are read as enables. The mutation changes
+exactly that pin (0 in the original with reset_n high and every valid flag
+low, 1 in the mutant), so the point can never close, although no run was
+found that reaches an output. The original unit against its own netlist
+passes the same job in 3.3 s. We did not edit the RTL to get round it.
+
+Survivor 11 was also run by hand with other settings of the checker, each
+with exit 2 and the same point open:
+
+- clock gates read as cells, 300 s;
+- clock gates as enables, 300 s;
+- 4 ticks of reset, 150 s, also with unset registers coupled;
+- mode replace with 4 ticks of reset, 150 s;
+- unset registers chosen after the reset, 150 s, a let-off that would have
+  weakened the claim.
+
+The sweep that lists open points was refused (exit 4), since it wants paired
+registers. A Lean proof given to the checker as a hint was not tried. The
+two survivors therefore stay unproved at the unit level as well as at the
+top.
+
 Not run
 -------
 
