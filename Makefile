@@ -41,6 +41,8 @@ test: check-tables model-test bench-taps bench-faults occ-sim occ-sim-bound occ-
 # models come from a copy of the final constraints without set_driving_cell,
 # which names the slow library and would count the port driver into every arc,
 # and from the sign-off's extraction of that corner, which the views carry.
+# The router writes them with MODEL_SETTINGS_TCL, read as the stock flow's
+# PLATFORM_TCL, so that their hold arcs agree with OpenSTA.
 #
 # The views come in two sets, one for each cell Liberty revision:
 # VIEW_SET=platform, the flow platform's copy (0.1.3), and VIEW_SET=kit, the
@@ -99,7 +101,7 @@ views-set: views-netlist
 	grep -v "^set_driving_cell" $(VIEWS_STAGES)/6_final.sdc > $(VIEWS_STAGES)/6_abstract.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(VIEWS_STAGES)/6_abstract.spef; \
-	  $(VIEWS_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
+	  PLATFORM_TCL=$(MODEL_SETTINGS_TCL) $(VIEWS_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract \
 	    $(VIEW_LIB_FILES) > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	  cp $(VIEWS_STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/; \
 	done
@@ -120,7 +122,7 @@ views-test-models:
 	  ln -sf 6_final.odb $(VIEWS_STAGES)/6_abstract_$$mode.odb; \
 	  for corner in $(VIEW_CORNERS); do \
 	    cp $(VIEWS)/$(DESIGN_NAME)_$$corner.spef $(VIEWS_STAGES)/6_abstract_$$mode.spef; \
-	    $(VIEWS_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract_$$mode \
+	    PLATFORM_TCL=$(MODEL_SETTINGS_TCL) $(VIEWS_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_abstract_$$mode \
 	      $(VIEW_LIB_FILES) > $(VIEWS)/abstract_$${mode}_$$corner.log 2>&1 || exit 1; \
 	    cp $(VIEWS_STAGES)/$(DESIGN_NAME)_$$corner.lib $(VIEWS)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
 	  done; \
@@ -129,7 +131,8 @@ views-test-models:
 # HAND-OFF VIEW CHECKS
 # Each timing model against flat timing of the routed block, in every mode at
 # every corner, with the boundary conditions of scripts/views_timing.tcl: $(1)
-# holds the models, $(2) takes the logs.
+# holds the models, $(2) takes the logs. Both sides are timed in OpenSTA, the
+# sign-off's timer, rather than in the router that writes the models.
 VIEW_MODES = func $(TEST_MODES)
 
 define check_models
@@ -140,9 +143,9 @@ define check_models
 	    model=$(1)/$(DESIGN_NAME)_$${mode}_$$corner.lib; \
 	    if [ $$mode = func ]; then model=$(1)/$(DESIGN_NAME)_$$corner.lib; fi; \
 	    VIEW=flat MODE=$$mode CORNER=$$corner NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef \
-	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
+	      $(TIMER) scripts/views_timing.tcl > $(2)/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
 	    VIEW=model MODE=$$mode CORNER=$$corner MODEL=$$model WRAPPER=$(2)/wrapper.v \
-	      $(LAYOUT_SCRIPT) scripts/views_timing.tcl > $(2)/model_$${mode}_$$corner.log 2>&1 || exit 1; \
+	      $(TIMER) scripts/views_timing.tcl > $(2)/model_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
 	$(PYTHON) scripts/compare_views.py $(2) $(1) $(VIEW_MODES) > $(2)/comparison.txt; status=$$?; cat $(2)/comparison.txt; exit $$status
@@ -360,7 +363,7 @@ check-views-sdc-netlist-doctored:
 clock-relation:
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef SDC=$(VIEWS)/$(DESIGN_NAME)_func_$$corner.sdc \
-	    $(LAYOUT_SCRIPT) scripts/clock_relation.tcl > $(VIEWS)/relation_$$corner.log 2>&1 || { tail -5 $(VIEWS)/relation_$$corner.log; exit 1; }; \
+	    $(TIMER) scripts/clock_relation.tcl > $(VIEWS)/relation_$$corner.log 2>&1 || { tail -5 $(VIEWS)/relation_$$corner.log; exit 1; }; \
 	  grep "^relation:" $(VIEWS)/relation_$$corner.log; \
 	done
 
