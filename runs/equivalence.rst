@@ -173,11 +173,9 @@ read as an enable (commit b875722, 4 threads)::
 
 Each design has 1,060 registers, the 1,059 flops and the latch of the gate.
 The survivor target fails, as it must on exit 2, after 15 minutes. Both
-undecided runs end on the input of the gate cell::
-
-    diagnosis: points that differ, with registers paired by name or behaviour (1): u_gate.u_cell:input
-    diagnosis: no trace: no run was found that reaches a case in which the designs part
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 444 s; no-proof no relation between the registers was found; the reset leaves registers unset, so it may hold with unset_registers: chosen_after_reset
+undecided runs end with the input of the gate cell (``u_gate.u_cell``) as the
+one point that differs, no run found that reaches an output, and the
+search's time budget used up after 444 s. The tools README gives the lines.
 
 The checker keeps the enable pin of the gate cell inside ``clock_gate`` as a
 compare point even when clock gates are read as enables. The mutation changes
