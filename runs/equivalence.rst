@@ -138,7 +138,7 @@ every gated register already holds what the free clock would load, whatever
 the inputs do, so the claim needs nothing from the way dab_demod feeds the
 unit. scan_en is left free. Each mutant is compared with the reference of the
 original RTL and with its own, from one tick of reset with the clock gate
-read as an enable (commit b875722, 4 threads)::
+read as an enable (commit 099aa97, 4 threads)::
 
     make -k equivalence-correlator-mutants THREADS=4
     make equivalence-correlator-mutants-fault THREADS=4
