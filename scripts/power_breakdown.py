@@ -469,6 +469,9 @@ def enables(design, rows, below):
     flops = {}
     for flop in sorted(design.registers):
         pin, net = design.clock_pin(flop)
+        # Spare flops have their clock tied low, so they load nothing and have no duty.
+        if unit_of(flop) == "spare_*" and f"{flop}.{pin}" not in design.activity:
+            continue
         leaf = design.driver.get(net, ("", ""))[0] if net else ""
         if leaf in below and below[leaf]:
             leaf_share[flop] = design.power[leaf][1] / len(below[leaf])
