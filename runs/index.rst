@@ -3,7 +3,8 @@ Runs
 
 Every run here was made on this machine with 8 threads, except run 13 with 4;
 in runs 16 to 20 the flow ran at 8 threads and the sign-off at 10 (run 18 at 6),
-and in runs 21 to 24 the flow at 8 and each revision's sign-off at 6, side by side.
+in runs 21 to 24 the flow at 8 and each revision's sign-off at 6, side by side,
+and in runs 28 and 31 the flow at 12 and each revision's sign-off at 6.
 Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
 clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
@@ -274,6 +275,33 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 (kit DRC, extra rules in the recorded pass), 0 router
      - 61,658 cells of which 1,649 spare, SIGNOFF PASS on both, power 45.941 and 46.647 mW; 0 clock nets across the middle row
+   * - 29 views after release 2.1
+     - 504efcb
+     - both view sets rebuilt on run 28's layout with the reference registers picked as the sign-off picks them, make check-views; then the models judged in OpenSTA
+     - +0.584 (0.1.3), +0.521 (0.1.4), from run 28
+     - 0
+     - +0.110 (0.1.3), +0.107 (0.1.4)
+     - 0
+     - not run
+     - check-views passed on both sets; judged in OpenSTA, 54 hold arcs of the kit set's models were up to 38 ps optimistic
+   * - 30 metal-only rehearsal
+     - 63dcc4a (script trimmed after the run, same DEF)
+     - make spare-eco-signoff on run 28's layout, without --record
+     - +0.584 (0.1.3)
+     - 0
+     - +0.110 (0.1.3)
+     - 0
+     - 0 (kit DRC), 0 router
+     - 30 checks passed, frozen included (0 cells added, moved or resized, 4 nets rerouted); record failed for want of --record
+   * - 31 release 2.1
+     - 40f66b4
+     - GDS, every check with --record and then the release bars on both cell revisions, project scripts, both view sets built and checked, antenna decks, metal-only rehearsal, from a clean clone
+     - +0.584 (0.1.3), +0.521 (0.1.4), func slow
+     - 0
+     - +0.110 (0.1.3), +0.107 (0.1.4)
+     - 0
+     - 0 (kit DRC, extra rules in the recorded pass), 0 router, 0 on both antenna decks
+     - layout of run 28 byte for byte, SIGNOFF PASS on both, power 45.941 and 46.647 mW
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -283,7 +311,7 @@ Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 and 19), ``release-1.1.rst`` (run 20, release 1.1), ``power-release-1.1.rst``
 (where the power of release 1.1 goes), ``flow-2.0.rst`` (the flow of release
 2.0), ``release-2.0.rst`` (runs 21 to 24, release 2.0), ``flow-2.1.rst`` (runs 25
-to 27, the spare cells), ``release-2.1.rst`` (run 28, release 2.1), ``equivalence.rst`` (the final netlist of run 24
+to 27, the spare cells), ``release-2.1.rst`` (runs 28 to 31, release 2.1), ``equivalence.rst`` (the final netlist of run 24
 against the RTL, and mutant 102), ``views-models.rst`` (hand-off timing models
 and abstract of the layout of run 08) and ``bench-checks.rst`` (the gate
 probe, the gated-clock assertions and the correlator reads of review row S11,

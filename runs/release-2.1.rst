@@ -1,29 +1,50 @@
-Release 2.1 (run 28)
-====================
+Release 2.1 (runs 28 to 31)
+===========================
 
 Release 2.1 is release 2.0 with 97 modules of spare cells in the layout
 (specification, "Spare cells"; ``runs/flow-2.1.rst``), the bench's new
 checks and the review rows S11 and S13 closed. The function, ports, clocks,
 modes, outline, pins, macro placement and power grid are release 2.0's.
 
-Run 28 is ``make signoff THREADS=12`` on a clean clone of commit b681202 with
-an empty build folder. It took 43 min 14 s and exited 0::
+Release 2.1 is commit 40f66b4, and its release run is run 31. On a clean
+clone of that commit with an empty build folder, ``make signoff THREADS=12``
+took 48 min 52 s and exited 0::
 
     SIGNOFF PASS dab_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS dab_demod_kit: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Both revisions passed the recorded pass (29 passed, with the kit's extra DRC
 rules) and then the release pass. The project's scripts in the same run all
-passed: scan shift through all eight chains, the four-state reset run, both
-controller runs, the clock check on both revisions, the middle-row crossing
-check (0 of 1,324 clock nets), the floorplan check (53.7%, every spare fixed
-and tied, reach 149.4 um), the spare list and the idle power.
+passed: scan shift through all eight chains (957 shifts, 0 errors), the
+four-state reset run, both controller runs, the clock check on both
+revisions, the middle-row crossing check (0 of 1,324 clock nets), the
+floorplan check (53.7%, every spare fixed and tied, reach 149.4 um), the
+spare list and the idle power (4.50 and 4.54 mW). In the same clone
+afterwards:
+
+- ``make views`` built both view sets, and ``make check-views`` passed on
+  both (11 min 42 s): constraints, timing models, abstract and clock
+  relation. The doctored view checks failed their spoiled inputs, as they
+  must.
+- ``make -j 2 antenna-check`` gave 0 markers on the kit's antenna deck
+  (754 s) and 0 on its stricter copy (640 s).
+- ``make spare-eco-signoff THREADS=6`` rehearsed a metal-only change on the
+  release's database and signed it off ("Metal-only change" below).
+- ``make power-breakdown`` split the release pass's power of each revision,
+  with the breakdown script of bc5a114 (below).
+
+The final DEF of run 31 is byte for byte that of run 28, the first release
+run (commit b681202), and its GDS has the same content by KLayout's layout
+comparison. The commits between the two change no input of the layout.
+They mend the CI constraint check and the hand-off views, and add the
+rehearsal, the trace of the clock skew, the proof targets of the
+correlator survivors and the records.
 
 Against release 2.0
 -------------------
 
 =====================================  =====================  =====================
-Figure                                 Release 2.0 (run 24)   Release 2.1 (run 28)
+Figure                                 Release 2.0 (run 24)   Release 2.1 (run 31)
 =====================================  =====================  =====================
 Placed cells (sign-off)                59,500                 61,658
 of which spare cells                   none                   1,649 (97 modules)
@@ -42,20 +63,142 @@ Router violations                      0                      0
 DRC markers (with extra rules)         0                      0
 LVS                                    11 of 11               11 of 11
 Antenna (sign-off)                     0                      0
-Antenna decks, kit and strict          0 / 0                  not run
+Antenna decks, kit and strict          0 / 0                  0 / 0
 =====================================  =====================  =====================
 
-The slack of every mode and corner is in the sign-off's report of each
-revision. The spares draw no dynamic power, since every input is tied and
-the flops are held in reset; their leakage at the typical corner is 0.34 uW
-of the block's 14.1 uW, from the sign-off's power instance table.
+Worst slack of every mode and corner (ns), from the release pass of each
+run, printed by ``scripts/slack_table.py``. On cells 0.1.3:
+
+=======  ======  ===================  ===================  ==================  ==================
+Mode     Corner  Setup, 2.0 (run 24)  Setup, 2.1 (run 31)  Hold, 2.0 (run 24)  Hold, 2.1 (run 31)
+=======  ======  ===================  ===================  ==================  ==================
+func     slow    +0.598               +0.584               +0.330              +0.329
+func     typ     +2.979               +2.855               +0.192              +0.192
+func     fast    +3.479               +3.388               +0.111              +0.110
+shift    slow    +1.269               +1.357               +0.330              +0.329
+shift    typ     +2.294               +2.356               +0.192              +0.192
+shift    fast    +2.854               +2.904               +0.111              +0.110
+capture  slow    +0.598               +0.584               +0.330              +0.329
+capture  typ     +2.093               +2.182               +0.192              +0.192
+capture  fast    +2.710               +2.770               +0.111              +0.110
+=======  ======  ===================  ===================  ==================  ==================
+
+On cells 0.1.4:
+
+=======  ======  ===================  ===================  ==================  ==================
+Mode     Corner  Setup, 2.0 (run 24)  Setup, 2.1 (run 31)  Hold, 2.0 (run 24)  Hold, 2.1 (run 31)
+=======  ======  ===================  ===================  ==================  ==================
+func     slow    +0.460               +0.521               +0.327              +0.322
+func     typ     +2.912               +2.761               +0.190              +0.187
+func     fast    +3.419               +3.316               +0.109              +0.107
+shift    slow    +1.237               +1.293               +0.327              +0.322
+shift    typ     +2.265               +2.313               +0.190              +0.187
+shift    fast    +2.835               +2.867               +0.109              +0.107
+capture  slow    +0.460               +0.521               +0.327              +0.322
+capture  typ     +2.049               +2.135               +0.190              +0.187
+capture  fast    +2.676               +2.734               +0.109              +0.107
+=======  ======  ===================  ===================  ==================  ==================
+
+Power by class on the sustained workload at the typical corner (mW), from
+``make power-breakdown`` on the release pass of each run (run 31's with the
+breakdown script of bc5a114, which passes over the spare flops' tied
+clocks):
+
+===================  ==============  ==============  ==============  ==============
+Class                2.0, 0.1.3      2.1, 0.1.3      2.0, 0.1.4      2.1, 0.1.4
+===================  ==============  ==============  ==============  ==============
+Clock network        6.56            6.00            6.73            6.22
+Register clock pins  9.30            9.29            9.29            9.28
+Register data        7.93            7.92            7.98            7.97
+Combinational        9.65            9.56            10.09           10.00
+SRAMs                13.15           13.15           13.15           13.15
+Leakage              0.01            0.01            0.01            0.01
+Total                46.60           45.94           47.27           46.65
+===================  ==============  ==============  ==============  ==============
+
+The spares draw no dynamic power, since every input is tied and the flops
+are held in reset. Their leakage at the typical corner is 0.34 uW of the
+block's 14.1 uW, from the sign-off's power instance table (run 28).
 
 The skew figure of the clock check rose from 0.14 to 0.33 ns at the slow
 corner, within its 0.6 ns limit. Most of the rise comes from four SRAM
 clock pins hung on split leaves ("Clock skew against release 2.0" below).
 
-Other checks
-------------
+Hand-off views
+--------------
+
+Run 28's kit view set failed ``check-views-sdc`` (below). The reference
+register of each clock, which the port delays of the hand-off constraints
+count from, was picked in the router's timer, where the sign-off's
+procedure for the pick has a reduced form that leaves the falling-edge
+registers out of the mean. It took other registers than the sign-off did.
+Since 504efcb the pick runs in OpenSTA on the sign-off's own database and
+extraction, one session a mode and corner (``flow/handoff_arrivals.tcl``),
+and takes the sign-off's register. The per-corner files with numbers now
+equal the sign-off in all 18 sessions of both sets. The reference forms lie
+within 1.0 ps (0.1.3) and 8.5 ps (0.1.4, hold at the worst 100 endpoints at
+the typical corner) in run 31.
+
+The timing models were judged against flat timing in the router's timer,
+which also writes them. Judged in OpenSTA, the models of run 28's kit set
+read up to 38 ps more hold slack than flat timing at 54 arcs, all at inputs
+(``fft_bin[9]`` in func at the slow corner, 1.2271 ns against 1.1913 ns),
+which is optimistic for the SoC's hold. The router's timing of the inputs of
+one gate that carry the same signal as switching together was the cause.
+Since 40f66b4 the models are written without it and ``check-views-lib`` and
+``clock-relation`` run in OpenSTA. In run 31 every arc of both sets is within
+10 ps or 2% of flat timing. The largest difference is the clock-to-output arc
+of ``scan_out[6]`` in shift at the slow corner, +10.3 ps on 0.1.3 and
++10.5 ps on 0.1.4, inside 2% of it.
+
+Metal-only change
+-----------------
+
+``make spare-eco-signoff`` rehearses the change that the specification's
+"Spare cells" section describes, on the release's routed database
+(``flow/spare_eco.tcl``). It moves the data input of
+``u_axi_regs.config_gain[0]`` behind the inverter pair of the nearest spare
+module whose inverters are free, so the function stays and the netlist
+gains an inverter pair. The flow log of run 31::
+
+    eco: u_axi_regs.config_gain[0]$_DFFE_PP0P_/D on _006719_ moves behind spare module 9, 127.0 um away
+    eco: 4 nets rerouted, 0 violations, 0 antenna nets
+
+The two inverters leave their tie net, the four nets whose pins changed lose
+their wires and are routed again (incremental global route, then detailed
+route), and the stock final stages write the DEF and GDS. Nothing is placed,
+added or resized, and the fill stays. ``signoff/dab_demod_eco.toml`` holds
+ports, logic, placement, base layers, pins, pin order and outline frozen
+against the release's DEF. The spare list of the changed DEF faults exactly
+the two used inverters, each for its input off its tie and its output in
+use, and ``make spare-eco-list-fault`` shows that list check failing on the
+release's own DEF.
+
+In run 31 (``make spare-eco-signoff THREADS=6``, about 30 min, most of it the
+sign-off's DRC) the sign-off of the change passed every check::
+
+    PASS  frozen       7 of 7 items passed, 219 s
+    PASS  rtl          7 of 7 items passed, 754 s
+    PASS  lvs          11 of 11 items passed, 559 s
+    PASS  drc          3 of 3 items passed, 1753 s
+    SIGNOFF PASS dab_demod_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: 0 cells added, removed, resized or moved, 4 nets rerouted, 0
+DRC markers and 0 router violations, setup +0.584 ns and hold +0.110 ns (the
+release's, on 0.1.3), power 45.941 mW. The edit and its routing took under a
+minute, and the stock final stages a few more. The same rehearsal on run 28's
+layout (run 30) gave the same DEF and GDS content, and passed every check but
+the record, for want of ``--record``.
+
+Review row S27 is closed by it. The rehearsal used no flop, so the rules
+for a used flop's clock, reset and scan link are still untried.
+
+First release run (run 28)
+--------------------------
+
+Run 28 is ``make signoff THREADS=12`` on a clean clone of commit b681202
+with an empty build folder. It took 43 min 14 s, exited 0 and gave SIGNOFF
+PASS on both revisions, with the same figures as run 31. Its other checks:
 
 - ``make equivalence-final`` (outside CI) on the same layout, rebuilt in the
   working tree from commit bda7a3f on: EQUIVALENT, 1,886 of 1,886 compare
@@ -67,32 +210,34 @@ Other checks
   that a metal-only change starts from is rebuilt by ``make``.
 - ``make views`` built both view sets, with the typical corner, in this clone.
 
-Not run or open
----------------
+What run 28 left failing or unrun, and where it stands:
 
-- The antenna decks (``make antenna-check``) were not run on the release GDS.
-- ``make check-views`` in the same clone passed on the platform set (0.1.3):
-  constraints, timing models, abstract and clock relation. On the kit set
-  (0.1.4) ``check-views-sdc`` failed::
+- The antenna decks were not run on its GDS. Run on it afterwards in the
+  same clone, they gave 0 markers on both decks (596 s and 515 s), and again
+  in run 31.
+- ``make check-views`` passed on the platform set, but the kit set (0.1.4)
+  failed ``check-views-sdc``, and its remaining checks did not run::
 
       check: FAIL reference shift slow setup: 1.3042 ns against the sign-off's 1.2933 ns
       check: FAIL 3 differences or gaps
 
-  The reference-register form of the shift constraints puts the setup of the
+  The reference-register form of the shift constraints put the setup of the
   controllers' ``scan_en`` synchronizers 10.9 ps above the sign-off's, over
-  the check's 10 ps. The hand-off constraints and the sign-off pick different
-  reference registers (noted with the typical corner in
-  ``runs/views.rst``); this was not mended, and the kit set's remaining
-  checks did not run after the failure.
+  the check's 10 ps. Mended by 504efcb ("Hand-off views" above); on run 28's
+  layout both sets then passed every view check (run 29).
 - Continuous integration failed on b681202 itself: ``flow-ci``'s constraint
   check counted the 194 spare flops, whose clocks are tied low, as unclocked
   registers. Commit 4b8f0d8 passes exactly those and changes no layout
   input; ``.ci/run`` with an empty HOME passed on a clean clone of 4b8f0d8
   (4 min 39 s).
-- No metal-only change using the spares has been rehearsed (review row S27).
-- The sign-off's mutant draw still leaves the two correlator gate survivors
-  and mutant 102 (28 of 30, 19 of 20); their rows in ``tb/pending`` give the
-  bench assertion and the unit-level proof that answer them.
+- No metal-only change had been rehearsed (review row S27). Run 30 on run
+  28's layout passed every check of the rehearsal's sign-off but the record,
+  since that run lacked ``--record``; run 31 repeats it with the record.
+- The sign-off's mutant draw leaves the two correlator gate survivors and
+  mutant 102 (28 of 30, 19 of 20), in run 31 too. Their rows in
+  ``tb/pending`` give the bench assertion, the unit-level proof of 102 and
+  the undecided unit-level proofs of the two survivors
+  (``runs/equivalence.rst``).
 
 Clock skew against release 2.0
 ------------------------------

@@ -14,6 +14,21 @@ dab_demod,setup_slack_ns,0.58423
 dab_demod,synth_cells,49625
 dab_demod,timed_endpoints,48942
 dab_demod,wire_length_um,2.97541e+06
+dab_demod_eco,bench_symbol_cycles,2500
+dab_demod_eco,cell_area_um2,941318
+dab_demod_eco,core_area_um2,3.26503e+06
+dab_demod_eco,die_area_um2,3.34215e+06
+dab_demod_eco,die_aspect,1.99981
+dab_demod_eco,excepted_endpoints,4160
+dab_demod_eco,exceptions,28
+dab_demod_eco,hold_slack_ns,0.109608
+dab_demod_eco,max_delays_ns,14.3333
+dab_demod_eco,period_ns,8.33333
+dab_demod_eco,power_mw,45.9407
+dab_demod_eco,setup_slack_ns,0.58423
+dab_demod_eco,synth_cells,49625
+dab_demod_eco,timed_endpoints,48942
+dab_demod_eco,wire_length_um,2.97563e+06
 dab_demod_kit,bench_symbol_cycles,2500
 dab_demod_kit,cell_area_um2,941318
 dab_demod_kit,core_area_um2,3.26503e+06
