@@ -9,16 +9,14 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Release 2.1 (commit b681202, run 28, ``runs/release-2.1.rst``) adds the
+Release 2.1 (commit 40f66b4, run 31, ``runs/release-2.1.rst``) adds the
 spare cells of the last section to release 2.0's layout, and signs off on
 both revisions of the cell Liberty, the flow platform's copy (0.1.3) and the
 kit folder's own (0.1.4). Its outline, pins, pin order, macro placement,
-power grid, clocks and modes are release 2.0's. The figures below are release
-2.0's (run 24 of commit a5e2807) unless a section names release 2.1; run 28
-gives release 2.1's own: setup +0.584 and +0.521 ns, hold +0.110 and
-+0.107 ns, power 45.9 and 46.6 mW, idle power 4.50 and 4.54 mW, worst
-insertion 2.351 and 2.405 ns and worst late skew 0.329 and 0.347 ns, on
-0.1.3 and 0.1.4. The views section gives the views of release 2.0's layout.
+power grid, clocks and modes are release 2.0's. The figures below are run
+31's unless they name another run. Setup is +0.584 and +0.521 ns, hold
++0.110 and +0.107 ns, power 45.9 and 46.6 mW and idle power 4.50 and
+4.54 mW, on 0.1.3 and 0.1.4.
 
 Views
 -----
@@ -62,34 +60,35 @@ the worst setup and hold slack and at the worst 100 endpoints of each side,
 with no unconstrained endpoint. A reference register is one register for all
 three corners, while the sign-off counts from a register near each corner's
 own mean, so the per-corner files with numbers are usually the closer ones.
-The largest differences, in ps:
+The largest differences in run 31, in ps:
 
 =========  =========  =========  =========
 Set        Slow       Typical    Fast
 =========  =========  =========  =========
-0.1.3      0.3 / 0.1  1.1 / 0.3  0.4 / 0.6
-0.1.4      0.4 / 4.6  5.6 / 6.1  5.7 / 5.3
+0.1.3      0.0 / 0.8  0.0 / 0.7  0.0 / 1.0
+0.1.4      0.0 / 0.9  0.0 / 8.5  0.0 / 4.9
 =========  =========  =========  =========
 
-Each cell gives the files with numbers / with reference registers. These
-figures are from the views rebuilt with the typical corner (commit b39413c)
-on release 2.0's layout and sign-off, whose slow and fast files came out
-the same as run 24's, apart from the reference registers.
+Each cell gives the files with numbers / with reference registers. The
+reference register of each corner is picked in OpenSTA on the sign-off's
+own database and extraction, as the sign-off picks it, so the files with
+numbers give the sign-off's slack.
 
 ``make check-views-lib`` compares every timing model with flat timing of the
-routed block within 10 ps or 2%. The largest difference is 6.0 ps on 0.1.3,
-on the ``scan_en`` setup arc, and 6.4 ps on 0.1.4, on the ``scan_out``
-clock-to-output arc, both in shift at the slow corner. At the typical corner
-it is 5.5 and 5.6 ps, on the setup arc of ``s_axi_araddr[5]``.
+routed block within 10 ps or 2%, both in OpenSTA. The models are written
+without the router's joint-input timing, which made their hold arcs at some
+inputs up to 38 ps optimistic in OpenSTA. The largest difference in run 31
+is on the ``scan_out[6]`` clock-to-output arc in shift at the slow corner,
++10.3 ps on 0.1.3 and +10.5 ps on 0.1.4, inside 2% of the arc.
 ``make check-abstract`` reads the LEF back against the pin plan.
 
 Cell library. Revision 0.1.4 gives every cell input a capacitance range
 (about 11% below and 12% above the pin capacitance) where 0.1.3 has one
 value, and the timer loads late paths with the top of the range and early
 paths with the bottom (``runs/library-revisions.rst``). The flow therefore
-times and repairs the layout with 0.1.4, and release 2.0 is signed off on
-both revisions, with +0.598 ns of setup and +0.111 ns of hold on 0.1.3 and
-+0.460 ns and +0.109 ns on 0.1.4.
+times and repairs the layout with 0.1.4, and release 2.1 is signed off on
+both revisions, with +0.584 ns of setup and +0.110 ns of hold on 0.1.3 and
++0.521 ns and +0.107 ns on 0.1.4.
 
 The timing models' setup and hold arcs already contain the block's own 5%
 derate. Their clock-to-output arcs are nominal, so the SoC must derate the
@@ -138,7 +137,7 @@ Clocks
 ------
 
 The SoC balances its trees against these insertion delays, measured on the
-routed layout of release 2.0 from each clock pin to the register clock pins,
+routed layout of release 2.1 from each clock pin to the register clock pins,
 SRAM clock pins included and every register behind a clock gate counted, in
 a timing session of each mode, corner and cell revision with the routed
 extraction (``make clock-check-revisions``). Shift moves every register onto
@@ -158,61 +157,65 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
    * - func
      - ``clk_dsp``
      - 4,360 and 8 SRAMs
-     - 2.107 to 2.248, mean 2.166
-     - 0.902 to 0.961, mean 0.932
-     - 2.132 to 2.271, mean 2.197
-     - 0.915 to 0.974, mean 0.950
+     - 1.931 to 2.259, mean 2.056
+     - 0.834 to 0.957, mean 0.877
+     - 1.967 to 2.314, mean 2.108
+     - 0.855 to 0.992, mean 0.908
    * - func
      - ``clk_fft``
      - 1,785
-     - 2.063 to 2.126, mean 2.101
-     - 0.888 to 0.906, mean 0.900
-     - 2.083 to 2.154, mean 2.128
-     - 0.899 to 0.922, mean 0.914
+     - 2.080 to 2.132, mean 2.110
+     - 0.885 to 0.918, mean 0.908
+     - 2.111 to 2.167, mean 2.146
+     - 0.895 to 0.941, mean 0.928
    * - func
      - ``clk_cfg``
      - 318
-     - 2.110 to 2.140, mean 2.121
-     - 0.890 to 0.903, mean 0.896
-     - 2.136 to 2.167, mean 2.145
-     - 0.903 to 0.917, mean 0.909
+     - 2.022 to 2.065, mean 2.050
+     - 0.849 to 0.865, mean 0.861
+     - 2.046 to 2.092, mean 2.074
+     - 0.861 to 0.878, mean 0.874
    * - shift
      - ``scan_clk``
      - all 6,463 and 8 SRAMs
-     - 2.176 to 2.360
-     - 0.937 to 1.009
-     - 2.197 to 2.385
-     - 0.949 to 1.024
+     - 2.022 to 2.351
+     - 0.874 to 0.996
+     - 2.058 to 2.405
+     - 0.894 to 1.031
    * - capture
      - ``clk_dsp``
      - 4,360 and 8 SRAMs
-     - 2.107 to 2.248, mean 2.166
-     - 0.902 to 0.961, mean 0.932
-     - 2.132 to 2.271, mean 2.197
-     - 0.915 to 0.974, mean 0.950
+     - 1.931 to 2.259, mean 2.056
+     - 0.834 to 0.957, mean 0.877
+     - 1.967 to 2.314, mean 2.108
+     - 0.855 to 0.992, mean 0.908
    * - capture
      - ``clk_fft``
      - 1,785
-     - 2.063 to 2.126, mean 2.101
-     - 0.888 to 0.906, mean 0.900
-     - 2.083 to 2.154, mean 2.128
-     - 0.899 to 0.922, mean 0.914
+     - 2.080 to 2.132, mean 2.110
+     - 0.885 to 0.918, mean 0.908
+     - 2.111 to 2.167, mean 2.146
+     - 0.895 to 0.941, mean 0.928
    * - capture
      - ``scan_clk``
      - the 318 of ``clk_cfg``
-     - 2.229 to 2.259, mean 2.240
-     - 0.941 to 0.954, mean 0.947
-     - 2.256 to 2.287, mean 2.265
-     - 0.955 to 0.969, mean 0.961
+     - 2.147 to 2.190, mean 2.175
+     - 0.903 to 0.918, mean 0.915
+     - 2.172 to 2.218, mean 2.201
+     - 0.916 to 0.932, mean 0.929
 
-The early arrivals, which hold sees, lie 0.20 to 0.22 ns below these at the
+The table is printed from the clock reports by ``scripts/insertion_table.py``.
+The early arrivals, which hold sees, lie 0.18 to 0.22 ns below these at the
 slow corner and 0.08 to 0.10 ns below at the fast corner on 0.1.3, and 0.24
-to 0.28 ns and 0.11 to 0.13 ns below on 0.1.4. Release 2.0 has 73 clock
+to 0.33 ns and 0.11 to 0.16 ns below on 0.1.4. Release 2.1 has 71 clock
 gates in the layout, 57 in the RTL and their copies, and 6,147 of the 6,473
 registers sit behind a gate below the roots. The clock-tree check lists
-each gate with its arrival, the spread of its sinks (at most 0.069 ns) and
-the setup slack of its enable (at least +0.97 ns, in capture at the
-``clk_dsp`` controller), and gives every figure per register.
+each gate with its arrival, the spread of its sinks (at most 0.227 ns, on
+the copies whose leaves were split for SRAM clock pins) and the setup slack
+of its enable (at least +1.085 ns, in capture at the ``clk_dsp``
+controller), and gives every figure per register. The spread of ``clk_dsp``
+is wider than release 2.0's (``runs/release-2.1.rst``, "Clock skew against
+release 2.0").
 
 ``clk_cfg`` must be ``clk_dsp`` divided by two, with its rising edges on every
 other rising edge of ``clk_dsp`` at the pins. The constraints time the paths
@@ -223,18 +226,18 @@ those paths. Hold binds at the fast corner:
 =========================================  ==============  ==============
 Limit at the pins                          Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
-``clk_cfg`` after ``clk_dsp``, at most     0.249 ns        0.211 ns
-``clk_cfg`` before ``clk_dsp``, at most    0.233 ns        0.195 ns
-Setup slack between them, slow corner      5.004 ns        4.925 ns
+``clk_cfg`` after ``clk_dsp``, at most     0.261 ns        0.222 ns
+``clk_cfg`` before ``clk_dsp``, at most    0.259 ns        0.207 ns
+Setup slack between them, slow corner      4.973 ns        4.865 ns
 =========================================  ==============  ==============
 
 The first limit is the hold slack of the paths from ``clk_dsp`` to
 ``clk_cfg``, the second that of the paths from ``clk_cfg`` to ``clk_dsp``,
 with the 50 ps hold uncertainty already counted. The setup slack does not
-bind. ``make clock-relation`` reports these figures from the hand-off files
-of each view set at every corner. At the typical corner the two limits are
-0.414 and 0.399 ns on 0.1.3 and 0.363 and 0.349 ns on 0.1.4, and at the slow
-corner above 0.64 ns.
+bind. ``make clock-relation`` reports these figures in OpenSTA from the
+hand-off files of each view set at every corner. At the typical corner the
+two limits are 0.421 and 0.414 ns on 0.1.3 and 0.365 and 0.345 ns on 0.1.4,
+and at the slow corner above 0.63 ns.
 
 ``clk_fft`` is asynchronous to both. Nothing in the block depends on the phase
 between ``clk_fft`` and ``clk_dsp``.
@@ -322,11 +325,11 @@ The eight chains are stitched by location, each in one domain:
    * - 1 to 5
      - ``scan_in[1]`` to ``scan_out[1]``, and so on
      - ``clk_dsp``
-     - 869 each
+     - 873, 871, 872, 872 and 872
    * - 6 and 7
      - ``scan_in[6]`` to ``scan_out[6]``, and so on
      - ``clk_fft``
-     - 892 and 893
+     - 893 and 892
 
 ``scan_out[k]`` is gated by ``scan_en`` and stays low outside shift. The clock
 controllers' own registers are in no chain.
@@ -340,34 +343,35 @@ horizontally under them, and the SRAMs are joined through Metal5 straps over
 their Metal4 supply stripes. TopMetal2 is left to the SoC.
 
 On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
-block draws 46.6 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
-39 mA, and 47.3 mW on 0.1.4, whose power tables differ. Release 1.1 drew
+block draws 45.9 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
+38 mA, and 46.6 mW on 0.1.4, whose power tables differ. Release 1.1 drew
 57.3 and 58.2 mW. With the clocks running and no symbols (the register run
-from the release of the resets to its first bin) it draws 4.5 mW on 0.1.3
-and 4.6 mW on 0.1.4, where release 1.1 drew 14.6 mW. By class and unit on
-0.1.3:
+from the release of the resets to its first bin) it draws 4.50 mW on 0.1.3
+and 4.54 mW on 0.1.4, where release 1.1 drew 14.6 mW. By class and unit on
+0.1.3 (``make power-breakdown`` on run 31's sign-off):
 
 =======================  =======  ==============================================
 Class                    mW       Main part
 =======================  =======  ==============================================
 SRAMs                    13.15    estimate banks 6.50, previous-symbol 3.51,
                                   soft-bit 3.15
-Combinational logic      9.65     equalizer, demapper and estimator arithmetic
-Register clock pins      9.30     the datapath behind its gate
-Register data            7.93     the datapath's pipeline registers
-Clock network            6.56     the trees of ``clk_dsp`` (4.93) and
-                                  ``clk_fft`` (1.54)
+Combinational logic      9.56     equalizer, demapper and estimator arithmetic
+Register clock pins      9.29     the datapath behind its gate
+Register data            7.92     the datapath's pipeline registers
+Clock network            6.00     the trees of ``clk_dsp`` (4.76) and
+                                  ``clk_fft`` (1.15)
 Leakage                  0.01
 =======================  =======  ==============================================
 
-The largest units are ``dsp_core`` with its datapath (25.6 mW with the
-estimator's 5.1 and the equalizer's 5.4), the correlator (2.1 mW, most of it
-while a PRS passes) and the FIFO (1.8 mW). The power follows the workload:
-the correlator draws only during a phase reference symbol, and the datapath
-only while carriers advance. ``runs/release-2.0.rst`` gives every unit on
-0.1.3 and every class on both revisions.
+The largest units are ``dsp_core`` with its datapath (25.2 mW with the
+estimator's 5.05 and the equalizer's 5.38), the correlator (2.0 mW, most of it
+while a PRS passes) and the FIFO (1.7 mW). The spare cells draw no dynamic
+power and 0.34 uW of leakage. The power follows the workload: the correlator
+draws only during a phase reference symbol, and the datapath only while
+carriers advance. ``runs/release-2.1.rst`` gives every class on both
+revisions.
 
-The static IR drop is 0.070% on VDD (0.84 mV) on 0.1.3 and 0.070% (0.84 mV) on
+The static IR drop is 0.074% on VDD (0.89 mV) on 0.1.3 and 0.075% (0.90 mV) on
 0.1.4, judged with feed points where the SoC's TopMetal2 straps are assumed to
 cross each TopMetal1 strap, every 100 um along it (442 points a net). The
 block so uses under 3% of the 3% budget per rail, and the rest is left to
@@ -440,7 +444,18 @@ A metal-only change uses them as follows:
   are mended by layer changes, and hold by the module's buffer or an inverter
   pair.
 - The sign-off of the change holds base layers, placement, outline and pins
-  frozen against this release. No such change has been rehearsed.
+  frozen against this release.
+
+``make spare-eco-signoff`` rehearses such a change on the release's routed
+database (``flow/spare_eco.tcl``). It moves the data input of
+``u_axi_regs.config_gain[0]`` behind the two inverters of spare module 9,
+127 um away, reroutes the four nets whose pins changed and writes the DEF and
+GDS through the stock final stages. The sign-off of the result
+(``signoff/dab_demod_eco.toml``) found 0 cells added, removed, resized or
+moved, 4 nets rerouted, no DRC marker and the release's slack, with ports,
+logic, placement, base layers, pins and outline frozen. The edit and its
+routing took under a minute and the final stages a few more, so most of a
+change's time goes to its sign-off. ``ECO_PIN`` names another load pin.
 
 The clean-clone build of the release gives the same DEF, byte for byte, and
 the same GDS content as the working build of the same commit, so a change can
