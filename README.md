@@ -11,19 +11,24 @@ the channel estimates, the previous symbol and the soft bits.
 
 ![Routed layout, release 2.1](runs/routed.png)
 
-**Release 2.1 is commit b681202.** It is release 2.0 with 97 modules of
+**Release 2.1 is commit 40f66b4.** It is release 2.0 with 97 modules of
 spare cells in the layout (1,649 cells, fixed and tied, every point of the
 rows within 150 um of a module; the specification's "Spare cells",
 `runs/flow-2.1.rst`), so that a fault found after tape-out can be mended in
 metal alone. On a clean clone of it with an empty build folder, `make
-signoff THREADS=12` (run 28, `runs/release-2.1.rst`) gave **SIGNOFF PASS** on
+signoff THREADS=12` (run 31, `runs/release-2.1.rst`) gave **SIGNOFF PASS** on
 both cell revisions, with `--record` and then with `--release`, and every
-project script passed: it exited 0. The bench now reads the correlator
-results after a reset of each side (review row S11), the capture protocol
-places the `clk_cfg` capture edge after both controllers' pulses (S13), the
-hand-off views carry the typical corner, and `make equivalence-final`
-proves the final netlist equal to the RTL. The README's open list gives what
-the release run left failing or unrun.
+project script passed: it exited 0. In the same clone `make views` built
+both view sets and `make check-views` passed on both, both antenna decks
+gave no marker, and `make spare-eco-signoff` rehearsed a metal-only change
+with the spares and signed it off with the base layers frozen. The bench now
+reads the correlator results after a reset of each side (review row S11),
+the capture protocol places the `clk_cfg` capture edge after both
+controllers' pulses (S13), the hand-off views carry the typical corner and
+are judged in OpenSTA, and `make equivalence-final` proves the final netlist
+equal to the RTL. The first release run of release 2.1, run 28 of commit
+b681202, gave the same layout byte for byte and signed off, but its kit view
+set failed a constraint check and its antenna decks were not run.
 
 **Release 2.0** recovers power by clock gating on release 1.1's outline,
 pins, macro placement and power grid: 57 clock gates in the RTL, four long
@@ -61,7 +66,7 @@ timing.
 
 ## Targets and results
 
-Every figure is from release 2.1's run, run 28 (commit b681202): the
+Every figure is from release 2.1's run, run 31 (commit 40f66b4): the
 sign-off on both cell revisions, 0.1.3 first, and, where the sign-off does
 not measure a target, the project's scripts in the same `make signoff`.
 
@@ -83,14 +88,16 @@ not measure a target, the project's scripts in the same `make signoff`.
 | Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | bench |
 | Controllers | two functional pulses a pattern, none in shift, no runt, all at least one clk_dsp period before the clk_cfg capture edge | OCC PASS, and again with scan_en at its bounds (pulses at least 15.1 ns before that edge) | `make occ-sim`, `make occ-sim-bound` |
 | Testbench | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists; the runs `reset_fft` and `reset_cfg` read the correlator results after a reset of each side | bench, gatesim |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, which a design assertion catches but the sign-off's draw, without assertions, cannot see; one loads a Doppler shift that is loaded again before use, proved equal at unit level by `make equivalence-mutant`; all in `tb/pending`) | mutants |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, which a design assertion catches but the sign-off's draw, without assertions, cannot see, and which the equivalence tool leaves undecided at unit level; one loads a Doppler shift that is loaded again before use, proved equal at unit level by `make equivalence-mutant`; all in `tb/pending`) | mutants |
 | Coverage | 90% lines and branches | 99.87% lines, 99.89% branches | coverage |
-| DRC, LVS, antennas | no marker | DRC 0 (with the kit's extra rules in the recorded pass), LVS 11 of 11, antenna 0 on both revisions; the antenna decks were not run on release 2.1's GDS (release 2.0: 0 on both) | drc, lvs, antenna, `make antenna-check` |
+| DRC, LVS, antennas | no marker | DRC 0 (with the kit's extra rules in the recorded pass), LVS 11 of 11, antenna 0 on both revisions; 0 markers on the kit's antenna deck and on its stricter copy | drc, lvs, antenna, `make antenna-check` |
 | Global route | no overflow | 0 at the end of the global route and after each repair's reroute, tightest area 96% (release 2.0: 100%); 0 router violations | routing, flow log |
 | Clock nets across the middle SRAM row | none outside the channel | 0 of 1,324 | `make clock-crossings` |
 | Equivalence | proved | final netlist against synthesis (equiv); the final netlist, spares included, against the RTL: 1,886 of 1,886 compare points proved by `make equivalence-final` (outside CI, on the same layout); netlist of global placement against the RTL (`make equivalence`); the sign-off's own rtl check still rests some compare points on random cycles | equiv, rtl, CI, `make equivalence-final` |
 | Scan | shift through every chain | 8 chains, 0 wrong bits, spare flops in none | `make scan-sim` |
 | Reset | no control output unknown after reset | RESET PASS | `make reset-sim` |
+| Hand-off views | constraints within 10 ps of the sign-off, models within 10 ps or 2% of flat timing, both timed in OpenSTA | pass on both sets: constraints within 0.0 ps (numbers) and 8.5 ps (reference registers), models within +10.5 ps (2% of the arc) | `make check-views` |
+| Metal-only change with spares | rehearsed, base layers frozen | an inverter pair from spare module 9 on the release database: all sign-off checks pass with ports, logic, placement, base layers, pins and outline frozen; 0 cells added, moved or resized, 4 nets rerouted | `make spare-eco-signoff` |
 
 ## Closed and open
 
@@ -126,9 +133,19 @@ Closed:
 
 Closed in release 2.1: spare cells in the layout, fixed, tied, listed and
 checked (`make spares`, the floorplan check), with review rows S27 to S39 on
-their plan; review rows S11 (bench reads of the correlator results after a
-reset of each side) and S13 (the capture order); the typical corner in both
-view sets; the proof of the final netlist against the RTL.
+their plan, and a rehearsed metal-only change that uses them
+(`make spare-eco-signoff`, S27); review rows S11 (bench reads of the
+correlator results after a reset of each side) and S13 (the capture order);
+the typical corner in both view sets; the proof of the final netlist against
+the RTL.
+
+Closed in release 2.1 after its first release run (run 28): the kit view
+set's constraint check (the reference registers are now picked as the
+sign-off picks them), the antenna decks on the release GDS, and the views'
+timing models and clock relation, which are now judged in OpenSTA and
+written so that their hold arcs agree with it (`runs/release-2.1.rst`,
+"Hand-off views"). The rise of the clock check's skew is traced to its cause
+("Clock skew against release 2.0" there).
 
 Closed in release 2.0 after its first release run (run 23): the clock nets
 across the middle SRAM row (5, now 0) and the global-route overflow (4
@@ -140,27 +157,25 @@ Open:
   and survive the sign-off's draw, which simulates the RTL without its
   assertions; the design assertion `idle_clock_still` fails every bench run
   with either (`make correlator-gate-faults`), and `make gate-probe` finds
-  no other gate left unwatched. Their `tb/pending` rows start with `tool:`.
-  Control mutant 102 survives the draw too; `make equivalence-mutant` proves
-  it equal to the design at unit level, while the top-level proof stays
-  undecided (`runs/equivalence.rst`).
-- No metal-only change using the spares has been rehearsed (review row S27),
-  and the module has no hold-delay cell (S29).
+  no other gate left unwatched. The equivalence tool leaves both undecided at
+  unit level too (`make equivalence-correlator-mutants` fails, exit 2), so no
+  proof stands. Their `tb/pending` rows start with `tool:`. Control mutant
+  102 survives the draw too; `make equivalence-mutant` proves it equal to the
+  design at unit level, while the top-level proof stays undecided
+  (`runs/equivalence.rst`).
+- The spare module has no hold-delay cell (S29), and the rehearsal used no
+  spare flop, so the rules for a used flop's clock, reset and scan link are
+  untried.
 - The clock check's late skew rose from 0.14 to 0.33 ns with the spares,
-  within its 0.6 ns limit; not traced.
-- The antenna decks were not run on release 2.1's GDS. This miss, the kit view check below and the unrehearsed metal-only change stand as rows in `tb/pending`, with their figures.
-- `make check-views` passed on the platform view set but failed on the kit
-  set: the reference-register form of the shift constraints is 10.9 ps from
-  the sign-off at the controllers' `scan_en` synchronizers, over the 10 ps
-  allowed (`runs/release-2.1.rst`).
+  within its 0.6 ns limit. Four SRAM clock pins on split clock-tree leaves
+  cause most of it; the fix for a later release is in
+  `runs/release-2.1.rst`, untried.
 - Continuous integration fails on b681202 itself (the CI constraint check
   counted the spare flops' tied clocks); 4b8f0d8 mends it without touching a
-  layout input, and `.ci/run` passes on it.
+  layout input, and `.ci/run` passes on it and on 40f66b4's successors.
 - The size target of about 32,000 placed instances is an estimate that the
   design exceeds (60,009 placed cells without the spares); the
   specification gives the cause.
-- The views' timing models and clock relation are still judged in the
-  router's timer.
 
 ## Use
 
@@ -206,6 +221,18 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   netlist or to the routed database (about 40 s each on 4 threads, outside
   `make test`). `make equivalence-mutant` proves control mutant 102 equal to the
   design, and `make equivalence-mutant-fault` shows that proof failing.
+- `make equivalence-correlator-mutants` tries the same proof for the two
+  correlator gate survivors on `prs_corr` alone and fails while the tool
+  leaves them undecided; `make equivalence-correlator-mutants-fault` shows
+  it finding a mutant that differs (about 15 minutes on 4 threads).
+- `make spare-eco` rehearses a metal-only change with the spare cells on the
+  routed database (`ECO_PIN` picks the load pin moved behind a spare
+  inverter pair) into `build/eco/`, and `make spare-eco-signoff` signs it off
+  with `signoff/dab_demod_eco.toml`, ports, logic, placement, base layers,
+  pins and outline frozen against the release, then checks that the spare
+  list faults exactly the used spares; `make spare-eco-list-fault` shows that
+  list check failing on the release's own DEF (about 30 minutes on 6 threads,
+  most of it the sign-off's DRC).
 - `make clock-check` holds the routed clock trees to their targets, and
   `make clock-faults` shows it failing on spoiled copies of its reports.
 - `make clock-crossings` (`CROSSINGS_STAGE=5_route` after routing) lists the
