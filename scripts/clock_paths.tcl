@@ -1,4 +1,4 @@
-source flow/clock_domains.tcl
+source flow/clock_tree_queries.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -53,10 +53,6 @@ proc is_inverter {inst} {
 proc routed_length {net} {
   set wire [$net getWire]
   expr {$wire eq "NULL" ? 0.0 : [um [$wire getLength]]}
-}
-
-proc load_pins {net} {
-  lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
 }
 
 proc distance {from to} {
@@ -254,11 +250,8 @@ proc leaf_distance {net x y} {
   return $shortest
 }
 
-proc centre_of {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc tree_nets {net} {
+# As tree_nets, but stops at the buffers that split a leaf for an SRAM clock pin.
+proc unsplit_tree_nets {net} {
   set found {}
   set pending [list [list $net 0]]
   while {[llength $pending]} {
@@ -291,7 +284,7 @@ proc span_of {iterms} {
 # Non-inverted leaves of a gate's tree, each with its register loads.
 proc leaves_of {gate} {
   set leaves {}
-  foreach entry [tree_nets [[$gate findITerm GCLK] getNet]] {
+  foreach entry [unsplit_tree_nets [[$gate findITerm GCLK] getNet]] {
     lassign $entry net inversions
     set loads [register_loads $net]
     if {$inversions % 2 || ![llength $loads]} continue
