@@ -33,6 +33,11 @@ afterwards:
 - ``make power-breakdown`` split the release pass's power of each revision,
   with the breakdown script of bc5a114 (below).
 
+Continuous integration (``.ci/run`` with an empty HOME) passed on a clean
+clone of 310cdea (5 min 12 s), which adds to 40f66b4 only records, report
+scripts and the wording of two ``tb/pending`` rows. ``signoff lock`` passes
+on 40f66b4 and on clean checkouts of b920432 and a5e2807.
+
 The final DEF of run 31 is byte for byte that of run 28, the first release
 run (commit b681202), and its GDS has the same content by KLayout's layout
 comparison. The commits between the two change no input of the layout.
