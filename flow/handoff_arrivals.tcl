@@ -1,18 +1,5 @@
-# Clock arrivals for the hand-off constraints of one mode at one corner.
-#
-# The port delays of the hand-off constraints count from a register near each
-# clock's mean arrival, as the sign-off's port budgets do. The sign-off picks
-# that register in OpenSTA with one corner loaded, and counts every register's
-# active edge into the mean, falling-edge registers included and macros left
-# out. This session loads the routed database and one corner in the same way
-# and lets the project's constraints call the same procedure, so each corner's
-# register is the sign-off's own. It then writes, for every register that
-# a rising clock edge reaches upright, its early and late arrival, from which
-# the constraints for every corner take one register for all of them.
-#
-# Inputs (environment): MODE, CORNER, LAYOUT_DB (the routed .odb), SPEF (the
-# sign-off's extraction of that corner), VIEW_<CORNER>_LIBS, and ARRIVALS, the
-# table written here. Its lines are
+# One line a clock for the register the sign-off's procedure picks and its
+# mean, then one a register that a rising edge reaches upright:
 #   chosen  CLOCK  PIN
 #   mean    CLOCK  NS
 #   arrival CLOCK  PIN  EARLY_NS  LATE_NS
