@@ -637,9 +637,9 @@ $(WINDOW_CONFIGS) &: $(TESTS_BUILD)/bench.f tests/prs_windows.sv
 	  awk -v revision=$$revision -v folder=$(WINDOWS_BUILD) '$$1 == "PRS_WINDOWS" { found = 1; \
 	    head = "include = [\"signoff/dab_demod.limits.toml\", \"signoff/power_sources.toml\", \"signoff/dab_demod.block.toml\", \"signoff/" revision "_views.toml\"]"; \
 	    file = folder "/prs_datapath_" revision ".toml"; \
-	    print head > file; print "[power]" > file; print "workload = \"test=workload\"" > file; print "from_ns = " $$6 > file; print "to_ns = " $$7 > file; \
+	    print head > file; print "design = \"design.json\"" > file; print "[power]" > file; print "workload = \"test=workload\"" > file; print "from_ns = " $$6 > file; print "to_ns = " $$7 > file; \
 	    file = folder "/data_correlator_" revision ".toml"; \
-	    print head > file; print "[power]" > file; print "workload = \"test=workload\"" > file; print "from_ns = " $$4 > file; print "to_ns = " $$9 > file } \
+	    print head > file; print "design = \"design.json\"" > file; print "[power]" > file; print "workload = \"test=workload\"" > file; print "from_ns = " $$4 > file; print "to_ns = " $$9 > file } \
 	    END { exit !found }' $(WINDOWS_BUILD)/prs.log || exit 1; \
 	done
 

@@ -1,5 +1,3 @@
-design = "design.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,4 +1,5 @@
 include = ["signoff/dab_demod.limits.toml", "signoff/power_sources.toml", "signoff/dab_demod.block.toml", "signoff/platform_views.toml", "signoff/margins.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/dab_demod.v"

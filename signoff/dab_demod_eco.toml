@@ -1,6 +1,7 @@
 # The metal-only change rehearsal of make spare-eco-signoff, judged as the
 # release is (cells 0.1.3) and held to the release's routed DEF.
 include = ["signoff/dab_demod.limits.toml", "signoff/power_sources.toml", "signoff/dab_demod.block.toml", "signoff/platform_views.toml", "signoff/margins.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/dab_demod.v"
