@@ -12,6 +12,7 @@ all: place
 include flow/flow.mk
 include tests/tests.mk
 include tools/equivalence.mk
+include eco/eco.mk
 
 # TABLES
 
