@@ -448,35 +448,44 @@ clock-fault-unclocked:
 power-sources: gds
 	$(PYTHON) scripts/power_sources.py $(FLOW_BUILD)/final.def signoff/power_sources.toml
 
-# Release 2.1, signed off on the flow platform's cell Liberty (0.1.3) and on
-# the kit folder's (0.1.4). SIGNOFF_PASSES are the sign-off's passes in turn:
-# by default the recorded run, which renews runs/signoff.csv, and then the
-# release run. In each pass the two revisions run side by side on half the
-# threads each. The project's own scripts follow: scan shift through every
-# chain, the four-state reset run, both clock controllers, the clock trees
-# on both revisions, the clock nets across the middle SRAM row, the
-# floorplan, the list of spare cells, and the idle power on both revisions.
-SIGNOFFS = dab_demod dab_demod_kit
+# SIGN-OFF PASSES
+# SIGNOFF_PASSES are the sign-off's passes in turn: by default the recorded
+# run, which renews runs/signoff.csv, and then the release run. In each pass
+# the configurations of $(1) run side by side, each on its share of the
+# threads. Every pass runs; the recipe fails if any did.
 SIGNOFF_PASSES ?= --record --release
 SIGNOFF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
-signoff: gds power-sources
+define signoff_passes
 	status=0; \
 	for pass in $(or $(SIGNOFF_PASSES),plain); do \
 	  flag=$$pass; [ $$flag = plain ] && flag=; \
 	  pids=; \
-	  for config in $(SIGNOFFS); do \
+	  for config in $(1); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $$flag --out build/signoff-$$config \
 	      > build/signoff-$$config.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for config in $(SIGNOFFS); do \
+	  for config in $(1); do \
 	    tail -n 2 build/signoff-$$config.log; \
 	    cp build/signoff-$$config.log build/signoff-$$config-$${pass#--}.log; \
 	    cp build/signoff-$$config/report.json build/signoff-$$config-$${pass#--}.json || status=1; \
 	  done; \
 	done; \
+	exit $$status
+endef
+
+# Release 2.1, signed off on the flow platform's cell Liberty (0.1.3) and on
+# the kit folder's (0.1.4). The project's own scripts follow: scan shift
+# through every chain, the four-state reset run, both clock controllers, the
+# clock trees on both revisions, the clock nets across the middle SRAM row,
+# the floorplan, the list of spare cells, and the idle power on both
+# revisions. make signoff (eco/eco.mk) signs off release 2.2 instead.
+.PHONY: signoff-release-2.1
+signoff-release-2.1: gds power-sources
+	status=0; \
+	( $(call signoff_passes,dab_demod dab_demod_kit) ) || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory occ-sim || status=1; \

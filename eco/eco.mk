@@ -21,3 +21,91 @@ $(ECO)/design.json: design.json rtl/files.f $(RTL_FILES) tb/dab_demod_tb.sv $(EC
 	sed 's|^rtl/|$(ECO_SOURCE)/rtl/|' $(ECO_SOURCE)/rtl/files.f > $(ECO)/files.f
 	$(PYTHON) eco/design_copy.py $(ECO_SOURCE) > $@.new
 	mv $@.new $@
+
+# METAL-ONLY CHANGE
+# flow/clear_strobe_eco.tcl rewires spares on release 2.1's routed database,
+# routes the touched nets again and writes the variant's filled database. The
+# spares it used must equal eco/used_spares.csv, the list that the checks
+# accept. The stock final stages then write the DEF and GDS of the variant.
+ECO_VARIANT = release-2.2
+ECO_STAGES_22 = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT)
+ECO_LAYOUT = $(ECO)/layout
+ECO_LAYOUT_INPUTS = flow/clear_strobe_eco.tcl flow/clock_domains.tcl scripts/spare_queries.tcl eco/used_spares.csv
+
+.PHONY: eco-layout
+
+eco-layout: $(ECO_LAYOUT)/final.def
+
+$(STAMPS)/eco.sha: $(FLOW_BUILD)/final.def FORCE
+	$(call hash_inputs,$(FLOW_BUILD)/final.def $(STAGES)/6_final.odb $(ECO_LAYOUT_INPUTS))
+
+$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/eco.odb &: $(STAMPS)/eco.sha
+	rm -rf $(ECO_STAGES_22) $(ECO_LAYOUT)
+	mkdir -p $(ECO_STAGES_22) $(ECO_LAYOUT)
+	ECO_START=$(STAGES)/6_final.odb ECO_OUT=$(ECO_STAGES_22)/6_1_fill.odb ECO_REPORTS=$(ECO_LAYOUT) \
+	  ECO_USED=$(ECO_LAYOUT)/used_spares.csv ECO_THREADS=$(THREADS) \
+	  $(LAYOUT_SCRIPT) flow/clear_strobe_eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco.log; exit 1; }
+	grep "^eco:" $(ECO_LAYOUT)/eco.log | grep -v "^eco: net "
+	diff $(ECO_LAYOUT)/used_spares.csv eco/used_spares.csv
+	cp $(STAGES)/6_final.sdc $(ECO_STAGES_22)/6_1_fill.sdc
+	cp $(STAGES)/6_final.sdc $(ECO_STAGES_22)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_LAYOUT)/final.log 2>&1 || { tail -5 $(ECO_LAYOUT)/final.log; exit 1; }
+	cp $(ECO_STAGES_22)/6_1_fill.odb $(ECO_LAYOUT)/eco.odb
+	cp $(ECO_STAGES_22)/6_final.def $(ECO_LAYOUT)/final.def
+	cp $(ECO_STAGES_22)/6_final.gds $(ECO_LAYOUT)/final.gds
+
+# SYNTHESIS OF THE PATCHED COPY
+# The netlist that the ECO's sign-off proves the layout against.
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/$(DESIGN_NAME).v
+
+$(ECO)/synth/$(DESIGN_NAME).v: $(ECO)/design.json tools/synth.tcl $(CONSTRAINTS)
+	@mkdir -p $(ECO)/synth
+	$(SYNTHESIZE) $(DESIGN_NAME) $(ECO)/files.f $(ECO)/synth constraints/func.sdc record > $(ECO)/synth/synth.log 2>&1 || (tail -20 $(ECO)/synth/synth.log; exit 1)
+	@grep "FLOW-040" $(ECO)/synth/synth.log
+
+# RELEASE 2.1'S DATABASE
+# The change starts from release 2.1's routed database as make rebuilds it.
+# Its final DEF must equal that of release 2.1's release run (run 31, commit
+# 40f66b4) byte for byte, so that no cell under the new masks has moved.
+RELEASE_21_DEF_SHA256 = d42c11e6f752e3d3ee7bd91a55c83c542b2f84285b0721a0dc2e149d2ce48fbd
+
+.PHONY: release-2.1-def release-2.1-def-fault
+release-2.1-def: $(FLOW_BUILD)/final.def
+	echo "$(RELEASE_21_DEF_SHA256)  $<" | sha256sum --check
+
+# The same comparison on the changed DEF must fail.
+release-2.1-def-fault: $(ECO_LAYOUT)/final.def
+	! echo "$(RELEASE_21_DEF_SHA256)  $<" | sha256sum --check
+
+# SIGN-OFF
+# Release 2.2 on both cell Liberty revisions, as release 2.1 was, then the
+# project's own scripts on the changed database and sources, and the antenna
+# decks on its GDS.
+ECO_SIGNOFFS = dab_demod_release22 dab_demod_release22_kit
+ECO_DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO)/design.json'))['files']))" 2>/dev/null)
+
+.PHONY: signoff eco-scripts signoff-ci-eco
+signoff: release-2.1-def power-sources eco-layout eco-synth eco-source
+	status=0; \
+	( $(call signoff_passes,$(ECO_SIGNOFFS)) ) || status=1; \
+	$(MAKE) --no-print-directory eco-scripts || status=1; \
+	$(MAKE) --no-print-directory -j 2 antenna-check ANTENNA=$(ECO)/antenna ANTENNA_GDS=$(ECO_LAYOUT)/final.gds || status=1; \
+	exit $$status
+
+# Scan shift through the longer chain, the reset run on the patched RTL, both
+# clock controllers, the clock trees on both revisions, the clock nets across
+# the middle SRAM row, the floorplan and the spare list with the used spares.
+eco-scripts: eco-layout eco-source
+	status=0; \
+	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(ECO_STAGES_22)/6_final.odb SCAN_BUILD=$(ECO)/scan || status=1; \
+	$(MAKE) --no-print-directory reset-sim DESIGN_FILES="$(ECO_DESIGN_FILES)" TESTS_BUILD=$(ECO)/v || status=1; \
+	$(MAKE) --no-print-directory occ-sim || status=1; \
+	$(MAKE) --no-print-directory occ-sim-bound || status=1; \
+	$(MAKE) --no-print-directory clock-check-revisions STAGES=$(ECO_STAGES_22) CLOCK_REVISIONS=$(ECO)/clock-revisions || status=1; \
+	$(MAKE) --no-print-directory clock-crossings STAGES=$(ECO_STAGES_22) CROSSINGS_STAGE=6_final || status=1; \
+	exit $$status
+
+# The patched copy's design file and bench, as continuous integration runs them.
+signoff-ci-eco: eco-source
+	signoff run signoff/dab_demod_release22.toml --only design,bench -j $(THREADS) --out build/signoff-ci-eco
