@@ -117,15 +117,27 @@ Notes on the registers:
 - ``LLRSCALE`` is read by ``clk_dsp`` directly (synchronous clocks). A change
   applies from the next carrier that reaches the demapper.
 - ``STATUS.FIFO_OVERFLOW`` is set in ``clk_fft`` and seen in ``STATUS`` within 4
-  ``clk_cfg`` cycles. ``SB_OVERRUN`` and ``LOCKED`` come from ``clk_dsp``.
+  ``clk_cfg`` cycles of a dropped bin while no earlier drop is being reported.
+  ``SB_OVERRUN`` and ``LOCKED`` come from ``clk_dsp``.
   Writing 1 to bit 0 or 1 clears it. An event in the same cycle as the clear
   wins, and the bit stays set. Bins dropped while the FIFO is cleared by a
   ``clk_dsp`` reset also set ``FIFO_OVERFLOW``.
+- A bin dropped while an earlier drop is being reported is carried by the
+  next report. After a burst of drops, ``FIFO_OVERFLOW`` can therefore be set
+  again up to 11 ``clk_cfg`` cycles after the last dropped bin, and a clear
+  written in that time can be followed by the bit setting again. After a
+  ``clk_dsp`` reset alone in a symbol, a clear accepted at the 13th
+  ``clk_cfg`` edge after ``rst_dsp_n`` rises, or later, stays clear. The
+  worst seen was 10.1 cycles from the last dropped bin and 11.7 cycles from
+  the release, over 24 bursts whose ends sweep a whole report, in the
+  ``reset_dsp`` run of the release 2.2 bench on commit ff6eb9a
+  (``make eco-bench``).
 - Through a ``clk_fft`` reset alone, the ``clk_fft`` copies of ``GAIN`` and
   ``OFFSET`` keep the register values, and the register slave sends both again
   after the release. ``CFG_BUSY`` rises within 3 ``clk_cfg`` cycles of the
   reset, and writes to them are held until that copy is acknowledged, about 10
-  ``clk_cfg`` cycles after the release.
+  ``clk_cfg`` cycles after the release. The exact rule is given below under
+  "Writes that meet a clk_fft reset".
 - ``PRS_VALID`` rises when the first correlation after a ``clk_fft`` reset is
   reported. ``PRSPEAK`` and ``PRSCORR`` then hold the last completed PRS.
 - A reset of ``clk_fft`` alone clears ``PRS_VALID`` within 3 ``clk_cfg``
@@ -141,6 +153,47 @@ Notes on the registers:
   kept.
 - ``LOCKED`` rises at the first PRS after a ``clk_dsp`` reset.
 
+Clears that meet a drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``SB_OVERRUN`` and ``DROP_COUNT`` live in ``clk_dsp``. A write of 1 to
+``STATUS`` bit 1, or any write to ``DROPS``, clears in the ``clk_dsp`` cycle
+that begins at the ``clk_cfg`` edge at which the write is accepted (the
+clear's first cycle). A drop is a data symbol that finds no free soft-bit
+bank, counted in the ``clk_dsp`` cycle in which its first carrier arrives.
+The outcome depends only on the drop's offset from the clear's first cycle:
+
+======================  ====================  ===============================
+Drop offset (clk_dsp)   SB_OVERRUN after      DROP_COUNT after
+======================  ====================  ===============================
+-1 or earlier           0                     0
+0                       1                     1
++1 or later             1                     1
+======================  ====================  ===============================
+
+A drop in the clear's first cycle therefore wins, as in the same cycle of
+``clk_cfg``, and ``DROP_COUNT`` afterwards counts the drops from that cycle on.
+The release 2.2 bench checks every offset from -3 to +3 for both registers
+(``make eco-bench``). Release 2.1 cleared the register again in the second
+``clk_dsp`` cycle of the ``clk_cfg`` write, so a drop at offset 0 was lost.
+
+Writes that meet a clk_fft reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``clk_fft`` reset reaches the register slave at the second ``clk_cfg`` edge
+after ``rst_fft_n`` falls, and ``CFG_BUSY`` reads 1 from that edge or the
+next. ``AWREADY`` and ``WREADY`` for a write to ``GAIN`` or ``OFFSET`` rise
+only at the end of a cycle in which ``CFG_BUSY`` reads 0 and the reset has not
+just arrived. A write presented once the reset has arrived is therefore held
+until the copy is acknowledged, and is never accepted in a cycle in which
+``CFG_BUSY`` reads 1.
+
+One case remains. A write whose ``AWREADY`` rises at the very edge at which
+the reset arrives completes in the next cycle, and its value is sent again
+with the resend. If an odd number of writes to ``GAIN`` and ``OFFSET`` came
+before the reset, ``CFG_BUSY`` already reads 1 in that cycle. Release 2.1 also
+accepted a write whose ``AWREADY`` rose one edge later, with ``CFG_BUSY`` at 1.
+
 Requests that meet
 ------------------
 
@@ -150,7 +203,9 @@ Case                                           Outcome
 AXI read and write of one register, one cycle  read returns the old value, write takes effect
 Write to GAIN or OFFSET during traffic         takes effect at the next symbol (gain) or PRS (offset)
 Second write to GAIN/OFFSET before ack         held until the acknowledge, then accepted
+Write to GAIN/OFFSET as rst_fft_n arrives      held, unless AWREADY has already risen
 W1C of a STATUS bit in the cycle it is set     the bit stays set
+Clear of SB_OVERRUN or DROPS with a drop       the drop is kept from the clear's first cycle on
 Sink stall longer than a symbol period         the symbol without a free bank is dropped whole
 Full FIFO                                      the bin is dropped, the symbol's soft bits dropped
 Access in the first cycle after rst_cfg_n      accepted normally
