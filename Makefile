@@ -11,8 +11,8 @@ all: place
 
 include flow/flow.mk
 include tests/tests.mk
-include tools/equivalence.mk
 include eco/eco.mk
+include tools/equivalence.mk
 
 # TABLES
 
