@@ -225,3 +225,40 @@ equivalence-correlator-mutants-fault:
 	test `cat $(CORRELATOR_DIR)/fault/status` -eq 1
 	! grep -q "Verdict: EQUIVALENT" $(CORRELATOR_DIR)/fault/equivalence.log
 	grep -m 1 "Found difference for PO:" $(CORRELATOR_DIR)/fault/equivalence.log
+
+# RELEASE 2.2
+# The metal-only change of release 2.2 is proved against the patched copy of
+# the RTL. ECO_DB is the routed database of the change. The clock gate copies
+# are those of release 2.1, so the residue file is its own.
+RELEASE22_DIR := $(shell readlink -f build)/equivalence-release22
+ECO_DB ?= $(ECO)/layout/eco.odb
+RELEASE22_NEW = u_out_stage.clear_seen
+RELEASE22_CHANGED = u_out_stage.sb_overrun u_out_stage.drop_count u_axi_regs.write_ready
+
+.PHONY: equivalence-release22 equivalence-release22-fault
+
+# $(1) folder, $(2) routed database
+define release22_proof
+	test -f $(2)
+	rm -rf $(1)
+	mkdir -p $(1)/inputs
+	cp $(EQUIVALENCE_LIBS) $(1)/inputs
+	cp -r build/synth/stages $(1)/inputs/stages
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out --threads $(THREADS) \
+	  --findings $(1)/inputs/reference.findings -o $(1)/inputs/reference.v -f $(ECO)/files.f \
+	  > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+	LAYOUT_DB=$(abspath $(2)) NETLIST=$(1)/inputs/netlist.v \
+	  $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(1)/netlist.log 2>&1 || (tail -20 $(1)/netlist.log; exit 1)
+	$(call final_check,$(1))
+endef
+
+equivalence-release22: $(ECO)/design.json
+	$(call release22_proof,$(RELEASE22_DIR),$(ECO_DB))
+	$(PYTHON) tools/equivalence_residue.py $(RELEASE22_DIR) $(EQUIVALENCE_RESIDUE)
+
+# Release 2.1's own layout lacks the change. The proof must end in a
+# difference (exit 1) at a register that the patch changes, with the new
+# register left without partner.
+equivalence-release22-fault: $(ECO)/design.json
+	$(call release22_proof,$(RELEASE22_DIR)-fault,$(FINAL_DB))
+	$(PYTHON) tools/equivalence_differences.py $(RELEASE22_DIR)-fault $(RELEASE22_NEW) $(RELEASE22_CHANGED)
