@@ -235,17 +235,18 @@ ECO_DB ?= $(ECO)/layout/eco.odb
 RELEASE22_NEW = u_out_stage.clear_seen
 RELEASE22_CHANGED = u_out_stage.sb_overrun u_out_stage.drop_count u_axi_regs.write_ready
 
-.PHONY: equivalence-release22 equivalence-release22-fault
+.PHONY: equivalence-release22 equivalence-release22-fault equivalence-release22-fault-out-stage
 
-# $(1) folder, $(2) routed database
+# $(1) folder, $(2) routed database, $(3) an edit of the file list
 define release22_proof
 	test -f $(2)
 	rm -rf $(1)
 	mkdir -p $(1)/inputs
+	sed '$(3)' $(ECO)/files.f > $(1)/files.f
 	cp $(EQUIVALENCE_LIBS) $(1)/inputs
 	cp -r build/synth/stages $(1)/inputs/stages
 	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out --threads $(THREADS) \
-	  --findings $(1)/inputs/reference.findings -o $(1)/inputs/reference.v -f $(ECO)/files.f \
+	  --findings $(1)/inputs/reference.findings -o $(1)/inputs/reference.v -f $(1)/files.f \
 	  > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
 	LAYOUT_DB=$(abspath $(2)) NETLIST=$(1)/inputs/netlist.v \
 	  $(LAYOUT_SCRIPT) flow/write_netlist.tcl > $(1)/netlist.log 2>&1 || (tail -20 $(1)/netlist.log; exit 1)
@@ -262,3 +263,15 @@ equivalence-release22: $(ECO)/design.json
 equivalence-release22-fault: $(ECO)/design.json
 	$(call release22_proof,$(RELEASE22_DIR)-fault,$(FINAL_DB))
 	$(PYTHON) tools/equivalence_differences.py $(RELEASE22_DIR)-fault $(RELEASE22_NEW) $(RELEASE22_CHANGED)
+
+# The same proof of ECO_DB against the patched copy with release 2.1's
+# out_stage must not pass. It ends undecided (exit 2) rather than in a
+# difference, because no trace of the checker reaches a port through the
+# clear strobes.
+RELEASE22_OLD_OUT_STAGE = s|^$(ECO_SOURCE)/rtl/out_stage.sv$$|rtl/out_stage.sv|
+
+equivalence-release22-fault-out-stage: $(ECO)/design.json
+	$(call release22_proof,$(RELEASE22_DIR)-out-stage,$(ECO_DB),$(RELEASE22_OLD_OUT_STAGE))
+	! cmp -s $(ECO)/files.f $(RELEASE22_DIR)-out-stage/files.f
+	test `cat $(RELEASE22_DIR)-out-stage/status` -ne 0
+	! grep -q "Verdict: EQUIVALENT" $(RELEASE22_DIR)-out-stage/equivalence.log
