@@ -199,6 +199,55 @@ registers. A Lean proof given to the checker as a hint was not tried. The
 two survivors therefore stay unproved at the unit level as well as at the
 top.
 
+Release 2.2
+-----------
+
+We proved the netlist of release 2.2's metal-only change (the ECO layout with
+sha256 844aebc2, copied to ``build/release-2.2/layout/eco.odb``) against the
+patched copy of the RTL with ``make equivalence-release22`` at 4 threads, on
+commit 2636f8d. The job and the 14 clock gate merges are those of release
+2.1. The fault on release 2.1's own layout, which must differ, was run
+first. The ECO layout against the patched copy with release 2.1's
+``out_stage`` must not pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Result
+     - Compare points
+     - Time
+   * - ECO layout against the patched RTL
+     - exit 0, EQUIVALENT, residue 14 of 14
+     - 1,886, all proved
+     - 25 s of proof, 26 s in all, 1.5 GB
+   * - Release 2.1's layout (fault)
+     - exit 1, difference at ``write_ready``
+     - 1,886
+     - 151 s of proof, 153 s in all, 1.6 GB
+   * - ECO layout, release 2.1's ``out_stage`` (fault)
+     - exit 2, undecided
+     - none of 1,886 compared
+     - 128 s of proof, 129 s in all, 1.5 GB
+
+The checker counts 6,583 registers in the reference, with clear_seen the one
+register bit that the reference of release 2.1's RTL lacks, and 6,724 in the
+netlist with every spare flop. The ECO uses ``spare_4_flop_0`` for
+clear_seen, on the clock leaf and reset buffer of the upper bits of
+``drop_count``. Registers are free, so the proof names no partner for it. In
+a run by hand with registers paired, which ends undecided on both layouts,
+clear_seen is without partner on release 2.1's layout and paired on the ECO
+layout, with ``spare_4_flop_0`` the one spare flop not reported dead.
+
+The first fault shows only the write path. The checker stops at the first
+difference (``s_axi_awready`` after 1,260 frames, through ``write_ready``),
+so ``sb_overrun`` and ``drop_count`` were not reported there. clear_seen is
+left without partner, which the fault target also requires. The second fault
+covers ``out_stage`` only as an undecided run, and with the three resets
+named for 2 ticks it ended undecided after 533 s as well. An ECO layout that
+lost the ``out_stage`` part would therefore fail the target without a
+difference to point at it.
+
 Not run
 -------
 
