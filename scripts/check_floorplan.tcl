@@ -10,6 +10,7 @@ source scripts/spare_queries.tcl
 
 set block [ord::get_db_block]
 set failures 0
+set used [read_used_spares]
 
 proc check {condition message} {
   if {[uplevel 1 [list expr $condition]]} {
@@ -119,6 +120,20 @@ if {$::env(STAGE) eq "floorplan"} {
     exit 1
   }
   exit 0
+}
+
+# ROUTED LAYOUT
+# A routed, filled layout (STAGE=routed, such as a metal-only change's) keeps
+# the floorplan of its release, whose starting utilization is judged there.
+# Its fill cells count in no area below, as in a placed layout.
+if {$::env(STAGE) eq "routed"} {
+  set fill 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      incr fill
+    }
+  }
+  check {$fill > 0} "routed layout with $fill fill cells, left out of the areas below"
 }
 
 # MACROS
@@ -279,6 +294,28 @@ foreach bterm [$block getBTerms] {
 }
 check {$too_high == 0} "signal pins up to Metal5 and no supply on TopMetal2 ($too_high)"
 
+# A routed layout's signal wires, read from the DEF's NETS section.
+if {$::env(STAGE) eq "routed"} {
+  set def [open $::env(LAYOUT_DEF)]
+  set in_nets 0
+  set high_wires 0
+  set wire_lines 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets && [regexp {^\s*(\+ ROUTED|NEW) (\S+)} $line - - layer]} {
+      incr wire_lines
+      if {$layer in {TopMetal1 TopMetal2}} {
+        incr high_wires
+      }
+    }
+  }
+  close $def
+  check {$wire_lines > 0 && $high_wires == 0} "no signal wire above Metal5 ($high_wires of $wire_lines routed segments)"
+}
+
 # SCAN CHAINS
 set domain_of {}
 set occ_scan 0
@@ -296,8 +333,8 @@ foreach inst $cells {
 check {$occ_scan == 0} "no scan flop outside the three clock domains ($occ_scan)"
 
 # The next link of a chain: the scan input or the scan_out port that a net
-# reaches, through any buffers that placement put in and the gate before
-# scan_out.
+# reaches, through any buffers that placement put in, the delay cells of the
+# routed layout's hold repair and the gate before scan_out.
 proc next_link {net index} {
   set pending [list $net]
   while {[llength $pending]} {
@@ -313,7 +350,8 @@ proc next_link {net index} {
       }
     }
     foreach iterm [$net getITerms] {
-      set through [expr {[is_buffer [$iterm getInst]] || [string match scan_out_gate_* [[$iterm getInst] getName]]}]
+      set inst [$iterm getInst]
+      set through [expr {[is_buffer $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]}]
       if {[$iterm isInputSignal] && $through} {
         lappend pending {*}[output_nets [$iterm getInst]]
       }
@@ -350,20 +388,22 @@ for {set index 0} {$index < 8} {incr index} {
     dict incr in_chain [$inst getName]
   }
 }
-set scan_flops [llength [lmap inst $cells { if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} { set inst } else continue }]]
-set spares_in_chains [llength [lmap name [dict keys $in_chain] { if {[string match spare_* $name]} { set name } else continue }]]
+set scan_flops [llength [lmap inst $cells { if {[$inst findITerm SCD] ne "NULL" && (![string match spare_* [$inst getName]] || [dict exists $used [$inst getName]])} { set inst } else continue }]]
+set spares_in_chains [llength [lmap name [dict keys $in_chain] { if {[string match spare_* $name] && ![dict exists $used $name]} { set name } else continue }]]
 check {[dict size $in_chain] == $scan_flops && [lsort -unique [dict values $in_chain]] eq "1" && $spares_in_chains == 0} \
-  "every scan flop but the spares in exactly one chain ([dict size $in_chain] of $scan_flops, $spares_in_chains spares)"
+  "every scan flop but the unused spares in exactly one chain ([dict size $in_chain] of $scan_flops, $spares_in_chains unused spares)"
 dict for {domain counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
   check {$spread <= 2} "chains of $domain balanced: $counts"
 }
 
 # SPARE CELLS
-# Every spare fixed, its inputs on its module's tie cells and its outputs
-# open, no spare flop in a clock domain, and every point of the rows within
-# SPARE_RADIUS of a module, none of which stands in the channel, past its
-# ends by SPARE_MOUTH, or in SPARE_KEEPOUT.
+# Every spare that USED_SPARES does not list fixed, its inputs on its
+# module's tie cells and its outputs open, no such spare flop in a clock
+# domain, and every point of the rows within SPARE_RADIUS of a module, none
+# of which stands in the channel, past its ends by SPARE_MOUTH, or in
+# SPARE_KEEPOUT. A listed spare must be a fixed spare in use, and a listed
+# flop must keep the plan's rules for its clock, reset and scan link.
 proc config_value {config name} {
   if {![regexp -line "^export $name = (.*)\$" $config - value]} {
     error "no $name in flow/config.mk"
@@ -376,6 +416,7 @@ check {[dict size $modules] > 0 && $module_sizes eq "17"} "[dict size $modules] 
 set spare_faults {}
 dict for {number insts} $modules {
   foreach inst $insts {
+    if {[dict exists $used [$inst getName]]} continue
     foreach fault [spare_faults $inst $number] {
       lappend spare_faults "[$inst getName] $fault"
     }
@@ -384,7 +425,33 @@ dict for {number insts} $modules {
     }
   }
 }
-check {[llength $spare_faults] == 0} "every spare fixed and tied, none clocked ([llength $spare_faults]: [lrange $spare_faults 0 2])"
+set unused [expr {[dict size $used] ? "every spare but the [dict size $used] listed" : "every spare"}]
+check {[llength $spare_faults] == 0} "$unused fixed and tied, none clocked ([llength $spare_faults]: [lrange $spare_faults 0 2])"
+
+# Used spares
+if {[dict size $used]} {
+  set used_faults {}
+  set flops {}
+  dict for {name row} $used {
+    set joins [lindex $row 1]
+    foreach fault [used_spare_faults $name $joins] {
+      lappend used_faults "$name $fault"
+    }
+    set inst [$block findInst $name]
+    set register [expr {$joins eq "" ? "NULL" : [find_instance $joins]}]
+    if {$inst ne "NULL" && [string match spare_* $name] && [is_spare_flop $inst] && $register ne "NULL" && [is_register $register]} {
+      dict set flops $name $joins
+    }
+  }
+  check {[llength $used_faults] == 0} \
+    "every one of the [dict size $used] listed spares fixed and in use ([llength $used_faults]: [lrange $used_faults 0 2])"
+  dict for {name joins} $flops {
+    foreach rule [spare_flop_rules [$block findInst $name] $joins $domain_of] {
+      lassign $rule pass message
+      check {$pass} $message
+    }
+  }
+}
 set radius [config_value $config SPARE_RADIUS]
 set reach [spare_reach $modules]
 check {$reach <= $radius} [format "every point of the rows within %.1f um of a spare module (%s)" $reach $radius]

@@ -5,7 +5,10 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_def $::env(LAYOUT_DEF)
+source flow/clock_domains.tcl
 source scripts/spare_queries.tcl
+set block [ord::get_db_block]
+set used [read_used_spares]
 
 # LIST
 set modules [spare_modules]
@@ -14,7 +17,7 @@ if {![dict size $modules]} {
   exit 1
 }
 set list [open $::env(SPARE_LIST) w]
-puts $list "name,cell,module,x_um,y_um,orient,status,tied_inputs"
+puts $list "name,cell,module,x_um,y_um,orient,status,tied_inputs,use"
 set faults 0
 set counts {}
 set area 0.0
@@ -22,10 +25,12 @@ dict for {number insts} $modules {
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set master [$inst getMaster]
-    puts $list [format "%s,%s,%d,%.2f,%.2f,%s,%s,%s" [$inst getName] [$master getName] $number \
-      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient] [$inst getPlacementStatus] [join [spare_ties $inst] " "]]
+    set use [expr {[dict exists $used [$inst getName]] ? [lindex [dict get $used [$inst getName]] 0] : ""}]
+    puts $list [format "%s,%s,%d,%.2f,%.2f,%s,%s,%s,%s" [$inst getName] [$master getName] $number \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient] [$inst getPlacementStatus] [join [spare_ties $inst] " "] $use]
     dict incr counts [$master getName]
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[dict exists $used [$inst getName]]} continue
     foreach fault [spare_faults $inst $number] {
       puts "spares: FAIL [$inst getName] $fault"
       incr faults
@@ -33,6 +38,44 @@ dict for {number insts} $modules {
   }
 }
 close $list
+
+# USED SPARES
+set flops {}
+dict for {name row} $used {
+  lassign $row function joins
+  set found [llength [set name_faults [used_spare_faults $name $joins]]]
+  foreach fault $name_faults {
+    puts "spares: FAIL $name $fault"
+    incr faults
+  }
+  set inst [$block findInst $name]
+  set register [expr {$joins eq "" ? "NULL" : [find_instance $joins]}]
+  if {$inst ne "NULL" && [string match spare_* $name] && [is_spare_flop $inst] && $register ne "NULL" && [is_register $register]} {
+    dict set flops $name $joins
+  }
+  if {!$found} {
+    puts "spares: used $name ([[$inst getMaster] getName]) for $function"
+  }
+}
+if {[dict size $flops]} {
+  set domain_of {}
+  dict for {domain registers} [clock_domains] {
+    foreach inst $registers {
+      dict set domain_of [$inst getName] $domain
+    }
+  }
+  dict for {name joins} $flops {
+    foreach rule [spare_flop_rules [$block findInst $name] $joins $domain_of] {
+      lassign $rule pass message
+      if {$pass} {
+        puts "spares: pass $message"
+      } else {
+        puts "spares: FAIL $message"
+        incr faults
+      }
+    }
+  }
+}
 
 # SUMMARY
 puts [format "spares: %d modules, %d cells, %.0f um2" [dict size $modules] [tcl::mathop::+ {*}[dict values $counts]] $area]
@@ -44,4 +87,8 @@ if {$faults} {
   puts "spares: $faults faults"
   exit 1
 }
-puts "spares: every spare fixed and tied, outputs open"
+if {[dict size $used]} {
+  puts "spares: every spare but the [dict size $used] listed fixed and tied, outputs open, and the listed ones in use"
+} else {
+  puts "spares: every spare fixed and tied, outputs open"
+}

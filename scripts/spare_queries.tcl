@@ -15,9 +15,9 @@ proc is_tie_cell {inst} {
   string match {sg13g2_tie*} [[$inst getMaster] getName]
 }
 
-# What keeps a spare from being fixed and tied: a status other than FIRM, an
-# input not driven by a tie cell of its own module, or an output that drives
-# anything.
+# What keeps an unused spare from being fixed and tied: a status other than
+# FIRM, an input not driven by a tie cell of its own module, or an output that
+# drives anything.
 proc spare_faults {inst number} {
   set faults {}
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
@@ -53,7 +53,7 @@ proc spare_faults {inst number} {
           lappend faults "$pin drives $loads loads"
         }
       } elseif {$loads > 0} {
-        lappend faults "$pin drives $loads loads"
+        lappend faults "$pin drives $loads loads, not listed as used"
       }
     }
   }
@@ -125,4 +125,271 @@ proc spare_reach {modules} {
     }
   }
   ord::dbu_to_microns [expr {$worst + $step / 2 + $height / 2}]
+}
+
+# USED SPARES
+# A metal-only change lists the spares it uses in the file USED_SPARES, one
+# row a cell: instance,function,joins. For a flop, joins names the register
+# whose clock gate, domain reset and scan domain it follows; a gate has none.
+proc read_used_spares {} {
+  if {![info exists ::env(USED_SPARES)] || $::env(USED_SPARES) eq ""} {
+    return {}
+  }
+  set path $::env(USED_SPARES)
+  set channel [open $path]
+  set lines [split [string map {"\r" ""} [read $channel]] "\n"]
+  close $channel
+  if {[lindex $lines 0] ne "instance,function,joins"} {
+    error "$path does not start with the line instance,function,joins"
+  }
+  set used {}
+  foreach line [lrange $lines 1 end] {
+    if {$line eq ""} continue
+    set fields [split $line ,]
+    if {[llength $fields] != 3 || [lindex $fields 0] eq ""} {
+      error "$path: cannot read the row '$line'"
+    }
+    if {[dict exists $used [lindex $fields 0]]} {
+      error "$path: [lindex $fields 0] is listed twice"
+    }
+    dict set used [lindex $fields 0] [lrange $fields 1 2]
+  }
+  if {![dict size $used]} {
+    error "$path lists no spare"
+  }
+  return $used
+}
+
+# An instance by its name as the netlist writes it, or as DEF escapes it.
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ {\[} ] {\]}} $name]]
+  }
+  return $inst
+}
+
+proc is_spare_flop {inst} {
+  string match {sg13g2_sdf*} [[$inst getMaster] getName]
+}
+
+# What keeps a listed spare from counting as used: a name that is no spare, a
+# flop that joins no register or a gate that names one, a status other than
+# FIRM, an open input, or outputs that drive nothing.
+proc used_spare_faults {name joins} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^spare_[0-9]+_} $name]} {
+    return [list "is no spare of the layout"]
+  }
+  set faults {}
+  if {[is_spare_flop $inst]} {
+    set register [expr {$joins eq "" ? "NULL" : [find_instance $joins]}]
+    if {$register eq "NULL" || ![string match {sg13g2_*df*} [[$register getMaster] getName]]} {
+      lappend faults "is a flop that joins no register of the layout ('$joins')"
+    }
+  } elseif {$joins ne ""} {
+    lappend faults "is no flop but joins $joins"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend faults "placed [$inst getPlacementStatus]"
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend faults "[[$iterm getMTerm] getName] open"
+      }
+    } elseif {$net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    lappend faults "listed as used, but its output drives nothing"
+  }
+  return $faults
+}
+
+# USED SPARE FLOPS
+# The source behind an input pin, looking back through buffers, inverters and
+# delay cells: {label inversions driver}, where the label is an input port, a
+# cell's output pin, logic 0 or 1 from a tie cell, or nothing.
+proc pin_source {iterm} {
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list "port [$bterm getName]" $inversions ""]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_tiehi"} {
+      return [list "logic 1" $inversions $inst]
+    }
+    if {$master eq "sg13g2_tielo"} {
+      return [list "logic 0" $inversions $inst]
+    }
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inversions $inst]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  list nothing $inversions ""
+}
+
+# The clock gate or root behind a clock pin, through the tree's buffers and
+# inverters. A copy of a gate stands for the gate, since copies share its
+# clock, enable and test enable.
+proc clock_gate_behind {iterm roots} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return [regsub {_copy[0-9]+$} [$inst getName] ""]
+    }
+    if {$inst in $roots} {
+      return [$inst getName]
+    }
+    if {![is_buffer $inst]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# A leaf net of a clock tree drives clock pins of registers and macros (and
+# antenna diodes) alone. Returns {leaf loads}, where every input pin counts
+# as one load against the library's default_max_fanout.
+proc clock_leaf {net} {
+  set leaf 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set sink [expr {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_antennanp" || ([is_register $inst] && $pin eq "CLK")}]
+    if {!$sink} {
+      set leaf 0
+    }
+  }
+  list $leaf [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+# The next link of a scan chain from a net: {register INST} for the scan
+# input that it reaches, {port NAME} for a scan_out port, or nothing, looking
+# through buffers, inverters, delay cells and the gates before scan_out.
+proc scan_successor {net} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+        return [list register [$iterm getInst]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set through [expr {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]}]
+      if {[$iterm isInputSignal] && $through} {
+        lappend pending {*}[output_nets $inst]
+      }
+    }
+  }
+  return {}
+}
+
+# The plan's rules for a used spare flop, each as {pass message}: its clock
+# on a leaf behind the gate or free tree of the register it joins, within the
+# fanout limit; its reset from that register's source; its scan enable from
+# that register's source, and a link of a chain of its domain on either side.
+# domain_of maps register names to clock domains.
+proc spare_flop_rules {inst joins domain_of} {
+  set register [find_instance $joins]
+  set name [$inst getName]
+  set rules {}
+  set domain [expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : "no domain"}]
+  set register_domain "no domain"
+  if {[dict exists $domain_of [$register getName]]} {
+    set register_domain [dict get $domain_of [$register getName]]
+  }
+
+  # Clock
+  set roots [dict values [clock_roots]]
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  set gate [clock_gate_behind $clock $roots]
+  set register_gate [clock_gate_behind [$register findITerm CLK] $roots]
+  if {$net eq "NULL"} {
+    set leaf 0
+    set loads 0
+    set net_name open
+  } else {
+    lassign [clock_leaf $net] leaf loads
+    set net_name [$net getName]
+  }
+  set pass [expr {$gate ne "" && $gate eq $register_gate && $domain eq $register_domain && $domain ne "no domain" && $leaf && $loads <= 8}]
+  lappend rules [list $pass [format "%s clock on %s %s (%d loads of 8) behind %s in %s, as %s (%s, %s)" \
+    $name [expr {$leaf ? "leaf" : "non-leaf net"}] $net_name $loads [expr {$gate eq "" ? "no gate" : $gate}] $domain \
+    $joins [expr {$register_gate eq "" ? "no gate" : $register_gate}] $register_domain]]
+
+  # Reset
+  lassign [pin_source [$inst findITerm RESET_B]] source inversions
+  if {[$register findITerm RESET_B] eq "NULL"} {
+    set register_source "logic 1"
+    set register_inversions 0
+  } else {
+    lassign [pin_source [$register findITerm RESET_B]] register_source register_inversions
+  }
+  set pass [expr {$source eq $register_source && $inversions % 2 == $register_inversions % 2 && $source ni {nothing "logic 0"}}]
+  lappend rules [list $pass [format "%s reset from %s through %d inverters, as %s (%s, %d)" \
+    $name $source $inversions $joins $register_source $register_inversions]]
+
+  # Scan
+  lassign [pin_source [$inst findITerm SCE]] enable inversions
+  lassign [pin_source [$register findITerm SCE]] register_enable register_inversions
+  lassign [pin_source [$inst findITerm SCD]] before - before_inst
+  set before_domain "no domain"
+  if {$before_inst ne "" && [regexp {/Q$} $before] && [dict exists $domain_of [$before_inst getName]]} {
+    set before_domain [dict get $domain_of [$before_inst getName]]
+  } elseif {[string match {port scan_in*} $before]} {
+    set before_domain $register_domain
+  }
+  set q_net [[$inst findITerm Q] getNet]
+  lassign [scan_successor $q_net] after_kind after
+  set after_domain "no domain"
+  set after_name nothing
+  if {$after_kind eq "register"} {
+    set after_name "[$after getName]/SCD"
+    if {[dict exists $domain_of [$after getName]]} {
+      set after_domain [dict get $domain_of [$after getName]]
+    }
+  } elseif {$after_kind eq "port"} {
+    set after_name "port $after"
+    set after_domain $register_domain
+  }
+  set pass [expr {$enable eq $register_enable && $inversions % 2 == $register_inversions % 2 && $enable ni {nothing "logic 0" "logic 1"}}]
+  set pass [expr {$pass && $before_domain eq $register_domain && $after_domain eq $register_domain && $register_domain ne "no domain"}]
+  lappend rules [list $pass [format "%s scan enable from %s, as %s (%s), linked from %s (%s) to %s (%s)" \
+    $name $enable $joins $register_enable $before $before_domain $after_name $after_domain]]
+  return $rules
 }
