@@ -242,6 +242,36 @@ spare-eco-list:
 spare-eco-list-fault:
 	! $(MAKE) --no-print-directory spare-eco-list ECO_LIST_DEF=$(FLOW_BUILD)/final.def ECO_LIST=$(ECO_BUILD)/release-spares
 
+# With the two inverters listed as used (ECO_USED), the floorplan check and
+# the list of the changed DEF pass. Listed without the second inverter, both
+# must fail on that inverter alone.
+ECO_USED = $(ECO_BUILD)/used_spares.csv
+
+.PHONY: spare-eco-list-used spare-eco-list-unlisted
+$(ECO_USED): $(ECO_BUILD)/eco.log
+	module=$$(sed -n 's/^eco: .* behind spare module \([0-9]*\),.*/\1/p' $<); test -n "$$module" && \
+	  printf 'instance,function,joins\nspare_%s_inv_small,%s inverted,\nspare_%s_inv_large,%s restored,\n' \
+	    $$module '$(ECO_PIN)' $$module '$(ECO_PIN)' > $@
+
+spare-eco-list-used: $(ECO_USED)
+	@mkdir -p $(ECO_LIST)
+	STAGE=routed LAYOUT_DEF=$(ECO_BUILD)/final.def USED_SPARES=$(ECO_USED) openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO_LIST)/check_used.log 2>&1; \
+	  status=$$?; grep "FAIL\|listed\|^check: all" $(ECO_LIST)/check_used.log; test $$status -eq 0
+	LAYOUT_DEF=$(ECO_BUILD)/final.def USED_SPARES=$(ECO_USED) SPARE_LIST=$(ECO_LIST)/spares_used.csv openroad -no_splash -exit scripts/spare_list.tcl > $(ECO_LIST)/spares_used.log 2>&1; \
+	  status=$$?; grep "^spares: \(FAIL\|used\|every spare\)" $(ECO_LIST)/spares_used.log; test $$status -eq 0
+
+spare-eco-list-unlisted: $(ECO_USED)
+	@mkdir -p $(ECO_LIST)
+	head -2 $(ECO_USED) > $(ECO_LIST)/used_but_one.csv
+	! STAGE=routed LAYOUT_DEF=$(ECO_BUILD)/final.def USED_SPARES=$(ECO_LIST)/used_but_one.csv openroad -no_splash -exit scripts/check_floorplan.tcl > $(ECO_LIST)/check_unlisted.log 2>&1
+	! LAYOUT_DEF=$(ECO_BUILD)/final.def USED_SPARES=$(ECO_LIST)/used_but_one.csv SPARE_LIST=$(ECO_LIST)/spares_unlisted.csv openroad -no_splash -exit scripts/spare_list.tcl > $(ECO_LIST)/spares_unlisted.log 2>&1
+	grep "FAIL" $(ECO_LIST)/check_unlisted.log $(ECO_LIST)/spares_unlisted.log
+	large=$$(sed -n '3s/,.*//p' $(ECO_USED)); test -n "$$large" && \
+	  grep -q "^check: FAIL  every spare but the 1 listed fixed and tied, none clocked (2: {$$large " $(ECO_LIST)/check_unlisted.log && \
+	  grep -q "^check: 1 failed" $(ECO_LIST)/check_unlisted.log && \
+	  test $$(grep -c "^spares: FAIL $$large " $(ECO_LIST)/spares_unlisted.log) -eq 2 && \
+	  grep -q "^spares: 2 faults" $(ECO_LIST)/spares_unlisted.log
+
 # README PICTURE
 # The small routed picture that the README shows, written into runs/.
 runs-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
