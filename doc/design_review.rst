@@ -388,8 +388,9 @@ of the model, the testbench and the reset simulation.
      - serious
      - The reset follows the RTL register: the domain's synchronized reset,
        or the module's new ``sg13g2_tiehi``.
-     - floorplan check (modules of 17 cells, every spare tied); no
-       rehearsal change
+     - floorplan check (modules of 17 cells, every spare tied); on release
+       2.2 the used flop's reset rule (``make check-floorplan-eco``), which
+       ``make spares-eco-doctored-reset`` fails
    * - S29
      - The module has no hold-delay cell, and a used flop's data path in
        shift may need about 0.2 ns at the fast corner, as release 1.1's hold
@@ -404,14 +405,19 @@ of the model, the testbench and the reset simulation.
      - minor
      - The plan gives the metal-only link into the domain's nearest chain and
        the scan shift simulation on the longer chain.
-     - none until a change uses a flop
+     - ``make check-floorplan-eco`` on release 2.2: the used flop linked
+       between two ``clk_dsp`` registers of chain 3 (873 registers), which
+       ``make spares-eco-doctored-scan-in`` fails; the shift simulation of
+       the longer chain is not part of this check
    * - S31
      - "A leaf net of its domain's tree" would clock a register of a gated
        group on every cycle.
      - minor
      - A used flop takes a leaf behind the same gate as the registers it
        joins.
-     - none until a change uses a flop
+     - ``make check-floorplan-eco`` on release 2.2 (a leaf behind the
+       ``clk_dsp`` root gate, 7 loads of 8); ``make spares-eco-doctored``
+       fails a ``clk_fft`` leaf, a gated leaf and a full leaf
    * - S32
      - The dense-logic modules followed a density-only trial: 2 of 25 stood
        in a bin that was dense in the routed layout.
@@ -457,9 +463,12 @@ of the model, the testbench and the reset simulation.
      - After a change, used spares fail the floorplan check and ``make
        spares`` by design.
      - note
-     - The plan says that used spares must be listed first; no release has
-       needed the list yet.
-     - none
+     - The plan says that used spares must be listed first. Release 2.2
+       lists its eight in ``eco/used_spares.csv``, and the checks take a
+       listed spare as used and still fail an unlisted one.
+     - ``make check-floorplan-eco`` and ``make spares-eco``; ``make
+       spares-eco-unlisted`` and ``make spare-eco-list-unlisted`` fail on a
+       spare left out of the list
    * - S39
      - A reach of 150 um means up to 300 um of wire to and from a spare, which
        a ``nand2_1`` drives slowly at the slow corner.

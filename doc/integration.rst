@@ -427,8 +427,14 @@ Spread:
   route was tightest (x 2318 to 2520 um, y 331 to 446 um).
 
 ``make spares`` writes the list of every spare with its cell, module, place,
-orientation and tied inputs (``build/spares/spares.csv``) from the routed DEF,
-and fails on a spare that is not fixed and tied.
+orientation, tied inputs and use (``build/spares/spares.csv``) from the routed
+DEF, and fails on a spare that is not fixed and tied. A change lists the
+spares it uses, and the register that a used flop joins, in
+``eco/used_spares.csv``. The spare checks then accept those spares, fail one
+that is used and not listed, and hold a used flop to the rules of its clock
+leaf, reset and scan link given in the specification's "Spare cells"
+section. Release 2.2 uses eight spares of modules 3 and 4, among them one
+flop (``make check-floorplan-eco``, ``make spares-eco``).
 
 A metal-only change uses them as follows:
 

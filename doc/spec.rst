@@ -871,9 +871,10 @@ routing) and writes a new GDS. It places nothing, adds no cell (no antenna
 diode, no hold buffer), resizes nothing and leaves the fill as it is, so
 antenna faults are mended by layer changes and hold by the module's buffer or
 inverter pairs, since the module has no delay cell. Its sign-off holds the
-base layers, placement, outline and pins frozen against the release. Used
-spares fail the floorplan check and ``make spares`` until they are listed as
-used, which no release has needed yet. ``make spare-eco-signoff`` rehearses
+base layers, placement, outline and pins frozen against the release. A
+change lists the spares it uses in ``eco/used_spares.csv``, and a used spare
+that is not listed fails the floorplan check and ``make spares``.
+``make spare-eco-signoff`` rehearses
 such a change on the release's routed database. It moves one register's data
 input behind the inverter pair of the nearest module whose inverters are free
 and signs the result off against the release with ``[frozen]``.
@@ -911,6 +912,43 @@ keep-outs. It bounds the reach on every row, sampled each 2 um and at its
 ends, plus half a step and half a row (149.4 um of the 150). ``make spares`` lists the routed block's spares with
 their places and tied inputs, and fails on one that is not fixed and tied.
 The spares count apart from the function's cells in the size figures.
+
+Used spares are listed in a file of one header line and one row a cell::
+
+   instance,function,joins
+   spare_4_flop_0,u_out_stage.clear_seen,u_out_stage.sb_overrun$_DFFE_PP0P_
+   spare_4_nor2,!(overrun_clear || drops_clear),
+
+``joins`` names, for a flop alone, the register whose clock gate, domain
+reset and scan domain the flop follows. With the list (``USED_SPARES``) both
+scripts hold every other spare to the rules above. A listed name must be a
+fixed spare whose output drives a load, and a listed flop must keep these
+rules, each shown on a line of its own:
+
+===========  ==================================================================
+Pin          Rule
+===========  ==================================================================
+``CLK``      On a leaf net of the clock tree (one that drives only register
+             and macro clock pins) behind the same clock gate, or the same
+             domain's free tree, as the register it joins. A copy of a gate
+             counts as the gate. The leaf has at most 8 input pins.
+``RESET_B``  From the same source as that register's reset, traced back
+             through buffers, inverters and delay cells, with the same
+             number of inversions modulo 2. A constant 1 from any tie-high
+             matches a register without reset.
+``SCE``      From the same source as that register's scan enable, traced the
+             same way.
+``SCD``      From the ``Q`` of a register of the same clock domain, or from a
+             ``scan_in`` port, through buffers, inverters and delay cells.
+``Q``        To the ``SCD`` of a register of the same clock domain, or to a
+             ``scan_out`` port, the same way.
+===========  ==================================================================
+
+The floorplan check also runs on a routed, filled layout (``STAGE=routed``),
+such as a metal-only change's. There the starting utilization is left to the
+release's floorplan, fill cells are counted and left out of every area, chain
+links pass through the hold repair's delay cells, and no signal wire may run
+above Metal5.
 
 Power grid
 ----------

@@ -313,7 +313,8 @@ and 19), ``release-1.1.rst`` (run 20, release 1.1), ``power-release-1.1.rst``
 2.0), ``release-2.0.rst`` (runs 21 to 24, release 2.0), ``flow-2.1.rst`` (runs 25
 to 27, the spare cells), ``release-2.1.rst`` (runs 28 to 31, release 2.1), ``equivalence.rst`` (the final netlist of run 24
 against the RTL, and mutant 102), ``views-models.rst`` (hand-off timing models
-and abstract of the layout of run 08) and ``bench-checks.rst`` (the gate
+and abstract of the layout of run 08), ``bench-checks.rst`` (the gate
 probe, the gated-clock assertions and the correlator reads of review row S11,
-after release 2.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
+after release 2.0) and ``spares-2.2.rst`` (the spare checks on release 2.2's
+metal-only change). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

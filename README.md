@@ -163,9 +163,10 @@ Open:
   102 survives the draw too; `make equivalence-mutant` proves it equal to the
   design at unit level, while the top-level proof stays undecided
   (`runs/equivalence.rst`).
-- The spare module has no hold-delay cell (S29), and the rehearsal used no
-  spare flop, so the rules for a used flop's clock, reset and scan link are
-  untried.
+- The spare module has no hold-delay cell (S29). Release 2.2's used flop
+  keeps the rules for its clock leaf, reset and scan link
+  (`runs/spares-2.2.rst`), but the shift simulation of its longer chain is
+  not part of those checks.
 - The clock check's late skew rose from 0.14 to 0.33 ns with the spares,
   within its 0.6 ns limit. Four SRAM clock pins on split clock-tree leaves
   cause most of it; the fix for a later release is in
@@ -198,6 +199,13 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   (`build/spares/spares.csv`) and fails on one not fixed and tied; `make
   spares-doctored` shows it and the floorplan check failing on a spoiled
   placement.
+- `make check-floorplan-eco` and `make spares-eco` run the floorplan check
+  and the spare list on release 2.2's routed DEF
+  (`build/release-2.2/layout/final.def`) with its used spares listed in
+  `eco/used_spares.csv`, including the rules for the used flop; `make
+  spares-eco-unlisted`, `make spares-eco-misnamed` and `make
+  spares-eco-doctored` (`-j 3` runs its six copies three at a time) show
+  them failing on a wrong list and on the flop's pins moved one at a time.
 - `make gds` builds the layout to GDS (`build/flow/final.gds`). `make
   signoff` builds it and signs it off on both cell revisions side by side,
   first with `--record` and then with `--release` (`SIGNOFF_PASSES` sets the
