@@ -130,7 +130,7 @@ proc spare_reach {modules} {
 # USED SPARES
 # A metal-only change lists the spares it uses in the file USED_SPARES, one
 # row a cell: instance,function,joins. For a flop, joins names the register
-# whose clock gate, domain reset and scan domain it follows; a gate has none.
+# whose clock gate, domain reset and scan domain it follows. A gate has none.
 proc read_used_spares {} {
   if {![info exists ::env(USED_SPARES)] || $::env(USED_SPARES) eq ""} {
     return {}
@@ -318,10 +318,10 @@ proc scan_successor {net} {
   return {}
 }
 
-# The plan's rules for a used spare flop, each as {pass message}: its clock
-# on a leaf behind the gate or free tree of the register it joins, within the
-# fanout limit; its reset from that register's source; its scan enable from
-# that register's source, and a link of a chain of its domain on either side.
+# The plan's rules for a used spare flop, each as {pass message}. The clock
+# comes from a leaf within the fanout limit, behind the gate or free tree of
+# the register it joins. Reset and scan enable come from that register's
+# sources, and a link of a chain of its domain stands on either side.
 # domain_of maps register names to clock domains.
 proc spare_flop_rules {inst joins domain_of} {
   set register [find_instance $joins]
