@@ -95,7 +95,8 @@ signoff: release-2.1-def power-sources eco-layout eco-synth eco-source
 
 # Scan shift through the longer chain, the reset run on the patched RTL, both
 # clock controllers, the clock trees on both revisions, the clock nets across
-# the middle SRAM row, the floorplan and the spare list with the used spares.
+# the middle SRAM row, the floorplan check and spare list with the used
+# spares (flow/spares_eco.mk), and the idle power on both revisions.
 eco-scripts: eco-layout eco-source
 	status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(ECO_STAGES_22)/6_final.odb SCAN_BUILD=$(ECO)/scan || status=1; \
@@ -104,7 +105,16 @@ eco-scripts: eco-layout eco-source
 	$(MAKE) --no-print-directory occ-sim-bound || status=1; \
 	$(MAKE) --no-print-directory clock-check-revisions STAGES=$(ECO_STAGES_22) CLOCK_REVISIONS=$(ECO)/clock-revisions || status=1; \
 	$(MAKE) --no-print-directory clock-crossings STAGES=$(ECO_STAGES_22) CROSSINGS_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-eco || status=1; \
+	$(MAKE) --no-print-directory spares-eco || status=1; \
+	$(MAKE) --no-print-directory power-idle-eco || status=1; \
 	exit $$status
+
+# Idle power of the changed layout on both revisions.
+.PHONY: power-idle-eco
+power-idle-eco: power-idle-window eco-layout eco-synth eco-source
+	signoff run signoff/dab_demod_release22_idle.toml --only power -j $(THREADS) --out $(ECO)/power-idle-platform
+	signoff run signoff/dab_demod_release22_kit_idle.toml --only power -j $(THREADS) --out $(ECO)/power-idle-kit
 
 # The patched copy's design file and bench, as continuous integration runs them.
 signoff-ci-eco: eco-source

@@ -3,7 +3,6 @@
 # DEF, with the spares that the change uses listed in eco/used_spares.csv.
 # The change writes its own copy of that list beside the DEF, and the two
 # must match.
-ECO_LAYOUT = build/release-2.2/layout
 ECO_SPARES = build/release-2.2/spares
 ECO_USED_SPARES = eco/used_spares.csv
 SPARE_CHECK = openroad -no_splash -exit scripts/check_floorplan.tcl
