@@ -503,16 +503,18 @@ signoff-release-2.1: gds power-sources
 # The routed trees timed with each revision's cell Liberty, in a session a
 # mode and corner, and held to their targets.
 CLOCK_REVISIONS = build/clock-revisions
+CLOCK_REVISIONS_LAYOUT = $(FLOW_BUILD)/final.def
+CLOCK_REVISIONS_STAGE = $(STAGES)/6_final
 
 .PHONY: clock-reports-revisions clock-check-revisions
-clock-reports-revisions: $(FLOW_BUILD)/final.def flow/report_clock_tree.tcl
+clock-reports-revisions: $(CLOCK_REVISIONS_LAYOUT) flow/report_clock_tree.tcl
 	for revision in 0.1.3 0.1.4; do \
 	  mkdir -p $(CLOCK_REVISIONS)/$$revision; \
 	  cells=$(CELL_LIB_DIR_0.1.3); \
 	  if [ $$revision = 0.1.4 ]; then cells=$(CELL_LIB_DIR_0.1.4); fi; \
 	  for mode in func shift capture; do \
 	    for corner in slow fast; do \
-	      STAGE=$(CURDIR)/$(STAGES)/6_final MODE=$$mode CORNER=$$corner PARASITICS=extracted CELL_LIB_DIR=$$cells \
+	      STAGE=$(CURDIR)/$(CLOCK_REVISIONS_STAGE) MODE=$$mode CORNER=$$corner PARASITICS=extracted CELL_LIB_DIR=$$cells \
 	        $(LAYOUT_SCRIPT) flow/report_clock_tree.tcl > $(CLOCK_REVISIONS)/$$revision/6_final_$${mode}_$${corner}.txt 2>&1 & \
 	    done; \
 	  done; \

@@ -103,8 +103,9 @@ eco-scripts: eco-layout eco-source
 	$(MAKE) --no-print-directory reset-sim DESIGN_FILES="$(ECO_DESIGN_FILES)" TESTS_BUILD=$(ECO)/v || status=1; \
 	$(MAKE) --no-print-directory occ-sim || status=1; \
 	$(MAKE) --no-print-directory occ-sim-bound || status=1; \
-	$(MAKE) --no-print-directory clock-check-revisions STAGES=$(ECO_STAGES_22) CLOCK_REVISIONS=$(ECO)/clock-revisions || status=1; \
-	$(MAKE) --no-print-directory clock-crossings STAGES=$(ECO_STAGES_22) CROSSINGS_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory clock-check-revisions CLOCK_REVISIONS=$(ECO)/clock-revisions \
+	  CLOCK_REVISIONS_LAYOUT=$(ECO_LAYOUT)/final.def CLOCK_REVISIONS_STAGE=$(ECO_STAGES_22)/6_final || status=1; \
+	$(MAKE) --no-print-directory clock-crossings CROSSINGS_DEF=$(ECO_STAGES_22)/6_final.def CROSSINGS_STAGE=release-2.2 || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-eco || status=1; \
 	$(MAKE) --no-print-directory spares-eco || status=1; \
 	$(MAKE) --no-print-directory power-idle-eco || status=1; \

@@ -117,8 +117,9 @@ timing-route: $(STAGES)/5_route.def flow/report_clock_tree.tcl
 # counts on each side. CROSSINGS_STAGE picks the layout (4_cts or 5_route);
 # any crossing fails.
 CROSSINGS_STAGE ?= 4_cts
+CROSSINGS_DEF = $(STAGES)/$(CROSSINGS_STAGE).def
 
-clock-crossings: $(STAGES)/$(CROSSINGS_STAGE).def scripts/clock_crossings.tcl
+clock-crossings: $(CROSSINGS_DEF) scripts/clock_crossings.tcl
 	@LAYOUT_DEF=$< openroad -no_splash -exit scripts/clock_crossings.tcl > $(FLOW_BUILD)/crossings_$(CROSSINGS_STAGE).txt 2>&1; \
 	  status=$$?; grep "^crossings:" $(FLOW_BUILD)/crossings_$(CROSSINGS_STAGE).txt; exit $$status
 
