@@ -68,11 +68,13 @@ VIEW_FAST_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 VIEW_CORNERS = slow typ fast
 VIEW_LIB_FILES = SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" TYP_LIB_FILES="$(VIEW_TYP_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)"
 
-VIEWS_STAGES = $(STAGES)
-VIEWS_ORFS = $(ORFS)
-VIEWS_LAYOUT = $(FLOW_BUILD)/final.def
-VIEWS_CONFIG_platform = dab_demod
-VIEWS_CONFIG_kit = dab_demod_kit
+# The views are release 2.2's, from the stage files of its variant
+# (eco/eco.mk) and its own sign-off runs.
+VIEWS_STAGES = $(ECO_STAGES_22)
+VIEWS_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+VIEWS_LAYOUT = $(ECO_LAYOUT)/final.def
+VIEWS_CONFIG_platform = dab_demod_release22
+VIEWS_CONFIG_kit = dab_demod_release22_kit
 VIEWS_CONFIG = $(VIEWS_CONFIG_$(VIEW_SET))
 VIEWS = build/views/$(VIEW_SET)
 

@@ -96,7 +96,8 @@ signoff: release-2.1-def power-sources eco-layout eco-synth eco-source
 # Scan shift through the longer chain, the reset run on the patched RTL, both
 # clock controllers, the clock trees on both revisions, the clock nets across
 # the middle SRAM row, the floorplan check and spare list with the used
-# spares (flow/spares_eco.mk), and the idle power on both revisions.
+# spares (flow/spares_eco.mk), the idle power on both revisions, and the
+# equivalence proof of the changed layout against the patched RTL.
 eco-scripts: eco-layout eco-source
 	status=0; \
 	$(MAKE) --no-print-directory scan-sim SCAN_LAYOUT=$(ECO_STAGES_22)/6_final.odb SCAN_BUILD=$(ECO)/scan || status=1; \
@@ -109,6 +110,7 @@ eco-scripts: eco-layout eco-source
 	$(MAKE) --no-print-directory check-floorplan-eco || status=1; \
 	$(MAKE) --no-print-directory spares-eco || status=1; \
 	$(MAKE) --no-print-directory power-idle-eco || status=1; \
+	$(MAKE) --no-print-directory equivalence-release22 || status=1; \
 	exit $$status
 
 # Idle power of the changed layout on both revisions.
