@@ -130,7 +130,7 @@ Notes on the registers:
   ``clk_cfg`` edge after ``rst_dsp_n`` rises, or later, stays clear. The
   worst seen was 10.1 cycles from the last dropped bin and 11.7 cycles from
   the release, over 24 bursts whose ends sweep a whole report, in the
-  ``reset_dsp`` run of the release 2.2 bench on commit ff6eb9a
+  ``reset_dsp`` run of the release 2.2 bench on commit 591769a
   (``make eco-bench``).
 - Through a ``clk_fft`` reset alone, the ``clk_fft`` copies of ``GAIN`` and
   ``OFFSET`` keep the register values, and the register slave sends both again

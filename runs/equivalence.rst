@@ -205,7 +205,7 @@ Release 2.2
 We proved the netlist of release 2.2's metal-only change (the ECO layout with
 sha256 844aebc2, copied to ``build/release-2.2/layout/eco.odb``) against the
 patched copy of the RTL with ``make equivalence-release22`` at 4 threads, on
-commit 2636f8d. The job and the 14 clock gate merges are those of release
+commit e44c38e. The job and the 14 clock gate merges are those of release
 2.1. The fault on release 2.1's own layout, which must differ, was run
 first. The ECO layout against the patched copy with release 2.1's
 ``out_stage`` must not pass.

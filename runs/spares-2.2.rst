@@ -12,8 +12,8 @@ module 3 for the write hold of ``u_axi_regs``. The change's log::
     eco: chain link u_out_stage.drop_count\[15\]$_DFF_PP0_ to u_out_stage.drop_count\[12\]$_DFF_PP0_, 258.2 um longer
     eco: 25 nets rerouted, 0 violations, 0 antenna nets
 
-The figures below were made with the scripts of commit 564ed5b and the make
-targets of commit b3a4387, on the change's routed DEF (sha256 e92a9a46...)
+The figures below were made with the scripts of commit b78fd8e and the make
+targets of commit 84ade76, on the change's routed DEF (sha256 e92a9a46...)
 and its list ``eco/used_spares.csv``, each script on one thread and make at
 ``-j 3``. A run of the floorplan check on a routed DEF takes about 32 s and
 0.5 GB.
