@@ -32,6 +32,10 @@ ECO_STAGES_22 = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_LAYOUT = $(ECO)/layout
 ECO_LAYOUT_INPUTS = flow/clear_strobe_eco.tcl flow/clock_domains.tcl scripts/spare_queries.tcl eco/used_spares.csv
 
+# The router's result depends on its thread count, so the change routes on a
+# fixed count whatever THREADS is.
+ECO_ROUTE_THREADS = 8
+
 .PHONY: eco-layout
 
 eco-layout: $(ECO_LAYOUT)/final.def
@@ -43,7 +47,7 @@ $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/eco.odb &: $(STAMP
 	rm -rf $(ECO_STAGES_22) $(ECO_LAYOUT)
 	mkdir -p $(ECO_STAGES_22) $(ECO_LAYOUT)
 	ECO_START=$(STAGES)/6_final.odb ECO_OUT=$(ECO_STAGES_22)/6_1_fill.odb ECO_REPORTS=$(ECO_LAYOUT) \
-	  ECO_USED=$(ECO_LAYOUT)/used_spares.csv ECO_THREADS=$(THREADS) \
+	  ECO_USED=$(ECO_LAYOUT)/used_spares.csv ECO_THREADS=$(ECO_ROUTE_THREADS) \
 	  $(LAYOUT_SCRIPT) flow/clear_strobe_eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -5 $(ECO_LAYOUT)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_LAYOUT)/eco.log | grep -v "^eco: net "
 	diff $(ECO_LAYOUT)/used_spares.csv eco/used_spares.csv
