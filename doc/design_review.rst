@@ -8,8 +8,10 @@ and the test, assertion or run that covers it. Findings R1 to R16 come from the
 first review, S1 to S6 from a second reading of the plan, S7 to S18 from a
 review of release 2.0's clock-gating plan, S19 to S26 from a review of its
 delay-line rings, S27 to S39 from a review of release 2.1's spare-cell plan
-(which also read the first spared build), and F1 to F3 from the first runs
-of the model, the testbench and the reset simulation.
+(which also read the first spared build), S40 to S43 from a reading of
+release 2.1's RTL against the interface description, each reproduced by a
+bench run before release 2.2 changed anything, and F1 to F3 from the first
+runs of the model, the testbench and the reset simulation.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +477,54 @@ of the model, the testbench and the reset simulation.
      - note
      - The module has ``inv_4`` and ``buf_8`` for long nets.
      - none
+   * - S40
+     - The clear strobes ``overrun_clear`` and ``drops_clear`` are
+       ``clk_cfg`` registers, so ``out_stage`` sees each on two ``clk_dsp``
+       edges. A drop in the first of them sets ``SB_OVERRUN`` (or counts 1)
+       and the second clears it again, so software reads no overrun and no
+       drop after one. The interface says that an event meeting the clear
+       wins.
+     - serious
+     - Release 2.2 adds one ``clk_dsp`` register, ``clear_seen <=
+       overrun_clear || drops_clear``, and each strobe acts only while it is
+       low, so only the first cycle clears. One register serves both, because
+       writes are at least three ``clk_cfg`` cycles apart. No register of the
+       netlist gives the ``clk_cfg`` phase in ``clk_dsp``, so gates alone could
+       not do it. Metal-only, on spare module 4.
+     - ``make eco-bench-release21`` (fails on release 2.1 at offset 0 for both
+       registers), ``make eco-bench`` (every offset from -3 to +3), bench run
+       ``sink_stall`` at the ports
+   * - S41
+     - A ``GAIN`` or ``OFFSET`` write presented in the ``clk_cfg`` cycle in
+       which the synchronized ``clk_fft`` reset has just fallen sets
+       ``write_ready``, because ``config_busy`` rises only at the next edge,
+       and completes while ``CFG_BUSY`` reads 1.
+     - minor
+     - The hold term takes ``config_busy || (fft_up_last && !fft_up)``, an
+       inverter and an AOI of spare module 3.
+     - ``make eco-bench-release21`` (six failing steps on release 2.1), bench
+       run ``config``
+   * - S42
+     - After a burst of dropped bins (a ``clk_dsp`` reset alone in a symbol)
+       the overflow handshake still carries a drop, and ``FIFO_OVERFLOW`` can
+       set again about 10 ``clk_cfg`` cycles after a clear, where the interface
+       said 4 cycles of the event.
+     - minor
+     - No change of a few gates was found. The interface gives the bound after
+       a burst, 11 ``clk_cfg`` cycles from the last dropped bin, and the first
+       clear that holds after the release.
+     - bench run ``reset_dsp``, ``make eco-bench`` (worst 10.1 cycles), ``make
+       eco-bench-faults``
+   * - S43
+     - A ``GAIN`` or ``OFFSET`` write whose ``AWREADY`` rises at the very edge
+       at which the ``clk_fft`` reset arrives, after an odd number of such
+       writes, is accepted with ``CFG_BUSY`` at 1 and fails the assertion
+       ``held_while_open``, on release 2.1 and 2.2 alike.
+     - minor
+     - None in metal: holding it needs acceptance that sees the reset in the
+       same cycle. The value takes effect through the resend, and the
+       interface states the case. Listed open in ``tb/pending``.
+     - ``make eco-bench-odd-request`` (fails, as it shows the case)
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

@@ -151,7 +151,9 @@ synchronizers stay on the free ``clk_fft``.
 Configuration for the input stage (gains and offset) crosses from ``clk_cfg`` to
 ``clk_fft`` as held registers qualified by a toggle through a ``sync_cell``. The
 input stage returns an acknowledge toggle, and a further AXI write to ``GAIN``
-or ``OFFSET`` is held (``AWREADY`` low) until it arrives. Correlator results and
+or ``OFFSET`` is held (``AWREADY`` low) until it arrives. From release 2.2 it
+is also held in the ``clk_cfg`` cycle in which the synchronized ``clk_fft``
+reset has just fallen, before ``CFG_BUSY`` rises. Correlator results and
 the overflow flag come back to ``clk_cfg`` the same way. The register bank's copies of
 the correlator results take a clock edge only on a report, through a clock
 gate of their own. ``clk_cfg`` is
@@ -398,6 +400,11 @@ Banks and drops:
   soon as the bank is full, whatever ``sb_ready`` is, and fetches the next beat
   when the output register is empty or being accepted. A bank is empty again
   after its 384th beat is accepted.
+- Software clears ``SB_OVERRUN`` and ``DROP_COUNT`` through one-cycle strobes
+  from ``axi_regs``, which ``out_stage`` sees on two ``clk_dsp`` edges. From
+  release 2.2 a register ``clear_seen`` takes either strobe one cycle late, and
+  a strobe clears only while it is low, so a drop in the strobe's second cycle
+  is kept.
 - Every data symbol that enters the datapath takes the next value of an 8-bit
   count at its first carrier, delivered or dropped. ``sb_sym_count`` carries it
   on every beat, so the sink sees a gap. The count is 0 for the first data
@@ -968,3 +975,7 @@ frozen outline is a die of 2585.28 x 1292.76 um with a core of
 utilization with the 880,599 um2 of standard cells at the floorplan and the
 848,907 um2 of macros. From here on an RTL change needs a reason from a report,
 a review or a failing test.
+
+Release 2.2 changes the function after tape-out in metal alone. Its RTL change
+is ``eco/rtl.patch``, which make applies to a copy of ``rtl/``, so that
+``rtl/`` still rebuilds release 2.1's database.
