@@ -199,6 +199,13 @@ registers. A Lean proof given to the checker as a hint was not tried. The
 two survivors therefore stay unproved at the unit level as well as at the
 top.
 
+In release 2.2's session ``make equivalence-correlator-mutants THREADS=2``
+was run again on commit aae32be with the same checker, on the ``tool:`` rows
+of both survivors. Survivor 11 against the original ended undecided again
+(exit 2) after 498 s, with the search's budget used up and no relation found
+between the registers; against its own RTL it passed (exit 0). The target
+stopped there, so survivor 32 was not run again. The rows stay open.
+
 Release 2.2
 -----------
 
