@@ -44,3 +44,33 @@ dab_demod_kit,setup_slack_ns,0.52131
 dab_demod_kit,synth_cells,49625
 dab_demod_kit,timed_endpoints,48942
 dab_demod_kit,wire_length_um,2.97541e+06
+dab_demod_release22,bench_symbol_cycles,2500
+dab_demod_release22,cell_area_um2,941318
+dab_demod_release22,core_area_um2,3.26503e+06
+dab_demod_release22,die_area_um2,3.34215e+06
+dab_demod_release22,die_aspect,1.99981
+dab_demod_release22,excepted_endpoints,4166
+dab_demod_release22,exceptions,28
+dab_demod_release22,hold_slack_ns,0.109608
+dab_demod_release22,max_delays_ns,14.3333
+dab_demod_release22,period_ns,8.33333
+dab_demod_release22,power_mw,45.9491
+dab_demod_release22,setup_slack_ns,0.58423
+dab_demod_release22,synth_cells,49769
+dab_demod_release22,timed_endpoints,48952
+dab_demod_release22,wire_length_um,2.97732e+06
+dab_demod_release22_kit,bench_symbol_cycles,2500
+dab_demod_release22_kit,cell_area_um2,941318
+dab_demod_release22_kit,core_area_um2,3.26503e+06
+dab_demod_release22_kit,die_area_um2,3.34215e+06
+dab_demod_release22_kit,die_aspect,1.99981
+dab_demod_release22_kit,excepted_endpoints,4166
+dab_demod_release22_kit,exceptions,28
+dab_demod_release22_kit,hold_slack_ns,0.106962
+dab_demod_release22_kit,max_delays_ns,14.3333
+dab_demod_release22_kit,period_ns,8.33333
+dab_demod_release22_kit,power_mw,46.6551
+dab_demod_release22_kit,setup_slack_ns,0.521311
+dab_demod_release22_kit,synth_cells,49769
+dab_demod_release22_kit,timed_endpoints,48952
+dab_demod_release22_kit,wire_length_um,2.97732e+06
