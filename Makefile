@@ -532,7 +532,7 @@ clock-check-revisions: clock-reports-revisions
 
 # README PICTURE
 .PHONY: release-picture
-release-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
+release-picture: $(ECO_LAYOUT)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=runs/routed.png PICTURE_WIDTH=700 openroad -no_splash -exit flow/picture.tcl
 
 # ANTENNA CHECK
