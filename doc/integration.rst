@@ -9,14 +9,48 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Release 2.1 (commit 40f66b4, run 31, ``runs/release-2.1.rst``) adds the
-spare cells of the last section to release 2.0's layout, and signs off on
-both revisions of the cell Liberty, the flow platform's copy (0.1.3) and the
-kit folder's own (0.1.4). Its outline, pins, pin order, macro placement,
-power grid, clocks and modes are release 2.0's. The figures below are run
-31's unless they name another run. Setup is +0.584 and +0.521 ns, hold
-+0.110 and +0.107 ns, power 45.9 and 46.6 mW and idle power 4.50 and
-4.54 mW, on 0.1.3 and 0.1.4.
+Release 2.2 (commit aae32be, run 33, ``runs/release-2.2.rst``) is release
+2.1's layout with a change of the metal and via masks alone, on eight of its
+spare cells. Its outline, pins, pin order, placement, macros, power grid,
+clocks and modes are release 2.1's, and it signs off on both revisions of the
+cell Liberty, the flow platform's copy (0.1.3) and the kit folder's own
+(0.1.4). Setup is +0.584 and +0.521 ns, hold +0.110 and +0.107 ns, power
+45.9 and 46.7 mW and idle power 4.51 and 4.54 mW, on 0.1.3 and 0.1.4. The
+figures below are run 33's where they name it, and otherwise release 2.1's
+(run 31), which the change leaves within the rounding shown.
+
+Release 2.2
+-----------
+
+What software sees change:
+
+- A write that clears ``STATUS.SB_OVERRUN`` or ``DROPS`` no longer loses a
+  drop that comes in the clear's first ``clk_dsp`` cycle. A drop from that
+  cycle on is kept, and one before it is cleared (interface description,
+  "Clears that meet a drop").
+- A write to ``GAIN`` or ``OFFSET`` presented in the ``clk_cfg`` cycle in
+  which a ``clk_fft`` reset arrives is now held until the resent copy is
+  acknowledged, as the interface description states. One case remains, a
+  write whose ``AWREADY`` has already risen at that edge (interface
+  description, "Writes that meet a clk_fft reset").
+- ``FIFO_OVERFLOW`` can set again up to 11 ``clk_cfg`` cycles after the last
+  bin of a burst of drops. This is stated now, and the hardware is
+  unchanged.
+
+What the SoC sees change:
+
+- No port, pin, outline, power pin or clock changes, and the worst slack of
+  every mode and corner moves by at most 6 ps. The views are rebuilt from
+  the changed layout.
+- The skew that the SoC may leave with ``clk_cfg`` ahead of ``clk_dsp`` at
+  the pins falls from 0.259 to 0.164 ns (0.1.3) and from 0.207 to 0.125 ns
+  (0.1.4), set by the new path into ``clear_seen`` ("Clocks" below).
+- Scan chain 3 holds one register more, 873 (the new register
+  ``clear_seen``, between two ``drop_count`` registers). Test patterns must
+  be generated for release 2.2's chains.
+- The masks of Metal1 to Metal5 and Via1 to Via4 change. TopVia1,
+  TopMetal1, TopVia2 and TopMetal2, the front-end layers and the fill are
+  release 2.1's.
 
 Views
 -----
@@ -221,14 +255,14 @@ release 2.0").
 other rising edge of ``clk_dsp`` at the pins. The constraints time the paths
 between the two as synchronous, with the pins' edges aligned, so the SoC must
 keep the skew between the ``clk_cfg`` and ``clk_dsp`` pins within the slack of
-those paths. Hold binds at the fast corner:
+those paths. Hold binds at the fast corner (run 33's views):
 
 =========================================  ==============  ==============
 Limit at the pins                          Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
-``clk_cfg`` after ``clk_dsp``, at most     0.261 ns        0.222 ns
-``clk_cfg`` before ``clk_dsp``, at most    0.259 ns        0.207 ns
-Setup slack between them, slow corner      4.973 ns        4.865 ns
+``clk_cfg`` after ``clk_dsp``, at most     0.263 ns        0.221 ns
+``clk_cfg`` before ``clk_dsp``, at most    0.164 ns        0.125 ns
+Setup slack between them, slow corner      4.974 ns        4.867 ns
 =========================================  ==============  ==============
 
 The first limit is the hold slack of the paths from ``clk_dsp`` to
@@ -236,8 +270,13 @@ The first limit is the hold slack of the paths from ``clk_dsp`` to
 with the 50 ps hold uncertainty already counted. The setup slack does not
 bind. ``make clock-relation`` reports these figures in OpenSTA from the
 hand-off files of each view set at every corner. At the typical corner the
-two limits are 0.421 and 0.414 ns on 0.1.3 and 0.365 and 0.345 ns on 0.1.4,
-and at the slow corner above 0.63 ns.
+two limits are 0.422 and 0.258 ns on 0.1.3 and 0.364 and 0.208 ns on 0.1.4,
+and at the slow corner above 0.38 ns.
+
+Release 2.2 tightens the second limit. Release 2.1 allowed 0.259 and
+0.207 ns, and the binding path is now the new one from the clear strobes
+through two spare gates into ``clear_seen`` (``u_axi_regs.overrun_clear`` to
+``spare_4_flop_0/D``, 0.06 ns of logic at the fast corner).
 
 ``clk_fft`` is asynchronous to both. Nothing in the block depends on the phase
 between ``clk_fft`` and ``clk_dsp``.
@@ -325,7 +364,7 @@ The eight chains are stitched by location, each in one domain:
    * - 1 to 5
      - ``scan_in[1]`` to ``scan_out[1]``, and so on
      - ``clk_dsp``
-     - 873, 871, 872, 872 and 872
+     - 873, 871, 873, 872 and 872
    * - 6 and 7
      - ``scan_in[6]`` to ``scan_out[6]``, and so on
      - ``clk_fft``
@@ -433,8 +472,12 @@ spares it uses, and the register that a used flop joins, in
 ``eco/used_spares.csv``. The spare checks then accept those spares, fail one
 that is used and not listed, and hold a used flop to the rules of its clock
 leaf, reset and scan link given in the specification's "Spare cells"
-section. Release 2.2 uses eight spares of modules 3 and 4, among them one
-flop (``make check-floorplan-eco``, ``make spares-eco``).
+section. Release 2.2 uses eight spares (``make check-floorplan-eco``, ``make
+spares-eco``): the flop, NOR, both inverters, AOI and mux of module 4, and
+the small inverter and AOI of module 3. Module 4 keeps its buffer, NAND,
+XOR, OAI, second flop and tie-high, and module 3 the rest of its cells, and
+the other 95 modules are untouched. Near modules 3 and 4 a later fix may
+have to reach farther for an inverter, NOR, AOI or mux.
 
 A metal-only change uses them as follows:
 

@@ -4,7 +4,7 @@ Runs
 Every run here was made on this machine with 8 threads, except run 13 with 4;
 in runs 16 to 20 the flow ran at 8 threads and the sign-off at 10 (run 18 at 6),
 in runs 21 to 24 the flow at 8 and each revision's sign-off at 6, side by side,
-and in runs 28 and 31 the flow at 12 and each revision's sign-off at 6.
+and in runs 28, 31 and 33 the flow at 12 and each revision's sign-off at 6 (run 33's metal-only change at 8).
 Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
 clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
@@ -302,6 +302,24 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 (kit DRC, extra rules in the recorded pass), 0 router, 0 on both antenna decks
      - layout of run 28 byte for byte, SIGNOFF PASS on both, power 45.941 and 46.647 mW
+   * - 32 release 2.2 trial
+     - ec2fd98 (from the working tree just before it, with release 2.1's bench)
+     - metal-only change on the working build, plain sign-off of both configurations, then a recorded pass of the 0.1.3 one
+     - +0.584 (0.1.3), +0.521 (0.1.4)
+     - 0
+     - +0.110 (0.1.3), +0.107 (0.1.4)
+     - 0
+     - 0 (kit DRC), 0 router
+     - every check passed; the plain pass failed the record for want of rows, the recorded pass passed; rows not kept
+   * - 33 release 2.2
+     - aae32be
+     - release 2.1 rebuilt (DEF of run 31 byte for byte), metal-only change, every check with --record and then the release bars on both cell revisions, project scripts, antenna decks, both view sets built and checked, from a clean clone
+     - +0.584 (0.1.3), +0.521 (0.1.4), func slow
+     - 0
+     - +0.110 (0.1.3), +0.107 (0.1.4)
+     - 0
+     - 0 (kit DRC, extra rules in the recorded pass), 0 router, 0 on both antenna decks
+     - SIGNOFF PASS on both, 8 spares used, 26 nets rerouted, 0 cells added or moved, power 45.949 and 46.655 mW
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -311,7 +329,7 @@ Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 and 19), ``release-1.1.rst`` (run 20, release 1.1), ``power-release-1.1.rst``
 (where the power of release 1.1 goes), ``flow-2.0.rst`` (the flow of release
 2.0), ``release-2.0.rst`` (runs 21 to 24, release 2.0), ``flow-2.1.rst`` (runs 25
-to 27, the spare cells), ``release-2.1.rst`` (runs 28 to 31, release 2.1), ``equivalence.rst`` (the final netlist of run 24
+to 27, the spare cells), ``release-2.1.rst`` (runs 28 to 31, release 2.1), ``release-2.2.rst`` (runs 32 and 33, release 2.2), ``equivalence.rst`` (the final netlist of run 24
 against the RTL, and mutant 102), ``views-models.rst`` (hand-off timing models
 and abstract of the layout of run 08), ``bench-checks.rst`` (the gate
 probe, the gated-clock assertions and the correlator reads of review row S11,

@@ -9,26 +9,36 @@ bits to the time deinterleaver in 32-bit beats, on `clk_dsp` (120 MHz). An
 AXI4-Lite slave on `clk_cfg` holds the registers. Eight single-port SRAMs hold
 the channel estimates, the previous symbol and the soft bits.
 
-![Routed layout, release 2.1](runs/routed.png)
+![Routed layout, release 2.2](runs/routed.png)
 
-**Release 2.1 is commit 40f66b4.** It is release 2.0 with 97 modules of
-spare cells in the layout (1,649 cells, fixed and tied, every point of the
-rows within 150 um of a module; the specification's "Spare cells",
-`runs/flow-2.1.rst`), so that a fault found after tape-out can be mended in
-metal alone. On a clean clone of it with an empty build folder, `make
-signoff THREADS=12` (run 31, `runs/release-2.1.rst`) gave **SIGNOFF PASS** on
-both cell revisions, with `--record` and then with `--release`, and every
-project script passed: it exited 0. In the same clone `make views` built
-both view sets and `make check-views` passed on both, both antenna decks
-gave no marker, and `make spare-eco-signoff` rehearsed a metal-only change
-with the spares and signed it off with the base layers frozen. The bench now
-reads the correlator results after a reset of each side (review row S11),
-the capture protocol places the `clk_cfg` capture edge after both
-controllers' pulses (S13), the hand-off views carry the typical corner and
-are judged in OpenSTA, and `make equivalence-final` proves the final netlist
-equal to the RTL. The first release run of release 2.1, run 28 of commit
-b681202, gave the same layout byte for byte and signed off, but its kit view
-set failed a constraint check and its antenna decks were not run.
+**Release 2.2 is commit aae32be.** It is release 2.1's layout with a change
+of the metal and via masks alone, made on eight of its spare cells, that
+mends three faults found in release 2.1's RTL (review rows S40 to S42): a
+drop that met the first `clk_dsp` cycle of a clear of `STATUS.SB_OVERRUN`
+or `DROPS` was lost, a `GAIN` or `OFFSET` write could be accepted as a
+`clk_fft` reset arrived, and the `FIFO_OVERFLOW` latency after a burst of
+drops was unstated. Release 2.1's `rtl/`, `tb/` and layout scripts stay as
+they are; the RTL and bench changes are patches in `eco/` that make applies
+to a copy, and `flow/clear_strobe_eco.tcl` rewires the spares on the routed
+database. On a clean clone of aae32be with an empty build folder, `make
+signoff THREADS=12` (run 33, `runs/release-2.2.rst`) rebuilt release 2.1,
+whose final DEF equals run 31's byte for byte, applied the change and gave
+**SIGNOFF PASS** on both cell revisions, with `--record` and then with
+`--release`, with ports, placement, base layers, pins and outline frozen
+against release 2.1 (0 cells added, removed, moved or resized). Every
+project script passed on the changed database, both antenna decks gave no
+marker, and it exited 0 (57 min). In the same clone `make views` built both
+view sets of the changed layout and `make check-views` passed on both. The
+bench runs of the patch fail on release 2.1's RTL (`make
+eco-bench-release21`) and pass on the patched copy.
+
+**Release 2.1 is commit 40f66b4** (run 31, `runs/release-2.1.rst`). It is
+release 2.0 with 97 modules of spare cells in the layout (1,649 cells, fixed
+and tied, every point of the rows within 150 um of a module; the
+specification's "Spare cells", `runs/flow-2.1.rst`). On a clean clone of
+that commit `make signoff` rebuilds and signs it off; on release 2.2's
+commit `make signoff-release-2.1` signs off the same database, and `make
+release-2.1-def` checks that the rebuilt DEF is run 31's.
 
 **Release 2.0** recovers power by clock gating on release 1.1's outline,
 pins, macro placement and power grid: 57 clock gates in the RTL, four long
@@ -66,38 +76,39 @@ timing.
 
 ## Targets and results
 
-Every figure is from release 2.1's run, run 31 (commit 40f66b4): the
-sign-off on both cell revisions, 0.1.3 first, and, where the sign-off does
-not measure a target, the project's scripts in the same `make signoff`.
+Every figure is from release 2.2's run, run 33 (commit aae32be): the
+sign-off of the changed layout on both cell revisions, 0.1.3 first, and,
+where the sign-off does not measure a target, the project's scripts in the
+same `make signoff` and the views built after it in the same clone.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power, sustained workload, typical corner | release 2.0's goal: at most 48.7 mW (0.1.3) and 49.4 mW (0.1.4), 15% under release 1.1 | 45.941 and 46.647 mW (release 1.1: 57.281 and 58.159); the spares draw 0.34 uW of leakage and nothing else | power, goals |
-| Idle power (register run, reset release to first bin) | reported | 4.50 and 4.54 mW (release 1.1: 14.63 and 14.81) | `make power-idle` |
-| Size | about 32,000 placed instances, an estimate that the specification's Size section corrects to the trial figures | 61,658 placed cells, of which 1,649 are spare cells (60,009 without them), 49,625 after synthesis (the requirements' estimate is missed; no function was cut) | size, placement |
+| Power, sustained workload, typical corner | release 2.0's goal: at most 48.7 mW (0.1.3) and 49.4 mW (0.1.4), 15% under release 1.1 | 45.949 and 46.655 mW (release 2.1: 45.941 and 46.647; release 1.1: 57.281 and 58.159) | power, goals |
+| Idle power (register run, reset release to first bin) | reported | 4.51 and 4.54 mW (release 1.1: 14.63 and 14.81) | `make power-idle-eco` |
+| Size | about 32,000 placed instances, an estimate that the specification's Size section corrects to the trial figures | 61,658 placed cells, of which 1,649 are spare cells, 8 of them in use (60,009 without the spares), 49,769 after synthesis of the patched RTL (the requirements' estimate is missed; no function was cut) | size, placement |
 | Setup, every mode, slow, typical and fast | 0 ns; release 2.0's goal +0.2 ns | +0.584 and +0.521 ns worst (func, slow) | slack, goals |
 | Hold, every mode, fast and slow | 0 ns; release 2.0's goal +0.059 ns | +0.110 and +0.107 ns worst (fast) | slack, goals |
-| Skew per domain and mode | 0.6 ns | 0.329 and 0.347 ns late worst (slow), gated sinks included | clock check |
+| Skew per domain and mode | 0.6 ns | 0.328 and 0.347 ns late worst (slow), gated sinks included | clock check |
 | Insertion delay through the controllers | 2.7 ns | 2.351 and 2.405 ns worst (shift, slow) | clock check |
 | Capture against functional insertion | 150 ps | passes on both revisions (clock check) | clock check |
 | Gray pointer skew | one clk_dsp period (8.333 ns) | passes on both revisions (clock check) | clock check |
 | Starting utilization | 53% | 53.7% with the spares, 52.8% without, macros included | floorplan check |
 | Outline | 2:1, long edge south | die 2585.28 x 1292.76 um (release 1.1's) | goals |
 | Signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 free | met | routing, floorplan check |
-| Static IR drop | 3% per rail | 0.074% (0.1.3) | ir |
+| Static IR drop | 3% per rail | 0.074% (0.1.3), 0.075% (0.1.4) | ir |
 | Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | bench |
 | Controllers | two functional pulses a pattern, none in shift, no runt, all at least one clk_dsp period before the clk_cfg capture edge | OCC PASS, and again with scan_en at its bounds (pulses at least 15.1 ns before that edge) | `make occ-sim`, `make occ-sim-bound` |
-| Testbench | every run passes | 12 of 12 runs on RTL, 24 of 24 on the two netlists; the runs `reset_fft` and `reset_cfg` read the correlator results after a reset of each side | bench, gatesim |
+| Testbench | every run passes | 12 of 12 runs on the patched RTL, 24 of 24 on the two netlists; the runs `sink_stall`, `config` and `reset_dsp` carry release 2.2's cases, which fail on release 2.1's RTL (`make eco-bench-release21`) | bench, gatesim, `make eco-bench` |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, which a design assertion catches but the sign-off's draw, without assertions, cannot see, and which the equivalence tool leaves undecided at unit level; one loads a Doppler shift that is loaded again before use, proved equal at unit level by `make equivalence-mutant`; all in `tb/pending`) | mutants |
 | Coverage | 90% lines and branches | 99.87% lines, 99.89% branches | coverage |
 | DRC, LVS, antennas | no marker | DRC 0 (with the kit's extra rules in the recorded pass), LVS 11 of 11, antenna 0 on both revisions; 0 markers on the kit's antenna deck and on its stricter copy | drc, lvs, antenna, `make antenna-check` |
-| Global route | no overflow | 0 at the end of the global route and after each repair's reroute, tightest area 96% (release 2.0: 100%); 0 router violations | routing, flow log |
+| Global route | no overflow | 0 at the end of release 2.1's global route, tightest area 96%; 0 router violations after release 2.2's incremental route of 26 nets | routing, flow log, change log |
 | Clock nets across the middle SRAM row | none outside the channel | 0 of 1,324 | `make clock-crossings` |
-| Equivalence | proved | final netlist against synthesis (equiv); the final netlist, spares included, against the RTL: 1,886 of 1,886 compare points proved by `make equivalence-final` (outside CI, on the same layout); netlist of global placement against the RTL (`make equivalence`); the sign-off's own rtl check still rests some compare points on random cycles | equiv, rtl, CI, `make equivalence-final` |
-| Scan | shift through every chain | 8 chains, 0 wrong bits, spare flops in none | `make scan-sim` |
+| Equivalence | proved | final netlist against the patched RTL's synthesis (equiv); the changed layout's netlist against the patched RTL: 1,886 of 1,886 compare points proved by `make equivalence-release22`, in the same `make signoff`; netlist of global placement against the RTL in CI (`make equivalence`); the sign-off's own rtl check still rests some compare points on random cycles | equiv, rtl, CI, `make equivalence-release22` |
+| Scan | shift through every chain | 8 chains of 6,464 registers, 0 wrong bits; the used spare flop in chain 3, the other spare flops in none | `make scan-sim` on the changed database |
 | Reset | no control output unknown after reset | RESET PASS | `make reset-sim` |
-| Hand-off views | constraints within 10 ps of the sign-off, models within 10 ps or 2% of flat timing, both timed in OpenSTA | pass on both sets: constraints within 0.0 ps (numbers) and 8.5 ps (reference registers), models within +10.5 ps (2% of the arc) | `make check-views` |
-| Metal-only change with spares | rehearsed, base layers frozen | an inverter pair from spare module 9 on the release database: all sign-off checks pass with ports, logic, placement, base layers, pins and outline frozen; 0 cells added, moved or resized, 4 nets rerouted | `make spare-eco-signoff` |
+| Hand-off views | constraints within 10 ps of the sign-off, models within 10 ps or 2% of flat timing, both timed in OpenSTA | pass on both sets of the changed layout: constraints within 0.0 ps (numbers) and 9.0 ps (reference registers), models within +10.6 ps (2% of the arc) | `make check-views` |
+| Metal-only change with spares | base layers frozen against release 2.1 | release 2.2 itself: 8 spares of modules 3 and 4, among them one flop, listed in `eco/used_spares.csv`; all sign-off checks pass with ports, placement, base layers, pins, pin order and outline frozen; 0 cells added, removed, moved or resized, 26 nets rerouted, Metal1 to Metal5 and Via1 to Via4 changed | frozen, goals, `make spares-eco`, `make check-floorplan-eco` |
 
 ## Closed and open
 
@@ -108,7 +119,7 @@ specification's section on RTL freeze.
 
 Closed:
 - Specification, interface description, review table with rows R1 to R16,
-  S1 to S39 and F1 to F3, and integration notes (`doc/`).
+  S1 to S43 and F1 to F3, and integration notes (`doc/`).
 - Bit-exact reference model (`model/`) and generated test cases (`tests/`).
 - The full RTL, every unit and all eight SRAMs (`rtl/`), with release 2.0's
   clock gates and delay-line rings.
@@ -139,6 +150,16 @@ correlator results after a reset of each side) and S13 (the capture order);
 the typical corner in both view sets; the proof of the final netlist against
 the RTL.
 
+Closed in release 2.2: review rows S40 (a drop in the first `clk_dsp` cycle
+of a clear was lost), S41 (a `GAIN` or `OFFSET` write accepted as a
+`clk_fft` reset arrived) and S42 (the `FIFO_OVERFLOW` latency after a burst,
+now stated and checked), each reproduced on release 2.1's RTL before the
+change; the first metal-only change on the spares, with a used spare flop
+on its clock leaf, reset and scan chain as the plan requires and the scan
+shift simulation through the longer chain; the spare checks that accept
+listed spares (`runs/spares-2.2.rst`); the proof of the changed layout
+against the patched RTL.
+
 Closed in release 2.1 after its first release run (run 28): the kit view
 set's constraint check (the reference registers are now picked as the
 sign-off picks them), the antenna decks on the release GDS, and the views'
@@ -158,15 +179,23 @@ Open:
   assertions; the design assertion `idle_clock_still` fails every bench run
   with either (`make correlator-gate-faults`), and `make gate-probe` finds
   no other gate left unwatched. The equivalence tool leaves both undecided at
-  unit level too (`make equivalence-correlator-mutants` fails, exit 2), so no
-  proof stands. Their `tb/pending` rows start with `tool:`. Control mutant
+  unit level too (`make equivalence-correlator-mutants` fails, exit 2, and
+  did again in release 2.2's session), so no proof stands. Their `tb/pending` rows start with `tool:`. Control mutant
   102 survives the draw too; `make equivalence-mutant` proves it equal to the
   design at unit level, while the top-level proof stays undecided
   (`runs/equivalence.rst`).
-- The spare module has no hold-delay cell (S29). Release 2.2's used flop
-  keeps the rules for its clock leaf, reset and scan link
-  (`runs/spares-2.2.rst`), but the shift simulation of its longer chain is
-  not part of those checks.
+- The spare module has no hold-delay cell (S29); release 2.2 needed none.
+- A `GAIN` or `OFFSET` write whose `AWREADY` rises at the edge at which a
+  `clk_fft` reset arrives, after an odd number of such writes, is still
+  accepted with `CFG_BUSY` at 1 and fails the assertion `held_while_open`
+  (S43, `make eco-bench-odd-request`, `tb/pending`); releases 2.1 and 2.2
+  alike. Its value still takes effect through the resend.
+- Release 2.2 tightens the skew that the SoC may leave with `clk_cfg` ahead
+  of `clk_dsp` at the pins, from 0.259 to 0.164 ns (0.1.3) and from 0.207 to
+  0.125 ns (0.1.4), set by the new path into the spare flop; a spare buffer
+  in that path was not tried (integration notes, "Clocks").
+- Case A's offsets -3 to +3 are checked by a monitor on RTL only; the bench
+  at the ports sees offset 0.
 - The clock check's late skew rose from 0.14 to 0.33 ns with the spares,
   within its 0.6 ns limit. Four SRAM clock pins on split clock-tree leaves
   cause most of it; the fix for a later release is in
@@ -190,8 +219,9 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   sweep with its bad inputs, the reset simulation, the correlator gate's
   idle monitor with its two faults, sign-off of the lock,
   design, bench, mutants and coverage, the flow through global placement with
-  its checks, equivalence, the early sign-off and the floorplan check (about 6
-  minutes on 8 threads).
+  its checks, equivalence, the early sign-off and the floorplan check, and
+  for release 2.2 the sign-off of the patched copy's design and bench, the
+  bench runs of the patch on both releases and their bad inputs.
 - `make gate-probe` holds each clock gate's enable at 1 in turn and runs the
   bench's runs on the RTL; it fails if a gate other than the tied-open root
   gate of `clk_cfg` passes every run (under 3 minutes on two jobs).
@@ -206,16 +236,28 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   spares-eco-unlisted`, `make spares-eco-misnamed` and `make
   spares-eco-doctored` (`-j 3` runs its six copies three at a time) show
   them failing on a wrong list and on the flop's pins moved one at a time.
-- `make gds` builds the layout to GDS (`build/flow/final.gds`). `make
-  signoff` builds it and signs it off on both cell revisions side by side,
-  first with `--record` and then with `--release` (`SIGNOFF_PASSES` sets the
-  passes; empty gives one plain pass), then runs the project's own scripts
-  (scan shift, reset, controllers, clock trees on both revisions, clock nets
-  across the row, floorplan, the spare list, idle power).
+- `make gds` builds release 2.1's layout to GDS (`build/flow/final.gds`),
+  and `make release-2.1-def` checks that its DEF is run 31's. `make
+  eco-source` applies `eco/rtl.patch` and `eco/bench.patch` to a copy in
+  `build/release-2.2/source`, `make eco-synth` synthesizes it, and `make
+  eco-layout` makes the metal-only change into `build/release-2.2/layout`.
+- `make signoff` does all of that and signs release 2.2 off on both cell
+  revisions side by side (`signoff/dab_demod_release22*.toml`), first with
+  `--record` and then with `--release` (`SIGNOFF_PASSES` sets the passes;
+  empty gives one plain pass), then runs the project's own scripts on the
+  changed database (`make eco-scripts`: scan shift, reset, controllers,
+  clock trees on both revisions, clock nets across the row, floorplan and
+  spare list with the used spares, idle power, equivalence) and both antenna
+  decks on its GDS (about an hour on 12 threads). `make signoff-release-2.1`
+  signs off release 2.1's own database as before.
+- `make eco-bench` runs release 2.2's bench cases with their monitors on the
+  patched copy, `make eco-bench-release21` shows them failing on release
+  2.1's RTL, and `make equivalence-release22-fault` shows the proof failing
+  on release 2.1's layout.
 - `make power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off's
   power by unit, class, clock domain and register group; `make power-idle`
   measures the idle figure on both revisions.
-- `make views` builds the two hand-off view sets into
+- `make views` builds the two hand-off view sets of release 2.2 into
   `build/views/platform` (cells 0.1.3) and `build/views/kit` (0.1.4);
   `make check-views` runs `check-views-sdc`, `check-views-lib`,
   `check-abstract` and `clock-relation` on both (`VIEW_SET=kit` runs one of
