@@ -30,7 +30,7 @@ $(ECO)/design.json: design.json rtl/files.f $(RTL_FILES) tb/dab_demod_tb.sv $(EC
 ECO_VARIANT = release-2.2
 ECO_STAGES_22 = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_LAYOUT = $(ECO)/layout
-ECO_LAYOUT_INPUTS = flow/clear_strobe_eco.tcl flow/clock_domains.tcl scripts/spare_queries.tcl eco/used_spares.csv
+ECO_LAYOUT_INPUTS = flow/clear_strobe_eco.tcl flow/eco_route.tcl flow/clock_domains.tcl scripts/spare_queries.tcl eco/used_spares.csv
 
 # The router's result depends on its thread count, so the change routes on a
 # fixed count whatever THREADS is.

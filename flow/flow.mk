@@ -211,7 +211,7 @@ ECO_STAGES = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
 ECO_BUILD = build/eco
 
 .PHONY: spare-eco spare-eco-signoff spare-eco-list spare-eco-list-fault
-spare-eco: $(FLOW_BUILD)/final.def flow/spare_eco.tcl scripts/spare_queries.tcl
+spare-eco: $(FLOW_BUILD)/final.def flow/spare_eco.tcl flow/eco_route.tcl scripts/spare_queries.tcl
 	rm -rf $(ECO_STAGES) $(ECO_BUILD)
 	mkdir -p $(ECO_STAGES) $(ECO_BUILD)
 	ECO_START=$(STAGES)/6_final.odb ECO_PIN='$(ECO_PIN)' ECO_OUT=$(ECO_STAGES)/6_1_fill.odb ECO_REPORTS=$(ECO_BUILD) \

@@ -7,12 +7,7 @@ set block [ord::get_db_block]
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
-# The routing stage's layers and capacity, which the database does not keep
-# (flow/config.mk and flow/global_route_layers.tcl).
-set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source [file dirname [info script]]/eco_route.tcl
 
 # LOAD PIN
 if {![regexp {^(.*)/([^/]+)$} $::env(ECO_PIN) -> load_name load_pin]} {
@@ -106,27 +101,5 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "eco: net [$net getName] with [llength [$net getITerms]] pins to route"
-}
-
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-
-# RESULT
-# Antenna faults cannot be mended here by diodes, which would be new cells.
-set violations [detailed_route_num_drvs]
-if {$violations != 0} {
-  error "detailed routing left $violations violations"
-}
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.log]
-if {$antenna_nets != 0} {
-  error "$antenna_nets nets break the antenna rule"
-}
-puts "eco: [llength $touched] nets rerouted, 0 violations, 0 antenna nets"
+route_touched_nets [lsort -unique $touched] $reports
 write_db $::env(ECO_OUT)
