@@ -29,6 +29,12 @@ compare points, 25 s). Both antenna decks gave 0 markers on the changed GDS
 (kit deck 695 s, strict copy 595 s). In the same clone afterwards ``make
 views`` and ``make check-views`` ran on the changed layout (below).
 
+Commit b751dd0, after the release run, moves the routing settings and the
+reroute of ``flow/clear_strobe_eco.tcl`` into ``flow/eco_route.tcl``, which
+the rehearsal's script shares. ``make eco-layout`` and ``make spare-eco``
+then wrote the same DEFs byte for byte (sha256 e92a9a46... and
+4c64a111...).
+
 Run 32 was the first sign-off of the change on the working build, on the
 layout that run 33 rebuilt byte for byte (final DEF sha256 e92a9a46...), with
 release 2.1's bench: a plain pass of both configurations, which failed only
