@@ -171,7 +171,7 @@ Clocks
 ------
 
 The SoC balances its trees against these insertion delays, measured on the
-routed layout of release 2.1 from each clock pin to the register clock pins,
+routed layout of release 2.2 (run 33) from each clock pin to the register clock pins,
 SRAM clock pins included and every register behind a clock gate counted, in
 a timing session of each mode, corner and cell revision with the routed
 extraction (``make clock-check-revisions``). Shift moves every register onto
@@ -190,7 +190,7 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
      - Fast, 0.1.4
    * - func
      - ``clk_dsp``
-     - 4,360 and 8 SRAMs
+     - 4,361 and 8 SRAMs
      - 1.931 to 2.259, mean 2.056
      - 0.834 to 0.957, mean 0.877
      - 1.967 to 2.314, mean 2.108
@@ -199,26 +199,26 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
      - ``clk_fft``
      - 1,785
      - 2.080 to 2.132, mean 2.110
-     - 0.885 to 0.918, mean 0.908
-     - 2.111 to 2.167, mean 2.146
-     - 0.895 to 0.941, mean 0.928
+     - 0.884 to 0.918, mean 0.908
+     - 2.110 to 2.167, mean 2.146
+     - 0.894 to 0.941, mean 0.928
    * - func
      - ``clk_cfg``
      - 318
-     - 2.022 to 2.065, mean 2.050
-     - 0.849 to 0.865, mean 0.861
-     - 2.046 to 2.092, mean 2.074
-     - 0.861 to 0.878, mean 0.874
+     - 2.024 to 2.066, mean 2.052
+     - 0.849 to 0.865, mean 0.862
+     - 2.048 to 2.093, mean 2.076
+     - 0.862 to 0.878, mean 0.875
    * - shift
      - ``scan_clk``
-     - all 6,463 and 8 SRAMs
-     - 2.022 to 2.351
+     - all 6,464 and 8 SRAMs
+     - 2.023 to 2.351
      - 0.874 to 0.996
      - 2.058 to 2.405
      - 0.894 to 1.031
    * - capture
      - ``clk_dsp``
-     - 4,360 and 8 SRAMs
+     - 4,361 and 8 SRAMs
      - 1.931 to 2.259, mean 2.056
      - 0.834 to 0.957, mean 0.877
      - 1.967 to 2.314, mean 2.108
@@ -227,16 +227,16 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
      - ``clk_fft``
      - 1,785
      - 2.080 to 2.132, mean 2.110
-     - 0.885 to 0.918, mean 0.908
-     - 2.111 to 2.167, mean 2.146
-     - 0.895 to 0.941, mean 0.928
+     - 0.884 to 0.918, mean 0.908
+     - 2.110 to 2.167, mean 2.146
+     - 0.894 to 0.941, mean 0.928
    * - capture
      - ``scan_clk``
      - the 318 of ``clk_cfg``
-     - 2.147 to 2.190, mean 2.175
-     - 0.903 to 0.918, mean 0.915
-     - 2.172 to 2.218, mean 2.201
-     - 0.916 to 0.932, mean 0.929
+     - 2.149 to 2.191, mean 2.177
+     - 0.903 to 0.919, mean 0.916
+     - 2.174 to 2.219, mean 2.202
+     - 0.916 to 0.933, mean 0.929
 
 The table is printed from the clock reports by ``scripts/insertion_table.py``.
 The early arrivals, which hold sees, lie 0.18 to 0.22 ns below these at the
@@ -385,8 +385,8 @@ On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
 block draws 45.9 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
 38 mA, and 46.6 mW on 0.1.4, whose power tables differ. Release 1.1 drew
 57.3 and 58.2 mW. With the clocks running and no symbols (the register run
-from the release of the resets to its first bin) it draws 4.50 mW on 0.1.3
-and 4.54 mW on 0.1.4, where release 1.1 drew 14.6 mW. By class and unit on
+from the release of the resets to its first bin) it draws 4.51 mW on 0.1.3
+and 4.54 mW on 0.1.4 (run 33; release 2.1 drew 4.50 and 4.54 mW), where release 1.1 drew 14.6 mW. By class and unit on
 0.1.3 (``make power-breakdown`` on run 31's sign-off):
 
 =======================  =======  ==============================================
