@@ -211,6 +211,17 @@ path from ``u_axi_regs.overrun_clear`` through ``spare_4_nor2`` and
 logic. Module 4's free buffer could lengthen that path; it was
 not tried, and the integration notes give the new limits.
 
+The doctored view checks (``check-views-lib-doctored``,
+``check-abstract-doctored``, ``check-views-sdc-doctored``,
+``check-views-sdc-endpoint-doctored`` and ``check-views-sdc-netlist-doctored``)
+then failed their spoiled copies of the 0.1.3 set, as they must.
+
+Continuous integration (``.ci/run`` with an empty HOME) passed on a clean
+clone of 4b1b45a (314 s), which adds records to aae32be and runs the
+patched copy's design and bench sign-off and the bench runs of the patch on
+both releases. ``signoff lock`` passes on main and on clean checkouts of
+b920432, a5e2807 and 40f66b4.
+
 What stays open
 ---------------
 
