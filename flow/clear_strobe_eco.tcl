@@ -72,27 +72,26 @@ proc master_of {inst} {
   [$inst getMaster] getName
 }
 
-# The net at the head of a chain of buffers and delay cells, the source
-# that a tree or a hold repair repeats.
-proc tree_source {net} {
+# The net at the head of a chain of cells whose names match pattern, looking
+# back through their A inputs.
+proc chain_head {net pattern} {
   while {1} {
     set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^sg13g2_(buf_[0-9]+|dlygate\w+)$} [master_of [$driver getInst]]]} {
+    if {$driver eq "" || ![regexp $pattern [master_of [$driver getInst]]]} {
       return $net
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
 
-# The clock tree's own source, looking back through buffers and inverters.
+# The source that a tree or a hold repair repeats, through buffers and delay
+# cells, and a clock tree's own source, through buffers and inverters.
+proc tree_source {net} {
+  chain_head $net {^sg13g2_(buf_[0-9]+|dlygate\w+)$}
+}
+
 proc clock_source {net} {
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
+  chain_head $net {^sg13g2_(buf|inv)_[0-9]+$}
 }
 
 proc centre {inst} {
@@ -273,22 +272,22 @@ set enable_branch [nearest_branch [tree_source [pin_net $overrun_register SCE]] 
 # SCAN LINK
 # The clk_dsp chain link A.Q to B.SCD that the flop lengthens least. Links
 # into or out of a synchronizer stay as they are.
-set domain_of {}
-foreach inst [dict get [clock_domains] clk_dsp] {
-  dict set domain_of [$inst getName] clk_dsp
+set registers [dict get [clock_domains] clk_dsp]
+set in_domain {}
+foreach register $registers {
+  dict set in_domain $register 1
 }
 set link_from ""
 set link_to ""
 set link_cost inf
-dict for {name domain} $domain_of {
-  set next [find_inst $name]
-  if {[$next findITerm SCD] eq "NULL" || [string match *sync* $name]} continue
+foreach next $registers {
+  if {[$next findITerm SCD] eq "NULL" || [string match *sync* [$next getName]]} continue
   set scan_net [[$next findITerm SCD] getNet]
   if {$scan_net eq "NULL"} continue
   set driver [driver_of $scan_net]
   if {$driver eq "" || [[$driver getMTerm] getName] ne "Q"} continue
   set previous [$driver getInst]
-  if {![dict exists $domain_of [$previous getName]] || [string match *sync* [$previous getName]]} continue
+  if {![dict exists $in_domain $previous] || [string match *sync* [$previous getName]]} continue
   set cost [expr {[distance $previous $flop] + [distance $flop $next] - [distance $previous $next]}]
   if {$cost < $link_cost} {
     set link_from $previous
