@@ -24,7 +24,7 @@ ECO_HOLD_ALLOW = GAIN write accepted in a cycle in which CFG_BUSY reads 1
 define eco_bench_list
 	mkdir -p $(1)
 	(printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES); \
-	 $(PYTHON) -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" $(2); \
+	 printf '%s\n' $(call design_files,$(2)); \
 	 echo $(ECO_BENCH_FILE)) > $(1)/bench.f
 	(cat $(1)/bench.f; echo tests/clear_race.sv) > $(1)/clear.f
 	(cat $(1)/bench.f; echo tests/overflow_latency.sv) > $(1)/overflow.f

@@ -87,7 +87,7 @@ release-2.1-def-fault: $(ECO_LAYOUT)/final.def
 # project's own scripts on the changed database and sources, and the antenna
 # decks on its GDS.
 ECO_SIGNOFFS = dab_demod_release22 dab_demod_release22_kit
-ECO_DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO)/design.json'))['files']))" 2>/dev/null)
+ECO_DESIGN_FILES = $(call design_files,$(ECO)/design.json)
 
 .PHONY: signoff eco-scripts signoff-ci-eco
 signoff: release-2.1-def power-sources eco-layout eco-synth eco-source
