@@ -33,7 +33,11 @@ Commit b751dd0, after the release run, moves the routing settings and the
 reroute of ``flow/clear_strobe_eco.tcl`` into ``flow/eco_route.tcl``, which
 the rehearsal's script shares. ``make eco-layout`` and ``make spare-eco``
 then wrote the same DEFs byte for byte (sha256 e92a9a46... and
-4c64a111...).
+4c64a111...). Commit b0b9208 folds the script's two chain walks into one
+and df5e445 reads design files through one make function. After b0b9208
+``make eco-layout`` wrote the same DEF and list of used spares. df5e445
+touches no layout input, and after it the bench runs of the patch and the
+reset run passed with the same file lists.
 
 Run 32 was the first sign-off of the change on the working build, on the
 layout that run 33 rebuilt byte for byte (final DEF sha256 e92a9a46...), with

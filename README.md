@@ -30,9 +30,11 @@ project script passed on the changed database, both antenna decks gave no
 marker, and it exited 0 (57 min). In the same clone `make views` built both
 view sets of the changed layout and `make check-views` passed on both. The
 bench runs of the patch fail on release 2.1's RTL (`make
-eco-bench-release21`) and pass on the patched copy. Commit b751dd0 moves
-the change's routing part into a file that the rehearsal shares, and gives
-the same changed DEF byte for byte; the later commits change records only.
+eco-bench-release21`) and pass on the patched copy. Commits b751dd0
+and b0b9208 share the change's routing part with the rehearsal and fold two
+of its walks into one, and each gives the same changed DEF byte for byte;
+df5e445 lists design files through one make function and touches no layout
+input. The other later commits change records only.
 
 **Release 2.1 is commit 40f66b4** (run 31, `runs/release-2.1.rst`). It is
 release 2.0 with 97 modules of spare cells in the layout (1,649 cells, fixed
