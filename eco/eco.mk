@@ -5,7 +5,7 @@
 # design.json, and that copy's design file names the copied sources.
 ECO = build/release-2.2
 ECO_SOURCE = $(ECO)/source
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES =
 
 .PHONY: eco-source
 

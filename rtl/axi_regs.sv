@@ -80,6 +80,7 @@ module axi_regs (
   logic              resend_flip;
   logic              config_write;
   logic              config_busy;
+  logic              config_hold;
   logic              overflow_event;
   logic              report_event;
 
@@ -107,7 +108,7 @@ module axi_regs (
       write_ready <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !s_axi_bvalid && !(write_to_config && config_busy);
+      write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !s_axi_bvalid && !(write_to_config && config_hold);
       if (write_fire) begin
         s_axi_bvalid <= 1'b1;
       end else if (s_axi_bready) begin
@@ -253,6 +254,10 @@ module axi_regs (
   // sent again once that side is back.
   assign outstanding = config_request != acknowledge_seen;
   assign config_busy = outstanding || resend;
+
+  // A write is also held in the cycle in which fft_up has fallen, because
+  // resend, and with it CFG_BUSY, rises only at the next edge.
+  assign config_hold = config_busy || (fft_up_last && !fft_up);
   assign config_write = write_fire && write_to_config;
   assign resend_flip = resend && fft_up && !outstanding && !write_ready;
 

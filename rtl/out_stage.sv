@@ -137,10 +137,27 @@ module out_stage (
     end
   end
 
+  // The clearing strobes are clk_cfg registers, so each is high for two cycles here. Only the first cycle
+  // clears, so that an event in the second one is kept.
+  logic clear_seen;
+  logic overrun_clear_first;
+  logic drops_clear_first;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= overrun_clear || drops_clear;
+    end
+  end
+
+  assign overrun_clear_first = overrun_clear && !clear_seen;
+  assign drops_clear_first = drops_clear && !clear_seen;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       drop_count <= 16'd0;
-    end else if (drops_clear) begin
+    end else if (drops_clear_first) begin
       drop_count <= {14'd0, drops};
     end else if (drop_sum[16]) begin
       drop_count <= 16'hffff;
@@ -154,7 +171,7 @@ module out_stage (
       sb_overrun <= 1'b0;
     end else if (symbol_start && !bank_free) begin
       sb_overrun <= 1'b1;
-    end else if (overrun_clear) begin
+    end else if (overrun_clear_first) begin
       sb_overrun <= 1'b0;
     end
   end
