@@ -60,6 +60,8 @@ module axi_regs (
   localparam logic [31:0] Identifier = 32'h44414231;
 
   logic              write_ready;
+  logic              write_open;
+  logic              write_config_last;
   logic              read_ready;
   logic [9:0]        write_word;
   logic [9:0]        read_word;
@@ -100,15 +102,17 @@ module axi_regs (
   assign write_word = s_axi_awaddr[11:2];
   assign read_word = s_axi_araddr[11:2];
   assign write_to_config = (write_word == WordGain) || (write_word == WordOffset);
-  assign write_fire = write_ready && s_axi_awvalid && s_axi_wvalid;
+  assign write_fire = write_open && s_axi_awvalid && s_axi_wvalid;
   assign read_fire = read_ready && s_axi_arvalid;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_ready <= 1'b0;
+      write_config_last <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
       write_ready <= s_axi_awvalid && s_axi_wvalid && !write_ready && !s_axi_bvalid && !(write_to_config && config_hold);
+      write_config_last <= write_to_config;
       if (write_fire) begin
         s_axi_bvalid <= 1'b1;
       end else if (s_axi_bready) begin
@@ -142,8 +146,13 @@ module axi_regs (
     s_axi_rdata <= read_value;
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
+  // The acknowledge synchronizer can raise CFG_BUSY at the very edge at which write_ready rises, so
+  // a write to GAIN or OFFSET is also held in that cycle. The address has been held since the edge
+  // before, so its registered decode serves and no port reaches these outputs.
+  assign write_open = write_ready && !(write_config_last && config_hold);
+
+  assign s_axi_awready = write_open;
+  assign s_axi_wready = write_open;
   assign s_axi_arready = read_ready;
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
@@ -281,6 +290,9 @@ module axi_regs (
 
   held_while_open : assert property (
       @(posedge clk) disable iff (!reset_n) config_write |-> !outstanding);
+
+  accepted_while_idle : assert property (
+      @(posedge clk) disable iff (!reset_n) config_write |-> !config_busy);
 
   // STATUS AND CORRELATOR RESULTS
 
