@@ -17,10 +17,11 @@ ROUTE_INPUTS = flow/config.mk flow/libraries.mk flow/global_route_layers.tcl flo
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so each stage follows the content of its inputs rather than dates.
-# The cell Liberty revisions count as inputs too.
+# The cell Liberty revisions count as inputs too. Inputs under the clone are
+# named from its top, so that a build copied to another clone stays current.
 define hash_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(patsubst $(CURDIR)/%,%,$(1)) > $@.new
 	@echo "cell revisions $(SLOW_CELL_REVISION) $(FAST_CELL_REVISION)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
