@@ -11,9 +11,7 @@ all: place
 
 include flow/flow.mk
 include tests/tests.mk
-include eco/eco.mk
 include eco/bench.mk
-include flow/spares_eco.mk
 include tools/equivalence.mk
 
 # TABLES
@@ -36,7 +34,7 @@ signoff-ci:
 early: flow-ci
 	$(SIGNOFF) --early $(STAGES)/3_3_place_gp.def --out build/signoff-early
 
-test: check-tables model-test bench-taps bench-faults occ-sim occ-sim-bound occ-sim-faults reset-sim correlator-gate correlator-gate-faults signoff-ci flow-ci equivalence early check-floorplan signoff-ci-eco eco-bench eco-bench-release21 eco-bench-faults
+test: check-tables model-test bench-taps bench-faults occ-sim occ-sim-bound occ-sim-faults reset-sim correlator-gate correlator-gate-faults signoff-ci flow-ci equivalence early check-floorplan eco-bench eco-bench-release21 eco-bench-faults
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, since with
@@ -68,13 +66,11 @@ VIEW_FAST_LIBS = $(VIEW_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 VIEW_CORNERS = slow typ fast
 VIEW_LIB_FILES = SLOW_LIB_FILES="$(VIEW_SLOW_LIBS)" TYP_LIB_FILES="$(VIEW_TYP_LIBS)" FAST_LIB_FILES="$(VIEW_FAST_LIBS)"
 
-# The views are release 2.2's, from the stage files of its variant
-# (eco/eco.mk) and its own sign-off runs.
-VIEWS_STAGES = $(ECO_STAGES_22)
-VIEWS_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-VIEWS_LAYOUT = $(ECO_LAYOUT)/final.def
-VIEWS_CONFIG_platform = dab_demod_release22
-VIEWS_CONFIG_kit = dab_demod_release22_kit
+VIEWS_STAGES = $(STAGES)
+VIEWS_ORFS = $(ORFS)
+VIEWS_LAYOUT = $(FLOW_BUILD)/final.def
+VIEWS_CONFIG_platform = dab_demod
+VIEWS_CONFIG_kit = dab_demod_kit
 VIEWS_CONFIG = $(VIEWS_CONFIG_$(VIEW_SET))
 VIEWS = build/views/$(VIEW_SET)
 
@@ -480,14 +476,14 @@ define signoff_passes
 	exit $$status
 endef
 
-# Release 2.1, signed off on the flow platform's cell Liberty (0.1.3) and on
-# the kit folder's (0.1.4). The project's own scripts follow: scan shift
-# through every chain, the four-state reset run, both clock controllers, the
-# clock trees on both revisions, the clock nets across the middle SRAM row,
-# the floorplan, the list of spare cells, and the idle power on both
-# revisions. make signoff (eco/eco.mk) signs off release 2.2 instead.
-.PHONY: signoff-release-2.1
-signoff-release-2.1: gds power-sources
+# Signed off on the flow platform's cell Liberty (0.1.3) and on the kit
+# folder's (0.1.4). The project's own scripts follow: scan shift through every
+# chain, the four-state reset run, both clock controllers, the clock trees on
+# both revisions, the clock nets across the middle SRAM row, the floorplan,
+# the list of spare cells, the idle power on both revisions, the equivalence
+# proof of the final netlist against the RTL, and both antenna decks.
+.PHONY: signoff
+signoff: gds power-sources
 	status=0; \
 	( $(call signoff_passes,dab_demod dab_demod_kit) ) || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
@@ -499,6 +495,8 @@ signoff-release-2.1: gds power-sources
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory spares || status=1; \
 	$(MAKE) --no-print-directory power-idle || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
+	$(MAKE) --no-print-directory -j 2 antenna-check || status=1; \
 	exit $$status
 
 # CLOCK TREES ON BOTH REVISIONS
@@ -532,7 +530,7 @@ clock-check-revisions: clock-reports-revisions
 
 # README PICTURE
 .PHONY: release-picture
-release-picture: $(ECO_LAYOUT)/final.def flow/picture.tcl
+release-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=runs/routed.png PICTURE_WIDTH=700 openroad -no_splash -exit flow/picture.tcl
 
 # ANTENNA CHECK

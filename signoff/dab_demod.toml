@@ -11,3 +11,8 @@ gds = "build/flow/final.gds"
 [[goal]]
 figure = "power_mw"
 max = 48.7
+
+# Release 3.0's power: at most 1% over release 2.2's 45.949 mW (run 33).
+[[goal]]
+figure = "power_mw"
+max = 46.41
