@@ -46,10 +46,13 @@ global_placement {*}$trial_args
 # above. Each tie-low cell drives at most six pins, under the library's
 # fanout limit of eight. The tie-high cell drives nothing yet, and gives a
 # fix its logic 1, such as the reset of a flop that has none.
-set lower {flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1 tie_low_0 sg13g2_tielo tie_low_1 sg13g2_tielo}
+# The hold-delay cell, of the kind that the hold repair uses most, ends the
+# upper row, and the tie-high cell moves below to keep the module narrow.
+set lower {flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1 tie_low_0 sg13g2_tielo tie_low_1 sg13g2_tielo \
+  tie_high sg13g2_tiehi}
 set upper {inv_small sg13g2_inv_1 inv_large sg13g2_inv_4 buffer sg13g2_buf_8 nand2 sg13g2_nand2_1 \
   nor2 sg13g2_nor2_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 \
-  tie_low_2 sg13g2_tielo tie_low_3 sg13g2_tielo tie_low_4 sg13g2_tielo tie_high sg13g2_tiehi}
+  tie_low_2 sg13g2_tielo tie_low_3 sg13g2_tielo tie_low_4 sg13g2_tielo delay sg13g2_dlygate4sd3_1}
 set tie_fanout 6
 
 proc row_width {cells} {
@@ -197,6 +200,39 @@ proc add_module {place} {
   }
 }
 
+# CHANNEL
+# The middle of the channel lies about 142 um from the free rows past either
+# mouth, which leaves a few um for a gap between modules. Each mouth row
+# takes modules as close as they may stand, from the channel's west end to
+# its east end, the south row offset by half the spacing, so that a gap on
+# one side faces a module on the other.
+set site [lindex [lindex [dict get $rows [lindex [lsort -integer [dict keys $rows]] 0]] 0] 3]
+set spacing [expr {int(ceil(double($module_width + 4 * $row_height) / $site)) * $site}]
+lassign $channel channel_x0 channel_south channel_x1 channel_north
+set channel_count 0
+foreach mouth_y [list [expr {$channel_north + $module_height / 2}] [expr {$channel_south - $module_height / 2}]] \
+  offset [list 0 [expr {$spacing / 2}]] {
+  set place [nearest_place [expr {$channel_x0 + $module_width / 2}] $mouth_y]
+  if {$place eq ""} {
+    error "spare cells: no free row past a mouth of the channel"
+  }
+  set row_y [lindex $place 1]
+  set origin [lindex [lindex [dict get $rows $row_y] 0] 0]
+  set left [expr {$origin + (($channel_x0 + $offset - $origin + $site - 1) / $site) * $site}]
+  while {$left < $channel_x1} {
+    set limit [expr {$left + $spacing}]
+    while {$left < $limit && ![module_fits $left $row_y]} {
+      incr left $site
+    }
+    if {$left == $limit} {
+      error [format "spare cells: no free place past the channel's mouth at %.1f um" [ord::dbu_to_microns $left]]
+    }
+    add_module [list $left $row_y]
+    incr channel_count
+    incr left $spacing
+  }
+}
+
 # LATTICE
 # Points a radius apart in x and y, every other one taken, so that the
 # diamonds of their radius tile the core.
@@ -340,7 +376,7 @@ foreach box $modules {
 global_connect
 
 set cell_count [expr {$number * ([llength $lower] + [llength $upper]) / 2}]
-puts [format "spare cells: %d modules (%d on the lattice, %d for gaps, %d for dense logic), %d cells, %.0f um2" \
-  $number $lattice_count $gap_count $dense_count $cell_count \
+puts [format "spare cells: %d modules (%d at the channel, %d on the lattice, %d for gaps, %d for dense logic), %d cells, %.0f um2" \
+  $number $channel_count $lattice_count $gap_count $dense_count $cell_count \
   [expr {$number * ([row_width $lower] + [row_width $upper]) * double($row_height) / [$block getDbUnitsPerMicron] ** 2}]]
 puts [format "spare cells: every point of the rows within %.1f um of a module" [ord::dbu_to_microns $worst]]

@@ -398,9 +398,9 @@ dict for {domain counts} $lengths {
 }
 
 # SPARE CELLS
-# Every spare that USED_SPARES does not list fixed, its inputs on its
-# module's tie cells and its outputs open, no such spare flop in a clock
-# domain, and every point of the rows within SPARE_RADIUS of a module, none
+# Every module with the plan's cells, abutted in two rows. Every spare that
+# USED_SPARES does not list fixed, its inputs on its module's tie cells and
+# its outputs open, no such spare flop in a clock domain, and every point of the rows within SPARE_RADIUS of a module, none
 # of which stands in the channel, past its ends by SPARE_MOUTH, or in
 # SPARE_KEEPOUT. A listed spare must be a fixed spare in use, and a listed
 # flop must keep the plan's rules for its clock, reset and scan link.
@@ -411,8 +411,15 @@ proc config_value {config name} {
   return $value
 }
 set modules [spare_modules]
-set module_sizes [lsort -unique [lmap {number insts} $modules { llength $insts }]]
-check {[dict size $modules] > 0 && $module_sizes eq "17"} "[dict size $modules] spare modules of 17 cells ($module_sizes)"
+set module_faults {}
+set place_faults {}
+dict for {number insts} $modules {
+  lappend module_faults {*}[spare_module_faults $number $insts]
+  lappend place_faults {*}[spare_place_faults $number]
+}
+check {[dict size $modules] > 0 && [llength $module_faults] == 0} \
+  "[dict size $modules] spare modules of [spare_module_size] cells, a hold-delay cell in each ([llength $module_faults]: [lrange $module_faults 0 2])"
+check {[llength $place_faults] == 0} "every spare in its place in its module ([llength $place_faults]: [lrange $place_faults 0 2])"
 set spare_faults {}
 dict for {number insts} $modules {
   foreach inst $insts {

@@ -22,6 +22,10 @@ set faults 0
 set counts {}
 set area 0.0
 dict for {number insts} $modules {
+  foreach fault [concat [spare_module_faults $number $insts] [spare_place_faults $number]] {
+    puts "spares: FAIL $fault"
+    incr faults
+  }
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set master [$inst getMaster]

@@ -11,6 +11,75 @@ proc spare_modules {} {
   return $modules
 }
 
+# MODULE PLAN
+# The cells of a module by role, in two rows from the west edge of flop_0,
+# the lower row first.
+proc spare_module_rows {} {
+  list {flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1 tie_low_0 sg13g2_tielo tie_low_1 sg13g2_tielo
+     tie_high sg13g2_tiehi} \
+    {inv_small sg13g2_inv_1 inv_large sg13g2_inv_4 buffer sg13g2_buf_8 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1
+     xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 tie_low_2 sg13g2_tielo
+     tie_low_3 sg13g2_tielo tie_low_4 sg13g2_tielo delay sg13g2_dlygate4sd3_1}
+}
+
+proc spare_module_size {} {
+  expr {[llength [concat {*}[spare_module_rows]]] / 2}
+}
+
+# What keeps a module from holding the plan's cells: a role missing, a cell
+# of another kind, or a cell that the plan does not name.
+proc spare_module_faults {number insts} {
+  set plan [dict create {*}[concat {*}[spare_module_rows]]]
+  set faults {}
+  set found {}
+  foreach inst $insts {
+    regexp "^spare_${number}_(.*)\$" [$inst getName] - role
+    set master [[$inst getMaster] getName]
+    if {![dict exists $plan $role]} {
+      lappend faults "[$inst getName] ($master) is no cell of the module"
+    } elseif {[dict get $plan $role] ne $master} {
+      lappend faults "[$inst getName] is $master, not [dict get $plan $role]"
+    }
+    dict set found $role 1
+  }
+  dict for {role master} $plan {
+    if {![dict exists $found $role]} {
+      lappend faults "spare_${number} has no $role ($master)"
+    }
+  }
+  return $faults
+}
+
+# What keeps a module's cells from abutting as placed: a cell off its place
+# in the two rows that start at flop_0.
+proc spare_place_faults {number} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set anchor [$block findInst spare_${number}_flop_0]
+  if {$anchor eq "NULL"} {
+    return [list "spare_${number} has no flop_0 to place its cells from"]
+  }
+  lassign [$anchor getLocation] x0 y
+  set faults {}
+  foreach row [spare_module_rows] {
+    set x $x0
+    foreach {role master_name} $row {
+      set master [$db findMaster $master_name]
+      set inst [$block findInst spare_${number}_$role]
+      if {$inst ne "NULL"} {
+        lassign [$inst getLocation] inst_x inst_y
+        if {$inst_x != $x || $inst_y != $y} {
+          lappend faults [format "%s at (%.2f, %.2f) um, not at (%.2f, %.2f) in its module" [$inst getName] \
+            [ord::dbu_to_microns $inst_x] [ord::dbu_to_microns $inst_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+      }
+      incr x [$master getWidth]
+    }
+    incr y [$master getHeight]
+  }
+  return $faults
+}
+
 proc is_tie_cell {inst} {
   string match {sg13g2_tie*} [[$inst getMaster] getName]
 }
