@@ -178,25 +178,55 @@ spares: $(FLOW_BUILD)/final.def scripts/spare_list.tcl scripts/spare_queries.tcl
 	$(PYTHON) scripts/spare_picture.py $(FLOW_BUILD)/final.def $(SPARES)/spares.png 1400 $(PICTURE_LEFS)
 
 # The floorplan check and the list on a placed DEF with one spare unfixed,
-# one input of another cut from its tie cell, and a third module moved into
-# the channel, which also leaves a gap. Both must fail on exactly these.
+# one input of another cut from its tie cell, and module 9, the lattice's
+# first, moved whole into the channel, which also leaves a gap. Both must
+# fail on exactly these.
 SPARES_DOCTORED = build/spares-doctored
+MOVED_MODULE = spare_9_
+
+# The module's cells shifted together, so that its flop_0 lands at x, y.
+MOVE_MODULE = NR == FNR { if ($$2 == module "flop_0" && $$5 == "FIXED") { dx = x - $$7; dy = y - $$8 } next } \
+  index($$2, module) == 1 && $$5 == "FIXED" { $$7 += dx; $$8 += dy } { print }
 
 spares-doctored: $(STAGES)/3_place.def
 	@mkdir -p $(SPARES_DOCTORED)
-	sed -E -e '/^ *- spare_0_nand2 /s/\+ FIXED/+ PLACED/' \
-	  -e 's/ \( spare_1_xor2 A \)//' \
-	  -e '/^ *- spare_2_/s/\+ FIXED \( [0-9]+ [0-9]+ \)/+ FIXED ( 1292640 529200 )/' \
-	  $< > $(SPARES_DOCTORED)/3_place.def
-	test $$(diff $< $(SPARES_DOCTORED)/3_place.def | grep -c '^>') -eq 19
+	awk -v module=$(MOVED_MODULE) -v x=1292640 -v y=529200 '$(MOVE_MODULE)' $< $< | \
+	  sed -E -e '/^ *- spare_0_nand2 /s/\+ FIXED/+ PLACED/' -e 's/ \( spare_1_xor2 A \)//' > $(SPARES_DOCTORED)/3_place.def
+	test $$(diff $< $(SPARES_DOCTORED)/3_place.def | grep -c '^>') -eq 20
 	! STAGE=placed LAYOUT_DEF=$(SPARES_DOCTORED)/3_place.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARES_DOCTORED)/check.log 2>&1
 	grep "FAIL" $(SPARES_DOCTORED)/check.log
 	grep -q "^check: FAIL  every spare fixed and tied, none clocked (2: " $(SPARES_DOCTORED)/check.log
-	grep -q "^check: FAIL  no spare in the channel, its mouths or the keep-out (17)" $(SPARES_DOCTORED)/check.log
+	grep -q "^check: FAIL  no spare in the channel, its mouths or the keep-out (18)" $(SPARES_DOCTORED)/check.log
 	grep -q "^check: FAIL  every point of the rows within [0-9.]* um of a spare module" $(SPARES_DOCTORED)/check.log
 	grep -q "^check: 3 failed" $(SPARES_DOCTORED)/check.log
 	! LAYOUT_DEF=$(SPARES_DOCTORED)/3_place.def SPARE_LIST=$(SPARES_DOCTORED)/spares.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/list.log 2>&1
 	grep -q "^spares: 2 faults" $(SPARES_DOCTORED)/list.log
+
+# The same on a placed DEF whose hold-delay cells are taken out of one
+# module, cut from the tie of a second, moved 100 um east in a third and
+# swapped for a shorter delay cell in a fourth. The floorplan check must fail
+# on the modules' cells, places and ties, and the list once for each.
+.PHONY: spares-doctored-delay
+spares-doctored-delay: $(STAGES)/3_place.def
+	@mkdir -p $(SPARES_DOCTORED)
+	awk '$$2 == "spare_5_delay" && $$5 == "FIXED" { $$7 += 100000 } { print }' $< | \
+	  sed -E -e '/^ *- spare_3_delay /d' -e 's/ \( spare_[34]_delay A \)//' \
+	    -e 's/^( *- spare_6_delay )sg13g2_dlygate4sd3_1 /\1sg13g2_dlygate4sd1_1 /' > $(SPARES_DOCTORED)/delay.def
+	test $$(diff $< $(SPARES_DOCTORED)/delay.def | grep -c '^[<>]') -eq 9
+	! STAGE=placed LAYOUT_DEF=$(SPARES_DOCTORED)/delay.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARES_DOCTORED)/delay_check.log 2>&1
+	grep "FAIL" $(SPARES_DOCTORED)/delay_check.log
+	grep "^check: FAIL  [0-9]* spare modules of 18 cells, a hold-delay cell in each (2: " $(SPARES_DOCTORED)/delay_check.log | \
+	  grep "{spare_3 has no delay (sg13g2_dlygate4sd3_1)}" | grep -q "{spare_6_delay is sg13g2_dlygate4sd1_1, not sg13g2_dlygate4sd3_1}"
+	grep -q "^check: FAIL  every spare in its place in its module (1: {spare_5_delay at " $(SPARES_DOCTORED)/delay_check.log
+	grep -q "^check: FAIL  every spare fixed and tied, none clocked (1: {spare_4_delay A open})" $(SPARES_DOCTORED)/delay_check.log
+	grep -q "^check: 3 failed" $(SPARES_DOCTORED)/delay_check.log
+	! LAYOUT_DEF=$(SPARES_DOCTORED)/delay.def SPARE_LIST=$(SPARES_DOCTORED)/delay.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/delay_list.log 2>&1
+	grep "^spares: FAIL" $(SPARES_DOCTORED)/delay_list.log
+	grep -q "^spares: FAIL spare_3 has no delay " $(SPARES_DOCTORED)/delay_list.log
+	grep -q "^spares: FAIL spare_4_delay A open" $(SPARES_DOCTORED)/delay_list.log
+	grep -q "^spares: FAIL spare_5_delay at " $(SPARES_DOCTORED)/delay_list.log
+	grep -q "^spares: FAIL spare_6_delay is sg13g2_dlygate4sd1_1, " $(SPARES_DOCTORED)/delay_list.log
+	grep -q "^spares: 4 faults" $(SPARES_DOCTORED)/delay_list.log
 
 # METAL-ONLY CHANGE REHEARSAL
 # Not part of a release. flow/spare_eco.tcl moves ECO_PIN behind the inverter
