@@ -398,10 +398,16 @@ runs of the model, the testbench and the reset simulation.
        shift may need about 0.2 ns at the fast corner, as release 1.1's hold
        ECO did.
      - minor
-     - Not changed: the cell list stays the one a small fix needs, and a
-       delay cell a module would take utilization to about 53.9%. Hold is
-       mended with the module's buffer or inverter pairs, as the plan says.
-     - none
+     - Release 3.0 adds an ``sg13g2_dlygate4sd3_1`` to every module (0.24 ns
+       or more at the fast corner), the kind that the hold repair uses most.
+       The 97 modules then hold 1,746 cells and 28,335 um2, and the starting
+       utilization stays at 53.7%. Release 2.1's estimate of 53.9% was too
+       high. Modules now line both mouths of the channel first, since the
+       wider module left the channel's middle out of reach.
+     - floorplan check (97 modules of 18 cells, a hold-delay cell in each,
+       every cell in its place, reach 148.4 um of 150) and ``make spares``
+       at commit 264f0d1; ``make spares-doctored-delay`` fails both on a
+       module without the cell, with it untied, moved or of another kind
    * - S30
      - A flop added by a fix stays outside every chain, untested by scan.
      - minor

@@ -832,24 +832,25 @@ Spare cells
 From release 2.1 the layout carries modules of spare cells, so that a fault
 found after tape-out can be mended by a change of the metal and via masks
 alone. Each module holds the cells that a small fix needs, in two abutted
-rows of about 37 x 7.6 um:
+rows of about 39 x 7.6 um:
 
-=======================  =====  ==============================================
-Cell                     Count  Use
-=======================  =====  ==============================================
-``sg13g2_inv_1``         1      inversion, short nets
-``sg13g2_inv_4``         1      inversion, longer nets
-``sg13g2_buf_8``         1      driving a long net or a new branch
-``sg13g2_nand2_1``       1      two-input NAND
-``sg13g2_nor2_1``        1      two-input NOR
-``sg13g2_xor2_1``        1      compare, parity, inversion by a signal
-``sg13g2_mux2_1``        1      select, or a hold path in front of a flop
-``sg13g2_a21oi_1``       1      AND-OR-invert
-``sg13g2_o21ai_1``       1      OR-AND-invert
-``sg13g2_sdfrbpq_1``     2      scan flop with asynchronous reset
-``sg13g2_tielo``         5      ties, six inputs each at most
-``sg13g2_tiehi``         1      logic 1 for a fix, drives nothing until used
-=======================  =====  ==============================================
+========================  =====  ==============================================
+Cell                      Count  Use
+========================  =====  ==============================================
+``sg13g2_inv_1``          1      inversion, short nets
+``sg13g2_inv_4``          1      inversion, longer nets
+``sg13g2_buf_8``          1      driving a long net or a new branch
+``sg13g2_nand2_1``        1      two-input NAND
+``sg13g2_nor2_1``         1      two-input NOR
+``sg13g2_xor2_1``         1      compare, parity, inversion by a signal
+``sg13g2_mux2_1``         1      select, or a hold path in front of a flop
+``sg13g2_a21oi_1``        1      AND-OR-invert
+``sg13g2_o21ai_1``        1      OR-AND-invert
+``sg13g2_dlygate4sd3_1``  1      hold delay, 0.24 ns or more at the fast corner
+``sg13g2_sdfrbpq_1``      2      scan flop with asynchronous reset
+``sg13g2_tielo``          5      ties, six inputs each at most
+``sg13g2_tiehi``          1      logic 1 for a fix, drives nothing until used
+========================  =====  ==============================================
 
 Connections:
 
@@ -876,9 +877,10 @@ A metal-only change reconnects spares and ties, destroys the wires of the
 nets it touches, routes them again incrementally (global, then detailed
 routing) and writes a new GDS. It places nothing, adds no cell (no antenna
 diode, no hold buffer), resizes nothing and leaves the fill as it is, so
-antenna faults are mended by layer changes and hold by the module's buffer or
-inverter pairs, since the module has no delay cell. Its sign-off holds the
-base layers, placement, outline and pins frozen against the release. A
+antenna faults are mended by layer changes and hold by the module's delay
+cell, or by its buffer or inverter pairs where one delay cell is too much or
+too little. Its sign-off holds the base layers, placement, outline and pins
+frozen against the release. A
 change lists the spares it uses in ``eco/used_spares.csv``, and a used spare
 that is not listed fails the floorplan check and ``make spares``.
 ``make spare-eco-signoff`` rehearses
@@ -893,6 +895,12 @@ Placement, by ``flow/spare_cells.tcl`` before global placement:
   clock roots), the clock channel with 45 um past each of its ends, where the
   tree's channel buffers stand, and a keep-out over the two global-route tiles
   that release 2.0 filled to 99 and 100% (x 2318 to 2520 um, y 331 to 446 um).
+- The middle of the channel lies about 142 um from the free rows past either
+  mouth. Modules are placed first along both of those rows, four rows apart,
+  the south row offset by half that spacing, so that each gap between two
+  modules on one side faces a module on the other. Release 2.1 left these rows
+  to the lattice and the gaps, which found no place within 150 um of the
+  channel's middle once the module grew by 1.92 um.
 - A module goes to the free place nearest to each point of a diamond lattice
   of 150 um. Distances are Manhattan, to the module's box. Every point of the
   rows, the channel and keep-out included, sampled each 10 um and at the end
@@ -908,16 +916,23 @@ Placement, by ``flow/spare_cells.tcl`` before global placement:
   repairs, resizing and buffer removal of the later stages leave them alone.
   Fill cells fill round them.
 
-The build gives 97 modules (78 on the lattice, 15 for gaps and 4 for dense
-logic), 1,649 cells and 26,752 um2. The function's cells alone start at
-52.8% utilization and the spares raise it to 53.7%.
+From release 3.0 each module also holds a hold-delay cell of the kind that
+the flow's hold repair uses most (373 of its 539 delay cells in release 2.1),
+at the east end of the upper row. The tie-high cell moves to the lower row,
+so the module grows by 1.92 um in width rather than 2.40 um. At commit
+264f0d1 the build gives 97 modules (9 at the channel, 78 on the lattice, 7
+for gaps and 3 for dense logic), 1,746 cells and 28,335 um2. The function's
+cells alone start at 52.9% utilization and the spares raise it to 53.7%.
 
-The floorplan check counts the spares into the starting utilization and
-checks that each spare is fixed, with every input on a tie of its module and
-every output open, that no spare flop is clocked or in a chain, and the
-keep-outs. It bounds the reach on every row, sampled each 2 um and at its
-ends, plus half a step and half a row (149.4 um of the 150). ``make spares`` lists the routed block's spares with
-their places and tied inputs, and fails on one that is not fixed and tied.
+The floorplan check counts the spares into the starting utilization. It
+checks that every module holds the 18 cells of the table, each in its place
+in the two rows, that each spare is fixed, with every input on a tie of its
+module and every output open, that no spare flop is clocked or in a chain,
+and the keep-outs. It bounds the reach on every row, sampled each 2 um and
+at its ends, plus half a step and half a row (148.4 um of the 150).
+``make spares`` lists the routed block's spares with their places and tied
+inputs, and fails on a module that lacks a cell or has one out of place, and
+on a spare that is not fixed and tied.
 The spares count apart from the function's cells in the size figures.
 
 Used spares are listed in a file of one header line and one row a cell::

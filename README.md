@@ -188,7 +188,7 @@ Open:
   102 survives the draw too; `make equivalence-mutant` proves it equal to the
   design at unit level, while the top-level proof stays undecided
   (`runs/equivalence.rst`).
-- The spare module has no hold-delay cell (S29); release 2.2 needed none.
+- Release 2.2's spare modules have no hold-delay cell (S29); release 2.2 needed none. Release 3.0 adds one to every module.
 - A `GAIN` or `OFFSET` write whose `AWREADY` rises at the edge at which a
   `clk_fft` reset arrives, after an odd number of such writes, is still
   accepted with `CFG_BUSY` at 1 and fails the assertion `held_while_open`
