@@ -1340,40 +1340,80 @@ module dab_demod_tb;
   localparam int CONFIG_HOLD_STEPS = 28;
   localparam realtime CONFIG_HOLD_STEP = 2.9;
 
+  // Every GAIN or OFFSET write and every resend after a clk_fft reset flips the request toggle,
+  // so their count since rst_cfg_n decides whether CFG_BUSY rises with the reset's arrival or an
+  // edge later. Writes are counted at the ports, and a resend at the release of a clk_fft reset
+  // that began while rst_cfg_n was high.
+  int config_sends = 0;
+  bit config_accept_next = 1'b0;
+  bit fft_reset_alone = 1'b0;
+
+  always @(negedge clk_cfg)
+    config_accept_next = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready
+                         && (s_axi_awaddr[11:2] == GAIN_ADDRESS[11:2] || s_axi_awaddr[11:2] == OFFSET_ADDRESS[11:2]);
+
+  always @(posedge clk_cfg)
+    if (config_accept_next)
+      config_sends++;
+
+  always @(negedge rst_fft_n)
+    fft_reset_alone = rst_cfg_n;
+
+  always @(posedge rst_fft_n)
+    if (fft_reset_alone)
+      config_sends++;
+
+  always @(negedge rst_cfg_n)
+    config_sends = 0;
+
   // rst_fft_n falls at a sweep of times from 4 clk_cfg cycles before to 1 cycle after a write to
-  // GAIN is presented, together with a read of STATUS. Where both are accepted at one edge, the read
-  // returns STATUS as it stood in the cycle of the write's acceptance, and CFG_BUSY must read 0
-  // there. Each step has one write and one resend, so the request toggle is at 0 at every reset.
-  // +odd_request adds one write first, which leaves the toggle at 1 at every reset instead.
+  // GAIN is presented. Each time is met twice, after an even and after an odd count of writes and
+  // resends, and an OFFSET write between steps sets the count. STATUS is read from the write's
+  // presentation until its acceptance. A read accepted at the same edge as the write returns
+  // STATUS as it stood in the cycle of the write's acceptance, and CFG_BUSY must read 0 there.
+  // The first read is presented with the write, so every write that is not held is judged.
   task automatic config_hold_run();
-    int held = 0;
+    int held [2] = '{0, 0};
+    int judged [2] = '{0, 0};   // held writes that met a read at their acceptance
     power_on_reset();
     sink_mode = SINK_RANDOM;
-    if ($test$plusargs("odd_request"))
-      write_register(GAIN_ADDRESS, 32'h0000_4444);
-    for (int step = 0; step < CONFIG_HOLD_STEPS; step++) begin
-      logic [31:0] gain = step % 2 == 0 ? 32'h0000_5838 : 32'h0000_3A46;
-      logic [31:0] status;
-      realtime     lead = 66.0 - CONFIG_HOLD_STEP * step;   // ns from rst_fft_n falling to the presentation
+    for (int step = 0; step < 2 * CONFIG_HOLD_STEPS; step++) begin
+      int          parity = step % 2;
+      string       count = parity == 1 ? "odd" : "even";
+      logic [31:0] gain = step % 4 < 2 ? 32'h0000_5838 : 32'h0000_3A46;
+      realtime     lead = 66.0 - CONFIG_HOLD_STEP * (step / 2);   // ns from rst_fft_n falling to the presentation
+      realtime     write_at = -1.0;
+      realtime     read_at [$];
+      logic [31:0] read_status [$];
+      int          sends;
       int          write_edges;
-      int          read_edges;
       await_config_idle();
+      if (config_sends % 2 != parity) begin
+        write_register(OFFSET_ADDRESS, 32'(step % 5));
+        await_config_idle();
+      end
       @(posedge clk_cfg);
       fork
         begin
           repeat (4) @(posedge clk_cfg);
           #1;
+          sends = config_sends;
           present_write(GAIN_ADDRESS, gain, 4'hF);
-          present_read(STATUS_ADDRESS);
           fork
             begin
               await_write_accept(write_edges);
+              write_at = $realtime - 1.0;
               await_response_write(0);
             end
-            begin
+            do begin
+              logic [31:0] status;
+              int          read_edges;
+              present_read(STATUS_ADDRESS);
               await_read_accept(read_edges);
+              read_at.push_back($realtime - 1.0);
               await_response_read(0, status);
-            end
+              read_status.push_back(status);
+            end while (write_at < 0.0);
           join
         end
         begin
@@ -1381,17 +1421,32 @@ module dab_demod_tb;
           pulse_reset("fft");
         end
       join
-      if (write_edges != read_edges)
-        held++;
-      else if (status[3])
-        fail($sformatf("GAIN write accepted in a cycle in which CFG_BUSY reads 1, rst_fft_n fell %0.1f ns before it was presented, STATUS %08h, expected CFG_BUSY 0",
-                       lead, status));
+
+      if (sends % 2 != parity)
+        fail($sformatf("config_hold: step %0d met the reset after %0d writes and resends, expected an %s count",
+                       step, sends, count));
+      if (write_at != read_at[0])
+        held[parity]++;
+      foreach (read_at[index])
+        if (read_at[index] == write_at) begin
+          if (index > 0)
+            judged[parity]++;
+          if (read_status[index][3])
+            fail($sformatf("GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an %s count of writes and resends, rst_fft_n fell %0.1f ns before it was presented, STATUS %08h, expected CFG_BUSY 0",
+                           count, lead, read_status[index]));
+        end
       await_config_idle();
       check_register(GAIN_ADDRESS, gain, 32'h0000_FFFF);
     end
-    if (held == 0 || held == CONFIG_HOLD_STEPS)
-      fail($sformatf("%0d of %0d GAIN writes held, so the sweep missed the arrival of rst_fft_n", held, CONFIG_HOLD_STEPS));
-    $display("dab_demod_tb: %0d of %0d GAIN writes held by rst_fft_n", held, CONFIG_HOLD_STEPS);
+
+    for (int parity = 0; parity < 2; parity++) begin
+      string count = parity == 1 ? "odd" : "even";
+      if (held[parity] == 0 || held[parity] == CONFIG_HOLD_STEPS)
+        fail($sformatf("%0d of %0d GAIN writes after an %s count held, so the sweep missed the arrival of rst_fft_n",
+                       held[parity], CONFIG_HOLD_STEPS, count));
+      $display("dab_demod_tb: after an %s count of writes and resends, %0d of %0d GAIN writes held by rst_fft_n, %0d of them judged at acceptance",
+               count, held[parity], CONFIG_HOLD_STEPS, judged[parity]);
+    end
   endtask
 
   // DATA SYMBOLS BEFORE LOCK
