@@ -979,59 +979,101 @@ module dab_demod_tb;
 
   // CLEARS THAT MEET A DROP
 
-  localparam int CLEAR_DELAYS [4] = '{9, 10, 11, 12};   // clk_cfg edges from bin 0 to the write
+  localparam int CLEAR_REACH = 3;       // offsets placed, in clk_dsp cycles either side of the clear's first cycle
+  localparam int CLEAR_ROUNDS = 3;      // trials of each offset for each register
+  localparam int DROP_BIN = 16;         // bin whose sampling edge times a drop
+  localparam realtime EDGE_MARGIN = 0.8;
 
-  int clear_hits [2] = '{0, 0};   // trials of STATUS and DROPS whose drop met the clear's first clk_dsp cycle
+  int      drop_latency = 5;            // clk_dsp cycles from the cycle that samples DROP_BIN to the drop
+  int      clear_trials [2][2 * CLEAR_REACH + 1];   // by register and offset
+  longint  dsp_edges = 0;
+  realtime dsp_edge_at = 0.0;
+  realtime dsp_period = 0.0;
+  realtime fft_edge_at = 0.0;
+  realtime fft_period = 0.0;
+  longint  cfg_parity = -1;             // dsp_edges modulo 2 in cycles that begin at a clk_cfg edge
 
-  realtime cfg_edge = 0.0;
+  always @(posedge clk_dsp) begin
+    dsp_edges++;
+    dsp_period = $realtime - dsp_edge_at;
+    dsp_edge_at = $realtime;
+  end
 
-  always @(posedge clk_cfg)
-    cfg_edge = $realtime;
+  always @(negedge clk_dsp)
+    if (clk_cfg)
+      cfg_parity = dsp_edges % 2;
 
-  // Idles until bin 0 of the next symbol would be sampled in the given fifth of the clk_cfg period,
-  // clear of its edges. Bin 0 is driven at the next clk_fft edge and sampled at the one after.
-  task automatic idle_to_phase(input int fifth);
-    realtime period = 4.0 * dsp_half;
-    realtime phase;
-    do begin
-      fft_idle(1);
-      phase = $realtime - 1.0 + 2.0 * FFT_PERIOD - cfg_edge;
-      while (phase >= period)
-        phase -= period;
-    end while (phase < (fifth + 0.05) * period / 5.0 || phase > (fifth + 0.95) * period / 5.0);
-  endtask
+  always @(posedge clk_fft) begin
+    fft_period = $realtime - fft_edge_at;
+    fft_edge_at = $realtime;
+  end
 
-  // With both banks full, a data symbol is dropped at its first carrier, about 25 clk_dsp cycles
-  // after its bin 0. A write to STATUS (bit 1) or DROPS is accepted delay edges after bin 0, and a
-  // read of the same register at the next edge, which ends the clear strobe. That read returns the
-  // register as the strobe's first clk_dsp edge left it, so it shows the drop only when the drop
-  // came in that first cycle, and the drop must then still show after the strobe. The drop is not
-  // visible at the ports, so the phase of bin 0 moves it against the clk_cfg grid instead.
-  task automatic clear_trial(input bit drops_register, input int delay, input int fifth, input int index,
-                             inout logic [7:0] count);
+  // The clk_dsp cycle in which a time falls, counted in rising edges, and how far that time lies
+  // from the nearer edge
+  function automatic longint cycle_at(input realtime at);
+    return dsp_edges + longint'($floor((at - dsp_edge_at) / dsp_period));
+  endfunction
+
+  function automatic realtime edge_distance(input realtime at);
+    realtime into = (at - dsp_edge_at) - dsp_period * $floor((at - dsp_edge_at) / dsp_period);
+    return into < dsp_period - into ? into : dsp_period - into;
+  endfunction
+
+  // With both banks full, a data symbol is dropped when its first carrier reaches the output stage.
+  // The datapath moves one stage for each word that arrives, so the drop comes drop_latency clk_dsp
+  // cycles after the cycle in which bin DROP_BIN is sampled, whatever the earlier symbol left in
+  // the pipeline. Each trial idles until that edge lies EDGE_MARGIN clear of a clk_dsp edge and the
+  // drop lands target cycles after the start of a clk_cfg cycle. The write to STATUS (bit 1) or
+  // DROPS is accepted at that start, the clear's first cycle, and a read of the same register is
+  // accepted at the next clk_cfg edge, which ends the strobe. That read shows the drop exactly when
+  // it came in the clear's first cycle, so it confirms every placement. The read after the strobe
+  // is judged against the interface's table of drop offsets.
+  task automatic clear_trial(input bit drops_register, input int target, input int index, inout logic [7:0] count);
     string       name = drops_register ? "DROPS" : "SB_OVERRUN";
     logic [11:0] address = drops_register ? DROPS_ADDRESS : STATUS_ADDRESS;
     logic [31:0] count_after;
     logic [31:0] strobe_end;
     logic [31:0] after;
+    realtime     bin_zero_at;
+    realtime     timing_at;
+    longint      drop_cycle;
+    longint      clear_cycle;
+    longint      accept_cycle = -1;
+    int          idles = 0;
     int          write_edges;
     int          read_edges;
     bit          shown;
     bit          kept;
 
+    do begin
+      fft_idle(1);
+      idles++;
+      bin_zero_at = fft_edge_at + 2.0 * fft_period;
+      timing_at = bin_zero_at + DROP_BIN * fft_period;
+      drop_cycle = cycle_at(timing_at) + drop_latency;
+      clear_cycle = drop_cycle - target;
+    end while ((edge_distance(timing_at) < EDGE_MARGIN || clear_cycle % 2 != cfg_parity) && idles < 100);
+    if (idles == 100)
+      fail($sformatf("%s clear: no bin 0 within 100 clk_fft cycles places a drop at offset %0d", name, target));
+
     fork
+      send_symbol(index, 0);
       begin
-        idle_to_phase(fifth);
-        send_symbol(index, 0);
+        @(posedge clk_fft iff (fft_valid && fft_bin == 11'(DROP_BIN)));
+        if ($realtime - timing_at > 0.01 || timing_at - $realtime > 0.01)
+          fail($sformatf("%s clear: bin %0d sampled at %0.3f ns, expected %0.3f ns", name, DROP_BIN, $realtime, timing_at));
       end
       begin
         @(posedge clk_fft iff (fft_valid && fft_sym_start));
-        repeat (delay) @(posedge clk_cfg);
-        #1;
+        do begin
+          @(posedge clk_cfg);
+          #1;
+        end while (dsp_edges + 2 * write_latency < clear_cycle);
         fork
           begin
             present_write(address, drops_register ? 32'h0000_FFFF : 32'h0000_0002, 4'hF);
             await_write_accept(write_edges);
+            accept_cycle = dsp_edges;
             await_response_write(0);
           end
           begin
@@ -1047,48 +1089,60 @@ module dab_demod_tb;
       end
     join
 
-    if (write_edges != write_latency || read_edges != read_latency)
-      fail($sformatf("%s clear: write and read accepted at edges %0d and %0d, expected %0d and %0d",
-                     name, write_edges, read_edges, write_latency, read_latency));
+    if (accept_cycle != clear_cycle || write_edges != write_latency || read_edges != read_latency)
+      fail($sformatf("%s clear: write accepted in clk_dsp cycle %0d, expected %0d, and write and read after %0d and %0d edges, expected %0d and %0d",
+                     name, accept_cycle, clear_cycle, write_edges, read_edges, write_latency, read_latency));
     if (count_after[7:0] !== count + 8'd1)
       fail($sformatf("%s clear: SYMCOUNT went from %0d to %0d over a trial of one symbol", name, count, count_after[7:0]));
     count = count_after[7:0];
-    shown = drops_register ? strobe_end[15:0] != 16'd0 : strobe_end[1];
-    kept = drops_register ? after[15:0] == 16'd1 : after[1];
     if (drops_register && (strobe_end[15:0] > 16'd1 || after[15:0] > 16'd1))
       fail($sformatf("DROPS clear: DROP_COUNT reads %0d at the end of the strobe and %0d after it, expected 0 or 1",
                      strobe_end[15:0], after[15:0]));
-    if (shown) begin
-      clear_hits[drops_register]++;
-      if (!kept)
-        fail($sformatf("%s clear: drop at offset 0 (write %0d clk_cfg edges after bin 0, phase %0d of 5) reads %0d after the clear, expected 1",
-                       name, delay, fifth, drops_register ? after[15:0] : after[1]));
-    end
+    shown = drops_register ? strobe_end[15:0] != 16'd0 : strobe_end[1];
+    kept = drops_register ? after[15:0] != 16'd0 : after[1];
+    clear_trials[drops_register][target + CLEAR_REACH]++;
+    $display("dab_demod_tb: %s drop at offset %0d, %0d after the clear", name, target, kept);
+    if (shown != (target == 0))
+      fail($sformatf("%s clear: drop placed at offset %0d, but the read that ends the strobe %s it", name, target,
+                     shown ? "shows" : "does not show"));
+    if (kept != (target >= 0))
+      fail($sformatf("%s clear: drop at offset %0d (bin 0 %0.3f ns after a clk_dsp edge) reads %0d after the clear, expected %0d",
+                     name, target, bin_zero_at - dsp_edge_at - dsp_period * $floor((bin_zero_at - dsp_edge_at) / dsp_period),
+                     kept, target >= 0));
   endtask
 
   task automatic clear_race_run();
     logic [31:0] data;
     logic [7:0]  count;
     int          trial = 0;
+    void'($value$plusargs("drop_latency=%d", drop_latency));
     load_case("clean", "clean_m0");
     power_on_reset();
     sink_mode = SINK_STALL;
     for (int index = 0; index <= 2; index++)
       send_symbol(index, 0);
+    write_register(DROPS_ADDRESS, 32'd0);   // also gives write_latency, by which the clears are placed
     read_register(SYMCOUNT_ADDRESS, data);
     count = data[7:0];
 
-    foreach (CLEAR_DELAYS[delay_index])
-      for (int fifth = 0; fifth < 5; fifth++)
+    for (int round = 0; round < CLEAR_ROUNDS; round++)
+      for (int target = -CLEAR_REACH; target <= CLEAR_REACH; target++)
         for (int register_index = 0; register_index < 2; register_index++) begin
-          clear_trial(register_index == 1, CLEAR_DELAYS[delay_index], fifth, 1 + trial % 5, count);
+          clear_trial(register_index == 1, target, 1 + trial % 5, count);
           trial++;
         end
-    if (clear_hits[0] == 0 || clear_hits[1] == 0)
-      fail($sformatf("no drop met the first clk_dsp cycle of a clear (%0d of STATUS, %0d of DROPS)",
-                     clear_hits[0], clear_hits[1]));
-    $display("dab_demod_tb: %0d clear trials, the drop met the first clk_dsp cycle in %0d of STATUS and %0d of DROPS",
-             trial, clear_hits[0], clear_hits[1]);
+
+    for (int register_index = 0; register_index < 2; register_index++) begin
+      string name = register_index == 1 ? "DROPS" : "SB_OVERRUN";
+      string counts = "";
+      for (int target = -CLEAR_REACH; target <= CLEAR_REACH; target++) begin
+        counts = {counts, $sformatf(" %0d", clear_trials[register_index][target + CLEAR_REACH])};
+        if (clear_trials[register_index][target + CLEAR_REACH] < 2)
+          fail($sformatf("%s clear: offset %0d met %0d times, expected 2 or more", name, target,
+                         clear_trials[register_index][target + CLEAR_REACH]));
+      end
+      $display("dab_demod_tb: %s clear trials at offsets %0d to %0d:%s", name, -CLEAR_REACH, CLEAR_REACH, counts);
+    end
   endtask
 
   // Weak noisy channel with a small LLR shift, after two PRSs back to back
@@ -1823,6 +1877,7 @@ module dab_demod_tb;
       "sink_stall": limit_ns = 1_400_000;
       "config": limit_ns = 1_200_000;
       "config_sweep": limit_ns = 700_000;
+      "clear_race": limit_ns = 1_200_000;
       default: limit_ns = 300_000;
     endcase
     fork
