@@ -497,9 +497,10 @@ runs of the model, the testbench and the reset simulation.
        writes are at least three ``clk_cfg`` cycles apart. No register of the
        netlist gives the ``clk_cfg`` phase in ``clk_dsp``, so gates alone could
        not do it. Metal-only, on spare module 4.
-     - ``make eco-bench-release21`` (fails on release 2.1 at offset 0 for both
-       registers), ``make eco-bench`` (every offset from -3 to +3), bench run
-       ``sink_stall`` at the ports
+     - ``make monitors-release21`` (fails on release 2.1 at offset 0 for both
+       registers), bench run ``sink_stall`` (every offset from -3 to +3 placed
+       and judged at the ports), ``make monitors`` (the monitor agrees on
+       every trial's offset)
    * - S41
      - A ``GAIN`` or ``OFFSET`` write presented in the ``clk_cfg`` cycle in
        which the synchronized ``clk_fft`` reset has just fallen sets
@@ -508,8 +509,8 @@ runs of the model, the testbench and the reset simulation.
      - minor
      - The hold term takes ``config_busy || (fft_up_last && !fft_up)``, an
        inverter and an AOI of spare module 3.
-     - ``make eco-bench-release21`` (six failing steps on release 2.1), bench
-       run ``config``
+     - ``make monitors-release21`` (six failing steps after each write count
+       on release 2.1), bench run ``config``
    * - S42
      - After a burst of dropped bins (a ``clk_dsp`` reset alone in a symbol)
        the overflow handshake still carries a drop, and ``FIFO_OVERFLOW`` can
@@ -519,8 +520,8 @@ runs of the model, the testbench and the reset simulation.
      - No change of a few gates was found. The interface gives the bound after
        a burst, 11 ``clk_cfg`` cycles from the last dropped bin, and the first
        clear that holds after the release.
-     - bench run ``reset_dsp``, ``make eco-bench`` (worst 10.1 cycles), ``make
-       eco-bench-faults``
+     - bench run ``reset_dsp``, ``make monitors`` (worst 10.1 cycles), ``make
+       monitors-faults``
    * - S43
      - A ``GAIN`` or ``OFFSET`` write whose ``AWREADY`` rises at the very edge
        at which the ``clk_fft`` reset arrives, after an odd number of such
@@ -528,9 +529,13 @@ runs of the model, the testbench and the reset simulation.
        ``held_while_open``, on release 2.1 and 2.2 alike.
      - minor
      - None in metal: holding it needs acceptance that sees the reset in the
-       same cycle. The value takes effect through the resend, and the
-       interface states the case. Listed open in ``tb/pending``.
-     - ``make eco-bench-odd-request`` (fails, as it shows the case)
+       same cycle. Mended in 0276961 for release 3.0: ``AWREADY`` and
+       ``WREADY`` fall in that cycle when the write is to ``GAIN`` or
+       ``OFFSET`` and ``config_hold`` is set, from the registered decode of
+       its address, and the assertion ``accepted_while_idle`` states the rule.
+     - bench run ``config`` (every reset time after an even and an odd count),
+       ``make monitors-release22`` (fails on release 2.2 after an odd count
+       alone, with ``held_while_open``)
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

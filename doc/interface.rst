@@ -130,8 +130,8 @@ Notes on the registers:
   ``clk_cfg`` edge after ``rst_dsp_n`` rises, or later, stays clear. The
   worst seen was 10.1 cycles from the last dropped bin and 11.7 cycles from
   the release, over 24 bursts whose ends sweep a whole report, in the
-  ``reset_dsp`` run of the release 2.2 bench on commit 591769a
-  (``make eco-bench``).
+  ``reset_dsp`` run of the release 2.2 bench on commit 591769a, and the same
+  again on commit 933abce (``make monitors``).
 - Through a ``clk_fft`` reset alone, the ``clk_fft`` copies of ``GAIN`` and
   ``OFFSET`` keep the register values, and the register slave sends both again
   after the release. ``CFG_BUSY`` rises within 3 ``clk_cfg`` cycles of the
@@ -173,26 +173,46 @@ Drop offset (clk_dsp)   SB_OVERRUN after      DROP_COUNT after
 
 A drop in the clear's first cycle therefore wins, as in the same cycle of
 ``clk_cfg``, and ``DROP_COUNT`` afterwards counts the drops from that cycle on.
-The release 2.2 bench checks every offset from -3 to +3 for both registers
-(``make eco-bench``). Release 2.1 cleared the register again in the second
-``clk_dsp`` cycle of the ``clk_cfg`` write, so a drop at offset 0 was lost.
+Release 2.1 cleared the register again in the second ``clk_dsp`` cycle of the
+``clk_cfg`` write, so a drop at offset 0 was lost.
+
+The bench's ``sink_stall`` run places a drop at every offset from -3 to +3,
+three times for each register, from events at the ports alone. The read that
+ends each strobe shows the drop exactly at offset 0, which confirms every
+placement, and the read after it is judged against the table. In ``make
+monitors`` the monitor ``tests/clear_race.sv`` finds the same offset in all
+42 trials from the design's own signals. ``make monitors-release21`` fails
+on release 2.1's RTL at offset 0 for both registers.
 
 Writes that meet a clk_fft reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``clk_fft`` reset reaches the register slave at the second ``clk_cfg`` edge
 after ``rst_fft_n`` falls, and ``CFG_BUSY`` reads 1 from that edge or the
-next. ``AWREADY`` and ``WREADY`` for a write to ``GAIN`` or ``OFFSET`` rise
-only at the end of a cycle in which ``CFG_BUSY`` reads 0 and the reset has not
-just arrived. A write presented once the reset has arrived is therefore held
-until the copy is acknowledged, and is never accepted in a cycle in which
-``CFG_BUSY`` reads 1.
+next. No write to ``GAIN`` or ``OFFSET`` is accepted in a cycle in which
+``CFG_BUSY`` reads 1 or the reset has just arrived. ``AWREADY`` and ``WREADY``
+for such a write rise only at the end of a cycle in which neither holds, and
+if the reset arrives at the very edge at which they rose, they fall again in
+that cycle without a handshake. The write is then held until the copy is
+acknowledged.
 
-One case remains. A write whose ``AWREADY`` rises at the very edge at which
-the reset arrives completes in the next cycle, and its value is sent again
-with the resend. If an odd number of writes to ``GAIN`` and ``OFFSET`` came
-before the reset, ``CFG_BUSY`` already reads 1 in that cycle. Release 2.1 also
-accepted a write whose ``AWREADY`` rose one edge later, with ``CFG_BUSY`` at 1.
+Whether ``CFG_BUSY`` rises with the reset's arrival or one edge later depends
+on the request toggle, which every write to ``GAIN`` or ``OFFSET`` and every
+resend flips. After an odd count since ``rst_cfg_n``, ``CFG_BUSY`` already
+reads 1 in the cycle of the arrival. Releases 2.1 and 2.2 accepted a write
+whose ``AWREADY`` rose at that edge with ``CFG_BUSY`` at 1, and release 2.1
+also one whose ``AWREADY`` rose an edge later, after either count.
+
+The bench's ``config`` run makes ``rst_fft_n`` fall at 28 times from 4
+``clk_cfg`` cycles before to 1 cycle after a ``GAIN`` write is presented, each
+after an even and after an odd count. It reads ``STATUS`` from the write's
+presentation until its acceptance, and a read accepted at the write's edge
+must show ``CFG_BUSY`` at 0. Every write that is not held is judged that way,
+and so is a held write wherever a read meets its acceptance. The design's
+assertions ``held_while_open`` and ``accepted_while_idle`` state the same
+rule. ``make monitors-release22`` and ``make monitors-release21`` show the run
+failing on release 2.2's RTL after an odd count alone and on release 2.1's
+after both.
 
 Requests that meet
 ------------------
@@ -203,7 +223,7 @@ Case                                           Outcome
 AXI read and write of one register, one cycle  read returns the old value, write takes effect
 Write to GAIN or OFFSET during traffic         takes effect at the next symbol (gain) or PRS (offset)
 Second write to GAIN/OFFSET before ack         held until the acknowledge, then accepted
-Write to GAIN/OFFSET as rst_fft_n arrives      held, unless AWREADY has already risen
+Write to GAIN/OFFSET as rst_fft_n arrives      held until the copy is acknowledged
 W1C of a STATUS bit in the cycle it is set     the bit stays set
 Clear of SB_OVERRUN or DROPS with a drop       the drop is kept from the clear's first cycle on
 Sink stall longer than a symbol period         the symbol without a free bank is dropped whole

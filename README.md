@@ -192,8 +192,10 @@ Open:
 - A `GAIN` or `OFFSET` write whose `AWREADY` rises at the edge at which a
   `clk_fft` reset arrives, after an odd number of such writes, is still
   accepted with `CFG_BUSY` at 1 and fails the assertion `held_while_open`
-  (S43, `make eco-bench-odd-request`, `tb/pending`); releases 2.1 and 2.2
-  alike. Its value still takes effect through the resend.
+  (S43); releases 2.1 and 2.2 alike. Its value still takes effect through
+  the resend. Commit 0276961 holds it for release 3.0, and `make
+  monitors-release22` shows the bench's `config` run failing on release
+  2.2's RTL.
 - Release 2.2 tightens the skew that the SoC may leave with `clk_cfg` ahead
   of `clk_dsp` at the pins, from 0.259 to 0.164 ns (0.1.3) and from 0.207 to
   0.125 ns (0.1.4), set by the new path into the spare flop; a spare buffer
@@ -254,10 +256,12 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   spare list with the used spares, idle power, equivalence) and both antenna
   decks on its GDS (about an hour on 12 threads). `make signoff-release-2.1`
   signs off release 2.1's own database as before.
-- `make eco-bench` runs release 2.2's bench cases with their monitors on the
-  patched copy, `make eco-bench-release21` shows them failing on release
-  2.1's RTL, and `make equivalence-release22-fault` shows the proof failing
-  on release 2.1's layout.
+- `make monitors` runs the bench runs `sink_stall`, `config` and `reset_dsp`
+  with their monitors on `rtl/`, `make monitors-faults` shows them failing on
+  bad inputs, and `make monitors-release21` and `make monitors-release22`
+  show them failing on copies of `rtl/` patched back to each release's files.
+  `make equivalence-release22-fault` shows the proof failing on release 2.1's
+  layout.
 - `make power-breakdown POWER_RUN=<sign-off folder>` splits a sign-off's
   power by unit, class, clock domain and register group; `make power-idle`
   measures the idle figure on both revisions.
