@@ -1726,6 +1726,7 @@ module dab_demod_tb;
   task automatic regs_held_writes();
     int first_edges;
     int second_edges;
+    int other_edges;
     logic [31:0] status;
     bit busy_seen = 1'b0;
 
@@ -1760,6 +1761,33 @@ module dab_demod_tb;
       fail($sformatf("write to OFFSET held for %0d cycles", second_edges));
     if (!busy_seen)
       fail("STATUS.CFG_BUSY low while a write waits for the acknowledge");
+
+    // A write to another register is not held while CFG_BUSY reads 1
+    repeat (30) @(posedge clk_cfg);
+    #1;
+    present_write(GAIN_ADDRESS, 32'h0000_3131, 4'hF);
+    await_write_accept(first_edges);
+    s_axi_bready = 1'b1;
+    @(posedge clk_cfg);
+    #1;
+    s_axi_bready = 1'b0;
+    present_write(LLRSCALE_ADDRESS, 32'd24, 4'hF);
+    present_read(STATUS_ADDRESS);
+    fork
+      begin
+        await_write_accept(other_edges);
+        await_response_write(0);
+      end
+      begin
+        int read_edges;
+        await_read_accept(read_edges);
+        await_response_read(0, status);
+      end
+    join
+    if (!status[3])
+      fail("STATUS.CFG_BUSY low at the write to LLRSCALE after GAIN, so the write was not tried while busy");
+    else if (other_edges != write_latency)
+      fail($sformatf("write to LLRSCALE accepted after %0d edges while CFG_BUSY reads 1, expected %0d", other_edges, write_latency));
     repeat (30) @(posedge clk_cfg);
     check_register(STATUS_ADDRESS, 32'd0, 32'h0000_0008);
     check_register(GAIN_ADDRESS, 32'h3131, 32'h0000_FFFF);

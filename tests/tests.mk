@@ -262,7 +262,7 @@ scan-sim-fault: $(SCAN_BUILD)/chains.txt $(SCAN_BUILD)/fault/netlist.v tests/sca
 # Each fault is a doctored copy of one RTL file under build/, never a change to rtl/, and the run
 # named for it must fail with the given message.
 FAULT_BUILD = $(TESTS_BUILD)/faults
-FAULTS = reset_copies keeps_lock never_skipping peak_in_reset toggle_through_cfg_reset
+FAULTS = reset_copies keeps_lock never_skipping peak_in_reset toggle_through_cfg_reset other_write_held
 
 # A data symbol start is kept on the lock alone, as before case S4 was fixed,
 # so the data symbol after a cut is delivered.
@@ -300,6 +300,13 @@ FAULT_FILE_toggle_through_cfg_reset = rtl/fft_bridge.sv
 FAULT_EDIT_toggle_through_cfg_reset = /!cfg_up/{n;s/report_toggle <= 1'b0;/report_toggle <= report_toggle;/}
 FAULT_ARGS_toggle_through_cfg_reset = +test=reset_cfg
 FAULT_MESSAGE_toggle_through_cfg_reset = PRS_VALID high after rst_cfg_n alone\|register 04[0-9a-f] reads
+
+# The registered decode of a configuration address is held at 1, so a write to another register
+# is held too while CFG_BUSY reads 1.
+FAULT_FILE_other_write_held = rtl/axi_regs.sv
+FAULT_EDIT_other_write_held = s/write_config_last <= write_to_config;/write_config_last <= 1'b1;/
+FAULT_ARGS_other_write_held = +test=regs
+FAULT_MESSAGE_other_write_held = write to LLRSCALE accepted after [0-9]* edges while CFG_BUSY reads 1
 
 bench-faults: $(foreach fault,$(FAULTS),$(FAULT_BUILD)/$(fault).log)
 
