@@ -84,7 +84,8 @@ AXI4-Lite slave
 - A write to ``GAIN`` or ``OFFSET`` while the previous one has not yet been
   acknowledged by the ``clk_fft`` domain is held: ``AWREADY`` and ``WREADY``
   stay low until the acknowledge arrives (at most about 10 ``clk_cfg`` cycles).
-  ``STATUS.CFG_BUSY`` shows the wait.
+  ``STATUS.CFG_BUSY`` shows the wait. Writes to other registers are accepted
+  as usual while it reads 1.
 - No transfer is accepted while ``rst_cfg_n`` is low or during the two
   ``clk_cfg`` cycles of its synchronized release. The first transfer may be
   accepted in the first cycle after that.
@@ -189,12 +190,12 @@ Writes that meet a clk_fft reset
 
 A ``clk_fft`` reset reaches the register slave at the second ``clk_cfg`` edge
 after ``rst_fft_n`` falls, and ``CFG_BUSY`` reads 1 from that edge or the
-next. No write to ``GAIN`` or ``OFFSET`` is accepted in a cycle in which
-``CFG_BUSY`` reads 1 or the reset has just arrived. ``AWREADY`` and ``WREADY``
-for such a write rise only at the end of a cycle in which neither holds, and
-if the reset arrives at the very edge at which they rose, they fall again in
-that cycle without a handshake. The write is then held until the copy is
-acknowledged.
+next. ``AWREADY`` and ``WREADY`` for a write to ``GAIN`` or ``OFFSET`` rise
+only at the end of a cycle in which ``CFG_BUSY`` reads 0 and the reset has not
+just arrived. If the reset arrives at the very edge at which they rose, they
+fall again in that cycle without a handshake. A write to ``GAIN`` or
+``OFFSET`` is therefore never accepted in a cycle in which ``CFG_BUSY`` reads
+1, and one that meets the reset is held until the copy is acknowledged.
 
 Whether ``CFG_BUSY`` rises with the reset's arrival or one edge later depends
 on the request toggle, which every write to ``GAIN`` or ``OFFSET`` and every
@@ -208,11 +209,13 @@ The bench's ``config`` run makes ``rst_fft_n`` fall at 28 times from 4
 after an even and after an odd count. It reads ``STATUS`` from the write's
 presentation until its acceptance, and a read accepted at the write's edge
 must show ``CFG_BUSY`` at 0. Every write that is not held is judged that way,
-and so is a held write wherever a read meets its acceptance. The design's
-assertions ``held_while_open`` and ``accepted_while_idle`` state the same
-rule. ``make monitors-release22`` and ``make monitors-release21`` show the run
-failing on release 2.2's RTL after an odd count alone and on release 2.1's
-after both.
+and so is a held write wherever a read meets its acceptance. A write accepted
+in the cycle of the arrival while ``CFG_BUSY`` still reads 0, as release 2.2
+allowed after an even count, is harmless, because its value is sent again with
+the resend, and the run lets it pass. The design's assertions
+``held_while_open`` and ``accepted_while_idle`` state the same rule. ``make
+monitors-release22`` and ``make monitors-release21`` show the run failing on
+release 2.2's RTL after an odd count alone and on release 2.1's after both.
 
 Requests that meet
 ------------------
