@@ -282,7 +282,7 @@ module axi_regs (
       end
       if (fft_up_last && !fft_up) begin
         resend <= 1'b1;
-      end else if ((config_write || resend_flip) && fft_up) begin
+      end else if (resend_flip) begin
         resend <= 1'b0;
       end
     end

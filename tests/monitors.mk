@@ -85,6 +85,7 @@ monitors-faults: design.json
 # RELEASE COPIES
 # Each copy is rtl/ with a patch from tests/ applied, and each file that the patch changes must
 # then hash as that release's own, so that a patch left behind by a change to rtl/ fails here.
+# Each patch is written as git diff -R COMMIT -- FILES, from rtl/ back to that commit's files.
 # Release 2.1 (commit 40f66b4): git show 40f66b4:rtl/FILE | sha256sum
 RELEASE_21_FILES = out_stage axi_regs
 RELEASE_21_SHA256_out_stage = 104d208314f6379d0eb71699ce1e935503cba1da34ef9d28a11565c92e989756
