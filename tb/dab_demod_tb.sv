@@ -1426,6 +1426,9 @@ module dab_demod_tb;
   // presentation until its acceptance. A read accepted at the same edge as the write returns
   // STATUS as it stood in the cycle of the write's acceptance, and CFG_BUSY must read 0 there.
   // The first read is presented with the write, so every write that is not held is judged.
+  // A write accepted after the reset's arrival must also wait past the release of rst_fft_n,
+  // because the resend cannot be acknowledged while clk_fft is in reset. One accepted at the
+  // arrival edge or before it is not held.
   task automatic config_hold_run();
     int held [2] = '{0, 0};
     int judged [2] = '{0, 0};   // held writes that met a read at their acceptance
@@ -1437,10 +1440,13 @@ module dab_demod_tb;
       logic [31:0] gain = step % 4 < 2 ? 32'h0000_5838 : 32'h0000_3A46;
       realtime     lead = 66.0 - CONFIG_HOLD_STEP * (step / 2);   // ns from rst_fft_n falling to the presentation
       realtime     write_at = -1.0;
+      realtime     arrival_at;   // second clk_cfg edge after rst_fft_n falls
+      realtime     release_at;
       realtime     read_at [$];
       logic [31:0] read_status [$];
       int          sends;
       int          write_edges;
+      int          arrival_edges;   // from the arrival to the write's acceptance
       await_config_idle();
       if (config_sends % 2 != parity) begin
         write_register(OFFSET_ADDRESS, 32'(step % 5));
@@ -1472,7 +1478,14 @@ module dab_demod_tb;
         end
         begin
           #(4.0 * 4.0 * dsp_half + 1.0 - lead);
-          pulse_reset("fft");
+          fork
+            pulse_reset("fft");
+            begin
+              repeat (2) @(posedge clk_cfg);
+              arrival_at = $realtime;
+            end
+          join
+          release_at = $realtime;
         end
       join
 
@@ -1481,6 +1494,10 @@ module dab_demod_tb;
                        step, sends, count));
       if (write_at != read_at[0])
         held[parity]++;
+      arrival_edges = $rtoi($floor((write_at - arrival_at) / (4.0 * dsp_half) + 0.5));
+      if (arrival_edges > 0 && write_at < release_at)
+        fail($sformatf("GAIN write accepted at clk_cfg edge %0d after the arrival of rst_fft_n and before its release, so before the resend was acknowledged, after an %s count of writes and resends, rst_fft_n fell %0.1f ns before it was presented",
+                       arrival_edges, count, lead));
       foreach (read_at[index])
         if (read_at[index] == write_at) begin
           if (index > 0)
