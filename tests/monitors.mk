@@ -8,7 +8,7 @@ MONITOR_THREADS = $(call four_state_threads,2) $(call four_state_build_threads,1
 # clk_cfg cycles from the last dropped bin to a setting of FIFO_OVERFLOW, as the interface states
 MONITOR_OVERFLOW_BOUND = 11
 
-.PHONY: monitors monitors-faults monitors-release21 monitors-release22
+.PHONY: monitors monitors-faults monitors-hold-fault monitors-release21 monitors-release22
 
 # $(call monitor_list,FOLDER,RTL) lists the kit models, the design's RTL as found in RTL, and the bench
 define monitor_list
@@ -81,6 +81,26 @@ monitors-faults: design.json
 	  > $(MONITOR_BUILD)/rtl/clear_race-late-drop.log 2>&1
 	tail -n 1 $(MONITOR_BUILD)/rtl/clear_race-late-drop.log | grep -qx 'BENCH FAIL'
 	$(call monitor_expect,$(MONITOR_BUILD)/rtl/clear_race-late-drop.log,$(MONITOR_LATE_EXPECT),$(MONITOR_LATE_ALLOW))
+
+# $(call hold_arrival_message,EDGE,COUNT), as config writes it for a write accepted at EDGE after
+# the arrival of a clk_fft reset
+hold_arrival_message = GAIN write accepted at clk_cfg edge $(1) after the arrival of rst_fft_n and before its release, so before the resend was acknowledged, after an $(2) count
+
+# AWREADY and WREADY gated by CFG_BUSY instead of the hold, in a copy of rtl/axi_regs.sv. After an
+# even count CFG_BUSY still reads 0 in the cycle after the reset's arrival, so a write is accepted
+# at the next edge. config must fail on that message alone.
+HOLD_FAULT_EDIT = s/write_open = write_ready \&\& !(write_config_last \&\& config_hold)/write_open = write_ready \&\& !(write_config_last \&\& config_busy)/
+
+monitors-hold-fault: design.json
+	mkdir -p $(MONITOR_BUILD)/hold-fault/rtl
+	cp rtl/*.sv $(MONITOR_BUILD)/hold-fault/rtl/
+	sed '$(HOLD_FAULT_EDIT)' rtl/axi_regs.sv > $(MONITOR_BUILD)/hold-fault/rtl/axi_regs.sv
+	! cmp -s rtl/axi_regs.sv $(MONITOR_BUILD)/hold-fault/rtl/axi_regs.sv
+	$(call monitor_list,$(MONITOR_BUILD)/hold-fault,$(MONITOR_BUILD)/hold-fault/rtl)
+	grep -q '^$(MONITOR_BUILD)/hold-fault/rtl/axi_regs.sv$$' $(MONITOR_BUILD)/hold-fault/bench.f
+	! $(call monitor_hold_run,$(MONITOR_BUILD)/hold-fault)
+	tail -n 1 $(MONITOR_BUILD)/hold-fault/config.log | grep -qx 'BENCH FAIL'
+	$(call monitor_expect,$(MONITOR_BUILD)/hold-fault/config.log,ERROR $(call hold_arrival_message,1,even),$(call hold_arrival_message,1,even))
 
 # RELEASE COPIES
 # Each copy is rtl/ with a patch from tests/ applied, and each file that the patch changes must
