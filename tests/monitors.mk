@@ -126,17 +126,21 @@ define release_copy
 endef
 
 # Release 2.1 cleared SB_OVERRUN and DROP_COUNT again in the second clk_dsp cycle of a clear, and
-# accepted a GAIN write with CFG_BUSY at 1 after a clk_fft reset, whatever the count of writes.
-# sink_stall and config must fail on those messages alone, and reset_dsp must still pass.
+# accepted a GAIN write with CFG_BUSY at 1 after a clk_fft reset, whatever the count of writes. It
+# accepted them one edge after the reset's arrival after either count, and two edges after it after
+# an even count. sink_stall and config must fail on those messages alone, and reset_dsp must still
+# pass.
 RELEASE_21_CLEAR_EXPECT = ERROR SB_OVERRUN clear: drop at offset 0|ERROR DROPS clear: drop at offset 0|ERROR clear_race: SB_OVERRUN drop at offset 0 reads 0 after the clear, expected 1|ERROR clear_race: DROPS drop at offset 0 reads 0 after the clear, expected 1
 RELEASE_21_CLEAR_ALLOW = (SB_OVERRUN|DROPS) clear: drop at offset 0 .* reads 0 after the clear, expected 1|clear_race: (SB_OVERRUN|DROPS) drop at offset 0 reads|registers read wrong after a clear
-RELEASE_21_HOLD_EXPECT = ERROR GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an even count|ERROR GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|u_axi_regs.held_while_open
-RELEASE_21_HOLD_ALLOW = GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an (even|odd) count|axi_regs.sv:[0-9]+: \[ProcAssertFail\]
+RELEASE_21_ARRIVAL = $(call hold_arrival_message,1,even)|$(call hold_arrival_message,1,odd)|$(call hold_arrival_message,2,even)
+RELEASE_21_HOLD_EXPECT = ERROR GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an even count|ERROR GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|ERROR $(call hold_arrival_message,1,even)|ERROR $(call hold_arrival_message,1,odd)|ERROR $(call hold_arrival_message,2,even)|u_axi_regs.held_while_open
+RELEASE_21_HOLD_ALLOW = GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an (even|odd) count|$(RELEASE_21_ARRIVAL)|axi_regs.sv:[0-9]+: \[ProcAssertFail\]
 
-# Release 2.2 held the write after an even count only, and the write was accepted with CFG_BUSY at
-# 1 after an odd count. config must fail on that message and the assertion held_while_open alone.
-RELEASE_22_HOLD_EXPECT = ERROR GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|u_axi_regs.held_while_open
-RELEASE_22_HOLD_ALLOW = GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|axi_regs.sv:[0-9]+: \[ProcAssertFail\]
+# Release 2.2 accepted the write one edge after the reset's arrival, after either count, and with
+# CFG_BUSY at 1 after an odd count. config must fail on those messages and the assertion
+# held_while_open alone.
+RELEASE_22_HOLD_EXPECT = ERROR GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|ERROR $(call hold_arrival_message,1,even)|ERROR $(call hold_arrival_message,1,odd)|u_axi_regs.held_while_open
+RELEASE_22_HOLD_ALLOW = GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|$(call hold_arrival_message,1,even)|$(call hold_arrival_message,1,odd)|axi_regs.sv:[0-9]+: \[ProcAssertFail\]
 
 monitors-release21: design.json
 	$(call release_copy,$(MONITOR_BUILD)/release-2.1,2.1)
