@@ -526,16 +526,20 @@ runs of the model, the testbench and the reset simulation.
      - A ``GAIN`` or ``OFFSET`` write whose ``AWREADY`` rises at the very edge
        at which the ``clk_fft`` reset arrives, after an odd number of such
        writes, is accepted with ``CFG_BUSY`` at 1 and fails the assertion
-       ``held_while_open``, on release 2.1 and 2.2 alike.
+       ``held_while_open``, on release 2.1 and 2.2 alike. After an even
+       number it is accepted at the next edge with ``CFG_BUSY`` still at 0,
+       before the resend, which no assertion sees.
      - minor
      - None in metal: holding it needs acceptance that sees the reset in the
        same cycle. Mended in 0276961 for release 3.0: ``AWREADY`` and
        ``WREADY`` fall in that cycle when the write is to ``GAIN`` or
        ``OFFSET`` and ``config_hold`` is set, from the registered decode of
        its address, and the assertion ``accepted_while_idle`` states the rule.
-     - bench run ``config`` (every reset time after an even and an odd count),
-       ``make monitors-release22`` (fails on release 2.2 after an odd count
-       alone, with ``held_while_open``)
+     - bench run ``config`` (every reset time after an even and an odd count,
+       and no acceptance between the reset's arrival and its release), ``make
+       monitors-release22`` (fails on release 2.2 after both counts, with
+       ``held_while_open`` after an odd count), ``make monitors-hold-fault``
+       (fails ``AWREADY`` gated by ``CFG_BUSY`` alone after an even count)
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

@@ -200,22 +200,32 @@ fall again in that cycle without a handshake. A write to ``GAIN`` or
 Whether ``CFG_BUSY`` rises with the reset's arrival or one edge later depends
 on the request toggle, which every write to ``GAIN`` or ``OFFSET`` and every
 resend flips. After an odd count since ``rst_cfg_n``, ``CFG_BUSY`` already
-reads 1 in the cycle of the arrival. Releases 2.1 and 2.2 accepted a write
-whose ``AWREADY`` rose at that edge with ``CFG_BUSY`` at 1, and release 2.1
-also one whose ``AWREADY`` rose an edge later, after either count.
+reads 1 in the cycle of the arrival. Releases 2.1 and 2.2 kept ``AWREADY``
+high when it rose at the arrival edge, so they accepted the write one edge
+after the arrival, after either count, with ``CFG_BUSY`` at 1 after an odd
+count. Release 2.1 also accepted one whose ``AWREADY`` rose an edge later,
+after an even count, with ``CFG_BUSY`` at 1.
 
 The bench's ``config`` run makes ``rst_fft_n`` fall at 28 times from 4
 ``clk_cfg`` cycles before to 1 cycle after a ``GAIN`` write is presented, each
 after an even and after an odd count. It reads ``STATUS`` from the write's
 presentation until its acceptance, and a read accepted at the write's edge
 must show ``CFG_BUSY`` at 0. Every write that is not held is judged that way,
-and so is a held write wherever a read meets its acceptance. A write accepted
-in the cycle of the arrival while ``CFG_BUSY`` still reads 0, as release 2.2
-allowed after an even count, is harmless, because its value is sent again with
-the resend, and the run lets it pass. The design's assertions
-``held_while_open`` and ``accepted_while_idle`` state the same rule. ``make
-monitors-release22`` and ``make monitors-release21`` show the run failing on
-release 2.2's RTL after an odd count alone and on release 2.1's after both.
+and so is a held write wherever a read meets its acceptance. The bench also
+takes the arrival edge from the time it drives ``rst_fft_n`` low, and a write
+accepted after that edge and before the release of ``rst_fft_n`` fails,
+because the resend cannot be acknowledged while ``clk_fft`` is in reset. This
+includes a write accepted in the cycle after the arrival while ``CFG_BUSY``
+still reads 0, as release 2.2 allowed after an even count. A write accepted at
+the arrival edge or before it passes. The design's assertions
+``held_while_open`` and ``accepted_while_idle`` state the rule on
+``CFG_BUSY``, and neither fails on a write accepted while it reads 0.
+
+``make monitors-release22`` and ``make monitors-release21`` show the run
+failing on the RTL of both releases after either count. ``make
+monitors-hold-fault`` gates ``AWREADY`` and ``WREADY`` by ``CFG_BUSY``
+instead of the hold in a copy of the register slave, and the run fails it
+after an even count, on the write accepted one edge after the arrival.
 
 Requests that meet
 ------------------

@@ -258,7 +258,9 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   signs off release 2.1's own database as before.
 - `make monitors` runs the bench runs `sink_stall`, `config` and `reset_dsp`
   with their monitors on `rtl/`, `make monitors-faults` shows them failing on
-  bad inputs, and `make monitors-release21` and `make monitors-release22`
+  bad inputs, `make monitors-hold-fault` shows `config` failing a register
+  slave whose write hold follows `CFG_BUSY` alone, and `make
+  monitors-release21` and `make monitors-release22`
   show them failing on copies of `rtl/` patched back to each release's files.
   `make equivalence-release22-fault` shows the proof failing on release 2.1's
   layout.
