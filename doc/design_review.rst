@@ -509,8 +509,8 @@ runs of the model, the testbench and the reset simulation.
      - minor
      - The hold term takes ``config_busy || (fft_up_last && !fft_up)``, an
        inverter and an AOI of spare module 3.
-     - ``make monitors-release21`` (six failing steps after each write count
-       on release 2.1), bench run ``config``
+     - ``make monitors-release21`` (12 failing steps after an even write count
+       and 6 after an odd one on release 2.1), bench run ``config``
    * - S42
      - After a burst of dropped bins (a ``clk_dsp`` reset alone in a symbol)
        the overflow handshake still carries a drop, and ``FIFO_OVERFLOW`` can
