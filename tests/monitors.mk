@@ -134,13 +134,13 @@ RELEASE_21_CLEAR_EXPECT = ERROR SB_OVERRUN clear: drop at offset 0|ERROR DROPS c
 RELEASE_21_CLEAR_ALLOW = (SB_OVERRUN|DROPS) clear: drop at offset 0 .* reads 0 after the clear, expected 1|clear_race: (SB_OVERRUN|DROPS) drop at offset 0 reads|registers read wrong after a clear
 RELEASE_21_ARRIVAL = $(call hold_arrival_message,1,even)|$(call hold_arrival_message,1,odd)|$(call hold_arrival_message,2,even)
 RELEASE_21_HOLD_EXPECT = ERROR GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an even count|ERROR GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|ERROR $(call hold_arrival_message,1,even)|ERROR $(call hold_arrival_message,1,odd)|ERROR $(call hold_arrival_message,2,even)|u_axi_regs.held_while_open
-RELEASE_21_HOLD_ALLOW = GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an (even|odd) count|$(RELEASE_21_ARRIVAL)|axi_regs.sv:[0-9]+: \[ProcAssertFail\]
+RELEASE_21_HOLD_ALLOW = GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an (even|odd) count|$(RELEASE_21_ARRIVAL)|$(call four_state_assertion_at,axi_regs.sv)
 
 # Release 2.2 accepted the write one edge after the reset's arrival, after either count, and with
 # CFG_BUSY at 1 after an odd count. config must fail on those messages and the assertion
 # held_while_open alone.
 RELEASE_22_HOLD_EXPECT = ERROR GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|ERROR $(call hold_arrival_message,1,even)|ERROR $(call hold_arrival_message,1,odd)|u_axi_regs.held_while_open
-RELEASE_22_HOLD_ALLOW = GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|$(call hold_arrival_message,1,even)|$(call hold_arrival_message,1,odd)|axi_regs.sv:[0-9]+: \[ProcAssertFail\]
+RELEASE_22_HOLD_ALLOW = GAIN write accepted in a cycle in which CFG_BUSY reads 1, after an odd count|$(call hold_arrival_message,1,even)|$(call hold_arrival_message,1,odd)|$(call four_state_assertion_at,axi_regs.sv)
 
 monitors-release21: design.json
 	$(call release_copy,$(MONITOR_BUILD)/release-2.1,2.1)
@@ -151,7 +151,7 @@ monitors-release21: design.json
 	! $(call monitor_hold_run,$(MONITOR_BUILD)/release-2.1)
 	tail -n 1 $(MONITOR_BUILD)/release-2.1/config.log | grep -qx 'BENCH FAIL'
 	$(call monitor_expect,$(MONITOR_BUILD)/release-2.1/config.log,$(RELEASE_21_HOLD_EXPECT),$(RELEASE_21_HOLD_ALLOW))
-	! grep -A1 ProcAssertFail $(MONITOR_BUILD)/release-2.1/config.log | grep Scope: | grep -v 'u_axi_regs\.held_while_open$$'
+	! $(call four_state_failed_assertions,$(MONITOR_BUILD)/release-2.1/config.log) | grep -v 'u_axi_regs\.held_while_open$$'
 	$(call monitor_overflow_pass,$(MONITOR_BUILD)/release-2.1)
 
 monitors-release22: design.json
@@ -159,5 +159,5 @@ monitors-release22: design.json
 	! $(call monitor_hold_run,$(MONITOR_BUILD)/release-2.2)
 	tail -n 1 $(MONITOR_BUILD)/release-2.2/config.log | grep -qx 'BENCH FAIL'
 	$(call monitor_expect,$(MONITOR_BUILD)/release-2.2/config.log,$(RELEASE_22_HOLD_EXPECT),$(RELEASE_22_HOLD_ALLOW))
-	! grep -A1 ProcAssertFail $(MONITOR_BUILD)/release-2.2/config.log | grep Scope: | grep -v 'u_axi_regs\.held_while_open$$'
+	! $(call four_state_failed_assertions,$(MONITOR_BUILD)/release-2.2/config.log) | grep -v 'u_axi_regs\.held_while_open$$'
 	grep -m 1 "after an odd count" $(MONITOR_BUILD)/release-2.2/config.log
