@@ -11,6 +11,15 @@ set_clock_uncertainty -setup 0.30 [get_clocks clk_fft]
 set_clock_uncertainty -setup 0.50 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The SoC may leave the clk_cfg pin up to 0.30 ns before or after the clk_dsp
+# pin. That skew is budgeted here as inter-clock uncertainty, which replaces
+# the clocks' own uncertainty on paths between the two, so each figure is the
+# capturing clock's own (0.25 or 0.50 ns setup, 0.05 ns hold) plus 0.30 ns.
+set_clock_uncertainty -setup 0.55 -from [get_clocks clk_cfg] -to [get_clocks clk_dsp]
+set_clock_uncertainty -setup 0.80 -from [get_clocks clk_dsp] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk_cfg] -to [get_clocks clk_dsp]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk_dsp] -to [get_clocks clk_cfg]
+
 # MODE
 # Functional operation keeps test_mode and scan_en low, so every clock root
 # selects its functional clock and the root gates stay open.
