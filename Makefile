@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: clock-relation
+.PHONY: clock-relation clock-relation-route
 .PHONY: all test tables check-tables signoff-ci early equivalence clock-check clock-faults clock-fault-unclocked power-sources views signoff views-test-models check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored abstract-diode-trial
 
 all: place
@@ -358,15 +358,33 @@ check-views-sdc-netlist-doctored:
 	grep -l -E "STA-1647|^Warning 1648" $(DOCTORED)/netlist/check_*.log
 
 # CLK_CFG AGAINST CLK_DSP
-# Worst setup and hold slack between the two synchronous clocks at each corner,
-# from the hand-off netlist, SPEF and constraints, which bound the skew the SoC
-# may leave between their pins.
+# The skew the SoC may leave between the clk_cfg and clk_dsp pins, each way,
+# at each corner, from the hand-off netlist, SPEF and functional constraints.
+# The constraints budget 0.30 ns of it as inter-clock uncertainty, which the
+# script takes out again, and each limit must reach 0.30 ns. Every corner is
+# printed before the recipe fails.
 clock-relation:
+	status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef SDC=$(VIEWS)/$(DESIGN_NAME)_func_$$corner.sdc \
-	    $(TIMER) scripts/clock_relation.tcl > $(VIEWS)/relation_$$corner.log 2>&1 || { tail -5 $(VIEWS)/relation_$$corner.log; exit 1; }; \
-	  grep "^relation:" $(VIEWS)/relation_$$corner.log; \
-	done
+	  CORNER=$$corner NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS)/$(DESIGN_NAME)_$$corner.spef SDC=$(HANDOFF_SDC)/$(DESIGN_NAME)_func_$$corner.sdc \
+	    $(TIMER) scripts/clock_relation.tcl > $(HANDOFF_SDC)/relation_$$corner.log 2>&1; \
+	  grep "^relation:" $(HANDOFF_SDC)/relation_$$corner.log || tail -5 $(HANDOFF_SDC)/relation_$$corner.log; \
+	  grep -q "^relation: $$corner limits met$$" $(HANDOFF_SDC)/relation_$$corner.log || status=1; \
+	done; exit $$status
+
+# The same limits on the routed stage of the flow, extracted by the router, at
+# both corners on the cell revision of VIEW_SET. Run it after make route.
+RELATION_STAGE = $(STAGES)/5_route
+
+clock-relation-route:
+	@mkdir -p $(FLOW_BUILD)/reports
+	status=0; \
+	for corner in slow fast; do \
+	  log=$(FLOW_BUILD)/reports/relation_$(VIEW_SET)_$$corner.log; \
+	  CORNER=$$corner STAGE=$(CURDIR)/$(RELATION_STAGE) $(LAYOUT_SCRIPT) scripts/clock_relation.tcl > $$log 2>&1; \
+	  grep "^relation:" $$log || tail -5 $$log; \
+	  grep -q "^relation: $$corner limits met$$" $$log || status=1; \
+	done; exit $$status
 
 # EVERY CHECK OF BOTH VIEW SETS
 .PHONY: check-views
