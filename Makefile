@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: clock-relation clock-relation-route
+.PHONY: clock-relation clock-relation-route clock-relation-holds
 .PHONY: all test tables check-tables signoff-ci early equivalence clock-check clock-faults clock-fault-unclocked power-sources views signoff views-test-models check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored abstract-diode-trial
 
 all: place
@@ -385,6 +385,16 @@ clock-relation-route:
 	  grep "^relation:" $$log || tail -5 $$log; \
 	  grep -q "^relation: $$corner limits met$$" $$log || status=1; \
 	done; exit $$status
+
+# The routed stage's hold cells, each under the clock pair of the worst hold
+# path through it, at the fast corner. RELATION_CONSTRAINTS may name another
+# copy of the functional constraints to compare with.
+RELATION_CONSTRAINTS = constraints/func.sdc
+
+clock-relation-holds:
+	CORNER=fast STAGE=$(CURDIR)/$(RELATION_STAGE) SDC=$(RELATION_CONSTRAINTS) \
+	  $(LAYOUT_SCRIPT) scripts/relation_hold_cells.tcl > $(FLOW_BUILD)/reports/relation_holds.log 2>&1; \
+	  status=$$?; grep "^holds:" $(FLOW_BUILD)/reports/relation_holds.log || tail -5 $(FLOW_BUILD)/reports/relation_holds.log; exit $$status
 
 # EVERY CHECK OF BOTH VIEW SETS
 .PHONY: check-views
