@@ -4,7 +4,7 @@ SIGNOFF = signoff run signoff/dab_demod.toml -j $(THREADS)
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: clock-relation clock-relation-route clock-relation-holds
+.PHONY: clock-relation clock-relation-route clock-relation-holds clock-relation-doctored
 .PHONY: all test tables check-tables signoff-ci early equivalence clock-check clock-faults clock-fault-unclocked power-sources views signoff views-test-models check-views-lib check-views-lib-doctored check-abstract check-abstract-doctored abstract-diode-trial
 
 all: place
@@ -395,6 +395,30 @@ clock-relation-holds:
 	CORNER=fast STAGE=$(CURDIR)/$(RELATION_STAGE) SDC=$(RELATION_CONSTRAINTS) \
 	  $(LAYOUT_SCRIPT) scripts/relation_hold_cells.tcl > $(FLOW_BUILD)/reports/relation_holds.log 2>&1; \
 	  status=$$?; grep "^holds:" $(FLOW_BUILD)/reports/relation_holds.log || tail -5 $(FLOW_BUILD)/reports/relation_holds.log; exit $$status
+
+# The hand-off check on two spoiled copies of the functional constraints. In
+# the first the clk_cfg pin lies 0.50 ns behind clk_dsp as source latency, and
+# it must fail on the lag limit alone. The second has lost the inter-clock
+# uncertainty and must fail on the four budgets alone, at every corner.
+RELATION_DOCTORED = $(DOCTORED)/relation
+
+clock-relation-doctored:
+	mkdir -p $(RELATION_DOCTORED)/late $(RELATION_DOCTORED)/budget
+	for corner in $(VIEW_CORNERS); do \
+	  sdc=$(DESIGN_NAME)_func_$$corner.sdc; \
+	  sed 's/^set_propagated_clock \[all_clocks\]$$/&\nset_clock_latency -source 0.500 [get_clocks clk_cfg]/' \
+	    $(VIEWS)/$$sdc > $(RELATION_DOCTORED)/late/$$sdc; \
+	  test $$(diff $(VIEWS)/$$sdc $(RELATION_DOCTORED)/late/$$sdc | grep -c '^>') -eq 1 || exit 1; \
+	  grep -v "^set_clock_uncertainty .* -from " $(VIEWS)/$$sdc > $(RELATION_DOCTORED)/budget/$$sdc; \
+	  test $$(diff $(VIEWS)/$$sdc $(RELATION_DOCTORED)/budget/$$sdc | grep -c '^<') -eq 4 || exit 1; \
+	done
+	! $(MAKE) --no-print-directory clock-relation HANDOFF_SDC=$(RELATION_DOCTORED)/late > $(RELATION_DOCTORED)/late/check.txt 2>&1
+	grep "^relation: FAIL" $(RELATION_DOCTORED)/late/check.txt
+	grep -q "^relation: FAIL [a-z]* clk_cfg may lag " $(RELATION_DOCTORED)/late/check.txt
+	! grep "^relation: FAIL" $(RELATION_DOCTORED)/late/check.txt | grep -v " clk_cfg may lag "
+	! $(MAKE) --no-print-directory clock-relation HANDOFF_SDC=$(RELATION_DOCTORED)/budget > $(RELATION_DOCTORED)/budget/check.txt 2>&1
+	test $$(grep -c "^relation: FAIL .* budget 0.000 ns, under " $(RELATION_DOCTORED)/budget/check.txt) -eq $$((4 * $(words $(VIEW_CORNERS))))
+	! grep "^relation: FAIL" $(RELATION_DOCTORED)/budget/check.txt | grep -v " budget 0.000 ns, under "
 
 # EVERY CHECK OF BOTH VIEW SETS
 .PHONY: check-views

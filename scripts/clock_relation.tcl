@@ -51,22 +51,27 @@ proc worst_paths {} {
 # and then with the inter-clock uncertainty taken out, which leaves each
 # clock's own uncertainty (0.05 ns for hold) in force. A skew between the pins
 # moves the second slacks one for one, so in each direction the smaller of the
-# two checks that the skew erodes bounds it.
+# two checks that the skew erodes bounds it. The constraints must carry the
+# whole budget too, since the hand-off check compares slacks only where paths
+# between the two clocks do not stand.
 set budgeted [worst_paths]
 unset_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_dsp] -setup -hold
 unset_clock_uncertainty -from [get_clocks clk_dsp] -to [get_clocks clk_cfg] -setup -hold
 set unbudgeted [worst_paths]
+set failed 0
 foreach {from to} {clk_cfg clk_dsp clk_dsp clk_cfg} {
-  set figures {}
-  foreach delay {max min} {
-    set slack [lindex [dict get $budgeted $from $delay] 0]
-    lappend figures $slack [expr {[lindex [dict get $unbudgeted $from $delay] 0] - $slack}]
-  }
+  set slacks [lmap delay {max min} { lindex [dict get $budgeted $from $delay] 0 }]
+  set budgets [lmap delay {max min} slack $slacks { expr {[lindex [dict get $unbudgeted $from $delay] 0] - $slack} }]
   puts [format "relation: %s %s to %s setup %.3f hold %.3f ns as constrained, budget %.3f and %.3f ns" \
-    $corner $from $to {*}[lmap at {0 2 1 3} { lindex $figures $at }]]
+    $corner $from $to {*}$slacks {*}$budgets]
+  foreach check {setup hold} budget $budgets {
+    if {$budget < $least_skew - 1e-4} {
+      puts [format "relation: FAIL %s %s to %s %s budget %.3f ns, under %.2f ns" $corner $from $to $check $budget $least_skew]
+      set failed 1
+    }
+  }
 }
 
-set failed 0
 foreach side {lead lag} checks {{clk_cfg min clk_dsp max} {clk_dsp min clk_cfg max}} {
   set limit inf
   foreach {from delay} $checks {
