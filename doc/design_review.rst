@@ -278,9 +278,11 @@ runs of the model, the testbench and the reset simulation.
        range, and a lag from the SoC's divider cuts hold on paths between
        them.
      - minor
-     - Not caused by the gates; the hand-off notes give the skew that the SoC
-       may leave between the two pins (``make clock-relation``).
-     - ``make clock-relation`` on both view sets
+     - Not caused by the gates. From release 3.0 the functional constraints
+       budget 0.30 ns of skew between the two pins each way as inter-clock
+       uncertainty, which hold repair closes and the sign-off checks.
+     - ``make clock-relation`` on both view sets (fails a limit or a budget
+       under 0.30 ns), ``make clock-relation-doctored``
    * - S15
      - Capture insertion on ``clk_cfg`` passes a different mux input and the
        ``scan_clk`` buffer, so it does not match functional insertion by

@@ -253,12 +253,48 @@ release 2.0").
 
 ``clk_cfg`` must be ``clk_dsp`` divided by two, with its rising edges on every
 other rising edge of ``clk_dsp`` at the pins. The constraints time the paths
-between the two as synchronous, with the pins' edges aligned, so the SoC must
-keep the skew between the ``clk_cfg`` and ``clk_dsp`` pins within the slack of
-those paths. Hold binds at the fast corner (run 33's views):
+between the two as synchronous, with the pins' edges aligned, so any skew
+between the ``clk_cfg`` and ``clk_dsp`` pins comes out of the slack of those
+paths.
+
+From release 3.0 the SoC may leave the ``clk_cfg`` pin up to 0.30 ns ahead of
+or behind the ``clk_dsp`` pin. The functional constraints budget that skew as
+inter-clock uncertainty on every path between the two clocks (specification,
+"Clocks"), so the flow's hold repair closes it and the sign-off's slack check
+holds it at every corner on both cell revisions. The hand-off constraints
+carry the same four figures.
+
+``make clock-relation`` gives the limits from the hand-off files of each view
+set at every corner. It times the paths between the two clocks once as
+constrained and once with the inter-clock uncertainty taken out, which counts
+the budget back in and keeps the 50 ps hold uncertainty, and prints each limit
+as "clk_cfg may lead (or lag) clk_dsp at the pins by X ns" with its binding
+path. It fails if either limit is under 0.30 ns at any corner, or if the
+hand-off constraints carry less than the 0.30 ns budget on any of the four
+checks, which the hand-off check of the constraints does not see. On the layout
+that the flow makes at commit 7d168d8, hand-off files made from the sign-off's
+extraction give these limits, and hold binds at every corner:
 
 =========================================  ==============  ==============
-Limit at the pins                          Cells 0.1.3     Cells 0.1.4
+Limit at the pins, commit 7d168d8          Cells 0.1.3     Cells 0.1.4
+=========================================  ==============  ==============
+``clk_cfg`` before ``clk_dsp``, fast       0.516 ns        0.480 ns
+``clk_cfg`` after ``clk_dsp``, fast        0.661 ns        0.623 ns
+``clk_cfg`` before ``clk_dsp``, typical    0.798 ns        0.750 ns
+``clk_cfg`` after ``clk_dsp``, typical     1.034 ns        0.982 ns
+Budgeted setup slack, slow corner          3.800 ns        3.723 ns
+=========================================  ==============  ==============
+
+At the fast corner the lead binds on the paths from
+``u_axi_regs.overrun_clear`` into ``u_out_stage.sb_overrun`` and the lag on
+those from ``u_out_stage.drop_count`` into ``u_axi_regs.s_axi_rdata``. These
+are the figures of a trial layout, and the release run of 3.0 gives its own.
+
+Release 2.2 carries no budget, and its limits are only the hold slack that its
+layout happened to leave (run 33's views):
+
+=========================================  ==============  ==============
+Limit at the pins, release 2.2             Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
 ``clk_cfg`` after ``clk_dsp``, at most     0.263 ns        0.221 ns
 ``clk_cfg`` before ``clk_dsp``, at most    0.164 ns        0.125 ns
@@ -267,16 +303,13 @@ Setup slack between them, slow corner      4.974 ns        4.867 ns
 
 The first limit is the hold slack of the paths from ``clk_dsp`` to
 ``clk_cfg``, the second that of the paths from ``clk_cfg`` to ``clk_dsp``,
-with the 50 ps hold uncertainty already counted. The setup slack does not
-bind. ``make clock-relation`` reports these figures in OpenSTA from the
-hand-off files of each view set at every corner. At the typical corner the
+with the 50 ps hold uncertainty already counted. At the typical corner the
 two limits are 0.422 and 0.258 ns on 0.1.3 and 0.364 and 0.208 ns on 0.1.4,
-and at the slow corner above 0.38 ns.
-
-Release 2.2 tightens the second limit. Release 2.1 allowed 0.259 and
-0.207 ns, and the binding path is now the new one from the clear strobes
-through two spare gates into ``clear_seen`` (``u_axi_regs.overrun_clear`` to
-``spare_4_flop_0/D``, 0.06 ns of logic at the fast corner).
+and at the slow corner above 0.38 ns. Release 2.2 tightened the second limit
+from release 2.1's 0.259 and 0.207 ns, and its binding path runs from the
+clear strobes through two spare gates into ``clear_seen``
+(``u_axi_regs.overrun_clear`` to ``spare_4_flop_0/D``, 0.06 ns of logic at
+the fast corner).
 
 ``clk_fft`` is asynchronous to both. Nothing in the block depends on the phase
 between ``clk_fft`` and ``clk_dsp``.

@@ -435,6 +435,26 @@ clk_cfg   16.667 ns   500 / 50 ps            DSP PLL divided by two
 scan_clk  40 ns       500 / 50 ps            SoC test controller
 ========  ==========  =====================  ================================
 
+``clk_cfg`` and ``clk_dsp`` come from one PLL with aligned edges and are timed
+together in functional mode. From release 3.0 the SoC may leave the
+``clk_cfg`` pin up to 0.30 ns before or after the ``clk_dsp`` pin, and the
+functional constraints budget that skew as inter-clock uncertainty on the
+paths between the two. In OpenSTA an inter-clock uncertainty replaces the
+clocks' own uncertainty for that pair, so each figure is the capturing clock's
+own uncertainty plus 0.30 ns:
+
+===================  ========  ========
+Paths                Setup     Hold
+===================  ========  ========
+clk_cfg to clk_dsp   550 ps    350 ps
+clk_dsp to clk_cfg   800 ps    350 ps
+===================  ========  ========
+
+A lead of ``clk_cfg`` takes from hold into ``clk_dsp`` and from setup into
+``clk_cfg``, and a lag does the reverse, so every check between the two
+carries the full 0.30 ns. Shift and capture put the ``clk_cfg`` registers on
+``scan_clk``, and need no budget.
+
 Every clock root has the same pair: ``clock_mux`` selects the functional clock
 or ``scan_clk``, and ``clock_gate`` follows. Functional, shift and capture
 clocks therefore pass the same two cells, and their insertion delays match by

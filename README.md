@@ -272,7 +272,11 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   `make check-views` runs `check-views-sdc`, `check-views-lib`,
   `check-abstract` and `clock-relation` on both (`VIEW_SET=kit` runs one of
   them on the kit set), and each `-doctored` target shows its check failing
-  on a spoiled copy.
+  on a spoiled copy. `clock-relation` fails where `clk_cfg` may lead or lag
+  `clk_dsp` at the pins by less than the 0.30 ns budget, so it fails on
+  release 2.2's views. `make clock-relation-route` and `make
+  clock-relation-holds` give the same limits and the hold cells between the
+  two clocks on the flow's routed stage.
 - `make equivalence-final` proves the netlist of the routed layout against
   the RTL and holds it to the residue in `flow/equivalence_residue`;
   `make equivalence-final-fault` and `make equivalence-final-spares-fault`
