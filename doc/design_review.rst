@@ -10,8 +10,9 @@ review of release 2.0's clock-gating plan, S19 to S26 from a review of its
 delay-line rings, S27 to S39 from a review of release 2.1's spare-cell plan
 (which also read the first spared build), S40 to S43 from a reading of
 release 2.1's RTL against the interface description, each reproduced by a
-bench run before release 2.2 changed anything, and F1 to F3 from the first
-runs of the model, the testbench and the reset simulation.
+bench run before release 2.2 changed anything, S44 from the plan of release
+3.0's clock trees, and F1 to F3 from the first runs of the model, the
+testbench and the reset simulation.
 
 .. list-table::
    :header-rows: 1
@@ -542,6 +543,31 @@ runs of the model, the testbench and the reset simulation.
        monitors-release22`` (fails on release 2.2 after both counts, with
        ``held_while_open`` after an odd count), ``make monitors-hold-fault``
        (fails ``AWREADY`` gated by ``CFG_BUSY`` alone after an even count)
+   * - S44
+     - The late skew of ``clk_dsp`` rose from 0.141 and 0.139 ns (release
+       2.0) to 0.328 and 0.347 ns (release 2.1, cell revisions 0.1.3 and
+       0.1.4). Four SRAM clock pins hung on split leaves, which put them and
+       12 registers 0.13 to 0.18 ns behind the rest, and the free registers
+       north of the middle row arrived about 0.18 ns ahead of the gated ones.
+       A part of a single register also took a gate copy of its own.
+     - minor
+     - Each SRAM clock pin gets a leaf of its own gate, a copy of the nearest
+       leaf driver on that driver's input net, sized so that the pin meets the
+       mean of the gate's registers. No gate copy drives a single register:
+       such a part joins the nearest part on its side of the row, or moves
+       across the row to the rest of its group. The free registers north of
+       the row are balanced to the gated registers there. No clock net may
+       cross the middle row outside the channel.
+     - At the clock-tree stage (``make timing-cts`` and the hook's log):
+       every SRAM pin on a leaf of its own within 0.02 ns of its gate's
+       mean, no gate part under two registers, and the ``clk_dsp`` spread.
+       On the routed layout: ``make clock-check`` and ``make
+       clock-check-revisions`` with the ``clk_dsp`` late skew at most 0.16
+       ns in every mode and corner, ``clk_fft`` and ``clk_cfg`` no wider than
+       release 2.2's 0.057 and 0.046 ns, insertion at most 2.7 ns, capture
+       within 150 ps and the Gray pointer check passed, on both revisions;
+       the free registers north of the row against the gated ones there
+       (``scripts/clock_paths.tcl``); ``make clock-crossings`` at 0 nets
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory
