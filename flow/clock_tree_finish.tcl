@@ -3,59 +3,76 @@ source [file dirname [info script]]/clock_tree_queries.tcl
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins a leaf net of its own gate's tree that is not
-# inverted, so the macro is clocked with the registers around it. A leaf with
-# room under the fanout limit of 8 is taken if it lies within 50 um of the
-# nearest leaf. Otherwise the nearest leaf is split: a buffer of its own
-# driver's kind takes the SRAM pin and the three registers of that leaf
-# closest to it, which delays them by one small stage.
-set split_reach [ord::microns_to_dbu 50]
+# Each SRAM clock pin gets a leaf of its own gate's tree. The nearest
+# non-inverted leaf that drives registers gives the place: a copy of its
+# driver, on the same input net and beside it, drives the SRAM pin alone, so
+# the macro keeps the depth and polarity of the registers around it. Hanging
+# the pin on a full leaf through an extra buffer instead made the macro and
+# three registers the latest sinks of clk_dsp by 0.13 to 0.18 ns. The copy's
+# drive strength is then chosen so that the pin arrives nearest the mean of
+# the gate's registers, since one macro pin loads a leaf far less than eight
+# registers do.
+proc leaf_cells {cell} {
+  regexp {^(sg13g2_(?:buf|inv)_)[0-9]+$} $cell all family
+  lmap size {1 2 4 8 16} { format %s%d $family $size }
+}
+
+set sram_leaves {}
+set leaf_count 0
 foreach entry $::sram_clock_pins {
   lassign $entry pin driver
   lassign [centre_of [$pin getBBox]] x y
   set nearest ""
   set nearest_distance inf
-  set roomy ""
-  set roomy_distance inf
   foreach candidate [tree_nets [$driver getNet]] {
     lassign $candidate net inversions
     if {$inversions % 2 || ![drives_registers $net]} continue
+    set leaf_driver [driver_of $net]
+    if {$leaf_driver eq "" || ![is_buffer [$leaf_driver getInst]]} continue
     set distance [distance_to $net $x $y]
     if {$distance < $nearest_distance} {
       set nearest $net
       set nearest_distance $distance
-    }
-    if {[llength [load_pins $net]] < 8 && $distance < $roomy_distance} {
-      set roomy $net
-      set roomy_distance $distance
     }
   }
   set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
   if {$nearest eq ""} {
     error "clock tree: no leaf of the tree can take $name"
   }
-  if {$roomy ne "" && $roomy_distance <= $nearest_distance + $split_reach} {
-    $pin connect $roomy
-    puts [format "clock tree: %s on %s, %.1f um away" $name [$roomy getName] [ord::dbu_to_microns $roomy_distance]]
-    continue
-  }
-  set by_distance {}
-  foreach iterm [load_pins $nearest] {
-    lassign [centre_of [$iterm getBBox]] pin_x pin_y
-    lappend by_distance [list [expr {abs($pin_x - $x) + abs($pin_y - $y)}] $iterm]
-  }
-  set moved [list [get_pins $name]]
-  foreach item [lrange [lsort -integer -index 0 $by_distance] 0 2] {
-    set iterm [lindex $item 1]
-    lappend moved [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-  }
-  $pin connect $nearest
   set leaf_driver [[driver_of $nearest] getInst]
-  set cell [string map {sg13g2_inv_ sg13g2_buf_} [[$leaf_driver getMaster] getName]]
-  insert_buffer -net [$nearest getName] -load_pins $moved -buffer_cell $cell \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name sram_clock -net_name sram_clock
-  puts [format "clock tree: %s on a split of %s, %.1f um away" $name [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+  incr leaf_count
+  set leaf [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_$leaf_count]
+  [$leaf findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set net [odb::dbNet_create $block sram_clock_$leaf_count]
+  $net setSigType CLOCK
+  [lindex [lmap iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] connect $net
+  $pin connect $net
+  $leaf setLocation {*}[$leaf_driver getLocation]
+  $leaf setPlacementStatus PLACED
+  lappend sram_leaves [list $leaf $name [clocked_registers [$driver getNet]] [$nearest getName] \
+    [ord::dbu_to_microns $nearest_distance]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach entry $sram_leaves {
+  lassign $entry leaf name registers leaf_net distance
+  lassign [insertion $registers] target
+  set best ""
+  set best_error inf
+  foreach cell [leaf_cells [[$leaf getMaster] getName]] {
+    replace_cell [$leaf getName] $cell
+    set error [expr {abs([get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise] - $target)}]
+    if {$error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  replace_cell [$leaf getName] $best
+  set_dont_touch [get_cells [$leaf getName]]
+  set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise]
+  puts [format "clock tree: %s on %s %s beside the driver of %s, %.1f um away, at %.3f ns against its gate's mean of %.3f ns" \
+    $name [$leaf getName] $best $leaf_net $distance $arrival $target]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -9,8 +9,8 @@ if {[info exists ::env(LAYOUT_SETTINGS_TCL)]} {
 # SRAM CLOCK PINS
 # The tree builder gives macro clock pins a tree of their own, which arrives
 # well before the registers around them. Each SRAM clock pin therefore leaves
-# its clock net here and is hung on a leaf of the register tree once the tree
-# is built. The pin is remembered with the gate that drove it.
+# its clock net here and gets a leaf of its own in the register tree once the
+# tree is built. The pin is remembered with the gate that drove it.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -62,6 +62,37 @@ proc input_cone {iterm row side} {
   return $cone
 }
 
+proc move_to_side {register row halo from to} {
+  set cone [input_cone [$register findITerm D] $row $from]
+  lassign [$register getLocation] x y
+  set target ""
+  set target_distance inf
+  set inputs [list [$register findITerm D]]
+  foreach inst $cone {
+    lappend inputs {*}[lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  }
+  foreach iterm $inputs {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || [$driver getInst] in $cone || [row_side [$driver getInst] $row] ne $to} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $target_distance} {
+      set target [list $driver_x $driver_y]
+      set target_distance $distance
+    }
+  }
+  if {$target eq ""} {
+    set target [list $x [expr {$to eq "south" ? [$row yMin] - $halo : [$row yMax] + $halo}]]
+  }
+  foreach inst [list $register {*}$cone] {
+    $inst setLocation {*}$target
+    $inst setPlacementStatus PLACED
+  }
+  list $register [llength $cone] $x $y
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
@@ -89,37 +120,33 @@ dict for {domain gate} [root_gates] {
     set many [llength [dict get $sides $to]]
     if {![llength $few] || [llength $few] > max($cluster_size, $many / 10) || $many <= [llength $few]} continue
     foreach register $few {
-      set cone [input_cone [$register findITerm D] $middle_row $from]
-      lassign [$register getLocation] x y
-      set target ""
-      set target_distance inf
-      set inputs [list [$register findITerm D]]
-      foreach inst $cone {
-        lappend inputs {*}[lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-      }
-      foreach iterm $inputs {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set driver [driver_of $net]
-        if {$driver eq "" || [$driver getInst] in $cone || [row_side [$driver getInst] $middle_row] ne $to} continue
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $target_distance} {
-          set target [list $driver_x $driver_y]
-          set target_distance $distance
-        }
-      }
-      if {$target eq ""} {
-        set target [list $x [expr {$to eq "south" ? [$middle_row yMin] - $halo : [$middle_row yMax] + $halo}]]
-      }
-      foreach inst [list $register {*}$cone] {
-        $inst setLocation {*}$target
-        $inst setPlacementStatus PLACED
-      }
-      lappend stray_moves [list $domain $register [llength $cone] $x $y]
+      lappend stray_moves [list $domain {*}[move_to_side $register $middle_row $halo $from $to]]
     }
   }
 }
+
+# LONE GATED REGISTERS
+# A gated register alone on its side of the middle row took a gate copy of its
+# own, fed through the channel, and was the earliest clk_fft sink once routed.
+# It moves to the side of the rest in the same way.
+set row_y [expr {([$middle_row yMin] + [$middle_row yMax]) / 2}]
+set root_nets [lmap mux [dict values [clock_roots]] { [[$mux findITerm X] getNet] getName }]
+foreach gate [$block getInsts] {
+  if {![is_clock_gate $gate] || [[[$gate findITerm CLK] getNet] getName] in $root_nets} continue
+  set sides [dict create south {} north {}]
+  foreach iterm [load_pins [[$gate findITerm GCLK] getNet]] {
+    if {![is_register [$iterm getInst]]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sides [expr {$y < $row_y ? "south" : "north"}] [$iterm getInst]
+  }
+  foreach {from to} {north south south north} {
+    if {[llength [dict get $sides $from]] == 1 && [llength [dict get $sides $to]] > 1} {
+      set register [lindex [dict get $sides $from] 0]
+      lappend stray_moves [list [$gate getName] {*}[move_to_side $register $middle_row $halo [row_side $register $middle_row] $to]]
+    }
+  }
+}
+
 if {[llength $stray_moves]} {
   detailed_placement
 }
@@ -176,6 +203,31 @@ proc split_sinks {sinks fanout spread} {
   concat [split_sinks $lower $fanout $spread] [split_sinks $upper $fanout $spread]
 }
 
+# A part of one register, cut off by a wide gap, joins the part on its side
+# whose middle lies nearest rather than taking a gate copy.
+proc join_lone_sinks {parts} {
+  set lone [lmap part $parts { if {[llength $part] == 1} { set part } else continue }]
+  set parts [lmap part $parts { if {[llength $part] > 1} { set part } else continue }]
+  if {![llength $parts]} {
+    return [list [concat {*}$lone]]
+  }
+  foreach part $lone {
+    lassign [middle_of $part] x y
+    set nearest 0
+    set nearest_distance inf
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      lassign [middle_of [lindex $parts $index]] part_x part_y
+      set distance [expr {abs($part_x - $x) + abs($part_y - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+    lset parts $nearest [concat [lindex $parts $nearest] $part]
+  }
+  return $parts
+}
+
 proc middle_of {sinks} {
   set x 0
   set y 0
@@ -187,10 +239,8 @@ proc middle_of {sinks} {
   list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
 }
 
-set row_y [expr {([$middle_row yMin] + [$middle_row yMax]) / 2}]
 set fanout $::env(GATE_FANOUT)
 set spread [ord::microns_to_dbu $::env(GATE_SPREAD)]
-set root_nets [lmap mux [dict values [clock_roots]] { [[$mux findITerm X] getNet] getName }]
 set gate_copies [dict create]
 
 foreach gate [$block getInsts] {
@@ -205,7 +255,7 @@ foreach gate [$block getInsts] {
   set parts {}
   dict for {side sinks} $sides {
     if {[llength $sinks]} {
-      lappend parts {*}[split_sinks $sinks $fanout $spread]
+      lappend parts {*}[join_lone_sinks [split_sinks $sinks $fanout $spread]]
     }
   }
   if {![llength $parts]} continue
