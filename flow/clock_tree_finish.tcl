@@ -2,6 +2,16 @@ source [file dirname [info script]]/clock_tree_queries.tcl
 
 set block [ord::get_db_block]
 
+# ESTIMATES
+# The steps below time the tree on estimates that foretell extraction, since
+# the plain placement estimates put the long trunks up the channel 0.03 to
+# 0.05 ns a net later than their routes, and the branches north of the row
+# arrived early once routed.
+if {[info exists ::env(ESTIMATE_SETTINGS_TCL)]} {
+  source $::env(ESTIMATE_SETTINGS_TCL)
+}
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a leaf of its own gate's tree. The nearest
 # non-inverted leaf that drives registers gives the place: a copy of its
@@ -73,6 +83,147 @@ foreach entry $sram_leaves {
   set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise]
   puts [format "clock tree: %s on %s %s beside the driver of %s, %.1f um away, at %.3f ns against its gate's mean of %.3f ns" \
     $name [$leaf getName] $best $leaf_net $distance $arrival $target]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# FREE REGISTERS
+# The ungated registers hang on subtrees of their root tree that the tree
+# builder pads to meet the clock gates rather than the registers behind them.
+# Those north of the row (the delay-line pointers and the carrier LLR register
+# of clk_dsp) arrived 0.04 ns ahead of the gated registers there on average
+# once routed, and first in the domain, and some free leaves of clk_fft came
+# last. Every buffer whose sinks are free registers alone takes, from the top
+# of its subtree down, the drive strength of its kind that gives its domain
+# the smallest spread, and of those the one that brings its registers nearest
+# the mean of the gated registers on the same side of the row. A buffer sized
+# for its own registers alone moved the gated branches that share its input
+# net, which widened clk_dsp by 0.03 ns.
+proc free_registers {net} {
+  set registers {}
+  foreach iterm [load_pins $net] {
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend registers $inst
+    } elseif {[is_buffer $inst] && ![string match sram_clock* [$inst getName]]} {
+      set below [free_registers [lindex [output_nets $inst] 0]]
+      if {$below eq "none"} {
+        return none
+      }
+      lappend registers {*}$below
+    } else {
+      return none
+    }
+  }
+  return $registers
+}
+
+proc balance_free {inst target domain side domain_registers} {
+  set net [lindex [output_nets $inst] 0]
+  set registers [free_registers $net]
+  lassign [insertion $registers] before
+  set best ""
+  set best_score {inf inf}
+  foreach cell [leaf_cells [[$inst getMaster] getName]] {
+    replace_cell [$inst getName] $cell
+    lassign [insertion $domain_registers] mean earliest latest
+    set score [list [expr {round(($latest - $earliest) * 1000)}] \
+      [expr {abs([lindex [insertion $registers] 0] - $target)}]]
+    if {[lindex $score 0] < [lindex $best_score 0] ||
+        [lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1]} {
+      set best $cell
+      set best_score $score
+    }
+  }
+  replace_cell [$inst getName] $best
+  set_dont_touch [get_cells [$inst getName]]
+  puts [format "clock tree: %s %d free registers %s of the row below %s, %s, from %.3f to %.3f ns against %.3f ns gated, domain spread %.3f ns" \
+    $domain [llength $registers] $side [$inst getName] $best $before [lindex [insertion $registers] 0] $target \
+    [expr {[lindex $best_score 0] / 1000.0}]]
+  foreach iterm [load_pins $net] {
+    if {[is_buffer [$iterm getInst]]} {
+      balance_free [$iterm getInst] $target $domain $side $domain_registers
+    }
+  }
+}
+
+set domains [clock_domains]
+dict for {domain gate} [root_gates] {
+  set north_nets {}
+  foreach channel [$block getInsts] {
+    if {[string match ${domain}_channel* [$channel getName]]} {
+      set north_nets [lmap entry [tree_nets [[$channel findITerm X] getNet]] { [lindex $entry 0] getName }]
+    }
+  }
+  set gated [dict create south {} north {}]
+  set tops {}
+  foreach entry [tree_nets [[$gate findITerm GCLK] getNet]] {
+    set net [lindex $entry 0]
+    set side [expr {[$net getName] in $north_nets ? "north" : "south"}]
+    set free [free_registers $net]
+    foreach iterm [load_pins $net] {
+      set inst [$iterm getInst]
+      if {[is_clock_gate $inst]} {
+        dict lappend gated $side {*}[clocked_registers [[$inst findITerm GCLK] getNet]]
+      } elseif {$free eq "none" && [is_buffer $inst] && ![string match sram_clock* [$inst getName]] &&
+                [free_registers [lindex [output_nets $inst] 0]] ne "none"} {
+        lappend tops [list $inst $side]
+      }
+    }
+  }
+  foreach top $tops {
+    lassign $top inst side
+    if {[llength [dict get $gated $side]]} {
+      balance_free $inst [lindex [insertion [dict get $gated $side]] 0] $domain $side [dict get $domains $domain]
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# BRANCHES THROUGH THE CHANNEL
+# The tree builder balances a root tree's branch up the channel against its
+# branches south of the row on its own wire model, which leaves the north
+# sinks early or late as a group. The channel buffer and the buffers that
+# follow it one to one, before the branch first divides, take the drive
+# strengths that give their domain the smallest spread. One buffer alone moved
+# the clk_fft branch in steps of about 0.07 ns.
+proc size_chain {chain registers} {
+  if {![llength $chain]} {
+    lassign [insertion $registers] mean earliest latest
+    return [list [expr {$latest - $earliest}] {}]
+  }
+  set best [list inf {}]
+  set inst [lindex $chain 0]
+  foreach cell [leaf_cells [[$inst getMaster] getName]] {
+    replace_cell [$inst getName] $cell
+    lassign [size_chain [lrange $chain 1 end] $registers] spread cells
+    if {$spread < [lindex $best 0]} {
+      set best [list $spread [concat $cell $cells]]
+    }
+  }
+  return $best
+}
+
+dict for {domain registers} [clock_domains] {
+  foreach channel [$block getInsts] {
+    if {![string match ${domain}_channel* [$channel getName]]} continue
+    set chain [list $channel]
+    while {1} {
+      set loads [load_pins [lindex [output_nets [lindex $chain end]] 0]]
+      if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} break
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    lassign [insertion $registers] mean earliest latest
+    set before [expr {$latest - $earliest}]
+    lassign [size_chain $chain $registers] spread cells
+    foreach inst $chain cell $cells {
+      replace_cell [$inst getName] $cell
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    puts [format "clock tree: %s channel branch %s, spread %.3f ns, was %.3f ns" $domain \
+      [join [lmap inst $chain cell $cells { format "%s %s" [$inst getName] $cell }] ", "] $spread $before]
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -153,7 +304,6 @@ estimate_parasitics -placement
 # CLOCK_INSERTION_TARGET and the midpoint of the slowest tree, and each
 # faster tree gets buffers between its root gate and its tree until its
 # midpoint reaches the target.
-set domains [clock_domains]
 report_insertion built $domains
 
 set target $::env(CLOCK_INSERTION_TARGET)

@@ -12,9 +12,10 @@ proc annotate_routes {} {
 }
 
 # CLOCK INSERTION ON ROUTED WIRES
-# Placement estimates put the long clk_dsp tree 0.1 to 0.15 ns later than its
-# extracted routes, and the short delay chains hardly at all, so the trees
-# drift apart a little once routed. Each round reads the extracted routes,
+# The clock tree hook balances the trees on estimates that foretell
+# extraction, but routing can still move a tree's midpoint off the target.
+# Plain placement estimates had put the long clk_dsp tree 0.1 to 0.15 ns
+# later than its extracted routes. Each round reads the extracted routes,
 # moves every tree's midpoint to the target by adding or removing delay
 # buffers after its root gate, and routes the changed nets again.
 for {set round 1} {$round <= 2} {incr round} {
