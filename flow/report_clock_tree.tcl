@@ -19,7 +19,9 @@ if {$corner eq "slow"} {
 }
 
 # CONSTRAINTS AND PARASITICS
-# Timing sees extracted routes only once they are read back as SPEF.
+# Timing sees extracted routes only once they are read back as SPEF. Before
+# routing it takes the estimates that the clock tree hook balances on, which
+# foretell extraction.
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
@@ -31,6 +33,9 @@ if {$::env(PARASITICS) eq "extracted"} {
   read_spef $spef_path
   file delete $spef_path
 } else {
+  if {[info exists ::env(ESTIMATE_SETTINGS_TCL)]} {
+    source $::env(ESTIMATE_SETTINGS_TCL)
+  }
   estimate_parasitics -$::env(PARASITICS)
 }
 

@@ -13,16 +13,28 @@ read_liberty $sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # TIMING ON EXTRACTED ROUTES
 # Read exactly as the clock reports read the final database, so that the
-# arrivals here match theirs.
+# arrivals here match theirs. PARASITICS=placement times a clock-tree stage
+# before routing, on the estimates that the clock tree hook balances on.
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file tempfile spef_path .spef]
-close $spef
-write_spef $spef_path
-read_spef $spef_path
-file delete $spef_path
+set parasitics extracted
+if {[info exists ::env(PARASITICS)]} {
+  set parasitics $::env(PARASITICS)
+}
+if {$parasitics eq "extracted"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file tempfile spef_path .spef]
+  close $spef
+  write_spef $spef_path
+  read_spef $spef_path
+  file delete $spef_path
+} else {
+  if {[info exists ::env(ESTIMATE_SETTINGS_TCL)]} {
+    source $::env(ESTIMATE_SETTINGS_TCL)
+  }
+  estimate_parasitics -$parasitics
+}
 
 set block [ord::get_db_block]
 set domain $::env(CLOCK_DOMAIN)
@@ -188,14 +200,18 @@ dict for {gate entries} $branches {
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
 
-# SRAM LEAF SPLITS
+# SRAM LEAVES
+# The buffer or inverter that drives each SRAM clock pin alone, with the
+# arrival at its input and output of the edge that reaches the pin rising.
 foreach inst [$block getInsts] {
   if {![string match sram_clock* [$inst getName]]} continue
   set out [lindex [output_nets $inst] 0]
+  set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
   set loads [lmap iterm [load_pins $out] { format "%s %.3f" "[[$iterm getInst] getName]" \
     [late "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }]
-  puts [format "split: %s %s in %.3f out %.3f loads %s" [$inst getName] [[$inst getMaster] getName] \
-    [late "[$inst getName]/A"] [late "[$inst getName]/X"] [join $loads ", "]]
+  puts [format "sram leaf: %s %s in %.3f out %.3f loads %s" [$inst getName] [[$inst getMaster] getName] \
+    [late "[$inst getName]/A" [is_inverter $inst]] [late "[$inst getName]/[[$output getMTerm] getName]"] \
+    [join $loads ", "]]
 }
 
 # EARLIEST AND LATEST SINKS
