@@ -292,24 +292,28 @@ foreach gate [$block getInsts] {
 # A copy stands among its registers, often far from the enable's driver. The
 # enable net of a gate and its copy 1,470 um apart read 280 fF in the routed
 # flow and 314 fF in sign-off, over the 300 fF limit, after the repair at
-# global routing had found it within its margin. Each copy therefore takes
-# the enable through a buffer of its own beside the driver.
+# global routing had found it within its margin. The test enable of a gate
+# and its copy 1,430 um apart later read 302.5 fF in sign-off behind an
+# sg13g2_inv_1. Each copy therefore takes the enable and the test enable
+# through buffers of their own beside their drivers.
 set enable_buffers 0
 dict for {name gates} $gate_copies {
-  set enable [[[lindex $gates 0] findITerm GATE] getNet]
-  set driver [driver_of $enable]
-  if {$driver eq ""} {
-    error "clock tree: the enable of $name has no driver"
-  }
-  lassign [$driver getAvgXY] found x y
-  foreach copy [lrange $gates 1 end] {
-    incr enable_buffers
-    insert_buffer -net [string map {[ \\[ ] \\]} [$enable getName]] -load_pins [get_pins [string map {[ \\[ ] \\]} "[$copy getName]/GATE"]] \
-      -buffer_cell sg13g2_buf_4 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name copy_enable_$enable_buffers -net_name copy_enable_$enable_buffers
+  foreach {pin prefix} {GATE copy_enable SCE copy_test_enable} {
+    set enable [[[lindex $gates 0] findITerm $pin] getNet]
+    set driver [driver_of $enable]
+    if {$driver eq ""} {
+      error "clock tree: the $pin net of $name has no driver"
+    }
+    lassign [$driver getAvgXY] found x y
+    foreach copy [lrange $gates 1 end] {
+      incr enable_buffers
+      insert_buffer -net [string map {[ \\[ ] \\]} [$enable getName]] -load_pins [get_pins [string map {[ \\[ ] \\]} "[$copy getName]/$pin"]] \
+        -buffer_cell sg13g2_buf_4 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_$enable_buffers -net_name ${prefix}_$enable_buffers
+    }
   }
 }
-puts "clock tree: $enable_buffers gate copies take their enable through a buffer beside its driver"
+puts "clock tree: $enable_buffers gate copy enables and test enables taken through a buffer beside their driver"
 
 # An SRAM clock pin taken off a gate that now has copies goes to the copy
 # whose registers come nearest to it.
