@@ -94,11 +94,13 @@ estimate_parasitics -placement
 # of clk_dsp) arrived 0.04 ns ahead of the gated registers there on average
 # once routed, and first in the domain, and some free leaves of clk_fft came
 # last. Every buffer whose sinks are free registers alone takes, from the top
-# of its subtree down, the drive strength of its kind that gives its domain
-# the smallest spread, and of those the one that brings its registers nearest
-# the mean of the gated registers on the same side of the row. A buffer sized
+# of its subtree down, the drive strength of its kind that gives the sinks on
+# its side of the row the smallest spread, and of those the one that brings
+# its registers nearest the mean of the gated registers there. A buffer sized
 # for its own registers alone moved the gated branches that share its input
-# net, which widened clk_dsp by 0.03 ns.
+# net, which widened clk_dsp by 0.03 ns. The spread is taken on one side
+# because the branch through the channel, still to be sized below, set the
+# spread of the whole domain and hid the free leaves.
 proc free_registers {net} {
   set registers {}
   foreach iterm [load_pins $net] {
@@ -118,7 +120,7 @@ proc free_registers {net} {
   return $registers
 }
 
-proc balance_free {inst target domain side domain_registers} {
+proc balance_free {inst target domain side side_registers} {
   set net [lindex [output_nets $inst] 0]
   set registers [free_registers $net]
   lassign [insertion $registers] before
@@ -126,7 +128,7 @@ proc balance_free {inst target domain side domain_registers} {
   set best_score {inf inf}
   foreach cell [leaf_cells [[$inst getMaster] getName]] {
     replace_cell [$inst getName] $cell
-    lassign [insertion $domain_registers] mean earliest latest
+    lassign [insertion $side_registers] mean earliest latest
     set score [list [expr {round(($latest - $earliest) * 1000)}] \
       [expr {abs([lindex [insertion $registers] 0] - $target)}]]
     if {[lindex $score 0] < [lindex $best_score 0] ||
@@ -137,13 +139,52 @@ proc balance_free {inst target domain side domain_registers} {
   }
   replace_cell [$inst getName] $best
   set_dont_touch [get_cells [$inst getName]]
-  puts [format "clock tree: %s %d free registers %s of the row below %s, %s, from %.3f to %.3f ns against %.3f ns gated, domain spread %.3f ns" \
+  puts [format "clock tree: %s %d free registers %s of the row below %s, %s, from %.3f to %.3f ns against %.3f ns gated, spread %.3f ns on that side" \
     $domain [llength $registers] $side [$inst getName] $best $before [lindex [insertion $registers] 0] $target \
     [expr {[lindex $best_score 0] / 1000.0}]]
   foreach iterm [load_pins $net] {
     if {[is_buffer [$iterm getInst]]} {
-      balance_free [$iterm getInst] $target $domain $side $domain_registers
+      balance_free [$iterm getInst] $target $domain $side $side_registers
     }
+  }
+}
+
+# GATE BRANCHES
+# The tree builder times each gate's subtree and the root tree above it
+# apart, and the gates' branches ended up to 0.05 ns apart on one side of the
+# row (clk_fft: the correlator copies early, the FIFO word copies late). The
+# buffer that a gate drives alone takes the drive strength that gives the
+# sinks on its side the smallest spread, and of those the one that brings the
+# gate's registers nearest their mean. The gates furthest from that mean go
+# first.
+proc balance_gates {domain side gates side_registers} {
+  lassign [insertion $side_registers] side_mean
+  set order {}
+  foreach gate $gates {
+    set loads [load_pins [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} continue
+    set registers [clocked_registers [[$gate findITerm GCLK] getNet]]
+    lappend order [list [expr {abs([lindex [insertion $registers] 0] - $side_mean)}] $gate [[lindex $loads 0] getInst] $registers]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    lassign $entry offset gate top registers
+    set best ""
+    set best_score {inf inf}
+    foreach cell [leaf_cells [[$top getMaster] getName]] {
+      replace_cell [$top getName] $cell
+      lassign [insertion $side_registers] mean earliest latest
+      set score [list [expr {round(($latest - $earliest) * 1000)}] \
+        [expr {abs([lindex [insertion $registers] 0] - $mean)}]]
+      if {[lindex $score 0] < [lindex $best_score 0] ||
+          [lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1]} {
+        set best $cell
+        set best_score $score
+      }
+    }
+    replace_cell [$top getName] $best
+    set_dont_touch [get_cells [$top getName]]
+    puts [format "clock tree: %s gate %s %s of the row, %s %s, %d registers %.3f ns off the mean before, spread %.3f ns on that side" \
+      $domain [$gate getName] $side [$top getName] $best [llength $registers] $offset [expr {[lindex $best_score 0] / 1000.0}]]
   }
 }
 
@@ -156,6 +197,7 @@ dict for {domain gate} [root_gates] {
     }
   }
   set gated [dict create south {} north {}]
+  set gate_branches [dict create south {} north {}]
   set tops {}
   foreach entry [tree_nets [[$gate findITerm GCLK] getNet]] {
     set net [lindex $entry 0]
@@ -165,16 +207,29 @@ dict for {domain gate} [root_gates] {
       set inst [$iterm getInst]
       if {[is_clock_gate $inst]} {
         dict lappend gated $side {*}[clocked_registers [[$inst findITerm GCLK] getNet]]
+        dict lappend gate_branches $side $inst
       } elseif {$free eq "none" && [is_buffer $inst] && ![string match sram_clock* [$inst getName]] &&
                 [free_registers [lindex [output_nets $inst] 0]] ne "none"} {
         lappend tops [list $inst $side]
       }
     }
   }
+  set sides $gated
+  foreach top $tops {
+    lassign $top inst side
+    dict lappend sides $side {*}[free_registers [lindex [output_nets $inst] 0]]
+  }
+
   foreach top $tops {
     lassign $top inst side
     if {[llength [dict get $gated $side]]} {
-      balance_free $inst [lindex [insertion [dict get $gated $side]] 0] $domain $side [dict get $domains $domain]
+      balance_free $inst [lindex [insertion [dict get $gated $side]] 0] $domain $side [dict get $sides $side]
+    }
+  }
+
+  dict for {side gates} $gate_branches {
+    if {[llength $gates]} {
+      balance_gates $domain $side $gates [dict get $sides $side]
     }
   }
 }
@@ -186,20 +241,21 @@ estimate_parasitics -placement
 # branches south of the row on its own wire model, which leaves the north
 # sinks early or late as a group. The channel buffer and the buffers that
 # follow it one to one, before the branch first divides, take the drive
-# strengths that give their domain the smallest spread. One buffer alone moved
-# the clk_fft branch in steps of about 0.07 ns.
-proc size_chain {chain registers} {
+# strengths that give their domain the smallest spread, and of those the ones
+# that bring the sinks north of the row nearest the domain's mean. One buffer
+# alone moved the clk_fft branch in steps of about 0.07 ns.
+proc size_chain {chain registers north} {
   if {![llength $chain]} {
     lassign [insertion $registers] mean earliest latest
-    return [list [expr {$latest - $earliest}] {}]
+    return [list [expr {round(($latest - $earliest) * 1000)}] [expr {abs([lindex [insertion $north] 0] - $mean)}] {}]
   }
-  set best [list inf {}]
+  set best [list inf inf {}]
   set inst [lindex $chain 0]
   foreach cell [leaf_cells [[$inst getMaster] getName]] {
     replace_cell [$inst getName] $cell
-    lassign [size_chain [lrange $chain 1 end] $registers] spread cells
-    if {$spread < [lindex $best 0]} {
-      set best [list $spread [concat $cell $cells]]
+    lassign [size_chain [lrange $chain 1 end] $registers $north] spread offset cells
+    if {$spread < [lindex $best 0] || $spread == [lindex $best 0] && $offset < [lindex $best 1]} {
+      set best [list $spread $offset [concat $cell $cells]]
     }
   }
   return $best
@@ -216,13 +272,14 @@ dict for {domain registers} [clock_domains] {
     }
     lassign [insertion $registers] mean earliest latest
     set before [expr {$latest - $earliest}]
-    lassign [size_chain $chain $registers] spread cells
+    set north [clocked_registers [lindex [output_nets $channel] 0]]
+    lassign [size_chain $chain $registers $north] spread offset cells
     foreach inst $chain cell $cells {
       replace_cell [$inst getName] $cell
       set_dont_touch [get_cells [$inst getName]]
     }
-    puts [format "clock tree: %s channel branch %s, spread %.3f ns, was %.3f ns" $domain \
-      [join [lmap inst $chain cell $cells { format "%s %s" [$inst getName] $cell }] ", "] $spread $before]
+    puts [format "clock tree: %s channel branch %s, spread %.3f ns, was %.3f ns, north %.3f ns off the mean" $domain \
+      [join [lmap inst $chain cell $cells { format "%s %s" [$inst getName] $cell }] ", "] [expr {$spread / 1000.0}] $before $offset]
   }
 }
 detailed_placement
