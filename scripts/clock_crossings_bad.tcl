@@ -9,7 +9,8 @@ source flow/clock_domains.tcl
 
 # DOCTORED LAYOUT
 # One register of the south band moves 60 um above the middle row, so that
-# its leaf net spans the row west of the channel.
+# its leaf net spans the row west of the channel. The spare flops stand FIRM
+# with their clocks tied, so the register is taken among the placed ones.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match {*ce_ram2*} [$inst getName]]} {
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
-  if {![is_register $inst]} continue
+  if {![is_register $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
   lassign [$inst getLocation] x y
   if {$y < [$row yMin] && $x > [$row xMin] && $x < [$row xMax]} {
     $inst setLocation $x [expr {[$row yMax] + [ord::microns_to_dbu 60.0]}]
