@@ -25,7 +25,9 @@ foreach bterm [$block getBTerms] {
 # CLK, GATE and SCE pins trace through buffers, delay cells and inverters to
 # the same nets as the gate's own, with as many inversions, and each merge is
 # logged for the residue check. Timing repair splits the scan_en tree with
-# inverter pairs, so a copy's SCE can come through them.
+# inverter pairs, so a copy's SCE can come through them. The clock tree hook
+# holds the buffers it sizes below a copy with dont_touch, which this copy of
+# the netlist lifts before it moves their inputs.
 proc source_net {net} {
   set inversions 0
   while 1 {
@@ -69,6 +71,7 @@ foreach copy [$block getInsts] {
   set loads 0
   foreach iterm [$copy_gated getITerms] {
     if {[$iterm getInst] eq $copy} continue
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $gated
     incr loads
