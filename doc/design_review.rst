@@ -567,7 +567,14 @@ testbench and the reset simulation.
        release 2.2's 0.057 and 0.046 ns, insertion at most 2.7 ns, capture
        within 150 ps and the Gray pointer check passed, on both revisions;
        the free registers north of the row against the gated ones there
-       (``scripts/clock_paths.tcl``); ``make clock-crossings`` at 0 nets
+       (``scripts/clock_paths.tcl``); ``make clock-crossings`` at 0 nets.
+       Commit f86f7ab (attempt 5 of "Clock trees of release 3.0"): SRAM
+       pins within 0.010 ns of their gates' means, smallest gate part 4
+       registers, clk_dsp 0.090 ns at the clock-tree stage; routed, clk_dsp
+       0.094 and 0.098 ns, clk_fft 0.056 and 0.056 ns, clk_cfg 0.013 and
+       0.017 ns (0.1.3, 0.1.4), insertion 2.286 ns, capture 127 ps, the
+       pointers passed, free registers north of the row at 2.099 ns against
+       2.096 ns gated, 0 crossings
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

@@ -333,6 +333,7 @@ to 27, the spare cells), ``release-2.1.rst`` (runs 28 to 31, release 2.1), ``rel
 against the RTL, and mutant 102), ``views-models.rst`` (hand-off timing models
 and abstract of the layout of run 08), ``bench-checks.rst`` (the gate
 probe, the gated-clock assertions and the correlator reads of review row S11,
-after release 2.0) and ``spares-2.2.rst`` (the spare checks on release 2.2's
-metal-only change). Timing in runs 05 to 08 and 10 to 13 is after the clock
+after release 2.0), ``spares-2.2.rst`` (the spare checks on release 2.2's
+metal-only change) and ``clock-tree-3.0.rst`` (the clock-tree attempts of
+release 3.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

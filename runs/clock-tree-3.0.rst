@@ -1,0 +1,213 @@
+Clock trees of release 3.0
+==========================
+
+Release 3.0 is laid out again from synthesis on release 2.2's outline, pins,
+macro placement, power grid and spare modules. The clock tree hooks
+(``flow/clock_tree_prepare.tcl`` and ``flow/clock_tree_finish.tcl``) cut the
+gated groups into gate copies, lead the north loads up the channel, hang the
+SRAM clock pins on the register trees and balance the three domains against
+each other. Release 2.1 left clk_dsp with a late skew of 0.328 and 0.347 ns
+(cell revisions 0.1.3 and 0.1.4), against 0.141 and 0.139 ns in release 2.0
+(release 2.1's record, section "Clock skew against release 2.0"). These notes
+record how we brought it back, under review row S44.
+
+Every attempt was built in one clone from synthesis to GDS with ``make ...
+THREADS=4 NUM_CORES=4``, on the RTL and constraints of commit 6a98460. We judged
+each at the clock-tree stage first (``make timing-cts`` and the hook's log),
+read the paths with ``scripts/clock_paths.tcl``, and routed it when that
+looked good: ``make clock-check``, ``make clock-check-revisions`` and ``make
+clock-crossings CROSSINGS_STAGE=5_route``. The flow closes on the kit folder's
+cells (0.1.4), so ``make clock-check`` gives the 0.1.4 figures. Skews below are
+the late skew of the clock check, the worst of every mode and corner, which is
+always shift or func at the slow corner.
+
+Starting point
+--------------
+
+The unchanged hooks on commit 6a98460 routed clk_dsp at 0.320 and 0.325 ns,
+and clk_fft at 0.082 and 0.089 ns, already wider than release 2.2's 0.057 ns.
+Two causes stood out in the hook's log and the paths.
+
+- Seven of the eight SRAM clock pins were hung on split leaves, each behind
+  a small buffer that also drove three registers::
+
+      clock tree: u_dsp_core.u_ps_ram1.u_macro/A_CLK on a split of clknet_leaf_36_u_dsp_core_u_datapath_gate_u_cell_copy2_gclk, 60.6 um away
+      split: sram_clock19819 sg13g2_buf_4 in 2.081 out 2.261 loads u_dsp_core.u_ps_ram1.u_macro 2.261, ...
+
+  These 28 sinks were the latest of the domain (2.104 to 2.261 ns routed).
+- The free registers north of the row (the four delay-line pointers and
+  ``u_out_stage.carrier_llr``) arrived at a mean of 1.983 ns routed against
+  2.023 ns for the gated registers there, and first in the domain (1.941 ns).
+  At the clock-tree stage the same two means were 2.124 and 2.135 ns.
+
+The second point hides a third cause. The plain placement estimates of the
+clock-tree stage read every long clock trunk 0.03 to 0.05 ns later than its
+extracted route, and the tree is balanced on those estimates. Branches with
+more long trunks come out early once routed. In clk_dsp the free registers
+north of the row lost 0.141 ns from the clock-tree stage to the route, the
+gated branches 0.074 to 0.140 ns. On attempt 1's tree the north copies of
+the FIFO word gates lost 0.10 ns and the clk_fft branches south of the row
+0.035 to 0.05 ns. The path to one of those copies (arrival at the output of
+each stage, clock-tree estimate then route)::
+
+    clkbuf_leaf_0__000371_               sg13g2_buf_16  1.201  1.212
+    clk_fft_channel19807                 sg13g2_buf_8   1.453  1.410
+    clkbuf_0_clk_fft_channel19794        sg13g2_buf_16  1.610  1.555
+    clkbuf_leaf_0_clk_fft_channel19794   sg13g2_buf_8   1.803  1.712
+
+The correlator gate also had a copy for one register,
+``u_prs_corr.accumulator_imag[8][18]``, which stood in the channel at the
+middle of the row and was the earliest clk_fft sink once routed (2.000 ns).
+
+Attempts
+--------
+
+The clock-tree figure is the spread of each domain in the clock-tree stage's
+report at func slow. Up to attempt 1 that report timed plain placement
+estimates; from attempt 2 on it reads the extraction rules, as the hook does
+(``ESTIMATE_SETTINGS_TCL``). Routed figures are from the clock check, 0.1.3
+first.
+
+=======  ============================================  ======================  =============================  ============================
+Attempt  Change                                        Clock-tree stage,       Routed clk_dsp / clk_fft /     Other
+                                                       clk_dsp, clk_fft,       clk_cfg (ns)
+                                                       clk_cfg (ns)
+=======  ============================================  ======================  =============================  ============================
+start    hooks of 6a98460                              0.274, 0.044, 0.016     0.320 0.325 / 0.082 0.089 /    setup +0.606, hold +0.113
+                                                       (0.317, 0.084, 0.016    0.024 0.026                    at the route stage
+                                                       with the rules)
+1        own leaf for each SRAM pin, lone register     0.080, 0.046, 0.016     0.116 / 0.097 / 0.030          0.1.3 not run
+         moved, free leaves north sized (plain         (0.113, 0.091, 0.015    (0.1.4 only)
+         estimates)                                    with the rules)
+2        estimates that foretell extraction in the     0.115, 0.049, 0.016     0.116 0.118 / 0.054 0.051 /    electrical: 1 pin over
+         hook; free subtrees sized for their domain;                           0.019 0.024                    (302.5 fF, limit 300)
+         channel branch sized
+3        test enable of each gate copy buffered        0.116, 0.050, 0.015     0.102 0.108 / 0.059 0.058 /    electrical and slack pass;
+                                                                               0.033 0.033                    clk_fft over 0.057
+4        buffer below each gate sized for the spread   0.095, 0.047, 0.016     0.085 0.087 / 0.057 0.058 /    clk_fft 0.058 on 0.1.4
+         on its side of the row                                                0.013 0.018
+5        free subtrees before the gates; channel       0.090, 0.048, 0.016     0.094 0.098 / 0.056 0.056 /    kept: every target met,
+         branch with the north sinks nearest the                               0.013 0.017                    electrical and slack pass
+         domain's mean
+=======  ============================================  ======================  =============================  ============================
+
+Attempt 1 (working tree of commit 1864626, with a leaf sizing for the free
+registers north of the row that later attempts replaced). Each SRAM clock pin
+gets a copy of the nearest non-inverted leaf driver of its gate, on that
+driver's input net, sized so the pin meets the mean of the gate's registers.
+The lone register moved south beside its input logic, and no gate part now
+holds fewer than 4 registers. clk_dsp fell to 0.116 ns, but clk_fft rose to
+0.097 ns: the six north copies of the FIFO word gates sat at 2.130 to 2.138 ns
+on plain estimates, among the rest, and at 2.027 to 2.036 ns routed, 0.06 ns
+ahead. On that tree the estimates with the extraction rules read 0.113 and
+0.091 ns, so they foretold the routed spreads within 6 ps.
+
+Attempt 2 (commit 87d290f; the same DEF built twice). The finishing hook reads
+the rules once the tree stands. Read before the tree builder, they changed the
+tree it built: on attempt 1's hooks it gave clk_dsp 0.138 ns on the rules'
+estimates, against 0.113 ns. Every buffer whose sinks are free registers alone
+is sized from the top of its subtree down, and the channel buffer with the
+buffers after it up to the first fork is sized for the smallest spread. One
+buffer alone moved the clk_fft branch in steps of about 0.07 ns, three
+together in steps of a few picoseconds. Sizing each free buffer for its own
+registers alone widened clk_dsp from 0.114 to 0.142 ns, because the
+buffers at the top of the free subtrees share their input nets with gated
+branches, so the spread of the domain became the measure. The sign-off's
+electrical check (``signoff run ... --only slack,electrical -j 4``) then found
+one pin over its limit::
+
+    fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst rebuffer7420/Y 302.5 fF (at most 300)
+
+That net is the test enable of ``u_dsp_core.g_landing[0]``'s gate and of its
+copy 1,430 um away, on an ``sg13g2_inv_1``. The unchanged hooks fail the same
+check in another way (the enable of that gate, 2.534 ns of slew against
+2.507 ns), so the long nets between a gate and its copy are the weak point,
+not the clock trees.
+
+Attempt 3 (commit f3b7d8f). Each copy takes its test enable through a buffer
+beside the driver, as it already took its enable. Electrical (28 of 28) and
+slack (57 of 57) passed, but clk_fft came out at 0.059 ns. Its latest sinks
+were a free leaf at 2.111 ns, where the estimates had put no sink after
+2.095 ns, and copy 1 of FIFO word 5 at 2.104 to 2.108 ns. Its earliest was
+the correlator's copy 2 at 2.052 ns. The tree builder left the gate branches south of the row
+0.05 ns apart, and the free subtrees, judged on the whole domain, could not
+see their own side while the channel branch was still unsized.
+
+Attempt 4 (working tree). The buffer that each gate drives alone is sized for
+the smallest spread of the sinks on its side of the row, gates furthest from
+the side's mean first, and the free subtrees are judged on their side too.
+clk_dsp fell to 0.085 and 0.087 ns, and clk_fft to 0.057 and 0.058 ns.
+
+Attempt 5 (commit f86f7ab). The free subtrees are sized before the gates, and
+among channel branch sizes of equal spread the hook takes the one that puts
+the north sinks nearest the domain's mean (0.005 ns off for clk_fft). clk_dsp
+gave back 0.009 to 0.011 ns against attempt 4, and clk_fft came under
+release 2.2's 0.057 ns on both revisions. We kept it.
+
+Result
+------
+
+Attempt 5, commit f86f7ab, routed and checked on both revisions:
+
+=====================================  ====================  ================  ================
+Figure                                 Target                0.1.3             0.1.4
+=====================================  ====================  ================  ================
+clk_dsp late skew, worst mode          at most 0.16 ns       0.094             0.098
+clk_dsp early skew, worst mode         (0.6 ns)              0.085             0.081
+clk_dsp late skew, fast corner         at most 0.16 ns       0.049             0.052
+clk_fft late skew, worst mode          at most 0.057 ns      0.056             0.056
+clk_cfg late skew, worst mode          at most 0.046 ns      0.013             0.017
+Insertion, worst (shift slow)          at most 2.7 ns        2.257             2.286
+Capture against functional, worst      at most 150 ps        126 ps (clk_cfg)  127 ps (clk_cfg)
+Gray pointers                          one clk_dsp period    pass              pass
+SRAM clock pins, func slow (ns)        within the registers  2.088 to 2.115    2.112 to 2.139
+clk_dsp registers, func slow (ns)                            2.043 to 2.137    2.066 to 2.164
+=====================================  ====================  ================  ================
+
+``make clock-crossings CROSSINGS_STAGE=5_route`` gives 0 of 1,361 clock nets
+across the row outside the channel. The route stage's reports give setup
++0.750 ns and hold +0.113 ns in func and shift, and the sign-off's slack and
+electrical groups on the final DEF passed (setup +0.804 ns, hold +0.113 ns,
+28 of 28 electrical items). In the hook's log every SRAM pin stands on a leaf
+of its own within 0.010 ns of its gate's mean::
+
+    clock tree: u_dsp_core.u_ce_ram0.u_macro/A_CLK on sram_clock_1 sg13g2_buf_8 beside the driver of clknet_leaf_6_u_dsp_core_u_datapath_gate_u_cell_copy1_gclk, 58.5 um away, at 2.076 ns against its gate's mean of 2.066 ns
+
+Routed, the free registers north of the row arrive at a mean of 2.099 ns
+against 2.096 ns for the gated registers there, and those south of the row at
+2.098 against 2.107 ns. The route stage's balancing rounds made no change,
+since the clock-tree stage already timed the trees as routing does::
+
+    clock tree: routed 1     clk_dsp  mean 2.124  min 2.066  max 2.164  spread 0.098 ns
+    clock tree: routed 1     clk_fft  mean 2.104  min 2.080  max 2.136  spread 0.056 ns
+    clock tree: round 1 changes
+
+What limits it
+--------------
+
+clk_dsp now spreads less than in release 2.0. Its earliest sinks are a noise
+line word (2.043 ns) and its latest the landing registers behind
+``g_landing[0]``'s copy (2.137 ns), both within gate subtrees that the tree
+builder laid out. clk_fft meets its bound by 1 ps on 0.1.3. Its spread is set
+south of the row, between the correlator's copy 2 (2.056 ns) and copy 1 of
+FIFO word 5 (2.112 ns), which sizing the buffer below each gate did not close.
+The rules' estimates foretold the routed spreads within 12 ps (clk_dsp 0.086
+against 0.098 ns, clk_fft 0.051 against 0.056 ns), and a single leaf was off
+by 16 ps or more, so a change elsewhere in the layout can move clk_fft past
+0.057 ns, as the buffers of attempt 3 moved it by 5 to 7 ps.
+
+Not run or not checked
+----------------------
+
+- No full sign-off. Only ``--only slack,electrical`` ran on attempts 2, 3 and
+  5 and on the starting point, whose electrical group failed as above.
+- ``make equivalence-final`` proves attempt 5's netlist against the RTL
+  (1,886 of 1,886 compare points, EQUIVALENT, 38 s), but its residue check
+  fails: ``flow/equivalence_residue`` lists release 2.1's 14 gate copies, and
+  this layout merges 31, as the unchanged hooks would have merged 32.
+- The hand-off views, the bench on the netlist, scan and power were not run.
+- Attempt 1 was not checked on 0.1.3, and only func slow was traced with the
+  path query. The typical corner is not part of the clock check.
+- The work on the inter-clock uncertainty and on the spare modules' hold cells
+  will move the placement, so these figures must be measured again on the
+  release's layout.
