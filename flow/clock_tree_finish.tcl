@@ -243,7 +243,9 @@ estimate_parasitics -placement
 # follow it one to one, before the branch first divides, take the drive
 # strengths that give their domain the smallest spread, and of those the ones
 # that bring the sinks north of the row nearest the domain's mean. One buffer
-# alone moved the clk_fft branch in steps of about 0.07 ns.
+# alone moved the clk_fft branch in steps of about 0.07 ns. The channel
+# buffers, held FIRM through the tree builder, are freed again, because a
+# larger cell can overlap its neighbour until it is legalized.
 proc size_chain {chain registers north} {
   if {![llength $chain]} {
     lassign [insertion $registers] mean earliest latest
@@ -277,6 +279,7 @@ dict for {domain registers} [clock_domains] {
     foreach inst $chain cell $cells {
       replace_cell [$inst getName] $cell
       set_dont_touch [get_cells [$inst getName]]
+      $inst setPlacementStatus PLACED
     }
     puts [format "clock tree: %s channel branch %s, spread %.3f ns, was %.3f ns, north %.3f ns off the mean" $domain \
       [join [lmap inst $chain cell $cells { format "%s %s" [$inst getName] $cell }] ", "] [expr {$spread / 1000.0}] $before $offset]
