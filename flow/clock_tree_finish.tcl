@@ -22,11 +22,6 @@ estimate_parasitics -placement
 # drive strength is then chosen so that the pin arrives nearest the mean of
 # the gate's registers, since one macro pin loads a leaf far less than eight
 # registers do.
-proc leaf_cells {cell} {
-  regexp {^(sg13g2_(?:buf|inv)_)[0-9]+$} $cell all family
-  lmap size {1 2 4 8 16} { format %s%d $family $size }
-}
-
 set sram_leaves {}
 set leaf_count 0
 foreach entry $::sram_clock_pins {
@@ -284,6 +279,27 @@ dict for {domain registers} [clock_domains] {
     puts [format "clock tree: %s channel branch %s, spread %.3f ns, was %.3f ns, north %.3f ns off the mean" $domain \
       [join [lmap inst $chain cell $cells { format "%s %s" [$inst getName] $cell }] ", "] [expr {$spread / 1000.0}] $before $offset]
   }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# EARLIEST AND LATEST SINKS
+# On the placement of the integrated design the sizing above left whole free
+# subtrees of clk_dsp 0.10 ns ahead of the gated registers, and free leaves of
+# clk_fft at both ends of the domain, because no size of a buffer reaches that
+# far and each buffer was sized once, from the top down. Each round now takes
+# the earliest and the latest sink of a domain and tries every size of every
+# buffer on their two paths, and a pad buffer in front of the largest subtree
+# on the earliest path that lies wholly before the domain's mean. The move
+# that narrows the domain most is kept, with the smallest spread of arrivals
+# around the mean as the tie-break, until no move helps. A move may not put
+# the domain's mean more than 0.02 ns later than it was before the first
+# round, because shrinking a trunk buffer to gain a picosecond of spread
+# added 0.5 ns of insertion to clk_dsp.
+set gates [root_gates]
+dict for {domain registers} [clock_domains] {
+  set root [dict get $gates $domain]
+  narrow_domain $domain [domain_sinks $registers $root] $root 1
 }
 detailed_placement
 estimate_parasitics -placement

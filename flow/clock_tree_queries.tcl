@@ -113,3 +113,263 @@ proc add_delay {domain gate} {
     -buffer_name ${domain}_delay -net_name ${domain}_delay
 }
 
+
+# SKEW NARROWING
+
+proc leaf_cells {cell} {
+  regexp {^(sg13g2_(?:buf|inv)_)[0-9]+$} $cell all family
+  lmap size {1 2 4 8 16} { format %s%d $family $size }
+}
+
+proc sink_pins {registers} {
+  set sinks {}
+  foreach inst $registers {
+    set pin [clock_pin $inst]
+    if {$pin ne ""} {
+      lappend sinks [list [$inst findITerm CLK] $pin]
+    }
+  }
+  return $sinks
+}
+
+proc late_time {pin} {
+  set time [get_property $pin arrival_max_rise]
+  expr {$time eq "" || abs($time) > 1e10 ? "" : $time}
+}
+
+# {spread in ps, squared deviation from the mean, mean} of a domain's sinks.
+proc sink_score {sinks} {
+  set times {}
+  foreach sink $sinks {
+    set time [late_time [lindex $sink 1]]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set deviation 0.0
+  foreach time $times {
+    set deviation [expr {$deviation + ($time - $mean) ** 2}]
+  }
+  list [expr {round(([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1000)}] $deviation $mean
+}
+
+proc better {score best start} {
+  if {[lindex $score 2] - [lindex $start 2] > 0.02} {
+    return 0
+  }
+  expr {[lindex $score 0] < [lindex $best 0] ||
+        [lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1] - 1e-6}
+}
+
+# Buffers from a sink up to the root gate, nearest the sink first.
+proc buffers_above {iterm root} {
+  set buffers {}
+  while {1} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {$inst eq $root} break
+    if {[is_buffer $inst]} {
+      lappend buffers $inst
+      set iterm [$inst findITerm A]
+    } elseif {[is_clock_gate $inst]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+# Whether a clock pin lies below a root gate through buffers and gates.
+proc below_root {iterm root} {
+  while {1} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {$inst eq $root} {
+      return 1
+    }
+    if {[is_buffer $inst]} {
+      set iterm [$inst findITerm A]
+    } elseif {[is_clock_gate $inst]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      return 0
+    }
+  }
+}
+
+# Clock pins of a domain's registers, and of the SRAMs below its root gate.
+proc domain_sinks {registers root} {
+  set sinks [sink_pins $registers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![below_root $iterm $root]} continue
+    lappend sinks [list $iterm [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/A_CLK"]]]
+  }
+  return $sinks
+}
+
+# Latest arrival among the sinks below a buffer.
+proc latest_below {inst} {
+  set latest -inf
+  set pending [output_nets $inst]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [load_pins $net] {
+      set load [$iterm getInst]
+      if {[is_buffer $load]} {
+        lappend pending {*}[output_nets $load]
+      } elseif {[is_clock_gate $load]} {
+        lappend pending [[$load findITerm GCLK] getNet]
+      } else {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[$load getName]/[[$iterm getMTerm] getName]"]]
+        if {$pin ne ""} {
+          set time [late_time $pin]
+          if {$time ne ""} {
+            set latest [expr {max($latest, $time)}]
+          }
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+proc resize {inst cell} {
+  unset_dont_touch [get_cells [$inst getName]]
+  replace_cell [$inst getName] $cell
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+proc add_pad {domain point cell} {
+  lassign [$point getLocation] x y
+  unset_dont_touch [get_cells [$point getName]]
+  set pad [insert_buffer -net [[[$point findITerm A] getNet] getName] \
+    -load_pins [get_pins [string map {[ \\[ ] \\]} "[$point getName]/A"]] -buffer_cell $cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${domain}_pad -net_name ${domain}_pad]
+  set_dont_touch [get_cells [$point getName]]
+  set_dont_touch $pad
+  estimate_parasitics -placement
+  [ord::get_db_block] findInst [get_full_name $pad]
+}
+
+proc remove_pad {pad} {
+  unset_dont_touch [get_cells [$pad getName]]
+  set in [[$pad findITerm A] getNet]
+  set out [[$pad findITerm X] getNet]
+  foreach iterm [load_pins $out] {
+    set load [get_cells [[$iterm getInst] getName]]
+    unset_dont_touch $load
+    $iterm disconnect
+    $iterm connect $in
+    set_dont_touch $load
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $out
+}
+
+# One sink on each distinct leaf among those within 3 ps of the first entry
+# of a sorted list, at most four.
+proc extreme_sinks {order} {
+  set limit [expr {[lindex $order 0 0] + 0.003}]
+  set found {}
+  set leaves {}
+  foreach entry $order {
+    lassign $entry time iterm
+    if {$time > $limit || [llength $found] == 4} break
+    set leaf [[driver_of [$iterm getNet]] getInst]
+    if {$leaf in $leaves} continue
+    lappend leaves $leaf
+    lappend found $iterm
+  }
+  return $found
+}
+
+# Greedy sizing of the buffers on the paths to a domain's earliest and latest
+# sinks, with pad buffers in front of early subtrees when padding is set.
+proc narrow_domain {domain sinks root padding} {
+  set score [sink_score $sinks]
+  set start $score
+  set pads 0
+  set moves 0
+  for {set round 1} {$round <= 40} {incr round} {
+    set order [lsort -real -index 0 [lmap sink $sinks {
+      set time [late_time [lindex $sink 1]]
+      if {$time eq ""} continue
+      list $time [lindex $sink 0]
+    }]]
+    set earliest [extreme_sinks $order]
+    set latest [extreme_sinks [lmap entry [lreverse $order] { list [expr {-[lindex $entry 0]}] [lindex $entry 1] }]]
+    set best $score
+    set best_move {}
+
+    set candidates {}
+    foreach iterm [concat $earliest $latest] {
+      lappend candidates {*}[buffers_above $iterm $root]
+    }
+    foreach inst [lsort -unique $candidates] {
+      set original [[$inst getMaster] getName]
+      foreach cell [leaf_cells $original] {
+        if {$cell eq $original} continue
+        resize $inst $cell
+        set trial [sink_score $sinks]
+        if {[better $trial $best $start]} {
+          set best $trial
+          set best_move [list resize $inst $cell]
+        }
+      }
+      resize $inst $original
+    }
+
+    set points {}
+    if {$padding} {
+      foreach iterm $earliest {
+        set point ""
+        foreach inst [buffers_above $iterm $root] {
+          if {[latest_below $inst] >= [lindex $score 2]} break
+          set point $inst
+        }
+        if {$point ne "" && $point ni $points} {
+          lappend points $point
+        }
+      }
+    }
+    foreach point $points {
+      set pad [add_pad $domain $point sg13g2_buf_1]
+      foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+        resize $pad $cell
+        set trial [sink_score $sinks]
+        if {[better $trial $best $start]} {
+          set best $trial
+          set best_move [list pad $point $cell]
+        }
+      }
+      remove_pad $pad
+      estimate_parasitics -placement
+    }
+
+    if {![llength $best_move]} break
+    lassign $best_move kind inst cell
+    if {$kind eq "resize"} {
+      resize $inst $cell
+      puts [format "clock tree: %s round %d %s to %s, spread %.3f ns" $domain $round [$inst getName] $cell \
+        [expr {[lindex $best 0] / 1000.0}]]
+    } else {
+      set pad [add_pad $domain $inst $cell]
+      incr pads
+      puts [format "clock tree: %s round %d pad %s %s before %s, spread %.3f ns" $domain $round [$pad getName] $cell \
+        [$inst getName] [expr {[lindex $best 0] / 1000.0}]]
+    }
+    incr moves
+    set score [sink_score $sinks]
+  }
+  puts [format "clock tree: %s narrowed from %.3f to %.3f ns in %d moves, %d pads" $domain \
+    [expr {[lindex $start 0] / 1000.0}] [expr {[lindex $score 0] / 1000.0}] $moves $pads]
+}

@@ -58,6 +58,24 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 0
 }
 
+# SKEW ON ROUTED WIRES
+# The clock-tree stage's estimates put single leaves up to 0.01 ns off their
+# extracted routes, which took clk_fft from 0.056 to 0.068 ns. The buffers on
+# the paths to each domain's earliest and latest sinks are sized again on the
+# extracted routes, without pad buffers, so that only the resized cells are
+# placed and routed again.
+annotate_routes
+global_route -start_incremental
+dict for {domain registers} $domains {
+  set root [dict get $gates $domain]
+  narrow_domain $domain [domain_sinks $registers $root] $root 0
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 0
+annotate_routes
+report_insertion narrowed $domains
+
 # SHIFT MODE
 # Only shift times the scan chains and the crossings between the clock
 # branches that scan_clk feeds in shift, so the routed repair times shift
