@@ -574,7 +574,12 @@ testbench and the reset simulation.
        0.094 and 0.098 ns, clk_fft 0.056 and 0.056 ns, clk_cfg 0.013 and
        0.017 ns (0.1.3, 0.1.4), insertion 2.286 ns, capture 127 ps, the
        pointers passed, free registers north of the row at 2.099 ns against
-       2.096 ns gated, 0 crossings
+       2.096 ns gated, 0 crossings. On the integrated design, commit
+       02fbffe (attempt 8, section "On the integrated design"): clk_dsp
+       0.077 ns at the clock-tree stage; routed, clk_dsp 0.086 and 0.077
+       ns, clk_fft 0.068 and 0.065 ns (over 0.057 ns, open), clk_cfg 0.019
+       and 0.015 ns, insertion 2.241 ns, capture 116 ps, the pointers
+       passed, 0 crossings
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

@@ -196,6 +196,102 @@ against 0.098 ns, clk_fft 0.051 against 0.056 ns), and a single leaf was off
 by 16 ps or more, so a change elsewhere in the layout can move clk_fft past
 0.057 ns, as the buffers of attempt 3 moved it by 5 to 7 ps.
 
+On the integrated design
+------------------------
+
+Main at commit 5bccbb6 adds the spare modules' hold cells beside the channel
+mouths, the 0.30 ns clk_cfg/clk_dsp uncertainty and the S43 registers, and
+attempt 5's hooks no longer held there. We built it again with ``make ...
+THREADS=6 NUM_CORES=6``: clk_dsp 0.177 ns at the clock-tree stage and 0.178
+ns routed, clk_fft 0.098 ns. The hook's log and the paths showed two causes::
+
+    clock tree: clk_dsp 55 free registers south of the row below clkbuf_7_0__f__000365_, sg13g2_buf_8, from 2.070 to 2.070 ns against 2.171 ns gated, ...
+    clock tree: clk_dsp 8 free registers south of the row below clkbuf_leaf_25__000365_, sg13g2_buf_8, from 2.227 to 2.227 ns against 2.171 ns gated, ...
+
+- A free subtree of clk_dsp stood 0.10 ns ahead of the gated registers. No
+  size of its buffers reaches that far, and each buffer was sized once, from
+  the top down.
+- The latest clk_dsp sinks (``u_out_stage.carrier_llr``) sat behind a
+  448 um wire from ``clkbuf_8_1__f__000365_``, which is no free subtree
+  because it also feeds an SRAM leaf, so nothing sized it. In clk_fft the
+  free leaves were both the earliest and the latest sinks.
+
+Attempt 6 adds a greedy pass after the channel branch. Each round tries every
+size of every buffer on the paths to the domain's earliest and latest sinks,
+and a pad buffer (``sg13g2_buf_1`` to ``sg13g2_buf_8``) in front of the
+largest subtree on the earliest path that lies wholly before the mean. It
+keeps the move that narrows the domain most. Without a bound it shrank
+``clkbuf_0__000365_`` to ``sg13g2_buf_1`` for 1 ps and put 0.5 ns on clk_dsp's
+insertion, so a move may not raise the domain's mean by more than 0.02 ns.
+Attempt 7 takes the paths to up to four distinct leaves within 3 ps of each
+end. Its estimates read 0.077 ns for clk_dsp, but the route gave 0.100 ns,
+and clk_fft came out at 0.068 ns against 0.056 ns estimated. The early
+clk_fft leaf lost 10 ps to routing and the late one gained 5 ps::
+
+    4_cts   u_in_stage.offset_active\[1\]$_DFFE_PP0P_/CLK 2.084
+    5_route u_in_stage.offset_active\[1\]$_DFFE_PP0P_/CLK 2.074
+    4_cts   u_cdc_fifo.g_read_gray_sync\[1\].u_sync.meta$_DFF_PP0_/CLK 2.137
+    5_route u_cdc_fifo.g_read_gray_sync\[1\].u_sync.meta$_DFF_PP0_/CLK 2.142
+
+Attempt 8 (commit 02fbffe) moves the pass into ``flow/clock_tree_queries.tcl``
+and runs it once more in the route stage on the extracted routes, with sizing
+alone, followed by an incremental global and detailed route. Attempt 9 tried
+each pad together with every size of the buffer behind it. It pads nothing
+in clk_fft, added two clk_dsp pads that did not narrow it, and was not kept.
+
+=======  ===========================================  ======================  ============================
+Attempt  Change                                       Clock-tree stage,       Routed clk_dsp / clk_fft /
+                                                      clk_dsp, clk_fft,       clk_cfg (ns)
+                                                      clk_cfg (ns)
+=======  ===========================================  ======================  ============================
+main     hooks of 5bccbb6                             0.177, 0.086, 0.018     0.178 / 0.098 / 0.024
+                                                                              (0.1.4, route stage)
+6        greedy pass at the extreme sinks, pads,      0.088, 0.057, 0.012     0.098 / 0.068 / 0.023
+         mean at most 0.02 ns later                                           (0.1.4)
+7        paths to four leaves at each end             0.077, 0.056, 0.012     0.100 / 0.068 / 0.024
+                                                                              (0.1.4)
+8        the same sizing again on extracted routes    0.077, 0.056, 0.012     0.086 0.077 / 0.068 0.065 /
+                                                                              0.019 0.015
+9        pad tried with every size behind it          0.077, 0.056, 0.012     not routed
+=======  ===========================================  ======================  ============================
+
+Attempt 8, commit 02fbffe, routed and checked on both revisions:
+
+=====================================  ====================  ================  ================
+Figure                                 Target                0.1.3             0.1.4
+=====================================  ====================  ================  ================
+clk_dsp late skew, worst mode          at most 0.16 ns       0.086             0.077
+clk_fft late skew, worst mode          at most 0.057 ns      0.068             0.065
+clk_cfg late skew, worst mode          at most 0.046 ns      0.019             0.015
+Insertion, worst (shift slow)          at most 2.7 ns        2.213             2.241
+Capture against functional, worst      at most 150 ps        114 ps (clk_cfg)  116 ps (clk_cfg)
+Gray pointers                          one clk_dsp period    pass              pass
+=====================================  ====================  ================  ================
+
+``make clock-crossings CROSSINGS_STAGE=5_route`` gives 0 of 1,342 clock nets
+across the row. The route stage's reports give setup +0.753 ns and hold
++0.112 ns. The routed pass took clk_dsp from 0.100 to 0.077 ns and clk_fft
+from 0.068 to 0.064 ns::
+
+    clock tree: clk_fft narrowed from 0.068 to 0.064 ns in 2 moves, 0 pads
+    clock tree: repaired     clk_fft  mean 2.216  min 2.172  max 2.237  spread 0.064 ns
+
+clk_fft stays over release 2.2's 0.057 ns. Its earliest sinks are the eight
+registers of ``clkbuf_leaf_11__000371_`` (``u_in_stage.offset_active``,
+``product_bin``), already an ``sg13g2_buf_1`` and about 0.04 ns before the
+mean, while the other leaves of its parent are later. Only a pad stage can
+delay that leaf alone, and one stage adds more than it is early. Its latest
+sinks are correlator registers and FIFO read pointer synchronizers. In the
+route stage the pass sizes the clk_fft delay buffers too, which moved the
+domain's mean 0.023 ns later for no gain in spread.
+
+On attempt 8's final DEF the sign-off's slack and electrical groups passed
+on both configurations (``--only slack,electrical -j 6``): 57 of 57 and 28
+of 28 items, setup +0.561 ns and hold +0.110 ns on the project's cells,
++0.413 and +0.085 ns on the kit's. ``make clock-faults`` and ``make
+clock-crossings-bad CROSSINGS_STAGE=5_route`` failed their bad inputs as
+designed (1 of 1,342 nets across the row).
+
 Not run or not checked
 ----------------------
 
@@ -210,4 +306,8 @@ Not run or not checked
   path query. The typical corner is not part of the clock check.
 - The work on the inter-clock uncertainty and on the spare modules' hold cells
   will move the placement, so these figures must be measured again on the
-  release's layout.
+  release's layout. The section "On the integrated design" does so.
+- On the integrated design, clk_fft misses 0.057 ns on both revisions. The
+  equivalence run, the residue list, the hand-off views, the bench on the
+  netlist, scan and power were not run on attempt 8, and only func at
+  the slow corner was read in the path query.
