@@ -206,6 +206,17 @@ of both survivors. Survivor 11 against the original ended undecided again
 between the registers; against its own RTL it passed (exit 0). The target
 stopped there, so survivor 32 was not run again. The rows stay open.
 
+In release 3.0's session survivor 11 was tried twice more against the
+original, with ``make equivalence-correlator-mutant-11 THREADS=2`` on commit
+0be7cdf and a copy of ``tools/equivalence_correlator.yaml`` that raised the
+budget to 3600 s. Both ended undecided (exit 2), the first after 1,547 s and
+the second after 1,393 s, each with the enable input of the gate cell as the
+one point that parts and no run found that reaches it. The first run's
+diagnosis proposed that registers which no reset sets be chosen after the
+reset, so the second run added that setting, which lets something off, and
+it did not decide either. The job file was left as it is, and the rows stay
+open.
+
 Release 2.2
 -----------
 
