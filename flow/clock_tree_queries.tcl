@@ -310,9 +310,17 @@ proc narrow_domain {domain sinks root padding} {
     set best $score
     set best_move {}
 
+    # The delay buffers after the root gate move every sink of the domain
+    # alike. Sized on routed wires they put clk_fft's mean 0.023 ns later for
+    # no gain in spread, so they are left to the insertion rounds.
+    set chain [delay_chain $root]
     set candidates {}
     foreach iterm [concat $earliest $latest] {
-      lappend candidates {*}[buffers_above $iterm $root]
+      foreach inst [buffers_above $iterm $root] {
+        if {$inst ni $chain} {
+          lappend candidates $inst
+        }
+      }
     }
     foreach inst [lsort -unique $candidates] {
       set original [[$inst getMaster] getName]
