@@ -275,52 +275,6 @@ proc remove_pad {pad} {
   odb::dbNet_destroy $out
 }
 
-# Moves every load of one leaf onto another and takes the emptied leaf off its
-# parent net, or puts them back. Returns the loads that were moved.
-proc move_loads {from to {loads {}}} {
-  set from_net [lindex [output_nets $from] 0]
-  set to_net [lindex [output_nets $to] 0]
-  if {![llength $loads]} {
-    set loads [load_pins $from_net]
-  }
-  foreach iterm $loads {
-    set load [get_cells [[$iterm getInst] getName]]
-    unset_dont_touch $load
-    $iterm disconnect
-    $iterm connect $to_net
-    set_dont_touch $load
-  }
-  return $loads
-}
-
-# Leaves beside an early one: cells of its own family (buffer or inverter) on
-# the same parent net that drive registers alone.
-proc sibling_leaves {leaf} {
-  set family [lindex [leaf_cells [[$leaf getMaster] getName]] 0]
-  set siblings {}
-  foreach iterm [load_pins [[$leaf findITerm A] getNet]] {
-    set inst [$iterm getInst]
-    if {$inst eq $leaf || ![is_leaf $inst]} continue
-    if {[lindex [leaf_cells [[$inst getMaster] getName]] 0] eq $family} {
-      lappend siblings $inst
-    }
-  }
-  return $siblings
-}
-
-proc is_leaf {inst} {
-  if {![is_buffer $inst]} {
-    return 0
-  }
-  set loads [load_pins [lindex [output_nets $inst] 0]]
-  foreach iterm $loads {
-    if {![is_register [$iterm getInst]]} {
-      return 0
-    }
-  }
-  expr {[llength $loads] > 0}
-}
-
 # One sink on each distinct leaf among those within 3 ps of the first entry
 # of a sorted list, at most four.
 proc extreme_sinks {order} {
@@ -339,13 +293,11 @@ proc extreme_sinks {order} {
 }
 
 # Greedy sizing of the buffers on the paths to a domain's earliest and latest
-# sinks, with pad buffers in front of early subtrees and early leaves merged
-# into later siblings when padding is set.
+# sinks, with pad buffers in front of early subtrees when padding is set.
 proc narrow_domain {domain sinks root padding} {
   set score [sink_score $sinks]
   set start $score
   set pads 0
-  set merges 0
   set moves 0
   for {set round 1} {$round <= 40} {incr round} {
     set order [lsort -real -index 0 [lmap sink $sinks {
@@ -411,56 +363,9 @@ proc narrow_domain {domain sinks root padding} {
       estimate_parasitics -placement
     }
 
-    # An early leaf whose registers can join a later sibling under the same
-    # parent, with that sibling sized again for the larger load. The smallest
-    # clk_fft leaves ran 0.03 ns apart on one parent through wire length alone,
-    # and a pad stage delays a leaf by more than that.
-    set merged {}
-    if {$padding} {
-      foreach iterm $earliest {
-        set leaf [[driver_of [$iterm getNet]] getInst]
-        if {![is_leaf $leaf] || $leaf in $merged} continue
-        lappend merged $leaf
-        set parent_pin [$leaf findITerm A]
-        set parent_net [$parent_pin getNet]
-        foreach sibling [sibling_leaves $leaf] {
-          set original [[$sibling getMaster] getName]
-          set loads [move_loads $leaf $sibling]
-          unset_dont_touch [get_cells [$leaf getName]]
-          $parent_pin disconnect
-          estimate_parasitics -placement
-          foreach cell [leaf_cells $original] {
-            resize $sibling $cell
-            set trial [sink_score $sinks]
-            if {[better $trial $best $start]} {
-              set best $trial
-              set best_move [list merge $leaf $cell $sibling]
-            }
-          }
-          resize $sibling $original
-          $parent_pin connect $parent_net
-          set_dont_touch [get_cells [$leaf getName]]
-          move_loads $sibling $leaf $loads
-          estimate_parasitics -placement
-        }
-      }
-    }
-
     if {![llength $best_move]} break
-    lassign $best_move kind inst cell sibling
-    if {$kind eq "merge"} {
-      set count [llength [move_loads $inst $sibling]]
-      resize $sibling $cell
-      set name [$inst getName]
-      set out [lindex [output_nets $inst] 0]
-      unset_dont_touch [get_cells $name]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out
-      estimate_parasitics -placement
-      incr merges
-      puts [format "clock tree: %s round %d %d registers of %s onto %s, %s, spread %.3f ns" $domain $round $count \
-        $name [$sibling getName] $cell [expr {[lindex $best 0] / 1000.0}]]
-    } elseif {$kind eq "resize"} {
+    lassign $best_move kind inst cell
+    if {$kind eq "resize"} {
       resize $inst $cell
       puts [format "clock tree: %s round %d %s to %s, spread %.3f ns" $domain $round [$inst getName] $cell \
         [expr {[lindex $best 0] / 1000.0}]]
@@ -473,6 +378,6 @@ proc narrow_domain {domain sinks root padding} {
     incr moves
     set score [sink_score $sinks]
   }
-  puts [format "clock tree: %s narrowed from %.3f to %.3f ns in %d moves, %d pads, %d merged leaves" $domain \
-    [expr {[lindex $start 0] / 1000.0}] [expr {[lindex $score 0] / 1000.0}] $moves $pads $merges]
+  puts [format "clock tree: %s narrowed from %.3f to %.3f ns in %d moves, %d pads" $domain \
+    [expr {[lindex $start 0] / 1000.0}] [expr {[lindex $score 0] / 1000.0}] $moves $pads]
 }
