@@ -579,7 +579,11 @@ testbench and the reset simulation.
        0.077 ns at the clock-tree stage; routed, clk_dsp 0.086 and 0.077
        ns, clk_fft 0.068 and 0.065 ns (over 0.057 ns, open), clk_cfg 0.019
        and 0.015 ns, insertion 2.241 ns, capture 116 ps, the pointers
-       passed, 0 crossings
+       passed, 0 crossings. Attempt 11 (section "Early leaves of
+       clk_fft") brought clk_fft to 0.065 and 0.056 ns routed, but its
+       merged leaves drive 16 registers against the sign-off's fanout limit
+       of 8, and it was taken out. clk_fft stays open at attempt 10 (commit
+       196bb81), 0.064 ns routed at the route stage
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

@@ -253,6 +253,10 @@ main     hooks of 5bccbb6                             0.177, 0.086, 0.018     0.
 8        the same sizing again on extracted routes    0.077, 0.056, 0.012     0.086 0.077 / 0.068 0.065 /
                                                                               0.019 0.015
 9        pad tried with every size behind it          0.077, 0.056, 0.012     not routed
+10       routed pass kept off the delay buffers       0.077, 0.056, 0.012     0.077 / 0.064 / 0.014
+                                                                              (0.1.4, route stage)
+11       early leaves merged into later siblings      0.076, 0.048, 0.012     0.085 0.078 / 0.065 0.056 /
+                                                                              0.017 0.014
 =======  ===========================================  ======================  ============================
 
 Attempt 8, commit 02fbffe, routed and checked on both revisions:
@@ -292,6 +296,78 @@ of 28 items, setup +0.561 ns and hold +0.110 ns on the project's cells,
 clock-crossings-bad CROSSINGS_STAGE=5_route`` failed their bad inputs as
 designed (1 of 1,342 nets across the row).
 
+Early leaves of clk_fft
+-----------------------
+
+On attempt 10's routed layout, read in a session of our own (func, slow
+corner, extracted routes), the free clk_fft tree alone set both ends of the
+domain. The six leaves below ``clkbuf_5_1__f__000371_`` are all
+``sg13g2_buf_1`` with 8 registers each, and their wires alone set them
+0.032 ns apart::
+
+    leaf clkbuf_leaf_11__000371_ sg13g2_buf_1 at ( 404, 132) regs 8 late 2.039..2.039 in 1.800 net 72 um parent clkbuf_5_1__f__000371_ sg13g2_buf_8 out 1.799
+    leaf clkbuf_leaf_10__000371_ sg13g2_buf_1 at ( 370, 163) regs 8 late 2.043..2.043 in 1.800 net 75 um parent clkbuf_5_1__f__000371_ sg13g2_buf_8 out 1.799
+    leaf clkbuf_leaf_12__000371_ sg13g2_buf_1 at ( 436, 113) regs 8 late 2.070..2.071 in 1.799 net 146 um parent clkbuf_5_1__f__000371_ sg13g2_buf_8 out 1.799
+    leaf clkbuf_leaf_34__000371_ sg13g2_buf_4 at ( 1368, 231) regs 8 late 2.107..2.107 in 1.885 net 226 um parent clkbuf_6_2__f__000371_ sg13g2_buf_4 out 1.884
+
+No size reaches the early two. Sizing the parent down to ``sg13g2_buf_4``
+in the same session put ``clkbuf_leaf_12__000371_`` 0.076 ns later and
+widened the domain to 0.105 ns, and a pad stage adds more than they are
+early.
+
+- Attempt 10 (commit 196bb81) keeps the routed pass off the delay buffers after the root
+  gates. Those buffers move every sink alike, and sizing them had put clk_fft's
+  mean 0.023 ns later. The routed mean went from 2.216 to 2.192 ns with the
+  spread unchanged at 0.064 ns (route stage).
+- Attempt 11 (commit 43db680, taken out again) adds a third move to the clock-tree stage's
+  pass. The registers of a leaf among the earliest sinks move onto a sibling
+  leaf of the same family (buffer or inverter) on the same parent net, the
+  emptied leaf is removed, and the sibling is tried at every size. The move
+  is kept only if it narrows the domain, as the others are. It merged 8
+  leaves in clk_fft and 8 in clk_dsp, none in clk_cfg::
+
+    clock tree: clk_fft round 5 8 registers of clkbuf_leaf_11__000371_ onto clkbuf_leaf_10__000371_, sg13g2_buf_2, spread 0.060 ns
+    clock tree: clk_fft narrowed from 0.086 to 0.048 ns in 15 moves, 0 pads, 8 merged leaves
+    clock tree: routed 1     clk_fft  mean 2.120  min 2.086  max 2.141  spread 0.056 ns
+
+Attempt 11, routed and checked on both revisions (``make route timing-route
+clock-check``, ``make gds clock-check-revisions``):
+
+=====================================  ====================  ================  ================
+Figure                                 Target                0.1.3             0.1.4
+=====================================  ====================  ================  ================
+clk_dsp late skew, worst mode          at most 0.16 ns       0.085             0.078
+clk_fft late skew, worst mode          release 2.2's         0.065             0.056
+                                       0.052 / 0.057 ns
+clk_cfg late skew, worst mode          release 2.2's         0.017             0.014
+                                       0.042 / 0.045 ns
+Insertion, worst (shift slow)          at most 2.7 ns        2.210             2.248
+Capture against functional, worst      at most 150 ps        117 ps (clk_cfg)  118 ps (clk_cfg)
+Gray pointers                          one clk_dsp period    pass              pass
+=====================================  ====================  ================  ================
+
+``make clock-crossings CROSSINGS_STAGE=5_route`` gives 0 of 1,329 clock nets
+across the row. The route stage's reports give setup +0.751 ns and hold
++0.112 ns in func and shift.
+
+The sign-off's electrical group failed on attempt 11's final DEF (19 of 28
+items), because each merge leaves a leaf driving 16 registers::
+
+    fail fanout/func/slow_1p08V_125C: 14 pins over; worst clkbuf_leaf_10__000371_/X 16 (at most 8), clkbuf_leaf_10__000382_/Y 16 (at most 8)
+
+The slack group passed (57 of 57, setup +0.670 ns, hold +0.112 ns). The
+merge was taken out, and the branch stays at attempt 10. A merge within the
+fanout limit can join only leaves of 4 registers or fewer, and the early
+clk_fft leaves hold 8 each.
+
+Apart from the fanout, clk_fft met release 2.2's 0.057 ns on 0.1.4 but stayed 13 ps over its
+0.052 ns on 0.1.3. The flow times the tree with the platform's cell models,
+which follow 0.1.4 within a picosecond here, and every move of the pass is
+chosen on them. Under 0.1.3 the same tree spreads 9 ps wider, so the tree
+would have to be chosen on both sets of models at once to meet both bounds.
+The clock-tree stage still foretells the routed clk_fft 8 ps short (0.048
+against 0.056 ns), and the routed pass, which may only resize, found one move.
+
 Not run or not checked
 ----------------------
 
@@ -307,7 +383,15 @@ Not run or not checked
 - The work on the inter-clock uncertainty and on the spare modules' hold cells
   will move the placement, so these figures must be measured again on the
   release's layout. The section "On the integrated design" does so.
-- On the integrated design, clk_fft misses 0.057 ns on both revisions. The
+- Attempt 11's clk_fft misses release 2.2's 0.052 ns on 0.1.3 (0.065 ns)
+  and meets its 0.057 ns on 0.1.4 (0.056 ns). Only func at the slow corner
+  was read leaf by leaf, and the paths of 0.1.3 were not traced.
+- Attempt 10, the state kept, was checked at the route stage only (``make
+  route timing-route clock-check``). Its final DEF, both revisions, the
+  sign-off groups, ``make clock-faults`` and ``make clock-crossings-bad``
+  were not run. The kit configuration's sign-off run on attempt 11 was
+  stopped once the project's failed.
+- Attempt 8's clk_fft missed 0.057 ns on both revisions. The
   equivalence run, the residue list, the hand-off views, the bench on the
   netlist, scan and power were not run on attempt 8, and only func at
   the slow corner was read in the path query.
