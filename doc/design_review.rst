@@ -409,7 +409,7 @@ testbench and the reset simulation.
        wider module left the channel's middle out of reach.
      - floorplan check (97 modules of 18 cells, a hold-delay cell in each,
        every cell in its place, reach 148.4 um of 150) and ``make spares``
-       at commit 264f0d1; ``make spares-doctored-delay`` fails both on a
+       at commit 5ce5a7d; ``make spares-doctored-delay`` fails both on a
        module without the cell, with it untied, moved or of another kind
    * - S30
      - A flop added by a fix stays outside every chain, untested by scan.
@@ -564,26 +564,27 @@ testbench and the reset simulation.
        On the routed layout: ``make clock-check`` and ``make
        clock-check-revisions`` with the ``clk_dsp`` late skew at most 0.16
        ns in every mode and corner, ``clk_fft`` and ``clk_cfg`` no wider than
-       release 2.2's 0.057 and 0.046 ns, insertion at most 2.7 ns, capture
+       in release 2.2's clock check (run 33: clk_fft 0.052 and 0.057 ns,
+       clk_cfg 0.042 and 0.045 ns on cells 0.1.3 and 0.1.4), insertion at most 2.7 ns, capture
        within 150 ps and the Gray pointer check passed, on both revisions;
        the free registers north of the row against the gated ones there
        (``scripts/clock_paths.tcl``); ``make clock-crossings`` at 0 nets.
-       Commit f86f7ab (attempt 5 of "Clock trees of release 3.0"): SRAM
+       Commit 1480545 (attempt 5 of "Clock trees of release 3.0"): SRAM
        pins within 0.010 ns of their gates' means, smallest gate part 4
        registers, clk_dsp 0.090 ns at the clock-tree stage; routed, clk_dsp
        0.094 and 0.098 ns, clk_fft 0.056 and 0.056 ns, clk_cfg 0.013 and
        0.017 ns (0.1.3, 0.1.4), insertion 2.286 ns, capture 127 ps, the
        pointers passed, free registers north of the row at 2.099 ns against
        2.096 ns gated, 0 crossings. On the integrated design, commit
-       02fbffe (attempt 8, section "On the integrated design"): clk_dsp
+       a107193 (attempt 8, section "On the integrated design"): clk_dsp
        0.077 ns at the clock-tree stage; routed, clk_dsp 0.086 and 0.077
-       ns, clk_fft 0.068 and 0.065 ns (over 0.057 ns, open), clk_cfg 0.019
+       ns, clk_fft 0.068 and 0.065 ns (over 0.052 and 0.057 ns, open), clk_cfg 0.019
        and 0.015 ns, insertion 2.241 ns, capture 116 ps, the pointers
        passed, 0 crossings. Attempt 11 (section "Early leaves of
        clk_fft") brought clk_fft to 0.065 and 0.056 ns routed, but its
        merged leaves drive 16 registers against the sign-off's fanout limit
        of 8, and it was taken out. clk_fft stays open at attempt 10 (commit
-       196bb81), 0.064 ns routed at the route stage
+       11b83fd), 0.064 ns routed at the route stage
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

@@ -272,11 +272,11 @@ as "clk_cfg may lead (or lag) clk_dsp at the pins by X ns" with its binding
 path. It fails if either limit is under 0.30 ns at any corner, or if the
 hand-off constraints carry less than the 0.30 ns budget on any of the four
 checks, which the hand-off check of the constraints does not see. On the layout
-that the flow makes at commit 7d168d8, hand-off files made from the sign-off's
+that the flow makes at commit fb4ee2b, hand-off files made from the sign-off's
 extraction give these limits, and hold binds at every corner:
 
 =========================================  ==============  ==============
-Limit at the pins, commit 7d168d8          Cells 0.1.3     Cells 0.1.4
+Limit at the pins, commit fb4ee2b          Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
 ``clk_cfg`` before ``clk_dsp``, fast       0.516 ns        0.480 ns
 ``clk_cfg`` after ``clk_dsp``, fast        0.661 ns        0.623 ns

@@ -132,7 +132,7 @@ Notes on the registers:
   worst seen was 10.1 cycles from the last dropped bin and 11.7 cycles from
   the release, over 24 bursts whose ends sweep a whole report, in the
   ``reset_dsp`` run of the release 2.2 bench on commit 591769a, and the same
-  again on commit 933abce (``make monitors``).
+  again on commit b542408 (``make monitors``).
 - Through a ``clk_fft`` reset alone, the ``clk_fft`` copies of ``GAIN`` and
   ``OFFSET`` keep the register values, and the register slave sends both again
   after the release. ``CFG_BUSY`` rises within 3 ``clk_cfg`` cycles of the

@@ -940,7 +940,7 @@ From release 3.0 each module also holds a hold-delay cell of the kind that
 the flow's hold repair uses most (373 of its 539 delay cells in release 2.1),
 at the east end of the upper row. The tie-high cell moves to the lower row,
 so the module grows by 1.92 um in width rather than 2.40 um. At commit
-264f0d1 the build gives 97 modules (9 at the channel, 78 on the lattice, 7
+5ce5a7d the build gives 97 modules (9 at the channel, 78 on the lattice, 7
 for gaps and 3 for dense logic), 1,746 cells and 28,335 um2. The function's
 cells alone start at 52.9% utilization and the spares raise it to 53.7%.
 

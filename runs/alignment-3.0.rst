@@ -6,7 +6,7 @@ Release 2.2 let the SoC leave ``clk_cfg`` only 0.164 / 0.125 ns ahead of
 33's views). No constraint asked for these figures. They were the hold slack
 that the layout happened to leave between the two clocks, and a change of
 placement could take them lower. Release 3.0 budgets 0.30 ns each way as
-inter-clock uncertainty in ``constraints/func.sdc`` (commit 7d168d8), the only
+inter-clock uncertainty in ``constraints/func.sdc`` (commit fb4ee2b), the only
 mode that times the two clocks together. Each figure is the capturing clock's
 own uncertainty plus 0.30 ns: 0.55 ns setup into ``clk_dsp``, 0.80 ns setup
 into ``clk_cfg`` and 0.35 ns hold both ways.

@@ -25,7 +25,8 @@ Starting point
 --------------
 
 The unchanged hooks on commit 6a98460 routed clk_dsp at 0.320 and 0.325 ns,
-and clk_fft at 0.082 and 0.089 ns, already wider than release 2.2's 0.057 ns.
+and clk_fft at 0.082 and 0.089 ns, already wider than release 2.2's 0.052 and 0.057 ns
+(run 33's clock check, cells 0.1.3 and 0.1.4).
 Two causes stood out in the hook's log and the paths.
 
 - Seven of the eight SRAM clock pins were hung on split leaves, each behind
@@ -91,7 +92,7 @@ start    hooks of 6a98460                              0.274, 0.044, 0.016     0
          domain's mean
 =======  ============================================  ======================  =============================  ============================
 
-Attempt 1 (working tree of commit 1864626, with a leaf sizing for the free
+Attempt 1 (working tree of commit f0ee1a5, with a leaf sizing for the free
 registers north of the row that later attempts replaced). Each SRAM clock pin
 gets a copy of the nearest non-inverted leaf driver of its gate, on that
 driver's input net, sized so the pin meets the mean of the gate's registers.
@@ -102,7 +103,7 @@ on plain estimates, among the rest, and at 2.027 to 2.036 ns routed, 0.06 ns
 ahead. On that tree the estimates with the extraction rules read 0.113 and
 0.091 ns, so they foretold the routed spreads within 6 ps.
 
-Attempt 2 (commit 87d290f; the same DEF built twice). The finishing hook reads
+Attempt 2 (commit 5f338cc; the same DEF built twice). The finishing hook reads
 the rules once the tree stands. Read before the tree builder, they changed the
 tree it built: on attempt 1's hooks it gave clk_dsp 0.138 ns on the rules'
 estimates, against 0.113 ns. Every buffer whose sinks are free registers alone
@@ -124,7 +125,7 @@ check in another way (the enable of that gate, 2.534 ns of slew against
 2.507 ns), so the long nets between a gate and its copy are the weak point,
 not the clock trees.
 
-Attempt 3 (commit f3b7d8f). Each copy takes its test enable through a buffer
+Attempt 3 (commit f6a5cb7). Each copy takes its test enable through a buffer
 beside the driver, as it already took its enable. Electrical (28 of 28) and
 slack (57 of 57) passed, but clk_fft came out at 0.059 ns. Its latest sinks
 were a free leaf at 2.111 ns, where the estimates had put no sink after
@@ -138,16 +139,17 @@ the smallest spread of the sinks on its side of the row, gates furthest from
 the side's mean first, and the free subtrees are judged on their side too.
 clk_dsp fell to 0.085 and 0.087 ns, and clk_fft to 0.057 and 0.058 ns.
 
-Attempt 5 (commit f86f7ab). The free subtrees are sized before the gates, and
+Attempt 5 (commit 1480545). The free subtrees are sized before the gates, and
 among channel branch sizes of equal spread the hook takes the one that puts
 the north sinks nearest the domain's mean (0.005 ns off for clk_fft). clk_dsp
-gave back 0.009 to 0.011 ns against attempt 4, and clk_fft came under
-release 2.2's 0.057 ns on both revisions. We kept it.
+gave back 0.009 to 0.011 ns against attempt 4, and clk_fft came to 0.056 ns
+on both revisions, within release 2.2's 0.057 ns on 0.1.4 but over its
+0.052 ns on 0.1.3. We kept it.
 
 Result
 ------
 
-Attempt 5, commit f86f7ab, routed and checked on both revisions:
+Attempt 5, commit 1480545, routed and checked on both revisions:
 
 =====================================  ====================  ================  ================
 Figure                                 Target                0.1.3             0.1.4
@@ -155,8 +157,8 @@ Figure                                 Target                0.1.3             0
 clk_dsp late skew, worst mode          at most 0.16 ns       0.094             0.098
 clk_dsp early skew, worst mode         (0.6 ns)              0.085             0.081
 clk_dsp late skew, fast corner         at most 0.16 ns       0.049             0.052
-clk_fft late skew, worst mode          at most 0.057 ns      0.056             0.056
-clk_cfg late skew, worst mode          at most 0.046 ns      0.013             0.017
+clk_fft late skew, worst mode          0.052 / 0.057 ns       0.056             0.056
+clk_cfg late skew, worst mode          0.042 / 0.045 ns       0.013             0.017
 Insertion, worst (shift slow)          at most 2.7 ns        2.257             2.286
 Capture against functional, worst      at most 150 ps        126 ps (clk_cfg)  127 ps (clk_cfg)
 Gray pointers                          one clk_dsp period    pass              pass
@@ -233,7 +235,7 @@ clk_fft leaf lost 10 ps to routing and the late one gained 5 ps::
     4_cts   u_cdc_fifo.g_read_gray_sync\[1\].u_sync.meta$_DFF_PP0_/CLK 2.137
     5_route u_cdc_fifo.g_read_gray_sync\[1\].u_sync.meta$_DFF_PP0_/CLK 2.142
 
-Attempt 8 (commit 02fbffe) moves the pass into ``flow/clock_tree_queries.tcl``
+Attempt 8 (commit a107193) moves the pass into ``flow/clock_tree_queries.tcl``
 and runs it once more in the route stage on the extracted routes, with sizing
 alone, followed by an incremental global and detailed route. Attempt 9 tried
 each pad together with every size of the buffer behind it. It pads nothing
@@ -259,14 +261,14 @@ main     hooks of 5bccbb6                             0.177, 0.086, 0.018     0.
                                                                               0.017 0.014
 =======  ===========================================  ======================  ============================
 
-Attempt 8, commit 02fbffe, routed and checked on both revisions:
+Attempt 8, commit a107193, routed and checked on both revisions:
 
 =====================================  ====================  ================  ================
 Figure                                 Target                0.1.3             0.1.4
 =====================================  ====================  ================  ================
 clk_dsp late skew, worst mode          at most 0.16 ns       0.086             0.077
-clk_fft late skew, worst mode          at most 0.057 ns      0.068             0.065
-clk_cfg late skew, worst mode          at most 0.046 ns      0.019             0.015
+clk_fft late skew, worst mode          0.052 / 0.057 ns       0.068             0.065
+clk_cfg late skew, worst mode          0.042 / 0.045 ns       0.019             0.015
 Insertion, worst (shift slow)          at most 2.7 ns        2.213             2.241
 Capture against functional, worst      at most 150 ps        114 ps (clk_cfg)  116 ps (clk_cfg)
 Gray pointers                          one clk_dsp period    pass              pass
@@ -280,7 +282,7 @@ from 0.068 to 0.064 ns::
     clock tree: clk_fft narrowed from 0.068 to 0.064 ns in 2 moves, 0 pads
     clock tree: repaired     clk_fft  mean 2.216  min 2.172  max 2.237  spread 0.064 ns
 
-clk_fft stays over release 2.2's 0.057 ns. Its earliest sinks are the eight
+clk_fft stays over release 2.2's 0.052 and 0.057 ns. Its earliest sinks are the eight
 registers of ``clkbuf_leaf_11__000371_`` (``u_in_stage.offset_active``,
 ``product_bin``), already an ``sg13g2_buf_1`` and about 0.04 ns before the
 mean, while the other leaves of its parent are later. Only a pad stage can
@@ -315,11 +317,11 @@ in the same session put ``clkbuf_leaf_12__000371_`` 0.076 ns later and
 widened the domain to 0.105 ns, and a pad stage adds more than they are
 early.
 
-- Attempt 10 (commit 196bb81) keeps the routed pass off the delay buffers after the root
+- Attempt 10 (commit 11b83fd) keeps the routed pass off the delay buffers after the root
   gates. Those buffers move every sink alike, and sizing them had put clk_fft's
   mean 0.023 ns later. The routed mean went from 2.216 to 2.192 ns with the
   spread unchanged at 0.064 ns (route stage).
-- Attempt 11 (commit 43db680, taken out again) adds a third move to the clock-tree stage's
+- Attempt 11 (commit 989896d, taken out again) adds a third move to the clock-tree stage's
   pass. The registers of a leaf among the earliest sinks move onto a sibling
   leaf of the same family (buffer or inverter) on the same parent net, the
   emptied leaf is removed, and the sibling is tried at every size. The move
