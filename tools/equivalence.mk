@@ -78,12 +78,16 @@ equivalence-final: $(FINAL_DB)
 	$(call final_check,$(EQUIVALENCE_FINAL_DIR))
 	$(PYTHON) tools/equivalence_residue.py $(EQUIVALENCE_FINAL_DIR) $(EQUIVALENCE_RESIDUE)
 
-# One AND gate of the final netlist becomes an OR, which must end as a
-# difference (exit 1). The residue check must also fail on a residue file
-# that lacks one of the merges.
+# The first ten AND gates of the final netlist become ORs, which must end as
+# a difference (exit 1). On release 3.0's netlist the first AND gate alone
+# ended undecided (exit 2): its registers parted, but no run carried that to
+# a port. The residue check must also fail on a residue file that lacks one
+# of the merges.
 equivalence-final-fault: equivalence-final
 	$(call final_copy,$(EQUIVALENCE_FINAL_DIR)/fault)
-	sed -i '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(EQUIVALENCE_FINAL_DIR)/fault/inputs/netlist.v
+	awk '/sg13g2_and2_1 / && changed < 10 { sub(/sg13g2_and2_1 /, "sg13g2_or2_1 "); changed++ } { print }' \
+	  $(EQUIVALENCE_FINAL_DIR)/inputs/netlist.v > $(EQUIVALENCE_FINAL_DIR)/fault/inputs/netlist.v
+	test `grep -c "sg13g2_or2_1 " $(EQUIVALENCE_FINAL_DIR)/fault/inputs/netlist.v` -eq $$((`grep -c "sg13g2_or2_1 " $(EQUIVALENCE_FINAL_DIR)/inputs/netlist.v` + 10))
 	$(call final_check,$(EQUIVALENCE_FINAL_DIR)/fault)
 	test `cat $(EQUIVALENCE_FINAL_DIR)/fault/status` -eq 1
 	grep -v -m1 "^merged" $(EQUIVALENCE_RESIDUE) > $(EQUIVALENCE_FINAL_DIR)/fault/residue_short
