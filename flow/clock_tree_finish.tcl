@@ -46,9 +46,11 @@ foreach entry $::sram_clock_pins {
   }
   set leaf_driver [[driver_of $nearest] getInst]
   incr leaf_count
+
+  # The net takes a name of its own, since a netlist cannot name a cell and a wire alike.
   set leaf [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_$leaf_count]
   [$leaf findITerm A] connect [[$leaf_driver findITerm A] getNet]
-  set net [odb::dbNet_create $block sram_clock_$leaf_count]
+  set net [odb::dbNet_create $block sram_clock_net_$leaf_count]
   $net setSigType CLOCK
   [lindex [lmap iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] connect $net
   $pin connect $net
@@ -116,13 +118,16 @@ proc free_registers {net} {
 }
 
 proc balance_free {inst target domain side side_registers} {
+  unset_dont_touch [get_cells [$inst getName]]
   set net [lindex [output_nets $inst] 0]
   set registers [free_registers $net]
   lassign [insertion $registers] before
-  set best ""
+  set best [[$inst getMaster] getName]
   set best_score {inf inf}
+  set slew_bound [expr {max($::skew_pass_slew, [worst_sink_slew $registers])}]
   foreach cell [leaf_cells [[$inst getMaster] getName]] {
     replace_cell [$inst getName] $cell
+    if {[worst_sink_slew $registers] > $slew_bound + 1e-6} continue
     lassign [insertion $side_registers] mean earliest latest
     set score [list [expr {round(($latest - $earliest) * 1000)}] \
       [expr {abs([lindex [insertion $registers] 0] - $target)}]]
@@ -163,10 +168,12 @@ proc balance_gates {domain side gates side_registers} {
   }
   foreach entry [lsort -real -decreasing -index 0 $order] {
     lassign $entry offset gate top registers
-    set best ""
+    set best [[$top getMaster] getName]
     set best_score {inf inf}
+    set slew_bound [expr {max($::skew_pass_slew, [worst_sink_slew $registers])}]
     foreach cell [leaf_cells [[$top getMaster] getName]] {
       replace_cell [$top getName] $cell
+      if {[worst_sink_slew $registers] > $slew_bound + 1e-6} continue
       lassign [insertion $side_registers] mean earliest latest
       set score [list [expr {round(($latest - $earliest) * 1000)}] \
         [expr {abs([lindex [insertion $registers] 0] - $mean)}]]
@@ -215,10 +222,15 @@ dict for {domain gate} [root_gates] {
     dict lappend sides $side {*}[free_registers [lindex [output_nets $inst] 0]]
   }
 
-  foreach top $tops {
-    lassign $top inst side
-    if {[llength [dict get $gated $side]]} {
-      balance_free $inst [lindex [insertion [dict get $gated $side]] 0] $domain $side [dict get $sides $side]
+  # Each buffer is sized before those below it, so a second pass sizes it
+  # again once they are. With the leaves held to the slew bound, one pass left
+  # the clk_fft parent of the u_in_stage leaves at sg13g2_buf_16.
+  foreach pass {1 2} {
+    foreach top $tops {
+      lassign $top inst side
+      if {[llength [dict get $gated $side]]} {
+        balance_free $inst [lindex [insertion [dict get $gated $side]] 0] $domain $side [dict get $sides $side]
+      }
     }
   }
 

@@ -137,13 +137,18 @@ proc late_time {pin} {
   expr {$time eq "" || abs($time) > 1e10 ? "" : $time}
 }
 
-# {spread in ps, squared deviation from the mean, mean} of a domain's sinks.
+# {spread in ps, squared deviation from the mean, mean, worst slew} of a domain's sinks.
 proc sink_score {sinks} {
   set times {}
+  set slew 0.0
   foreach sink $sinks {
     set time [late_time [lindex $sink 1]]
     if {$time ne ""} {
       lappend times $time
+    }
+    set pin_slew [get_property [lindex $sink 1] slew_max]
+    if {$pin_slew ne "" && $pin_slew > $slew} {
+      set slew $pin_slew
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -151,11 +156,33 @@ proc sink_score {sinks} {
   foreach time $times {
     set deviation [expr {$deviation + ($time - $mean) ** 2}]
   }
-  list [expr {round(([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1000)}] $deviation $mean
+  list [expr {round(([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1000)}] $deviation $mean $slew
+}
+
+# A move may not raise a sink's clock slew over 0.24 ns at the slow corner,
+# or over the worst before the move where that is higher. Leaves shrunk to
+# sg13g2_buf_1 reached 0.279 ns here, which the sign-off read as 159 ps at the
+# typical corner against its limit of 150 ps.
+set ::skew_pass_slew 0.24
+
+proc worst_sink_slew {registers} {
+  set slew 0.0
+  foreach inst $registers {
+    set pin [clock_pin $inst]
+    if {$pin eq ""} continue
+    set pin_slew [get_property $pin slew_max]
+    if {$pin_slew ne "" && $pin_slew > $slew} {
+      set slew $pin_slew
+    }
+  }
+  return $slew
 }
 
 proc better {score best start} {
   if {[lindex $score 2] - [lindex $start 2] > 0.02} {
+    return 0
+  }
+  if {[lindex $score 3] > max($::skew_pass_slew, [lindex $start 3]) + 1e-6} {
     return 0
   }
   expr {[lindex $score 0] < [lindex $best 0] ||
@@ -253,7 +280,7 @@ proc add_pad {domain point cell} {
   set pad [insert_buffer -net [[[$point findITerm A] getNet] getName] \
     -load_pins [get_pins [string map {[ \\[ ] \\]} "[$point getName]/A"]] -buffer_cell $cell \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name ${domain}_pad -net_name ${domain}_pad]
+    -buffer_name ${domain}_pad -net_name ${domain}_pad_net]
   set_dont_touch [get_cells [$point getName]]
   set_dont_touch $pad
   estimate_parasitics -placement
@@ -336,16 +363,22 @@ proc narrow_domain {domain sinks root padding} {
       resize $inst $original
     }
 
+    # Pads go before the largest early-only subtree above each earliest sink,
+    # and before its own leaf, since a parent with early and late leaves
+    # (clk_fft's u_in_stage leaves) cannot be padded as a whole.
     set points {}
     if {$padding} {
       foreach iterm $earliest {
+        set above [buffers_above $iterm $root]
         set point ""
-        foreach inst [buffers_above $iterm $root] {
+        foreach inst $above {
           if {[latest_below $inst] >= [lindex $score 2]} break
           set point $inst
         }
-        if {$point ne "" && $point ni $points} {
-          lappend points $point
+        foreach candidate [list $point [lindex $above 0]] {
+          if {$candidate ne "" && $candidate ni $points} {
+            lappend points $candidate
+          }
         }
       }
     }
