@@ -417,6 +417,15 @@ dict for {domain registers} $domains {
 }
 report_insertion balanced $domains
 
+# ELECTRICAL REPAIR
+# The gates and their copies move with their registers, so a scan-enable net
+# that the placement repairs had buffered can now run across the die (an
+# sg13g2_inv_1 drove a gate 1,200 um away with 305 fF at the sign-off). The
+# design repairs run again with the flow's margins before timing repair.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Port budgets follow the tree's mean arrival, so the constraints are read
 # again once the tree stands.

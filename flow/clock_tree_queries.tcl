@@ -116,9 +116,17 @@ proc add_delay {domain gate} {
 
 # SKEW NARROWING
 
+# Sizes that a clock buffer may take. The hooks take sg13g2_buf_16 and
+# sg13g2_inv_16 only where the tree builder put them: with them free, the
+# buf_16 count rose from 92 to 134 and the clock network drew 0.2 mW more,
+# which put the block over its power goal for a gain of a few ps.
 proc leaf_cells {cell} {
-  regexp {^(sg13g2_(?:buf|inv)_)[0-9]+$} $cell all family
-  lmap size {1 2 4 8 16} { format %s%d $family $size }
+  regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} $cell all family current
+  set sizes {1 2 4 8}
+  if {$current == 16} {
+    lappend sizes 16
+  }
+  lmap size $sizes { format %s%d $family $size }
 }
 
 proc sink_pins {registers} {
@@ -159,11 +167,12 @@ proc sink_score {sinks} {
   list [expr {round(([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1000)}] $deviation $mean $slew
 }
 
-# A move may not raise a sink's clock slew over 0.24 ns at the slow corner,
+# A move may not raise a sink's clock slew over 0.22 ns at the slow corner,
 # or over the worst before the move where that is higher. Leaves shrunk to
 # sg13g2_buf_1 reached 0.279 ns here, which the sign-off read as 159 ps at the
-# typical corner against its limit of 150 ps.
-set ::skew_pass_slew 0.24
+# typical corner against its limit of 150 ps, and a bound of 0.24 ns still
+# left 152 ps on cells 0.1.4.
+set ::skew_pass_slew 0.22
 
 proc worst_sink_slew {registers} {
   set slew 0.0
