@@ -583,8 +583,11 @@ testbench and the reset simulation.
        passed, 0 crossings. Attempt 11 (section "Early leaves of
        clk_fft") brought clk_fft to 0.065 and 0.056 ns routed, but its
        merged leaves drive 16 registers against the sign-off's fanout limit
-       of 8, and it was taken out. clk_fft stays open at attempt 10 (commit
-       11b83fd), 0.064 ns routed at the route stage
+       of 8, and it was taken out. Against the sign-off (section "Against the
+       sign-off"), attempt 14 (commit fa9a1a4) holds the hooks to the clock
+       slew limit and to the power goal: clk_dsp 0.083 and 0.078 ns, clk_cfg
+       0.022 and 0.021 ns, clk_fft 0.080 ns on both revisions, open in
+       ``tb/pending``
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

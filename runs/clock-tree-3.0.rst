@@ -370,6 +370,44 @@ would have to be chosen on both sets of models at once to meet both bounds.
 The clock-tree stage still foretells the routed clk_fft 8 ps short (0.048
 against 0.056 ns), and the routed pass, which may only resize, found one move.
 
+Against the sign-off
+--------------------
+
+Attempt 10 was the first to meet the full sign-off, short of DRC, LVS,
+mutants and coverage, on both revisions. Each run below is on main, with the
+flow at 12 threads, and the sign-off groups ran with ``--only`` on both
+configurations.
+
+=======  =======================================================  =================  =================  =================  ======================================
+Attempt  Change                                                   clk_dsp (ns)       clk_fft (ns)       clk_cfg (ns)       Sign-off
+=======  =======================================================  =================  =================  =================  ======================================
+10       (commit 11b83fd)                                         0.077 (flow)       0.064 (flow)       0.015 (flow)       netlist unreadable: SRAM leaf cell and
+                                                                                                                           net both ``sram_clock_N``; clock slew
+                                                                                                                           159 ps at typical (limit 150)
+12       leaf nets renamed, slew bound 0.24 ns, free subtrees     0.068 / 0.066      0.063 / 0.060      0.016 / 0.014      capacitance 305 fF (limit 300) in
+         sized twice, pad before an early leaf (e1f92c2)                                                                   shift, on a scan-enable branch to a
+                                                                                                                           gate 1,200 um away
+13       repair_design after the tree                             0.078 / 0.071      0.058 / 0.057      0.016 / 0.014      clock slew 152 ps on 0.1.4; power
+                                                                                                                           46.471 / 47.175 mW over the goals
+14       slew bound 0.22 ns, no new buf_16 or inv_16 (fa9a1a4)    0.083 / 0.078      0.080 / 0.080      0.022 / 0.021      all groups pass; power 46.194 /
+                                                                                                                           46.891 mW
+15       as 14, buf_16 allowed in the narrowing pass alone        0.063 (flow)       0.088 (flow)       0.033 (flow)       power 46.322 / 47.022 mW; not kept
+=======  =======================================================  =================  =================  =================  ======================================
+
+Figures are the clock check's worst late skew on cells 0.1.3 / 0.1.4, or the
+flow's routed figure where marked. Attempt 14 is release 3.0's tree.
+
+The power goal binds the tree. Against release 2.2 (run 33's instance
+powers), the clock buffers of attempt 13 drew 0.21 mW more, with 134 cells of
+``sg13g2_buf_16`` where release 2.2 had 92, and the clock gates 0.05 mW more
+for 17 more gate copies. The synthesized logic drew 0.22 mW more. The goal
+leaves 0.46 mW over release 2.2, so the buf_16 cells had to go, and with them
+went clk_fft's 0.057 ns. clk_fft's early end is the ``u_in_stage`` leaves,
+which the slew bound now keeps at ``sg13g2_buf_2`` or larger, and its late
+end the correlator branches. clk_fft stays open at 0.080 ns on both
+revisions, over release 2.2's 0.052 and 0.057 ns and within the clock
+check's limit of 0.6 ns.
+
 Not run or not checked
 ----------------------
 
