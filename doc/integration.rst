@@ -9,18 +9,47 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Release 2.2 (commit aae32be, run 33, ``runs/release-2.2.rst``) is release
-2.1's layout with a change of the metal and via masks alone, on eight of its
-spare cells. Its outline, pins, pin order, placement, macros, power grid,
-clocks and modes are release 2.1's, and it signs off on both revisions of the
-cell Liberty, the flow platform's copy (0.1.3) and the kit folder's own
-(0.1.4). Setup is +0.584 and +0.521 ns, hold +0.110 and +0.107 ns, power
-45.9 and 46.7 mW and idle power 4.51 and 4.54 mW, on 0.1.3 and 0.1.4. The
-figures below are run 33's where they name it, and otherwise release 2.1's
-(run 31), which the change leaves within the rounding shown.
+Release 3.0 (commit bef818c, run 34, ``runs/release-3.0.rst``) is a new set
+of every mask, rebuilt from synthesis. Its outline, die area, pins, pin order,
+macro placement, power grid, clocks and modes are release 2.2's, and it signs
+off on both revisions of the cell Liberty, the flow platform's copy (0.1.3)
+and the kit folder's own (0.1.4). Setup is +0.641 and +0.526 ns, hold +0.110
+and +0.104 ns, power 46.2 and 46.9 mW and idle power 4.45 and 4.49 mW, on
+0.1.3 and 0.1.4. The figures below are run 34's where they name no other run.
+
+Release 3.0
+-----------
+
+What software sees change:
+
+- A write to ``GAIN`` or ``OFFSET`` that meets a ``clk_fft`` reset is now
+  always held until the resent copy is acknowledged, whatever the count of
+  earlier writes, and no such write is accepted in a cycle in which
+  ``CFG_BUSY`` reads 1. ``AWREADY`` and ``WREADY`` can fall again without a
+  handshake in the cycle in which the reset arrives (interface description,
+  "Writes that meet a clk_fft reset").
+- The clears of ``SB_OVERRUN`` and ``DROPS`` and the ``FIFO_OVERFLOW``
+  latency behave as in release 2.2.
+
+What the SoC sees change:
+
+- No port, pin, outline, power pin or clock changes.
+- The SoC may leave the ``clk_cfg`` pin up to 0.30 ns ahead of or behind the
+  ``clk_dsp`` pin, a budget that the constraints now carry and the sign-off
+  checks ("Clocks" below). Release 2.2 allowed only 0.164 / 0.125 ns ahead.
+- Insertion delays change, and the spread of ``clk_dsp`` falls from about
+  0.33 to 0.08 ns. The trees must be balanced against the new table under
+  "Clocks".
+- The scan chains hold 319, 872, 872, 873, 872, 872, 893 and 892 registers
+  ("Test" below), so the test patterns must be generated again for release
+  3.0's netlist.
+- Every mask changes. The views must be taken from release 3.0.
 
 Release 2.2
 -----------
+
+Release 2.2 (commit aae32be, run 33, ``runs/release-2.2.rst``) changed release
+2.1's metal and via masks alone, on eight of its spare cells.
 
 What software sees change:
 
@@ -94,13 +123,13 @@ the worst setup and hold slack and at the worst 100 endpoints of each side,
 with no unconstrained endpoint. A reference register is one register for all
 three corners, while the sign-off counts from a register near each corner's
 own mean, so the per-corner files with numbers are usually the closer ones.
-The largest differences in run 31, in ps:
+The largest differences on run 34's layout, in ps:
 
 =========  =========  =========  =========
 Set        Slow       Typical    Fast
 =========  =========  =========  =========
-0.1.3      0.0 / 0.8  0.0 / 0.7  0.0 / 1.0
-0.1.4      0.0 / 0.9  0.0 / 8.5  0.0 / 4.9
+0.1.3      0.0 / 1.1  0.0 / 1.2  0.0 / 0.5
+0.1.4      0.0 / 1.8  0.0 / 6.6  0.0 / 5.3
 =========  =========  =========  =========
 
 Each cell gives the files with numbers / with reference registers. The
@@ -111,18 +140,19 @@ numbers give the sign-off's slack.
 ``make check-views-lib`` compares every timing model with flat timing of the
 routed block within 10 ps or 2%, both in OpenSTA. The models are written
 without the router's joint-input timing, which made their hold arcs at some
-inputs up to 38 ps optimistic in OpenSTA. The largest difference in run 31
-is on the ``scan_out[6]`` clock-to-output arc in shift at the slow corner,
-+10.3 ps on 0.1.3 and +10.5 ps on 0.1.4, inside 2% of the arc.
+inputs up to 38 ps optimistic in OpenSTA. The largest difference on run
+34's layout is on the setup arc of the AXI inputs (``s_axi_araddr[8]``) in
+func at the slow corner, +11.5 ps on 0.1.3 and +10.9 ps on 0.1.4, inside 2%
+of the arc.
 ``make check-abstract`` reads the LEF back against the pin plan.
 
 Cell library. Revision 0.1.4 gives every cell input a capacitance range
 (about 11% below and 12% above the pin capacitance) where 0.1.3 has one
 value, and the timer loads late paths with the top of the range and early
 paths with the bottom (``runs/library-revisions.rst``). The flow therefore
-times and repairs the layout with 0.1.4, and release 2.1 is signed off on
-both revisions, with +0.584 ns of setup and +0.110 ns of hold on 0.1.3 and
-+0.521 ns and +0.107 ns on 0.1.4.
+times and repairs the layout with 0.1.4, and release 3.0 is signed off on
+both revisions, with +0.641 ns of setup and +0.110 ns of hold on 0.1.3 and
++0.526 ns and +0.104 ns on 0.1.4.
 
 The timing models' setup and hold arcs already contain the block's own 5%
 derate. Their clock-to-output arcs are nominal, so the SoC must derate the
@@ -171,7 +201,7 @@ Clocks
 ------
 
 The SoC balances its trees against these insertion delays, measured on the
-routed layout of release 2.2 (run 33) from each clock pin to the register clock pins,
+routed layout of release 3.0 (run 34) from each clock pin to the register clock pins,
 SRAM clock pins included and every register behind a clock gate counted, in
 a timing session of each mode, corner and cell revision with the routed
 extraction (``make clock-check-revisions``). Shift moves every register onto
@@ -191,65 +221,60 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
    * - func
      - ``clk_dsp``
      - 4,361 and 8 SRAMs
-     - 1.931 to 2.259, mean 2.056
-     - 0.834 to 0.957, mean 0.877
-     - 1.967 to 2.314, mean 2.108
-     - 0.855 to 0.992, mean 0.908
+     - 2.092 to 2.175, mean 2.133
+     - 0.892 to 0.932, mean 0.912
+     - 2.127 to 2.205, mean 2.171
+     - 0.914 to 0.958, mean 0.934
    * - func
      - ``clk_fft``
      - 1,785
-     - 2.080 to 2.132, mean 2.110
-     - 0.884 to 0.918, mean 0.908
-     - 2.110 to 2.167, mean 2.146
-     - 0.894 to 0.941, mean 0.928
+     - 2.041 to 2.121, mean 2.073
+     - 0.875 to 0.918, mean 0.892
+     - 2.079 to 2.158, mean 2.109
+     - 0.896 to 0.940, mean 0.913
    * - func
      - ``clk_cfg``
-     - 318
-     - 2.024 to 2.066, mean 2.052
-     - 0.849 to 0.865, mean 0.862
-     - 2.048 to 2.093, mean 2.076
-     - 0.862 to 0.878, mean 0.875
+     - 319
+     - 2.044 to 2.065, mean 2.051
+     - 0.870 to 0.882, mean 0.874
+     - 2.069 to 2.090, mean 2.076
+     - 0.883 to 0.895, mean 0.887
    * - shift
      - ``scan_clk``
-     - all 6,464 and 8 SRAMs
-     - 2.023 to 2.351
-     - 0.874 to 0.996
-     - 2.058 to 2.405
-     - 0.894 to 1.031
+     - all 6,465 and 8 SRAMs
+     - 2.127 to 2.261
+     - 0.912 to 0.969
+     - 2.163 to 2.290
+     - 0.932 to 0.994
    * - capture
      - ``clk_dsp``
      - 4,361 and 8 SRAMs
-     - 1.931 to 2.259, mean 2.056
-     - 0.834 to 0.957, mean 0.877
-     - 1.967 to 2.314, mean 2.108
-     - 0.855 to 0.992, mean 0.908
+     - 2.092 to 2.175, mean 2.133
+     - 0.892 to 0.932, mean 0.912
+     - 2.127 to 2.205, mean 2.171
+     - 0.914 to 0.958, mean 0.934
    * - capture
      - ``clk_fft``
      - 1,785
-     - 2.080 to 2.132, mean 2.110
-     - 0.884 to 0.918, mean 0.908
-     - 2.110 to 2.167, mean 2.146
-     - 0.894 to 0.941, mean 0.928
+     - 2.041 to 2.121, mean 2.073
+     - 0.875 to 0.918, mean 0.892
+     - 2.079 to 2.158, mean 2.109
+     - 0.896 to 0.940, mean 0.913
    * - capture
      - ``scan_clk``
-     - the 318 of ``clk_cfg``
-     - 2.149 to 2.191, mean 2.177
-     - 0.903 to 0.919, mean 0.916
-     - 2.174 to 2.219, mean 2.202
-     - 0.916 to 0.933, mean 0.929
+     - the 319 of ``clk_cfg``
+     - 2.160 to 2.182, mean 2.168
+     - 0.920 to 0.933, mean 0.924
+     - 2.187 to 2.207, mean 2.194
+     - 0.935 to 0.946, mean 0.938
 
 The table is printed from the clock reports by ``scripts/insertion_table.py``.
-The early arrivals, which hold sees, lie 0.18 to 0.22 ns below these at the
-slow corner and 0.08 to 0.10 ns below at the fast corner on 0.1.3, and 0.24
-to 0.33 ns and 0.11 to 0.16 ns below on 0.1.4. Release 2.1 has 71 clock
-gates in the layout, 57 in the RTL and their copies, and 6,147 of the 6,473
-registers sit behind a gate below the roots. The clock-tree check lists
-each gate with its arrival, the spread of its sinks (at most 0.227 ns, on
-the copies whose leaves were split for SRAM clock pins) and the setup slack
-of its enable (at least +1.085 ns, in capture at the ``clk_dsp``
-controller), and gives every figure per register. The spread of ``clk_dsp``
-is wider than release 2.0's (``runs/release-2.1.rst``, "Clock skew against
-release 2.0").
+Release 3.0 has 88 clock gates in the layout, 57 in the RTL and their
+copies. The clock-tree check lists each gate with its arrival, the spread of
+its sinks (at most 0.063 ns) and the setup slack of its enable (at least
++1.029 ns, at a copy of ``u_dsp_core.u_held_gate``), and gives every figure
+per register. Each SRAM clock pin has a leaf of its own, balanced to its
+gate's registers (``runs/clock-tree-3.0.rst``).
 
 ``clk_cfg`` must be ``clk_dsp`` divided by two, with its rising edges on every
 other rising edge of ``clk_dsp`` at the pins. The constraints time the paths
@@ -271,24 +296,25 @@ the budget back in and keeps the 50 ps hold uncertainty, and prints each limit
 as "clk_cfg may lead (or lag) clk_dsp at the pins by X ns" with its binding
 path. It fails if either limit is under 0.30 ns at any corner, or if the
 hand-off constraints carry less than the 0.30 ns budget on any of the four
-checks, which the hand-off check of the constraints does not see. On the layout
-that the flow makes at commit fb4ee2b, hand-off files made from the sign-off's
-extraction give these limits, and hold binds at every corner:
+checks, which the hand-off check of the constraints does not see. On run
+34's layout the views give these limits, and hold binds at every corner:
 
 =========================================  ==============  ==============
-Limit at the pins, commit fb4ee2b          Cells 0.1.3     Cells 0.1.4
+Limit at the pins, release 3.0 (run 34)    Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
-``clk_cfg`` before ``clk_dsp``, fast       0.516 ns        0.480 ns
-``clk_cfg`` after ``clk_dsp``, fast        0.661 ns        0.623 ns
-``clk_cfg`` before ``clk_dsp``, typical    0.798 ns        0.750 ns
-``clk_cfg`` after ``clk_dsp``, typical     1.034 ns        0.982 ns
-Budgeted setup slack, slow corner          3.800 ns        3.723 ns
+``clk_cfg`` before ``clk_dsp``, fast       0.513 ns        0.471 ns
+``clk_cfg`` after ``clk_dsp``, fast        0.534 ns        0.499 ns
+``clk_cfg`` before ``clk_dsp``, typical    0.789 ns        0.739 ns
+``clk_cfg`` after ``clk_dsp``, typical     0.870 ns        0.819 ns
+``clk_cfg`` before ``clk_dsp``, slow       1.298 ns        1.230 ns
+``clk_cfg`` after ``clk_dsp``, slow        1.447 ns        1.380 ns
 =========================================  ==============  ==============
 
-At the fast corner the lead binds on the paths from
-``u_axi_regs.overrun_clear`` into ``u_out_stage.sb_overrun`` and the lag on
-those from ``u_out_stage.drop_count`` into ``u_axi_regs.s_axi_rdata``. These
-are the figures of a trial layout, and the release run of 3.0 gives its own.
+At the fast corner the lead binds on the path from ``u_axi_regs.llr_shift``
+into ``u_dsp_core.soft_bit_shift`` and the lag on those from
+``u_out_stage.drop_count`` into ``u_axi_regs.s_axi_rdata``. The budget costs
+56 hold cells on paths between the two clocks, where a trial build without it
+had 14 (``runs/alignment-3.0.rst``).
 
 Release 2.2 carries no budget, and its limits are only the hold slack that its
 layout happened to leave (run 33's views):
@@ -393,11 +419,11 @@ The eight chains are stitched by location, each in one domain:
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``scan_clk`` (``clk_cfg`` registers)
-     - 318
+     - 319
    * - 1 to 5
      - ``scan_in[1]`` to ``scan_out[1]``, and so on
      - ``clk_dsp``
-     - 873, 871, 873, 872 and 872
+     - 872, 872, 873, 872 and 872
    * - 6 and 7
      - ``scan_in[6]`` to ``scan_out[6]``, and so on
      - ``clk_fft``
@@ -415,35 +441,37 @@ horizontally under them, and the SRAMs are joined through Metal5 straps over
 their Metal4 supply stripes. TopMetal2 is left to the SoC.
 
 On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
-block draws 45.9 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
-38 mA, and 46.6 mW on 0.1.4, whose power tables differ. Release 1.1 drew
-57.3 and 58.2 mW. With the clocks running and no symbols (the register run
-from the release of the resets to its first bin) it draws 4.51 mW on 0.1.3
-and 4.54 mW on 0.1.4 (run 33; release 2.1 drew 4.50 and 4.54 mW), where release 1.1 drew 14.6 mW. By class and unit on
-0.1.3 (``make power-breakdown`` on run 31's sign-off):
+block draws 46.2 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
+38 mA, and 46.9 mW on 0.1.4, whose power tables differ. Release 2.2 drew
+45.9 and 46.7 mW, and release 1.1 57.3 and 58.2 mW. With the clocks running
+and no symbols (the register run from the release of the resets to its first
+bin) it draws 4.45 mW on 0.1.3 and 4.49 mW on 0.1.4, where release 2.2 drew
+4.51 and 4.54 mW and release 1.1 14.6 mW. By class and unit on 0.1.3 (``make
+power-breakdown`` on a sign-off of the working build, whose layout equals run
+34's):
 
 =======================  =======  ==============================================
 Class                    mW       Main part
 =======================  =======  ==============================================
 SRAMs                    13.15    estimate banks 6.50, previous-symbol 3.51,
                                   soft-bit 3.15
-Combinational logic      9.56     equalizer, demapper and estimator arithmetic
+Combinational logic      9.78     equalizer, demapper and estimator arithmetic
 Register clock pins      9.29     the datapath behind its gate
-Register data            7.92     the datapath's pipeline registers
-Clock network            6.00     the trees of ``clk_dsp`` (4.76) and
-                                  ``clk_fft`` (1.15)
+Register data            8.00     the datapath's pipeline registers
+Clock network            5.95     the trees of ``clk_dsp`` (4.64) and
+                                  ``clk_fft`` (1.20)
 Leakage                  0.01
 =======================  =======  ==============================================
 
-The largest units are ``dsp_core`` with its datapath (25.2 mW with the
-estimator's 5.05 and the equalizer's 5.38), the correlator (2.0 mW, most of it
-while a PRS passes) and the FIFO (1.7 mW). The spare cells draw no dynamic
-power and 0.34 uW of leakage. The power follows the workload: the correlator
+The largest units are ``dsp_core`` with its datapath (25.3 mW without its
+SRAMs, with the estimator's 5.04 and the equalizer's 5.32), the correlator
+(2.0 mW, most of it while a PRS passes) and the FIFO (1.9 mW). The spare
+cells draw no dynamic power and 0.38 uW of leakage. The power follows the workload: the correlator
 draws only during a phase reference symbol, and the datapath only while
 carriers advance. ``runs/release-2.1.rst`` gives every class on both
 revisions.
 
-The static IR drop is 0.074% on VDD (0.89 mV) on 0.1.3 and 0.075% (0.90 mV) on
+The static IR drop is 0.055% on VDD (0.66 mV) on 0.1.3 and 0.056% (0.67 mV) on
 0.1.4, judged with feed points where the SoC's TopMetal2 straps are assumed to
 cross each TopMetal1 strap, every 100 um along it (442 points a net). The
 block so uses under 3% of the 3% budget per rail, and the rest is left to
@@ -465,34 +493,37 @@ is written before it is read.
 Spare cells
 -----------
 
-The block carries 97 modules of spare cells for a fix in the metal and via
-masks alone, 1,649 cells and 26,752 um2 in all, fixed in place and kept apart
+The block carries 96 modules of spare cells for a fix in the metal and via
+masks alone, 1,728 cells and 28,043 um2 in all, fixed in place and kept apart
 from the function's cells in every figure above. Each module, two rows of
-about 37 x 7.6 um, holds:
+about 39.4 x 7.6 um, holds:
 
-=======================  =====  ==========================================
-Cell                     Count  Connection as delivered
-=======================  =====  ==========================================
-``sg13g2_inv_1``         1      input low, output open
-``sg13g2_inv_4``         1      input low, output open
-``sg13g2_buf_8``         1      input low, output open
-``sg13g2_nand2_1``       1      inputs low, output open
-``sg13g2_nor2_1``        1      inputs low, output open
-``sg13g2_xor2_1``        1      inputs low, output open
-``sg13g2_mux2_1``        1      inputs low, output open
-``sg13g2_a21oi_1``       1      inputs low, output open
-``sg13g2_o21ai_1``       1      inputs low, output open
-``sg13g2_sdfrbpq_1``     2      clock, data, scan data, scan enable and
-                                reset low (held in reset, Q at 0)
-``sg13g2_tielo``         5      six inputs each at most
-``sg13g2_tiehi``         1      output open
-=======================  =====  ==========================================
+========================  =====  ==========================================
+Cell                      Count  Connection as delivered
+========================  =====  ==========================================
+``sg13g2_inv_1``          1      input low, output open
+``sg13g2_inv_4``          1      input low, output open
+``sg13g2_buf_8``          1      input low, output open
+``sg13g2_nand2_1``        1      inputs low, output open
+``sg13g2_nor2_1``         1      inputs low, output open
+``sg13g2_xor2_1``         1      inputs low, output open
+``sg13g2_mux2_1``         1      inputs low, output open
+``sg13g2_a21oi_1``        1      inputs low, output open
+``sg13g2_o21ai_1``        1      inputs low, output open
+``sg13g2_sdfrbpq_1``      2      clock, data, scan data, scan enable and
+                                 reset low (held in reset, Q at 0)
+``sg13g2_dlygate4sd3_1``  1      input low, output open
+``sg13g2_tielo``          5      six inputs each at most
+``sg13g2_tiehi``          1      output open
+========================  =====  ==========================================
 
 Spread:
 
-- 78 modules stand on a diamond lattice of 150 um, 15 fill its gaps and 4
-  more stand where the logic is densest.
-- Every point of the standard-cell rows lies within 149.4 um (Manhattan) of a
+- 9 modules line the rows past both mouths of the clock channel, 78 stand on
+  a diamond lattice of 150 um, 7 fill its gaps and 2 more stand where the
+  logic is densest. Releases 2.1 and 2.2 had 97 modules, with 4 in dense
+  logic and none at the channel.
+- Every point of the standard-cell rows lies within 144.1 um (Manhattan) of a
   module's box, the clock channel included.
 - None stands in the channel, within 45 um of its ends, within a macro's
   20 um halo, or in the strip east of ``ps_ram2`` where release 2.0's global
@@ -501,16 +532,12 @@ Spread:
 ``make spares`` writes the list of every spare with its cell, module, place,
 orientation, tied inputs and use (``build/spares/spares.csv``) from the routed
 DEF, and fails on a spare that is not fixed and tied. A change lists the
-spares it uses, and the register that a used flop joins, in
-``eco/used_spares.csv``. The spare checks then accept those spares, fail one
-that is used and not listed, and hold a used flop to the rules of its clock
+spares it uses, and the register that a used flop joins, in a list that the
+checks read (``USED_SPARES``). The spare checks then accept those spares,
+fail one that is used and not listed, and hold a used flop to the rules of its clock
 leaf, reset and scan link given in the specification's "Spare cells"
-section. Release 2.2 uses eight spares (``make check-floorplan-eco``, ``make
-spares-eco``): the flop, NOR, both inverters, AOI and mux of module 4, and
-the small inverter and AOI of module 3. Module 4 keeps its buffer, NAND,
-XOR, OAI, second flop and tie-high, and module 3 the rest of its cells, and
-the other 95 modules are untouched. Near modules 3 and 4 a later fix may
-have to reach farther for an inverter, NOR, AOI or mux.
+section. Release 3.0 uses no spare. Release 2.2 used eight on its own
+layout, and their checks stand in its commit.
 
 A metal-only change uses them as follows:
 
@@ -530,8 +557,8 @@ A metal-only change uses them as follows:
 
 ``make spare-eco-signoff`` rehearses such a change on the release's routed
 database (``flow/spare_eco.tcl``). It moves the data input of
-``u_axi_regs.config_gain[0]`` behind the two inverters of spare module 9,
-127 um away, reroutes the four nets whose pins changed and writes the DEF and
+``u_axi_regs.config_gain[0]`` behind the two inverters of spare module 18,
+129.8 um away on release 3.0's layout, reroutes the four nets whose pins changed and writes the DEF and
 GDS through the stock final stages. The sign-off of the result
 (``signoff/dab_demod_eco.toml``) found 0 cells added, removed, resized or
 moved, 4 nets rerouted, no DRC marker and the release's slack, with ports,

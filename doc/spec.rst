@@ -943,6 +943,10 @@ so the module grows by 1.92 um in width rather than 2.40 um. At commit
 5ce5a7d the build gives 97 modules (9 at the channel, 78 on the lattice, 7
 for gaps and 3 for dense logic), 1,746 cells and 28,335 um2. The function's
 cells alone start at 52.9% utilization and the spares raise it to 53.7%.
+Release 3.0's own build (run 34) gives 96 modules, with 2 for dense logic,
+1,728 cells and 28,043 um2, starts at 53.6% and reaches every point of the
+rows within 144.1 um. The dense step depends on the trial placement, so the
+count follows the netlist and the clock-tree hooks.
 
 The floorplan check counts the spares into the starting utilization. It
 checks that every module holds the 18 cells of the table, each in its place
