@@ -117,20 +117,22 @@ proc free_registers {net} {
   return $registers
 }
 
-proc balance_free {inst target domain side side_registers} {
-  unset_dont_touch [get_cells [$inst getName]]
-  set net [lindex [output_nets $inst] 0]
-  set registers [free_registers $net]
-  lassign [insertion $registers] before
+# Sizes a buffer for the smallest spread of the sinks on its side, and of
+# equal spreads for its registers nearest the target (the side's mean where
+# the target is empty), within the clock slew bound.
+proc size_on_side {inst registers side_registers target} {
   set best [[$inst getMaster] getName]
   set best_score {inf inf}
   set slew_bound [expr {max($::skew_pass_slew, [worst_sink_slew $registers])}]
-  foreach cell [leaf_cells [[$inst getMaster] getName]] {
+  foreach cell [leaf_cells $best] {
     replace_cell [$inst getName] $cell
     if {[worst_sink_slew $registers] > $slew_bound + 1e-6} continue
     lassign [insertion $side_registers] mean earliest latest
+    if {$target ne ""} {
+      set mean $target
+    }
     set score [list [expr {round(($latest - $earliest) * 1000)}] \
-      [expr {abs([lindex [insertion $registers] 0] - $target)}]]
+      [expr {abs([lindex [insertion $registers] 0] - $mean)}]]
     if {[lindex $score 0] < [lindex $best_score 0] ||
         [lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1]} {
       set best $cell
@@ -139,6 +141,15 @@ proc balance_free {inst target domain side side_registers} {
   }
   replace_cell [$inst getName] $best
   set_dont_touch [get_cells [$inst getName]]
+  list $best $best_score
+}
+
+proc balance_free {inst target domain side side_registers} {
+  unset_dont_touch [get_cells [$inst getName]]
+  set net [lindex [output_nets $inst] 0]
+  set registers [free_registers $net]
+  lassign [insertion $registers] before
+  lassign [size_on_side $inst $registers $side_registers $target] best best_score
   puts [format "clock tree: %s %d free registers %s of the row below %s, %s, from %.3f to %.3f ns against %.3f ns gated, spread %.3f ns on that side" \
     $domain [llength $registers] $side [$inst getName] $best $before [lindex [insertion $registers] 0] $target \
     [expr {[lindex $best_score 0] / 1000.0}]]
@@ -168,23 +179,7 @@ proc balance_gates {domain side gates side_registers} {
   }
   foreach entry [lsort -real -decreasing -index 0 $order] {
     lassign $entry offset gate top registers
-    set best [[$top getMaster] getName]
-    set best_score {inf inf}
-    set slew_bound [expr {max($::skew_pass_slew, [worst_sink_slew $registers])}]
-    foreach cell [leaf_cells [[$top getMaster] getName]] {
-      replace_cell [$top getName] $cell
-      if {[worst_sink_slew $registers] > $slew_bound + 1e-6} continue
-      lassign [insertion $side_registers] mean earliest latest
-      set score [list [expr {round(($latest - $earliest) * 1000)}] \
-        [expr {abs([lindex [insertion $registers] 0] - $mean)}]]
-      if {[lindex $score 0] < [lindex $best_score 0] ||
-          [lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1]} {
-        set best $cell
-        set best_score $score
-      }
-    }
-    replace_cell [$top getName] $best
-    set_dont_touch [get_cells [$top getName]]
+    lassign [size_on_side $top $registers $side_registers ""] best best_score
     puts [format "clock tree: %s gate %s %s of the row, %s %s, %d registers %.3f ns off the mean before, spread %.3f ns on that side" \
       $domain [$gate getName] $side [$top getName] $best [llength $registers] $offset [expr {[lindex $best_score 0] / 1000.0}]]
   }
