@@ -1739,6 +1739,24 @@ module dab_demod_tb;
       fail($sformatf("LLRSCALE reads %02h, expected 13", data[4:0]));
   endtask
 
+  // A write presented together with a read of STATUS, with the edges to the write's acceptance
+  task automatic write_reading_status(input logic [11:0] address, input logic [31:0] data, output int write_edges,
+                                      output logic [31:0] status);
+    present_write(address, data, 4'hF);
+    present_read(STATUS_ADDRESS);
+    fork
+      begin
+        await_write_accept(write_edges);
+        await_response_write(0);
+      end
+      begin
+        int read_edges;
+        await_read_accept(read_edges);
+        await_response_read(0, status);
+      end
+    join
+  endtask
+
   // A write to GAIN or OFFSET right after another is held until the clk_fft acknowledge
   task automatic regs_held_writes();
     int first_edges;
@@ -1758,20 +1776,8 @@ module dab_demod_tb;
       fail("no OKAY response in the cycle after the write to GAIN");
     #1;
     s_axi_bready = 1'b0;
-    present_write(OFFSET_ADDRESS, 32'h0000_0002, 4'hF);
-    present_read(STATUS_ADDRESS);
-    fork
-      begin
-        await_write_accept(second_edges);
-        await_response_write(0);
-      end
-      begin
-        int read_edges;
-        await_read_accept(read_edges);
-        await_response_read(0, status);
-        busy_seen = status[3];
-      end
-    join
+    write_reading_status(OFFSET_ADDRESS, 32'h0000_0002, second_edges, status);
+    busy_seen = status[3];
     if (second_edges <= write_latency)
       fail("write to OFFSET right after GAIN was not held for the acknowledge");
     if (second_edges > write_latency + 16)
@@ -1788,19 +1794,7 @@ module dab_demod_tb;
     @(posedge clk_cfg);
     #1;
     s_axi_bready = 1'b0;
-    present_write(LLRSCALE_ADDRESS, 32'd24, 4'hF);
-    present_read(STATUS_ADDRESS);
-    fork
-      begin
-        await_write_accept(other_edges);
-        await_response_write(0);
-      end
-      begin
-        int read_edges;
-        await_read_accept(read_edges);
-        await_response_read(0, status);
-      end
-    join
+    write_reading_status(LLRSCALE_ADDRESS, 32'd24, other_edges, status);
     if (!status[3])
       fail("STATUS.CFG_BUSY low at the write to LLRSCALE after GAIN, so the write was not tried while busy");
     else if (other_edges != write_latency)
