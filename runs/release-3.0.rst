@@ -31,7 +31,11 @@ the same run:
 - both antenna decks, 0 markers (kit deck 626 s, strict copy 552 s).
 
 The final DEF (sha256 574761d9...) is the one that the working build of the
-same commit made. The later commits change records only.
+same commit made. Commit 64f9f6a, after the release run, folds two sizing
+loops of the clock-tree hook into one, and ``make gds`` then wrote the same
+DEF byte for byte. Commit 3404c03 folds two steps of the bench's ``regs``
+run into one task, and the sign-off's bench check and the monitor runs pass
+as before. The other later commits change records only.
 
 RTL and bench
 -------------

@@ -24,10 +24,13 @@ spare module (S29). On a clean clone of bef818c with an empty build folder,
 revisions, with `--record` and then with `--release`, every project script
 passed, both antenna decks gave no marker, and it exited 0 (58 min). In the
 same clone `make views` built both view sets and `make check-views` passed
-on both. The later commits change records and documents only, and
-7a73020 also commits the idle window that run 34's `make signoff` wrote
-again (`signoff/idle_workload.toml`). Continuous integration (`.ci/run`
-with an empty HOME) passed on a clean clone of 7a73020 (4 min 42 s).
+on both. Of the later commits, 7a73020 commits the idle window that run
+34's `make signoff` wrote again (`signoff/idle_workload.toml`), 64f9f6a
+folds two sizing loops of the clock-tree hook into one and gives the same
+DEF byte for byte, and 3404c03 folds two bench steps into one task, after
+which the bench and the monitor runs pass as before. The others change
+records and documents only. Continuous integration (`.ci/run` with an
+empty HOME) passed on a clean clone of 7a73020 (4 min 42 s).
 
 **Release 2.2 is commit aae32be** (run 33, `runs/release-2.2.rst`). It is
 release 2.1's layout with a change of the metal and via masks alone, made on
