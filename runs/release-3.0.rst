@@ -30,6 +30,15 @@ the same run:
   1,886 of 1,886 compare points, 44 s, residue 31 of 31);
 - both antenna decks, 0 markers (kit deck 626 s, strict copy 552 s).
 
+In the same clone afterwards ``make views`` and ``make check-views`` passed
+on both view sets (10 min). The constraints with numbers equal the sign-off
+at every mode and corner, and those with reference registers lie within 1.2
+ps (0.1.3) and 6.6 ps (0.1.4). The largest model difference is +11.5 ps
+(0.1.3) and +10.9 ps (0.1.4) on the setup arc of ``s_axi_araddr[8]`` in func
+at the slow corner, inside 2% of the arc. Every doctored view check failed
+its spoiled copy, as it must (``check-views-sdc``, its endpoint and netlist
+forms, ``check-views-lib``, ``check-abstract`` and ``clock-relation``).
+
 The final DEF (sha256 574761d9...) is the one that the working build of the
 same commit made. Commit 64f9f6a, after the release run, folds two sizing
 loops of the clock-tree hook into one, and ``make gds`` then wrote the same
