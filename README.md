@@ -30,7 +30,8 @@ folds two sizing loops of the clock-tree hook into one and gives the same
 DEF byte for byte, and 3404c03 folds two bench steps into one task, after
 which the bench and the monitor runs pass as before. The others change
 records and documents only. Continuous integration (`.ci/run` with an
-empty HOME) passed on a clean clone of 7a73020 (4 min 42 s).
+empty HOME) passed on clean clones of 7a73020 (4 min 42 s) and b1fc136
+(4 min 56 s), after which only records changed.
 
 **Release 2.2 is commit aae32be** (run 33, `runs/release-2.2.rst`). It is
 release 2.1's layout with a change of the metal and via masks alone, made on
