@@ -559,7 +559,7 @@ CLOCK_REVISIONS_LAYOUT = $(FLOW_BUILD)/final.def
 CLOCK_REVISIONS_STAGE = $(STAGES)/6_final
 
 .PHONY: clock-reports-revisions clock-check-revisions
-clock-reports-revisions: $(CLOCK_REVISIONS_LAYOUT) flow/report_clock_tree.tcl
+clock-reports-revisions: $(CLOCK_REVISIONS_LAYOUT) flow/report_clock_tree.tcl flow/parasitics.tcl
 	for revision in 0.1.3 0.1.4; do \
 	  mkdir -p $(CLOCK_REVISIONS)/$$revision; \
 	  cells=$(CELL_LIB_DIR_0.1.3); \

@@ -96,7 +96,7 @@ $(STAGES)/4_cts.def: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	STAGE=$(CURDIR)/$(STAGES)/4_cts $(LAYOUT_SCRIPT) flow/write_def.tcl
 
-timing-cts: $(STAGES)/4_cts.def flow/report_clock_tree.tcl
+timing-cts: $(STAGES)/4_cts.def flow/report_clock_tree.tcl flow/parasitics.tcl
 	$(call stage_reports,4_cts,placement)
 
 # ROUTING
@@ -110,7 +110,7 @@ $(STAGES)/5_route.def: $(STAMPS)/route.sha
 	$(MAKE) --no-print-directory check-input-antennas INPUT_ANTENNA_STAGE=5_route
 	STAGE=$(CURDIR)/$(STAGES)/5_route $(LAYOUT_SCRIPT) flow/write_def.tcl
 
-timing-route: $(STAGES)/5_route.def flow/report_clock_tree.tcl
+timing-route: $(STAGES)/5_route.def flow/report_clock_tree.tcl flow/parasitics.tcl
 	$(call stage_reports,5_route,extracted)
 
 # CLOCK CROSSINGS

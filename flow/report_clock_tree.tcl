@@ -1,4 +1,5 @@
 source [file dirname [info script]]/clock_domains.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -19,25 +20,10 @@ if {$corner eq "slow"} {
 }
 
 # CONSTRAINTS AND PARASITICS
-# Timing sees extracted routes only once they are read back as SPEF. Before
-# routing it takes the estimates that the clock tree hook balances on, which
-# foretell extraction.
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
-if {$::env(PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file tempfile spef_path .spef]
-  close $spef
-  write_spef $spef_path
-  read_spef $spef_path
-  file delete $spef_path
-} else {
-  if {[info exists ::env(ESTIMATE_SETTINGS_TCL)]} {
-    source $::env(ESTIMATE_SETTINGS_TCL)
-  }
-  estimate_parasitics -$::env(PARASITICS)
-}
+load_parasitics $platform $::env(PARASITICS)
 
 # CLOCK SINKS
 # Late and early rising arrival at every register clock pin behind each root,

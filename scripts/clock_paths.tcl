@@ -1,4 +1,5 @@
 source flow/clock_tree_queries.tcl
+source flow/parasitics.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -22,19 +23,7 @@ set parasitics extracted
 if {[info exists ::env(PARASITICS)]} {
   set parasitics $::env(PARASITICS)
 }
-if {$parasitics eq "extracted"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file tempfile spef_path .spef]
-  close $spef
-  write_spef $spef_path
-  read_spef $spef_path
-  file delete $spef_path
-} else {
-  if {[info exists ::env(ESTIMATE_SETTINGS_TCL)]} {
-    source $::env(ESTIMATE_SETTINGS_TCL)
-  }
-  estimate_parasitics -$parasitics
-}
+load_parasitics $platform $parasitics
 
 set block [ord::get_db_block]
 set domain $::env(CLOCK_DOMAIN)

@@ -13,12 +13,8 @@ set ::clock_tree_built 1
 if {[info exists ::env(STAGE)]} {
   read_db $::env(STAGE).odb
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  set spef [file tempfile spef_path .spef]
-  close $spef
-  write_spef $spef_path
-  read_spef $spef_path
-  file delete $spef_path
+  source flow/parasitics.tcl
+  load_parasitics $::env(FLOW_HOME)/platforms/ihp-sg13g2 extracted
   read_sdc constraints/func.sdc
 } else {
   read_verilog $::env(NETLIST)

@@ -9,12 +9,8 @@ foreach lib $::env(VIEW_[string toupper $corner]_LIBS) {
 read_db $::env(STAGE).odb
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file tempfile spef_path .spef]
-close $spef
-write_spef $spef_path
-read_spef $spef_path
-file delete $spef_path
+source flow/parasitics.tcl
+load_parasitics $platform extracted
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
