@@ -454,7 +454,7 @@ endef
 # clock_fault takes the sed expressions of the edit in $(3).
 clock_fault = $(call clock_fault_edit,$(1),$(2),sed -E -i $(3),$(4))
 
-late_sram = -e '/^sink: shift slow clk_dsp u_dsp_core.u_ce_ram2.u_macro\/A_CLK /s/late [0-9.]+/late 2.800/'
+late_sram = -e '/^sink: shift slow clk_dsp u_dsp_core.u_ce_ram2.u_macro\/A_CLK /s/late [0-9.]+/late 3.000/'
 lost_sinks = -e '0,/^sink: func fast clk_fft /s/^(sink: func fast clk_fft \S+) late .*/\1 no arrival/' \
   -e '0,/^sink: func fast clk_cfg /s/^(sink: func fast clk_cfg \S+) late .*/\1 no pin/'
 early_sink = -e '0,/^sink: capture fast clk_fft /s/^(sink: capture fast clk_fft \S+ late [0-9.]+ early )[0-9.]+/\10.100/'
