@@ -44,7 +44,12 @@ same commit made. Commit 64f9f6a, after the release run, folds two sizing
 loops of the clock-tree hook into one, and ``make gds`` then wrote the same
 DEF byte for byte. Commit 3404c03 folds two steps of the bench's ``regs``
 run into one task, and the sign-off's bench check and the monitor runs pass
-as before. The other later commits change records only.
+as before. Commit e34877f reads parasitics through one proc in four timing
+scripts, and the clock check, the clock relation and the hold-cell count give
+the same figures on this layout. ``make clock-faults`` failed on this layout:
+its SRAM fault at 2.800 ns broke the insertion limit but no longer the skew
+limit (0.588 ns), so ce80f0c sets it to 3.000 ns, which breaks both, and the
+target passes. The other later commits change records only.
 
 RTL and bench
 -------------
