@@ -35,7 +35,7 @@ the clock check's SRAM fault to 3.000 ns, since at 2.800 ns it no longer
 tripped the skew limit on release 3.0's tree (`make clock-faults` failed
 there and passes now). The others change records and documents only. Continuous integration (`.ci/run` with an
 empty HOME) passed on clean clones of 7a73020 (4 min 42 s), b1fc136
-(4 min 56 s) and CI_LAST.
+(4 min 56 s) and a5a0f3d (4 min 45 s); after a5a0f3d only records changed.
 
 **Release 2.2 is commit aae32be** (run 33, `runs/release-2.2.rst`). It is
 release 2.1's layout with a change of the metal and via masks alone, made on
