@@ -228,6 +228,15 @@ spares-doctored-delay: $(STAGES)/3_place.def
 	grep -q "^spares: FAIL spare_6_delay is sg13g2_dlygate4sd1_1, " $(SPARES_DOCTORED)/delay_list.log
 	grep -q "^spares: 4 faults" $(SPARES_DOCTORED)/delay_list.log
 
+# SPARE SITE PLAN
+# flow/spare_plan.csv from a final DEF given as SPARE_PLAN_DEF. The committed
+# plan comes from release 2.2's final DEF (commit aae32be, run 33), which
+# make gds rebuilds in a clone of that commit.
+.PHONY: spare-plan
+spare-plan:
+	test -n "$(SPARE_PLAN_DEF)"
+	$(PYTHON) scripts/spare_plan.py $(SPARE_PLAN_DEF) flow/spare_plan.csv
+
 # METAL-ONLY CHANGE REHEARSAL
 # Not part of a release. flow/spare_eco.tcl moves ECO_PIN behind the inverter
 # pair of the nearest spare module on the release's routed database, with no
