@@ -52,15 +52,16 @@ export PLACE_DENSITY = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_prepare.tcl
 export ROM_PADDING = 2
 
-# Spare modules stand FIRM before global placement (flow/spare_cells.tcl),
-# every point of the rows within SPARE_RADIUS um of one, with a second module
-# in each 150 um bin whose logic is over SPARE_DENSE times the average
-# density. They keep out of the channel and SPARE_MOUTH um past its ends,
-# where the clock tree's channel buffers stand, and out of SPARE_KEEPOUT: the
-# two global-route tiles that release 2.0 filled to 99 and 100%
-# (2347-2376 x 360-389 um and 2462-2491 x 389-418 um), grown by one tile.
+# Spare modules stand FIRM before global placement (flow/spare_cells.tcl), at
+# release 2.2's 97 sites (SPARE_PLAN) or, where the module with its
+# hold-delay cell no longer fits, at the nearest free place within one module
+# width. Every point of the rows must lie within SPARE_RADIUS um of one. They
+# keep out of the channel and SPARE_MOUTH um past its ends, where the clock
+# tree's channel buffers stand, and out of SPARE_KEEPOUT: the two global-route
+# tiles that release 2.0 filled to 99 and 100% (2347-2376 x 360-389 um and
+# 2462-2491 x 389-418 um), grown by one tile.
+export SPARE_PLAN = $(PROJECT_DIR)/flow/spare_plan.csv
 export SPARE_RADIUS = 150
-export SPARE_DENSE = 1.25
 export SPARE_MOUTH = 45
 export SPARE_KEEPOUT = 2318.4 331.2 2520.0 446.4
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 RTL_FILES = rtl/files.f $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/config.mk flow/libraries.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
-PLACE_INPUTS = flow/config.mk flow/libraries.mk flow/scan_stitch.tcl flow/clock_domains.tcl flow/rom_padding.tcl flow/spare_cells.tcl flow/global_place_prepare.tcl
+PLACE_INPUTS = flow/config.mk flow/libraries.mk flow/scan_stitch.tcl flow/clock_domains.tcl flow/rom_padding.tcl flow/spare_cells.tcl flow/spare_plan.csv flow/global_place_prepare.tcl
 CTS_INPUTS = flow/config.mk flow/libraries.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_tree_queries.tcl flow/clock_domains.tcl $(LAYOUT_SETTINGS_TCL) $(ESTIMATE_SETTINGS_TCL) $(CONSTRAINTS)
 ROUTE_INPUTS = flow/config.mk flow/libraries.mk flow/global_route_layers.tcl flow/port_buffers.tcl flow/input_antennas.tcl flow/input_antenna_count.tcl flow/route_finish.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
 
@@ -227,6 +227,19 @@ spares-doctored-delay: $(STAGES)/3_place.def
 	grep -q "^spares: FAIL spare_5_delay at " $(SPARES_DOCTORED)/delay_list.log
 	grep -q "^spares: FAIL spare_6_delay is sg13g2_dlygate4sd1_1, " $(SPARES_DOCTORED)/delay_list.log
 	grep -q "^spares: 4 faults" $(SPARES_DOCTORED)/delay_list.log
+
+# The placement hook on the floorplan with a plan whose module 30 stands
+# inside ce_ram1, a module width and more from any free place. The hook must
+# stop there.
+.PHONY: spare-cells-fault
+spare-cells-fault: $(STAGES)/2_floorplan.def flow/spare_cells.tcl scripts/spare_cells_trial.tcl
+	@mkdir -p $(SPARES_DOCTORED)
+	awk -F, -v OFS=, '$$1 == 30 { $$2 = "1300.000"; $$3 = "1180.980" } { print }' flow/spare_plan.csv > $(SPARES_DOCTORED)/unplaceable.csv
+	test $$(diff flow/spare_plan.csv $(SPARES_DOCTORED)/unplaceable.csv | grep -c '^>') -eq 1
+	! STAGE=$(CURDIR)/$(STAGES)/2_floorplan SPARE_PLAN=$(SPARES_DOCTORED)/unplaceable.csv \
+	  $(LAYOUT_SCRIPT) scripts/spare_cells_trial.tcl > $(SPARES_DOCTORED)/unplaceable.log 2>&1
+	grep "spare cells: no free place" $(SPARES_DOCTORED)/unplaceable.log
+	grep -q "spare cells: no free place within 39.36 um of module 30's site (1300.00, 1180.98)" $(SPARES_DOCTORED)/unplaceable.log
 
 # SPARE SITE PLAN
 # flow/spare_plan.csv from a final DEF given as SPARE_PLAN_DEF. The committed

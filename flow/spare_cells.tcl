@@ -1,6 +1,6 @@
 # The flow sources hooks inside a procedure, so the procedures below share
 # these as globals.
-global rows row_ys row_height obstacles module_width module_height radius points nearest modules
+global rows row_ys site row_height obstacles module_width module_height radius points nearest modules
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -27,19 +27,6 @@ proc distance {x y box} {
   lassign $box x0 y0 x1 y1
   expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}
 }
-
-# TRIAL PLACEMENT
-# A global placement without the spares, with the stage's own modes, shows
-# where the logic is dense. The stage's placement starts again from the
-# centre.
-set trial_args [list -density $::env(PLACE_DENSITY)]
-if {$::env(GPL_ROUTABILITY_DRIVEN)} {
-  lappend trial_args -routability_driven
-}
-if {$::env(GPL_TIMING_DRIVEN)} {
-  lappend trial_args -timing_driven
-}
-global_placement {*}$trial_args
 
 # MODULE
 # Two rows of cells: the flops with their ties below, the gates with theirs
@@ -129,14 +116,13 @@ proc module_fits {x y} {
   return 1
 }
 
-# The nearest place to a point, searched outwards within the radius over
-# rows and sites.
+# The nearest place to a point within a limit, searched outwards over rows
+# and sites.
 set row_ys [lsort -integer [dict keys $rows]]
-proc nearest_place {x y} {
-  set site [lindex [lindex [dict get $::rows [lindex $::row_ys 0]] 0] 3]
-  set stride [expr {10 * $site}]
+set site [lindex [lindex [dict get $rows [lindex $row_ys 0]] 0] 3]
+proc nearest_place {x y limit} {
   set best ""
-  set best_distance $::radius
+  set best_distance $limit
   set candidates {}
   foreach row_y $::row_ys {
     set dy [expr {abs($row_y + $::module_height / 2 - $y)}]
@@ -149,10 +135,9 @@ proc nearest_place {x y} {
     if {$dy >= $best_distance} break
     foreach segment [dict get $::rows $row_y] {
       lassign $segment x0 x1
-      set origin $x0
       set first [expr {max($x0, $x - $best_distance - $::module_width)}]
-      set first [expr {$origin + (($first - $origin + $stride - 1) / $stride) * $stride}]
-      for {set left $first} {$left + $::module_width <= $x1 && $left <= $x + $best_distance} {incr left $stride} {
+      set first [expr {$x0 + (($first - $x0 + $::site - 1) / $::site) * $::site}]
+      for {set left $first} {$left + $::module_width <= $x1 && $left <= $x + $best_distance} {incr left $::site} {
         set dx [expr {abs($left + $::module_width / 2 - $x)}]
         if {$dx + $dy >= $best_distance} continue
         if {[module_fits $left $row_y]} {
@@ -182,10 +167,10 @@ foreach row_y $row_ys {
 set nearest [lrepeat [llength $points] [expr {$core_x1 + $core_y1}]]
 set modules {}
 
-proc add_module {place} {
+proc add_module {number place} {
   lassign $place x y
   set box [list $x $y [expr {$x + $::module_width}] [expr {$y + $::module_height}]]
-  lappend ::modules $box
+  dict set ::modules $number $box
   set grown [list [expr {$x - 4 * $::row_height}] [expr {$y - $::row_height}] \
     [expr {$x + $::module_width + 4 * $::row_height}] [expr {$y + $::module_height + $::row_height}]]
   lappend ::obstacles $grown
@@ -200,122 +185,52 @@ proc add_module {place} {
   }
 }
 
-# CHANNEL
-# The middle of the channel lies about 142 um from the free rows past either
-# mouth, which leaves a few um for a gap between modules. Each mouth row
-# takes modules as close as they may stand, from the channel's west end to
-# its east end, the south row offset by half the spacing, so that a gap on
-# one side faces a module on the other.
-set site [lindex [lindex [dict get $rows [lindex [lsort -integer [dict keys $rows]] 0]] 0] 3]
-set spacing [expr {int(ceil(double($module_width + 4 * $row_height) / $site)) * $site}]
-lassign $channel channel_x0 channel_south channel_x1 channel_north
-set channel_count 0
-foreach mouth_y [list [expr {$channel_north + $module_height / 2}] [expr {$channel_south - $module_height / 2}]] \
-  offset [list 0 [expr {$spacing / 2}]] {
-  set place [nearest_place [expr {$channel_x0 + $module_width / 2}] $mouth_y]
+# PLAN
+# Each module keeps its number and the south-west corner that its flop_0 had
+# in release 2.2. One that no longer fits there, since the module grew by its
+# delay cell, goes to the nearest free place less than a module width away.
+# A larger move means that the site itself is lost, so the stage stops.
+set plan_file [open $::env(SPARE_PLAN)]
+set plan {}
+while {[gets $plan_file line] >= 0} {
+  if {[string match "#*" $line] || $line eq "module,x_um,y_um,orient"} continue
+  if {![regexp {^([0-9]+),([0-9.]+),([0-9.]+),(N|FS)$} $line - number x y orient]} {
+    error "spare cells: cannot read the plan's line '$line'"
+  }
+  if {[dict exists $plan $number]} {
+    error "spare cells: module $number is planned twice"
+  }
+  dict set plan $number [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] [dict get {N R0 FS MX} $orient]]
+}
+close $plan_file
+if {![dict size $plan]} {
+  error "spare cells: no module in $::env(SPARE_PLAN)"
+}
+
+set moved 0
+set largest_move 0
+set largest_number ""
+dict for {number site_of} $plan {
+  lassign $site_of x y orient
+  if {[dict exists $rows $y] && [lindex [dict get $rows $y] 0 2] eq $orient && [module_fits $x $y]} {
+    add_module $number [list $x $y]
+    continue
+  }
+  set place [nearest_place [expr {$x + $module_width / 2}] [expr {$y + $module_height / 2}] $module_width]
   if {$place eq ""} {
-    error "spare cells: no free row past a mouth of the channel"
+    error [format "spare cells: no free place within %.2f um of module %d's site (%.2f, %.2f)" \
+      [ord::dbu_to_microns $module_width] $number [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
-  set row_y [lindex $place 1]
-  set origin [lindex [lindex [dict get $rows $row_y] 0] 0]
-  set left [expr {$origin + (($channel_x0 + $offset - $origin + $site - 1) / $site) * $site}]
-  while {$left < $channel_x1} {
-    set limit [expr {$left + $spacing}]
-    while {$left < $limit && ![module_fits $left $row_y]} {
-      incr left $site
-    }
-    if {$left == $limit} {
-      error [format "spare cells: no free place past the channel's mouth at %.1f um" [ord::dbu_to_microns $left]]
-    }
-    add_module [list $left $row_y]
-    incr channel_count
-    incr left $spacing
-  }
-}
-
-# LATTICE
-# Points a radius apart in x and y, every other one taken, so that the
-# diamonds of their radius tile the core.
-set lattice_count 0
-for {set j 0} {$core_y0 + $j * $radius <= $core_y1} {incr j} {
-  for {set i [expr {$j % 2}]} {$core_x0 + $i * $radius <= $core_x1} {incr i 2} {
-    set place [nearest_place [expr {$core_x0 + $i * $radius}] [expr {$core_y0 + $j * $radius}]]
-    if {$place ne ""} {
-      add_module $place
-      incr lattice_count
-    }
-  }
-}
-
-# GAPS
-# A point left beyond the target gets a module of its own, placed as near to
-# it as the free area allows. The target is the radius less the sampling's
-# own error (half a step along the row, one and a half rows across), so that
-# no point between the samples lies beyond the radius. A point with no free
-# place nearer, such as the middle of the channel, may keep a module within
-# the radius alone, and the floorplan check then judges it on a finer
-# sampling.
-set target [expr {$radius - $step / 2 - 3 * $row_height / 2}]
-set gap_count 0
-set index 0
-foreach point $points {
-  if {[lindex $nearest $index] > $target} {
-    lassign $point px py
-    set place [nearest_place $px $py]
-    if {$place ne ""} {
-      add_module $place
-      incr gap_count
-    } elseif {[lindex $nearest $index] > $radius} {
-      error [format "spare cells: no free place within %.0f um of %.1f %.1f" \
-        $::env(SPARE_RADIUS) [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
-    }
-  }
-  incr index
-}
-
-# DENSE LOGIC
-# Bins of a radius square whose cells, as the trial placement left them, fill more of their rows than SPARE_DENSE times the core's average get
-# a second module at their cells' centre of mass.
-set bins {}
-set cell_total 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
-  lassign [box_of $inst] x0 y0 x1 y1
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  set key [list [expr {($x0 - $core_x0) / $radius}] [expr {($y0 - $core_y0) / $radius}]]
-  if {![dict exists $bins $key]} {
-    dict set bins $key {0.0 0.0 0.0}
-  }
-  lassign [dict get $bins $key] sum sum_x sum_y
-  dict set bins $key [list [expr {$sum + $area}] [expr {$sum_x + $area * $x0}] [expr {$sum_y + $area * $y0}]]
-  set cell_total [expr {$cell_total + $area}]
-}
-set row_total 0.0
-set row_area {}
-foreach row_y $row_ys {
-  foreach segment [dict get $rows $row_y] {
-    lassign $segment x0 x1
-    for {set left $x0} {$left < $x1} {set left $next} {
-      set column [expr {($left - $core_x0) / $radius}]
-      set next [expr {min($x1, $core_x0 + ($column + 1) * $radius)}]
-      set key [list $column [expr {($row_y - $core_y0) / $radius}]]
-      dict incr row_area $key [expr {($next - $left) * $row_height}]
-      set row_total [expr {$row_total + ($next - $left) * $row_height}]
-    }
-  }
-}
-set average [expr {$cell_total / $row_total}]
-set dense_count 0
-dict for {key totals} $bins {
-  lassign $totals sum sum_x sum_y
-  if {![dict exists $row_area $key] || [dict get $row_area $key] < $radius * $radius / 4} continue
-  set density [expr {$sum / [dict get $row_area $key]}]
-  if {$density <= $::env(SPARE_DENSE) * $average} continue
-  set place [nearest_place [expr {round($sum_x / $sum)}] [expr {round($sum_y / $sum)}]]
-  if {$place ne ""} {
-    add_module $place
-    incr dense_count
+  lassign $place left row_y
+  set move [expr {abs($left - $x) + abs($row_y - $y)}]
+  puts [format "spare cells: module %d moved %.2f um from (%.2f, %.2f) to (%.2f, %.2f)" $number \
+    [ord::dbu_to_microns $move] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns $left] [ord::dbu_to_microns $row_y]]
+  add_module $number $place
+  incr moved
+  if {$move > $largest_move} {
+    set largest_move $move
+    set largest_number $number
   }
 }
 
@@ -327,8 +242,7 @@ if {$worst > $radius} {
 # CELLS
 # Every input is tied low through the module's own tie cells, so a metal
 # change can free it. The flops are held in reset with their clocks low.
-set number 0
-foreach box $modules {
+dict for {number box} $modules {
   lassign $box x y
   set ties {}
   set loads {}
@@ -371,12 +285,16 @@ foreach box $modules {
   foreach inst $insts {
     $inst setDoNotTouch 1
   }
-  incr number
 }
 global_connect
 
-set cell_count [expr {$number * ([llength $lower] + [llength $upper]) / 2}]
-puts [format "spare cells: %d modules (%d at the channel, %d on the lattice, %d for gaps, %d for dense logic), %d cells, %.0f um2" \
-  $number $channel_count $lattice_count $gap_count $dense_count $cell_count \
-  [expr {$number * ([row_width $lower] + [row_width $upper]) * double($row_height) / [$block getDbUnitsPerMicron] ** 2}]]
+set count [dict size $modules]
+set cell_count [expr {$count * ([llength $lower] + [llength $upper]) / 2}]
+puts [format "spare cells: %d modules (%d at their planned sites, %d moved), %d cells, %.0f um2" \
+  $count [expr {$count - $moved}] $moved $cell_count \
+  [expr {$count * ([row_width $lower] + [row_width $upper]) * double($row_height) / [$block getDbUnitsPerMicron] ** 2}]]
+if {$moved} {
+  puts [format "spare cells: largest move %.2f um (module %d), within the module's width of %.2f um" \
+    [ord::dbu_to_microns $largest_move] $largest_number [ord::dbu_to_microns $module_width]]
+}
 puts [format "spare cells: every point of the rows within %.1f um of a module" [ord::dbu_to_microns $worst]]
