@@ -178,9 +178,9 @@ spares: $(FLOW_BUILD)/final.def scripts/spare_list.tcl scripts/spare_queries.tcl
 	$(PYTHON) scripts/spare_picture.py $(FLOW_BUILD)/final.def $(SPARES)/spares.png 1400 $(PICTURE_LEFS)
 
 # The floorplan check and the list on a placed DEF with one spare unfixed,
-# one input of another cut from its tie cell, and module 9, the lattice's
-# first, moved whole into the channel, which also leaves a gap. Both must
-# fail on exactly these.
+# one input of another cut from its tie cell, and module 9 moved whole into
+# the channel, off its planned site, which also leaves a gap. Both must fail
+# on exactly these.
 SPARES_DOCTORED = build/spares-doctored
 MOVED_MODULE = spare_9_
 
@@ -198,9 +198,11 @@ spares-doctored: $(STAGES)/3_place.def
 	grep -q "^check: FAIL  every spare fixed and tied, none clocked (2: " $(SPARES_DOCTORED)/check.log
 	grep -q "^check: FAIL  no spare in the channel, its mouths or the keep-out (18)" $(SPARES_DOCTORED)/check.log
 	grep -q "^check: FAIL  every point of the rows within [0-9.]* um of a spare module" $(SPARES_DOCTORED)/check.log
-	grep -q "^check: 3 failed" $(SPARES_DOCTORED)/check.log
+	grep -q "^check: FAIL  the plan's 97 spare modules, each under [0-9.]* um from its site .* (1: {spare_9 [0-9.]* um from its site " $(SPARES_DOCTORED)/check.log
+	grep -q "^check: 4 failed" $(SPARES_DOCTORED)/check.log
 	! LAYOUT_DEF=$(SPARES_DOCTORED)/3_place.def SPARE_LIST=$(SPARES_DOCTORED)/spares.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/list.log 2>&1
-	grep -q "^spares: 2 faults" $(SPARES_DOCTORED)/list.log
+	grep -q "^spares: FAIL spare_9 [0-9.]* um from its site " $(SPARES_DOCTORED)/list.log
+	grep -q "^spares: 3 faults" $(SPARES_DOCTORED)/list.log
 
 # The same on a placed DEF whose hold-delay cells are taken out of one
 # module, cut from the tie of a second, moved 100 um east in a third and
@@ -227,6 +229,32 @@ spares-doctored-delay: $(STAGES)/3_place.def
 	grep -q "^spares: FAIL spare_5_delay at " $(SPARES_DOCTORED)/delay_list.log
 	grep -q "^spares: FAIL spare_6_delay is sg13g2_dlygate4sd1_1, " $(SPARES_DOCTORED)/delay_list.log
 	grep -q "^spares: 4 faults" $(SPARES_DOCTORED)/delay_list.log
+
+# The same on a placed DEF with modules 55 and 56 swapped, each then about
+# 300 um from its site, module 57 renumbered 97, so that the plan's module 57
+# is missing and a module outside the plan stands in its place, and module
+# 54's flop_0 turned to N on its FS row. The modules' boxes stay where they
+# were, so both checks must fail on the site plan alone.
+.PHONY: spares-doctored-plan
+spares-doctored-plan: $(STAGES)/3_place.def
+	@mkdir -p $(SPARES_DOCTORED)
+	sed -E -e 's/\<spare_55_/spare_swap_/g' -e 's/\<spare_56_/spare_55_/g' -e 's/\<spare_swap_/spare_56_/g' \
+	  -e 's/\<spare_57_/spare_97_/g' -e '/^ *- spare_54_flop_0 /s/ FS ;/ N ;/' $< > $(SPARES_DOCTORED)/plan.def
+	test $$(diff $< $(SPARES_DOCTORED)/plan.def | grep -c '^>') -eq 65
+	! STAGE=placed LAYOUT_DEF=$(SPARES_DOCTORED)/plan.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARES_DOCTORED)/plan_check.log 2>&1
+	grep "FAIL" $(SPARES_DOCTORED)/plan_check.log
+	grep "^check: FAIL  the plan's 97 spare modules, each under [0-9.]* um from its site .* (5: " $(SPARES_DOCTORED)/plan_check.log | \
+	  grep "{spare_57 of the plan is missing}" | grep "{spare_54_flop_0 is R0 on its planned row, not MX}" | \
+	  grep -q "{spare_56 [0-9.]* um from its site (1498.08, 903.42)"
+	grep -q "^check: 1 failed" $(SPARES_DOCTORED)/plan_check.log
+	! LAYOUT_DEF=$(SPARES_DOCTORED)/plan.def SPARE_LIST=$(SPARES_DOCTORED)/plan.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/plan_list.log 2>&1
+	grep "^spares: FAIL" $(SPARES_DOCTORED)/plan_list.log
+	grep -q "^spares: FAIL spare_57 of the plan is missing" $(SPARES_DOCTORED)/plan_list.log
+	grep -q "^spares: FAIL spare_55 [0-9.]* um from its site (1195.68, 903.42)" $(SPARES_DOCTORED)/plan_list.log
+	grep -q "^spares: FAIL spare_56 [0-9.]* um from its site (1498.08, 903.42)" $(SPARES_DOCTORED)/plan_list.log
+	grep -q "^spares: FAIL spare_97 is not in the plan" $(SPARES_DOCTORED)/plan_list.log
+	grep -q "^spares: FAIL spare_54_flop_0 is R0 on its planned row, not MX" $(SPARES_DOCTORED)/plan_list.log
+	grep -q "^spares: 5 faults" $(SPARES_DOCTORED)/plan_list.log
 
 # The placement hook on the floorplan with a plan whose module 30 stands
 # inside ce_ram1, a module width and more from any free place. The hook must

@@ -398,7 +398,8 @@ dict for {domain counts} $lengths {
 }
 
 # SPARE CELLS
-# Every module with the plan's cells, abutted in two rows. Every spare that
+# Every module with the plan's cells, abutted in two rows, and the modules of
+# the site plan, each within a module width of its site. Every spare that
 # USED_SPARES does not list fixed, its inputs on its module's tie cells and
 # its outputs open, no such spare flop in a clock domain, and every point of the rows within SPARE_RADIUS of a module, none
 # of which stands in the channel, past its ends by SPARE_MOUTH, or in
@@ -420,6 +421,11 @@ dict for {number insts} $modules {
 check {[dict size $modules] > 0 && [llength $module_faults] == 0} \
   "[dict size $modules] spare modules of [spare_module_size] cells, a hold-delay cell in each ([llength $module_faults]: [lrange $module_faults 0 2])"
 check {[llength $place_faults] == 0} "every spare in its place in its module ([llength $place_faults]: [lrange $place_faults 0 2])"
+set plan [read_spare_plan]
+set plan_faults [spare_plan_faults $modules $plan]
+set largest_move [tcl::mathfunc::max 0 {*}[dict values [spare_plan_moves $modules $plan]]]
+check {[llength $plan_faults] == 0} [format "the plan's %d spare modules, each under %.2f um from its site (largest move %.2f um) (%d: %s)" \
+  [dict size $plan] [um [spare_module_width]] [um $largest_move] [llength $plan_faults] [lrange $plan_faults 0 2]]
 set spare_faults {}
 dict for {number insts} $modules {
   foreach inst $insts {

@@ -43,6 +43,26 @@ dict for {number insts} $modules {
 }
 close $list
 
+# SITE PLAN
+set plan [read_spare_plan]
+foreach fault [spare_plan_faults $modules $plan] {
+  puts "spares: FAIL $fault"
+  incr faults
+}
+set moves [spare_plan_moves $modules $plan]
+set largest_move 0
+set largest_number ""
+set at_site 0
+dict for {number move} $moves {
+  if {$move == 0} {
+    incr at_site
+  }
+  if {$move > $largest_move} {
+    set largest_move $move
+    set largest_number $number
+  }
+}
+
 # USED SPARES
 set flops {}
 dict for {name row} $used {
@@ -86,6 +106,8 @@ puts [format "spares: %d modules, %d cells, %.0f um2" [dict size $modules] [tcl:
 dict for {cell count} $counts {
   puts [format "spares: %-20s %5d" $cell $count]
 }
+puts [format "spares: %d of the plan's %d modules at their sites, the largest move %.2f um%s" $at_site [dict size $plan] \
+  [ord::dbu_to_microns $largest_move] [expr {$largest_number eq "" ? "" : " (module $largest_number)"}]]
 puts [format "spares: every point of the rows within %.1f um of a module" [spare_reach $modules]]
 if {$faults} {
   puts "spares: $faults faults"

@@ -80,6 +80,105 @@ proc spare_place_faults {number} {
   return $faults
 }
 
+proc spare_module_width {} {
+  set width 0
+  foreach row [spare_module_rows] {
+    set row_width 0
+    foreach {role master} $row {
+      incr row_width [[[ord::get_db] findMaster $master] getWidth]
+    }
+    set width [expr {max($width, $row_width)}]
+  }
+  return $width
+}
+
+# SITE PLAN
+# Release 2.2's modules, each by its number with the south-west corner of its
+# box and the orientation of its lower row, from flow/spare_plan.csv or
+# SPARE_PLAN. Returns a dict of {x y orient} in database units.
+proc read_spare_plan {} {
+  set path flow/spare_plan.csv
+  if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+    set path $::env(SPARE_PLAN)
+  }
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set plan {}
+  set header 0
+  foreach line $lines {
+    if {$line eq "" || [string match "#*" $line]} continue
+    if {$line eq "module,x_um,y_um,orient"} {
+      set header 1
+      continue
+    }
+    if {!$header || ![regexp {^([0-9]+),([0-9.]+),([0-9.]+),(N|FS)$} $line - number x y orient]} {
+      error "$path: cannot read the line '$line'"
+    }
+    if {[dict exists $plan $number]} {
+      error "$path: module $number is planned twice"
+    }
+    dict set plan $number [list [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] [dict get {N R0 FS MX} $orient]]
+  }
+  if {![dict size $plan]} {
+    error "$path plans no module"
+  }
+  return $plan
+}
+
+# The distance of each planned module from its site, in database units: the
+# Manhattan distance between the south-west corners of its box as placed and
+# as planned.
+proc spare_plan_moves {modules plan} {
+  set moves {}
+  dict for {number insts} $modules {
+    if {![dict exists $plan $number]} continue
+    set x inf
+    set y inf
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x [expr {min($x, [$box xMin])}]
+      set y [expr {min($y, [$box yMin])}]
+    }
+    lassign [dict get $plan $number] plan_x plan_y
+    dict set moves $number [expr {abs($x - $plan_x) + abs($y - $plan_y)}]
+  }
+  return $moves
+}
+
+# What keeps the layout from holding exactly the plan's modules: a planned
+# module missing, a module that the plan does not name, one placed a module
+# width or more from its site, or one on its planned row in another
+# orientation.
+proc spare_plan_faults {modules plan} {
+  set block [ord::get_db_block]
+  set bound [spare_module_width]
+  set moves [spare_plan_moves $modules $plan]
+  set faults {}
+  dict for {number site} $plan {
+    if {![dict exists $modules $number]} {
+      lappend faults "spare_$number of the plan is missing"
+    }
+  }
+  dict for {number insts} $modules {
+    if {![dict exists $plan $number]} {
+      lappend faults "spare_$number is not in the plan"
+      continue
+    }
+    lassign [dict get $plan $number] plan_x plan_y plan_orient
+    set move [dict get $moves $number]
+    if {$move >= $bound} {
+      lappend faults [format "spare_%s %.2f um from its site (%.2f, %.2f), not under %.2f" $number \
+        [ord::dbu_to_microns $move] [ord::dbu_to_microns $plan_x] [ord::dbu_to_microns $plan_y] [ord::dbu_to_microns $bound]]
+    }
+    set anchor [$block findInst spare_${number}_flop_0]
+    if {$anchor ne "NULL" && [lindex [$anchor getLocation] 1] == $plan_y && [$anchor getOrient] ne $plan_orient} {
+      lappend faults "spare_${number}_flop_0 is [$anchor getOrient] on its planned row, not $plan_orient"
+    }
+  }
+  return $faults
+}
+
 proc is_tie_cell {inst} {
   string match {sg13g2_tie*} [[$inst getMaster] getName]
 }
