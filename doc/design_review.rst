@@ -405,12 +405,15 @@ testbench and the reset simulation.
        or more at the fast corner), the kind that the hold repair uses most.
        The 97 modules then hold 1,746 cells and 28,335 um2, and the starting
        utilization stays at 53.7%. Release 2.1's estimate of 53.9% was too
-       high. Modules now line both mouths of the channel first, since the
-       wider module left the channel's middle out of reach.
+       high. The wider modules stand at release 2.2's 97 sites, or at the
+       nearest free place less than a module width away where one no
+       longer fits (8 modules, 5.76 um at most).
      - floorplan check (97 modules of 18 cells, a hold-delay cell in each,
        every cell in its place, reach 148.4 um of 150) and ``make spares``
-       at commit 5ce5a7d; ``make spares-doctored-delay`` fails both on a
-       module without the cell, with it untied, moved or of another kind
+       at commit 5ce5a7d, and with the site plan at commit 702f6c8; ``make
+       spares-doctored-delay`` fails both on a module without the cell,
+       with it untied, moved or of another kind, and ``make
+       spares-doctored-plan`` on modules off their sites
    * - S30
      - A flop added by a fix stays outside every chain, untested by scan.
      - minor
@@ -434,16 +437,18 @@ testbench and the reset simulation.
        in a bin that was dense in the routed layout.
      - minor
      - The trial takes the stage's routability and timing modes; 4 bins are
-       now over 1.25 times the average.
-     - ``spare cells:`` line of the placement log
+       now over 1.25 times the average. Release 3.0 keeps release 2.2's
+       sites rather than running the trial again.
+     - ``spare cells:`` line of the placement logs of releases 2.1 and 2.2
    * - S33
      - The 150 um reach came from samples every 10 um on every third row,
        which could pass a real gap of about 156 um (every row at 0.48 um gave
        148.6 um).
      - minor
-     - Gaps are filled to 139.3 um on the coarse samples, and the floorplan
-       check bounds the reach from samples every 2 um and at the ends of every
-       row, plus the sampling's error.
+     - Gaps were filled to 139.3 um on the coarse samples up to release 2.2,
+       whose sites release 3.0 keeps, and the floorplan check bounds the
+       reach from samples every 2 um and at the ends of every row, plus the
+       sampling's error.
      - floorplan check (149.4 um), ``make spares-doctored`` (a moved module
        fails it)
    * - S34

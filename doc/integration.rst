@@ -493,8 +493,8 @@ is written before it is read.
 Spare cells
 -----------
 
-The block carries 96 modules of spare cells for a fix in the metal and via
-masks alone, 1,728 cells and 28,043 um2 in all, fixed in place and kept apart
+The block carries 97 modules of spare cells for a fix in the metal and via
+masks alone, 1,746 cells and 28,335 um2 in all, fixed in place and kept apart
 from the function's cells in every figure above. Each module, two rows of
 about 39.4 x 7.6 um, holds:
 
@@ -519,11 +519,13 @@ Cell                      Count  Connection as delivered
 
 Spread:
 
-- 9 modules line the rows past both mouths of the clock channel, 78 stand on
-  a diamond lattice of 150 um, 7 fill its gaps and 2 more stand where the
-  logic is densest. Releases 2.1 and 2.2 had 97 modules, with 4 in dense
-  logic and none at the channel.
-- Every point of the standard-cell rows lies within 144.1 um (Manhattan) of a
+- The modules keep the numbers and sites of release 2.2's 97, listed in
+  ``flow/spare_plan.csv``, which ``scripts/spare_plan.py`` writes from that
+  release's final DEF. A module that no longer fits at its site, because it
+  grew by its delay cell, stands at the nearest free place less than a module
+  width (39.36 um) away. At commit 0a96dfa 89 stand at their sites and 8 moved
+  by 0.48 to 5.76 um.
+- Every point of the standard-cell rows lies within 148.4 um (Manhattan) of a
   module's box, the clock channel included.
 - None stands in the channel, within 45 um of its ends, within a macro's
   20 um halo, or in the strip east of ``ps_ram2`` where release 2.0's global
@@ -531,9 +533,11 @@ Spread:
 
 ``make spares`` writes the list of every spare with its cell, module, place,
 orientation, tied inputs and use (``build/spares/spares.csv``) from the routed
-DEF, and fails on a spare that is not fixed and tied. A change lists the
-spares it uses, and the register that a used flop joins, in a list that the
-checks read (``USED_SPARES``). The spare checks then accept those spares,
+DEF. It fails on a spare that is not fixed and tied, on a planned module that
+is missing, on a module outside the plan and on one that stands a module
+width or more from its site. A change lists the spares it uses, and the
+register that a used flop joins, in a list that the checks read
+(``USED_SPARES``). The spare checks then accept those spares,
 fail one that is used and not listed, and hold a used flop to the rules of its clock
 leaf, reset and scan link given in the specification's "Spare cells"
 section. Release 3.0 uses no spare. Release 2.2 used eight on its own

@@ -915,48 +915,50 @@ Placement, by ``flow/spare_cells.tcl`` before global placement:
   clock roots), the clock channel with 45 um past each of its ends, where the
   tree's channel buffers stand, and a keep-out over the two global-route tiles
   that release 2.0 filled to 99 and 100% (x 2318 to 2520 um, y 331 to 446 um).
-- The middle of the channel lies about 142 um from the free rows past either
-  mouth. Modules are placed first along both of those rows, four rows apart,
-  the south row offset by half that spacing, so that each gap between two
-  modules on one side faces a module on the other. Release 2.1 left these rows
-  to the lattice and the gaps, which found no place within 150 um of the
-  channel's middle once the module grew by 1.92 um.
-- A module goes to the free place nearest to each point of a diamond lattice
-  of 150 um. Distances are Manhattan, to the module's box. Every point of the
-  rows, the channel and keep-out included, sampled each 10 um and at the end
-  of every third row, that is still more than 139.3 um from a module (150 um
-  less the sampling's own error) gets a module of its own, where the free
-  area has a place for one.
-- A trial global placement, without the spares and with the stage's own
-  routability and timing modes, gives the density of the logic in bins of
-  150 um. Every bin over 1.25 times the average gets a second module at its
-  cells' centre of mass.
+- Every module keeps the number and site of one of release 2.2's 97 modules.
+  The sites are the south-west corners of their boxes, with the orientation
+  of the lower row, in ``flow/spare_plan.csv``, which ``scripts/spare_plan.py``
+  writes from release 2.2's final DEF (commit aae32be, run 33).
+- A module that no longer fits at its site goes to the nearest free place
+  less than one module width (39.36 um) away, and the stage stops where there
+  is none. The module grew by 1.92 um, so a few sites now run into the core's
+  east edge, a macro's halo or a neighbour's spacing, and a move of a few
+  sites mends each. A move of a module width or more would mean that the site
+  itself is lost.
 - Modules stay at least four rows apart in x and one row in y.
+- Every point of the rows, sampled each 10 um on every third row, must then
+  lie within 150 um of a module.
 - The cells are fixed (FIRM) and marked dont_touch with their tie nets, so the
   repairs, resizing and buffer removal of the later stages leave them alone.
   Fill cells fill round them.
+
+Release 2.2's sites came from rules that the flow ran on each build: a
+diamond lattice of 150 um, a module for each gap left beyond 139.3 um on the
+coarse samples, and a second module in each 150 um bin of a trial placement
+whose logic exceeded 1.25 times the average density. Run on release 3.0's
+netlist, these rules gave 96 modules (run 34), because the dense-logic step
+follows the netlist. The table keeps the count and the places from one
+respin to the next.
 
 From release 3.0 each module also holds a hold-delay cell of the kind that
 the flow's hold repair uses most (373 of its 539 delay cells in release 2.1),
 at the east end of the upper row. The tie-high cell moves to the lower row,
 so the module grows by 1.92 um in width rather than 2.40 um. At commit
-5ce5a7d the build gives 97 modules (9 at the channel, 78 on the lattice, 7
-for gaps and 3 for dense logic), 1,746 cells and 28,335 um2. The function's
-cells alone start at 52.9% utilization and the spares raise it to 53.7%.
-Release 3.0's own build (run 34) gives 96 modules, with 2 for dense logic,
-1,728 cells and 28,043 um2, starts at 53.6% and reaches every point of the
-rows within 144.1 um. The dense step depends on the trial placement, so the
-count follows the netlist and the clock-tree hooks.
+0a96dfa the build gives 97 modules, 89 of them at their sites and 8 moved by
+0.48 to 5.76 um, with 1,746 cells and 28,335 um2. It starts at 53.6%
+utilization and reaches every point of the rows within 148.4 um.
 
 The floorplan check counts the spares into the starting utilization. It
 checks that every module holds the 18 cells of the table, each in its place
-in the two rows, that each spare is fixed, with every input on a tie of its
+in the two rows, that the modules are exactly the plan's, each less than a
+module width from its site and in the planned orientation on its planned
+row, that each spare is fixed, with every input on a tie of its
 module and every output open, that no spare flop is clocked or in a chain,
 and the keep-outs. It bounds the reach on every row, sampled each 2 um and
 at its ends, plus half a step and half a row (148.4 um of the 150).
 ``make spares`` lists the routed block's spares with their places and tied
-inputs, and fails on a module that lacks a cell or has one out of place, and
-on a spare that is not fixed and tied.
+inputs, and fails on a module that lacks a cell or has one out of place, on
+a module off the plan as above, and on a spare that is not fixed and tied.
 The spares count apart from the function's cells in the size figures.
 
 Used spares are listed in a file of one header line and one row a cell::
