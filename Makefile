@@ -12,6 +12,7 @@ all: place
 include flow/flow.mk
 include tests/tests.mk
 include tests/monitors.mk
+include tests/correlator_proof.mk
 include tools/equivalence.mk
 
 # TABLES
