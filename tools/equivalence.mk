@@ -187,9 +187,8 @@ equivalence-mutant-fault:
 CORRELATOR_DIR := $(shell readlink -f build)/equivalence-correlator
 CORRELATOR_JOB = $(CURDIR)/tools/equivalence_correlator.yaml
 CORRELATOR_SOURCES = rtl/clock_gate.sv rtl/prs_difference_rom.sv
-CORRELATOR_MUTANT_11 = s/|| finished ||/|| 1'b1 ||/
-CORRELATOR_MUTANT_32 = s/= !reset_n || sample_valid ||/= 1'b1 || sample_valid ||/
-CORRELATOR_SAMPLE_VALID = s/= !reset_n || sample_valid ||/= !reset_n || 1'b0 ||/
+# CORRELATOR_MUTANT_11, CORRELATOR_MUTANT_32 and CORRELATOR_SAMPLE_VALID come
+# from tests/correlator_proof.mk.
 
 .PHONY: equivalence-correlator-mutants equivalence-correlator-mutants-fault
 
