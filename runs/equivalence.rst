@@ -217,6 +217,86 @@ reset, so the second run added that setting, which lets something off, and
 it did not decide either. The job file was left as it is, and the rows stay
 open.
 
+Correlator gate mutants with open tools
+---------------------------------------
+
+Since the checker stays undecided on survivors 11 and 32, we proved them with
+Yosys and yosys-smtbmc (Yices) on commit a7d95f7, one thread each::
+
+    make correlator-proof
+    make correlator-proof-fault
+
+The target builds each mutant of ``prs_corr`` with the same sed line as the
+equivalence targets and checks that the file changed. The original and the
+mutant run side by side on shared inputs. Each register is exposed, the gate
+cell is a behavioural latch on GATE or SCE while CLK is low, ANDed with CLK
+(``tests/slgcp_model.sv``), and clk2fflogic puts every register on its own
+gated clock. clk, reset_n, scan_en and the sample inputs are free at every
+step, so scan_en is held neither way and inputs may change in either clock
+phase. Both copies start from one arbitrary power-up state, with clk low and
+reset_n asserted in the first step, after which reset_n is free as well.
+
+The latch feeds back through the gated registers to its own enable, which
+clk2fflogic cannot take, so Yosys rewrites it as a flop on the rising edge of
+CLK, ANDed with CLK. ``correlator-proof-gate`` proves that form equal to the
+latch behind one register with free inputs (ABC ``pdr``). The form differs
+from the latch only while CLK is high from the start, which the miter rules
+out.
+
+The proof runs in two parts, each as k-induction of depth 4 with a base case
+of the same depth. The first proves the sample registers equal. The second
+lets the mutant read the original's sample registers, which the first part
+allows, and proves the outputs equal at every step together with three
+lemmas: the control, input, step, accumulator and peak registers agree, and
+the product and difference stages agree while their valid flag is set. The
+original keeps in those stages what a reset or the power-up left there, so
+they may differ while idle. Without the shared samples the induction step
+had not finished after 90 s, on two multiplier copies that SAT had to prove
+equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Survivor 11
+     - Survivor 32
+   * - Sample registers, base case
+     - passed, 0.7 s
+     - passed, 0.9 s
+   * - Sample registers, induction
+     - passed, 0.4 s
+     - passed, 0.4 s
+   * - Outputs and lemmas, base case
+     - passed, 8.4 s
+     - passed, 8.5 s
+   * - Outputs and lemmas, induction
+     - passed, 12.6 s
+     - passed, 13.7 s
+
+The whole target took 58 s. The miter holds 2,120 register bits (1,059 flop
+bits and the gate latch in each copy) and 4,402 state bits after clk2fflogic.
+
+The checks were seen to fail:
+
+- with sample_valid held at 0 in the enable, the base case finds the sample
+  registers apart in step 2, and a search over 24 steps that compares only
+  the outputs finds them apart at step 10 (5 s);
+- a gate without a latch, ``CLK && (GATE || SCE)``, differs from the latch
+  in frame 1;
+- with the gate cell as a plain wire the sample_valid fault passes all four
+  runs, so that model would have proved any enable mutant.
+
+The checker was tried once more on survivor 11 in the same session, with
+``make equivalence-correlator-mutant-11 THREADS=4`` and the job file as it
+stands (600 s budget). Against the original it ended undecided again (exit 2
+after about 440 s, the gate cell's input the one point that differs, no run
+reaching it), and against its own RTL it passed (exit 0). The target took
+449 s and failed, as it must.
+
+The proof covers prs_corr alone with a zero-delay model. It does not look at
+glitches, setup or hold, and it says nothing about the gate cell beyond the
+latch function.
+
 Release 2.2
 -----------
 
