@@ -116,14 +116,16 @@ proc add_delay {domain gate} {
 
 # SKEW NARROWING
 
-# Sizes that a clock buffer may take. The hooks take sg13g2_buf_16 and
-# sg13g2_inv_16 only where the tree builder put them: with them free, the
-# buf_16 count rose from 92 to 134 and the clock network drew 0.2 mW more,
-# which put the block over its power goal for a gain of a few ps.
-proc leaf_cells {cell} {
+# Sizes that a clock buffer may take. The clock-tree stage takes
+# sg13g2_buf_16 and sg13g2_inv_16 only where the tree builder put them: with
+# them free, the buf_16 count rose from 92 to 134 and the clock network drew
+# 0.2 mW more, which put the block over its power goal for a gain of a few ps.
+# The routed pass may also grow a buffer to them (largest set), but only where
+# that narrows its domain.
+proc leaf_cells {cell {largest 0}} {
   regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} $cell all family current
   set sizes {1 2 4 8}
-  if {$current == 16} {
+  if {$current == 16 || $largest} {
     lappend sizes 16
   }
   lmap size $sizes { format %s%d $family $size }
@@ -329,8 +331,9 @@ proc extreme_sinks {order} {
 }
 
 # Greedy sizing of the buffers on the paths to a domain's earliest and latest
-# sinks, with pad buffers in front of early subtrees when padding is set.
-proc narrow_domain {domain sinks root padding} {
+# sinks, with pad buffers in front of early subtrees when padding is set, and
+# the largest sizes too when largest is set.
+proc narrow_domain {domain sinks root padding {largest 0}} {
   set score [sink_score $sinks]
   set start $score
   set pads 0
@@ -360,10 +363,12 @@ proc narrow_domain {domain sinks root padding} {
     }
     foreach inst [lsort -unique $candidates] {
       set original [[$inst getMaster] getName]
-      foreach cell [leaf_cells $original] {
+      foreach cell [leaf_cells $original $largest] {
         if {$cell eq $original} continue
         resize $inst $cell
         set trial [sink_score $sinks]
+        set grown [expr {[string match *_16 $cell] && ![string match *_16 $original]}]
+        if {$grown && [lindex $trial 0] >= [lindex $best 0]} continue
         if {[better $trial $best $start]} {
           set best $trial
           set best_move [list resize $inst $cell]

@@ -63,16 +63,24 @@ for {set round 1} {$round <= 2} {incr round} {
 # extracted routes, which took clk_fft from 0.056 to 0.068 ns. The buffers on
 # the paths to each domain's earliest and latest sinks are sized again on the
 # extracted routes, without pad buffers, so that only the resized cells are
-# placed and routed again.
-annotate_routes
-global_route -start_incremental
-dict for {domain registers} $domains {
-  set root [dict get $gates $domain]
-  narrow_domain $domain [domain_sinks $registers $root] $root 0
+# placed and routed again. Here a buffer may also grow to the largest size
+# where that narrows its domain. Without that, clk_fft kept 0.080 ns, since
+# its latest FIFO word branch hung on an sg13g2_buf_8 driving 555 um.
+#
+# Legalizing a grown buffer can lengthen the net of the gate that drives it.
+# That put clk_cfg's correlation branch 0.05 ns later than the pass foresaw,
+# so a second round judges the first on its own routes.
+for {set round 1} {$round <= 2} {incr round} {
+  annotate_routes
+  global_route -start_incremental
+  dict for {domain registers} $domains {
+    set root [dict get $gates $domain]
+    narrow_domain $domain [domain_sinks $registers $root] $root 0 1
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 0
 }
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 0
 annotate_routes
 report_insertion narrowed $domains
 
