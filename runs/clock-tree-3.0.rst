@@ -395,7 +395,7 @@ Attempt  Change                                                   clk_dsp (ns)  
 =======  =======================================================  =================  =================  =================  ======================================
 
 Figures are the clock check's worst late skew on cells 0.1.3 / 0.1.4, or the
-flow's routed figure where marked. Attempt 14 is release 3.0's tree.
+flow's routed figure where marked. Attempt 14 is run 34's tree.
 
 The power goal binds the tree. Against release 2.2 (run 33's instance
 powers), the clock buffers of attempt 13 drew 0.21 mW more, with 134 cells of
@@ -404,9 +404,82 @@ for 17 more gate copies. The synthesized logic drew 0.22 mW more. The goal
 leaves 0.46 mW over release 2.2, so the buf_16 cells had to go, and with them
 went clk_fft's 0.057 ns. clk_fft's early end is the ``u_in_stage`` leaves,
 which the slew bound now keeps at ``sg13g2_buf_2`` or larger, and its late
-end the correlator branches. clk_fft stays open at 0.080 ns on both
-revisions, over release 2.2's 0.052 and 0.057 ns and within the clock
-check's limit of 0.6 ns.
+end the correlator branches. In run 34 clk_fft stayed at 0.080 ns on both
+revisions, over release 2.2's 0.052 and 0.057 ns. The next section closes it.
+
+Closing clk_fft on routed wires
+-------------------------------
+
+On run 34's layout the free clk_fft registers were no longer the ends of the
+domain. The clock path query (func, slow corner, extracted routes) put both
+ends in FIFO word branches::
+
+    branch: u_cdc_fifo.g_word\[2\].u_gate.u_cell_copy1   south sinks  16 ... late 2.041 to 2.045 mean 2.043
+    branch: u_cdc_fifo.g_word\[7\].u_gate.u_cell         north sinks  32 ... late 2.110 to 2.121 mean 2.115
+    path:   clkbuf_2_0__f__000392_   sg13g2_buf_8   at (162.2, 786.2) out 2.025 fanout 5 net 554.7 um
+
+The latest branch hangs on an ``sg13g2_buf_8`` that drives 555 um, and the
+routed pass, barred from new size-16 cells, made no move. Run in a session
+of our own on that layout with those cells allowed, the same greedy pass
+narrowed clk_fft from 0.079 to 0.050 ns with four ``sg13g2_buf_16`` cells.
+Attempt 13's power came from 42 more such cells chosen at the clock-tree
+stage, so we allowed them in the routed pass only, and only for a move that
+narrows the domain, not for one that merely lowers the deviation.
+
+=======  ====================================================  =================  =================  =================  ==================================
+Attempt  Change                                                clk_dsp (ns)       clk_fft (ns)       clk_cfg (ns)       Other
+=======  ====================================================  =================  =================  =================  ==================================
+16       routed pass may grow a buffer to size 16 where that   0.072 / 0.056      0.061 / 0.053      0.044 / 0.044      clk_cfg over release 2.2's 0.042
+         narrows its domain (run 34's placement and tree)                                                               ns on 0.1.3
+17       as 16, with a second round on the first round's      0.072 / 0.056      0.061 / 0.053      0.027 / 0.026      power 46.184 / 46.880 mW, setup
+         routes                                                                                                         +0.579 / +0.426, hold +0.093 /
+                                                                                                                        +0.078 ns
+18       as 17, each move judged on both revisions at once,   0.072 (flow)       0.089 (flow)       0.017 (flow)       flow 13 min against 4; not kept
+         in both stages
+19       attempt 17's hooks on the 97-module plan             0.076 / 0.075      0.050 / 0.052      0.018 / 0.018      power 46.340 / 47.035 mW, setup
+                                                                                                                        +0.673 / +0.527, hold +0.099 /
+                                                                                                                        +0.081 ns; kept
+20       as 19, both revisions judged in the routed pass      0.099 / 0.090      0.050 / 0.052      0.018 / 0.018      not kept
+=======  ====================================================  =================  =================  =================  ==================================
+
+Figures are the clock check on cells 0.1.3 / 0.1.4, and the sign-off's
+slack, electrical, power and clocks groups on both configurations where
+given (``signoff run ... --only slack,electrical,power,clocks -j 3`` or
+``-j 4``, each with its own folder).
+
+Attempt 16 grew ``clkbuf_0__000367_``, the first buffer below clk_cfg's
+correlation gate, to ``sg13g2_buf_16``. Legalizing moved it 7.6 um, the
+gate's output net grew from 5 to 25 um, and the gate's output arrived at
+1.582 ns against 1.526 ns, so the 238 correlation registers came out 0.03 ns
+after the rest. The pass had foreseen 0.017 ns on the old routes. Attempt 17
+runs the sizing, placement and incremental route twice, and its second round
+took clk_cfg from 0.043 back to 0.038 ns on its own routes::
+
+    clock tree: clk_cfg narrowed from 0.043 to 0.038 ns in 1 moves, 0 pads
+
+Attempt 17 left clk_fft 9 ps over release 2.2 on 0.1.3. Revision 0.1.4 gives
+every input pin a capacitance range and times late paths with its top, so
+gated branches, with their inverters and gate cells, move more between the
+revisions than the free buffers do. We found that 0.1.3's late arrival at
+every sink of attempt 17 lies 0.535 of the way from 0.1.4's early arrival
+(with the derates taken out) to its late one, within 4 ps. Attempt 18 scored
+every move on both, reading the slow scene's early arrivals from
+``report_arrival``. At the clock-tree stage that chose another tree, with two
+pads in clk_fft, and the domain ended at 0.089 ns, so it was taken out again.
+
+Attempt 19 is attempt 17's hooks on the plan of 97 spare modules, which moves
+the placement (``flow/spare_plan.csv``). Both stages ran at 5 and at 12
+threads and wrote the same final DEF (sha256 411ae0c4...). The route stage's
+passes::
+
+    clock tree: clk_fft narrowed from 0.064 to 0.051 ns in 4 moves, 0 pads
+    clock tree: clk_dsp narrowed from 0.090 to 0.078 ns in 2 moves, 0 pads
+    clock tree: clk_cfg narrowed from 0.034 to 0.028 ns in 2 moves, 0 pads
+
+Every target of the tree is met on both revisions. clk_fft meets release
+2.2's 0.052 ns on 0.1.3 by 2 ps. The same plan with run 34's hooks had given
+clk_fft 0.047 ns but clk_dsp 0.102 ns, so a placement change alone moves these
+figures by more than that margin. Power is 70 and 85 uW inside the goals.
 
 Not run or not checked
 ----------------------
@@ -435,3 +508,9 @@ Not run or not checked
   equivalence run, the residue list, the hand-off views, the bench on the
   netlist, scan and power were not run on attempt 8, and only func at
   the slow corner was read in the path query.
+- Attempts 16 to 18 were built on run 34's placement in the working build,
+  and attempt 18 was judged on the flow's route-stage figures alone. Attempt
+  20 was not put through the sign-off groups. The code of attempt 18 was
+  taken out, so only this record holds it.
+- The fit of 0.1.3's arrivals from 0.1.4's was made on attempt 17 alone, at
+  func and the slow corner.
