@@ -1,4 +1,4 @@
-Release 3.0 (run 34)
+Release 3.0 (run 35)
 ====================
 
 Release 3.0 is a new tape-out of every mask, built again from synthesis on
@@ -6,12 +6,12 @@ release 2.2's outline, die area, pins, pin order, macro placement, power
 grid, clocks, modes and locked limits. It carries release 2.2's RTL change
 in ``rtl/`` itself (review rows S40 to S42), mends S43 in the RTL, budgets
 the skew that the SoC may leave between ``clk_cfg`` and ``clk_dsp``, rebuilds
-the clock trees to recover ``clk_dsp``'s skew (S44) and adds a hold-delay
-cell to every spare module (S29).
+the clock trees to recover ``clk_dsp``'s skew (S44), and places release
+2.2's plan of 97 spare modules, each with a hold-delay cell (S29).
 
-Release 3.0 is commit bef818c, and its release run is run 34. On a clean
+Release 3.0 is commit fd3f911, and its release run is run 35. On a clean
 clone of that commit with an empty build folder, ``make signoff THREADS=12``
-took 57 min 36 s and exited 0::
+took 58 min 53 s and exited 0::
 
     SIGNOFF PASS dab_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS dab_demod_kit: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -23,33 +23,44 @@ the same run:
 - scan shift through all eight chains (957 shifts, 0 errors);
 - the four-state reset run and both controller runs;
 - the clock check on both revisions and the middle-row crossing check (0 of
-  1,344 clock nets);
-- the floorplan check and the spare list;
-- idle power, 4.45 and 4.49 mW;
+  1,367 clock nets);
+- the floorplan check and the spare list, with all 97 modules of the plan;
+- idle power, 4.54 and 4.58 mW;
 - the equivalence proof of the final netlist against the RTL (EQUIVALENT,
-  1,886 of 1,886 compare points, 44 s, residue 31 of 31);
-- both antenna decks, 0 markers (kit deck 626 s, strict copy 552 s).
+  1,886 of 1,886 compare points, 45 s, residue 30 of 30);
+- both antenna decks, 0 markers (kit deck 641 s, strict copy 584 s).
 
-In the same clone afterwards ``make views`` and ``make check-views`` passed
-on both view sets (10 min). The constraints with numbers equal the sign-off
-at every mode and corner, and those with reference registers lie within 1.2
-ps (0.1.3) and 6.6 ps (0.1.4). The largest model difference is +11.5 ps
-(0.1.3) and +10.9 ps (0.1.4) on the setup arc of ``s_axi_araddr[8]`` in func
-at the slow corner, inside 2% of the arc. Every doctored view check failed
-its spoiled copy, as it must (``check-views-sdc``, its endpoint and netlist
-forms, ``check-views-lib``, ``check-abstract`` and ``clock-relation``).
+In the same clone afterwards ``make views`` built both view sets (7 min), and
+``make check-views`` passed on the platform set (0.1.3) but failed on the kit
+set (0.1.4). The kit set's constraints with numbers equal the sign-off at every
+mode and corner, but those with reference registers miss it by 10.8 ps at
+func and capture typical setup and by 9.6 ps in shift, against the limit of
+10 ps (run 34: 6.6 ps)::
 
-The final DEF (sha256 574761d9...) is the one that the working build of the
-same commit made. Commit 64f9f6a, after the release run, folds two sizing
-loops of the clock-tree hook into one, and ``make gds`` then wrote the same
-DEF byte for byte. Commit 3404c03 folds two steps of the bench's ``regs``
-run into one task, and the sign-off's bench check and the monitor runs pass
-as before. Commit e34877f reads parasitics through one proc in four timing
-scripts, and the clock check, the clock relation and the hold-cell count give
-the same figures on this layout. ``make clock-faults`` failed on this layout:
-its SRAM fault at 2.800 ns broke the insertion limit but no longer the skew
-limit (0.588 ns), so ce80f0c sets it to 3.000 ns, which breaks both, and the
-target passes. The other later commits change records only.
+    check: FAIL reference func typ setup: 2.4978 ns against the sign-off's 2.5086 ns
+    check: FAIL reference func typ setup endpoint u_out_stage.u_sb_ram0.u_macro/A_MEN: 2.4978 ns against the sign-off's 2.5086 ns
+
+The reference form takes one register of each clock for every corner, and
+no ``clk_dsp`` register of release 3.0's tree tracks the three corners' mean
+registers closer than 13.8 ps. A register for each of ``-min`` and ``-max``
+would track them within 7.9 ps, but the timer keeps one reference pin for a
+port's delays: a trial took the last one for both and missed by 36 ps, so it
+was not kept. The miss is listed in ``tb/pending``. The remaining kit checks
+(``check-views-lib``, ``check-abstract`` and ``clock-relation``) were then
+run one by one and passed. On the platform set the constraints lie within
+0.0 ps (numbers) and 2.2 ps (reference registers). The largest model
+difference is +13.0 ps (0.1.3) on the setup arc of ``s_axi_araddr[11]`` in
+func at the slow corner and +10.4 ps (0.1.4) on ``scan_en`` in shift at the
+slow corner, both inside 2% of the arc. Every doctored view check failed its
+spoiled copy, as it must (``check-views-sdc``, its endpoint and netlist forms,
+``check-views-lib``, ``check-abstract`` and ``clock-relation``).
+
+Run 34 (commit bef818c) was release 3.0's first release run. It signed off,
+but missed two of the release's targets: ``clk_fft``'s skew was 0.080 ns on
+both revisions, over release 2.2's 0.052 and 0.057 ns, and the plan's rules
+placed 96 spare modules where 97 were asked for. Run 35 closes both. Its
+final DEF (sha256 411ae0c4...) is the one that the working build made at 5
+and at 12 threads, and the metal-only rehearsal ran on that build.
 
 RTL and bench
 -------------
@@ -101,40 +112,53 @@ fix relies on the master holding ``AWADDR`` as AXI requires, that
 ``AWREADY`` now passes through gates over seven ``clk_cfg`` registers, and
 that a ``DROPS`` write clears whatever its ``WSTRB``, as before.
 
-In run 34 the sign-off's draw left the same survivors as release 2.2 (28 of
-30 and 19 of 20, survivors 11, 32 and 102), and coverage was 99.871% of lines
-and 99.891% of branches. The bench ran on the final netlists of both
-revisions, 24 of 24 each. Two more tries of survivor 11's unit-level proof,
-with a budget of 3600 s, ended undecided again (``runs/equivalence.rst``).
+In runs 34 and 35 the sign-off's draw left the same survivors as release 2.2
+(28 of 30 and 19 of 20, survivors 11, 32 and 102), and coverage was 99.871%
+of lines and 99.891% of branches. The bench ran on the final netlists of
+both revisions, 24 of 24 each.
+
+The equivalence tool stayed undecided on survivor 11 at unit level in every
+try, the last after about 440 s. Since it failed at that step, open tools now
+stand in for it (``make correlator-proof``, ``runs/equivalence.rst``). prs_corr
+and each of survivors 11 and 32 run side by side from one power-up state and
+a reset, with the gate cell modelled as a latch, every register on its gated
+clock and ``scan_en`` free. k-induction of depth 4 proves the sample
+registers equal, and then every output, in 58 s for both. ``make
+correlator-proof-fault`` shows the proof failing the mutant that holds
+``sample_valid`` at 0 in the same enable, and a gate without its latch. Both
+``tb/pending`` rows keep their ``tool:`` prefix, since the sign-off's draw
+still cannot judge them, and now name that proof as the check that stands
+in.
 
 Clock alignment budget
 ----------------------
 
 ``constraints/func.sdc`` now carries 0.30 ns of inter-clock uncertainty
 between ``clk_cfg`` and ``clk_dsp`` each way (``runs/alignment-3.0.rst``).
-Repair closes it, and the sign-off's slack checks hold it. On run 34's layout
-56 hold cells serve paths between the two clocks (25 from ``clk_cfg``, 31
+Repair closes it, and the sign-off's slack checks hold it. On run 35's layout
+50 hold cells serve paths between the two clocks (17 from ``clk_cfg``, 33
 from ``clk_dsp``, ``make clock-relation-holds`` on the working build of the
-same layout), against 14 in a trial build without the budget.
+same layout), against 56 on run 34's and 14 in a trial build without the
+budget.
 
 The hand-off views of both sets (``make clock-relation`` in the same clone
-after run 34) give these limits, and hold binds at every corner:
+after run 35) give these limits, and hold binds at every corner:
 
 ===================================  ==============  ==============
 Limit at the pins                    Cells 0.1.3     Cells 0.1.4
 ===================================  ==============  ==============
-``clk_cfg`` ahead, fast              0.513 ns        0.471 ns
-``clk_cfg`` behind, fast             0.534 ns        0.499 ns
-``clk_cfg`` ahead, typical           0.789 ns        0.739 ns
-``clk_cfg`` behind, typical          0.870 ns        0.819 ns
-``clk_cfg`` ahead, slow              1.298 ns        1.230 ns
-``clk_cfg`` behind, slow             1.447 ns        1.380 ns
+``clk_cfg`` ahead, fast              0.544 ns        0.498 ns
+``clk_cfg`` behind, fast             0.533 ns        0.491 ns
+``clk_cfg`` ahead, typical           0.866 ns        0.808 ns
+``clk_cfg`` behind, typical          0.844 ns        0.794 ns
+``clk_cfg`` ahead, slow              1.467 ns        1.393 ns
+``clk_cfg`` behind, slow             1.400 ns        1.331 ns
 ===================================  ==============  ==============
 
-At the fast corner the lead binds from ``u_axi_regs.llr_shift`` into
-``u_dsp_core.soft_bit_shift`` and the lag from ``u_out_stage.drop_count``
-into ``u_axi_regs.s_axi_rdata``. At the slow and typical corners the lead
-binds into ``u_out_stage.clear_seen``.
+At every corner the lead binds from ``u_axi_regs.llr_shift`` into
+``u_dsp_core.soft_bit_shift``. The lag binds from ``u_out_stage.sym_count``
+into ``u_axi_regs.s_axi_rdata`` at the fast corner and from
+``u_out_stage.drop_count`` at the others.
 
 Clock trees
 -----------
@@ -143,25 +167,37 @@ Clock trees
 leaf of its own, no gate copy drives one register, and the free registers
 are balanced to the gated ones on estimates that foretell extraction. A
 narrowing pass sizes and pads the buffers on the paths to each domain's
-earliest and latest sinks, within the clock slew limit, and runs again on
-the routed wires. ``clk_dsp`` went from 0.328 / 0.347 ns to 0.083 / 0.078 ns.
-``clk_fft`` did not meet release 2.2's figure. The power goal keeps the hooks
-from new ``sg13g2_buf_16`` cells, and with those cells ``clk_fft`` had met
-0.057 ns.
+earliest and latest sinks, within the clock slew limit, and runs again twice
+on the routed wires. Only that routed pass may grow a buffer to
+``sg13g2_buf_16`` or ``sg13g2_inv_16``, and only where the move narrows its
+domain, since those cells chosen freely at the clock-tree stage had put the
+block over its power goal. ``clk_dsp`` went from 0.328 / 0.347 ns to 0.076 /
+0.075 ns and ``clk_fft`` from 0.052 / 0.057 ns to 0.050 / 0.052 ns. On run
+34's tree, before the routed pass could grow buffers, ``clk_fft`` was 0.080
+ns on both revisions.
+
+``clk_fft`` meets release 2.2's 0.052 ns on 0.1.3 by 2 ps. The same spare
+plan with run 34's hooks gave ``clk_fft`` 0.047 ns but ``clk_dsp`` 0.102
+ns, so a change of placement alone moves these figures by more than that
+margin.
 
 Spare cells
 -----------
 
-Every module now holds 18 cells, with an ``sg13g2_dlygate4sd3_1`` (S29). The
-plan's rules gave 96 modules on release 3.0's placement, not 97: 9 along the
-channel's mouths, 78 on the lattice, 7 for gaps and 2 for dense logic (3 on
-the spare work's own build). Every point of the rows lies within 144.1 um of
-a module, and starting utilization is 53.6%.
+The modules stand at the sites of release 2.2's 97 modules, which
+``flow/spare_plan.csv`` holds (written by ``scripts/spare_plan.py`` from
+release 2.2's final DEF). The rules that chose them in release 2.1 follow the
+netlist and placement, and on release 3.0's they had given 96 modules. Every
+module now holds 18 cells, with an ``sg13g2_dlygate4sd3_1`` (S29), so 8 of
+them no longer fit at their site and moved by at most 5.76 um (module 87),
+against a bound of one module width. The floorplan check and the spare list
+hold the layout to the plan. Every point of the rows lies within 148.4 um of
+a module (run 34: 144.1 um), and starting utilization is 53.6%.
 
 The metal-only rehearsal ran on the working build, whose final DEF equals
-run 34's, with ``make spare-eco-signoff THREADS=3`` (37 min). It moved
-``u_axi_regs.config_gain[0]``'s D pin behind the inverter pair of module 18,
-129.8 um away, and rerouted 4 nets with 0 violations and 0 antenna nets. The
+run 35's, with ``make spare-eco-signoff THREADS=3`` (40 min). It moved
+``u_axi_regs.config_gain[0]``'s D pin behind the inverter pair of module 9,
+141.1 um away, and rerouted 4 nets with 0 violations and 0 antenna nets. The
 sign-off gave ``SIGNOFF PASS dab_demod_eco: 30 passed``, with ``[frozen]``
 ports, logic, placement, base layers, pins, pin order and outline held
 against release 3.0's DEF (7 of 7). The spare list then faulted exactly the
@@ -176,55 +212,71 @@ two release passes):
 =======  ======  ============  ============  ============  ============
 Mode     Corner  Setup 0.1.3   Setup 0.1.4   Hold 0.1.3    Hold 0.1.4
 =======  ======  ============  ============  ============  ============
-func     slow    +0.641        +0.526        +0.329        +0.325
-func     typ     +2.811        +2.725        +0.191        +0.189
-func     fast    +3.354        +3.275        +0.110        +0.104
-shift    slow    +1.342        +1.302        +0.329        +0.325
-shift    typ     +2.342        +2.314        +0.191        +0.189
-shift    fast    +2.891        +2.863        +0.110        +0.104
-capture  slow    +0.641        +0.526        +0.329        +0.325
-capture  typ     +2.206        +2.165        +0.191        +0.189
-capture  fast    +2.781        +2.749        +0.110        +0.104
+func     slow    +0.673        +0.527        +0.332        +0.326
+func     typ     +2.590        +2.509        +0.193        +0.180
+func     fast    +3.219        +3.144        +0.099        +0.081
+shift    slow    +1.363        +1.314        +0.332        +0.326
+shift    typ     +2.354        +2.326        +0.193        +0.180
+shift    fast    +2.889        +2.859        +0.099        +0.081
+capture  slow    +0.673        +0.527        +0.332        +0.326
+capture  typ     +2.250        +2.211        +0.193        +0.180
+capture  fast    +2.807        +2.777        +0.099        +0.081
 =======  ======  ============  ============  ============  ============
 
 Release 2.2 (run 33) gave +0.584 / +0.521 ns of setup at func slow and
-+0.110 / +0.107 ns of hold at the fast corner, and no figure of the table
-moved by more than 0.06 ns.
++0.110 / +0.107 ns of hold at the fast corner, and run 34 +0.641 / +0.526 ns
+and +0.110 / +0.104 ns. Hold on 0.1.4 at the fast corner gave up 23 ps
+against run 34 and setup at the typical corner about 0.22 ns, both on paths
+that the new placement moved, and both keep release 2.0's goals.
 
-=========================================  =======================  =======================
-Figure (cells 0.1.3 / 0.1.4)               Release 2.2 (run 33)     Release 3.0 (run 34)
-=========================================  =======================  =======================
-clk_dsp late skew, worst mode (ns)         0.328 / 0.347            0.083 / 0.078
-clk_fft late skew, worst mode (ns)         0.052 / 0.057            0.080 / 0.080
-clk_cfg late skew, worst mode (ns)         0.042 / 0.045            0.022 / 0.021
-Insertion, worst, shift slow (ns)          2.351 / 2.405            2.261 / 2.290
-Capture against functional, worst (ps)     within 150               117 / 118
-clk_cfg may lead clk_dsp at the pins (ns)  0.164 / 0.125            0.513 / 0.471
-clk_cfg may lag clk_dsp at the pins (ns)   0.263 / 0.221            0.534 / 0.499
-Power, sustained workload (mW)             45.949 / 46.655          46.194 / 46.891
-Idle power (mW)                            4.51 / 4.54              4.45 / 4.49
-Clock network power (mW)                   6.008 / 6.225            5.954 / 6.169
-Placed cells                               61,658                   61,057
-Spare cells                                1,649 (8 in use)         1,728
-Cells after synthesis                      49,769                   49,561
-Registers                                  6,474                    6,475
-Utilization, sign-off                      54.83%                   54.74%
-Scan chains (registers)                    8 (6,464)                8 (6,465)
-Wire length (um)                           2,977,319                3,070,545
-Vias                                       438,351                  430,263
-=========================================  =======================  =======================
+===========================================  =================  =================  =================
+Figure (cells 0.1.3 / 0.1.4)                 Release 2.2        Run 34             Release 3.0
+                                             (run 33)                              (run 35)
+===========================================  =================  =================  =================
+clk_dsp late skew, worst mode (ns)           0.328 / 0.347      0.083 / 0.078      0.076 / 0.075
+clk_fft late skew, worst mode (ns)           0.052 / 0.057      0.080 / 0.080      0.050 / 0.052
+clk_cfg late skew, worst mode (ns)           0.042 / 0.045      0.022 / 0.021      0.018 / 0.018
+Insertion, worst, shift slow (ns)            2.351 / 2.405      2.261 / 2.290      2.226 / 2.267
+Capture against functional, worst (ps)       within 150         117 / 118          122 / 123
+clk_cfg may lead clk_dsp at the pins (ns)    0.164 / 0.125      0.513 / 0.471      0.544 / 0.498
+clk_cfg may lag clk_dsp at the pins (ns)     0.263 / 0.221      0.534 / 0.499      0.533 / 0.491
+Power, sustained workload (mW)               45.949 / 46.655    46.194 / 46.891    46.340 / 47.035
+Idle power (mW)                              4.51 / 4.54        4.45 / 4.49        4.54 / 4.58
+Clock network power (mW)                     6.008 / 6.225      5.954 / 6.169      6.197 / 6.411
+Static IR drop, worst rail                   0.074% / 0.075%    0.055% / 0.056%    0.094% / 0.095%
+Placed cells                                 61,658             61,057             60,878
+Spare modules and cells                      97, 1,649          96, 1,728          97, 1,746
+Cells after synthesis                        49,769             49,561             49,561
+Registers                                    6,474              6,475              6,475
+Utilization, sign-off                        54.83%             54.74%             54.72%
+Scan chains (registers)                      8 (6,464)          8 (6,465)          8 (6,465)
+Wire length (um)                             2,977,319          3,070,545          3,060,282
+Vias                                         438,351            430,263            431,667
+===========================================  =================  =================  =================
 
-The chains hold 319, 872, 872, 873, 872, 872, 893 and 892 registers. The
-wire is 3% longer, on Metal2, Metal4 and Metal5 alike, and its cause was not
-traced.
+The chains hold 319, 872, 872, 873, 872, 872, 893 and 892 registers, as in
+run 34. The clock network draws 0.24 mW more than in run 34, most of it the
+buffers that the routed pass grew, and the block's power stays 70 and 85 uW
+inside the goals of 46.41 and 47.12 mW. The wire is 3% longer than release
+2.2's, on Metal2, Metal4 and Metal5 alike, and its cause was not traced. The
+IR drop rose to 0.094% from run 34's 0.055% (release 2.2: 0.074%), far
+inside the 3% limit, and was not traced either.
 
 Not run or open
 ---------------
 
-- ``clk_fft``'s skew misses release 2.2's figure (``tb/pending``).
-- The spare plan gave 96 modules, one fewer than release 2.1's and 2.2's 97.
-- The correlator survivors 11 and 32 stay with their ``tool:`` rows, and
-  survivor 102 with its unit-level proof.
+- The correlator survivors 11 and 32 keep their ``tool:`` rows, now with the
+  open-tool proof as the check that stands in. Survivor 102 keeps its
+  unit-level proof.
 - The size estimate of about 32,000 placed instances stays missed.
-- The rehearsal was signed off on the working build, not in run 34's clone,
+- The rehearsal was signed off on the working build, not in run 35's clone,
   on the same final DEF.
+- The kit view set's constraints with reference registers miss the
+  sign-off by 10.8 ps against the 10 ps limit (``tb/pending``). Its files
+  with numbers match it.
+- ``clk_fft`` meets release 2.2's figure on 0.1.3 by 2 ps, and the reach of
+  the spare plan is 148.4 um against 150 um. Both are thin margins that a
+  later placement change can use up.
+- The routed pass chooses its moves on cell revision 0.1.4 alone. A pass
+  that judged both revisions at once chose worse trees and was not kept
+  (``runs/clock-tree-3.0.rst``).
