@@ -591,8 +591,12 @@ testbench and the reset simulation.
        of 8, and it was taken out. Against the sign-off (section "Against the
        sign-off"), attempt 14 (commit fa9a1a4) holds the hooks to the clock
        slew limit and to the power goal: clk_dsp 0.083 and 0.078 ns, clk_cfg
-       0.022 and 0.021 ns, clk_fft 0.080 ns on both revisions, open in
-       ``tb/pending``
+       0.022 and 0.021 ns, clk_fft 0.080 ns on both revisions (run 34).
+       Section "Closing clk_fft on routed wires": the routed pass may grow
+       a buffer to size 16 where that narrows its domain, in two rounds.
+       Commit fab77c2 on the 97-module plan (attempt 19): clk_dsp 0.076 and
+       0.075 ns, clk_fft 0.050 and 0.052 ns, clk_cfg 0.018 and 0.018 ns,
+       power within its goals
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

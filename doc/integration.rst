@@ -9,13 +9,13 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Release 3.0 (commit bef818c, run 34, ``runs/release-3.0.rst``) is a new set
+Release 3.0 (commit fd3f911, run 35, ``runs/release-3.0.rst``) is a new set
 of every mask, rebuilt from synthesis. Its outline, die area, pins, pin order,
 macro placement, power grid, clocks and modes are release 2.2's, and it signs
 off on both revisions of the cell Liberty, the flow platform's copy (0.1.3)
-and the kit folder's own (0.1.4). Setup is +0.641 and +0.526 ns, hold +0.110
-and +0.104 ns, power 46.2 and 46.9 mW and idle power 4.45 and 4.49 mW, on
-0.1.3 and 0.1.4. The figures below are run 34's where they name no other run.
+and the kit folder's own (0.1.4). Setup is +0.673 and +0.527 ns, hold +0.099
+and +0.081 ns, power 46.3 and 47.0 mW and idle power 4.54 and 4.58 mW, on
+0.1.3 and 0.1.4. The figures below are run 35's where they name no other run.
 
 Release 3.0
 -----------
@@ -123,27 +123,32 @@ the worst setup and hold slack and at the worst 100 endpoints of each side,
 with no unconstrained endpoint. A reference register is one register for all
 three corners, while the sign-off counts from a register near each corner's
 own mean, so the per-corner files with numbers are usually the closer ones.
-The largest differences on run 34's layout, in ps:
+The largest differences on run 35's layout, in ps:
 
 =========  =========  =========  =========
 Set        Slow       Typical    Fast
 =========  =========  =========  =========
-0.1.3      0.0 / 1.1  0.0 / 1.2  0.0 / 0.5
-0.1.4      0.0 / 1.8  0.0 / 6.6  0.0 / 5.3
+0.1.3      0.0 / 0.8  0.0 / 0.4  0.0 / 2.2
+0.1.4      0.0 / 7.9  0.0 / 10.8 0.0 / 3.1
 =========  =========  =========  =========
 
 Each cell gives the files with numbers / with reference registers. The
 reference register of each corner is picked in OpenSTA on the sign-off's
 own database and extraction, as the sign-off picks it, so the files with
-numbers give the sign-off's slack.
+numbers give the sign-off's slack. The kit set's files with reference
+registers miss the 10 ps by 0.8 ps at the typical corner, on inputs timed
+from ``clk_dsp``'s reference register, since no ``clk_dsp`` register tracks
+the three corners' own registers closer than 13.8 ps. The SoC should time
+the kit set with its per-corner files with numbers.
 
 ``make check-views-lib`` compares every timing model with flat timing of the
 routed block within 10 ps or 2%, both in OpenSTA. The models are written
 without the router's joint-input timing, which made their hold arcs at some
 inputs up to 38 ps optimistic in OpenSTA. The largest difference on run
-34's layout is on the setup arc of the AXI inputs (``s_axi_araddr[8]``) in
-func at the slow corner, +11.5 ps on 0.1.3 and +10.9 ps on 0.1.4, inside 2%
-of the arc.
+35's layout is +13.0 ps on 0.1.3, on the setup arc of the AXI inputs
+(``s_axi_araddr[11]``) in func at the slow corner, and +10.4 ps on 0.1.4, on
+the setup arc of ``scan_en`` in shift at the slow corner, both inside 2% of
+the arc.
 ``make check-abstract`` reads the LEF back against the pin plan.
 
 Cell library. Revision 0.1.4 gives every cell input a capacitance range
@@ -151,8 +156,8 @@ Cell library. Revision 0.1.4 gives every cell input a capacitance range
 value, and the timer loads late paths with the top of the range and early
 paths with the bottom (``runs/library-revisions.rst``). The flow therefore
 times and repairs the layout with 0.1.4, and release 3.0 is signed off on
-both revisions, with +0.641 ns of setup and +0.110 ns of hold on 0.1.3 and
-+0.526 ns and +0.104 ns on 0.1.4.
+both revisions, with +0.673 ns of setup and +0.099 ns of hold on 0.1.3 and
++0.527 ns and +0.081 ns on 0.1.4.
 
 The timing models' setup and hold arcs already contain the block's own 5%
 derate. Their clock-to-output arcs are nominal, so the SoC must derate the
@@ -201,7 +206,7 @@ Clocks
 ------
 
 The SoC balances its trees against these insertion delays, measured on the
-routed layout of release 3.0 (run 34) from each clock pin to the register clock pins,
+routed layout of release 3.0 (run 35) from each clock pin to the register clock pins,
 SRAM clock pins included and every register behind a clock gate counted, in
 a timing session of each mode, corner and cell revision with the routed
 extraction (``make clock-check-revisions``). Shift moves every register onto
@@ -221,58 +226,58 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
    * - func
      - ``clk_dsp``
      - 4,361 and 8 SRAMs
-     - 2.092 to 2.175, mean 2.133
-     - 0.892 to 0.932, mean 0.912
-     - 2.127 to 2.205, mean 2.171
-     - 0.914 to 0.958, mean 0.934
+     - 2.037 to 2.113, mean 2.078
+     - 0.863 to 0.916, mean 0.894
+     - 2.079 to 2.154, mean 2.123
+     - 0.891 to 0.942, mean 0.921
    * - func
      - ``clk_fft``
      - 1,785
-     - 2.041 to 2.121, mean 2.073
-     - 0.875 to 0.918, mean 0.892
-     - 2.079 to 2.158, mean 2.109
-     - 0.896 to 0.940, mean 0.913
+     - 2.060 to 2.110, mean 2.081
+     - 0.878 to 0.906, mean 0.892
+     - 2.084 to 2.136, mean 2.109
+     - 0.892 to 0.919, mean 0.908
    * - func
      - ``clk_cfg``
      - 319
-     - 2.044 to 2.065, mean 2.051
-     - 0.870 to 0.882, mean 0.874
-     - 2.069 to 2.090, mean 2.076
-     - 0.883 to 0.895, mean 0.887
+     - 2.027 to 2.045, mean 2.036
+     - 0.860 to 0.869, mean 0.865
+     - 2.050 to 2.068, mean 2.060
+     - 0.873 to 0.882, mean 0.878
    * - shift
      - ``scan_clk``
      - all 6,465 and 8 SRAMs
-     - 2.127 to 2.261
-     - 0.912 to 0.969
-     - 2.163 to 2.290
-     - 0.932 to 0.994
+     - 2.149 to 2.226
+     - 0.912 to 0.964
+     - 2.173 to 2.267
+     - 0.926 to 0.991
    * - capture
      - ``clk_dsp``
      - 4,361 and 8 SRAMs
-     - 2.092 to 2.175, mean 2.133
-     - 0.892 to 0.932, mean 0.912
-     - 2.127 to 2.205, mean 2.171
-     - 0.914 to 0.958, mean 0.934
+     - 2.037 to 2.113, mean 2.078
+     - 0.863 to 0.916, mean 0.894
+     - 2.079 to 2.154, mean 2.123
+     - 0.891 to 0.942, mean 0.921
    * - capture
      - ``clk_fft``
      - 1,785
-     - 2.041 to 2.121, mean 2.073
-     - 0.875 to 0.918, mean 0.892
-     - 2.079 to 2.158, mean 2.109
-     - 0.896 to 0.940, mean 0.913
+     - 2.060 to 2.110, mean 2.081
+     - 0.878 to 0.906, mean 0.892
+     - 2.084 to 2.136, mean 2.109
+     - 0.892 to 0.919, mean 0.908
    * - capture
      - ``scan_clk``
      - the 319 of ``clk_cfg``
-     - 2.160 to 2.182, mean 2.168
-     - 0.920 to 0.933, mean 0.924
-     - 2.187 to 2.207, mean 2.194
-     - 0.935 to 0.946, mean 0.938
+     - 2.149 to 2.167, mean 2.157
+     - 0.913 to 0.921, mean 0.917
+     - 2.173 to 2.191, mean 2.183
+     - 0.926 to 0.935, mean 0.931
 
 The table is printed from the clock reports by ``scripts/insertion_table.py``.
-Release 3.0 has 88 clock gates in the layout, 57 in the RTL and their
+Release 3.0 has 87 clock gates in the layout, 57 in the RTL and their
 copies. The clock-tree check lists each gate with its arrival, the spread of
 its sinks (at most 0.063 ns) and the setup slack of its enable (at least
-+1.029 ns, at a copy of ``u_dsp_core.u_held_gate``), and gives every figure
++0.891 ns, at a copy of ``u_dsp_core.u_held_gate``), and gives every figure
 per register. Each SRAM clock pin has a leaf of its own, balanced to its
 gate's registers (``runs/clock-tree-3.0.rst``).
 
@@ -297,24 +302,24 @@ as "clk_cfg may lead (or lag) clk_dsp at the pins by X ns" with its binding
 path. It fails if either limit is under 0.30 ns at any corner, or if the
 hand-off constraints carry less than the 0.30 ns budget on any of the four
 checks, which the hand-off check of the constraints does not see. On run
-34's layout the views give these limits, and hold binds at every corner:
+35's layout the views give these limits, and hold binds at every corner:
 
 =========================================  ==============  ==============
-Limit at the pins, release 3.0 (run 34)    Cells 0.1.3     Cells 0.1.4
+Limit at the pins, release 3.0 (run 35)    Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
-``clk_cfg`` before ``clk_dsp``, fast       0.513 ns        0.471 ns
-``clk_cfg`` after ``clk_dsp``, fast        0.534 ns        0.499 ns
-``clk_cfg`` before ``clk_dsp``, typical    0.789 ns        0.739 ns
-``clk_cfg`` after ``clk_dsp``, typical     0.870 ns        0.819 ns
-``clk_cfg`` before ``clk_dsp``, slow       1.298 ns        1.230 ns
-``clk_cfg`` after ``clk_dsp``, slow        1.447 ns        1.380 ns
+``clk_cfg`` before ``clk_dsp``, fast       0.544 ns        0.498 ns
+``clk_cfg`` after ``clk_dsp``, fast        0.533 ns        0.491 ns
+``clk_cfg`` before ``clk_dsp``, typical    0.866 ns        0.808 ns
+``clk_cfg`` after ``clk_dsp``, typical     0.844 ns        0.794 ns
+``clk_cfg`` before ``clk_dsp``, slow       1.467 ns        1.393 ns
+``clk_cfg`` after ``clk_dsp``, slow        1.400 ns        1.331 ns
 =========================================  ==============  ==============
 
 At the fast corner the lead binds on the path from ``u_axi_regs.llr_shift``
-into ``u_dsp_core.soft_bit_shift`` and the lag on those from
-``u_out_stage.drop_count`` into ``u_axi_regs.s_axi_rdata``. The budget costs
-56 hold cells on paths between the two clocks, where a trial build without it
-had 14 (``runs/alignment-3.0.rst``).
+into ``u_dsp_core.soft_bit_shift`` and the lag on that from
+``u_out_stage.sym_count`` into ``u_axi_regs.s_axi_rdata``. The budget costs
+50 hold cells on paths between the two clocks (56 in run 34), where a trial
+build without it had 14 (``runs/alignment-3.0.rst``).
 
 Release 2.2 carries no budget, and its limits are only the hold slack that its
 layout happened to leave (run 33's views):
@@ -441,32 +446,31 @@ horizontally under them, and the SRAMs are joined through Metal5 straps over
 their Metal4 supply stripes. TopMetal2 is left to the SoC.
 
 On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
-block draws 46.2 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
-38 mA, and 46.9 mW on 0.1.4, whose power tables differ. Release 2.2 drew
+block draws 46.3 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
+39 mA, and 47.0 mW on 0.1.4, whose power tables differ. Release 2.2 drew
 45.9 and 46.7 mW, and release 1.1 57.3 and 58.2 mW. With the clocks running
 and no symbols (the register run from the release of the resets to its first
-bin) it draws 4.45 mW on 0.1.3 and 4.49 mW on 0.1.4, where release 2.2 drew
+bin) it draws 4.54 mW on 0.1.3 and 4.58 mW on 0.1.4, where release 2.2 drew
 4.51 and 4.54 mW and release 1.1 14.6 mW. By class and unit on 0.1.3 (``make
-power-breakdown`` on a sign-off of the working build, whose layout equals run
-34's):
+power-breakdown`` on run 35's release sign-off):
 
 =======================  =======  ==============================================
 Class                    mW       Main part
 =======================  =======  ==============================================
 SRAMs                    13.15    estimate banks 6.50, previous-symbol 3.51,
                                   soft-bit 3.15
-Combinational logic      9.78     equalizer, demapper and estimator arithmetic
+Combinational logic      9.67     equalizer, demapper and estimator arithmetic
 Register clock pins      9.29     the datapath behind its gate
-Register data            8.00     the datapath's pipeline registers
-Clock network            5.95     the trees of ``clk_dsp`` (4.64) and
-                                  ``clk_fft`` (1.20)
+Register data            8.01     the datapath's pipeline registers
+Clock network            6.20     the trees of ``clk_dsp`` (4.70) and
+                                  ``clk_fft`` (1.40)
 Leakage                  0.01
 =======================  =======  ==============================================
 
 The largest units are ``dsp_core`` with its datapath (25.3 mW without its
-SRAMs, with the estimator's 5.04 and the equalizer's 5.32), the correlator
-(2.0 mW, most of it while a PRS passes) and the FIFO (1.9 mW). The spare
-cells draw no dynamic power and 0.38 uW of leakage. The power follows the workload: the correlator
+SRAMs, with the estimator's 5.04 and the equalizer's 5.37), the correlator
+(2.1 mW, most of it while a PRS passes) and the FIFO (2.0 mW). The spare
+cells draw no dynamic power. The power follows the workload: the correlator
 draws only during a phase reference symbol, and the datapath only while
 carriers advance. ``runs/release-2.1.rst`` gives every class on both
 revisions.
@@ -561,8 +565,9 @@ A metal-only change uses them as follows:
 
 ``make spare-eco-signoff`` rehearses such a change on the release's routed
 database (``flow/spare_eco.tcl``). It moves the data input of
-``u_axi_regs.config_gain[0]`` behind the two inverters of spare module 18,
-129.8 um away on release 3.0's layout, reroutes the four nets whose pins changed and writes the DEF and
+``u_axi_regs.config_gain[0]`` behind the two inverters of spare module 9,
+141.1 um away on release 3.0's layout (run 35), reroutes the four nets whose
+pins changed and writes the DEF and
 GDS through the stock final stages. The sign-off of the result
 (``signoff/dab_demod_eco.toml``) found 0 cells added, removed, resized or
 moved, 4 nets rerouted, no DRC marker and the release's slack, with ports,

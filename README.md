@@ -11,31 +11,27 @@ the channel estimates, the previous symbol and the soft bits.
 
 ![Routed layout, release 3.0](runs/routed.png)
 
-**Release 3.0 is commit bef818c.** It is a new set of every mask, rebuilt
+**Release 3.0 is commit fd3f911.** It is a new set of every mask, rebuilt
 from synthesis on release 2.2's outline, pins, pin order, macro placement,
 power grid, clocks and modes (`runs/release-3.0.rst`). It takes release
 2.2's RTL change into `rtl/` (review rows S40 to S42), holds a `GAIN` or
 `OFFSET` write in the cycle in which `CFG_BUSY` rises (S43), budgets 0.30 ns
 of pin skew between `clk_cfg` and `clk_dsp` each way as inter-clock
 uncertainty, rebuilds the clock trees so that `clk_dsp` spreads 0.08 ns
-where release 2.2 spread 0.35 ns (S44), and adds a hold-delay cell to every
-spare module (S29). On a clean clone of bef818c with an empty build folder,
-`make signoff THREADS=12` (run 34) gave **SIGNOFF PASS** on both cell
-revisions, with `--record` and then with `--release`, every project script
-passed, both antenna decks gave no marker, and it exited 0 (58 min). In the
-same clone `make views` built both view sets and `make check-views` passed
-on both. Of the later commits, 7a73020 commits the idle window that run
-34's `make signoff` wrote again (`signoff/idle_workload.toml`), 64f9f6a
-folds two sizing loops of the clock-tree hook into one and gives the same
-DEF byte for byte, and 3404c03 folds two bench steps into one task, after
-which the bench and the monitor runs pass as before. e34877f reads
-parasitics through one proc in four timing scripts, with the same clock
-check, relation and hold-cell figures on run 34's layout, and ce80f0c moves
-the clock check's SRAM fault to 3.000 ns, since at 2.800 ns it no longer
-tripped the skew limit on release 3.0's tree (`make clock-faults` failed
-there and passes now). The others change records and documents only. Continuous integration (`.ci/run` with an
-empty HOME) passed on clean clones of 7a73020 (4 min 42 s), b1fc136
-(4 min 56 s) and a5a0f3d (4 min 45 s); after a5a0f3d only records changed.
+where release 2.2 spread 0.35 ns (S44), and places release 2.2's plan of 97
+spare modules, each with a hold-delay cell (S29). On a clean clone of
+fd3f911 with an empty build folder, `make signoff THREADS=12` (run 35) gave
+**SIGNOFF PASS** on both cell revisions, with `--record` and then with
+`--release`, every project script passed, both antenna decks gave no
+marker, and it exited 0 (59 min). In the same clone `make views` built both
+view sets. `make check-views` passed on the platform set; on the kit set its
+constraints with reference registers missed the sign-off by 10.8 ps against
+the 10 ps limit, while every other view check passed. Run 34 (commit bef818c)
+was release 3.0's first release run; it signed off too but left `clk_fft`'s
+skew over release 2.2's and one spare module short, which fd3f911 closes.
+The later commits change records and documents only. Continuous
+integration (`.ci/run` with an empty HOME) passed on a clean clone of
+fd3f911 (CI_TIME).
 
 **Release 2.2 is commit aae32be** (run 33, `runs/release-2.2.rst`). It is
 release 2.1's layout with a change of the metal and via masks alone, made on
@@ -86,7 +82,7 @@ timing.
 
 ## Targets and results
 
-Every figure is from release 3.0's run, run 34 (commit bef818c): the
+Every figure is from release 3.0's run, run 35 (commit fd3f911): the
 sign-off on both cell revisions, 0.1.3 first, and, where the sign-off does
 not measure a target, the project's scripts in the same `make signoff` and
 the views built after it in the same clone. Release 2.2's figures (run 33)
@@ -94,33 +90,33 @@ are in brackets where the release asks for a comparison.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power, sustained workload, typical corner | at most 1% over release 2.2: 46.41 mW (0.1.3) and 47.12 mW (0.1.4); release 2.0's goal of 48.7 and 49.4 mW | 46.194 and 46.891 mW (45.949 and 46.655; release 1.1: 57.281 and 58.159) | power, goals |
-| Idle power (register run, reset release to first bin) | reported | 4.45 and 4.49 mW (4.51 and 4.54) | `make power-idle` |
-| Size | about 32,000 placed instances, an estimate that the specification's Size section corrects to the trial figures | 61,057 placed cells, of which 1,728 are spare cells (61,658 and 1,649), 49,561 after synthesis (49,769); the requirements' estimate is missed, and no function was cut | size, placement |
-| Setup, every mode, slow, typical and fast | 0 ns; release 2.0's goal +0.2 ns | +0.641 and +0.526 ns worst, func slow (+0.584 and +0.521) | slack, goals |
-| Hold, every mode, fast and slow | 0 ns; release 2.0's goal +0.059 ns | +0.110 and +0.104 ns worst, fast (+0.110 and +0.107) | slack, goals |
-| Skew per domain and mode | 0.6 ns; release 3.0: `clk_dsp` at most 0.16 ns, `clk_fft` and `clk_cfg` no wider than in release 2.2 | `clk_dsp` 0.083 and 0.078 ns (0.328 and 0.347); `clk_cfg` 0.022 and 0.021 ns (0.042 and 0.045); `clk_fft` 0.080 and 0.080 ns (0.052 and 0.057), **missed**, gated sinks and SRAM pins included | clock check |
-| Insertion delay through the controllers | 2.7 ns | 2.261 and 2.290 ns worst, shift slow (2.351 and 2.405) | clock check |
-| Capture against functional insertion | 150 ps | 117 and 118 ps worst (`clk_cfg`) | clock check |
-| Gray pointer skew | one clk_dsp period (8.333 ns) | passes on both revisions, 0.761 ns worst against the stage clocks | clock check |
-| `clk_cfg` against `clk_dsp` at the pins | 0.30 ns each way, budgeted as inter-clock uncertainty | `clk_cfg` may lead `clk_dsp` by 0.513 and 0.471 ns and lag it by 0.534 and 0.499 ns, worst at the fast corner (release 2.2: 0.164 and 0.125 ns ahead, 0.263 and 0.221 ns behind) | slack, `make clock-relation` |
+| Power, sustained workload, typical corner | at most 1% over release 2.2: 46.41 mW (0.1.3) and 47.12 mW (0.1.4); release 2.0's goal of 48.7 and 49.4 mW | 46.340 and 47.035 mW (45.949 and 46.655; release 1.1: 57.281 and 58.159) | power, goals |
+| Idle power (register run, reset release to first bin) | reported | 4.54 and 4.58 mW (4.51 and 4.54) | `make power-idle` |
+| Size | about 32,000 placed instances, an estimate that the specification's Size section corrects to the trial figures | 60,878 placed cells, of which 1,746 are spare cells (61,658 and 1,649), 49,561 after synthesis (49,769); the requirements' estimate is missed, and no function was cut | size, placement |
+| Setup, every mode, slow, typical and fast | 0 ns; release 2.0's goal +0.2 ns | +0.673 and +0.527 ns worst, func slow (+0.584 and +0.521) | slack, goals |
+| Hold, every mode, fast and slow | 0 ns; release 2.0's goal +0.059 ns | +0.099 and +0.081 ns worst, fast (+0.110 and +0.107) | slack, goals |
+| Skew per domain and mode | 0.6 ns; release 3.0: `clk_dsp` at most 0.16 ns, `clk_fft` and `clk_cfg` no wider than in release 2.2 | `clk_dsp` 0.076 and 0.075 ns (0.328 and 0.347); `clk_cfg` 0.018 and 0.018 ns (0.042 and 0.045); `clk_fft` 0.050 and 0.052 ns (0.052 and 0.057), gated sinks and SRAM pins included | clock check |
+| Insertion delay through the controllers | 2.7 ns | 2.226 and 2.267 ns worst, shift slow (2.351 and 2.405) | clock check |
+| Capture against functional insertion | 150 ps | 122 and 123 ps worst (`clk_cfg`) | clock check |
+| Gray pointer skew | one clk_dsp period (8.333 ns) | passes on both revisions, 0.707 ns worst against the stage clocks | clock check |
+| `clk_cfg` against `clk_dsp` at the pins | 0.30 ns each way, budgeted as inter-clock uncertainty | `clk_cfg` may lead `clk_dsp` by 0.544 and 0.498 ns and lag it by 0.533 and 0.491 ns, worst at the fast corner (release 2.2: 0.164 and 0.125 ns ahead, 0.263 and 0.221 ns behind) | slack, `make clock-relation` |
 | Starting utilization | 53% | 53.6% with the spares, macros included | floorplan check |
 | Outline | 2:1, long edge south | die 2585.28 x 1292.76 um (release 1.1's) | goals |
 | Signal layers, TopMetal2 | Metal1 to Metal5, TopMetal2 free | met | routing, floorplan check |
-| Static IR drop | 3% per rail | 0.055% (0.1.3), 0.056% (0.1.4) | ir |
+| Static IR drop | 3% per rail | 0.094% (0.1.3), 0.095% (0.1.4) | ir |
 | Sustained symbol period | at most 2,525 clk_dsp cycles | 2,500 | bench |
 | Controllers | two functional pulses a pattern, none in shift, no runt, all at least one clk_dsp period before the clk_cfg capture edge | OCC PASS, and again with scan_en at its bounds | `make occ-sim`, `make occ-sim-bound` |
 | Testbench | every run passes | 12 of 12 runs on the RTL, 24 of 24 on the two netlists; the monitor runs pass on `rtl/` and fail on copies patched back to releases 2.1 and 2.2 | bench, gatesim, `make monitors*` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, which a design assertion catches but the sign-off's draw, without assertions, cannot see, and which the equivalence tool leaves undecided at unit level; one loads a Doppler shift that is loaded again before use, proved equal at unit level by `make equivalence-mutant`; all in `tb/pending`) | mutants |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 (two survivors hold the correlator gate open, which a design assertion catches but the sign-off's draw, without assertions, cannot see; the equivalence tool leaves them undecided at unit level, and open tools prove them equal to the design there, `make correlator-proof`; one loads a Doppler shift that is loaded again before use, proved equal at unit level by `make equivalence-mutant`; all in `tb/pending`) | mutants |
 | Coverage | 90% lines and branches | 99.87% lines, 99.89% branches | coverage |
 | DRC, LVS, antennas | no marker | DRC 0 (with the kit's extra rules in the recorded pass), LVS 11 of 11, antenna 0 on both revisions; 0 markers on the kit's antenna deck and on its stricter copy | drc, lvs, antenna, `make antenna-check` |
 | Global route | no overflow | 0; 0 router violations | routing, flow log |
-| Clock nets across the middle SRAM row | none outside the channel | 0 of 1,344 | `make clock-crossings` |
-| Equivalence | proved | final netlist against the synthesized netlist (equiv); the routed layout's netlist against the RTL, 1,886 of 1,886 compare points, with 31 gate copies merged as `flow/equivalence_residue` lists (`make equivalence-final`); netlist of global placement against the RTL in CI (`make equivalence`); the sign-off's own rtl check still rests some compare points on random cycles | equiv, rtl, CI |
+| Clock nets across the middle SRAM row | none outside the channel | 0 of 1,367 | `make clock-crossings` |
+| Equivalence | proved | final netlist against the synthesized netlist (equiv); the routed layout's netlist against the RTL, 1,886 of 1,886 compare points, with 30 gate copies merged as `flow/equivalence_residue` lists (`make equivalence-final`); netlist of global placement against the RTL in CI (`make equivalence`); the sign-off's own rtl check still rests some compare points on random cycles | equiv, rtl, CI |
 | Scan | shift through every chain | 8 chains of 6,465 registers, 0 wrong bits | `make scan-sim` |
 | Reset | no control output unknown after reset | RESET PASS | `make reset-sim` |
-| Hand-off views | constraints within 10 ps of the sign-off, models within 10 ps or 2% of flat timing, both timed in OpenSTA | pass on both sets: constraints within 0.0 ps (numbers) and 6.6 ps (reference registers), models within +11.5 ps (2% of the arc) | `make check-views` |
-| Spare cells | 97 modules of 18 cells, fixed and tied, every point of the rows within 150 um | 96 modules, 1,728 cells, every point within 144.1 um, **one module short** | floorplan check, `make spares` |
+| Hand-off views | constraints within 10 ps of the sign-off, models within 10 ps or 2% of flat timing, both timed in OpenSTA | models pass on both sets (within +13.0 ps, 2% of the arc); constraints with numbers within 0.0 ps on both sets; constraints with reference registers within 2.2 ps on the platform set but 10.8 ps on the kit set, **missed** (`tb/pending`) | `make check-views` |
+| Spare cells | 97 modules of 18 cells, fixed and tied, every point of the rows within 150 um | 97 modules at release 2.2's sites (8 moved by at most 5.76 um for the wider module), 1,746 cells, every point within 148.4 um | floorplan check, `make spares` |
 | Metal-only change with spares | base layers frozen against the release | rehearsal on release 3.0's database: SIGNOFF PASS with ports, logic, placement, base layers, pins, pin order and outline frozen, 4 nets rerouted | `make spare-eco-signoff` |
 
 ## Closed and open
@@ -168,8 +164,15 @@ Closed in release 3.0: release 2.2's RTL and bench change in `rtl/` and
 release 2.2's RTL (`make monitors-release22`); case A's offsets -3 to +3
 placed and judged at the ports; the 0.30 ns alignment budget between
 `clk_cfg` and `clk_dsp`, which `make clock-relation` checks on the views;
-the skew of `clk_dsp` (S44, `runs/clock-tree-3.0.rst`); a hold-delay cell in
-every spare module (S29) and the rehearsal on the new database; stage
+the skew of `clk_dsp` (S44, `runs/clock-tree-3.0.rst`), and after run 34
+that of `clk_fft`, within release 2.2's on both revisions, by a routed pass
+that may grow a buffer to the largest size where that narrows its domain;
+release 2.2's plan of 97 spare modules, now a committed table
+(`flow/spare_plan.csv`) that the floorplan check and spare list hold the
+layout to, where run 34's rules had given 96; a hold-delay cell in every
+spare module (S29) and the rehearsal on the new database; an open-tool proof
+that the two correlator gate survivors change no output of `prs_corr`
+(`make correlator-proof`), where the equivalence tool stays undecided; stage
 stamps that hash the content of their inputs under names from the clone's
 top, so that a build copied to another clone stays current.
 
@@ -197,41 +200,46 @@ tracks, now 0), both at their causes (`runs/flow-2.0.rst`, "After the first
 release run").
 
 Open:
-- `clk_fft`'s late skew is 0.080 ns on both revisions, over release 2.2's
-  0.052 and 0.057 ns (within the check's 0.6 ns). The power goal binds it:
-  the tree that met 0.057 ns drew 46.471 and 47.175 mW against 46.41 and
-  47.12 (`runs/clock-tree-3.0.rst`, "Against the sign-off"; `tb/pending`).
-- The spare plan's rules gave 96 modules on release 3.0's placement where
-  releases 2.1 and 2.2 had 97: two dense-logic bins passed the threshold
-  where release 2.1 had four. Every point of the rows still lies within
-  144.1 um of a module.
+- The kit view set's constraints with reference registers miss the sign-off
+  by 10.8 ps at the typical corner, over the 10 ps limit (run 34: 6.6 ps).
+  One register of each clock must serve every corner and both `-min` and
+  `-max`, and no `clk_dsp` register of release 3.0's tree tracks the three
+  corners' mean registers closer than 13.8 ps. The per-corner files with
+  numbers match the sign-off (`runs/release-3.0.rst`, `tb/pending`).
 - Two mutants of the correlator gate's enable (stuck open) change no output
   and survive the sign-off's draw, which simulates the RTL without its
   assertions; the design assertion `idle_clock_still` fails every bench run
   with either (`make correlator-gate-faults`), and `make gate-probe` finds
   no other gate left unwatched. The equivalence tool leaves both undecided
-  at unit level too, again in two tries of release 3.0 with a budget of
-  3600 s (`runs/equivalence.rst`), so no proof stands. Their `tb/pending`
-  rows start with `tool:`. Control mutant 102 survives the draw too; `make
-  equivalence-mutant` proves it equal to the design at unit level, while the
-  top-level proof stays undecided.
+  at unit level, so open tools stand in: `make correlator-proof` proves both
+  equal to `prs_corr` at every output by k-induction, with the gate cell
+  modelled as a latch, and `make correlator-proof-fault` shows it failing a
+  mutant that differs (`runs/equivalence.rst`). Their `tb/pending` rows keep
+  the prefix `tool:`, since the sign-off cannot judge them. Control mutant
+  102 survives the draw too; `make equivalence-mutant` proves it equal to
+  the design at unit level, while the top-level proof stays undecided.
 - The size target of about 32,000 placed instances is an estimate that the
   design exceeds (59,329 placed cells without the spares); the
   specification gives the cause.
 - The metal-only rehearsal was signed off on the working build, whose final
-  DEF equals run 34's, not in run 34's own clone.
+  DEF equals run 35's, not in run 35's own clone.
+- Thin margins: `clk_fft` meets release 2.2's 0.052 ns on cells 0.1.3 by
+  2 ps, the spare plan reaches every point within 148.4 um of the 150 um
+  allowed, and power lies 70 and 85 uW inside its goals.
 
 ## Use
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, OpenSTA, Yosys, Verilator, KLayout, Python 3 with NumPy,
+Yosys's SMT checker with Yices and ABC for the correlator proof, GNU time,
 and the tools that `tools/README.rst` names for synthesis, layout, simulation
 and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 - `make test` runs what continuous integration runs: the table check, the model
   self-test, the bench at 5 and 7 taps and its bad inputs, the controller
   sweep with its bad inputs, the reset simulation, the correlator gate's
-  idle monitor with its two faults, sign-off of the lock,
+  idle monitor with its two faults, the open-tool proof of the correlator
+  gate survivors with its faults, sign-off of the lock,
   design, bench, mutants and coverage, the flow through global placement with
   its checks, equivalence, the early sign-off and the floorplan check, and
   the bench runs with their monitors on `rtl/` and on copies of it patched
@@ -240,8 +248,9 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   bench's runs on the RTL; it fails if a gate other than the tied-open root
   gate of `clk_cfg` passes every run (under 3 minutes on two jobs).
 - `make spares` lists the routed block's spare cells
-  (`build/spares/spares.csv`) and fails on one not fixed and tied; `make
-  spares-doctored` shows it and the floorplan check failing on a spoiled
+  (`build/spares/spares.csv`) and fails on one not fixed and tied or a
+  module off its planned site; `make spares-doctored` and `make
+  spares-doctored-plan` show it and the floorplan check failing on a spoiled
   placement.
 - `make gds` builds the layout to GDS (`build/flow/final.gds`).
 - `make signoff` builds it and signs it off on both cell revisions side by
@@ -283,6 +292,12 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   correlator gate survivors on `prs_corr` alone and fails while the tool
   leaves them undecided; `make equivalence-correlator-mutants-fault` shows
   it finding a mutant that differs (about 15 minutes on 4 threads).
+  `make correlator-proof` proves both with open tools (Yosys, its SMT
+  checker with Yices, and ABC, about a minute), and `make
+  correlator-proof-fault` shows it failing.
+- `make spare-plan SPARE_PLAN_DEF=<final DEF>` writes the spare module table
+  `flow/spare_plan.csv` from a layout's modules; the committed table comes
+  from release 2.2's final DEF.
 - `make spare-eco` rehearses a metal-only change with the spare cells on the
   routed database (`ECO_PIN` picks the load pin moved behind a spare
   inverter pair) into `build/eco/`, and `make spare-eco-signoff` signs it off
