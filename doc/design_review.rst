@@ -410,7 +410,7 @@ testbench and the reset simulation.
        longer fits (8 modules, 5.76 um at most).
      - floorplan check (97 modules of 18 cells, a hold-delay cell in each,
        every cell in its place, reach 148.4 um of 150) and ``make spares``
-       at commit 5ce5a7d, and with the site plan at commit 702f6c8; ``make
+       at commit 5ce5a7d, and with the site plan at commit c22cf71; ``make
        spares-doctored-delay`` fails both on a module without the cell,
        with it untied, moved or of another kind, and ``make
        spares-doctored-plan`` on modules off their sites

@@ -527,7 +527,7 @@ Spread:
   ``flow/spare_plan.csv``, which ``scripts/spare_plan.py`` writes from that
   release's final DEF. A module that no longer fits at its site, because it
   grew by its delay cell, stands at the nearest free place less than a module
-  width (39.36 um) away. At commit 0a96dfa 89 stand at their sites and 8 moved
+  width (39.36 um) away. At commit 90e7f14 89 stand at their sites and 8 moved
   by 0.48 to 5.76 um.
 - Every point of the standard-cell rows lies within 148.4 um (Manhattan) of a
   module's box, the clock channel included.

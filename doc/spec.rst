@@ -944,7 +944,7 @@ From release 3.0 each module also holds a hold-delay cell of the kind that
 the flow's hold repair uses most (373 of its 539 delay cells in release 2.1),
 at the east end of the upper row. The tie-high cell moves to the lower row,
 so the module grows by 1.92 um in width rather than 2.40 um. At commit
-0a96dfa the build gives 97 modules, 89 of them at their sites and 8 moved by
+90e7f14 the build gives 97 modules, 89 of them at their sites and 8 moved by
 0.48 to 5.76 um, with 1,746 cells and 28,335 um2. It starts at 53.6%
 utilization and reaches every point of the rows within 148.4 um.
 

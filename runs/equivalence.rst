@@ -221,7 +221,7 @@ Correlator gate mutants with open tools
 ---------------------------------------
 
 Since the checker stays undecided on survivors 11 and 32, we proved them with
-Yosys and yosys-smtbmc (Yices) on commit a7d95f7, one thread each::
+Yosys and yosys-smtbmc (Yices) on commit 6af6c0d, one thread each::
 
     make correlator-proof
     make correlator-proof-fault
