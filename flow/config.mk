@@ -80,6 +80,10 @@ export GATE_SPREAD = 800
 # Functional insertion at the slow corner. Shift reaches the trees through
 # scan_clk about 0.1 ns later, which centres its window near 2.2 ns.
 export CLOCK_INSERTION_TARGET = 2.1
+# Late skew that each domain is held to at the slow corner, release 2.2's
+# figures on cell revision 0.1.3 for clk_fft and clk_cfg. The routed skew pass
+# grows a buffer to the largest size only in a domain over its figure.
+export CLOCK_SKEW_TARGETS = clk_dsp 0.160 clk_fft 0.052 clk_cfg 0.042
 export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # The repairs after the tree keep the buffers and the logic that placement

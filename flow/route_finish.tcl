@@ -63,9 +63,13 @@ for {set round 1} {$round <= 2} {incr round} {
 # extracted routes, which took clk_fft from 0.056 to 0.068 ns. The buffers on
 # the paths to each domain's earliest and latest sinks are sized again on the
 # extracted routes, without pad buffers, so that only the resized cells are
-# placed and routed again. Here a buffer may also grow to the largest size
-# where that narrows its domain. Without that, clk_fft kept 0.080 ns, since
-# its latest FIFO word branch hung on an sg13g2_buf_8 driving 555 um.
+# placed and routed again. In a domain over its CLOCK_SKEW_TARGETS figure a
+# buffer may also grow to the largest size where that narrows the domain.
+# Without that, clk_fft kept 0.080 ns, since its latest FIFO word branch hung
+# on an sg13g2_buf_8 driving 555 um. Grown in clk_dsp too, which met its
+# figure anyway, such buffers cost power and changed how the tree's branches
+# track each other across corners, so that the kit views' reference register
+# missed the sign-off by 10.8 ps.
 #
 # Legalizing a grown buffer can lengthen the net of the gate that drives it.
 # That put clk_cfg's correlation branch 0.05 ns later than the pass foresaw,
@@ -75,7 +79,9 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   dict for {domain registers} $domains {
     set root [dict get $gates $domain]
-    narrow_domain $domain [domain_sinks $registers $root] $root 0 1
+    lassign [insertion $registers] mean earliest latest
+    set largest [expr {$latest - $earliest > [dict get $::env(CLOCK_SKEW_TARGETS) $domain]}]
+    narrow_domain $domain [domain_sinks $registers $root] $root 0 $largest
   }
   detailed_placement
   global_route -end_incremental
