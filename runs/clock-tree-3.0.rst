@@ -481,6 +481,34 @@ Every target of the tree is met on both revisions. clk_fft meets release
 clk_fft 0.047 ns but clk_dsp 0.102 ns, so a placement change alone moves these
 figures by more than that margin. Power is 70 and 85 uW inside the goals.
 
+Attempt 19 was release run 35's tree, and the kit view set's constraints
+with reference registers then missed the sign-off by 10.8 ps at the typical
+corner. Those constraints take one register of each clock for every corner,
+and no ``clk_dsp`` register of that tree tracked the three corners' own
+registers closer than 13.8 ps. The routed pass had grown three ``clk_dsp``
+buffers to ``sg13g2_buf_16`` although the domain met its figure, and large
+drivers scale differently from small ones across the corners. Attempt 21
+grows buffers only in a domain over its figure (``CLOCK_SKEW_TARGETS`` in
+``flow/config.mk``: clk_dsp 0.160, clk_fft 0.052, clk_cfg 0.042 ns), which at
+the route stage is clk_fft alone::
+
+    clock tree: clk_dsp narrowed from 0.090 to 0.086 ns in 2 moves, 0 pads
+    clock tree: clk_fft narrowed from 0.064 to 0.051 ns in 4 moves, 0 pads
+
+=======  ====================================================  =================  =================  =================  ==================================
+Attempt  Change                                                clk_dsp (ns)       clk_fft (ns)       clk_cfg (ns)       Other
+=======  ====================================================  =================  =================  =================  ==================================
+21       as 19, the largest sizes only in a domain over its    0.102 / 0.086      0.050 / 0.052      0.025 / 0.023      power 46.313 / 47.008 mW, setup
+         figure (commit fcf9c02)                                                                                        +0.667 / +0.521, hold +0.099 /
+                                                                                                                        +0.081 ns; kit reference
+                                                                                                                        constraints within 8.8 ps; kept
+=======  ====================================================  =================  =================  =================  ==================================
+
+clk_dsp gives back 0.026 ns against attempt 19 and stays well inside its
+0.16 ns. The kit set's register for clk_dsp now tracks the corners within
+8.8 ps, and ``make check-views-sdc VIEW_SET=kit`` passes on a sign-off of
+the working build (``--only parasitics,slack``).
+
 Not run or not checked
 ----------------------
 
@@ -508,6 +536,8 @@ Not run or not checked
   equivalence run, the residue list, the hand-off views, the bench on the
   netlist, scan and power were not run on attempt 8, and only func at
   the slow corner was read in the path query.
+- Attempt 21 was checked with the sign-off's slack, electrical, power and
+  clocks groups and the kit set's constraints before its release run.
 - Attempts 16 to 18 were built on run 34's placement in the working build,
   and attempt 18 was judged on the flow's route-stage figures alone. Attempt
   20 was not put through the sign-off groups. The code of attempt 18 was
