@@ -4,7 +4,7 @@ Runs
 Every run here was made on this machine with 8 threads, except run 13 with 4;
 in runs 16 to 20 the flow ran at 8 threads and the sign-off at 10 (run 18 at 6),
 in runs 21 to 24 the flow at 8 and each revision's sign-off at 6, side by side,
-and in runs 28, 31, 33, 34 and 35 the flow at 12 and each revision's sign-off at 6 (run 33's metal-only change at 8).
+and in runs 28, 31, 33 to 36 the flow at 12 and each revision's sign-off at 6 (run 33's metal-only change at 8).
 Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
 clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
@@ -337,7 +337,16 @@ excluded (the eight macros add 848,907 um2).
      - +0.099 (0.1.3), +0.081 (0.1.4)
      - 0
      - 0 (kit DRC, extra rules in the recorded pass), 0 router, 0 on both antenna decks
-     - SIGNOFF PASS on both, 60,878 placed cells, 97 spare modules, skew clk_dsp 0.076 and 0.075 ns, clk_fft 0.050 and 0.052 ns, power 46.340 and 47.035 mW
+     - SIGNOFF PASS on both, 60,878 placed cells, 97 spare modules, skew clk_dsp 0.076 and 0.075 ns, clk_fft 0.050 and 0.052 ns, power 46.340 and 47.035 mW; the kit views' reference constraints missed the sign-off by 10.8 ps
+   * - 36 release 3.0
+     - fcf9c02
+     - synthesis to GDS, every check with --record and then the release bars on both cell revisions, project scripts, antenna decks, both view sets built and checked, from a clean clone
+     - +0.667 (0.1.3), +0.521 (0.1.4), func slow
+     - 0
+     - +0.099 (0.1.3), +0.081 (0.1.4)
+     - 0
+     - 0 (kit DRC, extra rules in the recorded pass), 0 router, 0 on both antenna decks
+     - SIGNOFF PASS on both, 60,851 placed cells, 97 spare modules, skew clk_dsp 0.102 and 0.086 ns, clk_fft 0.050 and 0.052 ns, power 46.313 and 47.008 mW, views checked on both sets
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -354,5 +363,5 @@ probe, the gated-clock assertions and the correlator reads of review row S11,
 after release 2.0), ``spares-2.2.rst`` (the spare checks on release 2.2's
 metal-only change), ``clock-tree-3.0.rst`` (the clock-tree attempts of
 release 3.0), ``alignment-3.0.rst`` (the ``clk_cfg`` and ``clk_dsp``
-alignment budget) and ``release-3.0.rst`` (runs 34 and 35, release 3.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
+alignment budget) and ``release-3.0.rst`` (runs 34 to 36, release 3.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

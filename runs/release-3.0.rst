@@ -1,4 +1,4 @@
-Release 3.0 (run 35)
+Release 3.0 (run 36)
 ====================
 
 Release 3.0 is a new tape-out of every mask, built again from synthesis on
@@ -9,9 +9,9 @@ the skew that the SoC may leave between ``clk_cfg`` and ``clk_dsp``, rebuilds
 the clock trees to recover ``clk_dsp``'s skew (S44), and places release
 2.2's plan of 97 spare modules, each with a hold-delay cell (S29).
 
-Release 3.0 is commit fd3f911, and its release run is run 35. On a clean
+Release 3.0 is commit fcf9c02, and its release run is run 36. On a clean
 clone of that commit with an empty build folder, ``make signoff THREADS=12``
-took 58 min 53 s and exited 0::
+took 62 min 47 s and exited 0::
 
     SIGNOFF PASS dab_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS dab_demod_kit: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -25,42 +25,49 @@ the same run:
 - the clock check on both revisions and the middle-row crossing check (0 of
   1,367 clock nets);
 - the floorplan check and the spare list, with all 97 modules of the plan;
-- idle power, 4.54 and 4.58 mW;
+- idle power, 4.52 and 4.56 mW;
 - the equivalence proof of the final netlist against the RTL (EQUIVALENT,
   1,886 of 1,886 compare points, 45 s, residue 30 of 30);
-- both antenna decks, 0 markers (kit deck 641 s, strict copy 584 s).
+- both antenna decks, 0 markers (kit deck 707 s, strict copy 606 s).
 
-In the same clone afterwards ``make views`` built both view sets (7 min), and
-``make check-views`` passed on the platform set (0.1.3) but failed on the kit
-set (0.1.4). The kit set's constraints with numbers equal the sign-off at every
-mode and corner, but those with reference registers miss it by 10.8 ps at
-func and capture typical setup and by 9.6 ps in shift, against the limit of
-10 ps (run 34: 6.6 ps)::
+In the same clone afterwards ``make views`` and ``make check-views`` passed
+on both view sets (10 min 51 s). The constraints with numbers equal the
+sign-off at every mode and corner, and those with reference registers lie
+within 1.9 ps (0.1.3) and 8.8 ps (0.1.4). The largest model difference is
++13.1 ps (0.1.3) on the setup arc of ``s_axi_araddr[11]`` in shift at the
+slow corner and +10.3 ps (0.1.4) on that of ``scan_en``, both inside 2% of
+the arc. Every doctored view check failed its spoiled copy, as it must
+(``check-views-sdc``, its endpoint and netlist forms, ``check-views-lib``,
+``check-abstract`` and ``clock-relation``).
+
+Earlier release runs
+--------------------
+
+Run 34 (commit bef818c) signed off but missed two of the release's targets:
+``clk_fft``'s skew was 0.080 ns on both revisions, over release 2.2's 0.052
+and 0.057 ns, and the plan's rules placed 96 spare modules where 97 were
+asked for. Run 35 (commit fd3f911, 58 min 53 s) closed both with the plan of
+release 2.2's sites and a routed pass that may grow clock buffers to the
+largest size, and signed off. In the same clone ``make check-views`` then
+failed on the kit set, whose constraints with reference registers missed
+the sign-off by 10.8 ps at func and capture typical setup::
 
     check: FAIL reference func typ setup: 2.4978 ns against the sign-off's 2.5086 ns
     check: FAIL reference func typ setup endpoint u_out_stage.u_sb_ram0.u_macro/A_MEN: 2.4978 ns against the sign-off's 2.5086 ns
 
-The reference form takes one register of each clock for every corner, and
-no ``clk_dsp`` register of release 3.0's tree tracks the three corners' mean
+That form takes one register of each clock for every corner, and no
+``clk_dsp`` register of run 35's tree tracked the three corners' own
 registers closer than 13.8 ps. A register for each of ``-min`` and ``-max``
-would track them within 7.9 ps, but the timer keeps one reference pin for a
-port's delays: a trial took the last one for both and missed by 36 ps, so it
-was not kept. The miss is listed in ``tb/pending``. The remaining kit checks
-(``check-views-lib``, ``check-abstract`` and ``clock-relation``) were then
-run one by one and passed. On the platform set the constraints lie within
-0.0 ps (numbers) and 2.2 ps (reference registers). The largest model
-difference is +13.0 ps (0.1.3) on the setup arc of ``s_axi_araddr[11]`` in
-func at the slow corner and +10.4 ps (0.1.4) on ``scan_en`` in shift at the
-slow corner, both inside 2% of the arc. Every doctored view check failed its
-spoiled copy, as it must (``check-views-sdc``, its endpoint and netlist forms,
-``check-views-lib``, ``check-abstract`` and ``clock-relation``).
+would have tracked them within 7.9 ps, but the timer keeps one reference pin
+for a port's delays: a trial took the last one for both and missed by 36 ps,
+so it was not kept. The routed pass had grown three ``clk_dsp`` buffers to
+``sg13g2_buf_16`` although the domain met its figure. Commit fcf9c02 grows
+buffers only in a domain over its figure, which is clk_fft alone, and the kit
+set's register then tracks the corners within 8.8 ps
+(``runs/clock-tree-3.0.rst``, attempt 21).
 
-Run 34 (commit bef818c) was release 3.0's first release run. It signed off,
-but missed two of the release's targets: ``clk_fft``'s skew was 0.080 ns on
-both revisions, over release 2.2's 0.052 and 0.057 ns, and the plan's rules
-placed 96 spare modules where 97 were asked for. Run 35 closes both. Its
-final DEF (sha256 411ae0c4...) is the one that the working build made at 5
-and at 12 threads, and the metal-only rehearsal ran on that build.
+Run 36's final DEF (sha256 fbd80b87...) is the one that the working build
+made at 5 threads, and the metal-only rehearsal ran on that build.
 
 RTL and bench
 -------------
@@ -112,7 +119,7 @@ fix relies on the master holding ``AWADDR`` as AXI requires, that
 ``AWREADY`` now passes through gates over seven ``clk_cfg`` registers, and
 that a ``DROPS`` write clears whatever its ``WSTRB``, as before.
 
-In runs 34 and 35 the sign-off's draw left the same survivors as release 2.2
+In runs 34 to 36 the sign-off's draw left the same survivors as release 2.2
 (28 of 30 and 19 of 20, survivors 11, 32 and 102), and coverage was 99.871%
 of lines and 99.891% of branches. The bench ran on the final netlists of
 both revisions, 24 of 24 each.
@@ -135,24 +142,24 @@ Clock alignment budget
 
 ``constraints/func.sdc`` now carries 0.30 ns of inter-clock uncertainty
 between ``clk_cfg`` and ``clk_dsp`` each way (``runs/alignment-3.0.rst``).
-Repair closes it, and the sign-off's slack checks hold it. On run 35's layout
+Repair closes it, and the sign-off's slack checks hold it. On run 36's layout
 50 hold cells serve paths between the two clocks (17 from ``clk_cfg``, 33
 from ``clk_dsp``, ``make clock-relation-holds`` on the working build of the
 same layout), against 56 on run 34's and 14 in a trial build without the
 budget.
 
 The hand-off views of both sets (``make clock-relation`` in the same clone
-after run 35) give these limits, and hold binds at every corner:
+after run 36) give these limits, and hold binds at every corner:
 
 ===================================  ==============  ==============
 Limit at the pins                    Cells 0.1.3     Cells 0.1.4
 ===================================  ==============  ==============
-``clk_cfg`` ahead, fast              0.544 ns        0.498 ns
-``clk_cfg`` behind, fast             0.533 ns        0.491 ns
-``clk_cfg`` ahead, typical           0.866 ns        0.808 ns
-``clk_cfg`` behind, typical          0.844 ns        0.794 ns
-``clk_cfg`` ahead, slow              1.467 ns        1.393 ns
-``clk_cfg`` behind, slow             1.400 ns        1.331 ns
+``clk_cfg`` ahead, fast              0.543 ns        0.497 ns
+``clk_cfg`` behind, fast             0.535 ns        0.493 ns
+``clk_cfg`` ahead, typical           0.863 ns        0.806 ns
+``clk_cfg`` behind, typical          0.847 ns        0.797 ns
+``clk_cfg`` ahead, slow              1.464 ns        1.389 ns
+``clk_cfg`` behind, slow             1.405 ns        1.335 ns
 ===================================  ==============  ==============
 
 At every corner the lead binds from ``u_axi_regs.llr_shift`` into
@@ -169,12 +176,14 @@ are balanced to the gated ones on estimates that foretell extraction. A
 narrowing pass sizes and pads the buffers on the paths to each domain's
 earliest and latest sinks, within the clock slew limit, and runs again twice
 on the routed wires. Only that routed pass may grow a buffer to
-``sg13g2_buf_16`` or ``sg13g2_inv_16``, and only where the move narrows its
-domain, since those cells chosen freely at the clock-tree stage had put the
-block over its power goal. ``clk_dsp`` went from 0.328 / 0.347 ns to 0.076 /
-0.075 ns and ``clk_fft`` from 0.052 / 0.057 ns to 0.050 / 0.052 ns. On run
-34's tree, before the routed pass could grow buffers, ``clk_fft`` was 0.080
-ns on both revisions.
+``sg13g2_buf_16`` or ``sg13g2_inv_16``, only in a domain over its figure
+(``CLOCK_SKEW_TARGETS``) and only where the move narrows the domain, since
+those cells chosen freely at the clock-tree stage had put the block over its
+power goal. ``clk_dsp`` went from 0.328 / 0.347 ns to 0.102 / 0.086 ns and
+``clk_fft`` from 0.052 / 0.057 ns to 0.050 / 0.052 ns. On run 34's tree,
+before the routed pass could grow buffers, ``clk_fft`` was 0.080 ns on both
+revisions. Run 35's, with buffers grown in ``clk_dsp`` too, gave ``clk_dsp``
+0.076 / 0.075 ns.
 
 ``clk_fft`` meets release 2.2's 0.052 ns on 0.1.3 by 2 ps. The same spare
 plan with run 34's hooks gave ``clk_fft`` 0.047 ns but ``clk_dsp`` 0.102
@@ -195,7 +204,7 @@ hold the layout to the plan. Every point of the rows lies within 148.4 um of
 a module (run 34: 144.1 um), and starting utilization is 53.6%.
 
 The metal-only rehearsal ran on the working build, whose final DEF equals
-run 35's, with ``make spare-eco-signoff THREADS=3`` (40 min). It moved
+run 36's, with ``make spare-eco-signoff THREADS=3`` (43 min). It moved
 ``u_axi_regs.config_gain[0]``'s D pin behind the inverter pair of module 9,
 141.1 um away, and rerouted 4 nets with 0 violations and 0 antenna nets. The
 sign-off gave ``SIGNOFF PASS dab_demod_eco: 30 passed``, with ``[frozen]``
@@ -212,13 +221,13 @@ two release passes):
 =======  ======  ============  ============  ============  ============
 Mode     Corner  Setup 0.1.3   Setup 0.1.4   Hold 0.1.3    Hold 0.1.4
 =======  ======  ============  ============  ============  ============
-func     slow    +0.673        +0.527        +0.332        +0.326
-func     typ     +2.590        +2.509        +0.193        +0.180
-func     fast    +3.219        +3.144        +0.099        +0.081
-shift    slow    +1.363        +1.314        +0.332        +0.326
-shift    typ     +2.354        +2.326        +0.193        +0.180
-shift    fast    +2.889        +2.859        +0.099        +0.081
-capture  slow    +0.673        +0.527        +0.332        +0.326
+func     slow    +0.667        +0.521        +0.332        +0.326
+func     typ     +2.626        +2.523        +0.193        +0.180
+func     fast    +3.236        +3.156        +0.099        +0.081
+shift    slow    +1.363        +1.301        +0.332        +0.326
+shift    typ     +2.354        +2.312        +0.193        +0.180
+shift    fast    +2.890        +2.859        +0.099        +0.081
+capture  slow    +0.667        +0.521        +0.332        +0.326
 capture  typ     +2.250        +2.211        +0.193        +0.180
 capture  fast    +2.807        +2.777        +0.099        +0.081
 =======  ======  ============  ============  ============  ============
@@ -226,38 +235,40 @@ capture  fast    +2.807        +2.777        +0.099        +0.081
 Release 2.2 (run 33) gave +0.584 / +0.521 ns of setup at func slow and
 +0.110 / +0.107 ns of hold at the fast corner, and run 34 +0.641 / +0.526 ns
 and +0.110 / +0.104 ns. Hold on 0.1.4 at the fast corner gave up 23 ps
-against run 34 and setup at the typical corner about 0.22 ns, both on paths
-that the new placement moved, and both keep release 2.0's goals.
+against run 34 and setup at the typical corner about 0.19 ns, both on paths
+that the 97-module plan's placement moved (run 35 gave the same hold), and
+both keep release 2.0's goals.
 
 ===========================================  =================  =================  =================
 Figure (cells 0.1.3 / 0.1.4)                 Release 2.2        Run 34             Release 3.0
-                                             (run 33)                              (run 35)
+                                             (run 33)                              (run 36)
 ===========================================  =================  =================  =================
-clk_dsp late skew, worst mode (ns)           0.328 / 0.347      0.083 / 0.078      0.076 / 0.075
+clk_dsp late skew, worst mode (ns)           0.328 / 0.347      0.083 / 0.078      0.102 / 0.086
 clk_fft late skew, worst mode (ns)           0.052 / 0.057      0.080 / 0.080      0.050 / 0.052
-clk_cfg late skew, worst mode (ns)           0.042 / 0.045      0.022 / 0.021      0.018 / 0.018
-Insertion, worst, shift slow (ns)            2.351 / 2.405      2.261 / 2.290      2.226 / 2.267
+clk_cfg late skew, worst mode (ns)           0.042 / 0.045      0.022 / 0.021      0.025 / 0.023
+Insertion, worst, shift slow (ns)            2.351 / 2.405      2.261 / 2.290      2.244 / 2.273
 Capture against functional, worst (ps)       within 150         117 / 118          122 / 123
-clk_cfg may lead clk_dsp at the pins (ns)    0.164 / 0.125      0.513 / 0.471      0.544 / 0.498
-clk_cfg may lag clk_dsp at the pins (ns)     0.263 / 0.221      0.534 / 0.499      0.533 / 0.491
-Power, sustained workload (mW)               45.949 / 46.655    46.194 / 46.891    46.340 / 47.035
-Idle power (mW)                              4.51 / 4.54        4.45 / 4.49        4.54 / 4.58
-Clock network power (mW)                     6.008 / 6.225      5.954 / 6.169      6.197 / 6.411
+clk_cfg may lead clk_dsp at the pins (ns)    0.164 / 0.125      0.513 / 0.471      0.543 / 0.497
+clk_cfg may lag clk_dsp at the pins (ns)     0.263 / 0.221      0.534 / 0.499      0.535 / 0.493
+Power, sustained workload (mW)               45.949 / 46.655    46.194 / 46.891    46.313 / 47.008
+Idle power (mW)                              4.51 / 4.54        4.45 / 4.49        4.52 / 4.56
+Clock network power (mW)                     6.008 / 6.225      5.954 / 6.169      6.171 / 6.385
 Static IR drop, worst rail                   0.074% / 0.075%    0.055% / 0.056%    0.094% / 0.095%
-Placed cells                                 61,658             61,057             60,878
+Placed cells                                 61,658             61,057             60,851
 Spare modules and cells                      97, 1,649          96, 1,728          97, 1,746
 Cells after synthesis                        49,769             49,561             49,561
 Registers                                    6,474              6,475              6,475
-Utilization, sign-off                        54.83%             54.74%             54.72%
+Utilization, sign-off                        54.83%             54.74%             54.71%
 Scan chains (registers)                      8 (6,464)          8 (6,465)          8 (6,465)
-Wire length (um)                             2,977,319          3,070,545          3,060,282
-Vias                                         438,351            430,263            431,667
+Wire length (um)                             2,977,319          3,070,545          3,059,998
+Vias                                         438,351            430,263            431,600
 ===========================================  =================  =================  =================
 
 The chains hold 319, 872, 872, 873, 872, 872, 893 and 892 registers, as in
-run 34. The clock network draws 0.24 mW more than in run 34, most of it the
-buffers that the routed pass grew, and the block's power stays 70 and 85 uW
-inside the goals of 46.41 and 47.12 mW. The wire is 3% longer than release
+run 34. The clock network draws 0.22 mW more than in run 34, most of it the
+buffers that the routed pass grew in clk_fft, and the block's power stays 97
+and 112 uW inside the goals of 46.41 and 47.12 mW. Run 35, with buffers grown
+in clk_dsp too, drew 46.340 and 47.035 mW. The wire is 3% longer than release
 2.2's, on Metal2, Metal4 and Metal5 alike, and its cause was not traced. The
 IR drop rose to 0.094% from run 34's 0.055% (release 2.2: 0.074%), far
 inside the 3% limit, and was not traced either.
@@ -269,14 +280,12 @@ Not run or open
   open-tool proof as the check that stands in. Survivor 102 keeps its
   unit-level proof.
 - The size estimate of about 32,000 placed instances stays missed.
-- The rehearsal was signed off on the working build, not in run 35's clone,
+- The rehearsal was signed off on the working build, not in run 36's clone,
   on the same final DEF.
-- The kit view set's constraints with reference registers miss the
-  sign-off by 10.8 ps against the 10 ps limit (``tb/pending``). Its files
-  with numbers match it.
-- ``clk_fft`` meets release 2.2's figure on 0.1.3 by 2 ps, and the reach of
-  the spare plan is 148.4 um against 150 um. Both are thin margins that a
-  later placement change can use up.
+- Thin margins: ``clk_fft`` meets release 2.2's figure on 0.1.3 by 2 ps, the
+  spare plan's reach is 148.4 um against 150 um, and the kit set's reference
+  constraints lie 8.8 ps from the sign-off against 10 ps. A later placement
+  change can use any of them up.
 - The routed pass chooses its moves on cell revision 0.1.4 alone. A pass
   that judged both revisions at once chose worse trees and was not kept
   (``runs/clock-tree-3.0.rst``).
