@@ -596,7 +596,11 @@ testbench and the reset simulation.
        a buffer to size 16 where that narrows its domain, in two rounds.
        Commit fab77c2 on the 97-module plan (attempt 19): clk_dsp 0.076 and
        0.075 ns, clk_fft 0.050 and 0.052 ns, clk_cfg 0.018 and 0.018 ns,
-       power within its goals
+       power within its goals, but the kit views' reference constraints
+       10.8 ps off the sign-off. Commit fcf9c02 grows buffers only in a
+       domain over its figure (attempt 21, release run 36): clk_dsp 0.102
+       and 0.086 ns, clk_fft 0.050 and 0.052 ns, clk_cfg 0.025 and 0.023 ns,
+       kit reference constraints within 8.8 ps
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

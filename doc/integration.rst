@@ -9,13 +9,13 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Release 3.0 (commit fd3f911, run 35, ``runs/release-3.0.rst``) is a new set
+Release 3.0 (commit fcf9c02, run 36, ``runs/release-3.0.rst``) is a new set
 of every mask, rebuilt from synthesis. Its outline, die area, pins, pin order,
 macro placement, power grid, clocks and modes are release 2.2's, and it signs
 off on both revisions of the cell Liberty, the flow platform's copy (0.1.3)
-and the kit folder's own (0.1.4). Setup is +0.673 and +0.527 ns, hold +0.099
-and +0.081 ns, power 46.3 and 47.0 mW and idle power 4.54 and 4.58 mW, on
-0.1.3 and 0.1.4. The figures below are run 35's where they name no other run.
+and the kit folder's own (0.1.4). Setup is +0.667 and +0.521 ns, hold +0.099
+and +0.081 ns, power 46.3 and 47.0 mW and idle power 4.52 and 4.56 mW, on
+0.1.3 and 0.1.4. The figures below are run 36's where they name no other run.
 
 Release 3.0
 -----------
@@ -38,7 +38,7 @@ What the SoC sees change:
   ``clk_dsp`` pin, a budget that the constraints now carry and the sign-off
   checks ("Clocks" below). Release 2.2 allowed only 0.164 / 0.125 ns ahead.
 - Insertion delays change, and the spread of ``clk_dsp`` falls from about
-  0.33 to 0.08 ns. The trees must be balanced against the new table under
+  0.33 to 0.10 ns. The trees must be balanced against the new table under
   "Clocks".
 - The scan chains hold 319, 872, 872, 873, 872, 872, 893 and 892 registers
   ("Test" below), so the test patterns must be generated again for release
@@ -123,30 +123,26 @@ the worst setup and hold slack and at the worst 100 endpoints of each side,
 with no unconstrained endpoint. A reference register is one register for all
 three corners, while the sign-off counts from a register near each corner's
 own mean, so the per-corner files with numbers are usually the closer ones.
-The largest differences on run 35's layout, in ps:
+The largest differences on run 36's layout, in ps:
 
 =========  =========  =========  =========
 Set        Slow       Typical    Fast
 =========  =========  =========  =========
-0.1.3      0.0 / 0.8  0.0 / 0.4  0.0 / 2.2
-0.1.4      0.0 / 7.9  0.0 / 10.8 0.0 / 3.1
+0.1.3      0.0 / 0.5  0.0 / 0.7  0.0 / 1.9
+0.1.4      0.0 / 6.5  0.0 / 8.8  0.0 / 6.9
 =========  =========  =========  =========
 
 Each cell gives the files with numbers / with reference registers. The
 reference register of each corner is picked in OpenSTA on the sign-off's
 own database and extraction, as the sign-off picks it, so the files with
-numbers give the sign-off's slack. The kit set's files with reference
-registers miss the 10 ps by 0.8 ps at the typical corner, on inputs timed
-from ``clk_dsp``'s reference register, since no ``clk_dsp`` register tracks
-the three corners' own registers closer than 13.8 ps. The SoC should time
-the kit set with its per-corner files with numbers.
+numbers give the sign-off's slack.
 
 ``make check-views-lib`` compares every timing model with flat timing of the
 routed block within 10 ps or 2%, both in OpenSTA. The models are written
 without the router's joint-input timing, which made their hold arcs at some
 inputs up to 38 ps optimistic in OpenSTA. The largest difference on run
-35's layout is +13.0 ps on 0.1.3, on the setup arc of the AXI inputs
-(``s_axi_araddr[11]``) in func at the slow corner, and +10.4 ps on 0.1.4, on
+36's layout is +13.1 ps on 0.1.3, on the setup arc of the AXI inputs
+(``s_axi_araddr[11]``) in shift at the slow corner, and +10.3 ps on 0.1.4, on
 the setup arc of ``scan_en`` in shift at the slow corner, both inside 2% of
 the arc.
 ``make check-abstract`` reads the LEF back against the pin plan.
@@ -156,8 +152,8 @@ Cell library. Revision 0.1.4 gives every cell input a capacitance range
 value, and the timer loads late paths with the top of the range and early
 paths with the bottom (``runs/library-revisions.rst``). The flow therefore
 times and repairs the layout with 0.1.4, and release 3.0 is signed off on
-both revisions, with +0.673 ns of setup and +0.099 ns of hold on 0.1.3 and
-+0.527 ns and +0.081 ns on 0.1.4.
+both revisions, with +0.667 ns of setup and +0.099 ns of hold on 0.1.3 and
++0.521 ns and +0.081 ns on 0.1.4.
 
 The timing models' setup and hold arcs already contain the block's own 5%
 derate. Their clock-to-output arcs are nominal, so the SoC must derate the
@@ -206,7 +202,7 @@ Clocks
 ------
 
 The SoC balances its trees against these insertion delays, measured on the
-routed layout of release 3.0 (run 35) from each clock pin to the register clock pins,
+routed layout of release 3.0 (run 36) from each clock pin to the register clock pins,
 SRAM clock pins included and every register behind a clock gate counted, in
 a timing session of each mode, corner and cell revision with the routed
 extraction (``make clock-check-revisions``). Shift moves every register onto
@@ -226,9 +222,9 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
    * - func
      - ``clk_dsp``
      - 4,361 and 8 SRAMs
-     - 2.037 to 2.113, mean 2.078
+     - 2.030 to 2.132, mean 2.078
      - 0.863 to 0.916, mean 0.894
-     - 2.079 to 2.154, mean 2.123
+     - 2.074 to 2.160, mean 2.123
      - 0.891 to 0.942, mean 0.921
    * - func
      - ``clk_fft``
@@ -240,23 +236,23 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
    * - func
      - ``clk_cfg``
      - 319
-     - 2.027 to 2.045, mean 2.036
-     - 0.860 to 0.869, mean 0.865
-     - 2.050 to 2.068, mean 2.060
-     - 0.873 to 0.882, mean 0.878
+     - 2.018 to 2.043, mean 2.027
+     - 0.858 to 0.865, mean 0.861
+     - 2.043 to 2.066, mean 2.052
+     - 0.871 to 0.878, mean 0.874
    * - shift
      - ``scan_clk``
      - all 6,465 and 8 SRAMs
-     - 2.149 to 2.226
-     - 0.912 to 0.964
-     - 2.173 to 2.267
-     - 0.926 to 0.991
+     - 2.140 to 2.237
+     - 0.910 to 0.964
+     - 2.166 to 2.267
+     - 0.924 to 0.991
    * - capture
      - ``clk_dsp``
      - 4,361 and 8 SRAMs
-     - 2.037 to 2.113, mean 2.078
+     - 2.030 to 2.132, mean 2.078
      - 0.863 to 0.916, mean 0.894
-     - 2.079 to 2.154, mean 2.123
+     - 2.074 to 2.160, mean 2.123
      - 0.891 to 0.942, mean 0.921
    * - capture
      - ``clk_fft``
@@ -268,15 +264,15 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
    * - capture
      - ``scan_clk``
      - the 319 of ``clk_cfg``
-     - 2.149 to 2.167, mean 2.157
-     - 0.913 to 0.921, mean 0.917
-     - 2.173 to 2.191, mean 2.183
-     - 0.926 to 0.935, mean 0.931
+     - 2.140 to 2.164, mean 2.149
+     - 0.910 to 0.917, mean 0.914
+     - 2.166 to 2.189, mean 2.175
+     - 0.924 to 0.931, mean 0.927
 
 The table is printed from the clock reports by ``scripts/insertion_table.py``.
 Release 3.0 has 87 clock gates in the layout, 57 in the RTL and their
 copies. The clock-tree check lists each gate with its arrival, the spread of
-its sinks (at most 0.063 ns) and the setup slack of its enable (at least
+its sinks (at most 0.086 ns) and the setup slack of its enable (at least
 +0.891 ns, at a copy of ``u_dsp_core.u_held_gate``), and gives every figure
 per register. Each SRAM clock pin has a leaf of its own, balanced to its
 gate's registers (``runs/clock-tree-3.0.rst``).
@@ -305,14 +301,14 @@ checks, which the hand-off check of the constraints does not see. On run
 35's layout the views give these limits, and hold binds at every corner:
 
 =========================================  ==============  ==============
-Limit at the pins, release 3.0 (run 35)    Cells 0.1.3     Cells 0.1.4
+Limit at the pins, release 3.0 (run 36)    Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
-``clk_cfg`` before ``clk_dsp``, fast       0.544 ns        0.498 ns
-``clk_cfg`` after ``clk_dsp``, fast        0.533 ns        0.491 ns
-``clk_cfg`` before ``clk_dsp``, typical    0.866 ns        0.808 ns
-``clk_cfg`` after ``clk_dsp``, typical     0.844 ns        0.794 ns
-``clk_cfg`` before ``clk_dsp``, slow       1.467 ns        1.393 ns
-``clk_cfg`` after ``clk_dsp``, slow        1.400 ns        1.331 ns
+``clk_cfg`` before ``clk_dsp``, fast       0.543 ns        0.497 ns
+``clk_cfg`` after ``clk_dsp``, fast        0.535 ns        0.493 ns
+``clk_cfg`` before ``clk_dsp``, typical    0.863 ns        0.806 ns
+``clk_cfg`` after ``clk_dsp``, typical     0.847 ns        0.797 ns
+``clk_cfg`` before ``clk_dsp``, slow       1.464 ns        1.389 ns
+``clk_cfg`` after ``clk_dsp``, slow        1.405 ns        1.335 ns
 =========================================  ==============  ==============
 
 At the fast corner the lead binds on the path from ``u_axi_regs.llr_shift``
@@ -450,9 +446,9 @@ block draws 46.3 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
 39 mA, and 47.0 mW on 0.1.4, whose power tables differ. Release 2.2 drew
 45.9 and 46.7 mW, and release 1.1 57.3 and 58.2 mW. With the clocks running
 and no symbols (the register run from the release of the resets to its first
-bin) it draws 4.54 mW on 0.1.3 and 4.58 mW on 0.1.4, where release 2.2 drew
+bin) it draws 4.52 mW on 0.1.3 and 4.56 mW on 0.1.4, where release 2.2 drew
 4.51 and 4.54 mW and release 1.1 14.6 mW. By class and unit on 0.1.3 (``make
-power-breakdown`` on run 35's release sign-off):
+power-breakdown`` on run 36's release sign-off):
 
 =======================  =======  ==============================================
 Class                    mW       Main part
@@ -460,9 +456,9 @@ Class                    mW       Main part
 SRAMs                    13.15    estimate banks 6.50, previous-symbol 3.51,
                                   soft-bit 3.15
 Combinational logic      9.67     equalizer, demapper and estimator arithmetic
-Register clock pins      9.29     the datapath behind its gate
+Register clock pins      9.30     the datapath behind its gate
 Register data            8.01     the datapath's pipeline registers
-Clock network            6.20     the trees of ``clk_dsp`` (4.70) and
+Clock network            6.17     the trees of ``clk_dsp`` (4.67) and
                                   ``clk_fft`` (1.40)
 Leakage                  0.01
 =======================  =======  ==============================================
@@ -566,7 +562,7 @@ A metal-only change uses them as follows:
 ``make spare-eco-signoff`` rehearses such a change on the release's routed
 database (``flow/spare_eco.tcl``). It moves the data input of
 ``u_axi_regs.config_gain[0]`` behind the two inverters of spare module 9,
-141.1 um away on release 3.0's layout (run 35), reroutes the four nets whose
+141.1 um away on release 3.0's layout (run 36), reroutes the four nets whose
 pins changed and writes the DEF and
 GDS through the stock final stages. The sign-off of the result
 (``signoff/dab_demod_eco.toml``) found 0 cells added, removed, resized or
