@@ -30,7 +30,8 @@ and one spare module short, and run 35 (fd3f911) closed both, but its kit
 view set's constraints with reference registers missed the sign-off by
 10.8 ps, which fcf9c02 closes. The later commits change records and
 documents only. Continuous integration (`.ci/run` with an empty HOME)
-passed on a clean clone of CI_FINAL.
+passed on a clean clone of 74fc48e (5 min 40 s); after 74fc48e only this
+README changed.
 
 **Release 2.2 is commit aae32be** (run 33, `runs/release-2.2.rst`). It is
 release 2.1's layout with a change of the metal and via masks alone, made on
