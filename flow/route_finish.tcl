@@ -79,9 +79,9 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   dict for {domain registers} $domains {
     set root [dict get $gates $domain]
-    lassign [insertion $registers] mean earliest latest
-    set largest [expr {$latest - $earliest > [dict get $::env(CLOCK_SKEW_TARGETS) $domain]}]
-    narrow_domain $domain [domain_sinks $registers $root] $root 0 $largest
+    set sinks [domain_sinks $registers $root]
+    set largest [expr {[lindex [sink_score $sinks] 0] > 1000 * [dict get $::env(CLOCK_SKEW_TARGETS) $domain]}]
+    narrow_domain $domain $sinks $root 0 $largest
   }
   detailed_placement
   global_route -end_incremental
