@@ -67,7 +67,10 @@ set's register then tracks the corners within 8.8 ps
 (``runs/clock-tree-3.0.rst``, attempt 21).
 
 Run 36's final DEF (sha256 fbd80b87...) is the one that the working build
-made at 5 threads, and the metal-only rehearsal ran on that build.
+made at 5 threads, and the metal-only rehearsal ran on that build. Commit
+ea8fc93, after the release run, has the routed pass's largest-size gate
+measure the pass's own sinks, SRAM clock pins included, and ``make gds``
+then wrote the same DEF byte for byte at 12 threads.
 
 RTL and bench
 -------------

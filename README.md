@@ -28,10 +28,12 @@ view sets and `make check-views` passed on both. Two earlier release runs
 signed off too: run 34 (bef818c) left `clk_fft`'s skew over release 2.2's
 and one spare module short, and run 35 (fd3f911) closed both, but its kit
 view set's constraints with reference registers missed the sign-off by
-10.8 ps, which fcf9c02 closes. The later commits change records and
-documents only. Continuous integration (`.ci/run` with an empty HOME)
-passed on a clean clone of 74fc48e (5 min 40 s); after 74fc48e only this
-README changed.
+10.8 ps, which fcf9c02 closes. Of the later commits, ea8fc93 judges the
+routed clock pass's largest-size gate on the pass's own sinks, and `make gds`
+then writes run 36's final DEF byte for byte; the others change records and
+documents only. Continuous integration (`.ci/run` with an empty HOME) passed
+on clean clones of 74fc48e (5 min 40 s) and ea8fc93 (6 min 5 s); after
+ea8fc93 only this README and the release record changed.
 
 **Release 2.2 is commit aae32be** (run 33, `runs/release-2.2.rst`). It is
 release 2.1's layout with a change of the metal and via masks alone, made on
