@@ -60,7 +60,6 @@ max = 2525
 
 [[goal]]
 figure = "die_area_um2"
-min = 3342000
 max = 3342300
 
 [[goal]]

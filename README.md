@@ -218,7 +218,7 @@ Open:
   102 survives the draw too; `make equivalence-mutant` proves it equal to
   the design at unit level, while the top-level proof stays undecided.
 - The size target of about 32,000 placed instances is an estimate that the
-  design exceeds (59,329 placed cells without the spares); the
+  design exceeds (59,105 placed cells without the spares in run 36); the
   specification gives the cause.
 - The metal-only rehearsal was signed off on the working build, whose final
   DEF equals run 36's, not in run 36's own clone.
