@@ -717,3 +717,34 @@ power-windows: $(WINDOW_CONFIGS)
 	for config in $(basename $(notdir $(WINDOW_CONFIGS))); do \
 	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=build/power-$$config || exit 1; \
 	done
+
+# AREA REPORT
+# Standard-cell area and instance count by unit and by origin, of the
+# floorplan's DEF (the figure that the outline is derived from, spares
+# excluded) and, where the build holds one, of the routed layout's.
+AREA_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+AREA_LEFS = $(foreach sram,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+AREA_OUT ?= build/area
+AREA_STAGES ?= build/flow/results/ihp-sg13g2/$(DESIGN_NAME)/base
+
+.PHONY: area-report area-report-bad
+area-report:
+	$(PYTHON) scripts/area_report.py $(AREA_STAGES)/2_floorplan.def $(AREA_OUT)/floorplan \
+	  --liberty $(AREA_LIBERTY) --lef $(AREA_LEFS) --label "floorplan $(AREA_STAGES)"
+	if [ -f $(AREA_STAGES)/6_final.def ]; then \
+	  $(PYTHON) scripts/area_report.py $(AREA_STAGES)/6_final.def $(AREA_OUT)/final \
+	    --liberty $(AREA_LIBERTY) --lef $(AREA_LEFS) --label "routed $(AREA_STAGES)"; fi
+
+# The report must fail on a DEF that names a cell without an area, on one cut
+# off inside its nets, and on a missing Liberty.
+area-report-bad:
+	mkdir -p build/area-bad
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nand2_77 /' $(AREA_STAGES)/2_floorplan.def > build/area-bad/unknown.def
+	! $(PYTHON) scripts/area_report.py build/area-bad/unknown.def build/area-bad/out1 --liberty $(AREA_LIBERTY) --lef $(AREA_LEFS) 2> build/area-bad/unknown.log
+	grep -q "cells without an area: sg13g2_nand2_77" build/area-bad/unknown.log
+	sed '/^END NETS/,$$d' $(AREA_STAGES)/2_floorplan.def > build/area-bad/cut.def
+	! $(PYTHON) scripts/area_report.py build/area-bad/cut.def build/area-bad/out2 --liberty $(AREA_LIBERTY) --lef $(AREA_LEFS) 2> build/area-bad/cut.log
+	grep -q "NETS section not closed" build/area-bad/cut.log
+	! $(PYTHON) scripts/area_report.py $(AREA_STAGES)/2_floorplan.def build/area-bad/out3 --liberty build/area-bad/none.lib --lef $(AREA_LEFS) 2> build/area-bad/lib.log
+	grep -q "missing file" build/area-bad/lib.log
+	@echo "area report: all three bad inputs failed, as they must"
