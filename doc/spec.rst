@@ -796,6 +796,76 @@ smoothing filter, which the requirements name as the main sizing lever, is
 small in this design: going from 5 to 3 taps saved about 1,000 cells (runs 01
 and 04).
 
+Area recovery
+~~~~~~~~~~~~~
+
+Release 4.0 recovers standard-cell area without cutting any function, and
+shrinks the outline to what the recovered area needs. The measure is the
+standard-cell area at the floorplan, spares excluded, from the area report
+(``make area-report``, the run record "Area of release 3.0"): 874,500 um2 and
+56,612 instances in release 3.0 (run 36). The target is 10% under it, at most
+787,050 um2.
+
+Registers are 47% of that area and cannot shrink cell by cell: every register
+is a scan flop, and the library's smallest is ``sg13g2_sdfrbpq_1`` at
+63.5 um2. The products and sums of the correlator, combiner, estimator,
+demapper and loop are most of the logic, and the throughput of one carrier
+from both antennas a ``clk_dsp`` cycle needs each of them. The report points
+at four recoveries:
+
+==  ==========================================  ===================  ===================
+#   Recovery                                    Floorplan estimate   Routed estimate
+==  ==========================================  ===================  ===================
+A1  Tie cells shared: a tie cell holds up to    -5,885 cells,        -800 cells,
+    six pins of one level, grouped by the       -42,700 um2 (4.9%)   -5,800 um2
+    names of their loads, so that the bits of
+    a bus or the pins of one SRAM share one,
+    and a tie cell with no load is taken out
+A2  Synthesis at its high effort, which keeps   -1,307 cells,        about the same
+    the better of two builds                    -6,418 um2 (0.7%)
+A3  Registers that synthesis proves equal to    -130 registers and   about the same
+    another, constant from any state or         their logic,
+    unread, taken out of the RTL (the run       -10,300 um2 (1.2%)
+    record's list)
+==  ==========================================  ===================  ===================
+
+Together they come to about 59,400 um2 (6.8%), short of the 10% target. The
+layout's own repair buffers, hold cells and clock trees come after the
+floorplan, and do not count in the measure.
+
+Risks:
+
+- A1 changes no logic. A tie net now spans up to six loads, which placement
+  may put apart, so the wire of a held pin grows. The held pins are reset
+  pins of registers without reset, SRAM BIST and margin pins, and clock-gate
+  test pins, all static, so timing and power do not see it. The four-state
+  reset simulation, scan shift and equivalence read the same constants. The
+  antenna check judges the longer wires, and a tie cell's output diffusion
+  protects the gates it drives.
+- A2 changes the netlist, not the RTL. Its paths differ, so the trial judges
+  setup at placement and global routing. The equivalence proof of the flow's
+  netlist against the RTL must still pass.
+- A3 changes the RTL. Synthesis has proved that no output changes, and the
+  locked testbench must still pass every run at 3, 5 and 7 taps. Scan chains
+  lose the registers taken out. The smoothing filter keeps its taps, and a
+  plane that is constant at 3 taps may not be at 5 or 7, so each change
+  keeps every tap setting that the RTL takes. Registers that the sign-off's
+  RTL check pairs by name change, and the mutant draw changes with them.
+
+Not taken in release 4.0:
+
+- Three products in place of four for a complex product (``(a - jb)(c +
+  jd)`` as ``c(a - b) + b(c + d)`` and ``c(a - b) + a(d - c)``), exact in
+  integers, would save a quarter of the equalizer's and correlator's complex
+  products. It puts an adder in front of each product, which the slow
+  corner's stage of about 6.5 ns cannot take (the specification's "Timing
+  budget"), so it needs a pipeline stage of its own, and more registers and
+  a change of latency with it.
+- A shallower FIFO or fewer delay-line words would change the overflow and
+  latency behaviour that the testbench checks.
+- Registers with a reset in place of a tie on their reset pin would load the
+  reset trees with 5,898 more pins.
+
 Floorplan
 ---------
 
