@@ -37,6 +37,11 @@ export MIDDLE_ROW_Y = 423.36
 export CLOCK_CHANNEL_WIDTH = 240
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+# A tie cell holds up to TIE_FANOUT pins of one scope (flow/tie_cells.tcl),
+# under the library's fanout limit of eight, in place of the stock repair's
+# one tie cell a pin.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_FANOUT = 6
 export MACRO_PLACE_HALO = 20 20
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/clock_roots.tcl

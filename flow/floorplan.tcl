@@ -101,3 +101,5 @@ foreach inst [list $ce_ram0 $ce_ram1 $ce_ram2 $ps_ram0 $ps_ram1 $ps_ram2 $sb_ram
 source [file dirname [info script]]/pins.tcl
 
 source [file dirname [info script]]/scan_replace.tcl
+
+source [file dirname [info script]]/tie_cells.tcl
