@@ -11,7 +11,9 @@ delay-line rings, S27 to S39 from a review of release 2.1's spare-cell plan
 (which also read the first spared build), S40 to S43 from a reading of
 release 2.1's RTL against the interface description, each reproduced by a
 bench run before release 2.2 changed anything, S44 from the plan of release
-3.0's clock trees, and F1 to F3 from the first runs of the model, the
+3.0's clock trees, S45 to S53 from a review of release 4.0's area recovery
+plan by a reviewer who had only the requirements and the specification with
+the plan, and F1 to F3 from the first runs of the model, the
 testbench and the reset simulation.
 
 .. list-table::
@@ -601,6 +603,94 @@ testbench and the reset simulation.
        domain over its figure (attempt 21, release run 36): clk_dsp 0.102
        and 0.086 ns, clk_fft 0.050 and 0.052 ns, clk_cfg 0.025 and 0.023 ns,
        kit reference constraints within 8.8 ps
+   * - S45
+     - Recovery A1 saves 42,500 um2 at the floorplan, but the routed layout
+       keeps about as many tie cells as before, so the outline sized from
+       the floorplan figure leaves the placed layout denser than release
+       3.0's.
+     - serious
+     - The plan says so: at the floorplan every held pin had a tie cell of
+       its own, which placement merged again. Placement of the shared ties
+       rebuilds the same structure (buffers behind tie cells that hold too
+       much wire), and the placed count stays within 24 cells. The outline
+       is still sized from the floorplan figure, as in every release, and
+       the trial judges the denser placement.
+     - trial run record: placed cells by origin, global-route overflow,
+       starting utilization
+   * - S46
+     - Taking out tie cells with no load could delete the spare modules'
+       tie-high cells.
+     - serious
+     - The tie sharing runs in the floorplan hook, before global placement
+       adds the spare modules, so their tie cells are never seen.
+     - floorplan check on the placed DEF (every spare input tied inside its
+       module)
+   * - S47
+     - A shared tie net spans up to six loads, which placement may put far
+       apart. Slew, capacitance, antenna and coupling on held reset and BIST
+       pins are then at risk.
+     - serious
+     - Placement repair splits a tie net that holds too many pins or too
+       much wire. Slew, capacitance and antennas are judged by the sign-off
+       in the release run. No check of the project or the sign-off judges
+       coupling noise on held pins.
+     - trial placement log; sign-off electrical and antenna checks in the
+       release run; coupling left open
+   * - S48
+     - The plan gives no outline, and the middle row, channel, spare sites,
+       keep-out and power grid were derived for release 1.0's die.
+     - serious
+     - ``scripts/outline.py`` derives die, core and middle row from the
+       floorplan figure with the spares and macros at 53%, and gives
+       release 1.0's outline back from release 1.0's figure. The scripts
+       find macros, channel, roots and straps by query. The spare plan and
+       its keep-out are scaled to the trial outline, and a plan of its own
+       follows after the freeze.
+     - floorplan check (outline against the derivation, utilization, pins,
+       macros, layers); trial run
+   * - S49
+     - Changing the RTL, synthesis and limits may break the rebuild of the
+       earlier releases.
+     - serious
+     - Each earlier release rebuilds from a clean clone of its own commit,
+       against the limits and testbench of that commit. Against the current
+       lock (the die area is now a maximum only) ``signoff lock`` fails on
+       those commits, which the README states.
+     - ``signoff lock`` on each release commit
+   * - S50
+     - Recoveries A2 and A3 may overlap, so their estimates cannot be added.
+     - serious
+     - Each recovery is measured on the build that has the ones before it,
+       by the same script.
+     - area figures of release 4.0 in the trial run record
+   * - S51
+     - Synthesis proves registers equal from reset, not from any state, and
+       could remove a clock controller, a synchronizer or a copied enable
+       register.
+     - serious
+     - Recovery A3 takes out only the registers its list names, none of
+       them in a controller, synchronizer, clock gate or copied enable. The
+       locked testbench at 3, 5 and 7 taps, the reset simulation and the
+       proof of the flow's netlist against the new RTL cover it. No
+       sequential proof of the old RTL against the new was run.
+     - bench runs, ``make bench-taps``, ``make reset-sim``, ``make
+       equivalence``
+   * - S52
+     - Recovery A2 is judged on setup alone.
+     - serious
+     - The trial reports setup and hold in every mode at both corners after
+       the clock tree and after global routing, on both cell revisions.
+       Power is judged in the release run.
+     - trial run record; power in the release run
+   * - S53
+     - The correlator runs on ``clk_fft`` (10.17 ns), so the plan's reason
+       against three products per complex product does not hold for it.
+     - serious
+     - The correlator already forms each complex product from three
+       products (``product_common``, ``product_real``, ``product_imag``).
+       The equalizer and demapper, with four, run on ``clk_dsp``. The plan
+       is corrected.
+     - ``rtl/prs_corr.sv``
    * - F1
      - The plan added the eighth turn of odd symbols to the loop phase, so the
        rotated symbol that reaches the demapper and the previous-symbol memory

@@ -802,65 +802,83 @@ Area recovery
 Release 4.0 recovers standard-cell area without cutting any function, and
 shrinks the outline to what the recovered area needs. The measure is the
 standard-cell area at the floorplan, spares excluded, from the area report
-(``make area-report``, the run record "Area of release 3.0"): 874,500 um2 and
-56,612 instances in release 3.0 (run 36). The target is 10% under it, at most
-787,050 um2.
+(``make area-report`` on the floorplan's DEF, after the scan flops are swapped
+in and before placement; the run record "Area of release 3.0"): 874,500 um2
+and 56,612 instances in release 3.0 (run 36). The target is 10% under it, at
+most 787,050 um2.
 
 Registers are 47% of that area and cannot shrink cell by cell: every register
 is a scan flop, and the library's smallest is ``sg13g2_sdfrbpq_1`` at
 63.5 um2. The products and sums of the correlator, combiner, estimator,
 demapper and loop are most of the logic, and the throughput of one carrier
 from both antennas a ``clk_dsp`` cycle needs each of them. The report points
-at four recoveries:
+at three recoveries, measured in turn, each on the build that has the ones
+before it:
 
-==  ==========================================  ===================  ===================
-#   Recovery                                    Floorplan estimate   Routed estimate
-==  ==========================================  ===================  ===================
-A1  Tie cells shared: a tie cell holds up to    -5,885 cells,        -800 cells,
-    six pins of one level, grouped by the       -42,700 um2 (4.9%)   -5,800 um2
-    names of their loads, so that the bits of
-    a bus or the pins of one SRAM share one,
-    and a tie cell with no load is taken out
-A2  Synthesis at its high effort, which keeps   -1,307 cells,        about the same
-    the better of two builds                    -6,418 um2 (0.7%)
-A3  Registers that synthesis proves equal to    -130 registers and   about the same
-    another, constant from any state or         their logic,
-    unread, taken out of the RTL (the run       -10,300 um2 (1.2%)
-    record's list)
-==  ==========================================  ===================  ===================
+==  ==========================================  ===================
+#   Recovery                                    Estimate
+==  ==========================================  ===================
+A1  Tie cells shared: a tie cell holds up to    -5,856 cells,
+    six pins of one level and one scope (an     -42,500 um2 (4.9%)
+    SRAM, or the module around a register),
+    taken in name order so that the bits of a
+    bus share; a tie cell with no load is
+    taken out
+A2  Synthesis at its high effort, which also    -1,307 cells,
+    builds at medium and keeps the better       -6,418 um2 (0.7%)
+    netlist
+A3  Registers that synthesis proves equal to    -130 registers and
+    another, constant or unread from reset,     their logic,
+    taken out of the RTL (the run record's      about -10,300 um2
+    list)                                       (1.2%)
+==  ==========================================  ===================
 
-Together they come to about 59,400 um2 (6.8%), short of the 10% target. The
-layout's own repair buffers, hold cells and clock trees come after the
-floorplan, and do not count in the measure.
+Together they come to about 59,200 um2 (6.8%), short of the 10% target.
+
+A1 corrects the figure that the outline is sized from more than it removes
+cells. At the floorplan, release 3.0 held 7,053 held pins with a tie cell
+each (5,898 reset pins of registers without reset, 1,112 SRAM BIST and
+margin pins, 39 data pins and 4 pins of ``u_cfg_gate``, the root gate of
+``clk_cfg``, which is tied open), and placement merged 5,020 of them again.
+The shared ties of A1 are rebuilt by placement the same way, so the placed
+cell count barely changes, and the outline sized from the smaller figure
+leaves the placed layout denser than release 3.0's. The layout's own repair
+buffers, hold cells and clock trees come after the floorplan, and do not
+count in the measure.
 
 Risks:
 
-- A1 changes no logic. A tie net now spans up to six loads, which placement
-  may put apart, so the wire of a held pin grows. The held pins are reset
-  pins of registers without reset, SRAM BIST and margin pins, and clock-gate
-  test pins, all static, so timing and power do not see it. The four-state
-  reset simulation, scan shift and equivalence read the same constants. The
-  antenna check judges the longer wires, and a tie cell's output diffusion
-  protects the gates it drives.
-- A2 changes the netlist, not the RTL. Its paths differ, so the trial judges
-  setup at placement and global routing. The equivalence proof of the flow's
-  netlist against the RTL must still pass.
-- A3 changes the RTL. Synthesis has proved that no output changes, and the
-  locked testbench must still pass every run at 3, 5 and 7 taps. Scan chains
-  lose the registers taken out. The smoothing filter keeps its taps, and a
-  plane that is constant at 3 taps may not be at 5 or 7, so each change
-  keeps every tap setting that the RTL takes. Registers that the sign-off's
-  RTL check pairs by name change, and the mutant draw changes with them.
+- A1 changes no logic. It runs in the floorplan hook, before global
+  placement adds the spare modules, whose tie cells it never sees. A tie net
+  now spans up to six loads, which placement may put apart; placement
+  repair splits a net that holds too many pins or too much wire. The held
+  pins are static, so timing and power do not see them, and the reset
+  simulation, scan shift and equivalence read the same constants. Slew,
+  capacitance and antennas are judged by the sign-off in the release run.
+  Coupling noise on held reset and BIST pins is judged by no check.
+- A2 changes the netlist, not the RTL. Its paths differ, so the trial
+  judges setup and hold in every mode at both corners after the clock tree
+  and after global routing. The equivalence proof of the flow's netlist
+  against the RTL must still pass.
+- A3 changes the RTL. Synthesis proves equality from reset only, so A3
+  takes out only the registers on its list, none of them in a clock
+  controller, synchronizer, clock gate or copied enable. The locked
+  testbench must still pass every run at 3, 5 and 7 taps, with the reset
+  simulation and the proof of the flow's netlist against the new RTL. A
+  plane of the smoothing filter that is constant at 3 taps may not be at 5
+  or 7, so each change keeps every tap setting that the RTL takes. Scan
+  chains lose the registers taken out, and the mutant draw changes with
+  them.
 
 Not taken in release 4.0:
 
-- Three products in place of four for a complex product (``(a - jb)(c +
-  jd)`` as ``c(a - b) + b(c + d)`` and ``c(a - b) + a(d - c)``), exact in
-  integers, would save a quarter of the equalizer's and correlator's complex
-  products. It puts an adder in front of each product, which the slow
-  corner's stage of about 6.5 ns cannot take (the specification's "Timing
-  budget"), so it needs a pipeline stage of its own, and more registers and
-  a change of latency with it.
+- The correlator already forms each complex product from three products.
+  The equalizer and demapper use four (``(a - jb)(c + jd)`` could be
+  ``c(a - b) + b(c + d)`` and ``c(a - b) + a(d - c)``, exact in integers).
+  Three would put an adder in front of each product, which the ``clk_dsp``
+  stage of about 6.5 ns at the slow corner cannot take (the specification's
+  "Timing budget"), so it needs a pipeline stage of its own, with more
+  registers and a change of latency.
 - A shallower FIFO or fewer delay-line words would change the overflow and
   latency behaviour that the testbench checks.
 - Registers with a reset in place of a tie on their reset pin would load the
