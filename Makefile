@@ -748,3 +748,29 @@ area-report-bad:
 	! $(PYTHON) scripts/area_report.py $(AREA_STAGES)/2_floorplan.def build/area-bad/out3 --liberty build/area-bad/none.lib --lef $(AREA_LEFS) 2> build/area-bad/lib.log
 	grep -q "missing file" build/area-bad/lib.log
 	@echo "area report: all three bad inputs failed, as they must"
+
+# OUTLINE
+# Die, core and middle row from the standard-cell area at the floorplan
+# (spares excluded, from the area report) with release 3.0's 97 spare modules
+# (28,336 um2) and the macros at 53% (scripts/outline.py). The result is
+# committed as flow/outline.mk and read by the flow's configuration.
+OUTLINE_SPARE_AREA = 28336
+OUTLINE_SOURCE ?= the floorplan of this build
+
+.PHONY: outline outline-fault
+outline:
+	$(MAKE) --no-print-directory area-report AREA_OUT=build/area-outline > /dev/null
+	$(PYTHON) scripts/outline.py --cells $$(awk '/^spares excluded:/ {print $$5}' build/area-outline/floorplan/area.txt) \
+	  --spares $(OUTLINE_SPARE_AREA) --wide-lef $(word 1,$(AREA_LEFS)) --narrow-lef $(word 2,$(AREA_LEFS)) \
+	  --source "$(OUTLINE_SOURCE)" --out flow/outline.mk
+
+# The floorplan check must fail on a floorplan whose die is not the one that
+# flow/outline.mk derives.
+outline-fault: build/flow/results/ihp-sg13g2/$(DESIGN_NAME)/base/2_floorplan.def
+	mkdir -p build/outline-fault
+	sed 's/^export DIE_AREA = 0 0 \([0-9.]*\) /export DIE_AREA = 0 0 1\1 /' flow/outline.mk > build/outline-fault/outline.mk
+	! cmp -s flow/outline.mk build/outline-fault/outline.mk
+	! STAGE=floorplan OUTLINE_MK=build/outline-fault/outline.mk LAYOUT_DEF=$< SPARES_DEF=$(dir $<)3_place.def \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > build/outline-fault/check.log 2>&1
+	grep -q "FAIL.*die .* as flow/outline.mk derives" build/outline-fault/check.log
+	@echo "outline: the floorplan check failed the doctored outline, as it must"

@@ -28,12 +28,10 @@ export SLOW_LIB_FILES = $(SLOW_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib 
 export FAST_LIB_FILES = $(FAST_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # FLOORPLAN
-# A 2:1 die sized for 53% utilization, macros included. The middle SRAM row
-# stands MIDDLE_ROW_Y above the core's south edge, which evens out the density
-# of the band below it and the band above it.
-export DIE_AREA = 0 0 2585.28 1292.76
-export CORE_AREA = 14.88 7.56 2570.4 1285.2
-export MIDDLE_ROW_Y = 423.36
+# A 2:1 die sized for 53% utilization, macros and spares included, and the
+# height of the middle SRAM row, as make outline derives them from the cell
+# area at the floorplan (DIE_AREA, CORE_AREA, MIDDLE_ROW_Y).
+include $(PROJECT_DIR)/flow/outline.mk
 export CLOCK_CHANNEL_WIDTH = 240
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

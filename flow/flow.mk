@@ -10,7 +10,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 RTL_FILES = rtl/files.f $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = flow/config.mk flow/libraries.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tie_cells.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/libraries.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tie_cells.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
 PLACE_INPUTS = flow/config.mk flow/libraries.mk flow/scan_stitch.tcl flow/clock_domains.tcl flow/rom_padding.tcl flow/spare_cells.tcl flow/spare_plan.csv flow/global_place_prepare.tcl
 CTS_INPUTS = flow/config.mk flow/libraries.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_tree_queries.tcl flow/clock_domains.tcl $(LAYOUT_SETTINGS_TCL) $(ESTIMATE_SETTINGS_TCL) $(CONSTRAINTS)
 ROUTE_INPUTS = flow/config.mk flow/libraries.mk flow/global_route_layers.tcl flow/port_buffers.tcl flow/input_antennas.tcl flow/input_antenna_count.tcl flow/route_finish.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
@@ -28,21 +28,24 @@ endef
 
 # Clock insertion, skew and the worst paths of one stage, for every mode at
 # both corners: $(1) is the stage, $(2) the parasitics (placement,
-# global_routing or extracted).
+# global_routing or extracted). REPORT_REVISION times a layout on another
+# cell revision than the one it was built on, whose reports end in its name.
+REPORT_REVISION ?= $(SLOW_CELL_REVISION)
+REPORT_SUFFIX = $(if $(filter $(REPORT_REVISION),$(SLOW_CELL_REVISION)),,_$(REPORT_REVISION))
 define stage_reports
 	@mkdir -p $(FLOW_BUILD)/reports
 	for mode in func shift capture; do \
 	  for corner in slow fast; do \
-	    cells=$(SLOW_CELL_LIB_DIR); \
-	    if [ $$corner = fast ]; then cells=$(FAST_CELL_LIB_DIR); fi; \
+	    cells=$(if $(REPORT_SUFFIX),$(CELL_LIB_DIR_$(REPORT_REVISION)),$(SLOW_CELL_LIB_DIR)); \
+	    if [ $$corner = fast ]; then cells=$(if $(REPORT_SUFFIX),$(CELL_LIB_DIR_$(REPORT_REVISION)),$(FAST_CELL_LIB_DIR)); fi; \
 	    STAGE=$(CURDIR)/$(STAGES)/$(1) MODE=$$mode CORNER=$$corner PARASITICS=$(2) CELL_LIB_DIR=$$cells \
-	      $(LAYOUT_SCRIPT) flow/report_clock_tree.tcl > $(FLOW_BUILD)/reports/$(1)_$${mode}_$${corner}.txt 2>&1 & \
+	      $(LAYOUT_SCRIPT) flow/report_clock_tree.tcl > $(FLOW_BUILD)/reports/$(1)_$${mode}_$${corner}$(REPORT_SUFFIX).txt 2>&1 & \
 	  done; \
 	done; wait
-	@grep -h "^clocks: .* all \|^worst slack" $(FLOW_BUILD)/reports/$(1)_*.txt
+	@grep -h "^clocks: .* all \|^worst slack" $(foreach mode,func shift capture,$(foreach corner,slow fast,$(FLOW_BUILD)/reports/$(1)_$(mode)_$(corner)$(REPORT_SUFFIX).txt))
 endef
 
-.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts route timing-route check-input-antennas gds picture-final runs-picture clock-crossings clock-crossings-bad FORCE
+.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts grt timing-grt route timing-route check-input-antennas gds picture-final runs-picture clock-crossings clock-crossings-bad FORCE
 
 # SYNTHESIS
 synth: build/synth/$(DESIGN_NAME).v
@@ -109,6 +112,18 @@ $(STAGES)/5_route.def: $(STAMPS)/route.sha
 	$(ORFS) do-route
 	$(MAKE) --no-print-directory check-input-antennas INPUT_ANTENNA_STAGE=5_route
 	STAGE=$(CURDIR)/$(STAGES)/5_route $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+# GLOBAL ROUTE
+# The first step of routing on its own, to judge a layout on global-route
+# parasitics before detailed routing.
+grt: $(STAGES)/5_1_grt.def
+
+$(STAGES)/5_1_grt.def: $(STAMPS)/route.sha
+	$(ORFS) do-5_1_grt
+	STAGE=$(CURDIR)/$(STAGES)/5_1_grt $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+timing-grt: $(STAGES)/5_1_grt.def flow/report_clock_tree.tcl flow/parasitics.tcl
+	$(call stage_reports,5_1_grt,global_routing)
 
 timing-route: $(STAGES)/5_route.def flow/report_clock_tree.tcl flow/parasitics.tcl
 	$(call stage_reports,5_route,extracted)

@@ -21,7 +21,8 @@ proc read_file {path} {
 }
 
 # FLOORPLAN SETTINGS
-foreach line [split [read_file $config_mk] \n] {
+set outline_mk [file join [file dirname $config_mk] outline.mk]
+foreach line [split "[read_file $config_mk]\n[read_file $outline_mk]" \n] {
   if {[regexp {^export (DIE_AREA|CORE_AREA|MACRO_PLACE_HALO) = (.*)$} $line -> name value]} {
     set setting($name) $value
   }

@@ -114,6 +114,21 @@ if {$::env(STAGE) eq "floorplan"} {
   check {abs($utilization - 53.0) <= 1.0} [format "utilization %.1f%% at the start, macros included (53 +-1)" $utilization]
   set die_width [um [expr {$die_x1 - $die_x0}]]
   set die_height [um [expr {$die_y1 - $die_y0}]]
+  set outline_path [expr {[info exists ::env(OUTLINE_MK)] ? $::env(OUTLINE_MK) : "flow/outline.mk"}]
+  set outline_channel [open $outline_path]
+  set outline [read $outline_channel]
+  close $outline_channel
+  foreach {name box} [list DIE_AREA [list $die_x0 $die_y0 $die_x1 $die_y1] CORE_AREA [list $core_x0 $core_y0 $core_x1 $core_y1]] {
+    if {![regexp -line "^export $name = (.*)\$" $outline - derived]} {
+      error "no $name in $outline_path"
+    }
+    set same [expr {[llength $derived] == 4}]
+    foreach value $derived coordinate $box {
+      set same [expr {$same && abs([ord::microns_to_dbu $value] - $coordinate) <= 1}]
+    }
+    check {$same} [format "%s %s as flow/outline.mk derives (%s)" [string tolower [lindex [split $name _] 0]] \
+      [join [lmap value $box { format %.2f [um $value] }] " "] $derived]
+  }
   check {abs($die_width / $die_height - 2.0) < 0.01} [format "die %.1f x %.1f um, aspect 2:1" $die_width $die_height]
   puts [format "check: core %.1f x %.1f um, cells %.0f um2 (spares %.0f), macros %.0f um2" [um [expr {$core_x1 - $core_x0}]] [um [expr {$core_y1 - $core_y0}]] $cell_area $spare_area $macro_area]
   if {$failures} {
