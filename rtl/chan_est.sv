@@ -7,6 +7,7 @@ module chan_est #(
     input  logic               reset_n,
     input  logic               scan_en,
     input  logic               datapath_enable,     // the datapath gate's enable
+    input  logic               advance_parity,      // bit 0 of the pointer of each even ring
     input  logic               prs,
     input  logic               parity,
     input  logic signed [11:0] y0_i,
@@ -85,13 +86,14 @@ module chan_est #(
       .WIDTH(48),
       .DEPTH(TARGET)
   ) u_estimate_line (
-      .clk         (free_clk),
-      .reset_n     (reset_n),
-      .scan_en     (scan_en),
-      .advance     (datapath_enable),
-      .data_in     (estimate_in),
-      .delayed     (estimate_target),
-      .delayed_less(estimate_decision)
+      .clk           (free_clk),
+      .reset_n       (reset_n),
+      .scan_en       (scan_en),
+      .advance       (datapath_enable),
+      .advance_parity(advance_parity),
+      .data_in       (estimate_in),
+      .delayed       (estimate_target),
+      .delayed_less  (estimate_decision)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -99,13 +101,14 @@ module chan_est #(
       .WIDTH(16),
       .DEPTH(UPDATE)
   ) u_noise_line (
-      .clk         (free_clk),
-      .reset_n     (reset_n),
-      .scan_en     (scan_en),
-      .advance     (datapath_enable),
-      .data_in     ({noise1, noise0}),
-      .delayed     (noise_update),
-      .delayed_less()
+      .clk           (free_clk),
+      .reset_n       (reset_n),
+      .scan_en       (scan_en),
+      .advance       (datapath_enable),
+      .advance_parity(advance_parity),
+      .data_in       ({noise1, noise0}),
+      .delayed       (noise_update),
+      .delayed_less  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -114,19 +117,34 @@ module chan_est #(
   // a negation: Y itself for parity 0, and the eighth-turn sums scaled by 181/256 for parity 1.
   // A negated target is floor(-p / 256) = -floor(p / 256) - 1 when p / 256 has a fraction, so
   // each candidate carries that fraction as a flag, cleared where the symmetric limit takes over.
+  // A sum and a difference of the same two values share bit 0, as do their products by the odd
+  // 181. The differences therefore keep bits from 1 up and take bit 0 from the sums.
   logic signed [12:0] pair_sum [2];         // Y_I + Y_Q
-  logic signed [12:0] pair_difference [2];  // Y_Q - Y_I
+  logic signed [12:1] pair_difference [2];  // Y_Q - Y_I
   logic signed [20:0] product_sum [2];
-  logic signed [20:0] product_difference [2];
+  logic signed [20:1] product_difference [2];
+  logic signed [12:0] difference_next [2];
+  logic signed [12:0] difference_full [2];
+  logic signed [20:0] difference_product [2];
+  logic signed [20:0] product_difference_full [2];
   logic [1:0][25:0]   candidate_next;
   logic [1:0][25:0]   candidate_decision;  // the candidates DECISION_DELAY advances after the inputs
+
+  always_comb begin
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      difference_next[antenna] = 13'(sample_q[antenna]) - 13'(sample_i[antenna]);
+      difference_full[antenna] = {pair_difference[antenna], pair_sum[antenna][0]};
+      difference_product[antenna] = 21'(difference_full[antenna]) * 21'sd181;
+      product_difference_full[antenna] = {product_difference[antenna], product_sum[antenna][0]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int antenna = 0; antenna < 2; antenna++) begin
       pair_sum[antenna] <= 13'(sample_i[antenna]) + 13'(sample_q[antenna]);
-      pair_difference[antenna] <= 13'(sample_q[antenna]) - 13'(sample_i[antenna]);
+      pair_difference[antenna] <= difference_next[antenna][12:1];
       product_sum[antenna] <= 21'(pair_sum[antenna]) * 21'sd181;
-      product_difference[antenna] <= 21'(pair_difference[antenna]) * 21'sd181;
+      product_difference[antenna] <= difference_product[antenna][20:1];
     end
   end
 
@@ -151,7 +169,7 @@ module chan_est #(
   always_comb begin
     for (int antenna = 0; antenna < 2; antenna++) begin
       if (parity_line[2]) begin
-        candidate_next[antenna] = {scaled(product_difference[antenna]), scaled(product_sum[antenna])};
+        candidate_next[antenna] = {scaled(product_difference_full[antenna]), scaled(product_sum[antenna])};
       end else begin
         candidate_next[antenna] = {1'b0, delayed_q[antenna], 1'b0, delayed_i[antenna]};
       end
@@ -164,13 +182,14 @@ module chan_est #(
       .WIDTH(52),
       .DEPTH(DECISION_DELAY - 2)
   ) u_candidate_line (
-      .clk         (free_clk),
-      .reset_n     (reset_n),
-      .scan_en     (scan_en),
-      .advance     (datapath_enable),
-      .data_in     (candidate_next),
-      .delayed     (candidate_decision),
-      .delayed_less()
+      .clk           (free_clk),
+      .reset_n       (reset_n),
+      .scan_en       (scan_en),
+      .advance       (datapath_enable),
+      .advance_parity(advance_parity),
+      .data_in       (candidate_next),
+      .delayed       (candidate_decision),
+      .delayed_less  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -10,6 +10,8 @@ module cpe_loop (
     input  logic signed [15:0] z_q,
     output logic signed [15:0] r_i,
     output logic signed [15:0] r_q,
+    output logic signed [15:0] z_i_c1,    // z one advance later
+    output logic signed [15:0] z_q_c1,
     output logic        [1:0]  decision
 );
 
@@ -63,8 +65,6 @@ module cpe_loop (
 
   logic signed [10:0] cosine;
   logic signed [9:0]  sine;
-  logic signed [15:0] z_i_c1;
-  logic signed [15:0] z_q_c1;
   logic               parity_c1;
   logic               parity_c2;
   logic               parity_c3;

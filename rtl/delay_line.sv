@@ -7,6 +7,9 @@ module delay_line #(
     input  logic             reset_n,
     input  logic             scan_en,
     input  logic             advance,         // the datapath's clock enable
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic             advance_parity,  // toggles at every advance, used by rings of even depth
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [WIDTH-1:0] data_in,
     output logic [WIDTH-1:0] delayed,         // data_in as it was DEPTH advances ago
     output logic [WIDTH-1:0] delayed_less     // and DEPTH - 1 advances ago
@@ -15,13 +18,35 @@ module delay_line #(
   localparam int PointerWidth = $clog2(DEPTH);
 
   logic [PointerWidth-1:0] pointer;            // word written at the next advance
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PointerWidth-1:0] pointer_next;       // bit 0 unused in an even ring
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [DEPTH-1:0][WIDTH-1:0] word;            // packed, since each word loads on its own gated clock
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      pointer <= '0;
-    end else if (advance) begin
-      pointer <= (pointer == PointerWidth'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  assign pointer_next = (pointer == PointerWidth'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+
+  // POINTER
+  // Bit 0 of an even ring's pointer toggles at every advance, from any state, so those rings
+  // share one register for it.
+  if ((DEPTH % 2 == 0) && (DEPTH > 2)) begin : g_shared_parity
+    logic [PointerWidth-1:1] pointer_high;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        pointer_high <= '0;
+      end else if (advance) begin
+        pointer_high <= pointer_next[PointerWidth-1:1];
+      end
+    end
+
+    assign pointer = {pointer_high, advance_parity};
+  end else begin : g_own_pointer
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        pointer <= '0;
+      end else if (advance) begin
+        pointer <= pointer_next;
+      end
     end
   end
 

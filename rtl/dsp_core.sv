@@ -208,6 +208,18 @@ module dsp_core #(
       .gated_clk  (datapath_clock)
   );
 
+  // RING PARITY
+  // Bit 0 of the pointer of each delay line of even depth
+  logic advance_parity;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      advance_parity <= 1'b0;
+    end else if (datapath_enable) begin
+      advance_parity <= !advance_parity;
+    end
+  end
+
   // CARRIER FLAGS
   logic        joined_next;
   logic [ESTIMATE_WRITE:1] stage_valid;
@@ -464,13 +476,14 @@ module dsp_core #(
       .WIDTH(32),
       .DEPTH(ROTATED - COMBINE + 1)
   ) u_previous_line (
-      .clk         (clk),
-      .reset_n     (reset_n),
-      .scan_en     (scan_en),
-      .advance     (datapath_enable),
-      .data_in     (previous_selected),
-      .delayed     (previous_rotated),
-      .delayed_less()
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .scan_en       (scan_en),
+      .advance       (datapath_enable),
+      .advance_parity(advance_parity),
+      .data_in       (previous_selected),
+      .delayed       (previous_rotated),
+      .delayed_less  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -483,7 +496,9 @@ module dsp_core #(
   logic [4:0]         soft_bit_shift;
   logic signed [3:0]  soft_bit_i;
   logic signed [3:0]  soft_bit_q;
-  logic [31:0]        combined_line [LOOP + 1:ROTATED];
+  logic signed [15:0] loop_z_i;         // combined one advance later, in the loop's first stage
+  logic signed [15:0] loop_z_q;
+  logic [31:0]        combined_line [LOOP + 2:ROTATED];
 
   equalizer u_equalizer (
       .clk   (datapath_clock),
@@ -513,12 +528,14 @@ module dsp_core #(
       .z_q     (combined_q),
       .r_i     (rotated_i),
       .r_q     (rotated_q),
+      .z_i_c1  (loop_z_i),
+      .z_q_c1  (loop_z_q),
       .decision(decision)
   );
 
   always_ff @(posedge datapath_clock) begin
-    combined_line[LOOP + 1] <= {combined_q, combined_i};
-    for (int stage = LOOP + 2; stage <= ROTATED; stage++) begin
+    combined_line[LOOP + 2] <= {loop_z_q, loop_z_i};
+    for (int stage = LOOP + 3; stage <= ROTATED; stage++) begin
       combined_line[stage] <= combined_line[stage - 1];
     end
     soft_bit_shift <= llr_shift;
@@ -563,6 +580,7 @@ module dsp_core #(
       .reset_n           (reset_n),
       .scan_en           (scan_en),
       .datapath_enable   (datapath_enable),
+      .advance_parity    (advance_parity),
       .prs               (stage_prs[COMBINE]),
       .parity            (stage_parity[COMBINE]),
       .y0_i              (received[COMBINE][11:0]),
@@ -609,12 +627,29 @@ module dsp_core #(
   logic signed [11:0] smoothed_h1_q;
   logic [15:0]        noise_line [NOISE + 1:SMOOTHED];
   logic [63:0]        estimate_smoothed;
+  logic               joined_line [SMOOTH + 1:SMOOTH + SMOOTH_TAPS - 2];
+  logic [SMOOTH_TAPS - 2:0] smooth_joined;  // bit d: stage_joined[SMOOTH] of d advances ago
+
+  // The four filters read the same segment flags, so their delay is kept here once.
+  always_ff @(posedge datapath_clock) begin
+    joined_line[SMOOTH + 1] <= stage_joined[SMOOTH];
+    for (int stage = SMOOTH + 2; stage <= SMOOTH + SMOOTH_TAPS - 2; stage++) begin
+      joined_line[stage] <= joined_line[stage - 1];
+    end
+  end
+
+  always_comb begin
+    smooth_joined[0] = stage_joined[SMOOTH];
+    for (int back = 1; back <= SMOOTH_TAPS - 2; back++) begin
+      smooth_joined[back] = joined_line[SMOOTH + back];
+    end
+  end
 
   smooth_fir #(
       .SMOOTH_TAPS(SMOOTH_TAPS)
   ) u_smooth_h0_i (
       .clk     (datapath_clock),
-      .joined  (stage_joined[SMOOTH]),
+      .joined  (smooth_joined),
       .sample  (update_h0_i),
       .smoothed(smoothed_h0_i)
   );
@@ -623,7 +658,7 @@ module dsp_core #(
       .SMOOTH_TAPS(SMOOTH_TAPS)
   ) u_smooth_h0_q (
       .clk     (datapath_clock),
-      .joined  (stage_joined[SMOOTH]),
+      .joined  (smooth_joined),
       .sample  (update_h0_q),
       .smoothed(smoothed_h0_q)
   );
@@ -632,7 +667,7 @@ module dsp_core #(
       .SMOOTH_TAPS(SMOOTH_TAPS)
   ) u_smooth_h1_i (
       .clk     (datapath_clock),
-      .joined  (stage_joined[SMOOTH]),
+      .joined  (smooth_joined),
       .sample  (update_h1_i),
       .smoothed(smoothed_h1_i)
   );
@@ -641,7 +676,7 @@ module dsp_core #(
       .SMOOTH_TAPS(SMOOTH_TAPS)
   ) u_smooth_h1_q (
       .clk     (datapath_clock),
-      .joined  (stage_joined[SMOOTH]),
+      .joined  (smooth_joined),
       .sample  (update_h1_q),
       .smoothed(smoothed_h1_q)
   );

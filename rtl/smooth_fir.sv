@@ -2,10 +2,10 @@
 module smooth_fir #(
     parameter int SMOOTH_TAPS = 5
 ) (
-    input  logic               clk,
-    input  logic               joined,    // sample continues the segment of the one an advance earlier
-    input  logic signed [11:0] sample,
-    output logic signed [11:0] smoothed   // SMOOTH_TAPS / 2 + 3 advances after sample
+    input  logic                   clk,
+    input  logic [SMOOTH_TAPS-2:0] joined,    // bit d: the sample of d advances ago continues the one before
+    input  logic signed [11:0]     sample,
+    output logic signed [11:0]     smoothed   // SMOOTH_TAPS / 2 + 3 advances after sample
 );
 
   localparam int HALF = (SMOOTH_TAPS - 1) / 2;
@@ -55,8 +55,8 @@ module smooth_fir #(
   endfunction
 
   // SAMPLE WINDOW
+  // The segment flags arrive already delayed, since the four filters share them.
   logic signed [11:0] delayed [1:2 * HALF];
-  logic               delayed_joined [1:2 * HALF - 1];
   logic signed [11:0] window [2 * HALF + 1];
   logic               window_joined [2 * HALF];
 
@@ -67,21 +67,13 @@ module smooth_fir #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    delayed_joined[1] <= joined;
-    for (int position = 2; position < 2 * HALF; position++) begin
-      delayed_joined[position] <= delayed_joined[position - 1];
-    end
-  end
-
   always_comb begin
     window[0] = sample;
-    window_joined[0] = joined;
     for (int position = 1; position <= 2 * HALF; position++) begin
       window[position] = delayed[position];
     end
-    for (int position = 1; position < 2 * HALF; position++) begin
-      window_joined[position] = delayed_joined[position];
+    for (int position = 0; position < 2 * HALF; position++) begin
+      window_joined[position] = joined[position];
     end
   end
 
@@ -90,7 +82,7 @@ module smooth_fir #(
   logic signed [11:0] earlier [HALF + 1];
   logic               later_inside [HALF + 1];
   logic               earlier_inside [HALF + 1];
-  logic signed [12:0] pre_added [HALF + 1];
+  logic signed [12:0] pre_added [1:HALF];
 
   always_comb begin
     later[0] = window[HALF];
@@ -106,7 +98,6 @@ module smooth_fir #(
   end
 
   always_ff @(posedge clk) begin
-    pre_added[0] <= 13'(window[HALF]);
     for (int offset = 1; offset <= HALF; offset++) begin
       pre_added[offset] <= 13'(later[offset]) + 13'(earlier[offset]);
     end
@@ -124,7 +115,8 @@ module smooth_fir #(
     for (int index = 0; index < INPUTS; index++) begin
       table_input[index] = '0;
     end
-    for (int index = 0; index <= HALF; index++) begin
+    table_input[0] = 13'(delayed[HALF + 1]);  // the centre sample, at the stage of the pair sums
+    for (int index = 1; index <= HALF; index++) begin
       table_input[index] = pre_added[index];
     end
   end
