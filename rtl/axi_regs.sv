@@ -69,7 +69,9 @@ module axi_regs (
   logic              read_fire;
   logic              write_to_config;
   logic              status_write;
-  logic [31:0]       read_value;
+  logic [25:0]       read_value;
+  logic [25:0]       read_data;
+  logic              read_identifier;   // the last read was of ID
 
   logic              fft_up;
   logic              fft_up_last;
@@ -142,9 +144,13 @@ module axi_regs (
       .gated_clk  (read_data_clock)
   );
 
+  // Above bit 25 only ID has bits set, so a flag stands for those bits.
   always_ff @(posedge read_data_clock) begin
-    s_axi_rdata <= read_value;
+    read_data <= read_value;
+    read_identifier <= (read_word == WordId);
   end
+
+  assign s_axi_rdata = {Identifier[31:26] & {6{read_identifier}}, read_data};
 
   // The acknowledge synchronizer can raise CFG_BUSY at the very edge at which write_ready rises, so
   // a write to GAIN or OFFSET is also held in that cycle. The address has been held since the edge
@@ -160,9 +166,9 @@ module axi_regs (
   // READ MULTIPLEXER
 
   always_comb begin
-    read_value = 32'd0;
+    read_value = 26'd0;
     case (read_word)
-      WordId:       read_value = Identifier;
+      WordId:       read_value = Identifier[25:0];
       WordGain:     read_value[15:0] = config_gain;
       WordOffset:   read_value[3:0] = config_offset;
       WordLlrScale: read_value[4:0] = llr_shift;

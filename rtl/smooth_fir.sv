@@ -54,6 +54,23 @@ module smooth_fir #(
     return sum[5:0];
   endfunction
 
+  // Low bits that every coefficient has at zero, and so every plane sum
+  function automatic int common_zero_bits();
+    int bits;
+    bits = 0;
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      for (int offset = 0; offset <= HALF; offset++) begin
+        if (coefficient(offset) % (2 << bit_index) != 0) begin
+          return bits;
+        end
+      end
+      bits = bit_index + 1;
+    end
+    return bits;
+  endfunction
+
+  localparam int ZERO_BITS = common_zero_bits();
+
   // SAMPLE WINDOW
   // The segment flags arrive already delayed, since the four filters share them.
   logic signed [11:0] delayed [1:2 * HALF];
@@ -105,11 +122,16 @@ module smooth_fir #(
 
   // BIT PLANE TABLES
   // Planes 0 to 5 and 6 to 11 are summed in two groups, and the sign plane is kept apart.
-  logic [12:0] table_input [INPUTS];
-  logic [5:0]  plane_sum [PLANES];
-  logic [11:0] low_planes;
-  logic [11:0] high_planes;
-  logic [5:0]  sign_plane;
+  // The ZERO_BITS low bits of every plane sum stay zero, so none of them is registered.
+  logic [12:0]           table_input [INPUTS];
+  logic [5:0]            plane_sum [PLANES];
+  logic [11:0]           low_sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]           high_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0]           low_planes;
+  logic [11:ZERO_BITS]   high_planes;
+  logic [5:ZERO_BITS]    sign_plane;
 
   always_comb begin
     for (int index = 0; index < INPUTS; index++) begin
@@ -132,32 +154,43 @@ module smooth_fir #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    low_planes <= {6'd0, plane_sum[0]}
+  always_comb begin
+    low_sum = {6'd0, plane_sum[0]}
         + {5'd0, plane_sum[1], 1'b0}
         + {4'd0, plane_sum[2], 2'd0}
         + {3'd0, plane_sum[3], 3'd0}
         + {2'd0, plane_sum[4], 4'd0}
         + {1'd0, plane_sum[5], 5'd0};
-    high_planes <= {6'd0, plane_sum[6]}
+    high_sum = {6'd0, plane_sum[6]}
         + {5'd0, plane_sum[7], 1'b0}
         + {4'd0, plane_sum[8], 2'd0}
         + {3'd0, plane_sum[9], 3'd0}
         + {2'd0, plane_sum[10], 4'd0}
         + {1'd0, plane_sum[11], 5'd0};
-    sign_plane <= plane_sum[12];
+  end
+
+  always_ff @(posedge clk) begin
+    low_planes <= low_sum;
+    high_planes <= high_sum[11:ZERO_BITS];
+    sign_plane <= plane_sum[12][5:ZERO_BITS];
   end
 
   legal_taps: assert property (@(posedge clk) (SMOOTH_TAPS == 3) || (SMOOTH_TAPS == 5) || (SMOOTH_TAPS == 7));
 
   // SHIFT-ADD AND ROUNDING
+  logic [11:0]        high_term;
+  logic [5:0]         sign_term;
   logic signed [19:0] total;
 
   always_comb begin
+    high_term = '0;
+    sign_term = '0;
+    high_term[11:ZERO_BITS] = high_planes;
+    sign_term[5:ZERO_BITS] = sign_plane;
     total = 20'sd32
         + signed'({8'd0, low_planes})
-        + signed'({2'd0, high_planes, 6'd0})
-        - signed'({2'd0, sign_plane, 12'd0});
+        + signed'({2'd0, high_term, 6'd0})
+        - signed'({2'd0, sign_term, 12'd0});
   end
 
   always_ff @(posedge clk) begin
