@@ -252,7 +252,7 @@ module chan_est #(
   logic [12:0]        antenna_estimate [2];
   logic signed [11:0] update_i [2];
   logic signed [11:0] update_q [2];
-  logic [12:0]        noise_residual [2];
+  logic [12:4]        noise_residual [2];   // bits 3:0 fall below the noise error
 
   always_comb begin
     for (int antenna = 0; antenna < 2; antenna++) begin
@@ -275,7 +275,7 @@ module chan_est #(
         update_i[antenna] <= updated_i[antenna][11:0];
         update_q[antenna] <= updated_q[antenna][11:0];
       end
-      noise_residual[antenna] <= antenna_residual[antenna];
+      noise_residual[antenna] <= antenna_residual[antenna][12:4];
     end
     residual_magnitude <= 14'(antenna_residual[0]) + 14'(antenna_residual[1]);
     estimate_magnitude <= 14'(antenna_estimate[0]) + 14'(antenna_estimate[1]);

@@ -45,7 +45,7 @@ module in_stage (
   logic              product_last;
   logic        [10:0] product_slot;
   logic        [10:0] product_bin;
-  logic signed [19:0] product [4];
+  logic signed [19:5] product [4];  // bits 4:0 never carry into the rounding bit
 
   logic        [47:0] scaled;
   logic              candidate;
@@ -130,12 +130,16 @@ module in_stage (
   for (genvar part = 0; part < 4; part++) begin : g_product
     logic signed [11:0] sample;
     logic signed [8:0]  factor;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [19:0] full_product;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign sample = input_data[12*part+:12];
     assign factor = {1'b0, gain_active[8*(part/2)+:8]};
+    assign full_product = sample * factor;
 
     always_ff @(posedge clk) begin
-      product[part] <= sample * factor;
+      product[part] <= full_product[19:5];
     end
   end
 
@@ -144,7 +148,7 @@ module in_stage (
   for (genvar part = 0; part < 4; part++) begin : g_round
     logic signed [19:0] rounded;
 
-    assign rounded = (product[part] + 20'sd32) >>> 6;
+    assign rounded = (signed'({product[part], 5'd0}) + 20'sd32) >>> 6;
 
     always_comb begin
       if (rounded > 20'sd2047) begin

@@ -71,6 +71,29 @@ module smooth_fir #(
 
   localparam int ZERO_BITS = common_zero_bits();
 
+  // The lowest bit of a pair sum is dropped where the pair alone has the lowest weight and every
+  // other input twice that, since its carry can then never reach the rounding bit (3 taps).
+  function automatic int pair_low_bit();
+    int unit;
+    unit = 1 << ZERO_BITS;
+    if (ZERO_BITS > 4) begin
+      return 0;
+    end
+    for (int offset = 1; offset <= HALF; offset++) begin
+      if (coefficient(offset) != unit) begin
+        return 0;
+      end
+      for (int other = 0; other <= HALF; other++) begin
+        if ((other != offset) && (coefficient(other) % (2 * unit) != 0)) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  localparam int PAIR_LOW = pair_low_bit();
+
   // SAMPLE WINDOW
   // The segment flags arrive already delayed, since the four filters share them.
   logic signed [11:0] delayed [1:2 * HALF];
@@ -95,11 +118,12 @@ module smooth_fir #(
   end
 
   // SEGMENT CLAMP AND PRE-ADD
-  logic signed [11:0] later [HALF + 1];
-  logic signed [11:0] earlier [HALF + 1];
-  logic               later_inside [HALF + 1];
-  logic               earlier_inside [HALF + 1];
-  logic signed [12:0] pre_added [1:HALF];
+  logic signed [11:0]        later [HALF + 1];
+  logic signed [11:0]        earlier [HALF + 1];
+  logic                      later_inside [HALF + 1];
+  logic                      earlier_inside [HALF + 1];
+  logic signed [12:0]        pair_next [1:HALF];
+  logic signed [12:PAIR_LOW] pre_added [1:HALF];
 
   always_comb begin
     later[0] = window[HALF];
@@ -111,25 +135,27 @@ module smooth_fir #(
       earlier_inside[offset] = earlier_inside[offset - 1] && window_joined[HALF + offset - 1];
       later[offset] = later_inside[offset] ? window[HALF - offset] : later[offset - 1];
       earlier[offset] = earlier_inside[offset] ? window[HALF + offset] : earlier[offset - 1];
+      pair_next[offset] = 13'(later[offset]) + 13'(earlier[offset]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int offset = 1; offset <= HALF; offset++) begin
-      pre_added[offset] <= 13'(later[offset]) + 13'(earlier[offset]);
+      pre_added[offset] <= pair_next[offset][12:PAIR_LOW];
     end
   end
 
   // BIT PLANE TABLES
   // Planes 0 to 5 and 6 to 11 are summed in two groups, and the sign plane is kept apart.
-  // The ZERO_BITS low bits of every plane sum stay zero, so none of them is registered.
+  // Bits 4:0 of the low group never carry into the rounding bit, and the ZERO_BITS low bits of
+  // every plane sum stay zero, so none of them is registered.
   logic [12:0]           table_input [INPUTS];
   logic [5:0]            plane_sum [PLANES];
-  logic [11:0]           low_sum;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]           low_sum;
   logic [11:0]           high_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [11:0]           low_planes;
+  logic [11:5]           low_planes;
   logic [11:ZERO_BITS]   high_planes;
   logic [5:ZERO_BITS]    sign_plane;
 
@@ -139,7 +165,7 @@ module smooth_fir #(
     end
     table_input[0] = 13'(delayed[HALF + 1]);  // the centre sample, at the stage of the pair sums
     for (int index = 1; index <= HALF; index++) begin
-      table_input[index] = pre_added[index];
+      table_input[index][12:PAIR_LOW] = pre_added[index];
     end
   end
 
@@ -170,7 +196,7 @@ module smooth_fir #(
   end
 
   always_ff @(posedge clk) begin
-    low_planes <= low_sum;
+    low_planes <= low_sum[11:5];
     high_planes <= high_sum[11:ZERO_BITS];
     sign_plane <= plane_sum[12][5:ZERO_BITS];
   end
@@ -178,17 +204,20 @@ module smooth_fir #(
   legal_taps: assert property (@(posedge clk) (SMOOTH_TAPS == 3) || (SMOOTH_TAPS == 5) || (SMOOTH_TAPS == 7));
 
   // SHIFT-ADD AND ROUNDING
+  logic [11:0]        low_term;
   logic [11:0]        high_term;
   logic [5:0]         sign_term;
   logic signed [19:0] total;
 
   always_comb begin
+    low_term = '0;
     high_term = '0;
     sign_term = '0;
+    low_term[11:5] = low_planes;
     high_term[11:ZERO_BITS] = high_planes;
     sign_term[5:ZERO_BITS] = sign_plane;
     total = 20'sd32
-        + signed'({8'd0, low_planes})
+        + signed'({8'd0, low_term})
         + signed'({2'd0, high_term, 6'd0})
         - signed'({2'd0, sign_term, 12'd0});
   end
