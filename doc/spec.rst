@@ -513,7 +513,7 @@ Gate                                 Clock    Flops   Enable
 ``u_axi_regs.u_correlation_gate``    clk_cfg  238     a correlator report (``PRSCORR``, ``PRSPEAK``), reset
 ``u_axi_regs.u_config_gate``         clk_cfg  25      a register write (``GAIN``, ``OFFSET``,
                                                       ``LLRSCALE``), reset
-``u_axi_regs.u_read_data_gate``      clk_cfg  32      a register read
+``u_axi_regs.u_read_data_gate``      clk_cfg  27      a register read
 delay lines (four rings, 33 gates)   clk_dsp  1,160   an advance, for the word under the ring's pointer
 ===================================  =======  ======  =====================================================
 
@@ -534,6 +534,12 @@ and 1. Each word then takes one clock edge per pass of the ring instead of one
 per advance, and its data toggles once instead of once per stage. The power
 report gives these four lines 5.8 mW with their share of the tree, the largest
 group left after the first gates.
+
+Bit 0 of a pointer toggles at every advance in a ring of even depth, from any
+state. The three even rings (the candidates, the noise and the previous-symbol
+word) therefore take that bit from one register in ``dsp_core``
+(``advance_parity``), reset and advanced as the pointers are, and keep only
+their upper bits.
 
 Every gate sits right after its domain's root gate, none behind another, so
 the tree builder balances one level of gated branches against the free
