@@ -70,6 +70,11 @@ names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI response is OKAY, as the interface description states"
 
 [[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "only ID sets read data bits above 25, and its value 0x44414231 has these four at 0, so they are tied low"
+
+[[allow]]
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "registers are word-addressed, so address bits 1:0 are ignored, and no register has bits above 15, so write data bits 31:16 and their strobes are never read"
