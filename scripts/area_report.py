@@ -73,7 +73,7 @@ GROUP_OF_UNIT = {
     "fft_bridge": "control and status",
     "others": "control and status",
 }
-CONTROL_NAMES = re.compile(r"(_sync\b|_sync\.|u_reset_|u_occ_|\.pointer\b|_pointer\b|state\b|count\b|counter\b)")
+CONTROL_NAMES = re.compile(r"(_sync\b|_sync\.|u_reset_|u_occ_|\.pointer\b|_pointer\b|pointer_high\b|_parity\b|state\b|count\b|counter\b)")
 
 ORIGINS = ["register", "logic", "tie", "clock gate", "clock tree", "port buffer", "hold", "repair",
            "antenna diode", "spare"]
