@@ -868,7 +868,11 @@ Risks:
   against the RTL must still pass.
 - A3 changes the RTL. Synthesis proves equality from reset only, so A3
   takes out only the registers on its list, none of them in a clock
-  controller, synchronizer, clock gate or copied enable. The locked
+  controller or synchronizer. One case touches clock-gate enables: bit 0
+  of the three even delay-line pointers, which opens their word gates, now
+  comes from one register (``advance_parity``) on the same clock, reset and
+  enable, which toggles at every advance from any state. After a scan load
+  the three rings can no longer hold different bit-0 values. The locked
   testbench must still pass every run at 3, 5 and 7 taps, with the reset
   simulation and the proof of the flow's netlist against the new RTL. A
   plane of the smoothing filter that is constant at 3 taps may not be at 5
