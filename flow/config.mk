@@ -63,7 +63,9 @@ export ROM_PADDING = 2
 # tree's channel buffers stand, and out of SPARE_KEEPOUT: the two global-route
 # tiles that release 2.0 filled to 99 and 100% (2347-2376 x 360-389 um and
 # 2462-2491 x 389-418 um), grown by one tile.
-export SPARE_PLAN = $(PROJECT_DIR)/flow/spare_plan.csv
+# The trial outline of release 4.0 takes release 2.2's sites scaled to its
+# core (make spare-plan-trial); a plan of its own follows the freeze.
+export SPARE_PLAN = $(PROJECT_DIR)/flow/spare_plan_trial.csv
 export SPARE_RADIUS = 150
 export SPARE_MOUTH = 45
 export SPARE_KEEPOUT = 2318.4 331.2 2520.0 446.4

@@ -93,11 +93,16 @@ proc spare_module_width {} {
 }
 
 # SITE PLAN
-# Release 2.2's modules, each by its number with the south-west corner of its
-# box and the orientation of its lower row, from flow/spare_plan.csv or
-# SPARE_PLAN. Returns a dict of {x y orient} in database units.
+# The planned modules, each by its number with the south-west corner of its
+# box and the orientation of its lower row, from the plan that flow/config.mk
+# names or SPARE_PLAN. Returns a dict of {x y orient} in database units.
 proc read_spare_plan {} {
-  set path flow/spare_plan.csv
+  set channel [open flow/config.mk]
+  set config [read $channel]
+  close $channel
+  if {![regexp -line {^export SPARE_PLAN = \$\(PROJECT_DIR\)/(\S+)$} $config - path]} {
+    error "no SPARE_PLAN in flow/config.mk"
+  }
   if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
     set path $::env(SPARE_PLAN)
   }
