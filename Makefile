@@ -779,4 +779,5 @@ outline-fault: build/flow/results/ihp-sg13g2/$(DESIGN_NAME)/base/2_floorplan.def
 # flow/outline.mk, for the trial of the new outline.
 .PHONY: spare-plan-trial
 spare-plan-trial:
-	$(PYTHON) scripts/scale_spare_plan.py flow/spare_plan.csv flow/outline.mk --from-core 14.88 7.56 2570.4 1285.2 --out flow/spare_plan_trial.csv
+	$(PYTHON) scripts/scale_spare_plan.py flow/spare_plan.csv flow/outline.mk --from-core 14.88 7.56 2570.4 1285.2 \
+	  --middle-row $$(awk '/^export MIDDLE_ROW_Y/ {print $$4}' flow/outline.mk) --out flow/spare_plan_trial.csv

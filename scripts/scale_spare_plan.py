@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Scales a spare plan from the core it was made on to the core of flow/outline.mk,
-keeping each module on a row of the orientation its plan gives."""
+about the middle SRAM row, which keeps its height, and keeping each module on a
+row of the orientation its plan gives."""
 
 import argparse
 import re
@@ -16,6 +17,8 @@ def main():
     parser.add_argument("plan", type=Path)
     parser.add_argument("outline", type=Path)
     parser.add_argument("--from-core", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--middle-row", type=float, required=True,
+                        help="height of the middle row above the core's south edge, the same in both outlines")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -37,9 +40,10 @@ def main():
         number, x, y, orient = fields
         x = u0 + round((float(x) - x0) * sx / SITE_WIDTH) * SITE_WIDTH
         row = round((float(y) - y0) / ROW_HEIGHT)
-        scaled = round(row * sy)
+        middle = round(args.middle_row / ROW_HEIGHT)
+        scaled = round(middle + (row - middle) * sy)
         if (scaled - row) % 2:
-            scaled += 1 if row * sy > scaled else -1
+            scaled += 1 if middle + (row - middle) * sy > scaled else -1
         y = v0 + scaled * ROW_HEIGHT
         rows.append(f"{number},{x:.3f},{y:.3f},{orient}")
     if not rows:
