@@ -347,6 +347,15 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 (kit DRC, extra rules in the recorded pass), 0 router, 0 on both antenna decks
      - SIGNOFF PASS on both, 60,851 placed cells, 97 spare modules, skew clk_dsp 0.102 and 0.086 ns, clk_fft 0.050 and 0.052 ns, power 46.313 and 47.008 mW, views checked on both sets
+   * - 37 trial-4.0
+     - c7f7471
+     - synthesis to global routing on the derived outline of release 4.0, timed on both cell revisions
+     - +0.447 (0.1.4), +0.635 (0.1.3), func slow, global-route parasitics
+     - 0
+     - +0.031 (0.1.4), +0.069 (0.1.3)
+     - 1 track
+     - not run
+     - 48,032 cells after synthesis, 816,320 um2 at the floorplan (spares excluded), die 2555.04 x 1277.64 um
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -363,5 +372,5 @@ probe, the gated-clock assertions and the correlator reads of review row S11,
 after release 2.0), ``spares-2.2.rst`` (the spare checks on release 2.2's
 metal-only change), ``clock-tree-3.0.rst`` (the clock-tree attempts of
 release 3.0), ``alignment-3.0.rst`` (the ``clk_cfg`` and ``clk_dsp``
-alignment budget) and ``release-3.0.rst`` (runs 34 to 36, release 3.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
+alignment budget) ``release-3.0.rst`` (runs 34 to 36, release 3.0), ``area-3.0.rst`` (where release 3.0's area goes) and ``trial-4.0.rst`` (the area recovery and run 37, the trial of release 4.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

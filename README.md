@@ -82,6 +82,60 @@ checkout of that commit `make signoff` rebuilds and signs off its layout;
 The design is one flat level, so the sign-off command's timing is flat
 timing.
 
+## Toward release 4.0
+
+Release 4.0 recovers standard-cell area without cutting any function and
+shrinks the outline to match (the specification's "Area recovery", review
+rows S45 to S53). Release 3.0 stays the current release until 4.0 is signed
+off. The area report (`make area-report`, `runs/area-3.0.rst`) measures the
+standard-cell area at the floorplan, spares excluded: 874,500 um2 in run 36.
+
+Done, on commit c7f7471 and run 37 (`runs/trial-4.0.rst`):
+- Three recoveries: tie cells shared by up to six pins from the floorplan on
+  (A1), synthesis at high effort (A2), and the 130 registers that synthesis
+  proves equal to another, constant or unread taken out of the RTL (A3).
+  The floorplan figure is 816,320 um2, 6.65% under release 3.0. The
+  locked testbench passes at 3, 5 and 7 taps, and the sign-off's lock,
+  design, bench, mutants (2 of 2) and coverage pass on the new RTL.
+- The outline derived from that figure (`make outline`, `flow/outline.mk`):
+  die 2555.04 x 1277.64 um, 3,264,421 um2, from run 37. The floorplan
+  check holds the die and core to the derivation.
+- Run 37 through the clock tree and global routing on both cell revisions:
+  setup +0.447 and +0.635 ns at the slow corner on global-route
+  parasitics (0.1.4 and 0.1.3), hold at least +0.031 ns, starting
+  utilization 53.1%, the floorplan check passes, and the clock-tree stage
+  spreads clk_dsp 0.079 ns (run 36: 0.093 ns).
+
+**RTL freeze for release 4.0** is declared on the commit that records run
+37. The outline above is then the die-area goal.
+
+Open toward release 4.0:
+- The 10% target is missed: 6.65% is the best of the three recoveries, and
+  registers (scan flops) and the products that the throughput needs limit
+  it (the specification's "Area recovery").
+- A1 changes the floorplan figure, not the placed layout: placement splits
+  the shared tie nets again, so the placed cell count barely moves
+  (review row S45).
+- Run 37 misses two of the trial's marks: global routing ends with 1 track
+  of overflow in the pocket over the soft-bit banks (0 asked for), and 1 of
+  1,326 clock nets has a pin box across the middle row outside the channel
+  at the clock-tree stage (0 asked for). Both are for the layout of the
+  second part to close; the record gives their causes.
+- Routing, the spare plan of the new outline, closure, the views, power, the
+  metal-only rehearsal and the release run follow in the release's second
+  part. The trial places release 2.2's spare sites scaled to the new core.
+- The mutant draw on the new RTL numbers the control survivor 103 (102
+  before), the same mutant that `tb/pending` lists.
+- The review of the RTL change found two loop assertions of `dsp_core` that
+  now compare the loop with its own first stage, so they check less; the
+  testbench is locked, so no test was added.
+
+Earlier releases rebuild from clean clones of their own commits, as the
+sections above say, and are judged against the limits and testbench of
+those commits. The locked limits have moved on (the die area is now a
+maximum only), so `signoff lock` against the current lock fails on those
+commits; this session did not rebuild them.
+
 ## Targets and results
 
 Every figure is from release 3.0's run, run 36 (commit fcf9c02): the
