@@ -106,8 +106,9 @@ Done, on commit c7f7471 and run 37 (`runs/trial-4.0.rst`):
   utilization 53.1%, the floorplan check passes, and the clock-tree stage
   spreads clk_dsp 0.079 ns (run 36: 0.093 ns).
 
-**RTL freeze for release 4.0** is declared on the commit that records run
-37. The outline above is then the die-area goal.
+**RTL freeze for release 4.0** is declared in the specification's "RTL
+freeze", from the commit after run 37's record: die 2555.04 x 1277.64 um,
+3,264,421 um2 (run 37). That outline is now the die-area goal.
 
 Open toward release 4.0:
 - The 10% target is missed: 6.65% is the best of the three recoveries, and
