@@ -109,6 +109,10 @@ Done, on commit c7f7471 and run 37 (`runs/trial-4.0.rst`):
 **RTL freeze for release 4.0** is declared in the specification's "RTL
 freeze", from the commit after run 37's record: die 2555.04 x 1277.64 um,
 3,264,421 um2 (run 37). That outline is now the die-area goal.
+Continuous integration (`.ci/run` with an empty HOME) passed on a clean
+clone of 567cf4d (6 min 35 s), with the floorplan check on the new outline
+and the proof of the flow's netlist against the new RTL; after 567cf4d only
+this README changed.
 
 Open toward release 4.0:
 - The 10% target is missed: 6.65% is the best of the three recoveries, and
