@@ -121,8 +121,9 @@ Clock nets across the middle row: 1 of 1,326 at the clock-tree stage, where
 0 is asked for. A clk_dsp net runs from a buffer at x 1275 um north of the
 row to one at x 679 um south of it, so its pin box reaches outside the
 channel. The check passes such a net once its routed wire runs through the
-channel, which detailed routing would show; the run stopped before it. Run
-36 had none at this stage.
+channel, which detailed routing would show; the run stopped before it. The
+same check on run 36's clock-tree stage also finds 2 such nets (of 1,368),
+and its routed layout none.
 
 Floorplan check: pass, with starting utilization 53.1%, the die and core
 of the derivation, the 97 scaled spare sites and every point of the rows
