@@ -8,7 +8,8 @@ set fanout $::env(TIE_FANOUT)
 # tie cells that never reach the layout. Here each tie cell holds up to
 # TIE_FANOUT pins of one level, in the same scope (an SRAM, or the module
 # around a register), taken in name order so that the bits of a bus share.
-# A tie on a net with a port keeps its net.
+# A tie on a net with a port keeps its net. A net never takes its cell's name,
+# since a netlist may not name a wire and an instance alike.
 foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set master [$db findMaster $master_name]
   set loads {}
@@ -48,7 +49,7 @@ foreach {master_name port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set pins [lsort -dictionary -index 0 [dict get $scopes $scope]]
     for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
       set tie [odb::dbInst_create $block $master "${master_name}_shared_$added"]
-      set net [odb::dbNet_create $block "${master_name}_shared_$added"]
+      set net [odb::dbNet_create $block "${master_name}_shared_net_$added"]
       [$tie findITerm $port] connect $net
       foreach entry [lrange $pins $first [expr {$first + $fanout - 1}]] {
         [[lindex $entry 1] findITerm [lindex $entry 2]] connect $net
