@@ -228,3 +228,37 @@ equivalence-correlator-mutants-fault:
 	test `cat $(CORRELATOR_DIR)/fault/status` -eq 1
 	! grep -q "Verdict: EQUIVALENT" $(CORRELATOR_DIR)/fault/equivalence.log
 	grep -m 1 "Found difference for PO:" $(CORRELATOR_DIR)/fault/equivalence.log
+
+# AGAINST RELEASE 3.0
+# The netlist of global placement against release 3.0's RTL, taken from its
+# commit, with registers free: every behaviour of the new design is one that
+# release 3.0's RTL can show, at the tap count of the build of record.
+RELEASE30_COMMIT = fcf9c02
+EQUIVALENCE_RELEASE30_DIR := $(shell readlink -f build)/equivalence-release30
+
+.PHONY: equivalence-release30 equivalence-release30-fault
+
+equivalence-release30: equivalence
+	rm -rf $(EQUIVALENCE_RELEASE30_DIR)
+	mkdir -p $(EQUIVALENCE_RELEASE30_DIR)/inputs $(EQUIVALENCE_RELEASE30_DIR)/rtl30
+	git show $(RELEASE30_COMMIT):rtl/files.f > $(EQUIVALENCE_RELEASE30_DIR)/rtl30/files.f
+	cd $(EQUIVALENCE_RELEASE30_DIR)/rtl30 && for file in $$(sed -e 's|//.*||' -e 's|#.*||' files.f); do \
+	  mkdir -p $$(dirname $$file) && git -C $(CURDIR) show $(RELEASE30_COMMIT):$$file > $$file || exit 1; done
+	cp $(EQUIVALENCE_LIBS) $(EQUIVALENCE_INPUTS)/netlist.v $(EQUIVALENCE_RELEASE30_DIR)/inputs
+	cp -r build/synth/stages $(EQUIVALENCE_RELEASE30_DIR)/inputs/stages
+	cd $(EQUIVALENCE_RELEASE30_DIR)/rtl30 && gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out --threads 8 \
+	  --findings ../inputs/reference.findings -o ../inputs/reference.v -f files.f \
+	  > ../reference.log 2>&1 || (tail -20 ../reference.log; exit 1)
+	! cmp -s $(EQUIVALENCE_INPUTS)/reference.v $(EQUIVALENCE_RELEASE30_DIR)/inputs/reference.v
+	cd $(EQUIVALENCE_RELEASE30_DIR) && $(EQUIVALENCE) $(EQUIVALENCE_JOB) > equivalence.log 2>&1; \
+	  status=$$?; grep "Verdict" equivalence.log; exit $$status
+
+# One AND gate of the netlist becomes an OR, which the check must report as a
+# difference (exit 1).
+equivalence-release30-fault: equivalence-release30
+	rm -rf $(EQUIVALENCE_RELEASE30_DIR)/fault
+	mkdir -p $(EQUIVALENCE_RELEASE30_DIR)/fault
+	cp -r $(EQUIVALENCE_RELEASE30_DIR)/inputs $(EQUIVALENCE_RELEASE30_DIR)/fault/inputs
+	sed -i '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(EQUIVALENCE_RELEASE30_DIR)/fault/inputs/netlist.v
+	cd $(EQUIVALENCE_RELEASE30_DIR)/fault && $(EQUIVALENCE) $(EQUIVALENCE_JOB) > equivalence.log 2>&1; \
+	  status=$$?; grep "Verdict" equivalence.log; test $$status -eq 1
