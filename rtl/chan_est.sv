@@ -120,9 +120,9 @@ module chan_est #(
   // A sum and a difference of the same two values share bit 0, as do their products by the odd
   // 181. The differences therefore keep bits from 1 up and take bit 0 from the sums.
   logic signed [12:0] pair_sum [2];         // Y_I + Y_Q
-  logic signed [12:1] pair_difference [2];  // Y_Q - Y_I
+  logic signed [11:0] pair_difference [2];  // bits 12:1 of Y_Q - Y_I
   logic signed [20:0] product_sum [2];
-  logic signed [20:1] product_difference [2];
+  logic signed [19:0] product_difference [2];  // bits 20:1
   logic signed [12:0] difference_next [2];
   logic signed [12:0] difference_full [2];
   logic signed [20:0] difference_product [2];
@@ -252,7 +252,7 @@ module chan_est #(
   logic [12:0]        antenna_estimate [2];
   logic signed [11:0] update_i [2];
   logic signed [11:0] update_q [2];
-  logic [12:4]        noise_residual [2];   // bits 3:0 fall below the noise error
+  logic [8:0]         noise_residual [2];   // bits 12:4, as bits 3:0 fall below the noise error
 
   always_comb begin
     for (int antenna = 0; antenna < 2; antenna++) begin
@@ -298,10 +298,10 @@ module chan_est #(
     noise_read[0] = noise_update[7:0];
     noise_read[1] = noise_update[15:8];
     for (int antenna = 0; antenna < 2; antenna++) begin
-      if (noise_residual[antenna][12]) begin
+      if (noise_residual[antenna][8]) begin
         noise_error[antenna] = 8'd255;
       end else begin
-        noise_error[antenna] = noise_residual[antenna][11:4];
+        noise_error[antenna] = noise_residual[antenna][7:0];
       end
       noise_step[antenna] = (signed'({1'b0, noise_error[antenna]}) - signed'({1'b0, noise_read[antenna]}))
           >>> 3;

@@ -45,7 +45,7 @@ module in_stage (
   logic              product_last;
   logic        [10:0] product_slot;
   logic        [10:0] product_bin;
-  logic signed [19:5] product [4];  // bits 4:0 never carry into the rounding bit
+  logic signed [14:0] product [4];  // bits 19:5, as bits 4:0 never carry into the rounding bit
 
   logic        [47:0] scaled;
   logic              candidate;

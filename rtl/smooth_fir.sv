@@ -123,7 +123,7 @@ module smooth_fir #(
   logic                      later_inside [HALF + 1];
   logic                      earlier_inside [HALF + 1];
   logic signed [12:0]        pair_next [1:HALF];
-  logic signed [12:PAIR_LOW] pre_added [1:HALF];
+  logic signed [12 - PAIR_LOW:0] pre_added [1:HALF];
 
   always_comb begin
     later[0] = window[HALF];
@@ -155,9 +155,9 @@ module smooth_fir #(
   logic [11:0]           low_sum;
   logic [11:0]           high_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [11:5]           low_planes;
-  logic [11:ZERO_BITS]   high_planes;
-  logic [5:ZERO_BITS]    sign_plane;
+  logic [6:0]            low_planes;
+  logic [11 - ZERO_BITS:0] high_planes;
+  logic [5 - ZERO_BITS:0] sign_plane;
 
   always_comb begin
     for (int index = 0; index < INPUTS; index++) begin
