@@ -1108,14 +1108,16 @@ TopMetal1 strap. The limit is 3% of the supply per rail.
 RTL freeze
 ----------
 
-Release 4.0's RTL is frozen from the commit after run 37's record, after the
-area recovery (commits 970ce8a to e1246da). Run 37 derived its outline from
-the standard-cell area at the floorplan, 816,320 um2 with the 28,336 um2 of
+Release 4.0's RTL is frozen at commit 567cf4d, after the area recovery
+(commits 970ce8a to e1246da). Its outline is derived from run 37's
+standard-cell area at the floorplan, 816,320 um2 with the 28,336 um2 of
 spares and the 848,907 um2 of macros at 53%: a die of 2555.04 x 1277.64 um
 (3,264,421 um2) with a core of 2525.28 x 1262.52 um at (14.88, 7.56) um,
 and the middle row 423.36 um above the core's south edge
 (``flow/outline.mk``). That die is release 4.0's die-area goal. From here on
-an RTL change needs a reason from a report, a review or a failing test.
+an RTL change needs a reason from a report, a review or a failing test; the
+first, 3e653de, numbers the narrowed registers from bit 0 for the
+sign-off's RTL check.
 
 For releases 1.0 to 3.0 the RTL was frozen at commit 6160c7b, after the
 whole sign-off of run 09. Their frozen outline is a die of 2585.28 x 1292.76 um with a core of

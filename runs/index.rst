@@ -356,6 +356,33 @@ excluded (the eight macros add 848,907 um2).
      - 1 track
      - not run
      - 48,032 cells after synthesis, 816,320 um2 at the floorplan (spares excluded), die 2555.04 x 1277.64 um
+   * - 38 trial-4.0
+     - 5aecf3a
+     - as run 37 with three sites of ROM padding, to GDS, the sign-off's netlist checks
+     - +0.503 (0.1.4), +0.747 (0.1.3), func slow, global-route parasitics
+     - 0
+     - +0.052 (0.1.4)
+     - 0
+     - not run
+     - sign-off netlist checks errored on a tie net named like its cell
+   * - 39 trial-4.0
+     - 3d92882
+     - as run 38
+     - as run 38
+     - 0
+     - as run 38
+     - 0
+     - not run
+     - gatesim 24 of 24, size, equiv, structure pass; rtl fails on bit numbers
+   * - 40 trial-4.0
+     - 3e653de
+     - synthesis to GDS, timed on both cell revisions after the clock tree and global routing, the sign-off's netlist checks
+     - +0.377 (0.1.4), +0.611 (0.1.3), func slow, global-route parasitics
+     - 0
+     - +0.030 (0.1.4), +0.070 (0.1.3)
+     - 2 tracks
+     - not run
+     - gatesim, size, equiv, rtl, structure pass; 57,745 routed cells without spares
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -372,5 +399,5 @@ probe, the gated-clock assertions and the correlator reads of review row S11,
 after release 2.0), ``spares-2.2.rst`` (the spare checks on release 2.2's
 metal-only change), ``clock-tree-3.0.rst`` (the clock-tree attempts of
 release 3.0), ``alignment-3.0.rst`` (the ``clk_cfg`` and ``clk_dsp``
-alignment budget) ``release-3.0.rst`` (runs 34 to 36, release 3.0), ``area-3.0.rst`` (where release 3.0's area goes) and ``trial-4.0.rst`` (the area recovery and run 37, the trial of release 4.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
+alignment budget) ``release-3.0.rst`` (runs 34 to 36, release 3.0), ``area-3.0.rst`` (where release 3.0's area goes) and ``trial-4.0.rst`` (the area recovery and runs 37 to 40, the trial of release 4.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

@@ -3,10 +3,9 @@ Trial of release 4.0
 
 Release 4.0 recovers standard-cell area (the specification's "Area recovery")
 and shrinks the outline to match. This record holds the area figures of each
-recovery and run 37, the trial layout on the derived outline, taken through
-the clock tree and global routing. Every build below was made in one build
-folder with ``make ... THREADS=12``, on the commit named in each step;
-run 37 is commit c7f7471.
+recovery and runs 37 to 40, the trial layout on the derived outline. Every build
+below was made in one build folder with ``make ... THREADS=12``, on the
+commit named in each step.
 
 Area at the floorplan
 ---------------------
@@ -72,70 +71,120 @@ The spare plan for the new outline follows the RTL freeze. The trial places
 release 2.2's 97 sites scaled to the new core about the middle row
 (``make spare-plan-trial``), on rows of their own orientation.
 
-Run 37
+Runs 37 to 40
+-------------
+
+Each run: ``make gds`` (run 37 stopped at ``make grt``), ``make timing-cts``
+and ``make timing-grt`` on both cell revisions (``REPORT_REVISION=0.1.3``
+for the second), ``make clock-crossings`` at the clock-tree stage and, from
+run 38 on, the routed one, ``make check-floorplan``, and from run 38 on the
+sign-off's ``gatesim``, ``size``, ``equiv``, ``rtl`` and ``structure``. The
+flow closes on revision 0.1.4 as in release 3.0.
+
+- Run 37 (c7f7471) ended global routing with 1 track over on Metal3 at
+  (2296.8, 338.4) um. 479 of the 579 cells in that spot belong to the
+  deinterleave ROM, whose cloud the strip east of ps_ram2 now holds in 249
+  um where release 3.0 had 265. The ROM's gates got three free sites a side
+  in place of two (5aecf3a).
+- Run 38 (5aecf3a) ended global routing with no overflow and routed every
+  clock net through the channel. The sign-off's netlist checks errored: a
+  shared tie net bore its tie cell's name, and the final netlist then named
+  a wire and an instance alike. The net got a name of its own (3d92882).
+- Run 39 (3d92882) passed ``gatesim`` (24 of 24), ``size``, ``equiv`` and
+  ``structure``. ``rtl`` failed: it numbers packed bits from 0, and A3's
+  narrowed registers (``noise_residual[12:4]`` and the like) kept their old
+  bit numbers in the netlist, so 818 registers differed and 36 had no
+  partner. They are now numbered from 0 (3e653de).
+- Run 40 (3e653de) is the trial of record below. The renumbering changed
+  the netlist's names and so the placement, and global routing ended with 2
+  tracks over again, at (1800.0, 288.0) um in the pocket under ps_ram1 and
+  ps_ram2, where the ROM's cloud now sits (its cells' median x is 1722 um)
+  and where spare module 21 of the scaled trial plan stands. Two trials on
+  the same netlist did not help: a fence for the ROM in the strip east of
+  ps_ram2 (overflow 0, but the tightest area rose to 108 and 109% inside
+  the fence) and the middle row two rows higher (2 tracks over). Both were
+  taken out again.
+
+Run 40
 ------
 
-Run 37 on c7f7471: ``make grt``, ``make timing-cts`` and ``make timing-grt``
-on both cell revisions (``REPORT_REVISION=0.1.3`` for the second), ``make
-clock-crossings``, ``make check-floorplan`` and ``make picture``. The flow
-closes on revision 0.1.4 as in release 3.0.
+Global routing: 2 tracks of overflow on Metal3, where 0 is asked for
+(``tb/pending`` row ``layout:global_route:overflow``); the tightest area is
+(1785.6, 288.0) to (1814.4, 316.8) um at 101%. Run 36 filled the same pocket
+to 104% and ended with none.
 
-Global routing: 1 track of overflow on Metal3 (Max H 1) where 0 is asked
-for; the tightest area is (2289.6, 302.4) to (2318.4, 331.2) um at 98%, in
-the same pocket over the soft-bit banks. The build before it (the spare
-sites scaled about the core's south edge, 1f build of c7f7471's parent)
-ended with no overflow and the tightest area at 96%, but its spare reach of
-152.2 um failed the floorplan check, so the pocket is still on the edge.
-
-Setup and hold, worst of each mode, after the clock tree (placement
-parasitics) and after global routing (global-route parasitics), with scan,
-clock gates, OCV and uncertainty in:
+Setup and hold, worst of each mode, after global routing (global-route
+parasitics), with scan, clock gates, OCV and uncertainty in:
 
 ========  ======================  ======================  ======================
-Mode      Setup, slow, GRT        Hold, fast, GRT         Hold, slow, GRT
+Mode      Setup, slow             Hold, fast              Hold, slow
           (0.1.4 / 0.1.3)         (0.1.4 / 0.1.3)         (0.1.4 / 0.1.3)
 ========  ======================  ======================  ======================
-func      +0.447 / +0.635 ns      +0.085 / +0.095 ns      +0.252 / +0.275 ns
-shift     +1.351 / +1.391 ns      +0.031 / +0.073 ns      +0.219 / +0.275 ns
-capture   +0.447 / +0.635 ns      +0.085 / +0.095 ns      +0.252 / +0.275 ns
+func      +0.377 / +0.611 ns      +0.082 / +0.102 ns      +0.269 / +0.283 ns
+shift     +1.368 / +1.392 ns      +0.030 / +0.070 ns      +0.159 / +0.205 ns
+capture   +0.377 / +0.611 ns      +0.082 / +0.102 ns      +0.269 / +0.283 ns
 ========  ======================  ======================  ======================
 
-After the clock tree: setup +0.548 / +0.777 ns, hold at least +0.033 /
-+0.069 ns. The goal of +0.2 ns of setup at the slow corner holds in every
-mode on both revisions.
+After the clock tree: setup +0.710 / +0.782 ns, hold at least +0.024 /
++0.064 ns. The goal of +0.2 ns of setup at the slow corner holds in every
+mode on both revisions, and hold is repaired.
 
-Clock tree stage, slow corner, cells 0.1.4, late spread of each domain
-(run 36's 4_cts, timed by the same script, in brackets):
+Clock-tree stage, slow corner, cells 0.1.4, late spread of each domain
+(run 36's clock-tree stage, timed by the same script, in brackets):
 
 =========  ======================  ======================
 Domain     func                    shift
 =========  ======================  ======================
-clk_dsp    0.079 ns (0.093)        0.080 ns (0.093)
-clk_fft    0.055 ns (0.051)        0.056 ns (0.052)
+clk_dsp    0.089 ns (0.093)        0.089 ns (0.093)
+clk_fft    0.053 ns (0.051)        0.053 ns (0.052)
 clk_cfg    0.026 ns (0.019)        0.026 ns (0.019)
 =========  ======================  ======================
 
-Insertion at most 2.255 ns (shift, slow, GRT; run 36's 4_cts: 2.284 ns).
+Insertion at most 2.275 ns (shift, slow, global routing; run 36's
+clock-tree stage: 2.284 ns).
 
-Clock nets across the middle row: 1 of 1,326 at the clock-tree stage, where
-0 is asked for. A clk_dsp net runs from a buffer at x 1275 um north of the
-row to one at x 679 um south of it, so its pin box reaches outside the
-channel. The check passes such a net once its routed wire runs through the
-channel, which detailed routing would show; the run stopped before it. The
-same check on run 36's clock-tree stage also finds 2 such nets (of 1,368),
-and its routed layout none.
+Clock nets across the middle row: at the clock-tree stage 1 of 1,283 nets
+has pins on both sides with a pin box reaching outside the channel, as run
+36's clock-tree stage had 2 of 1,368. Routed, 0 of 1,283 cross: every clock
+wire over the row runs through the channel.
 
 Floorplan check: pass, with starting utilization 53.1%, the die and core
 of the derivation, the 97 scaled spare sites and every point of the rows
 within 148.4 um of a module.
 
-Placed cells (stage 3_place, spares excluded): 54,079 cells and 851,719 um2,
-against run 36's 55,560 and 866,348 um2 (-2.7% and -1.7%). By origin:
-registers 6,345, logic 39,329, tie cells 2,090, repair 6,066, port buffers
-186, clock gates 57. The requirements' estimate of about 32,000 placed
-instances stays far off.
+The sign-off's netlist checks (``signoff run ... --only
+gatesim,size,equiv,rtl,structure``): all pass, gatesim 24 of 24. The rtl
+check rests 861 of 20,768 compare points on 20,000 random cycles.
+
+Cells by origin, spares excluded (run 36's in brackets):
+
+==============  ================  ================
+Origin          Placed            Routed
+==============  ================  ================
+register        6,345 (6,475)     6,345 (6,475)
+logic           39,218            39,218 (40,854)
+tie             2,090             2,090 (2,029)
+clock gate      57                80 (87)
+clock tree      6                 1,247 (1,326)
+port buffer     187               182 (166)
+hold            0                 1,896 (1,701)
+repair          6,217             6,540 (6,318)
+antenna diode   0                 147 (149)
+all             54,120 (55,560)   57,745 (59,105)
+==============  ================  ================
+
+Standard-cell area, spares excluded: 852,024 um2 placed (run 36: 866,348)
+and 895,103 um2 routed (910,141), 1.6% under release 3.0. The requirements'
+estimate of about 32,000 placed instances stays far off.
+
+Run 40's placement (the power grid drawn over it):
 
 .. image:: trial-4.0.png
 
-Not run: detailed routing, the sign-off, the views, power and the
-rehearsal of a metal-only change, which follow in the release's second part.
+The proof against release 3.0's RTL (``make equivalence-release30``)
+passed on run 38's netlist in 26 s and ends undecided on run 40's (row
+``equivalence:release30:netlist`` in ``tb/pending``).
+
+Not run: the sign-off's timing, layout and power checks, the views and the
+rehearsal of a metal-only change, which follow in the release's second
+part.

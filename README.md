@@ -90,29 +90,32 @@ rows S45 to S53). Release 3.0 stays the current release until 4.0 is signed
 off. The area report (`make area-report`, `runs/area-3.0.rst`) measures the
 standard-cell area at the floorplan, spares excluded: 874,500 um2 in run 36.
 
-Done, on commit c7f7471 and run 37 (`runs/trial-4.0.rst`):
+Done, on commit 3e653de and run 40 (`runs/trial-4.0.rst`):
 - Three recoveries: tie cells shared by up to six pins from the floorplan on
   (A1), synthesis at high effort (A2), and the 130 registers that synthesis
   proves equal to another, constant or unread taken out of the RTL (A3).
-  The floorplan figure is 816,320 um2, 6.65% under release 3.0. The
-  locked testbench passes at 3, 5 and 7 taps, and the sign-off's lock,
-  design, bench, mutants (2 of 2) and coverage pass on the new RTL.
+  The floorplan figure is 816,320 um2 and 49,187 instances, 6.65% under
+  release 3.0. The locked testbench passes at 3, 5 and 7 taps; the
+  sign-off's lock, design, bench, mutants and coverage pass on the new RTL,
+  and its gatesim (24 of 24), size, equiv, rtl and structure pass on run
+  40's netlists.
 - The outline derived from that figure (`make outline`, `flow/outline.mk`):
-  die 2555.04 x 1277.64 um, 3,264,421 um2, from run 37. The floorplan
-  check holds the die and core to the derivation.
-- Run 37 through the clock tree and global routing on both cell revisions:
-  setup +0.447 and +0.635 ns at the slow corner on global-route
-  parasitics (0.1.4 and 0.1.3), hold at least +0.031 ns, starting
-  utilization 53.1%, the floorplan check passes, and the clock-tree stage
-  spreads clk_dsp 0.079 ns (run 36: 0.093 ns).
+  die 2555.04 x 1277.64 um, 3,264,421 um2 (release 3.0: 3,342,300 um2),
+  core 2525.28 x 1262.52 um, starting utilization 53.1% with the spares.
+  The floorplan check holds the die and core to the derivation
+  (`make outline-fault` shows it failing).
+- Run 40 on both cell revisions: setup +0.377 and +0.611 ns at the slow
+  corner on global-route parasitics (0.1.4 and 0.1.3), shift +1.368 ns,
+  hold at least +0.030 ns; clock-tree stage spreads of clk_dsp, clk_fft
+  and clk_cfg 0.089, 0.053 and 0.026 ns (run 36: 0.093, 0.051 and 0.019);
+  no clock net across the middle row once routed; floorplan check passes.
+  Routed cells without spares 57,745 (run 36: 59,105).
 
 **RTL freeze for release 4.0** is declared in the specification's "RTL
-freeze", from the commit after run 37's record: die 2555.04 x 1277.64 um,
-3,264,421 um2 (run 37). That outline is now the die-area goal.
-Continuous integration (`.ci/run` with an empty HOME) passed on a clean
-clone of 567cf4d (6 min 35 s), with the floorplan check on the new outline
-and the proof of the flow's netlist against the new RTL; after 567cf4d only
-this README changed.
+freeze" at commit 567cf4d, with the outline above as the die-area goal.
+One RTL change followed, with its reason from the sign-off's report: the
+narrowed registers are numbered from bit 0 (3e653de), which the sign-off's
+RTL check needs.
 
 Open toward release 4.0:
 - The 10% target is missed: 6.65% is the best of the three recoveries, and
@@ -121,12 +124,15 @@ Open toward release 4.0:
 - A1 changes the floorplan figure, not the placed layout: placement splits
   the shared tie nets again, so the placed cell count barely moves
   (review row S45).
-- Run 37 misses two of the trial's marks: global routing ends with 1 track
-  of overflow in the pocket over the soft-bit banks (0 asked for), and 1 of
-  1,326 clock nets has a pin box across the middle row outside the channel
-  at the clock-tree stage (0 asked for). Both are for the layout of the
-  second part to close; the record gives their causes.
-- Routing, the spare plan of the new outline, closure, the views, power, the
+- Run 40 ends global routing with 2 tracks of overflow in the pocket under
+  ps_ram1 and ps_ram2, where the deinterleave ROM's cloud sits (0 asked
+  for; runs 38 and 39 had none). It is listed in `tb/pending` and is for
+  the layout of the second part to close.
+- `make equivalence-release30`, the proof of the netlist against release
+  3.0's RTL, passed on run 38's netlist but ends undecided on run 40's,
+  since the renumbered registers no longer match release 3.0's bit names
+  (`tb/pending`). It is not part of `make test`.
+- Routing closure, the spare plan of the new outline, the views, power, the
   metal-only rehearsal and the release run follow in the release's second
   part. The trial places release 2.2's spare sites scaled to the new core.
 - The mutant draw on the new RTL numbers the control survivor 103 (102
