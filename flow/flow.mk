@@ -45,7 +45,7 @@ define stage_reports
 	@grep -h "^clocks: .* all \|^worst slack" $(foreach mode,func shift capture,$(foreach corner,slow fast,$(FLOW_BUILD)/reports/$(1)_$(mode)_$(corner)$(REPORT_SUFFIX).txt))
 endef
 
-.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts grt timing-grt route timing-route check-input-antennas gds picture-final runs-picture clock-crossings clock-crossings-bad FORCE
+.PHONY: synth floorplan place timing picture check-floorplan flow-ci cts timing-cts grt timing-grt route timing-route check-input-antennas gds picture-final runs-picture trial-picture clock-crossings clock-crossings-bad FORCE
 
 # SYNTHESIS
 synth: build/synth/$(DESIGN_NAME).v
@@ -376,6 +376,10 @@ runs-picture: $(FLOW_BUILD)/final.def flow/picture.tcl
 
 # PICTURE
 picture: $(FLOW_BUILD)/$(DESIGN_NAME).png
+
+# The placement's density over the floorplan, for a trial's record.
+trial-picture: $(STAGES)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=runs/trial-4.0.png PICTURE_WIDTH=700 PICTURE_DENSITY=1 openroad -no_splash -exit flow/picture.tcl
 
 $(FLOW_BUILD)/$(DESIGN_NAME).png: $(STAGES)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< PICTURE=$@ openroad -no_splash -exit flow/picture.tcl

@@ -177,7 +177,8 @@ Standard-cell area, spares excluded: 852,024 um2 placed (run 36: 866,348)
 and 895,103 um2 routed (910,141), 1.6% under release 3.0. The requirements'
 estimate of about 32,000 placed instances stays far off.
 
-Run 40's placement (the power grid drawn over it):
+Run 40's placement density (``make trial-picture``). The deinterleave ROM's
+padded cloud is the lighter area under ps_ram1 and ps_ram2:
 
 .. image:: trial-4.0.png
 
