@@ -49,13 +49,14 @@ export PDN_TCL = $(PROJECT_DIR)/flow/power_grid.tcl
 # The chains are stitched once global placement has given the registers their
 # places.
 export PLACE_DENSITY = 0.50
-# The deinterleave ROM's gates get free sites beside them, which takes the ROM
-# out of the pocket under ps_ram2, where its flat shape overflowed the global
-# route (flow/rom_padding.tcl). Release 4.0's narrower die leaves the strip
-# east of ps_ram2 249 um wide (265 um before), and at two sites the ROM
-# overflowed it again by one track (run 37), so it gets three.
+# The deinterleave ROM's gates get free sites beside them, and a fence holds
+# them in the strip east of ps_ram2, out of the pocket under the middle row,
+# where their flat cloud overflowed the global route (flow/rom_padding.tcl).
+# At two sites the ROM overflowed that pocket again by one track on release
+# 4.0's narrower die (run 37), so it gets three.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_prepare.tcl
 export ROM_PADDING = 3
+export ROM_DENSITY = 0.35
 
 # Spare modules stand FIRM before global placement (flow/spare_cells.tcl), at
 # release 2.2's 97 sites (SPARE_PLAN) or, where the module with its
