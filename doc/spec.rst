@@ -916,6 +916,20 @@ south edge, which gives the south band (42% of the cell area) and the core band
   slave, resets and the clock roots near the centre, output stage at the east,
   ``sb_ram0`` and ``sb_ram1`` at the south-east corner in MX.
 - Halos of 20 um around each macro.
+- The deinterleave ROM, fenced into the strip east of ``ps_ram2`` above the
+  soft-bit banks, where it can grow north past the row's end.
+
+Release 4.0 derives its outline the same way (``make outline``,
+``scripts/outline.py``) from its own cell area at the floorplan, 816,320 um2
+(run 37), with the 28,336 um2 of the 97 spare modules counted: a core of
+(816,320 + 28,336 + 848,907) / 0.53 = 3.19 mm2, 2525.28 x 1262.52 um, in a
+die of 2555.04 x 1277.64 um, starting at 53.1%. The derivation gives back
+release 1.0's outline from release 1.0's figure. The middle row keeps the
+share of free core area below it that release 1.0's outline gave (38.56%),
+but never stands lower than release 1.0's 423.36 um: the pocket between the
+soft-bit banks and the middle row keeps its height, since the banks keep
+their size, and at 415.80 um global routing overflowed it. The macros keep
+their size, so a 6.65% smaller cell area shrinks the die by only 2.3%.
 
 Every port sits on the south edge, ascending west to east within each bus.
 

@@ -383,6 +383,15 @@ excluded (the eight macros add 848,907 um2).
      - 2 tracks
      - not run
      - gatesim, size, equiv, rtl, structure pass; 57,745 routed cells without spares
+   * - 41 trial-4.0
+     - 4809d2c
+     - as run 40 with the deinterleave ROM fenced east of ps_ram2
+     - +0.347 (0.1.4), +0.515 (0.1.3), func slow, global-route parasitics
+     - 0
+     - +0.018 (0.1.4), +0.079 (0.1.3)
+     - 0
+     - 0 router violations
+     - gatesim, size, equiv, rtl, structure pass; 58,056 routed cells without spares; 0 clock nets across the middle row
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -399,5 +408,5 @@ probe, the gated-clock assertions and the correlator reads of review row S11,
 after release 2.0), ``spares-2.2.rst`` (the spare checks on release 2.2's
 metal-only change), ``clock-tree-3.0.rst`` (the clock-tree attempts of
 release 3.0), ``alignment-3.0.rst`` (the ``clk_cfg`` and ``clk_dsp``
-alignment budget) ``release-3.0.rst`` (runs 34 to 36, release 3.0), ``area-3.0.rst`` (where release 3.0's area goes) and ``trial-4.0.rst`` (the area recovery and runs 37 to 40, the trial of release 4.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
+alignment budget) ``release-3.0.rst`` (runs 34 to 36, release 3.0), ``area-3.0.rst`` (where release 3.0's area goes) and ``trial-4.0.rst`` (the area recovery and runs 37 to 41, the trial of release 4.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

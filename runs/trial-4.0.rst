@@ -3,7 +3,7 @@ Trial of release 4.0
 
 Release 4.0 recovers standard-cell area (the specification's "Area recovery")
 and shrinks the outline to match. This record holds the area figures of each
-recovery and runs 37 to 40, the trial layout on the derived outline. Every build
+recovery and runs 37 to 41, the trial layout on the derived outline. Every build
 below was made in one build folder with ``make ... THREADS=12``, on the
 commit named in each step.
 
@@ -71,7 +71,7 @@ The spare plan for the new outline follows the RTL freeze. The trial places
 release 2.2's 97 sites scaled to the new core about the middle row
 (``make spare-plan-trial``), on rows of their own orientation.
 
-Runs 37 to 40
+Runs 37 to 41
 -------------
 
 Each run: ``make gds`` (run 37 stopped at ``make grt``), ``make timing-cts``
@@ -95,7 +95,7 @@ flow closes on revision 0.1.4 as in release 3.0.
   narrowed registers (``noise_residual[12:4]`` and the like) kept their old
   bit numbers in the netlist, so 818 registers differed and 36 had no
   partner. They are now numbered from 0 (3e653de).
-- Run 40 (3e653de) is the trial of record below. The renumbering changed
+- Run 40 (3e653de). The renumbering changed
   the netlist's names and so the placement, and global routing ended with 2
   tracks over again, at (1800.0, 288.0) um in the pocket under ps_ram1 and
   ps_ram2, where the ROM's cloud now sits (its cells' median x is 1722 um)
@@ -103,15 +103,20 @@ flow closes on revision 0.1.4 as in release 3.0.
   the same netlist did not help: a fence for the ROM in the strip east of
   ps_ram2 (overflow 0, but the tightest area rose to 108 and 109% inside
   the fence) and the middle row two rows higher (2 tracks over). Both were
-  taken out again.
+  taken out again, and moving spare module 21 out of the spot left 3 tracks
+  over elsewhere in the same cloud.
+- Run 41 fences the ROM into the strip east of ps_ram2 after all
+  (``flow/rom_padding.tcl``, ``ROM_DENSITY``): global routing ends with no
+  overflow, detailed routing with no violation, and the GRT estimate's
+  tightest area, 108% inside the fence, did not stop the detailed router.
+  It is the trial of record below.
 
-Run 40
+Run 41
 ------
 
-Global routing: 2 tracks of overflow on Metal3, where 0 is asked for
-(``tb/pending`` row ``layout:global_route:overflow``); the tightest area is
-(1785.6, 288.0) to (1814.4, 316.8) um at 101%. Run 36 filled the same pocket
-to 104% and ended with none.
+Run 41 is commit 4809d2c. Global routing ends with no overflow, and the
+tightest area is (2419.2, 432.0) to (2448.0, 460.8) um at 108%, in the fence
+beside the middle row's east end. Detailed routing ends with 0 violations.
 
 Setup and hold, worst of each mode, after global routing (global-route
 parasitics), with scan, clock gates, OCV and uncertainty in:
@@ -120,14 +125,15 @@ parasitics), with scan, clock gates, OCV and uncertainty in:
 Mode      Setup, slow             Hold, fast              Hold, slow
           (0.1.4 / 0.1.3)         (0.1.4 / 0.1.3)         (0.1.4 / 0.1.3)
 ========  ======================  ======================  ======================
-func      +0.377 / +0.611 ns      +0.082 / +0.102 ns      +0.269 / +0.283 ns
-shift     +1.368 / +1.392 ns      +0.030 / +0.070 ns      +0.159 / +0.205 ns
-capture   +0.377 / +0.611 ns      +0.082 / +0.102 ns      +0.269 / +0.283 ns
+func      +0.347 / +0.515 ns      +0.079 / +0.089 ns      +0.240 / +0.266 ns
+shift     +1.205 / +1.242 ns      +0.018 / +0.079 ns      +0.232 / +0.266 ns
+capture   +0.347 / +0.515 ns      +0.079 / +0.089 ns      +0.240 / +0.266 ns
 ========  ======================  ======================  ======================
 
-After the clock tree: setup +0.710 / +0.782 ns, hold at least +0.024 /
-+0.064 ns. The goal of +0.2 ns of setup at the slow corner holds in every
-mode on both revisions, and hold is repaired.
+After the clock tree: setup +0.512 / +0.577 ns, hold at least +0.018 /
++0.072 ns. The goal of +0.2 ns of setup at the slow corner holds in every
+mode on both revisions, and hold is repaired. The fence costs setup: run
+40, with the ROM in the pocket, had +0.377 / +0.611 ns.
 
 Clock-tree stage, slow corner, cells 0.1.4, late spread of each domain
 (run 36's clock-tree stage, timed by the same script, in brackets):
@@ -135,26 +141,31 @@ Clock-tree stage, slow corner, cells 0.1.4, late spread of each domain
 =========  ======================  ======================
 Domain     func                    shift
 =========  ======================  ======================
-clk_dsp    0.089 ns (0.093)        0.089 ns (0.093)
-clk_fft    0.053 ns (0.051)        0.053 ns (0.052)
-clk_cfg    0.026 ns (0.019)        0.026 ns (0.019)
+clk_dsp    0.101 ns (0.093)        0.102 ns (0.093)
+clk_fft    0.049 ns (0.051)        0.049 ns (0.052)
+clk_cfg    0.027 ns (0.019)        0.027 ns (0.019)
 =========  ======================  ======================
 
-Insertion at most 2.275 ns (shift, slow, global routing; run 36's
+Insertion at most 2.252 ns (shift, slow, global routing; run 36's
 clock-tree stage: 2.284 ns).
 
-Clock nets across the middle row: at the clock-tree stage 1 of 1,283 nets
-has pins on both sides with a pin box reaching outside the channel, as run
-36's clock-tree stage had 2 of 1,368. Routed, 0 of 1,283 cross: every clock
-wire over the row runs through the channel.
+Clock nets across the middle row: 0 of 1,329, both at the clock-tree stage
+and routed.
 
 Floorplan check: pass, with starting utilization 53.1%, the die and core
 of the derivation, the 97 scaled spare sites and every point of the rows
 within 148.4 um of a module.
 
 The sign-off's netlist checks (``signoff run ... --only
-gatesim,size,equiv,rtl,structure``): all pass, gatesim 24 of 24. The rtl
-check rests 861 of 20,768 compare points on 20,000 random cycles.
+gatesim,size,equiv,rtl,structure``): all pass, gatesim 24 of 24.
+
+The sign-off's own timing and electrical checks on the routed layout
+(``signoff run ... --only slack,electrical``), though routing is not yet
+closed: cells 0.1.3, slack 57 of 57 and electrical 28 of 28 pass, setup
++0.383 ns and hold +0.111 ns; cells 0.1.4, both pass too, setup +0.272 ns and
+hold +0.110 ns. The electrical check
+judges the slew and capacitance of the shared tie nets too (review row
+S47).
 
 Cells by origin, spares excluded (run 36's in brackets):
 
@@ -162,23 +173,23 @@ Cells by origin, spares excluded (run 36's in brackets):
 Origin          Placed            Routed
 ==============  ================  ================
 register        6,345 (6,475)     6,345 (6,475)
-logic           39,218            39,218 (40,854)
-tie             2,090             2,090 (2,029)
-clock gate      57                80 (87)
-clock tree      6                 1,247 (1,326)
-port buffer     187               182 (166)
-hold            0                 1,896 (1,701)
-repair          6,217             6,540 (6,318)
-antenna diode   0                 147 (149)
-all             54,120 (55,560)   57,745 (59,105)
+logic           39,310            39,310 (40,854)
+tie             2,090             2,088 (2,029)
+clock gate      57                69 (87)
+clock tree      6                 1,308 (1,326)
+port buffer     186               178 (166)
+hold            0                 1,966 (1,701)
+repair          6,295             6,643 (6,318)
+antenna diode   0                 149 (149)
+all             54,289 (55,560)   58,056 (59,105)
 ==============  ================  ================
 
-Standard-cell area, spares excluded: 852,024 um2 placed (run 36: 866,348)
-and 895,103 um2 routed (910,141), 1.6% under release 3.0. The requirements'
+Standard-cell area, spares excluded: 852,920 um2 placed (run 36: 866,348)
+and 893,640 um2 routed (910,141), 1.8% under release 3.0. The requirements'
 estimate of about 32,000 placed instances stays far off.
 
-Run 40's placement density (``make trial-picture``). The deinterleave ROM's
-padded cloud is the lighter area under ps_ram1 and ps_ram2:
+Run 41's placement density (``make trial-picture``). The fenced ROM is the
+lighter column east of ps_ram2:
 
 .. image:: trial-4.0.png
 

@@ -90,7 +90,7 @@ rows S45 to S53). Release 3.0 stays the current release until 4.0 is signed
 off. The area report (`make area-report`, `runs/area-3.0.rst`) measures the
 standard-cell area at the floorplan, spares excluded: 874,500 um2 in run 36.
 
-Done, on commit 3e653de and run 40 (`runs/trial-4.0.rst`):
+Done, on commit 4809d2c and run 41 (`runs/trial-4.0.rst`):
 - Three recoveries: tie cells shared by up to six pins from the floorplan on
   (A1), synthesis at high effort (A2), and the 130 registers that synthesis
   proves equal to another, constant or unread taken out of the RTL (A3).
@@ -98,18 +98,24 @@ Done, on commit 3e653de and run 40 (`runs/trial-4.0.rst`):
   release 3.0. The locked testbench passes at 3, 5 and 7 taps; the
   sign-off's lock, design, bench, mutants and coverage pass on the new RTL,
   and its gatesim (24 of 24), size, equiv, rtl and structure pass on run
-  40's netlists.
+  41's netlists.
 - The outline derived from that figure (`make outline`, `flow/outline.mk`):
   die 2555.04 x 1277.64 um, 3,264,421 um2 (release 3.0: 3,342,300 um2),
   core 2525.28 x 1262.52 um, starting utilization 53.1% with the spares.
   The floorplan check holds the die and core to the derivation
   (`make outline-fault` shows it failing).
-- Run 40 on both cell revisions: setup +0.377 and +0.611 ns at the slow
-  corner on global-route parasitics (0.1.4 and 0.1.3), shift +1.368 ns,
-  hold at least +0.030 ns; clock-tree stage spreads of clk_dsp, clk_fft
-  and clk_cfg 0.089, 0.053 and 0.026 ns (run 36: 0.093, 0.051 and 0.019);
-  no clock net across the middle row once routed; floorplan check passes.
-  Routed cells without spares 57,745 (run 36: 59,105).
+- The deinterleave ROM is fenced into the strip east of ps_ram2, out of the
+  pocket under the middle row that it overflowed in runs 37 and 40.
+- Run 41 on both cell revisions: global routing with no overflow and
+  detailed routing with no violation; setup +0.347 and +0.515 ns at the
+  slow corner on global-route parasitics (0.1.4 and 0.1.3), shift +1.205
+  ns, hold at least +0.018 ns; clock-tree stage spreads of clk_dsp,
+  clk_fft and clk_cfg 0.101, 0.049 and 0.027 ns (run 36: 0.093, 0.051 and
+  0.019); no clock net across the middle row, at the clock-tree stage or
+  routed; floorplan check passes. Routed cells without spares 58,056 (run
+  36: 59,105). The sign-off's slack and electrical checks pass on the
+  routed layout too: setup +0.383 and +0.272 ns, hold +0.111 and +0.110 ns
+  (0.1.3 and 0.1.4).
 
 **RTL freeze for release 4.0** is declared in the specification's "RTL
 freeze" at commit 567cf4d, with the outline above as the die-area goal.
@@ -124,17 +130,18 @@ Open toward release 4.0:
 - A1 changes the floorplan figure, not the placed layout: placement splits
   the shared tie nets again, so the placed cell count barely moves
   (review row S45).
-- Run 40 ends global routing with 2 tracks of overflow in the pocket under
-  ps_ram1 and ps_ram2, where the deinterleave ROM's cloud sits (0 asked
-  for; runs 38 and 39 had none). It is listed in `tb/pending` and is for
-  the layout of the second part to close.
 - `make equivalence-release30`, the proof of the netlist against release
   3.0's RTL, passed on run 38's netlist but ends undecided on run 40's,
   since the renumbered registers no longer match release 3.0's bit names
   (`tb/pending`). It is not part of `make test`.
-- Routing closure, the spare plan of the new outline, the views, power, the
-  metal-only rehearsal and the release run follow in the release's second
-  part. The trial places release 2.2's spare sites scaled to the new core.
+- The sign-off's timing, layout and power checks, the spare plan of the
+  new outline, the views, the metal-only rehearsal and the release run
+  follow in the release's second part. The trial places release 2.2's
+  spare sites scaled to the new core.
+- The fence costs setup: run 41's +0.347 ns against run 40's +0.377 ns
+  (0.1.4), and the global route's own estimate fills the fence to 108% of
+  what the detailed router can use, which it still routed without a
+  violation.
 - The mutant draw on the new RTL numbers the control survivor 103 (102
   before), the same mutant that `tb/pending` lists.
 - The review of the RTL change found two loop assertions of `dsp_core` that
