@@ -788,7 +788,12 @@ across units (50,675). Layout adds 7,963 cells net. It adds 2,007 tie cells
 (one for each register pin held constant, such as the reset pin of a register
 without reset), 5,057 buffers of timing repair, 1,116 clock-tree cells, 857
 hold buffers, 194 port buffers and 146 antenna diodes, and removes about
-1,400 cells of the synthesized netlist, buffers among them.
+1,400 cells of the synthesized netlist, buffers among them. The area report
+of release 3.0 (run 36) corrects the cause of the tie cells: of its 2,029,
+899 hold reset pins of registers without reset and 1,112 hold SRAM BIST,
+margin and delay pins. Its 6,318 repair cells come mostly from global
+placement's own repair of the fanout limit of eight and the slew and
+capacitance limits.
 
 Release 2.0's gates, rings and read multiplexers give 49,625 cells after
 synthesis and 59,500 placed cells (run 24); the unit table above is release
