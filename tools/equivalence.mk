@@ -230,26 +230,37 @@ equivalence-correlator-mutants-fault:
 	grep -m 1 "Found difference for PO:" $(CORRELATOR_DIR)/fault/equivalence.log
 
 # AGAINST RELEASE 3.0
-# The netlist of global placement against release 3.0's RTL, taken from its
-# commit, with registers free: every behaviour of the new design is one that
-# release 3.0's RTL can show, at the tap count of the build of record.
-RELEASE30_COMMIT = fcf9c02
+# The netlist of global placement against release 3.0's RTL, with registers
+# free: every behaviour of the new design is one that release 3.0's RTL can
+# show, at the tap count of the build of record. Release 3.0's RTL is rtl/
+# with tests/rtl-release-3.0.patch applied (git diff -R fcf9c02 -- rtl/), and
+# each file it changes must hash as that commit's own. The narrowed
+# registers get release 3.0's bit numbers back in the netlist copy, without
+# which the search for a relation ran out of time.
+RELEASE30_FILES = axi_regs chan_est cpe_loop delay_line dsp_core in_stage smooth_fir
+RELEASE30_SHA256_axi_regs = 8f0be911f7a271513dcd1084c31e85143c77505e11a2d38ac0d9db8610b0353e
+RELEASE30_SHA256_chan_est = 1024947eb6b38313aac480aa7526d8e1148ffb33c8a51d82b3f49f444f159c9a
+RELEASE30_SHA256_cpe_loop = 858ed449cceaa05c550418fa43e68809dbf15779322b6994f563fe00086982d5
+RELEASE30_SHA256_delay_line = e75f9a3a64df6a1e58ee8d02dcf3334ca4ee8bb289e3f25600b934529466ab66
+RELEASE30_SHA256_dsp_core = 4e3c0f4b7e9c92576bfb3b0cf57775ef57f87e47750dd6e90ea04118924fb517
+RELEASE30_SHA256_in_stage = df6b4315be3ed41231b8f4424f4bbe7dc665c495f79cd13a30bfd9472701f245
+RELEASE30_SHA256_smooth_fir = dfc3de45292180258ae3afd54a9fdc0fc2cafe1a97dfd8a3a16595627a1aee9d
 EQUIVALENCE_RELEASE30_DIR := $(shell readlink -f build)/equivalence-release30
 
 .PHONY: equivalence-release30 equivalence-release30-fault
 
 equivalence-release30: equivalence
 	rm -rf $(EQUIVALENCE_RELEASE30_DIR)
-	mkdir -p $(EQUIVALENCE_RELEASE30_DIR)/inputs $(EQUIVALENCE_RELEASE30_DIR)/rtl30
-	git show $(RELEASE30_COMMIT):rtl/files.f > $(EQUIVALENCE_RELEASE30_DIR)/rtl30/files.f
-	cd $(EQUIVALENCE_RELEASE30_DIR)/rtl30 && for file in $$(sed -e 's|//.*||' -e 's|#.*||' files.f); do \
-	  mkdir -p $$(dirname $$file) && git -C $(CURDIR) show $(RELEASE30_COMMIT):$$file > $$file || exit 1; done
-	cp $(EQUIVALENCE_LIBS) $(EQUIVALENCE_INPUTS)/netlist.v $(EQUIVALENCE_RELEASE30_DIR)/inputs
+	mkdir -p $(EQUIVALENCE_RELEASE30_DIR)/inputs $(EQUIVALENCE_RELEASE30_DIR)/release30
+	cp -r rtl $(EQUIVALENCE_RELEASE30_DIR)/release30/
+	patch -d $(EQUIVALENCE_RELEASE30_DIR)/release30 -p1 --no-backup-if-mismatch --quiet < tests/rtl-release-3.0.patch
+	$(foreach file,$(RELEASE30_FILES),echo "$(RELEASE30_SHA256_$(file))  $(EQUIVALENCE_RELEASE30_DIR)/release30/rtl/$(file).sv" | sha256sum --check --quiet &&) true
+	cp $(EQUIVALENCE_LIBS) $(EQUIVALENCE_RELEASE30_DIR)/inputs
 	cp -r build/synth/stages $(EQUIVALENCE_RELEASE30_DIR)/inputs/stages
-	cd $(EQUIVALENCE_RELEASE30_DIR)/rtl30 && gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out --threads 8 \
-	  --findings ../inputs/reference.findings -o ../inputs/reference.v -f files.f \
+	$(PYTHON) scripts/release30_names.py $(EQUIVALENCE_INPUTS)/netlist.v $(EQUIVALENCE_RELEASE30_DIR)/inputs/netlist.v
+	cd $(EQUIVALENCE_RELEASE30_DIR)/release30 && gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out --threads 8 \
+	  --findings ../inputs/reference.findings -o ../inputs/reference.v -f rtl/files.f \
 	  > ../reference.log 2>&1 || (tail -20 ../reference.log; exit 1)
-	! cmp -s $(EQUIVALENCE_INPUTS)/reference.v $(EQUIVALENCE_RELEASE30_DIR)/inputs/reference.v
 	cd $(EQUIVALENCE_RELEASE30_DIR) && $(EQUIVALENCE) $(EQUIVALENCE_JOB) > equivalence.log 2>&1; \
 	  status=$$?; grep "Verdict" equivalence.log; exit $$status
 
