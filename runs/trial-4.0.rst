@@ -194,8 +194,12 @@ lighter column east of ps_ram2:
 .. image:: trial-4.0.png
 
 The proof against release 3.0's RTL (``make equivalence-release30``)
-passed on run 38's netlist in 26 s and ends undecided on run 40's (row
-``equivalence:release30:netlist`` in ``tb/pending``).
+passed on run 38's netlist in 26 s and ended undecided on run 40's, whose
+renumbered registers no longer matched release 3.0's bit names. With those
+registers given release 3.0's numbers in the netlist copy, it proves run
+41's netlist of global placement against release 3.0's RTL (EQUIVALENT, about
+40 s), and ``make equivalence-release30-fault`` shows it failing on a spoiled
+gate. Both now run in ``make test``.
 
 Not run: the sign-off's timing, layout and power checks, the views and the
 rehearsal of a metal-only change, which follow in the release's second

@@ -98,7 +98,8 @@ Done, on commit 4809d2c and run 41 (`runs/trial-4.0.rst`):
   release 3.0. The locked testbench passes at 3, 5 and 7 taps; the
   sign-off's lock, design, bench, mutants and coverage pass on the new RTL,
   and its gatesim (24 of 24), size, equiv, rtl and structure pass on run
-  41's netlists.
+  41's netlists. `make equivalence-release30` proves the netlist of global
+  placement against release 3.0's RTL, and runs in `make test`.
 - The outline derived from that figure (`make outline`, `flow/outline.mk`):
   die 2555.04 x 1277.64 um, 3,264,421 um2 (release 3.0: 3,342,300 um2),
   core 2525.28 x 1262.52 um, starting utilization 53.1% with the spares.
@@ -130,10 +131,6 @@ Open toward release 4.0:
 - A1 changes the floorplan figure, not the placed layout: placement splits
   the shared tie nets again, so the placed cell count barely moves
   (review row S45).
-- `make equivalence-release30`, the proof of the netlist against release
-  3.0's RTL, passed on run 38's netlist but ends undecided on run 40's,
-  since the renumbered registers no longer match release 3.0's bit names
-  (`tb/pending`). It is not part of `make test`.
 - The sign-off's timing, layout and power checks, the spare plan of the
   new outline, the views, the metal-only rehearsal and the release run
   follow in the release's second part. The trial places release 2.2's
@@ -313,9 +310,17 @@ and equivalence. The IHP SG13G2 kit is read from `$PDK_ROOT`.
   idle monitor with its two faults, the open-tool proof of the correlator
   gate survivors with its faults, sign-off of the lock,
   design, bench, mutants and coverage, the flow through global placement with
-  its checks, equivalence, the early sign-off and the floorplan check, and
-  the bench runs with their monitors on `rtl/` and on copies of it patched
-  back to releases 2.1 and 2.2, with their bad inputs.
+  its checks, equivalence against the RTL and against release 3.0's RTL
+  with its fault, the early sign-off, the floorplan check with the outline's
+  fault, the area report's bad inputs, and the bench runs with their
+  monitors on `rtl/` and on copies of it patched back to releases 2.1 and
+  2.2, with their bad inputs.
+- `make area-report` gives the standard-cell area by unit and origin of the
+  floorplan and, where built, the routed layout (`build/area`); `make
+  outline` derives `flow/outline.mk` from the floorplan's figure; `make grt`
+  and `make timing-grt` (with `REPORT_REVISION=0.1.3` for the other cell
+  revision) judge a layout after global routing; `make trial-picture` draws
+  the placement's density.
 - `make gate-probe` holds each clock gate's enable at 1 in turn and runs the
   bench's runs on the RTL; it fails if a gate other than the tied-open root
   gate of `clk_cfg` passes every run (under 3 minutes on two jobs).
