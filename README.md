@@ -120,6 +120,9 @@ Done, on commit 4809d2c and run 41 (`runs/trial-4.0.rst`):
 
 **RTL freeze for release 4.0** is declared in the specification's "RTL
 freeze" at commit 567cf4d, with the outline above as the die-area goal.
+Continuous integration (`.ci/run` with an empty HOME) passed on a clean
+clone of 8a8f400 (8 min 38 s), with both proofs at global placement; after
+8a8f400 only this README changed.
 One RTL change followed, with its reason from the sign-off's report: the
 narrowed registers are numbered from bit 0 (3e653de), which the sign-off's
 RTL check needs.
@@ -192,9 +195,11 @@ are in brackets where the release asks for a comparison.
 
 ## Closed and open
 
-The RTL is frozen at commit 6160c7b; later RTL changes carry a review case, a
-failing test or a report in their commit messages (release 2.0's name the
-power report of release 1.1 and the sign-off's slack report). See the
+Release 4.0's RTL is frozen at commit 567cf4d, after the area recovery;
+releases 1.0 to 3.0 froze at commit 6160c7b. Later RTL changes carry a
+review case, a failing test or a report in their commit messages (release
+2.0's name the power report of release 1.1 and the sign-off's slack report,
+release 4.0's the area report and the sign-off's rtl check). See the
 specification's section on RTL freeze.
 
 Closed:
