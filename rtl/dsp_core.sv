@@ -823,6 +823,13 @@ module dsp_core #(
     rotated_word = {rotated_q, rotated_i};
   end
 
+  // The combined line starts from the loop's first stage, so that stage is
+  // checked against the equalizer on its own.
+  loop_stage_holds_combined: assert property (
+    @(posedge datapath_clock) disable iff (scan_en || !reset_n)
+      $past(stage_valid[LOOP]) |-> ({loop_z_q, loop_z_i} == $past({combined_q, combined_i}))
+  ) else $error("loop stage differs from the combined word before it");
+
   prs_passes_unrotated: assert property (
     @(posedge datapath_clock) disable iff (scan_en)
       (stage_valid[ROTATED] && stage_prs[ROTATED]) |-> (rotated_word == combined_line[ROTATED])

@@ -262,7 +262,16 @@ scan-sim-fault: $(SCAN_BUILD)/chains.txt $(SCAN_BUILD)/fault/netlist.v tests/sca
 # Each fault is a doctored copy of one RTL file under build/, never a change to rtl/, and the run
 # named for it must fail with the given message.
 FAULT_BUILD = $(TESTS_BUILD)/faults
-FAULTS = reset_copies keeps_lock never_skipping peak_in_reset toggle_through_cfg_reset other_write_held
+FAULTS = reset_copies keeps_lock never_skipping peak_in_reset toggle_through_cfg_reset other_write_held swapped_loop_stage
+
+# The loop's first stage takes Q for I. The combined line starts from that
+# stage, so only the design's assertion on it, against the equalizer, must
+# stop the run.
+FAULT_FILE_swapped_loop_stage = rtl/cpe_loop.sv
+FAULT_EDIT_swapped_loop_stage = s/z_i_c1 <= z_i;/z_i_c1 <= z_q;/
+FAULT_ARGS_swapped_loop_stage = +test=frame +offset=0
+FAULT_MESSAGE_swapped_loop_stage = loop stage differs from the combined word before it
+FAULT_DESIGN_ASSERTION_swapped_loop_stage = yes
 
 # A data symbol start is kept on the lock alone, as before case S4 was fixed,
 # so the data symbol after a cut is delivered.
