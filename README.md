@@ -105,6 +105,11 @@ Done, on commit 4809d2c and run 41 (`runs/trial-4.0.rst`):
   core 2525.28 x 1262.52 um, starting utilization 53.1% with the spares.
   The floorplan check holds the die and core to the derivation
   (`make outline-fault` shows it failing).
+- The review of the RTL change found that two loop assertions of
+  `dsp_core` now compared the loop with its own first stage. A design
+  assertion now checks that stage against the equalizer
+  (`loop_stage_holds_combined`), and bench fault `swapped_loop_stage` shows
+  it stopping a run; the synthesized netlist is unchanged.
 - The deinterleave ROM is fenced into the strip east of ps_ram2, out of the
   pocket under the middle row that it overflowed in runs 37 and 40.
 - Run 41 on both cell revisions: global routing with no overflow and
@@ -144,9 +149,6 @@ Open toward release 4.0:
   violation.
 - The mutant draw on the new RTL numbers the control survivor 103 (102
   before), the same mutant that `tb/pending` lists.
-- The review of the RTL change found two loop assertions of `dsp_core` that
-  now compare the loop with its own first stage, so they check less; the
-  testbench is locked, so no test was added.
 
 Earlier releases rebuild from clean clones of their own commits, as the
 sections above say, and are judged against the limits and testbench of
