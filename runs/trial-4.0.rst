@@ -30,7 +30,10 @@ The target of 10% (787,050 um2) is missed: the best figure is 816,320 um2,
 recovery". Registers are half of the figure (6,345 scan flops at 63.5 um2
 at least), and the products and sums that the throughput needs are most of
 the rest. The three recoveries were the three attempts; the report showed
-no other saving large enough to count.
+no other saving large enough to count. Scratch builds of synthesis gave 1,154 um2
+less with four tries at high effort on the final RTL (0.14%), and the same
+netlist with the goal of area at medium effort on release 3.0's RTL; neither
+was taken.
 
 Synthesis of record on the final RTL: 48,032 cells, 6,345 registers
 (release 3.0: 49,569 and 6,475), 1,564,509 um2 with the macros.
