@@ -127,7 +127,7 @@ Done, on commit 4809d2c and run 41 (`runs/trial-4.0.rst`):
 freeze" at commit 567cf4d, with the outline above as the die-area goal.
 Continuous integration (`.ci/run` with an empty HOME) passed on a clean
 clone of 6478fe8 (8 min 45 s), with both proofs at global placement; after
-6478fe8 only this README changed. On 755c92a it failed, as it must, on the
+6478fe8 only this README and the trial record changed. On 755c92a it failed, as it must, on the
 release 3.0 patch that the loop-stage assertion had left behind.
 One RTL change followed, with its reason from the sign-off's report: the
 narrowed registers are numbered from bit 0 (3e653de), which the sign-off's
