@@ -113,14 +113,28 @@ RELEASE_21_SHA256_axi_regs = 00fc722993da610adccd383d9401a319c35ef82b12f41ab20de
 # Release 2.2's RTL (commit 6a98460): git show 6a98460:rtl/axi_regs.sv | sha256sum
 RELEASE_22_FILES = axi_regs
 RELEASE_22_SHA256_axi_regs = 817722f4f9bcae2ed1d5f321b43356eb0645ef8c70c6d08d18989f57750d241c
+# Release 3.0 (commit fcf9c02), for the proof against it: git show fcf9c02:rtl/FILE | sha256sum
+RELEASE_30_FILES = axi_regs chan_est cpe_loop delay_line dsp_core in_stage smooth_fir
+RELEASE_30_SHA256_axi_regs = 8f0be911f7a271513dcd1084c31e85143c77505e11a2d38ac0d9db8610b0353e
+RELEASE_30_SHA256_chan_est = 1024947eb6b38313aac480aa7526d8e1148ffb33c8a51d82b3f49f444f159c9a
+RELEASE_30_SHA256_cpe_loop = 858ed449cceaa05c550418fa43e68809dbf15779322b6994f563fe00086982d5
+RELEASE_30_SHA256_delay_line = e75f9a3a64df6a1e58ee8d02dcf3334ca4ee8bb289e3f25600b934529466ab66
+RELEASE_30_SHA256_dsp_core = 4e3c0f4b7e9c92576bfb3b0cf57775ef57f87e47750dd6e90ea04118924fb517
+RELEASE_30_SHA256_in_stage = df6b4315be3ed41231b8f4424f4bbe7dc665c495f79cd13a30bfd9472701f245
+RELEASE_30_SHA256_smooth_fir = dfc3de45292180258ae3afd54a9fdc0fc2cafe1a97dfd8a3a16595627a1aee9d
 
-# $(call release_copy,FOLDER,RELEASE) writes FOLDER/rtl and the run lists
-define release_copy
+# $(call release_rtl,FOLDER,RELEASE) writes FOLDER/rtl
+define release_rtl
 	rm -rf $(1)/rtl
 	mkdir -p $(1)
 	cp -r rtl $(1)/
 	patch -d $(1) -p1 --no-backup-if-mismatch --quiet < tests/rtl-release-$(2).patch
 	$(foreach file,$(RELEASE_$(subst .,,$(2))_FILES),echo "$(RELEASE_$(subst .,,$(2))_SHA256_$(file))  $(1)/rtl/$(file).sv" | sha256sum --check &&) true
+endef
+
+# $(call release_copy,FOLDER,RELEASE) writes FOLDER/rtl and the run lists
+define release_copy
+	$(call release_rtl,$(1),$(2))
 	$(call monitor_list,$(1),$(1)/rtl)
 	grep -q '^$(1)/rtl/axi_regs.sv$$' $(1)/bench.f
 endef
