@@ -33,14 +33,19 @@ equivalence: $(STAGES)/3_3_place_gp.def
 
 # FAULT
 # One AND gate of the placed netlist becomes an OR, which the check must
-# report as a difference (exit 1).
-equivalence-fault: equivalence
-	rm -rf $(EQUIVALENCE_DIR)/fault
-	mkdir -p $(EQUIVALENCE_DIR)/fault
-	cp -r $(EQUIVALENCE_INPUTS) $(EQUIVALENCE_DIR)/fault/inputs
-	sed -i '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(EQUIVALENCE_DIR)/fault/inputs/netlist.v
-	cd $(EQUIVALENCE_DIR)/fault && $(EQUIVALENCE) $(EQUIVALENCE_JOB) > equivalence.log 2>&1; \
+# report as a difference (exit 1). $(call spoiled_gate,FOLDER) runs the job
+# on a spoiled copy of FOLDER/inputs.
+define spoiled_gate
+	rm -rf $(1)/fault
+	mkdir -p $(1)/fault
+	cp -r $(1)/inputs $(1)/fault/inputs
+	sed -i '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(1)/fault/inputs/netlist.v
+	cd $(1)/fault && $(EQUIVALENCE) $(EQUIVALENCE_JOB) > equivalence.log 2>&1; \
 	  status=$$?; grep "Verdict" equivalence.log; test $$status -eq 1
+endef
+
+equivalence-fault: equivalence
+	$(call spoiled_gate,$(EQUIVALENCE_DIR))
 
 # FINAL NETLIST
 # Outside continuous integration. The routed layout is checked as it stands
@@ -233,28 +238,18 @@ equivalence-correlator-mutants-fault:
 # The netlist of global placement against release 3.0's RTL, with registers
 # free: every behaviour of the new design is one that release 3.0's RTL can
 # show, at the tap count of the build of record. Release 3.0's RTL is rtl/
-# with tests/rtl-release-3.0.patch applied (git diff -R fcf9c02 -- rtl/), and
-# each file it changes must hash as that commit's own. The narrowed
-# registers get release 3.0's bit numbers back in the netlist copy, without
-# which the search for a relation ran out of time.
-RELEASE30_FILES = axi_regs chan_est cpe_loop delay_line dsp_core in_stage smooth_fir
-RELEASE30_SHA256_axi_regs = 8f0be911f7a271513dcd1084c31e85143c77505e11a2d38ac0d9db8610b0353e
-RELEASE30_SHA256_chan_est = 1024947eb6b38313aac480aa7526d8e1148ffb33c8a51d82b3f49f444f159c9a
-RELEASE30_SHA256_cpe_loop = 858ed449cceaa05c550418fa43e68809dbf15779322b6994f563fe00086982d5
-RELEASE30_SHA256_delay_line = e75f9a3a64df6a1e58ee8d02dcf3334ca4ee8bb289e3f25600b934529466ab66
-RELEASE30_SHA256_dsp_core = 4e3c0f4b7e9c92576bfb3b0cf57775ef57f87e47750dd6e90ea04118924fb517
-RELEASE30_SHA256_in_stage = df6b4315be3ed41231b8f4424f4bbe7dc665c495f79cd13a30bfd9472701f245
-RELEASE30_SHA256_smooth_fir = dfc3de45292180258ae3afd54a9fdc0fc2cafe1a97dfd8a3a16595627a1aee9d
+# patched back to release 3.0 as the monitor runs' copies are
+# (tests/monitors.mk). The narrowed registers get release 3.0's bit numbers
+# back in the netlist copy, without which the search for a relation ran out
+# of time.
 EQUIVALENCE_RELEASE30_DIR := $(shell readlink -f build)/equivalence-release30
 
 .PHONY: equivalence-release30 equivalence-release30-fault
 
 equivalence-release30: equivalence
 	rm -rf $(EQUIVALENCE_RELEASE30_DIR)
-	mkdir -p $(EQUIVALENCE_RELEASE30_DIR)/inputs $(EQUIVALENCE_RELEASE30_DIR)/release30
-	cp -r rtl $(EQUIVALENCE_RELEASE30_DIR)/release30/
-	patch -d $(EQUIVALENCE_RELEASE30_DIR)/release30 -p1 --no-backup-if-mismatch --quiet < tests/rtl-release-3.0.patch
-	$(foreach file,$(RELEASE30_FILES),echo "$(RELEASE30_SHA256_$(file))  $(EQUIVALENCE_RELEASE30_DIR)/release30/rtl/$(file).sv" | sha256sum --check --quiet &&) true
+	mkdir -p $(EQUIVALENCE_RELEASE30_DIR)/inputs
+	$(call release_rtl,$(EQUIVALENCE_RELEASE30_DIR)/release30,3.0)
 	cp $(EQUIVALENCE_LIBS) $(EQUIVALENCE_RELEASE30_DIR)/inputs
 	cp -r build/synth/stages $(EQUIVALENCE_RELEASE30_DIR)/inputs/stages
 	$(PYTHON) scripts/release30_names.py $(EQUIVALENCE_INPUTS)/netlist.v $(EQUIVALENCE_RELEASE30_DIR)/inputs/netlist.v
@@ -264,12 +259,5 @@ equivalence-release30: equivalence
 	cd $(EQUIVALENCE_RELEASE30_DIR) && $(EQUIVALENCE) $(EQUIVALENCE_JOB) > equivalence.log 2>&1; \
 	  status=$$?; grep "Verdict" equivalence.log; exit $$status
 
-# One AND gate of the netlist becomes an OR, which the check must report as a
-# difference (exit 1).
 equivalence-release30-fault: equivalence-release30
-	rm -rf $(EQUIVALENCE_RELEASE30_DIR)/fault
-	mkdir -p $(EQUIVALENCE_RELEASE30_DIR)/fault
-	cp -r $(EQUIVALENCE_RELEASE30_DIR)/inputs $(EQUIVALENCE_RELEASE30_DIR)/fault/inputs
-	sed -i '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(EQUIVALENCE_RELEASE30_DIR)/fault/inputs/netlist.v
-	cd $(EQUIVALENCE_RELEASE30_DIR)/fault && $(EQUIVALENCE) $(EQUIVALENCE_JOB) > equivalence.log 2>&1; \
-	  status=$$?; grep "Verdict" equivalence.log; test $$status -eq 1
+	$(call spoiled_gate,$(EQUIVALENCE_RELEASE30_DIR))
