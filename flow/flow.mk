@@ -250,9 +250,14 @@ spares-doctored-delay: $(STAGES)/3_place.def
 # is missing and a module outside the plan stands in its place, and module
 # 54's flop_0 turned to N on its FS row. The modules' boxes stay where they
 # were, so both checks must fail on the site plan alone.
+# The sites come from the plan that flow/config.mk names.
+SPARE_PLAN_FILE = $(shell sed -n 's|^export SPARE_PLAN = $$(PROJECT_DIR)/||p' flow/config.mk)
+spare_site = $$(awk -F, '$$1 == $(1) {printf "(%.2f, %.2f)", $$2, $$3}' $(SPARE_PLAN_FILE))
+
 .PHONY: spares-doctored-plan
 spares-doctored-plan: $(STAGES)/3_place.def
 	@mkdir -p $(SPARES_DOCTORED)
+	test -n "$(call spare_site,55)" && test -n "$(call spare_site,56)"
 	sed -E -e 's/\<spare_55_/spare_swap_/g' -e 's/\<spare_56_/spare_55_/g' -e 's/\<spare_swap_/spare_56_/g' \
 	  -e 's/\<spare_57_/spare_97_/g' -e '/^ *- spare_54_flop_0 /s/ FS ;/ N ;/' $< > $(SPARES_DOCTORED)/plan.def
 	test $$(diff $< $(SPARES_DOCTORED)/plan.def | grep -c '^>') -eq 65
@@ -260,13 +265,13 @@ spares-doctored-plan: $(STAGES)/3_place.def
 	grep "FAIL" $(SPARES_DOCTORED)/plan_check.log
 	grep "^check: FAIL  the plan's 97 spare modules, each under [0-9.]* um from its site .* (5: " $(SPARES_DOCTORED)/plan_check.log | \
 	  grep "{spare_57 of the plan is missing}" | grep "{spare_54_flop_0 is R0 on its planned row, not MX}" | \
-	  grep -q "{spare_56 [0-9.]* um from its site (1498.08, 903.42)"
+	  grep -q "{spare_56 [0-9.]* um from its site $(call spare_site,56)"
 	grep -q "^check: 1 failed" $(SPARES_DOCTORED)/plan_check.log
 	! LAYOUT_DEF=$(SPARES_DOCTORED)/plan.def SPARE_LIST=$(SPARES_DOCTORED)/plan.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/plan_list.log 2>&1
 	grep "^spares: FAIL" $(SPARES_DOCTORED)/plan_list.log
 	grep -q "^spares: FAIL spare_57 of the plan is missing" $(SPARES_DOCTORED)/plan_list.log
-	grep -q "^spares: FAIL spare_55 [0-9.]* um from its site (1195.68, 903.42)" $(SPARES_DOCTORED)/plan_list.log
-	grep -q "^spares: FAIL spare_56 [0-9.]* um from its site (1498.08, 903.42)" $(SPARES_DOCTORED)/plan_list.log
+	grep -q "^spares: FAIL spare_55 [0-9.]* um from its site $(call spare_site,55)" $(SPARES_DOCTORED)/plan_list.log
+	grep -q "^spares: FAIL spare_56 [0-9.]* um from its site $(call spare_site,56)" $(SPARES_DOCTORED)/plan_list.log
 	grep -q "^spares: FAIL spare_97 is not in the plan" $(SPARES_DOCTORED)/plan_list.log
 	grep -q "^spares: FAIL spare_54_flop_0 is R0 on its planned row, not MX" $(SPARES_DOCTORED)/plan_list.log
 	grep -q "^spares: 5 faults" $(SPARES_DOCTORED)/plan_list.log
