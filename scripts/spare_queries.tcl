@@ -97,14 +97,15 @@ proc spare_module_width {} {
 # box and the orientation of its lower row, from the plan that flow/config.mk
 # names or SPARE_PLAN. Returns a dict of {x y orient} in database units.
 proc read_spare_plan {} {
-  set channel [open flow/config.mk]
-  set config [read $channel]
-  close $channel
-  if {![regexp -line {^export SPARE_PLAN = \$\(PROJECT_DIR\)/(\S+)$} $config - path]} {
-    error "no SPARE_PLAN in flow/config.mk"
-  }
   if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
     set path $::env(SPARE_PLAN)
+  } else {
+    set channel [open flow/config.mk]
+    set config [read $channel]
+    close $channel
+    if {![regexp -line {^export SPARE_PLAN = \$\(PROJECT_DIR\)/(\S+)$} $config - path]} {
+      error "no SPARE_PLAN in flow/config.mk"
+    }
   }
   set channel [open $path]
   set lines [split [read $channel] "\n"]
