@@ -766,11 +766,11 @@ outline:
 
 # The floorplan check must fail on a floorplan whose die is not the one that
 # flow/outline.mk derives.
-outline-fault: build/flow/results/ihp-sg13g2/$(DESIGN_NAME)/base/2_floorplan.def
+outline-fault: $(STAGES)/2_floorplan.def $(STAGES)/3_place.def
 	mkdir -p build/outline-fault
 	sed 's/^export DIE_AREA = 0 0 \([0-9.]*\) /export DIE_AREA = 0 0 1\1 /' flow/outline.mk > build/outline-fault/outline.mk
 	! cmp -s flow/outline.mk build/outline-fault/outline.mk
-	! STAGE=floorplan OUTLINE_MK=build/outline-fault/outline.mk LAYOUT_DEF=$< SPARES_DEF=$(dir $<)3_place.def \
+	! STAGE=floorplan OUTLINE_MK=build/outline-fault/outline.mk LAYOUT_DEF=$< SPARES_DEF=$(word 2,$^) \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > build/outline-fault/check.log 2>&1
 	grep -q "FAIL.*die .* as flow/outline.mk derives" build/outline-fault/check.log
 	@echo "outline: the floorplan check failed the doctored outline, as it must"
