@@ -780,4 +780,4 @@ outline-fault: $(STAGES)/2_floorplan.def $(STAGES)/3_place.def
 .PHONY: spare-plan-trial
 spare-plan-trial:
 	$(PYTHON) scripts/scale_spare_plan.py flow/spare_plan.csv flow/outline.mk --from-core 14.88 7.56 2570.4 1285.2 \
-	  --middle-row $$(awk '/^export MIDDLE_ROW_Y/ {print $$4}' flow/outline.mk) --out flow/spare_plan_trial.csv
+	  --out flow/spare_plan_trial.csv

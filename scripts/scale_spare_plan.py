@@ -17,15 +17,19 @@ def main():
     parser.add_argument("plan", type=Path)
     parser.add_argument("outline", type=Path)
     parser.add_argument("--from-core", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"))
-    parser.add_argument("--middle-row", type=float, required=True,
-                        help="height of the middle row above the core's south edge, the same in both outlines")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
-    match = re.search(r"^export CORE_AREA = (.*)$", args.outline.read_text(), re.M)
+    outline = args.outline.read_text()
+    match = re.search(r"^export CORE_AREA = (.*)$", outline, re.M)
     if not match or len(match.group(1).split()) != 4:
         sys.exit(f"spare plan: no CORE_AREA in {args.outline}")
     to_core = [float(value) for value in match.group(1).split()]
+    # The middle row keeps its height above the core's south edge in both outlines
+    match = re.search(r"^export MIDDLE_ROW_Y = (\S+)$", outline, re.M)
+    if not match:
+        sys.exit(f"spare plan: no MIDDLE_ROW_Y in {args.outline}")
+    middle = round(float(match.group(1)) / ROW_HEIGHT)
     x0, y0, x1, y1 = args.from_core
     u0, v0, u1, v1 = to_core
     sx, sy = (u1 - u0) / (x1 - x0), (v1 - v0) / (y1 - y0)
@@ -40,7 +44,6 @@ def main():
         number, x, y, orient = fields
         x = u0 + round((float(x) - x0) * sx / SITE_WIDTH) * SITE_WIDTH
         row = round((float(y) - y0) / ROW_HEIGHT)
-        middle = round(args.middle_row / ROW_HEIGHT)
         scaled = round(middle + (row - middle) * sy)
         if (scaled - row) % 2:
             scaled += 1 if middle + (row - middle) * sy > scaled else -1
