@@ -126,9 +126,10 @@ Done, on commit 4809d2c and run 41 (`runs/trial-4.0.rst`):
 **RTL freeze for release 4.0** is declared in the specification's "RTL
 freeze" at commit 567cf4d, with the outline above as the die-area goal.
 Continuous integration (`.ci/run` with an empty HOME) passed on a clean
-clone of 6478fe8 (8 min 45 s), with both proofs at global placement; after
-6478fe8 only this README and the trial record changed. On 755c92a it failed, as it must, on the
-release 3.0 patch that the loop-stage assertion had left behind.
+clone of 9e4e2df (7 min 10 s), with both proofs at global placement; after
+9e4e2df only this README and `tb/pending` changed. On 755c92a it failed, as
+it must, on the release 3.0 patch that the loop-stage assertion had left
+behind.
 One RTL change followed, with its reason from the sign-off's report: the
 narrowed registers are numbered from bit 0 (3e653de), which the sign-off's
 RTL check needs.
@@ -136,7 +137,13 @@ RTL check needs.
 Open toward release 4.0:
 - The 10% target is missed: 6.65% is the best of the three recoveries, and
   registers (scan flops) and the products that the throughput needs limit
-  it (the specification's "Area recovery").
+  it (the specification's "Area recovery"; row `area:floorplan:recovery`
+  in `tb/pending`).
+- `make equivalence-final` proves run 41's routed netlist against the RTL
+  (EQUIVALENT), but its residue file still lists release 3.0's layout's gate
+  copies, so the target fails on 19 copies listed and not found and one
+  found and not listed; the release layout of the second part writes it
+  anew.
 - A1 changes the floorplan figure, not the placed layout: placement splits
   the shared tie nets again, so the placed cell count barely moves
   (review row S45).
