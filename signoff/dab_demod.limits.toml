@@ -60,7 +60,8 @@ max = 2525
 
 [[goal]]
 figure = "die_area_um2"
-max = 3342300
+min = 3264300
+max = 3264600
 
 [[goal]]
 figure = "die_aspect"
