@@ -774,10 +774,3 @@ outline-fault: $(STAGES)/2_floorplan.def $(STAGES)/3_place.def
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > build/outline-fault/check.log 2>&1
 	grep -q "FAIL.*die .* as flow/outline.mk derives" build/outline-fault/check.log
 	@echo "outline: the floorplan check failed the doctored outline, as it must"
-
-# Release 2.2's spare sites scaled from release 3.0's core to the core of
-# flow/outline.mk, for the trial of the new outline.
-.PHONY: spare-plan-trial
-spare-plan-trial:
-	$(PYTHON) scripts/scale_spare_plan.py flow/spare_plan.csv flow/outline.mk --from-core 14.88 7.56 2570.4 1285.2 \
-	  --out flow/spare_plan_trial.csv

@@ -59,16 +59,15 @@ export ROM_PADDING = 3
 export ROM_DENSITY = 0.35
 
 # Spare modules stand FIRM before global placement (flow/spare_cells.tcl), at
-# release 2.2's 97 sites (SPARE_PLAN) or, where the module with its
-# hold-delay cell no longer fits, at the nearest free place within one module
-# width. Every point of the rows must lie within SPARE_RADIUS um of one. They
-# keep out of the channel and SPARE_MOUTH um past its ends, where the clock
-# tree's channel buffers stand, and out of SPARE_KEEPOUT: the two global-route
-# tiles that release 2.0 filled to 99 and 100% (2347-2376 x 360-389 um and
-# 2462-2491 x 389-418 um), grown by one tile.
-# The trial outline of release 4.0 takes release 2.2's sites scaled to its
-# core (make spare-plan-trial); a plan of its own follows the freeze.
-export SPARE_PLAN = $(PROJECT_DIR)/flow/spare_plan_trial.csv
+# the sites of SPARE_PLAN or, where a module with its hold-delay cell does not
+# fit, at the nearest free place within one module width. Every point of the
+# rows must lie within SPARE_RADIUS um of one. They keep out of the channel
+# and SPARE_MOUTH um past its ends, where the clock tree's channel buffers
+# stand, and out of SPARE_KEEPOUT: the two global-route tiles that release 2.0
+# filled to 99 and 100% (2347-2376 x 360-389 um and 2462-2491 x 389-418 um),
+# grown by one tile. The plan is derived from the outline, the macros and the
+# ROM's fence (make spare-plan).
+export SPARE_PLAN = $(PROJECT_DIR)/flow/spare_plan.csv
 export SPARE_RADIUS = 150
 export SPARE_MOUTH = 45
 export SPARE_KEEPOUT = 2318.4 331.2 2520.0 446.4

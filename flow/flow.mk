@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 RTL_FILES = rtl/files.f $(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f 2>/dev/null)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/libraries.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tie_cells.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
-PLACE_INPUTS = flow/config.mk flow/libraries.mk flow/scan_stitch.tcl flow/clock_domains.tcl flow/rom_padding.tcl flow/spare_cells.tcl flow/spare_plan.csv flow/spare_plan_trial.csv flow/global_place_prepare.tcl
+PLACE_INPUTS = flow/config.mk flow/libraries.mk flow/scan_stitch.tcl flow/clock_domains.tcl flow/rom_padding.tcl flow/spare_area.tcl flow/spare_cells.tcl flow/spare_plan.csv flow/global_place_prepare.tcl
 CTS_INPUTS = flow/config.mk flow/libraries.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_tree_queries.tcl flow/clock_domains.tcl $(LAYOUT_SETTINGS_TCL) $(ESTIMATE_SETTINGS_TCL) $(CONSTRAINTS)
 ROUTE_INPUTS = flow/config.mk flow/libraries.mk flow/global_route_layers.tcl flow/port_buffers.tcl flow/input_antennas.tcl flow/input_antenna_count.tcl flow/route_finish.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
 
@@ -213,7 +213,7 @@ spares-doctored: $(STAGES)/3_place.def
 	grep -q "^check: FAIL  every spare fixed and tied, none clocked (2: " $(SPARES_DOCTORED)/check.log
 	grep -q "^check: FAIL  no spare in the channel, its mouths or the keep-out (18)" $(SPARES_DOCTORED)/check.log
 	grep -q "^check: FAIL  every point of the rows within [0-9.]* um of a spare module" $(SPARES_DOCTORED)/check.log
-	grep -q "^check: FAIL  the plan's 97 spare modules, each under [0-9.]* um from its site .* (1: {spare_9 [0-9.]* um from its site " $(SPARES_DOCTORED)/check.log
+	grep -q "^check: FAIL  the plan's $(SPARE_PLAN_COUNT) spare modules, each under [0-9.]* um from its site .* (1: {spare_9 [0-9.]* um from its site " $(SPARES_DOCTORED)/check.log
 	grep -q "^check: 4 failed" $(SPARES_DOCTORED)/check.log
 	! LAYOUT_DEF=$(SPARES_DOCTORED)/3_place.def SPARE_LIST=$(SPARES_DOCTORED)/spares.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/list.log 2>&1
 	grep -q "^spares: FAIL spare_9 [0-9.]* um from its site " $(SPARES_DOCTORED)/list.log
@@ -252,6 +252,7 @@ spares-doctored-delay: $(STAGES)/3_place.def
 # were, so both checks must fail on the site plan alone.
 # The sites come from the plan that flow/config.mk names.
 SPARE_PLAN_FILE = $(shell sed -n 's|^export SPARE_PLAN = $$(PROJECT_DIR)/||p' flow/config.mk)
+SPARE_PLAN_COUNT = $(shell grep -c '^[0-9]' $(SPARE_PLAN_FILE))
 spare_site = $$(awk -F, '$$1 == $(1) {printf "(%.2f, %.2f)", $$2, $$3}' $(SPARE_PLAN_FILE))
 
 .PHONY: spares-doctored-plan
@@ -263,7 +264,7 @@ spares-doctored-plan: $(STAGES)/3_place.def
 	test $$(diff $< $(SPARES_DOCTORED)/plan.def | grep -c '^>') -eq 65
 	! STAGE=placed LAYOUT_DEF=$(SPARES_DOCTORED)/plan.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARES_DOCTORED)/plan_check.log 2>&1
 	grep "FAIL" $(SPARES_DOCTORED)/plan_check.log
-	grep "^check: FAIL  the plan's 97 spare modules, each under [0-9.]* um from its site .* (5: " $(SPARES_DOCTORED)/plan_check.log | \
+	grep "^check: FAIL  the plan's $(SPARE_PLAN_COUNT) spare modules, each under [0-9.]* um from its site .* (5: " $(SPARES_DOCTORED)/plan_check.log | \
 	  grep "{spare_57 of the plan is missing}" | grep "{spare_54_flop_0 is R0 on its planned row, not MX}" | \
 	  grep -q "{spare_56 [0-9.]* um from its site $(call spare_site,56)"
 	grep -q "^check: 1 failed" $(SPARES_DOCTORED)/plan_check.log
@@ -290,13 +291,41 @@ spare-cells-fault: $(STAGES)/2_floorplan.def flow/spare_cells.tcl scripts/spare_
 	grep -q "spare cells: no free place within 39.36 um of module 30's site (1300.00, 1180.98)" $(SPARES_DOCTORED)/unplaceable.log
 
 # SPARE SITE PLAN
-# flow/spare_plan.csv from a final DEF given as SPARE_PLAN_DEF. The committed
-# plan comes from release 2.2's final DEF (commit aae32be, run 33), which
-# make gds rebuilds in a clone of that commit.
-.PHONY: spare-plan
-spare-plan:
-	test -n "$(SPARE_PLAN_DEF)"
-	$(PYTHON) scripts/spare_plan.py $(SPARE_PLAN_DEF) flow/spare_plan.csv
+# flow/spare_plan.csv from the free area that the placement hook sees in the
+# database before global placement: rows, halos, the channel with its mouths,
+# the keep-out and the ROM's fence. Every point of the rows is aimed at within
+# SPARE_TARGET um of a module, with margin under SPARE_RADIUS.
+SPARE_SITES = build/spare-sites
+SPARE_TARGET = 135
+
+$(SPARE_SITES)/plan.csv: $(STAGES)/3_3_place_gp.def scripts/spare_sites.tcl scripts/spare_sites.py flow/spare_area.tcl flow/rom_padding.tcl
+	@mkdir -p $(SPARE_SITES)
+	STAGE=$(CURDIR)/$(STAGES)/3_2_place_iop SPARE_SITES=$(SPARE_SITES)/area.txt \
+	  $(LAYOUT_SCRIPT) scripts/spare_sites.tcl > $(SPARE_SITES)/area.log 2>&1 || (tail -5 $(SPARE_SITES)/area.log; exit 1)
+	grep "^spare sites:" $(SPARE_SITES)/area.log
+	$(PYTHON) scripts/spare_sites.py $(SPARE_SITES)/area.txt $@ --target $(SPARE_TARGET) \
+	  --source "the database before global placement (make spare-plan)"
+
+.PHONY: spare-plan spare-plan-check spare-sites-bad
+spare-plan: $(SPARE_SITES)/plan.csv
+	cp $< flow/spare_plan.csv
+
+# The committed plan must be the one that the derivation writes.
+spare-plan-check: $(SPARE_SITES)/plan.csv
+	cmp $< flow/spare_plan.csv
+
+# The derivation on a free area with a line it cannot read, and on one
+# without the channel.
+spare-sites-bad: $(SPARE_SITES)/plan.csv
+	sed '3s/^module /modules /' $(SPARE_SITES)/area.txt > $(SPARE_SITES)/bad_line.txt
+	! $(PYTHON) scripts/spare_sites.py $(SPARE_SITES)/bad_line.txt $(SPARE_SITES)/bad.csv --target $(SPARE_TARGET) --source bad \
+	  > $(SPARE_SITES)/bad_line.log 2>&1
+	grep -q "bad_line.txt:3: cannot read 'modules " $(SPARE_SITES)/bad_line.log
+	grep -v "^channel " $(SPARE_SITES)/area.txt > $(SPARE_SITES)/no_channel.txt
+	! $(PYTHON) scripts/spare_sites.py $(SPARE_SITES)/no_channel.txt $(SPARE_SITES)/bad.csv --target $(SPARE_TARGET) --source bad \
+	  > $(SPARE_SITES)/no_channel.log 2>&1
+	grep -q "no channel line in" $(SPARE_SITES)/no_channel.log
+	test ! -e $(SPARE_SITES)/bad.csv
 
 # METAL-ONLY CHANGE REHEARSAL
 # Not part of a release. flow/spare_eco.tcl moves ECO_PIN behind the inverter
