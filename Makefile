@@ -749,6 +749,42 @@ area-report-bad:
 	grep -q "missing file" build/area-bad/lib.log
 	@echo "area report: all three bad inputs failed, as they must"
 
+# HOLD CELLS
+# The hold cells of a routed layout by the stage that added them, the pin they
+# delay and its domain, and by the hold slack that each endpoint would keep
+# without them at the fast corner, in func and shift. The global-route DEF is
+# written from its database when the build has none (HOLD_GRT_DEF).
+HOLD_STAGES ?= $(STAGES)
+HOLD_OUT ?= build/hold-cells
+HOLD_GRT_DEF ?= $(HOLD_OUT)/5_1_grt.def
+HOLD_CELLS = $(PYTHON) scripts/hold_cells.py $(HOLD_STAGES)/5_route.def --cts-def $(HOLD_STAGES)/4_cts.def \
+  --grt-def $(HOLD_GRT_DEF) --liberty $(AREA_LIBERTY) --lef $(AREA_LEFS) --label "$(HOLD_STAGES)"
+
+.PHONY: hold-cells hold-cells-bad
+hold-cells:
+	mkdir -p $(HOLD_OUT)
+	if [ ! -f $(HOLD_GRT_DEF) ]; then \
+	  echo "read_db $(HOLD_STAGES)/5_1_grt.odb; write_def $(HOLD_GRT_DEF)" > $(HOLD_OUT)/write_grt.tcl; \
+	  $(LAYOUT_SCRIPT) $(HOLD_OUT)/write_grt.tcl > $(HOLD_OUT)/write_grt.log 2>&1 || { tail -5 $(HOLD_OUT)/write_grt.log; exit 1; }; fi
+	$(HOLD_CELLS) --endpoints $(HOLD_OUT)/endpoints.txt > /dev/null
+	for mode in func shift; do \
+	  LAYOUT_DEF=$(HOLD_STAGES)/5_route.def LAYOUT_SPEF=$(HOLD_STAGES)/5_2_route_extracted.spef MODE=$$mode \
+	    CELL_LIB_DIR=$(FAST_CELL_LIB_DIR) ENDPOINTS=$(HOLD_OUT)/endpoints.txt \
+	    openroad -no_splash -exit scripts/hold_slack.tcl > $(HOLD_OUT)/slack_$$mode.log 2>&1 || { tail -5 $(HOLD_OUT)/slack_$$mode.log; exit 1; }; \
+	done
+	$(HOLD_CELLS) --slack $(HOLD_OUT)/slack_func.log $(HOLD_OUT)/slack_shift.log | tee $(HOLD_OUT)/hold_cells.txt
+
+# The table must fail on a missing DEF and on a slack log that has lost an
+# endpoint.
+hold-cells-bad: hold-cells
+	! $(PYTHON) scripts/hold_cells.py $(HOLD_OUT)/none.def --cts-def $(HOLD_STAGES)/4_cts.def \
+	  --grt-def $(HOLD_GRT_DEF) --liberty $(AREA_LIBERTY) --lef $(AREA_LEFS) 2> $(HOLD_OUT)/bad_missing.log
+	grep -q "missing file" $(HOLD_OUT)/bad_missing.log
+	sed '0,/^slack: /{/^slack: /d}' $(HOLD_OUT)/slack_shift.log > $(HOLD_OUT)/bad_shift.log
+	! $(HOLD_CELLS) --slack $(HOLD_OUT)/slack_func.log $(HOLD_OUT)/bad_shift.log > /dev/null 2> $(HOLD_OUT)/bad_lost.log
+	grep -q "endpoints not timed" $(HOLD_OUT)/bad_lost.log
+	@echo "hold cells: both bad inputs failed, as they must"
+
 # OUTLINE
 # Die, core and middle row from the standard-cell area at the floorplan
 # (spares excluded, from the area report) with release 3.0's 97 spare modules
