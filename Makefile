@@ -810,3 +810,76 @@ outline-fault: $(STAGES)/2_floorplan.def $(STAGES)/3_place.def
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > build/outline-fault/check.log 2>&1
 	grep -q "FAIL.*die .* as flow/outline.mk derives" build/outline-fault/check.log
 	@echo "outline: the floorplan check failed the doctored outline, as it must"
+
+# RELEASE CHANGES
+# Die, core, ports and macros of a routed layout (NEW_DEF) against an earlier
+# release's (OLD_DEF), as tables for the integration notes and a per-port list
+# for the SoC team. The script fails on a change of port order, edge or layer
+# and on a port or macro that only one of the layouts holds.
+RELEASE_OUT ?= build/release-changes
+RELEASE_BAD = build/release-changes-bad
+NEW_DEF ?= $(FLOW_BUILD)/final.def
+OLD_LABEL ?= $(OLD_DEF)
+NEW_LABEL ?= $(NEW_DEF)
+RELEASE_CHANGES = $(PYTHON) scripts/release_changes.py $(addprefix --lef ,$(AREA_LEFS))
+
+.PHONY: release-changes release-changes-bad
+release-changes:
+	$(if $(OLD_DEF),,$(error OLD_DEF is not set, give it the earlier release's final DEF))
+	mkdir -p $(RELEASE_OUT)
+	rm -f $(RELEASE_OUT)/changes.rst $(RELEASE_OUT)/ports.csv
+	$(RELEASE_CHANGES) $(OLD_DEF) $(NEW_DEF) --old-label "$(OLD_LABEL)" --new-label "$(NEW_LABEL)" \
+	  --out $(RELEASE_OUT)/changes.rst --csv $(RELEASE_OUT)/ports.csv
+	cat $(RELEASE_OUT)/changes.rst
+
+# NEW_DEF against itself must pass, and against each doctored copy of it must
+# fail: two ports swapped, a port deleted, a macro deleted, a port moved to
+# Metal3, a port without placement, a port moved to the west edge, a line that
+# does not parse and a file cut off in its nets. The copies are removed after
+# the checks.
+release-changes-bad:
+	mkdir -p $(RELEASE_BAD)
+	! $(MAKE) --no-print-directory release-changes OLD_DEF= RELEASE_OUT=$(RELEASE_BAD) 2> $(RELEASE_BAD)/unset.log
+	grep -q "OLD_DEF is not set" $(RELEASE_BAD)/unset.log
+	$(RELEASE_CHANGES) $(NEW_DEF) $(NEW_DEF) --out $(RELEASE_BAD)/same.rst
+
+	sed -e 's/^\( *- \)s_axi_awvalid + NET s_axi_awvalid /\1SWAP + NET SWAP /' \
+	  -e 's/^\( *- \)s_axi_awready + NET s_axi_awready /\1s_axi_awvalid + NET s_axi_awvalid /' \
+	  -e 's/^\( *- \)SWAP + NET SWAP /\1s_axi_awready + NET s_axi_awready /' $(NEW_DEF) > $(RELEASE_BAD)/swapped.def
+	! $(RELEASE_CHANGES) $(NEW_DEF) $(RELEASE_BAD)/swapped.def 2> $(RELEASE_BAD)/swapped.log
+	grep -q "port order differs on the south edge at place [0-9]*: s_axi_awvalid in the old layout, s_axi_awready in the new" $(RELEASE_BAD)/swapped.log
+
+	awk '/^PINS [0-9]+ ;/ { $$2 = $$2 - 1 } /^ *- scan_en \+ NET/ { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }' \
+	  $(NEW_DEF) > $(RELEASE_BAD)/port.def
+	! $(RELEASE_CHANGES) $(NEW_DEF) $(RELEASE_BAD)/port.def 2> $(RELEASE_BAD)/port.log
+	grep -q "ports only in the old layout: scan_en$$" $(RELEASE_BAD)/port.log
+
+	awk '/^COMPONENTS [0-9]+ ;/ { $$2 = $$2 - 1 } !/^ *- u_out_stage\.u_sb_ram1\.u_macro RM_/' $(NEW_DEF) > $(RELEASE_BAD)/macro.def
+	! $(RELEASE_CHANGES) $(NEW_DEF) $(RELEASE_BAD)/macro.def 2> $(RELEASE_BAD)/macro.log
+	grep -q "macros only in the old layout: u_out_stage.u_sb_ram1.u_macro$$" $(RELEASE_BAD)/macro.log
+
+	awk '/^ *- test_mode \+ NET/ { pin = 1 } pin && /LAYER Metal2/ { sub(/Metal2/, "Metal3"); pin = 0 } { print }' \
+	  $(NEW_DEF) > $(RELEASE_BAD)/layer.def
+	! $(RELEASE_CHANGES) $(NEW_DEF) $(RELEASE_BAD)/layer.def 2> $(RELEASE_BAD)/layer.log
+	grep -q "port test_mode moves from Metal2 to Metal3" $(RELEASE_BAD)/layer.log
+
+	awk '/^ *- scan_en \+ NET/ { pin = 1 } pin && /FIXED/ { $$0 = "        ;"; pin = 0 } { print }' \
+	  $(NEW_DEF) > $(RELEASE_BAD)/unplaced.def
+	! $(RELEASE_CHANGES) $(NEW_DEF) $(RELEASE_BAD)/unplaced.def 2> $(RELEASE_BAD)/unplaced.log
+	grep -q "port scan_en has no placement" $(RELEASE_BAD)/unplaced.log
+
+	awk '/^ *- clk_dsp \+ NET/ { pin = 1 } pin && /FIXED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 100 500000 )"); pin = 0 } { print }' \
+	  $(NEW_DEF) > $(RELEASE_BAD)/edge.def
+	! $(RELEASE_CHANGES) $(NEW_DEF) $(RELEASE_BAD)/edge.def 2> $(RELEASE_BAD)/edge.log
+	grep -q "port clk_dsp moves from the south edge to the west edge" $(RELEASE_BAD)/edge.log
+
+	sed '0,/^\( *+ FIXED ( [0-9]* [0-9]* )\) N ;$$/s//\1 NORTH ;/' $(NEW_DEF) > $(RELEASE_BAD)/unparsed.def
+	! $(RELEASE_CHANGES) $(NEW_DEF) $(RELEASE_BAD)/unparsed.def 2> $(RELEASE_BAD)/unparsed.log
+	grep -q "unparsed PINS statement" $(RELEASE_BAD)/unparsed.log
+
+	sed '/^END NETS/,$$d' $(NEW_DEF) > $(RELEASE_BAD)/cut.def
+	! $(RELEASE_CHANGES) $(NEW_DEF) $(RELEASE_BAD)/cut.def 2> $(RELEASE_BAD)/cut.log
+	grep -q "section NETS not closed" $(RELEASE_BAD)/cut.log
+
+	rm -f $(RELEASE_BAD)/*.def
+	@echo "release changes: all nine bad inputs failed, as they must"
