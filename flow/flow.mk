@@ -246,9 +246,9 @@ spares-doctored-delay: $(STAGES)/3_place.def
 	grep -q "^spares: 4 faults" $(SPARES_DOCTORED)/delay_list.log
 
 # The same on a placed DEF with modules 55 and 56 swapped, each then about
-# 300 um from its site, module 57 renumbered 97, so that the plan's module 57
+# 270 um from its site, module 57 renumbered 97, so that the plan's module 57
 # is missing and a module outside the plan stands in its place, and module
-# 54's flop_0 turned to N on its FS row. The modules' boxes stay where they
+# 50's flop_0 turned to N on its FS row. The modules' boxes stay where they
 # were, so both checks must fail on the site plan alone.
 # The sites come from the plan that flow/config.mk names.
 SPARE_PLAN_FILE = $(shell sed -n 's|^export SPARE_PLAN = $$(PROJECT_DIR)/||p' flow/config.mk)
@@ -260,12 +260,12 @@ spares-doctored-plan: $(STAGES)/3_place.def
 	@mkdir -p $(SPARES_DOCTORED)
 	test -n "$(call spare_site,55)" && test -n "$(call spare_site,56)"
 	sed -E -e 's/\<spare_55_/spare_swap_/g' -e 's/\<spare_56_/spare_55_/g' -e 's/\<spare_swap_/spare_56_/g' \
-	  -e 's/\<spare_57_/spare_97_/g' -e '/^ *- spare_54_flop_0 /s/ FS ;/ N ;/' $< > $(SPARES_DOCTORED)/plan.def
+	  -e 's/\<spare_57_/spare_97_/g' -e '/^ *- spare_50_flop_0 /s/ FS ;/ N ;/' $< > $(SPARES_DOCTORED)/plan.def
 	test $$(diff $< $(SPARES_DOCTORED)/plan.def | grep -c '^>') -eq 65
 	! STAGE=placed LAYOUT_DEF=$(SPARES_DOCTORED)/plan.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(SPARES_DOCTORED)/plan_check.log 2>&1
 	grep "FAIL" $(SPARES_DOCTORED)/plan_check.log
 	grep "^check: FAIL  the plan's $(SPARE_PLAN_COUNT) spare modules, each under [0-9.]* um from its site .* (5: " $(SPARES_DOCTORED)/plan_check.log | \
-	  grep "{spare_57 of the plan is missing}" | grep "{spare_54_flop_0 is R0 on its planned row, not MX}" | \
+	  grep "{spare_57 of the plan is missing}" | grep "{spare_50_flop_0 is R0 on its planned row, not MX}" | \
 	  grep -q "{spare_56 [0-9.]* um from its site $(call spare_site,56)"
 	grep -q "^check: 1 failed" $(SPARES_DOCTORED)/plan_check.log
 	! LAYOUT_DEF=$(SPARES_DOCTORED)/plan.def SPARE_LIST=$(SPARES_DOCTORED)/plan.csv openroad -no_splash -exit scripts/spare_list.tcl > $(SPARES_DOCTORED)/plan_list.log 2>&1
@@ -274,7 +274,7 @@ spares-doctored-plan: $(STAGES)/3_place.def
 	grep -q "^spares: FAIL spare_55 [0-9.]* um from its site $(call spare_site,55)" $(SPARES_DOCTORED)/plan_list.log
 	grep -q "^spares: FAIL spare_56 [0-9.]* um from its site $(call spare_site,56)" $(SPARES_DOCTORED)/plan_list.log
 	grep -q "^spares: FAIL spare_97 is not in the plan" $(SPARES_DOCTORED)/plan_list.log
-	grep -q "^spares: FAIL spare_54_flop_0 is R0 on its planned row, not MX" $(SPARES_DOCTORED)/plan_list.log
+	grep -q "^spares: FAIL spare_50_flop_0 is R0 on its planned row, not MX" $(SPARES_DOCTORED)/plan_list.log
 	grep -q "^spares: 5 faults" $(SPARES_DOCTORED)/plan_list.log
 
 # The placement hook on the floorplan with a plan whose module 30 stands
