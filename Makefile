@@ -460,6 +460,9 @@ lost_sinks = -e '0,/^sink: func fast clk_fft /s/^(sink: func fast clk_fft \S+) l
   -e '0,/^sink: func fast clk_cfg /s/^(sink: func fast clk_cfg \S+) late .*/\1 no pin/'
 early_sink = -e '0,/^sink: capture fast clk_fft /s/^(sink: capture fast clk_fft \S+ late [0-9.]+ early )[0-9.]+/\10.100/'
 late_capture_sink = -e '0,/^sink: capture slow clk_cfg /s/^(sink: capture slow clk_cfg \S+ late )[0-9.]+/\12.550/'
+# One clk_fft register 0.12 ns later in func, past the domain's 0.08 ns but
+# inside every other limit.
+wide_fft_sink = perl -i -pe 'if (!$$done && s/^(sink: func slow clk_fft \S+ late )([0-9.]+)/$$1 . sprintf("%.3f", $$2 + 0.12)/e) { $$done = 1 }'
 late_pointer_bit = -e '/^pointer: func slow write_gray 2 /s/data late [0-9.]+/data late 11.000/'
 # A correlator register left out of the shift figures, with the domain's
 # count lowered to match, so that only the gate's list of sinks shows it.
@@ -473,12 +476,14 @@ clock-faults: timing-route
 	$(call clock_fault,sram,shift_slow,$(late_sram),2)
 	$(call clock_fault,missing,func_fast,$(lost_sinks),4)
 	$(call clock_fault,early,capture_fast,$(early_sink),1)
-	$(call clock_fault,capture,capture_slow,$(late_capture_sink),1)
+	$(call clock_fault,capture,capture_slow,$(late_capture_sink),2)
+	grep -q "FAIL  capture against functional, slow clk_cfg" $(CLOCK_FAULTS)/capture.txt
 	$(call clock_fault,pointer,func_slow,$(late_pointer_bit),1)
 	$(call clock_fault_edit,gated,shift_slow,$(uncounted_gated_sink),1)
 	$(call clock_fault,enable,func_slow,$(late_enable),1)
 	$(call clock_fault,gate-capture,capture_slow,$(late_capture_gate),1)
 	$(call clock_fault,gate-list,func_fast,$(short_gate_list),1)
+	$(call clock_fault_edit,wide-fft,func_slow,$(wide_fft_sink),1)
 	$(MAKE) --no-print-directory clock-fault-unclocked
 
 # A real session on a copy of the functional constraints with the clk_cfg root

@@ -6,6 +6,7 @@ from pathlib import Path
 
 INSERTION_NS = 2.7
 SKEW_NS = 0.6
+DOMAIN_SKEW_NS = {"clk_dsp": 0.16, "clk_fft": 0.08, "clk_cfg": 0.08}
 CAPTURE_NS = 0.150
 SHIFT_WINDOW_NS = 0.5
 POINTER_SKEW_NS = 8.333
@@ -127,10 +128,11 @@ def main(folder, stage):
                 early = [times[1] for times in timed]
                 judge(max(late) <= INSERTION_NS,
                       f"{mode} {corner} {domain} insertion {max(late):.3f} ns (at most {INSERTION_NS})")
-                judge(max(late) - min(late) <= SKEW_NS,
-                      f"{mode} {corner} {domain} skew, late {max(late) - min(late):.3f} ns (at most {SKEW_NS})")
-                judge(max(early) - min(early) <= SKEW_NS,
-                      f"{mode} {corner} {domain} skew, early {max(early) - min(early):.3f} ns (at most {SKEW_NS})")
+                limit = min(SKEW_NS, DOMAIN_SKEW_NS[domain])
+                judge(max(late) - min(late) <= limit,
+                      f"{mode} {corner} {domain} skew, late {max(late) - min(late):.3f} ns (at most {limit})")
+                judge(max(early) - min(early) <= limit,
+                      f"{mode} {corner} {domain} skew, early {max(early) - min(early):.3f} ns (at most {limit})")
                 srams = [times[0] for pin, times in sinks.items() if pin.endswith("/A_CLK") and times]
                 registers_late = [times[0] for pin, times in sinks.items() if not pin.endswith("/A_CLK") and times]
                 if srams and registers_late:
