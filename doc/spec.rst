@@ -1032,10 +1032,11 @@ Placement, by ``flow/spare_cells.tcl`` before global placement:
   clock roots), the clock channel with 45 um past each of its ends, where the
   tree's channel buffers stand, and a keep-out over the two global-route tiles
   that release 2.0 filled to 99 and 100% (x 2318 to 2520 um, y 331 to 446 um).
-- Every module keeps the number and site of one of release 2.2's 97 modules.
-  The sites are the south-west corners of their boxes, with the orientation
-  of the lower row, in ``flow/spare_plan.csv``, which ``scripts/spare_plan.py``
-  writes from release 2.2's final DEF (commit aae32be, run 33).
+- Every module keeps its number and site from the plan of the release,
+  ``flow/spare_plan.csv``: the south-west corner of its box with the
+  orientation of its lower row. ``make spare-plan`` derives the plan from
+  the outline, the macros and the ROM's fence (below), and
+  ``make spare-plan-check`` holds the committed table to the derivation.
 - A module that no longer fits at its site goes to the nearest free place
   less than one module width (39.36 um) away, and the stage stops where there
   is none. The module grew by 1.92 um, so a few sites now run into the core's
@@ -1049,21 +1050,43 @@ Placement, by ``flow/spare_cells.tcl`` before global placement:
   repairs, resizing and buffer removal of the later stages leave them alone.
   Fill cells fill round them.
 
-Release 2.2's sites came from rules that the flow ran on each build: a
-diamond lattice of 150 um, a module for each gap left beyond 139.3 um on the
-coarse samples, and a second module in each 150 um bin of a trial placement
-whose logic exceeded 1.25 times the average density. Run on release 3.0's
-netlist, these rules gave 96 modules (run 34), because the dense-logic step
-follows the netlist. The table keeps the count and the places from one
-respin to the next.
+Release 2.2's sites came from rules that the flow ran on each build, and
+releases 2.2 and 3.0 kept those 97 sites in a table so that a respin kept
+the count and the places. From release 3.0 each module also holds a
+hold-delay cell of the kind that the flow's hold repair uses most (373 of
+its 539 delay cells in release 2.1), at the east end of the upper row. The
+tie-high cell moves to the lower row, so the module grows by 1.92 um in
+width rather than 2.40 um.
 
-From release 3.0 each module also holds a hold-delay cell of the kind that
-the flow's hold repair uses most (373 of its 539 delay cells in release 2.1),
-at the east end of the upper row. The tie-high cell moves to the lower row,
-so the module grows by 1.92 um in width rather than 2.40 um. At commit
-90e7f14 the build gives 97 modules, 89 of them at their sites and 8 moved by
-0.48 to 5.76 um, with 1,746 cells and 28,335 um2. It starts at 53.6%
-utilization and reaches every point of the rows within 148.4 um.
+Release 4.0's smaller outline gets a plan of its own. ``scripts/spare_sites.tcl``
+reads the free area that the placement hook sees in the database before
+global placement, with the ROM's fence in place, and ``scripts/spare_sites.py``
+chooses the sites:
+
+- The channel and its mouths keep modules out for 283.5 um of height
+  between the nearest module rows, so a point in the channel's middle lies
+  about 140 um from any site. Modules stand along both mouths as close as
+  the spacing rule allows, those of the south mouth under the gaps of the
+  north's, which brings every point of the channel within 148.3 um. That
+  is the plan's worst figure.
+- The rest of the rows are covered from a lattice of Manhattan balls, each
+  centre at the nearest free site. Modules are then added where a point is
+  left over the target of 135 um, and dropped where every point stays within
+  it without them. The lattice's radius and offset are searched, and the
+  plan with the fewest modules in the avoided areas, then the fewest modules,
+  is kept.
+- The ROM's fence and the pocket between the soft-bit memories and the
+  middle row are avoided, since the global route was tightest there (runs
+  37 and 40). Neither can be left empty: the middle of the pocket lies
+  322 um from any row outside it, and the fence's east edge 250 um. Points
+  in them are held to the channel's 148.3 um, so that the fewest modules
+  stand there, and a module goes in only where no site outside reaches.
+
+The plan holds 93 modules with 1,674 cells and 27,167 um2. Four stand in the
+fence, along the core's east edge, and four in the pocket. Every point of
+the rows lies within 148.3 um of a module, and outside the channel, the
+fence and the pocket within 133.7 um. All 93 stand at their planned sites
+in the build, and the design starts at 53.1% utilization.
 
 The floorplan check counts the spares into the starting utilization. It
 checks that every module holds the 18 cells of the table, each in its place
@@ -1072,7 +1095,8 @@ module width from its site and in the planned orientation on its planned
 row, that each spare is fixed, with every input on a tie of its
 module and every output open, that no spare flop is clocked or in a chain,
 and the keep-outs. It bounds the reach on every row, sampled each 2 um and
-at its ends, plus half a step and half a row (148.4 um of the 150).
+at its ends, plus half a step and half a row (148.3 um of the 150 in
+release 4.0).
 ``make spares`` lists the routed block's spares with their places and tied
 inputs, and fails on a module that lacks a cell or has one out of place, on
 a module off the plan as above, and on a spare that is not fixed and tied.
