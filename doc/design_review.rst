@@ -654,8 +654,9 @@ testbench and the reset simulation.
      - serious
      - Each earlier release rebuilds from a clean clone of its own commit,
        against the limits and testbench of that commit. Against the current
-       lock (the die area is now a maximum only) ``signoff lock`` fails on
-       those commits, which the README states.
+       lock (the die area is now release 4.0's outline, 3,264,300 to
+       3,264,600 um2) ``signoff lock`` fails on those commits, which the
+       README states.
      - ``signoff lock`` on each release commit
    * - S50
      - Recoveries A2 and A3 may overlap, so their estimates cannot be added.
