@@ -1,19 +1,19 @@
 name,figure,value
 dab_demod,bench_symbol_cycles,2500
-dab_demod,cell_area_um2,937481
-dab_demod,core_area_um2,3.26503e+06
-dab_demod,die_area_um2,3.34215e+06
+dab_demod,cell_area_um2,923475
+dab_demod,core_area_um2,3.18822e+06
+dab_demod,die_area_um2,3.26442e+06
 dab_demod,die_aspect,1.99981
-dab_demod,excepted_endpoints,4170
+dab_demod,excepted_endpoints,4150
 dab_demod,exceptions,28
-dab_demod,hold_slack_ns,0.098915
+dab_demod,hold_slack_ns,0.110317
 dab_demod,max_delays_ns,14.3333
 dab_demod,period_ns,8.33333
-dab_demod,power_mw,46.3134
-dab_demod,setup_slack_ns,0.667308
-dab_demod,synth_cells,49561
-dab_demod,timed_endpoints,49026
-dab_demod,wire_length_um,3.06e+06
+dab_demod,power_mw,45.5107
+dab_demod,setup_slack_ns,0.407148
+dab_demod,synth_cells,48024
+dab_demod,timed_endpoints,48134
+dab_demod,wire_length_um,3.1683e+06
 dab_demod_eco,bench_symbol_cycles,2500
 dab_demod_eco,cell_area_um2,937481
 dab_demod_eco,core_area_um2,3.26503e+06
@@ -30,20 +30,20 @@ dab_demod_eco,synth_cells,49561
 dab_demod_eco,timed_endpoints,49026
 dab_demod_eco,wire_length_um,3.06026e+06
 dab_demod_kit,bench_symbol_cycles,2500
-dab_demod_kit,cell_area_um2,937481
-dab_demod_kit,core_area_um2,3.26503e+06
-dab_demod_kit,die_area_um2,3.34215e+06
+dab_demod_kit,cell_area_um2,923475
+dab_demod_kit,core_area_um2,3.18822e+06
+dab_demod_kit,die_area_um2,3.26442e+06
 dab_demod_kit,die_aspect,1.99981
-dab_demod_kit,excepted_endpoints,4170
+dab_demod_kit,excepted_endpoints,4150
 dab_demod_kit,exceptions,28
-dab_demod_kit,hold_slack_ns,0.080718
+dab_demod_kit,hold_slack_ns,0.099618
 dab_demod_kit,max_delays_ns,14.3333
 dab_demod_kit,period_ns,8.33333
-dab_demod_kit,power_mw,47.0078
-dab_demod_kit,setup_slack_ns,0.521327
-dab_demod_kit,synth_cells,49561
-dab_demod_kit,timed_endpoints,49026
-dab_demod_kit,wire_length_um,3.06e+06
+dab_demod_kit,power_mw,46.1989
+dab_demod_kit,setup_slack_ns,0.264785
+dab_demod_kit,synth_cells,48024
+dab_demod_kit,timed_endpoints,48134
+dab_demod_kit,wire_length_um,3.1683e+06
 dab_demod_release22,bench_symbol_cycles,2500
 dab_demod_release22,cell_area_um2,941318
 dab_demod_release22,core_area_um2,3.26503e+06
