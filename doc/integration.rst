@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``dab_demod`` is a hardened block of 2585.28 x 1292.76 um with every signal pin
+``dab_demod`` is a hardened block of 2555.04 x 1277.64 um with every signal pin
 on its south edge, its supplies on TopMetal1 and TopMetal2 left free. It runs
 on three functional clocks (``clk_fft``, ``clk_dsp``, ``clk_cfg``) and on
 ``scan_clk`` in test, and holds eight SRAMs. These notes give what the SoC
@@ -9,13 +9,75 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Release 3.0 (commit fcf9c02, run 36, ``runs/release-3.0.rst``) is a new set
-of every mask, rebuilt from synthesis. Its outline, die area, pins, pin order,
-macro placement, power grid, clocks and modes are release 2.2's, and it signs
-off on both revisions of the cell Liberty, the flow platform's copy (0.1.3)
-and the kit folder's own (0.1.4). Setup is +0.667 and +0.521 ns, hold +0.099
-and +0.081 ns, power 46.3 and 47.0 mW and idle power 4.52 and 4.56 mW, on
-0.1.3 and 0.1.4. The figures below are run 36's where they name no other run.
+Release 4.0 (commit ff4be96, run 45, ``runs/release-4.0.rst``) is a new set
+of every mask on a smaller outline. It takes 6.65% of the standard-cell area
+out at the floorplan without cutting any function, and shrinks the die to
+match. It signs off on both revisions of the cell Liberty, the flow
+platform's copy (0.1.3) and the kit folder's own (0.1.4). Setup is
++0.407 and +0.265 ns, hold +0.110 and +0.100 ns, power 45.5 and 46.2 mW and idle power 4.18 and 4.21 mW, on
+0.1.3 and 0.1.4. The figures below are run 45's where they name no other run.
+
+Release 4.0
+-----------
+
+What software sees change: nothing. The register map, every field, reset
+value and access, and the block's outputs are release 3.0's. The testbench
+and its test cases are unchanged and pass bit-exact, and ``make
+equivalence-release30`` proves the new netlist equal to release 3.0's RTL at
+every output. The 130 registers taken out of the RTL were ones that
+synthesis proved equal to another, constant or never read.
+
+What the SoC sees change:
+
+- The die shrinks from 2585.28 x 1292.76 um to 2555.04 x 1277.64 um
+  (3,264,421 um2, 2.3% less), and the core from 14.88 7.56 2570.40 1285.20
+  um to 14.88 7.56 2540.16 1270.08 um.
+- Every signal pin keeps its edge (south), layer (Metal2), width and order,
+  and the pitch within each group. The groups move west as below, and
+  ``doc/ports-4.0.csv`` lists every pin's old and new position, in order from
+  west to east (``make release-changes``):
+
+  ==============================  ====  ==================  ==================
+  Group                           Pins  Release 3.0 x (um)  Release 4.0 x (um)
+  ==============================  ====  ==================  ==================
+  ``fft_*``                       63    114.72 to 233.76    114.72 to 233.76
+  AXI4-Lite slave (``s_axi_*``)   106   1027.20 to 1228.80  1011.84 to 1213.44
+  scan and test                   18    1232.64 to 1265.28  1217.76 to 1250.40
+  clocks                          4     1276.80 to 1340.64  1261.44 to 1325.76
+  resets                          3     1348.80 to 1352.64  1333.44 to 1337.28
+  ``sb_*``                        43    1594.56 to 1675.20  1564.32 to 1644.96
+  ==============================  ====  ==================  ==================
+
+  The clock pins stand at 1261.44 (``clk_fft``), 1285.44 (``clk_dsp``),
+  1309.44 (``clk_cfg``) and 1325.76 um (``scan_clk``).
+- The supplies stay on vertical TopMetal1 straps at the same pitch, now 33
+  VDD and 34 VSS straps, and TopMetal2 stays free.
+- The SRAMs keep their rows, order and orientation, and move as follows
+  (origin of the macro's box, um):
+
+  ===============================  ==================  ==================
+  SRAM                             Release 3.0         Release 4.0
+  ===============================  ==================  ==================
+  ``u_out_stage.u_sb_ram0``        1697.28 7.56        1667.04 7.56
+  ``u_out_stage.u_sb_ram1``        2153.76 7.56        2123.52 7.56
+  ``u_dsp_core.u_ce_ram2``         388.32 430.92       372.96 430.92
+  ``u_dsp_core.u_ps_ram1``         1412.64 430.92      1397.76 430.92
+  ``u_dsp_core.u_ps_ram2``         1869.12 430.92      1854.24 430.92
+  ``u_dsp_core.u_ce_ram0``         259.68 1092.42      244.80 1077.30
+  ``u_dsp_core.u_ce_ram1``         1084.32 1092.42     1069.44 1077.30
+  ``u_dsp_core.u_ps_ram0``         1908.96 1092.42     1893.60 1077.30
+  ===============================  ==================  ==================
+
+- The scan chains hold 314, 847, 847, 848, 847, 847, 893 and 892 registers
+  (release 3.0: 319, 872, 872, 873, 872, 872, 893 and 892), so the test
+  patterns must be generated again for release 4.0's netlist.
+- Insertion delays change ("Clocks" below). The ``clk_dsp`` registers now
+  arrive about 0.08 ns earlier and the ``clk_cfg`` registers about 0.08 ns
+  later than in release 3.0 at the slow corner, so the trees must be
+  balanced against the new table.
+- Power falls to 45.5 and 46.2 mW on the sustained workload, from 46.3 and
+  47.0 mW ("Power" below).
+- Every mask changes. The views must be taken from release 4.0.
 
 Release 3.0
 -----------
@@ -123,13 +185,13 @@ the worst setup and hold slack and at the worst 100 endpoints of each side,
 with no unconstrained endpoint. A reference register is one register for all
 three corners, while the sign-off counts from a register near each corner's
 own mean, so the per-corner files with numbers are usually the closer ones.
-The largest differences on run 36's layout, in ps:
+The largest differences on run 45's layout, in ps:
 
 =========  =========  =========  =========
 Set        Slow       Typical    Fast
 =========  =========  =========  =========
-0.1.3      0.0 / 0.5  0.0 / 0.7  0.0 / 1.9
-0.1.4      0.0 / 6.5  0.0 / 8.8  0.0 / 6.9
+0.1.3      0.0 / 0.7  0.0 / 0.9  0.0 / 0.6
+0.1.4      0.0 / 1.6  0.0 / 2.8  0.0 / 5.9
 =========  =========  =========  =========
 
 Each cell gives the files with numbers / with reference registers. The
@@ -141,19 +203,18 @@ numbers give the sign-off's slack.
 routed block within 10 ps or 2%, both in OpenSTA. The models are written
 without the router's joint-input timing, which made their hold arcs at some
 inputs up to 38 ps optimistic in OpenSTA. The largest difference on run
-36's layout is +13.1 ps on 0.1.3, on the setup arc of the AXI inputs
-(``s_axi_araddr[11]``) in shift at the slow corner, and +10.3 ps on 0.1.4, on
-the setup arc of ``scan_en`` in shift at the slow corner, both inside 2% of
-the arc.
+45's layout is +7.0 ps on 0.1.3, on the setup arc of the AXI inputs
+(``s_axi_araddr[7]``) in func at the typical corner, and +8.5 ps on 0.1.4, on
+the setup arc of ``s_axi_awaddr[10]`` in the same mode and corner.
 ``make check-abstract`` reads the LEF back against the pin plan.
 
 Cell library. Revision 0.1.4 gives every cell input a capacitance range
 (about 11% below and 12% above the pin capacitance) where 0.1.3 has one
 value, and the timer loads late paths with the top of the range and early
 paths with the bottom (``runs/library-revisions.rst``). The flow therefore
-times and repairs the layout with 0.1.4, and release 3.0 is signed off on
-both revisions, with +0.667 ns of setup and +0.099 ns of hold on 0.1.3 and
-+0.521 ns and +0.081 ns on 0.1.4.
+times and repairs the layout with 0.1.4, and release 4.0 is signed off on
+both revisions, with +0.407 ns of setup and +0.110 ns of hold on 0.1.3 and
++0.265 ns and +0.100 ns on 0.1.4.
 
 The timing models' setup and hold arcs already contain the block's own 5%
 derate. Their clock-to-output arcs are nominal, so the SoC must derate the
@@ -176,23 +237,23 @@ lie from west to east:
    * - ``fft_data``, ``fft_bin``, ``fft_sym_start``, ``fft_sym_type``,
        ``fft_valid``
      - 114.72 to 233.76
-     - 64
+     - 63
    * - AXI4-Lite slave in channel order (AW, W, B, AR, R)
-     - 1027.20 to 1228.80
+     - 1011.84 to 1213.44
      - 106
    * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
-     - 1232.64 to 1265.28
+     - 1217.76 to 1250.40
      - 18
    * - ``clk_fft``, ``clk_dsp``, ``clk_cfg``, ``scan_clk``
-     - 1276.80, 1300.80, 1324.80, 1340.64
+     - 1261.44, 1285.44, 1309.44, 1325.76
      - 4
    * - ``rst_fft_n``, ``rst_dsp_n``, ``rst_cfg_n``
-     - 1348.80 to 1352.64
+     - 1333.44 to 1337.28
      - 3
    * - ``sb_data``, ``sb_valid``, ``sb_ready``, ``sb_sym_start``,
        ``sb_sym_count``
-     - 1594.56 to 1675.20
-     - 42
+     - 1564.32 to 1644.96
+     - 43
 
 Every input pin carries an antenna diode (``sg13g2_antennanp``) beside the
 first gate that it drives, and the abstract gives each input's gate and diode
@@ -202,7 +263,7 @@ Clocks
 ------
 
 The SoC balances its trees against these insertion delays, measured on the
-routed layout of release 3.0 (run 36) from each clock pin to the register clock pins,
+routed layout of release 4.0 (run 45) from each clock pin to the register clock pins,
 SRAM clock pins included and every register behind a clock gate counted, in
 a timing session of each mode, corner and cell revision with the routed
 extraction (``make clock-check-revisions``). Shift moves every register onto
@@ -221,61 +282,62 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
      - Fast, 0.1.4
    * - func
      - ``clk_dsp``
-     - 4,361 and 8 SRAMs
-     - 2.030 to 2.132, mean 2.078
-     - 0.863 to 0.916, mean 0.894
-     - 2.074 to 2.160, mean 2.123
-     - 0.891 to 0.942, mean 0.921
+     - 4,236 and 8 SRAMs
+     - 1.950 to 2.044, mean 1.996
+     - 0.823 to 0.881, mean 0.858
+     - 1.995 to 2.092, mean 2.046
+     - 0.841 to 0.915, mean 0.887
    * - func
      - ``clk_fft``
      - 1,785
-     - 2.060 to 2.110, mean 2.081
-     - 0.878 to 0.906, mean 0.892
-     - 2.084 to 2.136, mean 2.109
-     - 0.892 to 0.919, mean 0.908
+     - 2.010 to 2.063, mean 2.036
+     - 0.869 to 0.896, mean 0.884
+     - 2.038 to 2.094, mean 2.075
+     - 0.888 to 0.918, mean 0.907
    * - func
      - ``clk_cfg``
-     - 319
-     - 2.018 to 2.043, mean 2.027
-     - 0.858 to 0.865, mean 0.861
-     - 2.043 to 2.066, mean 2.052
-     - 0.871 to 0.878, mean 0.874
+     - 314
+     - 2.097 to 2.112, mean 2.106
+     - 0.880 to 0.886, mean 0.883
+     - 2.121 to 2.136, mean 2.129
+     - 0.890 to 0.899, mean 0.896
    * - shift
      - ``scan_clk``
-     - all 6,465 and 8 SRAMs
-     - 2.140 to 2.237
-     - 0.910 to 0.964
-     - 2.166 to 2.267
-     - 0.924 to 0.991
+     - all 6,335 and 8 SRAMs
+     - 2.035 to 2.234
+     - 0.859 to 0.939
+     - 2.085 to 2.259
+     - 0.877 to 0.955
    * - capture
      - ``clk_dsp``
-     - 4,361 and 8 SRAMs
-     - 2.030 to 2.132, mean 2.078
-     - 0.863 to 0.916, mean 0.894
-     - 2.074 to 2.160, mean 2.123
-     - 0.891 to 0.942, mean 0.921
+     - 4,236 and 8 SRAMs
+     - 1.950 to 2.044, mean 1.996
+     - 0.823 to 0.881, mean 0.858
+     - 1.995 to 2.092, mean 2.046
+     - 0.841 to 0.915, mean 0.887
    * - capture
      - ``clk_fft``
      - 1,785
-     - 2.060 to 2.110, mean 2.081
-     - 0.878 to 0.906, mean 0.892
-     - 2.084 to 2.136, mean 2.109
-     - 0.892 to 0.919, mean 0.908
+     - 2.010 to 2.063, mean 2.036
+     - 0.869 to 0.896, mean 0.884
+     - 2.038 to 2.094, mean 2.075
+     - 0.888 to 0.918, mean 0.907
    * - capture
      - ``scan_clk``
-     - the 319 of ``clk_cfg``
-     - 2.140 to 2.164, mean 2.149
-     - 0.910 to 0.917, mean 0.914
-     - 2.166 to 2.189, mean 2.175
-     - 0.924 to 0.931, mean 0.927
+     - the 314 of ``clk_cfg``
+     - 2.220 to 2.234, mean 2.228
+     - 0.933 to 0.939, mean 0.936
+     - 2.245 to 2.259, mean 2.253
+     - 0.944 to 0.953, mean 0.949
 
 The table is printed from the clock reports by ``scripts/insertion_table.py``.
-Release 3.0 has 87 clock gates in the layout, 57 in the RTL and their
+Release 4.0 has 69 clock gates in the layout, 57 in the RTL and their
 copies. The clock-tree check lists each gate with its arrival, the spread of
-its sinks (at most 0.086 ns) and the setup slack of its enable (at least
-+0.891 ns, at a copy of ``u_dsp_core.u_held_gate``), and gives every figure
-per register. Each SRAM clock pin has a leaf of its own, balanced to its
-gate's registers (``runs/clock-tree-3.0.rst``).
+its sinks (at most 0.080 ns, at the ``clk_dsp`` controller's gate) and the
+setup slack of its enable (at least +1.267 ns, at the same gate in capture),
+and gives every figure per register. Each SRAM clock pin has a leaf of its
+own, balanced to its gate's registers, as in release 3.0
+(``runs/clock-tree-3.0.rst``).
 
 ``clk_cfg`` must be ``clk_dsp`` divided by two, with its rising edges on every
 other rising edge of ``clk_dsp`` at the pins. The constraints time the paths
@@ -298,24 +360,24 @@ as "clk_cfg may lead (or lag) clk_dsp at the pins by X ns" with its binding
 path. It fails if either limit is under 0.30 ns at any corner, or if the
 hand-off constraints carry less than the 0.30 ns budget on any of the four
 checks, which the hand-off check of the constraints does not see. On run
-35's layout the views give these limits, and hold binds at every corner:
+45's layout the views give these limits, and hold binds at every corner:
 
 =========================================  ==============  ==============
-Limit at the pins, release 3.0 (run 36)    Cells 0.1.3     Cells 0.1.4
+Limit at the pins, release 4.0 (run 45)    Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
-``clk_cfg`` before ``clk_dsp``, fast       0.543 ns        0.497 ns
-``clk_cfg`` after ``clk_dsp``, fast        0.535 ns        0.493 ns
-``clk_cfg`` before ``clk_dsp``, typical    0.863 ns        0.806 ns
-``clk_cfg`` after ``clk_dsp``, typical     0.847 ns        0.797 ns
-``clk_cfg`` before ``clk_dsp``, slow       1.464 ns        1.389 ns
-``clk_cfg`` after ``clk_dsp``, slow        1.405 ns        1.335 ns
+``clk_cfg`` before ``clk_dsp``, fast       0.525 ns        0.475 ns
+``clk_cfg`` after ``clk_dsp``, fast        0.540 ns        0.497 ns
+``clk_cfg`` before ``clk_dsp``, typical    0.844 ns        0.777 ns
+``clk_cfg`` after ``clk_dsp``, typical     0.875 ns        0.813 ns
+``clk_cfg`` before ``clk_dsp``, slow       1.401 ns        1.322 ns
+``clk_cfg`` after ``clk_dsp``, slow        1.442 ns        1.362 ns
 =========================================  ==============  ==============
 
 At the fast corner the lead binds on the path from ``u_axi_regs.llr_shift``
 into ``u_dsp_core.soft_bit_shift`` and the lag on that from
-``u_out_stage.sym_count`` into ``u_axi_regs.s_axi_rdata``. The budget costs
-50 hold cells on paths between the two clocks (56 in run 34), where a trial
-build without it had 14 (``runs/alignment-3.0.rst``).
+``u_out_stage.drop_count`` into ``u_axi_regs.read_data``. Release 3.0 (run
+36) gave 0.543 / 0.497 ns of lead and 0.535 / 0.493 ns of lag at the fast
+corner (``runs/alignment-3.0.rst`` for the budget's cost in hold cells).
 
 Release 2.2 carries no budget, and its limits are only the hold slack that its
 layout happened to leave (run 33's views):
@@ -420,11 +482,11 @@ The eight chains are stitched by location, each in one domain:
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``scan_clk`` (``clk_cfg`` registers)
-     - 319
+     - 314
    * - 1 to 5
      - ``scan_in[1]`` to ``scan_out[1]``, and so on
      - ``clk_dsp``
-     - 872, 872, 873, 872 and 872
+     - 847, 847, 848, 847 and 847
    * - 6 and 7
      - ``scan_in[6]`` to ``scan_out[6]``, and so on
      - ``clk_fft``
@@ -437,46 +499,47 @@ Power
 -----
 
 VDD and VSS come in on vertical TopMetal1 straps, 4 um wide at a pitch of
-75.6 um, 35 of each, which are also the block's supply pins. Metal5 straps run
-horizontally under them, and the SRAMs are joined through Metal5 straps over
-their Metal4 supply stripes. TopMetal2 is left to the SoC.
+75.6 um, 33 for VDD and 34 for VSS on release 4.0's narrower die, which are
+also the block's supply pins. Metal5 straps run horizontally under them, and
+the SRAMs are joined through Metal5 straps over their Metal4 supply stripes.
+TopMetal2 is left to the SoC.
 
 On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
-block draws 46.3 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
-39 mA, and 47.0 mW on 0.1.4, whose power tables differ. Release 2.2 drew
-45.9 and 46.7 mW, and release 1.1 57.3 and 58.2 mW. With the clocks running
-and no symbols (the register run from the release of the resets to its first
-bin) it draws 4.52 mW on 0.1.3 and 4.56 mW on 0.1.4, where release 2.2 drew
-4.51 and 4.54 mW and release 1.1 14.6 mW. By class and unit on 0.1.3 (``make
-power-breakdown`` on run 36's release sign-off):
+block draws 45.5 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
+38 mA, and 46.2 mW on 0.1.4, whose power tables differ. Release 3.0 drew
+46.3 and 47.0 mW, release 2.2 45.9 and 46.7 mW, and release 1.1 57.3 and
+58.2 mW. With the clocks running and no symbols (the register run from the
+release of the resets to its first bin) it draws 4.18 mW on 0.1.3 and
+4.21 mW on 0.1.4, where release 3.0 drew 4.52 and 4.56 mW and release 1.1
+14.6 mW. By the sign-off's classes on 0.1.3 (run 45, with release 3.0's run
+36 for comparison):
 
-=======================  =======  ==============================================
-Class                    mW       Main part
-=======================  =======  ==============================================
-SRAMs                    13.15    estimate banks 6.50, previous-symbol 3.51,
-                                  soft-bit 3.15
-Combinational logic      9.67     equalizer, demapper and estimator arithmetic
-Register clock pins      9.30     the datapath behind its gate
-Register data            8.01     the datapath's pipeline registers
-Clock network            6.17     the trees of ``clk_dsp`` (4.67) and
-                                  ``clk_fft`` (1.40)
-Leakage                  0.01
-=======================  =======  ==============================================
+=======================  =======  =======
+Class                    Run 36   Run 45
+=======================  =======  =======
+SRAMs                    13.16    13.17
+Registers                17.31    16.76
+Combinational logic      9.67     10.08
+Clock network            6.17     5.51
+Leakage                  0.01     0.01
+All                      46.31    45.51
+=======================  =======  =======
 
-The largest units are ``dsp_core`` with its datapath (25.3 mW without its
-SRAMs, with the estimator's 5.04 and the equalizer's 5.37), the correlator
-(2.1 mW, most of it while a PRS passes) and the FIFO (2.0 mW). The spare
-cells draw no dynamic power. The power follows the workload: the correlator
-draws only during a phase reference symbol, and the datapath only while
-carriers advance. ``runs/release-2.1.rst`` gives every class on both
-revisions.
+The registers draw less, with 130 fewer of them, and so does the clock
+network, whose trees reach a smaller die. ``make
+power-breakdown`` splits release 3.0's figure by unit: ``dsp_core`` with its
+datapath draws most (25.3 mW without its SRAMs), then the correlator
+(2.1 mW, most of it while a PRS passes) and the FIFO (2.0 mW). It was not run
+on release 4.0. The spare cells draw no dynamic power. The power follows the
+workload: the correlator draws only during a phase reference symbol, and the
+datapath only while carriers advance.
 
-The static IR drop is 0.055% on VDD (0.66 mV) on 0.1.3 and 0.056% (0.67 mV) on
-0.1.4, judged with feed points where the SoC's TopMetal2 straps are assumed to
-cross each TopMetal1 strap, every 100 um along it (442 points a net). The
-block so uses under 3% of the 3% budget per rail, and the rest is left to
-the SoC's grid. With feed points further apart the SoC must recompute the
-block's share.
+The static IR drop is 0.066% on VDD (0.80 mV) on 0.1.3 and 0.067% (0.80 mV) on
+0.1.4 (release 3.0: 0.094% and 0.095%), judged with feed points where the
+SoC's TopMetal2 straps are assumed to cross each TopMetal1 strap, every
+100 um along it. The block so uses under 3% of the 3% budget per rail, and
+the rest is left to the SoC's grid. With feed points further apart the SoC
+must recompute the block's share.
 
 SRAMs
 -----
@@ -493,8 +556,8 @@ is written before it is read.
 Spare cells
 -----------
 
-The block carries 97 modules of spare cells for a fix in the metal and via
-masks alone, 1,746 cells and 28,335 um2 in all, fixed in place and kept apart
+The block carries 93 modules of spare cells for a fix in the metal and via
+masks alone, 1,674 cells and 27,167 um2 in all, fixed in place and kept apart
 from the function's cells in every figure above. Each module, two rows of
 about 39.4 x 7.6 um, holds:
 
@@ -519,17 +582,17 @@ Cell                      Count  Connection as delivered
 
 Spread:
 
-- The modules keep the numbers and sites of release 2.2's 97, listed in
-  ``flow/spare_plan.csv``, which ``scripts/spare_plan.py`` writes from that
-  release's final DEF. A module that no longer fits at its site, because it
-  grew by its delay cell, stands at the nearest free place less than a module
-  width (39.36 um) away. At commit 90e7f14 89 stand at their sites and 8 moved
-  by 0.48 to 5.76 um.
-- Every point of the standard-cell rows lies within 148.4 um (Manhattan) of a
-  module's box, the clock channel included.
+- The modules stand at the sites of ``flow/spare_plan.csv``, which ``make
+  spare-plan`` derives from release 4.0's outline, macros and ROM fence
+  (specification, "Spare cells"). All 93 stand at their sites.
+- Every point of the standard-cell rows lies within 148.3 um (Manhattan) of a
+  module's box. The clock channel sets that figure; outside it, the
+  deinterleave ROM's fence and the pocket between the soft-bit memories and
+  the middle row, every point lies within 133.7 um.
 - None stands in the channel, within 45 um of its ends, within a macro's
   20 um halo, or in the strip east of ``ps_ram2`` where release 2.0's global
-  route was tightest (x 2318 to 2520 um, y 331 to 446 um).
+  route was tightest (x 2318 to 2520 um, y 331 to 446 um). Four stand in the
+  ROM's fence and four in the pocket, where no site outside reaches.
 
 ``make spares`` writes the list of every spare with its cell, module, place,
 orientation, tied inputs and use (``build/spares/spares.csv``) from the routed
@@ -540,7 +603,7 @@ register that a used flop joins, in a list that the checks read
 (``USED_SPARES``). The spare checks then accept those spares,
 fail one that is used and not listed, and hold a used flop to the rules of its clock
 leaf, reset and scan link given in the specification's "Spare cells"
-section. Release 3.0 uses no spare. Release 2.2 used eight on its own
+section. Release 4.0 uses no spare. Release 2.2 used eight on its own
 layout, and their checks stand in its commit.
 
 A metal-only change uses them as follows:
@@ -561,15 +624,15 @@ A metal-only change uses them as follows:
 
 ``make spare-eco-signoff`` rehearses such a change on the release's routed
 database (``flow/spare_eco.tcl``). It moves the data input of
-``u_axi_regs.config_gain[0]`` behind the two inverters of spare module 9,
-141.1 um away on release 3.0's layout (run 36), reroutes the four nets whose
-pins changed and writes the DEF and
-GDS through the stock final stages. The sign-off of the result
-(``signoff/dab_demod_eco.toml``) found 0 cells added, removed, resized or
-moved, 4 nets rerouted, no DRC marker and the release's slack, with ports,
-logic, placement, base layers, pins and outline frozen. The edit and its
-routing took under a minute and the final stages a few more, so most of a
-change's time goes to its sign-off. ``ECO_PIN`` names another load pin.
+``u_axi_regs.config_gain[0]`` behind the two inverters of the nearest spare
+module with both free, module 4, 75.2 um away on release 4.0's layout,
+reroutes the four nets whose pins changed and writes the DEF and GDS through
+the stock final stages. In release run 45's clone, the sign-off of the
+result (``signoff/dab_demod_eco.toml``) gave SIGNOFF PASS, 4 nets rerouted with 0 violations, 0 changes to ports, logic, placement, base layers, pins, pin order and outline, no DRC marker and the release's slack, with ports, logic,
+placement, base layers, pins and outline frozen against the release. The
+edit and its routing took under a minute and the final stages a few more, so
+most of a change's time goes to its sign-off. ``ECO_PIN`` names another load
+pin.
 
 The clean-clone build of the release gives the same DEF, byte for byte, and
 the same GDS content as the working build of the same commit, so a change can

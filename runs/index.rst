@@ -4,7 +4,7 @@ Runs
 Every run here was made on this machine with 8 threads, except run 13 with 4;
 in runs 16 to 20 the flow ran at 8 threads and the sign-off at 10 (run 18 at 6),
 in runs 21 to 24 the flow at 8 and each revision's sign-off at 6, side by side,
-and in runs 28, 31, 33 to 36 the flow at 12 and each revision's sign-off at 6 (run 33's metal-only change at 8).
+and in runs 28, 31, 33 to 36 and 45 the flow at 12 and each revision's sign-off at 6 (run 33's metal-only change at 8); in runs 42 to 44 each revision's sign-off ran at 3 or 4.
 Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
 clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
@@ -392,6 +392,42 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 router violations
      - gatesim, size, equiv, rtl, structure pass; 58,056 routed cells without spares; 0 clock nets across the middle row
+   * - 42 closing-4.0
+     - 3c6c56e
+     - synthesis to GDS with release 4.0's derived spare plan; sign-off slack, electrical, power and IR
+     - +0.407 (0.1.3), +0.265 (0.1.4), func slow, sign-off
+     - 0
+     - +0.110 (0.1.3), +0.100 (0.1.4)
+     - 0
+     - 0 router violations
+     - 93 spare modules, reach 148.3 um; 2,233 hold cells; power 45.511 mW (0.1.3); IR failed on release 3.0's feed points
+   * - 43 closing-4.0
+     - 3c6c56e, routed repair without hold padding
+     - to GDS; sign-off slack and electrical
+     - +0.407 (0.1.3), +0.265 (0.1.4), sign-off
+     - 0
+     - +0.082 (0.1.3), +0.060 (0.1.4)
+     - 0
+     - 0 router violations
+     - 841 hold cells; not taken, hold 1 ps over the target
+   * - 44 closing-4.0
+     - as run 43 with a routed hold margin of 0.14 ns
+     - to GDS; sign-off slack and electrical
+     - +0.407 (0.1.3), +0.265 (0.1.4), sign-off
+     - 0
+     - +0.099 (0.1.3), +0.060 (0.1.4)
+     - 0
+     - 0 router violations
+     - 1,852 hold cells; not taken, the same SRAM input in capture
+   * - 45 release 4.0
+     - ff4be96
+     - synthesis to GDS, every check with --record and then the release bars on both cell revisions, project scripts, antenna decks, both view sets built and checked, metal-only rehearsal signed off, from a clean clone
+     - +0.407 (0.1.3), +0.265 (0.1.4), func slow
+     - 0
+     - +0.110 (0.1.3), +0.100 (0.1.4)
+     - 0
+     - 0 (kit DRC, extra rules in the recorded pass), 0 router, 0 on both antenna decks
+     - SIGNOFF PASS on both, 59,740 placed cells, 93 spare modules, power 45.511 and 46.199 mW, idle 4.177 and 4.211 mW, 48,024 cells from synthesis
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -408,5 +444,5 @@ probe, the gated-clock assertions and the correlator reads of review row S11,
 after release 2.0), ``spares-2.2.rst`` (the spare checks on release 2.2's
 metal-only change), ``clock-tree-3.0.rst`` (the clock-tree attempts of
 release 3.0), ``alignment-3.0.rst`` (the ``clk_cfg`` and ``clk_dsp``
-alignment budget) ``release-3.0.rst`` (runs 34 to 36, release 3.0), ``area-3.0.rst`` (where release 3.0's area goes) and ``trial-4.0.rst`` (the area recovery and runs 37 to 41, the trial of release 4.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
+alignment budget) ``release-3.0.rst`` (runs 34 to 36, release 3.0), ``area-3.0.rst`` (where release 3.0's area goes) ``trial-4.0.rst`` (the area recovery and runs 37 to 41, the trial of release 4.0), ``hold-cells-4.0.rst`` (the hold cells of runs 36 and 41) and ``release-4.0.rst`` (runs 42 to 45, release 4.0). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

@@ -15,20 +15,20 @@ dab_demod,synth_cells,48024
 dab_demod,timed_endpoints,48134
 dab_demod,wire_length_um,3.1683e+06
 dab_demod_eco,bench_symbol_cycles,2500
-dab_demod_eco,cell_area_um2,937481
-dab_demod_eco,core_area_um2,3.26503e+06
-dab_demod_eco,die_area_um2,3.34215e+06
+dab_demod_eco,cell_area_um2,923475
+dab_demod_eco,core_area_um2,3.18822e+06
+dab_demod_eco,die_area_um2,3.26442e+06
 dab_demod_eco,die_aspect,1.99981
-dab_demod_eco,excepted_endpoints,4170
+dab_demod_eco,excepted_endpoints,4150
 dab_demod_eco,exceptions,28
-dab_demod_eco,hold_slack_ns,0.098915
+dab_demod_eco,hold_slack_ns,0.110317
 dab_demod_eco,max_delays_ns,14.3333
 dab_demod_eco,period_ns,8.33333
-dab_demod_eco,power_mw,46.3134
-dab_demod_eco,setup_slack_ns,0.667308
-dab_demod_eco,synth_cells,49561
-dab_demod_eco,timed_endpoints,49026
-dab_demod_eco,wire_length_um,3.06026e+06
+dab_demod_eco,power_mw,45.5108
+dab_demod_eco,setup_slack_ns,0.407148
+dab_demod_eco,synth_cells,48024
+dab_demod_eco,timed_endpoints,48134
+dab_demod_eco,wire_length_um,3.16842e+06
 dab_demod_kit,bench_symbol_cycles,2500
 dab_demod_kit,cell_area_um2,923475
 dab_demod_kit,core_area_um2,3.18822e+06
