@@ -643,9 +643,10 @@ testbench and the reset simulation.
      - ``scripts/outline.py`` derives die, core and middle row from the
        floorplan figure with the spares and macros at 53%, and gives
        release 1.0's outline back from release 1.0's figure. The scripts
-       find macros, channel, roots and straps by query. The spare plan and
-       its keep-out are scaled to the trial outline, and a plan of its own
-       follows after the freeze.
+       find macros, channel, roots and straps by query. The trial scaled
+       release 2.2's spare sites to the new core. After the freeze the spare
+       plan is derived by query from the outline, the macros and the ROM's
+       fence (``make spare-plan``, release run 45).
      - floorplan check (outline against the derivation, utilization, pins,
        macros, layers); trial run
    * - S49
