@@ -105,8 +105,8 @@ Open:
 
 `make test` runs what continuous integration (`.ci/run`) runs, the checks of
 the model, bench and RTL and the flow through global placement. With an empty
-HOME it passed on a clean clone of 24ed69b (7 min 6 s), the last commit
-before release 4.0's records, and earlier on 9e4e2df (7 min 10 s).
+HOME it passed on clean clones of 24ed69b (7 min 6 s) and ab13452 (6 min
+47 s), after which only this README changed.
 
 | Target | Result |
 |---|---|
