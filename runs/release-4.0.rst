@@ -43,8 +43,11 @@ check-views`` passed on both (7 min). The constraints reproduce the sign-off
 within 0.0 ps with numbers and within 0.9 ps (0.1.3) and 5.9 ps (0.1.4) with
 reference registers, the timing models lie within +7.0 and +8.5 ps of flat
 timing, the abstract matches the pin plan, and ``clock-relation`` passes at
-every corner (its fast-corner limits are in the table below). ``make
-spare-eco-signoff`` then gave SIGNOFF PASS on ``dab_demod_eco`` (29 passed, 21 min): spare module 4, 75.2 um away, takes the data input of ``u_axi_regs.config_gain[0]``, 4 nets are rerouted with 0 violations, and the frozen check finds 0 changes to ports, logic, placement, base layers, pins, pin order and outline, with the release's slack (+0.407 and +0.110 ns on 0.1.3) and no DRC marker.
+every corner (its fast-corner limits are in the table below). The six
+doctored view checks (``check-views-lib-doctored``, ``check-abstract-doctored``,
+the three ``check-views-sdc-*-doctored`` and ``clock-relation-doctored``)
+then failed their copies of release 4.0's views, as they must. ``make
+spare-eco-signoff`` gave SIGNOFF PASS on ``dab_demod_eco`` (29 passed, 21 min): spare module 4, 75.2 um away, takes the data input of ``u_axi_regs.config_gain[0]``, 4 nets are rerouted with 0 violations, and the frozen check finds 0 changes to ports, logic, placement, base layers, pins, pin order and outline, with the release's slack (+0.407 and +0.110 ns on 0.1.3) and no DRC marker.
 
 Before and after
 ----------------
@@ -223,8 +226,6 @@ from run 42's layout (d3332c7).
 Not checked
 -----------
 
-- The doctored copies of the view checks (``views-doctored``) were not run
-  on release 4.0's views. Release 3.0's run showed each failing.
 - ``make power-breakdown`` was not run on release 4.0, so the integration
   notes give only the sign-off's classes.
 - The spare plan's search is a heuristic. No proof says that fewer modules,
