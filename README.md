@@ -106,7 +106,7 @@ Open:
 `make test` runs what continuous integration (`.ci/run`) runs, the checks of
 the model, bench and RTL and the flow through global placement. With an empty
 HOME it passed on clean clones of 24ed69b (7 min 6 s) and ab13452 (6 min
-47 s), after which only this README changed.
+47 s), after which only this README and the release record changed.
 
 | Target | Result |
 |---|---|
