@@ -46,6 +46,9 @@ proc row_width {cells} {
 set row_height [[$db findMaster sg13g2_inv_1] getHeight]
 set module_width [expr {max([row_width $lower], [row_width $upper])}]
 set module_height [expr {2 * $row_height}]
+# Modules keep four rows apart in x and one row in y.
+set module_gap_x [expr {4 * $row_height}]
+set module_gap_y $row_height
 
 # FREE AREA
 # Rows as the floorplan left them, a halo short of every macro, less the

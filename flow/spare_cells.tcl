@@ -1,6 +1,6 @@
 # The flow sources hooks inside a procedure, so the procedures below share
 # these as globals.
-global rows row_ys site row_height obstacles module_width module_height radius points nearest modules
+global rows row_ys site row_height obstacles module_width module_height module_gap_x module_gap_y radius points nearest modules
 
 source [file dirname [info script]]/spare_area.tcl
 
@@ -88,8 +88,8 @@ proc add_module {number place} {
   lassign $place x y
   set box [list $x $y [expr {$x + $::module_width}] [expr {$y + $::module_height}]]
   dict set ::modules $number $box
-  set grown [list [expr {$x - 4 * $::row_height}] [expr {$y - $::row_height}] \
-    [expr {$x + $::module_width + 4 * $::row_height}] [expr {$y + $::module_height + $::row_height}]]
+  set grown [list [expr {$x - $::module_gap_x}] [expr {$y - $::module_gap_y}] \
+    [expr {$x + $::module_width + $::module_gap_x}] [expr {$y + $::module_height + $::module_gap_y}]]
   lappend ::obstacles $grown
   set index 0
   foreach point $::points {

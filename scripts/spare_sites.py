@@ -24,7 +24,9 @@ with open(args.area) as area:
             elif fields[0] == "core":
                 core = [int(value) for value in fields[1:5]]
             elif fields[0] == "module":
-                module = [int(value) for value in fields[1:4]]
+                module = [int(value) for value in fields[1:6]]
+                if len(module) != 5:
+                    raise ValueError
             elif fields[0] == "row":
                 y, x0, x1 = (int(value) for value in fields[1:4])
                 rows.setdefault(y, []).append((x0, x1, fields[4], int(fields[5])))
@@ -44,8 +46,7 @@ for name, value in (("units", units), ("core", core), ("module", module), ("row"
         sys.exit(f"spare sites: no {name} line in {args.area}")
 if set(avoided) != {"fence", "pocket"}:
     sys.exit(f"spare sites: {args.area} avoids {sorted(avoided)}, not the fence and the pocket")
-width, height, row_height = module
-margin_x, margin_y = 4 * row_height, row_height
+width, height, row_height, margin_x, margin_y = module
 obstacles = np.array(obstacles, dtype=np.int64)
 
 # CANDIDATE SITES
@@ -82,7 +83,8 @@ def overlapping(box):
     return (site_x < x1) & (x0 < site_x + width) & (site_y < y1) & (y0 < site_y + height)
 
 
-site_avoided = overlapping(avoided["fence"]) | overlapping(avoided["pocket"])
+site_in = {name: overlapping(box) for name, box in avoided.items()}
+site_avoided = site_in["fence"] | site_in["pocket"]
 
 # POINTS
 # As the floorplan check takes them: every 2 um and at the end of each row, on
@@ -108,10 +110,14 @@ in_channel = inside(channel)
 in_avoided = inside(avoided["fence"]) | inside(avoided["pocket"])
 
 
-def distances(index, xs=point_x, ys=point_y):
-    x, y = site_x[index], site_y[index]
+def box_distance(x, y, xs, ys):
+    """Manhattan distance from the points (xs, ys) to the module boxes with south-west corners (x, y)."""
     return (np.maximum(np.maximum(x - xs, 0), xs - x - width)
             + np.maximum(np.maximum(y - ys, 0), ys - y - height))
+
+
+def distances(index, xs=point_x, ys=point_y):
+    return box_distance(site_x[index], site_y[index], xs, ys)
 
 
 def conflicts(index, chosen):
@@ -199,8 +205,7 @@ def plan_for(radius, offset_x, offset_y):
         if not far.any():
             break
         worst = int(np.argmax(np.where(far, reach - bound, np.iinfo(np.int64).min)))
-        near = (np.maximum(np.maximum(site_x - point_x[worst], 0), point_x[worst] - site_x - width)
-                + np.maximum(np.maximum(site_y - point_y[worst], 0), point_y[worst] - site_y - height)) <= bound[worst]
+        near = box_distance(site_x, site_y, point_x[worst], point_y[worst]) <= bound[worst]
         far_x, far_y, far_bound = point_x[far], point_y[far], bound[far]
         best, best_gain = None, 0
         for allowed in (near & ~site_avoided, near & site_avoided):
@@ -271,7 +276,7 @@ chosen.sort(key=lambda index: (site_y[index], site_x[index]))
 elsewhere = (reach[~in_channel & ~in_avoided].max() + extra) / units
 named = []
 for name, box in avoided.items():
-    standing = [number for number, index in enumerate(chosen) if overlapping(box)[index]]
+    standing = [number for number, index in enumerate(chosen) if site_in[name][index]]
     held = (reach[inside(box)].max() + extra) / units
     named.append(f"{len(standing)} in the {name} ({' '.join(map(str, standing)) or 'none'}), its points within {held:.1f} um")
 summary = (f"{count} modules; every point of the rows within {(reach.max() + extra) / units:.1f} um of one; "

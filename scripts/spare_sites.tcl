@@ -34,7 +34,7 @@ set pocket [list [expr {max([[halo_box sb_ram0] xMin], [[halo_box ps_ram1] xMin]
 set out [open $::env(SPARE_SITES) w]
 puts $out "units [$block getDbUnitsPerMicron]"
 puts $out "core $core_x0 $core_y0 $core_x1 $core_y1"
-puts $out "module $module_width $module_height $row_height"
+puts $out "module $module_width $module_height $row_height $module_gap_x $module_gap_y"
 dict for {y segments} $rows {
   foreach segment $segments {
     lassign $segment x0 x1 orient site_width
