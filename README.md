@@ -105,8 +105,10 @@ Open:
 
 `make test` runs what continuous integration (`.ci/run`) runs, the checks of
 the model, bench and RTL and the flow through global placement. With an empty
-HOME it passed on clean clones of 24ed69b (7 min 6 s) and ab13452 (6 min
-47 s), after which only this README and the release record changed.
+HOME it passed on clean clones of 24ed69b (7 min 6 s), ab13452 (6 min
+47 s) and ee4d319 (6 min 10 s). ee4d319 follows the release commit with two
+cleanups of the spare-site and residue scripts, after which the placement,
+final DEF, spare plan and residue were rebuilt byte for byte unchanged.
 
 | Target | Result |
 |---|---|
