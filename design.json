@@ -89,7 +89,8 @@
       "+test=isolated",
       "+test=weak",
       "+test=cut_symbol",
-      "+test=config"
+      "+test=config",
+      "+test=reset_dsp_prs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1556,6 +1556,51 @@ module dab_demod_tb;
     check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
   endtask
 
+  // rst_dsp_n falls just before a PRS and rises about 300 bins into it, so the PRS loses its first
+  // bins in reset. Its bin 0 came in reset, so the rest of it starts no symbol: the data symbols after
+  // it give no beats and take no count, LOCKED stays low, and the first data symbol after the next
+  // PRS has count 0.
+  task automatic reset_dsp_prs_run();
+    logic [31:0] data;
+    load_case("clean", "clean_m0");
+    power_on_reset();
+    sink_mode = SINK_ALWAYS;
+    expect_symbols(0, 1, 1'b1);
+    send_symbol(0, 0);
+    send_symbol(1, 0);
+    fft_idle(10);
+    await_symbols(3000);
+
+    fork
+      begin
+        send_symbol(0, 0);
+        send_symbol(4, 0);
+        send_symbol(5, 0);
+      end
+      begin
+        pulse_reset("dsp", 183);
+        awaiting_prs = 1'b1;
+        repeat (20) @(posedge clk_cfg);
+        read_register(STATUS_ADDRESS, data);
+        if (data[2])
+          fail($sformatf("STATUS %08h after a PRS whose first bins came in rst_dsp_n, expected LOCKED low", data));
+      end
+    join
+
+    expect_symbols(0, 3, 3'b111);
+    send_symbol(0, 0);
+    awaiting_prs = 1'b0;
+    for (int index = 1; index <= 3; index++)
+      send_symbol(index, 0);
+    fft_idle(10);
+    await_symbols(6000);
+    read_register(STATUS_ADDRESS, data);
+    if (!data[2])
+      fail($sformatf("STATUS %08h after a whole PRS, expected LOCKED high", data));
+    check_register(SYMCOUNT_ADDRESS, 32'd2, 32'h0000_00FF);
+    check_register(DROPS_ADDRESS, 32'd0, 32'h0000_FFFF);
+  endtask
+
   // DROPPED BINS AFTER A CLEAR
 
   localparam int BURST_STEPS = 24;
@@ -1912,6 +1957,7 @@ module dab_demod_tb;
       "regs": limit_ns = 400_000;
       "reset_fft": limit_ns = 500_000;
       "reset_dsp": limit_ns = 800_000;
+      "reset_dsp_prs": limit_ns = 400_000;
       "cut_symbol": limit_ns = one_offset && one_slot ? 300_000 : 1_800_000;
       "sink_stall": limit_ns = 1_400_000;
       "config": limit_ns = 1_200_000;
@@ -1962,6 +2008,7 @@ module dab_demod_tb;
       "config_hold": config_hold_run();
       "clear_race": clear_race_run();
       "unlocked": unlocked_run();
+      "reset_dsp_prs": reset_dsp_prs_run();
       "overflow_burst": overflow_burst_run();
       default: fail($sformatf("unknown test %s", test));
     endcase
