@@ -81,7 +81,8 @@ module dsp_core #(
   // ADVANCE CONTROL
   logic       seeking;        // waiting for a start word
   logic       skipping;       // data symbol before that PRS
-  logic       referenced;     // a PRS has entered since the last reset of either domain
+  logic       referenced;     // a PRS that lost no bin has entered since the last reset of either domain
+  logic       whole_prs;      // the last carrier of a PRS that lost no bin enters
   logic       symbol_open;
   logic       symbol_parity;
   logic [1:0] phase;
@@ -103,6 +104,7 @@ module dsp_core #(
     advance = !fifo_clear && ((held_valid && keep) || draining);
     enter = advance && held_valid && keep && (held_bank == phase);
     discard = !fifo_clear && held_valid && !keep;
+    whole_prs = enter && held_last && held_prs && !held_damaged;
     fifo_read = !fifo_clear && !fifo_empty && (!held_valid || enter || discard);
     if (held_start) begin
       carrier_parity = !held_prs && !symbol_parity;
@@ -139,6 +141,11 @@ module dsp_core #(
   // A word without start after the symbol's last is discarded like one after a reset. A clk_fft
   // reset can cut a data symbol that has already overwritten part of the previous-symbol and
   // estimate banks, so data symbols then wait for the next PRS too. LOCKED ignores that reset.
+  // A PRS rewrites every estimate and previous-symbol word only if it loses no bin. in_stage marks
+  // every word after a lost bin damaged until the next start, and a lost start moves to the next
+  // word with damaged set, so a PRS that loses a bin ends with a damaged last word or with none.
+  // A PRS start withdraws the reference, and only the undamaged last word of a PRS gives it back
+  // and raises LOCKED.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       seeking <= 1'b1;
@@ -161,6 +168,9 @@ module dsp_core #(
         symbol_parity <= carrier_parity;
       end
       if (enter && held_start && held_prs) begin
+        referenced <= 1'b0;
+      end
+      if (whole_prs) begin
         locked <= 1'b1;
         referenced <= 1'b1;
       end
@@ -735,11 +745,11 @@ module dsp_core #(
   );
 
   // DATA BEFORE THE PRS
-  // Until a PRS has entered since the last reset, only a PRS start may enter the datapath, so
-  // no data carrier reads or writes a memory bank.
+  // Until a PRS that lost no bin has entered since the last reset, only PRS carriers may enter
+  // the datapath, so no data carrier reads or writes a memory bank.
   data_waits_for_prs: assert property (
     @(posedge clk) disable iff (!reset_n || scan_en)
-      enter |-> (referenced || (held_start && held_prs))
+      (enter && !held_prs) |-> referenced
   );
 
   // LOOP CHECKS

@@ -189,12 +189,13 @@ BENCH_TAPS = 5 7
 CUT_SLOTS = 699 700
 CUT_OFFSETS = 0 -4 4
 CUT_RUNS = $(foreach slot,$(CUT_SLOTS),$(foreach shift,$(CUT_OFFSETS),cut$(slot)_$(shift)))
-TAPS_RUNS = frame0 frame-4 frame4 workload weak $(CUT_RUNS)
+TAPS_RUNS = frame0 frame-4 frame4 workload weak reset_dsp_prs $(CUT_RUNS)
 TAPS_ARGS_frame0 = +test=frame +offset=0
 TAPS_ARGS_frame-4 = +test=frame +offset=-4
 TAPS_ARGS_frame4 = +test=frame +offset=4
 TAPS_ARGS_workload = +test=workload
 TAPS_ARGS_weak = +test=weak
+TAPS_ARGS_reset_dsp_prs = +test=reset_dsp_prs
 $(foreach slot,$(CUT_SLOTS),$(foreach shift,$(CUT_OFFSETS),$(eval TAPS_ARGS_cut$(slot)_$(shift) = +test=cut_symbol +slot=$(slot) +offset=$(shift))))
 TAPS_LOGS = $(foreach taps,$(BENCH_TAPS),$(foreach run,$(TAPS_RUNS),$(TESTS_BUILD)/taps$(taps)/$(run).log))
 
@@ -262,7 +263,7 @@ scan-sim-fault: $(SCAN_BUILD)/chains.txt $(SCAN_BUILD)/fault/netlist.v tests/sca
 # Each fault is a doctored copy of one RTL file under build/, never a change to rtl/, and the run
 # named for it must fail with the given message.
 FAULT_BUILD = $(TESTS_BUILD)/faults
-FAULTS = reset_copies keeps_lock never_skipping peak_in_reset toggle_through_cfg_reset other_write_held swapped_loop_stage
+FAULTS = reset_copies keeps_lock never_skipping damaged_reference peak_in_reset toggle_through_cfg_reset other_write_held swapped_loop_stage
 
 # The loop's first stage takes Q for I. The combined line starts from that
 # stage, so only the design's assertion on it, against the equalizer, must
@@ -279,6 +280,13 @@ FAULT_FILE_keeps_lock = rtl/dsp_core.sv
 FAULT_EDIT_keeps_lock = s/keep = held_prs || referenced;/keep = held_prs || locked;/
 FAULT_ARGS_keeps_lock = +test=cut_symbol +slot=700 +offset=0
 FAULT_MESSAGE_keeps_lock = beats differ from the model\|delivered after a reset
+
+# A PRS is taken as the phase reference whether or not it lost a bin, so the
+# data symbols after a PRS whose first bins came in rst_dsp_n are delivered.
+FAULT_FILE_damaged_reference = rtl/dsp_core.sv
+FAULT_EDIT_damaged_reference = s/whole_prs = enter \&\& held_last \&\& held_prs \&\& !held_damaged;/whole_prs = enter \&\& held_last \&\& held_prs;/
+FAULT_ARGS_damaged_reference = +test=reset_dsp_prs
+FAULT_MESSAGE_damaged_reference = symbols delivered\|expected LOCKED low
 
 # The clk_fft copies of gain and offset take their reset values in reset, so
 # a PRS right after the release runs with them.
