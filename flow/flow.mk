@@ -424,7 +424,9 @@ $(FLOW_BUILD)/$(DESIGN_NAME).png: $(STAGES)/3_place.def flow/picture.tcl
 # pin that is not connected.
 flow-ci: $(STAGES)/3_3_place_gp.def
 	for mode in func shift capture; do \
-	  STAGE=$(CURDIR)/$(STAGES)/3_3_place_gp MODE=$$mode $(LAYOUT_SCRIPT) flow/ci_checks.tcl > $(FLOW_BUILD)/ci_$$mode.log 2>&1; \
+	  STAGE=$(CURDIR)/$(STAGES)/3_3_place_gp MODE=$$mode $(LAYOUT_SCRIPT) flow/ci_checks.tcl > $(FLOW_BUILD)/ci_$$mode.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/ci_$$mode.log; exit 1; }; \
 	  grep "^ci:" $(FLOW_BUILD)/ci_$$mode.log; \
+	  grep -qx "ci: all passed" $(FLOW_BUILD)/ci_$$mode.log || exit 1; \
 	done
 	@! grep -E "ERROR|^Error|STA-036[3-6]|STA-0473|^ci: FAIL" $(FLOW_BUILD)/ci_*.log
