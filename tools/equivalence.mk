@@ -247,7 +247,8 @@ equivalence-correlator-mutants-fault:
 # patched back to release 3.0 as the monitor runs' copies are
 # (tests/monitors.mk). The narrowed registers get release 3.0's bit numbers
 # back in the netlist copy, without which the search for a relation ran out
-# of time.
+# of time. Run at commit d56fc7d (release 4.0): release 4.1 changes the phase
+# reference on purpose, so later RTL no longer matches release 3.0's.
 EQUIVALENCE_RELEASE30_DIR := $(shell readlink -f build)/equivalence-release30
 
 .PHONY: equivalence-release30 equivalence-release30-fault
