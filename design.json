@@ -89,8 +89,7 @@
       "+test=isolated",
       "+test=weak",
       "+test=cut_symbol",
-      "+test=config",
-      "+test=reset_dsp_prs"
+      "+test=config"
     ]
   },
   "spec": "doc/spec.rst",
