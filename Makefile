@@ -35,7 +35,7 @@ signoff-ci:
 early: flow-ci
 	$(SIGNOFF) --early $(STAGES)/3_3_place_gp.def --out build/signoff-early
 
-test: check-tables model-test bench-taps bench-faults occ-sim occ-sim-bound occ-sim-faults reset-sim correlator-gate correlator-gate-faults correlator-proof correlator-proof-fault signoff-ci flow-ci equivalence early check-floorplan outline-fault area-report-bad monitors monitors-faults monitors-hold-fault monitors-release21 monitors-release22
+test: check-tables model-test bench-taps bench-faults reference-sim reference-sim-fault occ-sim occ-sim-bound occ-sim-faults reset-sim correlator-gate correlator-gate-faults correlator-proof correlator-proof-fault signoff-ci flow-ci equivalence early check-floorplan outline-fault area-report-bad monitors monitors-faults monitors-hold-fault monitors-release21 monitors-release22
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, since with

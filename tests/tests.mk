@@ -215,6 +215,38 @@ $(TESTS_BUILD)/taps%.log: $(TESTS_BUILD)/bench.f tb/dab_demod_tb.sv $(DESIGN_FIL
 	tail -n 1 $@.run | grep -qx 'BENCH PASS'
 	mv $@.run $@
 
+# PHASE REFERENCE
+# dsp_core alone, fed PRSs that lost a bin, their last slots or their start (tests/reference_tb.sv).
+# The fault keeps the reference through a PRS start, so the data symbol after a PRS that lost a
+# bin is delivered, which the sign-off's bench runs never show.
+REFERENCE_BUILD = $(TESTS_BUILD)/reference
+REFERENCE_FAULT_EDIT = /if (enter \&\& held_start \&\& held_prs) begin/{n;s/referenced <= 1'b0;/referenced <= referenced;/}
+
+# $(call reference_list,FOLDER,DSP_CORE) lists the RTL with that copy of dsp_core
+define reference_list
+	mkdir -p $(1)
+	(grep -v '^tb/\|^rtl/dsp_core.sv$$' $(TESTS_BUILD)/bench.f; echo $(2); echo tests/reference_tb.sv) > $(1)/reference.f
+	grep -qx '$(2)' $(1)/reference.f
+endef
+
+reference_run = $(call four_state_run,reference_tb,$(1)/reference.f,1) > $(1)/reference.log 2>&1
+
+reference-sim: $(TESTS_BUILD)/bench.f
+	$(call reference_list,$(REFERENCE_BUILD),rtl/dsp_core.sv)
+	$(call reference_run,$(REFERENCE_BUILD)) || { tail -5 $(REFERENCE_BUILD)/reference.log; exit 1; }
+	grep "^reference_tb:" $(REFERENCE_BUILD)/reference.log
+	! grep -q ERROR $(REFERENCE_BUILD)/reference.log
+	grep -qx 'REFERENCE PASS' $(REFERENCE_BUILD)/reference.log
+
+reference-sim-fault: $(TESTS_BUILD)/bench.f
+	mkdir -p $(REFERENCE_BUILD)/fault
+	sed "$(REFERENCE_FAULT_EDIT)" rtl/dsp_core.sv > $(REFERENCE_BUILD)/fault/dsp_core.sv
+	! cmp -s rtl/dsp_core.sv $(REFERENCE_BUILD)/fault/dsp_core.sv
+	$(call reference_list,$(REFERENCE_BUILD)/fault,$(REFERENCE_BUILD)/fault/dsp_core.sv)
+	! $(call reference_run,$(REFERENCE_BUILD)/fault)
+	grep -m 2 "ERROR.*after a PRS that lost" $(REFERENCE_BUILD)/fault/reference.log
+	grep -qx 'REFERENCE FAIL' $(REFERENCE_BUILD)/fault/reference.log
+
 # SCAN SHIFT
 
 # The netlist comes from the latest routed layout, else from the placed one.
