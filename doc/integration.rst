@@ -421,8 +421,8 @@ Reset          Clears                                         Minimum low time
 The 8 ``clk_cfg`` cycles (133 ns) hold with every clock running. Any order of
 the resets is allowed, alone or together. ``rst_cfg_n`` is the interconnect's
 reset and must not be asserted with an AXI transfer outstanding. After
-``rst_dsp_n`` or ``rst_fft_n`` the block discards data symbols until the next
-phase reference symbol, and the soft-bit output leaves a gap in
+``rst_dsp_n`` or ``rst_fft_n`` the block discards data symbols until a phase
+reference symbol that lost no bin, and the soft-bit output leaves a gap in
 ``sb_sym_count``. Memory contents are not cleared by any reset. In test mode
 the reset synchronizers are bypassed, and the test controller must hold the
 reset pins high through shift and capture.
@@ -550,8 +550,9 @@ macros. Their BIST ports and bit masks are tied off inside the block, and
 by any BIST path from outside the block: scan reaches only the logic around
 them, and the SoC's memory test cannot reach them. Their contents are
 undefined after power-up and are not cleared by reset. Each phase reference
-symbol rewrites every estimate and previous-symbol word, and a soft-bit bank
-is written before it is read.
+symbol that lost no bin rewrites every estimate and previous-symbol word
+before a data symbol reads them, and a soft-bit bank is written before it is
+read.
 
 Spare cells
 -----------

@@ -43,8 +43,9 @@ FFT input
 Bins of one symbol arrive in natural order 0 to 2047, each once, at most one per
 ``clk_fft`` cycle, with ``fft_valid`` high. ``fft_sym_start`` and
 ``fft_sym_type`` are sampled with bin 0. The block never stalls the source.
-When its FIFO is full a bin is dropped, ``STATUS.FIFO_OVERFLOW`` is set and the
-symbol's soft bits are dropped. Soft bits are exact again from the next PRS.
+When its FIFO is full a bin is dropped and ``STATUS.FIFO_OVERFLOW`` is set.
+The symbol that lost a bin is dropped. After a PRS that lost bins, data
+symbols are discarded without a count until a PRS that lost none has entered.
 This cannot happen at the nominal clock rates.
 
 Soft-bit output
@@ -152,7 +153,8 @@ Notes on the registers:
   ``PRSCORR`` to 0, and they stay 0 until the next report, whatever the number
   of reports before the reset. A report while ``clk_cfg`` is in reset is not
   kept.
-- ``LOCKED`` rises at the first PRS after a ``clk_dsp`` reset.
+- ``LOCKED`` rises at the first PRS that lost no bin after a ``clk_dsp``
+  reset, as its last carrier enters the datapath.
 
 Clears that meet a drop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +245,9 @@ Sink stall longer than a symbol period         the symbol without a free bank is
 Full FIFO                                      the bin is dropped, the symbol's soft bits dropped
 Access in the first cycle after rst_cfg_n      accepted normally
 First bin after rst_fft_n                      taken if it is a symbol's bin 0, data symbols only after a PRS
-First word after rst_dsp_n                     discarded until a symbol start, data until a PRS
+                                               that lost no bin
+First word after rst_dsp_n                     a symbol whose bin 0 came in reset is discarded whole,
+                                               data symbols until a PRS that lost no bin
 sb_ready in the first cycle after rst_dsp_n    no beat is offered until a symbol completes
 =============================================  ==================================================
 
@@ -256,8 +260,8 @@ alone or together. Either ``rst_fft_n`` or ``rst_dsp_n`` empties the crossing
 FIFO. A reset of ``clk_dsp`` alone abandons the soft-bit banks and the symbol in
 progress. A reset of ``clk_fft`` alone cuts the symbol in progress, which is
 dropped with its count (a gap in ``sb_sym_count``, one more in ``DROP_COUNT``),
-and the datapath then discards data symbols, without a count, until the next
-PRS. ``LOCKED`` stays high. ``rst_cfg_n`` returns the
+and the datapath then discards data symbols, without a count, until a PRS
+that lost no bin. ``LOCKED`` stays high. ``rst_cfg_n`` returns the
 registers to their reset values and must not be asserted with a transfer
 outstanding.
 

@@ -194,10 +194,15 @@ A stall (FIFO empty, no drain) freezes the whole datapath. The soft-bit readout
 does not depend on advance.
 
 After a reset of either domain, ``dsp_core`` discards words until a word with
-``start`` arrives. Data symbols are discarded until a PRS has entered the
-datapath since the last reset of either domain, so none of their carriers
-reads or writes a memory bank. ``STATUS.LOCKED`` follows the
-``clk_dsp`` reset alone, so it stays high through a ``clk_fft`` reset.
+``start`` arrives. Data symbols are discarded until a PRS that lost no bin has
+entered the datapath since the last reset of either domain, so none of their
+carriers reads or writes a memory bank. A PRS start withdraws the reference,
+and the PRS gives it back only when its last carrier enters without
+``damaged``. A PRS that lost a bin, to a full FIFO or to a FIFO clear, ends
+with a damaged last word or with none, so the data symbols after it are
+discarded without a count until a PRS that lost none has entered.
+``STATUS.LOCKED`` rises with that last carrier, follows the ``clk_dsp`` reset
+alone, and so stays high through a ``clk_fft`` reset.
 
 Pipeline stages
 ~~~~~~~~~~~~~~~
@@ -732,8 +737,10 @@ entered the datapath drain into its soft-bit bank, and the cut symbol is
 dropped and counted in ``DROP_COUNT`` when the next data symbol enters, so it
 gives no beats and leaves a gap in ``sb_sym_count``. The cut symbol has
 overwritten part of the previous-symbol and estimate banks, so data symbols are
-then discarded until the next PRS. These take no count and are not counted in
-``DROP_COUNT``.
+then discarded until a PRS that lost no bin. These take no count and are not
+counted in ``DROP_COUNT``. A ``clk_dsp`` reset clears the FIFO's write side,
+so a PRS whose bins arrive meanwhile loses them, and the data symbols after it
+also wait for a PRS that lost no bin.
 
 ``rst_cfg_n`` is the AXI interconnect's reset and is never asserted with a
 transfer outstanding. No AXI transfer is accepted while ``rst_cfg_n`` or its
