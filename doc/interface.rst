@@ -64,8 +64,11 @@ The interface follows valid/ready rules: ``sb_data``, ``sb_sym_start`` and
 without waiting for ``sb_ready``, so a sink may wait for ``sb_valid`` before it
 raises ``sb_ready``. The datapath never waits for the sink: a symbol that finds
 no empty soft-bit bank is dropped whole, counted in ``DROP_COUNT`` and flagged
-in ``STATUS.SB_OVERRUN``. With two banks, a sink may stall for up to about one
-symbol period (2,500 ``clk_dsp`` cycles) without a drop.
+in ``STATUS.SB_OVERRUN``. A symbol dropped because it lost a bin or was cut is
+counted in ``DROP_COUNT`` alone, since ``SB_OVERRUN`` is set only by a symbol
+that finds no empty bank. With two banks, a sink may stall for up to about
+1,700 ``clk_dsp`` cycles (a symbol period less the 768 reads of a bank)
+without a drop.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -80,6 +83,11 @@ AXI4-Lite slave
 - ``WSTRB`` selects the bytes written. Writes to read-only registers and to
   unmapped addresses are ignored, and unmapped addresses read 0. Every response
   is OKAY (0). Address bits 1:0 are ignored.
+- A write with ``WSTRB`` 0 changes no register value. It still clears
+  ``DROPS``, which any write clears whatever ``WSTRB`` is. To ``GAIN`` or
+  ``OFFSET`` it still flips the request toggle, raises ``CFG_BUSY`` and holds
+  the next such write. A write to ``STATUS`` clears bits only with byte 0
+  enabled.
 - A read and a write accepted in the same cycle to the same register: the read
   returns the value before the write.
 - A write to ``GAIN`` or ``OFFSET`` while the previous one has not yet been
@@ -110,12 +118,15 @@ Address       Name      Acc   Reset        Fields
 0x040..0x060  PRSCORR   RO    0x00000000   [28:0] correlation magnitude for m = -4..+4, at 0x040 + 4 (m + 4)
 ============  ========  ====  ===========  =========================================================
 
+Bits outside the fields read 0.
+
 Notes on the registers:
 
 - ``GAIN`` and ``OFFSET`` live in the ``clk_cfg`` domain and are copied to
   ``clk_fft`` through the held-register crossing. A new gain applies from the
   first bin of the next symbol, and a new offset from the first bin of the next
-  PRS. The register reads back the value written.
+  PRS, for a write accepted at least 5 ``clk_fft`` cycles before that bin 0.
+  The register reads back the value written.
 - ``LLRSCALE`` is read by ``clk_dsp`` directly (synchronous clocks). A change
   applies from the next carrier that reaches the demapper.
 - ``STATUS.FIFO_OVERFLOW`` is set in ``clk_fft`` and seen in ``STATUS`` within 4
@@ -140,6 +151,8 @@ Notes on the registers:
   reset, and writes to them are held until that copy is acknowledged, about 10
   ``clk_cfg`` cycles after the release. The exact rule is given below under
   "Writes that meet a clk_fft reset".
+- A reset of ``clk_cfg`` alone also returns the ``clk_fft`` copies to the
+  reset values, so the next symbol takes gain 64 and the next PRS offset 0.
 - ``PRS_VALID`` rises when the first correlation after a ``clk_fft`` reset is
   reported. ``PRSPEAK`` and ``PRSCORR`` then hold the last completed PRS.
 - A reset of ``clk_fft`` alone clears ``PRS_VALID`` within 3 ``clk_cfg``
@@ -152,7 +165,8 @@ Notes on the registers:
 - A reset of ``clk_cfg`` alone returns ``PRS_VALID``, ``PRSPEAK`` and
   ``PRSCORR`` to 0, and they stay 0 until the next report, whatever the number
   of reports before the reset. A report while ``clk_cfg`` is in reset is not
-  kept.
+  kept, and a bin dropped then is not reported in ``FIFO_OVERFLOW``
+  afterwards.
 - ``LOCKED`` rises at the first PRS that lost no bin after a ``clk_dsp``
   reset, as its last carrier enters the datapath.
 
@@ -201,7 +215,8 @@ fall again in that cycle without a handshake. A write to ``GAIN`` or
 
 Whether ``CFG_BUSY`` rises with the reset's arrival or one edge later depends
 on the request toggle, which every write to ``GAIN`` or ``OFFSET`` and every
-resend flips. After an odd count since ``rst_cfg_n``, ``CFG_BUSY`` already
+resend flips. The resend of both registers after a ``clk_fft`` reset is one
+flip, and the release of ``rst_cfg_n`` sends nothing. After an odd count since ``rst_cfg_n``, ``CFG_BUSY`` already
 reads 1 in the cycle of the arrival. Releases 2.1 and 2.2 kept ``AWREADY``
 high when it rose at the arrival edge, so they accepted the write one edge
 after the arrival, after either count, with ``CFG_BUSY`` at 1 after an odd
@@ -241,7 +256,8 @@ Second write to GAIN/OFFSET before ack         held until the acknowledge, then 
 Write to GAIN/OFFSET as rst_fft_n arrives      held until the copy is acknowledged
 W1C of a STATUS bit in the cycle it is set     the bit stays set
 Clear of SB_OVERRUN or DROPS with a drop       the drop is kept from the clear's first cycle on
-Sink stall longer than a symbol period         the symbol without a free bank is dropped whole
+Sink stall longer than about 1,700 clk_dsp     the symbol without a free bank is dropped whole
+cycles
 Full FIFO                                      the bin is dropped, the symbol's soft bits dropped
 Access in the first cycle after rst_cfg_n      accepted normally
 First bin after rst_fft_n                      taken if it is a symbol's bin 0, data symbols only after a PRS
@@ -261,7 +277,9 @@ FIFO. A reset of ``clk_dsp`` alone abandons the soft-bit banks and the symbol in
 progress. A reset of ``clk_fft`` alone cuts the symbol in progress, which is
 dropped with its count (a gap in ``sb_sym_count``, one more in ``DROP_COUNT``),
 and the datapath then discards data symbols, without a count, until a PRS
-that lost no bin. ``LOCKED`` stays high. ``rst_cfg_n`` returns the
-registers to their reset values and must not be asserted with a transfer
-outstanding.
+that lost no bin. ``LOCKED`` stays high. ``rst_cfg_n`` returns ``GAIN``,
+``OFFSET``, ``LLRSCALE``, ``FIFO_OVERFLOW``, ``PRS_VALID``, ``PRSPEAK`` and
+``PRSCORR`` to their reset values, while ``SB_OVERRUN``, ``DROP_COUNT``,
+``LOCKED``, ``DOPPLER`` and ``SYMCOUNT`` keep theirs. It must not be asserted
+with a transfer outstanding.
 

@@ -358,7 +358,8 @@ Over each data symbol ``j`` the unit sums ``R_j = sum (|r_I| + |r_Q|)`` and
 shift ``s`` is 1 if ``2 R_j >= A_j``, else 2 if ``4 R_j >= A_j``, else 3 if
 ``8 R_j >= A_j``, else 4. Data symbol ``n`` uses the shift from data symbol
 ``n - 2``. The first two data symbols after a PRS use ``s = 2``. ``DOPPLER``
-reads the shift in use.
+reads the shift in use. It changes at each data symbol's first carrier, and a
+PRS leaves it.
 
 Demapper
 ~~~~~~~~
@@ -399,8 +400,11 @@ Banks and drops:
   Otherwise the symbol is dropped whole, ``STATUS.SB_OVERRUN`` is set and
   ``DROP_COUNT`` counts it.
 - A bank is full at the symbol's ``last`` carrier. A symbol with ``damaged``,
-  or one that ends without ``last``, is dropped and counted the same way, and
-  its bank is freed.
+  or one that ends without ``last``, is dropped and counted in ``DROP_COUNT``
+  alone, and its bank is freed. A damaged symbol is counted when its first
+  damaged carrier reaches the output stage, and a cut one when the next data
+  symbol enters. A symbol that is dropped after taking a bank frees it, and the
+  next symbol takes it.
 - Full banks are read out in fill order. The readout fetches the first beat as
   soon as the bank is full, whatever ``sb_ready`` is, and fetches the next beat
   when the output register is empty or being accepted. A bank is empty again
@@ -720,8 +724,12 @@ rst_fft_n     input stage, correlator, FIFO write side; the     8 clk_cfg cycles
 rst_dsp_n     DSP pipeline control, output stage, occ on        8 clk_cfg cycles
               clk_dsp; the FIFO write side clears
               synchronously through a synchronizer in clk_fft
-rst_cfg_n     register bank and AXI slave; registers return     8 clk_cfg cycles
-              to reset values
+rst_cfg_n     register bank and AXI slave; ``GAIN``,            8 clk_cfg cycles
+              ``OFFSET``, ``LLRSCALE``, ``FIFO_OVERFLOW``,
+              ``PRS_VALID``, ``PRSPEAK`` and ``PRSCORR``
+              return to reset values, and ``SB_OVERRUN``,
+              ``DROP_COUNT``, ``LOCKED``, ``DOPPLER`` and
+              ``SYMCOUNT`` keep theirs
 ============  ================================================  ================
 
 The FIFO clear of one domain's reset reaches the other domain only through a
