@@ -107,6 +107,8 @@ export SKIP_PIN_SWAP = 1
 # over the limit of 2.507 ns.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# The SRAMs' max_transition on every input at the slow corner
+export SRAM_PIN_SLEW = 0.5952
 
 # Hold into the SRAMs needs margin beyond their Liberty checks.
 export HOLD_SLACK_MARGIN = 0.1

@@ -13,7 +13,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/libraries.mk flow/floorplan.tcl flow/pins.tcl flow/clock_domains.tcl flow/scan_replace.tcl flow/tie_cells.tcl flow/tracks.tcl flow/rows.tcl flow/clock_roots.tcl flow/power_grid.tcl
 PLACE_INPUTS = flow/config.mk flow/libraries.mk flow/scan_stitch.tcl flow/clock_domains.tcl flow/rom_padding.tcl flow/spare_area.tcl flow/spare_cells.tcl flow/spare_plan.csv flow/global_place_prepare.tcl
 CTS_INPUTS = flow/config.mk flow/libraries.mk flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_tree_queries.tcl flow/clock_domains.tcl $(LAYOUT_SETTINGS_TCL) $(ESTIMATE_SETTINGS_TCL) $(CONSTRAINTS)
-ROUTE_INPUTS = flow/config.mk flow/libraries.mk flow/global_route_layers.tcl flow/port_buffers.tcl flow/input_antennas.tcl flow/input_antenna_count.tcl flow/route_finish.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
+ROUTE_INPUTS = flow/config.mk flow/libraries.mk flow/global_route_layers.tcl flow/port_buffers.tcl flow/input_antennas.tcl flow/input_antenna_count.tcl flow/route_finish.tcl flow/sram_slew.tcl flow/clock_tree_queries.tcl $(ROUTED_REPAIR_TCL)
 
 # A stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so each stage follows the content of its inputs rather than dates.

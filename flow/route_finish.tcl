@@ -112,6 +112,7 @@ read_sdc $constraints/func.sdc
 # by the router's own routed repair, in both modes.
 source $::env(ROUTED_REPAIR_TCL)
 annotate_routes
+source [file dirname [info script]]/sram_slew.tcl
 report_insertion repaired $domains
 foreach mode {shift func} {
   set_mode $mode
