@@ -557,8 +557,8 @@ read.
 Spare cells
 -----------
 
-The block carries 93 modules of spare cells for a fix in the metal and via
-masks alone, 1,674 cells and 27,167 um2 in all, fixed in place and kept apart
+The block carries 94 modules of spare cells for a fix in the metal and via
+masks alone, 1,692 cells and 27,459 um2 in all, fixed in place and kept apart
 from the function's cells in every figure above. Each module, two rows of
 about 39.4 x 7.6 um, holds:
 
@@ -584,16 +584,18 @@ Cell                      Count  Connection as delivered
 Spread:
 
 - The modules stand at the sites of ``flow/spare_plan.csv``, which ``make
-  spare-plan`` derives from release 4.0's outline, macros and ROM fence
-  (specification, "Spare cells"). All 93 stand at their sites.
+  spare-plan`` derives from release 4.0's outline and macros and release
+  4.1's ROM fence (specification, "Spare cells"). All 94 stand at their
+  sites.
 - Every point of the standard-cell rows lies within 148.3 um (Manhattan) of a
   module's box. The clock channel sets that figure; outside it, the
   deinterleave ROM's fence and the pocket between the soft-bit memories and
-  the middle row, every point lies within 133.7 um.
+  the middle row, every point lies within 134.9 um.
 - None stands in the channel, within 45 um of its ends, within a macro's
   20 um halo, or in the strip east of ``ps_ram2`` where release 2.0's global
   route was tightest (x 2318 to 2520 um, y 331 to 446 um). Four stand in the
-  ROM's fence and four in the pocket, where no site outside reaches.
+  ROM's fence and six in the pocket (one in both), where no site outside
+  reaches.
 
 ``make spares`` writes the list of every spare with its cell, module, place,
 orientation, tied inputs and use (``build/spares/spares.csv``) from the routed

@@ -1097,11 +1097,11 @@ chooses the sites:
   in them are held to the channel's 148.3 um, so that the fewest modules
   stand there, and a module goes in only where no site outside reaches.
 
-The plan holds 93 modules with 1,674 cells and 27,167 um2. Four stand in the
-fence, along the core's east edge, and four in the pocket. Every point of
-the rows lies within 148.3 um of a module, and outside the channel, the
-fence and the pocket within 133.7 um. All 93 stand at their planned sites
-in the build, and the design starts at 53.1% utilization.
+The plan holds 94 modules with 1,692 cells and 27,459 um2. Four stand in the
+fence, along the core's east edge, and six in the pocket (one of them in
+both). Every point of the rows lies within 148.3 um of a module, and outside
+the channel, the fence and the pocket within 134.9 um. All 94 stand at their
+planned sites in the build, and the design starts at 53.0% utilization.
 
 The floorplan check counts the spares into the starting utilization. It
 checks that every module holds the 18 cells of the table, each in its place
