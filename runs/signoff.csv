@@ -1,49 +1,49 @@
 name,figure,value
 dab_demod,bench_symbol_cycles,2500
-dab_demod,cell_area_um2,923475
+dab_demod,cell_area_um2,921385
 dab_demod,core_area_um2,3.18822e+06
 dab_demod,die_area_um2,3.26442e+06
 dab_demod,die_aspect,1.99981
-dab_demod,excepted_endpoints,4150
+dab_demod,excepted_endpoints,4170
 dab_demod,exceptions,28
-dab_demod,hold_slack_ns,0.110317
+dab_demod,hold_slack_ns,0.088443
 dab_demod,max_delays_ns,14.3333
 dab_demod,period_ns,8.33333
-dab_demod,power_mw,45.5107
-dab_demod,setup_slack_ns,0.407148
-dab_demod,synth_cells,48024
-dab_demod,timed_endpoints,48134
-dab_demod,wire_length_um,3.1683e+06
+dab_demod,power_mw,45.5745
+dab_demod,setup_slack_ns,0.534214
+dab_demod,synth_cells,47798
+dab_demod,timed_endpoints,48154
+dab_demod,wire_length_um,3.15055e+06
 dab_demod_eco,bench_symbol_cycles,2500
-dab_demod_eco,cell_area_um2,923475
+dab_demod_eco,cell_area_um2,921385
 dab_demod_eco,core_area_um2,3.18822e+06
 dab_demod_eco,die_area_um2,3.26442e+06
 dab_demod_eco,die_aspect,1.99981
-dab_demod_eco,excepted_endpoints,4150
+dab_demod_eco,excepted_endpoints,4170
 dab_demod_eco,exceptions,28
-dab_demod_eco,hold_slack_ns,0.110317
+dab_demod_eco,hold_slack_ns,0.088443
 dab_demod_eco,max_delays_ns,14.3333
 dab_demod_eco,period_ns,8.33333
-dab_demod_eco,power_mw,45.5108
-dab_demod_eco,setup_slack_ns,0.407148
-dab_demod_eco,synth_cells,48024
-dab_demod_eco,timed_endpoints,48134
-dab_demod_eco,wire_length_um,3.16842e+06
+dab_demod_eco,power_mw,45.5745
+dab_demod_eco,setup_slack_ns,0.534214
+dab_demod_eco,synth_cells,47798
+dab_demod_eco,timed_endpoints,48154
+dab_demod_eco,wire_length_um,3.15066e+06
 dab_demod_kit,bench_symbol_cycles,2500
-dab_demod_kit,cell_area_um2,923475
+dab_demod_kit,cell_area_um2,921385
 dab_demod_kit,core_area_um2,3.18822e+06
 dab_demod_kit,die_area_um2,3.26442e+06
 dab_demod_kit,die_aspect,1.99981
-dab_demod_kit,excepted_endpoints,4150
+dab_demod_kit,excepted_endpoints,4170
 dab_demod_kit,exceptions,28
-dab_demod_kit,hold_slack_ns,0.099618
+dab_demod_kit,hold_slack_ns,0.077797
 dab_demod_kit,max_delays_ns,14.3333
 dab_demod_kit,period_ns,8.33333
-dab_demod_kit,power_mw,46.1989
-dab_demod_kit,setup_slack_ns,0.264785
-dab_demod_kit,synth_cells,48024
-dab_demod_kit,timed_endpoints,48134
-dab_demod_kit,wire_length_um,3.1683e+06
+dab_demod_kit,power_mw,46.2538
+dab_demod_kit,setup_slack_ns,0.500693
+dab_demod_kit,synth_cells,47798
+dab_demod_kit,timed_endpoints,48154
+dab_demod_kit,wire_length_um,3.15055e+06
 dab_demod_release22,bench_symbol_cycles,2500
 dab_demod_release22,cell_area_um2,941318
 dab_demod_release22,core_area_um2,3.26503e+06
