@@ -9,13 +9,41 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Release 4.0 (commit ff4be96, run 45, ``runs/release-4.0.rst``) is a new set
-of every mask on a smaller outline. It takes 6.65% of the standard-cell area
-out at the floorplan without cutting any function, and shrinks the die to
-match. It signs off on both revisions of the cell Liberty, the flow
-platform's copy (0.1.3) and the kit folder's own (0.1.4). Setup is
-+0.407 and +0.265 ns, hold +0.110 and +0.100 ns, power 45.5 and 46.2 mW and idle power 4.18 and 4.21 mW, on
-0.1.3 and 0.1.4. The figures below are run 45's where they name no other run.
+Release 4.1 (commit 550799c, run 49, ``runs/release-4.1.rst``) repairs
+release 4.0's phase reference and is a new set of every mask on release
+4.0's outline. It signs off on both revisions of the cell Liberty, the flow
+platform's copy (0.1.3) and the kit folder's own (0.1.4). Setup is +0.534
+and +0.501 ns, hold +0.088 and +0.078 ns, power 45.6 and 46.3 mW and idle
+power 4.29 and 4.33 mW, on 0.1.3 and 0.1.4. The figures below are run 49's
+where they name no other run.
+
+Release 4.1
+-----------
+
+What software sees change:
+
+- After a PRS that lost bins, to a full FIFO or to the FIFO clear of a
+  ``clk_dsp`` reset, the block discards data symbols without a count until a
+  PRS that lost none has entered. Release 4.0 took such a PRS as the
+  reference and delivered the data symbols after it, with wrong soft bits on
+  the carriers the PRS had lost.
+- ``LOCKED`` rises as the last carrier of the first whole PRS after a
+  ``clk_dsp`` reset enters the datapath, 1,535 carriers later than in
+  release 4.0, which raised it with the first carrier of any PRS.
+- The register map, every field, reset value and access are release 4.0's.
+
+What the SoC sees change:
+
+- Die, core, supply straps and SRAM places are release 4.0's, and all 237
+  signal pins stand at release 4.0's positions (``doc/ports-4.0.csv``).
+- The scan chains keep release 4.0's lengths (314, 847, 847, 848, 847, 847,
+  893 and 892 registers), but the netlist changes, so the test patterns must
+  be generated again for release 4.1's netlist.
+- Insertion delays change by up to 0.07 ns ("Clocks" below), so the trees
+  must be balanced against the new table.
+- The 94 spare modules stand at new sites ("Spare cells" below).
+- Power is 45.6 and 46.3 mW on the sustained workload ("Power" below).
+- Every mask changes. The views must be taken from release 4.1.
 
 Release 4.0
 -----------
@@ -185,13 +213,13 @@ the worst setup and hold slack and at the worst 100 endpoints of each side,
 with no unconstrained endpoint. A reference register is one register for all
 three corners, while the sign-off counts from a register near each corner's
 own mean, so the per-corner files with numbers are usually the closer ones.
-The largest differences on run 45's layout, in ps:
+The largest differences on run 49's layout, in ps:
 
 =========  =========  =========  =========
 Set        Slow       Typical    Fast
 =========  =========  =========  =========
-0.1.3      0.0 / 0.7  0.0 / 0.9  0.0 / 0.6
-0.1.4      0.0 / 1.6  0.0 / 2.8  0.0 / 5.9
+0.1.3      0.0 / 0.6  0.0 / 2.0  0.0 / 2.3
+0.1.4      0.0 / 7.6  0.1 / 7.1  0.0 / 6.3
 =========  =========  =========  =========
 
 Each cell gives the files with numbers / with reference registers. The
@@ -202,10 +230,13 @@ numbers give the sign-off's slack.
 ``make check-views-lib`` compares every timing model with flat timing of the
 routed block within 10 ps or 2%, both in OpenSTA. The models are written
 without the router's joint-input timing, which made their hold arcs at some
-inputs up to 38 ps optimistic in OpenSTA. The largest difference on run
-45's layout is +7.0 ps on 0.1.3, on the setup arc of the AXI inputs
-(``s_axi_araddr[7]``) in func at the typical corner, and +8.5 ps on 0.1.4, on
-the setup arc of ``s_axi_awaddr[10]`` in the same mode and corner.
+inputs up to 38 ps optimistic in OpenSTA. On run 49's layout the check
+fails: the setup arcs of ``s_axi_awaddr[9]`` and ``s_axi_awaddr[11]`` lie
+outside the limit in 6 arcs on 0.1.3 and 4 on 0.1.4, by at most +12.6 ps
+(0.1.3, func slow) and +12.3 ps (0.1.4, shift slow), where release 4.0's
+largest were +7.0 and +8.5 ps on the same group of inputs. The models ask
+for more setup than flat timing there, so a top that times with them errs
+on the safe side by up to 12.6 ps. Every other arc lies within the limit.
 ``make check-abstract`` reads the LEF back against the pin plan.
 
 Cell library. Revision 0.1.4 gives every cell input a capacitance range
@@ -263,7 +294,7 @@ Clocks
 ------
 
 The SoC balances its trees against these insertion delays, measured on the
-routed layout of release 4.0 (run 45) from each clock pin to the register clock pins,
+routed layout of release 4.1 (run 49) from each clock pin to the register clock pins,
 SRAM clock pins included and every register behind a clock gate counted, in
 a timing session of each mode, corner and cell revision with the routed
 extraction (``make clock-check-revisions``). Shift moves every register onto
@@ -283,58 +314,58 @@ the clock controllers, and the ``clk_cfg`` registers take ``scan_clk``.
    * - func
      - ``clk_dsp``
      - 4,236 and 8 SRAMs
-     - 1.950 to 2.044, mean 1.996
-     - 0.823 to 0.881, mean 0.858
-     - 1.995 to 2.092, mean 2.046
-     - 0.841 to 0.915, mean 0.887
+     - 1.990 to 2.089, mean 2.034
+     - 0.844 to 0.906, mean 0.877
+     - 2.025 to 2.136, mean 2.082
+     - 0.864 to 0.931, mean 0.906
    * - func
      - ``clk_fft``
      - 1,785
-     - 2.010 to 2.063, mean 2.036
-     - 0.869 to 0.896, mean 0.884
-     - 2.038 to 2.094, mean 2.075
-     - 0.888 to 0.918, mean 0.907
+     - 2.079 to 2.126, mean 2.098
+     - 0.892 to 0.915, mean 0.903
+     - 2.104 to 2.148, mean 2.128
+     - 0.907 to 0.928, mean 0.919
    * - func
      - ``clk_cfg``
      - 314
-     - 2.097 to 2.112, mean 2.106
-     - 0.880 to 0.886, mean 0.883
-     - 2.121 to 2.136, mean 2.129
-     - 0.890 to 0.899, mean 0.896
+     - 2.086 to 2.104, mean 2.097
+     - 0.882 to 0.892, mean 0.888
+     - 2.113 to 2.128, mean 2.121
+     - 0.894 to 0.904, mean 0.901
    * - shift
      - ``scan_clk``
      - all 6,335 and 8 SRAMs
-     - 2.035 to 2.234
-     - 0.859 to 0.939
-     - 2.085 to 2.259
-     - 0.877 to 0.955
+     - 2.108 to 2.242
+     - 0.895 to 0.965
+     - 2.144 to 2.265
+     - 0.915 to 0.982
    * - capture
      - ``clk_dsp``
      - 4,236 and 8 SRAMs
-     - 1.950 to 2.044, mean 1.996
-     - 0.823 to 0.881, mean 0.858
-     - 1.995 to 2.092, mean 2.046
-     - 0.841 to 0.915, mean 0.887
+     - 1.990 to 2.089, mean 2.034
+     - 0.844 to 0.906, mean 0.877
+     - 2.025 to 2.136, mean 2.082
+     - 0.864 to 0.931, mean 0.906
    * - capture
      - ``clk_fft``
      - 1,785
-     - 2.010 to 2.063, mean 2.036
-     - 0.869 to 0.896, mean 0.884
-     - 2.038 to 2.094, mean 2.075
-     - 0.888 to 0.918, mean 0.907
+     - 2.079 to 2.126, mean 2.098
+     - 0.892 to 0.915, mean 0.903
+     - 2.104 to 2.148, mean 2.128
+     - 0.907 to 0.928, mean 0.919
    * - capture
      - ``scan_clk``
      - the 314 of ``clk_cfg``
-     - 2.220 to 2.234, mean 2.228
-     - 0.933 to 0.939, mean 0.936
-     - 2.245 to 2.259, mean 2.253
-     - 0.944 to 0.953, mean 0.949
+     - 2.210 to 2.228, mean 2.221
+     - 0.935 to 0.945, mean 0.941
+     - 2.238 to 2.254, mean 2.247
+     - 0.948 to 0.958, mean 0.955
 
 The table is printed from the clock reports by ``scripts/insertion_table.py``.
-Release 4.0 has 69 clock gates in the layout, 57 in the RTL and their
+Release 4.1 has 74 clock gates in the layout, 57 in the RTL and their
 copies. The clock-tree check lists each gate with its arrival, the spread of
-its sinks (at most 0.080 ns, at the ``clk_dsp`` controller's gate) and the
-setup slack of its enable (at least +1.267 ns, at the same gate in capture),
+its sinks (at most 0.099 ns, at the ``clk_dsp`` controller's gate) and the
+setup slack of its enable (at least +1.233 ns, at the same gate in capture),
 and gives every figure per register. Each SRAM clock pin has a leaf of its
 own, balanced to its gate's registers, as in release 3.0
 (``runs/clock-tree-3.0.rst``).
@@ -360,24 +391,24 @@ as "clk_cfg may lead (or lag) clk_dsp at the pins by X ns" with its binding
 path. It fails if either limit is under 0.30 ns at any corner, or if the
 hand-off constraints carry less than the 0.30 ns budget on any of the four
 checks, which the hand-off check of the constraints does not see. On run
-45's layout the views give these limits, and hold binds at every corner:
+49's layout the views give these limits, and hold binds at every corner:
 
 =========================================  ==============  ==============
-Limit at the pins, release 4.0 (run 45)    Cells 0.1.3     Cells 0.1.4
+Limit at the pins, release 4.1 (run 49)    Cells 0.1.3     Cells 0.1.4
 =========================================  ==============  ==============
-``clk_cfg`` before ``clk_dsp``, fast       0.525 ns        0.475 ns
-``clk_cfg`` after ``clk_dsp``, fast        0.540 ns        0.497 ns
-``clk_cfg`` before ``clk_dsp``, typical    0.844 ns        0.777 ns
-``clk_cfg`` after ``clk_dsp``, typical     0.875 ns        0.813 ns
-``clk_cfg`` before ``clk_dsp``, slow       1.401 ns        1.322 ns
-``clk_cfg`` after ``clk_dsp``, slow        1.442 ns        1.362 ns
+``clk_cfg`` before ``clk_dsp``, fast       0.518 ns        0.473 ns
+``clk_cfg`` after ``clk_dsp``, fast        0.554 ns        0.513 ns
+``clk_cfg`` before ``clk_dsp``, typical    0.815 ns        0.756 ns
+``clk_cfg`` after ``clk_dsp``, typical     0.877 ns        0.817 ns
+``clk_cfg`` before ``clk_dsp``, slow       1.374 ns        1.294 ns
+``clk_cfg`` after ``clk_dsp``, slow        1.456 ns        1.374 ns
 =========================================  ==============  ==============
 
-At the fast corner the lead binds on the path from ``u_axi_regs.llr_shift``
-into ``u_dsp_core.soft_bit_shift`` and the lag on that from
-``u_out_stage.drop_count`` into ``u_axi_regs.read_data``. Release 3.0 (run
-36) gave 0.543 / 0.497 ns of lead and 0.535 / 0.493 ns of lag at the fast
-corner (``runs/alignment-3.0.rst`` for the budget's cost in hold cells).
+At every corner the lead binds on the path from ``u_axi_regs.drops_clear``
+into ``u_out_stage.drop_count`` and the lag on that from
+``u_out_stage.drop_count`` into ``u_axi_regs.read_data``. Release 4.0 (run
+45) gave 0.525 / 0.475 ns of lead and 0.540 / 0.497 ns of lag at the fast
+corner, and release 3.0 (run 36) 0.543 / 0.497 ns and 0.535 / 0.493 ns (``runs/alignment-3.0.rst`` for the budget's cost in hold cells).
 
 Release 2.2 carries no budget, and its limits are only the hold slack that its
 layout happened to leave (run 33's views):
@@ -505,37 +536,38 @@ the SRAMs are joined through Metal5 straps over their Metal4 supply stripes.
 TopMetal2 is left to the SoC.
 
 On the sustained workload (one data symbol every 2,500 ``clk_dsp`` cycles) the
-block draws 45.5 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
-38 mA, and 46.2 mW on 0.1.4, whose power tables differ. Release 3.0 drew
-46.3 and 47.0 mW, release 2.2 45.9 and 46.7 mW, and release 1.1 57.3 and
-58.2 mW. With the clocks running and no symbols (the register run from the
-release of the resets to its first bin) it draws 4.18 mW on 0.1.3 and
-4.21 mW on 0.1.4, where release 3.0 drew 4.52 and 4.56 mW and release 1.1
-14.6 mW. By the sign-off's classes on 0.1.3 (run 45, with release 3.0's run
-36 for comparison):
+block draws 45.6 mW at the typical corner (1.2 V, 25 C) on 0.1.3, about
+38 mA, and 46.3 mW on 0.1.4, whose power tables differ. Release 4.0 drew
+45.5 and 46.2 mW, release 3.0 46.3 and 47.0 mW, release 2.2 45.9 and
+46.7 mW, and release 1.1 57.3 and 58.2 mW. With the clocks running and no
+symbols (the register run from the release of the resets to its first bin)
+it draws 4.29 mW on 0.1.3 and 4.33 mW on 0.1.4, where release 4.0 drew 4.18
+and 4.21 mW, release 3.0 4.52 and 4.56 mW and release 1.1 14.6 mW. By the
+sign-off's classes on 0.1.3 (run 49, with release 3.0's run 36 and release
+4.0's run 45 for comparison):
 
-=======================  =======  =======
-Class                    Run 36   Run 45
-=======================  =======  =======
-SRAMs                    13.16    13.17
-Registers                17.31    16.76
-Combinational logic      9.67     10.08
-Clock network            6.17     5.51
-Leakage                  0.01     0.01
-All                      46.31    45.51
-=======================  =======  =======
+=======================  =======  =======  =======
+Class                    Run 36   Run 45   Run 49
+=======================  =======  =======  =======
+SRAMs                    13.16    13.17    13.17
+Registers                17.31    16.76    16.79
+Combinational logic      9.67     10.08    9.87
+Clock network            6.17     5.51     5.75
+Leakage                  0.01     0.01     0.01
+All                      46.31    45.51    45.57
+=======================  =======  =======  =======
 
 The registers draw less, with 130 fewer of them, and so does the clock
 network, whose trees reach a smaller die. ``make
 power-breakdown`` splits release 3.0's figure by unit: ``dsp_core`` with its
 datapath draws most (25.3 mW without its SRAMs), then the correlator
 (2.1 mW, most of it while a PRS passes) and the FIFO (2.0 mW). It was not run
-on release 4.0. The spare cells draw no dynamic power. The power follows the
+on releases 4.0 and 4.1. The spare cells draw no dynamic power. The power follows the
 workload: the correlator draws only during a phase reference symbol, and the
 datapath only while carriers advance.
 
-The static IR drop is 0.066% on VDD (0.80 mV) on 0.1.3 and 0.067% (0.80 mV) on
-0.1.4 (release 3.0: 0.094% and 0.095%), judged with feed points where the
+The static IR drop is 0.075% on VDD (0.91 mV) on 0.1.3 and 0.076% (0.91 mV) on
+0.1.4 (release 4.0: 0.066% and 0.067%, release 3.0: 0.094% and 0.095%), judged with feed points where the
 SoC's TopMetal2 straps are assumed to cross each TopMetal1 strap, every
 100 um along it. The block so uses under 3% of the 3% budget per rail, and
 the rest is left to the SoC's grid. With feed points further apart the SoC
@@ -628,9 +660,9 @@ A metal-only change uses them as follows:
 ``make spare-eco-signoff`` rehearses such a change on the release's routed
 database (``flow/spare_eco.tcl``). It moves the data input of
 ``u_axi_regs.config_gain[0]`` behind the two inverters of the nearest spare
-module with both free, module 4, 75.2 um away on release 4.0's layout,
+module with both free, module 3, 73.0 um away on release 4.1's layout,
 reroutes the four nets whose pins changed and writes the DEF and GDS through
-the stock final stages. In release run 45's clone, the sign-off of the
+the stock final stages. In release run 49's clone, the sign-off of the
 result (``signoff/dab_demod_eco.toml``) gave SIGNOFF PASS, 4 nets rerouted with 0 violations, 0 changes to ports, logic, placement, base layers, pins, pin order and outline, no DRC marker and the release's slack, with ports, logic,
 placement, base layers, pins and outline frozen against the release. The
 edit and its routing took under a minute and the final stages a few more, so

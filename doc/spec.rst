@@ -1175,7 +1175,9 @@ and the middle row 423.36 um above the core's south edge
 (``flow/outline.mk``). That die is release 4.0's die-area goal. From here on
 an RTL change needs a reason from a report, a review or a failing test; the
 first, 3e653de, numbers the narrowed registers from bit 0 for the
-sign-off's RTL check.
+sign-off's RTL check. Release 4.1 changes the phase reference in
+``dsp_core`` (a3e3ad2) for the locked run ``reset_dsp_prs`` and keeps the
+outline.
 
 For releases 1.0 to 3.0 the RTL was frozen at commit 6160c7b, after the
 whole sign-off of run 09. Their frozen outline is a die of 2585.28 x 1292.76 um with a core of
