@@ -39,7 +39,7 @@ lets a PRS lose bins while a reference stands, since a reset of either
 domain clears the reference anyway. ``make reference-sim`` feeds
 ``dsp_core`` alone a whole PRS, one that lost slot 900, one that lost its
 last six slots and, after a reset, one that lost slots 0 to 299, each
-followed by a data symbol. Release 4.0's ``dsp_core`` fails five of its
+followed by a data symbol. Release 4.0's ``dsp_core`` fails six of its
 seven steps, and ``make reference-sim-fault`` shows it failing survivor 33.
 The bench fault ``damaged_reference`` takes a damaged last word as whole,
 and ``reset_dsp_prs`` fails it.

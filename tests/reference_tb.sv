@@ -107,44 +107,26 @@ module reference_tb;
     repeat (4) @(negedge clk);
   endtask
 
+  // A PRS with slots first to last but lost, then a whole data symbol
+  task automatic prs_then_data(input string step, input int first, input int last, input int lost,
+                               input int want_symbols, input bit want_locked);
+    push_symbol(1, first, last, lost);
+    push_symbol(0, 0, SLOTS - 1, -1);
+    settle();
+    expect_state(step, want_symbols, want_locked);
+  endtask
+
   initial begin
     reset_core();
-
-    push_symbol(1, 0, SLOTS - 1, -1);
-    push_symbol(0, 0, SLOTS - 1, -1);
-    settle();
-    expect_state("a whole PRS and a data symbol", 1, 1'b1);
-
-    push_symbol(1, 0, SLOTS - 1, 900);
-    push_symbol(0, 0, SLOTS - 1, -1);
-    settle();
-    expect_state("a PRS that lost slot 900 and a data symbol", 1, 1'b1);
-
-    push_symbol(1, 0, SLOTS - 1, -1);
-    push_symbol(0, 0, SLOTS - 1, -1);
-    settle();
-    expect_state("a whole PRS and a data symbol", 2, 1'b1);
-
-    push_symbol(1, 0, SLOTS - 7, -1);
-    push_symbol(0, 0, SLOTS - 1, -1);
-    settle();
-    expect_state("a PRS that lost its last six slots and a data symbol", 2, 1'b1);
-
-    push_symbol(1, 0, SLOTS - 1, -1);
-    push_symbol(0, 0, SLOTS - 1, -1);
-    settle();
-    expect_state("a whole PRS and a data symbol", 3, 1'b1);
+    prs_then_data("a whole PRS and a data symbol", 0, SLOTS - 1, -1, 1, 1'b1);
+    prs_then_data("a PRS that lost slot 900 and a data symbol", 0, SLOTS - 1, 900, 1, 1'b1);
+    prs_then_data("a whole PRS and a data symbol", 0, SLOTS - 1, -1, 2, 1'b1);
+    prs_then_data("a PRS that lost its last six slots and a data symbol", 0, SLOTS - 7, -1, 2, 1'b1);
+    prs_then_data("a whole PRS and a data symbol", 0, SLOTS - 1, -1, 3, 1'b1);
 
     reset_core();
-    push_symbol(1, 300, SLOTS - 1, -1);
-    push_symbol(0, 0, SLOTS - 1, -1);
-    settle();
-    expect_state("a reset, a PRS that lost slots 0 to 299 and a data symbol", 0, 1'b0);
-
-    push_symbol(1, 0, SLOTS - 1, -1);
-    push_symbol(0, 0, SLOTS - 1, -1);
-    settle();
-    expect_state("a whole PRS and a data symbol", 1, 1'b1);
+    prs_then_data("a reset, a PRS that lost slots 0 to 299 and a data symbol", 300, SLOTS - 1, -1, 0, 1'b0);
+    prs_then_data("a whole PRS and a data symbol", 0, SLOTS - 1, -1, 1, 1'b1);
 
     if (errors == 0)
       $display("REFERENCE PASS");
