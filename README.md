@@ -134,9 +134,10 @@ Open:
 
 `make test` runs what continuous integration (`.ci/run`) runs, the checks of
 the model, bench and RTL and the flow through global placement. With an empty
-HOME it passed on a clean clone of 550799c (15 min 44 s, niced, beside the
-release run). The commits after 550799c change only documents, run records
-and the reasons in `tb/pending`.
+HOME it passed on clean clones of 550799c (15 min 44 s, niced, beside the
+release run) and 6298851 (12 min 47 s). The commits after 550799c change
+only documents, run records, the reasons in `tb/pending` and the form of
+`tests/reference_tb.sv`. None changes the layout, a limit or a check.
 
 | Target | Result |
 |---|---|
