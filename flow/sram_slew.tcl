@@ -29,12 +29,9 @@ proc slow_sram_drivers {limit} {
       if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       set slew [get_property $pin slew_max]
-      if {$slew <= $limit} continue
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          dict set drivers [[$driver getInst] getName] [format "%s %.3f ns" [get_full_name $pin] $slew]
-        }
-      }
+      set driver [driver_of $net]
+      if {$slew <= $limit || $driver eq ""} continue
+      dict set drivers [[$driver getInst] getName] [format "%s %.3f ns" [get_full_name $pin] $slew]
     }
   }
   return $drivers
