@@ -225,20 +225,20 @@ REFERENCE_FAULT_EDIT = /if (enter \&\& held_start \&\& held_prs) begin/{n;s/refe
 # $(call reference_list,FOLDER,DSP_CORE) lists the RTL with that copy of dsp_core
 define reference_list
 	mkdir -p $(1)
-	(grep -v '^tb/\|^rtl/dsp_core.sv$$' $(TESTS_BUILD)/bench.f; echo $(2); echo tests/reference_tb.sv) > $(1)/reference.f
+	printf '%s\n' $(KIT_CELLS) $(KIT_MEMORIES) $(patsubst rtl/dsp_core.sv,$(2),$(DESIGN_FILES)) tests/reference_tb.sv > $(1)/reference.f
 	grep -qx '$(2)' $(1)/reference.f
 endef
 
 reference_run = $(call four_state_run,reference_tb,$(1)/reference.f,1) > $(1)/reference.log 2>&1
 
-reference-sim: $(TESTS_BUILD)/bench.f
+reference-sim: tests/reference_tb.sv $(DESIGN_FILES)
 	$(call reference_list,$(REFERENCE_BUILD),rtl/dsp_core.sv)
 	$(call reference_run,$(REFERENCE_BUILD)) || { tail -5 $(REFERENCE_BUILD)/reference.log; exit 1; }
 	grep "^reference_tb:" $(REFERENCE_BUILD)/reference.log
 	! grep -q ERROR $(REFERENCE_BUILD)/reference.log
 	grep -qx 'REFERENCE PASS' $(REFERENCE_BUILD)/reference.log
 
-reference-sim-fault: $(TESTS_BUILD)/bench.f
+reference-sim-fault: tests/reference_tb.sv $(DESIGN_FILES)
 	mkdir -p $(REFERENCE_BUILD)/fault
 	sed "$(REFERENCE_FAULT_EDIT)" rtl/dsp_core.sv > $(REFERENCE_BUILD)/fault/dsp_core.sv
 	! cmp -s rtl/dsp_core.sv $(REFERENCE_BUILD)/fault/dsp_core.sv
