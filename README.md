@@ -84,15 +84,16 @@ behaviour it and the specification had left open.
 
 Open:
 
-- The hand-off timing models miss their 10 ps or 2% against flat timing on
+- The hand-off timing models (`views:models:setup` in `tb/pending`) miss
+  their 10 ps or 2% against flat timing on
   the setup arcs of `s_axi_awaddr[9]` and `s_axi_awaddr[11]`, by up to
   +12.6 ps (0.1.3) and +12.3 ps (0.1.4), where release 4.0 kept +7.0 and
   +8.5 ps on the same group. The model asks for more setup than flat timing
   there, which errs on the safe side. The router's own flat timing agrees
   with OpenSTA's to 0.2 ps on these ports, so the gap lies in how the router
   writes the model; its cause was not found.
-- The sign-off's bench takes twelve runs at most, and `design.json` holds
-  twelve, so `reset_dsp_prs` is not among the bench's runs: with it as a
+- The sign-off's bench (`bench:runs:reset_dsp_prs`, a `tool:` row) takes
+  twelve runs at most, and `design.json` holds twelve, so `reset_dsp_prs` is not among the bench's runs: with it as a
   thirteenth the design check failed. It runs as the sign-off's extra bench,
   which counts for mutants and coverage but not at a release, and in
   `make test` at 3, 5 and 7 taps.
@@ -120,8 +121,8 @@ Open:
   cells in run 49). The worst hold, +0.078 ns on 0.1.4, is at an SRAM input
   in capture (`u_sb_ram1` `A_DIN[13]`), which the flow's repairs do not time
   (`runs/hold-cells-4.0.rst`).
-- The spare plan cannot keep the ROM's fence and the pocket under the middle
-  row empty: four modules stand in the fence and six in the pocket, where no
+- The spare plan (`spares:plan:avoided-areas`) cannot keep the ROM's fence
+  and the pocket under the middle row empty: four modules stand in the fence and six in the pocket, where no
   site outside reaches within 150 um. The channel's mouths set the worst
   reach, 148.3 um.
 - `make equivalence-release30` and its fault prove the netlist against
@@ -136,8 +137,10 @@ Open:
 the model, bench and RTL and the flow through global placement. With an empty
 HOME it passed on clean clones of 550799c (15 min 44 s, niced, beside the
 release run) and 6298851 (12 min 47 s). The commits after 550799c change
-only documents, run records, the reasons in `tb/pending` and the form of
-`tests/reference_tb.sv`. None changes the layout, a limit or a check.
+documents, run records and `tb/pending`, and the form of three files:
+`tests/reference_tb.sv`, the file list of `make reference-sim` and
+`flow/sram_slew.tcl`. The route stage rebuilt with the last gives run 49's
+final DEF byte for byte. None changes a limit or what a check asserts.
 
 | Target | Result |
 |---|---|
