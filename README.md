@@ -136,7 +136,8 @@ Open:
 `make test` runs what continuous integration (`.ci/run`) runs, the checks of
 the model, bench and RTL and the flow through global placement. With an empty
 HOME it passed on clean clones of 550799c (15 min 44 s, niced, beside the
-release run) and 6298851 (12 min 47 s). The commits after 550799c change
+release run), 6298851 (12 min 47 s) and 9765540 (13 min 11 s). The commits
+after 550799c change
 documents, run records and `tb/pending`, and the form of three files:
 `tests/reference_tb.sv`, the file list of `make reference-sim` and
 `flow/sram_slew.tcl`. The route stage rebuilt with the last gives run 49's
