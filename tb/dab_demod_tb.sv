@@ -1956,7 +1956,7 @@ module dab_demod_tb;
       "frame": limit_ns = one_offset ? 300_000 : 900_000;
       "regs": limit_ns = 400_000;
       "reset_fft": limit_ns = 500_000;
-      "reset_dsp": limit_ns = 800_000;
+      "reset_dsp": limit_ns = 1_200_000;
       "reset_dsp_prs": limit_ns = 400_000;
       "cut_symbol": limit_ns = one_offset && one_slot ? 300_000 : 1_800_000;
       "sink_stall": limit_ns = 1_400_000;
@@ -1984,6 +1984,8 @@ module dab_demod_tb;
         unlocked_run();
         next_case();
         overflow_burst_run();
+        next_case();
+        reset_dsp_prs_run();
       end
       "reset_cfg": reset_cfg_run();
       "reset_all": reset_all_run();
