@@ -122,11 +122,3 @@ scheme = "static"
 from = ["u_axi_regs.llr_shift", "u_axi_regs.overrun_clear", "u_axi_regs.drops_clear", "u_dsp_core.locked", "u_dsp_core.u_doppler_est.doppler_shift", "u_out_stage.drop_count", "u_out_stage.sb_overrun", "u_out_stage.sym_count"]
 modes = ["capture"]
 reason = "configuration and status between clk_cfg and clk_dsp, synchronous in functional mode; in capture the clk_cfg registers hold their shifted values across the two at-speed pulses and take their one scan_clk edge at least 14.9 ns after the last of them, bounded by set_max_delay"
-
-# The sign-off takes twelve runs of the bench at most, and design.json holds
-# twelve, so the run of a PRS whose first bins come in rst_dsp_n is a bench of
-# its own here. make test runs it too, at 3, 5 and 7 taps.
-[[extra_bench]]
-top = "dab_demod_tb"
-files = ["tb/dab_demod_tb.sv"]
-plusargs = ["+test=reset_dsp_prs"]

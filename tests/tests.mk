@@ -198,9 +198,6 @@ TAPS_ARGS_weak = +test=weak
 TAPS_ARGS_reset_dsp_prs = +test=reset_dsp_prs
 $(foreach slot,$(CUT_SLOTS),$(foreach shift,$(CUT_OFFSETS),$(eval TAPS_ARGS_cut$(slot)_$(shift) = +test=cut_symbol +slot=$(slot) +offset=$(shift))))
 TAPS_LOGS = $(foreach taps,$(BENCH_TAPS),$(foreach run,$(TAPS_RUNS),$(TESTS_BUILD)/taps$(taps)/$(run).log))
-# The sign-off's bench holds twelve runs, its most, so reset_dsp_prs runs at 3 taps here, and in
-# the sign-off as an extra bench.
-TAPS_LOGS += $(TESTS_BUILD)/taps3/reset_dsp_prs.log
 
 bench-taps: $(TAPS_LOGS)
 
