@@ -44,8 +44,11 @@ Bins of one symbol arrive in natural order 0 to 2047, each once, at most one per
 ``clk_fft`` cycle, with ``fft_valid`` high. ``fft_sym_start`` and
 ``fft_sym_type`` are sampled with bin 0. The block never stalls the source.
 When its FIFO is full a bin is dropped and ``STATUS.FIFO_OVERFLOW`` is set.
-The symbol that lost a bin is dropped. After a PRS that lost bins, data
-symbols are discarded without a count until a PRS that lost none has entered.
+The symbol that lost a bin is dropped. After a data symbol that lost bins,
+data symbols are still delivered, but their soft bits can be wrong, the first
+one's badly, until a PRS that lost no bin has entered. After a PRS that lost
+bins, data symbols are discarded without a count until a PRS that lost none
+has entered.
 This cannot happen at the nominal clock rates.
 
 Soft-bit output
@@ -256,9 +259,8 @@ Second write to GAIN/OFFSET before ack         held until the acknowledge, then 
 Write to GAIN/OFFSET as rst_fft_n arrives      held until the copy is acknowledged
 W1C of a STATUS bit in the cycle it is set     the bit stays set
 Clear of SB_OVERRUN or DROPS with a drop       the drop is kept from the clear's first cycle on
-Sink stall longer than about 1,700 clk_dsp     the symbol without a free bank is dropped whole
-cycles
-Full FIFO                                      the bin is dropped, the symbol's soft bits dropped
+Sink stall over about 1,700 clk_dsp cycles     the symbol without a free bank is dropped whole
+Full FIFO                                      the bin and its symbol are dropped, later soft bits wrong until a whole PRS
 Access in the first cycle after rst_cfg_n      accepted normally
 First bin after rst_fft_n                      taken if it is a symbol's bin 0, data symbols only after a PRS
                                                that lost no bin
