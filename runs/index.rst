@@ -4,7 +4,7 @@ Runs
 Every run here was made on this machine with 8 threads, except run 13 with 4;
 in runs 16 to 20 the flow ran at 8 threads and the sign-off at 10 (run 18 at 6),
 in runs 21 to 24 the flow at 8 and each revision's sign-off at 6, side by side,
-and in runs 28, 31, 33 to 36, 45 and 49 the flow at 12 and each revision's sign-off at 6 (run 33's metal-only change at 8); in runs 42 to 44 each revision's sign-off ran at 3 or 4, and in run 48 at 5.
+and in runs 28, 31, 33 to 36, 45, 49 and 50 the flow at 12 and each revision's sign-off at 6 (run 33's metal-only change at 8); in runs 42 to 44 each revision's sign-off ran at 3 or 4, and in run 48 at 5.
 Timing is at the slow corner (1.08 V, 125 C) in functional mode, with ideal
 clocks, 5% derates and the specification's uncertainties. Area is standard-cell area from synthesis, macros
 excluded (the eight macros add 848,907 um2).
@@ -464,6 +464,15 @@ excluded (the eight macros add 848,907 um2).
      - 0
      - 0 (kit DRC, extra rules in the recorded pass), 0 router, 0 on both antenna decks
      - SIGNOFF PASS on both, 59,234 placed cells, 94 spare modules, power 45.574 and 46.254 mW, idle 4.288 and 4.326 mW, 47,798 cells from synthesis
+   * - 50 release 4.1
+     - 8a1ea0b (the locked bench's reset_dsp runs the PRS case)
+     - synthesis to GDS, every check with --record and then the release bars on both cell revisions, project scripts, antenna decks, from a clean clone
+     - +0.534 (0.1.3), +0.501 (0.1.4), func slow
+     - 0
+     - +0.088 (0.1.3), +0.078 (0.1.4)
+     - 0
+     - 0 (kit DRC, extra rules in the recorded pass), 0 router, 0 on both antenna decks
+     - SIGNOFF PASS on both, final DEF equal to run 49's; bench 12 runs with reset_dsp_prs's case in reset_dsp, gatesim 24 of 24, mutants 27 of 30 and 19 of 20
 
 Records: ``trial-place.rst`` (runs 01 to 04), ``route.rst`` (runs 05 to 08),
 ``signoff.rst`` (run 09), ``clock-trunks.rst`` (runs 10 to 13), ``views.rst``
@@ -480,5 +489,5 @@ probe, the gated-clock assertions and the correlator reads of review row S11,
 after release 2.0), ``spares-2.2.rst`` (the spare checks on release 2.2's
 metal-only change), ``clock-tree-3.0.rst`` (the clock-tree attempts of
 release 3.0), ``alignment-3.0.rst`` (the ``clk_cfg`` and ``clk_dsp``
-alignment budget) ``release-3.0.rst`` (runs 34 to 36, release 3.0), ``area-3.0.rst`` (where release 3.0's area goes) ``trial-4.0.rst`` (the area recovery and runs 37 to 41, the trial of release 4.0), ``hold-cells-4.0.rst`` (the hold cells of runs 36 and 41), ``release-4.0.rst`` (runs 42 to 45, release 4.0) and ``release-4.1.rst`` (runs 46 to 49, release 4.1). Timing in runs 05 to 08 and 10 to 13 is after the clock
+alignment budget) ``release-3.0.rst`` (runs 34 to 36, release 3.0), ``area-3.0.rst`` (where release 3.0's area goes) ``trial-4.0.rst`` (the area recovery and runs 37 to 41, the trial of release 4.0), ``hold-cells-4.0.rst`` (the hold cells of runs 36 and 41), ``release-4.0.rst`` (runs 42 to 45, release 4.0) and ``release-4.1.rst`` (runs 46 to 50, release 4.1). Timing in runs 05 to 08 and 10 to 13 is after the clock
 tree, with propagated clocks, and from extracted parasitics after routing.

@@ -4,8 +4,10 @@ Release 4.1
 Release 4.1 repairs release 4.0's phase reference and lays the block out
 again on the same outline. A PRS that lost bins had served as the phase
 reference, so data symbols after it were delivered with wrong soft bits.
-This record covers the repair, the layouts of runs 46 to 48 and the release
-run 49.
+This record covers the repair, the layouts of runs 46 to 48, the release
+run 49 and the release run 50, which signs the same layout off again with
+the locked bench that runs the case of ``reset_dsp_prs`` inside
+``reset_dsp``.
 
 Fault and repair
 ----------------
@@ -160,6 +162,60 @@ violations, and the frozen check finds 0 changes, with the release's slack
 
 The spare modules in red, from ``make spares`` on run 48's layout, which
 is run 49's.
+
+Release run 50
+--------------
+
+The locked bench now runs the case of ``reset_dsp_prs`` inside the run
+``reset_dsp``, after ``reset_dsp_run``, ``unlocked_run`` and
+``overflow_burst_run``, from its own power-on reset, and the watchdog of
+``reset_dsp`` is 1,200,000 ns; ``+test=reset_dsp_prs`` still selects the
+case alone. The bench keeps twelve runs, so the extra bench of
+``reset_dsp_prs`` and its ``tool:`` row in ``tb/pending`` were dropped
+(d3c8cf0), and the sign-off's release bench, its gate simulations,
+coverage and mutants run the case. ``make test`` keeps it alone at 5 and 7
+taps. The RTL, constraints, flow and layout are run 49's.
+
+Run 50 is ``make signoff THREADS=12`` on a clean clone of 8a1ea0b with an
+empty build folder. It exited 0 after 113 min 33 s, with the two correlator
+proofs of ``tb/pending`` (4 threads each) beside it for its first 33
+minutes and a run of continuous integration on another clone for 14
+minutes:
+
+- The flow rebuilt the layout from synthesis to a final DEF byte for byte
+  run 49's (sha256 4ec18fec...), so the layout, its figures and the views
+  and metal-only rehearsal built on it in run 49 hold for run 50.
+- **SIGNOFF PASS** on both cell revisions, with ``--record`` (28 passed) and
+  then ``--release`` (29 passed). The recorded pass left
+  ``runs/signoff.csv`` unchanged. From the recorded pass on 0.1.3::
+
+      PASS  bench        18 of 18 items passed, 264 s
+      PASS  coverage     3 of 3 items passed, 937 s
+      PASS  mutants      2 of 2 items passed, 2231 s
+      PASS  gatesim      24 of 24 items passed, 1896 s
+      SIGNOFF PASS dab_demod: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+  and the end of the release pass on both::
+
+      SIGNOFF PASS dab_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+      SIGNOFF PASS dab_demod_kit: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+- The bench passed its twelve runs on the RTL of both sets, ``reset_dsp``
+  among them, in 10.9 s of simulation for all runs together (run 49: 10.4
+  s). The gate simulations passed ``test=reset_dsp`` with the rest on the
+  synthesized and the final netlists, from all four starts (seed1, seed2,
+  seed3, ones).
+- Coverage is 99.87% of lines and 99.89% of branches, and mutants 27 of 30
+  and 19 of 20, as in run 49, with the same survivors 11, 32, 33 and 104.
+  Survivor 33 keeps the reference through a PRS start. The bench's case
+  resets ``clk_dsp``, which clears the reference anyway, so the case cannot
+  catch it; ``make reference-sim-fault`` still does.
+- Every project script passed with run 49's figures: scan shift through 8
+  chains (0 errors), the reset run, both clock controllers, the clock trees
+  on both revisions, the clock nets across the middle row, the floorplan
+  check, the spare list, idle power (4.288 and 4.326 mW), the final proof
+  against the RTL (1,886 of 1,886 points, residue 17 accounted for) and
+  both antenna decks.
 
 Before and after
 ----------------

@@ -12,16 +12,20 @@ design is one flat level, so its sign-off timing is flat.
 
 ![Routed layout, release 4.1](runs/routed.png)
 
-The current release is 4.1, commit 550799c (`runs/release-4.1.rst`). It
+The current release is 4.1, commit 8a1ea0b (`runs/release-4.1.rst`). It
 repairs release 4.0's phase reference: a PRS that lost bins, to a full FIFO
 or to a FIFO clear by `rst_dsp_n`, had served as the reference, so the data
 symbols after it were delivered with wrong soft bits. Now only a PRS whose
 last carrier enters undamaged is the reference and raises `LOCKED`, and
 data symbols wait for it without a count. The block is laid out again on
-release 4.0's outline, pins and SRAM places. On a clean clone of 550799c,
-`make signoff THREADS=12` (release run 49) gave **SIGNOFF PASS** on both
-cell revisions with `--record` and then with `--release`, and every project
-script and both antenna decks passed in the same run. In the same clone
+release 4.0's outline, pins and SRAM places. On a clean clone of 8a1ea0b,
+`make signoff THREADS=12` (release run 50) gave **SIGNOFF PASS** on both
+cell revisions with `--record` and then with `--release`, with the locked
+bench whose run `reset_dsp` holds the PRS that loses its first bins in
+`rst_dsp_n`, and every project script and both antenna decks passed in the
+same run. Its final DEF is byte for byte that of release run 49 (commit
+550799c, the same RTL, constraints and flow under the earlier bench), so
+the views and the rehearsal built in run 49's clone are this layout's:
 `make views` built both view sets, and `make check-views` passed the
 constraints, the abstract and the clock relation of both but failed the
 models: two AXI address inputs' setup arcs lie up to 12.6 ps from flat
@@ -32,8 +36,10 @@ Release 4.0 (commit ff4be96, run 45) stays as built in its commit.
 
 ## Targets and results
 
-These figures are from release run 49 (commit 550799c), on cells 0.1.3 and
-then 0.1.4, with release 4.0's run 45 in brackets.
+These figures are from release run 50 (commit 8a1ea0b), on cells 0.1.3 and
+then 0.1.4, with release 4.0's run 45 in brackets. The hand-off views and
+the metal-only change are from run 49 (commit 550799c), on the same final
+DEF.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,7 +61,7 @@ then 0.1.4, with release 4.0's run 45 in brackets.
 | Static IR drop | 3% per rail | 0.075% and 0.076% (0.066% and 0.067%) | ir |
 | Sustained symbol period | at most 2,525 `clk_dsp` cycles | 2,500 | bench |
 | Clock controllers | two pulses a pattern, none in shift, no runt, each at least one `clk_dsp` period before the `clk_cfg` capture edge | OCC PASS, also with `scan_en` at its bounds | `make occ-sim*` |
-| Testbench | every run passes | 18 of 18 on the RTL (12 runs), gatesim 24 of 24 on the final netlists; `reset_dsp_prs` in the sign-off's extra bench and at 3, 5 and 7 taps in `make test` | bench, gatesim |
+| Testbench | every run passes | 18 of 18 on the RTL (12 runs, `reset_dsp` with the case of `reset_dsp_prs`), gatesim 24 of 24 on the synthesized and final netlists; `reset_dsp_prs` alone at 5 and 7 taps in `make test` | bench, gatesim |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 (28 of 30, 19 of 20) | mutants |
 | Coverage | 90% lines and branches | 99.87% lines, 99.89% branches | coverage |
 | DRC, LVS, antennas | no marker | DRC 0 (kit's extra rules in the recorded pass), LVS 11 of 11, antenna 0, both antenna decks 0 | drc, lvs, antenna |
@@ -77,7 +83,8 @@ are closed, with the RTL, testbench, constraints, flow and views they
 describe, apart from the items below. The run records give each closure.
 
 Release 4.1 closes the phase reference after a PRS that lost bins (the
-locked run `reset_dsp_prs`, `make reference-sim`), a `make flow-ci` that
+locked case `reset_dsp_prs`, in the sign-off's run `reset_dsp`, and `make
+reference-sim`), a `make flow-ci` that
 now fails when a mode's layout check dies, an SRAM input slew stage at the
 end of routing, and the interface description's stall figure and the
 behaviour it and the specification had left open.
@@ -92,11 +99,6 @@ Open:
   there, which errs on the safe side. The router's own flat timing agrees
   with OpenSTA's to 0.2 ps on these ports, so the gap lies in how the router
   writes the model; its cause was not found.
-- The sign-off's bench (`bench:runs:reset_dsp_prs`, a `tool:` row) takes
-  twelve runs at most, and `design.json` holds twelve, so `reset_dsp_prs` is not among the bench's runs: with it as a
-  thirteenth the design check failed. It runs as the sign-off's extra bench,
-  which counts for mutants and coverage but not at a release, and in
-  `make test` at 3, 5 and 7 taps.
 - Survivor 33 (`tb/pending`) keeps the reference through a PRS start. No
   bench run lets a PRS lose bins while a reference stands, so the sign-off's
   draw cannot catch it; `make reference-sim` fails it (`make
@@ -110,15 +112,15 @@ Open:
 - Correlator survivors 11 and 32 (`tool:` rows in `tb/pending`) hold the gate
   enable open and change no output. The sign-off's draw cannot see the
   assertion that fails them, and the equivalence tool stays undecided (both
-  tried again for release 4.1), so `make correlator-proof` stands in with
+  tried twice again for release 4.1), so `make correlator-proof` stands in with
   open tools and proves them equal to `prs_corr` at every output.
 - Control survivor 104 (`tb/pending`) loads a Doppler shift that is loaded
   again before use. `make equivalence-mutant` proves it equal at unit level,
   and the proof at the top stays undecided.
 - The size estimate is missed with no function cut (57,542 routed cells
-  without spares in run 49). The specification's "Size" gives the cause.
+  without spares in run 50). The specification's "Size" gives the cause.
 - The routed repair pads hold at endpoints that meet its margin (1,800 hold
-  cells in run 49). The worst hold, +0.078 ns on 0.1.4, is at an SRAM input
+  cells in run 50). The worst hold, +0.078 ns on 0.1.4, is at an SRAM input
   in capture (`u_sb_ram1` `A_DIN[13]`), which the flow's repairs do not time
   (`runs/hold-cells-4.0.rst`).
 - The spare plan (`spares:plan:avoided-areas`) cannot keep the ROM's fence
@@ -135,18 +137,14 @@ Open:
 
 `make test` runs what continuous integration (`.ci/run`) runs, the checks of
 the model, bench and RTL and the flow through global placement. With an empty
-HOME it passed on clean clones of 550799c (15 min 44 s, niced, beside the
-release run), 6298851 (12 min 47 s) and 9765540 (13 min 11 s). The commits
-after 550799c change
-documents, run records and `tb/pending`, and the form of three files:
-`tests/reference_tb.sv`, the file list of `make reference-sim` and
-`flow/sram_slew.tcl`. The route stage rebuilt with the last gives run 49's
-final DEF byte for byte. None changes a limit or what a check asserts.
+HOME it passed on a clean clone of 60c4112 (14 min 20 s, niced, beside
+release run 50). The commits after 8a1ea0b change only `tb/pending`, the
+README and run records.
 
 | Target | Result |
 |---|---|
 | `make gds` | layout, `build/flow/final.gds` |
-| `make signoff` | sign-off on both revisions and the project's scripts (49 min alone on 12 threads in run 45, 98 min in run 49 with other work beside it) |
+| `make signoff` | sign-off on both revisions and the project's scripts (49 min alone on 12 threads in run 45, 98 min in run 49 and 114 min in run 50 with other work beside it) |
 | `make reference-sim` | `dsp_core` alone fed PRSs that lost bins, for the phase reference |
 | `make views`, `make check-views` | both hand-off view sets and their checks |
 | `make area-report`, `make outline` | cell area by unit, and `flow/outline.mk` |
@@ -170,8 +168,10 @@ Each earlier release rebuilds from a clean clone of its own commit and is
 judged against that commit's limits and testbench. `signoff lock` fails on
 those commits against today's lock: release 4.0's bench lacks the locked run
 `reset_dsp_prs`, and the limits of the releases before it predate the
-present die-area goal, release 4.0's 3,264,300 to 3,264,600 um2. Their
-histories stay in their run records. The proof against release 3.0's RTL
+present die-area goal, release 4.0's 3,264,300 to 3,264,600 um2. Release
+4.1's first release run, 49, signed off 550799c, whose bench ran
+`reset_dsp_prs` apart from the sign-off's twelve runs; today's lock fails
+it too. Their histories stay in their run records. The proof against release 3.0's RTL
 (`make equivalence-release30`) runs at d56fc7d, release 4.0's last commit.
 
 | Release | Commit | Run | Record | Rebuild |
