@@ -9,13 +9,15 @@ needs to place, connect, time, test and power it. Ports and registers are
 described in the interface description, and the function in the
 specification.
 
-Release 4.1 (commit 550799c, run 49, ``runs/release-4.1.rst``) repairs
+Release 4.1 (commit 8a1ea0b, release run 50, ``runs/release-4.1.rst``) repairs
 release 4.0's phase reference and is a new set of every mask on release
 4.0's outline. It signs off on both revisions of the cell Liberty, the flow
 platform's copy (0.1.3) and the kit folder's own (0.1.4). Setup is +0.534
 and +0.501 ns, hold +0.088 and +0.078 ns, power 45.6 and 46.3 mW and idle
-power 4.29 and 4.33 mW, on 0.1.3 and 0.1.4. The figures below are run 49's
-where they name no other run.
+power 4.29 and 4.33 mW, on 0.1.3 and 0.1.4. Its final DEF is byte for byte
+that of run 49, which signed off commit 550799c with the same RTL,
+constraints and flow, so the figures below are run 49's where they name no
+other run.
 
 Release 4.1
 -----------
