@@ -139,7 +139,7 @@ Open:
 the model, bench and RTL and the flow through global placement. With an empty
 HOME it passed on a clean clone of 60c4112 (14 min 20 s, niced, beside
 release run 50). The commits after 8a1ea0b change only `tb/pending`, the
-README and run records.
+integration notes' opening, the README and run records.
 
 | Target | Result |
 |---|---|
