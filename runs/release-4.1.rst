@@ -201,8 +201,8 @@ minutes:
       SIGNOFF PASS dab_demod_kit: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 - The bench passed its twelve runs on the RTL of both sets, ``reset_dsp``
-  among them, in 10.9 s of simulation for all runs together (run 49: 10.4
-  s). The gate simulations passed ``test=reset_dsp`` with the rest on the
+  among them, in 10.9 and 9.8 s of simulation for all runs together on the
+  two sets (run 49: 9.6 and 10.3 s). The gate simulations passed ``test=reset_dsp`` with the rest on the
   synthesized and the final netlists, from all four starts (seed1, seed2,
   seed3, ones).
 - Coverage is 99.87% of lines and 99.89% of branches, and mutants 27 of 30
