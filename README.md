@@ -137,8 +137,8 @@ Open:
 
 `make test` runs what continuous integration (`.ci/run`) runs, the checks of
 the model, bench and RTL and the flow through global placement. With an empty
-HOME it passed on a clean clone of 60c4112 (14 min 20 s, niced, beside
-release run 50). The commits after 8a1ea0b change only `tb/pending`, the
+HOME it passed on clean clones of 60c4112 (14 min 20 s, niced, beside
+release run 50) and 1890085 (15 min 45 s). The commits after 8a1ea0b change only `tb/pending`, the
 integration notes' opening, the README and run records.
 
 | Target | Result |
