@@ -117,7 +117,7 @@ Open:
 - Control survivor 104 (`tb/pending`) loads a Doppler shift that is loaded
   again before use. `make equivalence-mutant` proves it equal at unit level,
   and the proof at the top stays undecided.
-- The size estimate is missed with no function cut (57,542 routed cells
+- The size estimate (`size:placed:estimate`) is missed with no function cut (57,542 routed cells
   without spares in run 50). The specification's "Size" gives the cause.
 - The routed repair pads hold at endpoints that meet its margin (1,800 hold
   cells in run 50). The worst hold, +0.078 ns on 0.1.4, is at an SRAM input
